@@ -253,6 +253,9 @@ Opcodes in use:
      - opcode
      - name
    * - REQ
+     - 0x00
+     - ReqLCrdReturn
+   * - REQ
      - 0x01, 0x03, 0x07
      - ReadShared, ReadOnce, ReadUnique
    * - REQ
@@ -516,17 +519,17 @@ Registers
      - ``DROP_COUNT``
      - RW1C
      - 0
-     - H2D responses and data dropped because their CQID was not outstanding or their opcode unknown
+     - transfers dropped: H2D responses and H2D data beats whose CQID is not outstanding or whose opcode is unknown, and RXRSP and RXDAT flits of the same kinds, one count each
    * - 0x034
      - ``FLIP_COUNT``
      - RW1C
      - 0
-     - bias flips completed
+     - bias flips performed, one for each GO that sets a granule to device bias. Two device-memory requests to one granule may both flip it, so the count may be 1 or 2 for them
    * - 0x038
      - ``ERROR_COUNT``
      - RW1C
      - 0
-     - GO-Err responses and requests answered with NDERR
+     - one count for each GO with state Err, each H2D data beat with ``goerr``, and each request answered with NDERR
    * - 0x03C
      - ``CTX_STALL_COUNT``
      - RW1C
@@ -546,7 +549,9 @@ Translation
 Requests
 ~~~~~~~~
 
-Every accepted request takes an entry of the conflict table, except a device-memory request that finds device bias. The entry number (9 bits, set index and way) is the CQID. The slice never sends RetryAck.
+Every accepted request takes an entry of the conflict table, except a device-memory request that finds device bias. The CQID is the entry number: bits 8:2 the set index (address bits 14:8), bits 1:0 the way, bits 11:9 zero. The slice never sends RetryAck.
+
+The slice keeps no directory of the device's caches. The mesh's snoop target node keeps the requesters of the mesh coherent with one another, outside this block. The slice serializes the transactions to each line and keeps the device as a whole coherent with the host. ExpCompAck is taken from ReadShared and ReadUnique only. A ReadOnce or a device-memory request never waits for CompAck, and its requester must not send one.
 
 .. list-table::
    :header-rows: 1
@@ -601,7 +606,7 @@ A request is a device-memory request when ``DEVMEM`` bit 31 is set and address b
 
 CompData and Comp carry ``TgtID`` = the requester's SrcID and ``TxnID`` = its TxnID. CompData carries ``HomeNID`` = the slice's node ID and ``DBID`` = a data-buffer slot that the entry holds until its CompAck. The requester sends CompAck with ``TxnID`` = that DBID. Both beats of one CompData carry the same DBID. CompDBIDResp carries the data-buffer slot as ``DBID``, and the requester sends CopyBackWrData with ``TxnID`` = that slot. A CopyBackWrData with Resp I goes to the host with ``bogus`` set.
 
-A GO with Err, or H2D data with ``goerr``, makes the CompData carry RespErr DERR, Resp I and every Poison bit. H2D data with ``poison`` sets every Poison bit of its beat. A GO-I to a ReadShared gives CompData I.
+A GO with Err makes both CompData beats carry RespErr DERR, Resp I and every Poison bit. ``goerr`` acts on the beat that carries it in the same way, and a host sets it on both beats of a line. H2D data with ``poison`` sets every Poison bit of its beat. A GO-I to a ReadShared gives CompData I. ``cxl_d2h_data_poison`` is the OR of the four Poison bits of the CHI beat.
 
 H2D data for a CQID is taken only once the GO for that CQID has been recorded, except for RdCurr, which has no GO. Data that arrives first waits at the port with ``cxl_h2d_data_ready`` low, and data behind it waits too. The GO is never held, so the wait always ends. The host must send the GO no later than its data to reach the full data rate. The slice takes each beat as soon as TXDAT has a credit.
 
@@ -650,6 +655,8 @@ Every snoop goes to the node in ``SNP_TARGET``, which combines the answers of th
      - as SnpResp of that state, data dropped
      - RspVHitV, data dropped
 
+An H2D request with any other opcode is handled as SnpInv. RXRSP and RXDAT flits with an opcode that the slice does not use, or for a transaction that is not outstanding, are dropped and counted in ``DROP_COUNT``.
+
 D2H data follows its D2H response or comes with it; the order between the two channels is free.
 
 Lines that meet
@@ -675,6 +682,7 @@ Resets
 A reset of one domain alone leaves the other running.
 
 - ``rst_n`` alone. Every transaction in flight is abandoned and every table, queue and counter is cleared. The slice lowers ``chi_rx_linkactiveack`` and ``chi_tx_linkactivereq`` and holds every ``cxl_*_ready`` low. After the release it clears the 256 words of the bias table (256 cycles), and until then it counts as in reset: no link is activated, no credit is granted, no CXL ready is raised and the AXI4-Lite port accepts nothing. ``STATUS`` bit 0 then reads 1.
+- An AXI4-Lite access that has been accepted when ``rst_n`` is asserted is answered SLVERR (read data 0), and its effect on the registers is either complete or absent.
 - ``axi_rst_n`` alone. Only the AXI4-Lite port stops. An access in flight is abandoned without a response, and its effect on the registers is either complete or absent. Core traffic goes on.
 - Either reset clears both ends of the handshake between the AXI4-Lite port and the registers, so an access is never performed twice.
 

@@ -1,0 +1,88 @@
+Anole-CXB design review
+=======================
+
+The architecture was reviewed before any design work started. Each finding was shown by a concrete case worked through the architecture step by step, and each fix is now part of the specification. No target was relaxed.
+
+Runs are those of the top-level testbench. The protocol models ``model/cxb_messages.m`` and ``model/cxb_pipeline.m`` are run by ``make model``.
+
+Later changes to the architecture get the same review before they are built, and their findings are added to this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With the set index on address bits 12:6, the slice bits 7:6 are constant inside a slice, so only 32 of the 128 sets and one tag bank are used. That gives 128 entries instead of 512, and every lookup and row write of a copy falls on one macro (0.5 requests a cycle at best).
+     - serious
+     - Set index on bits 14:8, tag bank on bit 8, 39-bit tag of bits 51:15 with 7:6. The interleave is stated in the specification.
+     - ``workload`` and ``read_1us`` on one slice's address stream (bits 7:6 fixed), ``streams``
+   * - R2
+     - ReadUnique to line A from two requesters in cycles 0 and 1. The second compares the window in cycle 2, before the first is pushed in cycle 3, and its stage 3 checked only the snoop path, so both allocate and both end in UC. A request and a snoop one or two cycles apart fail the same way.
+     - serious
+     - Stage 3 of each path also compares the lines allocated by either path in the two previous cycles.
+     - ``same_line`` (request pairs 0 to 3 cycles apart, request and snoop at offsets -3 to +3, one owner at every point), ``model/cxb_pipeline.m``
+   * - R3
+     - GO-E for an entry waits for a TXRSP credit in front of the response engine. A SnpInv to the same line one cycle later still sees the entry waiting for GO, goes to the mesh and is answered RspIHitI, after which the requester gets UC while a host core owns the line.
+     - serious
+     - Every GO is accepted and recorded in the entry's phase flops in the cycle it arrives. A snoop that finds a GO recorded waits in the hold queue until CompAck.
+     - ``go_credit`` (TXRSP credits withheld, GO then a snoop to the same line one cycle later), ``model/cxb_messages.m`` and its counterexample as a test
+   * - R4
+     - CompDBIDResp went out before GO_WritePull. A host SnpInv in that gap snoops the requester, which has already committed its data to the copy-back and answers SnpResp I, so the host reads stale memory. Holding a slot for a whole host round trip would also need about 500 slots against 128.
+     - serious
+     - CompDBIDResp and the data-buffer slot are given only when GO_WritePull arrives. A snoop before then goes to the mesh as usual.
+     - ``directed`` (snoop between DirtyEvict and GO_WritePull), ``workload`` at the full writeback rate (D2H 32 GB/s), ``model/cxb_messages.m``
+   * - R5
+     - Host data arrives before its GO and was passed on as DataSepResp. A GO-Err, or a GO with another state, arrives eight cycles later, after the requester has installed the line.
+     - serious
+     - H2D data is taken only once its GO is recorded and goes out as CompData with the GO's state. GO-Err gives Poison and an error response. The full data rate assumes the GO with or before the data.
+     - ``errors`` (data before GO, GO-Err after data, poisoned data)
+   * - R6
+     - ``rst_n`` alone in mid-traffic clears the mesh credit counters while the mesh keeps its own, so TXDAT never sends again, and the receive side grants credits twice over its queue. Late H2D responses can match reused CQIDs.
+     - serious
+     - CHI link activation in each direction. A core reset abandons every transaction in flight, H2D messages for a CQID that is not outstanding are dropped and counted, and the duties of each peer are stated in the interface specification.
+     - ``rst_core`` (reset in mid-traffic, then full traffic with no overflow and no lost credit, and an access in the first cycle after the reset)
+   * - R7
+     - Twenty requests to one line fill the 16-entry replay queue. The next one that must wait stalls stage 3, which holds stage 1, so no replay can re-enter and nothing retires.
+     - serious
+     - A request enters stage 1 only while the free replay entries outnumber the requests in stages 1 to 3.
+     - ``same_line`` (20 requesters on one line), ``directed`` (17 requests to one full set), ``model/cxb_pipeline.m`` with a two-entry replay queue
+   * - R8
+     - After reset the bias SRAM holds random bits. A device-memory read five cycles after the release reads an uncleared word, and an AXI4-Lite bias write just after the release is overwritten by the sweep.
+     - serious
+     - The core counts as in reset until the 256-word sweep is done. Until then no credit is granted, no CXL ready is raised and the AXI4-Lite port accepts nothing.
+     - ``rst_core`` (device-memory request and bias write in the first cycle after the sweep, after power-up and after ``rst_n`` alone)
+   * - R9
+     - Each tag copy needs one lookup and one row write a cycle in two single-port banks. A stream that keeps one bank busy gives 0.5 requests a cycle and never drains the row writes into that bank, so the window fills and requests stop for as long as the stream lasts.
+     - serious
+     - A row write that has waited ``WRITE_AGE`` cycles takes its bank from the lookup. The snoop copy is written only for the kinds that a snoop must see. The specification gives the random and strided rates as limits of the structure.
+     - ``streams`` (random and strided request and snoop streams, rates recorded), ``model/cxb_pipeline.m`` with a one-bank snoop stream (no starvation)
+   * - R10
+     - Reads and writebacks at full rate are one line a nanosecond, so a 1 us host round trip needs about 1,000 entries, not 512. A read also lives until its CompAck, not until its data.
+     - serious
+     - The claim is restated. Reads alone at full rate over a 1 us round trip hold about 510 entries, and both directions together fit up to a round trip of about 480 ns.
+     - ``read_1us`` (reads only, 1 us host round trip, 32 GB/s), ``workload`` with its host round trip stated
+   * - R11
+     - Across the tag block, 35 + 33.25 + 40 + 33.25 + 35 = 176.5 um before halos, which is wider than the 175 um outline.
+     - moderate
+     - The channel is 36 um from macro edge to macro edge and the strips take the rest, 36.0 + 33.25 + 36 + 33.25 + 36.0 = 174.5 um with the halos inside. Every width is derived in the specification and the floorplan note.
+     - floorplan script (prints strips, channel and corridor, and stops on a corridor under 20 um)
+   * - R12
+     - Reads and writebacks alternating at one a cycle need five context accesses in two cycles on two single-port banks.
+     - moderate
+     - The context is read once at GO and kept for the data. It is banked on way bit 0, the allocator prefers a free way in the bank not read that cycle, and a short write queue with bypass takes the rest.
+     - ``workload`` at full rate with ``CTX_STALL_COUNT`` printed
+   * - R13
+     - Copy-backs from two requesters interleave on RXDAT (A0 B0 A1 B1) and the D2H read slips twice a line, giving 0.67 read beats a cycle (21 GB/s).
+     - moderate
+     - The read takes its bank first. RXDAT beats go through a staging queue into the free banks, with forwarding to a read of the same row.
+     - ``workload`` with interleaved copy-backs and DataIDs out of order, D2H rate recorded
+   * - R14
+     - With a toggle handshake between the AXI4-Lite port and the registers, a reset of one side alone leaves the toggles unequal, so a phantom access is performed from cleared flops, or the last access is performed twice.
+     - moderate
+     - Four-phase handshake with both ends cleared by either reset.
+     - ``rst_axi`` (``axi_rst_n`` alone during an access), ``rst_core`` (``rst_n`` alone during an access)

@@ -1,0 +1,370 @@
+Anole-CXB specification
+=======================
+
+Anole-CXB is one slice of the accelerator's CXL.cache bridge. On the device mesh it is the CHI home node for host-memory lines, and towards the CXL link layer it is the CXL.cache device agent. It translates CHI reads, writebacks and evictions into D2H requests, host snoops into CHI snoops, and the host's GO and data back into CHI responses. The block is built flat as one level, ``anole_cxb``, on ASAP7 cut to seven metal layers (M1 to M7).
+
+The accelerator's x16 CXL port at 64 GT/s moves 128 GB/s in each direction. Four slices share it, and a line belongs to the slice selected by address bits 7:6. One slice therefore carries 32 GB/s each way, which is one 256-bit beat per cycle at 1.0 GHz, or one 64-byte line every two cycles. At full rate the slice accepts one CHI request and one host snoop every cycle.
+
+Every port, flit field, opcode, register and same-line outcome is given in the interface specification. This document describes how the block is built to meet it.
+
+Clocks, resets and modes
+------------------------
+
+The core clock ``clk`` runs at 1.0 GHz and clocks every table and pipeline. The AXI4-Lite port runs on ``axi_clk`` at 500 MHz, divided from the same source, so its rising edges coincide with every other rising edge of ``clk``. The two clocks are timed together, with one core period on every path between them. No data crosses between asynchronous clocks, so there are no data synchronizers.
+
+Each reset (``rst_n`` for the core, ``axi_rst_n`` for the AXI4-Lite port) is asserted asynchronously and released through a two-stage ``cxb_reset_sync`` of its own clock. The synchronizers use the asynchronous-reset flop. Every other flop is a scan flop without an asynchronous reset and takes the synchronized reset as a synchronous reset. Each unit registers the synchronized reset once, so the release reaches every unit in the same cycle.
+
+After ``rst_n`` is released, ``cxb_bias_table`` clears the 256 words of the bias SRAM, one word a cycle. The core counts as in reset for these 256 cycles. No CHI link is activated, every CXL ready stays low and the AXI4-Lite port accepts nothing, because the registers behind it are in the core domain. ``STATUS`` bit 0 is set when the sweep is done.
+
+A reset of one domain leaves the other running:
+
+- ``rst_n`` alone abandons every transaction in flight and clears every table, queue and counter. The CHI links deactivate and come back with fresh credits through the link activation handshake. H2D responses and data for a CQID that is no longer outstanding are dropped and counted.
+- ``axi_rst_n`` alone stops only the AXI4-Lite port. Core traffic continues.
+- ``cxb_axil_if`` reaches ``cxb_csr`` through a four-phase request and acknowledge handshake. Either reset clears both ends, so an access in flight is never performed twice or from cleared flops.
+
+The duties of the mesh and the host around a core reset are stated at the ports in the interface specification.
+
+There are two modes:
+
+- ``func``, with ``scan_en`` and ``test_mode`` at 0.
+- ``shift``, in which both clock ports carry the 100 MHz tester clock, ``scan_en`` and ``test_mode`` are 1, and both resets are held inactive. ``test_mode`` bypasses the reset synchronizers.
+
+Units
+-----
+
+The translator is split over two units. Its request half is in ``cxb_req_pipe`` and its response half in ``cxb_resp_engine``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - contents
+   * - ``cxb_chi_rx``
+     - RXREQ, RXRSP and RXDAT flit capture, link credit return, request input queue (8 flits)
+   * - ``cxb_chi_tx``
+     - TXSNP, TXRSP and TXDAT output flops, mesh credit counters, response arbitration
+   * - ``cxb_cxl_rx``, ``cxb_cxl_tx``
+     - H2D and D2H skid buffers of two entries and the output flops
+   * - ``cxb_req_pipe``
+     - request decode, bias check, tag lookup in the request copy, hazard decision, way allocation, D2H opcode mapping, replay queue (16 entries, reserved on admission)
+   * - ``cxb_snp_pipe``
+     - snoop decode, tag lookup in the snoop copy, hazard decision, CHI snoop mapping, snoop tracker (32 entries), snoop hold queue (8 entries)
+   * - ``cxb_conflict_table``
+     - the four tag SRAMs and two context SRAMs, valid and phase flops for the 512 entries, row write queues, context write queue
+   * - ``cxb_window``
+     - snoop-filter window of ``WINDOW_DEPTH`` entries with two compare ports
+   * - ``cxb_resp_engine``
+     - GO and H2D data to CHI responses, CompAck handling, snoop responses to D2H, entry retire
+   * - ``cxb_data_buffer``
+     - the four data SRAMs, 128-line slot allocator, bank scheduler, RXDAT staging queue
+   * - ``cxb_bias_table``
+     - the bias SRAM, read-modify-write for bias flips and register access, the clearing sweep
+   * - ``cxb_csr``
+     - settings and status counters, in the core domain
+   * - ``cxb_axil_if``
+     - AXI4-Lite slave in the ``axi_clk`` domain and the four-phase handshake to ``cxb_csr``
+   * - wrappers
+     - ``cxb_sram_64x256``, ``cxb_sram_256x32``, ``cxb_clock_gate``, ``cxb_reset_sync``
+
+Every input is registered on entry and every output leaves a flop, so each port budget covers a single stage.
+
+Pipelines
+---------
+
+Cycle 0 is the cycle in which the flit or request is valid at the port. Both paths load their output flop at the end of stage 4, so the message is valid at the output port in cycle 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - request path (RXREQ to D2H request)
+     - snoop path (H2D request to TXSNP)
+   * - 0
+     - input flop
+     - skid buffer flop
+   * - 1
+     - decode, set index to the request tag copy, granule to the bias SRAM, window compare
+     - decode, set index to the snoop tag copy, window and tracker compare
+   * - 2
+     - four-way 39-bit compare and hit encode on the SRAM output, merge with the window hit
+     - the same on the snoop copy
+   * - 3
+     - hazard decision, way allocation, window push, context write
+     - hazard decision, tracker allocation
+   * - 4
+     - D2H opcode and CQID into the output flop
+     - CHI snoop into the output flop
+
+Latency is 5 cycles on both paths without contention. The bound is 6 cycles, so one stage is held in reserve for the layout.
+
+Stage 2 is the tightest stage, because it holds the SRAM read, the compare and the hit encode. The macro's Liberty view is typical only (0.7 V, 25 C) and gives a clock-to-output delay of 218 ps. We derate it by 10% for the slow corner, so the read is about 240 ps at SS. Of the 1,000 ps period, 30 ps go to setup uncertainty and 240 ps to the read, which leaves 730 ps. After the capture flop's setup, the skew between the macro clock pin and the capture flop, and 5% OCV on the logic, about 600 ps remain for the compare, the encode and the wire from the macro pins. These figures rest on the typical-only SRAM model and are estimates. The compare logic is placed at the macro pins.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+     - accesses per cycle
+   * - ``u_tagq0``, ``u_tagq1``
+     - ``fakeram7_64x256``
+     - tag copy for request lookups, banked on set bit 0
+     - one lookup or one row write each
+   * - ``u_tags0``, ``u_tags1``
+     - ``fakeram7_64x256``
+     - tag copy for snoop lookups, banked on set bit 0
+     - one lookup or one row write each
+   * - ``u_ctx0``, ``u_ctx1``
+     - ``fakeram7_256x32``
+     - per-entry context, banked on way bit 0
+     - one read or one write each
+   * - ``u_dbuf0`` to ``u_dbuf3``
+     - ``fakeram7_64x256``
+     - data buffer, 128 lines of two beats
+     - one read or one write each
+   * - ``u_bias``
+     - ``fakeram7_256x32``
+     - bias table, 8,192 granules of 2 MB (16 GB)
+     - one read or one write
+
+Every macro sits behind ``cxb_sram_64x256`` or ``cxb_sram_256x32``.
+
+Conflict table
+~~~~~~~~~~~~~~
+
+The conflict table has 128 sets of four ways, which gives 512 entries. The entry number ``{set, way}`` (9 bits) is the CQID. The line address is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - address bits
+     - width
+   * - slice (not decoded)
+     - 7:6
+     - 2
+   * - set index
+     - 14:8
+     - 7
+   * - tag bank
+     - 8 (set bit 0)
+     - 1
+   * - row in the bank
+     - 14:9
+     - 6
+   * - tag
+     - 51:15 and 7:6
+     - 39
+
+Bits 7:6 are fixed within a slice. We keep them out of the set index, because with them in it only 32 of the 128 sets and one of the two banks would ever be used. We keep them in the tag, so the table makes no assumption about which slice it is.
+
+A set row holds four 64-bit ways, each a 39-bit tag and 25 bits of allocation attributes. The 64x256 macro has no write mask, so every table write rewrites the whole row. The row is composed from the row that the allocating lookup read, the window entries of that set and the new way. Writes to one set are performed in allocation order.
+
+Valid bits and the fast-changing phase of each entry (waiting for GO, for data, for CompAck) are kept in flops (512 x 4), because a phase change in SRAM would cost a row write. Retiring an entry clears flops only.
+
+Each allocation writes the request copy, and writes the snoop copy where a snoop must see the entry. A row write waits in the row write queue of its copy and drains into the bank that the lookup of that cycle leaves free. A write that has waited ``WRITE_AGE`` cycles (reset value 4) takes its bank from the lookup, which then stalls for a cycle. This keeps a stream that holds one bank busy from starving the writes and filling the window.
+
+Each copy performs at most one lookup and one row write a cycle across its two banks, which is its whole capacity at one allocation a cycle. A stream on alternating banks loses nothing. The slice's own sequential lines step the set index by one, so they alternate banks and spread over all 128 sets. Random sets lose a few percent, and a stream that stays in one bank halves the request rate. The ``streams`` run of the testbench gives the measured rates. Until it has run, no figure is stated here.
+
+The context (32 bits an entry) holds what the response needs and the D2H request does not carry: requester node ID, transaction ID, request kind and data-buffer slot. Entry ``{set, way}`` sits in bank ``way[0]`` at row ``{set, way[1]}``. The context is read once, when the GO arrives, and kept for the data. The allocator prefers a free way in the bank that the GO of that cycle does not read. A short context write queue with bypass takes the rest, and ``CTX_STALL_COUNT`` counts its waiting cycles.
+
+Bias table
+~~~~~~~~~~
+
+The bias table holds one bit per 2 MB granule of the 16 GB device memory. The granule is address bits 33:21, its word is bits 33:26 and its bit is bits 25:21. Bias flips and register writes are read-modify-writes of a whole word, performed in the order in which they reach the table. A bias lookup of the request pipeline takes the macro ahead of a register access.
+
+Window and hazards
+------------------
+
+The window holds the most recent allocations in flops. Each entry holds the line address (46 bits), the entry index and the state of its two row writes. Both lookups compare every entry in stage 1. An entry leaves the window only when both of its row writes are done and no lookup that read the row before the write is still in the pipeline, so a lookup never misses an allocation. The request path stalls at stage 1 when the window is full.
+
+Window depth
+~~~~~~~~~~~~
+
+The depth ``WINDOW_DEPTH`` is planned at 32 and accepted from 16 to 48. It moves the cell count more than any other parameter. One entry costs about 60 flops and two 46-bit comparators, about 180 cells, so 32 entries are about 5,800 cells, or 12% of the block. The first full synthesis gives the window's own cell count, and the depth is set from it.
+
+At one allocation a cycle the window holds roughly ``WRITE_AGE + 4`` entries. A row write waits at most ``WRITE_AGE`` cycles before it takes its bank, it is written in the following cycle, and up to three lookups in stages 1 to 3 may have read the old row. That is about 8 entries at the reset value of 4 and about 19 at the largest value of 15. A depth of 16 is therefore enough up to a ``WRITE_AGE`` of 12, and the planned 32 covers every setting with room for bursts. This estimate is checked against ``STATUS`` bits 13:8 in the ``streams`` run.
+
+Hazard rules
+~~~~~~~~~~~~
+
+A lookup compares the window in stage 1, so an allocation made while it is in stages 1 and 2 is not in what it read. Stage 3 of each path therefore also compares the lines allocated in the two previous cycles by either path, and the lines in stages 1 to 3 of the other path. Every allocation that precedes a lookup is then seen by it.
+
+The rules below decide every same-line case. The outcomes at the ports are listed in the interface specification.
+
+- A request whose line is held by a table entry, a window entry or a snoop tracker entry goes to the replay queue and waits until that entry retires.
+- A request to a set whose four ways are taken goes to the replay queue and waits for any retire in its set.
+- Replays have priority over new requests, and the oldest ready replay goes first.
+- When a request and a snoop to one line decide in the same cycle, the snoop goes first and the request is replayed.
+- A snoop whose line has a device request waiting for GO goes to the mesh at once. The host orders its GO after the snoop, so holding the snoop would deadlock.
+- A snoop whose line has a GO recorded, and whose requester has not yet sent CompAck, waits in the hold queue until the CompAck arrives.
+- A writeback gets its CompDBIDResp and its data-buffer slot only when GO_WritePull arrives. Until then the requester still owns the line, and a snoop goes to the mesh as usual.
+- Every GO is accepted in the cycle it arrives and recorded in the entry's phase flops, whatever the TXRSP and TXDAT credits. The H2D response channel is never held.
+- RXRSP and the H2D response channel are never held behind a request or a snoop.
+
+Replay admission
+~~~~~~~~~~~~~~~~
+
+Replay entries are reserved on admission. A request enters stage 1 only while the free replay entries outnumber the requests in stages 1 to 3. A request that must wait then always finds an entry, and the pipeline never stalls on a full replay queue. Without this rule, twenty requests to one line fill the 16 entries, the next one stalls stage 3, no replay can re-enter stage 1 and nothing retires.
+
+With three requests in flight the rule admits a new request while at least four entries are free, so new requests keep the full rate while up to 12 requests are waiting.
+
+Hold queue
+~~~~~~~~~~
+
+The hold queue (8 entries) keeps snoops that arrive between a GO and its CompAck. Held snoops for one line leave in arrival order when the CompAck arrives. When the queue is full, new snoops wait at ``cxl_h2d_req_ready``. CompAck still arrives, because RXRSP is never held, so the queue always drains and its depth affects only the snoop rate.
+
+Queues and credits
+------------------
+
+Each depth is a rate multiplied by the loop that it must cover.
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue
+     - entries
+     - loop covered at full rate
+   * - request input queue (RXREQ)
+     - 8 flits
+     - link credit loop of up to 8 cycles at one flit a cycle
+   * - RXRSP queue
+     - 8 flits
+     - as RXREQ
+   * - RXDAT staging queue
+     - 8 beats
+     - credit loop of up to 8 cycles at one beat a cycle (one writeback line every two cycles)
+   * - replay queue
+     - 16
+     - 3 in flight and 12 waiting at full rate, see above
+   * - snoop tracker
+     - 32
+     - mesh snoop round trip of up to 25 cycles at one snoop a cycle, with 7 entries spare
+   * - hold queue
+     - 8
+     - snoops in the GO-to-CompAck gap
+   * - H2D and D2H skid buffers
+     - 2
+     - one registered ready
+
+The inbound credits granted at link activation are set in ``CREDITS`` and reset to the queue depth of 8. Outbound credit counters hold up to 15. RXDAT credits return as beats leave the staging queue.
+
+Table occupancy
+---------------
+
+Outstanding lines are rate multiplied by lifetime. A read lives from allocation to CompAck, which is the host round trip plus about 20 cycles. A writeback lives until its second D2H data beat, which is the host round trip plus the copy-back from the mesh, about 40 cycles.
+
+- Reads alone at one line every two cycles over a 1 us host round trip hold (1,000 + 20) / 2 = 510 entries of the 512. This is the stated sizing, with 2 entries to spare, and the ``read_1us`` run measures it.
+- Reads and writebacks alternating at one request a cycle hold about (RT + 20) / 2 + (RT + 40) / 2 = RT + 30 entries for a host round trip RT in cycles. This reaches 512 at RT of about 480 ns. The full-rate ``workload`` run therefore uses a host round trip below 480 ns.
+
+The 20-cycle and 40-cycle tails are estimates and are replaced by the lifetimes that the testbench measures.
+
+Sequential lines of the slice reach all 512 entries. Random addresses fill one set before the table is full. The occupancy and rate reached with random and strided streams are limits of a four-way table with single-port banks, and the ``streams`` run reports them.
+
+Data buffer
+-----------
+
+The data buffer holds 128 lines in four banks of 64 rows. Beat ``b`` of slot ``s`` is in bank ``{s[0], b}`` at row ``s[6:1]``. Four banks give four accesses a cycle against a demand of two (one RXDAT beat written and one D2H beat read).
+
+- The D2H read takes its bank first.
+- RXDAT beats, which CHI lets arrive interleaved and in any DataID order, go through the staging queue. It writes into the banks that the read leaves free and forwards to a read of the same row.
+- A slot is allocated when GO_WritePull arrives or when a snoop that may return data is sent, so every arriving beat has a slot. A read also holds the slot named in its CompData DBID until its CompAck.
+
+Every slot lives about one mesh round trip. At full rate 0.5 writeback, 1 snoop and 0.5 read a cycle each hold a slot, so 2 slots are taken per cycle. With the mesh round trip of about 25 cycles that is about 50 slots, and the 128 slots cover a mesh round trip of up to about 60 cycles. Holding a writeback slot for a host round trip instead would need about 500 slots.
+
+Host read data does not use the buffer. H2D data is taken only once the GO of its CQID is recorded (RdCurr has none), and goes to TXDAT as CompData with the state and error that the GO gave. The data waits in its skid buffer for the GO, which is never held, so the wait always ends. The full data rate assumes that the host sends the GO with or before its data.
+
+Test structures
+---------------
+
+- Full scan in 16 chains. The chains are cut per clock domain, so no chain mixes ``clk`` and ``axi_clk`` flops. Each domain gets chains in proportion to its flops, and the chains of one domain differ in length by at most one flop. No chain ends on a synchronizer.
+- The scan ports are in the RTL with ``scan_out`` tied low, and the flow stitches the chains after placement.
+- Clock gating is used throughout, through ``cxb_clock_gate`` (the ASAP7 ICG) on every register group with an enable, such as pipeline data stages, window and tracker entries, and counters. The test enable of every gate is ``scan_en``.
+- The reset synchronizers use the asynchronous-reset flop, stay out of the chains, and are bypassed in ``test_mode``.
+
+Floorplan and clocking
+----------------------
+
+The outline is 1.5 times taller than wide and is sized from a starting utilization of 46%, counting macros and cells. It is fixed at RTL freeze from the first full synthesis.
+
+- Macro area is 8 x 33.25 x 46.8 + 3 x 8.36 x 42 = 12,449 + 1,053 = 13,502 um2.
+- The first full synthesis gives the cell area. Until then we use the estimate of about 7,500 um2 at about 50,000 cells.
+- The core area is (13,502 + 7,500) / 0.46 = 45,657 um2. With height = 1.5 x width, the width is sqrt(45,657 / 1.5) = 174.5 um and the height is 261.7 um.
+
+The floorplan script snaps the width to the 0.054 um site and the height to the 0.27 um row, which gives a core of 174.47 by 261.63 um, and adds a 2.16 um margin on each side for a die of 178.79 by 265.95 um. The earlier estimate of about 175 by 265 um is not 1.5 to 1 (265 / 175 = 1.51). At 1.5 the same width gives 262.5 um.
+
+The block has four regions. CHI logic sits in a west strip next to the CHI pins and CXL logic in an east strip next to the CXL pins. The tag block is in the upper middle and the data block in the lower middle, with a corridor between them. A north band under the AXI4-Lite, clock, reset and scan pins holds the register logic and the three small macros. Every macro has a 2.16 um halo (8 rows, 40 sites), and every macro is placed on the site and row grid.
+
+Across the tag block, the two macro columns and a channel of 36 um between them, measured from macro edge to macro edge, leave the rest of the width to the two strips:
+
+- Each strip is (174.5 - 2 x 33.25 - 36) / 2 = 36.0 um from the core edge to the macro edge.
+- Check: 36.0 + 33.25 + 36 + 33.25 + 36.0 = 174.5 um.
+- After the halos, the channel has 36 - 2 x 2.16 = 31.7 um of rows and each strip 33.8 um.
+
+An earlier version of this floorplan used 35 um strips and a 40 um channel. That sums to 35 + 33.25 + 40 + 33.25 + 35 = 176.5 um before halos, which is wider than its own 175 um outline.
+
+The data block uses the same two columns, so the strips and the channel run the full height. Down the block, the height is taken by the north band and two stacked macros in each block:
+
+- North band: 42 um of small macros against the north edge, and 4.32 um (two halos) down to the tag block, 46.3 um in all.
+- Tag block: 2 x 46.8 = 93.6 um.
+- Data block, against the south edge: 2 x 46.8 = 93.6 um.
+- Corridor: 261.7 - 46.3 - 93.6 - 93.6 = 28.2 um from macro edge to macro edge.
+
+Each macro is snapped to the 0.27 um row grid, which costs up to a row at each step. At the estimate the floorplan script gives a corridor of 27.5 um, of which 23.1 um is placeable after the halos.
+
+The corridor carries H2D data to TXDAT and the channel headers and must be at least 20 um. The macro stack needs about 234 um without it, so the core must be at least about 254 um high. At 1.5 to 1 and 46% that holds about 19,800 um2 of macros and cells. If the first synthesis gives less than about 6,300 um2 of cells, the outline from 46% leaves a corridor under 20 um and the floorplan script stops. In that case we keep the height and accept a utilization below 46%.
+
+Macro placement, orientation, pin order and the power grid are derived in the floorplan note (Anole-CXB floorplan).
+
+The clock enters at the middle of the north edge. SRAM clock pins are on the same tree as the registers, and clock wires are estimated on M5.
+
+Power grid
+~~~~~~~~~~
+
+Routing uses M2 to M7. The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the bump feed points. The 256-bit buses and the channel headers cross west to east on M4 and M6, so the grid may take at most about 20% of the M6 tracks and 35% of the M7 tracks. The strap widths and counts that meet this are derived in the floorplan note.
+
+Static IR drop must stay within 3% of each rail with each SRAM taken as 5 mW spread over its footprint. The block is flat, so the whole 3% belongs to this level. At the typical corner (0.7 V), where the drop is judged, that is 21 mV on VDD and 21 mV on VSS. The eleven macros draw 55 mW, about 79 mA. A 64x256 macro spreads 5 mW over 1,556 um2 (3.2 uW/um2), but a 256x32 macro spreads it over 351 um2 (14.2 uW/um2), so the north band carries the densest load. The cell power comes from the activity of the ``workload`` run and is not yet known.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - core clock ``clk``
+     - 1.0 GHz at SS, 0.63 V, 100 C with OCV, hold also at FF
+   * - clock uncertainty
+     - 30 ps setup, 8 ps hold
+   * - ``axi_clk``
+     - 500 MHz, divided from and synchronous to ``clk``
+   * - scan shift
+     - 100 MHz
+   * - input and output delay
+     - CHI 400 ps, CXL 500 ps, AXI4-Lite 900 ps (of ``axi_clk``)
+   * - port drive and load
+     - ``BUFx2_ASAP7_75t_L``, 5 fF
+   * - request latency (RXREQ to D2H request)
+     - at most 6 cycles (design 5)
+   * - snoop latency (H2D request to TXSNP)
+     - at most 6 cycles (design 5)
+   * - requests and snoops accepted
+     - at least 1.0 a cycle each
+   * - D2H and H2D data
+     - at least 32 GB/s each
+   * - reads alone, 1 us host round trip
+     - at least 32 GB/s
+   * - cell count
+     - at most 100,000 (planned 50,000)
+   * - SLVT share
+     - at most 28% of instances, LVT unrestricted
+   * - static IR drop
+     - at most 3% per rail, each SRAM at 5 mW
+   * - layers
+     - no shape or via above M7
+   * - outline
+     - height 1.5 x width, 46% starting utilization
