@@ -1,0 +1,102 @@
+// CXL.cache H2D request, response and data input skid buffers.
+module cxb_cxl_rx (
+  input  logic         clk,
+  input  logic         reset_in,
+  input  logic         core_ready,
+  input  logic         scan_en,
+
+  // PORT SIDE
+  input  logic         cxl_h2d_req_valid,
+  output logic         cxl_h2d_req_ready,
+  input  logic [2:0]   cxl_h2d_req_opcode,
+  input  logic [45:0]  cxl_h2d_req_address,
+  input  logic [11:0]  cxl_h2d_req_uqid,
+  input  logic         cxl_h2d_rsp_valid,
+  output logic         cxl_h2d_rsp_ready,
+  input  logic [3:0]   cxl_h2d_rsp_opcode,
+  input  logic [11:0]  cxl_h2d_rsp_rspdata,
+  input  logic [11:0]  cxl_h2d_rsp_cqid,
+  input  logic         cxl_h2d_data_valid,
+  output logic         cxl_h2d_data_ready,
+  input  logic [11:0]  cxl_h2d_data_cqid,
+  input  logic         cxl_h2d_data_chunk,
+  input  logic         cxl_h2d_data_goerr,
+  input  logic         cxl_h2d_data_poison,
+  input  logic [255:0] cxl_h2d_data_data,
+
+  // CORE SIDE
+  output logic         h2d_req_valid,
+  input  logic         h2d_req_ready,
+  output logic [2:0]   h2d_req_opcode,
+  output logic [45:0]  h2d_req_address,
+  output logic [11:0]  h2d_req_uqid,
+  output logic         h2d_rsp_valid,
+  input  logic         h2d_rsp_ready,
+  output logic [3:0]   h2d_rsp_opcode,
+  output logic [11:0]  h2d_rsp_rspdata,
+  output logic [11:0]  h2d_rsp_cqid,
+  output logic         h2d_data_valid,
+  input  logic         h2d_data_ready,
+  output logic [11:0]  h2d_data_cqid,
+  output logic         h2d_data_chunk,
+  output logic         h2d_data_goerr,
+  output logic         h2d_data_poison,
+  output logic [255:0] h2d_data_data
+);
+
+  // RESET
+  logic reset;
+  logic in_reset;
+
+  always_ff @(posedge clk) begin
+    reset <= reset_in;
+  end
+
+  assign in_reset = reset || !core_ready;
+
+  // H2D REQUEST
+  cxb_skid_buffer #(
+    .WIDTH (61)
+  ) u_req_skid (
+    .clk       (clk),
+    .clear     (in_reset),
+    .scan_en   (scan_en),
+    .in_valid  (cxl_h2d_req_valid),
+    .in_ready  (cxl_h2d_req_ready),
+    .in_data   ({cxl_h2d_req_opcode, cxl_h2d_req_address, cxl_h2d_req_uqid}),
+    .out_valid (h2d_req_valid),
+    .out_ready (h2d_req_ready),
+    .out_data  ({h2d_req_opcode, h2d_req_address, h2d_req_uqid})
+  );
+
+  // H2D RESPONSE
+  cxb_skid_buffer #(
+    .WIDTH (28)
+  ) u_rsp_skid (
+    .clk       (clk),
+    .clear     (in_reset),
+    .scan_en   (scan_en),
+    .in_valid  (cxl_h2d_rsp_valid),
+    .in_ready  (cxl_h2d_rsp_ready),
+    .in_data   ({cxl_h2d_rsp_opcode, cxl_h2d_rsp_rspdata, cxl_h2d_rsp_cqid}),
+    .out_valid (h2d_rsp_valid),
+    .out_ready (h2d_rsp_ready),
+    .out_data  ({h2d_rsp_opcode, h2d_rsp_rspdata, h2d_rsp_cqid})
+  );
+
+  // H2D DATA
+  cxb_skid_buffer #(
+    .WIDTH (271)
+  ) u_data_skid (
+    .clk       (clk),
+    .clear     (in_reset),
+    .scan_en   (scan_en),
+    .in_valid  (cxl_h2d_data_valid),
+    .in_ready  (cxl_h2d_data_ready),
+    .in_data   ({cxl_h2d_data_cqid, cxl_h2d_data_chunk, cxl_h2d_data_goerr, cxl_h2d_data_poison, cxl_h2d_data_data}),
+    .out_valid (h2d_data_valid),
+    .out_ready (h2d_data_ready),
+    .out_data  ({h2d_data_cqid, h2d_data_chunk, h2d_data_goerr, h2d_data_poison, h2d_data_data})
+  );
+
+endmodule
