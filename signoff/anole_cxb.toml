@@ -1,0 +1,43 @@
+include = "signoff/anole_cxb.limits.toml"
+design = "design.json"
+patience = 4
+
+# axi_clk is divided from the source of clk and timed together with it.
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/anole_cxb/1_synth.v"
+odb = "build/anole_cxb/6_final.odb"
+gds = "build/anole_cxb/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/anole_cxb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/anole_cxb_shift.sdc"]
+
+# SEVEN-LAYER PLATFORM
+# Derived at build time from the installed kit by flow/setup, which removes M8, M9 and their vias.
+[platform]
+lef = ["build/platform/asap7_tech_7m.lef",
+       "build/platform/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low"
