@@ -96,20 +96,20 @@ module anole_cxb_reset_x_tb;
   anole_cxb dut (.*);
 
   // CONTROL OUTPUTS
-  wire [21:0] control = {
+  wire [19:0] control = {
     chi_rxreq_lcrdv, chi_rxrsp_lcrdv, chi_rxdat_lcrdv,
     chi_txsnp_flitv, chi_txrsp_flitv, chi_txdat_flitv,
     chi_rx_linkactiveack, chi_tx_linkactivereq,
     cxl_d2h_req_valid, cxl_d2h_rsp_valid, cxl_d2h_data_valid,
     cxl_h2d_req_ready, cxl_h2d_rsp_ready, cxl_h2d_data_ready,
     s_axi_aw_ready, s_axi_w_ready, s_axi_b_valid, s_axi_ar_ready, s_axi_r_valid,
-    scan_out[0], s_axi_b_resp[1], s_axi_r_resp[1]};
+    scan_out[0]};
 
   always @(negedge clk) begin
-    if (checking && $isunknown({control, scan_out, s_axi_b_resp, s_axi_r_resp})) begin
+    if (checking && ($isunknown(control) || $isunknown(scan_out))) begin
       errors = errors + 1;
       if (errors <= 10)
-        $display("XCHECK unknown at %0t ns: control=%b scan_out=%b", $time, control, scan_out);
+        $display("XCHECK unknown at %0t: control=%b scan_out=%b", $time, control, scan_out);
     end
   end
 

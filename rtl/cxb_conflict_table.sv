@@ -1,0 +1,539 @@
+// Conflict table: two banked tag copies, entry state flops, row and context write queues.
+module cxb_conflict_table
+  import cxb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset_in,
+  input  logic         scan_en,
+  input  logic [3:0]   write_age,
+
+  // request copy lookup
+  input  logic         req_read_valid,
+  input  set_t         req_read_set,
+  output tag_t [3:0]   req_row,
+  output logic [1:0]   req_steal,
+
+  // snoop copy lookup
+  input  logic         snp_read_valid,
+  input  set_t         snp_read_set,
+  output tag_t [3:0]   snp_row,
+  output logic [1:0]   snp_steal,
+
+  // row writes
+  input  logic         row_push_valid,
+  input  set_t         row_push_set,
+  input  tag_t [3:0]   row_push_row,
+  input  logic         row_push_snoop,
+  input  logic [5:0]   row_push_window,
+  output logic [2:0]   row_free0,
+  output logic [2:0]   row_free1,
+  output logic [1:0]   req_done_valid,
+  output logic [11:0]  req_done_index,
+  output logic [1:0]   snp_done_valid,
+  output logic [11:0]  snp_done_index,
+
+  // entry state reads
+  input  set_t         req_state_set,
+  output state_t [3:0] req_state_ways,
+  input  set_t         snp_state_set,
+  output state_t [3:0] snp_state_ways,
+  input  entry_t       hold_state_entry,
+  output state_t       hold_state,
+  input  entry_t       go_state_entry,
+  output state_t       go_state,
+  input  entry_t       data_state_entry,
+  output state_t       data_state,
+  input  entry_t       ack_state_entry,
+  output state_t       ack_state,
+  input  entry_t       work_state_entry,
+  output state_t       work_state,
+  output logic [ENTRIES-1:0] respond_pending,
+
+  // entry state writes
+  input  logic         alloc_valid,
+  input  entry_t       alloc_entry,
+  input  state_t       alloc_state,
+  input  logic         go_write_valid,
+  input  entry_t       go_write_entry,
+  input  state_t       go_write_state,
+  input  logic         data_write_valid,
+  input  entry_t       data_write_entry,
+  input  state_t       data_write_state,
+  input  logic         retire_valid,
+  input  entry_t       retire_entry,
+
+  // context
+  input  logic         ctx_write_valid,
+  input  entry_t       ctx_write_entry,
+  input  context_t     ctx_write_data,
+  input  logic         ctx_read_valid,
+  input  entry_t       ctx_read_entry,
+  output logic         ctx_read_ready,
+  output context_t     ctx_read_data,
+  output logic         count_ctx_stall
+);
+
+  logic reset;
+
+  always_ff @(posedge clk) reset <= reset_in;
+
+  logic [3:0] age_limit;
+
+  assign age_limit = (write_age == 4'd0) ? 4'd1 : write_age;
+
+  // ROW WRITE QUEUES
+  // One queue a bank holds the composed rows for both copies. Each copy has
+  // its own pointer, so a set is written in allocation order in each copy.
+  logic [1:0]   req_write;
+  logic [1:0]   snp_write;
+  logic [5:0]   req_write_addr [2];
+  logic [5:0]   snp_write_addr [2];
+  tag_t [3:0]   req_write_row [2];
+  tag_t [3:0]   snp_write_row [2];
+  logic [5:0]   req_write_window [2];
+  logic [5:0]   snp_write_window [2];
+  logic [2:0]   row_free [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_row_queue
+    logic [3:0] queue_valid;
+    logic [3:0] queue_req_pending;
+    logic [3:0] queue_snp_pending;
+    logic [3:0] queue_snp_needed;
+    logic [3:0] queue_age [4];
+    logic [5:0] queue_addr [4];
+    tag_t [3:0] queue_row [4];
+    logic [5:0] queue_window [4];
+    logic [1:0] tail;
+    logic [1:0] req_pointer;
+    logic [1:0] snp_pointer;
+    logic [1:0] head;
+    logic       push_here;
+    logic       req_bank_read;
+    logic       snp_bank_read;
+    logic       req_ready_write;
+    logic       snp_ready_write;
+    logic       snp_skip;
+    logic       req_old;
+    logic       snp_old;
+    logic       release_head;
+    logic       state_clk;
+    logic       steal_req;
+    logic       steal_snp;
+    logic       req_steal_q;
+    logic       snp_steal_q;
+
+    assign push_here = row_push_valid && row_push_set[0] == 1'(b);
+    assign req_bank_read = req_read_valid && req_read_set[0] == 1'(b);
+    assign snp_bank_read = snp_read_valid && snp_read_set[0] == 1'(b);
+
+    assign req_ready_write = queue_valid[req_pointer] && queue_req_pending[req_pointer];
+    assign snp_ready_write = queue_valid[snp_pointer] && queue_snp_pending[snp_pointer] && queue_snp_needed[snp_pointer];
+    assign snp_skip = queue_valid[snp_pointer] && queue_snp_pending[snp_pointer] && !queue_snp_needed[snp_pointer];
+
+    assign req_write[b] = req_ready_write && !req_bank_read;
+    assign snp_write[b] = snp_ready_write && !snp_bank_read;
+    assign req_write_addr[b] = queue_addr[req_pointer];
+    assign snp_write_addr[b] = queue_addr[snp_pointer];
+    assign req_write_row[b] = queue_row[req_pointer];
+    assign snp_write_row[b] = queue_row[snp_pointer];
+    assign req_write_window[b] = queue_window[req_pointer];
+    assign snp_write_window[b] = queue_window[snp_pointer];
+
+    assign req_old = req_ready_write && queue_age[req_pointer] >= age_limit;
+    assign snp_old = snp_ready_write && queue_age[snp_pointer] >= age_limit;
+    assign release_head = queue_valid[head] && !queue_req_pending[head] && !queue_snp_pending[head];
+
+    always_comb begin
+      row_free[b] = 3'd4;
+      for (int i = 0; i < 4; i++) begin
+        row_free[b] = row_free[b] - 3'(queue_valid[i]);
+      end
+    end
+
+    // entry data
+    for (genvar i = 0; i < 4; i++) begin : g_entry
+      logic load;
+      logic data_clk;
+
+      assign load = push_here && tail == 2'(i);
+
+      cxb_clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+      );
+
+      logic [5:0] addr_q;
+      tag_t [3:0] row_q;
+      logic [5:0] window_q;
+      logic       snp_needed_q;
+
+      always_ff @(posedge data_clk) begin
+        addr_q <= row_push_set[6:1];
+        row_q <= row_push_row;
+        window_q <= row_push_window;
+        snp_needed_q <= row_push_snoop;
+      end
+
+      assign queue_addr[i] = addr_q;
+      assign queue_row[i] = row_q;
+      assign queue_window[i] = window_q;
+      assign queue_snp_needed[i] = snp_needed_q;
+    end
+
+    cxb_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (reset || push_here || queue_valid != 4'd0 || req_steal_q || snp_steal_q),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    // A write that has waited age_limit cycles takes its bank in the next
+    // cycle, and the lookup of that bank stalls at stage 1.
+    assign steal_req = req_old && !req_write[b];
+    assign steal_snp = snp_old && !snp_write[b];
+
+    assign req_steal[b] = req_steal_q;
+    assign snp_steal[b] = snp_steal_q;
+
+    always_ff @(posedge state_clk) begin
+      if (reset) begin
+        queue_valid <= '0;
+        queue_req_pending <= '0;
+        queue_snp_pending <= '0;
+        tail <= '0;
+        req_pointer <= '0;
+        snp_pointer <= '0;
+        head <= '0;
+        req_steal_q <= 1'b0;
+        snp_steal_q <= 1'b0;
+      end else begin
+        req_steal_q <= steal_req;
+        snp_steal_q <= steal_snp;
+        for (int i = 0; i < 4; i++) begin
+          if (queue_valid[i] && queue_age[i] != 4'd15) begin
+            queue_age[i] <= queue_age[i] + 4'd1;
+          end
+        end
+        if (req_write[b]) begin
+          queue_req_pending[req_pointer] <= 1'b0;
+          req_pointer <= req_pointer + 2'd1;
+        end
+        if (snp_write[b] || snp_skip) begin
+          queue_snp_pending[snp_pointer] <= 1'b0;
+          snp_pointer <= snp_pointer + 2'd1;
+        end
+        if (release_head) begin
+          queue_valid[head] <= 1'b0;
+          head <= head + 2'd1;
+        end
+        if (push_here) begin
+          queue_valid[tail] <= 1'b1;
+          queue_req_pending[tail] <= 1'b1;
+          queue_snp_pending[tail] <= 1'b1;
+          queue_age[tail] <= 4'd0;
+          tail <= tail + 2'd1;
+        end
+      end
+    end
+  end
+
+  assign row_free0 = row_free[0];
+  assign row_free1 = row_free[1];
+
+  // TAG SRAMS
+  logic req_bank_selected;
+  logic snp_bank_selected;
+  logic [255:0] req_rdata [2];
+  logic [255:0] snp_rdata [2];
+
+  function automatic logic [255:0] pack_row(tag_t [3:0] row);
+    logic [255:0] packed_row;
+    packed_row = '0;
+    for (int w = 0; w < 4; w++) begin
+      packed_row[64*w +: 39] = row[w];
+    end
+    return packed_row;
+  endfunction
+
+  function automatic tag_t [3:0] unpack_row(logic [255:0] packed_row);
+    tag_t [3:0] row;
+    for (int w = 0; w < 4; w++) begin
+      row[w] = packed_row[64*w +: 39];
+    end
+    return row;
+  endfunction
+
+  cxb_sram_64x256 u_tagq0 (
+    .clk   (clk),
+    .ce    ((req_read_valid && !req_read_set[0]) || req_write[0]),
+    .we    (!(req_read_valid && !req_read_set[0])),
+    .addr  ((req_read_valid && !req_read_set[0]) ? req_read_set[6:1] : req_write_addr[0]),
+    .wdata (pack_row(req_write_row[0])),
+    .rdata (req_rdata[0])
+  );
+
+  cxb_sram_64x256 u_tagq1 (
+    .clk   (clk),
+    .ce    ((req_read_valid && req_read_set[0]) || req_write[1]),
+    .we    (!(req_read_valid && req_read_set[0])),
+    .addr  ((req_read_valid && req_read_set[0]) ? req_read_set[6:1] : req_write_addr[1]),
+    .wdata (pack_row(req_write_row[1])),
+    .rdata (req_rdata[1])
+  );
+
+  cxb_sram_64x256 u_tags0 (
+    .clk   (clk),
+    .ce    ((snp_read_valid && !snp_read_set[0]) || snp_write[0]),
+    .we    (!(snp_read_valid && !snp_read_set[0])),
+    .addr  ((snp_read_valid && !snp_read_set[0]) ? snp_read_set[6:1] : snp_write_addr[0]),
+    .wdata (pack_row(snp_write_row[0])),
+    .rdata (snp_rdata[0])
+  );
+
+  cxb_sram_64x256 u_tags1 (
+    .clk   (clk),
+    .ce    ((snp_read_valid && snp_read_set[0]) || snp_write[1]),
+    .we    (!(snp_read_valid && snp_read_set[0])),
+    .addr  ((snp_read_valid && snp_read_set[0]) ? snp_read_set[6:1] : snp_write_addr[1]),
+    .wdata (pack_row(snp_write_row[1])),
+    .rdata (snp_rdata[1])
+  );
+
+  always_ff @(posedge clk) begin
+    req_bank_selected <= req_read_set[0];
+    snp_bank_selected <= snp_read_set[0];
+  end
+
+  assign req_row = unpack_row(req_bank_selected ? req_rdata[1] : req_rdata[0]);
+  assign snp_row = unpack_row(snp_bank_selected ? snp_rdata[1] : snp_rdata[0]);
+
+  // WRITE DONE TO WINDOW
+  assign req_done_valid = req_write;
+  assign req_done_index = {req_write_window[1], req_write_window[0]};
+  assign snp_done_valid = snp_write;
+  assign snp_done_index = {snp_write_window[1], snp_write_window[0]};
+
+  // ENTRY STATE FLOPS
+  state_t entry_state [ENTRIES];
+
+  for (genvar s = 0; s < SETS; s++) begin : g_state_set
+    logic set_enable;
+    logic set_clk;
+
+    assign set_enable = reset
+                     || (alloc_valid && alloc_entry[8:2] == 7'(s))
+                     || (go_write_valid && go_write_entry[8:2] == 7'(s))
+                     || (data_write_valid && data_write_entry[8:2] == 7'(s))
+                     || (retire_valid && retire_entry[8:2] == 7'(s));
+
+    cxb_clock_gate u_set_gate (
+      .clk         (clk),
+      .enable      (set_enable),
+      .test_enable (scan_en),
+      .gated_clk   (set_clk)
+    );
+
+    for (genvar w = 0; w < WAYS; w++) begin : g_way
+      localparam entry_t Index = entry_t'(4 * s + w);
+
+      state_t state_q;
+
+      always_ff @(posedge set_clk) begin
+        if (reset) begin
+          state_q <= ST_FREE;
+        end else if (retire_valid && retire_entry == Index) begin
+          state_q <= ST_FREE;
+        end else if (go_write_valid && go_write_entry == Index) begin
+          state_q <= go_write_state;
+        end else if (data_write_valid && data_write_entry == Index) begin
+          state_q <= data_write_state;
+        end else if (alloc_valid && alloc_entry == Index) begin
+          state_q <= alloc_state;
+        end
+      end
+
+      assign entry_state[Index] = state_q;
+      assign respond_pending[Index] = state_q == ST_OT_RESPOND || state_q == ST_OT_RESPOND_ERR;
+    end
+  end
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_set_read
+    assign req_state_ways[w] = entry_state[{req_state_set, 2'(w)}];
+    assign snp_state_ways[w] = entry_state[{snp_state_set, 2'(w)}];
+  end
+
+  assign hold_state = entry_state[hold_state_entry];
+  assign go_state = entry_state[go_state_entry];
+  assign data_state = entry_state[data_state_entry];
+  assign ack_state = entry_state[ack_state_entry];
+  assign work_state = entry_state[work_state_entry];
+
+  // CONTEXT WRITE QUEUE
+  // Reads have the bank first. The head write forces its bank once two
+  // writes wait or the head has waited three cycles, so a queued context
+  // is always written long before its entry could be allocated again.
+  logic [3:0]   ctx_valid;
+  entry_t       ctx_entry [4];
+  context_t     ctx_data [4];
+  logic [1:0]   ctx_age;
+  logic [1:0]   ctx_head;
+  logic [1:0]   ctx_tail;
+  logic [2:0]   ctx_count;
+  logic         ctx_force;
+  logic         ctx_head_write;
+  logic         ctx_direct_write;
+  logic         ctx_push;
+  logic         ctx_read_fire;
+  logic         ctx_queue_clk;
+  logic [31:0]  ctx_rdata [2];
+  logic         ctx_bank_read [2];
+  logic         ctx_bank_write [2];
+  logic [7:0]   ctx_bank_addr [2];
+  logic [31:0]  ctx_bank_wdata [2];
+  logic         forward_hit;
+  context_t     forward_data;
+  logic         forward_valid_q;
+  context_t     forward_data_q;
+  logic         ctx_bank_q;
+
+  assign ctx_force = ctx_valid[ctx_head] && (ctx_count >= 3'd2 || ctx_age == 2'd3);
+  assign ctx_read_ready = !(ctx_force && ctx_entry[ctx_head][0] == ctx_read_entry[0]);
+  assign ctx_read_fire = ctx_read_valid && ctx_read_ready;
+  assign ctx_head_write = ctx_valid[ctx_head] && !(ctx_read_fire && ctx_entry[ctx_head][0] == ctx_read_entry[0]);
+  assign ctx_direct_write = ctx_write_valid && ctx_count == 3'd0 && !(ctx_read_fire && ctx_write_entry[0] == ctx_read_entry[0]);
+  assign ctx_push = ctx_write_valid && !ctx_direct_write;
+
+  always_comb begin
+    ctx_count = '0;
+    for (int i = 0; i < 4; i++) begin
+      ctx_count = ctx_count + 3'(ctx_valid[i]);
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_ctx_entry
+    logic load;
+    logic data_clk;
+
+    assign load = ctx_push && ctx_tail == 2'(i);
+
+    cxb_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    entry_t   entry_q;
+    context_t data_q;
+
+    always_ff @(posedge data_clk) begin
+      entry_q <= ctx_write_entry;
+      data_q <= ctx_write_data;
+    end
+
+    assign ctx_entry[i] = entry_q;
+    assign ctx_data[i] = data_q;
+  end
+
+  cxb_clock_gate u_ctx_queue_gate (
+    .clk         (clk),
+    .enable      (reset || ctx_write_valid || ctx_valid != 4'd0),
+    .test_enable (scan_en),
+    .gated_clk   (ctx_queue_clk)
+  );
+
+  always_ff @(posedge ctx_queue_clk) begin
+    if (reset) begin
+      ctx_valid <= '0;
+      ctx_head <= '0;
+      ctx_tail <= '0;
+      ctx_age <= '0;
+    end else begin
+      if (ctx_head_write) begin
+        ctx_valid[ctx_head] <= 1'b0;
+        ctx_head <= ctx_head + 2'd1;
+        ctx_age <= '0;
+      end else if (ctx_valid[ctx_head] && ctx_age != 2'd3) begin
+        ctx_age <= ctx_age + 2'd1;
+      end
+      if (ctx_push) begin
+        ctx_valid[ctx_tail] <= 1'b1;
+        ctx_tail <= ctx_tail + 2'd1;
+      end
+    end
+  end
+
+  assign count_ctx_stall = ctx_push || (ctx_count > 3'd1) || (ctx_count == 3'd1 && !ctx_head_write);
+
+  // context banks
+  for (genvar b = 0; b < 2; b++) begin : g_ctx_bank
+    logic read_here;
+    logic head_here;
+    logic direct_here;
+
+    assign read_here = ctx_read_fire && ctx_read_entry[0] == 1'(b);
+    assign head_here = ctx_head_write && ctx_entry[ctx_head][0] == 1'(b);
+    assign direct_here = ctx_direct_write && ctx_write_entry[0] == 1'(b);
+
+    assign ctx_bank_read[b] = read_here;
+    assign ctx_bank_write[b] = head_here || direct_here;
+    assign ctx_bank_addr[b] = read_here ? {ctx_read_entry[8:2], ctx_read_entry[1]}
+                            : head_here ? {ctx_entry[ctx_head][8:2], ctx_entry[ctx_head][1]}
+                            : {ctx_write_entry[8:2], ctx_write_entry[1]};
+    assign ctx_bank_wdata[b] = head_here ? ctx_data[ctx_head] : ctx_write_data;
+  end
+
+  cxb_sram_256x32 u_ctx0 (
+    .clk   (clk),
+    .ce    (ctx_bank_read[0] || ctx_bank_write[0]),
+    .we    (!ctx_bank_read[0]),
+    .addr  (ctx_bank_addr[0]),
+    .wdata (ctx_bank_wdata[0]),
+    .rdata (ctx_rdata[0])
+  );
+
+  cxb_sram_256x32 u_ctx1 (
+    .clk   (clk),
+    .ce    (ctx_bank_read[1] || ctx_bank_write[1]),
+    .we    (!ctx_bank_read[1]),
+    .addr  (ctx_bank_addr[1]),
+    .wdata (ctx_bank_wdata[1]),
+    .rdata (ctx_rdata[1])
+  );
+
+  // read forwarding from queued and same-cycle writes
+  always_comb begin
+    forward_hit = 1'b0;
+    forward_data = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (ctx_valid[i] && ctx_entry[i] == ctx_read_entry) begin
+        forward_hit = 1'b1;
+        forward_data = ctx_data[i];
+      end
+    end
+    if (ctx_write_valid && ctx_write_entry == ctx_read_entry) begin
+      forward_hit = 1'b1;
+      forward_data = ctx_write_data;
+    end
+  end
+
+  logic forward_clk;
+
+  cxb_clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (ctx_read_fire),
+    .test_enable (scan_en),
+    .gated_clk   (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    forward_valid_q <= forward_hit;
+    forward_data_q <= forward_data;
+    ctx_bank_q <= ctx_read_entry[0];
+  end
+
+  assign ctx_read_data = forward_valid_q ? forward_data_q : context_t'(ctx_rdata[ctx_bank_q]);
+
+endmodule

@@ -1,0 +1,457 @@
+// Data buffer: 128 two-beat slots in four banks, slot records, RXDAT writes and D2H data reads.
+module cxb_data_buffer
+  import cxb_pkg::*;
+(
+  input  logic          clk,
+  input  logic          reset_in,
+  input  logic          scan_en,
+
+  // RXDAT from cxb_chi_rx
+  input  logic          dat_valid,
+  output logic          dat_ready,
+  input  logic [308:0]  dat_flit,
+
+  // snoop tracker read for SnpRespData
+  output logic [4:0]    dat_info_index,
+  input  logic          dat_info_current,
+  input  logic [11:0]   dat_info_uqid,
+  input  slot_t         dat_info_slot,
+
+  // snoop answers carried on RXDAT, to cxb_resp_engine
+  output logic          snoop_data_valid,
+  input  logic          snoop_data_ready,
+  output logic [2:0]    snoop_data_resp,
+  output logic          snoop_data_current,
+  output logic [11:0]   snoop_data_uqid,
+  output logic          snoop_done_valid,
+  input  logic          snoop_done_ready,
+  output logic [4:0]    snoop_done_tracker,
+
+  // slot for snoops
+  output logic          snp_slot_valid,
+  output slot_t         snp_slot_index,
+  input  logic          snp_slot_take,
+  input  logic [11:0]   snp_slot_uqid,
+
+  // slot for writebacks and read DBIDs
+  output logic          rsp_slot_valid,
+  output slot_t         rsp_slot_index,
+  output logic          rsp_slot_plenty,
+  input  logic          rsp_slot_take,
+  input  logic          rsp_slot_pull,
+  input  logic [11:0]   rsp_slot_uqid,
+  input  entry_t        rsp_slot_entry,
+
+  // slot record access from cxb_resp_engine
+  input  slot_t         ack_slot,
+  output slot_state_t   ack_slot_state,
+  output entry_t        ack_slot_entry,
+  output logic [SLOTS-1:0] pull_pending,
+  input  slot_t         pull_slot,
+  output entry_t        pull_entry,
+  input  logic [1:0]    mark_valid,
+  input  slot_t [1:0]   mark_slot,
+  input  slot_state_t [1:0] mark_state,
+  input  logic [1:0]    free_valid,
+  input  slot_t [1:0]   free_slot,
+
+  // writeback finished
+  output logic          wb_retire_valid,
+  output entry_t        wb_retire_entry,
+
+  // D2H data to cxb_cxl_tx
+  output logic          d2h_data_valid,
+  input  logic          d2h_data_ready,
+  output logic [11:0]   d2h_data_uqid,
+  output logic          d2h_data_chunk,
+  output logic          d2h_data_bogus,
+  output logic          d2h_data_poison,
+  output logic [255:0]  d2h_data_data
+);
+
+  logic reset;
+
+  always_ff @(posedge clk) reset <= reset_in;
+
+  // SLOT RECORDS
+  slot_state_t      slot_state [SLOTS];
+  logic [SLOTS-1:0] slot_free;
+  logic [SLOTS-1:0] slot_send;
+  logic [1:0]       slot_beats [SLOTS];
+  logic [1:0]       slot_poison [SLOTS];
+  logic [SLOTS-1:0] slot_bogus;
+  logic [11:0]      slot_uqid [SLOTS];
+  entry_t           slot_owner [SLOTS];
+
+  // RXDAT DECODE
+  /* verilator lint_off UNUSEDSIGNAL */
+  chi_dat_flit_t in_flit;        // routing uses TxnID, the rest of the header is not needed
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic          in_copy_back;
+  logic          in_snoop_data;
+  logic          in_beat;
+  slot_t         in_slot;
+  logic [1:0]    in_bank;
+  logic          in_expected;
+  logic          in_first;
+  logic          in_last;
+  logic          bank_free;
+  logic          events_ok;
+  logic          in_write;
+  logic [3:0]    read_bank;
+
+  assign in_flit = chi_dat_flit_t'(dat_flit);
+  assign in_copy_back = in_flit.opcode == DAT_COPY_BACK_WR;
+  assign in_snoop_data = in_flit.opcode == DAT_SNP_RESP_DATA;
+  assign in_beat = in_flit.data_id[1];
+  assign dat_info_index = in_flit.txn_id[4:0];
+  assign in_slot = in_snoop_data ? dat_info_slot : in_flit.txn_id[6:0];
+  assign in_bank = {in_slot[0], in_beat};
+  assign in_expected = (in_copy_back && slot_state[in_slot] == SLOT_WB_WAIT_DATA && !slot_beats[in_slot][in_beat])
+                    || (in_snoop_data && slot_state[in_slot] == SLOT_SNOOP && !slot_beats[in_slot][in_beat]);
+  assign in_first = slot_beats[in_slot] == 2'b00;
+  assign in_last = slot_beats[in_slot][!in_beat];
+
+  // The D2H read has its bank first, so the beat waits in the RXDAT queue.
+  assign bank_free = !read_bank[in_bank];
+  assign events_ok = !in_snoop_data
+                  || ((!in_first || snoop_data_ready) && (!in_last || snoop_done_ready));
+  assign dat_ready = dat_valid && (!in_expected || (bank_free && events_ok));
+  assign in_write = dat_valid && in_expected && bank_free && events_ok;
+
+  assign snoop_data_valid = dat_valid && in_snoop_data && in_expected && in_first && bank_free;
+  assign snoop_data_resp = in_flit.resp;
+  assign snoop_data_current = dat_info_current;
+  assign snoop_data_uqid = dat_info_uqid;
+  assign snoop_done_valid = dat_valid && in_snoop_data && in_expected && in_last && bank_free;
+  assign snoop_done_tracker = in_flit.txn_id[4:0];
+
+  // SLOT ALLOCATION
+  // Snoops take the lowest free slot and the response engine the highest,
+  // each held a cycle ahead in a flop.
+  logic [SLOTS-1:0] slot_available;
+  logic             snp_pick_found;
+  slot_t            snp_pick;
+  logic             rsp_pick_found;
+  slot_t            rsp_pick;
+  logic [7:0]       free_count;
+
+  always_comb begin
+    slot_available = slot_free;
+    if (snp_slot_valid) begin
+      slot_available[snp_slot_index] = 1'b0;
+    end
+    if (rsp_slot_valid) begin
+      slot_available[rsp_slot_index] = 1'b0;
+    end
+    snp_pick_found = 1'b0;
+    snp_pick = '0;
+    rsp_pick_found = 1'b0;
+    rsp_pick = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (slot_available[i]) begin
+        snp_pick_found = 1'b1;
+        snp_pick = 7'(i);
+      end
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      if (slot_available[i]) begin
+        rsp_pick_found = 1'b1;
+        rsp_pick = 7'(i);
+      end
+    end
+    free_count = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      free_count = free_count + 8'(slot_free[i]);
+    end
+  end
+
+  logic snp_refill;
+  logic rsp_refill;
+
+  assign snp_refill = !snp_slot_valid || snp_slot_take;
+  assign rsp_refill = !rsp_slot_valid || rsp_slot_take;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      snp_slot_valid <= 1'b0;
+      rsp_slot_valid <= 1'b0;
+      snp_slot_index <= '0;
+      rsp_slot_index <= '0;
+    end else begin
+      if (snp_refill) begin
+        snp_slot_valid <= snp_pick_found;
+        snp_slot_index <= snp_pick;
+      end
+      if (rsp_refill) begin
+        rsp_slot_valid <= rsp_pick_found && !(snp_refill && snp_pick == rsp_pick);
+        rsp_slot_index <= rsp_pick;
+      end
+    end
+  end
+
+  // Reads take a DBID only while 16 slots stay free for GO_WritePull.
+  assign rsp_slot_plenty = free_count > 8'd16;
+
+  // D2H READ SCHEDULER
+  logic       send_active;
+  slot_t      send_slot;
+  logic       send_beat;
+  logic       send_found;
+  slot_t      send_pick;
+  logic       read_issue;
+  logic       read_last_q;
+  logic       read_beat_q;
+  logic [1:0] read_bank_q;
+  logic [11:0] read_uqid_q;
+  logic       read_bogus_q;
+  logic       read_poison_q;
+  logic [1:0] fifo_count;
+  logic       fifo_pop;
+  logic       send_done;
+
+  always_comb begin
+    send_found = 1'b0;
+    send_pick = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (slot_send[i]) begin
+        send_found = 1'b1;
+        send_pick = 7'(i);
+      end
+    end
+  end
+
+  assign fifo_pop = d2h_data_valid && d2h_data_ready;
+  assign read_issue = send_active && (2'(fifo_count) + 2'(read_last_q) - 2'(fifo_pop)) < 2'd2;
+  assign send_done = read_issue && send_beat;
+
+  always_comb begin
+    read_bank = '0;
+    if (read_issue) begin
+      read_bank[{send_slot[0], send_beat}] = 1'b1;
+    end
+  end
+
+  logic scheduler_clk;
+
+  cxb_clock_gate u_scheduler_gate (
+    .clk         (clk),
+    .enable      (reset || send_active || send_found || read_last_q || wb_retire_valid),
+    .test_enable (scan_en),
+    .gated_clk   (scheduler_clk)
+  );
+
+  always_ff @(posedge scheduler_clk) begin
+    if (reset) begin
+      send_active <= 1'b0;
+      send_beat <= 1'b0;
+      read_last_q <= 1'b0;
+      wb_retire_valid <= 1'b0;
+    end else begin
+      read_last_q <= read_issue;
+      wb_retire_valid <= send_done && slot_state[send_slot] == SLOT_WB_WAIT_DATA;
+      if (!send_active || send_done) begin
+        send_active <= send_found && !(send_done && send_pick == send_slot);
+        send_slot <= send_pick;
+        send_beat <= 1'b0;
+      end else if (read_issue) begin
+        send_beat <= 1'b1;
+      end
+    end
+    wb_retire_entry <= slot_owner[send_slot];
+    read_beat_q <= send_beat;
+    read_bank_q <= {send_slot[0], send_beat};
+    read_uqid_q <= slot_uqid[send_slot];
+    read_bogus_q <= slot_bogus[send_slot];
+    read_poison_q <= slot_poison[send_slot][send_beat];
+  end
+
+  // DATA BANKS
+  logic [255:0] bank_rdata [4];
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic write_here;
+
+    assign write_here = in_write && in_bank == 2'(b);
+
+    cxb_sram_64x256 u_dbuf (
+      .clk   (clk),
+      .ce    (read_bank[b] || write_here),
+      .we    (!read_bank[b]),
+      .addr  (read_bank[b] ? send_slot[6:1] : in_slot[6:1]),
+      .wdata (in_flit.data),
+      .rdata (bank_rdata[b])
+    );
+  end
+
+  // D2H OUTPUT QUEUE
+  logic [1:0]   fifo_valid;
+  logic         fifo_head;
+  logic         fifo_tail;
+  logic [11:0]  fifo_uqid [2];
+  logic [1:0]   fifo_chunk;
+  logic [1:0]   fifo_bogus;
+  logic [1:0]   fifo_poison;
+  logic [255:0] fifo_data [2];
+  logic         fifo_state_clk;
+
+  for (genvar i = 0; i < 2; i++) begin : g_fifo
+    logic         load;
+    logic         data_clk;
+    logic [11:0]  uqid_q;
+    logic         chunk_q;
+    logic         bogus_q;
+    logic         poison_q;
+    logic [255:0] data_q;
+
+    assign load = read_last_q && fifo_tail == 1'(i);
+
+    cxb_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      uqid_q <= read_uqid_q;
+      chunk_q <= read_beat_q;
+      bogus_q <= read_bogus_q;
+      poison_q <= read_poison_q;
+      data_q <= bank_rdata[read_bank_q];
+    end
+
+    assign fifo_uqid[i] = uqid_q;
+    assign fifo_chunk[i] = chunk_q;
+    assign fifo_bogus[i] = bogus_q;
+    assign fifo_poison[i] = poison_q;
+    assign fifo_data[i] = data_q;
+  end
+
+  cxb_clock_gate u_fifo_state_gate (
+    .clk         (clk),
+    .enable      (reset || read_last_q || fifo_pop),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_state_clk)
+  );
+
+  always_ff @(posedge fifo_state_clk) begin
+    if (reset) begin
+      fifo_valid <= '0;
+      fifo_head <= 1'b0;
+      fifo_tail <= 1'b0;
+    end else begin
+      if (fifo_pop) begin
+        fifo_valid[fifo_head] <= 1'b0;
+        fifo_head <= !fifo_head;
+      end
+      if (read_last_q) begin
+        fifo_valid[fifo_tail] <= 1'b1;
+        fifo_tail <= !fifo_tail;
+      end
+    end
+  end
+
+  assign fifo_count = 2'(fifo_valid[0]) + 2'(fifo_valid[1]);
+  assign d2h_data_valid = fifo_valid[fifo_head];
+  assign d2h_data_uqid = fifo_uqid[fifo_head];
+  assign d2h_data_chunk = fifo_chunk[fifo_head];
+  assign d2h_data_bogus = fifo_bogus[fifo_head];
+  assign d2h_data_poison = fifo_poison[fifo_head];
+  assign d2h_data_data = fifo_data[fifo_head];
+
+  // SLOT RECORD REGISTERS
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic        snp_bind;
+    logic        rsp_bind;
+    logic        beat_here;
+    logic        mark_here;
+    logic        free_here;
+    logic        sent_here;
+    logic        bind_clk;
+    logic        state_clk;
+    slot_state_t state_q;
+    logic [1:0]  beats_q;
+    logic [1:0]  poison_q;
+    logic        bogus_q;
+    logic        send_q;
+    logic [11:0] uqid_q;
+    entry_t      owner_q;
+
+    assign snp_bind = snp_slot_take && snp_slot_index == 7'(i);
+    assign rsp_bind = rsp_slot_take && rsp_slot_index == 7'(i);
+    assign beat_here = in_write && in_slot == 7'(i);
+    assign mark_here = (mark_valid[0] && mark_slot[0] == 7'(i)) || (mark_valid[1] && mark_slot[1] == 7'(i));
+    assign free_here = (free_valid[0] && free_slot[0] == 7'(i)) || (free_valid[1] && free_slot[1] == 7'(i));
+    assign sent_here = send_done && send_slot == 7'(i);
+
+    cxb_clock_gate u_bind_gate (
+      .clk         (clk),
+      .enable      (snp_bind || rsp_bind),
+      .test_enable (scan_en),
+      .gated_clk   (bind_clk)
+    );
+
+    cxb_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (reset || snp_bind || rsp_bind || beat_here || mark_here || free_here || sent_here),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge bind_clk) begin
+      uqid_q <= snp_bind ? snp_slot_uqid : rsp_slot_uqid;
+      owner_q <= rsp_slot_entry;
+    end
+
+    // The last beat of a slot either queues the line for D2H or, for snoop
+    // data that carries no dirty copy, frees the slot at once.
+    always_ff @(posedge state_clk) begin
+      if (reset) begin
+        state_q <= SLOT_FREE;
+        send_q <= 1'b0;
+      end else if (snp_bind || rsp_bind) begin
+        state_q <= snp_bind ? SLOT_SNOOP : (rsp_slot_pull ? SLOT_WB_PULLED : SLOT_READ);
+        beats_q <= 2'b00;
+        poison_q <= 2'b00;
+        bogus_q <= 1'b0;
+        send_q <= 1'b0;
+      end else if (beat_here) begin
+        beats_q[in_beat] <= 1'b1;
+        poison_q[in_beat] <= in_flit.poison != 4'd0;
+        if (in_copy_back) begin
+          bogus_q <= in_flit.resp == RESP_I;
+        end
+        if (beats_q[!in_beat]) begin
+          if (in_copy_back || in_flit.resp[2]) begin
+            send_q <= 1'b1;
+          end else begin
+            state_q <= SLOT_FREE;
+          end
+        end
+      end else if (sent_here) begin
+        send_q <= 1'b0;
+        state_q <= SLOT_FREE;
+      end else if (free_here) begin
+        state_q <= SLOT_FREE;
+      end else if (mark_here) begin
+        state_q <= (mark_valid[0] && mark_slot[0] == 7'(i)) ? mark_state[0] : mark_state[1];
+      end
+    end
+
+    assign slot_state[i] = state_q;
+    assign slot_free[i] = state_q == SLOT_FREE;
+    assign slot_send[i] = send_q;
+    assign slot_beats[i] = beats_q;
+    assign slot_poison[i] = poison_q;
+    assign slot_bogus[i] = bogus_q;
+    assign slot_uqid[i] = uqid_q;
+    assign slot_owner[i] = owner_q;
+    assign pull_pending[i] = state_q == SLOT_WB_PULLED;
+  end
+
+  assign ack_slot_state = slot_state[ack_slot];
+  assign ack_slot_entry = slot_owner[ack_slot];
+  assign pull_entry = slot_owner[pull_slot];
+
+endmodule

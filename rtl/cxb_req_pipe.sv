@@ -1,0 +1,933 @@
+// Request pipeline: decode, tag and bias lookup, hazard decision, allocation and replay.
+module cxb_req_pipe
+  import cxb_pkg::*;
+#(
+  parameter int WINDOW_DEPTH = 32
+) (
+  input  logic         clk,
+  input  logic         reset_in,
+  input  logic         core_ready,
+  input  logic         scan_en,
+
+  input  logic [6:0]   node_id,
+  input  logic         devmem_enable,
+  input  logic [17:0]  devmem_base,
+
+  // requests from cxb_chi_rx
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  logic [80:0]  req_flit,
+
+  // bias table
+  output logic         lookup_valid,
+  output logic [7:0]   lookup_word,
+  input  logic [31:0]  lookup_data,
+
+  // conflict table
+  output logic         req_read_valid,
+  output set_t         req_read_set,
+  input  tag_t [3:0]   req_row,
+  input  logic [1:0]   req_steal,
+  output set_t         req_state_set,
+  input  state_t [3:0] req_state_ways,
+  input  logic [2:0]   row_free0,
+  input  logic [2:0]   row_free1,
+  output logic         row_push_valid,
+  output set_t         row_push_set,
+  output tag_t [3:0]   row_push_row,
+  output logic         row_push_snoop,
+  output logic [5:0]   row_push_window,
+  output logic         alloc_valid,
+  output entry_t       alloc_entry,
+  output state_t       alloc_state,
+  output line_t        alloc_line,
+  output logic         ctx_write_valid,
+  output entry_t       ctx_write_entry,
+  output context_t     ctx_write_data,
+  input  logic         ctx_read_valid,
+  input  logic         ctx_read_bank,
+
+  // window
+  output line_t        window_line,
+  input  logic         window_hit,
+  input  entry_t       window_hit_entry,
+  input  logic [3:0]   window_pending_ways,
+  output logic         window_push_valid,
+  output logic         window_push_snoop,
+  input  logic [5:0]   window_push_index,
+  output set_t         compose_set,
+  input  logic [3:0]   compose_valid,
+  input  tag_t [3:0]   compose_tag,
+  input  logic [5:0]   window_used,
+
+  // snoop path
+  output line_t        tracker_line,
+  input  logic         tracker_hit,
+  input  logic [4:0]   tracker_hit_index,
+  input  logic         snp_stage1_valid,
+  input  line_t        snp_stage1_line,
+  input  logic         snp_stage2_valid,
+  input  line_t        snp_stage2_line,
+  input  logic         snp_stage3_valid,
+  input  line_t        snp_stage3_line,
+  input  logic [4:0]   snp_stage3_tracker,
+  input  logic         tracker_retire_valid,
+  input  logic [4:0]   tracker_retire_index,
+
+  input  logic         retire_valid,
+  input  entry_t       retire_entry,
+
+  // D2H request to cxb_cxl_tx
+  output logic         d2h_req_valid,
+  input  logic         d2h_req_ready,
+  output logic [4:0]   d2h_req_opcode,
+  output logic [11:0]  d2h_req_cqid,
+  output logic [45:0]  d2h_req_address,
+
+  // responses given without the host, to cxb_chi_tx
+  output logic         local_valid,
+  input  logic         local_ready,
+  output logic [39:0]  local_flit,
+
+  output logic [5:0]   replay_used,
+  output logic         count_req,
+  output logic         count_replay,
+  output logic         count_stall,
+  output logic         count_error
+);
+
+  localparam int REPLAY_DEPTH = 16;
+  localparam int OUTPUT_DEPTH = 4;
+
+  localparam logic [1:0] WAIT_NONE    = 2'd0;
+  localparam logic [1:0] WAIT_ENTRY   = 2'd1;
+  localparam logic [1:0] WAIT_SET     = 2'd2;
+  localparam logic [1:0] WAIT_TRACKER = 2'd3;
+
+  logic reset;
+
+  always_ff @(posedge clk) reset <= reset_in;
+
+  // REPLAY QUEUE STORAGE
+  logic [REPLAY_DEPTH-1:0] replay_valid;
+  logic [REPLAY_DEPTH-1:0] replay_ready;
+  logic [6:0]              replay_src [REPLAY_DEPTH];
+  logic [7:0]              replay_txn [REPLAY_DEPTH];
+  logic [5:0]              replay_opcode [REPLAY_DEPTH];
+  logic                    replay_exp_ack [REPLAY_DEPTH];
+  line_t                   replay_line [REPLAY_DEPTH];
+  logic                    replay_out_valid;
+  logic [3:0]              replay_out_index;
+
+  // STAGE 1 SOURCE SELECT
+  /* verilator lint_off UNUSEDSIGNAL */
+  chi_req_flit_t new_flit;       // TgtID is not checked
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic          candidate_valid;
+  logic [6:0]    candidate_src;
+  logic [7:0]    candidate_txn;
+  logic [5:0]    candidate_opcode;
+  logic          candidate_exp_ack;
+  line_t         candidate_line;
+
+  assign new_flit = chi_req_flit_t'(req_flit);
+
+  always_comb begin
+    if (replay_out_valid) begin
+      candidate_valid = 1'b1;
+      candidate_src = replay_src[replay_out_index];
+      candidate_txn = replay_txn[replay_out_index];
+      candidate_opcode = replay_opcode[replay_out_index];
+      candidate_exp_ack = replay_exp_ack[replay_out_index];
+      candidate_line = replay_line[replay_out_index];
+    end else begin
+      candidate_valid = req_valid;
+      candidate_src = new_flit.src_id;
+      candidate_txn = new_flit.txn_id;
+      candidate_opcode = new_flit.opcode;
+      candidate_exp_ack = new_flit.exp_comp_ack;
+      candidate_line = new_flit.addr[51:6];
+    end
+  end
+
+  // STAGE 1 DECODE
+  set_t        candidate_set;
+  logic        candidate_devmem;
+  logic        candidate_known;
+  kind_t       candidate_kind;
+  logic [12:0] candidate_granule;
+
+  assign candidate_set = line_set(candidate_line);
+  assign candidate_devmem = devmem_enable && candidate_line[45:28] == devmem_base;
+  assign candidate_granule = candidate_line[27:15];
+
+  always_comb begin
+    candidate_known = 1'b1;
+    candidate_kind = KIND_READ_SHARED;
+    case (candidate_opcode)
+      REQ_READ_SHARED:     candidate_kind = KIND_READ_SHARED;
+      REQ_READ_UNIQUE:     candidate_kind = KIND_READ_UNIQUE;
+      REQ_READ_ONCE:       candidate_kind = KIND_READ_ONCE;
+      REQ_WRITE_BACK_FULL: candidate_kind = KIND_WRITE_BACK;
+      REQ_EVICT:           candidate_kind = KIND_EVICT;
+      default:             candidate_known = 1'b0;
+    endcase
+    if (candidate_devmem && (candidate_kind == KIND_READ_SHARED || candidate_kind == KIND_READ_UNIQUE || candidate_kind == KIND_READ_ONCE)) begin
+      candidate_kind = KIND_FLIP;
+    end
+  end
+
+  // STAGE 1 ADMISSION
+  // Every resource that stage 3 may take is reserved here, so stages 2 to 4
+  // never stall.
+  logic       stage2_valid;
+  logic       stage3_valid;
+  set_t       stage2_set;
+  set_t       stage3_set;
+  logic [1:0] in_flight;
+  logic [1:0] in_flight_bank;
+  logic [4:0] replay_count;
+  logic [2:0] output_count;
+  logic [2:0] local_count;
+  logic [2:0] row_free_bank;
+  logic       resources_ok;
+  logic       bank_ok;
+  logic       admit;
+
+  assign in_flight = 2'(stage2_valid) + 2'(stage3_valid);
+  assign in_flight_bank = 2'(stage2_valid && stage2_set[0] == candidate_set[0])
+                        + 2'(stage3_valid && stage3_set[0] == candidate_set[0]);
+  assign row_free_bank = candidate_set[0] ? row_free1 : row_free0;
+
+  assign resources_ok = (5'(REPLAY_DEPTH) - replay_count) > 5'(in_flight)
+                     && (7'(window_used) + 7'(in_flight)) < 7'(WINDOW_DEPTH)
+                     && (3'(OUTPUT_DEPTH) - output_count) > 3'(in_flight)
+                     && (3'(OUTPUT_DEPTH) - local_count) > 3'(in_flight);
+  assign bank_ok = row_free_bank > 3'(in_flight_bank) && !req_steal[candidate_set[0]];
+  assign admit = candidate_valid && core_ready && !reset && resources_ok && bank_ok;
+
+  assign req_ready = admit && !replay_out_valid;
+  assign req_read_valid = admit;
+  assign req_read_set = candidate_set;
+  assign lookup_valid = admit && candidate_devmem;
+  assign lookup_word = candidate_granule[12:5];
+  assign window_line = candidate_line;
+  assign tracker_line = candidate_line;
+
+  assign count_req = req_valid && req_ready;
+  assign count_stall = candidate_valid && core_ready && !resources_ok;
+
+  // STAGE 2 REGISTERS
+  logic        stage2_clk;
+  logic [6:0]  stage2_src;
+  logic [7:0]  stage2_txn;
+  logic [5:0]  stage2_opcode;
+  logic        stage2_exp_ack;
+  logic        stage2_known;
+  kind_t       stage2_kind;
+  line_t       stage2_line;
+  logic [12:0] stage2_granule;
+  logic        stage2_window_hit;
+  entry_t      stage2_window_entry;
+  logic        stage2_window_retired;
+  logic [3:0]  stage2_pending_ways;
+  logic        stage2_tracker_hit;
+  logic [4:0]  stage2_tracker_index;
+  logic        stage2_tracker_retired;
+
+  cxb_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (admit || stage2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_src <= candidate_src;
+    stage2_txn <= candidate_txn;
+    stage2_opcode <= candidate_opcode;
+    stage2_exp_ack <= candidate_exp_ack;
+    stage2_known <= candidate_known;
+    stage2_kind <= candidate_kind;
+    stage2_line <= candidate_line;
+    stage2_set <= candidate_set;
+    stage2_granule <= candidate_granule;
+    stage2_window_hit <= window_hit;
+    stage2_window_entry <= window_hit_entry;
+    stage2_window_retired <= retire_valid && retire_entry == window_hit_entry;
+    stage2_pending_ways <= window_pending_ways;
+    stage2_tracker_hit <= tracker_hit;
+    stage2_tracker_index <= tracker_hit_index;
+    stage2_tracker_retired <= tracker_retire_valid && tracker_retire_index == tracker_hit_index;
+  end
+
+  // ALLOCATION HISTORY
+  logic   alloc_last_valid;      // made in the previous cycle
+  entry_t alloc_last_entry;
+  line_t  alloc_last_line;
+  logic   alloc_older_valid;     // made two cycles ago
+  entry_t alloc_older_entry;
+  line_t  alloc_older_line;
+  logic   retire_last_valid;
+  entry_t retire_last_entry;
+  logic   history_clk;
+
+  cxb_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (reset || alloc_valid || alloc_last_valid || alloc_older_valid || retire_valid || retire_last_valid),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    if (reset) begin
+      alloc_last_valid <= 1'b0;
+      alloc_older_valid <= 1'b0;
+      retire_last_valid <= 1'b0;
+    end else begin
+      alloc_last_valid <= alloc_valid;
+      alloc_older_valid <= alloc_last_valid;
+      retire_last_valid <= retire_valid;
+    end
+    alloc_last_entry <= alloc_entry;
+    alloc_last_line <= alloc_line;
+    alloc_older_entry <= alloc_last_entry;
+    alloc_older_line <= alloc_last_line;
+    retire_last_entry <= retire_entry;
+  end
+
+  // STAGE 2 TAG COMPARE
+  // The state flops are read as they stood in stage 1: an entry retired in
+  // the previous cycle still counts, and the request then replays at once.
+  tag_t       stage2_tag;
+  logic [3:0] way_valid;
+  logic [3:0] way_retired;
+  logic [3:0] way_match;
+  logic       sram_hit;
+  logic [1:0] sram_way;
+  logic       stage2_hit;
+  entry_t     stage2_hit_entry;
+  logic       stage2_hit_retired;
+  logic       stage2_set_retired;
+
+  assign stage2_tag = line_tag(stage2_line);
+  assign req_state_set = stage2_set;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      way_retired[w] = retire_last_valid && retire_last_entry == {stage2_set, 2'(w)};
+      way_valid[w] = req_state_ways[w] != ST_FREE || way_retired[w];
+      way_match[w] = req_row[w] == stage2_tag
+                  && way_valid[w]
+                  && !stage2_pending_ways[w]
+                  && !(alloc_last_valid && alloc_last_entry == {stage2_set, 2'(w)});
+    end
+  end
+
+  always_comb begin
+    sram_hit = |way_match;
+    sram_way = 2'd0;
+    for (int w = 3; w >= 0; w--) begin
+      if (way_match[w]) begin
+        sram_way = 2'(w);
+      end
+    end
+  end
+
+  assign stage2_hit = stage2_window_hit || sram_hit;
+  assign stage2_hit_entry = stage2_window_hit ? stage2_window_entry : {stage2_set, sram_way};
+  assign stage2_hit_retired = (stage2_window_hit ? stage2_window_retired : way_retired[sram_way])
+                           || (retire_valid && retire_entry == stage2_hit_entry);
+  assign stage2_set_retired = |way_retired || (retire_valid && retire_entry[8:2] == stage2_set);
+
+  // STAGE 3 REGISTERS
+  logic        stage3_clk;
+  logic [6:0]  stage3_src;
+  logic [7:0]  stage3_txn;
+  logic [5:0]  stage3_opcode;
+  logic        stage3_exp_ack;
+  logic        stage3_known;
+  kind_t       stage3_kind;
+  line_t       stage3_line;
+  logic [12:0] stage3_granule;
+  logic        stage3_device_bias;
+  logic        stage3_hit;
+  entry_t      stage3_hit_entry;
+  logic        stage3_hit_retired;
+  logic [3:0]  stage3_free_ways;
+  logic        stage3_set_retired;
+  tag_t [3:0]  stage3_row;
+  logic        stage3_tracker_hit;
+  logic [4:0]  stage3_tracker_index;
+  logic        stage3_tracker_retired;
+
+  cxb_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (stage2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    stage3_src <= stage2_src;
+    stage3_txn <= stage2_txn;
+    stage3_opcode <= stage2_opcode;
+    stage3_exp_ack <= stage2_exp_ack;
+    stage3_known <= stage2_known;
+    stage3_kind <= stage2_kind;
+    stage3_line <= stage2_line;
+    stage3_set <= stage2_set;
+    stage3_granule <= stage2_granule;
+    stage3_device_bias <= lookup_data[stage2_granule[4:0]];
+    stage3_hit <= stage2_hit;
+    stage3_hit_entry <= stage2_hit_entry;
+    stage3_hit_retired <= stage2_hit_retired;
+    stage3_free_ways <= ~way_valid;
+    stage3_set_retired <= stage2_set_retired;
+    stage3_row <= req_row;
+    stage3_tracker_hit <= stage2_tracker_hit;
+    stage3_tracker_index <= stage2_tracker_index;
+    stage3_tracker_retired <= stage2_tracker_retired
+                           || (tracker_retire_valid && tracker_retire_index == stage2_tracker_index);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+    end else begin
+      stage2_valid <= admit;
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  // SNOOP HISTORY
+  logic       snoop_last_valid;
+  line_t      snoop_last_line;
+  logic [4:0] snoop_last_tracker;
+  logic       snoop_older_valid;
+  line_t      snoop_older_line;
+  logic [4:0] snoop_older_tracker;
+  logic       snoop_history_clk;
+
+  cxb_clock_gate u_snoop_history_gate (
+    .clk         (clk),
+    .enable      (reset || snp_stage3_valid || snoop_last_valid || snoop_older_valid),
+    .test_enable (scan_en),
+    .gated_clk   (snoop_history_clk)
+  );
+
+  always_ff @(posedge snoop_history_clk) begin
+    if (reset) begin
+      snoop_last_valid <= 1'b0;
+      snoop_older_valid <= 1'b0;
+    end else begin
+      snoop_last_valid <= snp_stage3_valid;
+      snoop_older_valid <= snoop_last_valid;
+    end
+    snoop_last_line <= snp_stage3_line;
+    snoop_last_tracker <= snp_stage3_tracker;
+    snoop_older_line <= snoop_last_line;
+    snoop_older_tracker <= snoop_last_tracker;
+  end
+
+  // STAGE 3 HAZARD DECISION
+  logic       hit_retired_now;
+  logic       set_retired_now;
+  logic       tracker_retired_now;
+  logic       conflict_alloc_last;
+  logic       conflict_alloc_older;
+  logic       conflict_snoop_now;
+  logic       conflict_snoop_last;
+  logic       conflict_snoop_older;
+  logic       conflict_snoop_early;
+  logic       conflict;
+  logic [1:0] wait_kind;
+  entry_t     wait_id;
+  logic       wait_ready;
+  logic [3:0] free_ways;
+  logic [3:0] preferred_ways;
+  logic [1:0] chosen_way;
+  logic       decide_local;
+  logic       decide_replay;
+  logic       decide_alloc;
+  logic [1:0] local_resp_err;
+  logic [2:0] local_resp;
+
+  assign hit_retired_now = stage3_hit_retired || (retire_valid && retire_entry == stage3_hit_entry);
+  assign set_retired_now = stage3_set_retired || (retire_valid && retire_entry[8:2] == stage3_set);
+  assign tracker_retired_now = stage3_tracker_retired
+                            || (tracker_retire_valid && tracker_retire_index == stage3_tracker_index);
+
+  assign conflict_alloc_last = alloc_last_valid && alloc_last_line == stage3_line;
+  assign conflict_alloc_older = alloc_older_valid && alloc_older_line == stage3_line;
+  assign conflict_snoop_now = snp_stage3_valid && snp_stage3_line == stage3_line;
+  assign conflict_snoop_last = snoop_last_valid && snoop_last_line == stage3_line;
+  assign conflict_snoop_older = snoop_older_valid && snoop_older_line == stage3_line;
+  assign conflict_snoop_early = (snp_stage1_valid && snp_stage1_line == stage3_line)
+                             || (snp_stage2_valid && snp_stage2_line == stage3_line);
+
+  assign conflict = conflict_alloc_last || conflict_alloc_older || stage3_hit
+                 || conflict_snoop_now || conflict_snoop_last || conflict_snoop_older
+                 || stage3_tracker_hit || conflict_snoop_early;
+
+  // A snoop still in stages 1 and 2 has no tracker entry yet, so the request
+  // replays at once and finds the entry on its next pass.
+  always_comb begin
+    wait_kind = WAIT_NONE;
+    wait_id = '0;
+    wait_ready = 1'b1;
+    if (conflict_alloc_last) begin
+      wait_kind = WAIT_ENTRY;
+      wait_id = alloc_last_entry;
+      wait_ready = 1'b0;
+    end else if (conflict_alloc_older) begin
+      wait_kind = WAIT_ENTRY;
+      wait_id = alloc_older_entry;
+      wait_ready = 1'b0;
+    end else if (stage3_hit) begin
+      wait_kind = WAIT_ENTRY;
+      wait_id = stage3_hit_entry;
+      wait_ready = hit_retired_now;
+    end else if (conflict_snoop_now) begin
+      wait_kind = WAIT_TRACKER;
+      wait_id = {4'd0, snp_stage3_tracker};
+      wait_ready = 1'b0;
+    end else if (conflict_snoop_last) begin
+      wait_kind = WAIT_TRACKER;
+      wait_id = {4'd0, snoop_last_tracker};
+      wait_ready = 1'b0;
+    end else if (conflict_snoop_older) begin
+      wait_kind = WAIT_TRACKER;
+      wait_id = {4'd0, snoop_older_tracker};
+      wait_ready = 1'b0;
+    end else if (stage3_tracker_hit) begin
+      wait_kind = WAIT_TRACKER;
+      wait_id = {4'd0, stage3_tracker_index};
+      wait_ready = tracker_retired_now;
+    end else if (!conflict) begin
+      wait_kind = WAIT_SET;
+      wait_id = {stage3_set, 2'd0};
+      wait_ready = set_retired_now;
+    end
+  end
+
+  assign free_ways = stage3_free_ways
+                   & ~((alloc_last_valid && alloc_last_entry[8:2] == stage3_set) ? (4'd1 << alloc_last_entry[1:0]) : 4'd0);
+  assign preferred_ways = ctx_read_valid ? (free_ways & (ctx_read_bank ? 4'b0101 : 4'b1010)) : free_ways;
+
+  always_comb begin
+    chosen_way = 2'd0;
+    for (int w = 3; w >= 0; w--) begin
+      if (free_ways[w]) begin
+        chosen_way = 2'(w);
+      end
+    end
+    if (preferred_ways != 4'd0) begin
+      for (int w = 3; w >= 0; w--) begin
+        if (preferred_ways[w]) begin
+          chosen_way = 2'(w);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    decide_local = 1'b0;
+    decide_replay = 1'b0;
+    decide_alloc = 1'b0;
+    local_resp_err = RESP_ERR_OK;
+    local_resp = RESP_UC;
+    if (stage3_valid) begin
+      if (!stage3_known) begin
+        decide_local = 1'b1;
+        local_resp_err = RESP_ERR_NDERR;
+        local_resp = RESP_I;
+      end else if (conflict) begin
+        decide_replay = 1'b1;
+      end else if (stage3_kind == KIND_FLIP && stage3_device_bias) begin
+        decide_local = 1'b1;
+      end else if (free_ways == 4'd0) begin
+        decide_replay = 1'b1;
+      end else begin
+        decide_alloc = 1'b1;
+      end
+    end
+  end
+
+  assign count_replay = decide_replay;
+  assign count_error = decide_local && !stage3_known;
+
+  // ALLOCATION
+  entry_t new_entry;
+  tag_t   new_tag;
+  logic   snoop_visible;
+
+  assign new_entry = {stage3_set, chosen_way};
+  assign new_tag = line_tag(stage3_line);
+  assign snoop_visible = stage3_kind == KIND_READ_SHARED || stage3_kind == KIND_READ_UNIQUE;
+
+  assign alloc_valid = decide_alloc;
+  assign alloc_entry = new_entry;
+  assign alloc_line = stage3_line;
+
+  always_comb begin
+    case (stage3_kind)
+      KIND_READ_SHARED, KIND_READ_UNIQUE: alloc_state = ST_RD_WAIT_GO;
+      KIND_READ_ONCE:                     alloc_state = ST_RD_CURR;
+      default:                            alloc_state = ST_OT_WAIT_GO;
+    endcase
+  end
+
+  assign compose_set = stage3_set;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      if (chosen_way == 2'(w)) begin
+        row_push_row[w] = new_tag;
+      end else if (compose_valid[w]) begin
+        row_push_row[w] = compose_tag[w];
+      end else begin
+        row_push_row[w] = stage3_row[w];
+      end
+    end
+  end
+
+  assign row_push_valid = decide_alloc;
+  assign row_push_set = stage3_set;
+  assign row_push_snoop = snoop_visible;
+  assign row_push_window = window_push_index;
+
+  assign window_push_valid = decide_alloc;
+  assign window_push_snoop = snoop_visible;
+
+  assign ctx_write_valid = decide_alloc;
+  assign ctx_write_entry = new_entry;
+  assign ctx_write_data.kind = stage3_kind;
+  assign ctx_write_data.exp_comp_ack = stage3_exp_ack;
+  assign ctx_write_data.src_id = stage3_src;
+  assign ctx_write_data.txn_id = stage3_txn;
+  assign ctx_write_data.granule = stage3_granule;
+
+  // D2H OPCODE
+  logic [4:0] new_opcode;
+
+  always_comb begin
+    case (stage3_kind)
+      KIND_READ_SHARED: new_opcode = D2H_RD_SHARED;
+      KIND_READ_UNIQUE: new_opcode = D2H_RD_OWN;
+      KIND_READ_ONCE:   new_opcode = D2H_RD_CURR;
+      KIND_WRITE_BACK:  new_opcode = D2H_DIRTY_EVICT;
+      KIND_EVICT:       new_opcode = D2H_CLEAN_EVICT_NO_DATA;
+      default:          new_opcode = D2H_RD_OWN_NO_DATA;
+    endcase
+  end
+
+  // D2H OUTPUT QUEUE
+  logic [OUTPUT_DEPTH-1:0] output_valid;
+  logic [1:0]              output_head;
+  logic [1:0]              output_tail;
+  logic [4:0]              output_opcode [OUTPUT_DEPTH];
+  entry_t                  output_entry [OUTPUT_DEPTH];
+  line_t                   output_line [OUTPUT_DEPTH];
+  logic                    output_pop;
+  logic                    output_state_clk;
+
+  for (genvar i = 0; i < OUTPUT_DEPTH; i++) begin : g_output
+    logic       load;
+    logic       data_clk;
+    logic [4:0] opcode_q;
+    entry_t     entry_q;
+    line_t      line_q;
+
+    assign load = decide_alloc && output_tail == 2'(i);
+
+    cxb_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      opcode_q <= new_opcode;
+      entry_q <= new_entry;
+      line_q <= stage3_line;
+    end
+
+    assign output_opcode[i] = opcode_q;
+    assign output_entry[i] = entry_q;
+    assign output_line[i] = line_q;
+  end
+
+  assign output_pop = d2h_req_valid && d2h_req_ready;
+
+  cxb_clock_gate u_output_state_gate (
+    .clk         (clk),
+    .enable      (reset || decide_alloc || output_pop),
+    .test_enable (scan_en),
+    .gated_clk   (output_state_clk)
+  );
+
+  always_ff @(posedge output_state_clk) begin
+    if (reset) begin
+      output_valid <= '0;
+      output_head <= '0;
+      output_tail <= '0;
+    end else begin
+      if (output_pop) begin
+        output_valid[output_head] <= 1'b0;
+        output_head <= output_head + 2'd1;
+      end
+      if (decide_alloc) begin
+        output_valid[output_tail] <= 1'b1;
+        output_tail <= output_tail + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    output_count = '0;
+    for (int i = 0; i < OUTPUT_DEPTH; i++) begin
+      output_count = output_count + 3'(output_valid[i]);
+    end
+  end
+
+  assign d2h_req_valid = output_valid[output_head];
+  assign d2h_req_opcode = output_opcode[output_head];
+  assign d2h_req_cqid = {3'd0, output_entry[output_head]};
+  assign d2h_req_address = output_line[output_head];
+
+  // LOCAL RESPONSE QUEUE
+  logic [OUTPUT_DEPTH-1:0] local_entry_valid;
+  logic [1:0]              local_head;
+  logic [1:0]              local_tail;
+  logic [6:0]              local_tgt [OUTPUT_DEPTH];
+  logic [7:0]              local_txn [OUTPUT_DEPTH];
+  logic [1:0]              local_err [OUTPUT_DEPTH];
+  logic [2:0]              local_state [OUTPUT_DEPTH];
+  logic                    local_pop;
+  logic                    local_state_clk;
+  chi_rsp_flit_t           local_out;
+
+  for (genvar i = 0; i < OUTPUT_DEPTH; i++) begin : g_local
+    logic       load;
+    logic       data_clk;
+    logic [6:0] tgt_q;
+    logic [7:0] txn_q;
+    logic [1:0] err_q;
+    logic [2:0] resp_q;
+
+    assign load = decide_local && local_tail == 2'(i);
+
+    cxb_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      tgt_q <= stage3_src;
+      txn_q <= stage3_txn;
+      err_q <= local_resp_err;
+      resp_q <= local_resp;
+    end
+
+    assign local_tgt[i] = tgt_q;
+    assign local_txn[i] = txn_q;
+    assign local_err[i] = err_q;
+    assign local_state[i] = resp_q;
+  end
+
+  assign local_pop = local_valid && local_ready;
+
+  cxb_clock_gate u_local_state_gate (
+    .clk         (clk),
+    .enable      (reset || decide_local || local_pop),
+    .test_enable (scan_en),
+    .gated_clk   (local_state_clk)
+  );
+
+  always_ff @(posedge local_state_clk) begin
+    if (reset) begin
+      local_entry_valid <= '0;
+      local_head <= '0;
+      local_tail <= '0;
+    end else begin
+      if (local_pop) begin
+        local_entry_valid[local_head] <= 1'b0;
+        local_head <= local_head + 2'd1;
+      end
+      if (decide_local) begin
+        local_entry_valid[local_tail] <= 1'b1;
+        local_tail <= local_tail + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    local_count = '0;
+    for (int i = 0; i < OUTPUT_DEPTH; i++) begin
+      local_count = local_count + 3'(local_entry_valid[i]);
+    end
+  end
+
+  always_comb begin
+    local_out = '0;
+    local_out.tgt_id = local_tgt[local_head];
+    local_out.src_id = node_id;
+    local_out.txn_id = local_txn[local_head];
+    local_out.opcode = RSP_COMP;
+    local_out.resp_err = local_err[local_head];
+    local_out.resp = local_state[local_head];
+  end
+
+  assign local_valid = local_entry_valid[local_head];
+  assign local_flit = local_out;
+
+  // REPLAY QUEUE
+  logic [REPLAY_DEPTH-1:0] replay_select_free;
+  logic [3:0]              replay_push_index;
+  logic                    replay_take;
+  logic [REPLAY_DEPTH-1:0] replay_older [REPLAY_DEPTH];   // [i][j]: i is older than j
+  logic [REPLAY_DEPTH-1:0] replay_candidates;
+  logic [REPLAY_DEPTH-1:0] replay_oldest;
+  logic [3:0]              replay_next_index;
+
+  assign replay_take = admit && replay_out_valid;
+
+  always_comb begin
+    replay_select_free = '0;
+    replay_push_index = '0;
+    for (int i = REPLAY_DEPTH - 1; i >= 0; i--) begin
+      if (!replay_valid[i]) begin
+        replay_select_free = '0;
+        replay_select_free[i] = 1'b1;
+        replay_push_index = 4'(i);
+      end
+    end
+  end
+
+  for (genvar i = 0; i < REPLAY_DEPTH; i++) begin : g_replay
+    logic   load;
+    logic   wake;
+    logic   taken;
+    logic   data_clk;
+    logic   state_clk;
+    logic [6:0]  src_q;
+    logic [7:0]  txn_q;
+    logic [5:0]  opcode_q;
+    logic        exp_ack_q;
+    line_t       line_q;
+    logic        valid_q;
+    logic        ready_q;
+    logic [1:0]  wait_kind_q;
+    entry_t      wait_id_q;
+    logic [REPLAY_DEPTH-1:0] older_q;
+
+    assign load = decide_replay && replay_select_free[i];
+    assign taken = replay_take && replay_out_index == 4'(i);
+    assign wake = (retire_valid && wait_kind_q == WAIT_ENTRY && retire_entry == wait_id_q)
+               || (retire_valid && wait_kind_q == WAIT_SET && retire_entry[8:2] == wait_id_q[8:2])
+               || (tracker_retire_valid && wait_kind_q == WAIT_TRACKER && tracker_retire_index == wait_id_q[4:0]);
+
+    cxb_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    cxb_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (reset || load || valid_q || decide_replay),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      src_q <= stage3_src;
+      txn_q <= stage3_txn;
+      opcode_q <= stage3_opcode;
+      exp_ack_q <= stage3_exp_ack;
+      line_q <= stage3_line;
+      wait_kind_q <= wait_kind;
+      wait_id_q <= wait_id;
+    end
+
+    // A request joins younger than every waiting one.
+    always_ff @(posedge state_clk) begin
+      if (reset) begin
+        valid_q <= 1'b0;
+        ready_q <= 1'b0;
+        older_q <= '0;
+      end else if (load) begin
+        valid_q <= 1'b1;
+        ready_q <= wait_ready;
+        older_q <= '0;
+      end else begin
+        if (taken) begin
+          valid_q <= 1'b0;
+        end
+        if (wake) begin
+          ready_q <= 1'b1;
+        end
+        if (decide_replay) begin
+          older_q[replay_push_index] <= valid_q && !taken;
+        end
+      end
+    end
+
+    assign replay_valid[i] = valid_q;
+    assign replay_ready[i] = ready_q;
+    assign replay_src[i] = src_q;
+    assign replay_txn[i] = txn_q;
+    assign replay_opcode[i] = opcode_q;
+    assign replay_exp_ack[i] = exp_ack_q;
+    assign replay_line[i] = line_q;
+    assign replay_older[i] = older_q;
+  end
+
+  // The next replay is chosen a cycle ahead, so stage 1 sees a flop.
+  always_comb begin
+    replay_candidates = replay_valid & replay_ready;
+    if (replay_take) begin
+      replay_candidates[replay_out_index] = 1'b0;
+    end
+    for (int i = 0; i < REPLAY_DEPTH; i++) begin
+      replay_oldest[i] = replay_candidates[i];
+      for (int j = 0; j < REPLAY_DEPTH; j++) begin
+        if (replay_candidates[j] && replay_older[j][i]) begin
+          replay_oldest[i] = 1'b0;
+        end
+      end
+    end
+    replay_next_index = '0;
+    for (int i = REPLAY_DEPTH - 1; i >= 0; i--) begin
+      if (replay_oldest[i]) begin
+        replay_next_index = 4'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_out_valid <= 1'b0;
+      replay_out_index <= '0;
+    end else begin
+      replay_out_valid <= replay_candidates != '0;
+      replay_out_index <= replay_next_index;
+    end
+  end
+
+  always_comb begin
+    replay_count = '0;
+    for (int i = 0; i < REPLAY_DEPTH; i++) begin
+      replay_count = replay_count + 5'(replay_valid[i]);
+    end
+  end
+
+  assign replay_used = {1'b0, replay_count};
+
+endmodule

@@ -1,0 +1,784 @@
+// Response engine: GO recording, CHI responses and CompData, snoop answers and entry retire.
+module cxb_resp_engine
+  import cxb_pkg::*;
+(
+  input  logic          clk,
+  input  logic          reset_in,
+  input  logic          core_ready,
+  input  logic          scan_en,
+
+  input  logic [6:0]    node_id,
+
+  // H2D response and data from cxb_cxl_rx
+  input  logic          h2d_rsp_valid,
+  output logic          h2d_rsp_ready,
+  input  logic [3:0]    h2d_rsp_opcode,
+  input  logic [11:0]   h2d_rsp_rspdata,
+  input  logic [11:0]   h2d_rsp_cqid,
+  input  logic          h2d_data_valid,
+  output logic          h2d_data_ready,
+  input  logic [11:0]   h2d_data_cqid,
+  input  logic          h2d_data_chunk,
+  input  logic          h2d_data_goerr,
+  input  logic          h2d_data_poison,
+  input  logic [255:0]  h2d_data_data,
+
+  // RXRSP from cxb_chi_rx
+  input  logic          rsp_valid,
+  output logic          rsp_ready,
+  input  logic [39:0]   rsp_flit,
+
+  // entry state
+  output entry_t        go_state_entry,
+  input  state_t        go_state,
+  output entry_t        data_state_entry,
+  input  state_t        data_state,
+  output entry_t        ack_state_entry,
+  input  state_t        ack_state,
+  output entry_t        work_state_entry,
+  input  state_t        work_state,
+  input  logic [ENTRIES-1:0] respond_pending,
+  output logic          go_write_valid,
+  output entry_t        go_write_entry,
+  output state_t        go_write_state,
+  output logic          data_write_valid,
+  output entry_t        data_write_entry,
+  output state_t        data_write_state,
+  output logic          retire_valid,
+  output entry_t        retire_entry,
+
+  // context
+  output logic          ctx_read_valid,
+  output entry_t        ctx_read_entry,
+  input  logic          ctx_read_ready,
+  input  context_t      ctx_read_data,
+
+  // data-buffer slots
+  input  logic          rsp_slot_valid,
+  input  slot_t         rsp_slot_index,
+  input  logic          rsp_slot_plenty,
+  output logic          rsp_slot_take,
+  output logic          rsp_slot_pull,
+  output logic [11:0]   rsp_slot_uqid,
+  output entry_t        rsp_slot_entry,
+  output slot_t         ack_slot,
+  input  slot_state_t   ack_slot_state,
+  input  entry_t        ack_slot_entry,
+  input  logic [SLOTS-1:0] pull_pending,
+  output slot_t         pull_slot,
+  input  entry_t        pull_entry,
+  output logic [1:0]    mark_valid,
+  output slot_t [1:0]   mark_slot,
+  output slot_state_t [1:0] mark_state,
+  output logic [1:0]    free_valid,
+  output slot_t [1:0]   free_slot,
+  input  logic          wb_retire_valid,
+  input  entry_t        wb_retire_entry,
+  input  logic          snoop_data_valid,
+  output logic          snoop_data_ready,
+  input  logic [2:0]    snoop_data_resp,
+  input  logic          snoop_data_current,
+  input  logic [11:0]   snoop_data_uqid,
+  input  logic          snoop_done_valid,
+  output logic          snoop_done_ready,
+  input  logic [4:0]    snoop_done_tracker,
+
+  // snoop tracker
+  output logic [4:0]    rsp_info_index,
+  input  logic          rsp_info_current,
+  input  logic [11:0]   rsp_info_uqid,
+  input  slot_t         rsp_info_slot,
+  output logic          tracker_retire_valid,
+  output logic [4:0]    tracker_retire_index,
+
+  // CHI responses and data to cxb_chi_tx
+  output logic          rsp_out_valid,
+  input  logic          rsp_out_ready,
+  output logic [39:0]   rsp_out_flit,
+  output logic          dat_out_valid,
+  input  logic          dat_out_ready,
+  output logic [308:0]  dat_out_flit,
+
+  // D2H response to cxb_cxl_tx
+  output logic          d2h_rsp_valid,
+  input  logic          d2h_rsp_ready,
+  output logic [4:0]    d2h_rsp_opcode,
+  output logic [11:0]   d2h_rsp_uqid,
+
+  // bias flip
+  output logic          flip_valid,
+  input  logic          flip_ready,
+  output logic [12:0]   flip_granule,
+
+  input  logic          count_error_request,
+  output logic          count_drop,
+  output logic          count_flip,
+  output logic          count_error
+);
+
+  localparam int KEEP_DEPTH = 4;
+
+  logic reset;
+
+  always_ff @(posedge clk) reset <= reset_in;
+
+  // KEEP TABLE
+  // Context of reads whose data is due, read once at the GO and used for
+  // both CompData beats.
+  logic [KEEP_DEPTH-1:0] keep_valid;
+  entry_t                keep_entry [KEEP_DEPTH];
+  context_t              keep_context [KEEP_DEPTH];
+  slot_t                 keep_slot [KEEP_DEPTH];
+  logic [1:0]            keep_beats [KEEP_DEPTH];
+  logic [KEEP_DEPTH-1:0] keep_acked;
+
+  // GO INTAKE
+  // A GO is never held. It is recorded in the state flops in the cycle it
+  // arrives, whatever the output credits.
+  entry_t go_entry;
+  logic   go_entry_ok;
+  logic   go_is_go;
+  logic   go_is_pull;
+  logic   go_state_known;
+  state_t go_read_state;
+  logic   go_record_read;
+  logic   go_record_other;
+  logic   go_record_pull;
+  logic   go_drop;
+  logic   go_error;
+
+  assign h2d_rsp_ready = core_ready && !reset;
+  assign go_entry = h2d_rsp_cqid[8:0];
+  assign go_entry_ok = h2d_rsp_cqid[11:9] == 3'd0;
+  assign go_is_go = h2d_rsp_opcode == H2D_GO;
+  assign go_is_pull = h2d_rsp_opcode == H2D_GO_WRITE_PULL;
+  assign go_state_entry = go_entry;
+
+  always_comb begin
+    go_state_known = 1'b1;
+    go_read_state = ST_RD_GO_I;
+    case (h2d_rsp_rspdata[3:0])
+      GO_I:    go_read_state = ST_RD_GO_I;
+      GO_S:    go_read_state = ST_RD_GO_S;
+      GO_E:    go_read_state = ST_RD_GO_E;
+      GO_M:    go_read_state = ST_RD_GO_M;
+      GO_ERR:  go_read_state = ST_RD_GO_ERR;
+      default: go_state_known = 1'b0;
+    endcase
+  end
+
+  assign go_record_read = h2d_rsp_valid && h2d_rsp_ready && go_entry_ok && go_is_go && go_state_known
+                       && go_state == ST_RD_WAIT_GO;
+  assign go_record_other = h2d_rsp_valid && h2d_rsp_ready && go_entry_ok && go_is_go && go_state_known
+                        && go_state == ST_OT_WAIT_GO;
+  assign go_record_pull = h2d_rsp_valid && h2d_rsp_ready && go_entry_ok && go_is_pull
+                       && go_state == ST_OT_WAIT_GO && rsp_slot_valid;
+  assign go_drop = h2d_rsp_valid && h2d_rsp_ready && !go_record_read && !go_record_other && !go_record_pull;
+  assign go_error = (go_record_read || go_record_other) && h2d_rsp_rspdata[3:0] == GO_ERR;
+
+  assign go_write_valid = go_record_read || go_record_other || go_record_pull;
+  assign go_write_entry = go_entry;
+  assign go_write_state = go_record_read ? go_read_state
+                        : go_record_pull ? ST_OT_PULLED
+                        : (h2d_rsp_rspdata[3:0] == GO_ERR ? ST_OT_RESPOND_ERR : ST_OT_RESPOND);
+
+  // GO_WritePull takes its slot at once and leaves the UQID in the slot record.
+  logic   install_slot_take;
+  entry_t install_entry;
+
+  assign rsp_slot_take = go_record_pull || install_slot_take;
+  assign rsp_slot_pull = go_record_pull;
+  assign rsp_slot_uqid = h2d_rsp_rspdata;
+  assign rsp_slot_entry = go_record_pull ? go_entry : install_entry;
+
+  // PREFETCH QUEUE
+  logic [3:0] prefetch_valid;
+  entry_t     prefetch_entry [4];
+  logic [1:0] prefetch_head;
+  logic [1:0] prefetch_tail;
+  logic       prefetch_push;
+  logic       prefetch_pop;
+  logic       prefetch_clk;
+
+  assign prefetch_push = go_record_read && !prefetch_valid[prefetch_tail];
+
+  for (genvar i = 0; i < 4; i++) begin : g_prefetch
+    logic   load;
+    logic   data_clk;
+    entry_t entry_q;
+
+    assign load = prefetch_push && prefetch_tail == 2'(i);
+
+    cxb_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      entry_q <= go_entry;
+    end
+
+    assign prefetch_entry[i] = entry_q;
+  end
+
+  cxb_clock_gate u_prefetch_gate (
+    .clk         (clk),
+    .enable      (reset || prefetch_push || prefetch_pop),
+    .test_enable (scan_en),
+    .gated_clk   (prefetch_clk)
+  );
+
+  always_ff @(posedge prefetch_clk) begin
+    if (reset) begin
+      prefetch_valid <= '0;
+      prefetch_head <= '0;
+      prefetch_tail <= '0;
+    end else begin
+      if (prefetch_pop) begin
+        prefetch_valid[prefetch_head] <= 1'b0;
+        prefetch_head <= prefetch_head + 2'd1;
+      end
+      if (prefetch_push) begin
+        prefetch_valid[prefetch_tail] <= 1'b1;
+        prefetch_tail <= prefetch_tail + 2'd1;
+      end
+    end
+  end
+
+  // H2D DATA PATH
+  entry_t     data_entry;
+  logic       data_entry_ok;
+  logic       data_accept_state;
+  logic       data_wait_state;
+  logic       keep_hit;
+  logic [1:0] keep_hit_index;
+  /* verilator lint_off UNUSEDSIGNAL */
+  context_t   data_context;      // kind and granule are not needed for CompData
+  /* verilator lint_on UNUSEDSIGNAL */
+  slot_t      data_slot;
+  logic       data_other_beat_done;
+  logic       data_complete;
+  logic       data_retire;
+  logic       data_free;
+  logic       data_orphan;
+  logic       data_drop;
+  logic       data_send;
+  logic       data_fetch;
+  logic       data_error;
+  logic [2:0] data_resp;
+
+  assign data_entry = h2d_data_cqid[8:0];
+  assign data_entry_ok = h2d_data_cqid[11:9] == 3'd0;
+  assign data_state_entry = data_entry;
+  assign data_accept_state = (data_state >= ST_RD_GO_I && data_state <= ST_RD_GO_ERR) || data_state == ST_RD_CURR;
+  assign data_wait_state = data_state == ST_RD_WAIT_GO;
+
+  always_comb begin
+    keep_hit = 1'b0;
+    keep_hit_index = '0;
+    for (int i = 0; i < KEEP_DEPTH; i++) begin
+      if (keep_valid[i] && keep_entry[i] == data_entry) begin
+        keep_hit = 1'b1;
+        keep_hit_index = 2'(i);
+      end
+    end
+  end
+
+  assign data_context = keep_context[keep_hit_index];
+  assign data_slot = keep_slot[keep_hit_index];
+  assign data_other_beat_done = keep_beats[keep_hit_index][!h2d_data_chunk];
+  assign data_complete = data_other_beat_done;
+
+  // After the second beat a read waits for CompAck, unless the requester
+  // asked for none or it already came.
+  assign data_retire = data_complete
+                    && (data_state == ST_RD_CURR || !data_context.exp_comp_ack || keep_acked[keep_hit_index]);
+  assign data_free = data_complete && (!data_context.exp_comp_ack || keep_acked[keep_hit_index]);
+  assign data_orphan = data_complete && data_state == ST_RD_CURR && data_context.exp_comp_ack && !keep_acked[keep_hit_index];
+
+  assign data_drop = h2d_data_valid && core_ready && (!data_entry_ok || (!data_accept_state && !data_wait_state));
+  assign data_send = h2d_data_valid && core_ready && data_entry_ok && data_accept_state && keep_hit
+                  && dat_out_ready && !(data_retire && wb_retire_valid);
+  assign data_fetch = h2d_data_valid && core_ready && data_entry_ok && data_accept_state && !keep_hit;
+
+  assign h2d_data_ready = data_drop || data_send;
+
+  assign data_error = data_state == ST_RD_GO_ERR || h2d_data_goerr;
+
+  always_comb begin
+    case (data_state)
+      ST_RD_GO_S: data_resp = RESP_SC;
+      ST_RD_GO_E: data_resp = RESP_UC;
+      ST_RD_GO_M: data_resp = RESP_UC_PD;
+      default:    data_resp = RESP_I;
+    endcase
+  end
+
+  chi_dat_flit_t dat_out;
+
+  always_comb begin
+    dat_out = '0;
+    dat_out.tgt_id = data_context.src_id;
+    dat_out.src_id = node_id;
+    dat_out.txn_id = data_context.txn_id;
+    dat_out.home_nid = node_id;
+    dat_out.opcode = DAT_COMP_DATA;
+    dat_out.resp_err = data_error ? RESP_ERR_DERR : RESP_ERR_OK;
+    dat_out.resp = data_error ? RESP_I : data_resp;
+    dat_out.dbid = {1'b0, data_slot};
+    dat_out.data_id = {h2d_data_chunk, 1'b0};
+    dat_out.poison = (data_error || h2d_data_poison) ? 4'hF : 4'h0;
+    dat_out.data = h2d_data_data;
+  end
+
+  assign dat_out_valid = data_send;
+  assign dat_out_flit = dat_out;
+
+  assign data_write_valid = data_send && data_complete && !data_retire;
+  assign data_write_entry = data_entry;
+  assign data_write_state = ST_RD_WAIT_ACK;
+
+  assign mark_valid[0] = data_send && data_orphan;
+  assign mark_slot[0] = data_slot;
+  assign mark_state[0] = SLOT_READ_ORPHAN;
+
+  // RXRSP
+  /* verilator lint_off UNUSEDSIGNAL */
+  chi_rsp_flit_t in_rsp;         // CompAck and SnpResp need TxnID, Opcode and Resp
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic          rsp_comp_ack;
+  logic          rsp_snoop;
+  logic          ack_retire;
+  logic          ack_keep_hit;
+  logic [1:0]    ack_keep_index;
+  logic          ack_orphan;
+  logic          ack_fire;
+  logic          snoop_rsp_fire;
+  logic          retire_taken_by_data;
+  logic [4:0]    rsp_d2h_opcode;
+  logic [4:0]    data_d2h_opcode;
+
+  assign in_rsp = chi_rsp_flit_t'(rsp_flit);
+  assign rsp_comp_ack = in_rsp.opcode == RSP_COMP_ACK;
+  assign rsp_snoop = in_rsp.opcode == RSP_SNP_RESP;
+  assign ack_slot = in_rsp.txn_id[6:0];
+  assign ack_state_entry = ack_slot_entry;
+  assign rsp_info_index = in_rsp.txn_id[4:0];
+
+  always_comb begin
+    ack_keep_hit = 1'b0;
+    ack_keep_index = '0;
+    for (int i = 0; i < KEEP_DEPTH; i++) begin
+      if (keep_valid[i] && keep_slot[i] == ack_slot && keep_entry[i] == ack_slot_entry) begin
+        ack_keep_hit = 1'b1;
+        ack_keep_index = 2'(i);
+      end
+    end
+  end
+
+  assign ack_retire = rsp_comp_ack && ack_slot_state == SLOT_READ && ack_state == ST_RD_WAIT_ACK;
+  assign ack_orphan = rsp_comp_ack && ack_slot_state == SLOT_READ_ORPHAN;
+  assign retire_taken_by_data = wb_retire_valid || (data_send && data_retire);
+
+  assign ack_fire = rsp_valid && rsp_comp_ack && !(ack_retire && retire_taken_by_data);
+  assign snoop_rsp_fire = rsp_valid && rsp_snoop && d2h_rsp_ready;
+  assign rsp_ready = ack_fire || snoop_rsp_fire || (rsp_valid && !rsp_comp_ack && !rsp_snoop);
+
+  // early CompAck is noted in the keep table and retires with the last beat
+  always_comb begin
+    free_valid = 2'b00;
+    free_slot[0] = ack_slot;
+    free_slot[1] = data_slot;
+    if (ack_fire && (ack_retire || ack_orphan)) begin
+      free_valid[0] = 1'b1;
+    end
+    if (snoop_rsp_fire) begin
+      free_valid[0] = 1'b1;
+      free_slot[0] = rsp_info_slot;
+    end
+    if (data_send && data_free) begin
+      free_valid[1] = 1'b1;
+    end
+  end
+
+  // snoop answer mapping
+  function automatic logic [4:0] snoop_answer(logic current, logic [2:0] resp, logic with_data);
+    logic [4:0] opcode;
+    if (current) begin
+      opcode = (with_data && resp[2]) ? D2H_RSP_V_FWD_V : D2H_RSP_V_HIT_V;
+    end else if (with_data && resp[2]) begin
+      opcode = (resp[1:0] == 2'b01) ? D2H_RSP_S_FWD_M : D2H_RSP_I_FWD_M;
+    end else begin
+      case (resp[1:0])
+        2'b00:   opcode = D2H_RSP_I_HIT_I;
+        2'b01:   opcode = D2H_RSP_S_HIT_SE;
+        default: opcode = D2H_RSP_I_HIT_SE;
+      endcase
+    end
+    return opcode;
+  endfunction
+
+  assign rsp_d2h_opcode = snoop_answer(rsp_info_current, in_rsp.resp, 1'b0);
+  assign data_d2h_opcode = snoop_answer(snoop_data_current, snoop_data_resp, 1'b1);
+
+  // D2H RESPONSE AND TRACKER RETIRE
+  // RXRSP goes first; SnpRespData waits in the RXDAT queue.
+  assign snoop_data_ready = d2h_rsp_ready && !(rsp_valid && rsp_snoop);
+  assign snoop_done_ready = !snoop_rsp_fire;
+
+  assign d2h_rsp_valid = snoop_rsp_fire || (snoop_data_valid && snoop_data_ready);
+  assign d2h_rsp_opcode = snoop_rsp_fire ? rsp_d2h_opcode : data_d2h_opcode;
+  assign d2h_rsp_uqid = snoop_rsp_fire ? rsp_info_uqid : snoop_data_uqid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tracker_retire_valid <= 1'b0;
+    end else begin
+      tracker_retire_valid <= snoop_rsp_fire || snoop_done_valid;
+    end
+    tracker_retire_index <= snoop_rsp_fire ? in_rsp.txn_id[4:0] : snoop_done_tracker;
+  end
+
+  // WORK ON EVICTIONS, FLIPS AND PULLS
+  // Stage W0 picks an entry or a pulled slot and reads its context. Stage W1
+  // sends the response, and does the flip first where there is one.
+  logic                 work_valid;
+  logic                 work_fresh;
+  logic                 work_pull;
+  entry_t               work_entry;
+  slot_t                work_slot;
+  logic                 work_error;
+  logic                 work_flipped;
+  context_t             work_context_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  context_t             work_context;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [ENTRIES-1:0]   respond_candidates;
+  logic [SLOTS-1:0]     pull_candidates;
+  logic                 pick_respond;
+  entry_t               pick_entry;
+  logic                 pick_pull;
+  slot_t                pick_slot;
+  logic                 work_request;
+  logic                 work_start;
+  logic                 work_needs_flip;
+  logic                 work_send;
+  logic                 work_retire;
+  logic                 work_done;
+  chi_rsp_flit_t        rsp_out;
+
+  always_comb begin
+    respond_candidates = respond_pending;
+    if (work_valid && !work_pull) begin
+      respond_candidates[work_entry] = 1'b0;
+    end
+    if (retire_valid) begin
+      respond_candidates[retire_entry] = 1'b0;
+    end
+    pull_candidates = pull_pending;
+    if (work_valid && work_pull) begin
+      pull_candidates[work_slot] = 1'b0;
+    end
+    pick_respond = respond_candidates != '0;
+    pick_entry = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (respond_candidates[i]) begin
+        pick_entry = 9'(i);
+      end
+    end
+    pick_pull = pull_candidates != '0;
+    pick_slot = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (pull_candidates[i]) begin
+        pick_slot = 7'(i);
+      end
+    end
+  end
+
+  assign pull_slot = pick_slot;
+  assign work_state_entry = pick_entry;
+  assign work_context = work_fresh ? ctx_read_data : work_context_q;
+  assign work_needs_flip = !work_pull && work_context.kind == KIND_FLIP && !work_error && !work_flipped;
+
+  always_comb begin
+    rsp_out = '0;
+    rsp_out.tgt_id = work_context.src_id;
+    rsp_out.src_id = node_id;
+    rsp_out.txn_id = work_context.txn_id;
+    if (work_pull) begin
+      rsp_out.opcode = RSP_COMP_DBID_RESP;
+      rsp_out.dbid = {1'b0, work_slot};
+    end else begin
+      rsp_out.opcode = RSP_COMP;
+      rsp_out.resp_err = work_error ? RESP_ERR_DERR : RESP_ERR_OK;
+      rsp_out.resp = (work_context.kind == KIND_FLIP && !work_error) ? RESP_UC : RESP_I;
+    end
+  end
+
+  assign flip_valid = work_valid && work_needs_flip;
+  assign flip_granule = work_context.granule;
+  assign count_flip = flip_valid && flip_ready;
+
+  assign work_retire = !work_pull;
+  assign rsp_out_valid = work_valid && !work_needs_flip
+                      && !(work_retire && (retire_taken_by_data || (ack_fire && ack_retire)));
+  assign rsp_out_flit = rsp_out;
+  assign work_send = rsp_out_valid && rsp_out_ready;
+  assign work_done = work_send;
+
+  // context read port: data path, then work, then prefetch
+  logic       fetch_inflight;
+  logic       keep_room;
+  logic [2:0] keep_count;
+  logic       prefetch_request;
+  logic       prefetch_known;
+  logic       read_for_data;
+  logic       read_for_work;
+  logic       read_for_prefetch;
+  logic       return_install;
+
+  always_comb begin
+    keep_count = '0;
+    prefetch_known = 1'b0;
+    for (int i = 0; i < KEEP_DEPTH; i++) begin
+      keep_count = keep_count + 3'(keep_valid[i]);
+      if (keep_valid[i] && keep_entry[i] == prefetch_entry[prefetch_head]) begin
+        prefetch_known = 1'b1;
+      end
+    end
+  end
+
+  assign keep_room = keep_count < 3'(KEEP_DEPTH) && !fetch_inflight && rsp_slot_plenty;
+  assign work_request = !work_valid || work_done;
+  assign prefetch_request = prefetch_valid[prefetch_head] && !prefetch_known;
+
+  always_comb begin
+    read_for_data = 1'b0;
+    read_for_work = 1'b0;
+    read_for_prefetch = 1'b0;
+    ctx_read_valid = 1'b0;
+    ctx_read_entry = pick_entry;
+    if (data_fetch && keep_room) begin
+      read_for_data = 1'b1;
+      ctx_read_valid = 1'b1;
+      ctx_read_entry = data_entry;
+    end else if (work_request && (pick_pull || pick_respond)) begin
+      read_for_work = 1'b1;
+      ctx_read_valid = 1'b1;
+      ctx_read_entry = pick_pull ? pull_entry : pick_entry;
+    end else if (prefetch_request && keep_room) begin
+      read_for_prefetch = 1'b1;
+      ctx_read_valid = 1'b1;
+      ctx_read_entry = prefetch_entry[prefetch_head];
+    end
+  end
+
+  assign prefetch_pop = prefetch_valid[prefetch_head] && (prefetch_known || (read_for_prefetch && ctx_read_ready));
+  assign work_start = read_for_work && ctx_read_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      return_install <= 1'b0;
+    end else begin
+      return_install <= (read_for_data || read_for_prefetch) && ctx_read_ready;
+    end
+    install_entry <= ctx_read_entry;
+  end
+
+  assign fetch_inflight = return_install;
+
+  // The install needs a DBID slot; without one the context is read again later.
+  logic install;
+  logic [1:0] install_index;
+
+  assign install = return_install && rsp_slot_valid && !go_record_pull
+                && keep_count < 3'(KEEP_DEPTH);
+  assign install_slot_take = install;
+
+  always_comb begin
+    install_index = '0;
+    for (int i = KEEP_DEPTH - 1; i >= 0; i--) begin
+      if (!keep_valid[i]) begin
+        install_index = 2'(i);
+      end
+    end
+  end
+
+  // work registers
+  logic work_clk;
+  logic work_state_clk;
+
+  cxb_clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (work_start || work_fresh),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    if (work_start) begin
+      work_pull <= pick_pull;
+      work_entry <= pick_pull ? pull_entry : pick_entry;
+      work_slot <= pick_slot;
+      work_error <= !pick_pull && work_state == ST_OT_RESPOND_ERR;
+    end
+    if (work_fresh) begin
+      work_context_q <= ctx_read_data;
+    end
+  end
+
+  cxb_clock_gate u_work_state_gate (
+    .clk         (clk),
+    .enable      (reset || work_valid || work_start),
+    .test_enable (scan_en),
+    .gated_clk   (work_state_clk)
+  );
+
+  always_ff @(posedge work_state_clk) begin
+    if (reset) begin
+      work_valid <= 1'b0;
+      work_fresh <= 1'b0;
+      work_flipped <= 1'b0;
+    end else begin
+      work_fresh <= work_start;
+      if (work_start) begin
+        work_valid <= 1'b1;
+        work_flipped <= 1'b0;
+      end else if (work_done) begin
+        work_valid <= 1'b0;
+      end else if (count_flip) begin
+        work_flipped <= 1'b1;
+      end
+    end
+  end
+
+  // the pulled slot waits for CopyBackWrData once CompDBIDResp is sent
+  assign mark_valid[1] = work_send && work_pull;
+  assign mark_slot[1] = work_slot;
+  assign mark_state[1] = SLOT_WB_WAIT_DATA;
+
+  // KEEP TABLE REGISTERS
+  for (genvar i = 0; i < KEEP_DEPTH; i++) begin : g_keep
+    logic     load;
+    logic     beat_here;
+    logic     ack_here;
+    logic     done_here;
+    logic     data_clk;
+    logic     state_clk;
+    entry_t   entry_q;
+    context_t context_q;
+    slot_t    slot_q;
+    logic     valid_q;
+    logic [1:0] beats_q;
+    logic     acked_q;
+
+    assign load = install && install_index == 2'(i);
+    assign beat_here = data_send && keep_hit_index == 2'(i);
+    assign done_here = beat_here && data_complete;
+    assign ack_here = ack_fire && ack_keep_hit && ack_keep_index == 2'(i) && !ack_retire;
+
+    cxb_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    cxb_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (reset || load || valid_q),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      entry_q <= install_entry;
+      context_q <= ctx_read_data;
+      slot_q <= rsp_slot_index;
+    end
+
+    always_ff @(posedge state_clk) begin
+      if (reset) begin
+        valid_q <= 1'b0;
+        beats_q <= 2'b00;
+        acked_q <= 1'b0;
+      end else if (load) begin
+        valid_q <= 1'b1;
+        beats_q <= 2'b00;
+        acked_q <= 1'b0;
+      end else begin
+        if (done_here) begin
+          valid_q <= 1'b0;
+        end else if (beat_here) begin
+          beats_q[h2d_data_chunk] <= 1'b1;
+        end
+        if (ack_here) begin
+          acked_q <= 1'b1;
+        end
+      end
+    end
+
+    assign keep_valid[i] = valid_q;
+    assign keep_entry[i] = entry_q;
+    assign keep_context[i] = context_q;
+    assign keep_slot[i] = slot_q;
+    assign keep_beats[i] = beats_q;
+    assign keep_acked[i] = acked_q;
+  end
+
+  // RETIRE
+  // One retire a cycle, registered because it fans out to every queue. The
+  // writeback retire from the data buffer is never refused.
+  logic   retire_next;
+  entry_t retire_next_entry;
+
+  always_comb begin
+    retire_next = 1'b1;
+    if (wb_retire_valid) begin
+      retire_next_entry = wb_retire_entry;
+    end else if (data_send && data_retire) begin
+      retire_next_entry = data_entry;
+    end else if (ack_fire && ack_retire) begin
+      retire_next_entry = ack_slot_entry;
+    end else if (work_send && work_retire) begin
+      retire_next_entry = work_entry;
+    end else begin
+      retire_next = 1'b0;
+      retire_next_entry = work_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retire_valid <= 1'b0;
+    end else begin
+      retire_valid <= retire_next;
+    end
+    retire_entry <= retire_next_entry;
+  end
+
+  // COUNTERS
+  // Two events of one counter in a cycle are carried into the next cycle.
+  logic [1:0] drop_carry;
+  logic [1:0] error_carry;
+  logic [2:0] drop_events;
+  logic [2:0] error_events;
+
+  assign drop_events = 3'(go_drop) + 3'(data_drop && h2d_data_ready) + 3'(drop_carry);
+  assign error_events = 3'(go_error) + 3'(count_error_request) + 3'(error_carry);
+  assign count_drop = drop_events != 3'd0;
+  assign count_error = error_events != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_carry <= '0;
+      error_carry <= '0;
+    end else begin
+      drop_carry <= (drop_events > 3'd1) ? 2'(drop_events - 3'd1) : 2'd0;
+      error_carry <= (error_events > 3'd1) ? 2'(error_events - 3'd1) : 2'd0;
+    end
+  end
+
+endmodule

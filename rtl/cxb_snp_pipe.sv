@@ -1,0 +1,591 @@
+// Snoop pipeline: snoop copy lookup, hold decision, snoop tracker and CHI snoop output.
+module cxb_snp_pipe
+  import cxb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset_in,
+  input  logic         core_ready,
+  input  logic         scan_en,
+
+  input  logic [6:0]   node_id,
+  input  logic [6:0]   snp_target,
+
+  // host snoops from cxb_cxl_rx
+  input  logic         h2d_req_valid,
+  output logic         h2d_req_ready,
+  input  logic [2:0]   h2d_req_opcode,
+  input  line_t        h2d_req_address,
+  input  logic [11:0]  h2d_req_uqid,
+
+  // conflict table
+  output logic         snp_read_valid,
+  output set_t         snp_read_set,
+  input  tag_t [3:0]   snp_row,
+  input  logic [1:0]   snp_steal,
+  output set_t         snp_state_set,
+  input  state_t [3:0] snp_state_ways,
+  output entry_t       hold_state_entry,
+  input  state_t       hold_state,
+
+  // window
+  output line_t        window_line,
+  input  logic         window_hit,
+  input  entry_t       window_hit_entry,
+  input  logic [3:0]   window_pending_ways,
+
+  // allocations of the request path
+  input  logic         alloc_valid,
+  input  entry_t       alloc_entry,
+  input  line_t        alloc_line,
+
+  // tracker compare for the request path
+  input  line_t        req_tracker_line,
+  output logic         req_tracker_hit,
+  output logic [4:0]   req_tracker_index,
+
+  // snoops in flight, seen by request stage 3
+  output logic         stage1_valid,
+  output line_t        stage1_line,
+  output logic         stage2_valid,
+  output line_t        stage2_line,
+  output logic         stage3_valid,
+  output line_t        stage3_line,
+  output logic [4:0]   stage3_tracker,
+
+  input  logic         retire_valid,
+  input  entry_t       retire_entry,
+  input  logic         tracker_retire_valid,
+  input  logic [4:0]   tracker_retire_index,
+
+  // tracker reads for the responses
+  input  logic [4:0]   rsp_info_index,
+  output logic         rsp_info_current,
+  output logic [11:0]  rsp_info_uqid,
+  output slot_t        rsp_info_slot,
+  input  logic [4:0]   dat_info_index,
+  output logic         dat_info_current,
+  output logic [11:0]  dat_info_uqid,
+  output slot_t        dat_info_slot,
+
+  // data-buffer slot for each snoop sent
+  input  logic         slot_valid,
+  input  slot_t        slot_index,
+  output logic         slot_take,
+  output logic [11:0]  slot_uqid,
+
+  // CHI snoop to cxb_chi_tx
+  output logic         snp_valid,
+  input  logic         snp_ready,
+  output logic [76:0]  snp_flit,
+
+  input  logic         d2h_rsp_room,
+
+  output logic [5:0]   tracker_used,
+  output logic         count_snp
+);
+
+  localparam int TRACKERS = 32;
+  localparam int HOLD_DEPTH = 8;
+  localparam int OUTPUT_DEPTH = 4;
+
+  logic reset;
+
+  always_ff @(posedge clk) reset <= reset_in;
+
+  // TRACKER STORAGE
+  logic [TRACKERS-1:0] tracker_valid;
+  logic [TRACKERS-1:0] tracker_held;
+  logic [TRACKERS-1:0] tracker_tail;        // youngest snoop of its line
+  logic [TRACKERS-1:0] tracker_waiting;
+  line_t               tracker_line [TRACKERS];
+  logic [11:0]         tracker_uqid [TRACKERS];
+  logic [4:0]          tracker_opcode [TRACKERS];
+  slot_t               tracker_slot [TRACKERS];
+
+  // STAGE 1
+  line_t      candidate_line;
+  set_t       candidate_set;
+  logic [4:0] candidate_opcode;
+  logic [1:0] in_flight;
+  logic [5:0] held_count;
+  logic [2:0] output_count;
+  logic       admit;
+  logic       stage3_go;
+
+  assign candidate_line = h2d_req_address;
+  assign candidate_set = line_set(candidate_line);
+
+  // Reserved host snoop encodings are taken as SnpInv, the one that leaves no copy behind.
+  always_comb begin
+    case (h2d_req_opcode)
+      H2D_SNP_DATA: candidate_opcode = SNP_SHARED;
+      H2D_SNP_CUR:  candidate_opcode = SNP_ONCE;
+      default:      candidate_opcode = SNP_UNIQUE;
+    endcase
+  end
+
+  assign in_flight = 2'(stage2_valid) + 2'(stage3_valid);
+  assign admit = h2d_req_valid && core_ready && !reset
+              && (7'(tracker_used) + 7'(in_flight)) < 7'(TRACKERS)
+              && (held_count + 6'(in_flight)) < 6'(HOLD_DEPTH)
+              && (3'(OUTPUT_DEPTH) - output_count) > 3'(in_flight)
+              && !snp_steal[candidate_set[0]]
+              && d2h_rsp_room;
+
+  assign h2d_req_ready = admit;
+  assign snp_read_valid = admit;
+  assign snp_read_set = candidate_set;
+  assign window_line = candidate_line;
+  assign count_snp = admit;
+
+  assign stage1_valid = admit;
+  assign stage1_line = candidate_line;
+
+  // tracker compares
+  logic [TRACKERS-1:0] snoop_match;
+
+  always_comb begin
+    req_tracker_hit = 1'b0;
+    req_tracker_index = '0;
+    for (int i = 0; i < TRACKERS; i++) begin
+      snoop_match[i] = tracker_valid[i] && tracker_line[i] == candidate_line;
+      if (tracker_valid[i] && tracker_line[i] == req_tracker_line) begin
+        req_tracker_hit = 1'b1;
+        req_tracker_index = 5'(i);
+      end
+    end
+  end
+
+  // STAGE 2 REGISTERS
+  logic                stage2_clk;
+  set_t                stage2_set;
+  logic [11:0]         stage2_uqid;
+  logic [4:0]          stage2_opcode;
+  logic                stage2_window_hit;
+  entry_t              stage2_window_entry;
+  logic [3:0]          stage2_pending_ways;
+  logic [TRACKERS-1:0] stage2_match;
+
+  cxb_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (admit),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_line <= candidate_line;
+    stage2_set <= candidate_set;
+    stage2_uqid <= h2d_req_uqid;
+    stage2_opcode <= candidate_opcode;
+    stage2_window_hit <= window_hit;
+    stage2_window_entry <= window_hit_entry;
+    stage2_pending_ways <= window_pending_ways;
+    stage2_match <= snoop_match;
+  end
+
+  // request allocation history
+  logic   alloc_last_valid;
+  entry_t alloc_last_entry;
+  line_t  alloc_last_line;
+  logic   alloc_older_valid;
+  line_t  alloc_older_line;
+  logic   history_clk;
+
+  cxb_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (reset || alloc_valid || alloc_last_valid || alloc_older_valid),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    if (reset) begin
+      alloc_last_valid <= 1'b0;
+      alloc_older_valid <= 1'b0;
+    end else begin
+      alloc_last_valid <= alloc_valid;
+      alloc_older_valid <= alloc_last_valid;
+    end
+    alloc_last_entry <= alloc_entry;
+    alloc_last_line <= alloc_line;
+    alloc_older_line <= alloc_last_line;
+  end
+
+  // STAGE 2 TAG COMPARE
+  tag_t       stage2_tag;
+  logic [3:0] way_match;
+  logic [1:0] sram_way;
+  logic       stage2_hit;
+  entry_t     stage2_hit_entry;
+
+  assign stage2_tag = line_tag(stage2_line);
+  assign snp_state_set = stage2_set;
+
+  always_comb begin
+    sram_way = 2'd0;
+    for (int w = 3; w >= 0; w--) begin
+      way_match[w] = snp_row[w] == stage2_tag
+                  && snp_state_ways[w] != ST_FREE
+                  && !stage2_pending_ways[w]
+                  && !(alloc_last_valid && alloc_last_entry == {stage2_set, 2'(w)});
+      if (way_match[w]) begin
+        sram_way = 2'(w);
+      end
+    end
+  end
+
+  assign stage2_hit = stage2_window_hit || way_match != 4'd0;
+  assign stage2_hit_entry = stage2_window_hit ? stage2_window_entry : {stage2_set, sram_way};
+
+  // STAGE 3 REGISTERS
+  logic                stage3_clk;
+  logic [11:0]         stage3_uqid;
+  logic [4:0]          stage3_opcode;
+  logic                stage3_hit;
+  entry_t              stage3_hit_entry;
+  logic [TRACKERS-1:0] stage3_match;
+
+  cxb_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (stage2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    stage3_line <= stage2_line;
+    stage3_uqid <= stage2_uqid;
+    stage3_opcode <= stage2_opcode;
+    stage3_hit <= stage2_hit;
+    stage3_hit_entry <= stage2_hit_entry;
+    stage3_match <= stage2_match;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+    end else begin
+      stage2_valid <= admit;
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  // own tracker allocation history
+  logic       snoop_last_valid;
+  line_t      snoop_last_line;
+  logic [4:0] snoop_last_tracker;
+  logic       snoop_older_valid;
+  line_t      snoop_older_line;
+  logic [4:0] snoop_older_tracker;
+  logic       snoop_history_clk;
+
+  cxb_clock_gate u_snoop_history_gate (
+    .clk         (clk),
+    .enable      (reset || stage3_valid || snoop_last_valid || snoop_older_valid),
+    .test_enable (scan_en),
+    .gated_clk   (snoop_history_clk)
+  );
+
+  always_ff @(posedge snoop_history_clk) begin
+    if (reset) begin
+      snoop_last_valid <= 1'b0;
+      snoop_older_valid <= 1'b0;
+    end else begin
+      snoop_last_valid <= stage3_valid;
+      snoop_older_valid <= snoop_last_valid;
+    end
+    snoop_last_line <= stage3_line;
+    snoop_last_tracker <= stage3_tracker;
+    snoop_older_line <= snoop_last_line;
+    snoop_older_tracker <= snoop_last_tracker;
+  end
+
+  // STAGE 3 HOLD DECISION
+  // A snoop waits for the CompAck of a read whose GO is recorded, and behind
+  // any earlier snoop to its line, so the mesh sees one snoop a line at a time.
+  logic       go_recorded;
+  logic       wait_entry;
+  logic       has_predecessor;
+  logic [4:0] predecessor;
+  logic       wait_predecessor;
+  logic       stage3_hold;
+  logic [TRACKERS-1:0] tail_match;
+
+  assign hold_state_entry = stage3_hit_entry;
+  assign go_recorded = hold_state >= ST_RD_GO_I && hold_state <= ST_RD_WAIT_ACK;
+  assign wait_entry = stage3_hit && go_recorded
+                   && !(alloc_last_valid && alloc_last_line == stage3_line)
+                   && !(alloc_older_valid && alloc_older_line == stage3_line)
+                   && !(retire_valid && retire_entry == stage3_hit_entry);
+
+  assign tail_match = stage3_match & tracker_valid & tracker_tail;
+
+  always_comb begin
+    has_predecessor = 1'b1;
+    predecessor = '0;
+    if (snoop_last_valid && snoop_last_line == stage3_line) begin
+      predecessor = snoop_last_tracker;
+    end else if (snoop_older_valid && snoop_older_line == stage3_line) begin
+      predecessor = snoop_older_tracker;
+    end else begin
+      has_predecessor = tail_match != '0;
+      for (int i = TRACKERS - 1; i >= 0; i--) begin
+        if (tail_match[i]) begin
+          predecessor = 5'(i);
+        end
+      end
+    end
+  end
+
+  assign wait_predecessor = has_predecessor
+                         && !(tracker_retire_valid && tracker_retire_index == predecessor);
+  assign stage3_hold = wait_entry || wait_predecessor || !slot_valid;
+  assign stage3_go = stage3_valid && !stage3_hold;
+
+  // free tracker chosen a cycle ahead
+  logic [4:0] free_index;
+  logic [4:0] free_next;
+
+  always_comb begin
+    free_next = '0;
+    for (int i = TRACKERS - 1; i >= 0; i--) begin
+      if (!tracker_valid[i] && !(stage3_valid && free_index == 5'(i))) begin
+        free_next = 5'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_index <= '0;
+    end else begin
+      free_index <= free_next;
+    end
+  end
+
+  assign stage3_tracker = free_index;
+
+  // HOLD RELEASE
+  logic [TRACKERS-1:0] releasable;
+  logic [4:0]          release_index;
+  logic                release_go;
+
+  assign releasable = tracker_valid & tracker_held & ~tracker_waiting;
+
+  always_comb begin
+    release_index = '0;
+    for (int i = TRACKERS - 1; i >= 0; i--) begin
+      if (releasable[i]) begin
+        release_index = 5'(i);
+      end
+    end
+  end
+
+  assign release_go = releasable != '0 && !stage3_go && slot_valid
+                   && (3'(OUTPUT_DEPTH) - output_count) > 3'(in_flight);
+
+  assign slot_take = stage3_go || release_go;
+  assign slot_uqid = stage3_go ? stage3_uqid : tracker_uqid[release_index];
+
+  // TRACKER ENTRIES
+  for (genvar i = 0; i < TRACKERS; i++) begin : g_tracker
+    logic        load;
+    logic        send_here;
+    logic        data_clk;
+    logic        state_clk;
+    line_t       line_q;
+    logic [11:0] uqid_q;
+    logic [4:0]  opcode_q;
+    slot_t       slot_q;
+    logic        valid_q;
+    logic        held_q;
+    logic        tail_q;
+    logic        wait_entry_q;
+    entry_t      wait_entry_id_q;
+    logic        wait_tracker_q;
+    logic [4:0]  wait_tracker_id_q;
+
+    assign load = stage3_valid && free_index == 5'(i);
+    assign send_here = (load && stage3_go) || (release_go && release_index == 5'(i));
+
+    cxb_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load || send_here),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    cxb_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (reset || load || valid_q),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      if (load) begin
+        line_q <= stage3_line;
+        uqid_q <= stage3_uqid;
+        opcode_q <= stage3_opcode;
+        wait_entry_id_q <= stage3_hit_entry;
+        wait_tracker_id_q <= predecessor;
+      end
+      if (send_here) begin
+        slot_q <= slot_index;
+      end
+    end
+
+    always_ff @(posedge state_clk) begin
+      if (reset) begin
+        valid_q <= 1'b0;
+        held_q <= 1'b0;
+        tail_q <= 1'b0;
+        wait_entry_q <= 1'b0;
+        wait_tracker_q <= 1'b0;
+      end else if (load) begin
+        valid_q <= 1'b1;
+        held_q <= stage3_hold;
+        tail_q <= 1'b1;
+        wait_entry_q <= wait_entry;
+        wait_tracker_q <= wait_predecessor;
+      end else begin
+        if (tracker_retire_valid && tracker_retire_index == 5'(i)) begin
+          valid_q <= 1'b0;
+        end
+        if (send_here) begin
+          held_q <= 1'b0;
+        end
+        if (stage3_valid && has_predecessor && predecessor == 5'(i)) begin
+          tail_q <= 1'b0;
+        end
+        if (retire_valid && retire_entry == wait_entry_id_q) begin
+          wait_entry_q <= 1'b0;
+        end
+        if (tracker_retire_valid && tracker_retire_index == wait_tracker_id_q) begin
+          wait_tracker_q <= 1'b0;
+        end
+      end
+    end
+
+    assign tracker_valid[i] = valid_q;
+    assign tracker_held[i] = held_q;
+    assign tracker_tail[i] = tail_q;
+    assign tracker_waiting[i] = wait_entry_q || wait_tracker_q;
+    assign tracker_line[i] = line_q;
+    assign tracker_uqid[i] = uqid_q;
+    assign tracker_opcode[i] = opcode_q;
+    assign tracker_slot[i] = slot_q;
+  end
+
+  always_comb begin
+    tracker_used = '0;
+    held_count = '0;
+    for (int i = 0; i < TRACKERS; i++) begin
+      tracker_used = tracker_used + 6'(tracker_valid[i]);
+      held_count = held_count + 6'(tracker_valid[i] && tracker_held[i]);
+    end
+  end
+
+  // tracker read ports
+  assign rsp_info_current = tracker_opcode[rsp_info_index] == SNP_ONCE;
+  assign rsp_info_uqid = tracker_uqid[rsp_info_index];
+  assign rsp_info_slot = tracker_slot[rsp_info_index];
+  assign dat_info_current = tracker_opcode[dat_info_index] == SNP_ONCE;
+  assign dat_info_uqid = tracker_uqid[dat_info_index];
+  assign dat_info_slot = tracker_slot[dat_info_index];
+
+  // SNOOP OUTPUT QUEUE
+  logic [OUTPUT_DEPTH-1:0] output_valid;
+  logic [1:0]              output_head;
+  logic [1:0]              output_tail;
+  logic [4:0]              output_tracker [OUTPUT_DEPTH];
+  logic [4:0]              output_opcode [OUTPUT_DEPTH];
+  line_t                   output_line [OUTPUT_DEPTH];
+  logic                    output_push;
+  logic [4:0]              push_tracker;
+  logic [4:0]              push_opcode;
+  line_t                   push_line;
+  logic                    output_pop;
+  logic                    output_state_clk;
+  chi_snp_flit_t           snp_out;
+
+  assign output_push = stage3_go || release_go;
+  assign push_tracker = stage3_go ? free_index : release_index;
+  assign push_opcode = stage3_go ? stage3_opcode : tracker_opcode[release_index];
+  assign push_line = stage3_go ? stage3_line : tracker_line[release_index];
+
+  for (genvar i = 0; i < OUTPUT_DEPTH; i++) begin : g_output
+    logic       load;
+    logic       data_clk;
+    logic [4:0] tracker_q;
+    logic [4:0] opcode_q;
+    line_t      line_q;
+
+    assign load = output_push && output_tail == 2'(i);
+
+    cxb_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      tracker_q <= push_tracker;
+      opcode_q <= push_opcode;
+      line_q <= push_line;
+    end
+
+    assign output_tracker[i] = tracker_q;
+    assign output_opcode[i] = opcode_q;
+    assign output_line[i] = line_q;
+  end
+
+  assign output_pop = snp_valid && snp_ready;
+
+  cxb_clock_gate u_output_state_gate (
+    .clk         (clk),
+    .enable      (reset || output_push || output_pop),
+    .test_enable (scan_en),
+    .gated_clk   (output_state_clk)
+  );
+
+  always_ff @(posedge output_state_clk) begin
+    if (reset) begin
+      output_valid <= '0;
+      output_head <= '0;
+      output_tail <= '0;
+    end else begin
+      if (output_pop) begin
+        output_valid[output_head] <= 1'b0;
+        output_head <= output_head + 2'd1;
+      end
+      if (output_push) begin
+        output_valid[output_tail] <= 1'b1;
+        output_tail <= output_tail + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    output_count = '0;
+    for (int i = 0; i < OUTPUT_DEPTH; i++) begin
+      output_count = output_count + 3'(output_valid[i]);
+    end
+  end
+
+  always_comb begin
+    snp_out = '0;
+    snp_out.tgt_id = snp_target;
+    snp_out.src_id = node_id;
+    snp_out.txn_id = {3'd0, output_tracker[output_head]};
+    snp_out.opcode = output_opcode[output_head];
+    snp_out.addr = {output_line[output_head], 3'd0};
+  end
+
+  assign snp_valid = output_valid[output_head];
+  assign snp_flit = snp_out;
+
+endmodule

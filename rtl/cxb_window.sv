@@ -1,0 +1,210 @@
+// Snoop-filter window: recent allocations held in flops until both table copies carry them.
+module cxb_window
+  import cxb_pkg::*;
+#(
+  parameter int DEPTH = 32
+) (
+  input  logic        clk,
+  input  logic        reset_in,
+  input  logic        scan_en,
+
+  // allocation from request stage 3
+  input  logic        push_valid,
+  input  line_t       push_line,
+  input  entry_t      push_entry,
+  input  logic        push_snoop_copy,
+  output logic [5:0]  push_index,
+
+  // row writes performed by the conflict table
+  input  logic [1:0]  req_done_valid,   // one a tag bank
+  input  logic [11:0] req_done_index,
+  input  logic [1:0]  snp_done_valid,
+  input  logic [11:0] snp_done_index,
+
+  input  logic        retire_valid,
+  input  entry_t      retire_entry,
+
+  // request lookup, stage 1
+  input  line_t       req_line,
+  output logic        req_hit,
+  output entry_t      req_hit_entry,
+  output logic [3:0]  req_pending_ways,
+
+  // snoop lookup, stage 1
+  input  line_t       snp_line,
+  output logic        snp_hit,
+  output entry_t      snp_hit_entry,
+  output logic [3:0]  snp_pending_ways,
+
+  // row composition, request stage 3
+  input  set_t        compose_set,
+  output logic [3:0]  compose_valid,
+  output tag_t [3:0]  compose_tag,
+
+  output logic [5:0]  used_count
+);
+
+  logic reset;
+
+  always_ff @(posedge clk) reset <= reset_in;
+
+  // ENTRY STATE
+  logic [DEPTH-1:0] entry_valid;
+  logic [DEPTH-1:0] entry_live;          // table entry not yet retired
+  logic [DEPTH-1:0] entry_req_pending;
+  logic [DEPTH-1:0] entry_snp_pending;
+  line_t            entry_line [DEPTH];
+  entry_t           entry_index [DEPTH];
+
+  // FREE ENTRY SELECT
+  logic [DEPTH-1:0] push_select;
+  logic             free_found;
+
+  always_comb begin
+    push_select = '0;
+    push_index = '0;
+    free_found = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (!entry_valid[i] && !free_found) begin
+        free_found = 1'b1;
+        push_select[i] = 1'b1;
+        push_index = 6'(i);
+      end
+    end
+  end
+
+  // ENTRY REGISTERS
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic load;
+    logic req_done_here;
+    logic snp_done_here;
+    logic retire_here;
+    logic state_enable;
+    logic data_clk;
+    logic state_clk;
+
+    assign load = push_valid && push_select[i];
+    assign req_done_here = (req_done_valid[0] && req_done_index[5:0] == 6'(i))
+                        || (req_done_valid[1] && req_done_index[11:6] == 6'(i));
+    assign snp_done_here = (snp_done_valid[0] && snp_done_index[5:0] == 6'(i))
+                        || (snp_done_valid[1] && snp_done_index[11:6] == 6'(i));
+    assign retire_here = retire_valid && entry_index[i] == retire_entry;
+    assign state_enable = reset || load || entry_valid[i];
+
+    cxb_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    cxb_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (state_enable),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    line_t  line_q;
+    entry_t index_q;
+    logic   valid_q;
+    logic   live_q;
+    logic   req_pending_q;
+    logic   snp_pending_q;
+    logic   linger_q;
+
+    always_ff @(posedge data_clk) begin
+      line_q <= push_line;
+      index_q <= push_entry;
+    end
+
+    // An entry stays two cycles after its last row write, because a lookup
+    // that read the old row may still be in stage 3 and compose from it.
+    always_ff @(posedge state_clk) begin
+      if (reset) begin
+        valid_q <= 1'b0;
+        live_q <= 1'b0;
+        req_pending_q <= 1'b0;
+        snp_pending_q <= 1'b0;
+        linger_q <= 1'b0;
+      end else if (load) begin
+        valid_q <= 1'b1;
+        live_q <= 1'b1;
+        req_pending_q <= 1'b1;
+        snp_pending_q <= push_snoop_copy;
+        linger_q <= 1'b1;
+      end else begin
+        if (retire_here) begin
+          live_q <= 1'b0;
+        end
+        if (req_done_here) begin
+          req_pending_q <= 1'b0;
+        end
+        if (snp_done_here) begin
+          snp_pending_q <= 1'b0;
+        end
+        if (!req_pending_q && !snp_pending_q) begin
+          linger_q <= 1'b0;
+          if (!linger_q) begin
+            valid_q <= 1'b0;
+          end
+        end
+      end
+    end
+
+    assign entry_line[i] = line_q;
+    assign entry_index[i] = index_q;
+    assign entry_valid[i] = valid_q;
+    assign entry_live[i] = live_q;
+    assign entry_req_pending[i] = req_pending_q;
+    assign entry_snp_pending[i] = snp_pending_q;
+  end
+
+  // COMPARE PORTS
+  always_comb begin
+    req_hit = 1'b0;
+    req_hit_entry = '0;
+    req_pending_ways = '0;
+    snp_hit = 1'b0;
+    snp_hit_entry = '0;
+    snp_pending_ways = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (entry_valid[i] && entry_live[i] && entry_line[i] == req_line) begin
+        req_hit = 1'b1;
+        req_hit_entry = req_hit_entry | entry_index[i];
+      end
+      if (entry_valid[i] && entry_live[i] && entry_req_pending[i] && entry_index[i][8:2] == line_set(req_line)) begin
+        req_pending_ways[entry_index[i][1:0]] = 1'b1;
+      end
+      if (entry_valid[i] && entry_live[i] && entry_line[i] == snp_line) begin
+        snp_hit = 1'b1;
+        snp_hit_entry = snp_hit_entry | entry_index[i];
+      end
+      if (entry_valid[i] && entry_live[i] && entry_snp_pending[i] && entry_index[i][8:2] == line_set(snp_line)) begin
+        snp_pending_ways[entry_index[i][1:0]] = 1'b1;
+      end
+    end
+  end
+
+  // ROW COMPOSITION
+  // At most one live entry holds a given table entry, so the ways OR together.
+  always_comb begin
+    compose_valid = '0;
+    compose_tag = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (entry_valid[i] && entry_live[i] && entry_index[i][8:2] == compose_set) begin
+        compose_valid[entry_index[i][1:0]] = 1'b1;
+        compose_tag[entry_index[i][1:0]] = compose_tag[entry_index[i][1:0]] | line_tag(entry_line[i]);
+      end
+    end
+  end
+
+  // OCCUPANCY
+  always_comb begin
+    used_count = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      used_count = used_count + 6'(entry_valid[i]);
+    end
+  end
+
+endmodule
