@@ -551,7 +551,7 @@ Requests
 
 Every accepted request takes an entry of the conflict table, except a device-memory request that finds device bias. The CQID is the entry number: bits 8:2 the set index (address bits 14:8), bits 1:0 the way, bits 11:9 zero. The slice never sends RetryAck.
 
-The slice keeps no directory of the device's caches. The mesh's snoop target node keeps the requesters of the mesh coherent with one another, outside this block. The slice serializes the transactions to each line and keeps the device as a whole coherent with the host. ExpCompAck is taken from ReadShared and ReadUnique only. A ReadOnce or a device-memory request never waits for CompAck, and its requester must not send one.
+The slice keeps no directory of the device's caches and never snoops a requester on behalf of another. It keeps the device as a whole coherent with the host, and serializes the transactions to each line. The requesters of the mesh are kept coherent with one another by the mesh, outside this block, under one rule: a requester that holds a line in UC or UD must have sent its WriteBackFull or Evict for it to the slice before another requester's ReadShared or ReadUnique for that line is sent, and a requester that holds a line in SC must have sent its Evict before another requester's ReadUnique. The slice serves them in that order, because a request waits behind the earlier entry of its line. Host snoops go to the snoop target node, which forwards them to every requester that may hold the line and returns one combined response. ExpCompAck is taken from ReadShared and ReadUnique only. A ReadOnce or a device-memory request never waits for CompAck, and its requester must not send one.
 
 .. list-table::
    :header-rows: 1
@@ -673,7 +673,7 @@ These are the outcomes wherever requests or snoops meet on one line or one resou
 - **Snoop during a writeback.** Before GO_WritePull the requester still owns the line and the snoop goes to the mesh. After GO_WritePull the snoop goes to the mesh too, since the host has ordered the writeback first.
 - **GO while TXRSP or TXDAT has no credit.** The GO is still taken in the cycle it arrives and recorded against its entry. ``cxl_h2d_rsp_ready`` is low only while the core is in reset.
 - **CompAck and snoop responses.** RXRSP is never held behind a request or a snoop.
-- **Stalls.** A request waits at stage 1 while the window is full, the replay queue lacks room, or the D2H request output is full. A snoop waits at ``cxl_h2d_req_ready`` while the tracker, the hold queue or the D2H response output is full.
+- **Stalls.** A request enters stage 1 only while the free window entries, the free replay entries and the free D2H request output entries each outnumber the requests in stages 1 to 3. A snoop waits at ``cxl_h2d_req_ready`` while the tracker, the hold queue or the D2H response output is full.
 - **AXI4-Lite and the pipeline on the bias table.** A bias lookup of the request pipeline goes first. A register write to a bias word and a bias flip to the same word are performed in the order in which they reach the bias table, and each is a read-modify-write of the whole word, so neither loses the other's bit.
 
 Resets
