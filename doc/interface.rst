@@ -551,7 +551,7 @@ Requests
 
 Every accepted request takes an entry of the conflict table, except a device-memory request that finds device bias. The CQID is the entry number: bits 8:2 the set index (address bits 14:8), bits 1:0 the way, bits 11:9 zero. The slice never sends RetryAck.
 
-The slice keeps no directory of the device's caches and never snoops a requester on behalf of another. It keeps the device as a whole coherent with the host, and serializes the transactions to each line. The requesters of the mesh are kept coherent with one another by the mesh, outside this block, under one rule: a requester that holds a line in UC or UD must have sent its WriteBackFull or Evict for it to the slice before another requester's ReadShared or ReadUnique for that line is sent, and a requester that holds a line in SC must have sent its Evict before another requester's ReadUnique. The slice serves them in that order, because a request waits behind the earlier entry of its line. Host snoops go to the snoop target node, which forwards them to every requester that may hold the line and returns one combined response. ExpCompAck is taken from ReadShared and ReadUnique only. A ReadOnce or a device-memory request never waits for CompAck, and its requester must not send one.
+The slice keeps no directory of the device's caches and never snoops a requester on behalf of another. It keeps the device as a whole coherent with the host, and serializes the transactions to each line. The requesters of the mesh are kept coherent with one another by the mesh, outside this block, under one rule: a requester may send ReadShared or ReadUnique for a line only while no other requester holds the line in any state or has a ReadShared or ReadUnique for it outstanding, unless that other requester has already sent its WriteBackFull or Evict for the line. A line is therefore held by at most one requester of the mesh at a time. A requester that holds a line in UD must also have sent its WriteBackFull before another requester's ReadOnce for that line is sent. The slice serves these requests in arrival order, because a request waits behind the earlier entry of its line. Host snoops go to the snoop target node, which forwards them to every requester that may hold the line and returns one combined response. ExpCompAck is taken from ReadShared and ReadUnique only. A ReadOnce or a device-memory request never waits for CompAck, and its requester must not send one.
 
 .. list-table::
    :header-rows: 1
@@ -653,7 +653,7 @@ Every snoop goes to the node in ``SNP_TARGET``, which combines the answers of th
      - RspVFwdV and D2H data
    * - SnpRespData I, SC or UC
      - as SnpResp of that state, data dropped
-     - RspVHitV, data dropped
+     - RspVFwdV and D2H data
 
 An H2D request with any other opcode is handled as SnpInv. RXRSP and RXDAT flits with an opcode that the slice does not use, or for a transaction that is not outstanding, are dropped and counted in ``DROP_COUNT``.
 
@@ -670,10 +670,10 @@ These are the outcomes wherever requests or snoops meet on one line or one resou
 - **Request and snoop in the same cycle.** When a request and a snoop to one line decide in the same cycle, the snoop goes to the mesh first and the request is replayed.
 - **Snoop while a request waits for GO.** The snoop goes to the mesh at once. The host orders its GO after its snoop.
 - **Snoop after GO, before CompAck.** The snoop waits until the requester's CompAck, as a CHI home node must, and then goes to the mesh. Snoops that wait are sent in arrival order for one line.
-- **Snoop during a writeback.** Before GO_WritePull the requester still owns the line and the snoop goes to the mesh. After GO_WritePull the snoop goes to the mesh too, since the host has ordered the writeback first.
+- **Snoop during a writeback.** Before GO_WritePull the requester still owns the line and the snoop goes to the mesh. After GO_WritePull the snoop goes to the mesh too, since the host has ordered the writeback first. The response can then be RspIHitI while the line's data is still on its way as D2H data, so the host must take the pulled data before it completes the snoop.
 - **GO while TXRSP or TXDAT has no credit.** The GO is still taken in the cycle it arrives and recorded against its entry. ``cxl_h2d_rsp_ready`` is low only while the core is in reset.
 - **CompAck and snoop responses.** RXRSP is never held behind a request or a snoop.
-- **Stalls.** A request enters stage 1 only while the free window entries, the free replay entries and the free D2H request output entries each outnumber the requests in stages 1 to 3. A snoop waits at ``cxl_h2d_req_ready`` while the tracker, the hold queue or the D2H response output is full.
+- **Stalls.** A request enters stage 1 only while the free window entries, the free replay entries and the free D2H request output entries each outnumber the requests in stages 1 to 3. A snoop is accepted at ``cxl_h2d_req`` only while the free snoop tracker entries, the free hold queue entries and the free D2H response output entries each outnumber the snoops in stages 1 to 3, so a snoop never waits in stage 3.
 - **AXI4-Lite and the pipeline on the bias table.** A bias lookup of the request pipeline goes first. A register write to a bias word and a bias flip to the same word are performed in the order in which they reach the bias table, and each is a read-modify-write of the whole word, so neither loses the other's bit.
 
 Resets

@@ -1,15 +1,18 @@
 -- CONFIGURATION
 
 const
-  FIX_GO_RECORDED : true;   -- GO enters the phase flops in the cycle it arrives
-  VALUES : 3;               -- data is a counter modulo VALUES
+  FIX_GO_RECORDED : true;     -- GO enters the phase flops in the cycle it arrives
+  FIX_PULL_FIRST : true;      -- CompDBIDResp only after GO_WritePull
+  FIX_DATA_AFTER_GO : true;   -- H2D data is taken only once its GO is recorded
+  FIX_MESH_ORDER : true;      -- the mesh sends a read only when no other requester holds the line or reads it
+  VALUES : 3;                 -- data is a counter modulo VALUES
 
 type
   Node : scalarset(2);
   Value : 0..VALUES-1;
 
   CacheState : enum { C_I, C_SC, C_UC, C_UD };
-  Pending : enum { PEND_NONE, PEND_READ, PEND_WRITEBACK, PEND_EVICT };
+  Pending : enum { PEND_NONE, PEND_READ, PEND_READONCE, PEND_WRITEBACK, PEND_EVICT };
 
   ChiOp : enum {
     CHI_NONE,
@@ -22,6 +25,7 @@ type
 
   ChiMsg : record
     op : ChiOp;
+    node : Node;            -- requester, on the shared REQ channel only
     state : CacheState;     -- granted, final or copy-back state
     data : Value;
     dirty : boolean;        -- PassDirty
@@ -30,14 +34,14 @@ type
 
   CxlOp : enum {
     CXL_NONE,
-    RdShared, RdOwn, RdCurr, DirtyEvict,
+    RdShared, RdOwn, RdCurr, DirtyEvict, CleanEvictNoData,
     GO, GO_WritePull,
     SnpData, SnpInv, SnpCur,
-    RspIHitI, RspSHitSE, RspVHitV, RspIFwdM, RspVFwdV,
+    RspIHitI, RspSHitSE, RspIHitSE, RspVHitV, RspIFwdM, RspSFwdM, RspVFwdV,
     H2DData, D2HData
   };
 
-  GoState : enum { GO_I, GO_S, GO_E, GO_ERR };
+  GoState : enum { GO_I, GO_S, GO_E, GO_M, GO_ERR };
 
   CxlMsg : record
     op : CxlOp;
@@ -52,13 +56,12 @@ type
     pending : Pending;
   end;
 
-  Kind : enum { K_READSHARED, K_READUNIQUE, K_READONCE, K_WRITEBACK };
+  Kind : enum { K_READSHARED, K_READUNIQUE, K_READONCE, K_WRITEBACK, K_EVICT };
 
   Phase : enum {
     PH_FREE,
-    PH_PEER,                -- snoop to the other requester in flight
     PH_WAITGO,              -- D2H request sent
-    PH_GORECORDED,          -- GO in the phase flops, CompData not yet sent
+    PH_GORECORDED,          -- GO in the phase flops, CompData or Comp not yet sent
     PH_WAITACK,
     PH_WAITPULL,            -- DirtyEvict sent, no GO_WritePull yet
     PH_WAITWBDATA           -- CompDBIDResp sent
@@ -68,21 +71,13 @@ type
     phase : Phase;
     kind : Kind;
     requester : Node;
-    peerkept : boolean;     -- the other requester kept a copy
     go : GoState;
     gopending : boolean;    -- GO received but still queued for TXRSP
     hasdata : boolean;
     data : Value;
     poison : boolean;
-  end;
-
-  Tracker : record
-    op : CxlOp;             -- host snoop in the mesh
-    waiting : array [Node] of boolean;
-    hasdata : boolean;
-    data : Value;
-    dirty : boolean;
-    kept : boolean;
+    early : boolean;        -- CompData sent before the GO
+    acked : boolean;        -- CompAck back before the GO
   end;
 
   HostView : enum { HV_I, HV_S, HV_E };
@@ -91,16 +86,17 @@ var
   -- REQUESTERS
   cache : array [Node] of Cache;
 
-  -- CHI CHANNELS, ONE SLOT EACH
-  chireq : array [Node] of ChiMsg;      -- RXREQ
-  chisnp : array [Node] of ChiMsg;      -- TXSNP
+  -- CHI CHANNELS
+  reqq : array [0..1] of ChiMsg;        -- RXREQ, in order
+  reqcount : 0..2;
+  chisnp : ChiMsg;                      -- TXSNP to the snoop target node
+  chisnpresp : ChiMsg;                  -- its combined answer on RXRSP or RXDAT
   chicomp : array [Node] of ChiMsg;     -- TXRSP and TXDAT
-  chisnpresp : array [Node] of ChiMsg;  -- RXRSP and RXDAT, snoop responses
   chiack : array [Node] of ChiMsg;      -- RXRSP and RXDAT, CompAck and copy-back
 
   -- SLICE
   entry : Entry;
-  tracker : Tracker;
+  tracker : CxlOp;
   hold : CxlOp;
 
   -- CXL CHANNELS
@@ -138,12 +134,6 @@ begin
   entry.phase := PH_FREE;
 end;
 
-procedure TrackerClear();
-begin
-  undefine tracker;
-  tracker.op := CXL_NONE;
-end;
-
 procedure H2dPush(op : CxlOp; go : GoState);
 begin
   assert h2dcount < 2 "H2D overflow";
@@ -170,13 +160,35 @@ begin
   slot.op := op;
 end;
 
-function MeshSnoop(op : CxlOp) : ChiOp;
+procedure SendReq(r : Node; op : ChiOp);
 begin
-  switch op
-  case SnpInv: return SnpUnique;
-  case SnpData: return SnpShared;
-  else return SnpOnce;
-  endswitch;
+  assert reqcount < 2 "RXREQ overflow";
+  undefine reqq[reqcount];
+  reqq[reqcount].op := op;
+  reqq[reqcount].node := r;
+  reqcount := reqcount + 1;
+end;
+
+procedure SendD2hReq(op : CxlOp);
+begin
+  if d2hreq.op != CXL_NONE then
+    error "D2H request slot busy";
+  endif;
+  undefine d2hreq;
+  d2hreq.op := op;
+end;
+
+procedure SendD2hData(bogus : boolean; data : Value);
+begin
+  if d2hdata.op != CXL_NONE then
+    error "D2H data slot busy";
+  endif;
+  undefine d2hdata;
+  d2hdata.op := D2HData;
+  d2hdata.flag := bogus;
+  if !bogus then
+    d2hdata.data := data;
+  endif;
 end;
 
 function Unique(s : CacheState) : boolean;
@@ -184,25 +196,47 @@ begin
   return s = C_UC | s = C_UD;
 end;
 
--- A host snoop goes to the mesh at once unless the line has a peer snoop
--- in flight or a recorded GO whose CompAck is not back.
+-- The mesh's duty towards the slice. With the fix a read is sent only when
+-- no other requester holds the line or has a read of it outstanding, unless
+-- that requester's WriteBackFull has already been sent. Without it, the
+-- weaker rule that covers UC, UD and SC holders only.
+function MeshAllows(r : Node; op : ChiOp) : boolean;
+begin
+  for o : Node do
+    if o != r then
+      if FIX_MESH_ORDER then
+        if cache[o].pending = PEND_READ |
+           cache[o].state != C_I & cache[o].pending != PEND_WRITEBACK then
+          return false;
+        endif;
+      else
+        if Unique(cache[o].state) & cache[o].pending != PEND_WRITEBACK |
+           op = ReadUnique & cache[o].state = C_SC then
+          return false;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- A host snoop goes to the mesh at once unless the line has a recorded GO
+-- whose CompData, Comp or CompAck is not yet done.
 function SnoopMayGo() : boolean;
 begin
   return entry.phase = PH_FREE | entry.phase = PH_WAITGO | entry.phase = PH_WAITPULL |
-         entry.phase = PH_WAITWBDATA & entry.peerkept;
+         entry.phase = PH_WAITWBDATA;
 end;
 
 procedure SnoopToMesh(op : CxlOp);
 begin
-  assert tracker.op = CXL_NONE "snoop tracker busy";
-  undefine tracker;
-  tracker.op := op;
-  tracker.hasdata := false;
-  tracker.kept := false;
-  for n : Node do
-    SendChi(chisnp[n], MeshSnoop(op));
-    tracker.waiting[n] := true;
-  endfor;
+  assert tracker = CXL_NONE "snoop tracker busy";
+  tracker := op;
+  switch op
+  case SnpInv: SendChi(chisnp, SnpUnique);
+  case SnpData: SendChi(chisnp, SnpShared);
+  else SendChi(chisnp, SnpOnce);
+  endswitch;
 end;
 
 procedure Retire();
@@ -218,18 +252,19 @@ begin
     undefine cache[n];
     cache[n].state := C_I;
     cache[n].pending := PEND_NONE;
-    ChiClear(chireq[n]);
-    ChiClear(chisnp[n]);
     ChiClear(chicomp[n]);
-    ChiClear(chisnpresp[n]);
     ChiClear(chiack[n]);
   endfor;
-  EntryClear();
-  TrackerClear();
-  hold := CXL_NONE;
   for i : 0..1 do
+    ChiClear(reqq[i]);
     CxlClear(h2d[i]);
   endfor;
+  reqcount := 0;
+  ChiClear(chisnp);
+  ChiClear(chisnpresp);
+  EntryClear();
+  tracker := CXL_NONE;
+  hold := CXL_NONE;
   h2dcount := 0;
   CxlClear(h2ddata);
   CxlClear(d2hreq);
@@ -247,18 +282,19 @@ end;
 ruleset r : Node do
 
   rule "CHI.REQ ReadShared"
-    cache[r].pending = PEND_NONE & cache[r].state = C_I
+    cache[r].pending = PEND_NONE & cache[r].state = C_I & MeshAllows(r, ReadShared)
   ==>
   begin
-    SendChi(chireq[r], ReadShared);
+    SendReq(r, ReadShared);
     cache[r].pending := PEND_READ;
   end;
 
   rule "CHI.REQ ReadUnique"
-    cache[r].pending = PEND_NONE & (cache[r].state = C_I | cache[r].state = C_SC)
+    cache[r].pending = PEND_NONE & (cache[r].state = C_I | cache[r].state = C_SC) &
+    MeshAllows(r, ReadUnique)
   ==>
   begin
-    SendChi(chireq[r], ReadUnique);
+    SendReq(r, ReadUnique);
     cache[r].pending := PEND_READ;
   end;
 
@@ -266,15 +302,15 @@ ruleset r : Node do
     cache[r].pending = PEND_NONE & cache[r].state = C_I
   ==>
   begin
-    SendChi(chireq[r], ReadOnce);
-    cache[r].pending := PEND_READ;
+    SendReq(r, ReadOnce);
+    cache[r].pending := PEND_READONCE;
   end;
 
   rule "CHI.REQ WriteBackFull"
     cache[r].pending = PEND_NONE & cache[r].state = C_UD
   ==>
   begin
-    SendChi(chireq[r], WriteBackFull);
+    SendReq(r, WriteBackFull);
     cache[r].pending := PEND_WRITEBACK;
   end;
 
@@ -282,7 +318,7 @@ ruleset r : Node do
     cache[r].pending = PEND_NONE & (cache[r].state = C_SC | cache[r].state = C_UC)
   ==>
   begin
-    SendChi(chireq[r], Evict);
+    SendReq(r, Evict);
     cache[r].pending := PEND_EVICT;
     cache[r].state := C_I;
     undefine cache[r].data;
@@ -307,22 +343,20 @@ ruleset r : Node do
     ChiClear(chicomp[r]);
     switch m.op
     case CompData:
-      if cache[r].pending != PEND_READ then
+      if cache[r].pending != PEND_READ & cache[r].pending != PEND_READONCE then
         error "CompData without a read";
       endif;
       if m.resperr then
         cache[r].state := C_I;
         undefine cache[r].data;
-      elsif m.state = C_I then
-        -- ReadOnce leaves the line as it was
-      else
+      elsif m.state != C_I then
         if m.data != latest then
           error "requester installs stale data";
         endif;
         cache[r].state := m.state;
         cache[r].data := m.data;
       endif;
-      if m.state != C_I | m.resperr then
+      if cache[r].pending = PEND_READ then
         if chiack[r].op != CHI_NONE then
           error "CompAck slot busy";
         endif;
@@ -353,155 +387,137 @@ ruleset r : Node do
     endswitch;
   end;
 
-  rule "RN receives TXSNP"
-    chisnp[r].op != CHI_NONE
-  ==>
-  var
-    s : CacheState;
-    op : ChiOp;
-  begin
-    s := cache[r].state;
-    op := chisnp[r].op;
-    ChiClear(chisnp[r]);
-    SendChi(chisnpresp[r], SnpResp);
-    if s = C_UD & op != SnpOnce then
-      chisnpresp[r].op := SnpRespData;
-      chisnpresp[r].data := cache[r].data;
-      chisnpresp[r].dirty := true;
-      chisnpresp[r].state := C_I;
-    elsif s = C_UD then
-      chisnpresp[r].op := SnpRespData;
-      chisnpresp[r].data := cache[r].data;
-      chisnpresp[r].dirty := false;
-      chisnpresp[r].state := C_UD;
-    elsif op = SnpUnique | s = C_I then
-      chisnpresp[r].state := C_I;
-    elsif op = SnpShared then
-      chisnpresp[r].state := C_SC;
-    else
-      chisnpresp[r].state := s;
-    endif;
-    cache[r].state := chisnpresp[r].state;
-    if cache[r].state = C_I then
-      undefine cache[r].data;
-    endif;
-  end;
-
 endruleset;
+
+-- SNOOP TARGET NODE
+-- Forwards the snoop to both requesters in one step and combines their
+-- answers. At most one of them can hold dirty data.
+
+rule "snoop target node"
+  chisnp.op != CHI_NONE & chisnpresp.op = CHI_NONE
+==>
+var
+  op : ChiOp;
+  kept : CacheState;
+  s : CacheState;
+begin
+  op := chisnp.op;
+  ChiClear(chisnp);
+  SendChi(chisnpresp, SnpResp);
+  chisnpresp.dirty := false;
+  kept := C_I;
+  for n : Node do
+    s := cache[n].state;
+    if s = C_UD then
+      chisnpresp.op := SnpRespData;
+      chisnpresp.data := cache[n].data;
+    endif;
+    if s = C_UD & op != SnpOnce then
+      chisnpresp.dirty := true;
+      s := C_I;
+    elsif op = SnpUnique then
+      s := C_I;
+    elsif op = SnpShared & s != C_I then
+      s := C_SC;
+    endif;
+    cache[n].state := s;
+    if s = C_I then
+      undefine cache[n].data;
+    endif;
+    if s = C_SC & kept = C_I | Unique(s) then
+      kept := s;
+    endif;
+  endfor;
+  if kept = C_UD then
+    chisnpresp.state := C_UC;
+  else
+    chisnpresp.state := kept;
+  endif;
+end;
 
 -- SLICE, REQUEST SIDE
 
-ruleset r : Node do
-
-  rule "slice accepts Evict"
-    chireq[r].op = Evict
-  ==>
-  begin
-    ChiClear(chireq[r]);
-    SendChi(chicomp[r], Comp);
-  end;
-
-  -- A request meets a busy line, a snoop in the tracker or a held snoop:
-  -- it stays in the replay queue, which is the REQ slot here.
-  rule "slice allocates"
-    chireq[r].op != CHI_NONE & chireq[r].op != Evict &
-    entry.phase = PH_FREE & tracker.op = CXL_NONE & hold = CXL_NONE
-  ==>
-  var
-    op : ChiOp;
-  begin
-    op := chireq[r].op;
-    ChiClear(chireq[r]);
-    undefine entry;
-    entry.requester := r;
-    entry.gopending := false;
-    entry.hasdata := false;
-    switch op
-    case ReadShared: entry.kind := K_READSHARED;
-    case ReadUnique: entry.kind := K_READUNIQUE;
-    case ReadOnce: entry.kind := K_READONCE;
-    else entry.kind := K_WRITEBACK;
-    endswitch;
-    entry.phase := PH_PEER;
-    for o : Node do
-      if o != r then
-        switch op
-        case ReadShared: SendChi(chisnp[o], SnpShared);
-        case ReadUnique: SendChi(chisnp[o], SnpUnique);
-        else SendChi(chisnp[o], SnpOnce);
-        endswitch;
-      endif;
-    endfor;
-  end;
-
-  rule "slice receives snoop response"
-    chisnpresp[r].op != CHI_NONE
-  ==>
-  var
-    m : ChiMsg;
-  begin
-    m := chisnpresp[r];
-    ChiClear(chisnpresp[r]);
-    if tracker.op != CXL_NONE then
-      if !tracker.waiting[r] then
-        error "snoop response without a host snoop";
-      endif;
-      tracker.waiting[r] := false;
-      if m.op = SnpRespData then
-        tracker.hasdata := true;
-        tracker.data := m.data;
-        tracker.dirty := m.dirty;
-      endif;
-      if m.state != C_I then
-        tracker.kept := true;
-      endif;
-    elsif entry.phase = PH_PEER & entry.requester != r & entry.kind = K_WRITEBACK then
-      -- The writeback crossed a snoop that moved the line to the other
-      -- requester, so the copy-back is empty and the host must not hear
-      -- of it.
-      entry.peerkept := m.state != C_I;
-      if entry.peerkept then
-        SendChi(chicomp[entry.requester], CompDBIDResp);
-        entry.phase := PH_WAITWBDATA;
-      else
-        entry.phase := PH_WAITPULL;
-        if d2hreq.op != CXL_NONE then
-          error "D2H request slot busy";
-        endif;
-        undefine d2hreq;
-        d2hreq.op := DirtyEvict;
-      endif;
-    elsif entry.phase = PH_PEER & entry.requester != r then
-      if m.op = SnpRespData then
-        -- the other requester held the line dirty, so the device keeps
-        -- ownership and the host sees nothing
-        SendChi(chicomp[entry.requester], CompData);
-        chicomp[entry.requester].data := m.data;
-        chicomp[entry.requester].resperr := false;
-        if entry.kind = K_READONCE then
-          chicomp[entry.requester].state := C_I;
-          Retire();
-        else
-          chicomp[entry.requester].state := C_UD;
-          entry.phase := PH_WAITACK;
-        endif;
-      else
-        entry.peerkept := m.state != C_I;
-        entry.phase := PH_WAITGO;
-        if d2hreq.op != CXL_NONE then
-          error "D2H request slot busy";
-        endif;
-        undefine d2hreq;
-        switch entry.kind
-        case K_READSHARED: d2hreq.op := RdShared;
-        case K_READUNIQUE: d2hreq.op := RdOwn;
-        else d2hreq.op := RdCurr;
-        endswitch;
-      endif;
-    else
-      error "unexpected snoop response";
+-- A request meets a busy line, a snoop in the tracker or a held snoop:
+-- it stays at the head of RXREQ, which stands for the replay queue.
+rule "slice allocates"
+  reqcount > 0 & entry.phase = PH_FREE & tracker = CXL_NONE & hold = CXL_NONE
+==>
+var
+  op : ChiOp;
+  r : Node;
+begin
+  op := reqq[0].op;
+  r := reqq[0].node;
+  reqq[0] := reqq[1];
+  ChiClear(reqq[1]);
+  reqcount := reqcount - 1;
+  undefine entry;
+  entry.requester := r;
+  entry.gopending := false;
+  entry.hasdata := false;
+  entry.early := false;
+  entry.acked := false;
+  entry.phase := PH_WAITGO;
+  switch op
+  case ReadShared:
+    entry.kind := K_READSHARED;
+    SendD2hReq(RdShared);
+  case ReadUnique:
+    entry.kind := K_READUNIQUE;
+    SendD2hReq(RdOwn);
+  case ReadOnce:
+    entry.kind := K_READONCE;
+    SendD2hReq(RdCurr);
+  case Evict:
+    entry.kind := K_EVICT;
+    SendD2hReq(CleanEvictNoData);
+  else
+    entry.kind := K_WRITEBACK;
+    entry.phase := PH_WAITPULL;
+    SendD2hReq(DirtyEvict);
+    if !FIX_PULL_FIRST then
+      SendChi(chicomp[r], CompDBIDResp);
     endif;
-  end;
+  endswitch;
+end;
+
+rule "slice receives snoop response"
+  chisnpresp.op != CHI_NONE
+==>
+var
+  m : ChiMsg;
+begin
+  m := chisnpresp;
+  ChiClear(chisnpresp);
+  if tracker = CXL_NONE then
+    error "snoop response without a host snoop";
+  endif;
+  if d2hrsp.op != CXL_NONE then
+    error "D2H response slot busy";
+  endif;
+  undefine d2hrsp;
+  if tracker = SnpCur & m.dirty then
+    d2hrsp.op := RspVFwdV;
+  elsif tracker = SnpCur then
+    d2hrsp.op := RspVHitV;
+  elsif m.dirty & m.state = C_SC then
+    d2hrsp.op := RspSFwdM;
+  elsif m.dirty then
+    d2hrsp.op := RspIFwdM;
+  elsif m.state = C_SC then
+    d2hrsp.op := RspSHitSE;
+  elsif m.state = C_UC then
+    d2hrsp.op := RspIHitSE;
+  else
+    d2hrsp.op := RspIHitI;
+  endif;
+  if m.dirty then
+    d2hrsp.data := m.data;
+  endif;
+  tracker := CXL_NONE;
+end;
+
+ruleset r : Node do
 
   rule "slice receives CompAck/CopyBackWrData"
     chiack[r].op != CHI_NONE
@@ -511,25 +527,22 @@ ruleset r : Node do
   begin
     m := chiack[r];
     ChiClear(chiack[r]);
-    if m.op = CompAck & entry.phase = PH_WAITACK & entry.requester = r then
+    if entry.phase = PH_FREE | entry.requester != r then
+      error "CompAck or copy-back data for no entry";
+    elsif m.op = CompAck & entry.phase = PH_WAITACK then
       Retire();
-    elsif m.op = CopyBackWrData & entry.phase = PH_WAITWBDATA & entry.requester = r &
-          entry.peerkept then
+    elsif m.op = CompAck & entry.phase = PH_WAITGO & entry.early then
+      entry.acked := true;
+    elsif m.op = CopyBackWrData & entry.phase = PH_WAITWBDATA then
+      SendD2hData(m.state = C_I, m.data);
+      Retire();
+    elsif m.op = CopyBackWrData & entry.phase = PH_WAITPULL & !FIX_PULL_FIRST then
+      -- copy-back ahead of the pull waits in the data buffer
+      entry.hasdata := true;
+      entry.poison := m.state = C_I;
       if m.state != C_I then
-        error "valid copy-back beside another owner";
+        entry.data := m.data;
       endif;
-      Retire();
-    elsif m.op = CopyBackWrData & entry.phase = PH_WAITWBDATA & entry.requester = r then
-      if d2hdata.op != CXL_NONE then
-        error "D2H data slot busy";
-      endif;
-      undefine d2hdata;
-      d2hdata.op := D2HData;
-      d2hdata.flag := m.state = C_I;
-      if m.state != C_I then
-        d2hdata.data := m.data;
-      endif;
-      Retire();
     else
       error "unexpected CompAck or copy-back data";
     endif;
@@ -549,29 +562,39 @@ begin
   H2dPop();
   switch m.op
   case GO:
-    if entry.phase = PH_WAITGO & !entry.gopending &
-       (entry.kind = K_READSHARED | entry.kind = K_READUNIQUE) then
+    if entry.phase != PH_WAITGO | entry.gopending | entry.kind = K_READONCE then
+      error "unexpected GO";
+    elsif entry.kind = K_EVICT & m.go != GO_I then
+      error "CleanEvictNoData answered with a GO other than GO-I";
+    elsif entry.kind = K_READUNIQUE & (m.go = GO_I | m.go = GO_S) then
+      error "RdOwn answered with GO-I or GO-S";
+    elsif entry.early & entry.acked then
+      Retire();
+    elsif entry.early then
+      entry.phase := PH_WAITACK;
+    else
       entry.go := m.go;
       if FIX_GO_RECORDED then
         entry.phase := PH_GORECORDED;
       else
         entry.gopending := true;
       endif;
-    else
-      error "unexpected GO";
     endif;
   case GO_WritePull:
-    if entry.phase = PH_WAITPULL then
-      SendChi(chicomp[entry.requester], CompDBIDResp);
-      entry.phase := PH_WAITWBDATA;
-    else
+    if entry.phase != PH_WAITPULL then
       error "unexpected GO_WritePull";
+    elsif entry.hasdata then
+      SendD2hData(entry.poison, entry.data);
+      Retire();
+    else
+      if FIX_PULL_FIRST then
+        SendChi(chicomp[entry.requester], CompDBIDResp);
+      endif;
+      entry.phase := PH_WAITWBDATA;
     endif;
   case SnpInv, SnpData, SnpCur:
-    if hold != CXL_NONE | tracker.op != CXL_NONE then
+    if hold != CXL_NONE | tracker != CXL_NONE then
       error "second host snoop to one line";
-    elsif entry.phase = PH_WAITWBDATA & !entry.peerkept then
-      error "host snoop after GO_WritePull";
     elsif SnoopMayGo() then
       SnoopToMesh(m.op);
     else
@@ -592,17 +615,33 @@ begin
   entry.phase := PH_GORECORDED;
 end;
 
--- Host data that arrives ahead of its GO stays in the skid buffer.
+-- Host data that arrives ahead of its GO stays at the port.
 rule "slice receives H2D data"
   h2ddata.op != CXL_NONE &
-  !(entry.phase = PH_WAITGO & entry.kind != K_READONCE)
+  (FIX_DATA_AFTER_GO -> !(entry.phase = PH_WAITGO & entry.kind != K_READONCE))
 ==>
+var
+  r : Node;
 begin
-  if entry.phase = PH_GORECORDED & !entry.hasdata |
+  r := entry.requester;
+  if entry.phase = PH_GORECORDED & !entry.hasdata & entry.kind != K_EVICT |
      entry.phase = PH_WAITGO & !entry.hasdata & entry.kind = K_READONCE then
     entry.hasdata := true;
     entry.data := h2ddata.data;
     entry.poison := h2ddata.flag;
+    CxlClear(h2ddata);
+  elsif entry.phase = PH_WAITGO & !entry.early & !entry.gopending &
+        (entry.kind = K_READSHARED | entry.kind = K_READUNIQUE) then
+    -- the data goes on at once with the state that the request implies
+    SendChi(chicomp[r], CompData);
+    chicomp[r].data := h2ddata.data;
+    chicomp[r].resperr := h2ddata.flag;
+    if entry.kind = K_READSHARED then
+      chicomp[r].state := C_SC;
+    else
+      chicomp[r].state := C_UC;
+    endif;
+    entry.early := true;
     CxlClear(h2ddata);
   else
     error "unexpected H2D data";
@@ -628,63 +667,44 @@ begin
     case GO_ERR:
       chicomp[r].state := C_I;
       chicomp[r].resperr := true;
+    case GO_M:
+      chicomp[r].state := C_UD;
+      chicomp[r].dirty := true;
     case GO_E:
-      if entry.kind = K_READSHARED & entry.peerkept then
-        chicomp[r].state := C_SC;
-      else
-        chicomp[r].state := C_UC;
-      endif;
+      chicomp[r].state := C_UC;
     case GO_S:
-      if entry.kind = K_READUNIQUE then
-        error "GO-S for RdOwn";
-      endif;
       chicomp[r].state := C_SC;
     else
-      error "GO-I for a read";
+      chicomp[r].state := C_I;
     endswitch;
     entry.phase := PH_WAITACK;
   endif;
 end;
 
+rule "slice sends Comp"
+  entry.phase = PH_GORECORDED & entry.kind = K_EVICT
+==>
+begin
+  SendChi(chicomp[entry.requester], Comp);
+  chicomp[entry.requester].state := C_I;
+  Retire();
+end;
+
 rule "slice releases held snoop"
-  hold != CXL_NONE & tracker.op = CXL_NONE & SnoopMayGo()
+  hold != CXL_NONE & tracker = CXL_NONE & SnoopMayGo()
 ==>
 begin
   SnoopToMesh(hold);
   hold := CXL_NONE;
 end;
 
-rule "slice sends snoop response"
-  tracker.op != CXL_NONE & forall n : Node do !tracker.waiting[n] endforall
-==>
-begin
-  if d2hrsp.op != CXL_NONE then
-    error "D2H response slot busy";
-  endif;
-  undefine d2hrsp;
-  if tracker.hasdata & tracker.dirty then
-    d2hrsp.op := RspIFwdM;
-    d2hrsp.data := tracker.data;
-  elsif tracker.hasdata then
-    d2hrsp.op := RspVFwdV;
-    d2hrsp.data := tracker.data;
-  elsif !tracker.kept then
-    d2hrsp.op := RspIHitI;
-  elsif tracker.op = SnpData then
-    d2hrsp.op := RspSHitSE;
-  else
-    d2hrsp.op := RspVHitV;
-  endif;
-  TrackerClear();
-end;
-
 -- HOST
 
 ruleset g : GoState do
   rule "H2D GO for a read"
-    d2hreq.op != CXL_NONE & d2hreq.op != DirtyEvict & d2hreq.op != RdCurr &
+    (d2hreq.op = RdShared | d2hreq.op = RdOwn) &
     hostsnoop = CXL_NONE & !hostpull & h2dcount < 2 & h2ddata.op = CXL_NONE &
-    g != GO_I & (g != GO_S | d2hreq.op = RdShared)
+    (d2hreq.op = RdShared | g != GO_I & g != GO_S)
   ==>
   begin
     if memory != latest then
@@ -697,7 +717,7 @@ ruleset g : GoState do
     h2ddata.data := memory;
     h2ddata.flag := g = GO_ERR;
     switch g
-    case GO_E: view := HV_E;
+    case GO_E, GO_M: view := HV_E;
     case GO_S: view := HV_S;
     else
     endswitch;
@@ -715,6 +735,15 @@ begin
   h2ddata.flag := false;
 end;
 
+rule "H2D GO for CleanEvictNoData"
+  d2hreq.op = CleanEvictNoData & hostsnoop = CXL_NONE & !hostpull & h2dcount < 2
+==>
+begin
+  CxlClear(d2hreq);
+  H2dPush(GO, GO_I);
+  view := HV_I;
+end;
+
 rule "H2D GO_WritePull"
   d2hreq.op = DirtyEvict & hostsnoop = CXL_NONE & !hostpull & h2dcount < 2
 ==>
@@ -727,7 +756,7 @@ end;
 ruleset op : CxlOp do
   rule "H2D snoop"
     (op = SnpInv | op = SnpData | op = SnpCur) &
-    hostsnoop = CXL_NONE & !hostpull & view != HV_I & h2dcount < 2
+    hostsnoop = CXL_NONE & view != HV_I & h2dcount < 2
   ==>
   begin
     H2dPush(op, GO_I);
@@ -735,8 +764,10 @@ ruleset op : CxlOp do
   end;
 endruleset;
 
+-- A snoop that the host sent after GO_WritePull completes only once the
+-- pulled data is in memory.
 rule "host receives D2H response"
-  d2hrsp.op != CXL_NONE
+  d2hrsp.op != CXL_NONE & !hostpull
 ==>
 var
   m : CxlMsg;
@@ -750,6 +781,9 @@ begin
   case RspIFwdM:
     memory := m.data;
     view := HV_I;
+  case RspSFwdM:
+    memory := m.data;
+    view := HV_S;
   case RspVFwdV:
     if hostsnoop != SnpCur then
       error "RspVFwdV for an invalidating snoop";
@@ -757,10 +791,11 @@ begin
   case RspSHitSE:
     view := HV_S;
   case RspVHitV:
-  case RspIHitI:
     if hostsnoop != SnpCur then
-      view := HV_I;
+      error "RspVHitV for an invalidating snoop";
     endif;
+  case RspIHitI, RspIHitSE:
+    view := HV_I;
   else
     error "unexpected D2H response";
   endswitch;
@@ -831,12 +866,12 @@ invariant "clean copies match memory"
   endforall;
 
 liveness "line can go quiet"
-  entry.phase = PH_FREE & tracker.op = CXL_NONE & hold = CXL_NONE &
+  entry.phase = PH_FREE & tracker = CXL_NONE & hold = CXL_NONE & reqcount = 0 &
   h2dcount = 0 & h2ddata.op = CXL_NONE & d2hreq.op = CXL_NONE &
   d2hrsp.op = CXL_NONE & d2hdata.op = CXL_NONE &
+  chisnp.op = CHI_NONE & chisnpresp.op = CHI_NONE &
   hostsnoop = CXL_NONE & !hostpull &
   forall n : Node do
-    cache[n].pending = PEND_NONE & chireq[n].op = CHI_NONE &
-    chisnp[n].op = CHI_NONE & chicomp[n].op = CHI_NONE &
-    chisnpresp[n].op = CHI_NONE & chiack[n].op = CHI_NONE
+    cache[n].pending = PEND_NONE &
+    chicomp[n].op = CHI_NONE & chiack[n].op = CHI_NONE
   endforall;

@@ -4,15 +4,21 @@ const
   FIX_STAGE3_COMPARE : true;   -- stage 3 compares the last two cycles' allocations
   FIX_ADMISSION : true;        -- free replay entries must outnumber requests in stages 1 to 3
   FIX_BANK_STEAL : true;       -- an aged row write takes its bank from the lookup
-  AGE_LIMIT : 2;
+  FIX_WINDOW_ADMISSION : true; -- free window entries must outnumber requests in stages 1 to 3
+  FIX_WAKE_PIPELINE : true;    -- a retire also wakes the requests in stages 1 to 3
+  FIX_SUPERSEDE : true;        -- a reallocated way hides its older window entry
+  AGE_LIMIT : 1;
   WINDOW_DEPTH : 2;
   TRACKER_DEPTH : 2;
   REPLAY_DEPTH : 2;
-  HOLD_DEPTH : 1;
-  LINES : 2;                   -- lines 0 and 1 share set 0, line 2 is in set 1
-  NO_LINE : LINES;             -- input choice for an idle cycle
-  REQUESTS : 4;                -- requests and snoops offered in one run
-  SNOOPS : 3;
+  HOLD_DEPTH : 2;
+
+  -- The window-full stall needs a third line to fill the window, and runs
+  -- without snoops to stay small.
+  LINES : FIX_WINDOW_ADMISSION ? 2 : 3;      -- lines 0 and 1 share set 0, line 2 is in set 1
+  NO_LINE : LINES;                           -- input choice for an idle cycle
+  REQUESTS : FIX_WINDOW_ADMISSION ? 4 : 3;   -- requests and snoops offered in one run
+  SNOOPS : FIX_WINDOW_ADMISSION ? 3 : 0;
 
 type
   Line : 0..LINES-1;
@@ -88,7 +94,7 @@ var
   hold : array [0..HOLD_DEPTH-1] of LineSlot;
   reqalloc : array [1..2] of Allocation;
   snpalloc : array [1..2] of Allocation;
-  stalled : boolean;           -- request stage 3 waits for a replay entry
+  stalled : boolean;           -- request stage 3 waits for a replay or window entry
   requestsleft : 0..REQUESTS;
   snoopsleft : 0..SNOOPS;
   finished : boolean;
@@ -144,6 +150,26 @@ begin
   n := 0;
   for i : 0..TRACKER_DEPTH-1 do
     if !tracker[i].valid then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function HoldFree() : 0..HOLD_DEPTH;
+var n : 0..HOLD_DEPTH;
+begin
+  n := 0;
+  for i : 0..HOLD_DEPTH-1 do
+    if !hold[i].valid then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function SnoopsInFlight() : 0..3;
+var n : 0..3;
+begin
+  n := 0;
+  for s : Stage do
+    if snppipe[s].valid then n := n + 1; endif;
   endfor;
   return n;
 end;
@@ -246,9 +272,11 @@ begin
   for i : 0..REPLAY_DEPTH-1 do
     if replay[i].valid then replay[i].ready := true; endif;
   endfor;
-  for s : Stage do
-    if reqpipe[s].valid then reqpipe[s].woken := true; endif;
-  endfor;
+  if FIX_WAKE_PIPELINE then
+    for s : Stage do
+      if reqpipe[s].valid then reqpipe[s].woken := true; endif;
+    endfor;
+  endif;
 end;
 
 function Quiet() : boolean;
@@ -310,7 +338,6 @@ rule "cycle"
 var
   newalloc : Allocation;     -- request path allocation this cycle
   snpnew : Allocation;       -- snoop path allocation this cycle
-  snpstall : boolean;
   reqstall : boolean;
   way : Way;
   found : boolean;
@@ -327,22 +354,22 @@ var
   free : 0..REPLAY_DEPTH;
   inflight : 0..3;
   wfree : 0..WINDOW_DEPTH;
+  snoops : 0..3;
 begin
   ClearAlloc(newalloc);
   ClearAlloc(snpnew);
 
   -- HELD SNOOPS
+  -- A release leaves a tracker entry for every snoop in stages 1 to 3, so
+  -- stage 3 never waits.
   for i : 0..HOLD_DEPTH-1 do
-    if hold[i].valid & !RecordedGo(hold[i].line) & TrackerFree() > 0 then
+    if hold[i].valid & !RecordedGo(hold[i].line) & TrackerFree() > SnoopsInFlight() then
       SendToMesh(hold[i].line);
       ClearSlot(hold[i]);
     endif;
   endfor;
 
   -- SNOOP STAGE 3
-  -- A stalled snoop keeps comparing each new allocation, so the history of
-  -- two cycles covers it however long it waits.
-  snpstall := false;
   if snppipe[3].valid then
     snpline := snppipe[3].line;
     if FIX_STAGE3_COMPARE then
@@ -360,24 +387,25 @@ begin
                table[SetOf(snpline)][snppipe[3].way].phase = PH_GORECORDED;
     endif;
     if found | InSlots(snpline, false) then
-      snpstall := true;
+      found := false;
       for i : 0..HOLD_DEPTH-1 do
-        if snpstall & !hold[i].valid then
+        if !found & !hold[i].valid then
           hold[i].valid := true;
           hold[i].line := snpline;
-          snpstall := false;
+          found := true;
         endif;
       endfor;
+      if !found then
+        error "snoop waits in stage 3 for a hold entry";
+      endif;
     elsif TrackerFree() > 0 then
       SendToMesh(snpline);
     else
-      snpstall := true;
+      error "snoop waits in stage 3 for a tracker entry";
     endif;
-    if !snpstall then
-      snpnew.valid := true;
-      snpnew.line := snpline;
-      ClearSnp(snppipe[3]);
-    endif;
+    snpnew.valid := true;
+    snpnew.line := snpline;
+    ClearSnp(snppipe[3]);
   endif;
 
   -- REQUEST STAGE 3
@@ -389,6 +417,7 @@ begin
       if snppipe[s].valid & snppipe[s].line = reqline then found := true; endif;
     endfor;
     if snpnew.valid & snpnew.line = reqline then found := true; endif;
+    if stalled & (InSlots(reqline, true) | InSlots(reqline, false)) then found := true; endif;
     if FIX_STAGE3_COMPARE then
       for i : 1..2 do
         if reqalloc[i].valid & reqalloc[i].line = reqline then found := true; endif;
@@ -427,6 +456,14 @@ begin
       if InSlots(reqline, true) | InSlots(reqline, false) then
         error "request allocated beside a snoop of its line";
       endif;
+      if WindowFree() = 0 then
+        if FIX_WINDOW_ADMISSION then
+          error "window overflow";
+        endif;
+        reqstall := true;
+      endif;
+    endif;
+    if !found & !reqstall then
       table[SetOf(reqline)][way].valid := true;
       table[SetOf(reqline)][way].line := reqline;
       table[SetOf(reqline)][way].phase := PH_WAITGO;
@@ -464,9 +501,9 @@ begin
           found := true;
         endif;
       endfor;
-      assert found "window overflow";
       for i : WindowIndex do
-        if window[i].valid & SetOf(window[i].line) = SetOf(reqline) & window[i].way = way then
+        if FIX_SUPERSEDE & window[i].valid &
+           SetOf(window[i].line) = SetOf(reqline) & window[i].way = way then
           window[i].superseded := true;
         endif;
       endfor;
@@ -506,16 +543,9 @@ begin
   stalled := reqstall;
 
   -- ADVANCE
-  if !snpstall then
-    if !snppipe[3].valid then
-      snppipe[3] := snppipe[2];
-      ClearSnp(snppipe[2]);
-    endif;
-    if !snppipe[2].valid then
-      snppipe[2] := snppipe[1];
-      ClearSnp(snppipe[1]);
-    endif;
-  endif;
+  snppipe[3] := snppipe[2];
+  snppipe[2] := snppipe[1];
+  ClearSnp(snppipe[1]);
   if !reqstall then
     if !reqpipe[3].valid then
       reqpipe[3] := reqpipe[2];
@@ -529,7 +559,8 @@ begin
 
   -- STAGE 1 CANDIDATES
   -- Replays go first. A request enters only while the free replay and
-  -- window entries outnumber the requests in stages 1 to 3.
+  -- window entries outnumber the requests in stages 1 to 3, and a snoop
+  -- only while the free tracker and hold entries outnumber the snoops.
   reqenter := false;
   if !reqstall & !reqpipe[1].valid then
     reqfrom := REPLAY_DEPTH;
@@ -550,9 +581,10 @@ begin
     inflight := RequestsInFlight();
     if FIX_ADMISSION & free <= inflight then reqenter := false; endif;
     wfree := WindowFree();
-    if wfree <= inflight then reqenter := false; endif;
+    if FIX_WINDOW_ADMISSION & wfree <= inflight then reqenter := false; endif;
   endif;
-  snpenter := !snpstall & !snppipe[1].valid & snpin != NO_LINE;
+  snoops := SnoopsInFlight();
+  snpenter := snpin != NO_LINE & TrackerFree() > snoops & HoldFree() > snoops;
   if snpenter then snpline := snpin; endif;
 
   -- BANKS

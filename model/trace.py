@@ -9,7 +9,7 @@ ERROR = re.compile(r'^\s+(.+)$')
 
 # message model: channel slot, CHI or CXL channel name by opcode
 CHANNELS = {
-    'chireq': lambda op: 'CHI.RXREQ',
+    'reqq': lambda op: 'CHI.RXREQ',
     'chisnp': lambda op: 'CHI.TXSNP',
     'chicomp': lambda op: 'CHI.TXDAT' if op == 'CompData' else 'CHI.TXRSP',
     'chisnpresp': lambda op: 'CHI.RXDAT' if op == 'SnpRespData' else 'CHI.RXRSP',
@@ -20,7 +20,8 @@ CHANNELS = {
     'd2hrsp': lambda op: 'CXL.D2H_RSP',
     'd2hdata': lambda op: 'CXL.D2H_DATA',
 }
-FIELDS = ('state', 'data', 'dirty', 'resperr', 'go', 'flag')
+QUEUES = {'h2d': 'h2dcount', 'reqq': 'reqcount'}
+FIELDS = ('node', 'state', 'data', 'dirty', 'resperr', 'go', 'flag')
 FIELD_NAMES = {'flag': 'poison_or_bogus', 'resperr': 'resperr'}
 
 
@@ -81,18 +82,22 @@ def message_events(trace):
             if not match or value in ('CHI_NONE', 'CXL_NONE', 'Undefined'):
                 continue
             channel, index = match.group(1), match.group(2)
-            if channel not in CHANNELS or before.get(name) == value and channel != 'h2d':
+            if channel not in CHANNELS:
                 continue
-            if channel == 'h2d':
-                count = int(state.get('h2dcount', '0'))
-                if int(before.get('h2dcount', '0')) >= count or index != str(count - 1):
+            if channel in QUEUES:
+                count = int(state.get(QUEUES[channel], '0'))
+                if int(before.get(QUEUES[channel], '0')) >= count or index != str(count - 1):
                     continue
+            elif before.get(name) == value:
+                continue
             prefix = name[:-3]
             words = [str(step), CHANNELS[channel](value), value]
             if index and index.startswith('Node_'):
                 words.append('node=' + index[5:])
             for field in FIELDS:
                 field_value = state.get(prefix + '.' + field, 'Undefined')
+                if field_value.startswith('Node_'):
+                    field_value = field_value[5:]
                 if field_value != 'Undefined':
                     words.append('%s=%s' % (FIELD_NAMES.get(field, field), field_value))
             yield ' '.join(words)
@@ -125,8 +130,6 @@ def pipeline_events(trace):
     if error:
         yield '# expected failure: ' + error
 
-
-IDLE = 2   # NO_LINE of the pipeline model
 
 if __name__ == '__main__':
     kind, log = sys.argv[1], sys.argv[2]
