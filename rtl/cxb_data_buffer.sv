@@ -423,7 +423,7 @@ module cxb_data_buffer
           bogus_q <= in_flit.resp == RESP_I;
         end
         if (beats_q[!in_beat]) begin
-          if (in_copy_back || in_flit.resp[2]) begin
+          if (in_copy_back || in_flit.resp[2] || snoop_data_current) begin
             send_q <= 1'b1;
           end else begin
             state_q <= SLOT_FREE;

@@ -407,7 +407,7 @@ module cxb_resp_engine
   function automatic logic [4:0] snoop_answer(logic current, logic [2:0] resp, logic with_data);
     logic [4:0] opcode;
     if (current) begin
-      opcode = (with_data && resp[2]) ? D2H_RSP_V_FWD_V : D2H_RSP_V_HIT_V;
+      opcode = with_data ? D2H_RSP_V_FWD_V : D2H_RSP_V_HIT_V;
     end else if (with_data && resp[2]) begin
       opcode = (resp[1:0] == 2'b01) ? D2H_RSP_S_FWD_M : D2H_RSP_I_FWD_M;
     end else begin

@@ -119,6 +119,7 @@ module cxb_snp_pipe
   always_comb begin
     case (h2d_req_opcode)
       H2D_SNP_DATA: candidate_opcode = SNP_SHARED;
+      H2D_SNP_INV:  candidate_opcode = SNP_UNIQUE;
       H2D_SNP_CUR:  candidate_opcode = SNP_ONCE;
       default:      candidate_opcode = SNP_UNIQUE;
     endcase
