@@ -1,0 +1,109 @@
+DESIGN := anole_cxb
+DESIGN_JSON ?= design.json
+PLATFORM := build/platform
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+CASES := $(BUILD)/cases
+OPENROAD := openroad -no_init -threads 4 -exit
+OPENROAD_PYTHON := openroad -no_init -threads 4 -python -exit
+KIT := $(FLOW_HOME)/platforms/asap7
+
+# Yosys's abc hangs on a long TMPDIR.
+export TMPDIR := /tmp
+export DESIGN_JSON
+
+.PHONY: setup synth floorplan place flow-ci flow-checks flow-check-cases power-sources
+.PHONY: FORCE
+FORCE:
+
+# A stage whose own check fails leaves no output behind, so make never takes it as done.
+.DELETE_ON_ERROR:
+
+# SETUP
+SETUP_INPUTS := flow/setup $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl \
+  $(KIT)/rcx_patterns.rules $(KIT)/KLayout/asap7.lyt $(KIT)/KLayout/asap7.lyp $(KIT)/openRoad/make_tracks.tcl
+
+$(STAMPS)/setup.sha: FORCE
+	@flow/stamp $@ $(SETUP_INPUTS)
+
+$(PLATFORM)/setup.done: $(STAMPS)/setup.sha
+	flow/setup --kit $(KIT) --out $(PLATFORM)
+	python3 flow/checks/stack_cut.py $(KIT)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/asap7_tech_7m.lef
+	cp $< $@
+
+setup: $(PLATFORM)/setup.done
+
+# SYNTHESIS
+SYNTH_INPUTS := flow/synth.tcl flow/settings.tcl flow/abc_delay.script flow/clock_gate_map.v $(PLATFORM)/setup.done
+
+$(STAMPS)/synth.sha: $(PLATFORM)/setup.done FORCE
+	@flow/stamp $@ $(SYNTH_INPUTS) --design $(DESIGN_JSON)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
+	mkdir -p $(BUILD)/logs
+	yosys -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1 || (tail -20 $(BUILD)/logs/1_synth.log; exit 1)
+	python3 flow/synth_summary.py $(BUILD)/reports > $(BUILD)/reports/synth_summary.txt
+	cat $(BUILD)/reports/synth_summary.txt
+	python3 flow/checks/slvt_share.py $@
+
+synth: $(BUILD)/1_synth.v
+
+# FLOORPLAN
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/libraries.tcl \
+  flow/settings.tcl flow/constraints/anole_cxb_func.sdc $(PLATFORM)/setup.done
+
+$(STAMPS)/floorplan.sha: $(BUILD)/1_synth.v FORCE
+	@flow/stamp $@ $(FLOORPLAN_INPUTS) $(BUILD)/1_synth.v
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	mkdir -p $(BUILD)/logs
+	$(OPENROAD) -log $(BUILD)/logs/2_floorplan.log flow/floorplan.tcl > /dev/null || (tail -20 $(BUILD)/logs/2_floorplan.log; exit 1)
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# PLACEMENT
+PLACE_INPUTS := flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/reports.tcl flow/libraries.tcl \
+  flow/settings.tcl flow/constraints/anole_cxb_func.sdc
+
+$(STAMPS)/place.sha: $(BUILD)/2_floorplan.odb FORCE
+	@flow/stamp $@ $(PLACE_INPUTS) $(BUILD)/2_floorplan.odb
+
+$(BUILD)/3_place.odb: $(STAMPS)/place.sha
+	mkdir -p $(BUILD)/logs
+	$(OPENROAD) -log $(BUILD)/logs/3_place.log flow/place.tcl > /dev/null || (tail -20 $(BUILD)/logs/3_place.log; exit 1)
+
+place: $(BUILD)/3_place.odb
+
+# CHECKS
+flow-checks: $(BUILD)/3_place.odb
+	python3 flow/checks/slvt_share.py $(BUILD)/3_place.v
+	$(OPENROAD_PYTHON) flow/checks/utilization.py $(BUILD)/3_place.odb
+	$(OPENROAD_PYTHON) flow/checks/floorplan_rules.py $(BUILD)/3_place.odb
+	python3 flow/checks/placed.py $(BUILD)/3_place.odb
+
+flow-ci: flow-checks
+
+power-sources: $(BUILD)/2_floorplan.odb
+	@$(OPENROAD_PYTHON) flow/power_sources.py $<
+
+# Every check above must fail on its bad case. The cases are small inputs kept in
+# tests/cases, or damaged copies of the placed design made by a script kept there.
+define expect_failure
+	@if $(1) > $(CASES)/$(2).log 2>&1; then echo "FAIL case $(2): the check passed"; exit 1; \
+	else echo "PASS case $(2): $$(grep -m1 FAIL $(CASES)/$(2).log)"; fi
+endef
+
+flow-check-cases: $(BUILD)/3_place.odb $(PLATFORM)/setup.done
+	@mkdir -p $(CASES)
+	sed -f tests/cases/stack_cut/m7_spacing.sed $(PLATFORM)/asap7_tech_7m.lef > $(CASES)/m7_spacing.lef
+	$(call expect_failure,python3 flow/checks/stack_cut.py $(KIT)/lef/asap7_tech_1x_201209.lef $(CASES)/m7_spacing.lef,stack_cut_m7_spacing)
+	$(call expect_failure,python3 flow/checks/stack_cut.py $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7_tech_1x_201209.lef,stack_cut_uncut_kit)
+	$(call expect_failure,python3 flow/checks/slvt_share.py tests/cases/slvt/slvt_heavy.v,slvt_heavy)
+	$(OPENROAD_PYTHON) tests/cases/floorplan/damage.py $(BUILD)/3_place.odb $(CASES) > $(CASES)/damage.log
+	$(call expect_failure,$(OPENROAD_PYTHON) flow/checks/utilization.py $(CASES)/outline_stretched.odb,outline_stretched)
+	$(call expect_failure,$(OPENROAD_PYTHON) flow/checks/floorplan_rules.py $(CASES)/macro_off_grid.odb,macro_off_grid)
+	$(call expect_failure,$(OPENROAD_PYTHON) flow/checks/floorplan_rules.py $(CASES)/pin_wrong_edge.odb,pin_wrong_edge)
+	$(call expect_failure,$(OPENROAD_PYTHON) flow/checks/floorplan_rules.py $(CASES)/chain_mixed_clocks.odb,chain_mixed_clocks)
+	$(call expect_failure,python3 flow/checks/placed.py $(CASES)/supply_open.odb --sdc flow/constraints/anole_cxb_func.sdc --reports $(CASES),supply_open)
+	$(call expect_failure,python3 flow/checks/placed.py $(BUILD)/3_place.odb --sdc tests/cases/sdc/unmatched.sdc --reports $(CASES),sdc_unmatched)
+	$(call expect_failure,python3 flow/checks/placed.py $(BUILD)/3_place.odb --sdc tests/cases/sdc/unconstrained.sdc --reports $(CASES),sdc_unconstrained)

@@ -1,0 +1,76 @@
+# PLATFORM
+set design anole_cxb
+set platform_dir build/platform
+set build_dir build/$design
+set report_dir $build_dir/reports
+
+set tech_lef $platform_dir/asap7_tech_7m.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram7_64x256 fakeram7_256x32}
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+set macro_libs [lmap master $macro_masters { string cat $platform_dir/lib/$master.lib }]
+
+proc corner_libs {corner flavours} {
+  global platform_dir
+  set files {}
+  foreach flavour $flavours {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend files {*}[glob $platform_dir/lib/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib]
+    }
+  }
+  return $files
+}
+
+set thread_count 4
+
+# SYNTHESIS
+set clock_period_ps 1000
+set synth_corner SS
+set synth_flavours {LVT SLVT}          ;# first one gives the flops and ties
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.898
+# Scan flops and clock gates come only from the scan swap and the clock gate map.
+# DFFHQx4 has no scan twin, so the flops map to DFFHQN.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL*}
+
+# FLOORPLAN
+set target_utilization 0.46
+set aspect_ratio 1.5                   ;# height over width
+# Cells and macros of the first full-size synthesis, in um2, from synth_summary.txt.
+# The outline is fixed from it. Left empty, the outline follows the netlist.
+set sized_area 32390
+set core_margin 2.16
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set macro_halo 2.16
+set macro_step_y 2.16                  ;# rows (0.27) and M4 tracks (0.048) meet every 2.16 um
+set corridor_min 20.0
+set tag_channel 36.0
+set band_gap 4.32                      ;# north band to tag block
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 2.0 pitch 50.0 offset 12.5}
+set m6_m7_cut_pitch {0.078 0.078}
+set grid_share_max_m6 0.20
+set grid_share_max_m7 0.35
+
+# PLACEMENT
+set place_density 0.55
+set timing_overflow 64                 ;# one timing-driven pass, since each took over half an hour on the full netlist
+set signal_layers M2-M7
+set clock_layers M4-M7
+set scan_chain_count 16
+set routing_adjustment 0.25
+set placed_utilization_max 0.65

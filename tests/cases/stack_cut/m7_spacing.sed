@@ -1,0 +1,1 @@
+/^LAYER M7/,/^END M7/s/^ SPACING 0.032 ;/ SPACING 0.036 ;/
