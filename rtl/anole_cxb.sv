@@ -2,7 +2,7 @@
 module anole_cxb
   import cxb_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 32
+  parameter int WINDOW_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         axi_clk,
@@ -517,6 +517,7 @@ module anole_cxb
   line_t        req_window_line;
   logic         req_window_hit;
   entry_t       req_window_entry;
+  logic         req_window_retired;
   logic [3:0]   req_pending_ways;
   line_t        snp_window_line;
   logic         snp_window_hit;
@@ -563,7 +564,8 @@ module anole_cxb
   entry_t       rsp_slot_entry;
   slot_t        ack_slot;
   slot_state_t  ack_slot_state;
-  entry_t       ack_slot_entry;
+  slot_t        owner_slot;
+  entry_t       owner_entry;
   logic [SLOTS-1:0] pull_pending;
   slot_t        pull_slot;
   entry_t       pull_entry;
@@ -625,6 +627,7 @@ module anole_cxb
     .window_line          (req_window_line),
     .window_hit           (req_window_hit),
     .window_hit_entry     (req_window_entry),
+    .window_hit_retired   (req_window_retired),
     .window_pending_ways  (req_pending_ways),
     .window_push_valid    (window_push_valid),
     .window_push_snoop    (window_push_snoop),
@@ -806,6 +809,7 @@ module anole_cxb
     .req_line         (req_window_line),
     .req_hit          (req_window_hit),
     .req_hit_entry    (req_window_entry),
+    .req_hit_retired  (req_window_retired),
     .req_pending_ways (req_pending_ways),
     .snp_line         (snp_window_line),
     .snp_hit          (snp_window_hit),
@@ -869,7 +873,8 @@ module anole_cxb
     .rsp_slot_entry       (rsp_slot_entry),
     .ack_slot             (ack_slot),
     .ack_slot_state       (ack_slot_state),
-    .ack_slot_entry       (ack_slot_entry),
+    .owner_slot           (owner_slot),
+    .owner_entry          (owner_entry),
     .pull_pending         (pull_pending),
     .pull_slot            (pull_slot),
     .pull_entry           (pull_entry),
@@ -946,7 +951,8 @@ module anole_cxb
     .rsp_slot_entry     (rsp_slot_entry),
     .ack_slot           (ack_slot),
     .ack_slot_state     (ack_slot_state),
-    .ack_slot_entry     (ack_slot_entry),
+    .owner_slot         (owner_slot),
+    .owner_entry        (owner_entry),
     .pull_pending       (pull_pending),
     .pull_slot          (pull_slot),
     .pull_entry         (pull_entry),

@@ -398,11 +398,22 @@ module cxb_conflict_table
   context_t     forward_data_q;
   logic         ctx_bank_q;
 
+  // The read arrives late, so each bank decides from flops whether the head
+  // write is forced there, and the read only picks between finished addresses.
+  logic [1:0] ctx_forced_bank;
+  logic [1:0] ctx_read_bank;
+
   assign ctx_force = ctx_valid[ctx_head] && (ctx_count >= 3'd2 || ctx_age == 2'd3);
-  assign ctx_read_ready = !(ctx_force && ctx_entry[ctx_head][0] == ctx_read_entry[0]);
-  assign ctx_read_fire = ctx_read_valid && ctx_read_ready;
-  assign ctx_head_write = ctx_valid[ctx_head] && !(ctx_read_fire && ctx_entry[ctx_head][0] == ctx_read_entry[0]);
-  assign ctx_direct_write = ctx_write_valid && ctx_count == 3'd0 && !(ctx_read_fire && ctx_write_entry[0] == ctx_read_entry[0]);
+
+  for (genvar b = 0; b < 2; b++) begin : g_ctx_read
+    assign ctx_forced_bank[b] = ctx_force && ctx_entry[ctx_head][0] == 1'(b);
+    assign ctx_read_bank[b] = ctx_read_valid && ctx_read_entry[0] == 1'(b) && !ctx_forced_bank[b];
+  end
+
+  assign ctx_read_ready = !ctx_forced_bank[ctx_read_entry[0]];
+  assign ctx_read_fire = ctx_read_bank != 2'b00;
+  assign ctx_head_write = ctx_valid[ctx_head] && !ctx_read_bank[ctx_entry[ctx_head][0]];
+  assign ctx_direct_write = ctx_write_valid && ctx_count == 3'd0 && !ctx_read_bank[ctx_write_entry[0]];
   assign ctx_push = ctx_write_valid && !ctx_direct_write;
 
   always_comb begin
@@ -469,20 +480,21 @@ module cxb_conflict_table
 
   // context banks
   for (genvar b = 0; b < 2; b++) begin : g_ctx_bank
-    logic read_here;
-    logic head_here;
-    logic direct_here;
+    logic       head_in_bank;
+    logic       head_here;
+    logic       direct_here;
+    logic [7:0] write_addr;
 
-    assign read_here = ctx_read_fire && ctx_read_entry[0] == 1'(b);
-    assign head_here = ctx_head_write && ctx_entry[ctx_head][0] == 1'(b);
-    assign direct_here = ctx_direct_write && ctx_write_entry[0] == 1'(b);
+    assign head_in_bank = ctx_valid[ctx_head] && ctx_entry[ctx_head][0] == 1'(b);
+    assign head_here = head_in_bank && !ctx_read_bank[b];
+    assign direct_here = ctx_write_valid && ctx_count == 3'd0 && ctx_write_entry[0] == 1'(b) && !ctx_read_bank[b];
+    assign write_addr = head_in_bank ? {ctx_entry[ctx_head][8:2], ctx_entry[ctx_head][1]}
+                                     : {ctx_write_entry[8:2], ctx_write_entry[1]};
 
-    assign ctx_bank_read[b] = read_here;
+    assign ctx_bank_read[b] = ctx_read_bank[b];
     assign ctx_bank_write[b] = head_here || direct_here;
-    assign ctx_bank_addr[b] = read_here ? {ctx_read_entry[8:2], ctx_read_entry[1]}
-                            : head_here ? {ctx_entry[ctx_head][8:2], ctx_entry[ctx_head][1]}
-                            : {ctx_write_entry[8:2], ctx_write_entry[1]};
-    assign ctx_bank_wdata[b] = head_here ? ctx_data[ctx_head] : ctx_write_data;
+    assign ctx_bank_addr[b] = ctx_read_bank[b] ? {ctx_read_entry[8:2], ctx_read_entry[1]} : write_addr;
+    assign ctx_bank_wdata[b] = head_in_bank ? ctx_data[ctx_head] : ctx_write_data;
   end
 
   cxb_sram_256x32 u_ctx0 (

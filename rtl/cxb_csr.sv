@@ -305,13 +305,23 @@ module cxb_csr (
 
   // COUNTERS
   // A write to any counter offset clears all eight, whatever its data and
-  // strobes. A pulse in the cycle of the clear is lost.
+  // strobes. The pulses arrive a cycle late, so an event in the cycle before
+  // the clear is lost and one in the cycle of the clear is counted.
   logic        clear_counters;
   logic [7:0]  count_pulse;
   logic [31:0] counters [8];
 
   assign clear_counters = register_write && is_counter;
-  assign count_pulse = {count_ctx_stall, count_error, count_flip, count_drop, count_stall, count_replay, count_snp, count_req};
+
+  // The pulses are registered here, because each comes from deep decision
+  // logic and drives a clock gate enable.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_pulse <= '0;
+    end else begin
+      count_pulse <= {count_ctx_stall, count_error, count_flip, count_drop, count_stall, count_replay, count_snp, count_req};
+    end
+  end
 
   for (genvar index = 0; index < 8; index++) begin : g_counter
     logic        counter_clk;

@@ -45,7 +45,8 @@ module cxb_data_buffer
   // slot record access from cxb_resp_engine
   input  slot_t         ack_slot,
   output slot_state_t   ack_slot_state,
-  output entry_t        ack_slot_entry,
+  input  slot_t         owner_slot,
+  output entry_t        owner_entry,
   output logic [SLOTS-1:0] pull_pending,
   input  slot_t         pull_slot,
   output entry_t        pull_entry,
@@ -83,10 +84,43 @@ module cxb_data_buffer
   logic [11:0]      slot_uqid [SLOTS];
   entry_t           slot_owner [SLOTS];
 
+  // RXDAT SKID
+  // Beats wait in a skid buffer together with their slot and the tracker
+  // fields of their snoop, read as they arrive, so the decode below starts
+  // from flops. A tracker entry keeps these fields until the last beat of
+  // its answer is written.
+  /* verilator lint_off UNUSEDSIGNAL */
+  chi_dat_flit_t arriving_flit;  // only TxnID and Opcode are needed on arrival
+  /* verilator lint_on UNUSEDSIGNAL */
+  slot_t         arriving_slot;
+  logic          head_valid;
+  logic          head_ready;
+  logic [328:0]  head_data;
+
+  assign arriving_flit = chi_dat_flit_t'(dat_flit);
+  assign dat_info_index = arriving_flit.txn_id[4:0];
+  assign arriving_slot = (arriving_flit.opcode == DAT_SNP_RESP_DATA) ? dat_info_slot : arriving_flit.txn_id[6:0];
+
+  cxb_skid_buffer #(
+    .WIDTH (329)
+  ) u_dat_skid (
+    .clk       (clk),
+    .clear     (reset),
+    .scan_en   (scan_en),
+    .in_valid  (dat_valid),
+    .in_ready  (dat_ready),
+    .in_data   ({dat_info_current, dat_info_uqid, arriving_slot, dat_flit}),
+    .out_valid (head_valid),
+    .out_ready (head_ready),
+    .out_data  (head_data)
+  );
+
   // RXDAT DECODE
   /* verilator lint_off UNUSEDSIGNAL */
   chi_dat_flit_t in_flit;        // routing uses TxnID, the rest of the header is not needed
   /* verilator lint_on UNUSEDSIGNAL */
+  logic          in_current;
+  logic [11:0]   in_uqid;
   logic          in_copy_back;
   logic          in_snoop_data;
   logic          in_beat;
@@ -100,30 +134,31 @@ module cxb_data_buffer
   logic          in_write;
   logic [3:0]    read_bank;
 
-  assign in_flit = chi_dat_flit_t'(dat_flit);
+  assign in_flit = chi_dat_flit_t'(head_data[308:0]);
+  assign in_slot = head_data[315:309];
+  assign in_uqid = head_data[327:316];
+  assign in_current = head_data[328];
   assign in_copy_back = in_flit.opcode == DAT_COPY_BACK_WR;
   assign in_snoop_data = in_flit.opcode == DAT_SNP_RESP_DATA;
   assign in_beat = in_flit.data_id[1];
-  assign dat_info_index = in_flit.txn_id[4:0];
-  assign in_slot = in_snoop_data ? dat_info_slot : in_flit.txn_id[6:0];
   assign in_bank = {in_slot[0], in_beat};
   assign in_expected = (in_copy_back && slot_state[in_slot] == SLOT_WB_WAIT_DATA && !slot_beats[in_slot][in_beat])
                     || (in_snoop_data && slot_state[in_slot] == SLOT_SNOOP && !slot_beats[in_slot][in_beat]);
   assign in_first = slot_beats[in_slot] == 2'b00;
   assign in_last = slot_beats[in_slot][!in_beat];
 
-  // The D2H read has its bank first, so the beat waits in the RXDAT queue.
+  // The D2H read has its bank first, so the beat waits in the skid buffer.
   assign bank_free = !read_bank[in_bank];
   assign events_ok = !in_snoop_data
                   || ((!in_first || snoop_data_ready) && (!in_last || snoop_done_ready));
-  assign dat_ready = dat_valid && (!in_expected || (bank_free && events_ok));
-  assign in_write = dat_valid && in_expected && bank_free && events_ok;
+  assign head_ready = head_valid && (!in_expected || (bank_free && events_ok));
+  assign in_write = head_valid && in_expected && bank_free && events_ok;
 
-  assign snoop_data_valid = dat_valid && in_snoop_data && in_expected && in_first && bank_free;
+  assign snoop_data_valid = head_valid && in_snoop_data && in_expected && in_first && bank_free;
   assign snoop_data_resp = in_flit.resp;
-  assign snoop_data_current = dat_info_current;
-  assign snoop_data_uqid = dat_info_uqid;
-  assign snoop_done_valid = dat_valid && in_snoop_data && in_expected && in_last && bank_free;
+  assign snoop_data_current = in_current;
+  assign snoop_data_uqid = in_uqid;
+  assign snoop_done_valid = head_valid && in_snoop_data && in_expected && in_last && bank_free;
   assign snoop_done_tracker = in_flit.txn_id[4:0];
 
   // SLOT ALLOCATION
@@ -134,7 +169,6 @@ module cxb_data_buffer
   slot_t            snp_pick;
   logic             rsp_pick_found;
   slot_t            rsp_pick;
-  logic [7:0]       free_count;
 
   always_comb begin
     slot_available = slot_free;
@@ -144,27 +178,10 @@ module cxb_data_buffer
     if (rsp_slot_valid) begin
       slot_available[rsp_slot_index] = 1'b0;
     end
-    snp_pick_found = 1'b0;
-    snp_pick = '0;
-    rsp_pick_found = 1'b0;
-    rsp_pick = '0;
-    for (int i = SLOTS - 1; i >= 0; i--) begin
-      if (slot_available[i]) begin
-        snp_pick_found = 1'b1;
-        snp_pick = 7'(i);
-      end
-    end
-    for (int i = 0; i < SLOTS; i++) begin
-      if (slot_available[i]) begin
-        rsp_pick_found = 1'b1;
-        rsp_pick = 7'(i);
-      end
-    end
-    free_count = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      free_count = free_count + 8'(slot_free[i]);
-    end
   end
+
+  assign {snp_pick_found, snp_pick} = pick_lowest_128(slot_available);
+  assign {rsp_pick_found, rsp_pick} = pick_highest_128(slot_available);
 
   logic snp_refill;
   logic rsp_refill;
@@ -190,8 +207,32 @@ module cxb_data_buffer
     end
   end
 
-  // Reads take a DBID only while 16 slots stay free for GO_WritePull.
-  assign rsp_slot_plenty = free_count > 8'd16;
+  // Reads take a DBID only while 16 slots stay free for GO_WritePull. The
+  // count is summed over two cycles, by groups of 16 slots and then in
+  // total, which moves the reserve by at most four slots.
+  logic [4:0] group_free [8];
+  logic [7:0] free_count;
+
+  for (genvar g = 0; g < 8; g++) begin : g_free_group
+    always_ff @(posedge clk) begin
+      group_free[g] <= count_ones_16(slot_free[16*g +: 16]);
+    end
+  end
+
+  always_comb begin
+    free_count = '0;
+    for (int g = 0; g < 8; g++) begin
+      free_count = free_count + 8'(group_free[g]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rsp_slot_plenty <= 1'b0;
+    end else begin
+      rsp_slot_plenty <= free_count > 8'd16;
+    end
+  end
 
   // D2H READ SCHEDULER
   logic       send_active;
@@ -210,16 +251,7 @@ module cxb_data_buffer
   logic       fifo_pop;
   logic       send_done;
 
-  always_comb begin
-    send_found = 1'b0;
-    send_pick = '0;
-    for (int i = SLOTS - 1; i >= 0; i--) begin
-      if (slot_send[i]) begin
-        send_found = 1'b1;
-        send_pick = 7'(i);
-      end
-    end
-  end
+  assign {send_found, send_pick} = pick_lowest_128(slot_send);
 
   assign fifo_pop = d2h_data_valid && d2h_data_ready;
   assign read_issue = send_active && (2'(fifo_count) + 2'(read_last_q) - 2'(fifo_pop)) < 2'd2;
@@ -451,7 +483,7 @@ module cxb_data_buffer
   end
 
   assign ack_slot_state = slot_state[ack_slot];
-  assign ack_slot_entry = slot_owner[ack_slot];
+  assign owner_entry = slot_owner[owner_slot];
   assign pull_entry = slot_owner[pull_slot];
 
 endmodule

@@ -161,7 +161,120 @@ package cxb_pkg;
     logic [12:0] granule;
   } context_t;
 
+  // PRIORITY PICKS
+  // Balanced trees of two-input picks, nine levels for 512 requests. A loop
+  // with a found flag synthesizes to a ripple chain as long as the vector.
+  // Narrower vectors are zero-extended and the spare levels fold away.
+  function automatic logic [9:0] pick_lowest(logic [511:0] request);
+    logic [511:0] found;
+    logic [8:0]   index [512];
+    found = request;
+    for (int i = 0; i < 512; i++) begin
+      index[i] = '0;
+    end
+    for (int level = 0; level < 9; level++) begin
+      for (int i = 0; i < (256 >> level); i++) begin
+        index[i] = found[2*i] ? index[2*i] : (index[2*i+1] | (9'd1 << level));
+        found[i] = found[2*i] || found[2*i+1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
+  function automatic logic [9:0] pick_highest(logic [511:0] request);
+    logic [511:0] found;
+    logic [8:0]   index [512];
+    found = request;
+    for (int i = 0; i < 512; i++) begin
+      index[i] = '0;
+    end
+    for (int level = 0; level < 9; level++) begin
+      for (int i = 0; i < (256 >> level); i++) begin
+        index[i] = found[2*i+1] ? (index[2*i+1] | (9'd1 << level)) : index[2*i];
+        found[i] = found[2*i] || found[2*i+1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
+  // POPULATION COUNTS
+  // A balanced tree of adders, for the same reason as the picks.
+  function automatic logic [9:0] count_ones(logic [511:0] bits);
+    logic [9:0] sum [512];
+    for (int i = 0; i < 512; i++) begin
+      sum[i] = 10'(bits[i]);
+    end
+    for (int level = 0; level < 9; level++) begin
+      for (int i = 0; i < (256 >> level); i++) begin
+        sum[i] = sum[2*i] + sum[2*i+1];
+      end
+    end
+    return sum[0];
+  endfunction
+
+  // Narrow forms keep the bits that their width needs.
   /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [4:0] count_ones_16(logic [15:0] bits);
+    logic [9:0] total;
+    total = count_ones(512'(bits));
+    return total[4:0];
+  endfunction
+
+  function automatic logic [5:0] count_ones_32(logic [31:0] bits);
+    logic [9:0] total;
+    total = count_ones(512'(bits));
+    return total[5:0];
+  endfunction
+
+  function automatic logic [6:0] count_ones_64(logic [63:0] bits);
+    logic [9:0] total;
+    total = count_ones(512'(bits));
+    return total[6:0];
+  endfunction
+
+  function automatic logic [7:0] count_ones_128(logic [127:0] bits);
+    logic [9:0] total;
+    total = count_ones(512'(bits));
+    return total[7:0];
+  endfunction
+
+  function automatic logic [4:0] pick_lowest_16(logic [15:0] request);
+    logic [9:0] tree;
+    tree = pick_lowest(512'(request));
+    return {tree[9], tree[3:0]};
+  endfunction
+
+  function automatic logic [5:0] pick_lowest_32(logic [31:0] request);
+    logic [9:0] tree;
+    tree = pick_lowest(512'(request));
+    return {tree[9], tree[4:0]};
+  endfunction
+
+  function automatic logic [6:0] pick_lowest_64(logic [63:0] request);
+    logic [9:0] tree;
+    tree = pick_lowest(512'(request));
+    return {tree[9], tree[5:0]};
+  endfunction
+
+  function automatic logic [7:0] pick_lowest_128(logic [127:0] request);
+    logic [9:0] tree;
+    tree = pick_lowest(512'(request));
+    return {tree[9], tree[6:0]};
+  endfunction
+
+  function automatic logic [5:0] pick_highest_32(logic [31:0] request);
+    logic [9:0] tree;
+    tree = pick_highest(512'(request));
+    return {tree[9], tree[4:0]};
+  endfunction
+
+  function automatic logic [7:0] pick_highest_128(logic [127:0] request);
+    logic [9:0] tree;
+    tree = pick_highest(512'(request));
+    return {tree[9], tree[6:0]};
+  endfunction
+
+
   function automatic set_t line_set(line_t line);
     return line[8:2];
   endfunction

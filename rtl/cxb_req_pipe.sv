@@ -51,6 +51,7 @@ module cxb_req_pipe
   output line_t        window_line,
   input  logic         window_hit,
   input  entry_t       window_hit_entry,
+  input  logic         window_hit_retired,
   input  logic [3:0]   window_pending_ways,
   output logic         window_push_valid,
   output logic         window_push_snoop,
@@ -118,6 +119,11 @@ module cxb_req_pipe
   line_t                   replay_line [REPLAY_DEPTH];
   logic                    replay_out_valid;
   logic [3:0]              replay_out_index;
+  logic [6:0]              replay_out_src;      // fields of the chosen replay
+  logic [7:0]              replay_out_txn;
+  logic [5:0]              replay_out_opcode;
+  logic                    replay_out_exp_ack;
+  line_t                   replay_out_line;
 
   // STAGE 1 SOURCE SELECT
   /* verilator lint_off UNUSEDSIGNAL */
@@ -135,11 +141,11 @@ module cxb_req_pipe
   always_comb begin
     if (replay_out_valid) begin
       candidate_valid = 1'b1;
-      candidate_src = replay_src[replay_out_index];
-      candidate_txn = replay_txn[replay_out_index];
-      candidate_opcode = replay_opcode[replay_out_index];
-      candidate_exp_ack = replay_exp_ack[replay_out_index];
-      candidate_line = replay_line[replay_out_index];
+      candidate_src = replay_out_src;
+      candidate_txn = replay_out_txn;
+      candidate_opcode = replay_out_opcode;
+      candidate_exp_ack = replay_out_exp_ack;
+      candidate_line = replay_out_line;
     end else begin
       candidate_valid = req_valid;
       candidate_src = new_flit.src_id;
@@ -254,7 +260,7 @@ module cxb_req_pipe
     stage2_granule <= candidate_granule;
     stage2_window_hit <= window_hit;
     stage2_window_entry <= window_hit_entry;
-    stage2_window_retired <= retire_valid && retire_entry == window_hit_entry;
+    stage2_window_retired <= window_hit_retired;
     stage2_pending_ways <= window_pending_ways;
     stage2_tracker_hit <= tracker_hit;
     stage2_tracker_index <= tracker_hit_index;
@@ -514,7 +520,22 @@ module cxb_req_pipe
 
   assign free_ways = stage3_free_ways
                    & ~((alloc_last_valid && alloc_last_entry[8:2] == stage3_set) ? (4'd1 << alloc_last_entry[1:0]) : 4'd0);
-  assign preferred_ways = ctx_read_valid ? (free_ways & (ctx_read_bank ? 4'b0101 : 4'b1010)) : free_ways;
+  // The way preference follows the context read of the previous cycle. The
+  // read of this cycle comes too late for the allocation, and a write that
+  // meets a read waits in the context write queue.
+  logic ctx_read_last_valid;
+  logic ctx_read_last_bank;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ctx_read_last_valid <= 1'b0;
+    end else begin
+      ctx_read_last_valid <= ctx_read_valid;
+    end
+    ctx_read_last_bank <= ctx_read_bank;
+  end
+
+  assign preferred_ways = ctx_read_last_valid ? (free_ways & (ctx_read_last_bank ? 4'b0101 : 4'b1010)) : free_ways;
 
   always_comb begin
     chosen_way = 2'd0;
@@ -797,16 +818,13 @@ module cxb_req_pipe
 
   assign replay_take = admit && replay_out_valid;
 
+  logic replay_free_found;
+
+  assign {replay_free_found, replay_push_index} = pick_lowest_16(~replay_valid);
+
   always_comb begin
     replay_select_free = '0;
-    replay_push_index = '0;
-    for (int i = REPLAY_DEPTH - 1; i >= 0; i--) begin
-      if (!replay_valid[i]) begin
-        replay_select_free = '0;
-        replay_select_free[i] = 1'b1;
-        replay_push_index = 4'(i);
-      end
-    end
+    replay_select_free[replay_push_index] = replay_free_found;
   end
 
   for (genvar i = 0; i < REPLAY_DEPTH; i++) begin : g_replay
@@ -903,28 +921,63 @@ module cxb_req_pipe
         end
       end
     end
-    replay_next_index = '0;
-    for (int i = REPLAY_DEPTH - 1; i >= 0; i--) begin
-      if (replay_oldest[i]) begin
-        replay_next_index = 4'(i);
-      end
-    end
   end
+
+  logic replay_oldest_found;
+
+  assign {replay_oldest_found, replay_next_index} = pick_lowest_16(replay_oldest);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       replay_out_valid <= 1'b0;
       replay_out_index <= '0;
     end else begin
-      replay_out_valid <= replay_candidates != '0;
+      replay_out_valid <= replay_oldest_found;
       replay_out_index <= replay_next_index;
     end
   end
 
+  // The fields of the chosen replay are copied with its index, so the
+  // decode and the lookups of stage 1 start from flops. A waiting entry is
+  // never written, so the copy stays equal to the entry.
+  logic replay_out_clk;
+
+  cxb_clock_gate u_replay_out_gate (
+    .clk         (clk),
+    .enable      (replay_oldest_found),
+    .test_enable (scan_en),
+    .gated_clk   (replay_out_clk)
+  );
+
+  always_ff @(posedge replay_out_clk) begin
+    replay_out_src <= replay_src[replay_next_index];
+    replay_out_txn <= replay_txn[replay_next_index];
+    replay_out_opcode <= replay_opcode[replay_next_index];
+    replay_out_exp_ack <= replay_exp_ack[replay_next_index];
+    replay_out_line <= replay_line[replay_next_index];
+  end
+
+  // Registered from the next state of the entries, for the admission at
+  // stage 1. The replay decision of stage 3 only adds one at the end.
+  logic [REPLAY_DEPTH-1:0] replay_stays;
+  logic [4:0]              replay_count_next;
+
   always_comb begin
-    replay_count = '0;
     for (int i = 0; i < REPLAY_DEPTH; i++) begin
-      replay_count = replay_count + 5'(replay_valid[i]);
+      replay_stays[i] = replay_valid[i] && !(replay_take && replay_out_index == 4'(i));
+    end
+  end
+
+  logic [4:0] replay_count_base;
+
+  assign replay_count_base = count_ones_16(replay_stays);
+  assign replay_count_next = (decide_replay && replay_free_found) ? replay_count_base + 5'd1 : replay_count_base;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_count <= '0;
+    end else begin
+      replay_count <= replay_count_next;
     end
   end
 

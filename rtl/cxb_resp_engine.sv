@@ -63,7 +63,8 @@ module cxb_resp_engine
   output entry_t        rsp_slot_entry,
   output slot_t         ack_slot,
   input  slot_state_t   ack_slot_state,
-  input  entry_t        ack_slot_entry,
+  output slot_t         owner_slot,
+  input  entry_t        owner_entry,
   input  logic [SLOTS-1:0] pull_pending,
   output slot_t         pull_slot,
   input  entry_t        pull_entry,
@@ -132,6 +133,10 @@ module cxb_resp_engine
   logic [1:0]            keep_beats [KEEP_DEPTH];
   logic [KEEP_DEPTH-1:0] keep_acked;
 
+  // retire of a sent Comp, waiting for the retire port
+  logic   work_retire_pending;
+  entry_t work_retire_entry;
+
   // GO INTAKE
   // A GO is never held. It is recorded in the state flops in the cycle it
   // arrives, whatever the output credits.
@@ -186,10 +191,16 @@ module cxb_resp_engine
   logic   install_slot_take;
   entry_t install_entry;
 
+  // The slot record is written by the opcode alone, and an install waits
+  // while any GO_WritePull is offered, because the state check of the pull
+  // comes too late for the record.
+  logic pull_offered;
+
+  assign pull_offered = h2d_rsp_valid && go_is_pull;
   assign rsp_slot_take = go_record_pull || install_slot_take;
-  assign rsp_slot_pull = go_record_pull;
+  assign rsp_slot_pull = pull_offered;
   assign rsp_slot_uqid = h2d_rsp_rspdata;
-  assign rsp_slot_entry = go_record_pull ? go_entry : install_entry;
+  assign rsp_slot_entry = pull_offered ? go_entry : install_entry;
 
   // PREFETCH QUEUE
   logic [3:0] prefetch_valid;
@@ -300,7 +311,7 @@ module cxb_resp_engine
 
   assign data_drop = h2d_data_valid && core_ready && (!data_entry_ok || (!data_accept_state && !data_wait_state));
   assign data_send = h2d_data_valid && core_ready && data_entry_ok && data_accept_state && keep_hit
-                  && dat_out_ready && !(data_retire && wb_retire_valid);
+                  && dat_out_ready && !(data_retire && (wb_retire_valid || work_retire_pending));
   assign data_fetch = h2d_data_valid && core_ready && data_entry_ok && data_accept_state && !keep_hit;
 
   assign h2d_data_ready = data_drop || data_send;
@@ -345,9 +356,17 @@ module cxb_resp_engine
   assign mark_state[0] = SLOT_READ_ORPHAN;
 
   // RXRSP
+  // Flits wait in a skid buffer, so the decision below starts from flops.
+  // The owner of the named slot is read as the flit arrives, since a slot
+  // keeps its owner until the CompAck that names it is taken.
   /* verilator lint_off UNUSEDSIGNAL */
+  chi_rsp_flit_t arriving_rsp;   // only TxnID is needed on arrival
   chi_rsp_flit_t in_rsp;         // CompAck and SnpResp need TxnID, Opcode and Resp
   /* verilator lint_on UNUSEDSIGNAL */
+  logic          head_valid;
+  logic          head_ready;
+  logic [48:0]   head_data;
+  entry_t        ack_owner;
   logic          rsp_comp_ack;
   logic          rsp_snoop;
   logic          ack_retire;
@@ -360,18 +379,36 @@ module cxb_resp_engine
   logic [4:0]    rsp_d2h_opcode;
   logic [4:0]    data_d2h_opcode;
 
-  assign in_rsp = chi_rsp_flit_t'(rsp_flit);
+  assign arriving_rsp = chi_rsp_flit_t'(rsp_flit);
+  assign owner_slot = arriving_rsp.txn_id[6:0];
+
+  cxb_skid_buffer #(
+    .WIDTH (49)
+  ) u_rsp_skid (
+    .clk       (clk),
+    .clear     (reset),
+    .scan_en   (scan_en),
+    .in_valid  (rsp_valid),
+    .in_ready  (rsp_ready),
+    .in_data   ({owner_entry, rsp_flit}),
+    .out_valid (head_valid),
+    .out_ready (head_ready),
+    .out_data  (head_data)
+  );
+
+  assign in_rsp = chi_rsp_flit_t'(head_data[39:0]);
+  assign ack_owner = head_data[48:40];
   assign rsp_comp_ack = in_rsp.opcode == RSP_COMP_ACK;
   assign rsp_snoop = in_rsp.opcode == RSP_SNP_RESP;
   assign ack_slot = in_rsp.txn_id[6:0];
-  assign ack_state_entry = ack_slot_entry;
+  assign ack_state_entry = ack_owner;
   assign rsp_info_index = in_rsp.txn_id[4:0];
 
   always_comb begin
     ack_keep_hit = 1'b0;
     ack_keep_index = '0;
     for (int i = 0; i < KEEP_DEPTH; i++) begin
-      if (keep_valid[i] && keep_slot[i] == ack_slot && keep_entry[i] == ack_slot_entry) begin
+      if (keep_valid[i] && keep_slot[i] == ack_slot && keep_entry[i] == ack_owner) begin
         ack_keep_hit = 1'b1;
         ack_keep_index = 2'(i);
       end
@@ -380,11 +417,11 @@ module cxb_resp_engine
 
   assign ack_retire = rsp_comp_ack && ack_slot_state == SLOT_READ && ack_state == ST_RD_WAIT_ACK;
   assign ack_orphan = rsp_comp_ack && ack_slot_state == SLOT_READ_ORPHAN;
-  assign retire_taken_by_data = wb_retire_valid || (data_send && data_retire);
+  assign retire_taken_by_data = wb_retire_valid || work_retire_pending || (data_send && data_retire);
 
-  assign ack_fire = rsp_valid && rsp_comp_ack && !(ack_retire && retire_taken_by_data);
-  assign snoop_rsp_fire = rsp_valid && rsp_snoop && d2h_rsp_ready;
-  assign rsp_ready = ack_fire || snoop_rsp_fire || (rsp_valid && !rsp_comp_ack && !rsp_snoop);
+  assign ack_fire = head_valid && rsp_comp_ack && !(ack_retire && retire_taken_by_data);
+  assign snoop_rsp_fire = head_valid && rsp_snoop && d2h_rsp_ready;
+  assign head_ready = ack_fire || snoop_rsp_fire || (head_valid && !rsp_comp_ack && !rsp_snoop);
 
   // early CompAck is noted in the keep table and retires with the last beat
   always_comb begin
@@ -424,8 +461,8 @@ module cxb_resp_engine
   assign data_d2h_opcode = snoop_answer(snoop_data_current, snoop_data_resp, 1'b1);
 
   // D2H RESPONSE AND TRACKER RETIRE
-  // RXRSP goes first; SnpRespData waits in the RXDAT queue.
-  assign snoop_data_ready = d2h_rsp_ready && !(rsp_valid && rsp_snoop);
+  // RXRSP goes first, and SnpRespData waits in the RXDAT skid buffer.
+  assign snoop_data_ready = d2h_rsp_ready && !(head_valid && rsp_snoop);
   assign snoop_done_ready = !snoop_rsp_fire;
 
   assign d2h_rsp_valid = snoop_rsp_fire || (snoop_data_valid && snoop_data_ready);
@@ -457,10 +494,13 @@ module cxb_resp_engine
   /* verilator lint_on UNUSEDSIGNAL */
   logic [ENTRIES-1:0]   respond_candidates;
   logic [SLOTS-1:0]     pull_candidates;
+  logic [9:0]           respond_tree;
+  logic [7:0]           pull_tree;
   logic                 pick_respond;
   entry_t               pick_entry;
   logic                 pick_pull;
   slot_t                pick_slot;
+  logic                 pick_clk;
   logic                 work_request;
   logic                 work_start;
   logic                 work_needs_flip;
@@ -468,6 +508,13 @@ module cxb_resp_engine
   logic                 work_retire;
   logic                 work_done;
   chi_rsp_flit_t        rsp_out;
+
+  // The next entry and the next pulled slot are picked a cycle ahead from the
+  // state flops and held until work starts on them, so the context read and
+  // the work registers start from flops. A held pick stays pending, because
+  // only its own work moves an entry out of the respond states.
+  logic respond_refill;
+  logic pull_refill;
 
   always_comb begin
     respond_candidates = respond_pending;
@@ -477,22 +524,45 @@ module cxb_resp_engine
     if (retire_valid) begin
       respond_candidates[retire_entry] = 1'b0;
     end
+    if (work_retire_pending) begin
+      respond_candidates[work_retire_entry] = 1'b0;
+    end
+    if (pick_respond) begin
+      respond_candidates[pick_entry] = 1'b0;
+    end
     pull_candidates = pull_pending;
     if (work_valid && work_pull) begin
       pull_candidates[work_slot] = 1'b0;
     end
-    pick_respond = respond_candidates != '0;
-    pick_entry = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (respond_candidates[i]) begin
-        pick_entry = 9'(i);
-      end
+    if (pick_pull) begin
+      pull_candidates[pick_slot] = 1'b0;
     end
-    pick_pull = pull_candidates != '0;
-    pick_slot = '0;
-    for (int i = SLOTS - 1; i >= 0; i--) begin
-      if (pull_candidates[i]) begin
-        pick_slot = 7'(i);
+  end
+
+  assign respond_tree = pick_lowest(512'(respond_candidates));
+  assign pull_tree = pick_lowest_128(pull_candidates);
+  assign respond_refill = !pick_respond || (work_start && !pick_pull);
+  assign pull_refill = !pick_pull || (work_start && pick_pull);
+
+  cxb_clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      (reset || respond_refill || pull_refill),
+    .test_enable (scan_en),
+    .gated_clk   (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    if (reset) begin
+      pick_respond <= 1'b0;
+      pick_pull <= 1'b0;
+    end else begin
+      if (respond_refill) begin
+        pick_respond <= respond_tree[9];
+        pick_entry <= respond_tree[8:0];
+      end
+      if (pull_refill) begin
+        pick_pull <= pull_tree[7];
+        pick_slot <= pull_tree[6:0];
       end
     end
   end
@@ -522,8 +592,7 @@ module cxb_resp_engine
   assign count_flip = flip_valid && flip_ready;
 
   assign work_retire = !work_pull;
-  assign rsp_out_valid = work_valid && !work_needs_flip
-                      && !(work_retire && (retire_taken_by_data || (ack_fire && ack_retire)));
+  assign rsp_out_valid = work_valid && !work_needs_flip && !(work_retire && work_retire_pending);
   assign rsp_out_flit = rsp_out;
   assign work_send = rsp_out_valid && rsp_out_ready;
   assign work_done = work_send;
@@ -551,7 +620,10 @@ module cxb_resp_engine
   end
 
   assign keep_room = keep_count < 3'(KEEP_DEPTH) && !fetch_inflight && rsp_slot_plenty;
-  assign work_request = !work_valid || work_done;
+  // A pull can hand over to the next work in the cycle it is sent. A Comp
+  // cannot, since whether it waits for a flip is known only from the context
+  // read in the same cycle.
+  assign work_request = !work_valid || (work_pull && rsp_out_ready);
   assign prefetch_request = prefetch_valid[prefetch_head] && !prefetch_known;
 
   always_comb begin
@@ -593,7 +665,7 @@ module cxb_resp_engine
   logic install;
   logic [1:0] install_index;
 
-  assign install = return_install && rsp_slot_valid && !go_record_pull
+  assign install = return_install && rsp_slot_valid && !pull_offered
                 && keep_count < 3'(KEEP_DEPTH);
   assign install_slot_take = install;
 
@@ -651,6 +723,9 @@ module cxb_resp_engine
       end else if (count_flip) begin
         work_flipped <= 1'b1;
       end
+    end
+    if (work_send) begin
+      work_retire_entry <= work_entry;
     end
   end
 
@@ -730,23 +805,36 @@ module cxb_resp_engine
 
   // RETIRE
   // One retire a cycle, registered because it fans out to every queue. The
-  // writeback retire from the data buffer is never refused.
+  // writeback retire from the data buffer is never refused. The retire of a
+  // sent Comp waits in a flop and goes next, so that neither the Comp nor
+  // the CompAck path waits on the other's decision in the same cycle.
   logic   retire_next;
   entry_t retire_next_entry;
+  logic   pending_retired;
+
+  assign pending_retired = work_retire_pending && !wb_retire_valid;
 
   always_comb begin
     retire_next = 1'b1;
     if (wb_retire_valid) begin
       retire_next_entry = wb_retire_entry;
+    end else if (work_retire_pending) begin
+      retire_next_entry = work_retire_entry;
     end else if (data_send && data_retire) begin
       retire_next_entry = data_entry;
     end else if (ack_fire && ack_retire) begin
-      retire_next_entry = ack_slot_entry;
-    end else if (work_send && work_retire) begin
-      retire_next_entry = work_entry;
+      retire_next_entry = ack_owner;
     end else begin
       retire_next = 1'b0;
       retire_next_entry = work_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      work_retire_pending <= 1'b0;
+    end else begin
+      work_retire_pending <= (work_retire_pending && !pending_retired) || (work_send && work_retire);
     end
   end
 

@@ -144,18 +144,16 @@ module cxb_snp_pipe
 
   // tracker compares
   logic [TRACKERS-1:0] snoop_match;
+  logic [TRACKERS-1:0] req_match;
 
   always_comb begin
-    req_tracker_hit = 1'b0;
-    req_tracker_index = '0;
     for (int i = 0; i < TRACKERS; i++) begin
       snoop_match[i] = tracker_valid[i] && tracker_line[i] == candidate_line;
-      if (tracker_valid[i] && tracker_line[i] == req_tracker_line) begin
-        req_tracker_hit = 1'b1;
-        req_tracker_index = 5'(i);
-      end
+      req_match[i] = tracker_valid[i] && tracker_line[i] == req_tracker_line;
     end
   end
+
+  assign {req_tracker_hit, req_tracker_index} = pick_highest_32(req_match);
 
   // STAGE 2 REGISTERS
   logic                stage2_clk;
@@ -323,6 +321,11 @@ module cxb_snp_pipe
 
   assign tail_match = stage3_match & tracker_valid & tracker_tail;
 
+  logic       tail_found;
+  logic [4:0] tail_index;
+
+  assign {tail_found, tail_index} = pick_lowest_32(tail_match);
+
   always_comb begin
     has_predecessor = 1'b1;
     predecessor = '0;
@@ -331,12 +334,8 @@ module cxb_snp_pipe
     end else if (snoop_older_valid && snoop_older_line == stage3_line) begin
       predecessor = snoop_older_tracker;
     end else begin
-      has_predecessor = tail_match != '0;
-      for (int i = TRACKERS - 1; i >= 0; i--) begin
-        if (tail_match[i]) begin
-          predecessor = 5'(i);
-        end
-      end
+      has_predecessor = tail_found;
+      predecessor = tail_index;
     end
   end
 
@@ -346,17 +345,21 @@ module cxb_snp_pipe
   assign stage3_go = stage3_valid && !stage3_hold;
 
   // free tracker chosen a cycle ahead
-  logic [4:0] free_index;
-  logic [4:0] free_next;
+  logic [4:0]          free_index;
+  logic [4:0]          free_next;
+  logic [TRACKERS-1:0] free_candidates;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                free_found;     // admission keeps a tracker free
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
-    free_next = '0;
-    for (int i = TRACKERS - 1; i >= 0; i--) begin
-      if (!tracker_valid[i] && !(stage3_valid && free_index == 5'(i))) begin
-        free_next = 5'(i);
-      end
+    free_candidates = ~tracker_valid;
+    if (stage3_valid) begin
+      free_candidates[free_index] = 1'b0;
     end
   end
+
+  assign {free_found, free_next} = pick_lowest_32(free_candidates);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -375,16 +378,11 @@ module cxb_snp_pipe
 
   assign releasable = tracker_valid & tracker_held & ~tracker_waiting;
 
-  always_comb begin
-    release_index = '0;
-    for (int i = TRACKERS - 1; i >= 0; i--) begin
-      if (releasable[i]) begin
-        release_index = 5'(i);
-      end
-    end
-  end
+  logic release_found;
 
-  assign release_go = releasable != '0 && !stage3_go && slot_valid
+  assign {release_found, release_index} = pick_lowest_32(releasable);
+
+  assign release_go = release_found && !stage3_go && slot_valid
                    && (3'(OUTPUT_DEPTH) - output_count) > 3'(in_flight);
 
   assign slot_take = stage3_go || release_go;
@@ -480,12 +478,39 @@ module cxb_snp_pipe
     assign tracker_slot[i] = slot_q;
   end
 
+  // OCCUPANCY
+  // Both counts are registered from the next state of the entries, so the
+  // admission at stage 1 starts from flops and still sees the exact counts.
+  // The late decisions of stage 3 only add one at the end.
+  logic [TRACKERS-1:0] stays_valid;
+  logic [TRACKERS-1:0] stays_held;
+  logic                release_kept;
+  logic [5:0]          used_next;
+  logic [5:0]          held_next;
+
   always_comb begin
-    tracker_used = '0;
-    held_count = '0;
     for (int i = 0; i < TRACKERS; i++) begin
-      tracker_used = tracker_used + 6'(tracker_valid[i]);
-      held_count = held_count + 6'(tracker_valid[i] && tracker_held[i]);
+      stays_valid[i] = tracker_valid[i] && !(tracker_retire_valid && tracker_retire_index == 5'(i));
+      stays_held[i] = stays_valid[i] && tracker_held[i] && !(release_found && release_index == 5'(i));
+    end
+  end
+
+  assign release_kept = release_found && !release_go
+                     && !(tracker_retire_valid && tracker_retire_index == release_index);
+
+  logic [5:0] held_base;
+
+  assign used_next = count_ones_32(stays_valid) + 6'(stage3_valid);
+  assign held_base = count_ones_32(stays_held) + 6'(release_kept);
+  assign held_next = (stage3_valid && stage3_hold) ? held_base + 6'd1 : held_base;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tracker_used <= '0;
+      held_count <= '0;
+    end else begin
+      tracker_used <= used_next;
+      held_count <= held_next;
     end
   end
 

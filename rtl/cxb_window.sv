@@ -28,6 +28,7 @@ module cxb_window
   input  line_t       req_line,
   output logic        req_hit,
   output entry_t      req_hit_entry,
+  output logic        req_hit_retired,   // the hit entry retires in this cycle
   output logic [3:0]  req_pending_ways,
 
   // snoop lookup, stage 1
@@ -53,23 +54,39 @@ module cxb_window
   logic [DEPTH-1:0] entry_live;          // table entry not yet retired
   logic [DEPTH-1:0] entry_req_pending;
   logic [DEPTH-1:0] entry_snp_pending;
+  logic [DEPTH-1:0] entry_linger;
   line_t            entry_line [DEPTH];
   entry_t           entry_index [DEPTH];
 
   // FREE ENTRY SELECT
+  // The free entry is chosen a cycle ahead and held until a push takes it,
+  // since an entry becomes valid only by a push. The request path admits no
+  // push to a full window, so a push always finds the held entry.
   logic [DEPTH-1:0] push_select;
+  logic [DEPTH-1:0] free_candidates;
   logic             free_found;
+  logic [5:0]       free_index;
+  logic             select_clk;
 
-  always_comb begin
-    push_select = '0;
-    push_index = '0;
-    free_found = 1'b0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (!entry_valid[i] && !free_found) begin
-        free_found = 1'b1;
-        push_select[i] = 1'b1;
-        push_index = 6'(i);
+  assign free_candidates = ~entry_valid & ~push_select;
+  assign {free_found, free_index} = pick_lowest_64(64'(free_candidates));
+
+  cxb_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (reset || push_valid || push_select == '0),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    if (reset) begin
+      push_select <= '0;
+      push_index <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        push_select[i] <= free_found && free_index == 6'(i);
       end
+      push_index <= free_index;
     end
   end
 
@@ -158,52 +175,86 @@ module cxb_window
     assign entry_live[i] = live_q;
     assign entry_req_pending[i] = req_pending_q;
     assign entry_snp_pending[i] = snp_pending_q;
+    assign entry_linger[i] = linger_q;
   end
 
   // COMPARE PORTS
+  // Written as AND-OR over the entries, which synthesizes to balanced trees.
+  logic [DEPTH-1:0] entry_open;
+  logic [DEPTH-1:0] req_match;
+  logic [DEPTH-1:0] req_set_pending;
+  logic [DEPTH-1:0] snp_match;
+  logic [DEPTH-1:0] snp_set_pending;
+  logic [DEPTH-1:0] compose_match;
+
   always_comb begin
-    req_hit = 1'b0;
-    req_hit_entry = '0;
-    req_pending_ways = '0;
-    snp_hit = 1'b0;
-    snp_hit_entry = '0;
-    snp_pending_ways = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (entry_valid[i] && entry_live[i] && entry_line[i] == req_line) begin
-        req_hit = 1'b1;
-        req_hit_entry = req_hit_entry | entry_index[i];
-      end
-      if (entry_valid[i] && entry_live[i] && entry_req_pending[i] && entry_index[i][8:2] == line_set(req_line)) begin
-        req_pending_ways[entry_index[i][1:0]] = 1'b1;
-      end
-      if (entry_valid[i] && entry_live[i] && entry_line[i] == snp_line) begin
-        snp_hit = 1'b1;
-        snp_hit_entry = snp_hit_entry | entry_index[i];
-      end
-      if (entry_valid[i] && entry_live[i] && entry_snp_pending[i] && entry_index[i][8:2] == line_set(snp_line)) begin
-        snp_pending_ways[entry_index[i][1:0]] = 1'b1;
-      end
+      entry_open[i] = entry_valid[i] && entry_live[i];
+      req_match[i] = entry_open[i] && entry_line[i] == req_line;
+      req_set_pending[i] = entry_open[i] && entry_req_pending[i] && entry_index[i][8:2] == line_set(req_line);
+      snp_match[i] = entry_open[i] && entry_line[i] == snp_line;
+      snp_set_pending[i] = entry_open[i] && entry_snp_pending[i] && entry_index[i][8:2] == line_set(snp_line);
+      compose_match[i] = entry_open[i] && entry_index[i][8:2] == compose_set;
+    end
+  end
+
+  // The retire is compared with every entry in parallel with the line, so
+  // the request path does not compare it with the hit entry afterwards.
+  logic [DEPTH-1:0] retire_match;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      retire_match[i] = retire_valid && entry_index[i] == retire_entry;
+    end
+  end
+
+  assign req_hit = req_match != '0;
+  assign req_hit_retired = (req_match & retire_match) != '0;
+  assign snp_hit = snp_match != '0;
+
+  always_comb begin
+    req_hit_entry = '0;
+    snp_hit_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      req_hit_entry = req_hit_entry | ({9{req_match[i]}} & entry_index[i]);
+      snp_hit_entry = snp_hit_entry | ({9{snp_match[i]}} & entry_index[i]);
     end
   end
 
   // ROW COMPOSITION
   // At most one live entry holds a given table entry, so the ways OR together.
   always_comb begin
-    compose_valid = '0;
-    compose_tag = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (entry_valid[i] && entry_live[i] && entry_index[i][8:2] == compose_set) begin
-        compose_valid[entry_index[i][1:0]] = 1'b1;
-        compose_tag[entry_index[i][1:0]] = compose_tag[entry_index[i][1:0]] | line_tag(entry_line[i]);
+    for (int w = 0; w < 4; w++) begin
+      req_pending_ways[w] = 1'b0;
+      snp_pending_ways[w] = 1'b0;
+      compose_valid[w] = 1'b0;
+      compose_tag[w] = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        req_pending_ways[w] = req_pending_ways[w] || (req_set_pending[i] && entry_index[i][1:0] == 2'(w));
+        snp_pending_ways[w] = snp_pending_ways[w] || (snp_set_pending[i] && entry_index[i][1:0] == 2'(w));
+        compose_valid[w] = compose_valid[w] || (compose_match[i] && entry_index[i][1:0] == 2'(w));
+        compose_tag[w] = compose_tag[w] | ({39{compose_match[i] && entry_index[i][1:0] == 2'(w)}} & line_tag(entry_line[i]));
       end
     end
   end
 
   // OCCUPANCY
-  always_comb begin
-    used_count = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      used_count = used_count + 6'(entry_valid[i]);
+  // Registered from the next state of the entries, for the admission of the
+  // request path.
+  logic [DEPTH-1:0] entry_stays;
+  logic [5:0]       used_next;
+
+  assign entry_stays = entry_valid & (entry_req_pending | entry_snp_pending | entry_linger);
+  logic [5:0] used_base;
+
+  assign used_base = 6'(count_ones_64(64'(entry_stays)));
+  assign used_next = (push_valid && push_select != '0) ? used_base + 6'd1 : used_base;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      used_count <= '0;
+    end else begin
+      used_count <= used_next;
     end
   end
 
