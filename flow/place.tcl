@@ -23,6 +23,12 @@ foreach port {scan_en test_mode} {
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole netlist, so each constant
+# pin gets a tie cell of its own before placement.
+repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
+
 # GLOBAL PLACEMENT
 puts "time: [clock format [clock seconds] -format %T] global placement"
 global_placement -timing_driven -routability_driven -density $place_density \
@@ -41,6 +47,13 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_connect
+
+# SETUP REPAIR
+# Placed slack is judged after sizing and buffering of the worst paths, with the
+# total left mostly to the repair after the clock tree.
+puts "time: [clock format [clock seconds] -format %T] setup repair"
+repair_timing -setup -repair_tns 20 -max_passes 3 -max_utilization [expr {100 * $placed_utilization_max}]
 global_connect
 
 # DETAILED PLACEMENT

@@ -97,7 +97,7 @@ foreach chain $chains {
   $buffer setPlacementStatus PLACED
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     set users [$tied getITerms]
-    if {[llength $users] == 1 && [string match TIE* [[[lindex $users 0] getInst] getMaster] getName]]} {
+    if {[llength $users] == 1 && [string match TIE* [[[[lindex $users 0] getInst] getMaster] getName]]} {
       odb::dbInst_destroy [[lindex $users 0] getInst]
     }
     if {[llength [$tied getITerms]] == 0} { odb::dbNet_destroy $tied }
