@@ -52,6 +52,10 @@
   "bench": {
     "top": "anole_cxb_tb",
     "files": [
+      "tb/cxb_tb_pkg.sv",
+      "tb/cxb_tb_mesh.sv",
+      "tb/cxb_tb_host.sv",
+      "tb/cxb_tb_axil.sv",
       "tb/anole_cxb_tb.sv"
     ],
     "inc": [],
@@ -60,7 +64,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=read_1us",
+      "+test=rst_core",
+      "+test=rst_axi",
+      "+test=same_line",
+      "+test=go_credit",
+      "+test=errors",
+      "+test=streams",
+      "+test=directed"
     ]
   },
   "spec": "doc/spec.rst",

@@ -277,6 +277,21 @@ Every slot lives about one mesh round trip. At full rate 0.5 writeback, 1 snoop 
 
 Host read data does not use the buffer. H2D data is taken only once the GO of its CQID is recorded (RdCurr has none), and goes to TXDAT as CompData with the state and error that the GO gave. The data waits in its skid buffer for the GO, which is never held, so the wait always ends. The full data rate assumes that the host sends the GO with or before its data.
 
+Rules set in the implementation
+-------------------------------
+
+Writing the RTL forced the following decisions, which the plan left open. They are part of this specification, and the testbench follows them where they are visible at the ports.
+
+- The RXDAT staging queue is the inbound DAT queue of ``cxb_chi_rx`` (8 beats) followed by a two-entry skid buffer in ``cxb_data_buffer``, which reads the slot record of each beat on arrival. A beat is written into its bank when the D2H read leaves that bank free. There is no forwarding from the staging queue to a read of the same row, so a line is read only after both of its beats are in the banks.
+- Every CompData holds a data-buffer slot as its DBID until the CompAck, so the 128 slots serve copy-back data, snoop data and the CompAck mapping. 16 slots are kept for GO_WritePull, which cannot be held. A GO_WritePull that still finds no free slot is dropped and counted in ``DROP_COUNT``, which the interface specification does not allow. At full rate about 50 slots are in use, so this needs a mesh that holds copy-back data for about 60 cycles or more.
+- The snoop copy of the tag table is written only for ReadShared and ReadUnique, the kinds whose recorded GO a snoop must see.
+- Two snoops to one line are sent one after the other. The second waits for the first's response, which is stricter than the arrival order that the interface specification asks for.
+- One entry retires a cycle. A copy-back that completes goes first, then a Comp that was sent, then the last H2D data beat, then a CompAck.
+- The inbound credit limit in ``CREDITS`` is taken when a link is activated. A write while the link runs takes effect at the next activation.
+- A register read or write that the AXI4-Lite port has accepted when ``rst_n`` is asserted is answered SLVERR.
+- A bias flip is seen by lookups from the cycle after the bias table accepts it, and Comp is sent then.
+- Counter events are registered before they count. An event in the cycle before a counter clear is lost.
+
 Test structures
 ---------------
 
@@ -291,16 +306,16 @@ Floorplan and clocking
 The outline is 1.5 times taller than wide and is sized from a starting utilization of 46%, counting macros and cells. It is fixed at RTL freeze from the first full synthesis.
 
 - Macro area is 8 x 33.25 x 46.8 + 3 x 8.36 x 42 = 12,449 + 1,053 = 13,502 um2.
-- The first full synthesis gives the cell area. Until then we use the estimate of about 7,500 um2 at about 50,000 cells.
-- The core area is (13,502 + 7,500) / 0.46 = 45,657 um2. With height = 1.5 x width, the width is sqrt(45,657 / 1.5) = 174.5 um and the height is 261.7 um.
+- The plan estimated about 7,500 um2 of cells at about 50,000 cells, which gives (13,502 + 7,500) / 0.46 = 45,657 um2, a core of 174.5 by 261.7 um.
+- The first full synthesis (run 01 in the run records) gave 157,262 cells and 18,888 um2 of cells, so 32,390 um2 of cells and macros. The core area is 32,390 / 0.46 = 70,413 um2, and with height = 1.5 x width the width is sqrt(70,413 / 1.5) = 216.7 um and the height 325.0 um.
 
-The floorplan script snaps the width to the 0.054 um site and the height to the 0.27 um row, which gives a core of 174.47 by 261.63 um, and adds a 2.16 um margin on each side for a die of 178.79 by 265.95 um. The earlier estimate of about 175 by 265 um is not 1.5 to 1 (265 / 175 = 1.51). At 1.5 the same width gives 262.5 um.
+The floorplan script snaps the width to the 0.054 um site and the height to the 0.27 um row, which gives a core of 216.648 by 325.080 um, and adds a 2.16 um margin on each side for a die of 220.968 by 329.400 um. This outline is fixed in ``flow/settings.tcl`` (``sized_area``). The cell count is about 2.5 times the plan's, which the run records explain. The derivation below was first made at the plan's estimate and keeps its arithmetic, and the figures that the script prints at the fixed outline follow each step.
 
 The block has four regions. CHI logic sits in a west strip next to the CHI pins and CXL logic in an east strip next to the CXL pins. The tag block is in the upper middle and the data block in the lower middle, with a corridor between them. A north band under the AXI4-Lite, clock, reset and scan pins holds the register logic and the three small macros. Every macro has a 2.16 um halo (8 rows, 40 sites), and every macro is placed on the site and row grid.
 
 Across the tag block, the two macro columns and a channel of 36 um between them, measured from macro edge to macro edge, leave the rest of the width to the two strips:
 
-- Each strip is (174.5 - 2 x 33.25 - 36) / 2 = 36.0 um from the core edge to the macro edge.
+- Each strip is (174.5 - 2 x 33.25 - 36) / 2 = 36.0 um from the core edge to the macro edge at the estimate, and 57.1 um at the fixed outline.
 - Check: 36.0 + 33.25 + 36 + 33.25 + 36.0 = 174.5 um.
 - After the halos, the channel has 36 - 2 x 2.16 = 31.7 um of rows and each strip 33.8 um.
 
@@ -311,7 +326,7 @@ The data block uses the same two columns, so the strips and the channel run the 
 - North band: 42 um of small macros against the north edge, and 4.32 um (two halos) down to the tag block, 46.3 um in all.
 - Tag block: 2 x 46.8 = 93.6 um.
 - Data block, against the south edge: 2 x 46.8 = 93.6 um.
-- Corridor: 261.7 - 46.3 - 93.6 - 93.6 = 28.2 um from macro edge to macro edge.
+- Corridor: 261.7 - 46.3 - 93.6 - 93.6 = 28.2 um from macro edge to macro edge at the estimate, and 89.3 um at the fixed outline.
 
 Each macro is snapped to the 0.27 um row grid, which costs up to a row at each step. At the estimate the floorplan script gives a corridor of 27.5 um, of which 23.1 um is placeable after the halos.
 

@@ -41,3 +41,63 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low"
+
+# PORT BUDGETS BEYOND THE LOCKED ONES
+# Clocks, resets and test pins come first, so that scan_* does not bind scan_en.
+[[timing.port]]
+name = "*clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_L"
+
+# Scan ports carry chain ends in functional operation and keep a short budget there.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# In shift the functional ports keep their functional budgets against the tester clock.
+[[timing.port]]
+name = "chi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cxl_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0

@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS with the func constraints. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS clk (ps)
+     - TNS clk (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - 01
+     - 91e28fc
+     - synthesis
+     - -2662 (no wires)
+     - -9913
+     - not run
+     - not run
+     - not run
+     - 143,896 (depth 32)
+     - 17,981
+     - ``r01_first_synthesis.rst``
+   * - 02
+     - 8e2f5b5
+     - synthesis
+     - +103 (no wires)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 127,257
+     - 16,773
+     - ``r02_rtl_timing.rst``
+   * - 03
+     - 8e2f5b5
+     - placement
+     - -697
+     - -3087
+     - +11.7
+     - not run
+     - not run
+     - 135,260 placed
+     - 16,732 (synthesis)
+     - ``r03_placement.rst``
