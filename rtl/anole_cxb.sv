@@ -132,6 +132,7 @@ module anole_cxb
   logic        count_replay;
   logic        count_stall;
   logic        count_drop;
+  logic        count_drop_data;
   logic        count_flip;
   logic        count_error;
   logic        count_error_request;
@@ -543,6 +544,7 @@ module anole_cxb
   logic         tracker_retire_valid;
   logic [4:0]   tracker_retire_index;
   logic [4:0]   rsp_info_index;
+  logic         rsp_info_open;
   logic         rsp_info_current;
   logic [11:0]  rsp_info_uqid;
   slot_t        rsp_info_slot;
@@ -708,6 +710,7 @@ module anole_cxb
     .tracker_retire_valid (tracker_retire_valid),
     .tracker_retire_index (tracker_retire_index),
     .rsp_info_index       (rsp_info_index),
+    .rsp_info_open        (rsp_info_open),
     .rsp_info_current     (rsp_info_current),
     .rsp_info_uqid        (rsp_info_uqid),
     .rsp_info_slot        (rsp_info_slot),
@@ -894,6 +897,7 @@ module anole_cxb
     .snoop_done_ready     (snoop_done_ready),
     .snoop_done_tracker   (snoop_done_tracker),
     .rsp_info_index       (rsp_info_index),
+    .rsp_info_open        (rsp_info_open),
     .rsp_info_current     (rsp_info_current),
     .rsp_info_uqid        (rsp_info_uqid),
     .rsp_info_slot        (rsp_info_slot),
@@ -913,6 +917,7 @@ module anole_cxb
     .flip_ready           (flip_ready),
     .flip_granule         (flip_granule),
     .count_error_request  (count_error_request),
+    .count_drop_data      (count_drop_data),
     .count_drop           (count_drop),
     .count_flip           (count_flip),
     .count_error          (count_error)
@@ -963,6 +968,7 @@ module anole_cxb
     .free_slot          (free_slot),
     .wb_retire_valid    (wb_retire_valid),
     .wb_retire_entry    (wb_retire_entry),
+    .count_drop         (count_drop_data),
     .d2h_data_valid     (d2h_data_valid),
     .d2h_data_ready     (d2h_data_ready),
     .d2h_data_uqid      (d2h_data_uqid),

@@ -119,8 +119,17 @@ module cxb_chi_rx_queue #(
   // flit held from an earlier cycle is added to the queue occupancy.
   logic [3:0] outstanding;
   logic [4:0] committed;
+  logic [3:0] run_limit;     // CREDITS as it stood at activation
 
   assign committed = 5'(outstanding) + 5'(count) + 5'(held) + 5'(port_lcrdv);
+
+  // A CREDITS write while the link runs takes effect at the next activation,
+  // since the mesh may already hold every credit of the old setting.
+  always_ff @(posedge clk) begin
+    if (!grant_enable) begin
+      run_limit <= credit_limit;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -128,7 +137,7 @@ module cxb_chi_rx_queue #(
       port_lcrdv <= 1'b0;
     end else begin
       outstanding <= outstanding + 4'(port_lcrdv) - 4'(arrived);
-      port_lcrdv <= grant_enable && (committed < 5'(credit_limit));
+      port_lcrdv <= grant_enable && (committed < 5'(run_limit));
     end
   end
 

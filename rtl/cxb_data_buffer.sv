@@ -59,6 +59,7 @@ module cxb_data_buffer
   // writeback finished
   output logic          wb_retire_valid,
   output entry_t        wb_retire_entry,
+  output logic          count_drop,
 
   // D2H data to cxb_cxl_tx
   output logic          d2h_data_valid,
@@ -153,6 +154,15 @@ module cxb_data_buffer
                   || ((!in_first || snoop_data_ready) && (!in_last || snoop_done_ready));
   assign head_ready = head_valid && (!in_expected || (bank_free && events_ok));
   assign in_write = head_valid && in_expected && bank_free && events_ok;
+
+  // stray beats, counted a cycle late
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_drop <= 1'b0;
+    end else begin
+      count_drop <= head_valid && !in_expected;
+    end
+  end
 
   assign snoop_data_valid = head_valid && in_snoop_data && in_expected && in_first && bank_free;
   assign snoop_data_resp = in_flit.resp;

@@ -100,10 +100,11 @@ module cxb_req_pipe
   localparam int REPLAY_DEPTH = 16;
   localparam int OUTPUT_DEPTH = 4;
 
-  localparam logic [1:0] WAIT_NONE    = 2'd0;
-  localparam logic [1:0] WAIT_ENTRY   = 2'd1;
-  localparam logic [1:0] WAIT_SET     = 2'd2;
-  localparam logic [1:0] WAIT_TRACKER = 2'd3;
+  localparam logic [2:0] WAIT_NONE    = 3'd0;
+  localparam logic [2:0] WAIT_ENTRY   = 3'd1;
+  localparam logic [2:0] WAIT_SET     = 3'd2;
+  localparam logic [2:0] WAIT_TRACKER = 3'd3;
+  localparam logic [2:0] WAIT_REPLAY  = 3'd4;
 
   logic reset;
 
@@ -117,6 +118,10 @@ module cxb_req_pipe
   logic [5:0]              replay_opcode [REPLAY_DEPTH];
   logic                    replay_exp_ack [REPLAY_DEPTH];
   line_t                   replay_line [REPLAY_DEPTH];
+  logic [REPLAY_DEPTH-1:0] replay_older [REPLAY_DEPTH];   // [i][j]: i is older than j
+  logic                    replay_last_valid;   // new request put in the queue last cycle
+  line_t                   replay_last_line;
+  logic [3:0]              replay_last_index;
   logic                    replay_out_valid;
   logic [3:0]              replay_out_index;
   logic [6:0]              replay_out_src;      // fields of the chosen replay
@@ -190,7 +195,10 @@ module cxb_req_pipe
   logic       stage3_valid;
   set_t       stage2_set;
   set_t       stage3_set;
+  logic       stage2_from_replay;
+  logic       stage3_from_replay;
   logic [1:0] in_flight;
+  logic [1:0] in_flight_fresh;
   logic [1:0] in_flight_bank;
   logic [4:0] replay_count;
   logic [2:0] output_count;
@@ -201,11 +209,13 @@ module cxb_req_pipe
   logic       admit;
 
   assign in_flight = 2'(stage2_valid) + 2'(stage3_valid);
+  assign in_flight_fresh = 2'(stage2_valid && !stage2_from_replay) + 2'(stage3_valid && !stage3_from_replay);
   assign in_flight_bank = 2'(stage2_valid && stage2_set[0] == candidate_set[0])
                         + 2'(stage3_valid && stage3_set[0] == candidate_set[0]);
   assign row_free_bank = candidate_set[0] ? row_free1 : row_free0;
 
-  assign resources_ok = (5'(REPLAY_DEPTH) - replay_count) > 5'(in_flight)
+  // A replay keeps its replay entry until stage 3, so only new requests reserve one.
+  assign resources_ok = (replay_out_valid || (5'(REPLAY_DEPTH) - replay_count) > 5'(in_flight_fresh))
                      && (7'(window_used) + 7'(in_flight)) < 7'(WINDOW_DEPTH)
                      && (3'(OUTPUT_DEPTH) - output_count) > 3'(in_flight)
                      && (3'(OUTPUT_DEPTH) - local_count) > 3'(in_flight);
@@ -240,6 +250,7 @@ module cxb_req_pipe
   logic        stage2_tracker_hit;
   logic [4:0]  stage2_tracker_index;
   logic        stage2_tracker_retired;
+  logic [3:0]  stage2_replay_index;
 
   cxb_clock_gate u_stage2_gate (
     .clk         (clk),
@@ -265,6 +276,8 @@ module cxb_req_pipe
     stage2_tracker_hit <= tracker_hit;
     stage2_tracker_index <= tracker_hit_index;
     stage2_tracker_retired <= tracker_retire_valid && tracker_retire_index == tracker_hit_index;
+    stage2_from_replay <= replay_out_valid;
+    stage2_replay_index <= replay_out_index;
   end
 
   // ALLOCATION HISTORY
@@ -346,6 +359,19 @@ module cxb_req_pipe
                            || (retire_valid && retire_entry == stage2_hit_entry);
   assign stage2_set_retired = |way_retired || (retire_valid && retire_entry[8:2] == stage2_set);
 
+  // STAGE 2 REPLAY ORDER
+  // Waiting requests of the same line that reached stage 3 earlier. A new
+  // request is younger than every waiting one.
+  logic [REPLAY_DEPTH-1:0] stage2_line_older;
+
+  always_comb begin
+    for (int i = 0; i < REPLAY_DEPTH; i++) begin
+      stage2_line_older[i] = replay_valid[i]
+                          && replay_line[i] == stage2_line
+                          && (!stage2_from_replay || replay_older[i][stage2_replay_index]);
+    end
+  end
+
   // STAGE 3 REGISTERS
   logic        stage3_clk;
   logic [6:0]  stage3_src;
@@ -366,6 +392,8 @@ module cxb_req_pipe
   logic        stage3_tracker_hit;
   logic [4:0]  stage3_tracker_index;
   logic        stage3_tracker_retired;
+  logic [3:0]  stage3_replay_index;
+  logic [REPLAY_DEPTH-1:0] stage3_line_older;
 
   cxb_clock_gate u_stage3_gate (
     .clk         (clk),
@@ -393,6 +421,9 @@ module cxb_req_pipe
     stage3_row <= req_row;
     stage3_tracker_hit <= stage2_tracker_hit;
     stage3_tracker_index <= stage2_tracker_index;
+    stage3_from_replay <= stage2_from_replay;
+    stage3_replay_index <= stage2_replay_index;
+    stage3_line_older <= stage2_line_older;
     stage3_tracker_retired <= stage2_tracker_retired
                            || (tracker_retire_valid && tracker_retire_index == stage2_tracker_index);
   end
@@ -447,8 +478,10 @@ module cxb_req_pipe
   logic       conflict_snoop_last;
   logic       conflict_snoop_older;
   logic       conflict_snoop_early;
+  logic       conflict_replay_last;
+  logic       conflict_replay_queue;
   logic       conflict;
-  logic [1:0] wait_kind;
+  logic [2:0] wait_kind;
   entry_t     wait_id;
   logic       wait_ready;
   logic [3:0] free_ways;
@@ -473,9 +506,22 @@ module cxb_req_pipe
   assign conflict_snoop_early = (snp_stage1_valid && snp_stage1_line == stage3_line)
                              || (snp_stage2_valid && snp_stage2_line == stage3_line);
 
+  // A request never passes an earlier request of its line that waits for a
+  // replay. The entry loaded in the previous cycle was not yet in the stage 2
+  // compare.
+  logic [REPLAY_DEPTH-1:0] line_older_now;
+  logic                    line_older_found;
+  logic [3:0]              line_older_index;
+
+  assign line_older_now = stage3_line_older & replay_valid;
+  assign conflict_replay_queue = |line_older_now;
+  assign conflict_replay_last = replay_last_valid && replay_last_line == stage3_line && !stage3_from_replay;
+  assign {line_older_found, line_older_index} = pick_lowest_16(line_older_now);
+
   assign conflict = conflict_alloc_last || conflict_alloc_older || stage3_hit
                  || conflict_snoop_now || conflict_snoop_last || conflict_snoop_older
-                 || stage3_tracker_hit || conflict_snoop_early;
+                 || stage3_tracker_hit || conflict_snoop_early
+                 || conflict_replay_last || conflict_replay_queue;
 
   // A snoop still in stages 1 and 2 has no tracker entry yet, so the request
   // replays at once and finds the entry on its next pass.
@@ -490,6 +536,14 @@ module cxb_req_pipe
     end else if (conflict_alloc_older) begin
       wait_kind = WAIT_ENTRY;
       wait_id = alloc_older_entry;
+      wait_ready = 1'b0;
+    end else if (conflict_replay_last) begin
+      wait_kind = WAIT_REPLAY;
+      wait_id = {5'd0, replay_last_index};
+      wait_ready = 1'b0;
+    end else if (line_older_found) begin
+      wait_kind = WAIT_REPLAY;
+      wait_id = {5'd0, line_older_index};
       wait_ready = 1'b0;
     end else if (stage3_hit) begin
       wait_kind = WAIT_ENTRY;
@@ -811,12 +865,32 @@ module cxb_req_pipe
   logic [REPLAY_DEPTH-1:0] replay_select_free;
   logic [3:0]              replay_push_index;
   logic                    replay_take;
-  logic [REPLAY_DEPTH-1:0] replay_older [REPLAY_DEPTH];   // [i][j]: i is older than j
   logic [REPLAY_DEPTH-1:0] replay_candidates;
   logic [REPLAY_DEPTH-1:0] replay_oldest;
+  logic [REPLAY_DEPTH-1:0] replay_in_flight;
   logic [3:0]              replay_next_index;
+  logic                    replay_fresh;
+  logic                    replay_again;
+  logic                    replay_release;
 
   assign replay_take = admit && replay_out_valid;
+
+  // A replay holds its entry and its age through stages 1 to 3. It goes back
+  // into the same entry when it must wait again, or frees it.
+  assign replay_fresh = decide_replay && !stage3_from_replay;
+  assign replay_again = decide_replay && stage3_from_replay;
+  assign replay_release = stage3_valid && stage3_from_replay && !decide_replay;
+
+  // REPLAY LOAD HISTORY
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_last_valid <= 1'b0;
+    end else begin
+      replay_last_valid <= replay_fresh;
+    end
+    replay_last_line <= stage3_line;
+    replay_last_index <= replay_push_index;
+  end
 
   logic replay_free_found;
 
@@ -829,6 +903,8 @@ module cxb_req_pipe
 
   for (genvar i = 0; i < REPLAY_DEPTH; i++) begin : g_replay
     logic   load;
+    logic   again;
+    logic   release_here;
     logic   wake;
     logic   taken;
     logic   data_clk;
@@ -840,26 +916,30 @@ module cxb_req_pipe
     line_t       line_q;
     logic        valid_q;
     logic        ready_q;
-    logic [1:0]  wait_kind_q;
+    logic        in_flight_q;
+    logic [2:0]  wait_kind_q;
     entry_t      wait_id_q;
     logic [REPLAY_DEPTH-1:0] older_q;
 
-    assign load = decide_replay && replay_select_free[i];
+    assign load = replay_fresh && replay_select_free[i];
+    assign again = replay_again && stage3_replay_index == 4'(i);
+    assign release_here = replay_release && stage3_replay_index == 4'(i);
     assign taken = replay_take && replay_out_index == 4'(i);
     assign wake = (retire_valid && wait_kind_q == WAIT_ENTRY && retire_entry == wait_id_q)
                || (retire_valid && wait_kind_q == WAIT_SET && retire_entry[8:2] == wait_id_q[8:2])
-               || (tracker_retire_valid && wait_kind_q == WAIT_TRACKER && tracker_retire_index == wait_id_q[4:0]);
+               || (tracker_retire_valid && wait_kind_q == WAIT_TRACKER && tracker_retire_index == wait_id_q[4:0])
+               || (replay_release && wait_kind_q == WAIT_REPLAY && stage3_replay_index == wait_id_q[3:0]);
 
     cxb_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (load || again),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
 
     cxb_clock_gate u_state_gate (
       .clk         (clk),
-      .enable      (reset || load || valid_q || decide_replay),
+      .enable      (reset || load || valid_q || replay_fresh),
       .test_enable (scan_en),
       .gated_clk   (state_clk)
     );
@@ -879,20 +959,28 @@ module cxb_req_pipe
       if (reset) begin
         valid_q <= 1'b0;
         ready_q <= 1'b0;
+        in_flight_q <= 1'b0;
         older_q <= '0;
       end else if (load) begin
         valid_q <= 1'b1;
         ready_q <= wait_ready;
+        in_flight_q <= 1'b0;
         older_q <= '0;
       end else begin
         if (taken) begin
-          valid_q <= 1'b0;
+          in_flight_q <= 1'b1;
         end
-        if (wake) begin
+        if (again) begin
+          ready_q <= wait_ready;
+          in_flight_q <= 1'b0;
+        end else if (release_here) begin
+          valid_q <= 1'b0;
+          in_flight_q <= 1'b0;
+        end else if (wake) begin
           ready_q <= 1'b1;
         end
-        if (decide_replay) begin
-          older_q[replay_push_index] <= valid_q && !taken;
+        if (replay_fresh) begin
+          older_q[replay_push_index] <= valid_q;
         end
       end
     end
@@ -905,11 +993,12 @@ module cxb_req_pipe
     assign replay_exp_ack[i] = exp_ack_q;
     assign replay_line[i] = line_q;
     assign replay_older[i] = older_q;
+    assign replay_in_flight[i] = in_flight_q;
   end
 
   // The next replay is chosen a cycle ahead, so stage 1 sees a flop.
   always_comb begin
-    replay_candidates = replay_valid & replay_ready;
+    replay_candidates = replay_valid & replay_ready & ~replay_in_flight;
     if (replay_take) begin
       replay_candidates[replay_out_index] = 1'b0;
     end
@@ -938,8 +1027,8 @@ module cxb_req_pipe
   end
 
   // The fields of the chosen replay are copied with its index, so the
-  // decode and the lookups of stage 1 start from flops. A waiting entry is
-  // never written, so the copy stays equal to the entry.
+  // decode and the lookups of stage 1 start from flops. Only an entry in
+  // flight is written again, so the copy stays equal to the entry.
   logic replay_out_clk;
 
   cxb_clock_gate u_replay_out_gate (
@@ -964,14 +1053,14 @@ module cxb_req_pipe
 
   always_comb begin
     for (int i = 0; i < REPLAY_DEPTH; i++) begin
-      replay_stays[i] = replay_valid[i] && !(replay_take && replay_out_index == 4'(i));
+      replay_stays[i] = replay_valid[i] && !(replay_release && stage3_replay_index == 4'(i));
     end
   end
 
   logic [4:0] replay_count_base;
 
   assign replay_count_base = count_ones_16(replay_stays);
-  assign replay_count_next = (decide_replay && replay_free_found) ? replay_count_base + 5'd1 : replay_count_base;
+  assign replay_count_next = (replay_fresh && replay_free_found) ? replay_count_base + 5'd1 : replay_count_base;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -86,6 +86,7 @@ module cxb_resp_engine
 
   // snoop tracker
   output logic [4:0]    rsp_info_index,
+  input  logic          rsp_info_open,
   input  logic          rsp_info_current,
   input  logic [11:0]   rsp_info_uqid,
   input  slot_t         rsp_info_slot,
@@ -112,6 +113,7 @@ module cxb_resp_engine
   output logic [12:0]   flip_granule,
 
   input  logic          count_error_request,
+  input  logic          count_drop_data,
   output logic          count_drop,
   output logic          count_flip,
   output logic          count_error
@@ -190,6 +192,7 @@ module cxb_resp_engine
   // GO_WritePull takes its slot at once and leaves the UQID in the slot record.
   logic   install_slot_take;
   entry_t install_entry;
+  logic   return_install;
 
   // The slot record is written by the opcode alone, and an install waits
   // while any GO_WritePull is offered, because the state check of the pull
@@ -204,6 +207,7 @@ module cxb_resp_engine
 
   // PREFETCH QUEUE
   logic [3:0] prefetch_valid;
+  logic [3:0] prefetch_cancel;
   entry_t     prefetch_entry [4];
   logic [1:0] prefetch_head;
   logic [1:0] prefetch_tail;
@@ -217,8 +221,22 @@ module cxb_resp_engine
     logic   load;
     logic   data_clk;
     entry_t entry_q;
+    logic   cancel_q;
 
     assign load = prefetch_push && prefetch_tail == 2'(i);
+
+    // A context read for the same entry made this prefetch useless. Once that
+    // line is done and its keep entry gone, a late install would hold a stale
+    // context that the next allocation of the entry would then use.
+    always_ff @(posedge clk) begin
+      if (reset || load) begin
+        cancel_q <= 1'b0;
+      end else if (return_install && install_entry == entry_q) begin
+        cancel_q <= 1'b1;
+      end
+    end
+
+    assign prefetch_cancel[i] = cancel_q;
 
     cxb_clock_gate u_data_gate (
       .clk         (clk),
@@ -369,6 +387,8 @@ module cxb_resp_engine
   entry_t        ack_owner;
   logic          rsp_comp_ack;
   logic          rsp_snoop;
+  logic          rsp_snoop_open;
+  logic          rsp_drop;
   logic          ack_retire;
   logic          ack_keep_hit;
   logic [1:0]    ack_keep_index;
@@ -398,8 +418,9 @@ module cxb_resp_engine
 
   assign in_rsp = chi_rsp_flit_t'(head_data[39:0]);
   assign ack_owner = head_data[48:40];
-  assign rsp_comp_ack = in_rsp.opcode == RSP_COMP_ACK;
-  assign rsp_snoop = in_rsp.opcode == RSP_SNP_RESP;
+  assign rsp_comp_ack = in_rsp.opcode == RSP_COMP_ACK && !in_rsp.txn_id[7];
+  assign rsp_snoop = in_rsp.opcode == RSP_SNP_RESP && in_rsp.txn_id[7:5] == 3'd0;
+  assign rsp_snoop_open = rsp_snoop && rsp_info_open;
   assign ack_slot = in_rsp.txn_id[6:0];
   assign ack_state_entry = ack_owner;
   assign rsp_info_index = in_rsp.txn_id[4:0];
@@ -420,8 +441,13 @@ module cxb_resp_engine
   assign retire_taken_by_data = wb_retire_valid || work_retire_pending || (data_send && data_retire);
 
   assign ack_fire = head_valid && rsp_comp_ack && !(ack_retire && retire_taken_by_data);
-  assign snoop_rsp_fire = head_valid && rsp_snoop && d2h_rsp_ready;
-  assign head_ready = ack_fire || snoop_rsp_fire || (head_valid && !rsp_comp_ack && !rsp_snoop);
+  assign snoop_rsp_fire = head_valid && rsp_snoop_open && d2h_rsp_ready;
+
+  // stray flits
+  assign rsp_drop = (head_valid && !rsp_comp_ack && !rsp_snoop)
+                 || (head_valid && rsp_snoop && !rsp_info_open)
+                 || (ack_fire && !ack_retire && !ack_orphan && !ack_keep_hit);
+  assign head_ready = ack_fire || snoop_rsp_fire || rsp_drop;
 
   // early CompAck is noted in the keep table and retires with the last beat
   always_comb begin
@@ -463,7 +489,8 @@ module cxb_resp_engine
   // D2H RESPONSE AND TRACKER RETIRE
   // RXRSP goes first, and SnpRespData waits in the RXDAT skid buffer.
   assign snoop_data_ready = d2h_rsp_ready && !(head_valid && rsp_snoop);
-  assign snoop_done_ready = !snoop_rsp_fire;
+  // Kept off the tracker read, so a stray SnpResp also holds a snoop done for a cycle.
+  assign snoop_done_ready = !(head_valid && rsp_snoop && d2h_rsp_ready);
 
   assign d2h_rsp_valid = snoop_rsp_fire || (snoop_data_valid && snoop_data_ready);
   assign d2h_rsp_opcode = snoop_rsp_fire ? rsp_d2h_opcode : data_d2h_opcode;
@@ -600,17 +627,17 @@ module cxb_resp_engine
   // context read port: data path, then work, then prefetch
   logic       fetch_inflight;
   logic       keep_room;
+  logic       prefetch_room;
   logic [2:0] keep_count;
   logic       prefetch_request;
   logic       prefetch_known;
   logic       read_for_data;
   logic       read_for_work;
   logic       read_for_prefetch;
-  logic       return_install;
 
   always_comb begin
     keep_count = '0;
-    prefetch_known = 1'b0;
+    prefetch_known = prefetch_cancel[prefetch_head];
     for (int i = 0; i < KEEP_DEPTH; i++) begin
       keep_count = keep_count + 3'(keep_valid[i]);
       if (keep_valid[i] && keep_entry[i] == prefetch_entry[prefetch_head]) begin
@@ -620,6 +647,9 @@ module cxb_resp_engine
   end
 
   assign keep_room = keep_count < 3'(KEEP_DEPTH) && !fetch_inflight && rsp_slot_plenty;
+  // Prefetch leaves the last keep entry to the data at the port. Data of
+  // prefetched entries may wait behind it, so a full table would never drain.
+  assign prefetch_room = keep_count < 3'(KEEP_DEPTH - 1) && !fetch_inflight && rsp_slot_plenty;
   // A pull can hand over to the next work in the cycle it is sent. A Comp
   // cannot, since whether it waits for a flip is known only from the context
   // read in the same cycle.
@@ -640,7 +670,7 @@ module cxb_resp_engine
       read_for_work = 1'b1;
       ctx_read_valid = 1'b1;
       ctx_read_entry = pick_pull ? pull_entry : pick_entry;
-    end else if (prefetch_request && keep_room) begin
+    end else if (prefetch_request && prefetch_room) begin
       read_for_prefetch = 1'b1;
       ctx_read_valid = 1'b1;
       ctx_read_entry = prefetch_entry[prefetch_head];
@@ -848,24 +878,33 @@ module cxb_resp_engine
   end
 
   // COUNTERS
-  // Two events of one counter in a cycle are carried into the next cycle.
-  logic [1:0] drop_carry;
-  logic [1:0] error_carry;
-  logic [2:0] drop_events;
-  logic [2:0] error_events;
+  // Events of one counter beyond the first in a cycle are carried into the
+  // following cycles. The carry saturates at 15, so only a long burst of
+  // strays on several channels at once can be undercounted.
+  logic       data_goerr;
+  logic [3:0] drop_carry;
+  logic [3:0] error_carry;
+  logic [4:0] drop_events;
+  logic [4:0] error_events;
+  logic [4:0] drop_left;
+  logic [4:0] error_left;
 
-  assign drop_events = 3'(go_drop) + 3'(data_drop && h2d_data_ready) + 3'(drop_carry);
-  assign error_events = 3'(go_error) + 3'(count_error_request) + 3'(error_carry);
-  assign count_drop = drop_events != 3'd0;
-  assign count_error = error_events != 3'd0;
+  assign data_goerr = data_send && h2d_data_goerr;
+
+  assign drop_events = 5'(go_drop) + 5'(data_drop && h2d_data_ready) + 5'(rsp_drop) + 5'(count_drop_data) + 5'(drop_carry);
+  assign error_events = 5'(go_error) + 5'(count_error_request) + 5'(data_goerr) + 5'(error_carry);
+  assign count_drop = drop_events != 5'd0;
+  assign count_error = error_events != 5'd0;
+  assign drop_left = (drop_events > 5'd1) ? drop_events - 5'd1 : 5'd0;
+  assign error_left = (error_events > 5'd1) ? error_events - 5'd1 : 5'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       drop_carry <= '0;
       error_carry <= '0;
     end else begin
-      drop_carry <= (drop_events > 3'd1) ? 2'(drop_events - 3'd1) : 2'd0;
-      error_carry <= (error_events > 3'd1) ? 2'(error_events - 3'd1) : 2'd0;
+      drop_carry <= (drop_left > 5'd15) ? 4'd15 : drop_left[3:0];
+      error_carry <= (error_left > 5'd15) ? 4'd15 : error_left[3:0];
     end
   end
 

@@ -59,6 +59,7 @@ module cxb_snp_pipe
 
   // tracker reads for the responses
   input  logic [4:0]   rsp_info_index,
+  output logic         rsp_info_open,
   output logic         rsp_info_current,
   output logic [11:0]  rsp_info_uqid,
   output slot_t        rsp_info_slot,
@@ -515,6 +516,11 @@ module cxb_snp_pipe
   end
 
   // tracker read ports
+  // A held snoop has not reached the mesh and owns no slot yet, so a
+  // response naming it is a stray. So is a second response in the cycle
+  // after the first one retired the entry.
+  assign rsp_info_open = tracker_valid[rsp_info_index] && !tracker_held[rsp_info_index]
+                      && !(tracker_retire_valid && tracker_retire_index == rsp_info_index);
   assign rsp_info_current = tracker_opcode[rsp_info_index] == SNP_ONCE;
   assign rsp_info_uqid = tracker_uqid[rsp_info_index];
   assign rsp_info_slot = tracker_slot[rsp_info_index];
