@@ -77,9 +77,6 @@ class Case:
         self.add('meshans', '%012x' % ref.line_of(addr), kind, '%x' % resp,
                  '-' if data is None else '%0128x' % data)
 
-    def pool(self, snoop, response, data):
-        self.add('pool', snoop, response, data)
-
     def hold(self, time, channel, length):
         self.add('hold', time, channel, length)
 
@@ -88,6 +85,15 @@ class Case:
 
     def h2d_data(self, time, cqid, chunk, goerr, poison, data):
         self.add('h2d_data', time, '%03x' % cqid, chunk, goerr, poison, '%064x' % data)
+
+    def rx_rsp(self, time, opcode, txn):
+        self.add('rx_rsp', time, '%x' % opcode, '%02x' % txn)
+
+    def rx_dat(self, time, opcode, txn):
+        self.add('rx_dat', time, '%x' % opcode, '%02x' % txn)
+
+    def comment(self, text):
+        self.add('#', text)
 
     def end(self, time):
         self.add('end', time)
@@ -328,8 +334,22 @@ def case_errors():
     case.h2d_rsp(t + 40, 0x0, 0, 0x003)
     case.h2d_data(t + 50, 0x010, 0, 0, 0, value('stray 0') & ((1 << 256) - 1))
     case.h2d_data(t + 60, 0x010, 1, 0, 0, value('stray 1') & ((1 << 256) - 1))
-    case.h2d_data(t + 70, 0x1FE, 0, 1, 1, value('stray 2') & ((1 << 256) - 1))
+    case.h2d_data(t + 70, 0x1FE, 0, 0, 1, value('stray 2') & ((1 << 256) - 1))
+    case.rx_rsp(t + 80, ref.RSP_COMPACK, 0x7E)
+    case.rx_rsp(t + 85, ref.RSP_SNPRESP, 0x1F)
+    case.rx_rsp(t + 90, 0x3, 0x00)
+    case.rx_dat(t + 95, ref.DAT_COPYBACKWRDATA, 0x7D)
+    case.rx_dat(t + 105, 0x7, 0x01)
     t += 150
+    for uqid, op in enumerate((0, 4, 5, 6, 7), 0x600):
+        addr = case.new_line()
+        case.snp(t, op, addr, uqid)
+        t += 30
+    addr = case.new_line()
+    case.mem(addr, value('errors %x' % addr))
+    case.held(0x6A, addr, 'UD', value('dirty %x' % addr))
+    case.snp(t, 0, addr, 0x605)
+    t += 60
     addr = case.new_line()
     case.mem(addr, value('errors %x' % addr))
     case.host(addr, 20, 'E')
@@ -341,7 +361,6 @@ def case_errors():
 def case_races():
     case = Case('races', 0x107)
     case.node()
-    case.pool(12, 2, 2)
     t = 200
 
     # GO then snoop one cycle later while TXDAT and TXRSP have no credit
@@ -378,7 +397,8 @@ def case_races():
     t += 250
 
     # snoop after GO_WritePull while CompDBIDResp waits for a TXRSP credit,
-    # two NDERR answers first use up the mesh's two TXRSP credits
+    # two NDERR answers first use up the two TXRSP credits that the mesh
+    # grants in directed runs
     case.hold(t - 20, 'rsp', 120)
     case.req(t - 15, 0x76, 0x44, 0x02, case.new_line(), 1)
     case.req(t - 14, 0x76, 0x45, 0x04, case.new_line(), 1)
@@ -389,7 +409,6 @@ def case_races():
     case.req(t, 0x75, 0x43, ref.WRITE_BACK_FULL, addr, 0)
     case.snp(t + 45, ref.SNP_DATA, addr, 0x484)
     t += 250
-    case.pool(12, 12, 12)
     case.end(t + 100)
     return case
 
@@ -399,16 +418,31 @@ def case_same_line():
     case.node()
     t = 200
 
-    # two requests to one line, 0 to 3 idle cycles apart
+    # two requests to one line, 0 to 3 idle cycles apart, as the mesh may send them
     for gap in range(4):
-        for op, first, second in ((ref.READ_UNIQUE, 'E', 'M'), (ref.READ_SHARED, 'S', 'E')):
-            addr = case.new_line()
-            case.mem(addr, value('pair %x' % addr))
-            case.host(addr, 20, first)
-            case.host(addr, 20, second)
-            case.req(t, 0x78, 0x50 + gap, op, addr, 1)
-            case.req(t + gap + 1, 0x79, 0x50 + gap, op, addr, 1)
-            t += 150
+        addr = case.new_line()
+        case.mem(addr, value('stale %x' % addr))
+        case.held(0x78, addr, 'UD', value('dirty %x' % addr))
+        case.host(addr, 20, 'P', uqid=0x700 + gap)
+        case.host(addr, 20, 'E')
+        case.req(t, 0x78, 0x50 + gap, ref.WRITE_BACK_FULL, addr, 0)
+        case.req(t + gap + 1, 0x79, 0x50 + gap, ref.READ_UNIQUE, addr, 1)
+        t += 150
+        addr = case.new_line()
+        case.mem(addr, value('clean %x' % addr))
+        case.held(0x78, addr, 'SC', value('clean %x' % addr))
+        case.host(addr, 20, 'I')
+        case.host(addr, 20, 'S')
+        case.req(t, 0x78, 0x58 + gap, ref.EVICT, addr, 0)
+        case.req(t + gap + 1, 0x79, 0x58 + gap, ref.READ_SHARED, addr, 1)
+        t += 150
+        addr = case.new_line()
+        case.mem(addr, value('clean %x' % addr))
+        case.host(addr, 20, 'M')
+        case.host(addr, 20, '-')
+        case.req(t, 0x78, 0x5C + gap, ref.READ_UNIQUE, addr, 1)
+        case.req(t + gap + 1, 0x79, 0x5C + gap, ref.READ_ONCE, addr, 0)
+        t += 150
 
     # request and snoop to one line, snoop 3 cycles before to 3 cycles after
     uqid = 0x500
@@ -432,16 +466,126 @@ def case_same_line():
     return case
 
 
-def case_from_trace(path):
+def read_trace(path):
+    events = []
+    with open(path) as handle:
+        for raw in handle:
+            raw = raw.strip()
+            if not raw or raw.startswith('#'):
+                continue
+            words = raw.split()
+            fields = dict(word.split('=', 1) for word in words[3:] if '=' in word)
+            events.append((int(words[0]), words[1], words[2], fields))
+    return events
+
+
+GO_OF_TRACE = {'GO_I': 'I', 'GO_S': 'S', 'GO_E': 'E', 'GO_ERR': 'X'}
+SNOOP_OF_TRACE = {'SnpInv': ref.SNP_INV, 'SnpData': ref.SNP_DATA, 'SnpCur': ref.SNP_CUR}
+
+
+def message_trace_case(name, events, tag):
+    # One line, two requesters of the message model. Steps become 10 cycles.
+    case = Case(name, tag)
+    case.comment('from tests/cases/%s.trace, message model, one step is 10 cycles' % name)
+    case.node()
+    addr = case.new_line()
+    case.mem(addr, value('%s memory' % name))
+    base = 200
+    answers = []
+    readers = []
+    # a requester that writes the line back starts out holding it dirty,
+    # in place of the read and the store that brought it there
+    writers = {fields.get('node', '1') for _, channel, message, fields in events
+               if channel == 'CHI.RXREQ' and message == 'WriteBackFull'}
+    skipped = 0
+    for step, channel, message, fields in events:
+        t = base + 10 * step
+        rn = 0x40 + int(fields.get('node', '1'))
+        if channel == 'CHI.RXREQ' and message != 'WriteBackFull' and fields.get('node', '1') in writers:
+            skipped += 1
+            continue
+        if channel == 'CXL.H2D_RSP' and skipped > 0:
+            skipped -= 1
+            continue
+        if channel == 'CHI.RXREQ' and message in ('ReadShared', 'ReadUnique', 'ReadOnce'):
+            if readers and name == 'mc_mesh_two_reads':
+                # the mesh sends the second read only after the first requester
+                # has given the line up
+                case.req(t + 40, readers[0], 0x21, ref.EVICT, addr, 0)
+                answers.append([10, 'I', 0])
+                t += 41
+            op = {'ReadShared': ref.READ_SHARED, 'ReadUnique': ref.READ_UNIQUE,
+                  'ReadOnce': ref.READ_ONCE}[message]
+            readers.append(rn)
+            answers.append([10, None, 0])
+            case.req(t, rn, 0x20, op, addr, 0 if op == ref.READ_ONCE else 1)
+        elif channel == 'CHI.RXREQ' and message == 'WriteBackFull':
+            case.held(rn, addr, 'UD', value('%s dirty' % name))
+            answers.append([40, 'P', 0])
+            case.req(t, rn, 0x22, ref.WRITE_BACK_FULL, addr, 0)
+        elif channel == 'CXL.H2D_RSP' and message == 'GO':
+            waiting = [answer for answer in answers if answer[1] is None]
+            waiting[0][1] = GO_OF_TRACE[fields['go']]
+            waiting[0][2] = 5 if name == 'mc_data_before_go' else 0
+        elif channel == 'CXL.H2D_REQ':
+            if name == 'mc_go_then_snoop':
+                case.snp_after_go(addr, SNOOP_OF_TRACE[message], 0x7F0, 2)
+            else:
+                case.snp(t, SNOOP_OF_TRACE[message], addr, 0x7F1)
+    for delay, go, first in answers:
+        case.host(addr, delay, go, first, uqid=0x7E0 if go == 'P' else 0)
+    case.end(base + 600)
+    return case
+
+
+def pipeline_trace_case(name, events, tag):
+    # Lines of the pipeline model share one set. The first request to a line
+    # reads it for ownership, and later ones read once from other requesters,
+    # as the mesh may send them together.
+    case = Case(name, tag)
+    case.comment('from tests/cases/%s.trace, pipeline model, cycles as in the trace' % name)
+    case.node()
+    base = 200
+    addresses = {}
+    requests = {}
+    rn = 0x40
+    uqid = 0x7A0
+    for cycle, channel, message, fields in events:
+        t = base + cycle
+        if 'line' not in fields:
+            continue
+        line = int(fields['line'])
+        if line not in addresses:
+            addresses[line] = address(tag * 16 + line, 9)
+            case.mem(addresses[line], value('%s line %d' % (name, line)))
+        addr = addresses[line]
+        if channel == 'CHI.RXREQ':
+            first = line not in requests
+            requests[line] = requests.get(line, 0) + 1
+            case.host(addr, 1, 'E' if first else '-')
+            case.req(t, rn, 0x30, ref.READ_UNIQUE if first else ref.READ_ONCE, addr,
+                     1 if first else 0)
+            rn += 1
+        elif channel == 'CXL.H2D_REQ':
+            case.snp(t, SNOOP_OF_TRACE[message], addr, uqid)
+            uqid += 1
+    case.end(base + 600)
+    return case
+
+
+def case_from_trace(path, tag):
     name = os.path.splitext(os.path.basename(path))[0]
-    raise ref.ModelError('no translation for trace %s' % name)
+    events = read_trace(path)
+    if any('node' in fields or 'go' in fields for _, _, _, fields in events):
+        return message_trace_case(name, events, tag)
+    return pipeline_trace_case(name, events, tag)
 
 
 def all_cases():
     cases = [case_regs(), case_map_read(), case_map_write(), case_map_snoop(),
              case_devmem(), case_errors(), case_races(), case_same_line()]
-    for path in sorted(glob.glob(os.path.join(CASES, 'mc_*.trace'))):
-        cases.append(case_from_trace(path))
+    for tag, path in enumerate(sorted(glob.glob(os.path.join(CASES, 'mc_*.trace'))), 0x120):
+        cases.append(case_from_trace(path, tag))
     return cases
 
 

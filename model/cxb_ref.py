@@ -171,7 +171,6 @@ class Slice:
         self.write_age = 4
         self.bias = [0] * 256
         self.counters = {offset: 0 for offset in COUNTERS}
-        self.error_slack = 0
         self.axi_count = 0
 
         # host and device
@@ -278,7 +277,6 @@ class Slice:
         if offset in self.counters:
             for counter in self.counters:
                 self.counters[counter] = 0
-            self.error_slack = 0
             return 0
         if 0x400 <= offset <= 0x7FC:
             word = (offset - 0x400) >> 2
@@ -415,8 +413,7 @@ class Slice:
         answer = request.answer
         value = self.memory.get(request.line, 0)
         goerr_any = answer.goerr != 0
-        if goerr_any:
-            self.error_slack += bin(answer.goerr).count('1')
+        self.counters[REG_ERROR_COUNT] += bin(answer.goerr).count('1')
         if go is None:
             resp = RESP_I
         else:
@@ -488,6 +485,8 @@ class Slice:
 
     def on_snoop(self, snoop):
         self.counters[REG_SNP_COUNT] += 1
+        if snoop.op not in (SNP_DATA, SNP_INV, SNP_CUR):
+            snoop.op = SNP_INV
         self.host_snoops.setdefault(snoop.line, []).append(snoop)
         self.at(self.now + SNP_TO_STAGE3, self.snoop_decide, snoop)
 
@@ -548,7 +547,8 @@ class Slice:
         passed_dirty = with_data and resp & 0b100
         base = resp & 0b011
         if snoop.op == SNP_CUR:
-            cxl = RSP_VFWDV if passed_dirty else RSP_VHITV
+            cxl = RSP_VFWDV if with_data else RSP_VHITV
+            passed_dirty = with_data
         elif passed_dirty:
             cxl = RSP_SFWDM if base == RESP_SC else RSP_IFWDM
         else:
@@ -612,12 +612,15 @@ class Slice:
             elif word == 'meshans':
                 _, line, opcode, resp, value = command
                 self.mesh_answers.setdefault(line, []).append((opcode, resp, value))
-            elif word in ('h2d_rsp', 'h2d_data'):
+            elif word in ('h2d_rsp', 'h2d_data', 'rx_rsp'):
+                self.at(command[1], self.on_stray)
+            elif word == 'rx_dat':
+                self.at(command[1], self.on_stray)
                 self.at(command[1], self.on_stray)
             elif word == 'hold':
                 _, time, channel, length = command
                 self.holds.append((time, length, channel))
-            elif word in ('end', 'pool'):
+            elif word == 'end':
                 pass
             else:
                 raise ModelError('unknown command %s' % word)
@@ -632,8 +635,6 @@ class Slice:
         for offset in COUNTERS:
             value = self.counters[offset]
             low, high = value, value
-            if offset == REG_ERROR_COUNT:
-                high = value + self.error_slack
             if offset in (REG_REPLAY_COUNT, REG_STALL_COUNT, REG_CTX_STALL_COUNT):
                 low, high = 0, 0xFFFFFFFF
             self.emit('count', format(offset, '03x'), format(low, '08x'), format(high, '08x'))
@@ -684,7 +685,7 @@ def parse_stimulus(text):
             value = None if tokens[4] == '-' else parse_number(tokens[4])
             commands.append((word, parse_number(tokens[1]), tokens[2],
                              parse_number(tokens[3]), value))
-        elif word == 'h2d_rsp':
+        elif word in ('h2d_rsp', 'rx_rsp', 'rx_dat'):
             commands.append((word, int(tokens[1])))
         elif word == 'h2d_data':
             commands.append((word, int(tokens[1])))
@@ -692,8 +693,6 @@ def parse_stimulus(text):
             commands.append((word, int(tokens[1]), tokens[2], int(tokens[3])))
         elif word == 'end':
             commands.append((word, int(tokens[1])))
-        elif word == 'pool':
-            commands.append((word,))
         else:
             raise ModelError('unknown stimulus line: %s' % raw)
     return commands

@@ -1,0 +1,1641 @@
+// Top-level self-checking testbench of the Anole-CXB slice.
+`timescale 1ns/1ps
+
+module anole_cxb_tb;
+  import cxb_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic clk = 0;
+  logic axi_clk = 0;
+  logic rst_n = 0;
+  logic axi_rst_n = 0;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text)) period_ns = text.atoreal();
+    if (period_ns <= 0.0) period_ns = 1.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1;
+      axi_clk = ~axi_clk;
+      cycle++;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  // PORTS
+  logic         chi_rxreq_flitv;
+  logic [80:0]  chi_rxreq_flit;
+  logic         chi_rxreq_lcrdv;
+  logic         chi_rxrsp_flitv;
+  logic [39:0]  chi_rxrsp_flit;
+  logic         chi_rxrsp_lcrdv;
+  logic         chi_rxdat_flitv;
+  logic [308:0] chi_rxdat_flit;
+  logic         chi_rxdat_lcrdv;
+  logic         chi_txsnp_flitv;
+  logic [76:0]  chi_txsnp_flit;
+  logic         chi_txsnp_lcrdv;
+  logic         chi_txrsp_flitv;
+  logic [39:0]  chi_txrsp_flit;
+  logic         chi_txrsp_lcrdv;
+  logic         chi_txdat_flitv;
+  logic [308:0] chi_txdat_flit;
+  logic         chi_txdat_lcrdv;
+  logic         chi_rx_linkactivereq;
+  logic         chi_rx_linkactiveack;
+  logic         chi_tx_linkactivereq;
+  logic         chi_tx_linkactiveack;
+
+  logic         cxl_d2h_req_valid;
+  logic         cxl_d2h_req_ready;
+  logic [4:0]   cxl_d2h_req_opcode;
+  logic [11:0]  cxl_d2h_req_cqid;
+  logic [45:0]  cxl_d2h_req_address;
+  logic         cxl_d2h_rsp_valid;
+  logic         cxl_d2h_rsp_ready;
+  logic [4:0]   cxl_d2h_rsp_opcode;
+  logic [11:0]  cxl_d2h_rsp_uqid;
+  logic         cxl_d2h_data_valid;
+  logic         cxl_d2h_data_ready;
+  logic [11:0]  cxl_d2h_data_uqid;
+  logic         cxl_d2h_data_chunk;
+  logic         cxl_d2h_data_bogus;
+  logic         cxl_d2h_data_poison;
+  logic [255:0] cxl_d2h_data_data;
+  logic         cxl_h2d_req_valid;
+  logic         cxl_h2d_req_ready;
+  logic [2:0]   cxl_h2d_req_opcode;
+  logic [45:0]  cxl_h2d_req_address;
+  logic [11:0]  cxl_h2d_req_uqid;
+  logic         cxl_h2d_rsp_valid;
+  logic         cxl_h2d_rsp_ready;
+  logic [3:0]   cxl_h2d_rsp_opcode;
+  logic [11:0]  cxl_h2d_rsp_rspdata;
+  logic [11:0]  cxl_h2d_rsp_cqid;
+  logic         cxl_h2d_data_valid;
+  logic         cxl_h2d_data_ready;
+  logic [11:0]  cxl_h2d_data_cqid;
+  logic         cxl_h2d_data_chunk;
+  logic         cxl_h2d_data_goerr;
+  logic         cxl_h2d_data_poison;
+  logic [255:0] cxl_h2d_data_data;
+
+  logic         s_axi_aw_valid;
+  logic         s_axi_aw_ready;
+  logic [11:0]  s_axi_aw_addr;
+  logic         s_axi_w_valid;
+  logic         s_axi_w_ready;
+  logic [31:0]  s_axi_w_data;
+  logic [3:0]   s_axi_w_strb;
+  logic         s_axi_b_valid;
+  logic         s_axi_b_ready;
+  logic [1:0]   s_axi_b_resp;
+  logic         s_axi_ar_valid;
+  logic         s_axi_ar_ready;
+  logic [11:0]  s_axi_ar_addr;
+  logic         s_axi_r_valid;
+  logic         s_axi_r_ready;
+  logic [31:0]  s_axi_r_data;
+  logic [1:0]   s_axi_r_resp;
+
+  // DESIGN
+  anole_cxb dut (
+    .clk                  (clk),
+    .axi_clk              (axi_clk),
+    .rst_n                (rst_n),
+    .axi_rst_n            (axi_rst_n),
+    .scan_en              (scan_en),
+    .test_mode            (test_mode),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out),
+    .chi_rxreq_flitv      (chi_rxreq_flitv),
+    .chi_rxreq_flit       (chi_rxreq_flit),
+    .chi_rxreq_lcrdv      (chi_rxreq_lcrdv),
+    .chi_rxrsp_flitv      (chi_rxrsp_flitv),
+    .chi_rxrsp_flit       (chi_rxrsp_flit),
+    .chi_rxrsp_lcrdv      (chi_rxrsp_lcrdv),
+    .chi_rxdat_flitv      (chi_rxdat_flitv),
+    .chi_rxdat_flit       (chi_rxdat_flit),
+    .chi_rxdat_lcrdv      (chi_rxdat_lcrdv),
+    .chi_txsnp_flitv      (chi_txsnp_flitv),
+    .chi_txsnp_flit       (chi_txsnp_flit),
+    .chi_txsnp_lcrdv      (chi_txsnp_lcrdv),
+    .chi_txrsp_flitv      (chi_txrsp_flitv),
+    .chi_txrsp_flit       (chi_txrsp_flit),
+    .chi_txrsp_lcrdv      (chi_txrsp_lcrdv),
+    .chi_txdat_flitv      (chi_txdat_flitv),
+    .chi_txdat_flit       (chi_txdat_flit),
+    .chi_txdat_lcrdv      (chi_txdat_lcrdv),
+    .chi_rx_linkactivereq (chi_rx_linkactivereq),
+    .chi_rx_linkactiveack (chi_rx_linkactiveack),
+    .chi_tx_linkactivereq (chi_tx_linkactivereq),
+    .chi_tx_linkactiveack (chi_tx_linkactiveack),
+    .cxl_d2h_req_valid    (cxl_d2h_req_valid),
+    .cxl_d2h_req_ready    (cxl_d2h_req_ready),
+    .cxl_d2h_req_opcode   (cxl_d2h_req_opcode),
+    .cxl_d2h_req_cqid     (cxl_d2h_req_cqid),
+    .cxl_d2h_req_address  (cxl_d2h_req_address),
+    .cxl_d2h_rsp_valid    (cxl_d2h_rsp_valid),
+    .cxl_d2h_rsp_ready    (cxl_d2h_rsp_ready),
+    .cxl_d2h_rsp_opcode   (cxl_d2h_rsp_opcode),
+    .cxl_d2h_rsp_uqid     (cxl_d2h_rsp_uqid),
+    .cxl_d2h_data_valid   (cxl_d2h_data_valid),
+    .cxl_d2h_data_ready   (cxl_d2h_data_ready),
+    .cxl_d2h_data_uqid    (cxl_d2h_data_uqid),
+    .cxl_d2h_data_chunk   (cxl_d2h_data_chunk),
+    .cxl_d2h_data_bogus   (cxl_d2h_data_bogus),
+    .cxl_d2h_data_poison  (cxl_d2h_data_poison),
+    .cxl_d2h_data_data    (cxl_d2h_data_data),
+    .cxl_h2d_req_valid    (cxl_h2d_req_valid),
+    .cxl_h2d_req_ready    (cxl_h2d_req_ready),
+    .cxl_h2d_req_opcode   (cxl_h2d_req_opcode),
+    .cxl_h2d_req_address  (cxl_h2d_req_address),
+    .cxl_h2d_req_uqid     (cxl_h2d_req_uqid),
+    .cxl_h2d_rsp_valid    (cxl_h2d_rsp_valid),
+    .cxl_h2d_rsp_ready    (cxl_h2d_rsp_ready),
+    .cxl_h2d_rsp_opcode   (cxl_h2d_rsp_opcode),
+    .cxl_h2d_rsp_rspdata  (cxl_h2d_rsp_rspdata),
+    .cxl_h2d_rsp_cqid     (cxl_h2d_rsp_cqid),
+    .cxl_h2d_data_valid   (cxl_h2d_data_valid),
+    .cxl_h2d_data_ready   (cxl_h2d_data_ready),
+    .cxl_h2d_data_cqid    (cxl_h2d_data_cqid),
+    .cxl_h2d_data_chunk   (cxl_h2d_data_chunk),
+    .cxl_h2d_data_goerr   (cxl_h2d_data_goerr),
+    .cxl_h2d_data_poison  (cxl_h2d_data_poison),
+    .cxl_h2d_data_data    (cxl_h2d_data_data),
+    .s_axi_aw_valid       (s_axi_aw_valid),
+    .s_axi_aw_ready       (s_axi_aw_ready),
+    .s_axi_aw_addr        (s_axi_aw_addr),
+    .s_axi_w_valid        (s_axi_w_valid),
+    .s_axi_w_ready        (s_axi_w_ready),
+    .s_axi_w_data         (s_axi_w_data),
+    .s_axi_w_strb         (s_axi_w_strb),
+    .s_axi_b_valid        (s_axi_b_valid),
+    .s_axi_b_ready        (s_axi_b_ready),
+    .s_axi_b_resp         (s_axi_b_resp),
+    .s_axi_ar_valid       (s_axi_ar_valid),
+    .s_axi_ar_ready       (s_axi_ar_ready),
+    .s_axi_ar_addr        (s_axi_ar_addr),
+    .s_axi_r_valid        (s_axi_r_valid),
+    .s_axi_r_ready        (s_axi_r_ready),
+    .s_axi_r_data         (s_axi_r_data),
+    .s_axi_r_resp         (s_axi_r_resp)
+  );
+
+  // PEERS
+  cxb_tb_mesh mesh (
+    .clk                  (clk),
+    .chi_rxreq_flitv      (chi_rxreq_flitv),
+    .chi_rxreq_flit       (chi_rxreq_flit),
+    .chi_rxreq_lcrdv      (chi_rxreq_lcrdv),
+    .chi_rxrsp_flitv      (chi_rxrsp_flitv),
+    .chi_rxrsp_flit       (chi_rxrsp_flit),
+    .chi_rxrsp_lcrdv      (chi_rxrsp_lcrdv),
+    .chi_rxdat_flitv      (chi_rxdat_flitv),
+    .chi_rxdat_flit       (chi_rxdat_flit),
+    .chi_rxdat_lcrdv      (chi_rxdat_lcrdv),
+    .chi_txsnp_flitv      (chi_txsnp_flitv),
+    .chi_txsnp_flit       (chi_txsnp_flit),
+    .chi_txsnp_lcrdv      (chi_txsnp_lcrdv),
+    .chi_txrsp_flitv      (chi_txrsp_flitv),
+    .chi_txrsp_flit       (chi_txrsp_flit),
+    .chi_txrsp_lcrdv      (chi_txrsp_lcrdv),
+    .chi_txdat_flitv      (chi_txdat_flitv),
+    .chi_txdat_flit       (chi_txdat_flit),
+    .chi_txdat_lcrdv      (chi_txdat_lcrdv),
+    .chi_rx_linkactivereq (chi_rx_linkactivereq),
+    .chi_rx_linkactiveack (chi_rx_linkactiveack),
+    .chi_tx_linkactivereq (chi_tx_linkactivereq),
+    .chi_tx_linkactiveack (chi_tx_linkactiveack)
+  );
+
+  cxb_tb_host host (
+    .clk                  (clk),
+    .cxl_d2h_req_valid    (cxl_d2h_req_valid),
+    .cxl_d2h_req_ready    (cxl_d2h_req_ready),
+    .cxl_d2h_req_opcode   (cxl_d2h_req_opcode),
+    .cxl_d2h_req_cqid     (cxl_d2h_req_cqid),
+    .cxl_d2h_req_address  (cxl_d2h_req_address),
+    .cxl_d2h_rsp_valid    (cxl_d2h_rsp_valid),
+    .cxl_d2h_rsp_ready    (cxl_d2h_rsp_ready),
+    .cxl_d2h_rsp_opcode   (cxl_d2h_rsp_opcode),
+    .cxl_d2h_rsp_uqid     (cxl_d2h_rsp_uqid),
+    .cxl_d2h_data_valid   (cxl_d2h_data_valid),
+    .cxl_d2h_data_ready   (cxl_d2h_data_ready),
+    .cxl_d2h_data_uqid    (cxl_d2h_data_uqid),
+    .cxl_d2h_data_chunk   (cxl_d2h_data_chunk),
+    .cxl_d2h_data_bogus   (cxl_d2h_data_bogus),
+    .cxl_d2h_data_poison  (cxl_d2h_data_poison),
+    .cxl_d2h_data_data    (cxl_d2h_data_data),
+    .cxl_h2d_req_valid    (cxl_h2d_req_valid),
+    .cxl_h2d_req_ready    (cxl_h2d_req_ready),
+    .cxl_h2d_req_opcode   (cxl_h2d_req_opcode),
+    .cxl_h2d_req_address  (cxl_h2d_req_address),
+    .cxl_h2d_req_uqid     (cxl_h2d_req_uqid),
+    .cxl_h2d_rsp_valid    (cxl_h2d_rsp_valid),
+    .cxl_h2d_rsp_ready    (cxl_h2d_rsp_ready),
+    .cxl_h2d_rsp_opcode   (cxl_h2d_rsp_opcode),
+    .cxl_h2d_rsp_rspdata  (cxl_h2d_rsp_rspdata),
+    .cxl_h2d_rsp_cqid     (cxl_h2d_rsp_cqid),
+    .cxl_h2d_data_valid   (cxl_h2d_data_valid),
+    .cxl_h2d_data_ready   (cxl_h2d_data_ready),
+    .cxl_h2d_data_cqid    (cxl_h2d_data_cqid),
+    .cxl_h2d_data_chunk   (cxl_h2d_data_chunk),
+    .cxl_h2d_data_goerr   (cxl_h2d_data_goerr),
+    .cxl_h2d_data_poison  (cxl_h2d_data_poison),
+    .cxl_h2d_data_data    (cxl_h2d_data_data)
+  );
+
+  cxb_tb_axil axil (
+    .clk            (clk),
+    .axi_clk        (axi_clk),
+    .axi_rst_n      (axi_rst_n),
+    .s_axi_aw_valid (s_axi_aw_valid),
+    .s_axi_aw_ready (s_axi_aw_ready),
+    .s_axi_aw_addr  (s_axi_aw_addr),
+    .s_axi_w_valid  (s_axi_w_valid),
+    .s_axi_w_ready  (s_axi_w_ready),
+    .s_axi_w_data   (s_axi_w_data),
+    .s_axi_w_strb   (s_axi_w_strb),
+    .s_axi_b_valid  (s_axi_b_valid),
+    .s_axi_b_ready  (s_axi_b_ready),
+    .s_axi_b_resp   (s_axi_b_resp),
+    .s_axi_ar_valid (s_axi_ar_valid),
+    .s_axi_ar_ready (s_axi_ar_ready),
+    .s_axi_ar_addr  (s_axi_ar_addr),
+    .s_axi_r_valid  (s_axi_r_valid),
+    .s_axi_r_ready  (s_axi_r_ready),
+    .s_axi_r_data   (s_axi_r_data),
+    .s_axi_r_resp   (s_axi_r_resp)
+  );
+
+  // OUTPUTS FROM FLOPS
+  // Every output must hold from just after a rising clk edge until the next
+  // one, whatever the bench drives at the falling edge in between.
+  logic [1023:0] outputs_early;
+
+  function automatic logic [1023:0] output_snapshot();
+    return 1024'({scan_out, chi_rxreq_lcrdv, chi_rxrsp_lcrdv, chi_rxdat_lcrdv, chi_txsnp_flitv,
+                  chi_txsnp_flit, chi_txrsp_flitv, chi_txrsp_flit, chi_txdat_flitv, chi_txdat_flit,
+                  chi_rx_linkactiveack, chi_tx_linkactivereq, cxl_d2h_req_valid, cxl_d2h_req_opcode,
+                  cxl_d2h_req_cqid, cxl_d2h_req_address, cxl_d2h_rsp_valid, cxl_d2h_rsp_opcode,
+                  cxl_d2h_rsp_uqid, cxl_d2h_data_valid, cxl_d2h_data_uqid, cxl_d2h_data_chunk,
+                  cxl_d2h_data_bogus, cxl_d2h_data_poison, cxl_d2h_data_data, cxl_h2d_req_ready,
+                  cxl_h2d_rsp_ready, cxl_h2d_data_ready, s_axi_aw_ready, s_axi_w_ready,
+                  s_axi_b_valid, s_axi_b_resp, s_axi_ar_ready, s_axi_r_valid, s_axi_r_data,
+                  s_axi_r_resp});
+  endfunction
+
+  always @(posedge clk) begin
+    #(period_ns / 4.0);
+    outputs_early = output_snapshot();
+  end
+
+  always @(negedge clk) begin
+    #(period_ns / 4.0);
+    if (rst_n && axi_rst_n && cycle > 4 && output_snapshot() != outputs_early)
+      fail($sformatf("outputs changed between clock edges (bits %0h)", output_snapshot() ^ outputs_early));
+  end
+
+  // RUN CONTROL
+  string test_name = "workload";
+  longint unsigned cycle_limit = 200000;
+  longint unsigned next_tag = 64'h100;
+  int next_requester = 0;
+  bit finishing = 0;
+
+  task automatic report_and_finish();
+    if (finishing) return;
+    finishing = 1;
+    $display("FIGURE cycles %0d", cycle);
+    $display("requests %0d, snoops %0d, D2H beats %0d, H2D beats %0d, host stores %0d, device stores %0d",
+             count_req_flits, count_snoops, count_d2h_beats, count_h2d_beats, host_store_count,
+             device_store_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // watchdog and request deadlines
+  initial begin
+    int oldest;
+    oldest = 0;
+    forever begin
+      @(negedge clk);
+      if (error_count >= ERROR_LIMIT) begin
+        $display("stopping after %0d failed checks", error_count);
+        report_and_finish();
+      end
+      if (cycle >= cycle_limit) begin
+        fail($sformatf("watchdog: run still going at cycle %0d", cycle));
+        report_and_finish();
+      end
+      if (cycle % 256 == 0) begin
+        while (oldest < requests.size() && requests[oldest].done) oldest++;
+        for (int id = oldest; id < requests.size() && id < oldest + 2048; id++) begin
+          if (!requests[id].done && cycle > requests[id].port_cycle + request_deadline) begin
+            fail($sformatf("request %0d (requester %0d TxnID %02h opcode %02h line %s) open since cycle %0d, D2H %0d, answered %0d, CompData beats %02b, copy-back %0d, D2H beats %02b",
+                           id, requests[id].rn, requests[id].txn, requests[id].op,
+                           line_name(requests[id].line), requests[id].port_cycle, requests[id].d2h_seen,
+                           requests[id].answered, requests[id].beats, requests[id].copyback_sent,
+                           requests[id].d2h_beats));
+            requests[id].done = 1;
+          end
+        end
+      end
+    end
+  end
+
+  // progress lines for bring-up
+  initial begin
+    if ($test$plusargs("progress"))
+      forever begin
+        wait_cycles(100);
+        $display("progress %0d: req %0d snp %0d d2h %0d h2d %0d open %0d/%0d mesh req %0d rsp %0d dat %0d credits %0d %0d %0d host rsp %0d data %0d",
+                 cycle, count_req_flits, count_snoops, count_d2h_beats, count_h2d_beats,
+                 outstanding_requests, outstanding_snoops, mesh.request_queue.size(),
+                 mesh.response_queue.size() > 0 ? int'(mesh.response_queue[0].due) : -1, mesh.data_queue.size(), mesh.rx_credits[0],
+                 mesh.rx_credits[1], mesh.rx_credits[2], host.rsp_queue.size(), host.data_queue.size());
+        $display("  outbound credits held by the slice %0d %0d %0d, flits %0d %0d %0d, links rx %0d/%0d tx %0d/%0d",
+                 mesh.tx_granted[0], mesh.tx_granted[1], mesh.tx_granted[2], mesh.tx_flits[0],
+                 mesh.tx_flits[1], mesh.tx_flits[2], mesh.rx_request, chi_rx_linkactiveack,
+                 chi_tx_linkactivereq, mesh.tx_ack);
+        if (host.data_queue.size() > 0 && request_by_cqid.exists(host.data_queue[0].cqid)) begin
+          request_t record;
+          record = requests[request_by_cqid[host.data_queue[0].cqid]];
+          $display("  data head CQID %03h chunk %0d: opcode %02h line %s answered %0d GO cycle %0d D2H cycle %0d",
+                   host.data_queue[0].cqid, host.data_queue[0].chunk, record.op, line_name(record.line),
+                   record.answered, record.go_cycle, record.d2h_cycle);
+        end
+      end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic longint unsigned fresh_tag();
+    next_tag++;
+    return next_tag;
+  endfunction
+
+  function automatic bit requests_waiting_for(int rn);
+    foreach (mesh.request_queue[index])
+      if (mesh.request_queue[index].rn == rn) return 1;
+    return 0;
+  endfunction
+
+  function automatic int pick_requester();
+    next_requester = (next_requester + 1) % REQUESTERS;
+    return next_requester;
+  endfunction
+
+  // RESETS
+
+  task automatic wait_links(int limit = 400);
+    longint unsigned start;
+    start = cycle;
+    while (!(mesh.rx_request && chi_rx_linkactiveack && chi_tx_linkactivereq && mesh.tx_ack)) begin
+      @(negedge clk);
+      if (cycle > start + longint'(limit)) begin
+        fail("CHI links did not come up");
+        return;
+      end
+    end
+  endtask
+
+  function automatic void core_defaults();
+    node_id = 7'h00;
+    snoop_target = 7'h00;
+    devmem_register = 32'h0;
+    for (int word = 0; word < 256; word++) bias_words[word] = 32'h0;
+    for (int channel = 0; channel < 3; channel++) credit_setting[channel] = 4'd8;
+  endfunction
+
+  function automatic void clear_counts();
+    count_req_flits = 0;
+    count_snoops = 0;
+    count_go_err = 0;
+    count_nderr = 0;
+    count_goerr_beats = 0;
+    count_flips = 0;
+    count_drops = 0;
+  endfunction
+
+  task automatic sweep_wait();
+    repeat (SWEEP_CYCLES) @(negedge clk);
+    core_in_reset = 0;
+    host.ready_check_from = cycle + 16;
+  endtask
+
+  task automatic power_up(bit configure = 1);
+    core_defaults();
+    rst_n = 0;
+    axi_rst_n = 0;
+    core_in_reset = 1;
+    axil.axi_in_reset = 1;
+    reset_asserted_cycle = 0;
+    wait_cycles(8);
+    rst_n = 1;
+    axi_rst_n = 1;
+    axil.axi_in_reset = 0;
+    axil.axi_reset_cycle = cycle;
+    reset_released_cycle = cycle;
+    sweep_wait();
+    wait_links();
+    if (configure) begin
+      axil.write(REG_NODE, {9'h0, SNOOP_TARGET, 9'h0, NODE_ID});
+      axil.write(REG_REQ_COUNT, 32'hFFFFFFFF);
+    end
+    clear_counts();
+  endtask
+
+  task automatic core_reset(int length);
+    @(negedge clk);
+    rst_n = 0;
+    core_in_reset = 1;
+    reset_asserted_cycle = cycle;
+    host.ready_check_from = 0;
+    abandon_all();
+    mesh.drop_transactions();
+    host.abandon();
+    clear_counts();
+    core_defaults();
+    wait_cycles(length);
+    rst_n = 1;
+    reset_released_cycle = cycle;
+    sweep_wait();
+  endtask
+
+  task automatic axi_reset(int length);
+    @(negedge clk);
+    axi_rst_n = 0;
+    axil.axi_in_reset = 1;
+    wait_cycles(length);
+    @(negedge clk);
+    while (!axi_clk) @(negedge clk);
+    axi_rst_n = 1;
+    axil.axi_in_reset = 0;
+    axil.axi_reset_cycle = cycle;
+  endtask
+
+  // DRAIN AND END OF RUN
+
+  task automatic drain(int limit = 5000);
+    longint unsigned start;
+    start = cycle;
+    while (outstanding_requests > 0 || outstanding_snoops > 0 || mesh.requests_waiting() > 0 ||
+           mesh.response_queue.size() > 0 || mesh.data_queue.size() > 0 || !host.idle()) begin
+      @(negedge clk);
+      if (cycle > start + longint'(limit)) begin
+        fail($sformatf("traffic did not drain: %0d requests and %0d snoops open",
+                       outstanding_requests, outstanding_snoops));
+        begin
+          int shown;
+          shown = 0;
+          foreach (requests[id])
+            if (!requests[id].done && shown < 12) begin
+              shown++;
+              $display("  open request %0d: requester %0d TxnID %02h opcode %02h line %s d2h %0d answered %0d beats %02b copy-back %0d D2H beats %02b",
+                       id, requests[id].rn, requests[id].txn, requests[id].op,
+                       line_name(requests[id].line), requests[id].d2h_seen, requests[id].answered,
+                       requests[id].beats, requests[id].copyback_sent, requests[id].d2h_beats);
+            end
+          shown = 0;
+          foreach (snoops[id])
+            if (!snoops[id].done && shown < 12) begin
+              shown++;
+              $display("  open snoop UQID %03h op %0d line %s forwarded %0d answered %0d response %0d",
+                       snoops[id].uqid, snoops[id].op, line_name(snoops[id].line),
+                       snoops[id].forwarded, snoops[id].answered, snoops[id].response_seen);
+            end
+        end
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_credits();
+    wait_cycles(40);
+    for (int channel = 0; channel < 3; channel++)
+      if (mesh.rx_credits[channel] != int'(credit_setting[channel]))
+        fail($sformatf("mesh holds %0d credits on inbound channel %0d after traffic, CREDITS is %0d",
+                       mesh.rx_credits[channel], channel, credit_setting[channel]));
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    axil.read(REG_REQ_COUNT, value);
+    if (value != 32'(count_req_flits))
+      fail($sformatf("REQ_COUNT %0d, %0d requests sent", value, count_req_flits));
+    axil.read(REG_SNP_COUNT, value);
+    if (value != 32'(count_snoops))
+      fail($sformatf("SNP_COUNT %0d, %0d snoops sent", value, count_snoops));
+    axil.read(REG_DROP_COUNT, value);
+    if (value != 32'(count_drops))
+      fail($sformatf("DROP_COUNT %0d, %0d stray messages sent", value, count_drops));
+    axil.read(REG_FLIP_COUNT, value);
+    if (value != 32'(count_flips))
+      fail($sformatf("FLIP_COUNT %0d, %0d flips answered", value, count_flips));
+    axil.read(REG_ERROR_COUNT, value);
+    if (value != 32'(count_go_err + count_nderr + count_goerr_beats))
+      fail($sformatf("ERROR_COUNT %0d, expected %0d GO-Err, %0d goerr beats and %0d NDERR", value,
+                     count_go_err, count_goerr_beats, count_nderr));
+    axil.read(REG_REPLAY_COUNT, value);
+    $display("REPLAY_COUNT %0d", value);
+    axil.read(REG_STALL_COUNT, value);
+    $display("STALL_COUNT %0d", value);
+    axil.read(REG_CTX_STALL_COUNT, value);
+    $display("CTX_STALL_COUNT %0d", value);
+    axil.read(REG_STATUS, value);
+    if (value[0] != 1'b1 || value[13:8] != 0 || value[21:16] != 0 || value[29:24] != 0)
+      fail($sformatf("STATUS %08h when idle", value));
+  endtask
+
+  task automatic finish_run(bit counters = 1);
+    drain();
+    check_credits();
+    if (counters) check_counters();
+    report_and_finish();
+  endtask
+
+  // TRAFFIC
+
+  task automatic issue_when_room(int rn, logic [5:0] op, logic [51:0] address, logic eca);
+    while (mesh.requests_waiting() >= 4) @(negedge clk);
+    void'(mesh.issue(rn, op, address, eca));
+  endtask
+
+  task automatic snoop_when_room(logic [2:0] op, line_t line);
+    while (host.snoops_waiting() >= 4) @(negedge clk);
+    host.send_snoop(op, line);
+  endtask
+
+  // Lines that the device owns dirty, ready for a writeback, as after an
+  // earlier RdOwn and store.
+  function automatic void preload_dirty(int rn, line_t line, longint unsigned seed);
+    logic [511:0] value;
+    value = make_value(seed);
+    void'(memory_of(line));
+    set_cache(rn, line, CACHE_UD, value);
+    host_directory[line] = DIR_M;
+    golden[line] = value;
+  endfunction
+
+  function automatic void preload_clean(int rn, line_t line, cache_state_t state);
+    set_cache(rn, line, state, golden_of(line));
+    if (state == CACHE_SC && directory_of(line) == DIR_I) host_directory[line] = DIR_S;
+    if (state == CACHE_UC) host_directory[line] = DIR_E;
+  endfunction
+
+  // random traffic over a pool of lines, kept legal for the requester that issues it
+  task automatic mixed_traffic(int count, int lines, int snoop_percent, int max_waiting = 4);
+    line_t pool [$];
+    longint unsigned tag;
+    tag = fresh_tag();
+    for (int index = 0; index < lines; index++)
+      pool.push_back(line_of(slice_address(tag + longint'(index / 128), index % 128)));
+    next_tag += longint'(lines / 128 + 1);
+    for (int step = 0; step < count && !core_in_reset; step++) begin
+      line_t line;
+      int rn;
+      cache_state_t state;
+      int holders;
+      bit busy;
+      while (mesh.requests_waiting() >= max_waiting) @(negedge clk);
+      line = pool[$urandom_range(lines - 1)];
+      busy = pending_d2h.exists(line) || active_entry.exists(line);
+      holders = 0;
+      rn = -1;
+      for (int other = 0; other < REQUESTERS; other++)
+        if (state_of(other, line) != CACHE_I) begin
+          holders++;
+          rn = other;
+        end
+      if ($urandom_range(99) < snoop_percent && !host.snoop_pending(line) &&
+          !(host.pull_open.exists(line) && host.pull_open[line] > 0)) begin
+        snoop_when_room(3'($urandom_range(1, 3)), line);
+      end else if (!busy) begin
+        if (rn >= 0 && holders == 1 && !released(rn, line) && $urandom_range(1) == 1) begin
+          state = state_of(rn, line);
+          if (state == CACHE_UD) void'(mesh.issue(rn, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+          else void'(mesh.issue(rn, EVICT, {line, 6'h0}, 1'b0));
+        end else begin
+          int reader;
+          reader = pick_requester();
+          if (state_of(reader, line) == CACHE_I && read_allowed(reader, line) && $urandom_range(2) != 0)
+            void'(mesh.issue(reader, $urandom_range(1) == 1 ? READ_SHARED : READ_UNIQUE, {line, 6'h0}, 1'b1));
+          else if (state_of(reader, line) == CACHE_I && read_once_allowed(reader, line))
+            void'(mesh.issue(reader, READ_ONCE, {line, 6'h0}, 1'b0));
+        end
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // TESTS
+
+  task automatic latency_probe(int probes);
+    host.round_trip = 20;
+    measure_latency = 1;
+    for (int index = 0; index < probes; index++) begin
+      line_t line;
+      line = line_of(slice_address(fresh_tag(), index * 17 % 128));
+      drain();
+      wait_cycles(30);
+      void'(mesh.issue(pick_requester(), index % 2 == 0 ? READ_SHARED : READ_UNIQUE, {line, 6'h0}, 1'b1));
+      drain();
+      wait_cycles(30);
+      host.send_snoop(3'(1 + index % 3), line_of(slice_address(fresh_tag(), index * 29 % 128)));
+    end
+    drain();
+    measure_latency = 0;
+    $display("FIGURE req_latency_cycles %0d", max_req_latency);
+    $display("FIGURE snp_latency_cycles %0d", max_snp_latency);
+    if (max_req_latency > 6) fail($sformatf("request latency %0d cycles, the bound is 6", max_req_latency));
+    if (max_snp_latency > 6) fail($sformatf("snoop latency %0d cycles, the bound is 6", max_snp_latency));
+    if (max_req_latency == 0 || max_snp_latency == 0) fail("latency probe measured nothing");
+  endtask
+
+  task automatic run_workload();
+    int requests_total;
+    longint unsigned read_tag;
+    longint unsigned snoop_tag;
+    longint unsigned start;
+    longint unsigned window_start;
+    longint unsigned window_end;
+    longint unsigned base [4];
+    real window_ns;
+    real rates [4];
+
+    power_up();
+    latency_probe(8);
+
+    // one slice's lines step the set index, reads and writebacks alternate
+    requests_total = 2600;
+    host.round_trip = 400;
+    read_tag = fresh_tag();
+    next_tag += 64;
+    snoop_tag = fresh_tag();
+    next_tag += 64;
+    for (int index = 1; index < requests_total; index += 2)
+      preload_dirty(index % 16 + 16, line_of(slice_address(read_tag + longint'(index / 128), index % 128)),
+                    longint'(index) * 7 + 3);
+    start = cycle;
+    window_start = start + 450;
+    window_end = start + longint'(requests_total);
+    fork
+      for (int index = 0; index < requests_total; index++) begin
+        line_t line;
+        line = line_of(slice_address(read_tag + longint'(index / 128), index % 128));
+        while (mesh.requests_waiting() >= 4) @(negedge clk);
+        if (index % 2 == 1) void'(mesh.issue(index % 16 + 16, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+        else void'(mesh.issue(index % 16, index % 4 == 0 ? READ_SHARED : READ_UNIQUE, {line, 6'h0}, 1'b1));
+        @(negedge clk);
+      end
+      for (int index = 0; index < requests_total && !$test$plusargs("no_snoops"); index++) begin
+        while (host.snoops_waiting() >= 4) @(negedge clk);
+        host.send_snoop(3'(1 + index % 3),
+                        line_of(slice_address(snoop_tag + longint'(index / 128), index % 128)));
+        @(negedge clk);
+      end
+      begin
+        while (cycle < window_start) @(negedge clk);
+        base = '{count_req_flits, count_snoops, count_d2h_beats, count_h2d_beats};
+        while (cycle < window_end) @(negedge clk);
+        window_ns = real'(cycle - window_start) * period_ns;
+        rates[0] = real'(count_req_flits - base[0]) / real'(cycle - window_start);
+        rates[1] = real'(count_snoops - base[1]) / real'(cycle - window_start);
+        rates[2] = real'(count_d2h_beats - base[2]) * 32.0 / window_ns;
+        rates[3] = real'(count_h2d_beats - base[3]) * 32.0 / window_ns;
+      end
+    join
+    $display("steady window cycles %0d to %0d, host round trip %0d cycles", window_start, window_end,
+             host.round_trip);
+    $display("FIGURE req_rate %0.3f", rates[0]);
+    $display("FIGURE snp_rate %0.3f", rates[1]);
+    $display("FIGURE d2h_gbps %0.2f", rates[2]);
+    $display("FIGURE h2d_gbps %0.2f", rates[3]);
+    finish_run();
+  endtask
+
+  task automatic run_read_1us();
+    longint unsigned tag;
+    longint unsigned window_start;
+    longint unsigned window_end;
+    longint unsigned base;
+    real gbps;
+    int index;
+
+    power_up();
+    host.round_trip = int'(1000.0 / period_ns);
+    tag = fresh_tag();
+    next_tag += 64;
+    window_start = cycle + longint'(host.round_trip) + 300;
+    window_end = window_start + 2000;
+    index = 0;
+    fork
+      while (cycle < window_end) begin
+        line_t line;
+        line = line_of(slice_address(tag + longint'(index / 128), index % 128));
+        while (mesh.requests_waiting() >= 4) @(negedge clk);
+        void'(mesh.issue(index % REQUESTERS, index % 2 == 0 ? READ_SHARED : READ_UNIQUE, {line, 6'h0}, 1'b1));
+        index++;
+        @(negedge clk);
+      end
+      begin
+        while (cycle < window_start) @(negedge clk);
+        base = count_h2d_beats;
+        while (cycle < window_end) @(negedge clk);
+        gbps = real'(count_h2d_beats - base) * 32.0 / (real'(window_end - window_start) * period_ns);
+      end
+    join
+    $display("reads %0d, host round trip %0d cycles", index, host.round_trip);
+    $display("FIGURE read_1us_gbps %0.2f", gbps);
+    finish_run();
+  endtask
+
+  task automatic run_rst_core();
+    logic [31:0] value;
+    logic [1:0] result;
+    bit ok;
+    longint unsigned first_credit;
+    logic [51:0] devmem_base;
+
+    // power-up: a request and a bias write wait at the ports through the sweep
+    core_defaults();
+    rst_n = 0;
+    axi_rst_n = 0;
+    core_in_reset = 1;
+    axil.axi_in_reset = 1;
+    wait_cycles(8);
+    rst_n = 1;
+    axi_rst_n = 1;
+    axil.axi_in_reset = 0;
+    axil.axi_reset_cycle = cycle;
+    reset_released_cycle = cycle;
+    void'(mesh.issue(0, READ_SHARED, slice_address(fresh_tag(), 5), 1'b1));
+    fork
+      axil.write(REG_BIAS + 12'h004, 32'h0000_0100);
+      sweep_wait();
+    join
+    if (axil.accept_cycle < reset_released_cycle + SWEEP_CYCLES)
+      fail("bias write accepted before the sweep ended");
+    $display("power-up: bias write accepted %0d cycles after the release", axil.accept_cycle - reset_released_cycle);
+    wait_links();
+    first_credit = cycle;
+    axil.write(REG_NODE, {9'h0, SNOOP_TARGET, 9'h0, NODE_ID});
+    axil.write(REG_DEVMEM, 32'h8000_0000 | 32'h00123);
+    axil.expect_read(REG_BIAS + 12'h004, 32'h0000_0100);
+    devmem_base = 52'h00123 << 34;
+    void'(mesh.issue(1, READ_SHARED, devmem_base | (52'd40 << 21) | (52'(SLICE) << 6), 1'b0));
+    void'(mesh.issue(2, READ_SHARED, devmem_base | (52'd200 << 21) | (52'(SLICE) << 6), 1'b0));
+    drain();
+    axil.write(REG_REQ_COUNT, 32'hFFFFFFFF);
+    clear_counts();
+
+    // traffic, bias bits and an AXI4-Lite access when rst_n falls
+    host.round_trip = 60;
+    mesh.store_percent = 20;
+    host.store_percent = 20;
+    axil.write(REG_BIAS + 12'h008, 32'hFFFF_0000);
+    axil.write(REG_BIAS + 12'h3F0, 32'h0000_00FF);
+    fork
+      mixed_traffic(100000, 300, 30);
+      begin
+        wait_cycles(500);
+        fork
+          begin
+            axil.access(1, REG_BIAS + 12'h00C, 32'h1234_5678, 4'hF, result, value, ok, 600, 1);
+            if (!ok) fail("write in flight at the core reset got no response");
+            else if (result != 2'b10)
+              fail($sformatf("write in flight at the core reset answered %02b, expected SLVERR", result));
+          end
+          begin
+            while (axil.phase != axil.WRITE_RESPONSE) @(negedge clk);
+            core_reset(20);
+          end
+          begin
+            // a request and a bias write wait at the ports through the reset and the sweep
+            while (!core_in_reset) @(negedge clk);
+            while (chi_rx_linkactiveack || mesh.rx_request) @(negedge clk);
+            wait_cycles(2);
+            void'(mesh.issue(3, READ_SHARED, slice_address(fresh_tag(), 9), 1'b1));
+            axil.write(REG_BIAS + 12'h010, 32'h0000_0001);
+            if (axil.accept_cycle < reset_released_cycle + SWEEP_CYCLES)
+              fail("bias write accepted before the sweep ended");
+            $display("after the core reset: bias write accepted %0d cycles after the release",
+                     axil.accept_cycle - reset_released_cycle);
+          end
+        join
+      end
+    join
+
+    // after rst_n alone: bias cleared except the word written in the first cycle
+    wait_links();
+    axil.write(REG_NODE, {9'h0, SNOOP_TARGET, 9'h0, NODE_ID});
+    axil.write(REG_DEVMEM, 32'h8000_0000 | 32'h00123);
+    axil.expect_read(REG_BIAS + 12'h008, 32'h0);
+    axil.expect_read(REG_BIAS + 12'h3F0, 32'h0);
+    axil.expect_read(REG_BIAS + 12'h00C, 32'h0);
+    axil.expect_read(REG_BIAS + 12'h010, 32'h0000_0001);
+    void'(mesh.issue(3, READ_SHARED, devmem_base | (52'd80 << 21) | (52'(SLICE) << 6), 1'b0));
+    void'(mesh.issue(4, READ_UNIQUE, devmem_base | (52'd128 << 21) | (52'(SLICE) << 6), 1'b0));
+    void'(mesh.issue(5, READ_ONCE, devmem_base | (52'd8064 << 21) | (52'(SLICE) << 6), 1'b0));
+    drain();
+
+    // the mesh cycles the inbound link with new credit settings
+    $display("link cycle at %0d", cycle);
+    axil.write(REG_CREDITS, 32'h0006_0503);
+    mesh.deactivate = 1;
+    while (chi_rx_linkactiveack) @(negedge clk);
+    for (int channel = 0; channel < 3; channel++) credit_setting[channel] = channel == 0 ? 4'd3 : channel == 1 ? 4'd5 : 4'd6;
+    mesh.deactivate = 0;
+    wait_links();
+    check_credits();
+    mixed_traffic(300, 200, 20);
+    drain();
+    check_credits();
+    axil.write(REG_CREDITS, 32'h0008_0808);
+    mesh.deactivate = 1;
+    while (chi_rx_linkactiveack) @(negedge clk);
+    for (int channel = 0; channel < 3; channel++) credit_setting[channel] = 4'd8;
+    mesh.deactivate = 0;
+    wait_links();
+    check_credits();
+
+    // full traffic again
+    $display("full traffic again at %0d", cycle);
+    axil.write(REG_REQ_COUNT, 32'hFFFFFFFF);
+    clear_counts();
+    mesh.store_percent = 0;
+    host.store_percent = 0;
+    host.round_trip = 100;
+    begin
+      longint unsigned tag;
+      tag = fresh_tag();
+      next_tag += 16;
+      fork
+        for (int index = 0; index < 800; index++) begin
+          line_t line;
+          line = line_of(slice_address(tag + longint'(index / 128), index % 128));
+          if (index % 2 == 1) preload_dirty(index % 16 + 16, line, longint'(index) + 99);
+          while (mesh.requests_waiting() >= 4) @(negedge clk);
+          if (index % 2 == 1) void'(mesh.issue(index % 16 + 16, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+          else void'(mesh.issue(index % 16, READ_UNIQUE, {line, 6'h0}, 1'b1));
+          @(negedge clk);
+        end
+        for (int index = 0; index < 800; index++) begin
+          while (host.snoops_waiting() >= 4) @(negedge clk);
+          host.send_snoop(3'(1 + index % 3), line_of(slice_address(tag + 8 + longint'(index / 128), index % 128)));
+          @(negedge clk);
+        end
+      join
+    end
+    finish_run();
+  endtask
+
+  task automatic run_rst_axi();
+    logic [31:0] value;
+    logic [1:0] result;
+    bit ok;
+
+    power_up();
+    host.round_trip = 60;
+    fork
+      mixed_traffic(1500, 400, 25);
+      begin
+        // a write abandoned after its address and data were taken
+        axil.write(REG_BIAS + 12'h028, 32'hAAAA_0000);
+        fork
+          axil.access(1, REG_BIAS + 12'h028, 32'h0000_5555, 4'hF, result, value, ok, 300, 1);
+          begin
+            while (axil.phase != axil.WRITE_RESPONSE && axil.phase != axil.IDLE) @(negedge clk);
+            axi_reset(6);
+          end
+        join
+        axil.read(REG_BIAS + 12'h028, value);
+        if (value != 32'hAAAA_0000 && value != 32'h0000_5555)
+          fail($sformatf("bias word reads %08h after an abandoned write", value));
+
+        // a read abandoned, then an access in the first cycle after the reset
+        wait_cycles(40);
+        fork
+          axil.access(0, REG_ID, 32'h0, 4'h0, result, value, ok, 300, 1);
+          begin
+            while (axil.phase == axil.IDLE) @(negedge clk);
+            wait_cycles(2);
+            axi_reset(4);
+          end
+        join
+        axil.expect_read(REG_ID, ID_VALUE);
+        axil.expect_read(REG_NODE, {9'h0, SNOOP_TARGET, 9'h0, NODE_ID}, 32'h007F007F);
+
+        // an idle reset, then a write at once
+        wait_cycles(40);
+        axi_reset(10);
+        axil.write(REG_BIAS + 12'h02C, 32'h0F0F_0F0F);
+        axil.expect_read(REG_BIAS + 12'h02C, 32'h0F0F_0F0F);
+        axil.expect_read(REG_DEVMEM, 32'h0, 32'h8003FFFF);
+        axil.expect_read(REG_CREDITS, 32'h0008_0808, 32'h000F0F0F);
+        if (mesh.rx_low_cycles != 0 || !mesh.tx_ack) fail("CHI links dropped during an AXI4-Lite reset");
+      end
+    join
+    finish_run();
+  endtask
+
+  // two requests to one line, the second 0 to 3 idle cycles after the first,
+  // in the pairs that the mesh may send together
+  task automatic pair_requests(int gap, int kind, line_t line);
+    int first;
+    int second;
+    first = 10 + kind;
+    second = 20 + kind;
+    case (kind)
+      0: preload_dirty(first, line, longint'(line) + 11);
+      1: preload_clean(first, line, CACHE_UC);
+      2: preload_clean(first, line, CACHE_SC);
+      default: ;
+    endcase
+    @(posedge clk);
+    case (kind)
+      0: void'(mesh.issue(first, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+      1, 2: void'(mesh.issue(first, EVICT, {line, 6'h0}, 1'b0));
+      3: void'(mesh.issue(first, READ_UNIQUE, {line, 6'h0}, 1'b1));
+      default: void'(mesh.issue(first, READ_ONCE, {line, 6'h0}, 1'b0));
+    endcase
+    repeat (gap + 1) @(posedge clk);
+    case (kind)
+      0, 1: void'(mesh.issue(second, READ_UNIQUE, {line, 6'h0}, 1'b1));
+      2: void'(mesh.issue(second, READ_SHARED, {line, 6'h0}, 1'b1));
+      default: void'(mesh.issue(second, READ_ONCE, {line, 6'h0}, 1'b0));
+    endcase
+  endtask
+
+  task automatic run_same_line();
+    power_up();
+    host.round_trip = 30;
+    host.ready_percent = 75;
+    mesh.store_percent = 30;
+    host.store_percent = 30;
+
+    // request pairs 0 to 3 idle cycles apart
+    for (int trial = 0; trial < 40; trial++) begin
+      pair_requests(trial % 4, (trial / 4) % 5, line_of(slice_address(fresh_tag(), trial % 128)));
+      wait_cycles(8);
+    end
+    drain();
+
+    // request and snoop to one line, the snoop 3 cycles before to 3 after
+    for (int trial = 0; trial < 56; trial++) begin
+      line_t line;
+      int offset;
+      int kind;
+      logic [2:0] op;
+      offset = trial % 7 - 3;
+      kind = (trial / 7) % 4;
+      op = 3'(1 + trial % 3);
+      line = line_of(slice_address(fresh_tag(), (trial * 5) % 128));
+      case (kind)
+        0: preload_dirty(14, line, longint'(trial) + 2000);
+        1: preload_clean(14, line, CACHE_UC);
+        2: preload_clean(14, line, CACHE_SC);
+        default: ;
+      endcase
+      fork
+        begin
+          repeat (3 + (offset < 0 ? 0 : offset)) @(posedge clk);
+          host.send_snoop(op, line);
+        end
+        begin
+          repeat (3 + (offset < 0 ? -offset : 0)) @(posedge clk);
+          case (kind)
+            0: void'(mesh.issue(14, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+            1, 2: void'(mesh.issue(14, EVICT, {line, 6'h0}, 1'b0));
+            default: void'(mesh.issue(15, trial % 2 == 0 ? READ_UNIQUE : READ_SHARED, {line, 6'h0}, 1'b1));
+          endcase
+        end
+      join
+      wait_cycles(6);
+    end
+    drain();
+
+    // twenty requesters on one line: one reads for ownership, nineteen read once,
+    // and snoops arrive among them
+    for (int round = 0; round < 3; round++) begin
+      line_t line;
+      line = line_of(slice_address(fresh_tag(), 64 + round));
+      fork
+        begin
+          void'(mesh.issue(20, round == 1 ? READ_SHARED : READ_UNIQUE, {line, 6'h0}, 1'b1));
+          for (int rn = 1; rn < 20; rn++) void'(mesh.issue(rn + 20, READ_ONCE, {line, 6'h0}, 1'b0));
+        end
+        begin
+          for (int count = 0; count < 3; count++) begin
+            wait_cycles(10 + 25 * count);
+            if (!host.snoop_pending(line)) host.send_snoop(3'(1 + (count + round) % 3), line);
+          end
+        end
+      join
+      drain();
+    end
+
+    // twenty requesters pass one line along: each sends ReadUnique as soon as
+    // the one before has sent its WriteBackFull or Evict
+    begin
+      line_t line;
+      line = line_of(slice_address(fresh_tag(), 70));
+      for (int rn = 0; rn < 20; rn++) begin
+        int previous;
+        previous = (rn + 19) % 20 + 40;
+        if (rn > 0) begin
+          while (state_of(previous, line) == CACHE_I || requests_waiting_for(previous)) @(negedge clk);
+          if (state_of(previous, line) == CACHE_UD) void'(mesh.issue(previous, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+          else void'(mesh.issue(previous, EVICT, {line, 6'h0}, 1'b0));
+        end
+        void'(mesh.issue(rn + 40, READ_UNIQUE, {line, 6'h0}, 1'b1));
+      end
+      drain();
+    end
+
+    // seventeen requesters on one full set, once alone and once beside a line burst
+    for (int round = 0; round < 2; round++) begin
+      longint unsigned tag;
+      line_t crowded;
+      tag = fresh_tag();
+      next_tag += 20;
+      crowded = line_of(slice_address(fresh_tag(), 100));
+      for (int rn = 0; rn < 17; rn++)
+        void'(mesh.issue(rn + 40, READ_UNIQUE, slice_address(tag + longint'(rn), 33), 1'b1));
+      if (round == 1)
+        for (int rn = 0; rn < 20; rn++)
+          void'(mesh.issue(rn, READ_ONCE, {crowded, 6'h0}, 1'b0));
+      drain();
+    end
+
+    // the same crowding with writebacks and evictions mixed in
+    mixed_traffic(800, 24, 20, 8);
+    finish_run();
+  endtask
+
+  task automatic run_go_credit();
+    power_up();
+    mesh.pool = '{12, 2, 2};
+    host.round_trip = 30;
+    host.snoop_after_go_percent = 100;
+    host.snoop_after_go_gap = 1;
+    mesh.store_percent = 40;
+    fork
+      begin
+        for (int round = 0; round < 40; round++) begin
+          mesh.hold_until[1] = cycle + 20 + longint'($urandom_range(60));
+          mesh.hold_until[2] = cycle + 20 + longint'($urandom_range(60));
+          wait_cycles(120);
+        end
+      end
+      begin
+        for (int step = 0; step < 240; step++) begin
+          line_t line;
+          line = line_of(slice_address(fresh_tag(), step % 128));
+          host.snoop_after_go_gap = 1 + step % 3;
+          case (step % 4)
+            0, 1: void'(mesh.issue(step % 8, step % 4 == 0 ? READ_UNIQUE : READ_SHARED, {line, 6'h0}, 1'b1));
+            2: begin
+              // writeback with a snoop between DirtyEvict and GO_WritePull
+              preload_dirty(8 + step % 8, line, longint'(step) + 5000);
+              void'(mesh.issue(8 + step % 8, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+              fork
+                begin
+                  automatic line_t target = line;
+                  wait (requests.size() > 0 && active_entry.exists(target));
+                  wait_cycles(4);
+                  if (!host.snoop_pending(target)) host.send_snoop(3'(1 + step % 3), target);
+                end
+              join_none
+            end
+            default: begin
+              preload_dirty(8 + step % 8, line, longint'(step) + 6000);
+              void'(mesh.issue(8 + step % 8, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+            end
+          endcase
+          wait_cycles(18);
+        end
+      end
+    join
+    host.snoop_after_go_percent = 0;
+    mesh.hold_until = '{0, 0, 0};
+    finish_run();
+  endtask
+
+  task automatic run_errors();
+    logic [31:0] value;
+    logic [11:0] unmapped [8];
+    power_up();
+    host.round_trip = 40;
+    host.data_first_percent = 30;
+    host.go_err_percent = 10;
+    host.goerr_percent = 10;
+    host.poison_percent = 15;
+    host.chunk_swap_percent = 30;
+    host.ready_percent = 70;
+    mesh.poison_percent = 20;
+    void'($value$plusargs("data_first=%d", host.data_first_percent));
+    void'($value$plusargs("go_err=%d", host.go_err_percent));
+    void'($value$plusargs("goerr=%d", host.goerr_percent));
+    void'($value$plusargs("poison=%d", host.poison_percent));
+    void'($value$plusargs("chunk_swap=%d", host.chunk_swap_percent));
+    fork
+      mixed_traffic(900, 200, 15);
+      begin
+        for (int step = 0; step < 40; step++) begin
+          logic [5:0] op;
+          wait_cycles(20);
+          op = 6'($urandom_range(63));
+          if (op == REQ_LCRDRETURN || op == READ_SHARED || op == READ_ONCE || op == READ_UNIQUE ||
+              op == EVICT || op == WRITE_BACK_FULL) op = 6'h3F;
+          void'(mesh.issue(pick_requester(), op, slice_address(fresh_tag(), step), 1'b1));
+        end
+      end
+      begin
+        unmapped = '{12'h018, 12'h01C, 12'h040, 12'h0FC, 12'h200, 12'h3FC, 12'h800, 12'hFFC};
+        for (int step = 0; step < 16; step++) begin
+          axil.read(unmapped[step % 8], value, 2'b10);
+          if (value != 32'h0) fail($sformatf("unmapped read of %03h returned %08h", unmapped[step % 8], value));
+          axil.write(unmapped[(step + 3) % 8], 32'hFFFF_FFFF, 4'hF, 2'b10);
+          axil.expect_read(REG_ID, ID_VALUE);
+        end
+      end
+    join
+    drain();
+
+    // stray host messages while no CQID is outstanding
+    for (int step = 0; step < 6; step++) begin
+      host.raw_response(1 + step * 3, step % 3 == 2 ? 4'hF : H2D_GO, 12'(GO_E), 12'(step * 77 % 512));
+      count_drops++;
+    end
+    host.raw_response(30, H2D_GO_WRITEPULL, 12'h0AB, 12'h1FF);
+    count_drops++;
+    for (int step = 0; step < 4; step++) begin
+      host.raw_data(40 + step, 12'(step * 91 % 512), 1'(step % 2), 1'(step / 2), 1'b0,
+                    make_value(longint'(step))[255:0]);
+      count_drops++;
+    end
+    wait_cycles(120);
+    host.data_first_percent = 0;
+    host.go_err_percent = 0;
+    host.goerr_percent = 0;
+    host.poison_percent = 0;
+    mixed_traffic(200, 100, 10);
+    finish_run();
+  endtask
+
+  task automatic measure_stream(string name, int count, bit requests_on, bit snoops_on, int stride,
+                                bit random_sets, int snoop_stride = 0);
+    longint unsigned tag;
+    longint unsigned snoop_tag;
+    longint unsigned first;
+    longint unsigned request_base;
+    longint unsigned snoop_base;
+    real request_rate;
+    real snoop_rate;
+    tag = fresh_tag();
+    next_tag += longint'(count);
+    snoop_tag = fresh_tag();
+    next_tag += longint'(count);
+    drain();
+    first = cycle;
+    request_base = count_req_flits;
+    snoop_base = count_snoops;
+    fork
+      // one read, one writeback and two evictions in every four requests, so
+      // that neither data channel limits the request rate
+      if (requests_on)
+        for (int index = 0; index < count; index++) begin
+          int set_index;
+          int rn;
+          line_t line;
+          set_index = random_sets ? $urandom_range(127) : (index * stride) % 128;
+          line = line_of(slice_address(tag + longint'(random_sets ? index : index * stride / 128), set_index));
+          rn = index % REQUESTERS;
+          while (mesh.requests_waiting() >= 4) @(negedge clk);
+          case (index % 4)
+            0: void'(mesh.issue(rn, READ_SHARED, {line, 6'h0}, 1'b1));
+            1: begin
+              preload_dirty(rn, line, longint'(index) + 7000);
+              void'(mesh.issue(rn, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+            end
+            default: begin
+              preload_clean(rn, line, CACHE_SC);
+              void'(mesh.issue(rn, EVICT, {line, 6'h0}, 1'b0));
+            end
+          endcase
+          @(negedge clk);
+        end
+      if (snoops_on)
+        for (int index = 0; index < count; index++) begin
+          int set_index;
+          int step;
+          step = snoop_stride == 0 ? stride : snoop_stride;
+          set_index = random_sets && snoop_stride == 0 ? $urandom_range(127) : (index * step) % 128;
+          while (host.snoops_waiting() >= 4) @(negedge clk);
+          host.send_snoop(SNP_DATA, line_of(slice_address(snoop_tag + longint'(index / 64), set_index)));
+          @(negedge clk);
+        end
+    join
+    while (mesh.requests_waiting() > 0 || host.snoops_waiting() > 0) @(negedge clk);
+    request_rate = real'(count_req_flits - request_base) / real'(cycle - first);
+    snoop_rate = real'(count_snoops - snoop_base) / real'(cycle - first);
+    if (requests_on) $display("FIGURE %s_req_rate %0.3f", name, request_rate);
+    if (snoops_on) $display("FIGURE %s_snp_rate %0.3f", name, snoop_rate);
+    drain();
+    if (requests_on && name == "random" && request_rate < 0.80)
+      fail($sformatf("random request rate %0.3f below 0.80", request_rate));
+    if (requests_on && name != "random" && request_rate < 0.40)
+      fail($sformatf("%s request rate %0.3f below 0.40", name, request_rate));
+    if (snoops_on && name == "random" && snoop_rate < 0.80)
+      fail($sformatf("random snoop rate %0.3f below 0.80", snoop_rate));
+    if (snoops_on && name != "random" && snoop_rate < 0.40)
+      fail($sformatf("%s snoop rate %0.3f below 0.40", name, snoop_rate));
+  endtask
+
+  task automatic run_streams();
+    power_up();
+    host.round_trip = 60;
+    measure_stream("random", 1000, 1, 1, 1, 1);
+    measure_stream("strided", 800, 1, 1, 2, 0);
+    measure_stream("mixed", 1000, 1, 1, 1, 1, 2);
+    finish_run();
+  endtask
+
+  // DIRECTED CASES
+
+  function automatic logic [511:0] hex_value(string text);
+    logic [511:0] value;
+    value = '0;
+    for (int index = 0; index < text.len(); index++) begin
+      byte character;
+      logic [3:0] digit;
+      character = text[index];
+      if (character >= "0" && character <= "9") digit = 4'(character - "0");
+      else if (character >= "a" && character <= "f") digit = 4'(character - "a" + 10);
+      else if (character >= "A" && character <= "F") digit = 4'(character - "A" + 10);
+      else digit = 4'h0;
+      value = (value << 4) | 512'(digit);
+    end
+    return value;
+  endfunction
+
+  function automatic void split(string text, ref string tokens [$]);
+    string token;
+    tokens.delete();
+    token = "";
+    for (int index = 0; index < text.len(); index++) begin
+      byte character;
+      character = text[index];
+      if (character == " " || character == "\t" || character == "\n" || character == "\r") begin
+        if (token.len() > 0) tokens.push_back(token);
+        token = "";
+      end else begin
+        token = {token, string'(character)};
+      end
+    end
+    if (token.len() > 0) tokens.push_back(token);
+  endfunction
+
+  function automatic bit read_lines(string path, ref string lines [$]);
+    int handle;
+    string text;
+    lines.delete();
+    handle = $fopen(path, "r");
+    if (handle == 0) return 0;
+    while ($fgets(text, handle) > 0) begin
+      if (text.len() == 0 || text[0] == "#") continue;
+      lines.push_back(text);
+    end
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  function automatic int key_length(string kind);
+    case (kind)
+      "txdat": return 4;
+      "txrsp": return 3;
+      "d2h_data": return 3;
+      default: return 2;
+    endcase
+  endfunction
+
+  function automatic bit tokens_match(string observed [$], string expected [$]);
+    if (observed.size() != expected.size()) return 0;
+    foreach (expected[index]) begin
+      string want;
+      string have;
+      want = expected[index];
+      have = observed[index];
+      if (want.len() != have.len()) return 0;
+      for (int position = 0; position < want.len(); position++)
+        if (want[position] != "x" && want[position] != have[position]) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void compare_events(string name, string expected [$], string observed [$]);
+    bit used [];
+    used = new[expected.size()];
+    foreach (observed[index]) begin
+      string have [$];
+      bit matched;
+      split(observed[index], have);
+      matched = 0;
+      foreach (expected[candidate]) begin
+        string want [$];
+        bit same_key;
+        if (used[candidate]) continue;
+        split(expected[candidate], want);
+        if (want[0] == "count") continue;
+        same_key = want.size() >= key_length(have[0]);
+        for (int position = 0; position < key_length(have[0]) && same_key; position++)
+          same_key = position < have.size() && want[position] == have[position];
+        if (!same_key) continue;
+        if (want[0] == "axi_r" && want.size() == 5 && have.size() == 4) begin
+          logic [31:0] mask;
+          mask = 32'(hex_value(want[4]));
+          matched = want[2] == have[2] && (32'(hex_value(have[3])) & mask) == 32'(hex_value(want[3]));
+        end else begin
+          matched = tokens_match(have, want);
+        end
+        if (matched) used[candidate] = 1;
+        break;
+      end
+      if (!matched) fail($sformatf("case %s: unexpected or wrong event: %s", name, observed[index]));
+    end
+    foreach (expected[candidate]) begin
+      string want [$];
+      split(expected[candidate], want);
+      if (want[0] != "count" && !used[candidate])
+        fail($sformatf("case %s: missing event: %s", name, expected[candidate]));
+    end
+  endfunction
+
+  typedef struct {
+    int time_at;
+    string tokens [$];
+  } command_t;
+
+  task automatic run_case(string name);
+    string stimulus [$];
+    string expected [$];
+    string axi_events [$];
+    command_t timed [$];
+    command_t csr [$];
+    int end_time;
+    longint unsigned start;
+    string tokens [$];
+
+    if (!read_lines({"tests/cases/", name, ".stim"}, stimulus) ||
+        !read_lines({"tests/cases/", name, ".exp"}, expected)) begin
+      fail($sformatf("case %s: files missing in tests/cases", name));
+      return;
+    end
+    $display("case %s: %0d stimulus lines, %0d expected events", name, stimulus.size(), expected.size());
+    drain();
+    axil.write(REG_REQ_COUNT, 32'hFFFFFFFF);
+    end_time = 1000;
+    foreach (stimulus[index]) begin
+      line_t line;
+      split(stimulus[index], tokens);
+      if (tokens.size() == 0) continue;
+      case (tokens[0])
+        "case", "#": ;
+        "mem": begin
+          line = 46'(hex_value(tokens[1]));
+          host_memory[line] = hex_value(tokens[2]);
+          golden[line] = host_memory[line];
+        end
+        "line": begin
+          int rn;
+          cache_state_t state;
+          rn = int'(hex_value(tokens[1])) - int'(REQUESTER_BASE);
+          line = 46'(hex_value(tokens[2]));
+          state = tokens[3] == "UD" ? CACHE_UD : tokens[3] == "UC" ? CACHE_UC : tokens[3] == "SC" ? CACHE_SC : CACHE_I;
+          set_cache(rn, line, state, hex_value(tokens[4]));
+          if (state == CACHE_UD) begin
+            golden[line] = hex_value(tokens[4]);
+            host_directory[line] = DIR_M;
+          end else if (state == CACHE_UC) begin
+            host_directory[line] = DIR_E;
+          end else if (state == CACHE_SC && directory_of(line) == DIR_I) begin
+            host_directory[line] = DIR_S;
+          end
+        end
+        "host": begin
+          answer_t answer;
+          line = 46'(hex_value(tokens[1]));
+          answer.delay = tokens[2].atoi();
+          answer.go = tokens[3] == "S" ? GO_S : tokens[3] == "E" ? GO_E : tokens[3] == "M" ? GO_M :
+                      tokens[3] == "I" ? GO_I : tokens[3] == "X" ? GO_ERR : GO_NONE;
+          answer.data_first = tokens[4].atoi();
+          answer.poison = 2'(tokens[5].atoi());
+          answer.goerr = 2'(tokens[6].atoi());
+          answer.uqid = 12'(hex_value(tokens[7]));
+          host.answers[line].push_back(answer);
+        end
+        "snpafter": begin
+          follow_t follow;
+          line = 46'(hex_value(tokens[1]));
+          follow.op = 3'(hex_value(tokens[2]));
+          follow.uqid = 12'(hex_value(tokens[3]));
+          follow.gap = tokens[4].atoi();
+          host.follow_snoops[line].push_back(follow);
+        end
+        "meshans": begin
+          line = 46'(hex_value(tokens[1]));
+          mesh.force_answer(line, tokens[2] == "d" ? 2'd1 : 2'd0, 3'(hex_value(tokens[3])),
+                            tokens[4] == "-" ? '0 : hex_value(tokens[4]));
+        end
+        "end": end_time = tokens[1].atoi();
+        "csr_write", "csr_read": begin
+          command_t command;
+          command.time_at = tokens[1].atoi();
+          command.tokens = tokens;
+          csr.push_back(command);
+        end
+        "req", "snp", "h2d_rsp", "h2d_data", "hold", "rx_rsp", "rx_dat": begin
+          command_t command;
+          command.time_at = tokens[1].atoi();
+          command.tokens = tokens;
+          timed.push_back(command);
+        end
+        default: fail($sformatf("case %s: unknown stimulus line %s", name, stimulus[index]));
+      endcase
+    end
+
+    observed.delete();
+    capture = 1;
+    start = cycle;
+    fork
+      begin
+        int access_index;
+        access_index = 0;
+        foreach (csr[index]) begin
+          logic [31:0] value;
+          logic [1:0] result;
+          bit ok;
+          string words [$];
+          words = csr[index].tokens;
+          while (cycle < start + longint'(csr[index].time_at)) @(negedge clk);
+          if (words[0] == "csr_write") begin
+            logic [11:0] offset;
+            logic [31:0] data;
+            logic [3:0] bytes;
+            offset = 12'(hex_value(words[2]));
+            data = 32'(hex_value(words[3]));
+            bytes = 4'(hex_value(words[4]));
+            axil.access(1, offset, data, bytes, result, value, ok);
+            axi_events.push_back($sformatf("axi_w %03h %01h", access_index, result));
+            if (ok && result == 2'b00) begin
+              if (offset[11:2] == REG_NODE[11:2]) begin
+                if (bytes[0]) node_id = data[6:0];
+                if (bytes[2]) snoop_target = data[22:16];
+              end
+              if (offset[11:2] == REG_DEVMEM[11:2]) begin
+                for (int lane = 0; lane < 4; lane++)
+                  if (bytes[lane]) devmem_register[8*lane +: 8] = data[8*lane +: 8];
+                devmem_register = devmem_register & 32'h8003FFFF;
+              end
+              if (offset >= REG_BIAS && offset <= 12'h7FF)
+                for (int lane = 0; lane < 4; lane++)
+                  if (bytes[lane]) bias_words[offset[9:2]][8*lane +: 8] = data[8*lane +: 8];
+            end
+          end else begin
+            axil.access(0, 12'(hex_value(words[2])), 32'h0, 4'h0, result, value, ok);
+            axi_events.push_back($sformatf("axi_r %03h %01h %08h", access_index, result, value));
+          end
+          access_index++;
+        end
+      end
+      begin
+        foreach (timed[index]) begin
+          string words [$];
+          words = timed[index].tokens;
+          while (cycle < start + longint'(timed[index].time_at)) @(posedge clk);
+          case (words[0])
+            "req": begin
+              int rn;
+              rn = int'(hex_value(words[2])) - int'(REQUESTER_BASE);
+              void'(mesh.issue_txn(rn, 8'(hex_value(words[3])), 6'(hex_value(words[4])),
+                                   52'(hex_value(words[5])), 1'(words[6].atoi())));
+            end
+            "snp": host.send_snoop_uqid(3'(hex_value(words[2])), 46'(hex_value(words[3])),
+                                        12'(hex_value(words[4])));
+            "h2d_rsp": begin
+              host.raw_response(1, 4'(hex_value(words[2])), 12'(hex_value(words[3])),
+                                12'(hex_value(words[4])));
+              count_drops++;
+            end
+            "h2d_data": begin
+              host.raw_data(1, 12'(hex_value(words[2])), 1'(words[3].atoi()), 1'(words[4].atoi()),
+                            1'(words[5].atoi()), 256'(hex_value(words[6])));
+              count_drops++;
+            end
+            "rx_rsp": begin
+              mesh.stray_response(5'(hex_value(words[2])), 8'(hex_value(words[3])));
+              count_drops++;
+            end
+            "rx_dat": begin
+              mesh.stray_data(4'(hex_value(words[2])), 8'(hex_value(words[3])));
+              count_drops += 2;
+            end
+            "hold": begin
+              int channel;
+              channel = words[2] == "snp" ? 0 : words[2] == "rsp" ? 1 : 2;
+              mesh.hold_until[channel] = start + longint'(words[1].atoi()) + longint'(words[3].atoi());
+            end
+            default: ;
+          endcase
+        end
+      end
+    join
+    while (cycle < start + longint'(end_time) &&
+           (outstanding_requests > 0 || outstanding_snoops > 0 || observed.size() + axi_events.size() <
+            expected.size() - 8)) @(negedge clk);
+    drain(4000);
+    wait_cycles(50);
+    capture = 0;
+    foreach (axi_events[index]) observed.push_back(axi_events[index]);
+    compare_events(name, expected, observed);
+
+    // counters of the case
+    foreach (expected[index]) begin
+      logic [31:0] value;
+      logic [31:0] low;
+      logic [31:0] high;
+      split(expected[index], tokens);
+      if (tokens[0] != "count") continue;
+      low = 32'(hex_value(tokens[2]));
+      high = 32'(hex_value(tokens[3]));
+      axil.read(12'(hex_value(tokens[1])), value);
+      if (value < low || value > high)
+        fail($sformatf("case %s: counter %s reads %0d, expected %0d to %0d", name, tokens[1], value,
+                       low, high));
+    end
+    mesh.hold_until = '{0, 0, 0};
+  endtask
+
+  task automatic run_directed();
+    string names [$];
+    // two credits on TXRSP and TXDAT, so that a hold in a case starves them
+    mesh.pool = '{12, 2, 2};
+    power_up(0);
+    host.directed = 1;
+    if (!read_lines("tests/cases/directed.list", names)) begin
+      fail("tests/cases/directed.list is missing");
+      return;
+    end
+    foreach (names[index]) begin
+      string tokens [$];
+      split(names[index], tokens);
+      if (tokens.size() > 0) run_case(tokens[0]);
+    end
+    finish_run(0);
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    string text;
+    if ($value$plusargs("test=%s", text)) test_name = text;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    case (test_name)
+      "directed": cycle_limit = 40000;
+      "same_line", "streams": cycle_limit = 16000;
+      default: cycle_limit = 12000;
+    endcase
+    if ($value$plusargs("max_cycles=%d", seed)) cycle_limit = longint'(seed);
+    $display("test %s, clk period %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload": run_workload();
+      "read_1us": run_read_1us();
+      "rst_core": run_rst_core();
+      "rst_axi": run_rst_axi();
+      "same_line": run_same_line();
+      "go_credit": run_go_credit();
+      "errors": run_errors();
+      "streams": run_streams();
+      "directed": run_directed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    report_and_finish();
+  end
+
+endmodule
