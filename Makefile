@@ -12,7 +12,7 @@ all: place
 # CONTINUOUS INTEGRATION
 ci: ci-function flow-ci ci-early check-reset-x check-cases
 
-# Mutants join once every bench run passes; two runs are still listed in tb/pending.
+# Mutants join once every bench run passes; two runs are still listed in signoff/pending.
 ci-function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ci-function
 
