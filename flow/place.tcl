@@ -49,13 +49,6 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_connect
 
-# SETUP REPAIR
-# Placed slack is judged after sizing and buffering of the worst paths, with the
-# total left mostly to the repair after the clock tree.
-puts "time: [clock format [clock seconds] -format %T] setup repair"
-repair_timing -setup -repair_tns 20 -max_passes 3 -max_utilization [expr {100 * $placed_utilization_max}]
-global_connect
-
 # DETAILED PLACEMENT
 puts "time: [clock format [clock seconds] -format %T] detailed placement"
 detailed_placement

@@ -4,7 +4,7 @@ Anole-CXB is one slice of the accelerator's CXL.cache bridge, built flat as the 
 
 ![placed anole_cxb](runs/layout_place.png)
 
-The picture is the placed database of run 03 (macros dark, standard cells red).
+The picture is the placed database of run 03 (macros dark, standard cells red): the tag block in the upper middle, the data block in the lower middle, the bias and context SRAMs in the north band, on a die of 220.968 by 329.400 um.
 
 **Status: not signed off.** The design has been taken through placement. Clock tree, routing, GDS and the whole sign-off run have not been done. The open items are listed in `signoff/pending` and `tb/pending`.
 
@@ -12,20 +12,41 @@ The picture is the placed database of run 03 (macros dark, standard cells red).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | FILL | run 03, placed |
-| AXI4-Lite clock | 500 MHz | FILL | run 03, placed |
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | WNS -697 ps placed, before setup repair (+103 ps with no wires, run 02) | run 03 |
+| AXI4-Lite clock | 500 MHz | met, WNS +529 ps placed | run 03 |
 | hold at FF | 8 ps uncertainty | not run (no clock tree yet) | |
-| standard cells | about 50,000 | FILL | run 03 |
-| SLVT share of instances | at most 28% | FILL | run 03 |
+| standard cells | about 50,000 | 127,246 after synthesis, 135,260 placed | runs 02, 03 |
+| SLVT share of instances | at most 28% | 13.7% after synthesis | run 03 |
 | static IR drop per rail | at most 3% | not run | |
 | metal above M7 in the GDS | none | not run (no GDS yet) | |
-| request latency, CHI REQ to D2H request | at most 6 cycles | FILL | bench `workload` |
-| snoop latency, H2D snoop to CHI SNP | at most 6 cycles | FILL | bench `workload` |
-| requests and snoops accepted a cycle | 1.0 and 1.0 | FILL | bench `workload` |
-| D2H and H2D data rate | 32 GB/s each | FILL | bench `workload` |
-| reads alone, 1 us host round trip | 32 GB/s | FILL | bench `read_1us` |
+| request latency, CHI REQ to D2H request | at most 6 cycles | 5 cycles | bench `workload` |
+| snoop latency, H2D snoop to CHI SNP | at most 6 cycles | 5 cycles | bench `workload` |
+| requests and snoops accepted a cycle | 1.0 and 1.0 | 0.418 and 0.782, missed | bench `workload` |
+| D2H and H2D data rate | 32 GB/s each | 16.64 and 12.26 GB/s, missed | bench `workload` |
+| reads alone, 1 us host round trip | 32 GB/s | 16.21 GB/s, missed | bench `read_1us` |
 
-Figures come from commit FILL. Run records are in `runs/`.
+The bench figures come from commit 39f57b6 (RTL of 739407d), run by `signoff run --only lock,design,bench`, where 11 of 13 items pass. The layout figures come from the RTL of commit 8e2f5b5 (run 03). Run records are in `runs/`.
+
+## Open items
+
+- Timing: the placed design misses `clk` by 697 ps (run 03). Every failing path starts at a 512:1 read of the entry state flops, which spreads across the die. Registering each read port is the planned RTL fix.
+- Throughput: latency meets its bound, but the rates are about half of the specification's. Stage-1 admission stalls on replay and output entries.
+- The bench fails `rst_core` (a GO_WritePull that finds every data-buffer slot taken is dropped) and `streams` (random request rate 0.608 against the bench's floor of 0.80). Both are in `signoff/pending`. Mutants and coverage join CI once every run passes.
+- The cell count is about 2.5 times the plan's 50,000, mainly the entry state flops with their read ports, the 128 slot records of the data buffer, the snoop tracker and the inbound CHI queues (run 01).
+- Not yet done: clock tree, routing, GDS, the whole `signoff run`, IR drop, the scan shift simulation and the skew script.
+
+## Own checks
+
+These cover what `signoff` does not measure. Each is run on a bad input by `make check-cases` and must fail there.
+
+| check | command |
+|---|---|
+| four-state reset simulation in Icarus, no control output unknown after reset | `scripts/reset_x_check.py` |
+| seven-layer stack cut of the technology LEF | `flow/checks/stack_cut.py` |
+| SLVT share of instances | `flow/checks/slvt_share.py` |
+| outline and utilization | `flow/checks/utilization.py` |
+| macro grid and orientation, pin sides, routing layers, scan chains | `flow/checks/floorplan_rules.py` |
+| placed constraints and supplies | `flow/checks/placed.py` |
 
 ## Layout of the repository
 
