@@ -114,7 +114,7 @@ var
   hostsnoop : CxlOp;
   hostpull : boolean;                    -- GO_WritePull sent, data not back
 
--- HELPERS
+-- FUNCTIONS
 
 procedure ChiClear(var m : ChiMsg);
 begin

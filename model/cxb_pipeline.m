@@ -99,7 +99,7 @@ var
   snoopsleft : 0..SNOOPS;
   finished : boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 function SetOf(l : Line) : SetIndex;
 begin

@@ -50,3 +50,14 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 135,260 placed
      - 16,732 (synthesis)
      - ``r03_placement.rst``
+   * - 04
+     - 39f57b6
+     - bench under sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r04_bench.rst``
