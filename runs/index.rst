@@ -61,3 +61,14 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 
      - 
      - ``r04_bench.rst``
+   * - 05
+     - a4f1024 (flow)
+     - placement
+     - -660
+     - -3305
+     - not run
+     - not run
+     - not run
+     - intermediate RTL
+     - 
+     - ``r05_placement_ties.rst``
