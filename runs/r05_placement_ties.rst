@@ -16,3 +16,16 @@ This run checks the two flow fixes that run 03 called for, on the floorplan data
     Design area 33578 um^2 48% utilization.
 
 The placement step took 18 minutes on 4 threads (global placement 15). The worst paths start at ``hold_state_entry`` again, as in run 03.
+
+``signoff run --early`` on this database, after the port budgets for the scan ports, the clock and reset drivers and shift mode were added to the configuration (they failed in the early run on run 03's database):
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 41 s
+    PASS  exceptions   3 of 3 items passed, 320 s
+    PASS  constrained  19 of 19 items passed, 322 s
+    PASS  sdc          21 of 21 items passed, 324 s
+    SIGNOFF PARTIAL anole_cxb (not signed off): 5 passed
+
+The own checks pass on it as well: SLVT share 6.4% of 148,469 cells, placed utilization 47.7%, corridor 89.28 um, pins 872 west, 144 north and 723 east, the grid on 14.4% of the M6 tracks and 3.0% of the M7 tracks, and 16 chains (one on ``axi_clk`` of 94 flops, 15 on ``clk`` of 1,413 to 1,414 flops).
