@@ -41,7 +41,7 @@ $(STAMPS)/synth.sha: $(PLATFORM)/setup.done FORCE
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	mkdir -p $(BUILD)/logs
-	yosys -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1 || (tail -20 $(BUILD)/logs/1_synth.log; exit 1)
+	ulimit -s unlimited; yosys -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1 || (tail -20 $(BUILD)/logs/1_synth.log; exit 1)
 	python3 flow/synth_summary.py $(BUILD)/reports > $(BUILD)/reports/synth_summary.txt
 	cat $(BUILD)/reports/synth_summary.txt
 	python3 flow/checks/slvt_share.py $@
