@@ -66,7 +66,7 @@
     "plusargs": [
       "+test=workload",
       "+test=read_1us",
-      "+test=rst_core",
+      "+test=rst_core +verilator+rand+reset+2",
       "+test=rst_axi",
       "+test=same_line",
       "+test=go_credit",

@@ -60,6 +60,8 @@ The bench compares the traffic of each case with its expected file. Events with 
 Runs
 ----
 
+The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+test=read_1us``, ``+test=rst_core +verilator+rand+reset+2``, ``+test=rst_axi``, ``+test=same_line``, ``+test=go_credit``, ``+test=errors``, ``+test=streams`` and ``+test=directed``. The second plusarg of ``rst_core`` makes Verilator start every memory with random contents, so that the power-up sweep of the bias SRAM matters. Cycles and times below are those of the RTL on this machine (Verilator 5.046, one thread).
+
 .. list-table::
    :header-rows: 1
 
@@ -67,44 +69,94 @@ Runs
      - what it checks
      - figures
      - cycles
+     - seconds
    * - ``workload``
      - latency probe, then one slice's sequential lines with ReadShared or ReadUnique and WriteBackFull alternating at one request a cycle, one host snoop a cycle, copy-backs interleaved between two requesters with DataID order shuffled, host round trip 400 cycles
      - ``req_latency_cycles``, ``snp_latency_cycles``, ``req_rate``, ``snp_rate``, ``d2h_gbps``, ``h2d_gbps``
-     - 6,000
+     - 7,600
+     - 3.7
    * - ``read_1us``
      - reads alone at up to one a cycle against a host round trip of 1,000 cycles
      - ``read_1us_gbps``
-     - 6,000
+     - 5,800
+     - 2.3
    * - ``rst_core``
-     - request and bias write waiting through the power-up sweep, ``rst_n`` alone in mid-traffic with an AXI4-Lite write in flight, bias cleared, bias write and device-memory requests in the first cycle after the sweep, inbound link cycled by the mesh with new ``CREDITS``, full traffic again
+     - request and bias write waiting through the power-up sweep, ``rst_n`` alone in mid-traffic with an AXI4-Lite write in flight (answered SLVERR), a request and a bias write waiting through that reset and its sweep, bias cleared, device-memory requests, inbound link cycled by the mesh with new ``CREDITS``, full traffic again
      -
-     - 4,000
+     - 8,400
+     - 2.6
    * - ``rst_axi``
      - ``axi_rst_n`` alone during a write and during a read, and while idle, each followed at once by an access, with core traffic running
      -
      - 3,000
+     - 1.0
    * - ``same_line``
-     - request pairs 0 to 3 cycles apart, request and snoop at offsets -3 to +3, 20 requesters on one line, 20 requesters passing one line along, 17 requests to one full set, crowded random traffic with stores on both sides
+     - request pairs 0 to 3 cycles apart, request and snoop at offsets -3 to +3, 20 requesters on one line, 20 requesters passing one line along, 17 requests to one full set, crowded random traffic with stores on both sides, D2H ready low a quarter of the time
      -
-     - 6,500
+     - 7,800
+     - 2.2
    * - ``go_credit``
      - TXRSP and TXDAT credits withheld, every GO followed by a snoop to its line 1 to 3 cycles later, snoops between DirtyEvict and GO_WritePull
      -
      - 5,200
+     - 1.9
    * - ``errors``
-     - data before GO, GO-Err with data first, goerr, poisoned host data, chunk 1 before chunk 0, unknown request opcodes, unmapped AXI4-Lite accesses, stray H2D messages
+     - data before GO, GO-Err with data first, goerr, poisoned host data, chunk 1 before chunk 0, poisoned copy-back and snoop data, unknown request opcodes, unmapped AXI4-Lite accesses, stray H2D messages, D2H ready low 30% of the time
      -
-     - 2,000
+     - 2,400
+     - 0.9
    * - ``streams``
-     - random sets, a stride that keeps one tag bank, and random requests beside a one-bank snoop stream
+     - random sets, a stride that keeps one tag bank, and random requests beside a one-bank snoop stream, each with requests and snoops together. One request in four is a read, one a writeback and two are evictions, so that neither data channel limits the rate
      - ``random_req_rate``, ``random_snp_rate``, ``strided_req_rate``, ``strided_snp_rate``, ``mixed_req_rate``, ``mixed_snp_rate``
-     - 4,000
+     - 5,700
+     - 2.9
    * - ``directed``
      - every case in ``tests/cases/directed.list``: register reset values and fields, every row of the translation and snoop tables, device memory and bias, errors and strays, the same-line races, and the model-check counterexamples
      -
-     - 17,000
+     - 18,100
+     - 4.1
+
+All nine take 22 to 27 s together, depending on the load of the machine.
 
 The specification's limits for the figures are 1.0 request and 1.0 snoop a cycle, 32 GB/s for ``d2h_gbps``, ``h2d_gbps`` and ``read_1us_gbps``, and 6 cycles for each latency. The GB/s figures are bytes moved at the port over the steady window divided by its length in ns. Latency is measured on isolated requests and snoops, as the interface note defines it. The ``streams`` run fails below 0.80 a cycle for random sets and below 0.40 for the one-bank streams, which only catches starvation.
+
+Results
+-------
+
+With the RTL as it stood when this note was written, seven runs pass and two fail:
+
+- ``rst_core`` fails. In its last phase about 24 of 400 writebacks get GO_WritePull but never CompDBIDResp, and DROP_COUNT counts those GO_WritePulls as dropped. Every one seen was in way 3 of its set.
+- ``streams`` fails its floor for random sets (0.663 requests and 0.780 snoops a cycle against 0.80).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - limit
+   * - ``req_rate``
+     - 0.420
+     - at least 1.0
+   * - ``snp_rate``
+     - 0.789
+     - at least 1.0
+   * - ``d2h_gbps``
+     - 16.67
+     - at least 32
+   * - ``h2d_gbps``
+     - 12.23
+     - at least 32
+   * - ``req_latency_cycles``
+     - 5
+     - at most 6
+   * - ``snp_latency_cycles``
+     - 5
+     - at most 6
+   * - ``read_1us_gbps``
+     - 16.21
+     - at least 32
+
+The data rates are held back by the H2D data channel, which takes about one beat every two cycles while the host has beats waiting. The bench does not fail on a figure. The sign-off tool compares the figures with the specification's limits.
 
 Review findings
 ---------------

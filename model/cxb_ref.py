@@ -163,7 +163,7 @@ class Slice:
         self.now = 0
         self.expected = []
 
-        # settings and status
+        # SETTINGS AND STATUS
         self.node = 0
         self.snp_target = 0
         self.devmem = 0
@@ -173,7 +173,7 @@ class Slice:
         self.counters = {offset: 0 for offset in COUNTERS}
         self.axi_count = 0
 
-        # host and device
+        # HOST AND DEVICE
         self.memory = {}
         self.directory = {}
         self.cache = {}
@@ -184,7 +184,7 @@ class Slice:
         self.snoops_after_go = {}
         self.outstanding_cqids = 0
 
-        # slice
+        # SLICE
         self.entries = {}
         self.set_use = {}
         self.trackers = {}

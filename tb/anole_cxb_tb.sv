@@ -344,10 +344,11 @@ module anole_cxb_tb;
         while (oldest < requests.size() && requests[oldest].done) oldest++;
         for (int id = oldest; id < requests.size() && id < oldest + 2048; id++) begin
           if (!requests[id].done && cycle > requests[id].port_cycle + request_deadline) begin
-            fail($sformatf("request %0d (requester %0d TxnID %02h opcode %02h line %s) open since cycle %0d, D2H %0d, answered %0d, CompData beats %02b, copy-back %0d, D2H beats %02b",
+            fail($sformatf("request %0d (requester %0d TxnID %02h opcode %02h line %s) open since cycle %0d, D2H %0d at %0d with CQID %03h, host answer %0d at %0d, CompData beats %02b, copy-back %0d, D2H beats %02b",
                            id, requests[id].rn, requests[id].txn, requests[id].op,
                            line_name(requests[id].line), requests[id].port_cycle, requests[id].d2h_seen,
-                           requests[id].answered, requests[id].beats, requests[id].copyback_sent,
+                           requests[id].d2h_cycle, requests[id].cqid, requests[id].answered,
+                           requests[id].go_cycle, requests[id].beats, requests[id].copyback_sent,
                            requests[id].d2h_beats));
             requests[id].done = 1;
           end
@@ -571,9 +572,9 @@ module anole_cxb_tb;
 
   // TRAFFIC
 
-  task automatic issue_when_room(int rn, logic [5:0] op, logic [51:0] address, logic eca);
+  task automatic send_when_room(int rn, logic [5:0] op, logic [51:0] address, logic eca);
     while (mesh.requests_waiting() >= 4) @(negedge clk);
-    void'(mesh.issue(rn, op, address, eca));
+    void'(mesh.send(rn, op, address, eca));
   endtask
 
   task automatic snoop_when_room(logic [2:0] op, line_t line);
@@ -598,7 +599,7 @@ module anole_cxb_tb;
     if (state == CACHE_UC) host_directory[line] = DIR_E;
   endfunction
 
-  // random traffic over a pool of lines, kept legal for the requester that issues it
+  // random traffic over a pool of lines, kept legal for the requester that sends it
   task automatic mixed_traffic(int count, int lines, int snoop_percent, int max_waiting = 4);
     line_t pool [$];
     longint unsigned tag;
@@ -628,15 +629,15 @@ module anole_cxb_tb;
       end else if (!busy) begin
         if (rn >= 0 && holders == 1 && !released(rn, line) && $urandom_range(1) == 1) begin
           state = state_of(rn, line);
-          if (state == CACHE_UD) void'(mesh.issue(rn, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
-          else void'(mesh.issue(rn, EVICT, {line, 6'h0}, 1'b0));
+          if (state == CACHE_UD) void'(mesh.send(rn, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+          else void'(mesh.send(rn, EVICT, {line, 6'h0}, 1'b0));
         end else begin
           int reader;
           reader = pick_requester();
           if (state_of(reader, line) == CACHE_I && read_allowed(reader, line) && $urandom_range(2) != 0)
-            void'(mesh.issue(reader, $urandom_range(1) == 1 ? READ_SHARED : READ_UNIQUE, {line, 6'h0}, 1'b1));
+            void'(mesh.send(reader, $urandom_range(1) == 1 ? READ_SHARED : READ_UNIQUE, {line, 6'h0}, 1'b1));
           else if (state_of(reader, line) == CACHE_I && read_once_allowed(reader, line))
-            void'(mesh.issue(reader, READ_ONCE, {line, 6'h0}, 1'b0));
+            void'(mesh.send(reader, READ_ONCE, {line, 6'h0}, 1'b0));
         end
       end
       @(negedge clk);
@@ -653,7 +654,7 @@ module anole_cxb_tb;
       line = line_of(slice_address(fresh_tag(), index * 17 % 128));
       drain();
       wait_cycles(30);
-      void'(mesh.issue(pick_requester(), index % 2 == 0 ? READ_SHARED : READ_UNIQUE, {line, 6'h0}, 1'b1));
+      void'(mesh.send(pick_requester(), index % 2 == 0 ? READ_SHARED : READ_UNIQUE, {line, 6'h0}, 1'b1));
       drain();
       wait_cycles(30);
       host.send_snoop(3'(1 + index % 3), line_of(slice_address(fresh_tag(), index * 29 % 128)));
@@ -699,8 +700,8 @@ module anole_cxb_tb;
         line_t line;
         line = line_of(slice_address(read_tag + longint'(index / 128), index % 128));
         while (mesh.requests_waiting() >= 4) @(negedge clk);
-        if (index % 2 == 1) void'(mesh.issue(index % 16 + 16, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
-        else void'(mesh.issue(index % 16, index % 4 == 0 ? READ_SHARED : READ_UNIQUE, {line, 6'h0}, 1'b1));
+        if (index % 2 == 1) void'(mesh.send(index % 16 + 16, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+        else void'(mesh.send(index % 16, index % 4 == 0 ? READ_SHARED : READ_UNIQUE, {line, 6'h0}, 1'b1));
         @(negedge clk);
       end
       for (int index = 0; index < requests_total && !$test$plusargs("no_snoops"); index++) begin
@@ -749,7 +750,7 @@ module anole_cxb_tb;
         line_t line;
         line = line_of(slice_address(tag + longint'(index / 128), index % 128));
         while (mesh.requests_waiting() >= 4) @(negedge clk);
-        void'(mesh.issue(index % REQUESTERS, index % 2 == 0 ? READ_SHARED : READ_UNIQUE, {line, 6'h0}, 1'b1));
+        void'(mesh.send(index % REQUESTERS, index % 2 == 0 ? READ_SHARED : READ_UNIQUE, {line, 6'h0}, 1'b1));
         index++;
         @(negedge clk);
       end
@@ -769,7 +770,6 @@ module anole_cxb_tb;
     logic [31:0] value;
     logic [1:0] result;
     bit ok;
-    longint unsigned first_credit;
     logic [51:0] devmem_base;
 
     // power-up: a request and a bias write wait at the ports through the sweep
@@ -784,7 +784,7 @@ module anole_cxb_tb;
     axil.axi_in_reset = 0;
     axil.axi_reset_cycle = cycle;
     reset_released_cycle = cycle;
-    void'(mesh.issue(0, READ_SHARED, slice_address(fresh_tag(), 5), 1'b1));
+    void'(mesh.send(0, READ_SHARED, slice_address(fresh_tag(), 5), 1'b1));
     fork
       axil.write(REG_BIAS + 12'h004, 32'h0000_0100);
       sweep_wait();
@@ -793,13 +793,12 @@ module anole_cxb_tb;
       fail("bias write accepted before the sweep ended");
     $display("power-up: bias write accepted %0d cycles after the release", axil.accept_cycle - reset_released_cycle);
     wait_links();
-    first_credit = cycle;
     axil.write(REG_NODE, {9'h0, SNOOP_TARGET, 9'h0, NODE_ID});
     axil.write(REG_DEVMEM, 32'h8000_0000 | 32'h00123);
     axil.expect_read(REG_BIAS + 12'h004, 32'h0000_0100);
     devmem_base = 52'h00123 << 34;
-    void'(mesh.issue(1, READ_SHARED, devmem_base | (52'd40 << 21) | (52'(SLICE) << 6), 1'b0));
-    void'(mesh.issue(2, READ_SHARED, devmem_base | (52'd200 << 21) | (52'(SLICE) << 6), 1'b0));
+    void'(mesh.send(1, READ_SHARED, devmem_base | (52'd40 << 21) | (52'(SLICE) << 6), 1'b0));
+    void'(mesh.send(2, READ_SHARED, devmem_base | (52'd200 << 21) | (52'(SLICE) << 6), 1'b0));
     drain();
     axil.write(REG_REQ_COUNT, 32'hFFFFFFFF);
     clear_counts();
@@ -830,7 +829,7 @@ module anole_cxb_tb;
             while (!core_in_reset) @(negedge clk);
             while (chi_rx_linkactiveack || mesh.rx_request) @(negedge clk);
             wait_cycles(2);
-            void'(mesh.issue(3, READ_SHARED, slice_address(fresh_tag(), 9), 1'b1));
+            void'(mesh.send(3, READ_SHARED, slice_address(fresh_tag(), 9), 1'b1));
             axil.write(REG_BIAS + 12'h010, 32'h0000_0001);
             if (axil.accept_cycle < reset_released_cycle + SWEEP_CYCLES)
               fail("bias write accepted before the sweep ended");
@@ -849,9 +848,9 @@ module anole_cxb_tb;
     axil.expect_read(REG_BIAS + 12'h3F0, 32'h0);
     axil.expect_read(REG_BIAS + 12'h00C, 32'h0);
     axil.expect_read(REG_BIAS + 12'h010, 32'h0000_0001);
-    void'(mesh.issue(3, READ_SHARED, devmem_base | (52'd80 << 21) | (52'(SLICE) << 6), 1'b0));
-    void'(mesh.issue(4, READ_UNIQUE, devmem_base | (52'd128 << 21) | (52'(SLICE) << 6), 1'b0));
-    void'(mesh.issue(5, READ_ONCE, devmem_base | (52'd8064 << 21) | (52'(SLICE) << 6), 1'b0));
+    void'(mesh.send(3, READ_SHARED, devmem_base | (52'd80 << 21) | (52'(SLICE) << 6), 1'b0));
+    void'(mesh.send(4, READ_UNIQUE, devmem_base | (52'd128 << 21) | (52'(SLICE) << 6), 1'b0));
+    void'(mesh.send(5, READ_ONCE, devmem_base | (52'd8064 << 21) | (52'(SLICE) << 6), 1'b0));
     drain();
 
     // the mesh cycles the inbound link with new credit settings
@@ -891,8 +890,8 @@ module anole_cxb_tb;
           line = line_of(slice_address(tag + longint'(index / 128), index % 128));
           if (index % 2 == 1) preload_dirty(index % 16 + 16, line, longint'(index) + 99);
           while (mesh.requests_waiting() >= 4) @(negedge clk);
-          if (index % 2 == 1) void'(mesh.issue(index % 16 + 16, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
-          else void'(mesh.issue(index % 16, READ_UNIQUE, {line, 6'h0}, 1'b1));
+          if (index % 2 == 1) void'(mesh.send(index % 16 + 16, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+          else void'(mesh.send(index % 16, READ_UNIQUE, {line, 6'h0}, 1'b1));
           @(negedge clk);
         end
         for (int index = 0; index < 800; index++) begin
@@ -969,16 +968,16 @@ module anole_cxb_tb;
     endcase
     @(posedge clk);
     case (kind)
-      0: void'(mesh.issue(first, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
-      1, 2: void'(mesh.issue(first, EVICT, {line, 6'h0}, 1'b0));
-      3: void'(mesh.issue(first, READ_UNIQUE, {line, 6'h0}, 1'b1));
-      default: void'(mesh.issue(first, READ_ONCE, {line, 6'h0}, 1'b0));
+      0: void'(mesh.send(first, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+      1, 2: void'(mesh.send(first, EVICT, {line, 6'h0}, 1'b0));
+      3: void'(mesh.send(first, READ_UNIQUE, {line, 6'h0}, 1'b1));
+      default: void'(mesh.send(first, READ_ONCE, {line, 6'h0}, 1'b0));
     endcase
     repeat (gap + 1) @(posedge clk);
     case (kind)
-      0, 1: void'(mesh.issue(second, READ_UNIQUE, {line, 6'h0}, 1'b1));
-      2: void'(mesh.issue(second, READ_SHARED, {line, 6'h0}, 1'b1));
-      default: void'(mesh.issue(second, READ_ONCE, {line, 6'h0}, 1'b0));
+      0, 1: void'(mesh.send(second, READ_UNIQUE, {line, 6'h0}, 1'b1));
+      2: void'(mesh.send(second, READ_SHARED, {line, 6'h0}, 1'b1));
+      default: void'(mesh.send(second, READ_ONCE, {line, 6'h0}, 1'b0));
     endcase
   endtask
 
@@ -1020,9 +1019,9 @@ module anole_cxb_tb;
         begin
           repeat (3 + (offset < 0 ? -offset : 0)) @(posedge clk);
           case (kind)
-            0: void'(mesh.issue(14, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
-            1, 2: void'(mesh.issue(14, EVICT, {line, 6'h0}, 1'b0));
-            default: void'(mesh.issue(15, trial % 2 == 0 ? READ_UNIQUE : READ_SHARED, {line, 6'h0}, 1'b1));
+            0: void'(mesh.send(14, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+            1, 2: void'(mesh.send(14, EVICT, {line, 6'h0}, 1'b0));
+            default: void'(mesh.send(15, trial % 2 == 0 ? READ_UNIQUE : READ_SHARED, {line, 6'h0}, 1'b1));
           endcase
         end
       join
@@ -1037,8 +1036,8 @@ module anole_cxb_tb;
       line = line_of(slice_address(fresh_tag(), 64 + round));
       fork
         begin
-          void'(mesh.issue(20, round == 1 ? READ_SHARED : READ_UNIQUE, {line, 6'h0}, 1'b1));
-          for (int rn = 1; rn < 20; rn++) void'(mesh.issue(rn + 20, READ_ONCE, {line, 6'h0}, 1'b0));
+          void'(mesh.send(20, round == 1 ? READ_SHARED : READ_UNIQUE, {line, 6'h0}, 1'b1));
+          for (int rn = 1; rn < 20; rn++) void'(mesh.send(rn + 20, READ_ONCE, {line, 6'h0}, 1'b0));
         end
         begin
           for (int count = 0; count < 3; count++) begin
@@ -1060,10 +1059,10 @@ module anole_cxb_tb;
         previous = (rn + 19) % 20 + 40;
         if (rn > 0) begin
           while (state_of(previous, line) == CACHE_I || requests_waiting_for(previous)) @(negedge clk);
-          if (state_of(previous, line) == CACHE_UD) void'(mesh.issue(previous, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
-          else void'(mesh.issue(previous, EVICT, {line, 6'h0}, 1'b0));
+          if (state_of(previous, line) == CACHE_UD) void'(mesh.send(previous, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+          else void'(mesh.send(previous, EVICT, {line, 6'h0}, 1'b0));
         end
-        void'(mesh.issue(rn + 40, READ_UNIQUE, {line, 6'h0}, 1'b1));
+        void'(mesh.send(rn + 40, READ_UNIQUE, {line, 6'h0}, 1'b1));
       end
       drain();
     end
@@ -1076,10 +1075,10 @@ module anole_cxb_tb;
       next_tag += 20;
       crowded = line_of(slice_address(fresh_tag(), 100));
       for (int rn = 0; rn < 17; rn++)
-        void'(mesh.issue(rn + 40, READ_UNIQUE, slice_address(tag + longint'(rn), 33), 1'b1));
+        void'(mesh.send(rn + 40, READ_UNIQUE, slice_address(tag + longint'(rn), 33), 1'b1));
       if (round == 1)
         for (int rn = 0; rn < 20; rn++)
-          void'(mesh.issue(rn, READ_ONCE, {crowded, 6'h0}, 1'b0));
+          void'(mesh.send(rn, READ_ONCE, {crowded, 6'h0}, 1'b0));
       drain();
     end
 
@@ -1109,11 +1108,11 @@ module anole_cxb_tb;
           line = line_of(slice_address(fresh_tag(), step % 128));
           host.snoop_after_go_gap = 1 + step % 3;
           case (step % 4)
-            0, 1: void'(mesh.issue(step % 8, step % 4 == 0 ? READ_UNIQUE : READ_SHARED, {line, 6'h0}, 1'b1));
+            0, 1: void'(mesh.send(step % 8, step % 4 == 0 ? READ_UNIQUE : READ_SHARED, {line, 6'h0}, 1'b1));
             2: begin
               // writeback with a snoop between DirtyEvict and GO_WritePull
               preload_dirty(8 + step % 8, line, longint'(step) + 5000);
-              void'(mesh.issue(8 + step % 8, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+              void'(mesh.send(8 + step % 8, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
               fork
                 begin
                   automatic line_t target = line;
@@ -1125,7 +1124,7 @@ module anole_cxb_tb;
             end
             default: begin
               preload_dirty(8 + step % 8, line, longint'(step) + 6000);
-              void'(mesh.issue(8 + step % 8, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+              void'(mesh.send(8 + step % 8, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
             end
           endcase
           wait_cycles(18);
@@ -1163,7 +1162,7 @@ module anole_cxb_tb;
           op = 6'($urandom_range(63));
           if (op == REQ_LCRDRETURN || op == READ_SHARED || op == READ_ONCE || op == READ_UNIQUE ||
               op == EVICT || op == WRITE_BACK_FULL) op = 6'h3F;
-          void'(mesh.issue(pick_requester(), op, slice_address(fresh_tag(), step), 1'b1));
+          void'(mesh.send(pick_requester(), op, slice_address(fresh_tag(), step), 1'b1));
         end
       end
       begin
@@ -1206,6 +1205,8 @@ module anole_cxb_tb;
     longint unsigned first;
     longint unsigned request_base;
     longint unsigned snoop_base;
+    longint unsigned request_end;
+    longint unsigned snoop_end;
     real request_rate;
     real snoop_rate;
     tag = fresh_tag();
@@ -1216,6 +1217,8 @@ module anole_cxb_tb;
     first = cycle;
     request_base = count_req_flits;
     snoop_base = count_snoops;
+    request_end = first;
+    snoop_end = first;
     fork
       // one read, one writeback and two evictions in every four requests, so
       // that neither data channel limits the request rate
@@ -1229,17 +1232,21 @@ module anole_cxb_tb;
           rn = index % REQUESTERS;
           while (mesh.requests_waiting() >= 4) @(negedge clk);
           case (index % 4)
-            0: void'(mesh.issue(rn, READ_SHARED, {line, 6'h0}, 1'b1));
+            0: void'(mesh.send(rn, READ_SHARED, {line, 6'h0}, 1'b1));
             1: begin
               preload_dirty(rn, line, longint'(index) + 7000);
-              void'(mesh.issue(rn, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+              void'(mesh.send(rn, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
             end
             default: begin
               preload_clean(rn, line, CACHE_SC);
-              void'(mesh.issue(rn, EVICT, {line, 6'h0}, 1'b0));
+              void'(mesh.send(rn, EVICT, {line, 6'h0}, 1'b0));
             end
           endcase
           @(negedge clk);
+          if (index == count - 1) begin
+            while (mesh.requests_waiting() > 0) @(negedge clk);
+            request_end = cycle;
+          end
         end
       if (snoops_on)
         for (int index = 0; index < count; index++) begin
@@ -1250,11 +1257,14 @@ module anole_cxb_tb;
           while (host.snoops_waiting() >= 4) @(negedge clk);
           host.send_snoop(SNP_DATA, line_of(slice_address(snoop_tag + longint'(index / 64), set_index)));
           @(negedge clk);
+          if (index == count - 1) begin
+            while (host.snoops_waiting() > 0) @(negedge clk);
+            snoop_end = cycle;
+          end
         end
     join
-    while (mesh.requests_waiting() > 0 || host.snoops_waiting() > 0) @(negedge clk);
-    request_rate = real'(count_req_flits - request_base) / real'(cycle - first);
-    snoop_rate = real'(count_snoops - snoop_base) / real'(cycle - first);
+    request_rate = real'(count_req_flits - request_base) / real'(request_end - first + 1);
+    snoop_rate = real'(count_snoops - snoop_base) / real'(snoop_end - first + 1);
     if (requests_on) $display("FIGURE %s_req_rate %0.3f", name, request_rate);
     if (snoops_on) $display("FIGURE %s_snp_rate %0.3f", name, snoop_rate);
     drain();
@@ -1533,7 +1543,7 @@ module anole_cxb_tb;
             "req": begin
               int rn;
               rn = int'(hex_value(words[2])) - int'(REQUESTER_BASE);
-              void'(mesh.issue_txn(rn, 8'(hex_value(words[3])), 6'(hex_value(words[4])),
+              void'(mesh.send_txn(rn, 8'(hex_value(words[3])), 6'(hex_value(words[4])),
                                    52'(hex_value(words[5])), 1'(words[6].atoi())));
             end
             "snp": host.send_snoop_uqid(3'(hex_value(words[2])), 46'(hex_value(words[3])),
@@ -1612,16 +1622,16 @@ module anole_cxb_tb;
 
   // MAIN
   initial begin
-    int seed;
+    int number;
     string text;
     if ($value$plusargs("test=%s", text)) test_name = text;
-    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if ($value$plusargs("seed=%d", number)) void'($urandom(number));
     case (test_name)
       "directed": cycle_limit = 40000;
       "same_line", "streams": cycle_limit = 16000;
       default: cycle_limit = 12000;
     endcase
-    if ($value$plusargs("max_cycles=%d", seed)) cycle_limit = longint'(seed);
+    if ($value$plusargs("max_cycles=%d", number)) cycle_limit = longint'(number);
     $display("test %s, clk period %0.3f ns", test_name, period_ns);
     case (test_name)
       "workload": run_workload();

@@ -151,11 +151,11 @@ module cxb_tb_mesh
     return -1;
   endfunction
 
-  function automatic bit issue_txn(int rn, logic [7:0] txn, logic [5:0] op, logic [51:0] address,
+  function automatic bit send_txn(int rn, logic [7:0] txn, logic [5:0] op, logic [51:0] address,
                                    logic eca);
     request_item_t item;
     if (txn_busy[rn][txn]) begin
-      fail($sformatf("bench issues busy TxnID %02h of requester %0d", txn, rn));
+      fail($sformatf("bench reuses busy TxnID %02h of requester %0d", txn, rn));
       return 0;
     end
     if ((op == READ_SHARED || op == READ_UNIQUE) && !is_devmem(address) &&
@@ -165,7 +165,7 @@ module cxb_tb_mesh
     if (op == READ_ONCE && !is_devmem(address) && !read_once_allowed(rn, line_of(address)))
       fail($sformatf("bench error: requester %0d sends ReadOnce for line %s past a dirty copy", rn,
                      line_name(line_of(address))));
-    note_issue(rn, op, line_of(address));
+    note_sent(rn, op, line_of(address));
     if (op == EVICT) set_cache(rn, line_of(address), CACHE_I, '0);
     txn_busy[rn][txn] = 1;
     item.rn = rn;
@@ -178,11 +178,11 @@ module cxb_tb_mesh
     return 1;
   endfunction
 
-  function automatic bit issue(int rn, logic [5:0] op, logic [51:0] address, logic eca);
+  function automatic bit send(int rn, logic [5:0] op, logic [51:0] address, logic eca);
     int txn;
     txn = free_txn(rn);
     if (txn < 0) return 0;
-    return issue_txn(rn, 8'(txn), op, address, eca);
+    return send_txn(rn, 8'(txn), op, address, eca);
   endfunction
 
   function automatic int requests_waiting();

@@ -332,7 +332,7 @@ package cxb_tb_pkg;
     return 1;
   endfunction
 
-  function automatic void note_issue(int rn, logic [5:0] op, line_t line);
+  function automatic void note_sent(int rn, logic [5:0] op, line_t line);
     last_op[rule_key(rn, line)] = op;
     if (op == READ_SHARED || op == READ_UNIQUE) read_open[rule_key(rn, line)] = 1;
   endfunction
