@@ -494,7 +494,7 @@ Registers
      - ``STATUS``
      - RO
      -
-     - bit 0 core ready (sweep done), bits 13:8 window entries in use, bits 21:16 snoop tracker entries in use, bits 29:24 replay entries in use
+     - bit 0 core ready (sweep done), bit 1 bias flip in progress, bit 2 quiet period after a core reset, bits 13:8 window entries in use, bits 21:16 snoop tracker entries in use, bits 29:24 replay entries in use
    * - 0x020
      - ``REQ_COUNT``
      - RW1C
@@ -524,7 +524,7 @@ Registers
      - ``FLIP_COUNT``
      - RW1C
      - 0
-     - bias flips performed, one for each GO that sets a granule to device bias. Two device-memory requests to one granule may both flip it, so the count may be 1 or 2 for them
+     - bias flips completed, one for each granule that a flip sets to device bias. A flip that fails does not count
    * - 0x038
      - ``ERROR_COUNT``
      - RW1C
@@ -589,7 +589,7 @@ The slice keeps no directory of the device's caches and never snoops a requester
    * - any read to device memory, host bias
      - RdOwnNoData
      - GO-E or GO-M
-     - granule set to device bias, then Comp with Resp UC
+     - Comp with Resp UC, and the granule's flip may start (see below)
      - after Comp
    * - any read to device memory, device bias
      - none
@@ -603,6 +603,20 @@ The slice keeps no directory of the device's caches and never snoops a requester
      - no entry
 
 A request is a device-memory request when ``DEVMEM`` bit 31 is set and address bits 51:34 equal ``DEVMEM`` bits 17:0. Its granule is address bits 33:21. Writebacks and evictions to device memory go to the host like host-memory lines.
+
+Bias flips
+~~~~~~~~~~
+
+A device-memory read that finds host bias does not change the bias table itself. The host may still hold other lines of the granule, possibly dirty, so the slice first takes ownership of every line of the granule that it serves, and only then sets the granule to device bias. This is called a flip, and one flip runs at a time.
+
+- A device-memory read (ReadShared, ReadUnique or ReadOnce) that finds host bias while no flip is in progress starts a flip of its granule when it takes its table entry. The read itself is served as in the table above.
+- The flip sends RdOwnNoData for 8,192 lines: address bits 51:21 of the granule, bits 20:8 from 0 to 8,191 in ascending order, and bits 7:6 of the read that started it.
+- Each of these lines is an ordinary request of the slice. It takes a table entry and its CQID, waits behind an earlier entry of its line or for a free way like any request, and may therefore reach the D2H port out of order. Its entry retires after its GO, and nothing is sent to the mesh for it. The line of the read that started the flip is sent twice, and the second waits until the read's entry retires.
+- When every line has had its GO, the granule's bit is written by a read-modify-write of its bias word, and ``FLIP_COUNT`` counts one.
+- A GO-I or GO-Err for any line fails the flip. The bit is not written and ``FLIP_COUNT`` does not count, but the remaining lines are still sent, and the flip ends with the last GO. A GO-Err is also counted in ``ERROR_COUNT``.
+- ``STATUS`` bit 1 reads 1 from the start of a flip until it ends.
+
+While a flip is in progress, a device-memory read to its granule is sent to the host as RdOwnNoData and answered with Comp UC after its GO, even if a register write has set the granule's bit in the meantime. A device-memory read to another granule in host bias is served in the same way and starts no flip, and a device-memory read that finds device bias is answered at once.
 
 CompData and Comp carry ``TgtID`` = the requester's SrcID and ``TxnID`` = its TxnID. CompData carries ``HomeNID`` = the slice's node ID and ``DBID`` = a data-buffer slot that the entry holds until its CompAck. The requester sends CompAck with ``TxnID`` = that DBID. Both beats of one CompData carry the same DBID. CompDBIDResp carries the data-buffer slot as ``DBID``, and the requester sends CopyBackWrData with ``TxnID`` = that slot. A CopyBackWrData with Resp I goes to the host with ``bogus`` set.
 
@@ -666,7 +680,8 @@ These are the outcomes wherever requests or snoops meet on one line or one resou
 
 - **Request behind a line in flight.** A request whose line is held by a table entry, a window entry or a snoop tracker entry waits in the replay queue and is taken again after that entry retires. It is therefore served strictly after the earlier transaction. Two requests to one line are served in the order in which they first reached stage 3.
 - **Request to a full set.** A request to a set whose four ways are all taken waits in the replay queue until any entry of that set retires.
-- **Replays and new requests.** A replay goes into the pipeline ahead of any new request. Among replays that are ready the oldest goes first.
+- **Replays, new requests and flip lines.** A replay goes into the pipeline ahead of any new request. Among replays that are ready the oldest goes first. The lines of a bias flip go after new requests, but once the next flip line has waited 8 cycles it goes ahead of new requests until it enters the pipeline.
+- **Read at the end of a flip.** A device-memory read to the granule of a flip that enters stage 1 before the cycle after the bias table accepts the flip's write is sent to the host. One that enters later finds device bias. At the ports, a read that arrives within a few cycles of the flip's last GO may therefore be served either way.
 - **Request and snoop in the same cycle.** When a request and a snoop to one line decide in the same cycle, the snoop goes to the mesh first and the request is replayed.
 - **Snoop while a request waits for GO.** The snoop goes to the mesh at once. The host orders its GO after its snoop.
 - **Snoop after GO, before CompAck.** The snoop waits until the requester's CompAck, as a CHI home node must, and then goes to the mesh. Snoops that wait are sent in arrival order for one line.
@@ -682,6 +697,7 @@ Resets
 A reset of one domain alone leaves the other running.
 
 - ``rst_n`` alone. Every transaction in flight is abandoned and every table, queue and counter is cleared. The slice lowers ``chi_rx_linkactiveack`` and ``chi_tx_linkactivereq`` and holds every ``cxl_*_ready`` low. After the release it clears the 256 words of the bias table (256 cycles), and until then it counts as in reset: no link is activated, no credit is granted, no CXL ready is raised and the AXI4-Lite port accepts nothing. ``STATUS`` bit 0 then reads 1.
+- After the sweep the slice runs a quiet period of 2,048 cycles (parameter ``RESET_QUIET_CYCLES``). The CHI links come up and grant credits, every CXL ready is raised, and host snoops are served as usual. No request is taken from the request input queue, so requests from the mesh wait there. Since no CQID is outstanding, every H2D response and data beat is dropped and counted in ``DROP_COUNT``. ``STATUS`` bit 2 reads 1 during the quiet period.
 - An AXI4-Lite access that has been accepted when ``rst_n`` is asserted is answered SLVERR (read data 0), and its effect on the registers is either complete or absent.
 - ``axi_rst_n`` alone. Only the AXI4-Lite port stops. An access in flight is abandoned without a response, and its effect on the registers is either complete or absent. Core traffic goes on.
 - Either reset clears both ends of the handshake between the AXI4-Lite port and the registers, so an access is never performed twice.
@@ -690,7 +706,8 @@ Around a core reset alone each peer must do the following.
 
 - The mesh, when it sees ``chi_rx_linkactiveack`` fall while it holds ``chi_rx_linkactivereq`` high, takes the inbound link as stopped: it discards the credits it holds for the slice and every flit not yet sent, lowers ``chi_rx_linkactivereq``, and may raise it again once the ack is low. When it sees ``chi_tx_linkactivereq`` fall, it forgets the credits it has granted, stops granting, and lowers ``chi_tx_linkactiveack``. Flits that it receives in the cycle of the fall are dropped.
 - The mesh's requesters treat every transaction to the slice as lost and may issue it again after the links run.
-- The host receives no response for snoops in flight, and must not depend on one. H2D responses and data whose CQID is not outstanding are dropped and counted in ``DROP_COUNT``. A new request may reuse a CQID at once, so the host must have finished with a CQID before the slice is reset.
+- The host receives no response for snoops in flight, and must not depend on one. H2D responses and data whose CQID is not outstanding are dropped and counted in ``DROP_COUNT``.
+- The link layer delivers every H2D message that it holds for requests sent before the reset, and the host answers each of those requests, within 2,048 cycles after the slice raises its CXL ready signals. A request after the quiet period may reuse any CQID, and a later answer to an old request would complete it.
 
 Performance at the ports
 ------------------------

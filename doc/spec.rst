@@ -16,6 +16,8 @@ Each reset (``rst_n`` for the core, ``axi_rst_n`` for the AXI4-Lite port) is ass
 
 After ``rst_n`` is released, ``cxb_bias_table`` clears the 256 words of the bias SRAM, one word a cycle. The core counts as in reset for these 256 cycles. No CHI link is activated, every CXL ready stays low and the AXI4-Lite port accepts nothing, because the registers behind it are in the core domain. ``STATUS`` bit 0 is set when the sweep is done.
 
+A quiet period of ``RESET_QUIET_CYCLES`` (2,048) cycles follows the sweep. Everything runs except the admission at stage 1 of ``cxb_req_pipe``, which is held by a counter. The CQID is the entry number, so the first request after a reset takes CQIDs that requests from before it may have used. GOs and data of those old requests that the link layer or the host still holds arrive in the quiet period, find no entry and are dropped, instead of completing the new request. The host's part of this bound is stated in the interface specification. ``STATUS`` bit 2 is set during the quiet period.
+
 A reset of one domain leaves the other running:
 
 - ``rst_n`` alone abandons every transaction in flight and clears every table, queue and counter. The CHI links deactivate and come back with fresh credits through the link activation handshake. H2D responses and data for a CQID that is no longer outstanding are dropped and counted.
@@ -46,7 +48,7 @@ The translator is split over two units. Its request half is in ``cxb_req_pipe`` 
    * - ``cxb_cxl_rx``, ``cxb_cxl_tx``
      - H2D and D2H skid buffers of two entries and the output flops
    * - ``cxb_req_pipe``
-     - request decode, bias check, tag lookup in the request copy, hazard decision, way allocation, D2H opcode mapping, replay queue (16 entries, reserved on admission)
+     - request decode, bias check, tag lookup in the request copy, hazard decision, way allocation, D2H opcode mapping, replay queue (16 entries, reserved on admission), bias flip sequencer, quiet period after reset
    * - ``cxb_snp_pipe``
      - snoop decode, tag lookup in the snoop copy, hazard decision, CHI snoop mapping, snoop tracker (32 entries), snoop hold queue (8 entries)
    * - ``cxb_conflict_table``
@@ -176,6 +178,19 @@ Bias table
 
 The bias table holds one bit per 2 MB granule of the 16 GB device memory. The granule is address bits 33:21, its word is bits 33:26 and its bit is bits 25:21. Bias flips and register writes are read-modify-writes of a whole word, performed in the order in which they reach the table. A bias lookup of the request pipeline takes the macro ahead of a register access.
 
+Bias flips
+~~~~~~~~~~
+
+A granule is 32,768 lines, of which 8,192 belong to this slice. The host may hold any of them, so a granule goes to device bias only after the slice has taken ownership of all 8,192 with RdOwnNoData. The flip sequencer in ``cxb_req_pipe`` does this walk. A device-memory read that finds host bias is sent as RdOwnNoData for its own line and answered with Comp UC after its GO, as before, and it starts the sequencer if the sequencer is idle.
+
+The sequencer holds the granule's address bits 51:21 and the slice bits 7:6 of the starting read, a 14-bit count of lines sent and a 14-bit count of lines done, all in flops. Its lines are a third source of stage 1 after replays and new requests. A wait count gives the next line priority over new requests after 8 cycles without admission, and the line keeps it until it is admitted, so a flip ends under full traffic at about one line in nine admissions. A flip line is an ordinary request in every hazard rule, takes a replay entry on admission like a new request, and keeps a flag in the replay queue, since its kind cannot be decoded again from an opcode.
+
+A flip line is allocated in state ``ST_FL_WAIT_GO`` with kind ``KIND_FLIP_LINE``. Its GO moves it to the respond state, and GO-I or GO-Err to the error respond state. The work stage of ``cxb_resp_engine`` reads its context, sends nothing, retires the entry and reports the line, with its error, to the sequencer. When all 8,192 lines are done and none failed, the sequencer hands the granule to the flip slot of ``cxb_bias_table`` and counts ``FLIP_COUNT``. The work stage takes at least two cycles a line, so a flip takes at least 16,384 cycles and holds table entries in proportion to the host round trip.
+
+Each request compares its granule with the sequencer's in stage 1 and carries the result to stage 3. A device-memory read to the granule in flip is sent to the host even if its bit reads device bias. The sequencer stays busy until the cycle after the bias table accepts the write, which is also the first cycle in which a lookup sees the new bit, so no read falls between the two.
+
+A flip that fails still sends every line and ends with the last GO, because the done count is then the only state to track. A GO of unknown state or opcode for a flip line is dropped as a stray, and that flip then never ends until the next core reset.
+
 Window and hazards
 ------------------
 
@@ -286,10 +301,10 @@ Writing the RTL forced the following decisions, which the plan left open. They a
 - Every CompData holds a data-buffer slot as its DBID until the CompAck, so the 128 slots serve copy-back data, snoop data and the CompAck mapping. 16 slots are kept for GO_WritePull, which cannot be held. A GO_WritePull that still finds no free slot is dropped and counted in ``DROP_COUNT``, which the interface specification does not allow. At full rate about 50 slots are in use, so this needs a mesh that holds copy-back data for about 60 cycles or more.
 - The snoop copy of the tag table is written only for ReadShared and ReadUnique, the kinds whose recorded GO a snoop must see.
 - Two snoops to one line are sent one after the other. The second waits for the first's response, which is stricter than the arrival order that the interface specification asks for.
-- One entry retires a cycle. A copy-back that completes goes first, then a Comp that was sent, then the last H2D data beat, then a CompAck.
+- One entry retires a cycle. A copy-back that completes goes first, then a Comp that was sent or a flip line, then the last H2D data beat, then a CompAck.
 - The inbound credit limit in ``CREDITS`` is taken when a link is activated. A write while the link runs takes effect at the next activation.
 - A register read or write that the AXI4-Lite port has accepted when ``rst_n`` is asserted is answered SLVERR.
-- A bias flip is seen by lookups from the cycle after the bias table accepts it, and Comp is sent then.
+- A bias flip is seen by lookups from the cycle after the bias table accepts it. The Comp of a device-memory read that finds host bias does not wait for any flip.
 - Counter events are registered before they count. An event in the cycle before a counter clear is lost.
 
 Test structures

@@ -2,7 +2,8 @@
 module anole_cxb
   import cxb_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 16,
+  parameter int RESET_QUIET_CYCLES = 2048
 ) (
   input  logic         clk,
   input  logic         axi_clk,
@@ -127,6 +128,8 @@ module anole_cxb
   logic [5:0]  window_used;
   logic [5:0]  tracker_used;
   logic [5:0]  replay_used;
+  logic        flip_busy;
+  logic        reset_quiet;
   logic        count_req;
   logic        count_snp;
   logic        count_replay;
@@ -347,6 +350,8 @@ module anole_cxb
   logic        flip_valid;
   logic        flip_ready;
   logic [12:0] flip_granule;
+  logic        flip_line_valid;
+  logic        flip_line_error;
   logic        bias_valid;
   logic        bias_write;
   logic [7:0]  bias_word;
@@ -410,6 +415,8 @@ module anole_cxb
     .window_used     (window_used),
     .tracker_used    (tracker_used),
     .replay_used     (replay_used),
+    .flip_busy       (flip_busy),
+    .reset_quiet     (reset_quiet),
     .count_req       (count_req),
     .count_snp       (count_snp),
     .count_replay    (count_replay),
@@ -589,7 +596,8 @@ module anole_cxb
 
   // REQUEST PIPELINE
   cxb_req_pipe #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
+    .WINDOW_DEPTH       (WINDOW_DEPTH),
+    .RESET_QUIET_CYCLES (RESET_QUIET_CYCLES)
   ) u_req_pipe (
     .clk                  (clk),
     .reset_in             (core_reset),
@@ -652,6 +660,13 @@ module anole_cxb
     .tracker_retire_index (tracker_retire_index),
     .retire_valid         (retire_valid),
     .retire_entry         (retire_entry),
+    .flip_line_valid      (flip_line_valid),
+    .flip_line_error      (flip_line_error),
+    .flip_valid           (flip_valid),
+    .flip_ready           (flip_ready),
+    .flip_granule         (flip_granule),
+    .flip_busy            (flip_busy),
+    .reset_quiet          (reset_quiet),
     .d2h_req_valid        (d2h_req_valid),
     .d2h_req_ready        (d2h_req_ready),
     .d2h_req_opcode       (d2h_req_opcode),
@@ -664,6 +679,7 @@ module anole_cxb
     .count_req            (count_req),
     .count_replay         (count_replay),
     .count_stall          (count_stall),
+    .count_flip           (count_flip),
     .count_error          (count_error_request)
   );
 
@@ -913,13 +929,11 @@ module anole_cxb
     .d2h_rsp_ready        (d2h_rsp_ready),
     .d2h_rsp_opcode       (d2h_rsp_opcode),
     .d2h_rsp_uqid         (d2h_rsp_uqid),
-    .flip_valid           (flip_valid),
-    .flip_ready           (flip_ready),
-    .flip_granule         (flip_granule),
+    .flip_line_valid      (flip_line_valid),
+    .flip_line_error      (flip_line_error),
     .count_error_request  (count_error_request),
     .count_drop_data      (count_drop_data),
     .count_drop           (count_drop),
-    .count_flip           (count_flip),
     .count_error          (count_error)
   );
 

@@ -30,6 +30,8 @@ module cxb_csr (
   input  logic [5:0]  window_used,
   input  logic [5:0]  tracker_used,
   input  logic [5:0]  replay_used,
+  input  logic        flip_busy,
+  input  logic        reset_quiet,
 
   // COUNTER PULSES
   input  logic        count_req,
@@ -361,7 +363,7 @@ module cxb_csr (
         10'h002: register_rdata = {devmem_enable, 13'd0, devmem_base};
         10'h003: register_rdata = {12'd0, credit_dat, 4'd0, credit_rsp, 4'd0, credit_req};
         10'h004: register_rdata = {28'd0, write_age};
-        10'h005: register_rdata = {2'd0, replay_used, 2'd0, tracker_used, 2'd0, window_used, 7'd0, core_ready};
+        10'h005: register_rdata = {2'd0, replay_used, 2'd0, tracker_used, 2'd0, window_used, 5'd0, reset_quiet, flip_busy, core_ready};
         default: register_rdata = '0;
       endcase
     end

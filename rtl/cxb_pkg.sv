@@ -132,6 +132,7 @@ package cxb_pkg;
   localparam state_t ST_OT_RESPOND      = 4'd10;
   localparam state_t ST_OT_RESPOND_ERR  = 4'd11;
   localparam state_t ST_OT_PULLED       = 4'd12;
+  localparam state_t ST_FL_WAIT_GO      = 4'd13;  // line of a bias flip, GO-I and GO-Err fail it
 
   // DATA-BUFFER SLOT STATE
   typedef logic [2:0] slot_state_t;
@@ -152,6 +153,7 @@ package cxb_pkg;
   localparam kind_t KIND_WRITE_BACK  = 3'd3;
   localparam kind_t KIND_EVICT       = 3'd4;
   localparam kind_t KIND_FLIP        = 3'd5;
+  localparam kind_t KIND_FLIP_LINE   = 3'd6;   // sent by the flip sequencer
 
   typedef struct packed {
     kind_t       kind;

@@ -2,7 +2,8 @@
 module cxb_req_pipe
   import cxb_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 32
+  parameter int WINDOW_DEPTH = 32,
+  parameter int RESET_QUIET_CYCLES = 2048
 ) (
   input  logic         clk,
   input  logic         reset_in,
@@ -78,6 +79,15 @@ module cxb_req_pipe
   input  logic         retire_valid,
   input  entry_t       retire_entry,
 
+  // bias flip sequencer
+  input  logic         flip_line_valid,     // a line of the flip had its GO and retired
+  input  logic         flip_line_error,
+  output logic         flip_valid,
+  input  logic         flip_ready,
+  output logic [12:0]  flip_granule,
+  output logic         flip_busy,
+  output logic         reset_quiet,
+
   // D2H request to cxb_cxl_tx
   output logic         d2h_req_valid,
   input  logic         d2h_req_ready,
@@ -94,6 +104,7 @@ module cxb_req_pipe
   output logic         count_req,
   output logic         count_replay,
   output logic         count_stall,
+  output logic         count_flip,
   output logic         count_error
 );
 
@@ -129,6 +140,19 @@ module cxb_req_pipe
   logic [5:0]              replay_out_opcode;
   logic                    replay_out_exp_ack;
   line_t                   replay_out_line;
+  logic                    replay_out_sequencer;
+  logic                    replay_sequencer [REPLAY_DEPTH];
+
+  // FLIP SEQUENCER STATE
+  logic        sequencer_busy;
+  logic [13:0] sequencer_next;      // next line to send, bit 13 once all are sent
+  logic [30:0] sequencer_high;      // line bits 45:15, the granule and the device-memory base
+  logic [1:0]  sequencer_slice;
+  logic        sequencer_offer;
+  logic        sequencer_urgent;
+  logic        sequencer_pick;
+
+  assign sequencer_offer = sequencer_busy && !sequencer_next[13];
 
   // STAGE 1 SOURCE SELECT
   /* verilator lint_off UNUSEDSIGNAL */
@@ -140,8 +164,13 @@ module cxb_req_pipe
   logic [5:0]    candidate_opcode;
   logic          candidate_exp_ack;
   line_t         candidate_line;
+  logic          candidate_sequencer;
 
   assign new_flit = chi_req_flit_t'(req_flit);
+
+  // The sequencer takes stage 1 when nothing else wants it, and goes ahead
+  // of new requests once it has waited 8 cycles, so a flip ends under load.
+  assign sequencer_pick = !replay_out_valid && sequencer_offer && (sequencer_urgent || !req_valid);
 
   always_comb begin
     if (replay_out_valid) begin
@@ -151,6 +180,15 @@ module cxb_req_pipe
       candidate_opcode = replay_out_opcode;
       candidate_exp_ack = replay_out_exp_ack;
       candidate_line = replay_out_line;
+      candidate_sequencer = replay_out_sequencer;
+    end else if (sequencer_pick) begin
+      candidate_valid = 1'b1;
+      candidate_src = '0;
+      candidate_txn = '0;
+      candidate_opcode = '0;
+      candidate_exp_ack = 1'b0;
+      candidate_line = {sequencer_high, sequencer_next[12:0], sequencer_slice};
+      candidate_sequencer = 1'b1;
     end else begin
       candidate_valid = req_valid;
       candidate_src = new_flit.src_id;
@@ -158,6 +196,7 @@ module cxb_req_pipe
       candidate_opcode = new_flit.opcode;
       candidate_exp_ack = new_flit.exp_comp_ack;
       candidate_line = new_flit.addr[51:6];
+      candidate_sequencer = 1'b0;
     end
   end
 
@@ -167,10 +206,12 @@ module cxb_req_pipe
   logic        candidate_known;
   kind_t       candidate_kind;
   logic [12:0] candidate_granule;
+  logic        candidate_in_flip;
 
   assign candidate_set = line_set(candidate_line);
   assign candidate_devmem = devmem_enable && candidate_line[45:28] == devmem_base;
   assign candidate_granule = candidate_line[27:15];
+  assign candidate_in_flip = sequencer_busy && candidate_granule == sequencer_high[12:0];
 
   always_comb begin
     candidate_known = 1'b1;
@@ -186,7 +227,40 @@ module cxb_req_pipe
     if (candidate_devmem && (candidate_kind == KIND_READ_SHARED || candidate_kind == KIND_READ_UNIQUE || candidate_kind == KIND_READ_ONCE)) begin
       candidate_kind = KIND_FLIP;
     end
+    if (candidate_sequencer) begin
+      candidate_known = 1'b1;
+      candidate_kind = KIND_FLIP_LINE;
+    end
   end
+
+  // QUIET PERIOD
+  // No request is admitted for RESET_QUIET_CYCLES after the sweep. H2D
+  // messages of requests from before the reset are then dropped as strays,
+  // instead of completing a new request that reuses their CQID.
+  localparam int QUIET_WIDTH = $clog2(RESET_QUIET_CYCLES + 2);
+
+  logic                   requests_open;
+  logic                   quiet_clk;
+  logic [QUIET_WIDTH-1:0] quiet_count;
+
+  cxb_clock_gate u_quiet_gate (
+    .clk         (clk),
+    .enable      (reset || (core_ready && !requests_open)),
+    .test_enable (scan_en),
+    .gated_clk   (quiet_clk)
+  );
+
+  always_ff @(posedge quiet_clk) begin
+    if (reset) begin
+      quiet_count <= '0;
+      requests_open <= RESET_QUIET_CYCLES == 0;
+    end else begin
+      quiet_count <= quiet_count + 1'b1;
+      requests_open <= quiet_count == QUIET_WIDTH'(RESET_QUIET_CYCLES - 1);
+    end
+  end
+
+  assign reset_quiet = core_ready && !requests_open;
 
   // STAGE 1 ADMISSION
   // Every resource that stage 3 may take is reserved here, so stages 2 to 4
@@ -220,12 +294,12 @@ module cxb_req_pipe
                      && (3'(OUTPUT_DEPTH) - output_count) > 3'(in_flight)
                      && (3'(OUTPUT_DEPTH) - local_count) > 3'(in_flight);
   assign bank_ok = row_free_bank > 3'(in_flight_bank) && !req_steal[candidate_set[0]];
-  assign admit = candidate_valid && core_ready && !reset && resources_ok && bank_ok;
+  assign admit = candidate_valid && core_ready && requests_open && !reset && resources_ok && bank_ok;
 
-  assign req_ready = admit && !replay_out_valid;
+  assign req_ready = admit && !replay_out_valid && !sequencer_pick;
   assign req_read_valid = admit;
   assign req_read_set = candidate_set;
-  assign lookup_valid = admit && candidate_devmem;
+  assign lookup_valid = admit && candidate_devmem && !candidate_sequencer;
   assign lookup_word = candidate_granule[12:5];
   assign window_line = candidate_line;
   assign tracker_line = candidate_line;
@@ -243,6 +317,7 @@ module cxb_req_pipe
   kind_t       stage2_kind;
   line_t       stage2_line;
   logic [12:0] stage2_granule;
+  logic        stage2_in_flip;
   logic        stage2_window_hit;
   entry_t      stage2_window_entry;
   logic        stage2_window_retired;
@@ -269,6 +344,7 @@ module cxb_req_pipe
     stage2_line <= candidate_line;
     stage2_set <= candidate_set;
     stage2_granule <= candidate_granule;
+    stage2_in_flip <= candidate_in_flip;
     stage2_window_hit <= window_hit;
     stage2_window_entry <= window_hit_entry;
     stage2_window_retired <= window_hit_retired;
@@ -383,6 +459,7 @@ module cxb_req_pipe
   line_t       stage3_line;
   logic [12:0] stage3_granule;
   logic        stage3_device_bias;
+  logic        stage3_in_flip;
   logic        stage3_hit;
   entry_t      stage3_hit_entry;
   logic        stage3_hit_retired;
@@ -413,6 +490,7 @@ module cxb_req_pipe
     stage3_set <= stage2_set;
     stage3_granule <= stage2_granule;
     stage3_device_bias <= lookup_data[stage2_granule[4:0]];
+    stage3_in_flip <= stage2_in_flip;
     stage3_hit <= stage2_hit;
     stage3_hit_entry <= stage2_hit_entry;
     stage3_hit_retired <= stage2_hit_retired;
@@ -620,7 +698,7 @@ module cxb_req_pipe
         local_resp = RESP_I;
       end else if (conflict) begin
         decide_replay = 1'b1;
-      end else if (stage3_kind == KIND_FLIP && stage3_device_bias) begin
+      end else if (stage3_kind == KIND_FLIP && stage3_device_bias && !stage3_in_flip) begin
         decide_local = 1'b1;
       end else if (free_ways == 4'd0) begin
         decide_replay = 1'b1;
@@ -650,6 +728,7 @@ module cxb_req_pipe
     case (stage3_kind)
       KIND_READ_SHARED, KIND_READ_UNIQUE: alloc_state = ST_RD_WAIT_GO;
       KIND_READ_ONCE:                     alloc_state = ST_RD_CURR;
+      KIND_FLIP_LINE:                     alloc_state = ST_FL_WAIT_GO;
       default:                            alloc_state = ST_OT_WAIT_GO;
     endcase
   end
@@ -683,6 +762,84 @@ module cxb_req_pipe
   assign ctx_write_data.src_id = stage3_src;
   assign ctx_write_data.txn_id = stage3_txn;
   assign ctx_write_data.granule = stage3_granule;
+
+  // FLIP SEQUENCER
+  // A host-bias device-memory read that is allocated while the sequencer is
+  // idle starts a flip of its granule. The sequencer sends RdOwnNoData for
+  // each of the 8,192 lines of the granule in this slice, and sets the bias
+  // bit once all of them have had their GO. A line that fails keeps the bit
+  // clear, but the walk still runs to its end.
+  logic        sequencer_start;
+  logic        sequencer_taken;
+  logic [13:0] sequencer_done;      // lines retired after their GO, bit 13 once all have
+  logic        sequencer_failed;
+  logic [2:0]  sequencer_wait;
+  logic        sequencer_clk;
+  logic        sequencer_address_clk;
+
+  assign sequencer_start = decide_alloc && stage3_kind == KIND_FLIP && !stage3_in_flip && !sequencer_busy;
+  assign sequencer_taken = admit && sequencer_pick;
+
+  cxb_clock_gate u_sequencer_address_gate (
+    .clk         (clk),
+    .enable      (sequencer_start),
+    .test_enable (scan_en),
+    .gated_clk   (sequencer_address_clk)
+  );
+
+  always_ff @(posedge sequencer_address_clk) begin
+    sequencer_high <= stage3_line[45:15];
+    sequencer_slice <= stage3_line[1:0];
+  end
+
+  cxb_clock_gate u_sequencer_gate (
+    .clk         (clk),
+    .enable      (reset || sequencer_start || sequencer_busy),
+    .test_enable (scan_en),
+    .gated_clk   (sequencer_clk)
+  );
+
+  always_ff @(posedge sequencer_clk) begin
+    if (reset) begin
+      sequencer_busy <= 1'b0;
+    end else if (sequencer_start) begin
+      sequencer_busy <= 1'b1;
+    end else if (sequencer_done[13] && (sequencer_failed || flip_ready)) begin
+      sequencer_busy <= 1'b0;
+    end
+    if (reset || sequencer_start) begin
+      sequencer_next <= '0;
+      sequencer_done <= '0;
+      sequencer_failed <= 1'b0;
+    end else begin
+      if (sequencer_taken) begin
+        sequencer_next <= sequencer_next + 14'd1;
+      end
+      if (flip_line_valid) begin
+        sequencer_done <= sequencer_done + 14'd1;
+      end
+      if (flip_line_valid && flip_line_error) begin
+        sequencer_failed <= 1'b1;
+      end
+    end
+  end
+
+  // The turn ahead of new requests is kept until the line is admitted. A
+  // turn lost to a stall would otherwise go to the new request behind it.
+  always_ff @(posedge sequencer_clk) begin
+    if (reset || !sequencer_offer || sequencer_taken) begin
+      sequencer_wait <= '0;
+      sequencer_urgent <= 1'b0;
+    end else if (!sequencer_urgent) begin
+      sequencer_wait <= sequencer_wait + 3'd1;
+      sequencer_urgent <= sequencer_wait == 3'd7;
+    end
+  end
+
+  assign flip_valid = sequencer_busy && sequencer_done[13] && !sequencer_failed;
+  assign flip_granule = sequencer_high[12:0];
+  assign flip_busy = sequencer_busy;
+  assign count_flip = flip_valid && flip_ready;
 
   // D2H OPCODE
   logic [4:0] new_opcode;
@@ -914,6 +1071,7 @@ module cxb_req_pipe
     logic [5:0]  opcode_q;
     logic        exp_ack_q;
     line_t       line_q;
+    logic        sequencer_q;
     logic        valid_q;
     logic        ready_q;
     logic        in_flight_q;
@@ -950,6 +1108,7 @@ module cxb_req_pipe
       opcode_q <= stage3_opcode;
       exp_ack_q <= stage3_exp_ack;
       line_q <= stage3_line;
+      sequencer_q <= stage3_kind == KIND_FLIP_LINE;
       wait_kind_q <= wait_kind;
       wait_id_q <= wait_id;
     end
@@ -992,6 +1151,7 @@ module cxb_req_pipe
     assign replay_opcode[i] = opcode_q;
     assign replay_exp_ack[i] = exp_ack_q;
     assign replay_line[i] = line_q;
+    assign replay_sequencer[i] = sequencer_q;
     assign replay_older[i] = older_q;
     assign replay_in_flight[i] = in_flight_q;
   end
@@ -1044,6 +1204,7 @@ module cxb_req_pipe
     replay_out_opcode <= replay_opcode[replay_next_index];
     replay_out_exp_ack <= replay_exp_ack[replay_next_index];
     replay_out_line <= replay_line[replay_next_index];
+    replay_out_sequencer <= replay_sequencer[replay_next_index];
   end
 
   // Registered from the next state of the entries, for the admission at

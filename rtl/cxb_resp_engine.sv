@@ -107,15 +107,13 @@ module cxb_resp_engine
   output logic [4:0]    d2h_rsp_opcode,
   output logic [11:0]   d2h_rsp_uqid,
 
-  // bias flip
-  output logic          flip_valid,
-  input  logic          flip_ready,
-  output logic [12:0]   flip_granule,
+  // lines of a bias flip
+  output logic          flip_line_valid,
+  output logic          flip_line_error,
 
   input  logic          count_error_request,
   input  logic          count_drop_data,
   output logic          count_drop,
-  output logic          count_flip,
   output logic          count_error
 );
 
@@ -150,6 +148,8 @@ module cxb_resp_engine
   state_t go_read_state;
   logic   go_record_read;
   logic   go_record_other;
+  logic   go_record_line;
+  logic   go_line_failed;
   logic   go_record_pull;
   logic   go_drop;
   logic   go_error;
@@ -178,16 +178,21 @@ module cxb_resp_engine
                        && go_state == ST_RD_WAIT_GO;
   assign go_record_other = h2d_rsp_valid && h2d_rsp_ready && go_entry_ok && go_is_go && go_state_known
                         && go_state == ST_OT_WAIT_GO;
+  assign go_record_line = h2d_rsp_valid && h2d_rsp_ready && go_entry_ok && go_is_go && go_state_known
+                       && go_state == ST_FL_WAIT_GO;
   assign go_record_pull = h2d_rsp_valid && h2d_rsp_ready && go_entry_ok && go_is_pull
                        && go_state == ST_OT_WAIT_GO && rsp_slot_valid;
-  assign go_drop = h2d_rsp_valid && h2d_rsp_ready && !go_record_read && !go_record_other && !go_record_pull;
-  assign go_error = (go_record_read || go_record_other) && h2d_rsp_rspdata[3:0] == GO_ERR;
+  assign go_drop = h2d_rsp_valid && h2d_rsp_ready && !go_record_read && !go_record_other && !go_record_line && !go_record_pull;
+  assign go_error = (go_record_read || go_record_other || go_record_line) && h2d_rsp_rspdata[3:0] == GO_ERR;
 
-  assign go_write_valid = go_record_read || go_record_other || go_record_pull;
+  // A line of a bias flip that the host leaves invalid fails the flip like GO-Err.
+  assign go_line_failed = go_state == ST_FL_WAIT_GO && h2d_rsp_rspdata[3:0] == GO_I;
+
+  assign go_write_valid = go_record_read || go_record_other || go_record_line || go_record_pull;
   assign go_write_entry = go_entry;
   assign go_write_state = go_record_read ? go_read_state
                         : go_record_pull ? ST_OT_PULLED
-                        : (h2d_rsp_rspdata[3:0] == GO_ERR ? ST_OT_RESPOND_ERR : ST_OT_RESPOND);
+                        : ((h2d_rsp_rspdata[3:0] == GO_ERR || go_line_failed) ? ST_OT_RESPOND_ERR : ST_OT_RESPOND);
 
   // GO_WritePull takes its slot at once and leaves the UQID in the slot record.
   logic   install_slot_take;
@@ -507,14 +512,13 @@ module cxb_resp_engine
 
   // WORK ON EVICTIONS, FLIPS AND PULLS
   // Stage W0 picks an entry or a pulled slot and reads its context. Stage W1
-  // sends the response, and does the flip first where there is one.
+  // sends the response. A line of a bias flip retires there without one.
   logic                 work_valid;
   logic                 work_fresh;
   logic                 work_pull;
   entry_t               work_entry;
   slot_t                work_slot;
   logic                 work_error;
-  logic                 work_flipped;
   context_t             work_context_q;
   /* verilator lint_off UNUSEDSIGNAL */
   context_t             work_context;
@@ -530,7 +534,8 @@ module cxb_resp_engine
   logic                 pick_clk;
   logic                 work_request;
   logic                 work_start;
-  logic                 work_needs_flip;
+  logic                 work_silent;
+  logic                 work_line_done;
   logic                 work_send;
   logic                 work_retire;
   logic                 work_done;
@@ -597,7 +602,7 @@ module cxb_resp_engine
   assign pull_slot = pick_slot;
   assign work_state_entry = pick_entry;
   assign work_context = work_fresh ? ctx_read_data : work_context_q;
-  assign work_needs_flip = !work_pull && work_context.kind == KIND_FLIP && !work_error && !work_flipped;
+  assign work_silent = !work_pull && work_context.kind == KIND_FLIP_LINE;
 
   always_comb begin
     rsp_out = '0;
@@ -614,15 +619,21 @@ module cxb_resp_engine
     end
   end
 
-  assign flip_valid = work_valid && work_needs_flip;
-  assign flip_granule = work_context.granule;
-  assign count_flip = flip_valid && flip_ready;
-
   assign work_retire = !work_pull;
-  assign rsp_out_valid = work_valid && !work_needs_flip && !(work_retire && work_retire_pending);
+  assign rsp_out_valid = work_valid && !work_silent && !(work_retire && work_retire_pending);
   assign rsp_out_flit = rsp_out;
   assign work_send = rsp_out_valid && rsp_out_ready;
-  assign work_done = work_send;
+  assign work_line_done = work_valid && work_silent && !work_retire_pending;
+  assign work_done = work_send || work_line_done;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flip_line_valid <= 1'b0;
+    end else begin
+      flip_line_valid <= work_line_done;
+    end
+    flip_line_error <= work_error;
+  end
 
   // context read port: data path, then work, then prefetch
   logic       fetch_inflight;
@@ -651,7 +662,7 @@ module cxb_resp_engine
   // prefetched entries may wait behind it, so a full table would never drain.
   assign prefetch_room = keep_count < 3'(KEEP_DEPTH - 1) && !fetch_inflight && rsp_slot_plenty;
   // A pull can hand over to the next work in the cycle it is sent. A Comp
-  // cannot, since whether it waits for a flip is known only from the context
+  // cannot, since whether it is sent at all is known only from the context
   // read in the same cycle.
   assign work_request = !work_valid || (work_pull && rsp_out_ready);
   assign prefetch_request = prefetch_valid[prefetch_head] && !prefetch_known;
@@ -742,19 +753,15 @@ module cxb_resp_engine
     if (reset) begin
       work_valid <= 1'b0;
       work_fresh <= 1'b0;
-      work_flipped <= 1'b0;
     end else begin
       work_fresh <= work_start;
       if (work_start) begin
         work_valid <= 1'b1;
-        work_flipped <= 1'b0;
       end else if (work_done) begin
         work_valid <= 1'b0;
-      end else if (count_flip) begin
-        work_flipped <= 1'b1;
       end
     end
-    if (work_send) begin
+    if (work_done) begin
       work_retire_entry <= work_entry;
     end
   end
@@ -864,7 +871,7 @@ module cxb_resp_engine
     if (reset) begin
       work_retire_pending <= 1'b0;
     end else begin
-      work_retire_pending <= (work_retire_pending && !pending_retired) || (work_send && work_retire);
+      work_retire_pending <= (work_retire_pending && !pending_retired) || (work_done && work_retire);
     end
   end
 
