@@ -72,7 +72,8 @@
       "+test=go_credit",
       "+test=errors",
       "+test=streams",
-      "+test=directed"
+      "+test=directed",
+      "+test=flips"
     ]
   },
   "spec": "doc/spec.rst",

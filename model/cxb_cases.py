@@ -31,9 +31,10 @@ def devmem_address(granule, offset):
 
 
 class Case:
-    def __init__(self, name, tag):
+    def __init__(self, name, tag, run='directed'):
         self.name = name
         self.tag = tag
+        self.run = run
         self.lines = []
         self.next_set = 0
 
@@ -67,8 +68,20 @@ class Case:
         self.add('host', '%012x' % ref.line_of(addr), delay, go, data_first, poison, goerr,
                  '%03x' % uqid)
 
-    def snp(self, time, op, addr, uqid):
-        self.add('snp', time, '%x' % op, '%012x' % ref.line_of(addr), '%03x' % uqid)
+    def snp(self, time, op, addr, uqid, deadline=None):
+        fields = ['snp', time, '%x' % op, '%012x' % ref.line_of(addr), '%03x' % uqid]
+        if deadline is not None:
+            fields.append(deadline)
+        self.add(*fields)
+
+    def store(self, time, rn, addr, data):
+        self.add('store', time, '%02x' % rn, '%012x' % ref.line_of(addr), '%0128x' % data)
+
+    def flip_answer(self, delay, go):
+        self.add('flipanswer', delay, go)
+
+    def flip_wait(self, time):
+        self.add('flipwait', time)
 
     def snp_after_go(self, addr, op, uqid, gap):
         self.add('snpafter', '%012x' % ref.line_of(addr), '%x' % op, '%03x' % uqid, gap)
@@ -242,64 +255,88 @@ def case_map_snoop():
 
 
 def case_devmem():
-    case = Case('devmem', 0x105)
+    # One flip of granule 0A1 runs for most of the case. Every other
+    # device-memory read meets the busy sequencer and goes to the host.
+    case = Case('devmem', 0x105, run='flips')
     case.node()
     case.csr_write(0, ref.REG_DEVMEM, 0x80000000 | DEVMEM_BASE)
+    case.flip_answer(20, 'E')
+    word = 0x400 + 4 * (0x0A1 >> 5)
     t = 200
-    first = devmem_address(0x0A1, 0)
-    case.host(first, 20, 'E')
-    case.req(t, 0x50, 0x10, ref.READ_SHARED, first, 0)
+
+    # the host holds line 3 of the granule dirty and gives it up late
+    trigger = devmem_address(0x0A1, 0x40)
+    held = devmem_address(0x0A1, 3)
+    case.host(trigger, 20, 'E')
+    case.host(held, 600, 'E')
+    case.host(held, 20, 'M')
+    case.req(t, 0x50, 0x10, ref.READ_SHARED, trigger, 0)
     t += 100
-    word = 0x0A1 >> 5
-    case.csr_read(t, 0x400 + 4 * word)
+    case.csr_read(t, word)
+    case.req(t, 0x51, 0x11, ref.READ_UNIQUE, held, 0)
     t += 100
-    case.req(t, 0x51, 0x11, ref.READ_UNIQUE, devmem_address(0x0A1, 5), 0)
+    again = devmem_address(0x0A1, 5)
+    case.host(again, 20, 'E')
+    case.host(again, 20, 'E')
+    case.req(t, 0x51, 0x12, ref.READ_UNIQUE, again, 0)
     t += 60
+
+    # device bias by register, another granule in host bias, writeback and eviction
     case.csr_write(t, 0x400 + 4 * (0x0C7 >> 5), 1 << (0x0C7 & 31))
     t += 100
-    case.req(t, 0x52, 0x12, ref.READ_ONCE, devmem_address(0x0C7, 9), 0)
+    case.req(t, 0x52, 0x13, ref.READ_ONCE, devmem_address(0x0C7, 9), 0)
     t += 60
-    third = devmem_address(0x1234, 3)
-    case.host(third, 20, 'M')
-    case.req(t, 0x53, 0x13, ref.READ_ONCE, third, 0)
+    other = devmem_address(0x1234, 3)
+    case.host(other, 20, 'M')
+    case.req(t, 0x53, 0x14, ref.READ_ONCE, other, 0)
     t += 100
-    wb = devmem_address(0x0A1, 7)
+    case.csr_read(t, 0x400 + 4 * (0x1234 >> 5))
+    t += 60
+    wb = devmem_address(0x0A1, 0x1807)
     case.mem(wb, value('stale %x' % wb))
     case.held(0x54, wb, 'UD', value('dirty %x' % wb))
     case.host(wb, 20, 'P', uqid=0x300)
-    case.req(t, 0x54, 0x14, ref.WRITE_BACK_FULL, wb, 0)
+    case.req(t, 0x54, 0x15, ref.WRITE_BACK_FULL, wb, 0)
     t += 100
     ev = devmem_address(0x0C7, 11)
     case.mem(ev, value('clean %x' % ev))
     case.held(0x55, ev, 'SC', value('clean %x' % ev))
     case.host(ev, 20, 'I')
-    case.req(t, 0x55, 0x15, ref.EVICT, ev, 0)
+    case.req(t, 0x55, 0x16, ref.EVICT, ev, 0)
     t += 100
 
-    # a flip and a register write into other bytes of one bias word
-    racing = devmem_address(0x1E0, 2)
-    case.host(racing, 4, 'E')
-    case.req(t, 0x56, 0x16, ref.READ_SHARED, racing, 0)
-    case.csr_write(t, 0x400 + 4 * (0x1E0 >> 5), 0x00AB0000, 0x4)
+    # outside the range
+    outside = (0x00124 << 34) | (0x0A1 << 21) | (SLICE << 6)
+    case.mem(outside, value('memory %x' % outside))
+    case.host(outside, 20, 'S')
+    case.req(t, 0x57, 0x17, ref.READ_SHARED, outside, 1)
     t += 100
-    case.csr_read(t, 0x400 + 4 * (0x1E0 >> 5))
-    t += 60
+    case.csr_read(t, word)
 
-    # outside the range, and with the range switched off
-    other = (0x00124 << 34) | (0x0A1 << 21) | (SLICE << 6)
-    case.mem(other, value('memory %x' % other))
-    case.host(other, 20, 'S')
-    case.req(t, 0x57, 0x17, ref.READ_SHARED, other, 1)
+    # register writes to other bytes of the flip's bias word around the end
+    # of the flip, so that one of them meets the flip's own write
+    for step in range(24):
+        case.csr_write(7600 + 50 * step, word, 0x00AB0000, 0x4)
+
+    # after the flip the granule is local, the held line included
+    t = 200 + 8192 + 400
+    case.flip_wait(t)
+    t += 20
+    case.req(t, 0x51, 0x19, ref.READ_UNIQUE, held, 0)
+    case.req(t + 30, 0x56, 0x1A, ref.READ_SHARED, trigger, 0)
     t += 100
-    case.csr_write(t, ref.REG_DEVMEM, DEVMEM_BASE)
-    t += 60
-    off = devmem_address(0x0A1, 13)
+    case.csr_read(t, word)
+
+    # with the range switched off, a device-memory line is a host line
+    case.csr_write(t + 40, ref.REG_DEVMEM, DEVMEM_BASE)
+    t += 100
+    off = devmem_address(0x0A2, 0x1A00)
     case.mem(off, value('memory %x' % off))
     case.host(off, 20, 'E')
     case.req(t, 0x58, 0x18, ref.READ_UNIQUE, off, 1)
     t += 100
     case.csr_write(t, ref.REG_DEVMEM, 0)
-    case.end(t + 200)
+    case.end(t + 300)
     return case
 
 
@@ -466,6 +503,83 @@ def case_same_line():
     return case
 
 
+def case_writeback_then_read():
+    # A owns the line, writes it and writes it back. B reads it for ownership
+    # in the next cycle and must see what A wrote.
+    case = Case('writeback_then_read', 0x109)
+    case.node()
+    t = 200
+    addr = case.new_line()
+    case.mem(addr, value('memory %x' % addr))
+    case.host(addr, 20, 'E')
+    case.host(addr, 20, 'P', uqid=0x7D0)
+    case.host(addr, 20, 'E')
+    case.req(t, 0x58, 0x70, ref.READ_UNIQUE, addr, 1)
+    case.store(t + 100, 0x58, addr, value('written %x' % addr))
+    case.req(t + 150, 0x58, 0x71, ref.WRITE_BACK_FULL, addr, 0)
+    case.req(t + 151, 0x59, 0x70, ref.READ_UNIQUE, addr, 1)
+    t += 400
+
+    # the same with the host slow on the pull, and a third reader once B has given it up
+    addr = case.new_line()
+    case.mem(addr, value('memory %x' % addr))
+    case.host(addr, 20, 'M')
+    case.host(addr, 120, 'P', uqid=0x7D1)
+    case.host(addr, 20, 'E')
+    case.host(addr, 20, 'P', uqid=0x7D2)
+    case.host(addr, 20, 'S')
+    case.req(t, 0x58, 0x72, ref.READ_UNIQUE, addr, 1)
+    case.store(t + 100, 0x58, addr, value('first %x' % addr))
+    case.req(t + 150, 0x58, 0x73, ref.WRITE_BACK_FULL, addr, 0)
+    case.req(t + 151, 0x59, 0x72, ref.READ_UNIQUE, addr, 1)
+    case.store(t + 500, 0x59, addr, value('second %x' % addr))
+    case.req(t + 550, 0x59, 0x73, ref.WRITE_BACK_FULL, addr, 0)
+    case.req(t + 551, 0x5A, 0x72, ref.READ_SHARED, addr, 1)
+    case.end(t + 900)
+    return case
+
+
+def case_stale_snoop_tag():
+    # The snoop copy keeps the tag of a retired read, because a writeback does
+    # not write that copy. A later writeback in the same way must not make a
+    # snoop to the old line look like a hit.
+    case = Case('stale_snoop_tag', 0x10A)
+    case.node()
+    set_index = 0x55
+    t = 200
+    for way in range(3):
+        filler = address(0x10A0 + way, set_index)
+        case.mem(filler, value('filler %x' % filler))
+        case.host(filler, 800, 'E')
+        case.req(t + way, 0x50 + way, 0x74, ref.READ_UNIQUE, filler, 1)
+    t += 60
+    old = address(0x10A4, set_index)
+    case.mem(old, value('memory %x' % old))
+    case.host(old, 20, 'E')
+    case.req(t, 0x53, 0x74, ref.READ_UNIQUE, old, 1)
+    t += 140
+
+    # the writeback takes the freed way and stays open behind a TXRSP hold,
+    # after two NDERR answers have used the two TXRSP credits
+    case.hold(t, 'rsp', 400)
+    case.req(t + 5, 0x5B, 0x75, 0x02, case.new_line(), 1)
+    case.req(t + 6, 0x5B, 0x76, 0x04, case.new_line(), 1)
+    newer = address(0x10A5, set_index)
+    case.mem(newer, value('stale %x' % newer))
+    case.held(0x54, newer, 'UD', value('dirty %x' % newer))
+    case.host(newer, 10, 'P', uqid=0x7C0)
+    case.req(t + 20, 0x54, 0x74, ref.WRITE_BACK_FULL, newer, 0)
+
+    case.add('sameentry', '%012x' % ref.line_of(old), '%012x' % ref.line_of(newer))
+
+    # long after the window entry has gone, the old line is snooped and
+    # must reach the mesh at once
+    case.snp(t + 120, ref.SNP_INV, old, 0x7C1, 40)
+    case.snp(t + 200, ref.SNP_DATA, old, 0x7C2, 40)
+    case.end(t + 1200)
+    return case
+
+
 def read_trace(path):
     events = []
     with open(path) as handle:
@@ -583,7 +697,8 @@ def case_from_trace(path, tag):
 
 def all_cases():
     cases = [case_regs(), case_map_read(), case_map_write(), case_map_snoop(),
-             case_devmem(), case_errors(), case_races(), case_same_line()]
+             case_errors(), case_races(), case_same_line(), case_writeback_then_read(),
+             case_stale_snoop_tag(), case_devmem()]
     for tag, path in enumerate(sorted(glob.glob(os.path.join(CASES, 'mc_*.trace'))), 0x120):
         cases.append(case_from_trace(path, tag))
     return cases
@@ -591,14 +706,15 @@ def all_cases():
 
 def generated_files():
     files = {}
-    names = []
+    names = {'directed': [], 'flips': []}
     for case in all_cases():
         stimulus = case.stimulus()
         expected = ref.expected_for(stimulus)
         files[case.name + '.stim'] = stimulus
         files[case.name + '.exp'] = '\n'.join([HEADER] + expected) + '\n'
-        names.append(case.name)
-    files['directed.list'] = '\n'.join([HEADER] + names) + '\n'
+        names[case.run].append(case.name)
+    for run, listed in names.items():
+        files[run + '.list'] = '\n'.join([HEADER] + listed) + '\n'
     return files
 
 

@@ -96,6 +96,10 @@ MESH_SNOOP_TURN = 6
 REQUESTER_TURN = 4
 REPLAY_TURN = 2
 
+# BIAS FLIP SEQUENCER
+FLIP_LINES = 8192
+FLIP_STEP = 1    # nominal cycles between sequencer lines
+
 STATE_NAMES = {'I': 0, 'SC': 1, 'UC': 2, 'UD': 3}
 CACHE_I, CACHE_SC, CACHE_UC, CACHE_UD = 0, 1, 2, 3
 DIR_I, DIR_S, DIR_E, DIR_M = 0, 1, 2, 3
@@ -132,6 +136,7 @@ class Request:
         self.answer = None
         self.go_time = None
         self.retired = False
+        self.decided = False
 
 
 class Snoop:
@@ -140,6 +145,18 @@ class Snoop:
         self.op = op
         self.line = line
         self.uqid = uqid
+
+
+class Flip:
+    def __init__(self, request):
+        self.granule = (request.addr >> 21) & 0x1FFF
+        self.base = request.addr & ~((1 << 21) - 1) & ((1 << 52) - 1)
+        self.slice_bits = (request.addr >> 6) & 3
+        self.gos = 0
+        self.abandoned = False
+
+    def address(self, index):
+        return self.base | (index << 8) | (self.slice_bits << 6)
 
 
 class HostAnswer:
@@ -183,6 +200,7 @@ class Slice:
         self.host_deferred = {}
         self.snoops_after_go = {}
         self.outstanding_cqids = 0
+        self.flip_answer = None
 
         # SLICE
         self.entries = {}
@@ -191,6 +209,7 @@ class Slice:
         self.held = {}
         self.waiting = []
         self.holds = []
+        self.flip = None
 
     # EVENT QUEUE
 
@@ -332,6 +351,9 @@ class Slice:
         return line in self.entries or self.trackers.get(line) or self.held.get(line)
 
     def decide(self, request):
+        if request.kind == 'devread' and self.flip is None and not request.decided:
+            self.start_flip(request)
+        request.decided = True
         if self.line_busy(request.line) or self.set_use.get(set_of(request.line), 0) >= 4:
             self.waiting.append(request)
             self.counters[REG_REPLAY_COUNT] += 1
@@ -344,9 +366,45 @@ class Slice:
         self.set_use[key] = self.set_use.get(key, 0) + 1
         opcode = {'rdshared': RD_SHARED, 'rdown': RD_OWN, 'rdcurr': RD_CURR,
                   'dirtyevict': DIRTY_EVICT, 'cleanevict': CLEAN_EVICT_NO_DATA,
-                  'devread': RD_OWN_NO_DATA}[request.kind]
-        self.emit('d2h_req', format(request.line, '012x'), format(opcode, '02x'))
+                  'devread': RD_OWN_NO_DATA, 'flipline': RD_OWN_NO_DATA}[request.kind]
+        if request.kind != 'flipline':
+            self.emit('d2h_req', format(request.line, '012x'), format(opcode, '02x'))
         self.at(self.now + STAGE3_TO_PORT, self.host_receive, request)
+
+    # BIAS FLIPS
+
+    def start_flip(self, request):
+        self.flip = Flip(request)
+        self.emit('d2h_flip', format(line_of(self.flip.address(0)), '012x'), FLIP_LINES)
+        for index in range(FLIP_LINES):
+            self.at(self.now + 1 + index * FLIP_STEP, self.flip_issue, self.flip, index)
+
+    def flip_issue(self, flip, index):
+        if flip is not self.flip or flip.abandoned:
+            return
+        addr = flip.address(index)
+        request = Request(self.now, None, None, None, addr, 0)
+        request.kind = 'flipline'
+        request.flip = flip
+        self.at(self.now + REQ_TO_STAGE3, self.decide, request)
+
+    def flip_go(self, request, go):
+        flip = request.flip
+        flip.gos += 1
+        if go in (GO_I, GO_ERR):
+            flip.abandoned = True
+            if go == GO_ERR:
+                self.counters[REG_ERROR_COUNT] += 1
+        if flip is self.flip and (flip.abandoned or flip.gos == FLIP_LINES):
+            if not flip.abandoned:
+                self.set_bias_bit(request.addr)
+                self.counters[REG_FLIP_COUNT] += 1
+            self.flip = None
+        self.retire(request)
+
+    def flip_wait(self):
+        if self.flip is not None:
+            raise ModelError('flip of granule %x still running at a flipwait' % self.flip.granule)
 
     def retire(self, request):
         request.retired = True
@@ -370,9 +428,12 @@ class Slice:
 
     def host_receive(self, request):
         answers = self.host_answers.get(request.line, [])
-        if not answers:
+        if answers:
+            request.answer = answers.pop(0)
+        elif request.kind == 'flipline' and self.flip_answer is not None:
+            request.answer = self.flip_answer
+        else:
             raise ModelError('no host answer for line %012x' % request.line)
-        request.answer = answers.pop(0)
         self.at(self.now + request.answer.delay, self.host_answer, request)
 
     def host_answer(self, request):
@@ -402,9 +463,9 @@ class Slice:
             self.directory[line] = DIR_I
             time = self.tx_time('rsp', self.now + SLICE_TURN)
             self.at(time, self.send_comp, request, RESP_I)
+        elif request.kind == 'flipline':
+            self.flip_go(request, answer.go)
         else:
-            self.set_bias_bit(request.addr)
-            self.counters[REG_FLIP_COUNT] += 1
             self.directory[line] = max(self.directory.get(line, DIR_I), DIR_E)
             time = self.tx_time('rsp', self.now + SLICE_TURN)
             self.at(time, self.send_comp, request, RESP_UC)
@@ -570,6 +631,14 @@ class Slice:
             for request in self.host_deferred.pop(snoop.line, []):
                 self.at(self.now + 1, self.host_answer, request)
 
+    # DEVICE STORES
+
+    def do_store(self, rn, line, value):
+        state, _ = self.cache.get((rn, line), (CACHE_I, 0))
+        if state not in (CACHE_UC, CACHE_UD):
+            raise ModelError('store to line %012x, which requester %x does not own' % (line, rn))
+        self.cache[(rn, line)] = (CACHE_UD, value)
+
     # STRAY HOST MESSAGES
 
     def on_stray(self):
@@ -606,6 +675,14 @@ class Slice:
             elif word == 'snp':
                 _, time, op, line, uqid = command
                 self.at(time, self.on_snoop, Snoop(time, op, line, uqid))
+            elif word == 'store':
+                _, time, rn, line, value = command
+                self.at(time, self.do_store, rn, line, value)
+            elif word == 'flipanswer':
+                _, delay, go = command
+                self.flip_answer = HostAnswer(delay, go, 0, 0, 0, 0)
+            elif word == 'flipwait':
+                self.at(command[1], self.flip_wait)
             elif word == 'snpafter':
                 _, line, op, uqid, gap = command
                 self.snoops_after_go.setdefault(line, []).append((op, uqid, gap))
@@ -620,7 +697,7 @@ class Slice:
             elif word == 'hold':
                 _, time, channel, length = command
                 self.holds.append((time, length, channel))
-            elif word == 'end':
+            elif word in ('end', 'sameentry'):
                 pass
             else:
                 raise ModelError('unknown command %s' % word)
@@ -630,7 +707,7 @@ class Slice:
         while self.events:
             self.now, _, action, args = heapq.heappop(self.events)
             action(*args)
-        if self.entries or self.waiting or any(self.held.values()):
+        if self.entries or self.waiting or any(self.held.values()) or self.flip is not None:
             raise ModelError('transactions left at the end of the case')
         for offset in COUNTERS:
             value = self.counters[offset]
@@ -676,8 +753,16 @@ def parse_stimulus(text):
                              int(tokens[4]), int(tokens[5]), int(tokens[6]),
                              parse_number(tokens[7])))
         elif word == 'snp':
+            # an optional fifth field bounds the bench's wait for the TXSNP
             commands.append((word, int(tokens[1]), parse_number(tokens[2]),
                              parse_number(tokens[3]), parse_number(tokens[4])))
+        elif word == 'store':
+            commands.append((word, int(tokens[1]), parse_number(tokens[2]),
+                             parse_number(tokens[3]), parse_number(tokens[4])))
+        elif word == 'flipanswer':
+            commands.append((word, int(tokens[1]), GO_NAMES[tokens[2]]))
+        elif word == 'flipwait':
+            commands.append((word, int(tokens[1])))
         elif word == 'snpafter':
             commands.append((word, parse_number(tokens[1]), parse_number(tokens[2]),
                              parse_number(tokens[3]), int(tokens[4])))
@@ -693,6 +778,9 @@ def parse_stimulus(text):
             commands.append((word, int(tokens[1]), tokens[2], int(tokens[3])))
         elif word == 'end':
             commands.append((word, int(tokens[1])))
+        elif word == 'sameentry':
+            # the bench checks that the two lines took one table entry
+            commands.append((word,))
         else:
             raise ModelError('unknown stimulus line: %s' % raw)
     return commands

@@ -329,10 +329,22 @@ module anole_cxb_tb;
   // watchdog and request deadlines
   initial begin
     int oldest;
+    int oldest_snoop;
     oldest = 0;
+    oldest_snoop = 0;
     forever begin
       @(negedge clk);
-      if (error_count >= ERROR_LIMIT) begin
+      foreach (deadline_snoops[index]) begin
+        int id;
+        id = deadline_snoops[index];
+        if (!snoops[id].forwarded && !snoops[id].done && !snoops[id].late &&
+            cycle > snoops[id].h2d_cycle + longint'(snoops[id].deadline)) begin
+          fail($sformatf("time-out: snoop UQID %03h on line %s has not reached the mesh %0d cycles after it was accepted",
+                         snoops[id].uqid, line_name(snoops[id].line), snoops[id].deadline));
+          snoops[id].late = 1;
+        end
+      end
+      if (error_count >= error_limit) begin
         $display("stopping after %0d failed checks", error_count);
         report_and_finish();
       end
@@ -351,6 +363,16 @@ module anole_cxb_tb;
                            requests[id].go_cycle, requests[id].beats, requests[id].copyback_sent,
                            requests[id].d2h_beats));
             requests[id].done = 1;
+          end
+        end
+        while (oldest_snoop < snoops.size() && snoops[oldest_snoop].done) oldest_snoop++;
+        for (int id = oldest_snoop; id < snoops.size() && id < oldest_snoop + 2048; id++) begin
+          if (!snoops[id].done && !snoops[id].late && cycle > snoops[id].h2d_cycle + request_deadline) begin
+            fail($sformatf("snoop UQID %03h (op %0d line %s) open since cycle %0d, forwarded %0d at %0d, mesh answered %0d, D2H response %0d",
+                           snoops[id].uqid, snoops[id].op, line_name(snoops[id].line), snoops[id].h2d_cycle,
+                           snoops[id].forwarded, snoops[id].txsnp_cycle, snoops[id].answered,
+                           snoops[id].response_seen));
+            snoops[id].late = 1;
           end
         end
       end
@@ -436,7 +458,13 @@ module anole_cxb_tb;
   task automatic sweep_wait();
     repeat (SWEEP_CYCLES) @(negedge clk);
     core_in_reset = 0;
+    quiet_until = cycle + QUIET_CYCLES;
     host.ready_check_from = cycle + 16;
+  endtask
+
+  // no request enters the pipeline for RESET_QUIET_CYCLES after the sweep
+  task automatic wait_quiet();
+    while (cycle < quiet_until + 8) @(negedge clk);
   endtask
 
   task automatic power_up(bit configure = 1);
@@ -459,6 +487,7 @@ module anole_cxb_tb;
       axil.write(REG_REQ_COUNT, 32'hFFFFFFFF);
     end
     clear_counts();
+    wait_quiet();
   endtask
 
   task automatic core_reset(int length);
@@ -496,11 +525,12 @@ module anole_cxb_tb;
     longint unsigned start;
     start = cycle;
     while (outstanding_requests > 0 || outstanding_snoops > 0 || mesh.requests_waiting() > 0 ||
-           mesh.response_queue.size() > 0 || mesh.data_queue.size() > 0 || !host.idle()) begin
+           mesh.response_queue.size() > 0 || mesh.data_queue.size() > 0 || !host.idle() ||
+           flip_by_cqid.size() > 0) begin
       @(negedge clk);
       if (cycle > start + longint'(limit)) begin
-        fail($sformatf("traffic did not drain: %0d requests and %0d snoops open",
-                       outstanding_requests, outstanding_snoops));
+        fail($sformatf("traffic did not drain: %0d requests, %0d snoops and %0d sequencer lines open",
+                       outstanding_requests, outstanding_snoops, flip_by_cqid.size()));
         begin
           int shown;
           shown = 0;
@@ -772,6 +802,10 @@ module anole_cxb_tb;
     bit ok;
     logic [51:0] devmem_base;
 
+    // Flips end at their first GO-I, so that a device-memory read costs no
+    // 8,192-line flip here. The flips run has one that completes.
+    host.flip_answer = GO_I;
+
     // power-up: a request and a bias write wait at the ports through the sweep
     core_defaults();
     rst_n = 0;
@@ -901,7 +935,68 @@ module anole_cxb_tb;
         end
       join
     end
+    late_answers_after_reset();
     finish_run();
+  endtask
+
+  // Four reads fill set 77 against a 1 us host round trip and rst_n is pulsed.
+  // Four new reads to the set then take the same CQIDs, while the old GOs and
+  // data reach the slice in the quiet period and must be dropped.
+  task automatic late_answers_after_reset();
+    logic [11:0] old_cqids [4];
+    logic [11:0] new_cqids [4];
+    logic [31:0] value;
+    line_t quiet_line;
+    longint unsigned tag;
+    longint unsigned limit;
+    int first;
+
+    drain();
+    $display("late host answers after a core reset at %0d", cycle);
+    host.round_trip = int'(1000.0 / period_ns);
+    tag = fresh_tag();
+    next_tag += 8;
+    first = requests.size();
+    for (int way = 0; way < 4; way++)
+      void'(mesh.send(30 + way, READ_UNIQUE, slice_address(tag + longint'(way), 77), 1'b1));
+    limit = cycle + 200;
+    while (cycle < limit && !(requests.size() == first + 4 && requests[first].d2h_seen &&
+                              requests[first + 1].d2h_seen && requests[first + 2].d2h_seen &&
+                              requests[first + 3].d2h_seen)) @(negedge clk);
+    for (int way = 0; way < 4; way++) old_cqids[way] = requests[first + way].cqid;
+    wait_cycles(100);
+    core_reset(20);
+    wait_links();
+    axil.write(REG_NODE, {9'h0, SNOOP_TARGET, 9'h0, NODE_ID});
+
+    // New reads wait at the port through the quiet period, and a snoop is
+    // served in it. The new reads keep the 1 us round trip, so that an old
+    // answer that is not dropped finds one of them still waiting.
+    first = requests.size();
+    for (int way = 0; way < 4; way++)
+      void'(mesh.send(40 + way, READ_UNIQUE, slice_address(tag + 4 + longint'(way), 77), 1'b1));
+    quiet_line = line_of(slice_address(fresh_tag(), 78));
+    host.send_snoop(SNP_INV, quiet_line);
+    while (cycle + 16 < quiet_until) @(negedge clk);
+    if (host_snoop_open(quiet_line)) fail("a snoop sent in the quiet period is still open at its end");
+    if (host.rsp_queue.size() > 0 || host.data_queue.size() > 0)
+      fail("H2D messages from before the core reset were still waiting at the end of the quiet period");
+    limit = cycle + 600;
+    while (cycle < limit && !(requests[first].d2h_seen && requests[first + 1].d2h_seen &&
+                              requests[first + 2].d2h_seen && requests[first + 3].d2h_seen)) @(negedge clk);
+    for (int way = 0; way < 4; way++) new_cqids[way] = requests[first + way].cqid;
+    for (int way = 0; way < 4; way++) begin
+      bit reused;
+      reused = 0;
+      foreach (new_cqids[index]) if (new_cqids[index] == old_cqids[way]) reused = 1;
+      if (!reused) fail($sformatf("no new read reused CQID %03h of the set", old_cqids[way]));
+    end
+    $display("CQIDs before the reset %03h %03h %03h %03h, after %03h %03h %03h %03h", old_cqids[0],
+             old_cqids[1], old_cqids[2], old_cqids[3], new_cqids[0], new_cqids[1], new_cqids[2],
+             new_cqids[3]);
+    drain();
+    axil.read(REG_DROP_COUNT, value);
+    $display("late host answers: %0d H2D messages dropped, DROP_COUNT %0d", count_drops, value);
   endtask
 
   task automatic run_rst_axi();
@@ -1084,7 +1179,117 @@ module anole_cxb_tb;
 
     // the same crowding with writebacks and evictions mixed in
     mixed_traffic(800, 24, 20, 8);
+    drain();
+    pairs_with_full_window();
     finish_run();
+  endtask
+
+  // Row writes are held back by the largest WRITE_AGE and by a snoop stream
+  // that keeps bank 0 of the snoop copy busy, while reads allocate as fast as
+  // the pipeline takes them, so the window fills. Same-line pairs arrive in
+  // consecutive cycles when the last STATUS read showed the highest occupancy
+  // seen so far, half of them with a snoop to the line 2 to 5 cycles later.
+  task automatic pairs_with_full_window();
+    axil.write(REG_WRITE_AGE, 32'd15);
+    host.ready_percent = 100;
+    mesh.store_percent = 0;
+    host.store_percent = 0;
+    pairs_in_stream(300);
+    axil.write(REG_WRITE_AGE, 32'd4);
+  endtask
+
+  task automatic pairs_in_stream(int reads);
+    longint unsigned tag;
+    longint unsigned snoop_tag;
+    longint unsigned pair_tag;
+    logic [31:0] status;
+    int samples [$];
+    int last;
+    int peak;
+    int at_peak;
+    int pairs_at_peak;
+    bit done;
+    tag = fresh_tag();
+    next_tag += 16;
+    snoop_tag = fresh_tag();
+    next_tag += 32;
+    pair_tag = fresh_tag();
+    next_tag += 16;
+    last = 0;
+    peak = 0;
+    pairs_at_peak = 0;
+    done = 0;
+    fork
+      begin
+        for (int index = 0; index < reads; index++) begin
+          line_t line;
+          line = line_of(slice_address(tag + longint'(index / 64), (index * 3) % 128));
+          while (mesh.requests_waiting() >= 4) @(negedge clk);
+          void'(mesh.send(48 + index % 8, index % 2 == 0 ? READ_SHARED : READ_UNIQUE, {line, 6'h0}, 1'b1));
+          @(negedge clk);
+        end
+        done = 1;
+      end
+      begin
+        for (int index = 0; !done; index++) begin
+          while (host.snoops_waiting() >= 4) @(negedge clk);
+          host.send_snoop(SNP_DATA, line_of(slice_address(snoop_tag + longint'(index / 64), (index * 2) % 128)));
+          @(negedge clk);
+        end
+      end
+      begin
+        wait_cycles(40);
+        for (int pair = 0; pair < 12; pair++) begin
+          line_t line;
+          int first;
+          int second;
+          int waited;
+          waited = 0;
+          while (waited < 40 && !(last > 0 && last >= peak)) begin
+            @(negedge clk);
+            waited++;
+          end
+          if (last > 0 && last >= peak) pairs_at_peak++;
+          line = line_of(slice_address(pair_tag + longint'(pair), (pair * 6) % 128));
+          first = 56 + pair % 4;
+          second = 60 + pair % 4;
+          case (pair % 3)
+            0: begin
+              preload_dirty(first, line, longint'(pair) + 13000);
+              void'(mesh.send(first, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+              void'(mesh.send(second, READ_UNIQUE, {line, 6'h0}, 1'b1));
+            end
+            1: begin
+              void'(mesh.send(first, READ_UNIQUE, {line, 6'h0}, 1'b1));
+              void'(mesh.send(second, READ_ONCE, {line, 6'h0}, 1'b0));
+            end
+            default: begin
+              preload_clean(first, line, CACHE_UC);
+              void'(mesh.send(first, EVICT, {line, 6'h0}, 1'b0));
+              void'(mesh.send(second, READ_UNIQUE, {line, 6'h0}, 1'b1));
+            end
+          endcase
+          if (pair % 2 == 1) begin
+            wait_cycles(2 + pair % 4);
+            if (!host.snoop_pending(line)) host.send_snoop(3'(1 + pair % 3), line);
+          end
+          wait_cycles(12);
+        end
+      end
+      begin
+        while (!done) begin
+          axil.read(REG_STATUS, status);
+          last = int'(status[13:8]);
+          samples.push_back(last);
+          if (last > peak) peak = last;
+        end
+      end
+    join
+    at_peak = 0;
+    foreach (samples[index]) if (samples[index] == peak) at_peak++;
+    $display("window entries in use peaked at %0d, in %0d of %0d STATUS reads, %0d of 12 pairs sent at the peak",
+             peak, at_peak, samples.size(), pairs_at_peak);
+    drain();
   endtask
 
   task automatic run_go_credit();
@@ -1133,7 +1338,41 @@ module anole_cxb_tb;
     join
     host.snoop_after_go_percent = 0;
     mesh.hold_until = '{0, 0, 0};
+    pulls_without_slots();
     finish_run();
+  endtask
+
+  // TXRSP credits are held for 300 cycles while writebacks get a GO_WritePull
+  // every second cycle, so more pulls arrive than the data buffer has slots.
+  task automatic pulls_without_slots();
+    longint unsigned tag;
+    longint unsigned hold_end;
+    int first;
+    int pulls;
+    drain();
+    host.round_trip = 30;
+    mesh.store_percent = 0;
+    tag = fresh_tag();
+    next_tag += 4;
+    first = requests.size();
+    hold_end = cycle + 330;
+    mesh.hold_until[1] = hold_end;
+    for (int index = 0; index < 240; index++) begin
+      line_t line;
+      int rn;
+      line = line_of(slice_address(tag + longint'(index / 128), index % 128));
+      rn = 16 + index % 32;
+      preload_dirty(rn, line, longint'(index) + 9000);
+      void'(mesh.send(rn, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+      wait_cycles(2);
+    end
+    drain();
+    pulls = 0;
+    for (int id = first; id < requests.size(); id++)
+      if (requests[id].kind == KIND_WRITEBACK && requests[id].answered && requests[id].go_cycle < hold_end) pulls++;
+    $display("GO_WritePull while TXRSP credits were held: %0d", pulls);
+    if (pulls <= 128) fail($sformatf("bench error: only %0d pulls arrived while TXRSP credits were held", pulls));
+    mesh.hold_until = '{0, 0, 0};
   endtask
 
   task automatic run_errors();
@@ -1359,24 +1598,48 @@ module anole_cxb_tb;
     return 1;
   endfunction
 
-  function automatic void compare_events(string name, string expected [$], string observed [$]);
+  function automatic string event_key(string words [$]);
+    string key;
+    key = "";
+    for (int position = 0; position < key_length(words[0]) && position < words.size(); position++)
+      key = position == 0 ? words[0] : {key, " ", words[position]};
+    return key;
+  endfunction
+
+  // Expected events are indexed by key, so that a case with a flip's 8,192
+  // sequencer lines compares in linear time.
+  function automatic void compare_events(string name, string expected [$], string observed [$],
+                                         string loose [$]);
+    int by_key [string][$];
+    int loose_left [string];
     bit used [];
+    int unexpected;
+    int missing;
     used = new[expected.size()];
+    foreach (loose[index]) begin
+      if (!loose_left.exists(loose[index])) loose_left[loose[index]] = 0;
+      loose_left[loose[index]]++;
+    end
+    foreach (expected[index]) begin
+      string want [$];
+      split(expected[index], want);
+      if (want.size() == 0 || want[0] == "count") begin
+        used[index] = 1;
+        continue;
+      end
+      by_key[event_key(want)].push_back(index);
+    end
+    unexpected = 0;
     foreach (observed[index]) begin
       string have [$];
+      string want [$];
+      string key;
       bit matched;
       split(observed[index], have);
+      key = event_key(have);
       matched = 0;
-      foreach (expected[candidate]) begin
-        string want [$];
-        bit same_key;
-        if (used[candidate]) continue;
-        split(expected[candidate], want);
-        if (want[0] == "count") continue;
-        same_key = want.size() >= key_length(have[0]);
-        for (int position = 0; position < key_length(have[0]) && same_key; position++)
-          same_key = position < have.size() && want[position] == have[position];
-        if (!same_key) continue;
+      if (by_key.exists(key) && by_key[key].size() > 0) begin
+        split(expected[by_key[key][0]], want);
         if (want[0] == "axi_r" && want.size() == 5 && have.size() == 4) begin
           logic [31:0] mask;
           mask = 32'(hex_value(want[4]));
@@ -1384,17 +1647,49 @@ module anole_cxb_tb;
         end else begin
           matched = tokens_match(have, want);
         end
-        if (matched) used[candidate] = 1;
-        break;
+        if (matched) used[by_key[key].pop_front()] = 1;
       end
-      if (!matched) fail($sformatf("case %s: unexpected or wrong event: %s", name, observed[index]));
+      if (!matched && loose_left.exists(observed[index]) && loose_left[observed[index]] > 0) begin
+        loose_left[observed[index]]--;
+        matched = 1;
+      end
+      if (!matched) begin
+        unexpected++;
+        if (unexpected <= 10) fail($sformatf("case %s: unexpected or wrong event: %s", name, observed[index]));
+      end
     end
-    foreach (expected[candidate]) begin
-      string want [$];
-      split(expected[candidate], want);
-      if (want[0] != "count" && !used[candidate])
-        fail($sformatf("case %s: missing event: %s", name, expected[candidate]));
+    if (unexpected > 10) fail($sformatf("case %s: %0d more unexpected or wrong events", name, unexpected - 10));
+    missing = 0;
+    foreach (expected[index])
+      if (!used[index]) begin
+        missing++;
+        if (missing <= 10) fail($sformatf("case %s: missing event: %s", name, expected[index]));
+      end
+    if (missing > 10) fail($sformatf("case %s: %0d more expected events missing", name, missing - 10));
+    missing = 0;
+    foreach (loose_left[event_text]) missing += loose_left[event_text];
+    if (missing > 0) fail($sformatf("case %s: %0d of %0d sequencer D2H requests missing", name, missing,
+                                    loose.size()));
+  endfunction
+
+  // A flip's sequencer lines stand as one line in the expected file. Their
+  // order against the other D2H requests of a line is free.
+  function automatic void expand_flips(ref string expected [$], ref string loose [$]);
+    string expanded [$];
+    loose.delete();
+    foreach (expected[index]) begin
+      string words [$];
+      split(expected[index], words);
+      if (words.size() == 3 && words[0] == "d2h_flip") begin
+        line_t first;
+        first = 46'(hex_value(words[1]));
+        for (int step = 0; step < words[2].atoi(); step++)
+          loose.push_back($sformatf("d2h_req %012h %02h", first + 46'(4 * step), RD_OWN_NO_DATA));
+      end else begin
+        expanded.push_back(expected[index]);
+      end
     end
+    expected = expanded;
   endfunction
 
   typedef struct {
@@ -1406,9 +1701,14 @@ module anole_cxb_tb;
     string stimulus [$];
     string expected [$];
     string axi_events [$];
+    string loose [$];
+    line_t same_entry [$];
     command_t timed [$];
     command_t csr [$];
     int end_time;
+    int flip_wait_at;
+    bit flip_waited;
+    longint unsigned shift;
     longint unsigned start;
     string tokens [$];
 
@@ -1417,10 +1717,15 @@ module anole_cxb_tb;
       fail($sformatf("case %s: files missing in tests/cases", name));
       return;
     end
-    $display("case %s: %0d stimulus lines, %0d expected events", name, stimulus.size(), expected.size());
+    expand_flips(expected, loose);
+    $display("case %s: %0d stimulus lines, %0d expected events", name, stimulus.size(),
+             expected.size() + loose.size());
     drain();
     axil.write(REG_REQ_COUNT, 32'hFFFFFFFF);
     end_time = 1000;
+    flip_wait_at = -1;
+    flip_waited = 0;
+    shift = 0;
     foreach (stimulus[index]) begin
       line_t line;
       split(stimulus[index], tokens);
@@ -1473,6 +1778,14 @@ module anole_cxb_tb;
           mesh.force_answer(line, tokens[2] == "d" ? 2'd1 : 2'd0, 3'(hex_value(tokens[3])),
                             tokens[4] == "-" ? '0 : hex_value(tokens[4]));
         end
+        "flipanswer": begin
+          host.flip_delay = tokens[1].atoi();
+          host.flip_answer = tokens[2] == "M" ? GO_M : tokens[2] == "I" ? GO_I : tokens[2] == "X" ? GO_ERR : GO_E;
+        end
+        "sameentry": begin
+          same_entry.push_back(46'(hex_value(tokens[1])));
+          same_entry.push_back(46'(hex_value(tokens[2])));
+        end
         "end": end_time = tokens[1].atoi();
         "csr_write", "csr_read": begin
           command_t command;
@@ -1480,17 +1793,19 @@ module anole_cxb_tb;
           command.tokens = tokens;
           csr.push_back(command);
         end
-        "req", "snp", "h2d_rsp", "h2d_data", "hold", "rx_rsp", "rx_dat": begin
+        "req", "snp", "h2d_rsp", "h2d_data", "hold", "rx_rsp", "rx_dat", "store", "flipwait": begin
           command_t command;
           command.time_at = tokens[1].atoi();
           command.tokens = tokens;
           timed.push_back(command);
+          if (tokens[0] == "flipwait") flip_wait_at = command.time_at;
         end
         default: fail($sformatf("case %s: unknown stimulus line %s", name, stimulus[index]));
       endcase
     end
 
     observed.delete();
+    case_cqid.delete();
     capture = 1;
     start = cycle;
     fork
@@ -1503,7 +1818,8 @@ module anole_cxb_tb;
           bit ok;
           string words [$];
           words = csr[index].tokens;
-          while (cycle < start + longint'(csr[index].time_at)) @(negedge clk);
+          while (cycle < start + longint'(csr[index].time_at) + shift ||
+                 (flip_wait_at >= 0 && csr[index].time_at >= flip_wait_at && !flip_waited)) @(negedge clk);
           if (words[0] == "csr_write") begin
             logic [11:0] offset;
             logic [31:0] data;
@@ -1538,7 +1854,7 @@ module anole_cxb_tb;
         foreach (timed[index]) begin
           string words [$];
           words = timed[index].tokens;
-          while (cycle < start + longint'(timed[index].time_at)) @(posedge clk);
+          while (cycle < start + longint'(timed[index].time_at) + shift) @(posedge clk);
           case (words[0])
             "req": begin
               int rn;
@@ -1547,7 +1863,21 @@ module anole_cxb_tb;
                                    52'(hex_value(words[5])), 1'(words[6].atoi())));
             end
             "snp": host.send_snoop_uqid(3'(hex_value(words[2])), 46'(hex_value(words[3])),
-                                        12'(hex_value(words[4])));
+                                        12'(hex_value(words[4])), words.size() > 5 ? words[5].atoi() : 0);
+            "store": device_store_value(int'(hex_value(words[2])) - int'(REQUESTER_BASE),
+                                        46'(hex_value(words[3])), hex_value(words[4]));
+            "flipwait": begin
+              // later commands move by however much longer the flip takes
+              longint unsigned limit;
+              limit = cycle + 6000;
+              while ((flip_done_cycle < start || flip_running()) && cycle < limit) @(posedge clk);
+              if (cycle >= limit) fail($sformatf("case %s: the bias flip has not finished", name));
+              wait_cycles(20);
+              if (cycle > start + longint'(timed[index].time_at)) shift = cycle - start - longint'(timed[index].time_at);
+              $display("case %s: flip finished at cycle %0d, later commands move by %0d cycles", name,
+                       flip_done_cycle, shift);
+              flip_waited = 1;
+            end
             "h2d_rsp": begin
               host.raw_response(1, 4'(hex_value(words[2])), 12'(hex_value(words[3])),
                                 12'(hex_value(words[4])));
@@ -1576,14 +1906,20 @@ module anole_cxb_tb;
         end
       end
     join
-    while (cycle < start + longint'(end_time) &&
+    while (cycle < start + longint'(end_time) + shift &&
            (outstanding_requests > 0 || outstanding_snoops > 0 || observed.size() + axi_events.size() <
-            expected.size() - 8)) @(negedge clk);
+            expected.size() + loose.size() - 8)) @(negedge clk);
     drain(4000);
     wait_cycles(50);
     capture = 0;
     foreach (axi_events[index]) observed.push_back(axi_events[index]);
-    compare_events(name, expected, observed);
+    compare_events(name, expected, observed, loose);
+    for (int index = 0; index + 1 < same_entry.size(); index += 2) begin
+      if (!case_cqid.exists(same_entry[index]) || !case_cqid.exists(same_entry[index + 1]) ||
+          case_cqid[same_entry[index]] != case_cqid[same_entry[index + 1]])
+        fail($sformatf("case %s: bench error: lines %s and %s did not take the same table entry", name,
+                       line_name(same_entry[index]), line_name(same_entry[index + 1])));
+    end
 
     // counters of the case
     foreach (expected[index]) begin
@@ -1602,14 +1938,14 @@ module anole_cxb_tb;
     mesh.hold_until = '{0, 0, 0};
   endtask
 
-  task automatic run_directed();
+  task automatic run_directed(string list);
     string names [$];
     // two credits on TXRSP and TXDAT, so that a hold in a case starves them
     mesh.pool = '{12, 2, 2};
     power_up(0);
     host.directed = 1;
-    if (!read_lines("tests/cases/directed.list", names)) begin
-      fail("tests/cases/directed.list is missing");
+    if (!read_lines({"tests/cases/", list, ".list"}, names)) begin
+      fail($sformatf("tests/cases/%s.list is missing", list));
       return;
     end
     foreach (names[index]) begin
@@ -1627,11 +1963,14 @@ module anole_cxb_tb;
     if ($value$plusargs("test=%s", text)) test_name = text;
     if ($value$plusargs("seed=%d", number)) void'($urandom(number));
     case (test_name)
-      "directed": cycle_limit = 40000;
-      "same_line", "streams": cycle_limit = 16000;
-      default: cycle_limit = 12000;
+      "directed": cycle_limit = 50000;
+      "flips": cycle_limit = 40000;
+      "rst_core": cycle_limit = 40000;
+      "same_line": cycle_limit = 24000;
+      default: cycle_limit = 20000;
     endcase
     if ($value$plusargs("max_cycles=%d", number)) cycle_limit = longint'(number);
+    if ($value$plusargs("error_limit=%d", number)) error_limit = number;
     $display("test %s, clk period %0.3f ns", test_name, period_ns);
     case (test_name)
       "workload": run_workload();
@@ -1642,7 +1981,8 @@ module anole_cxb_tb;
       "go_credit": run_go_credit();
       "errors": run_errors();
       "streams": run_streams();
-      "directed": run_directed();
+      "directed": run_directed("directed");
+      "flips": run_directed("flips");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     report_and_finish();

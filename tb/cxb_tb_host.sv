@@ -54,6 +54,8 @@ module cxb_tb_host
   int store_percent = 0;
   int chunk_swap_percent = 0;
   longint unsigned ready_check_from = 0;
+  int flip_delay = 20;
+  logic [3:0] flip_answer = GO_E;
 
   // DIRECTED ANSWERS
   answer_t answers [line_t][$];
@@ -74,12 +76,15 @@ module cxb_tb_host
     logic chunk;
     logic goerr;
     logic poison;
+    bit held;
   } action_t;
   localparam int ACT_ANSWER = 0;
   localparam int ACT_GO = 1;
   localparam int ACT_SNOOP = 2;
   localparam int ACT_RAW_RSP = 3;
   localparam int ACT_RAW_DATA = 4;
+  localparam int ACT_FLIP = 5;
+  localparam int ACT_HELD = 6;
   action_t wheel [WHEEL][$];
   int deferred [line_t][$];
   answer_t chosen [int];
@@ -90,6 +95,7 @@ module cxb_tb_host
     logic [11:0] cqid;
     int id;
     line_t line;
+    bit held;
   } rsp_item_t;
   rsp_item_t rsp_queue [$];
 
@@ -100,6 +106,7 @@ module cxb_tb_host
     logic poison;
     logic [255:0] data;
     bit counted;
+    bit held;
   } data_beat_t;
   data_beat_t data_queue [$];
 
@@ -107,6 +114,7 @@ module cxb_tb_host
     logic [2:0] op;
     line_t line;
     logic [11:0] uqid;
+    int deadline;
   } snoop_item_t;
   snoop_item_t snoop_queue [$];
 
@@ -187,16 +195,19 @@ module cxb_tb_host
     item.op = op;
     item.line = line;
     item.uqid = take_uqid();
+    item.deadline = 0;
     snoop_queue.push_back(item);
     if (!snoops_queued.exists(line)) snoops_queued[line] = 0;
     snoops_queued[line]++;
   endfunction
 
-  function automatic void send_snoop_uqid(logic [2:0] op, line_t line, logic [11:0] uqid);
+  function automatic void send_snoop_uqid(logic [2:0] op, line_t line, logic [11:0] uqid,
+                                        int deadline = 0);
     snoop_item_t item;
     item.op = op;
     item.line = line;
     item.uqid = uqid;
+    item.deadline = deadline;
     uqid_busy[uqid] = 1;
     snoop_queue.push_back(item);
     if (!snoops_queued.exists(line)) snoops_queued[line] = 0;
@@ -240,21 +251,127 @@ module cxb_tb_host
     schedule(delay, action);
   endfunction
 
+  // The link layer still delivers the H2D messages of requests sent before a
+  // core reset, once the slice raises its ready signals again. They keep their
+  // times and count as drops when they are transferred.
   function automatic void abandon();
-    rsp_queue.delete();
-    data_queue.delete();
+    for (int slot = 0; slot < WHEEL; slot++) begin
+      action_t kept [$];
+      for (int index = 0; index < wheel[slot].size(); index++) begin
+        action_t action;
+        action = wheel[slot][index];
+        case (action.kind)
+          ACT_ANSWER: begin
+            action.kind = ACT_HELD;
+            kept.push_back(action);
+          end
+          ACT_GO, ACT_FLIP: begin
+            if (action.kind == ACT_GO) action.cqid = requests[action.id].cqid;
+            action.kind = ACT_RAW_RSP;
+            action.uqid = {8'h00, action.go};
+            action.go = H2D_GO;
+            action.held = 1;
+            kept.push_back(action);
+          end
+          ACT_RAW_RSP, ACT_RAW_DATA: kept.push_back(action);
+          default: ;
+        endcase
+      end
+      wheel[slot] = kept;
+    end
+    foreach (deferred[line]) begin
+      int waiting [$];
+      waiting = deferred[line];
+      foreach (waiting[index]) begin
+        action_t action;
+        action = '{default: '0};
+        action.kind = ACT_HELD;
+        action.id = waiting[index];
+        schedule(1, action);
+      end
+    end
+    foreach (rsp_queue[index])
+      if (rsp_queue[index].id != -1) begin
+        rsp_queue[index].id = -1;
+        rsp_queue[index].held = 1;
+      end
+    foreach (data_queue[index])
+      if (data_queue[index].counted) begin
+        data_queue[index].counted = 0;
+        data_queue[index].held = 1;
+      end
     snoop_queue.delete();
     deferred.delete();
-    chosen.delete();
     pull_open.delete();
     snoops_queued.delete();
     go_scheduled.delete();
     after_pull.delete();
-    for (int slot = 0; slot < WHEEL; slot++) wheel[slot].delete();
     for (int uqid = 0; uqid < 4096; uqid++) uqid_busy[uqid] = 0;
     req_held = 0;
     rsp_held = 0;
     data_held = 0;
+  endfunction
+
+  function automatic void push_held(logic [3:0] opcode, logic [11:0] rspdata, logic [11:0] cqid);
+    rsp_item_t item;
+    item.opcode = opcode;
+    item.rspdata = rspdata;
+    item.cqid = cqid;
+    item.id = -1;
+    item.line = '0;
+    item.held = 1;
+    rsp_queue.push_back(item);
+  endfunction
+
+  function automatic void push_held_data(logic [11:0] cqid);
+    for (int chunk = 0; chunk < 2; chunk++) begin
+      data_beat_t beat;
+      beat.cqid = cqid;
+      beat.chunk = 1'(chunk);
+      beat.goerr = 0;
+      beat.poison = 0;
+      beat.data = make_value(longint'(cqid) + 64'(chunk))[255:0];
+      beat.counted = 0;
+      beat.held = 1;
+      data_queue.push_back(beat);
+    end
+  endfunction
+
+  function automatic void answer_held(int id);
+    request_t record;
+    logic [3:0] go;
+    record = requests[id];
+    go = chosen.exists(id) && chosen[id].go != GO_NONE ? chosen[id].go : GO_E;
+    case (record.kind)
+      KIND_READ: begin
+        push_held(H2D_GO, {8'h00, go}, record.cqid);
+        push_held_data(record.cqid);
+      end
+      KIND_READONCE: push_held_data(record.cqid);
+      KIND_WRITEBACK: push_held(H2D_GO_WRITEPULL, 12'hFFF, record.cqid);
+      KIND_EVICT: push_held(H2D_GO, {8'h00, GO_I}, record.cqid);
+      KIND_DEVREAD: push_held(H2D_GO, {8'h00, GO_E}, record.cqid);
+      default: ;
+    endcase
+  endfunction
+
+  // SEQUENCER LINES
+
+  function automatic void answer_flip_line(line_t line, logic [11:0] cqid);
+    action_t action;
+    action = '{default: '0};
+    action.kind = ACT_FLIP;
+    action.line = line;
+    action.cqid = cqid;
+    action.go = flip_answer;
+    if (directed && answers.exists(line) && answers[line].size() > 0) begin
+      answer_t answer;
+      answer = answers[line].pop_front();
+      action.go = answer.go;
+      schedule(answer.delay, action);
+    end else begin
+      schedule(directed ? flip_delay : round_trip, action);
+    end
   endfunction
 
   // ANSWERS
@@ -317,6 +434,7 @@ module cxb_tb_host
       beat.poison = answer.poison[chunk];
       beat.data = value[256*chunk +: 256];
       beat.counted = 1;
+      beat.held = 0;
       data_queue.push_back(beat);
     end
   endfunction
@@ -328,6 +446,7 @@ module cxb_tb_host
     item.cqid = requests[id].cqid;
     item.id = id;
     item.line = requests[id].line;
+    item.held = 0;
     rsp_queue.push_back(item);
   endfunction
 
@@ -367,6 +486,9 @@ module cxb_tb_host
     case (record.kind)
       KIND_READ, KIND_READONCE: begin
         value = memory_of(record.line);
+        if (pull_open.exists(record.line) && pull_open[record.line] > 0)
+          fail($sformatf("host answers a read of line %s while the pulled copy-back of that line is still open",
+                         line_name(record.line)));
         if (!device_dirty(record.line) && !lost_line.exists(record.line) &&
             value != golden_of(record.line))
           fail($sformatf("host memory of line %s is stale when the device reads it",
@@ -414,10 +536,6 @@ module cxb_tb_host
         push_go(id, H2D_GO, {8'h00, GO_I});
       end
       KIND_DEVREAD: begin
-        logic [12:0] granule;
-        granule = record.address[33:21];
-        bias_words[granule[12:5]][granule[4:0]] = 1'b1;
-        count_flips++;
         requests[id].expect_known = 1;
         push_go(id, H2D_GO, {8'h00, answer.go == GO_M ? GO_M : GO_E});
       end
@@ -438,8 +556,14 @@ module cxb_tb_host
   function automatic bit go_waiting(line_t line);
     if (go_scheduled.exists(line) && go_scheduled[line] > 0) return 1;
     foreach (rsp_queue[index])
-      if (rsp_queue[index].id >= 0 && rsp_queue[index].line == line) return 1;
+      if (rsp_queue[index].id != -1 && rsp_queue[index].line == line) return 1;
     return 0;
+  endfunction
+
+  function automatic void note_held_delivered();
+    count_drops++;
+    if (cycle >= quiet_until)
+      fail("bench error: an H2D message from before the core reset reached the slice after the quiet period");
   endfunction
 
   // D2H TRANSFERS
@@ -447,13 +571,29 @@ module cxb_tb_host
   function automatic void on_d2h_request(logic [4:0] opcode, logic [11:0] cqid, line_t line);
     int id;
     observe($sformatf("d2h_req %012h %02h", line, opcode));
+    if (cycle < quiet_until)
+      fail($sformatf("D2H request for line %s %0d cycles before the quiet period after the core reset ends",
+                     line_name(line), quiet_until - cycle));
     if (cqid[11:9] != 3'b000) fail($sformatf("CQID %03h has bits 11:9 set", cqid));
     if (cqid[8:2] != line[8:2])
       fail($sformatf("CQID %03h for line %s does not carry its set index", cqid, line_name(line)));
     if (request_by_cqid.exists(cqid))
       fail($sformatf("CQID %03h reused while line %s still holds it", cqid,
                      line_name(requests[request_by_cqid[cqid]].line)));
+    if (flip_by_cqid.exists(cqid))
+      fail($sformatf("CQID %03h reused while sequencer line %s still holds it", cqid,
+                     line_name(flip_by_cqid[cqid])));
     if (!pending_d2h.exists(line) || pending_d2h[line].size() == 0) begin
+      if (opcode == RD_OWN_NO_DATA && (flip_entry.exists(line) || active_entry.exists(line)) &&
+          is_devmem({line, 6'h0})) begin
+        fail($sformatf("second D2H request for line %s while its earlier entry has not retired",
+                       line_name(line)));
+        return;
+      end
+      if (opcode == RD_OWN_NO_DATA && flip_line_allowed(line, cqid)) begin
+        answer_flip_line(line, cqid);
+        return;
+      end
       fail($sformatf("D2H request opcode %02h for line %s, which has no CHI request waiting", opcode,
                      line_name(line)));
       return;
@@ -478,7 +618,7 @@ module cxb_tb_host
       void'(pending_d2h[line].pop_front());
     end
     if (pending_d2h[line].size() == 0) pending_d2h.delete(line);
-    if (active_entry.exists(line))
+    if (active_entry.exists(line) || flip_entry.exists(line))
       fail($sformatf("second D2H request for line %s while its earlier entry has not retired",
                      line_name(line)));
     if (line_snoop_last.exists(line)) begin
@@ -489,6 +629,7 @@ module cxb_tb_host
         fail($sformatf("request for line %s went to the host while a snoop held the line",
                        line_name(line)));
     end
+    if (capture) case_cqid[line] = cqid;
     requests[id].d2h_seen = 1;
     requests[id].d2h_cycle = cycle;
     requests[id].cqid = cqid;
@@ -716,6 +857,7 @@ module cxb_tb_host
           item.cqid = action.cqid;
           item.id = -1;
           item.line = '0;
+          item.held = action.held;
           rsp_queue.push_back(item);
         end
         ACT_RAW_DATA: begin
@@ -726,7 +868,23 @@ module cxb_tb_host
           beat.poison = action.poison;
           beat.data = action.data;
           beat.counted = 0;
+          beat.held = action.held;
           data_queue.push_back(beat);
+        end
+        ACT_HELD: answer_held(action.id);
+        ACT_FLIP: begin
+          if (host_snoop_open(action.line)) begin
+            schedule(4, action);
+          end else begin
+            rsp_item_t item;
+            item.opcode = H2D_GO;
+            item.rspdata = {8'h00, action.go};
+            item.cqid = action.cqid;
+            item.id = -2;
+            item.line = action.line;
+            item.held = 0;
+            rsp_queue.push_back(item);
+          end
         end
         default: ;
       endcase
@@ -744,7 +902,14 @@ module cxb_tb_host
       if (h2d_req_ready) begin
         void'(snoop_queue.pop_front());
         snoops_queued[item.line]--;
-        void'(add_snoop(item.op, item.line, item.uqid));
+        begin
+          int id;
+          id = add_snoop(item.op, item.line, item.uqid);
+          if (item.deadline > 0) begin
+            snoops[id].deadline = item.deadline;
+            deadline_snoops.push_back(id);
+          end
+        end
         count_snoops++;
       end
     end
@@ -761,6 +926,8 @@ module cxb_tb_host
         cxl_h2d_rsp_cqid = item.cqid;
         if (h2d_rsp_ready) begin
           void'(rsp_queue.pop_front());
+          if (item.held) note_held_delivered();
+          if (item.id == -2) flip_go(item.cqid, item.rspdata[3:0]);
           if (item.id >= 0) begin
             requests[item.id].answered = 1;
             requests[item.id].go_cycle = cycle;
@@ -806,6 +973,7 @@ module cxb_tb_host
       cxl_h2d_data_data = beat.data;
       if (h2d_data_ready) begin
         void'(data_queue.pop_front());
+        if (beat.held) note_held_delivered();
         if (beat.counted) count_h2d_beats++;
         h2d_beats_sent++;
       end

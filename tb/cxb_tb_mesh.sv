@@ -541,6 +541,9 @@ module cxb_tb_mesh
     line_snoop_last[line] = id;
     snoops[id].txnid = txn;
     snoop_by_txnid[txn] = id;
+    if (snoops[id].deadline > 0 && cycle > snoops[id].h2d_cycle + longint'(snoops[id].deadline))
+      fail($sformatf("snoop UQID %03h on line %s reached the mesh %0d cycles after it was accepted, the case allows %0d",
+                     snoops[id].uqid, line_name(line), cycle - snoops[id].h2d_cycle, snoops[id].deadline));
     if (measure_latency && int'(cycle - snoops[id].h2d_cycle) > max_snp_latency)
       max_snp_latency = int'(cycle - snoops[id].h2d_cycle);
 

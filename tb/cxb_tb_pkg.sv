@@ -93,7 +93,10 @@ package cxb_tb_pkg;
   localparam logic [6:0] SNOOP_TARGET = 7'h30;
   localparam logic [1:0] SLICE = 2'd2;
   localparam int SWEEP_CYCLES = 256;
+  localparam int QUIET_CYCLES = 2048;
+  localparam int FLIP_LINES = 8192;
   localparam int ERROR_LIMIT = 30;
+  int error_limit = ERROR_LIMIT;
 
   typedef logic [45:0] line_t;
 
@@ -109,6 +112,7 @@ package cxb_tb_pkg;
   logic core_in_reset = 1'b1;
   longint unsigned reset_asserted_cycle = 0;
   longint unsigned reset_released_cycle = 0;
+  longint unsigned quiet_until = 0;
   logic [31:0] devmem_register = 32'h0;
   logic [31:0] bias_words [256] = '{default: 32'h0};
   logic [3:0] credit_setting [3] = '{4'd8, 4'd8, 4'd8};
@@ -281,8 +285,13 @@ package cxb_tb_pkg;
   endfunction
 
   function automatic void device_store(int rn, line_t line, longint unsigned seed);
-    logic [511:0] value;
-    value = make_value(seed);
+    device_store_value(rn, line, make_value(seed));
+  endfunction
+
+  function automatic void device_store_value(int rn, line_t line, logic [511:0] value);
+    if (state_of(rn, line) != CACHE_UC && state_of(rn, line) != CACHE_UD)
+      fail($sformatf("bench error: requester %0d stores to line %s, which it does not own", rn,
+                     line_name(line)));
     set_cache(rn, line, CACHE_UD, value);
     golden[line] = value;
     device_store_count++;
@@ -432,6 +441,7 @@ package cxb_tb_pkg;
     record.eca = eca;
     record.d2h_op = expected_d2h(op, address, record.kind);
     record.port_cycle = cycle;
+    if (record.kind == KIND_DEVREAD) note_device_read(address);
     id = requests.size();
     requests.push_back(record);
     request_by_txn[txn_key(rn, txn)] = id;
@@ -494,6 +504,8 @@ package cxb_tb_pkg;
     bit data_expected;
     logic [511:0] value_expected;
     logic [7:0] poison_sent;
+    int deadline;
+    bit late;
     bit done;
     bit abandoned;
   } snoop_t;
@@ -505,6 +517,7 @@ package cxb_tb_pkg;
   int line_snoop_last [line_t];
   int host_snoops_open [line_t];
   int outstanding_snoops = 0;
+  int deadline_snoops [$];
 
   function automatic int add_snoop(logic [2:0] op, line_t line, logic [11:0] uqid);
     snoop_t record;
@@ -556,6 +569,7 @@ package cxb_tb_pkg;
   // DIRECTED CASES
   bit capture = 0;
   string observed [$];
+  logic [11:0] case_cqid [line_t];
 
   function automatic void observe(string text);
     if (capture) observed.push_back(text);
@@ -574,6 +588,97 @@ package cxb_tb_pkg;
   int max_req_latency = 0;
   int max_snp_latency = 0;
   bit measure_latency = 0;
+
+  // BIAS FLIPS
+  // The bench follows one flip at a time. A sequencer line is a RdOwnNoData
+  // for a device-memory line that no CHI request is waiting for. The flip's
+  // granule must have had a host-bias device read at the port since the
+  // last flip started, and each of its lines may come once.
+  int flip_granule = -1;
+  bit flip_abandoned = 0;
+  int flip_lines_seen = 0;
+  int flip_gos = 0;
+  longint unsigned flip_done_cycle = 0;
+  bit flip_trigger [logic [12:0]];
+  bit flip_line_seen [line_t];
+  line_t flip_by_cqid [logic [11:0]];
+  bit flip_entry [line_t];
+
+  function automatic logic [12:0] granule_of(line_t line);
+    return line[27:15];
+  endfunction
+
+  function automatic void note_device_read(logic [51:0] address);
+    if (is_devmem(address) && !bias_bit(address)) flip_trigger[address[33:21]] = 1;
+  endfunction
+
+  function automatic bit flip_line_allowed(line_t line, logic [11:0] cqid);
+    logic [12:0] granule;
+    if (!is_devmem({line, 6'h0})) return 0;
+    granule = granule_of(line);
+    if (flip_granule < 0 || (flip_abandoned && granule != 13'(flip_granule))) begin
+      if (!flip_trigger.exists(granule)) return 0;
+      flip_granule = int'(granule);
+      flip_abandoned = 0;
+      flip_lines_seen = 0;
+      flip_gos = 0;
+      flip_line_seen.delete();
+      flip_trigger.delete();
+      $display("cycle %0d: flip of granule %04h started", cycle, granule);
+    end
+    if (granule != 13'(flip_granule)) begin
+      fail($sformatf("sequencer line %s of granule %04h while the flip of granule %04h runs",
+                     line_name(line), granule, flip_granule));
+      return 1;
+    end
+    if (line[1:0] != SLICE)
+      fail($sformatf("sequencer line %s is not a line of this slice", line_name(line)));
+    if (flip_line_seen.exists(line))
+      fail($sformatf("sequencer sent line %s twice in one flip", line_name(line)));
+    flip_line_seen[line] = 1;
+    flip_lines_seen++;
+    flip_by_cqid[cqid] = line;
+    flip_entry[line] = 1;
+    return 1;
+  endfunction
+
+  function automatic void flip_go(logic [11:0] cqid, logic [3:0] go);
+    line_t line;
+    if (!flip_by_cqid.exists(cqid)) return;
+    line = flip_by_cqid[cqid];
+    flip_by_cqid.delete(cqid);
+    if (flip_entry.exists(line)) flip_entry.delete(line);
+    if (go == GO_ERR) count_go_err++;
+    if (flip_granule < 0 || granule_of(line) != 13'(flip_granule)) return;
+    flip_gos++;
+    if (go == GO_I || go == GO_ERR) begin
+      if (!flip_abandoned) $display("cycle %0d: flip of granule %04h abandoned after %0d lines", cycle,
+                                    flip_granule, flip_gos);
+      flip_abandoned = 1;
+    end
+    if (flip_gos == FLIP_LINES && !flip_abandoned) begin
+      logic [12:0] granule;
+      granule = 13'(flip_granule);
+      bias_words[granule[12:5]][granule[4:0]] = 1'b1;
+      count_flips++;
+      flip_done_cycle = cycle;
+      flip_granule = -1;
+      $display("cycle %0d: flip of granule %04h done", cycle, granule);
+    end
+  endfunction
+
+  function automatic bit flip_running();
+    return flip_granule >= 0 && !flip_abandoned;
+  endfunction
+
+  function automatic void flip_clear();
+    flip_granule = -1;
+    flip_abandoned = 0;
+    flip_trigger.delete();
+    flip_line_seen.delete();
+    flip_by_cqid.delete();
+    flip_entry.delete();
+  endfunction
 
   // ABANDON ON CORE RESET
   function automatic void abandon_all();
@@ -602,6 +707,8 @@ package cxb_tb_pkg;
     line_snoop_last.delete();
     unforwarded.delete();
     host_snoops_open.delete();
+    deadline_snoops.delete();
+    flip_clear();
   endfunction
 
 endpackage
