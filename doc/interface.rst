@@ -579,7 +579,7 @@ The slice keeps no directory of the device's caches and never snoops a requester
    * - WriteBackFull
      - DirtyEvict
      - GO_WritePull with a UQID
-     - CompDBIDResp, then the requester's CopyBackWrData goes out as D2H data with that UQID
+     - CompDBIDResp once a data-buffer slot is free, then the requester's CopyBackWrData goes out as D2H data with that UQID
      - after the second D2H data beat
    * - Evict
      - CleanEvictNoData
@@ -687,6 +687,7 @@ These are the outcomes wherever requests or snoops meet on one line or one resou
 - **Snoop after GO, before CompAck.** The snoop waits until the requester's CompAck, as a CHI home node must, and then goes to the mesh. Snoops that wait are sent in arrival order for one line.
 - **Snoop during a writeback.** Before GO_WritePull the requester still owns the line and the snoop goes to the mesh. After GO_WritePull the snoop goes to the mesh too, since the host has ordered the writeback first. The response can then be RspIHitI while the line's data is still on its way as D2H data, so the host must take the pulled data before it completes the snoop.
 - **GO while TXRSP or TXDAT has no credit.** The GO is still taken in the cycle it arrives and recorded against its entry. ``cxl_h2d_rsp_ready`` is low only while the core is in reset.
+- **GO_WritePull while every data-buffer slot is taken.** The GO_WritePull is still taken in the cycle it arrives, and its CompDBIDResp follows when a slot is free. The order in which writebacks of different lines get their CompDBIDResp is free.
 - **CompAck and snoop responses.** RXRSP is never held behind a request or a snoop.
 - **Stalls.** A request enters stage 1 only while the free window entries, the free replay entries and the free D2H request output entries each outnumber the requests in stages 1 to 3. A snoop is accepted at ``cxl_h2d_req`` only while the free snoop tracker entries, the free hold queue entries and the free D2H response output entries each outnumber the snoops in stages 1 to 3, so a snoop never waits in stage 3.
 - **AXI4-Lite and the pipeline on the bias table.** A bias lookup of the request pipeline goes first. A register write to a bias word and a bias flip to the same word are performed in the order in which they reach the bias table, and each is a read-modify-write of the whole word, so neither loses the other's bit.

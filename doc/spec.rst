@@ -163,15 +163,39 @@ The conflict table has 128 sets of four ways, which gives 512 entries. The entry
 
 Bits 7:6 are fixed within a slice. We keep them out of the set index, because with them in it only 32 of the 128 sets and one of the two banks would ever be used. We keep them in the tag, so the table makes no assumption about which slice it is.
 
-A set row holds four 64-bit ways, each a 39-bit tag and 25 bits of allocation attributes. The 64x256 macro has no write mask, so every table write rewrites the whole row. The row is composed from the row that the allocating lookup read, the window entries of that set and the new way. Writes to one set are performed in allocation order.
+A set row holds four 64-bit ways. Bits 38:0 of a way hold the tag, and bit 39 is set for every kind that a snoop must not see, which is every kind except ReadShared and ReadUnique. The other 24 bits are spare. The 64x256 macro has no write mask, so every table write rewrites the whole row. The row is composed from the row that the allocating lookup read, the window entries of that set and the new way. Writes to one set are performed in allocation order.
 
 Valid bits and the fast-changing phase of each entry (waiting for GO, for data, for CompAck) are kept in flops (512 x 4), because a phase change in SRAM would cost a row write. Retiring an entry clears flops only.
 
-Each allocation writes the request copy, and writes the snoop copy where a snoop must see the entry. A row write waits in the row write queue of its copy and drains into the bank that the lookup of that cycle leaves free. A write that has waited ``WRITE_AGE`` cycles (reset value 4) takes its bank from the lookup, which then stalls for a cycle. This keeps a stream that holds one bank busy from starving the writes and filling the window.
+Each allocation writes the same row into both copies. The request compare reads the tags alone, and the snoop compare takes a way with bit 39 set as a miss. A tag left in a way by an earlier read therefore never hits a snoop after a writeback or an eviction has taken the way. A row write waits in the row write queue of its copy and drains into the bank that the lookup of that cycle leaves free. A write that has waited ``WRITE_AGE`` cycles (reset value 4) takes its bank from the lookup, which then stalls for a cycle. This keeps a stream that holds one bank busy from starving the writes and filling the window.
 
 Each copy performs at most one lookup and one row write a cycle across its two banks, which is its whole capacity at one allocation a cycle. A stream on alternating banks loses nothing. The slice's own sequential lines step the set index by one, so they alternate banks and spread over all 128 sets. Random sets lose a few percent, and a stream that stays in one bank halves the request rate. The ``streams`` run of the testbench gives the measured rates. Until it has run, no figure is stated here.
 
-The context (32 bits an entry) holds what the response needs and the D2H request does not carry: requester node ID, transaction ID, request kind and data-buffer slot. Entry ``{set, way}`` sits in bank ``way[0]`` at row ``{set, way[1]}``. The context is read once, when the GO arrives, and kept for the data. The allocator prefers a free way in the bank that the GO of that cycle does not read. A short context write queue with bypass takes the rest, and ``CTX_STALL_COUNT`` counts its waiting cycles.
+The context (32 bits an entry) holds what the response needs and the D2H request does not carry. Entry ``{set, way}`` sits in bank ``way[0]`` at row ``{set, way[1]}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - use
+   * - 31:29
+     - kind
+     - request kind
+   * - 28
+     - ExpCompAck
+     - from the request
+   * - 27:21
+     - SrcID
+     - requester node ID
+   * - 20:13
+     - TxnID
+     - requester's transaction ID
+   * - 12:0
+     - granule
+     - granule of a device-memory request. For a writeback whose GO_WritePull waits for a slot, the UQID in bits 11:0
+
+The context is read once, when the GO arrives, and kept for the data. A read that finds no DBID slot free keeps the context until one is. The allocator prefers a free way in the bank other than the one that the response engine asked to read in the previous cycle, whether or not that read was made. A short context write queue with bypass takes the rest, and ``CTX_STALL_COUNT`` counts its waiting cycles. A write that forces its bank holds off only the reads of that bank, and the first reader of the other bank goes ahead.
 
 Bias table
 ~~~~~~~~~~
@@ -194,7 +218,7 @@ A flip that fails still sends every line and ends with the last GO, because the 
 Window and hazards
 ------------------
 
-The window holds the most recent allocations in flops. Each entry holds the line address (46 bits), the entry index and the state of its two row writes. Both lookups compare every entry in stage 1. An entry leaves the window only when both of its row writes are done and no lookup that read the row before the write is still in the pipeline, so a lookup never misses an allocation. The request path stalls at stage 1 when the window is full.
+The window holds the most recent allocations in flops. Each entry holds the line address (46 bits), the entry index, the state of its two row writes and whether a snoop sees its kind. Both lookups compare every entry in stage 1. The snoop lookup matches only ReadShared and ReadUnique entries, as the snoop copy does. On both lookups, an entry whose row write is still pending hides the SRAM tag of its way, so the tag that the write replaces never hits. An entry leaves the window only when both of its row writes are done and no lookup that read the row before the write is still in the pipeline, so a lookup never misses an allocation. The request path stalls at stage 1 when the window is full.
 
 Window depth
 ~~~~~~~~~~~~
@@ -216,7 +240,7 @@ The rules below decide every same-line case. The outcomes at the ports are liste
 - When a request and a snoop to one line decide in the same cycle, the snoop goes first and the request is replayed.
 - A snoop whose line has a device request waiting for GO goes to the mesh at once. The host orders its GO after the snoop, so holding the snoop would deadlock.
 - A snoop whose line has a GO recorded, and whose requester has not yet sent CompAck, waits in the hold queue until the CompAck arrives.
-- A writeback gets its CompDBIDResp and its data-buffer slot only when GO_WritePull arrives. Until then the requester still owns the line, and a snoop goes to the mesh as usual.
+- A writeback gets its CompDBIDResp and its data-buffer slot no earlier than GO_WritePull. Until then the requester still owns the line, and a snoop goes to the mesh as usual.
 - Every GO is accepted in the cycle it arrives and recorded in the entry's phase flops, whatever the TXRSP and TXDAT credits. The H2D response channel is never held.
 - RXRSP and the H2D response channel are never held behind a request or a snoop.
 
@@ -286,7 +310,7 @@ The data buffer holds 128 lines in four banks of 64 rows. Beat ``b`` of slot ``s
 
 - The D2H read takes its bank first.
 - RXDAT beats, which CHI lets arrive interleaved and in any DataID order, go through the staging queue. It writes into the banks that the read leaves free and forwards to a read of the same row.
-- A slot is allocated when GO_WritePull arrives or when a snoop that may return data is sent, so every arriving beat has a slot. A read also holds the slot named in its CompData DBID until its CompAck.
+- A slot is allocated when GO_WritePull arrives, or later for a pull that waits, and when a snoop that may return data is sent, so every arriving beat has a slot. A read also holds the slot named in its CompData DBID until its CompAck.
 
 Every slot lives about one mesh round trip. At full rate 0.5 writeback, 1 snoop and 0.5 read a cycle each hold a slot, so 2 slots are taken per cycle. With the mesh round trip of about 25 cycles that is about 50 slots, and the 128 slots cover a mesh round trip of up to about 60 cycles. Holding a writeback slot for a host round trip instead would need about 500 slots.
 
@@ -298,8 +322,9 @@ Rules set in the implementation
 Writing the RTL forced the following decisions, which the plan left open. They are part of this specification, and the testbench follows them where they are visible at the ports.
 
 - The RXDAT staging queue is the inbound DAT queue of ``cxb_chi_rx`` (8 beats) followed by a two-entry skid buffer in ``cxb_data_buffer``, which reads the slot record of each beat on arrival. A beat is written into its bank when the D2H read leaves that bank free. There is no forwarding from the staging queue to a read of the same row, so a line is read only after both of its beats are in the banks.
-- Every CompData holds a data-buffer slot as its DBID until the CompAck, so the 128 slots serve copy-back data, snoop data and the CompAck mapping. 16 slots are kept for GO_WritePull, which cannot be held. A GO_WritePull that still finds no free slot is dropped and counted in ``DROP_COUNT``, which the interface specification does not allow. At full rate about 50 slots are in use, so this needs a mesh that holds copy-back data for about 60 cycles or more.
-- The snoop copy of the tag table is written only for ReadShared and ReadUnique, the kinds whose recorded GO a snoop must see.
+- Every CompData holds a data-buffer slot as its DBID until the CompAck, so the 128 slots serve copy-back data, snoop data and the CompAck mapping. Reads take a DBID only while more than 16 slots are free, which keeps those slots for GO_WritePull.
+- A GO_WritePull that finds no free slot is still accepted. Its entry goes to the phase ``ST_OT_PULL_WAIT``, and its UQID waits in a queue of 8 in ``cxb_resp_engine`` until it is in the granule field of the context. The context SRAM has no write mask, so this takes a read of the context and a write of the whole word through the context write queue. Waiting entries take free slots lowest entry first. Each then reads its context for SrcID, TxnID and UQID, moves to ``ST_OT_PULLED`` and sends CompDBIDResp as any pull does.
+- A GO_WritePull that finds neither a free slot nor room in that queue is dropped and counted in ``DROP_COUNT``, which the interface specification does not allow. The queue empties at up to one UQID a cycle, and at one every two cycles when every UQID is in one context bank, so this needs more than about 16 such GO_WritePulls in a row while every slot is taken.
 - Two snoops to one line are sent one after the other. The second waits for the first's response, which is stricter than the arrival order that the interface specification asks for.
 - One entry retires a cycle. A copy-back that completes goes first, then a Comp that was sent or a flip line, then the last H2D data beat, then a CompAck.
 - The inbound credit limit in ``CREDITS`` is taken when a link is activated. A write while the link runs takes effect at the next activation.

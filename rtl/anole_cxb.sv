@@ -471,15 +471,17 @@ module anole_cxb
   logic         req_read_valid;
   set_t         req_read_set;
   tag_t [3:0]   req_row;
+  logic [3:0]   req_row_ignore;
   logic [1:0]   req_steal;
   logic         snp_read_valid;
   set_t         snp_read_set;
   tag_t [3:0]   snp_row;
+  logic [3:0]   snp_row_ignore;
   logic [1:0]   snp_steal;
   logic         row_push_valid;
   set_t         row_push_set;
   tag_t [3:0]   row_push_row;
-  logic         row_push_snoop;
+  logic [3:0]   row_push_ignore;
   logic [5:0]   row_push_window;
   logic [2:0]   row_free0;
   logic [2:0]   row_free1;
@@ -502,6 +504,7 @@ module anole_cxb
   entry_t       work_state_entry;
   state_t       work_state;
   logic [ENTRIES-1:0] respond_pending;
+  logic [ENTRIES-1:0] pull_waiting;
   logic         alloc_valid;
   entry_t       alloc_entry;
   state_t       alloc_state;
@@ -512,6 +515,9 @@ module anole_cxb
   logic         data_write_valid;
   entry_t       data_write_entry;
   state_t       data_write_state;
+  logic         pull_write_valid;
+  entry_t       pull_write_entry;
+  state_t       pull_write_state;
   logic         retire_valid;
   entry_t       retire_entry;
   logic         ctx_write_valid;
@@ -520,7 +526,14 @@ module anole_cxb
   logic         ctx_read_valid;
   entry_t       ctx_read_entry;
   logic         ctx_read_ready;
+  logic [1:0]   ctx_bank_forced;
+  logic         ctx_want_valid;
+  logic         ctx_want_bank;
   context_t     ctx_read_data;
+  logic         ctx_uqid_valid;
+  entry_t       ctx_uqid_entry;
+  context_t     ctx_uqid_data;
+  logic         ctx_uqid_ready;
 
   line_t        req_window_line;
   logic         req_window_hit;
@@ -537,6 +550,7 @@ module anole_cxb
   set_t         compose_set;
   logic [3:0]   compose_valid;
   tag_t [3:0]   compose_tag;
+  logic [3:0]   compose_ignore;
 
   line_t        tracker_line;
   logic         tracker_hit;
@@ -571,6 +585,9 @@ module anole_cxb
   logic         rsp_slot_pull;
   logic [11:0]  rsp_slot_uqid;
   entry_t       rsp_slot_entry;
+  logic         uqid_fill_valid;
+  slot_t        uqid_fill_slot;
+  logic [11:0]  uqid_fill_value;
   slot_t        ack_slot;
   slot_state_t  ack_slot_state;
   slot_t        owner_slot;
@@ -615,6 +632,7 @@ module anole_cxb
     .req_read_valid       (req_read_valid),
     .req_read_set         (req_read_set),
     .req_row              (req_row),
+    .req_row_ignore       (req_row_ignore),
     .req_steal            (req_steal),
     .req_state_set        (req_state_set),
     .req_state_ways       (req_state_ways),
@@ -623,7 +641,7 @@ module anole_cxb
     .row_push_valid       (row_push_valid),
     .row_push_set         (row_push_set),
     .row_push_row         (row_push_row),
-    .row_push_snoop       (row_push_snoop),
+    .row_push_ignore      (row_push_ignore),
     .row_push_window      (row_push_window),
     .alloc_valid          (alloc_valid),
     .alloc_entry          (alloc_entry),
@@ -632,8 +650,8 @@ module anole_cxb
     .ctx_write_valid      (ctx_write_valid),
     .ctx_write_entry      (ctx_write_entry),
     .ctx_write_data       (ctx_write_data),
-    .ctx_read_valid       (ctx_read_valid),
-    .ctx_read_bank        (ctx_read_entry[0]),
+    .ctx_read_valid       (ctx_want_valid),
+    .ctx_read_bank        (ctx_want_bank),
     .window_line          (req_window_line),
     .window_hit           (req_window_hit),
     .window_hit_entry     (req_window_entry),
@@ -645,6 +663,7 @@ module anole_cxb
     .compose_set          (compose_set),
     .compose_valid        (compose_valid),
     .compose_tag          (compose_tag),
+    .compose_ignore       (compose_ignore),
     .window_used          (window_used),
     .tracker_line         (tracker_line),
     .tracker_hit          (tracker_hit),
@@ -699,6 +718,7 @@ module anole_cxb
     .snp_read_valid       (snp_read_valid),
     .snp_read_set         (snp_read_set),
     .snp_row              (snp_row),
+    .snp_row_ignore       (snp_row_ignore),
     .snp_steal            (snp_steal),
     .snp_state_set        (snp_state_set),
     .snp_state_ways       (snp_state_ways),
@@ -755,15 +775,17 @@ module anole_cxb
     .req_read_valid   (req_read_valid),
     .req_read_set     (req_read_set),
     .req_row          (req_row),
+    .req_row_ignore   (req_row_ignore),
     .req_steal        (req_steal),
     .snp_read_valid   (snp_read_valid),
     .snp_read_set     (snp_read_set),
     .snp_row          (snp_row),
+    .snp_row_ignore   (snp_row_ignore),
     .snp_steal        (snp_steal),
     .row_push_valid   (row_push_valid),
     .row_push_set     (row_push_set),
     .row_push_row     (row_push_row),
-    .row_push_snoop   (row_push_snoop),
+    .row_push_ignore  (row_push_ignore),
     .row_push_window  (row_push_window),
     .row_free0        (row_free0),
     .row_free1        (row_free1),
@@ -786,6 +808,7 @@ module anole_cxb
     .work_state_entry (work_state_entry),
     .work_state       (work_state),
     .respond_pending  (respond_pending),
+    .pull_waiting     (pull_waiting),
     .alloc_valid      (alloc_valid),
     .alloc_entry      (alloc_entry),
     .alloc_state      (alloc_state),
@@ -795,14 +818,22 @@ module anole_cxb
     .data_write_valid (data_write_valid),
     .data_write_entry (data_write_entry),
     .data_write_state (data_write_state),
+    .pull_write_valid (pull_write_valid),
+    .pull_write_entry (pull_write_entry),
+    .pull_write_state (pull_write_state),
     .retire_valid     (retire_valid),
     .retire_entry     (retire_entry),
     .ctx_write_valid  (ctx_write_valid),
     .ctx_write_entry  (ctx_write_entry),
     .ctx_write_data   (ctx_write_data),
+    .ctx_uqid_valid   (ctx_uqid_valid),
+    .ctx_uqid_entry   (ctx_uqid_entry),
+    .ctx_uqid_data    (ctx_uqid_data),
+    .ctx_uqid_ready   (ctx_uqid_ready),
     .ctx_read_valid   (ctx_read_valid),
     .ctx_read_entry   (ctx_read_entry),
     .ctx_read_ready   (ctx_read_ready),
+    .ctx_bank_forced  (ctx_bank_forced),
     .ctx_read_data    (ctx_read_data),
     .count_ctx_stall  (count_ctx_stall)
   );
@@ -817,7 +848,7 @@ module anole_cxb
     .push_valid       (window_push_valid),
     .push_line        (alloc_line),
     .push_entry       (alloc_entry),
-    .push_snoop_copy  (window_push_snoop),
+    .push_visible     (window_push_snoop),
     .push_index       (window_push_index),
     .req_done_valid   (req_done_valid),
     .req_done_index   (req_done_index),
@@ -837,6 +868,7 @@ module anole_cxb
     .compose_set      (compose_set),
     .compose_valid    (compose_valid),
     .compose_tag      (compose_tag),
+    .compose_ignore   (compose_ignore),
     .used_count       (window_used)
   );
 
@@ -871,18 +903,29 @@ module anole_cxb
     .work_state_entry     (work_state_entry),
     .work_state           (work_state),
     .respond_pending      (respond_pending),
+    .pull_waiting         (pull_waiting),
     .go_write_valid       (go_write_valid),
     .go_write_entry       (go_write_entry),
     .go_write_state       (go_write_state),
     .data_write_valid     (data_write_valid),
     .data_write_entry     (data_write_entry),
     .data_write_state     (data_write_state),
+    .pull_write_valid     (pull_write_valid),
+    .pull_write_entry     (pull_write_entry),
+    .pull_write_state     (pull_write_state),
     .retire_valid         (retire_valid),
     .retire_entry         (retire_entry),
     .ctx_read_valid       (ctx_read_valid),
     .ctx_read_entry       (ctx_read_entry),
     .ctx_read_ready       (ctx_read_ready),
+    .ctx_bank_forced      (ctx_bank_forced),
+    .ctx_want_valid       (ctx_want_valid),
+    .ctx_want_bank        (ctx_want_bank),
     .ctx_read_data        (ctx_read_data),
+    .ctx_uqid_valid       (ctx_uqid_valid),
+    .ctx_uqid_entry       (ctx_uqid_entry),
+    .ctx_uqid_data        (ctx_uqid_data),
+    .ctx_uqid_ready       (ctx_uqid_ready),
     .rsp_slot_valid       (rsp_slot_valid),
     .rsp_slot_index       (rsp_slot_index),
     .rsp_slot_plenty      (rsp_slot_plenty),
@@ -890,6 +933,9 @@ module anole_cxb
     .rsp_slot_pull        (rsp_slot_pull),
     .rsp_slot_uqid        (rsp_slot_uqid),
     .rsp_slot_entry       (rsp_slot_entry),
+    .uqid_fill_valid      (uqid_fill_valid),
+    .uqid_fill_slot       (uqid_fill_slot),
+    .uqid_fill_value      (uqid_fill_value),
     .ack_slot             (ack_slot),
     .ack_slot_state       (ack_slot_state),
     .owner_slot           (owner_slot),
@@ -968,6 +1014,9 @@ module anole_cxb
     .rsp_slot_pull      (rsp_slot_pull),
     .rsp_slot_uqid      (rsp_slot_uqid),
     .rsp_slot_entry     (rsp_slot_entry),
+    .uqid_fill_valid    (uqid_fill_valid),
+    .uqid_fill_slot     (uqid_fill_slot),
+    .uqid_fill_value    (uqid_fill_value),
     .ack_slot           (ack_slot),
     .ack_slot_state     (ack_slot_state),
     .owner_slot         (owner_slot),

@@ -11,19 +11,21 @@ module cxb_conflict_table
   input  logic         req_read_valid,
   input  set_t         req_read_set,
   output tag_t [3:0]   req_row,
+  output logic [3:0]   req_row_ignore,
   output logic [1:0]   req_steal,
 
   // snoop copy lookup
   input  logic         snp_read_valid,
   input  set_t         snp_read_set,
   output tag_t [3:0]   snp_row,
+  output logic [3:0]   snp_row_ignore,
   output logic [1:0]   snp_steal,
 
   // row writes
   input  logic         row_push_valid,
   input  set_t         row_push_set,
   input  tag_t [3:0]   row_push_row,
-  input  logic         row_push_snoop,
+  input  logic [3:0]   row_push_ignore,
   input  logic [5:0]   row_push_window,
   output logic [2:0]   row_free0,
   output logic [2:0]   row_free1,
@@ -48,6 +50,7 @@ module cxb_conflict_table
   input  entry_t       work_state_entry,
   output state_t       work_state,
   output logic [ENTRIES-1:0] respond_pending,
+  output logic [ENTRIES-1:0] pull_waiting,
 
   // entry state writes
   input  logic         alloc_valid,
@@ -59,6 +62,9 @@ module cxb_conflict_table
   input  logic         data_write_valid,
   input  entry_t       data_write_entry,
   input  state_t       data_write_state,
+  input  logic         pull_write_valid,
+  input  entry_t       pull_write_entry,
+  input  state_t       pull_write_state,
   input  logic         retire_valid,
   input  entry_t       retire_entry,
 
@@ -66,9 +72,14 @@ module cxb_conflict_table
   input  logic         ctx_write_valid,
   input  entry_t       ctx_write_entry,
   input  context_t     ctx_write_data,
+  input  logic         ctx_uqid_valid,
+  input  entry_t       ctx_uqid_entry,
+  input  context_t     ctx_uqid_data,
+  output logic         ctx_uqid_ready,
   input  logic         ctx_read_valid,
   input  entry_t       ctx_read_entry,
   output logic         ctx_read_ready,
+  output logic [1:0]   ctx_bank_forced,
   output context_t     ctx_read_data,
   output logic         count_ctx_stall
 );
@@ -82,14 +93,17 @@ module cxb_conflict_table
   assign age_limit = (write_age == 4'd0) ? 4'd1 : write_age;
 
   // ROW WRITE QUEUES
-  // One queue a bank holds the composed rows for both copies. Each copy has
-  // its own pointer, so a set is written in allocation order in each copy.
+  // One queue a bank holds the composed rows, and every row is written to
+  // both copies. Each copy has its own pointer, so a set is written in
+  // allocation order in each copy.
   logic [1:0]   req_write;
   logic [1:0]   snp_write;
   logic [5:0]   req_write_addr [2];
   logic [5:0]   snp_write_addr [2];
   tag_t [3:0]   req_write_row [2];
   tag_t [3:0]   snp_write_row [2];
+  logic [3:0]   req_write_ignore [2];
+  logic [3:0]   snp_write_ignore [2];
   logic [5:0]   req_write_window [2];
   logic [5:0]   snp_write_window [2];
   logic [2:0]   row_free [2];
@@ -98,10 +112,10 @@ module cxb_conflict_table
     logic [3:0] queue_valid;
     logic [3:0] queue_req_pending;
     logic [3:0] queue_snp_pending;
-    logic [3:0] queue_snp_needed;
     logic [3:0] queue_age [4];
     logic [5:0] queue_addr [4];
     tag_t [3:0] queue_row [4];
+    logic [3:0] queue_ignore [4];
     logic [5:0] queue_window [4];
     logic [1:0] tail;
     logic [1:0] req_pointer;
@@ -112,7 +126,6 @@ module cxb_conflict_table
     logic       snp_bank_read;
     logic       req_ready_write;
     logic       snp_ready_write;
-    logic       snp_skip;
     logic       req_old;
     logic       snp_old;
     logic       release_head;
@@ -127,8 +140,7 @@ module cxb_conflict_table
     assign snp_bank_read = snp_read_valid && snp_read_set[0] == 1'(b);
 
     assign req_ready_write = queue_valid[req_pointer] && queue_req_pending[req_pointer];
-    assign snp_ready_write = queue_valid[snp_pointer] && queue_snp_pending[snp_pointer] && queue_snp_needed[snp_pointer];
-    assign snp_skip = queue_valid[snp_pointer] && queue_snp_pending[snp_pointer] && !queue_snp_needed[snp_pointer];
+    assign snp_ready_write = queue_valid[snp_pointer] && queue_snp_pending[snp_pointer];
 
     assign req_write[b] = req_ready_write && !req_bank_read;
     assign snp_write[b] = snp_ready_write && !snp_bank_read;
@@ -136,6 +148,8 @@ module cxb_conflict_table
     assign snp_write_addr[b] = queue_addr[snp_pointer];
     assign req_write_row[b] = queue_row[req_pointer];
     assign snp_write_row[b] = queue_row[snp_pointer];
+    assign req_write_ignore[b] = queue_ignore[req_pointer];
+    assign snp_write_ignore[b] = queue_ignore[snp_pointer];
     assign req_write_window[b] = queue_window[req_pointer];
     assign snp_write_window[b] = queue_window[snp_pointer];
 
@@ -166,20 +180,20 @@ module cxb_conflict_table
 
       logic [5:0] addr_q;
       tag_t [3:0] row_q;
+      logic [3:0] ignore_q;
       logic [5:0] window_q;
-      logic       snp_needed_q;
 
       always_ff @(posedge data_clk) begin
         addr_q <= row_push_set[6:1];
         row_q <= row_push_row;
+        ignore_q <= row_push_ignore;
         window_q <= row_push_window;
-        snp_needed_q <= row_push_snoop;
       end
 
       assign queue_addr[i] = addr_q;
       assign queue_row[i] = row_q;
+      assign queue_ignore[i] = ignore_q;
       assign queue_window[i] = window_q;
-      assign queue_snp_needed[i] = snp_needed_q;
     end
 
     cxb_clock_gate u_state_gate (
@@ -220,7 +234,7 @@ module cxb_conflict_table
           queue_req_pending[req_pointer] <= 1'b0;
           req_pointer <= req_pointer + 2'd1;
         end
-        if (snp_write[b] || snp_skip) begin
+        if (snp_write[b]) begin
           queue_snp_pending[snp_pointer] <= 1'b0;
           snp_pointer <= snp_pointer + 2'd1;
         end
@@ -243,16 +257,19 @@ module cxb_conflict_table
   assign row_free1 = row_free[1];
 
   // TAG SRAMS
+  // Bit 39 of a way marks a kind that snoops ignore. Only the snoop compare
+  // reads it, and the request compare sees the tag alone.
   logic req_bank_selected;
   logic snp_bank_selected;
   logic [255:0] req_rdata [2];
   logic [255:0] snp_rdata [2];
 
-  function automatic logic [255:0] pack_row(tag_t [3:0] row);
+  function automatic logic [255:0] pack_row(tag_t [3:0] row, logic [3:0] ignore);
     logic [255:0] packed_row;
     packed_row = '0;
     for (int w = 0; w < 4; w++) begin
       packed_row[64*w +: 39] = row[w];
+      packed_row[64*w + 39] = ignore[w];
     end
     return packed_row;
   endfunction
@@ -265,12 +282,20 @@ module cxb_conflict_table
     return row;
   endfunction
 
+  function automatic logic [3:0] unpack_ignore(logic [255:0] packed_row);
+    logic [3:0] ignore;
+    for (int w = 0; w < 4; w++) begin
+      ignore[w] = packed_row[64*w + 39];
+    end
+    return ignore;
+  endfunction
+
   cxb_sram_64x256 u_tagq0 (
     .clk   (clk),
     .ce    ((req_read_valid && !req_read_set[0]) || req_write[0]),
     .we    (!(req_read_valid && !req_read_set[0])),
     .addr  ((req_read_valid && !req_read_set[0]) ? req_read_set[6:1] : req_write_addr[0]),
-    .wdata (pack_row(req_write_row[0])),
+    .wdata (pack_row(req_write_row[0], req_write_ignore[0])),
     .rdata (req_rdata[0])
   );
 
@@ -279,7 +304,7 @@ module cxb_conflict_table
     .ce    ((req_read_valid && req_read_set[0]) || req_write[1]),
     .we    (!(req_read_valid && req_read_set[0])),
     .addr  ((req_read_valid && req_read_set[0]) ? req_read_set[6:1] : req_write_addr[1]),
-    .wdata (pack_row(req_write_row[1])),
+    .wdata (pack_row(req_write_row[1], req_write_ignore[1])),
     .rdata (req_rdata[1])
   );
 
@@ -288,7 +313,7 @@ module cxb_conflict_table
     .ce    ((snp_read_valid && !snp_read_set[0]) || snp_write[0]),
     .we    (!(snp_read_valid && !snp_read_set[0])),
     .addr  ((snp_read_valid && !snp_read_set[0]) ? snp_read_set[6:1] : snp_write_addr[0]),
-    .wdata (pack_row(snp_write_row[0])),
+    .wdata (pack_row(snp_write_row[0], snp_write_ignore[0])),
     .rdata (snp_rdata[0])
   );
 
@@ -297,7 +322,7 @@ module cxb_conflict_table
     .ce    ((snp_read_valid && snp_read_set[0]) || snp_write[1]),
     .we    (!(snp_read_valid && snp_read_set[0])),
     .addr  ((snp_read_valid && snp_read_set[0]) ? snp_read_set[6:1] : snp_write_addr[1]),
-    .wdata (pack_row(snp_write_row[1])),
+    .wdata (pack_row(snp_write_row[1], snp_write_ignore[1])),
     .rdata (snp_rdata[1])
   );
 
@@ -308,6 +333,8 @@ module cxb_conflict_table
 
   assign req_row = unpack_row(req_bank_selected ? req_rdata[1] : req_rdata[0]);
   assign snp_row = unpack_row(snp_bank_selected ? snp_rdata[1] : snp_rdata[0]);
+  assign req_row_ignore = unpack_ignore(req_bank_selected ? req_rdata[1] : req_rdata[0]);
+  assign snp_row_ignore = unpack_ignore(snp_bank_selected ? snp_rdata[1] : snp_rdata[0]);
 
   // WRITE DONE TO WINDOW
   assign req_done_valid = req_write;
@@ -326,6 +353,7 @@ module cxb_conflict_table
                      || (alloc_valid && alloc_entry[8:2] == 7'(s))
                      || (go_write_valid && go_write_entry[8:2] == 7'(s))
                      || (data_write_valid && data_write_entry[8:2] == 7'(s))
+                     || (pull_write_valid && pull_write_entry[8:2] == 7'(s))
                      || (retire_valid && retire_entry[8:2] == 7'(s));
 
     cxb_clock_gate u_set_gate (
@@ -349,6 +377,8 @@ module cxb_conflict_table
           state_q <= go_write_state;
         end else if (data_write_valid && data_write_entry == Index) begin
           state_q <= data_write_state;
+        end else if (pull_write_valid && pull_write_entry == Index) begin
+          state_q <= pull_write_state;
         end else if (alloc_valid && alloc_entry == Index) begin
           state_q <= alloc_state;
         end
@@ -356,6 +386,7 @@ module cxb_conflict_table
 
       assign entry_state[Index] = state_q;
       assign respond_pending[Index] = state_q == ST_OT_RESPOND || state_q == ST_OT_RESPOND_ERR;
+      assign pull_waiting[Index] = state_q == ST_OT_PULL_WAIT;
     end
   end
 
@@ -374,6 +405,10 @@ module cxb_conflict_table
   // Reads have the bank first. The head write forces its bank once two
   // writes wait or the head has waited three cycles, so a queued context
   // is always written long before its entry could be allocated again.
+  // A UQID write of a waiting pull always goes through the queue, behind the
+  // allocation write of the same cycle, and only while at most two writes
+  // wait. Each cycle with two or more queued is forced and drains one, so
+  // the queue never holds more than three.
   logic [3:0]   ctx_valid;
   entry_t       ctx_entry [4];
   context_t     ctx_data [4];
@@ -385,6 +420,7 @@ module cxb_conflict_table
   logic         ctx_head_write;
   logic         ctx_direct_write;
   logic         ctx_push;
+  logic         ctx_uqid_push;
   logic         ctx_read_fire;
   logic         ctx_queue_clk;
   logic [31:0]  ctx_rdata [2];
@@ -411,10 +447,13 @@ module cxb_conflict_table
   end
 
   assign ctx_read_ready = !ctx_forced_bank[ctx_read_entry[0]];
+  assign ctx_bank_forced = ctx_forced_bank;
   assign ctx_read_fire = ctx_read_bank != 2'b00;
   assign ctx_head_write = ctx_valid[ctx_head] && !ctx_read_bank[ctx_entry[ctx_head][0]];
   assign ctx_direct_write = ctx_write_valid && ctx_count == 3'd0 && !ctx_read_bank[ctx_write_entry[0]];
   assign ctx_push = ctx_write_valid && !ctx_direct_write;
+  assign ctx_uqid_ready = ctx_count <= 3'd2;
+  assign ctx_uqid_push = ctx_uqid_valid && ctx_uqid_ready;
 
   always_comb begin
     ctx_count = '0;
@@ -425,9 +464,11 @@ module cxb_conflict_table
 
   for (genvar i = 0; i < 4; i++) begin : g_ctx_entry
     logic load;
+    logic uqid_load;
     logic data_clk;
 
-    assign load = ctx_push && ctx_tail == 2'(i);
+    assign uqid_load = ctx_uqid_push && ctx_tail + 2'(ctx_push) == 2'(i);
+    assign load = (ctx_push && ctx_tail == 2'(i)) || uqid_load;
 
     cxb_clock_gate u_data_gate (
       .clk         (clk),
@@ -440,8 +481,8 @@ module cxb_conflict_table
     context_t data_q;
 
     always_ff @(posedge data_clk) begin
-      entry_q <= ctx_write_entry;
-      data_q <= ctx_write_data;
+      entry_q <= uqid_load ? ctx_uqid_entry : ctx_write_entry;
+      data_q <= uqid_load ? ctx_uqid_data : ctx_write_data;
     end
 
     assign ctx_entry[i] = entry_q;
@@ -450,7 +491,7 @@ module cxb_conflict_table
 
   cxb_clock_gate u_ctx_queue_gate (
     .clk         (clk),
-    .enable      (reset || ctx_write_valid || ctx_valid != 4'd0),
+    .enable      (reset || ctx_write_valid || ctx_uqid_valid || ctx_valid != 4'd0),
     .test_enable (scan_en),
     .gated_clk   (ctx_queue_clk)
   );
@@ -471,12 +512,15 @@ module cxb_conflict_table
       end
       if (ctx_push) begin
         ctx_valid[ctx_tail] <= 1'b1;
-        ctx_tail <= ctx_tail + 2'd1;
       end
+      if (ctx_uqid_push) begin
+        ctx_valid[ctx_tail + 2'(ctx_push)] <= 1'b1;
+      end
+      ctx_tail <= ctx_tail + 2'(ctx_push) + 2'(ctx_uqid_push);
     end
   end
 
-  assign count_ctx_stall = ctx_push || (ctx_count > 3'd1) || (ctx_count == 3'd1 && !ctx_head_write);
+  assign count_ctx_stall = ctx_push || ctx_uqid_push || (ctx_count > 3'd1) || (ctx_count == 3'd1 && !ctx_head_write);
 
   // context banks
   for (genvar b = 0; b < 2; b++) begin : g_ctx_bank

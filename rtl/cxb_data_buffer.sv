@@ -41,6 +41,9 @@ module cxb_data_buffer
   input  logic          rsp_slot_pull,
   input  logic [11:0]   rsp_slot_uqid,
   input  entry_t        rsp_slot_entry,
+  input  logic          uqid_fill_valid,    // UQID of a waiting pull, after its slot
+  input  slot_t         uqid_fill_slot,
+  input  logic [11:0]   uqid_fill_value,
 
   // slot record access from cxb_resp_engine
   input  slot_t         ack_slot,
@@ -410,6 +413,7 @@ module cxb_data_buffer
     logic        mark_here;
     logic        free_here;
     logic        sent_here;
+    logic        fill_here;
     logic        bind_clk;
     logic        state_clk;
     slot_state_t state_q;
@@ -426,10 +430,11 @@ module cxb_data_buffer
     assign mark_here = (mark_valid[0] && mark_slot[0] == 7'(i)) || (mark_valid[1] && mark_slot[1] == 7'(i));
     assign free_here = (free_valid[0] && free_slot[0] == 7'(i)) || (free_valid[1] && free_slot[1] == 7'(i));
     assign sent_here = send_done && send_slot == 7'(i);
+    assign fill_here = uqid_fill_valid && uqid_fill_slot == 7'(i);
 
     cxb_clock_gate u_bind_gate (
       .clk         (clk),
-      .enable      (snp_bind || rsp_bind),
+      .enable      (snp_bind || rsp_bind || fill_here),
       .test_enable (scan_en),
       .gated_clk   (bind_clk)
     );
@@ -442,8 +447,12 @@ module cxb_data_buffer
     );
 
     always_ff @(posedge bind_clk) begin
-      uqid_q <= snp_bind ? snp_slot_uqid : rsp_slot_uqid;
-      owner_q <= rsp_slot_entry;
+      if (fill_here) begin
+        uqid_q <= uqid_fill_value;
+      end else begin
+        uqid_q <= snp_bind ? snp_slot_uqid : rsp_slot_uqid;
+        owner_q <= rsp_slot_entry;
+      end
     end
 
     // The last beat of a slot either queues the line for D2H or, for snoop

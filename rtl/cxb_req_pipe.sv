@@ -28,6 +28,7 @@ module cxb_req_pipe
   output logic         req_read_valid,
   output set_t         req_read_set,
   input  tag_t [3:0]   req_row,
+  input  logic [3:0]   req_row_ignore,
   input  logic [1:0]   req_steal,
   output set_t         req_state_set,
   input  state_t [3:0] req_state_ways,
@@ -36,7 +37,7 @@ module cxb_req_pipe
   output logic         row_push_valid,
   output set_t         row_push_set,
   output tag_t [3:0]   row_push_row,
-  output logic         row_push_snoop,
+  output logic [3:0]   row_push_ignore,
   output logic [5:0]   row_push_window,
   output logic         alloc_valid,
   output entry_t       alloc_entry,
@@ -60,6 +61,7 @@ module cxb_req_pipe
   output set_t         compose_set,
   input  logic [3:0]   compose_valid,
   input  tag_t [3:0]   compose_tag,
+  input  logic [3:0]   compose_ignore,
   input  logic [5:0]   window_used,
 
   // snoop path
@@ -466,6 +468,7 @@ module cxb_req_pipe
   logic [3:0]  stage3_free_ways;
   logic        stage3_set_retired;
   tag_t [3:0]  stage3_row;
+  logic [3:0]  stage3_row_ignore;
   logic        stage3_tracker_hit;
   logic [4:0]  stage3_tracker_index;
   logic        stage3_tracker_retired;
@@ -497,6 +500,7 @@ module cxb_req_pipe
     stage3_free_ways <= ~way_valid;
     stage3_set_retired <= stage2_set_retired;
     stage3_row <= req_row;
+    stage3_row_ignore <= req_row_ignore;
     stage3_tracker_hit <= stage2_tracker_hit;
     stage3_tracker_index <= stage2_tracker_index;
     stage3_from_replay <= stage2_from_replay;
@@ -735,21 +739,25 @@ module cxb_req_pipe
 
   assign compose_set = stage3_set;
 
+  // Every allocation writes both copies. The attribute bit hides the kinds
+  // that a snoop must not see from the snoop compare.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       if (chosen_way == 2'(w)) begin
         row_push_row[w] = new_tag;
+        row_push_ignore[w] = !snoop_visible;
       end else if (compose_valid[w]) begin
         row_push_row[w] = compose_tag[w];
+        row_push_ignore[w] = compose_ignore[w];
       end else begin
         row_push_row[w] = stage3_row[w];
+        row_push_ignore[w] = stage3_row_ignore[w];
       end
     end
   end
 
   assign row_push_valid = decide_alloc;
   assign row_push_set = stage3_set;
-  assign row_push_snoop = snoop_visible;
   assign row_push_window = window_push_index;
 
   assign window_push_valid = decide_alloc;

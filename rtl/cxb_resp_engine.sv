@@ -38,12 +38,16 @@ module cxb_resp_engine
   output entry_t        work_state_entry,
   input  state_t        work_state,
   input  logic [ENTRIES-1:0] respond_pending,
+  input  logic [ENTRIES-1:0] pull_waiting,
   output logic          go_write_valid,
   output entry_t        go_write_entry,
   output state_t        go_write_state,
   output logic          data_write_valid,
   output entry_t        data_write_entry,
   output state_t        data_write_state,
+  output logic          pull_write_valid,
+  output entry_t        pull_write_entry,
+  output state_t        pull_write_state,
   output logic          retire_valid,
   output entry_t        retire_entry,
 
@@ -51,7 +55,14 @@ module cxb_resp_engine
   output logic          ctx_read_valid,
   output entry_t        ctx_read_entry,
   input  logic          ctx_read_ready,
+  input  logic [1:0]    ctx_bank_forced,
+  output logic          ctx_want_valid,     // first reader in line, forced or not
+  output logic          ctx_want_bank,
   input  context_t      ctx_read_data,
+  output logic          ctx_uqid_valid,
+  output entry_t        ctx_uqid_entry,
+  output context_t      ctx_uqid_data,
+  input  logic          ctx_uqid_ready,
 
   // data-buffer slots
   input  logic          rsp_slot_valid,
@@ -61,6 +72,9 @@ module cxb_resp_engine
   output logic          rsp_slot_pull,
   output logic [11:0]   rsp_slot_uqid,
   output entry_t        rsp_slot_entry,
+  output logic          uqid_fill_valid,
+  output slot_t         uqid_fill_slot,
+  output logic [11:0]   uqid_fill_value,
   output slot_t         ack_slot,
   input  slot_state_t   ack_slot_state,
   output slot_t         owner_slot,
@@ -118,6 +132,7 @@ module cxb_resp_engine
 );
 
   localparam int KEEP_DEPTH = 4;
+  localparam int WAIT_DEPTH = 8;
 
   logic reset;
 
@@ -151,6 +166,8 @@ module cxb_resp_engine
   logic   go_record_line;
   logic   go_line_failed;
   logic   go_record_pull;
+  logic   go_record_wait;
+  logic   wait_room;
   logic   go_drop;
   logic   go_error;
 
@@ -182,22 +199,32 @@ module cxb_resp_engine
                        && go_state == ST_FL_WAIT_GO;
   assign go_record_pull = h2d_rsp_valid && h2d_rsp_ready && go_entry_ok && go_is_pull
                        && go_state == ST_OT_WAIT_GO && rsp_slot_valid;
-  assign go_drop = h2d_rsp_valid && h2d_rsp_ready && !go_record_read && !go_record_other && !go_record_line && !go_record_pull;
+  assign go_record_wait = h2d_rsp_valid && h2d_rsp_ready && go_entry_ok && go_is_pull
+                       && go_state == ST_OT_WAIT_GO && !rsp_slot_valid && wait_room;
+  assign go_drop = h2d_rsp_valid && h2d_rsp_ready && !go_record_read && !go_record_other && !go_record_line
+                && !go_record_pull && !go_record_wait;
   assign go_error = (go_record_read || go_record_other || go_record_line) && h2d_rsp_rspdata[3:0] == GO_ERR;
 
   // A line of a bias flip that the host leaves invalid fails the flip like GO-Err.
   assign go_line_failed = go_state == ST_FL_WAIT_GO && h2d_rsp_rspdata[3:0] == GO_I;
 
-  assign go_write_valid = go_record_read || go_record_other || go_record_line || go_record_pull;
+  assign go_write_valid = go_record_read || go_record_other || go_record_line || go_record_pull || go_record_wait;
   assign go_write_entry = go_entry;
   assign go_write_state = go_record_read ? go_read_state
                         : go_record_pull ? ST_OT_PULLED
+                        : go_record_wait ? ST_OT_PULL_WAIT
                         : ((h2d_rsp_rspdata[3:0] == GO_ERR || go_line_failed) ? ST_OT_RESPOND_ERR : ST_OT_RESPOND);
 
   // GO_WritePull takes its slot at once and leaves the UQID in the slot record.
+  // Without a free slot it waits in ST_OT_PULL_WAIT.
+  logic   install;
   logic   install_slot_take;
   entry_t install_entry;
   logic   return_install;
+  logic   install_held;
+  entry_t install_source;
+  logic   wait_slot_take;
+  entry_t pick_wait_entry;
 
   // The slot record is written by the opcode alone, and an install waits
   // while any GO_WritePull is offered, because the state check of the pull
@@ -205,10 +232,119 @@ module cxb_resp_engine
   logic pull_offered;
 
   assign pull_offered = h2d_rsp_valid && go_is_pull;
-  assign rsp_slot_take = go_record_pull || install_slot_take;
-  assign rsp_slot_pull = pull_offered;
+  assign rsp_slot_take = go_record_pull || install_slot_take || wait_slot_take;
+  assign rsp_slot_pull = pull_offered || wait_slot_take;
   assign rsp_slot_uqid = h2d_rsp_rspdata;
-  assign rsp_slot_entry = pull_offered ? go_entry : install_entry;
+  assign rsp_slot_entry = pull_offered ? go_entry
+                        : wait_slot_take ? pick_wait_entry
+                        : install_source;
+
+  // WAITING PULLS
+  // A GO_WritePull without a slot leaves its entry in ST_OT_PULL_WAIT and its
+  // UQID in this queue. The context SRAM has no write mask, so the UQID goes
+  // into the granule field by a read of the context and a write of the whole
+  // word. The read has the port first, and the word waits in a register when
+  // the context write queue has no room.
+  logic [WAIT_DEPTH-1:0] wait_valid;
+  entry_t                wait_entry [WAIT_DEPTH];
+  logic [11:0]           wait_uqid [WAIT_DEPTH];
+  logic [2:0]            wait_head;
+  logic [2:0]            wait_tail;
+  logic                  wait_push;
+  logic                  wait_pop;
+  logic                  wait_clk;
+  logic                  wait_request;
+  logic                  read_for_wait;
+  logic                  uqid_return_valid;   // context of the head arrives
+  entry_t                uqid_return_entry;
+  logic [11:0]           uqid_return_value;
+  logic                  uqid_held_valid;     // merged word waits for the queue
+  entry_t                uqid_held_entry;
+  context_t              uqid_held_data;
+  context_t              uqid_merged;
+  logic                  uqid_blocked;
+  logic                  uqid_idle;
+
+  assign wait_push = go_record_wait;
+  assign wait_room = !wait_valid[wait_tail];
+
+  for (genvar i = 0; i < WAIT_DEPTH; i++) begin : g_wait
+    logic        load;
+    logic        data_clk;
+    entry_t      entry_q;
+    logic [11:0] uqid_q;
+
+    assign load = wait_push && wait_tail == 3'(i);
+
+    cxb_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      entry_q <= go_entry;
+      uqid_q <= h2d_rsp_rspdata;
+    end
+
+    assign wait_entry[i] = entry_q;
+    assign wait_uqid[i] = uqid_q;
+  end
+
+  cxb_clock_gate u_wait_gate (
+    .clk         (clk),
+    .enable      (reset || wait_push || wait_pop || uqid_return_valid || uqid_held_valid),
+    .test_enable (scan_en),
+    .gated_clk   (wait_clk)
+  );
+
+  // A head is read only if its word can be kept in the next cycle.
+  assign uqid_blocked = (uqid_return_valid || uqid_held_valid) && !ctx_uqid_ready;
+  assign wait_request = wait_valid[wait_head] && !uqid_blocked;
+  assign wait_pop = read_for_wait && ctx_read_ready;
+
+  always_comb begin
+    uqid_merged = ctx_read_data;
+    uqid_merged.granule = {1'b0, uqid_return_value};
+  end
+
+  assign ctx_uqid_valid = uqid_return_valid || uqid_held_valid;
+  assign ctx_uqid_entry = uqid_held_valid ? uqid_held_entry : uqid_return_entry;
+  assign ctx_uqid_data = uqid_held_valid ? uqid_held_data : uqid_merged;
+
+  always_ff @(posedge wait_clk) begin
+    if (reset) begin
+      wait_valid <= '0;
+      wait_head <= '0;
+      wait_tail <= '0;
+      uqid_return_valid <= 1'b0;
+      uqid_held_valid <= 1'b0;
+    end else begin
+      if (wait_pop) begin
+        wait_valid[wait_head] <= 1'b0;
+        wait_head <= wait_head + 3'd1;
+      end
+      if (wait_push) begin
+        wait_valid[wait_tail] <= 1'b1;
+        wait_tail <= wait_tail + 3'd1;
+      end
+      uqid_return_valid <= wait_pop;
+      uqid_held_valid <= ctx_uqid_valid && !ctx_uqid_ready;
+    end
+    if (wait_pop) begin
+      uqid_return_entry <= wait_entry[wait_head];
+      uqid_return_value <= wait_uqid[wait_head];
+    end
+    if (uqid_return_valid && !ctx_uqid_ready) begin
+      uqid_held_entry <= uqid_return_entry;
+      uqid_held_data <= uqid_merged;
+    end
+  end
+
+  // Waiting entries are served only while no UQID is on its way to the
+  // context, so that every entry in ST_OT_PULL_WAIT has its UQID there.
+  assign uqid_idle = wait_valid == '0 && !uqid_return_valid && !uqid_held_valid;
 
   // PREFETCH QUEUE
   logic [3:0] prefetch_valid;
@@ -512,10 +648,13 @@ module cxb_resp_engine
 
   // WORK ON EVICTIONS, FLIPS AND PULLS
   // Stage W0 picks an entry or a pulled slot and reads its context. Stage W1
-  // sends the response. A line of a bias flip retires there without one.
+  // sends the response. A line of a bias flip retires there without one. A
+  // waiting pull takes the free slot in W0 and its UQID from the context in
+  // W1, and then goes on as a pull.
   logic                 work_valid;
   logic                 work_fresh;
   logic                 work_pull;
+  logic                 work_fill;
   entry_t               work_entry;
   slot_t                work_slot;
   logic                 work_error;
@@ -525,17 +664,22 @@ module cxb_resp_engine
   /* verilator lint_on UNUSEDSIGNAL */
   logic [ENTRIES-1:0]   respond_candidates;
   logic [SLOTS-1:0]     pull_candidates;
+  logic [ENTRIES-1:0]   wait_candidates;
   logic [9:0]           respond_tree;
   logic [7:0]           pull_tree;
+  logic [9:0]           wait_tree;
   logic                 pick_respond;
   entry_t               pick_entry;
   logic                 pick_pull;
   slot_t                pick_slot;
+  logic                 pick_wait;
   logic                 pick_clk;
   logic                 work_request;
   logic                 work_start;
   logic                 work_silent;
   logic                 work_line_done;
+  logic                 wait_start;
+  logic                 wait_slot_ok;
   logic                 work_send;
   logic                 work_retire;
   logic                 work_done;
@@ -547,6 +691,7 @@ module cxb_resp_engine
   // only its own work moves an entry out of the respond states.
   logic respond_refill;
   logic pull_refill;
+  logic wait_refill;
 
   always_comb begin
     respond_candidates = respond_pending;
@@ -569,16 +714,22 @@ module cxb_resp_engine
     if (pick_pull) begin
       pull_candidates[pick_slot] = 1'b0;
     end
+    wait_candidates = pull_waiting;
+    if (pick_wait) begin
+      wait_candidates[pick_wait_entry] = 1'b0;
+    end
   end
 
   assign respond_tree = pick_lowest(512'(respond_candidates));
   assign pull_tree = pick_lowest_128(pull_candidates);
+  assign wait_tree = pick_lowest(512'(wait_candidates));
   assign respond_refill = !pick_respond || (work_start && !pick_pull);
   assign pull_refill = !pick_pull || (work_start && pick_pull);
+  assign wait_refill = !pick_wait || wait_start;
 
   cxb_clock_gate u_pick_gate (
     .clk         (clk),
-    .enable      (reset || respond_refill || pull_refill),
+    .enable      (reset || respond_refill || pull_refill || wait_refill),
     .test_enable (scan_en),
     .gated_clk   (pick_clk)
   );
@@ -587,6 +738,7 @@ module cxb_resp_engine
     if (reset) begin
       pick_respond <= 1'b0;
       pick_pull <= 1'b0;
+      pick_wait <= 1'b0;
     end else begin
       if (respond_refill) begin
         pick_respond <= respond_tree[9];
@@ -595,6 +747,10 @@ module cxb_resp_engine
       if (pull_refill) begin
         pick_pull <= pull_tree[7];
         pick_slot <= pull_tree[6:0];
+      end
+      if (wait_refill) begin
+        pick_wait <= wait_tree[9];
+        pick_wait_entry <= wait_tree[8:0];
       end
     end
   end
@@ -635,7 +791,7 @@ module cxb_resp_engine
     flip_line_error <= work_error;
   end
 
-  // context read port: data path, then work, then prefetch
+  // context read port: UQID of a waiting pull, data path, work, prefetch
   logic       fetch_inflight;
   logic       keep_room;
   logic       prefetch_room;
@@ -645,6 +801,7 @@ module cxb_resp_engine
   logic       read_for_data;
   logic       read_for_work;
   logic       read_for_prefetch;
+  entry_t     work_read_entry;
 
   always_comb begin
     keep_count = '0;
@@ -667,21 +824,52 @@ module cxb_resp_engine
   assign work_request = !work_valid || (work_pull && rsp_out_ready);
   assign prefetch_request = prefetch_valid[prefetch_head] && !prefetch_known;
 
+  assign work_read_entry = pick_pull ? pull_entry : pick_respond ? pick_entry : pick_wait_entry;
+
+  // A waiting pull starts only with the free slot in hand, which a pull at
+  // the port or an install of this cycle takes first.
+  assign wait_slot_ok = pick_wait && uqid_idle && rsp_slot_valid && !pull_offered && !install;
+
+  // The allocator steers its context write away from the bank that the
+  // first reader in line asks for, also while a forced write holds it off.
+  // Steering by the read that is made lets the writes pile up in the bank
+  // that the blocked reader needs.
   always_comb begin
+    ctx_want_valid = 1'b1;
+    if (wait_request) begin
+      ctx_want_bank = wait_entry[wait_head][0];
+    end else if (data_fetch && keep_room) begin
+      ctx_want_bank = data_entry[0];
+    end else if (work_request && (pick_pull || pick_respond || wait_slot_ok)) begin
+      ctx_want_bank = work_read_entry[0];
+    end else if (prefetch_request && prefetch_room) begin
+      ctx_want_bank = prefetch_entry[prefetch_head][0];
+    end else begin
+      ctx_want_valid = 1'b0;
+      ctx_want_bank = 1'b0;
+    end
+  end
+
+  always_comb begin
+    read_for_wait = 1'b0;
     read_for_data = 1'b0;
     read_for_work = 1'b0;
     read_for_prefetch = 1'b0;
     ctx_read_valid = 1'b0;
     ctx_read_entry = pick_entry;
-    if (data_fetch && keep_room) begin
+    if (wait_request && !ctx_bank_forced[wait_entry[wait_head][0]]) begin
+      read_for_wait = 1'b1;
+      ctx_read_valid = 1'b1;
+      ctx_read_entry = wait_entry[wait_head];
+    end else if (data_fetch && keep_room && !ctx_bank_forced[data_entry[0]]) begin
       read_for_data = 1'b1;
       ctx_read_valid = 1'b1;
       ctx_read_entry = data_entry;
-    end else if (work_request && (pick_pull || pick_respond)) begin
+    end else if (work_request && (pick_pull || pick_respond || wait_slot_ok) && !ctx_bank_forced[work_read_entry[0]]) begin
       read_for_work = 1'b1;
       ctx_read_valid = 1'b1;
-      ctx_read_entry = pick_pull ? pull_entry : pick_entry;
-    end else if (prefetch_request && prefetch_room) begin
+      ctx_read_entry = work_read_entry;
+    end else if (prefetch_request && prefetch_room && !ctx_bank_forced[prefetch_entry[prefetch_head][0]]) begin
       read_for_prefetch = 1'b1;
       ctx_read_valid = 1'b1;
       ctx_read_entry = prefetch_entry[prefetch_head];
@@ -690,6 +878,12 @@ module cxb_resp_engine
 
   assign prefetch_pop = prefetch_valid[prefetch_head] && (prefetch_known || (read_for_prefetch && ctx_read_ready));
   assign work_start = read_for_work && ctx_read_ready;
+  assign wait_start = work_start && !pick_pull && !pick_respond;
+  assign wait_slot_take = wait_start;
+
+  assign pull_write_valid = wait_start;
+  assign pull_write_entry = pick_wait_entry;
+  assign pull_write_state = ST_OT_PULLED;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -700,14 +894,41 @@ module cxb_resp_engine
     install_entry <= ctx_read_entry;
   end
 
-  assign fetch_inflight = return_install;
-
-  // The install needs a DBID slot; without one the context is read again later.
-  logic install;
+  // The install needs a DBID slot. A GO_WritePull at the port takes the
+  // slot first, and pulls can arrive every other cycle in step with these
+  // reads, so a context that finds no slot is held until it does instead of
+  // being read again. Nothing else is read for the keep table meanwhile.
+  logic       install_clk;
+  entry_t     held_entry;
+  context_t   held_context;
+  context_t   install_context;
   logic [1:0] install_index;
 
-  assign install = return_install && rsp_slot_valid && !pull_offered
+  assign fetch_inflight = return_install || install_held;
+  assign install = (return_install || install_held) && rsp_slot_valid && !pull_offered
                 && keep_count < 3'(KEEP_DEPTH);
+  assign install_source = install_held ? held_entry : install_entry;
+  assign install_context = install_held ? held_context : ctx_read_data;
+
+  cxb_clock_gate u_install_gate (
+    .clk         (clk),
+    .enable      (reset || return_install || install_held),
+    .test_enable (scan_en),
+    .gated_clk   (install_clk)
+  );
+
+  always_ff @(posedge install_clk) begin
+    if (reset) begin
+      install_held <= 1'b0;
+    end else begin
+      install_held <= (return_install || install_held) && !install;
+    end
+    if (return_install) begin
+      held_entry <= install_entry;
+      held_context <= ctx_read_data;
+    end
+  end
+
   assign install_slot_take = install;
 
   always_comb begin
@@ -732,10 +953,11 @@ module cxb_resp_engine
 
   always_ff @(posedge work_clk) begin
     if (work_start) begin
-      work_pull <= pick_pull;
-      work_entry <= pick_pull ? pull_entry : pick_entry;
-      work_slot <= pick_slot;
-      work_error <= !pick_pull && work_state == ST_OT_RESPOND_ERR;
+      work_pull <= pick_pull || wait_start;
+      work_fill <= wait_start;
+      work_entry <= pick_pull ? pull_entry : wait_start ? pick_wait_entry : pick_entry;
+      work_slot <= wait_start ? rsp_slot_index : pick_slot;
+      work_error <= !pick_pull && !wait_start && work_state == ST_OT_RESPOND_ERR;
     end
     if (work_fresh) begin
       work_context_q <= ctx_read_data;
@@ -764,6 +986,20 @@ module cxb_resp_engine
     if (work_done) begin
       work_retire_entry <= work_entry;
     end
+  end
+
+  // The slot of a waiting pull gets its UQID from the context a cycle after
+  // the read, registered because the slot records sit by the data banks.
+  // CompDBIDResp goes out in the cycle of the read data at the earliest, so
+  // the UQID is in place long before CopyBackWrData can reach the slot.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      uqid_fill_valid <= 1'b0;
+    end else begin
+      uqid_fill_valid <= work_fresh && work_fill;
+    end
+    uqid_fill_slot <= work_slot;
+    uqid_fill_value <= ctx_read_data.granule[11:0];
   end
 
   // the pulled slot waits for CopyBackWrData once CompDBIDResp is sent
@@ -806,8 +1042,8 @@ module cxb_resp_engine
     );
 
     always_ff @(posedge data_clk) begin
-      entry_q <= install_entry;
-      context_q <= ctx_read_data;
+      entry_q <= install_source;
+      context_q <= install_context;
       slot_q <= rsp_slot_index;
     end
 

@@ -21,6 +21,7 @@ module cxb_snp_pipe
   output logic         snp_read_valid,
   output set_t         snp_read_set,
   input  tag_t [3:0]   snp_row,
+  input  logic [3:0]   snp_row_ignore,
   input  logic [1:0]   snp_steal,
   output set_t         snp_state_set,
   input  state_t [3:0] snp_state_ways,
@@ -226,6 +227,7 @@ module cxb_snp_pipe
     sram_way = 2'd0;
     for (int w = 3; w >= 0; w--) begin
       way_match[w] = snp_row[w] == stage2_tag
+                  && !snp_row_ignore[w]
                   && snp_state_ways[w] != ST_FREE
                   && !stage2_pending_ways[w]
                   && !(alloc_last_valid && alloc_last_entry == {stage2_set, 2'(w)});

@@ -12,7 +12,7 @@ module cxb_window
   input  logic        push_valid,
   input  line_t       push_line,
   input  entry_t      push_entry,
-  input  logic        push_snoop_copy,
+  input  logic        push_visible,      // ReadShared or ReadUnique
   output logic [5:0]  push_index,
 
   // row writes performed by the conflict table
@@ -41,6 +41,7 @@ module cxb_window
   input  set_t        compose_set,
   output logic [3:0]  compose_valid,
   output tag_t [3:0]  compose_tag,
+  output logic [3:0]  compose_ignore,
 
   output logic [5:0]  used_count
 );
@@ -55,6 +56,7 @@ module cxb_window
   logic [DEPTH-1:0] entry_req_pending;
   logic [DEPTH-1:0] entry_snp_pending;
   logic [DEPTH-1:0] entry_linger;
+  logic [DEPTH-1:0] entry_visible;
   line_t            entry_line [DEPTH];
   entry_t           entry_index [DEPTH];
 
@@ -129,10 +131,12 @@ module cxb_window
     logic   req_pending_q;
     logic   snp_pending_q;
     logic   linger_q;
+    logic   visible_q;
 
     always_ff @(posedge data_clk) begin
       line_q <= push_line;
       index_q <= push_entry;
+      visible_q <= push_visible;
     end
 
     // An entry stays two cycles after its last row write, because a lookup
@@ -148,7 +152,7 @@ module cxb_window
         valid_q <= 1'b1;
         live_q <= 1'b1;
         req_pending_q <= 1'b1;
-        snp_pending_q <= push_snoop_copy;
+        snp_pending_q <= 1'b1;
         linger_q <= 1'b1;
       end else begin
         if (retire_here) begin
@@ -176,10 +180,14 @@ module cxb_window
     assign entry_req_pending[i] = req_pending_q;
     assign entry_snp_pending[i] = snp_pending_q;
     assign entry_linger[i] = linger_q;
+    assign entry_visible[i] = visible_q;
   end
 
   // COMPARE PORTS
   // Written as AND-OR over the entries, which synthesizes to balanced trees.
+  // The snoop port matches only the kinds that a snoop must see, as the
+  // attribute bit does in the snoop copy. Every open entry still masks its
+  // way in both copies until its row write is done.
   logic [DEPTH-1:0] entry_open;
   logic [DEPTH-1:0] req_match;
   logic [DEPTH-1:0] req_set_pending;
@@ -192,7 +200,7 @@ module cxb_window
       entry_open[i] = entry_valid[i] && entry_live[i];
       req_match[i] = entry_open[i] && entry_line[i] == req_line;
       req_set_pending[i] = entry_open[i] && entry_req_pending[i] && entry_index[i][8:2] == line_set(req_line);
-      snp_match[i] = entry_open[i] && entry_line[i] == snp_line;
+      snp_match[i] = entry_open[i] && entry_visible[i] && entry_line[i] == snp_line;
       snp_set_pending[i] = entry_open[i] && entry_snp_pending[i] && entry_index[i][8:2] == line_set(snp_line);
       compose_match[i] = entry_open[i] && entry_index[i][8:2] == compose_set;
     end
@@ -229,11 +237,13 @@ module cxb_window
       snp_pending_ways[w] = 1'b0;
       compose_valid[w] = 1'b0;
       compose_tag[w] = '0;
+      compose_ignore[w] = 1'b0;
       for (int i = 0; i < DEPTH; i++) begin
         req_pending_ways[w] = req_pending_ways[w] || (req_set_pending[i] && entry_index[i][1:0] == 2'(w));
         snp_pending_ways[w] = snp_pending_ways[w] || (snp_set_pending[i] && entry_index[i][1:0] == 2'(w));
         compose_valid[w] = compose_valid[w] || (compose_match[i] && entry_index[i][1:0] == 2'(w));
         compose_tag[w] = compose_tag[w] | ({39{compose_match[i] && entry_index[i][1:0] == 2'(w)}} & line_tag(entry_line[i]));
+        compose_ignore[w] = compose_ignore[w] || (compose_match[i] && entry_index[i][1:0] == 2'(w) && !entry_visible[i]);
       end
     end
   end
