@@ -49,6 +49,14 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_connect
 
+# SETUP REPAIR
+# Each pass works on the worst endpoint only. A repair of every failing endpoint
+# did not finish its first pass in 15 minutes on about 7,900 of them, while this
+# form took about 7 minutes and moves many shared paths through Vt swaps.
+puts "time: [clock format [clock seconds] -format %T] setup repair"
+repair_timing -setup -repair_tns 0 -skip_gate_cloning -max_passes 200
+global_connect
+
 # DETAILED PLACEMENT
 puts "time: [clock format [clock seconds] -format %T] detailed placement"
 detailed_placement
