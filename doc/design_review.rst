@@ -5,7 +5,7 @@ The architecture was reviewed before any design work started. Each finding was s
 
 Runs are those of the top-level testbench. The protocol models ``model/cxb_messages.m`` and ``model/cxb_pipeline.m`` are run by ``make model``.
 
-Later changes to the architecture get the same review before they are built, and their findings are added to this table.
+Later changes to the architecture get the same review before they are built, and their findings are added to this table. R15 to R20 came from a second reading of the plan against the requirements, made after the RTL had been written. Each was then tested on the RTL of that time, and the fix is in the RTL where the test failed.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ Later changes to the architecture get the same review before they are built, and
    * - R9
      - Each tag copy needs one lookup and one row write a cycle in two single-port banks. A stream that keeps one bank busy gives 0.5 requests a cycle and never drains the row writes into that bank, so the window fills and requests stop for as long as the stream lasts.
      - serious
-     - A row write that has waited ``WRITE_AGE`` cycles takes its bank from the lookup. The snoop copy is written only for the kinds that a snoop must see. The specification gives the random and strided rates as limits of the structure.
+     - A row write that has waited ``WRITE_AGE`` cycles takes its bank from the lookup. The specification gives the random and strided rates as limits of the structure. The plan also wrote the snoop copy only for the kinds that a snoop must see, which R17 withdrew.
      - ``streams`` (random and strided request and snoop streams, rates recorded), ``model/cxb_pipeline.m`` with a one-bank snoop stream (no starvation)
    * - R10
      - Reads and writebacks at full rate are one line a nanosecond, so a 1 us host round trip needs about 1,000 entries, not 512. A read also lives until its CompAck, not until its data.
@@ -86,3 +86,33 @@ Later changes to the architecture get the same review before they are built, and
      - moderate
      - Four-phase handshake with both ends cleared by either reset.
      - ``rst_axi`` (``axi_rst_n`` alone during an access), ``rst_core`` (``rst_n`` alone during an access)
+   * - R15
+     - The slice is the home node, and the plan has several requesters. A reads X with ReadUnique, completes and writes X in its cache, and its entry retires. B then sends ReadUnique X, which misses the table, window and tracker, so the slice sends a D2H read. The host sees the device as one cache that already owns X, returns memory data, and B gets stale data and ownership while A holds X dirty.
+     - serious
+     - The slice keeps no directory of the device caches, so the mesh keeps its requesters coherent with one another under one rule: a requester sends ReadShared or ReadUnique for a line only while no other requester holds it or has such a request outstanding, unless that requester has already sent its WriteBackFull or Evict. The slice then serves the two requests in arrival order behind the earlier entry. The rule stands in the interface specification and the bench's mesh fails on any stimulus that breaks it.
+     - ``directed`` case ``writeback_then_read`` (A writes X back and B reads X at once, B gets A's data), and the mesh model of every run, which fails on any request that breaks the rule
+   * - R16
+     - The window has one free entry. R1 and R2 to X arrive a cycle apart. R1 allocates in stage 3 and fills the window, R2 stalls in stage 3 on the full window and, once an entry frees, compares only the allocations of the two cycles before, misses R1 and allocates X again.
+     - serious
+     - No stage after stage 1 ever stalls. A request enters stage 1 only while the free window, replay and D2H output entries each outnumber the requests in stages 1 to 3, and a snoop only while the free tracker, hold and D2H response entries do, so the two-cycle comparison in stage 3 always covers what the stage-1 compare missed.
+     - ``same_line`` phase ``pairs_in_stream`` (same-line pairs inside a request stream, half with a snoop 2 to 5 cycles later). The window reached only 6 entries in that run, so the one-free-entry point itself is not yet reached, see the verification note
+   * - R17
+     - Read X leaves its tag in way 2 of both copies and retires. WriteBackFull Y takes way 2, and only the request copy is written, because a snoop need not see a writeback. Y sets the shared valid flop, so once Y's window entry leaves, a snoop to X hits the old tag X in the snoop copy and takes Y's phase. With Y's GO recorded the snoop waits for a CompAck that a writeback never sends, and the host's snoop hangs.
+     - serious
+     - Every allocation writes both copies. Each way of a row carries an attribute that marks the kinds a snoop ignores, and the snoop compare treats such a way as a miss. A window entry masks the old tag of its way on both lookups until its row writes are done.
+     - ``directed`` case ``stale_snoop_tag`` (X retired, Y forced into its way, Y kept open past its window entry, then a snoop to X with a 40-cycle time-out)
+   * - R18
+     - Granule G is in host bias and the host holds line B of G dirty. A device read of line A of G gets GO and flips G's single bias bit. A later device read of B finds device bias, stays local and returns stale memory data, and the host's later writeback of B can overwrite newer device data.
+     - serious
+     - A device read in host bias is served through the host for its own line and starts a flip sequencer, which sends RdOwnNoData for all 8,192 lines of the granule in this slice and sets the bit only after every one has had its GO. Until then every request to that granule goes through the host.
+     - ``flips`` run, case ``devmem`` (line B of the granule held dirty by the host, line A read by the device, all 8,192 sequencer lines checked, B read afterwards)
+   * - R19
+     - A read with CQID 5 is outstanding and only ``rst_n`` is pulsed. After the sweep a new read reuses entry 5. The old GO and data, late from the host or held in the link layer while ready was low, then complete the new request with the wrong data.
+     - serious
+     - After the sweep the slice runs a quiet period of 2,048 cycles in which it raises every CXL ready and drops every H2D response and data, but admits no request. The link layer and the host must deliver every message of the old requests within that period, which the interface specification states as their duty.
+     - ``rst_core`` phase ``late_answers_after_reset`` (old GO and data delivered inside the quiet period, new reads on the same CQIDs)
+   * - R20
+     - At full rate about 240 writebacks are outstanding against 128 data-buffer slots. The mesh withholds TXRSP credits, GO_WritePulls take every slot, and the next one, which may not be held, has nowhere to keep its UQID, so its copy-back data can never be sent to the host.
+     - serious
+     - A GO_WritePull that finds no free slot writes its UQID into the entry's context word, in the field that only device-memory requests use, and marks the entry as waiting for a slot. Waiting pulls take slots as they free, and CompDBIDResp goes out then. No new storage is needed.
+     - ``go_credit`` phase ``pulls_without_slots`` (TXRSP credits held for 300 cycles while pulls arrive every second cycle), ``rst_core``
