@@ -615,6 +615,8 @@ A device-memory read that finds host bias does not change the bias table itself.
 - When every line has had its GO, the granule's bit is written by a read-modify-write of its bias word, and ``FLIP_COUNT`` counts one.
 - A GO-I or GO-Err for any line fails the flip. The bit is not written and ``FLIP_COUNT`` does not count, but the remaining lines are still sent, and the flip ends with the last GO. A GO-Err is also counted in ``ERROR_COUNT``.
 - ``STATUS`` bit 1 reads 1 from the start of a flip until it ends.
+- With no other traffic, a flip ends within 8,192 + R + 64 cycles after the read that starts it takes its table entry, where R is the host round trip of its lines (D2H request to GO). This holds for R up to 490 cycles. A longer round trip fills the 512 table entries and slows the flip.
+- Under full request traffic, with a new request waiting at stage 1 in every cycle, the sequencer still sends a line into the pipeline at least once every 9 cycles, and the flip ends within 9 x 8,192 + R + 64 cycles. Replays, which go first, and stalls of stage 1 (see Lines that meet) can hold a line longer.
 
 While a flip is in progress, a device-memory read to its granule is sent to the host as RdOwnNoData and answered with Comp UC after its GO, even if a register write has set the granule's bit in the meantime. A device-memory read to another granule in host bias is served in the same way and starts no flip, and a device-memory read that finds device bias is answered at once.
 

@@ -209,7 +209,11 @@ A granule is 32,768 lines, of which 8,192 belong to this slice. The host may hol
 
 The sequencer holds the granule's address bits 51:21 and the slice bits 7:6 of the starting read, a 14-bit count of lines sent and a 14-bit count of lines done, all in flops. Its lines are a third source of stage 1 after replays and new requests. A wait count gives the next line priority over new requests after 8 cycles without admission, and the line keeps it until it is admitted, so a flip ends under full traffic at about one line in nine admissions. A flip line is an ordinary request in every hazard rule, takes a replay entry on admission like a new request, and keeps a flag in the replay queue, since its kind cannot be decoded again from an opcode.
 
-A flip line is allocated in state ``ST_FL_WAIT_GO`` with kind ``KIND_FLIP_LINE``. Its GO moves it to the respond state, and GO-I or GO-Err to the error respond state. The work stage of ``cxb_resp_engine`` reads its context, sends nothing, retires the entry and reports the line, with its error, to the sequencer. When all 8,192 lines are done and none failed, the sequencer hands the granule to the flip slot of ``cxb_bias_table`` and counts ``FLIP_COUNT``. The work stage takes at least two cycles a line, so a flip takes at least 16,384 cycles and holds table entries in proportion to the host round trip.
+A flip line is allocated in state ``ST_FL_WAIT_GO`` with kind ``KIND_FLIP_LINE``. It needs no context and sends nothing to the mesh, so it does not use the work stage of ``cxb_resp_engine``. Its GO moves it to ``ST_FL_GO`` and puts its entry, with a failure flag for GO-I or GO-Err, into the line retire queue (4 entries). The queue head takes the retire port in any cycle that no other retire wants, and the line is reported to the sequencer in the cycle after. The queue is written from the GO intake and read into the retire register, so it adds a 4-to-1 choice from flops to the retire path and nothing to the state read and write ports.
+
+A GO is never held, so a GO that finds the queue full moves the line to the respond state (or the error respond state) as before. The work stage then reads its context, sends nothing and retires the entry at two cycles a line. This happens when other retires keep the port busy, as under mixed traffic at full rate.
+
+When all 8,192 lines are done and none failed, the sequencer hands the granule to the flip slot of ``cxb_bias_table`` and counts ``FLIP_COUNT``. Without other traffic one line retires every cycle, so a flip ends about 8,192 cycles plus one host round trip after it starts, and it holds about one table entry per cycle of the round trip. A round trip of more than about 500 cycles fills the table, and the flip then slows to fewer than 512 lines per round trip.
 
 Each request compares its granule with the sequencer's in stage 1 and carries the result to stage 3. A device-memory read to the granule in flip is sent to the host even if its bit reads device bias. The sequencer stays busy until the cycle after the bias table accepts the write, which is also the first cycle in which a lookup sees the new bit, so no read falls between the two.
 
@@ -326,7 +330,7 @@ Writing the RTL forced the following decisions, which the plan left open. They a
 - A GO_WritePull that finds no free slot is still accepted. Its entry goes to the phase ``ST_OT_PULL_WAIT``, and its UQID waits in a queue of 8 in ``cxb_resp_engine`` until it is in the granule field of the context. The context SRAM has no write mask, so this takes a read of the context and a write of the whole word through the context write queue. Waiting entries take free slots lowest entry first. Each then reads its context for SrcID, TxnID and UQID, moves to ``ST_OT_PULLED`` and sends CompDBIDResp as any pull does.
 - A GO_WritePull that finds neither a free slot nor room in that queue is dropped and counted in ``DROP_COUNT``, which the interface specification does not allow. The queue empties at up to one UQID a cycle, and at one every two cycles when every UQID is in one context bank, so this needs more than about 16 such GO_WritePulls in a row while every slot is taken.
 - Two snoops to one line are sent one after the other. The second waits for the first's response, which is stricter than the arrival order that the interface specification asks for.
-- One entry retires a cycle. A copy-back that completes goes first, then a Comp that was sent or a flip line, then the last H2D data beat, then a CompAck.
+- One entry retires a cycle. A copy-back that completes goes first, then a Comp that was sent or a flip line from the work stage, then the last H2D data beat, then a CompAck, then the head of the line retire queue.
 - The inbound credit limit in ``CREDITS`` is taken when a link is activated. A write while the link runs takes effect at the next activation.
 - A register read or write that the AXI4-Lite port has accepted when ``rst_n`` is asserted is answered SLVERR.
 - A bias flip is seen by lookups from the cycle after the bias table accepts it. The Comp of a device-memory read that finds host bias does not wait for any flip.

@@ -134,6 +134,7 @@ package cxb_pkg;
   localparam state_t ST_OT_PULLED       = 4'd12;
   localparam state_t ST_FL_WAIT_GO      = 4'd13;  // line of a bias flip, GO-I and GO-Err fail it
   localparam state_t ST_OT_PULL_WAIT    = 4'd14;  // no slot yet, UQID in the context
+  localparam state_t ST_FL_GO           = 4'd15;  // GO taken, waits in the line retire queue
 
   // DATA-BUFFER SLOT STATE
   typedef logic [2:0] slot_state_t;

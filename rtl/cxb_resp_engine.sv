@@ -151,6 +151,8 @@ module cxb_resp_engine
   // retire of a sent Comp, waiting for the retire port
   logic   work_retire_pending;
   entry_t work_retire_entry;
+  logic   work_retire_line;
+  logic   work_retire_error;
 
   // GO INTAKE
   // A GO is never held. It is recorded in the state flops in the cycle it
@@ -165,6 +167,7 @@ module cxb_resp_engine
   logic   go_record_other;
   logic   go_record_line;
   logic   go_line_failed;
+  logic   go_line_queued;
   logic   go_record_pull;
   logic   go_record_wait;
   logic   wait_room;
@@ -213,7 +216,75 @@ module cxb_resp_engine
   assign go_write_state = go_record_read ? go_read_state
                         : go_record_pull ? ST_OT_PULLED
                         : go_record_wait ? ST_OT_PULL_WAIT
+                        : go_line_queued ? ST_FL_GO
                         : ((h2d_rsp_rspdata[3:0] == GO_ERR || go_line_failed) ? ST_OT_RESPOND_ERR : ST_OT_RESPOND);
+
+  // LINE RETIRE QUEUE
+  // A flip line needs no context and sends nothing, so its GO puts the entry
+  // here and the retire port takes it in a cycle that no other retire wants.
+  // With the queue full the line goes to the respond state and retires
+  // through the work stage instead, because a GO is never held.
+  localparam int LINE_DEPTH = 4;
+
+  logic [LINE_DEPTH-1:0] line_valid;
+  entry_t                line_entry [LINE_DEPTH];
+  logic [LINE_DEPTH-1:0] line_error;
+  logic [1:0]            line_head;
+  logic [1:0]            line_tail;
+  logic                  line_push;
+  logic                  line_pop;
+  logic                  line_clk;
+
+  assign go_line_queued = go_state == ST_FL_WAIT_GO && !line_valid[line_tail];
+  assign line_push = go_record_line && !line_valid[line_tail];
+
+  for (genvar i = 0; i < LINE_DEPTH; i++) begin : g_line
+    logic   load;
+    logic   data_clk;
+    entry_t entry_q;
+    logic   error_q;
+
+    assign load = line_push && line_tail == 2'(i);
+
+    cxb_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      entry_q <= go_entry;
+      error_q <= h2d_rsp_rspdata[3:0] == GO_ERR || h2d_rsp_rspdata[3:0] == GO_I;
+    end
+
+    assign line_entry[i] = entry_q;
+    assign line_error[i] = error_q;
+  end
+
+  cxb_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (reset || h2d_rsp_valid || line_valid != '0),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    if (reset) begin
+      line_valid <= '0;
+      line_head <= '0;
+      line_tail <= '0;
+    end else begin
+      if (line_pop) begin
+        line_valid[line_head] <= 1'b0;
+        line_head <= line_head + 2'd1;
+      end
+      if (line_push) begin
+        line_valid[line_tail] <= 1'b1;
+        line_tail <= line_tail + 2'd1;
+      end
+    end
+  end
 
   // GO_WritePull takes its slot at once and leaves the UQID in the slot record.
   // Without a free slot it waits in ST_OT_PULL_WAIT.
@@ -648,9 +719,9 @@ module cxb_resp_engine
 
   // WORK ON EVICTIONS, FLIPS AND PULLS
   // Stage W0 picks an entry or a pulled slot and reads its context. Stage W1
-  // sends the response. A line of a bias flip retires there without one. A
-  // waiting pull takes the free slot in W0 and its UQID from the context in
-  // W1, and then goes on as a pull.
+  // sends the response. A flip line that found the line retire queue full
+  // retires there without one. A waiting pull takes the free slot in W0 and
+  // its UQID from the context in W1, and then goes on as a pull.
   logic                 work_valid;
   logic                 work_fresh;
   logic                 work_pull;
@@ -781,15 +852,6 @@ module cxb_resp_engine
   assign work_send = rsp_out_valid && rsp_out_ready;
   assign work_line_done = work_valid && work_silent && !work_retire_pending;
   assign work_done = work_send || work_line_done;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      flip_line_valid <= 1'b0;
-    end else begin
-      flip_line_valid <= work_line_done;
-    end
-    flip_line_error <= work_error;
-  end
 
   // context read port: UQID of a waiting pull, data path, work, prefetch
   logic       fetch_inflight;
@@ -985,6 +1047,8 @@ module cxb_resp_engine
     end
     if (work_done) begin
       work_retire_entry <= work_entry;
+      work_retire_line <= work_silent;
+      work_retire_error <= work_error;
     end
   end
 
@@ -1080,7 +1144,8 @@ module cxb_resp_engine
   // One retire a cycle, registered because it fans out to every queue. The
   // writeback retire from the data buffer is never refused. The retire of a
   // sent Comp waits in a flop and goes next, so that neither the Comp nor
-  // the CompAck path waits on the other's decision in the same cycle.
+  // the CompAck path waits on the other's decision in the same cycle. Flip
+  // lines from the line retire queue take the cycles that are left.
   logic   retire_next;
   entry_t retire_next_entry;
   logic   pending_retired;
@@ -1097,10 +1162,25 @@ module cxb_resp_engine
       retire_next_entry = data_entry;
     end else if (ack_fire && ack_retire) begin
       retire_next_entry = ack_owner;
+    end else if (line_valid[line_head]) begin
+      retire_next_entry = line_entry[line_head];
     end else begin
       retire_next = 1'b0;
       retire_next_entry = work_entry;
     end
+  end
+
+  assign line_pop = line_valid[line_head] && !wb_retire_valid && !work_retire_pending
+                 && !(data_send && data_retire) && !(ack_fire && ack_retire);
+
+  // A flip line counts for the sequencer when it takes the retire port.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flip_line_valid <= 1'b0;
+    end else begin
+      flip_line_valid <= line_pop || (pending_retired && work_retire_line);
+    end
+    flip_line_error <= line_pop ? line_error[line_head] : work_retire_error;
   end
 
   always_ff @(posedge clk) begin
