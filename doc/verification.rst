@@ -40,8 +40,9 @@ Every response is compared when it arrives:
 - D2H response and data: opcode by the snoop-answer table, UQID, chunk, bogus, poison (the OR of the CHI Poison bits) and data.
 - Coherence: at most one requester holds a line unique, the host directory covers every copy in the device, every copy holds the latest value written anywhere, and the host never serves stale memory.
 - Links and credits: no flit without a credit, no credit outside RUN, no more inbound credits held than ``CREDITS`` allows, and every inbound credit back when the traffic has drained.
-- Resets: nothing accepted, no link activated and no CXL ready raised for 256 cycles after ``rst_n`` is released, ``cxl_h2d_rsp_ready`` high at all other times, no D2H request during the 2,048-cycle quiet period that follows the sweep, and every output held between clock edges.
-- Bias flips: a RdOwnNoData that no CHI request is waiting for is a line of the flip sequencer. It must belong to a granule that had a host-bias device read since the last flip started, lie in this slice, come once per flip, and hold no line or CQID that another entry holds. The bench sets the granule's bias bit when the host has sent the 8,192th GO of a flip without GO-I or GO-Err, and expects device bias only for requests that arrive after that.
+- Resets: nothing accepted, no link activated and no CXL ready raised for 256 cycles after ``rst_n`` is released, ``cxl_h2d_rsp_ready`` high at all other times, no D2H request during the 2,048-cycle quiet period that follows the sweep, ``STATUS`` bit 2 set in the quiet period and clear after it, and every output held between clock edges.
+- Bias flips: a RdOwnNoData that no CHI request is waiting for is a line of the flip sequencer. It must belong to a granule that had a host-bias device read since the last flip started, lie in this slice, come once per flip, and hold no line or CQID that another entry holds. A flip ends with its 8,192th GO, also after a GO-I or GO-Err, and no other flip may start before that. The bench sets the granule's bias bit at that GO when no line failed, and expects device bias only for requests that arrive after that. ``STATUS`` bit 1 must be set while the bench sees a flip running and clear once it has ended.
+- Flip duration: a flip must end within 8,192 cycles, one host round trip and 64 cycles of its start, plus 9 cycles for each CHI request that arrives while it runs. The start is taken as the earlier of the starting read's D2H request and the first sequencer line, both of which follow the read's allocation. The watchdog fails the run when a flip passes this bound.
 - Counters: REQ_COUNT, SNP_COUNT, DROP_COUNT, FLIP_COUNT and ERROR_COUNT against the bench's own counts at the end of each run.
 
 A request or snoop still open 5,000 cycles after it was sent fails the run, a snoop of a directed case that carries a time-out fails when it has not reached the mesh within that time, and a run that reaches its cycle limit fails with ``BENCH FAIL``.
@@ -51,7 +52,7 @@ Reference model and directed cases
 
 ``model/cxb_ref.py`` is a transaction-level model of the slice. It takes a directed case (CHI requests, the host's answer to each D2H request, host snoops, forced mesh answers, stray messages and register accesses) and gives the expected CHI and CXL traffic and counter values. It orders events by nominal latencies only, so the cases keep unrelated events far enough apart that the outcome does not depend on the exact cycle.
 
-The model follows the bias flip sequencer. A host-bias device read that finds the sequencer idle starts a flip of its granule, whose 8,192 lines go through the same-line rules one a cycle, retire at their GO and set the bias bit after the last one. Because the order across lines is free, the expected file gives a flip as one line (``d2h_flip``, the first line and the count), which the bench expands into one expected D2H request per line. A case sets the host's answer for the lines of a flip (``flipanswer``), and a ``flipwait`` command holds the case until the bench has seen the flip finish, moving every later command by the wait. The model checks that its own flip has finished by then. A device store (``store``) gives a requester's dirty value for a later copy-back.
+The model follows the bias flip sequencer. A host-bias device read that finds the sequencer idle starts a flip of its granule, whose 8,192 lines go through the same-line rules one a cycle, retire at their GO and set the bias bit after the last one. Because the order across lines is free, the expected file gives a flip as one line (``d2h_flip``, the first line and the count), which the bench expands into one expected D2H request per line. A case sets the host's answer for the lines of a flip (``flipanswer``). A ``flipwait`` command holds the case until the bench has seen the flip finish, and ``flipnear`` holds it until the flip lacks at most a given number of GOs. Both move every later command by the wait, so a case does not depend on how long the flip takes. The model checks that its own flip has finished at a ``flipwait`` and is still running at a ``flipnear``. The model gives ``STATUS`` bit 1 as set while its flip runs, and compares the occupancy fields only while no flip runs. A device store (``store``) gives a requester's dirty value for a later copy-back.
 
 ``model/cxb_cases.py`` defines the cases and writes them to ``tests/cases/NAME.stim`` and ``tests/cases/NAME.exp``, with ``directed.list`` and ``flips.list`` naming them in the order of the ``directed`` and ``flips`` runs. Each generated file starts with a comment that names the command. The model-check counterexamples ``tests/cases/mc_*.trace`` become cases of the same name: their inputs keep the order and spacing of the trace, and their expected traffic comes from the model.
 
@@ -79,17 +80,17 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
      - latency probe, then one slice's sequential lines with ReadShared or ReadUnique and WriteBackFull alternating at one request a cycle, one host snoop a cycle, copy-backs interleaved between two requesters with DataID order shuffled, host round trip 400 cycles
      - ``req_latency_cycles``, ``snp_latency_cycles``, ``req_rate``, ``snp_rate``, ``d2h_gbps``, ``h2d_gbps``
      - 9,600
-     - 2.9
+     - 4.5
    * - ``read_1us``
      - reads alone at up to one a cycle against a host round trip of 1,000 cycles
      - ``read_1us_gbps``
      - 7,900
-     - 2.6
+     - 2.5
    * - ``rst_core``
-     - request and bias write waiting through the power-up sweep and quiet period, ``rst_n`` alone in mid-traffic with an AXI4-Lite write in flight (answered SLVERR), a request and a bias write waiting through that reset, bias cleared, device-memory requests whose flips the host ends with GO-I, inbound link cycled by the mesh with new ``CREDITS``, full traffic again, then late host answers: four reads fill one set against a 1 us round trip, ``rst_n`` is pulsed, four new reads to the set wait through the quiet period and must reuse the four CQIDs, the old GOs and data arrive in the quiet period and are dropped, and a snoop sent in the quiet period completes in it
+     - request and bias write waiting through the power-up sweep and quiet period, ``rst_n`` alone in mid-traffic with an AXI4-Lite write in flight (answered SLVERR), a request and a bias write waiting through that reset, bias cleared, device-memory requests whose flip the host fails with GO-I and which must still run to its last line within the flip bound, inbound link cycled by the mesh with new ``CREDITS``, full traffic again, then late host answers: once the failed flip has ended, four reads take all four ways of set 77 against a 1 us round trip, ``rst_n`` is pulsed, four new reads to the set wait through the quiet period and must take CQIDs of the old reads whatever ways the slice picks, the old GOs and data arrive in the quiet period and are dropped, and a snoop sent in the quiet period completes in it. ``STATUS`` bits 1 and 2 are read in the quiet periods, during the failed flip and after it
      -
-     - 20,900
-     - 5.1
+     - 26,700
+     - 8.8
    * - ``rst_axi``
      - ``axi_rst_n`` alone during a write and during a read, and while idle, each followed at once by an access, with core traffic running
      -
@@ -99,34 +100,34 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
      - request pairs 0 to 3 cycles apart, request and snoop at offsets -3 to +3, 20 requesters on one line, 20 requesters passing one line along, 17 requests to one full set, crowded random traffic with stores on both sides, D2H ready low a quarter of the time, then 24 same-line pairs in consecutive cycles (WriteBackFull or Evict then ReadUnique, ReadUnique then ReadOnce), half with a snoop to the line 2 to 5 cycles later, among request and snoop streams on bank 0 with ``WRITE_AGE`` 15 that keep the window full, ``STATUS`` window occupancy sampled throughout
      -
      - 11,100
-     - 4.3
+     - 3.5
    * - ``go_credit``
      - TXRSP and TXDAT credits withheld, every GO followed by a snoop to its line 1 to 3 cycles later, snoops between DirtyEvict and GO_WritePull, then 240 writebacks at one every two cycles while TXRSP credits are held for 330 cycles, so that more than 128 GO_WritePulls wait for a CompDBIDResp, DROP_COUNT zero
      -
      - 12,500
-     - 2.6
+     - 3.6
    * - ``errors``
      - data before GO, GO-Err with data first, goerr, poisoned host data, chunk 1 before chunk 0, poisoned copy-back and snoop data, unknown request opcodes, unmapped AXI4-Lite accesses, stray H2D messages, D2H ready low 30% of the time
      -
      - 4,400
-     - 1.3
+     - 1.5
    * - ``streams``
      - random sets, a stride that keeps one tag bank, and random requests beside a one-bank snoop stream, each with requests and snoops together. One request in four is a read, one a writeback and two are evictions, so that neither data channel limits the rate
      - ``random_req_rate``, ``random_snp_rate``, ``strided_req_rate``, ``strided_snp_rate``, ``mixed_req_rate``, ``mixed_snp_rate``
      - 7,800
-     - 3.2
+     - 3.7
    * - ``directed``
      - every case in ``tests/cases/directed.list``: register reset values and fields, every row of the translation and snoop tables, errors and strays, the same-line races, a writeback followed at once by another requester's ReadUnique, a snoop to a line whose stale tag stays in the snoop copy, and the model-check counterexamples
      -
      - 21,200
-     - 5.3
+     - 5.6
    * - ``flips``
-     - every case in ``tests/cases/flips.list``: one flip of a granule that the host holds a line of and gives up late, reads of that line and of other lines of the granule during the flip, a read of another host-bias granule while the sequencer is busy, register-set device bias, writeback and eviction to device memory, register writes into the flip's bias word near its end, reads of the granule after the flip, FLIP_COUNT
+     - every case in ``tests/cases/flips.list``: one flip of a granule that the host holds a line of and gives up late, reads of that line and of other lines of the granule during the flip, a read of another host-bias granule while the sequencer is busy, register-set device bias, writeback and eviction to device memory, ``STATUS`` bit 1 during and after the flip, register writes into the flip's bias word from 64 GOs before its end, reads of the granule after the flip, FLIP_COUNT
      -
-     - 17,900
-     - 4.4
+     - 11,600
+     - 4.0
 
-All ten take 33 s together on this machine with the RTL of this note, on which ``rst_core`` (run with ``+error_limit=100000``, since it otherwise stops after 30 failed checks), ``go_credit`` and ``flips`` stop early or wait out a time-out. With a flip that completes we expect about 35 s. The plusarg ``+error_limit=N`` sets the number of failed checks after which a run stops.
+The seconds are those of the ten runs started three at a time. They add up to 39 s with the RTL of this note, whose sequencer takes about 18,900 cycles for a flip. ``rst_core`` then waits for its failed flip until the flip bound has passed, and ``flips`` and ``go_credit`` stop after 30 failed checks. A flip that ends within the bound shortens ``rst_core`` by about 8,000 cycles and lengthens ``flips`` by about 1,000, so we expect about 37 s. The plusarg ``+error_limit=N`` sets the number of failed checks after which a run stops.
 
 The specification's limits for the figures are 1.0 request and 1.0 snoop a cycle, 32 GB/s for ``d2h_gbps``, ``h2d_gbps`` and ``read_1us_gbps``, and 6 cycles for each latency. The GB/s figures are bytes moved at the port over the steady window divided by its length in ns. Latency is measured on isolated requests and snoops, as the interface note defines it. The ``streams`` run fails below 0.80 a cycle for random sets and below 0.40 for the one-bank streams, which only catches starvation.
 
@@ -135,9 +136,9 @@ Results
 
 With the RTL as it stood when this note was written, six runs pass and four fail:
 
-- ``rst_core`` fails. The slice admits requests during the quiet period (the first D2H request comes 2,037 cycles before it ends). In the late-answer phase the four new reads take CQIDs 134 to 137 at once, and the old GOs and data complete them (``CompData for line 000000023f36 before the host answered``). About 24 writebacks of the full-traffic phase still lose their GO_WritePull.
+- ``rst_core`` fails on the flip bound alone. The failed flip of granule 0050 has had 6,992 of its 8,192 GOs after 17,105 cycles, against a bound of 17,104 cycles with a 100-cycle round trip and 972 other requests. The late-answer phase then passes: the old reads take CQIDs 134 to 137, the new reads take the same four, 87 old H2D messages are dropped, and ``STATUS`` reads 0x5 in both quiet periods and 0x1 after the second.
 - ``go_credit`` fails in its last phase. Of 148 GO_WritePulls that arrive while TXRSP credits are held, 49 are dropped (DROP_COUNT 49) and their writebacks never complete.
-- ``flips`` fails. The slice sets the bias bit at the GO of the first read and sends no sequencer lines, so the read of the line that the host still holds is answered locally (``Comp for device-memory line 00123050800e before GO``), all 8,192 sequencer requests are missing and FLIP_COUNT reads 2.
+- ``flips`` fails on the flip bound. The flip of granule 00a1 has had 3,682 of its 8,192 GOs after 8,340 cycles, against a bound of 8,339 cycles with a 20-cycle round trip and 7 other requests. The later commands of the case then meet a flip that is still running, and the run stops after 30 failed checks.
 - ``streams`` fails its floor for random sets (0.607 requests and 0.767 snoops a cycle against 0.80).
 
 The window never came near full in ``same_line``. With ``WRITE_AGE`` at 15 and snoops on one bank it peaked at 6 entries. The request path admits 0.42 requests a cycle in ``workload`` and 0.61 in ``streams``, which probably leaves the banks free often enough for the row writes to drain early. The same-line pairs pass, but none met a window with one free entry.
@@ -224,10 +225,10 @@ A second review of the plan gave six cases. Each has a test in the runs above.
      - passes (both snoops reach the mesh at once)
    * - A flip of a granule in which the host holds a line dirty
      - ``devmem`` case of ``flips``
-     - fails: the held line is served locally before the host has given it up
+     - fails: the flip takes longer than its bound
    * - A host answer that arrives after a core reset for a CQID that a new read has taken
-     - last phase of ``rst_core``
-     - fails: the old GOs and data complete the new reads
+     - last phase of ``rst_core``. The old reads take every way of the set, so each new read to it reuses an old CQID, and the run fails if none does.
+     - passes
    * - More GO_WritePulls than free data-buffer slots
      - last phase of ``go_credit``
      - fails: 49 of 148 pulls are dropped
@@ -240,6 +241,6 @@ What is not checked
 - Data of a ReadOnce against later stores, and data of lines whose transactions a core reset abandoned.
 - The occupancy fields of ``STATUS`` while busy, and REPLAY_COUNT, STALL_COUNT and CTX_STALL_COUNT, which are only printed.
 - Mesh links that deactivate while requests are outstanding, and a mesh that grants more than 12 credits on a channel.
-- The ``STATUS`` bit for a flip in progress, whose position is not yet in the register table.
-- What the sequencer does after a GO-I or GO-Err abandons a flip. The bench accepts further lines of that flip without asking for them, and ``rst_core`` is the only run that abandons flips.
+- A failed flip is run only in ``rst_core``, where every line is answered GO-I. A GO-Err in the middle of a flip is not run.
+- The flip bound under heavy traffic is checked only with the allowance of 9 cycles for each request, which is looser than the specification's rate of one line in 9 cycles.
 - The window occupancy in the cycle of a same-line pair. ``STATUS`` is sampled about every seven cycles, and the run prints the peak.

@@ -83,6 +83,9 @@ class Case:
     def flip_wait(self, time):
         self.add('flipwait', time)
 
+    def flip_near(self, time, lacking):
+        self.add('flipnear', time, lacking)
+
     def snp_after_go(self, addr, op, uqid, gap):
         self.add('snpafter', '%012x' % ref.line_of(addr), '%x' % op, '%03x' % uqid, gap)
 
@@ -312,11 +315,15 @@ def case_devmem():
     case.req(t, 0x57, 0x17, ref.READ_SHARED, outside, 1)
     t += 100
     case.csr_read(t, word)
+    case.csr_read(t + 20, ref.REG_STATUS)
 
-    # register writes to other bytes of the flip's bias word around the end
-    # of the flip, so that one of them meets the flip's own write
+    # Register writes to other bytes of the flip's bias word start when the
+    # flip lacks 64 GOs, so that its own write falls among them however
+    # long the flip takes.
+    t = 8300
+    case.flip_near(t, 64)
     for step in range(24):
-        case.csr_write(7600 + 50 * step, word, 0x00AB0000, 0x4)
+        case.csr_write(t + 20 * step, word, 0x00AB0000, 0x4)
 
     # after the flip the granule is local, the held line included
     t = 200 + 8192 + 400
@@ -326,6 +333,7 @@ def case_devmem():
     case.req(t + 30, 0x56, 0x1A, ref.READ_SHARED, trigger, 0)
     t += 100
     case.csr_read(t, word)
+    case.csr_read(t + 20, ref.REG_STATUS)
 
     # with the range switched off, a device-memory line is a host line
     case.csr_write(t + 40, ref.REG_DEVMEM, DEVMEM_BASE)

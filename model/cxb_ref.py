@@ -254,7 +254,10 @@ class Slice:
         if offset == REG_WRITE_AGE:
             return 0, self.write_age, 0x0000000F
         if offset == REG_STATUS:
-            return 0, 1, 0x3F3F3F01
+            # the occupancy fields are compared only while no flip runs
+            if self.flip is not None:
+                return 0, 0x3, 0x00000007
+            return 0, 1, 0x3F3F3F07
         if offset in self.counters:
             return 0, self.counters[offset], 0
         if 0x400 <= offset <= 0x7FC:
@@ -405,6 +408,10 @@ class Slice:
     def flip_wait(self):
         if self.flip is not None:
             raise ModelError('flip of granule %x still running at a flipwait' % self.flip.granule)
+
+    def flip_near(self):
+        if self.flip is None:
+            raise ModelError('no flip running at a flipnear')
 
     def retire(self, request):
         request.retired = True
@@ -683,6 +690,8 @@ class Slice:
                 self.flip_answer = HostAnswer(delay, go, 0, 0, 0, 0)
             elif word == 'flipwait':
                 self.at(command[1], self.flip_wait)
+            elif word == 'flipnear':
+                self.at(command[1], self.flip_near)
             elif word == 'snpafter':
                 _, line, op, uqid, gap = command
                 self.snoops_after_go.setdefault(line, []).append((op, uqid, gap))
@@ -763,6 +772,9 @@ def parse_stimulus(text):
             commands.append((word, int(tokens[1]), GO_NAMES[tokens[2]]))
         elif word == 'flipwait':
             commands.append((word, int(tokens[1])))
+        elif word == 'flipnear':
+            # the bench holds later commands until the flip lacks this many GOs
+            commands.append((word, int(tokens[1]), int(tokens[2])))
         elif word == 'snpafter':
             commands.append((word, parse_number(tokens[1]), parse_number(tokens[2]),
                              parse_number(tokens[3]), int(tokens[4])))

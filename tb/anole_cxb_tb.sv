@@ -334,6 +334,7 @@ module anole_cxb_tb;
     oldest_snoop = 0;
     forever begin
       @(negedge clk);
+      check_flip_deadline();
       foreach (deadline_snoops[index]) begin
         int id;
         id = deadline_snoops[index];
@@ -589,8 +590,42 @@ module anole_cxb_tb;
     axil.read(REG_CTX_STALL_COUNT, value);
     $display("CTX_STALL_COUNT %0d", value);
     axil.read(REG_STATUS, value);
-    if (value[0] != 1'b1 || value[13:8] != 0 || value[21:16] != 0 || value[29:24] != 0)
+    if (value[2:0] != 3'b001 || value[13:8] != 0 || value[21:16] != 0 || value[29:24] != 0)
       fail($sformatf("STATUS %08h when idle", value));
+  endtask
+
+  // Bits 1 and 2 are compared only where the bench's own view holds for the
+  // whole read. The slice ends a flip a few cycles after the last GO that
+  // the host sends, and the quiet period a few cycles after quiet_until.
+  task automatic check_status(string when);
+    logic [31:0] value;
+    longint unsigned issued;
+    bit flip_before;
+    bit quiet_before;
+    issued = cycle;
+    flip_before = flip_running();
+    quiet_before = cycle + 16 < quiet_until;
+    axil.read(REG_STATUS, value);
+    if (!value[0]) fail($sformatf("STATUS %08h %s: core ready is clear", value, when));
+    if (flip_before && flip_running() && !value[1])
+      fail($sformatf("STATUS %08h %s: no flip in progress while the flip of granule %04h runs", value,
+                     when, flip_granule));
+    if (!flip_before && !flip_running() && issued > flip_done_cycle + 16 && value[1])
+      fail($sformatf("STATUS %08h %s: flip in progress, but the last flip ended at cycle %0d", value,
+                     when, flip_done_cycle));
+    if (quiet_before && cycle < quiet_until && !value[2])
+      fail($sformatf("STATUS %08h %s: no quiet period %0d cycles before it ends", value, when,
+                     quiet_until - cycle));
+    if (issued > quiet_until + 64 && value[2])
+      fail($sformatf("STATUS %08h %s: quiet period %0d cycles after it should have ended", value, when,
+                     issued - quiet_until));
+    $display("STATUS %08h %s", value, when);
+  endtask
+
+  // A failed flip also runs to its last line, and the slice takes no other
+  // flip until then.
+  task automatic wait_flip_end();
+    while (flip_running() && !(flip_late && cycle > flip_deadline() + 16)) @(negedge clk);
   endtask
 
   task automatic finish_run(bit counters = 1);
@@ -802,8 +837,8 @@ module anole_cxb_tb;
     bit ok;
     logic [51:0] devmem_base;
 
-    // Flips end at their first GO-I, so that a device-memory read costs no
-    // 8,192-line flip here. The flips run has one that completes.
+    // The host fails every flip here with GO-I, so no granule goes to device
+    // bias. The flips run has a flip that completes.
     host.flip_answer = GO_I;
 
     // power-up: a request and a bias write wait at the ports through the sweep
@@ -827,6 +862,7 @@ module anole_cxb_tb;
       fail("bias write accepted before the sweep ended");
     $display("power-up: bias write accepted %0d cycles after the release", axil.accept_cycle - reset_released_cycle);
     wait_links();
+    check_status("in the quiet period after power-up");
     axil.write(REG_NODE, {9'h0, SNOOP_TARGET, 9'h0, NODE_ID});
     axil.write(REG_DEVMEM, 32'h8000_0000 | 32'h00123);
     axil.expect_read(REG_BIAS + 12'h004, 32'h0000_0100);
@@ -886,6 +922,7 @@ module anole_cxb_tb;
     void'(mesh.send(4, READ_UNIQUE, devmem_base | (52'd128 << 21) | (52'(SLICE) << 6), 1'b0));
     void'(mesh.send(5, READ_ONCE, devmem_base | (52'd8064 << 21) | (52'(SLICE) << 6), 1'b0));
     drain();
+    check_status("during a failed flip");
 
     // the mesh cycles the inbound link with new credit settings
     $display("link cycle at %0d", cycle);
@@ -939,9 +976,10 @@ module anole_cxb_tb;
     finish_run();
   endtask
 
-  // Four reads fill set 77 against a 1 us host round trip and rst_n is pulsed.
-  // Four new reads to the set then take the same CQIDs, while the old GOs and
-  // data reach the slice in the quiet period and must be dropped.
+  // Four reads fill set 77 against a 1 us host round trip and rst_n is
+  // pulsed. The old GOs and data reach the slice in the quiet period and
+  // must be dropped. Every CQID of the set then belongs to an old read, so a
+  // new read to the set takes one of them whichever way the slice picks.
   task automatic late_answers_after_reset();
     logic [11:0] old_cqids [4];
     logic [11:0] new_cqids [4];
@@ -950,8 +988,16 @@ module anole_cxb_tb;
     longint unsigned tag;
     longint unsigned limit;
     int first;
+    int filled;
+    int reused;
 
+    // the failed flip holds ways of every set until its last line
     drain();
+    wait_flip_end();
+    if (flip_running()) fail("the failed flip did not end, set 77 cannot be filled");
+    wait_cycles(32);
+    check_status("after the failed flip");
+
     $display("late host answers after a core reset at %0d", cycle);
     host.round_trip = int'(1000.0 / period_ns);
     tag = fresh_tag();
@@ -963,10 +1009,22 @@ module anole_cxb_tb;
     while (cycle < limit && !(requests.size() == first + 4 && requests[first].d2h_seen &&
                               requests[first + 1].d2h_seen && requests[first + 2].d2h_seen &&
                               requests[first + 3].d2h_seen)) @(negedge clk);
-    for (int way = 0; way < 4; way++) old_cqids[way] = requests[first + way].cqid;
+    filled = 0;
+    for (int way = 0; way < 4; way++) begin
+      old_cqids[way] = 12'hFFF;
+      if (requests.size() > first + way && requests[first + way].d2h_seen) begin
+        old_cqids[way] = requests[first + way].cqid;
+        filled++;
+        for (int other = 0; other < way; other++)
+          if (old_cqids[other] == old_cqids[way]) filled--;
+      end
+    end
+    if (filled != 4)
+      fail($sformatf("the four reads before the core reset hold %0d ways of set 77 after 200 cycles", filled));
     wait_cycles(100);
     core_reset(20);
     wait_links();
+    check_status("in the quiet period after the core reset");
     axil.write(REG_NODE, {9'h0, SNOOP_TARGET, 9'h0, NODE_ID});
 
     // New reads wait at the port through the quiet period, and a snoop is
@@ -982,21 +1040,26 @@ module anole_cxb_tb;
     if (host.rsp_queue.size() > 0 || host.data_queue.size() > 0)
       fail("H2D messages from before the core reset were still waiting at the end of the quiet period");
     limit = cycle + 600;
-    while (cycle < limit && !(requests[first].d2h_seen && requests[first + 1].d2h_seen &&
-                              requests[first + 2].d2h_seen && requests[first + 3].d2h_seen)) @(negedge clk);
-    for (int way = 0; way < 4; way++) new_cqids[way] = requests[first + way].cqid;
+    while (cycle < limit && !(requests.size() == first + 4 && requests[first].d2h_seen &&
+                              requests[first + 1].d2h_seen && requests[first + 2].d2h_seen &&
+                              requests[first + 3].d2h_seen)) @(negedge clk);
+    check_status("after the quiet period");
+    reused = 0;
     for (int way = 0; way < 4; way++) begin
-      bit reused;
-      reused = 0;
-      foreach (new_cqids[index]) if (new_cqids[index] == old_cqids[way]) reused = 1;
-      if (!reused) fail($sformatf("no new read reused CQID %03h of the set", old_cqids[way]));
+      new_cqids[way] = 12'hFFF;
+      if (requests.size() > first + way && requests[first + way].d2h_seen)
+        new_cqids[way] = requests[first + way].cqid;
+      foreach (old_cqids[index])
+        if (new_cqids[way] != 12'hFFF && new_cqids[way] == old_cqids[index]) reused++;
     end
     $display("CQIDs before the reset %03h %03h %03h %03h, after %03h %03h %03h %03h", old_cqids[0],
              old_cqids[1], old_cqids[2], old_cqids[3], new_cqids[0], new_cqids[1], new_cqids[2],
              new_cqids[3]);
+    if (reused == 0) fail("no read after the core reset took the CQID of a read from before it");
     drain();
     axil.read(REG_DROP_COUNT, value);
-    $display("late host answers: %0d H2D messages dropped, DROP_COUNT %0d", count_drops, value);
+    $display("late host answers: %0d H2D messages dropped, DROP_COUNT %0d, %0d CQIDs reused", count_drops,
+             value, reused);
   endtask
 
   task automatic run_rst_axi();
@@ -1706,8 +1769,8 @@ module anole_cxb_tb;
     command_t timed [$];
     command_t csr [$];
     int end_time;
-    int flip_wait_at;
-    bit flip_waited;
+    int sync_times [$];
+    longint unsigned sync_shifts [$];
     longint unsigned shift;
     longint unsigned start;
     string tokens [$];
@@ -1723,8 +1786,6 @@ module anole_cxb_tb;
     drain();
     axil.write(REG_REQ_COUNT, 32'hFFFFFFFF);
     end_time = 1000;
-    flip_wait_at = -1;
-    flip_waited = 0;
     shift = 0;
     foreach (stimulus[index]) begin
       line_t line;
@@ -1793,12 +1854,12 @@ module anole_cxb_tb;
           command.tokens = tokens;
           csr.push_back(command);
         end
-        "req", "snp", "h2d_rsp", "h2d_data", "hold", "rx_rsp", "rx_dat", "store", "flipwait": begin
+        "req", "snp", "h2d_rsp", "h2d_data", "hold", "rx_rsp", "rx_dat", "store", "flipwait", "flipnear": begin
           command_t command;
           command.time_at = tokens[1].atoi();
           command.tokens = tokens;
           timed.push_back(command);
-          if (tokens[0] == "flipwait") flip_wait_at = command.time_at;
+          if (tokens[0] == "flipwait" || tokens[0] == "flipnear") sync_times.push_back(command.time_at);
         end
         default: fail($sformatf("case %s: unknown stimulus line %s", name, stimulus[index]));
       endcase
@@ -1817,9 +1878,14 @@ module anole_cxb_tb;
           logic [1:0] result;
           bit ok;
           string words [$];
+          int syncs;
+          longint unsigned moved;
           words = csr[index].tokens;
-          while (cycle < start + longint'(csr[index].time_at) + shift ||
-                 (flip_wait_at >= 0 && csr[index].time_at >= flip_wait_at && !flip_waited)) @(negedge clk);
+          syncs = 0;
+          foreach (sync_times[point]) if (sync_times[point] <= csr[index].time_at) syncs = point + 1;
+          while (sync_shifts.size() < syncs) @(negedge clk);
+          moved = syncs > 0 ? sync_shifts[syncs - 1] : 0;
+          while (cycle < start + longint'(csr[index].time_at) + moved) @(negedge clk);
           if (words[0] == "csr_write") begin
             logic [11:0] offset;
             logic [31:0] data;
@@ -1866,17 +1932,22 @@ module anole_cxb_tb;
                                         12'(hex_value(words[4])), words.size() > 5 ? words[5].atoi() : 0);
             "store": device_store_value(int'(hex_value(words[2])) - int'(REQUESTER_BASE),
                                         46'(hex_value(words[3])), hex_value(words[4]));
-            "flipwait": begin
-              // later commands move by however much longer the flip takes
-              longint unsigned limit;
-              limit = cycle + 6000;
-              while ((flip_done_cycle < start || flip_running()) && cycle < limit) @(posedge clk);
-              if (cycle >= limit) fail($sformatf("case %s: the bias flip has not finished", name));
-              wait_cycles(20);
-              if (cycle > start + longint'(timed[index].time_at)) shift = cycle - start - longint'(timed[index].time_at);
-              $display("case %s: flip finished at cycle %0d, later commands move by %0d cycles", name,
-                       flip_done_cycle, shift);
-              flip_waited = 1;
+            "flipwait", "flipnear": begin
+              // Later commands move by however much longer the flip takes.
+              // flipnear holds them until the flip lacks at most N GOs.
+              int lacking;
+              lacking = words[0] == "flipnear" ? words[2].atoi() : 0;
+              if (!flip_running() && flip_done_cycle < start)
+                fail($sformatf("case %s: no bias flip ran before the %s at %0d", name, words[0],
+                               timed[index].time_at));
+              while (flip_running() && FLIP_LINES - flip_gos > lacking &&
+                     !(flip_late && cycle > flip_deadline() + 16)) @(posedge clk);
+              if (words[0] == "flipwait") wait_cycles(20);
+              if (cycle > start + longint'(timed[index].time_at) + shift)
+                shift = cycle - start - longint'(timed[index].time_at);
+              $display("case %s: %s at cycle %0d, %0d of %0d GOs, later commands move by %0d cycles", name,
+                       words[0], cycle, flip_running() ? flip_gos : FLIP_LINES, FLIP_LINES, shift);
+              sync_shifts.push_back(shift);
             end
             "h2d_rsp": begin
               host.raw_response(1, 4'(hex_value(words[2])), 12'(hex_value(words[3])),

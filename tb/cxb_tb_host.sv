@@ -370,6 +370,8 @@ module cxb_tb_host
       action.go = answer.go;
       schedule(answer.delay, action);
     end else begin
+      if ((directed ? flip_delay : round_trip) > flip_round_trip)
+        flip_round_trip = directed ? flip_delay : round_trip;
       schedule(directed ? flip_delay : round_trip, action);
     end
   endfunction
@@ -633,6 +635,7 @@ module cxb_tb_host
     requests[id].d2h_seen = 1;
     requests[id].d2h_cycle = cycle;
     requests[id].cqid = cqid;
+    if (requests[id].kind == KIND_DEVREAD) note_device_read_sent(line);
     request_by_cqid[cqid] = id;
     active_entry[line] = id;
     if (measure_latency && int'(req_since - requests[id].port_cycle) > max_req_latency)

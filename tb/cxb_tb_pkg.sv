@@ -441,7 +441,7 @@ package cxb_tb_pkg;
     record.eca = eca;
     record.d2h_op = expected_d2h(op, address, record.kind);
     record.port_cycle = cycle;
-    if (record.kind == KIND_DEVREAD) note_device_read(address);
+    note_request_for_flip(record.kind, address);
     id = requests.size();
     requests.push_back(record);
     request_by_txn[txn_key(rn, txn)] = id;
@@ -593,13 +593,22 @@ package cxb_tb_pkg;
   // The bench follows one flip at a time. A sequencer line is a RdOwnNoData
   // for a device-memory line that no CHI request is waiting for. The flip's
   // granule must have had a host-bias device read at the port since the
-  // last flip started, and each of its lines may come once.
+  // last flip started, and each of its lines may come once. A flip that a
+  // GO-I or GO-Err fails still sends every line and ends with the last GO.
+  localparam int FLIP_SLACK = 64;
+  localparam int FLIP_CYCLES_PER_REQUEST = 9;
+
   int flip_granule = -1;
   bit flip_abandoned = 0;
+  bit flip_late = 0;
   int flip_lines_seen = 0;
   int flip_gos = 0;
+  int flip_round_trip = 0;
+  int flip_other_requests = 0;
+  longint unsigned flip_start_cycle = 0;
   longint unsigned flip_done_cycle = 0;
   bit flip_trigger [logic [12:0]];
+  longint unsigned flip_trigger_sent [logic [12:0]];
   bit flip_line_seen [line_t];
   line_t flip_by_cqid [logic [11:0]];
   bit flip_entry [line_t];
@@ -608,22 +617,48 @@ package cxb_tb_pkg;
     return line[27:15];
   endfunction
 
-  function automatic void note_device_read(logic [51:0] address);
-    if (is_devmem(address) && !bias_bit(address)) flip_trigger[address[33:21]] = 1;
+  function automatic void note_request_for_flip(kind_t kind, logic [51:0] address);
+    if (kind == KIND_DEVREAD && is_devmem(address) && !bias_bit(address)) flip_trigger[address[33:21]] = 1;
+    if (flip_granule >= 0) flip_other_requests++;
+  endfunction
+
+  // The starting read is allocated before its own D2H request and before the
+  // first sequencer line, so the earlier of the two bounds its allocation.
+  function automatic void note_device_read_sent(line_t line);
+    logic [12:0] granule;
+    granule = granule_of(line);
+    if (flip_granule < 0 && flip_trigger.exists(granule) && !flip_trigger_sent.exists(granule))
+      flip_trigger_sent[granule] = cycle;
+  endfunction
+
+  // With no other traffic a flip ends within 8,192 cycles, one host round
+  // trip and 64 cycles after its starting read is allocated. Each request
+  // that meets the flip may cost it up to the 9 cycles that the sequencer
+  // yields under full traffic.
+  function automatic longint unsigned flip_deadline();
+    return flip_start_cycle + longint'(FLIP_LINES + flip_round_trip + FLIP_SLACK +
+                                       FLIP_CYCLES_PER_REQUEST * flip_other_requests);
   endfunction
 
   function automatic bit flip_line_allowed(line_t line, logic [11:0] cqid);
     logic [12:0] granule;
     if (!is_devmem({line, 6'h0})) return 0;
     granule = granule_of(line);
-    if (flip_granule < 0 || (flip_abandoned && granule != 13'(flip_granule))) begin
+    if (flip_granule < 0) begin
       if (!flip_trigger.exists(granule)) return 0;
       flip_granule = int'(granule);
       flip_abandoned = 0;
+      flip_late = 0;
       flip_lines_seen = 0;
       flip_gos = 0;
+      flip_round_trip = 0;
+      flip_other_requests = 0;
+      flip_start_cycle = cycle;
+      if (flip_trigger_sent.exists(granule) && flip_trigger_sent[granule] < cycle)
+        flip_start_cycle = flip_trigger_sent[granule];
       flip_line_seen.delete();
       flip_trigger.delete();
+      flip_trigger_sent.delete();
       $display("cycle %0d: flip of granule %04h started", cycle, granule);
     end
     if (granule != 13'(flip_granule)) begin
@@ -644,6 +679,7 @@ package cxb_tb_pkg;
 
   function automatic void flip_go(logic [11:0] cqid, logic [3:0] go);
     line_t line;
+    logic [12:0] granule;
     if (!flip_by_cqid.exists(cqid)) return;
     line = flip_by_cqid[cqid];
     flip_by_cqid.delete(cqid);
@@ -652,29 +688,41 @@ package cxb_tb_pkg;
     if (flip_granule < 0 || granule_of(line) != 13'(flip_granule)) return;
     flip_gos++;
     if (go == GO_I || go == GO_ERR) begin
-      if (!flip_abandoned) $display("cycle %0d: flip of granule %04h abandoned after %0d lines", cycle,
+      if (!flip_abandoned) $display("cycle %0d: flip of granule %04h failed at its GO %0d", cycle,
                                     flip_granule, flip_gos);
       flip_abandoned = 1;
     end
-    if (flip_gos == FLIP_LINES && !flip_abandoned) begin
-      logic [12:0] granule;
-      granule = 13'(flip_granule);
+    if (flip_gos < FLIP_LINES) return;
+    granule = 13'(flip_granule);
+    if (!flip_abandoned) begin
       bias_words[granule[12:5]][granule[4:0]] = 1'b1;
       count_flips++;
-      flip_done_cycle = cycle;
-      flip_granule = -1;
-      $display("cycle %0d: flip of granule %04h done", cycle, granule);
     end
+    flip_done_cycle = cycle;
+    flip_granule = -1;
+    $display("cycle %0d: flip of granule %04h %s, %0d cycles after its start, the bound is %0d", cycle,
+             granule, flip_abandoned ? "ended without the bias write" : "done", cycle - flip_start_cycle,
+             flip_deadline() - flip_start_cycle);
   endfunction
 
   function automatic bit flip_running();
-    return flip_granule >= 0 && !flip_abandoned;
+    return flip_granule >= 0;
+  endfunction
+
+  // called every cycle by the watchdog
+  function automatic void check_flip_deadline();
+    if (flip_granule < 0 || flip_late || cycle <= flip_deadline()) return;
+    flip_late = 1;
+    fail($sformatf("the flip of granule %04h started at cycle %0d has had %0d of %0d GOs after %0d cycles, the bound is %0d (host round trip %0d, %0d other requests)",
+                   flip_granule, flip_start_cycle, flip_gos, FLIP_LINES, cycle - flip_start_cycle,
+                   flip_deadline() - flip_start_cycle, flip_round_trip, flip_other_requests));
   endfunction
 
   function automatic void flip_clear();
     flip_granule = -1;
     flip_abandoned = 0;
     flip_trigger.delete();
+    flip_trigger_sent.delete();
     flip_line_seen.delete();
     flip_by_cqid.delete();
     flip_entry.delete();
