@@ -522,8 +522,10 @@ module anole_cxb_tb;
 
   // DRAIN AND END OF RUN
 
+  // A running flip sends its lines until its last GO, so traffic drains only after it.
   task automatic drain(int limit = 5000);
     longint unsigned start;
+    wait_flip_end();
     start = cycle;
     while (outstanding_requests > 0 || outstanding_snoops > 0 || mesh.requests_waiting() > 0 ||
            mesh.response_queue.size() > 0 || mesh.data_queue.size() > 0 || !host.idle() ||
