@@ -237,6 +237,10 @@ module anole_cxb
   logic         h2d_data_goerr;
   logic         h2d_data_poison;
   logic [255:0] h2d_data_data;
+  logic         h2d_rsp_next_load;
+  entry_t       h2d_rsp_next_entry;
+  logic         h2d_data_next_load;
+  entry_t       h2d_data_next_entry;
 
   cxb_cxl_rx u_cxl_rx (
     .clk                 (clk),
@@ -276,7 +280,11 @@ module anole_cxb
     .h2d_data_chunk      (h2d_data_chunk),
     .h2d_data_goerr      (h2d_data_goerr),
     .h2d_data_poison     (h2d_data_poison),
-    .h2d_data_data       (h2d_data_data)
+    .h2d_data_data       (h2d_data_data),
+    .h2d_rsp_next_load   (h2d_rsp_next_load),
+    .h2d_rsp_next_entry  (h2d_rsp_next_entry),
+    .h2d_data_next_load  (h2d_data_next_load),
+    .h2d_data_next_entry (h2d_data_next_entry)
   );
 
   // CXL TRANSMIT
@@ -291,6 +299,7 @@ module anole_cxb
   logic [11:0]  d2h_rsp_uqid;
   logic         d2h_data_valid;
   logic         d2h_data_ready;
+  logic         d2h_data_sent;
   logic [11:0]  d2h_data_uqid;
   logic         d2h_data_chunk;
   logic         d2h_data_bogus;
@@ -320,7 +329,7 @@ module anole_cxb
     .d2h_data_data       (d2h_data_data),
     .d2h_req_sent        (),
     .d2h_rsp_sent        (),
-    .d2h_data_sent       (),
+    .d2h_data_sent       (d2h_data_sent),
     .cxl_d2h_req_valid   (cxl_d2h_req_valid),
     .cxl_d2h_req_ready   (cxl_d2h_req_ready),
     .cxl_d2h_req_opcode  (cxl_d2h_req_opcode),
@@ -484,12 +493,12 @@ module anole_cxb
   state_t [3:0] req_state_ways;
   set_t         snp_state_set;
   state_t [3:0] snp_state_ways;
+  state_t [3:0] hold_state_ways;
   entry_t       hold_state_entry;
   state_t       hold_state;
-  entry_t       go_state_entry;
   state_t       go_state;
-  entry_t       data_state_entry;
   state_t       data_state;
+  logic         ack_state_load;
   entry_t       ack_state_entry;
   state_t       ack_state;
   entry_t       work_state_entry;
@@ -686,6 +695,7 @@ module anole_cxb
     .snp_steal            (snp_steal),
     .snp_state_set        (snp_state_set),
     .snp_state_ways       (snp_state_ways),
+    .hold_state_ways      (hold_state_ways),
     .hold_state_entry     (hold_state_entry),
     .hold_state           (hold_state),
     .window_line          (snp_window_line),
@@ -759,12 +769,16 @@ module anole_cxb
     .req_state_ways   (req_state_ways),
     .snp_state_set    (snp_state_set),
     .snp_state_ways   (snp_state_ways),
+    .hold_state_ways  (hold_state_ways),
     .hold_state_entry (hold_state_entry),
     .hold_state       (hold_state),
-    .go_state_entry   (go_state_entry),
+    .go_state_load    (h2d_rsp_next_load),
+    .go_state_entry   (h2d_rsp_next_entry),
     .go_state         (go_state),
-    .data_state_entry (data_state_entry),
+    .data_state_load  (h2d_data_next_load),
+    .data_state_entry (h2d_data_next_entry),
     .data_state       (data_state),
+    .ack_state_load   (ack_state_load),
     .ack_state_entry  (ack_state_entry),
     .ack_state        (ack_state),
     .work_state_entry (work_state_entry),
@@ -846,10 +860,9 @@ module anole_cxb
     .rsp_valid            (rsp_valid),
     .rsp_ready            (rsp_ready),
     .rsp_flit             (rsp_flit),
-    .go_state_entry       (go_state_entry),
     .go_state             (go_state),
-    .data_state_entry     (data_state_entry),
     .data_state           (data_state),
+    .ack_state_load       (ack_state_load),
     .ack_state_entry      (ack_state_entry),
     .ack_state            (ack_state),
     .work_state_entry     (work_state_entry),
@@ -975,7 +988,8 @@ module anole_cxb
     .d2h_data_chunk     (d2h_data_chunk),
     .d2h_data_bogus     (d2h_data_bogus),
     .d2h_data_poison    (d2h_data_poison),
-    .d2h_data_data      (d2h_data_data)
+    .d2h_data_data      (d2h_data_data),
+    .d2h_data_sent      (d2h_data_sent)
   );
 
 endmodule

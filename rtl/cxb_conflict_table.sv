@@ -37,12 +37,16 @@ module cxb_conflict_table
   output state_t [3:0] req_state_ways,
   input  set_t         snp_state_set,
   output state_t [3:0] snp_state_ways,
+  output state_t [3:0] hold_state_ways,
   input  entry_t       hold_state_entry,
   output state_t       hold_state,
+  input  logic         go_state_load,
   input  entry_t       go_state_entry,
   output state_t       go_state,
+  input  logic         data_state_load,
   input  entry_t       data_state_entry,
   output state_t       data_state,
+  input  logic         ack_state_load,
   input  entry_t       ack_state_entry,
   output state_t       ack_state,
   input  entry_t       work_state_entry,
@@ -316,14 +320,27 @@ module cxb_conflict_table
   assign snp_done_index = {snp_write_window[1], snp_write_window[0]};
 
   // ENTRY STATE FLOPS
+  // The allocation is written a cycle late, because the stage 3 decision
+  // cannot also reach every state flop in its cycle. Stage 2 of both lookups
+  // leaves out the way allocated in the previous cycle, which these flops
+  // still hold as free.
   state_t entry_state [ENTRIES];
+  logic   alloc_write_valid;
+  entry_t alloc_write_entry;
+  state_t alloc_write_state;
+
+  always_ff @(posedge clk) begin
+    alloc_write_valid <= alloc_valid && !reset;
+    alloc_write_entry <= alloc_entry;
+    alloc_write_state <= alloc_state;
+  end
 
   for (genvar s = 0; s < SETS; s++) begin : g_state_set
     logic set_enable;
     logic set_clk;
 
     assign set_enable = reset
-                     || (alloc_valid && alloc_entry[8:2] == 7'(s))
+                     || (alloc_write_valid && alloc_write_entry[8:2] == 7'(s))
                      || (go_write_valid && go_write_entry[8:2] == 7'(s))
                      || (data_write_valid && data_write_entry[8:2] == 7'(s))
                      || (retire_valid && retire_entry[8:2] == 7'(s));
@@ -349,8 +366,8 @@ module cxb_conflict_table
           state_q <= go_write_state;
         end else if (data_write_valid && data_write_entry == Index) begin
           state_q <= data_write_state;
-        end else if (alloc_valid && alloc_entry == Index) begin
-          state_q <= alloc_state;
+        end else if (alloc_write_valid && alloc_write_entry == Index) begin
+          state_q <= alloc_write_state;
         end
       end
 
@@ -364,11 +381,79 @@ module cxb_conflict_table
     assign snp_state_ways[w] = entry_state[{snp_state_set, 2'(w)}];
   end
 
-  assign hold_state = entry_state[hold_state_entry];
-  assign go_state = entry_state[go_state_entry];
-  assign data_state = entry_state[data_state_entry];
-  assign ack_state = entry_state[ack_state_entry];
   assign work_state = entry_state[work_state_entry];
+
+  // REGISTERED STATE READS
+  // A 512:1 read spans the core, so the hold, GO, data and CompAck reads take
+  // their index a cycle ahead and give the state from a flop. The flop takes the
+  // writes of the read cycle, and an entry that is kept follows its later
+  // writes. The late allocation is laid over the GO, data and CompAck outputs,
+  // so each is the state that the entry holds in the use cycle. The hold reads
+  // go without it, since an allocated entry never has a recorded GO.
+  function automatic state_t written_state(entry_t entry, state_t current);
+    state_t next_state;
+    next_state = current;
+    if (alloc_write_valid && alloc_write_entry == entry) begin
+      next_state = alloc_write_state;
+    end
+    if (data_write_valid && data_write_entry == entry) begin
+      next_state = data_write_state;
+    end
+    if (go_write_valid && go_write_entry == entry) begin
+      next_state = go_write_state;
+    end
+    if (retire_valid && retire_entry == entry) begin
+      next_state = ST_FREE;
+    end
+    if (reset) begin
+      next_state = ST_FREE;
+    end
+    return next_state;
+  endfunction
+
+  function automatic state_t allocated_state(entry_t entry, state_t current);
+    return (alloc_write_valid && alloc_write_entry == entry) ? alloc_write_state : current;
+  endfunction
+
+  state_t [3:0] hold_ways_q;
+  state_t       hold_state_q;
+  entry_t       go_entry_q;
+  state_t       go_state_q;
+  entry_t       data_entry_q;
+  state_t       data_state_q;
+  entry_t       ack_entry_q;
+  state_t       ack_state_q;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WAYS; w++) begin
+      hold_ways_q[w] <= written_state({snp_state_set, 2'(w)}, snp_state_ways[w]);
+    end
+    hold_state_q <= written_state(hold_state_entry, entry_state[hold_state_entry]);
+    if (go_state_load) begin
+      go_entry_q <= go_state_entry;
+      go_state_q <= written_state(go_state_entry, entry_state[go_state_entry]);
+    end else begin
+      go_state_q <= written_state(go_entry_q, go_state_q);
+    end
+    if (data_state_load) begin
+      data_entry_q <= data_state_entry;
+      data_state_q <= written_state(data_state_entry, entry_state[data_state_entry]);
+    end else begin
+      data_state_q <= written_state(data_entry_q, data_state_q);
+    end
+    if (ack_state_load) begin
+      ack_entry_q <= ack_state_entry;
+      ack_state_q <= written_state(ack_state_entry, entry_state[ack_state_entry]);
+    end else begin
+      ack_state_q <= written_state(ack_entry_q, ack_state_q);
+    end
+  end
+
+  assign hold_state_ways = hold_ways_q;
+  assign hold_state = hold_state_q;
+  assign go_state = allocated_state(go_entry_q, go_state_q);
+  assign data_state = allocated_state(data_entry_q, data_state_q);
+  assign ack_state = allocated_state(ack_entry_q, ack_state_q);
 
   // CONTEXT WRITE QUEUE
   // Reads have the bank first. The head write forces its bank once two

@@ -35,13 +35,17 @@ module cxb_cxl_rx (
   output logic [3:0]   h2d_rsp_opcode,
   output logic [11:0]  h2d_rsp_rspdata,
   output logic [11:0]  h2d_rsp_cqid,
+  output logic         h2d_rsp_next_load,
+  output logic [8:0]   h2d_rsp_next_entry,
   output logic         h2d_data_valid,
   input  logic         h2d_data_ready,
   output logic [11:0]  h2d_data_cqid,
   output logic         h2d_data_chunk,
   output logic         h2d_data_goerr,
   output logic         h2d_data_poison,
-  output logic [255:0] h2d_data_data
+  output logic [255:0] h2d_data_data,
+  output logic         h2d_data_next_load,
+  output logic [8:0]   h2d_data_next_entry
 );
 
   // RESET
@@ -70,6 +74,10 @@ module cxb_cxl_rx (
   );
 
   // H2D RESPONSE
+  logic        rsp_head_valid;
+  logic        rsp_head_ready;
+  logic [27:0] rsp_head_data;
+
   cxb_skid_buffer #(
     .WIDTH (28)
   ) u_rsp_skid (
@@ -79,12 +87,43 @@ module cxb_cxl_rx (
     .in_valid  (cxl_h2d_rsp_valid),
     .in_ready  (cxl_h2d_rsp_ready),
     .in_data   ({cxl_h2d_rsp_opcode, cxl_h2d_rsp_rspdata, cxl_h2d_rsp_cqid}),
-    .out_valid (h2d_rsp_valid),
-    .out_ready (h2d_rsp_ready),
-    .out_data  ({h2d_rsp_opcode, h2d_rsp_rspdata, h2d_rsp_cqid})
+    .out_valid (rsp_head_valid),
+    .out_ready (rsp_head_ready),
+    .out_data  (rsp_head_data)
   );
 
+  // The response stage behind the skid buffer lets the conflict table read the
+  // entry state while the flit waits in the skid head.
+  logic rsp_stage_clk;
+
+  assign rsp_head_ready = !h2d_rsp_valid || h2d_rsp_ready;
+  assign h2d_rsp_next_load = rsp_head_valid && rsp_head_ready;
+  assign h2d_rsp_next_entry = rsp_head_data[8:0];
+
+  always_ff @(posedge clk) begin
+    if (in_reset) begin
+      h2d_rsp_valid <= 1'b0;
+    end else if (rsp_head_ready) begin
+      h2d_rsp_valid <= rsp_head_valid;
+    end
+  end
+
+  cxb_clock_gate u_rsp_stage_gate (
+    .clk         (clk),
+    .enable      (h2d_rsp_next_load),
+    .test_enable (scan_en),
+    .gated_clk   (rsp_stage_clk)
+  );
+
+  always_ff @(posedge rsp_stage_clk) begin
+    {h2d_rsp_opcode, h2d_rsp_rspdata, h2d_rsp_cqid} <= rsp_head_data;
+  end
+
   // H2D DATA
+  logic         data_head_valid;
+  logic         data_head_ready;
+  logic [270:0] data_head_data;
+
   cxb_skid_buffer #(
     .WIDTH (271)
   ) u_data_skid (
@@ -94,9 +133,35 @@ module cxb_cxl_rx (
     .in_valid  (cxl_h2d_data_valid),
     .in_ready  (cxl_h2d_data_ready),
     .in_data   ({cxl_h2d_data_cqid, cxl_h2d_data_chunk, cxl_h2d_data_goerr, cxl_h2d_data_poison, cxl_h2d_data_data}),
-    .out_valid (h2d_data_valid),
-    .out_ready (h2d_data_ready),
-    .out_data  ({h2d_data_cqid, h2d_data_chunk, h2d_data_goerr, h2d_data_poison, h2d_data_data})
+    .out_valid (data_head_valid),
+    .out_ready (data_head_ready),
+    .out_data  (data_head_data)
   );
+
+  // data stage, for the same reason as the response stage
+  logic data_stage_clk;
+
+  assign data_head_ready = !h2d_data_valid || h2d_data_ready;
+  assign h2d_data_next_load = data_head_valid && data_head_ready;
+  assign h2d_data_next_entry = data_head_data[267:259];
+
+  always_ff @(posedge clk) begin
+    if (in_reset) begin
+      h2d_data_valid <= 1'b0;
+    end else if (data_head_ready) begin
+      h2d_data_valid <= data_head_valid;
+    end
+  end
+
+  cxb_clock_gate u_data_stage_gate (
+    .clk         (clk),
+    .enable      (h2d_data_next_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_stage_clk)
+  );
+
+  always_ff @(posedge data_stage_clk) begin
+    {h2d_data_cqid, h2d_data_chunk, h2d_data_goerr, h2d_data_poison, h2d_data_data} <= data_head_data;
+  end
 
 endmodule

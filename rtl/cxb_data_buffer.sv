@@ -68,7 +68,8 @@ module cxb_data_buffer
   output logic          d2h_data_chunk,
   output logic          d2h_data_bogus,
   output logic          d2h_data_poison,
-  output logic [255:0]  d2h_data_data
+  output logic [255:0]  d2h_data_data,
+  input  logic          d2h_data_sent
 );
 
   logic reset;
@@ -171,6 +172,38 @@ module cxb_data_buffer
   assign snoop_done_valid = head_valid && in_snoop_data && in_expected && in_last && bank_free;
   assign snoop_done_tracker = in_flit.txn_id[4:0];
 
+  // SLOT UPDATES A CYCLE LATE
+  // The snoop bind, the orphan mark and the frees reach the slot records a
+  // cycle after their decision, because the decision cannot also fan out to
+  // the 128 records in its cycle. A slot whose bind is in flight is kept out
+  // of the picks. The mark after CompDBIDResp stays in its cycle, so that the
+  // pull pick never sees the slot pulled again.
+  logic        snp_bind_valid;
+  slot_t       snp_bind_slot;
+  logic [11:0] snp_bind_uqid;
+  logic        orphan_write;
+  slot_t       orphan_write_slot;
+  slot_state_t orphan_write_state;
+  logic [1:0]  free_write;
+  slot_t [1:0] free_write_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      snp_bind_valid <= 1'b0;
+      orphan_write <= 1'b0;
+      free_write <= '0;
+    end else begin
+      snp_bind_valid <= snp_slot_take;
+      orphan_write <= mark_valid[0];
+      free_write <= free_valid;
+    end
+    snp_bind_slot <= snp_slot_index;
+    snp_bind_uqid <= snp_slot_uqid;
+    orphan_write_slot <= mark_slot[0];
+    orphan_write_state <= mark_state[0];
+    free_write_slot <= free_slot;
+  end
+
   // SLOT ALLOCATION
   // Snoops take the lowest free slot and the response engine the highest,
   // each held a cycle ahead in a flop.
@@ -184,6 +217,9 @@ module cxb_data_buffer
     slot_available = slot_free;
     if (snp_slot_valid) begin
       slot_available[snp_slot_index] = 1'b0;
+    end
+    if (snp_bind_valid) begin
+      slot_available[snp_bind_slot] = 1'b0;
     end
     if (rsp_slot_valid) begin
       slot_available[rsp_slot_index] = 1'b0;
@@ -257,6 +293,8 @@ module cxb_data_buffer
   logic [11:0] read_uqid_q;
   logic       read_bogus_q;
   logic       read_poison_q;
+  logic       read_retire_q;
+  entry_t     read_entry_q;
   logic [1:0] fifo_count;
   logic       fifo_pop;
   logic       send_done;
@@ -278,7 +316,7 @@ module cxb_data_buffer
 
   cxb_clock_gate u_scheduler_gate (
     .clk         (clk),
-    .enable      (reset || send_active || send_found || read_last_q || wb_retire_valid),
+    .enable      (reset || send_active || send_found || read_last_q),
     .test_enable (scan_en),
     .gated_clk   (scheduler_clk)
   );
@@ -288,10 +326,8 @@ module cxb_data_buffer
       send_active <= 1'b0;
       send_beat <= 1'b0;
       read_last_q <= 1'b0;
-      wb_retire_valid <= 1'b0;
     end else begin
       read_last_q <= read_issue;
-      wb_retire_valid <= send_done && slot_state[send_slot] == SLOT_WB_WAIT_DATA;
       if (!send_active || send_done) begin
         send_active <= send_found && !(send_done && send_pick == send_slot);
         send_slot <= send_pick;
@@ -300,7 +336,8 @@ module cxb_data_buffer
         send_beat <= 1'b1;
       end
     end
-    wb_retire_entry <= slot_owner[send_slot];
+    read_retire_q <= send_done && slot_state[send_slot] == SLOT_WB_WAIT_DATA;
+    read_entry_q <= slot_owner[send_slot];
     read_beat_q <= send_beat;
     read_bank_q <= {send_slot[0], send_beat};
     read_uqid_q <= slot_uqid[send_slot];
@@ -335,6 +372,8 @@ module cxb_data_buffer
   logic [1:0]   fifo_bogus;
   logic [1:0]   fifo_poison;
   logic [255:0] fifo_data [2];
+  logic [1:0]   fifo_retire;
+  entry_t       fifo_entry [2];
   logic         fifo_state_clk;
 
   for (genvar i = 0; i < 2; i++) begin : g_fifo
@@ -345,6 +384,8 @@ module cxb_data_buffer
     logic         bogus_q;
     logic         poison_q;
     logic [255:0] data_q;
+    logic         retire_q;
+    entry_t       entry_q;
 
     assign load = read_last_q && fifo_tail == 1'(i);
 
@@ -361,6 +402,8 @@ module cxb_data_buffer
       bogus_q <= read_bogus_q;
       poison_q <= read_poison_q;
       data_q <= bank_rdata[read_bank_q];
+      retire_q <= read_retire_q;
+      entry_q <= read_entry_q;
     end
 
     assign fifo_uqid[i] = uqid_q;
@@ -368,6 +411,8 @@ module cxb_data_buffer
     assign fifo_bogus[i] = bogus_q;
     assign fifo_poison[i] = poison_q;
     assign fifo_data[i] = data_q;
+    assign fifo_retire[i] = retire_q;
+    assign fifo_entry[i] = entry_q;
   end
 
   cxb_clock_gate u_fifo_state_gate (
@@ -402,6 +447,37 @@ module cxb_data_buffer
   assign d2h_data_poison = fifo_poison[fifo_head];
   assign d2h_data_data = fifo_data[fifo_head];
 
+  // WRITEBACK RETIRE
+  // A writeback retires when its last beat leaves the port, not when it is
+  // read, because a later request for the line may reach the host through
+  // the D2H request channel while the beat still waits in cxb_cxl_tx. The
+  // beats handed to cxb_cxl_tx are followed here in their order.
+  logic [1:0] port_retire;
+  entry_t     port_entry [2];
+  logic       port_head;
+  logic       port_tail;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_head <= 1'b0;
+      port_tail <= 1'b0;
+      wb_retire_valid <= 1'b0;
+    end else begin
+      wb_retire_valid <= d2h_data_sent && port_retire[port_head];
+      if (d2h_data_sent) begin
+        port_head <= !port_head;
+      end
+      if (fifo_pop) begin
+        port_tail <= !port_tail;
+      end
+    end
+    wb_retire_entry <= port_entry[port_head];
+    if (fifo_pop) begin
+      port_retire[port_tail] <= fifo_retire[fifo_head];
+      port_entry[port_tail] <= fifo_entry[fifo_head];
+    end
+  end
+
   // SLOT RECORD REGISTERS
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     logic        snp_bind;
@@ -420,11 +496,11 @@ module cxb_data_buffer
     logic [11:0] uqid_q;
     entry_t      owner_q;
 
-    assign snp_bind = snp_slot_take && snp_slot_index == 7'(i);
+    assign snp_bind = snp_bind_valid && snp_bind_slot == 7'(i);
     assign rsp_bind = rsp_slot_take && rsp_slot_index == 7'(i);
     assign beat_here = in_write && in_slot == 7'(i);
-    assign mark_here = (mark_valid[0] && mark_slot[0] == 7'(i)) || (mark_valid[1] && mark_slot[1] == 7'(i));
-    assign free_here = (free_valid[0] && free_slot[0] == 7'(i)) || (free_valid[1] && free_slot[1] == 7'(i));
+    assign mark_here = (orphan_write && orphan_write_slot == 7'(i)) || (mark_valid[1] && mark_slot[1] == 7'(i));
+    assign free_here = (free_write[0] && free_write_slot[0] == 7'(i)) || (free_write[1] && free_write_slot[1] == 7'(i));
     assign sent_here = send_done && send_slot == 7'(i);
 
     cxb_clock_gate u_bind_gate (
@@ -442,7 +518,7 @@ module cxb_data_buffer
     );
 
     always_ff @(posedge bind_clk) begin
-      uqid_q <= snp_bind ? snp_slot_uqid : rsp_slot_uqid;
+      uqid_q <= snp_bind ? snp_bind_uqid : rsp_slot_uqid;
       owner_q <= rsp_slot_entry;
     end
 
@@ -477,7 +553,7 @@ module cxb_data_buffer
       end else if (free_here) begin
         state_q <= SLOT_FREE;
       end else if (mark_here) begin
-        state_q <= (mark_valid[0] && mark_slot[0] == 7'(i)) ? mark_state[0] : mark_state[1];
+        state_q <= (orphan_write && orphan_write_slot == 7'(i)) ? orphan_write_state : mark_state[1];
       end
     end
 

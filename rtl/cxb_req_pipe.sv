@@ -332,14 +332,19 @@ module cxb_req_pipe
   assign stage2_tag = line_tag(stage2_line);
   assign req_state_set = stage2_set;
 
+  // The state flops take an allocation a cycle late, so the way allocated in
+  // the previous cycle reads as free here and is taken out for stage 3.
+  logic [3:0] alloc_last_ways;
+
   always_comb begin
     for (int w = 0; w < 4; w++) begin
+      alloc_last_ways[w] = alloc_last_valid && alloc_last_entry == {stage2_set, 2'(w)};
       way_retired[w] = retire_last_valid && retire_last_entry == {stage2_set, 2'(w)};
       way_valid[w] = req_state_ways[w] != ST_FREE || way_retired[w];
       way_match[w] = req_row[w] == stage2_tag
                   && way_valid[w]
                   && !stage2_pending_ways[w]
-                  && !(alloc_last_valid && alloc_last_entry == {stage2_set, 2'(w)});
+                  && !alloc_last_ways[w];
     end
   end
 
@@ -416,7 +421,7 @@ module cxb_req_pipe
     stage3_hit <= stage2_hit;
     stage3_hit_entry <= stage2_hit_entry;
     stage3_hit_retired <= stage2_hit_retired;
-    stage3_free_ways <= ~way_valid;
+    stage3_free_ways <= ~way_valid & ~alloc_last_ways;
     stage3_set_retired <= stage2_set_retired;
     stage3_row <= req_row;
     stage3_tracker_hit <= stage2_tracker_hit;

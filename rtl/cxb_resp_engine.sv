@@ -29,10 +29,9 @@ module cxb_resp_engine
   input  logic [39:0]   rsp_flit,
 
   // entry state
-  output entry_t        go_state_entry,
   input  state_t        go_state,
-  output entry_t        data_state_entry,
   input  state_t        data_state,
+  output logic          ack_state_load,
   output entry_t        ack_state_entry,
   input  state_t        ack_state,
   output entry_t        work_state_entry,
@@ -159,7 +158,6 @@ module cxb_resp_engine
   assign go_entry_ok = h2d_rsp_cqid[11:9] == 3'd0;
   assign go_is_go = h2d_rsp_opcode == H2D_GO;
   assign go_is_pull = h2d_rsp_opcode == H2D_GO_WRITE_PULL;
-  assign go_state_entry = go_entry;
 
   always_comb begin
     go_state_known = 1'b1;
@@ -300,7 +298,6 @@ module cxb_resp_engine
 
   assign data_entry = h2d_data_cqid[8:0];
   assign data_entry_ok = h2d_data_cqid[11:9] == 3'd0;
-  assign data_state_entry = data_entry;
   assign data_accept_state = (data_state >= ST_RD_GO_I && data_state <= ST_RD_GO_ERR) || data_state == ST_RD_CURR;
   assign data_wait_state = data_state == ST_RD_WAIT_GO;
 
@@ -374,16 +371,21 @@ module cxb_resp_engine
   assign mark_state[0] = SLOT_READ_ORPHAN;
 
   // RXRSP
-  // Flits wait in a skid buffer, so the decision below starts from flops.
-  // The owner of the named slot is read as the flit arrives, since a slot
-  // keeps its owner until the CompAck that names it is taken.
+  // Flits wait in a skid buffer and then in one stage, so the decision below
+  // starts from flops. The owner of the named slot is read as the flit
+  // arrives, since a slot keeps its owner until the CompAck that names it is
+  // taken, and the state of the owner is read while the flit is in the skid head.
   /* verilator lint_off UNUSEDSIGNAL */
   chi_rsp_flit_t arriving_rsp;   // only TxnID is needed on arrival
   chi_rsp_flit_t in_rsp;         // CompAck and SnpResp need TxnID, Opcode and Resp
   /* verilator lint_on UNUSEDSIGNAL */
+  logic          skid_valid;
+  logic          skid_ready;
+  logic [48:0]   skid_data;
   logic          head_valid;
   logic          head_ready;
   logic [48:0]   head_data;
+  logic          rsp_stage_clk;
   entry_t        ack_owner;
   logic          rsp_comp_ack;
   logic          rsp_snoop;
@@ -411,10 +413,33 @@ module cxb_resp_engine
     .in_valid  (rsp_valid),
     .in_ready  (rsp_ready),
     .in_data   ({owner_entry, rsp_flit}),
-    .out_valid (head_valid),
-    .out_ready (head_ready),
-    .out_data  (head_data)
+    .out_valid (skid_valid),
+    .out_ready (skid_ready),
+    .out_data  (skid_data)
   );
+
+  assign skid_ready = !head_valid || head_ready;
+  assign ack_state_load = skid_valid && skid_ready;
+  assign ack_state_entry = skid_data[48:40];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+    end else if (skid_ready) begin
+      head_valid <= skid_valid;
+    end
+  end
+
+  cxb_clock_gate u_rsp_stage_gate (
+    .clk         (clk),
+    .enable      (ack_state_load),
+    .test_enable (scan_en),
+    .gated_clk   (rsp_stage_clk)
+  );
+
+  always_ff @(posedge rsp_stage_clk) begin
+    head_data <= skid_data;
+  end
 
   assign in_rsp = chi_rsp_flit_t'(head_data[39:0]);
   assign ack_owner = head_data[48:40];
@@ -422,7 +447,6 @@ module cxb_resp_engine
   assign rsp_snoop = in_rsp.opcode == RSP_SNP_RESP && in_rsp.txn_id[7:5] == 3'd0;
   assign rsp_snoop_open = rsp_snoop && rsp_info_open;
   assign ack_slot = in_rsp.txn_id[6:0];
-  assign ack_state_entry = ack_owner;
   assign rsp_info_index = in_rsp.txn_id[4:0];
 
   always_comb begin

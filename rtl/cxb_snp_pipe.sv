@@ -24,6 +24,7 @@ module cxb_snp_pipe
   input  logic [1:0]   snp_steal,
   output set_t         snp_state_set,
   input  state_t [3:0] snp_state_ways,
+  input  state_t [3:0] hold_state_ways,
   output entry_t       hold_state_entry,
   input  state_t       hold_state,
 
@@ -244,6 +245,7 @@ module cxb_snp_pipe
   logic [4:0]          stage3_opcode;
   logic                stage3_hit;
   entry_t              stage3_hit_entry;
+  logic                stage3_window_hit;
   logic [TRACKERS-1:0] stage3_match;
 
   cxb_clock_gate u_stage3_gate (
@@ -259,6 +261,7 @@ module cxb_snp_pipe
     stage3_opcode <= stage2_opcode;
     stage3_hit <= stage2_hit;
     stage3_hit_entry <= stage2_hit_entry;
+    stage3_window_hit <= stage2_window_hit;
     stage3_match <= stage2_match;
   end
 
@@ -305,6 +308,9 @@ module cxb_snp_pipe
   // STAGE 3 HOLD DECISION
   // A snoop waits for the CompAck of a read whose GO is recorded, and behind
   // any earlier snoop to its line, so the mesh sees one snoop a line at a time.
+  // The table reads the states of every candidate hit in stage 2, the four ways
+  // of the set and the window entry, and stage 3 picks the one that hit.
+  state_t     hit_state;
   logic       go_recorded;
   logic       wait_entry;
   logic       has_predecessor;
@@ -313,8 +319,9 @@ module cxb_snp_pipe
   logic       stage3_hold;
   logic [TRACKERS-1:0] tail_match;
 
-  assign hold_state_entry = stage3_hit_entry;
-  assign go_recorded = hold_state >= ST_RD_GO_I && hold_state <= ST_RD_WAIT_ACK;
+  assign hold_state_entry = stage2_window_entry;
+  assign hit_state = stage3_window_hit ? hold_state : hold_state_ways[stage3_hit_entry[1:0]];
+  assign go_recorded = hit_state >= ST_RD_GO_I && hit_state <= ST_RD_WAIT_ACK;
   assign wait_entry = stage3_hit && go_recorded
                    && !(alloc_last_valid && alloc_last_line == stage3_line)
                    && !(alloc_older_valid && alloc_older_line == stage3_line)
