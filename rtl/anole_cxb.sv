@@ -2,7 +2,8 @@
 module anole_cxb
   import cxb_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 16,
+  parameter int RESET_QUIET_CYCLES = 2048
 ) (
   input  logic         clk,
   input  logic         axi_clk,
@@ -127,6 +128,8 @@ module anole_cxb
   logic [5:0]  window_used;
   logic [5:0]  tracker_used;
   logic [5:0]  replay_used;
+  logic        flip_busy;
+  logic        reset_quiet;
   logic        count_req;
   logic        count_snp;
   logic        count_replay;
@@ -356,6 +359,8 @@ module anole_cxb
   logic        flip_valid;
   logic        flip_ready;
   logic [12:0] flip_granule;
+  logic        flip_line_valid;
+  logic        flip_line_error;
   logic        bias_valid;
   logic        bias_write;
   logic [7:0]  bias_word;
@@ -419,6 +424,8 @@ module anole_cxb
     .window_used     (window_used),
     .tracker_used    (tracker_used),
     .replay_used     (replay_used),
+    .flip_busy       (flip_busy),
+    .reset_quiet     (reset_quiet),
     .count_req       (count_req),
     .count_snp       (count_snp),
     .count_replay    (count_replay),
@@ -473,15 +480,17 @@ module anole_cxb
   logic         req_read_valid;
   set_t         req_read_set;
   tag_t [3:0]   req_row;
+  logic [3:0]   req_row_ignore;
   logic [1:0]   req_steal;
   logic         snp_read_valid;
   set_t         snp_read_set;
   tag_t [3:0]   snp_row;
+  logic [3:0]   snp_row_ignore;
   logic [1:0]   snp_steal;
   logic         row_push_valid;
   set_t         row_push_set;
   tag_t [3:0]   row_push_row;
-  logic         row_push_snoop;
+  logic [3:0]   row_push_ignore;
   logic [5:0]   row_push_window;
   logic [2:0]   row_free0;
   logic [2:0]   row_free1;
@@ -504,6 +513,7 @@ module anole_cxb
   entry_t       work_state_entry;
   state_t       work_state;
   logic [ENTRIES-1:0] respond_pending;
+  logic [ENTRIES-1:0] pull_waiting;
   logic         alloc_valid;
   entry_t       alloc_entry;
   state_t       alloc_state;
@@ -514,6 +524,9 @@ module anole_cxb
   logic         data_write_valid;
   entry_t       data_write_entry;
   state_t       data_write_state;
+  logic         pull_write_valid;
+  entry_t       pull_write_entry;
+  state_t       pull_write_state;
   logic         retire_valid;
   entry_t       retire_entry;
   logic         ctx_write_valid;
@@ -522,7 +535,14 @@ module anole_cxb
   logic         ctx_read_valid;
   entry_t       ctx_read_entry;
   logic         ctx_read_ready;
+  logic [1:0]   ctx_bank_forced;
+  logic         ctx_want_valid;
+  logic         ctx_want_bank;
   context_t     ctx_read_data;
+  logic         ctx_uqid_valid;
+  entry_t       ctx_uqid_entry;
+  context_t     ctx_uqid_data;
+  logic         ctx_uqid_ready;
 
   line_t        req_window_line;
   logic         req_window_hit;
@@ -539,6 +559,7 @@ module anole_cxb
   set_t         compose_set;
   logic [3:0]   compose_valid;
   tag_t [3:0]   compose_tag;
+  logic [3:0]   compose_ignore;
 
   line_t        tracker_line;
   logic         tracker_hit;
@@ -573,6 +594,9 @@ module anole_cxb
   logic         rsp_slot_pull;
   logic [11:0]  rsp_slot_uqid;
   entry_t       rsp_slot_entry;
+  logic         uqid_fill_valid;
+  slot_t        uqid_fill_slot;
+  logic [11:0]  uqid_fill_value;
   slot_t        ack_slot;
   slot_state_t  ack_slot_state;
   slot_t        owner_slot;
@@ -598,7 +622,8 @@ module anole_cxb
 
   // REQUEST PIPELINE
   cxb_req_pipe #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
+    .WINDOW_DEPTH       (WINDOW_DEPTH),
+    .RESET_QUIET_CYCLES (RESET_QUIET_CYCLES)
   ) u_req_pipe (
     .clk                  (clk),
     .reset_in             (core_reset),
@@ -616,6 +641,7 @@ module anole_cxb
     .req_read_valid       (req_read_valid),
     .req_read_set         (req_read_set),
     .req_row              (req_row),
+    .req_row_ignore       (req_row_ignore),
     .req_steal            (req_steal),
     .req_state_set        (req_state_set),
     .req_state_ways       (req_state_ways),
@@ -624,7 +650,7 @@ module anole_cxb
     .row_push_valid       (row_push_valid),
     .row_push_set         (row_push_set),
     .row_push_row         (row_push_row),
-    .row_push_snoop       (row_push_snoop),
+    .row_push_ignore      (row_push_ignore),
     .row_push_window      (row_push_window),
     .alloc_valid          (alloc_valid),
     .alloc_entry          (alloc_entry),
@@ -633,8 +659,8 @@ module anole_cxb
     .ctx_write_valid      (ctx_write_valid),
     .ctx_write_entry      (ctx_write_entry),
     .ctx_write_data       (ctx_write_data),
-    .ctx_read_valid       (ctx_read_valid),
-    .ctx_read_bank        (ctx_read_entry[0]),
+    .ctx_read_valid       (ctx_want_valid),
+    .ctx_read_bank        (ctx_want_bank),
     .window_line          (req_window_line),
     .window_hit           (req_window_hit),
     .window_hit_entry     (req_window_entry),
@@ -646,6 +672,7 @@ module anole_cxb
     .compose_set          (compose_set),
     .compose_valid        (compose_valid),
     .compose_tag          (compose_tag),
+    .compose_ignore       (compose_ignore),
     .window_used          (window_used),
     .tracker_line         (tracker_line),
     .tracker_hit          (tracker_hit),
@@ -661,6 +688,13 @@ module anole_cxb
     .tracker_retire_index (tracker_retire_index),
     .retire_valid         (retire_valid),
     .retire_entry         (retire_entry),
+    .flip_line_valid      (flip_line_valid),
+    .flip_line_error      (flip_line_error),
+    .flip_valid           (flip_valid),
+    .flip_ready           (flip_ready),
+    .flip_granule         (flip_granule),
+    .flip_busy            (flip_busy),
+    .reset_quiet          (reset_quiet),
     .d2h_req_valid        (d2h_req_valid),
     .d2h_req_ready        (d2h_req_ready),
     .d2h_req_opcode       (d2h_req_opcode),
@@ -673,6 +707,7 @@ module anole_cxb
     .count_req            (count_req),
     .count_replay         (count_replay),
     .count_stall          (count_stall),
+    .count_flip           (count_flip),
     .count_error          (count_error_request)
   );
 
@@ -692,6 +727,7 @@ module anole_cxb
     .snp_read_valid       (snp_read_valid),
     .snp_read_set         (snp_read_set),
     .snp_row              (snp_row),
+    .snp_row_ignore       (snp_row_ignore),
     .snp_steal            (snp_steal),
     .snp_state_set        (snp_state_set),
     .snp_state_ways       (snp_state_ways),
@@ -749,15 +785,17 @@ module anole_cxb
     .req_read_valid   (req_read_valid),
     .req_read_set     (req_read_set),
     .req_row          (req_row),
+    .req_row_ignore   (req_row_ignore),
     .req_steal        (req_steal),
     .snp_read_valid   (snp_read_valid),
     .snp_read_set     (snp_read_set),
     .snp_row          (snp_row),
+    .snp_row_ignore   (snp_row_ignore),
     .snp_steal        (snp_steal),
     .row_push_valid   (row_push_valid),
     .row_push_set     (row_push_set),
     .row_push_row     (row_push_row),
-    .row_push_snoop   (row_push_snoop),
+    .row_push_ignore  (row_push_ignore),
     .row_push_window  (row_push_window),
     .row_free0        (row_free0),
     .row_free1        (row_free1),
@@ -784,6 +822,7 @@ module anole_cxb
     .work_state_entry (work_state_entry),
     .work_state       (work_state),
     .respond_pending  (respond_pending),
+    .pull_waiting     (pull_waiting),
     .alloc_valid      (alloc_valid),
     .alloc_entry      (alloc_entry),
     .alloc_state      (alloc_state),
@@ -793,14 +832,22 @@ module anole_cxb
     .data_write_valid (data_write_valid),
     .data_write_entry (data_write_entry),
     .data_write_state (data_write_state),
+    .pull_write_valid (pull_write_valid),
+    .pull_write_entry (pull_write_entry),
+    .pull_write_state (pull_write_state),
     .retire_valid     (retire_valid),
     .retire_entry     (retire_entry),
     .ctx_write_valid  (ctx_write_valid),
     .ctx_write_entry  (ctx_write_entry),
     .ctx_write_data   (ctx_write_data),
+    .ctx_uqid_valid   (ctx_uqid_valid),
+    .ctx_uqid_entry   (ctx_uqid_entry),
+    .ctx_uqid_data    (ctx_uqid_data),
+    .ctx_uqid_ready   (ctx_uqid_ready),
     .ctx_read_valid   (ctx_read_valid),
     .ctx_read_entry   (ctx_read_entry),
     .ctx_read_ready   (ctx_read_ready),
+    .ctx_bank_forced  (ctx_bank_forced),
     .ctx_read_data    (ctx_read_data),
     .count_ctx_stall  (count_ctx_stall)
   );
@@ -815,7 +862,7 @@ module anole_cxb
     .push_valid       (window_push_valid),
     .push_line        (alloc_line),
     .push_entry       (alloc_entry),
-    .push_snoop_copy  (window_push_snoop),
+    .push_visible     (window_push_snoop),
     .push_index       (window_push_index),
     .req_done_valid   (req_done_valid),
     .req_done_index   (req_done_index),
@@ -835,6 +882,7 @@ module anole_cxb
     .compose_set      (compose_set),
     .compose_valid    (compose_valid),
     .compose_tag      (compose_tag),
+    .compose_ignore   (compose_ignore),
     .used_count       (window_used)
   );
 
@@ -868,18 +916,29 @@ module anole_cxb
     .work_state_entry     (work_state_entry),
     .work_state           (work_state),
     .respond_pending      (respond_pending),
+    .pull_waiting         (pull_waiting),
     .go_write_valid       (go_write_valid),
     .go_write_entry       (go_write_entry),
     .go_write_state       (go_write_state),
     .data_write_valid     (data_write_valid),
     .data_write_entry     (data_write_entry),
     .data_write_state     (data_write_state),
+    .pull_write_valid     (pull_write_valid),
+    .pull_write_entry     (pull_write_entry),
+    .pull_write_state     (pull_write_state),
     .retire_valid         (retire_valid),
     .retire_entry         (retire_entry),
     .ctx_read_valid       (ctx_read_valid),
     .ctx_read_entry       (ctx_read_entry),
     .ctx_read_ready       (ctx_read_ready),
+    .ctx_bank_forced      (ctx_bank_forced),
+    .ctx_want_valid       (ctx_want_valid),
+    .ctx_want_bank        (ctx_want_bank),
     .ctx_read_data        (ctx_read_data),
+    .ctx_uqid_valid       (ctx_uqid_valid),
+    .ctx_uqid_entry       (ctx_uqid_entry),
+    .ctx_uqid_data        (ctx_uqid_data),
+    .ctx_uqid_ready       (ctx_uqid_ready),
     .rsp_slot_valid       (rsp_slot_valid),
     .rsp_slot_index       (rsp_slot_index),
     .rsp_slot_plenty      (rsp_slot_plenty),
@@ -887,6 +946,9 @@ module anole_cxb
     .rsp_slot_pull        (rsp_slot_pull),
     .rsp_slot_uqid        (rsp_slot_uqid),
     .rsp_slot_entry       (rsp_slot_entry),
+    .uqid_fill_valid      (uqid_fill_valid),
+    .uqid_fill_slot       (uqid_fill_slot),
+    .uqid_fill_value      (uqid_fill_value),
     .ack_slot             (ack_slot),
     .ack_slot_state       (ack_slot_state),
     .owner_slot           (owner_slot),
@@ -926,13 +988,11 @@ module anole_cxb
     .d2h_rsp_ready        (d2h_rsp_ready),
     .d2h_rsp_opcode       (d2h_rsp_opcode),
     .d2h_rsp_uqid         (d2h_rsp_uqid),
-    .flip_valid           (flip_valid),
-    .flip_ready           (flip_ready),
-    .flip_granule         (flip_granule),
+    .flip_line_valid      (flip_line_valid),
+    .flip_line_error      (flip_line_error),
     .count_error_request  (count_error_request),
     .count_drop_data      (count_drop_data),
     .count_drop           (count_drop),
-    .count_flip           (count_flip),
     .count_error          (count_error)
   );
 
@@ -967,6 +1027,9 @@ module anole_cxb
     .rsp_slot_pull      (rsp_slot_pull),
     .rsp_slot_uqid      (rsp_slot_uqid),
     .rsp_slot_entry     (rsp_slot_entry),
+    .uqid_fill_valid    (uqid_fill_valid),
+    .uqid_fill_slot     (uqid_fill_slot),
+    .uqid_fill_value    (uqid_fill_value),
     .ack_slot           (ack_slot),
     .ack_slot_state     (ack_slot_state),
     .owner_slot         (owner_slot),
