@@ -81,6 +81,8 @@ No failing path starts at a 512:1 read any more. The worst classes of the final 
 
 A write from a flop to all 2,048 state flops also fails: ``u_conflict_table.alloc_write_entry`` to ``entry_state`` ends at -138 ps. The spread of the state array therefore costs about a cycle on any path that reaches all of it, and registering the consumers alone cannot close ``clk``.
 
+The change was then merged onto the integrated RTL, with the flip sequencer, the waiting GO_WritePull and the line retire queue. With no wires the merge before the line retire queue meets ``clk`` at +85.4 ps, with TNS 0 and no failing endpoint. Its worst paths run from ``alloc_line`` in request stage 3 to the replay count ``replay_used``.
+
 Not done
 --------
 
