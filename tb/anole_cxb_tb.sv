@@ -522,15 +522,16 @@ module anole_cxb_tb;
 
   // DRAIN AND END OF RUN
 
-  // A running flip sends its lines until its last GO, so traffic drains only after it.
+  // A running flip sends its lines until its last GO, so the limit counts only
+  // cycles without one. The flip has its own bound in the watchdog.
   task automatic drain(int limit = 5000);
     longint unsigned start;
-    wait_flip_end();
     start = cycle;
     while (outstanding_requests > 0 || outstanding_snoops > 0 || mesh.requests_waiting() > 0 ||
            mesh.response_queue.size() > 0 || mesh.data_queue.size() > 0 || !host.idle() ||
            flip_by_cqid.size() > 0) begin
       @(negedge clk);
+      if (flip_running() && !flip_late) start = cycle;
       if (cycle > start + longint'(limit)) begin
         fail($sformatf("traffic did not drain: %0d requests, %0d snoops and %0d sequencer lines open",
                        outstanding_requests, outstanding_snoops, flip_by_cqid.size()));
