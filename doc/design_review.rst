@@ -117,7 +117,7 @@ Later changes to the architecture get the same review before they are built, and
      - A GO_WritePull that finds no free slot writes its UQID into the entry's context word, in the field that only device-memory requests use, and marks the entry as waiting for a slot. Waiting pulls take slots as they free, and CompDBIDResp goes out then. No new storage is needed.
      - ``go_credit`` phase ``pulls_without_slots`` (TXRSP credits held for 300 cycles while pulls arrive every second cycle), ``rst_core``
    * - R21
-     - The workload asks for ReadShared or ReadUnique at 0.5 a cycle and a host snoop at 1.0 a cycle. Every such read returns a CompAck and every snoop a snoop response on the one RXRSP channel, so the mesh must send 1.5 flits a cycle on a channel that carries one. The snoop rate plus the read rate cannot pass about 1.0, and the bench measures 0.97 (0.253 reads and 0.717 snoops a cycle).
+     - The workload asks for ReadShared or ReadUnique at 0.5 a cycle and a host snoop at 1.0 a cycle. Every such read returns a CompAck and every snoop a snoop response on the one RXRSP channel, so the mesh must send 1.5 flits a cycle on a channel that carries one. The snoop rate plus the read rate cannot pass about 1.0, and the ``workload`` run measured 0.97 on commit aadac7c (0.253 reads and 0.717 snoops a cycle).
      - serious
      - None inside the block, because the CHI link has a single RXRSP channel and the slice keeps no directory that would let it answer a snoop without the mesh. The specification states the limit, and the snoop rate stays in the pending list with this cause.
      - ``workload`` (rates printed), ``streams``

@@ -169,7 +169,7 @@ Valid bits and the fast-changing phase of each entry (waiting for GO, for data, 
 
 Each allocation writes the same row into both copies. The request compare reads the tags alone, and the snoop compare takes a way with bit 39 set as a miss. A tag left in a way by an earlier read therefore never hits a snoop after a writeback or an eviction has taken the way. A row write waits in the row write queue of its copy and drains into the bank that the lookup of that cycle leaves free. A write that has waited ``WRITE_AGE`` cycles (reset value 4) takes its bank from the lookup, which then stalls for a cycle. This keeps a stream that holds one bank busy from starving the writes and filling the window.
 
-Each copy performs at most one lookup and one row write a cycle across its two banks, which is its whole capacity at one allocation a cycle. A stream on alternating banks loses nothing. The slice's own sequential lines step the set index by one, so they alternate banks and spread over all 128 sets. Random sets lose a few percent, and a stream that stays in one bank halves the request rate. The ``streams`` run of the testbench gives the measured rates. Until it has run, no figure is stated here.
+Each copy performs at most one lookup and one row write a cycle across its two banks, which is its whole capacity at one allocation a cycle. A stream on alternating banks loses nothing. The slice's own sequential lines step the set index by one, so they alternate banks and spread over all 128 sets. Random sets lose a few percent, and a stream that stays in one bank halves the request rate. The ``streams`` run of the testbench measures them. On the RTL of commit ea22faa it gave 0.683 requests and 0.761 snoops a cycle for random sets, 0.432 and 0.602 for a stride that stays in one bank, and 0.672 and 0.661 for a mix. These are below what the structure allows, because the request rate is still limited elsewhere (see the pending list), so they are not yet limits of the table.
 
 The context (32 bits an entry) holds what the response needs and the D2H request does not carry. Entry ``{set, way}`` sits in bank ``way[0]`` at row ``{set, way[1]}``.
 
@@ -304,6 +304,8 @@ Outstanding lines are rate multiplied by lifetime. A read lives from allocation 
 - Reads and writebacks alternating at one request a cycle hold about (RT + 20) / 2 + (RT + 40) / 2 = RT + 30 entries for a host round trip RT in cycles. This reaches 512 at RT of about 480 ns. The full-rate ``workload`` run therefore uses a host round trip below 480 ns.
 
 The 20-cycle and 40-cycle tails are estimates and are replaced by the lifetimes that the testbench measures.
+
+The mesh returns a CompAck for every ReadShared and ReadUnique and a snoop response for every snoop, on the single RXRSP channel. The workload's 0.5 reads and 1.0 snoops a cycle would need 1.5 flits a cycle there, so the snoop rate plus the read rate cannot pass 1.0 in any workload. The ``workload`` run on commit ea22faa reached 0.247 reads and 0.712 snoops a cycle, 0.96 flits a cycle on RXRSP.
 
 Sequential lines of the slice reach all 512 entries. Random addresses fill one set before the table is full. The occupancy and rate reached with random and strided streams are limits of a four-way table with single-port banks, and the ``streams`` run reports them.
 
