@@ -291,7 +291,10 @@ module cxb_resp_engine
   entry_t install_entry;
   logic   return_install;
   logic   install_held;
+  logic   install_pending;
   entry_t install_source;
+  context_t install_context;
+  logic   read_for_data;
   logic   wait_slot_take;
   entry_t pick_wait_entry;
 
@@ -487,36 +490,60 @@ module cxb_resp_engine
   end
 
   // H2D DATA PATH
-  entry_t     data_entry;
-  logic       data_entry_ok;
-  logic       data_accept_state;
-  logic       data_wait_state;
-  logic       keep_hit;
-  logic [1:0] keep_hit_index;
+  // The data stage (D0) takes the beat into the send register (D1) once the
+  // context of its line is kept, on its way, or read in this cycle. D1 sends
+  // with the context from the keep table or, in the install cycle, straight
+  // from the install, so one line follows another without an idle cycle.
+  entry_t       head_entry;
+  logic         head_entry_ok;
+  logic         head_accept_state;
+  logic         head_wait_state;
+  logic         head_keep_hit;
+  logic         head_same_line;
+  logic         head_known;
+  logic         head_room;
+  logic         head_take;
+  logic         beat_valid;
+  logic         beat_chunk;
+  logic         beat_goerr;
+  logic         beat_poison;
+  logic [255:0] beat_data;
+  state_t       beat_state;
+  logic         beat_bypass;
+  logic         beat_fetch;
+  entry_t       fetch_entry;
+  entry_t       data_entry;
+  logic         keep_hit;
+  logic [1:0]   keep_hit_index;
+  context_t     data_kept;
   /* verilator lint_off UNUSEDSIGNAL */
-  context_t   data_context;      // kind and granule are not needed for CompData
+  context_t     data_context;      // kind and granule are not needed for CompData
   /* verilator lint_on UNUSEDSIGNAL */
-  slot_t      data_slot;
-  logic       data_other_beat_done;
-  logic       data_complete;
-  logic       data_retire;
-  logic       data_free;
-  logic       data_orphan;
-  logic       data_drop;
-  logic       data_send;
-  logic       data_fetch;
-  logic       data_error;
-  logic [2:0] data_resp;
+  slot_t        data_slot;
+  logic         data_other_beat_done;
+  logic         data_complete;
+  logic         data_retire;
+  logic         data_free;
+  logic         data_orphan;
+  logic         data_drop;
+  logic         data_send;
+  logic         data_fetch;
+  logic         data_error;
+  logic [2:0]   data_resp;
 
-  assign data_entry = h2d_data_cqid[8:0];
-  assign data_entry_ok = h2d_data_cqid[11:9] == 3'd0;
-  assign data_accept_state = (data_state >= ST_RD_GO_I && data_state <= ST_RD_GO_ERR) || data_state == ST_RD_CURR;
-  assign data_wait_state = data_state == ST_RD_WAIT_GO;
+  assign head_entry = h2d_data_cqid[8:0];
+  assign head_entry_ok = h2d_data_cqid[11:9] == 3'd0;
+  assign head_accept_state = (data_state >= ST_RD_GO_I && data_state <= ST_RD_GO_ERR) || data_state == ST_RD_CURR;
+  assign head_wait_state = data_state == ST_RD_WAIT_GO;
 
   always_comb begin
+    head_keep_hit = 1'b0;
     keep_hit = 1'b0;
     keep_hit_index = '0;
     for (int i = 0; i < KEEP_DEPTH; i++) begin
+      if (keep_valid[i] && keep_entry[i] == head_entry) begin
+        head_keep_hit = 1'b1;
+      end
       if (keep_valid[i] && keep_entry[i] == data_entry) begin
         keep_hit = 1'b1;
         keep_hit_index = 2'(i);
@@ -524,29 +551,75 @@ module cxb_resp_engine
     end
   end
 
-  assign data_context = keep_context[keep_hit_index];
-  assign data_slot = keep_slot[keep_hit_index];
-  assign data_other_beat_done = keep_beats[keep_hit_index][!h2d_data_chunk];
+  // send register
+  logic beat_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+    end else if (head_take) begin
+      beat_valid <= 1'b1;
+    end else if (data_send) begin
+      beat_valid <= 1'b0;
+    end
+  end
+
+  cxb_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (head_take),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    data_entry <= head_entry;
+    beat_chunk <= h2d_data_chunk;
+    beat_goerr <= h2d_data_goerr;
+    beat_poison <= h2d_data_poison;
+    beat_data <= h2d_data_data;
+    beat_state <= data_state;
+  end
+
+  assign data_kept = keep_context[keep_hit_index];
+  assign data_context = keep_hit ? data_kept : install_context;
+  assign data_slot = keep_hit ? keep_slot[keep_hit_index] : rsp_slot_index;
+  assign data_other_beat_done = keep_hit && keep_beats[keep_hit_index][!beat_chunk];
   assign data_complete = data_other_beat_done;
 
   // After the second beat a read waits for CompAck, unless the requester
-  // asked for none or it already came.
+  // asked for none or it already came. Only a kept line can complete, so the
+  // retire decision never waits on the context read.
   assign data_retire = data_complete
-                    && (data_state == ST_RD_CURR || !data_context.exp_comp_ack || keep_acked[keep_hit_index]);
-  assign data_free = data_complete && (!data_context.exp_comp_ack || keep_acked[keep_hit_index]);
-  assign data_orphan = data_complete && data_state == ST_RD_CURR && data_context.exp_comp_ack && !keep_acked[keep_hit_index];
+                    && (beat_state == ST_RD_CURR || !data_kept.exp_comp_ack || keep_acked[keep_hit_index]);
+  assign data_free = data_complete && (!data_kept.exp_comp_ack || keep_acked[keep_hit_index]);
+  assign data_orphan = data_complete && beat_state == ST_RD_CURR && data_kept.exp_comp_ack && !keep_acked[keep_hit_index];
 
-  assign data_drop = h2d_data_valid && core_ready && (!data_entry_ok || (!data_accept_state && !data_wait_state));
-  assign data_send = h2d_data_valid && core_ready && data_entry_ok && data_accept_state && keep_hit
+  assign data_drop = h2d_data_valid && core_ready && (!head_entry_ok || (!head_accept_state && !head_wait_state));
+  assign data_send = beat_valid && (keep_hit || beat_bypass)
                   && dat_out_ready && !(data_retire && (wb_retire_valid || work_retire_pending));
-  assign data_fetch = h2d_data_valid && core_ready && data_entry_ok && data_accept_state && !keep_hit;
 
-  assign h2d_data_ready = data_drop || data_send;
+  // D1 reads its context itself only if its line is neither kept nor on its way.
+  assign beat_fetch = beat_valid && !keep_hit && !(install_pending && install_source == data_entry);
+  assign head_same_line = beat_valid && data_entry == head_entry;
+  assign head_known = head_keep_hit || head_same_line || (install_pending && install_source == head_entry);
+  assign head_room = !beat_valid || data_send;
+  assign data_fetch = beat_fetch
+                   || (h2d_data_valid && core_ready && head_entry_ok && head_accept_state && !head_known);
+  assign fetch_entry = beat_fetch ? data_entry : head_entry;
 
-  assign data_error = data_state == ST_RD_GO_ERR || h2d_data_goerr;
+  // A beat of the line that D1 completes waits a cycle for the state write,
+  // so that a repeated beat is still dropped.
+  assign beat_bypass = !keep_hit && install && install_source == data_entry;
+  assign head_take = h2d_data_valid && core_ready && head_entry_ok && head_accept_state && head_room
+                  && (head_known || (read_for_data && !beat_fetch && ctx_read_ready))
+                  && !(head_same_line && data_complete);
+
+  assign h2d_data_ready = data_drop || head_take;
+
+  assign data_error = beat_state == ST_RD_GO_ERR || beat_goerr;
 
   always_comb begin
-    case (data_state)
+    case (beat_state)
       ST_RD_GO_S: data_resp = RESP_SC;
       ST_RD_GO_E: data_resp = RESP_UC;
       ST_RD_GO_M: data_resp = RESP_UC_PD;
@@ -566,9 +639,9 @@ module cxb_resp_engine
     dat_out.resp_err = data_error ? RESP_ERR_DERR : RESP_ERR_OK;
     dat_out.resp = data_error ? RESP_I : data_resp;
     dat_out.dbid = {1'b0, data_slot};
-    dat_out.data_id = {h2d_data_chunk, 1'b0};
-    dat_out.poison = (data_error || h2d_data_poison) ? 4'hF : 4'h0;
-    dat_out.data = h2d_data_data;
+    dat_out.data_id = {beat_chunk, 1'b0};
+    dat_out.poison = (data_error || beat_poison) ? 4'hF : 4'h0;
+    dat_out.data = beat_data;
   end
 
   assign dat_out_valid = data_send;
@@ -877,14 +950,13 @@ module cxb_resp_engine
   assign work_line_done = work_valid && work_silent && !work_retire_pending;
   assign work_done = work_send || work_line_done;
 
-  // context read port: UQID of a waiting pull, data path, work, prefetch
+  // context read port: UQID of a waiting pull, pulls, data path, other work, prefetch
   logic       fetch_inflight;
   logic       keep_room;
   logic       prefetch_room;
   logic [2:0] keep_count;
   logic       prefetch_request;
   logic       prefetch_known;
-  logic       read_for_data;
   logic       read_for_work;
   logic       read_for_prefetch;
   entry_t     work_read_entry;
@@ -901,9 +973,9 @@ module cxb_resp_engine
   end
 
   assign keep_room = keep_count < 3'(KEEP_DEPTH) && !fetch_inflight && rsp_slot_plenty;
-  // Prefetch leaves the last keep entry to the data at the port. Data of
-  // prefetched entries may wait behind it, so a full table would never drain.
-  assign prefetch_room = keep_count < 3'(KEEP_DEPTH - 1) && !fetch_inflight && rsp_slot_plenty;
+  // Prefetch leaves the last two keep entries to the lines in D0 and D1. Data
+  // of prefetched entries may wait behind them, so a full table would never drain.
+  assign prefetch_room = keep_count < 3'(KEEP_DEPTH - 2) && !fetch_inflight && rsp_slot_plenty;
   // A pull can hand over to the next work in the cycle it is sent. A Comp
   // cannot, since whether it is sent at all is known only from the context
   // read in the same cycle.
@@ -916,6 +988,15 @@ module cxb_resp_engine
   // the port or an install of this cycle takes first.
   assign wait_slot_ok = pick_wait && uqid_idle && rsp_slot_valid && !pull_offered && !install;
 
+  // A pulled slot goes ahead of the data, because while it waits for its
+  // CompDBIDResp it holds back the copy-back, and under full-rate traffic the
+  // slots run out when the data goes first.
+  logic work_for_pull;
+  logic work_for_other;
+
+  assign work_for_pull = work_request && pick_pull;
+  assign work_for_other = work_request && (pick_respond || wait_slot_ok);
+
   // The allocator steers its context write away from the bank that the
   // first reader in line asks for, also while a forced write holds it off.
   // Steering by the read that is made lets the writes pile up in the bank
@@ -924,9 +1005,11 @@ module cxb_resp_engine
     ctx_want_valid = 1'b1;
     if (wait_request) begin
       ctx_want_bank = wait_entry[wait_head][0];
+    end else if (work_for_pull) begin
+      ctx_want_bank = work_read_entry[0];
     end else if (data_fetch && keep_room) begin
-      ctx_want_bank = data_entry[0];
-    end else if (work_request && (pick_pull || pick_respond || wait_slot_ok)) begin
+      ctx_want_bank = fetch_entry[0];
+    end else if (work_for_other) begin
       ctx_want_bank = work_read_entry[0];
     end else if (prefetch_request && prefetch_room) begin
       ctx_want_bank = prefetch_entry[prefetch_head][0];
@@ -947,11 +1030,15 @@ module cxb_resp_engine
       read_for_wait = 1'b1;
       ctx_read_valid = 1'b1;
       ctx_read_entry = wait_entry[wait_head];
-    end else if (data_fetch && keep_room && !ctx_bank_forced[data_entry[0]]) begin
+    end else if (work_for_pull && !ctx_bank_forced[work_read_entry[0]]) begin
+      read_for_work = 1'b1;
+      ctx_read_valid = 1'b1;
+      ctx_read_entry = work_read_entry;
+    end else if (data_fetch && keep_room && !ctx_bank_forced[fetch_entry[0]]) begin
       read_for_data = 1'b1;
       ctx_read_valid = 1'b1;
-      ctx_read_entry = data_entry;
-    end else if (work_request && (pick_pull || pick_respond || wait_slot_ok) && !ctx_bank_forced[work_read_entry[0]]) begin
+      ctx_read_entry = fetch_entry;
+    end else if (work_for_other && !ctx_bank_forced[work_read_entry[0]]) begin
       read_for_work = 1'b1;
       ctx_read_valid = 1'b1;
       ctx_read_entry = work_read_entry;
@@ -987,11 +1074,11 @@ module cxb_resp_engine
   logic       install_clk;
   entry_t     held_entry;
   context_t   held_context;
-  context_t   install_context;
   logic [1:0] install_index;
 
-  assign fetch_inflight = return_install || install_held;
-  assign install = (return_install || install_held) && rsp_slot_valid && !pull_offered
+  assign install_pending = return_install || install_held;
+  assign fetch_inflight = install_pending;
+  assign install = install_pending && rsp_slot_valid && !pull_offered
                 && keep_count < 3'(KEEP_DEPTH);
   assign install_source = install_held ? held_entry : install_entry;
   assign install_context = install_held ? held_context : ctx_read_data;
@@ -1111,7 +1198,7 @@ module cxb_resp_engine
     logic     acked_q;
 
     assign load = install && install_index == 2'(i);
-    assign beat_here = data_send && keep_hit_index == 2'(i);
+    assign beat_here = data_send && keep_hit && keep_hit_index == 2'(i);
     assign done_here = beat_here && data_complete;
     assign ack_here = ack_fire && ack_keep_hit && ack_keep_index == 2'(i) && !ack_retire;
 
@@ -1142,13 +1229,13 @@ module cxb_resp_engine
         acked_q <= 1'b0;
       end else if (load) begin
         valid_q <= 1'b1;
-        beats_q <= 2'b00;
+        beats_q <= (data_send && beat_bypass) ? (2'b01 << beat_chunk) : 2'b00;
         acked_q <= 1'b0;
       end else begin
         if (done_here) begin
           valid_q <= 1'b0;
         end else if (beat_here) begin
-          beats_q[h2d_data_chunk] <= 1'b1;
+          beats_q[beat_chunk] <= 1'b1;
         end
         if (ack_here) begin
           acked_q <= 1'b1;
@@ -1236,7 +1323,7 @@ module cxb_resp_engine
   logic [4:0] drop_left;
   logic [4:0] error_left;
 
-  assign data_goerr = data_send && h2d_data_goerr;
+  assign data_goerr = data_send && beat_goerr;
 
   assign drop_events = 5'(go_drop) + 5'(data_drop && h2d_data_ready) + 5'(rsp_drop) + 5'(count_drop_data) + 5'(drop_carry);
   assign error_events = 5'(go_error) + 5'(count_error_request) + 5'(data_goerr) + 5'(error_carry);
