@@ -114,7 +114,7 @@ Later changes to the architecture get the same review before they are built, and
    * - R20
      - At full rate about 240 writebacks are outstanding against 128 data-buffer slots. The mesh withholds TXRSP credits, GO_WritePulls take every slot, and the next one, which may not be held, has nowhere to keep its UQID, so its copy-back data can never be sent to the host.
      - serious
-     - A GO_WritePull that finds no free slot writes its UQID into the entry's context word, in the field that only device-memory requests use, and marks the entry as waiting for a slot. Waiting pulls take slots as they free, and CompDBIDResp goes out then. No new storage is needed.
+     - A GO_WritePull that finds no free slot marks its entry as waiting for a slot and puts its UQID into the entry's context word, in the field that only device-memory requests use. The context SRAM has no write mask, so the UQID waits in an 8-entry queue for a read and a whole-word write. Waiting pulls take slots as they free, and CompDBIDResp goes out then. A pull that finds no slot while that queue is full is still dropped and counted in ``DROP_COUNT``. No run has reached that point, and it stays open.
      - ``go_credit`` phase ``pulls_without_slots`` (TXRSP credits held for 300 cycles while pulls arrive every second cycle), ``rst_core``
    * - R21
      - The workload asks for ReadShared or ReadUnique at 0.5 a cycle and a host snoop at 1.0 a cycle. Every such read returns a CompAck and every snoop a snoop response on the one RXRSP channel, so the mesh must send 1.5 flits a cycle on a channel that carries one. The snoop rate plus the read rate cannot pass about 1.0, and the ``workload`` run measured 0.97 on commit aadac7c (0.253 reads and 0.717 snoops a cycle).
