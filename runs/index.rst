@@ -72,3 +72,36 @@ One row for each run that decided something. Slack is at SS with the func constr
      - intermediate RTL
      - 
      - ``r05_placement_ties.rst``
+   * - 06
+     - a11fb3c
+     - placement
+     - -447.1
+     - -757
+     - not run
+     - not run
+     - not run
+     - 147,773 (synthesis, integrated)
+     - 
+     - ``r06_state_reads.rst``
+   * - 07
+     - bed3b44 (flow)
+     - placement, setup repair
+     - -215.1
+     - -282
+     - not run
+     - not run
+     - not run
+     - RTL of run 06
+     - 
+     - ``r07_setup_repair.rst``
+   * - 08
+     - ea22faa
+     - placement
+     - -385.0
+     - -1958
+     - not run
+     - not run
+     - not run
+     - 146,956 (synthesis)
+     - 18,758 (synthesis)
+     - ``r08_integrated_placement.rst``
