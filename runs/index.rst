@@ -105,3 +105,14 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 146,956 (synthesis)
      - 18,758 (synthesis)
      - ``r08_integrated_placement.rst``
+   * - 09
+     - 039235e
+     - placement
+     - -326.7
+     - -1438
+     - not run
+     - not run
+     - not run
+     - 148,474 (synthesis), 162,640 placed
+     - 18,945 (synthesis)
+     - ``r09_rates_placement.rst``

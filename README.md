@@ -4,35 +4,36 @@ Anole-CXB is one slice of the accelerator's CXL.cache bridge, built flat as the 
 
 ![placed anole_cxb](runs/layout_place.png)
 
-The picture is the placed database of run 03 (macros dark, standard cells red): the tag block in the upper middle, the data block in the lower middle, the bias and context SRAMs in the north band, on a die of 220.968 by 329.400 um.
+The picture is the placed database of run 09 (macros dark, standard cells red): the tag block in the upper middle, the data block in the lower middle, the bias and context SRAMs in the north band, on a die of 220.968 by 329.400 um.
 
-**Status: not signed off.** The design has been taken through placement. Clock tree, routing, GDS and the whole sign-off run have not been done. The open items are listed in `signoff/pending` and `tb/pending`.
+**Status: not signed off.** The design has been taken through placement. Clock tree, routing, GDS and the whole sign-off run have not been done. The open items are listed in `signoff/pending`.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | WNS -697 ps placed, before setup repair (+103 ps with no wires, run 02) | run 03 |
-| AXI4-Lite clock | 500 MHz | met, WNS +529 ps placed | run 03 |
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | WNS -326.7 ps placed, after setup repair (+85 ps with no wires on the RTL of run 06, before the H2D data change) | run 09 |
+| AXI4-Lite clock | 500 MHz | met, WNS +508.2 ps placed | run 09 |
 | hold at FF | 8 ps uncertainty | not run (no clock tree yet) | |
-| standard cells | about 50,000 | 127,246 after synthesis, 135,260 placed | runs 02, 03 |
-| SLVT share of instances | at most 28% | 13.7% after synthesis | run 03 |
+| standard cells | about 50,000 | 148,474 after synthesis, 162,640 placed | run 09 |
+| SLVT share of instances | at most 28% | 6.8% placed | run 09 |
 | static IR drop per rail | at most 3% | not run | |
 | metal above M7 in the GDS | none | not run (no GDS yet) | |
 | request latency, CHI REQ to D2H request | at most 6 cycles | 5 cycles | bench `workload` |
 | snoop latency, H2D snoop to CHI SNP | at most 6 cycles | 5 cycles | bench `workload` |
-| requests and snoops accepted a cycle | 1.0 and 1.0 | 0.418 and 0.782, missed | bench `workload` |
-| D2H and H2D data rate | 32 GB/s each | 16.64 and 12.26 GB/s, missed | bench `workload` |
-| reads alone, 1 us host round trip | 32 GB/s | 16.21 GB/s, missed | bench `read_1us` |
+| requests and snoops accepted a cycle | 1.0 and 1.0 | 0.617 and 0.640, missed | bench `workload` |
+| D2H and H2D data rate | 32 GB/s each | 21.85 and 18.62 GB/s, missed | bench `workload` |
+| reads alone, 1 us host round trip | 32 GB/s | 32.00 GB/s, met | bench `read_1us` |
 
-The bench figures come from commit 39f57b6 (RTL of 739407d), run by `signoff run --only lock,design,bench`, where 11 of 13 items pass. The layout figures come from the RTL of commit 8e2f5b5 (run 03). Run records are in `runs/`.
+The bench figures come from commit 039235e, run by `signoff run --only lock,design,bench`, where lock and design pass and 13 of 14 bench items pass (only `streams` fails, and it is pending). The layout figures come from commit 039235e (run 09). Run records are in `runs/`.
 
 ## Open items
 
-- Timing: the placed design misses `clk` by 697 ps (run 03). Every failing path starts at a 512:1 read of the entry state flops, which spreads across the die. Registering each read port is the planned RTL fix.
-- Throughput: latency meets its bound, but the rates are about half of the specification's. Stage-1 admission stalls on replay and output entries.
-- The bench fails `rst_core` (a GO_WritePull that finds every data-buffer slot taken is dropped) and `streams` (random request rate 0.608 against the bench's floor of 0.80). Both are in `signoff/pending`. Mutants and coverage join CI once every run passes.
-- The cell count is about 2.5 times the plan's 50,000, mainly the entry state flops with their read ports, the 128 slot records of the data buffer, the snoop tracker and the inbound CHI queues (run 01).
+- Timing: the placed design misses `clk` by 327 ps after setup repair. The worst class is the data-buffer slot picked for a GO_WritePull, whose owner is read 128:1 and then reaches every slot record in the same cycle (run 08). The entry-state reads of runs 03 to 05 were registered in run 06.
+- Throughput: latency meets its bound and reads alone reach 32 GB/s, but the workload rates are below the specification's. The single RXRSP channel carries a CompAck for every read and a response for every snoop, so reads plus snoops cannot pass one a cycle (review item R21). Stage-1 admission still stalls on the replay reservation while the table is nearly full.
+- The bench fails `streams` (random request rate below the bench's floor of 0.80), which is in `signoff/pending`. Mutants and coverage join CI once every run passes.
+- A GO_WritePull that finds no free data-buffer slot while the 8-entry UQID queue is full is still dropped and counted (review item R20). No run has reached that point.
+- The cell count is about three times the plan's 50,000, mainly the entry state flops with their read ports, the 128 slot records of the data buffer, the snoop tracker and the inbound CHI queues (run 01).
 - Not yet done: clock tree, routing, GDS, the whole `signoff run`, IR drop, the scan shift simulation and the skew script.
 
 ## Own checks
