@@ -134,14 +134,14 @@ The specification's limits for the figures are 1.0 request and 1.0 snoop a cycle
 Results
 -------
 
-With the RTL as it stood when this note was written, six runs pass and four fail:
+On the RTL of commit 039235e, under ``signoff run --only lock,design,bench``, nine runs pass and one fails. The ten runs took 32.6 s together.
 
-- ``rst_core`` fails on the flip bound alone. The failed flip of granule 0050 has had 6,992 of its 8,192 GOs after 17,105 cycles, against a bound of 17,104 cycles with a 100-cycle round trip and 972 other requests. The late-answer phase then passes: the old reads take CQIDs 134 to 137, the new reads take the same four, 87 old H2D messages are dropped, and ``STATUS`` reads 0x5 in both quiet periods and 0x1 after the second.
-- ``go_credit`` fails in its last phase. Of 148 GO_WritePulls that arrive while TXRSP credits are held, 49 are dropped (DROP_COUNT 49) and their writebacks never complete.
-- ``flips`` fails on the flip bound. The flip of granule 00a1 has had 3,682 of its 8,192 GOs after 8,340 cycles, against a bound of 8,339 cycles with a 20-cycle round trip and 7 other requests. The later commands of the case then meet a flip that is still running, and the run stops after 30 failed checks.
-- ``streams`` fails its floor for random sets (0.607 requests and 0.767 snoops a cycle against 0.80).
+- ``streams`` fails its floor for random sets (0.646 requests and 0.730 snoops a cycle against 0.80). It is in the pending list.
+- ``rst_core`` passes. In its late-answer phase the old reads take CQIDs 134 to 137 and the new reads the same four, and the 12 old H2D messages are dropped (``DROP_COUNT`` 12). ``STATUS`` reads 0x5 in both quiet periods, 0x3 during the failed flip and 0x1 after it and after the second quiet period.
+- ``go_credit`` passes. 148 GO_WritePulls arrive while TXRSP credits are held, and every writeback completes.
+- ``flips`` passes. The flip of granule 00a1 ends 8,226 cycles after its start, against a bound of 8,339.
 
-The window never came near full in ``same_line``. With ``WRITE_AGE`` at 15 and snoops on one bank it peaked at 6 entries. The request path admits 0.42 requests a cycle in ``workload`` and 0.61 in ``streams``, which probably leaves the banks free often enough for the row writes to drain early. The same-line pairs pass, but none met a window with one free entry.
+The window never came near full in ``same_line``. With ``WRITE_AGE`` at 15 and snoops on one bank it peaked at 6 entries. The request path admitted 0.42 requests a cycle in ``workload`` and 0.61 in ``streams`` when this was measured, which probably leaves the banks free often enough for the row writes to drain early. The same-line pairs pass, but none met a window with one free entry.
 
 .. list-table::
    :header-rows: 1
@@ -150,16 +150,16 @@ The window never came near full in ``same_line``. With ``WRITE_AGE`` at 15 and s
      - measured
      - limit
    * - ``req_rate``
-     - 0.418
+     - 0.617
      - at least 1.0
    * - ``snp_rate``
-     - 0.782
+     - 0.640
      - at least 1.0
    * - ``d2h_gbps``
-     - 16.64
+     - 21.85
      - at least 32
    * - ``h2d_gbps``
-     - 12.26
+     - 18.62
      - at least 32
    * - ``req_latency_cycles``
      - 5
@@ -168,10 +168,10 @@ The window never came near full in ``same_line``. With ``WRITE_AGE`` at 15 and s
      - 5
      - at most 6
    * - ``read_1us_gbps``
-     - 16.21
+     - 32.00
      - at least 32
 
-The data rates are held back by the H2D data channel, which takes about one beat every two cycles while the host has beats waiting. The bench does not fail on a figure. The sign-off tool compares the figures with the specification's limits.
+The figures are those of commit 039235e. Reads alone reach the full rate. In the workload the request rate holds the data rates down, and the snoop rate is bounded by RXRSP, which carries a CompAck for every read and a response for every snoop. The bench does not fail on a figure. The sign-off tool compares the figures with the specification's limits.
 
 Review findings
 ---------------
