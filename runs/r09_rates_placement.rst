@@ -36,4 +36,13 @@ The RTL of commit 039235e adds to run 08 a register stage that lets H2D data fol
 
 The new stage adds no failing class. The 20 worst endpoints all start at ``pull_slot`` again, as in run 08, and the difference between the two runs is within what a new global placement moves. The own checks pass on this database: SLVT 6.8% of 162,640 cells, placed utilization 50.0%, corridor 89.28 um, pins 872 west, 144 north and 723 east, the grid on 14.4% of the M6 tracks and 3.0% of the M7 tracks, 16 chains (one of 94 flops on ``axi_clk``, 15 of 1,495 to 1,496 flops on ``clk``), and every func and shift endpoint constrained.
 
+``signoff run --early`` on this database, with ideal clocks and no parasitics::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 37 s
+    PASS  exceptions   3 of 3 items passed, 424 s
+    PASS  constrained  19 of 19 items passed, 425 s
+    PASS  sdc          21 of 21 items passed, 429 s
+    SIGNOFF PARTIAL anole_cxb (not signed off): 5 passed
+
 Hold was not judged, since the clocks are still ideal.
