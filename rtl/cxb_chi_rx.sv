@@ -74,7 +74,8 @@ module cxb_chi_rx (
   cxb_chi_rx_queue #(
     .WIDTH        (81),
     .OPCODE_LSB   (22),
-    .OPCODE_WIDTH (6)
+    .OPCODE_WIDTH (6),
+    .OUTPUT_FLOP  (1'b1)
   ) u_req_queue (
     .clk          (clk),
     .clear        (in_reset),
@@ -93,7 +94,8 @@ module cxb_chi_rx (
   cxb_chi_rx_queue #(
     .WIDTH        (40),
     .OPCODE_LSB   (22),
-    .OPCODE_WIDTH (5)
+    .OPCODE_WIDTH (5),
+    .OUTPUT_FLOP  (1'b1)
   ) u_rsp_queue (
     .clk          (clk),
     .clear        (in_reset),

@@ -2,7 +2,8 @@
 module cxb_chi_rx_queue #(
   parameter int WIDTH        = 81,
   parameter int OPCODE_LSB   = 22,
-  parameter int OPCODE_WIDTH = 6
+  parameter int OPCODE_WIDTH = 6,
+  parameter bit OUTPUT_FLOP  = 1'b0     // head given from its own flop
 ) (
   input  logic             clk,
   input  logic             clear,         // core in reset
@@ -66,17 +67,16 @@ module cxb_chi_rx_queue #(
   logic             pop;
   logic             bypass;
   logic             push;
+  logic             held_next;
 
   assign queue_empty = (count == 3'd0);
   assign queue_full = (count == 3'(DEPTH));
-
-  assign out_valid = !queue_empty || entry_is_flit;
-  assign out_flit = queue_empty ? entry_flit : slots[head];
 
   assign take = out_valid && out_ready;
   assign pop = take && !queue_empty;
   assign bypass = take && queue_empty;
   assign push = entry_is_flit && !bypass && (!queue_full || pop);
+  assign held_next = entry_is_flit && !bypass && !push;
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_slot
     logic             slot_clk;
@@ -103,7 +103,7 @@ module cxb_chi_rx_queue #(
       tail <= '0;
       count <= '0;
     end else begin
-      held <= entry_is_flit && !bypass && !push;
+      held <= held_next;
       if (pop) begin
         head <= (head == 3'(DEPTH - 1)) ? 3'd0 : head + 3'd1;
       end
@@ -112,6 +112,52 @@ module cxb_chi_rx_queue #(
       end
       count <= count + 3'(push) - 3'(pop);
     end
+  end
+
+  // OUTPUT STAGE
+  // The flop is loaded with the head that the queue will have after this
+  // edge, so the flit is seen in the same cycle as from the queue itself and
+  // the consumer starts from a flop instead of the slot select.
+  if (OUTPUT_FLOP) begin : g_output_flop
+    logic             port_is_flit;
+    logic [2:0]       head_after;
+    logic             taken_valid;
+    logic             kept_valid;
+    logic [WIDTH-1:0] taken_flit;
+    logic [WIDTH-1:0] kept_flit;
+    logic             output_clk;
+
+    assign port_is_flit = port_flitv && (port_flit[OPCODE_LSB +: OPCODE_WIDTH] != '0);
+    assign head_after = (head == 3'(DEPTH - 1)) ? 3'd0 : head + 3'd1;
+
+    // next head with and without a take in this cycle
+    assign taken_valid = count >= 3'd2 || (count == 3'd1 && entry_is_flit) || port_is_flit;
+    assign kept_valid = !queue_empty || entry_is_flit || port_is_flit;
+    assign taken_flit = (count >= 3'd2) ? slots[head_after]
+                      : (port_flitv && (queue_empty || !entry_is_flit)) ? port_flit
+                      : entry_flit;
+    assign kept_flit = !queue_empty ? out_flit
+                     : (port_flitv && !entry_is_flit) ? port_flit
+                     : entry_flit;
+
+    cxb_clock_gate u_output_gate (
+      .clk         (clk),
+      .enable      (clear || port_flitv || take),
+      .test_enable (scan_en),
+      .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+      if (clear) begin
+        out_valid <= 1'b0;
+      end else begin
+        out_valid <= take ? taken_valid : kept_valid;
+      end
+      out_flit <= take ? taken_flit : kept_flit;
+    end
+  end else begin : g_output_direct
+    assign out_valid = !queue_empty || entry_is_flit;
+    assign out_flit = queue_empty ? entry_flit : slots[head];
   end
 
   // CREDITS
