@@ -499,7 +499,7 @@ module anole_cxb
   logic [1:0]   snp_done_valid;
   logic [11:0]  snp_done_index;
   set_t         req_state_set;
-  state_t [3:0] req_state_ways;
+  logic [3:0]   req_ways_busy;
   set_t         snp_state_set;
   state_t [3:0] snp_state_ways;
   state_t [3:0] hold_state_ways;
@@ -644,7 +644,7 @@ module anole_cxb
     .req_row_ignore       (req_row_ignore),
     .req_steal            (req_steal),
     .req_state_set        (req_state_set),
-    .req_state_ways       (req_state_ways),
+    .req_ways_busy        (req_ways_busy),
     .row_free0            (row_free0),
     .row_free1            (row_free1),
     .row_push_valid       (row_push_valid),
@@ -804,7 +804,7 @@ module anole_cxb
     .snp_done_valid   (snp_done_valid),
     .snp_done_index   (snp_done_index),
     .req_state_set    (req_state_set),
-    .req_state_ways   (req_state_ways),
+    .req_ways_busy    (req_ways_busy),
     .snp_state_set    (snp_state_set),
     .snp_state_ways   (snp_state_ways),
     .hold_state_ways  (hold_state_ways),

@@ -36,7 +36,7 @@ module cxb_conflict_table
 
   // entry state reads
   input  set_t         req_state_set,
-  output state_t [3:0] req_state_ways,
+  output logic [3:0]   req_ways_busy,
   input  set_t         snp_state_set,
   output state_t [3:0] snp_state_ways,
   output state_t [3:0] hold_state_ways,
@@ -351,7 +351,8 @@ module cxb_conflict_table
   // cannot also reach every state flop in its cycle. Stage 2 of both lookups
   // leaves out the way allocated in the previous cycle, which these flops
   // still hold as free.
-  state_t entry_state [ENTRIES];
+  state_t             entry_state [ENTRIES];
+  logic [ENTRIES-1:0] entry_busy;
   logic   alloc_write_valid;
   entry_t alloc_write_entry;
   state_t alloc_write_state;
@@ -402,14 +403,67 @@ module cxb_conflict_table
       end
 
       assign entry_state[Index] = state_q;
+      assign entry_busy[Index] = state_q != ST_FREE;
       assign respond_pending[Index] = state_q == ST_OT_RESPOND || state_q == ST_OT_RESPOND_ERR;
       assign pull_waiting[Index] = state_q == ST_OT_PULL_WAIT;
     end
   end
 
   for (genvar w = 0; w < WAYS; w++) begin : g_set_read
-    assign req_state_ways[w] = entry_state[{req_state_set, 2'(w)}];
     assign snp_state_ways[w] = entry_state[{snp_state_set, 2'(w)}];
+  end
+
+  // REQUEST BUSY READ
+  // The request lookup reads only whether each way is taken, in two steps,
+  // because one read of the 512 entries spans the core. In stage 1 each group
+  // of 16 sets gives the ways of its candidate set to a flop. In stage 2 the
+  // group is picked and the state writes of the stage 1 cycle are laid over
+  // it, in the priority of the state flops, so the bits are those that the
+  // entry flops hold in stage 2.
+  localparam int GROUPS = SETS / 16;
+  localparam int WRITES = 5;          // allocation, pull, data, GO, retire
+
+  logic [3:0]        group_busy [GROUPS];
+  logic [WRITES-1:0] seen_write_valid;
+  entry_t            seen_write_entry [WRITES];
+  logic [WRITES-1:0] seen_write_busy;
+  logic              group_clk;
+
+  cxb_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (req_read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        group_busy[g][w] <= entry_busy[{3'(g), req_read_set[3:0], 2'(w)}];
+      end
+    end
+    seen_write_valid <= {retire_valid, go_write_valid, data_write_valid, pull_write_valid, alloc_write_valid};
+    seen_write_entry[0] <= alloc_write_entry;
+    seen_write_entry[1] <= pull_write_entry;
+    seen_write_entry[2] <= data_write_entry;
+    seen_write_entry[3] <= go_write_entry;
+    seen_write_entry[4] <= retire_entry;
+    seen_write_busy <= {1'b0,
+                        go_write_state != ST_FREE,
+                        data_write_state != ST_FREE,
+                        pull_write_state != ST_FREE,
+                        alloc_write_state != ST_FREE};
+  end
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      req_ways_busy[w] = group_busy[req_state_set[6:4]][w];
+      for (int k = 0; k < WRITES; k++) begin
+        if (seen_write_valid[k] && seen_write_entry[k] == {req_state_set, 2'(w)}) begin
+          req_ways_busy[w] = seen_write_busy[k];
+        end
+      end
+    end
   end
 
   assign work_state = entry_state[work_state_entry];

@@ -31,7 +31,7 @@ module cxb_req_pipe
   input  logic [3:0]   req_row_ignore,
   input  logic [1:0]   req_steal,
   output set_t         req_state_set,
-  input  state_t [3:0] req_state_ways,
+  input  logic [3:0]   req_ways_busy,
   input  logic [2:0]   row_free0,
   input  logic [2:0]   row_free1,
   output logic         row_push_valid,
@@ -133,7 +133,6 @@ module cxb_req_pipe
   line_t                   replay_line [REPLAY_DEPTH];
   logic [REPLAY_DEPTH-1:0] replay_older [REPLAY_DEPTH];   // [i][j]: i is older than j
   logic                    replay_last_valid;   // new request put in the queue last cycle
-  line_t                   replay_last_line;
   logic [3:0]              replay_last_index;
   logic                    replay_out_valid;
   logic [3:0]              replay_out_index;
@@ -275,27 +274,36 @@ module cxb_req_pipe
   logic       stage3_from_replay;
   logic [1:0] in_flight;
   logic [1:0] in_flight_fresh;
-  logic [1:0] in_flight_bank;
+  logic [1:0] in_flight_bank [2];
   logic [4:0] replay_count;
   logic [2:0] output_count;
   logic [2:0] local_count;
-  logic [2:0] row_free_bank;
+  logic [2:0] row_free_bank [2];
+  logic [1:0] bank_room;
+  logic       queue_room;
   logic       resources_ok;
   logic       bank_ok;
   logic       admit;
 
   assign in_flight = 2'(stage2_valid) + 2'(stage3_valid);
   assign in_flight_fresh = 2'(stage2_valid && !stage2_from_replay) + 2'(stage3_valid && !stage3_from_replay);
-  assign in_flight_bank = 2'(stage2_valid && stage2_set[0] == candidate_set[0])
-                        + 2'(stage3_valid && stage3_set[0] == candidate_set[0]);
-  assign row_free_bank = candidate_set[0] ? row_free1 : row_free0;
+  assign row_free_bank[0] = row_free0;
+  assign row_free_bank[1] = row_free1;
+
+  // Row queue room of each bank from flops, so the set of the candidate only picks one.
+  for (genvar b = 0; b < 2; b++) begin : g_bank_room
+    assign in_flight_bank[b] = 2'(stage2_valid && stage2_set[0] == 1'(b))
+                             + 2'(stage3_valid && stage3_set[0] == 1'(b));
+    assign bank_room[b] = row_free_bank[b] > 3'(in_flight_bank[b]) && !req_steal[b];
+  end
 
   // A replay keeps its replay entry until stage 3, so only new requests reserve one.
-  assign resources_ok = (replay_out_valid || (5'(REPLAY_DEPTH) - replay_count) > 5'(in_flight_fresh))
-                     && (7'(window_used) + 7'(in_flight)) < 7'(WINDOW_DEPTH)
-                     && (3'(OUTPUT_DEPTH) - output_count) > 3'(in_flight)
-                     && (3'(OUTPUT_DEPTH) - local_count) > 3'(in_flight);
-  assign bank_ok = row_free_bank > 3'(in_flight_bank) && !req_steal[candidate_set[0]];
+  assign queue_room = (7'(window_used) + 7'(in_flight)) < 7'(WINDOW_DEPTH)
+                   && (3'(OUTPUT_DEPTH) - output_count) > 3'(in_flight)
+                   && (3'(OUTPUT_DEPTH) - local_count) > 3'(in_flight);
+  assign resources_ok = queue_room
+                     && (replay_out_valid || (5'(REPLAY_DEPTH) - replay_count) > 5'(in_flight_fresh));
+  assign bank_ok = bank_room[candidate_set[0]];
   assign admit = candidate_valid && core_ready && requests_open && !reset && resources_ok && bank_ok;
 
   assign req_ready = admit && !replay_out_valid && !sequencer_pick;
@@ -364,7 +372,6 @@ module cxb_req_pipe
   line_t  alloc_last_line;
   logic   alloc_older_valid;     // made two cycles ago
   entry_t alloc_older_entry;
-  line_t  alloc_older_line;
   logic   retire_last_valid;
   entry_t retire_last_entry;
   logic   history_clk;
@@ -389,16 +396,16 @@ module cxb_req_pipe
     alloc_last_entry <= alloc_entry;
     alloc_last_line <= alloc_line;
     alloc_older_entry <= alloc_last_entry;
-    alloc_older_line <= alloc_last_line;
     retire_last_entry <= retire_entry;
   end
 
   // STAGE 2 TAG COMPARE
-  // The state flops are read as they stood in stage 1: an entry retired in
+  // The busy bits are read as they stood in stage 1: an entry retired in
   // the previous cycle still counts, and the request then replays at once.
   tag_t       stage2_tag;
   logic [3:0] way_valid;
   logic [3:0] way_retired;
+  logic [3:0] way_retire_now;
   logic [3:0] way_match;
   logic       sram_hit;
   logic [1:0] sram_way;
@@ -418,7 +425,8 @@ module cxb_req_pipe
     for (int w = 0; w < 4; w++) begin
       alloc_last_ways[w] = alloc_last_valid && alloc_last_entry == {stage2_set, 2'(w)};
       way_retired[w] = retire_last_valid && retire_last_entry == {stage2_set, 2'(w)};
-      way_valid[w] = req_state_ways[w] != ST_FREE || way_retired[w];
+      way_retire_now[w] = retire_valid && retire_entry == {stage2_set, 2'(w)};
+      way_valid[w] = req_ways_busy[w] || way_retired[w];
       way_match[w] = req_row[w] == stage2_tag
                   && way_valid[w]
                   && !stage2_pending_ways[w]
@@ -438,8 +446,8 @@ module cxb_req_pipe
 
   assign stage2_hit = stage2_window_hit || sram_hit;
   assign stage2_hit_entry = stage2_window_hit ? stage2_window_entry : {stage2_set, sram_way};
-  assign stage2_hit_retired = (stage2_window_hit ? stage2_window_retired : way_retired[sram_way])
-                           || (retire_valid && retire_entry == stage2_hit_entry);
+  assign stage2_hit_retired = stage2_window_hit ? (stage2_window_retired || (retire_valid && retire_entry == stage2_window_entry))
+                                               : (way_retired[sram_way] || way_retire_now[sram_way]);
   assign stage2_set_retired = |way_retired || (retire_valid && retire_entry[8:2] == stage2_set);
 
   // STAGE 2 REPLAY ORDER
@@ -454,6 +462,26 @@ module cxb_req_pipe
                           && (!stage2_from_replay || replay_older[i][stage2_replay_index]);
     end
   end
+
+  // STAGE 2 LINE COMPARES
+  // The line compares of the stage 3 decision are made a cycle early, against
+  // what each history register and snoop stage will hold in stage 3. The
+  // snoop pipe never stalls between its stages 1 to 3.
+  logic stage2_same_stage3;    // allocation or replay load of this cycle
+  logic stage2_same_alloc;
+  logic stage2_same_snoop1;
+  logic stage2_same_snoop2;
+  logic stage2_same_snoop3;
+  logic stage2_same_snoop_last;
+  logic stage2_same_set;
+
+  assign stage2_same_stage3 = stage3_line == stage2_line;
+  assign stage2_same_alloc = alloc_last_line == stage2_line;
+  assign stage2_same_snoop1 = snp_stage1_line == stage2_line;
+  assign stage2_same_snoop2 = snp_stage2_line == stage2_line;
+  assign stage2_same_snoop3 = snp_stage3_line == stage2_line;
+  assign stage2_same_snoop_last = snoop_last_line == stage2_line;
+  assign stage2_same_set = stage3_set == stage2_set;
 
   // STAGE 3 REGISTERS
   logic        stage3_clk;
@@ -479,6 +507,13 @@ module cxb_req_pipe
   logic        stage3_tracker_retired;
   logic [3:0]  stage3_replay_index;
   logic [REPLAY_DEPTH-1:0] stage3_line_older;
+  logic        stage3_same_last;       // line of the allocation or replay load of the last cycle
+  logic        stage3_same_older;      // line of the allocation two cycles ago
+  logic        stage3_same_snoop2;     // lines now in snoop stages 2 and 3
+  logic        stage3_same_snoop3;
+  logic        stage3_same_snoop_last; // snoop history lines
+  logic        stage3_same_snoop_older;
+  logic        stage3_same_set;        // set of the allocation of the last cycle
 
   cxb_clock_gate u_stage3_gate (
     .clk         (clk),
@@ -511,6 +546,13 @@ module cxb_req_pipe
     stage3_from_replay <= stage2_from_replay;
     stage3_replay_index <= stage2_replay_index;
     stage3_line_older <= stage2_line_older;
+    stage3_same_last <= stage2_same_stage3;
+    stage3_same_older <= stage2_same_alloc;
+    stage3_same_snoop2 <= stage2_same_snoop1;
+    stage3_same_snoop3 <= stage2_same_snoop2;
+    stage3_same_snoop_last <= stage2_same_snoop3;
+    stage3_same_snoop_older <= stage2_same_snoop_last;
+    stage3_same_set <= stage2_same_set;
     stage3_tracker_retired <= stage2_tracker_retired
                            || (tracker_retire_valid && tracker_retire_index == stage2_tracker_index);
   end
@@ -530,7 +572,6 @@ module cxb_req_pipe
   line_t      snoop_last_line;
   logic [4:0] snoop_last_tracker;
   logic       snoop_older_valid;
-  line_t      snoop_older_line;
   logic [4:0] snoop_older_tracker;
   logic       snoop_history_clk;
 
@@ -551,7 +592,6 @@ module cxb_req_pipe
     end
     snoop_last_line <= snp_stage3_line;
     snoop_last_tracker <= snp_stage3_tracker;
-    snoop_older_line <= snoop_last_line;
     snoop_older_tracker <= snoop_last_tracker;
   end
 
@@ -585,13 +625,13 @@ module cxb_req_pipe
   assign tracker_retired_now = stage3_tracker_retired
                             || (tracker_retire_valid && tracker_retire_index == stage3_tracker_index);
 
-  assign conflict_alloc_last = alloc_last_valid && alloc_last_line == stage3_line;
-  assign conflict_alloc_older = alloc_older_valid && alloc_older_line == stage3_line;
-  assign conflict_snoop_now = snp_stage3_valid && snp_stage3_line == stage3_line;
-  assign conflict_snoop_last = snoop_last_valid && snoop_last_line == stage3_line;
-  assign conflict_snoop_older = snoop_older_valid && snoop_older_line == stage3_line;
+  assign conflict_alloc_last = alloc_last_valid && stage3_same_last;
+  assign conflict_alloc_older = alloc_older_valid && stage3_same_older;
+  assign conflict_snoop_now = snp_stage3_valid && stage3_same_snoop3;
+  assign conflict_snoop_last = snoop_last_valid && stage3_same_snoop_last;
+  assign conflict_snoop_older = snoop_older_valid && stage3_same_snoop_older;
   assign conflict_snoop_early = (snp_stage1_valid && snp_stage1_line == stage3_line)
-                             || (snp_stage2_valid && snp_stage2_line == stage3_line);
+                             || (snp_stage2_valid && stage3_same_snoop2);
 
   // A request never passes an earlier request of its line that waits for a
   // replay. The entry loaded in the previous cycle was not yet in the stage 2
@@ -602,7 +642,7 @@ module cxb_req_pipe
 
   assign line_older_now = stage3_line_older & replay_valid;
   assign conflict_replay_queue = |line_older_now;
-  assign conflict_replay_last = replay_last_valid && replay_last_line == stage3_line && !stage3_from_replay;
+  assign conflict_replay_last = replay_last_valid && stage3_same_last && !stage3_from_replay;
   assign {line_older_found, line_older_index} = pick_lowest_16(line_older_now);
 
   assign conflict = conflict_alloc_last || conflict_alloc_older || stage3_hit
@@ -660,7 +700,7 @@ module cxb_req_pipe
   end
 
   assign free_ways = stage3_free_ways
-                   & ~((alloc_last_valid && alloc_last_entry[8:2] == stage3_set) ? (4'd1 << alloc_last_entry[1:0]) : 4'd0);
+                   & ~((alloc_last_valid && stage3_same_set) ? (4'd1 << alloc_last_entry[1:0]) : 4'd0);
   // The way preference follows the context read of the previous cycle. The
   // read of this cycle comes too late for the allocation, and a write that
   // meets a read waits in the context write queue.
@@ -1043,7 +1083,13 @@ module cxb_req_pipe
   logic                    replay_again;
   logic                    replay_release;
 
-  assign replay_take = admit && replay_out_valid;
+  // Same as admit with a replay in stage 1, written from flops because it
+  // steers the choice of the next replay.
+  logic replay_out_bank;     // set bit 0, line bit 2
+
+  assign replay_out_bank = replay_out_line[2];
+  assign replay_take = replay_out_valid && core_ready && requests_open && !reset && queue_room
+                    && bank_room[replay_out_bank];
 
   // A replay holds its entry and its age through stages 1 to 3. It goes back
   // into the same entry when it must wait again, or frees it.
@@ -1058,7 +1104,6 @@ module cxb_req_pipe
     end else begin
       replay_last_valid <= replay_fresh;
     end
-    replay_last_line <= stage3_line;
     replay_last_index <= replay_push_index;
   end
 
@@ -1169,25 +1214,40 @@ module cxb_req_pipe
     assign replay_in_flight[i] = in_flight_q;
   end
 
-  // The next replay is chosen a cycle ahead, so stage 1 sees a flop.
+  // The next replay is chosen a cycle ahead, so stage 1 sees a flop. The
+  // oldest is found both with and without the replay now in stage 1, and
+  // the take only picks between the two.
+  logic [REPLAY_DEPTH-1:0] replay_candidates_taken;
+  logic [REPLAY_DEPTH-1:0] replay_oldest_taken;
+
   always_comb begin
     replay_candidates = replay_valid & replay_ready & ~replay_in_flight;
-    if (replay_take) begin
-      replay_candidates[replay_out_index] = 1'b0;
-    end
+    replay_candidates_taken = replay_candidates;
+    replay_candidates_taken[replay_out_index] = 1'b0;
     for (int i = 0; i < REPLAY_DEPTH; i++) begin
       replay_oldest[i] = replay_candidates[i];
+      replay_oldest_taken[i] = replay_candidates_taken[i];
       for (int j = 0; j < REPLAY_DEPTH; j++) begin
         if (replay_candidates[j] && replay_older[j][i]) begin
           replay_oldest[i] = 1'b0;
+        end
+        if (replay_candidates_taken[j] && replay_older[j][i]) begin
+          replay_oldest_taken[i] = 1'b0;
         end
       end
     end
   end
 
-  logic replay_oldest_found;
+  logic       replay_oldest_found;
+  logic       replay_kept_found;
+  logic [3:0] replay_kept_index;
+  logic       replay_taken_found;
+  logic [3:0] replay_taken_index;
 
-  assign {replay_oldest_found, replay_next_index} = pick_lowest_16(replay_oldest);
+  assign {replay_kept_found, replay_kept_index} = pick_lowest_16(replay_oldest);
+  assign {replay_taken_found, replay_taken_index} = pick_lowest_16(replay_oldest_taken);
+  assign replay_oldest_found = replay_take ? replay_taken_found : replay_kept_found;
+  assign replay_next_index = replay_take ? replay_taken_index : replay_kept_index;
 
   always_ff @(posedge clk) begin
     if (reset) begin
