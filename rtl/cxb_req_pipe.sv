@@ -463,26 +463,6 @@ module cxb_req_pipe
     end
   end
 
-  // STAGE 2 LINE COMPARES
-  // The line compares of the stage 3 decision are made a cycle early, against
-  // what each history register and snoop stage will hold in stage 3. The
-  // snoop pipe never stalls between its stages 1 to 3.
-  logic stage2_same_stage3;    // allocation or replay load of this cycle
-  logic stage2_same_alloc;
-  logic stage2_same_snoop1;
-  logic stage2_same_snoop2;
-  logic stage2_same_snoop3;
-  logic stage2_same_snoop_last;
-  logic stage2_same_set;
-
-  assign stage2_same_stage3 = stage3_line == stage2_line;
-  assign stage2_same_alloc = alloc_last_line == stage2_line;
-  assign stage2_same_snoop1 = snp_stage1_line == stage2_line;
-  assign stage2_same_snoop2 = snp_stage2_line == stage2_line;
-  assign stage2_same_snoop3 = snp_stage3_line == stage2_line;
-  assign stage2_same_snoop_last = snoop_last_line == stage2_line;
-  assign stage2_same_set = stage3_set == stage2_set;
-
   // STAGE 3 REGISTERS
   logic        stage3_clk;
   logic [6:0]  stage3_src;
@@ -546,13 +526,6 @@ module cxb_req_pipe
     stage3_from_replay <= stage2_from_replay;
     stage3_replay_index <= stage2_replay_index;
     stage3_line_older <= stage2_line_older;
-    stage3_same_last <= stage2_same_stage3;
-    stage3_same_older <= stage2_same_alloc;
-    stage3_same_snoop2 <= stage2_same_snoop1;
-    stage3_same_snoop3 <= stage2_same_snoop2;
-    stage3_same_snoop_last <= stage2_same_snoop3;
-    stage3_same_snoop_older <= stage2_same_snoop_last;
-    stage3_same_set <= stage2_same_set;
     stage3_tracker_retired <= stage2_tracker_retired
                            || (tracker_retire_valid && tracker_retire_index == stage2_tracker_index);
   end
@@ -593,6 +566,36 @@ module cxb_req_pipe
     snoop_last_line <= snp_stage3_line;
     snoop_last_tracker <= snp_stage3_tracker;
     snoop_older_tracker <= snoop_last_tracker;
+  end
+
+  // STAGE 2 LINE COMPARES
+  // The line compares of the stage 3 decision are made a cycle early, against
+  // what each history register and snoop stage will hold in stage 3. The
+  // snoop pipe never stalls between its stages 1 to 3.
+  logic stage2_same_stage3;    // allocation or replay load of this cycle
+  logic stage2_same_alloc;
+  logic stage2_same_snoop1;
+  logic stage2_same_snoop2;
+  logic stage2_same_snoop3;
+  logic stage2_same_snoop_last;
+  logic stage2_same_set;
+
+  assign stage2_same_stage3 = stage3_line == stage2_line;
+  assign stage2_same_alloc = alloc_last_line == stage2_line;
+  assign stage2_same_snoop1 = snp_stage1_line == stage2_line;
+  assign stage2_same_snoop2 = snp_stage2_line == stage2_line;
+  assign stage2_same_snoop3 = snp_stage3_line == stage2_line;
+  assign stage2_same_snoop_last = snoop_last_line == stage2_line;
+  assign stage2_same_set = stage3_set == stage2_set;
+
+  always_ff @(posedge stage3_clk) begin
+    stage3_same_last <= stage2_same_stage3;
+    stage3_same_older <= stage2_same_alloc;
+    stage3_same_snoop2 <= stage2_same_snoop1;
+    stage3_same_snoop3 <= stage2_same_snoop2;
+    stage3_same_snoop_last <= stage2_same_snoop3;
+    stage3_same_snoop_older <= stage2_same_snoop_last;
+    stage3_same_set <= stage2_same_set;
   end
 
   // STAGE 3 HAZARD DECISION
@@ -1281,20 +1284,26 @@ module cxb_req_pipe
   end
 
   // Registered from the next state of the entries, for the admission at
-  // stage 1. The replay decision of stage 3 only adds one at the end.
-  logic [REPLAY_DEPTH-1:0] replay_stays;
-  logic [4:0]              replay_count_next;
+  // stage 1. The entries are counted from flops, and the stage 3 decision
+  // only picks one less, the same or one more.
+  logic [4:0] replay_count_base;
+  logic       replay_leaving;
+  logic       replay_joining;
+  logic [4:0] replay_count_next;
+
+  assign replay_count_base = count_ones_16(replay_valid);
+  assign replay_leaving = replay_release && replay_valid[stage3_replay_index];
+  assign replay_joining = replay_fresh && replay_free_found;
 
   always_comb begin
-    for (int i = 0; i < REPLAY_DEPTH; i++) begin
-      replay_stays[i] = replay_valid[i] && !(replay_release && stage3_replay_index == 4'(i));
+    if (replay_leaving) begin
+      replay_count_next = replay_count_base - 5'd1;
+    end else if (replay_joining) begin
+      replay_count_next = replay_count_base + 5'd1;
+    end else begin
+      replay_count_next = replay_count_base;
     end
   end
-
-  logic [4:0] replay_count_base;
-
-  assign replay_count_base = count_ones_16(replay_stays);
-  assign replay_count_next = (replay_fresh && replay_free_found) ? replay_count_base + 5'd1 : replay_count_base;
 
   always_ff @(posedge clk) begin
     if (reset) begin
