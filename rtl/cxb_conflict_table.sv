@@ -351,8 +351,7 @@ module cxb_conflict_table
   // cannot also reach every state flop in its cycle. Stage 2 of both lookups
   // leaves out the way allocated in the previous cycle, which these flops
   // still hold as free.
-  state_t             entry_state [ENTRIES];
-  logic [ENTRIES-1:0] entry_busy;
+  state_t entry_state [ENTRIES];
   logic   alloc_write_valid;
   entry_t alloc_write_entry;
   state_t alloc_write_state;
@@ -403,7 +402,6 @@ module cxb_conflict_table
       end
 
       assign entry_state[Index] = state_q;
-      assign entry_busy[Index] = state_q != ST_FREE;
       assign respond_pending[Index] = state_q == ST_OT_RESPOND || state_q == ST_OT_RESPOND_ERR;
       assign pull_waiting[Index] = state_q == ST_OT_PULL_WAIT;
     end
@@ -423,11 +421,18 @@ module cxb_conflict_table
   localparam int GROUPS = SETS / 16;
   localparam int WRITES = 5;          // allocation, pull, data, GO, retire
 
-  logic [3:0]        group_busy [GROUPS];
-  logic [WRITES-1:0] seen_write_valid;
-  entry_t            seen_write_entry [WRITES];
-  logic [WRITES-1:0] seen_write_busy;
-  logic              group_clk;
+  logic [ENTRIES-1:0] entry_busy;
+  logic [3:0]         group_busy [GROUPS];
+  logic [WRITES-1:0]  seen_write_valid;
+  entry_t             seen_write_entry [WRITES];
+  logic [WRITES-1:0]  seen_write_busy;
+  logic               group_clk;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_busy[e] = entry_state[e] != ST_FREE;
+    end
+  end
 
   cxb_clock_gate u_group_gate (
     .clk         (clk),
