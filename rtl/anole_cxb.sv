@@ -879,6 +879,8 @@ module anole_cxb
     .snp_hit          (snp_window_hit),
     .snp_hit_entry    (snp_window_entry),
     .snp_pending_ways (snp_pending_ways),
+    .req_read_valid   (req_read_valid),
+    .req_read_set     (req_read_set),
     .compose_set      (compose_set),
     .compose_valid    (compose_valid),
     .compose_tag      (compose_tag),

@@ -362,9 +362,30 @@ module cxb_conflict_table
     alloc_write_state <= alloc_state;
   end
 
+  // The snoop lookup's stage 2 set is also held one-hot, one flop beside
+  // each set's state flops, so the four-way state read is a single gather.
+  // A binary set spread over 512 entries made the read the longest path
+  // into the snoop hit.
+  logic [SETS-1:0] snp_set_select;
+  logic            snp_select_clk;
+
+  cxb_clock_gate u_snp_select_gate (
+    .clk         (clk),
+    .enable      (snp_read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (snp_select_clk)
+  );
+
   for (genvar s = 0; s < SETS; s++) begin : g_state_set
     logic set_enable;
     logic set_clk;
+    logic snp_select_q;
+
+    always_ff @(posedge snp_select_clk) begin
+      snp_select_q <= snp_read_set == 7'(s);
+    end
+
+    assign snp_set_select[s] = snp_select_q;
 
     assign set_enable = reset
                      || (alloc_write_valid && alloc_write_entry[8:2] == 7'(s))
@@ -409,7 +430,15 @@ module cxb_conflict_table
 
   for (genvar w = 0; w < WAYS; w++) begin : g_set_read
     assign req_state_ways[w] = entry_state[{req_state_set, 2'(w)}];
-    assign snp_state_ways[w] = entry_state[{snp_state_set, 2'(w)}];
+  end
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      snp_state_ways[w] = '0;
+      for (int s = 0; s < SETS; s++) begin
+        snp_state_ways[w] = snp_state_ways[w] | ({4{snp_set_select[s]}} & entry_state[4 * s + w]);
+      end
+    end
   end
 
   assign work_state = entry_state[work_state_entry];

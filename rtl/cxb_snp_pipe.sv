@@ -176,8 +176,6 @@ module cxb_snp_pipe
   );
 
   always_ff @(posedge stage2_clk) begin
-    stage2_line <= candidate_line;
-    stage2_set <= candidate_set;
     stage2_uqid <= h2d_req_uqid;
     stage2_opcode <= candidate_opcode;
     stage2_window_hit <= window_hit;
@@ -186,17 +184,48 @@ module cxb_snp_pipe
     stage2_match <= snoop_match;
   end
 
+  // The stage 2 line drives about 250 compare loads across the pipe. Each
+  // way's tag compare and the stage 3 line compares get their own copy, so
+  // every copy is placed beside its loads. Each copy and the set flops carry
+  // keep, or synthesis merges them again.
+  tag_t  stage2_way_tag [4];
+  line_t stage2_compare_line;
+
+  for (genvar w = 0; w < 4; w++) begin : g_way_tag
+    tag_t tag_q;
+
+    (* keep *)
+    always_ff @(posedge stage2_clk) begin
+      tag_q <= line_tag(candidate_line);
+    end
+
+    assign stage2_way_tag[w] = tag_q;
+  end
+
+  (* keep *)
+  always_ff @(posedge stage2_clk) begin
+    stage2_set <= candidate_set;
+  end
+
+  (* keep *)
+  always_ff @(posedge stage2_clk) begin
+    stage2_line <= candidate_line;
+  end
+
+  (* keep *)
+  always_ff @(posedge stage2_clk) begin
+    stage2_compare_line <= candidate_line;
+  end
+
   // request allocation history
   logic   alloc_last_valid;
   entry_t alloc_last_entry;
   line_t  alloc_last_line;
-  logic   alloc_older_valid;
-  line_t  alloc_older_line;
   logic   history_clk;
 
   cxb_clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (reset || alloc_valid || alloc_last_valid || alloc_older_valid),
+    .enable      (reset || alloc_valid || alloc_last_valid),
     .test_enable (scan_en),
     .gated_clk   (history_clk)
   );
@@ -204,30 +233,25 @@ module cxb_snp_pipe
   always_ff @(posedge history_clk) begin
     if (reset) begin
       alloc_last_valid <= 1'b0;
-      alloc_older_valid <= 1'b0;
     end else begin
       alloc_last_valid <= alloc_valid;
-      alloc_older_valid <= alloc_last_valid;
     end
     alloc_last_entry <= alloc_entry;
     alloc_last_line <= alloc_line;
-    alloc_older_line <= alloc_last_line;
   end
 
   // STAGE 2 TAG COMPARE
-  tag_t       stage2_tag;
   logic [3:0] way_match;
   logic [1:0] sram_way;
   logic       stage2_hit;
   entry_t     stage2_hit_entry;
 
-  assign stage2_tag = line_tag(stage2_line);
   assign snp_state_set = stage2_set;
 
   always_comb begin
     sram_way = 2'd0;
     for (int w = 3; w >= 0; w--) begin
-      way_match[w] = snp_row[w] == stage2_tag
+      way_match[w] = snp_row[w] == stage2_way_tag[w]
                   && !snp_row_ignore[w]
                   && snp_state_ways[w] != ST_FREE
                   && !stage2_pending_ways[w]
@@ -249,6 +273,11 @@ module cxb_snp_pipe
   entry_t              stage3_hit_entry;
   logic                stage3_window_hit;
   logic [TRACKERS-1:0] stage3_match;
+  line_t               stage3_compare_line;
+  logic                stage3_after_snoop;     // line of the last snoop
+  logic                stage3_after_older;
+  logic                stage3_after_alloc;
+  logic                stage3_after_alloc_older;
 
   cxb_clock_gate u_stage3_gate (
     .clk         (clk),
@@ -281,14 +310,12 @@ module cxb_snp_pipe
   logic       snoop_last_valid;
   line_t      snoop_last_line;
   logic [4:0] snoop_last_tracker;
-  logic       snoop_older_valid;
-  line_t      snoop_older_line;
   logic [4:0] snoop_older_tracker;
   logic       snoop_history_clk;
 
   cxb_clock_gate u_snoop_history_gate (
     .clk         (clk),
-    .enable      (reset || stage3_valid || snoop_last_valid || snoop_older_valid),
+    .enable      (reset || stage3_valid || snoop_last_valid),
     .test_enable (scan_en),
     .gated_clk   (snoop_history_clk)
   );
@@ -296,15 +323,26 @@ module cxb_snp_pipe
   always_ff @(posedge snoop_history_clk) begin
     if (reset) begin
       snoop_last_valid <= 1'b0;
-      snoop_older_valid <= 1'b0;
     end else begin
       snoop_last_valid <= stage3_valid;
-      snoop_older_valid <= snoop_last_valid;
     end
-    snoop_last_line <= stage3_line;
+    snoop_last_line <= stage3_compare_line;
     snoop_last_tracker <= stage3_tracker;
-    snoop_older_line <= snoop_last_line;
     snoop_older_tracker <= snoop_last_tracker;
+  end
+
+  // STAGE 3 LINE COMPARES
+  // The hold decision compares its line with the last two snoops and the last
+  // two allocations. Each compare is made in stage 2, against the flop that
+  // holds that line one cycle later, because at stage 3 it left too little
+  // time to load the output queue.
+  (* keep *)
+  always_ff @(posedge stage3_clk) begin
+    stage3_compare_line <= stage2_compare_line;
+    stage3_after_snoop <= stage3_valid && stage3_compare_line == stage2_compare_line;
+    stage3_after_older <= snoop_last_valid && snoop_last_line == stage2_compare_line;
+    stage3_after_alloc <= alloc_valid && alloc_line == stage2_compare_line;
+    stage3_after_alloc_older <= alloc_last_valid && alloc_last_line == stage2_compare_line;
   end
 
   // STAGE 3 HOLD DECISION
@@ -325,8 +363,8 @@ module cxb_snp_pipe
   assign hit_state = stage3_window_hit ? hold_state : hold_state_ways[stage3_hit_entry[1:0]];
   assign go_recorded = hit_state >= ST_RD_GO_I && hit_state <= ST_RD_WAIT_ACK;
   assign wait_entry = stage3_hit && go_recorded
-                   && !(alloc_last_valid && alloc_last_line == stage3_line)
-                   && !(alloc_older_valid && alloc_older_line == stage3_line)
+                   && !stage3_after_alloc
+                   && !stage3_after_alloc_older
                    && !(retire_valid && retire_entry == stage3_hit_entry);
 
   assign tail_match = stage3_match & tracker_valid & tracker_tail;
@@ -339,9 +377,9 @@ module cxb_snp_pipe
   always_comb begin
     has_predecessor = 1'b1;
     predecessor = '0;
-    if (snoop_last_valid && snoop_last_line == stage3_line) begin
+    if (stage3_after_snoop) begin
       predecessor = snoop_last_tracker;
-    end else if (snoop_older_valid && snoop_older_line == stage3_line) begin
+    end else if (stage3_after_older) begin
       predecessor = snoop_older_tracker;
     end else begin
       has_predecessor = tail_found;
@@ -395,8 +433,27 @@ module cxb_snp_pipe
   assign release_go = release_found && !stage3_go && slot_valid
                    && (3'(OUTPUT_DEPTH) - output_count) > 3'(in_flight);
 
+  // The released tracker is read through a one-hot AND-OR, so the index
+  // bits drive 32 decoders rather than a 32:1 multiplexer on every bit.
+  logic [TRACKERS-1:0] release_select;
+  line_t               release_line;
+  logic [11:0]         release_uqid;
+  logic [4:0]          release_opcode;
+
+  always_comb begin
+    release_line = '0;
+    release_uqid = '0;
+    release_opcode = '0;
+    for (int i = 0; i < TRACKERS; i++) begin
+      release_select[i] = release_found && release_index == 5'(i);
+      release_line = release_line | ({46{release_select[i]}} & tracker_line[i]);
+      release_uqid = release_uqid | ({12{release_select[i]}} & tracker_uqid[i]);
+      release_opcode = release_opcode | ({5{release_select[i]}} & tracker_opcode[i]);
+    end
+  end
+
   assign slot_take = stage3_go || release_go;
-  assign slot_uqid = stage3_go ? stage3_uqid : tracker_uqid[release_index];
+  assign slot_uqid = stage3_go ? stage3_uqid : release_uqid;
 
   // TRACKER ENTRIES
   for (genvar i = 0; i < TRACKERS; i++) begin : g_tracker
@@ -417,7 +474,7 @@ module cxb_snp_pipe
     logic [4:0]  wait_tracker_id_q;
 
     assign load = stage3_valid && free_index == 5'(i);
-    assign send_here = (load && stage3_go) || (release_go && release_index == 5'(i));
+    assign send_here = (load && stage3_go) || (release_go && release_select[i]);
 
     cxb_clock_gate u_data_gate (
       .clk         (clk),
@@ -554,8 +611,8 @@ module cxb_snp_pipe
 
   assign output_push = stage3_go || release_go;
   assign push_tracker = stage3_go ? free_index : release_index;
-  assign push_opcode = stage3_go ? stage3_opcode : tracker_opcode[release_index];
-  assign push_line = stage3_go ? stage3_line : tracker_line[release_index];
+  assign push_opcode = stage3_go ? stage3_opcode : release_opcode;
+  assign push_line = stage3_go ? stage3_line : release_line;
 
   for (genvar i = 0; i < OUTPUT_DEPTH; i++) begin : g_output
     logic       load;

@@ -38,6 +38,8 @@ module cxb_window
   output logic [3:0]  snp_pending_ways,
 
   // row composition, request stage 3
+  input  logic        req_read_valid,    // request stage 1 table read
+  input  set_t        req_read_set,
   input  set_t        compose_set,
   output logic [3:0]  compose_valid,
   output tag_t [3:0]  compose_tag,
@@ -193,7 +195,6 @@ module cxb_window
   logic [DEPTH-1:0] req_set_pending;
   logic [DEPTH-1:0] snp_match;
   logic [DEPTH-1:0] snp_set_pending;
-  logic [DEPTH-1:0] compose_match;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -202,7 +203,6 @@ module cxb_window
       req_set_pending[i] = entry_open[i] && entry_req_pending[i] && entry_index[i][8:2] == line_set(req_line);
       snp_match[i] = entry_open[i] && entry_visible[i] && entry_line[i] == snp_line;
       snp_set_pending[i] = entry_open[i] && entry_snp_pending[i] && entry_index[i][8:2] == line_set(snp_line);
-      compose_match[i] = entry_open[i] && entry_index[i][8:2] == compose_set;
     end
   end
 
@@ -229,22 +229,94 @@ module cxb_window
     end
   end
 
-  // ROW COMPOSITION
+  // PENDING WAYS
   // At most one live entry holds a given table entry, so the ways OR together.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       req_pending_ways[w] = 1'b0;
       snp_pending_ways[w] = 1'b0;
-      compose_valid[w] = 1'b0;
-      compose_tag[w] = '0;
-      compose_ignore[w] = 1'b0;
       for (int i = 0; i < DEPTH; i++) begin
         req_pending_ways[w] = req_pending_ways[w] || (req_set_pending[i] && entry_index[i][1:0] == 2'(w));
         snp_pending_ways[w] = snp_pending_ways[w] || (snp_set_pending[i] && entry_index[i][1:0] == 2'(w));
-        compose_valid[w] = compose_valid[w] || (compose_match[i] && entry_index[i][1:0] == 2'(w));
-        compose_tag[w] = compose_tag[w] | ({39{compose_match[i] && entry_index[i][1:0] == 2'(w)}} & line_tag(entry_line[i]));
-        compose_ignore[w] = compose_ignore[w] || (compose_match[i] && entry_index[i][1:0] == 2'(w) && !entry_visible[i]);
       end
+    end
+  end
+
+  // ROW COMPOSITION
+  // The row for request stage 3 is gathered one cycle ahead, from the entries
+  // that stay open into that cycle, and registered, because gathering from 32
+  // entries and scattering into the row queues did not fit one cycle. The set
+  // is the one that the request read at stage 1, which reaches stage 3 two
+  // cycles later. The entry pushed in the gather cycle is laid over the
+  // registered row at the output.
+  set_t             gather_set;
+  logic [DEPTH-1:0] entry_stays_open;
+  logic [DEPTH-1:0] gather_match;
+  logic [3:0]       gather_valid;
+  tag_t [3:0]       gather_tag;
+  logic [3:0]       gather_ignore;
+
+  always_ff @(posedge clk) begin
+    if (req_read_valid) begin
+      gather_set <= req_read_set;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_stays_open[i] = entry_open[i] && !retire_match[i]
+                         && (entry_req_pending[i] || entry_snp_pending[i] || entry_linger[i]);
+      gather_match[i] = entry_stays_open[i] && entry_index[i][8:2] == gather_set;
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      gather_valid[w] = 1'b0;
+      gather_tag[w] = '0;
+      gather_ignore[w] = 1'b0;
+      for (int i = 0; i < DEPTH; i++) begin
+        gather_valid[w] = gather_valid[w] || (gather_match[i] && entry_index[i][1:0] == 2'(w));
+        gather_tag[w] = gather_tag[w] | ({39{gather_match[i] && entry_index[i][1:0] == 2'(w)}} & line_tag(entry_line[i]));
+        gather_ignore[w] = gather_ignore[w] || (gather_match[i] && entry_index[i][1:0] == 2'(w) && !entry_visible[i]);
+      end
+    end
+  end
+
+  logic [3:0] row_valid_q;
+  tag_t [3:0] row_tag_q;
+  logic [3:0] row_ignore_q;
+  logic       pushed_valid;
+  entry_t     pushed_entry;
+  tag_t       pushed_tag;
+  logic       pushed_visible;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_valid_q <= '0;
+      pushed_valid <= 1'b0;
+    end else begin
+      row_valid_q <= gather_valid;
+      pushed_valid <= push_valid && push_select != '0;
+    end
+    row_tag_q <= gather_tag;
+    row_ignore_q <= gather_ignore;
+    pushed_entry <= push_entry;
+    pushed_tag <= line_tag(push_line);
+    pushed_visible <= push_visible;
+  end
+
+  logic       pushed_here;
+  logic [3:0] pushed_way;
+
+  assign pushed_here = pushed_valid && pushed_entry[8:2] == compose_set;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      pushed_way[w] = pushed_here && pushed_entry[1:0] == 2'(w);
+      compose_valid[w] = row_valid_q[w] || pushed_way[w];
+      compose_tag[w] = row_tag_q[w] | ({39{pushed_way[w]}} & pushed_tag);
+      compose_ignore[w] = row_ignore_q[w] || (pushed_way[w] && !pushed_visible);
     end
   end
 
