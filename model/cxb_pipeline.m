@@ -7,18 +7,23 @@ const
   FIX_WINDOW_ADMISSION : true; -- free window entries must outnumber requests in stages 1 to 3
   FIX_WAKE_PIPELINE : true;    -- a retire also wakes the requests in stages 1 to 3
   FIX_SUPERSEDE : true;        -- a reallocated way hides its older window entry
-  AGE_LIMIT : 1;
-  WINDOW_DEPTH : 2;
+  FIX_PENDING_WAY : true;      -- stage 2 leaves out the way allocated in the previous cycle
   TRACKER_DEPTH : 2;
-  REPLAY_DEPTH : 2;
   HOLD_DEPTH : 2;
+
+  -- A way is allocated again at least three cycles after its retire, so the
+  -- superseded-window run needs a window entry that outlives three lookups.
+  -- It gets a deeper window and replay queue, a later bank steal and one snoop.
+  AGE_LIMIT : FIX_SUPERSEDE ? 1 : 3;
+  WINDOW_DEPTH : FIX_SUPERSEDE ? 2 : 4;
+  REPLAY_DEPTH : FIX_SUPERSEDE ? 2 : 3;
 
   -- The window-full stall needs a third line to fill the window, and runs
   -- without snoops to stay small.
   LINES : FIX_WINDOW_ADMISSION ? 2 : 3;      -- lines 0 and 1 share set 0, line 2 is in set 1
   NO_LINE : LINES;                           -- input choice for an idle cycle
   REQUESTS : FIX_WINDOW_ADMISSION ? 4 : 3;   -- requests and snoops offered in one run
-  SNOOPS : FIX_WINDOW_ADMISSION ? 3 : 0;
+  SNOOPS : !FIX_WINDOW_ADMISSION ? 0 : (FIX_SUPERSEDE ? 3 : 1);
 
 type
   Line : 0..LINES-1;
@@ -37,6 +42,7 @@ type
     row : Tags;                -- request copy row read in stage 1
     before : array [WindowIndex] of boolean;   -- read before that entry's row write
     woken : boolean;           -- a retire happened after the lookup
+    free : array [Way] of boolean;             -- free ways of its set, narrowed in stages 2 and 3
   end;
 
   SnpStage : record
@@ -76,6 +82,12 @@ type
     way : Way;
   end;
 
+  Entry : record
+    valid : boolean;
+    set : SetIndex;
+    way : Way;
+  end;
+
   LineSlot : record
     valid : boolean;
     line : Line;
@@ -92,8 +104,9 @@ var
   replay : array [0..REPLAY_DEPTH-1] of LineSlot;
   tracker : array [0..TRACKER_DEPTH-1] of LineSlot;
   hold : array [0..HOLD_DEPTH-1] of LineSlot;
-  reqalloc : array [1..2] of Allocation;
+  reqalloc : array [1..2] of Allocation;   -- reqalloc[1] is written to the table at the next edge
   snpalloc : array [1..2] of Allocation;
+  gostage : Entry;             -- GO in the response stage, written at the next edge
   stalled : boolean;           -- request stage 3 waits for a replay or window entry
   requestsleft : 0..REQUESTS;
   snoopsleft : 0..SNOOPS;
@@ -222,11 +235,19 @@ begin
   return true;
 end;
 
-function TableHit(c : Copy; l : Line; var way : Way) : boolean;
+function PendingWay(a : Allocation; st : SetIndex; w : Way) : boolean;
+begin
+  return a.valid & SetOf(a.line) = st & a.way = w;
+end;
+
+-- Stage 2 reads the entry states, which by then hold every allocation made
+-- before stage 1, also the one that is still pending at this edge.
+function TableHit(c : Copy; l : Line; pending : Allocation; var way : Way) : boolean;
 var t : Line;
 begin
   for w : Way do
-    if table[SetOf(l)][w].valid & SeenTag(c, SetOf(l), w, t) then
+    if (table[SetOf(l)][w].valid | PendingWay(pending, SetOf(l), w)) &
+       SeenTag(c, SetOf(l), w, t) then
       if t = l then
         way := w;
         return true;
@@ -281,7 +302,7 @@ end;
 
 function Quiet() : boolean;
 begin
-  return !stalled &
+  return !stalled & !reqalloc[1].valid & !gostage.valid &
     (forall s : Stage do !reqpipe[s].valid & !snppipe[s].valid endforall) &
     (forall i : 0..REPLAY_DEPTH-1 do !replay[i].valid endforall) &
     (forall i : 0..TRACKER_DEPTH-1 do !tracker[i].valid endforall) &
@@ -323,6 +344,8 @@ begin
     ClearAlloc(reqalloc[i]);
     ClearAlloc(snpalloc[i]);
   endfor;
+  undefine gostage;
+  gostage.valid := false;
   stalled := false;
   requestsleft := REQUESTS;
   snoopsleft := SNOOPS;
@@ -430,7 +453,7 @@ begin
     if !found then
       found := true;
       for w : Way do
-        if found & !table[SetOf(reqline)][w].valid then
+        if found & reqpipe[3].free[w] & !PendingWay(reqalloc[1], SetOf(reqline), w) then
           way := w;
           found := false;
         endif;
@@ -464,9 +487,9 @@ begin
       endif;
     endif;
     if !found & !reqstall then
-      table[SetOf(reqline)][way].valid := true;
-      table[SetOf(reqline)][way].line := reqline;
-      table[SetOf(reqline)][way].phase := PH_WAITGO;
+      if table[SetOf(reqline)][way].valid | PendingWay(reqalloc[1], SetOf(reqline), way) then
+        error "request allocated a taken way";
+      endif;
 
       -- compose the row from the stage 1 read, the window and the new way
       for w : Way do
@@ -541,6 +564,31 @@ begin
     endif;
   endif;
   stalled := reqstall;
+
+  -- STATE WRITES
+  -- The allocation of the previous cycle and the GOs in the response stage
+  -- reach the entry state flops at this edge.
+  if reqalloc[1].valid then
+    table[SetOf(reqalloc[1].line)][reqalloc[1].way].valid := true;
+    table[SetOf(reqalloc[1].line)][reqalloc[1].way].line := reqalloc[1].line;
+    table[SetOf(reqalloc[1].line)][reqalloc[1].way].phase := PH_WAITGO;
+  endif;
+  if gostage.valid then
+    table[gostage.set][gostage.way].phase := PH_GORECORDED;
+    undefine gostage;
+    gostage.valid := false;
+  endif;
+
+  -- STAGE 2
+  -- The entry state flops still read the way allocated in the previous
+  -- cycle as free, so it is taken out here and, one cycle later, in stage 3.
+  if FIX_PENDING_WAY & reqpipe[2].valid & !reqpipe[2].hit then
+    for w : Way do
+      if PendingWay(reqalloc[1], SetOf(reqpipe[2].line), w) then
+        reqpipe[2].free[w] := false;
+      endif;
+    endfor;
+  endif;
 
   -- ADVANCE
   snppipe[3] := snppipe[2];
@@ -625,8 +673,14 @@ begin
     endif;
     reqpipe[1].valid := true;
     reqpipe[1].line := reqline;
-    reqpipe[1].hit := TableHit(COPY_REQ, reqline, way) |
+    reqpipe[1].hit := TableHit(COPY_REQ, reqline, newalloc, way) |
                       InSlots(reqline, true) | InSlots(reqline, false);
+    if !reqpipe[1].hit then
+      for w : Way do
+        reqpipe[1].free[w] := !table[SetOf(reqline)][w].valid &
+                              !PendingWay(newalloc, SetOf(reqline), w);
+      endfor;
+    endif;
     reqpipe[1].row := sram[COPY_REQ][SetOf(reqline)];
     reqpipe[1].woken := false;
     for i : WindowIndex do
@@ -637,7 +691,7 @@ begin
     snoopsleft := snoopsleft - 1;
     snppipe[1].valid := true;
     snppipe[1].line := snpline;
-    snppipe[1].hit := TableHit(COPY_SNP, snpline, way);
+    snppipe[1].hit := TableHit(COPY_SNP, snpline, newalloc, way);
     if snppipe[1].hit then
       snppipe[1].way := way;
     endif;
@@ -678,13 +732,19 @@ begin
 end;
 
 -- HOST AND MESH
+-- The GO rule stands for a GO in the response stage behind the H2D response
+-- skid buffer, two cycles after it reached the port. Its decision sees an
+-- allocation whose write is still pending, as the RTL does.
 
 ruleset st : SetIndex; w : Way do
   rule "GO"
-    table[st][w].valid & table[st][w].phase = PH_WAITGO
+    !gostage.valid &
+    ((table[st][w].valid & table[st][w].phase = PH_WAITGO) | PendingWay(reqalloc[1], st, w))
   ==>
   begin
-    table[st][w].phase := PH_GORECORDED;
+    gostage.valid := true;
+    gostage.set := st;
+    gostage.way := w;
   end;
 
   rule "CompAck"

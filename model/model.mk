@@ -27,9 +27,11 @@ model-pipeline:
 	$(MODEL_CHECK) pipeline_window model/cxb_pipeline.m FIX_WINDOW_ADMISSION 1 "deadlock"
 	$(MODEL_CHECK) pipeline_wake model/cxb_pipeline.m FIX_WAKE_PIPELINE 1 "deadlock"
 	$(MODEL_CHECK) pipeline_supersede model/cxb_pipeline.m FIX_SUPERSEDE 1 "snoop passes a recorded GO"
+	$(MODEL_CHECK) pipeline_pending model/cxb_pipeline.m FIX_PENDING_WAY 1 "request allocated a taken way"
 	$(MODEL_TRACE) pipeline pipeline_r2 mc_request_snoop_pair
 	$(MODEL_TRACE) pipeline pipeline_r7 mc_replay_full
 	$(MODEL_TRACE) pipeline pipeline_r9 mc_one_bank_snoops
 	$(MODEL_TRACE) pipeline pipeline_window mc_window_full
 	$(MODEL_TRACE) pipeline pipeline_wake mc_lost_wakeup
 	$(MODEL_TRACE) pipeline pipeline_supersede mc_superseded_window
+	$(MODEL_TRACE) pipeline pipeline_pending mc_write_pending

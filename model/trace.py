@@ -110,23 +110,28 @@ def pipeline_events(trace):
     cycle = 0
     error = None
     left = {}
+    events = []
     for rule, params, assigns, error in trace:
         if rule is None or rule == 'start':
             continue
         if rule == 'cycle':
             values = dict(p.split(': ') for p in params.split(', '))
             if 'requestsleft' in assigns and assigns['requestsleft'] != left.get('requestsleft'):
-                yield '%d CHI.RXREQ ReadUnique line=%s' % (cycle, values['reqin'])
+                events.append((cycle, 'CHI.RXREQ ReadUnique line=%s' % values['reqin']))
             if 'snoopsleft' in assigns and assigns['snoopsleft'] != left.get('snoopsleft'):
-                yield '%d CXL.H2D_REQ SnpInv line=%s' % (cycle, values['snpin'])
+                events.append((cycle, 'CXL.H2D_REQ SnpInv line=%s' % values['snpin']))
             left.update({k: v for k, v in assigns.items() if k.endswith('left')})
             cycle += 1
         elif rule == 'GO':
-            yield '%d CXL.H2D_RSP GO entry=%s' % (cycle, params.replace(': ', '=').replace(', ', ','))
+            # The rule is the GO in the response stage, which it reached two
+            # cycles after the port.
+            events.append((cycle - 2, 'CXL.H2D_RSP GO entry=%s' % params.replace(': ', '=').replace(', ', ',')))
         elif rule == 'CompAck':
-            yield '%d CHI.RXRSP CompAck entry=%s' % (cycle, params.replace(': ', '=').replace(', ', ','))
+            events.append((cycle, 'CHI.RXRSP CompAck entry=%s' % params.replace(': ', '=').replace(', ', ',')))
         elif rule == 'snoop response':
-            yield '%d CHI.RXRSP SnpResp tracker=%s' % (cycle, params.split(': ')[1])
+            events.append((cycle, 'CHI.RXRSP SnpResp tracker=%s' % params.split(': ')[1]))
+    for event_cycle, text in sorted(events, key=lambda event: event[0]):
+        yield '%d %s' % (event_cycle, text)
     if error:
         yield '# expected failure: ' + error
 
