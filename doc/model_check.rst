@@ -29,7 +29,7 @@ The checked properties are:
 Pipeline model
 --------------
 
-The model runs stages 1 to 3 of both pipelines cycle by cycle, as in the specification's pipeline table. One rule is the clock edge, and it takes a new request and a new snoop (a line or none) as its parameters. GO, CompAck and snoop responses happen between edges at any time after their entry exists, which is earlier than any real host or mesh would answer.
+The model runs stages 1 to 3 of both pipelines cycle by cycle, as in the specification's pipeline table. One rule is the clock edge, and it takes a new request and a new snoop (a line or none) as its parameters. They are the flits at the ports in the cycle that the edge ends, so each is in stage 1 in the next cycle and decides in stage 3 three cycles after the port. GO, CompAck and snoop responses happen between edges at any time after their entry is allocated, which is earlier than any real host or mesh would answer.
 
 .. list-table::
    :header-rows: 1
@@ -44,10 +44,10 @@ The model runs stages 1 to 3 of both pipelines cycle by cycle, as in the specifi
      - 2 per copy
      - whole-row writes, drained in order into the bank the lookup leaves free
    * - aged write
-     - ``AGE_LIMIT`` 1
+     - ``AGE_LIMIT`` 1 (3 in the superseded-window run)
      - takes its bank from the lookup, which waits one cycle
    * - window
-     - 2 entries
+     - 2 entries (4 in the superseded-window run)
      - compared in stage 1 by both paths, merged over the SRAM row
    * - snoop tracker
      - 2 entries
@@ -56,8 +56,11 @@ The model runs stages 1 to 3 of both pipelines cycle by cycle, as in the specifi
      - 2 entries
      - snoops to a line with a recorded GO, or behind a held snoop of the line
    * - replay queue
-     - 2 entries
+     - 2 entries (3 in the superseded-window run)
      - replays go first
+   * - response stage
+     - 1 GO
+     - the GO is written into the phase flops at the edge that ends its cycle
    * - offered traffic
      - 4 requests and 3 snoops to lines 0 and 1 (set 0)
      - every request and snoop of a run
@@ -66,9 +69,21 @@ The model runs stages 1 to 3 of both pipelines cycle by cycle, as in the specifi
 
 Admission is checked where the interface specification places it. A request enters stage 1 only while the free window entries and the free replay entries each outnumber the requests in stages 1 to 3. A snoop enters stage 1 only while the free tracker entries and the free hold entries each outnumber the snoops in stages 1 to 3, so stage 3 never waits, and reaching stage 3 without an entry is an error. Stage 3 compares the allocations of the two previous cycles on both paths, and the request path also compares stages 1 to 3 of the snoop path. When a request and a snoop to one line decide in the same cycle, the snoop goes first.
 
+Entry state timing
+~~~~~~~~~~~~~~~~~~
+
+The entry state follows the registered state reads of the RTL at commit 5b6a616, whose RTL was last changed in commit 5015ee2.
+
+- A GO is decided in the response stage behind the H2D response skid buffer, two cycles after it reached the port, and written into the phase flops at the end of that cycle. The model's GO rule is the GO in that stage, and the trace gives the cycle in which it reached the port. A snoop then sees exactly the GOs that reached the port in its own cycle or earlier. The stage holds one GO.
+- An allocation is written into the state flops at the end of the cycle after the stage 3 decision. A lookup takes its hit entries and its free ways as stage 2 reads them, with every allocation made before the lookup's stage 1, also one whose write is still pending. Stage 2 then takes out the way allocated in the previous cycle, and stage 3 does the same in its own cycle. A retire counts from the lookup's stage 1 on, so a way is allocated again at least three cycles after it retires.
+- The GO decision applies a pending allocation, as the GO output of the conflict table does. The model lets a GO into the response stage in the cycle after the allocation, so this case is reached, although it stands for a GO that reached the port before the allocation.
+- The hold decision of a snoop reads the phase flops without the pending allocation. The RTL also ignores a hit on an allocation of the last two cycles, since no real GO comes that early. The model does not, and holds such a snoop when the model's early GO is recorded.
+
+Before this, the model recorded a GO as it arrived and wrote the allocation in its own cycle. A snoop then saw GOs up to three cycles after its own, and a retired way could be allocated again by a request already in stage 3.
+
 The checked properties are:
 
-- one allocation per line in the table,
+- one allocation per line in the table, and no allocation of a way that is taken or whose allocation write is still pending,
 - no request allocates while a snoop of its line is in the tracker or hold queue, and no snoop goes to the mesh past a recorded GO,
 - rows written in allocation order: every valid entry that has left the window is in both SRAM copies,
 - a row write waits at most ``AGE_LIMIT`` cycles for its bank,
@@ -88,6 +103,7 @@ Writing the models forced the following decisions. The specification takes them 
 - A held snoop is released when no entry of its line has a recorded GO, and only while the free tracker entries outnumber the snoops in stages 1 to 3. A later snoop to a held line is held behind it.
 - A retire of a table entry or of a tracker entry also marks the requests in stages 1 to 3, and such a request enters the replay queue ready. Without this a request that read an entry just before it retired waits for a wake-up that has already happened (``mc_lost_wakeup.trace``).
 - When a way is retired and allocated again while its earlier allocation is still in the window, the earlier window entry is superseded. Compares and row composition use only the newest entry of a way (``mc_superseded_window.trace``).
+- The state flops take an allocation a cycle late, so stage 2 takes the way allocated in the previous cycle out of its free ways, and stage 3 does the same one cycle later. Without the stage 2 step, two requests to lines of one set take one way (``mc_write_pending.trace``).
 - The row of a row write is built from the row read in stage 1, the newest window entry of each way and the new way. A window entry leaves when both of its row writes are done and no request in stages 1 to 3 read the row before the write. Snoop lookups do not keep window entries, since they compose no rows.
 
 What the models leave out
@@ -95,12 +111,12 @@ What the models leave out
 
 - Both: device-memory requests and the bias table, RdOwnNoData, the SD state, credits (each channel slot is free before it is used), reset, the context SRAM and the data buffer.
 - Message model: more than one line, a second host agent, and more than one host snoop at a time. ReadOnce and SnpCur are not checked for freshness, because the line may be stored to again after their snapshot. The mesh rule is therefore not checked for ReadOnce, and a ReadOnce beside a UD copy in another requester may read stale host memory. A requester answers SnpShared to UD with I_PD only, never SC_PD.
-- Pipeline model: opcodes (every request allocates and waits for GO), stage 4, the D2H request and D2H response output queues and their share of admission, lookups in the second bank (so the alternating-bank stream is not modelled), full sets (two lines never fill two ways), runs longer than 4 requests and 3 snoops, and the snoop copy filter by request kind (every allocation writes both copies). In the model a held snoop has no tracker entry until its release, where the RTL keeps it in its tracker entry. The first version of the model, with three lines in two sets, ran past five minutes, so the model has two lines in one set. The window-full run alone has three lines, three requests and no snoops, because two lines cannot fill the window.
+- Pipeline model: opcodes (every request allocates and waits for GO), stage 4, the D2H request and D2H response output queues and their share of admission, lookups in the second bank (so the alternating-bank stream is not modelled), full sets (two lines never fill two ways), runs longer than 4 requests and 3 snoops, and the snoop copy filter by request kind (every allocation writes both copies). In the model a held snoop has no tracker entry until its release, where the RTL keeps it in its tracker entry. The stage behind the RXRSP skid buffer is left out, so a CompAck retires its entry as it arrives, at any time after its GO is written. A request takes the lowest free way, without the RTL's preference for the context bank that was not read. The first version of the model, with three lines in two sets, ran past five minutes, so the model has two lines in one set. The window-full run alone has three lines, three requests and no snoops, because two lines cannot fill the window. The superseded-window run has a window of 4 entries, a replay queue of 3, an ``AGE_LIMIT`` of 3 and one snoop, because a retired way is allocated again only three cycles later and the window entry of its earlier allocation must outlive that.
 
 Results
 -------
 
-Measured with rumur 2025.02.02 by ``make model``, on a machine shared with other jobs. The times are those of the verifier alone. The whole run, with the C compiles, took 7 min 21 s.
+Measured with rumur 2025.02.02 by ``make model``, on a machine shared with other jobs, with the pipeline model matched to the RTL at commit 5b6a616. The times are those of the verifier alone. The whole run, with the C compiles, took 9 min 41 s, and every run and trace passed. The last two columns give the runs before the entry state timing was changed, measured the same way on commit 5b6a616, where the whole run took 7 min 25 s. The message model is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -110,24 +126,34 @@ Measured with rumur 2025.02.02 by ``make model``, on a machine shared with other
      - result
      - states
      - time
+     - states before
+     - time before
    * - messages
      - none
      - no error
      - 47,970
-     - 2 s
+     - 1 s
+     - 47,970
+     - 1 s
    * - messages_r3
      - ``FIX_GO_RECORDED``
      - host view covers the device fails
      - 5,847
      - below 1 s
+     - 5,847
+     - 1 s
    * - messages_r4
      - ``FIX_PULL_FIRST``
      - host reads stale data
      - 14,791
-     - below 1 s
+     - 1 s
+     - 14,791
+     - 1 s
    * - messages_r5
      - ``FIX_DATA_AFTER_GO``
      - host view covers the device fails
+     - 140
+     - below 1 s
      - 140
      - below 1 s
    * - messages_mesh
@@ -135,46 +161,71 @@ Measured with rumur 2025.02.02 by ``make model``, on a machine shared with other
      - host view covers the device fails
      - 3,468
      - below 1 s
+     - 3,468
+     - below 1 s
    * - pipeline
      - none
      - no error
+     - 2,249,050
+     - 220 s
      - 1,689,364
-     - 156 s
+     - 157 s
    * - pipeline_r2
      - ``FIX_STAGE3_COMPARE``
      - request allocated beside a snoop of its line
      - 1,091
      - below 1 s
+     - 1,091
+     - below 1 s
    * - pipeline_r7
      - ``FIX_ADMISSION``
      - deadlock
+     - 1,456,252
+     - 87 s
      - 1,207,046
-     - 68 s
+     - 72 s
    * - pipeline_r9
      - ``FIX_BANK_STEAL``
      - row write waits at most ``AGE_LIMIT`` cycles fails
      - 1,477
      - below 1 s
+     - 1,477
+     - below 1 s
    * - pipeline_window
      - ``FIX_WINDOW_ADMISSION``
      - deadlock
+     - 6,444
+     - below 1 s
      - 5,833
      - below 1 s
    * - pipeline_wake
      - ``FIX_WAKE_PIPELINE``
      - deadlock
+     - 1,195,363
+     - 73 s
      - 988,287
-     - 55 s
+     - 54 s
    * - pipeline_supersede
      - ``FIX_SUPERSEDE``
      - snoop passes a recorded GO
+     - 175,830
+     - 8 s
      - 204,951
-     - 12 s
+     - 13 s
+   * - pipeline_pending
+     - ``FIX_PENDING_WAY``
+     - request allocated a taken way
+     - 4,966
+     - below 1 s
+     - no such switch
+     - no such switch
+
+The pipeline run with every fix in explores its states in 78 s on two threads and spends the rest of its 220 s on the liveness property, which the verifier proves on one thread. It finds no error. The superseded-window run needs its own sizes since the timing change (see What the models leave out), and ``pipeline_pending`` is new with it.
 
 Counterexamples
 ---------------
 
-Each counterexample is kept as a trace in ``tests/cases/``, one event a line: the step (message model) or the cycle in which the request or snoop enters stage 1 (pipeline model), then the channel and the message with its fields. The last line names the error. The R numbers are those of the design review.
+Each counterexample is kept as a trace in ``tests/cases/``, one event a line: the step (message model) or the cycle (pipeline model), then the channel and the message with its fields. In a pipeline trace a request, snoop or GO is given in the cycle in which it is at its port, and a CompAck or snoop response in the cycle in which it retires its entry. The last line names the error. The R numbers are those of the design review.
 
 .. list-table::
    :header-rows: 1
@@ -210,5 +261,8 @@ Each counterexample is kept as a trace in ``tests/cases/``, one event a line: th
      - A request to line 0 meets a snoop of its line, and the snoop retires before the request reaches the replay queue. The request waits there not ready, and no later retire wakes it.
      - a retire also marks the requests in stages 1 to 3
    * - ``mc_superseded_window.trace``
-     - Way 0 of set 0 is allocated to line 0, retired, and allocated to line 1 while the window entry of line 0 is still there. A snoop to line 1 in that cycle takes the older entry, misses the new allocation and later passes its recorded GO.
+     - Line 0 takes way 0 of set 0 in cycle 3, and two more requests to line 0 keep the row write of the request copy waiting. Its GO and CompAck retire way 0, and a request to line 1 in cycle 5 reads the row before that write, so the window entry of line 0 is still there when line 1 takes way 0 in cycle 8. A snoop to line 1 in cycle 8 takes the older entry, misses the new allocation and passes the GO of line 1, which reached the port in the same cycle.
      - the newest window entry of a way supersedes the older one
+   * - ``mc_write_pending.trace``
+     - Requests to line 0 in cycle 0 and to line 1 in cycle 2, both in set 0. Line 1 reads both ways free in stage 2, in the cycle in which the allocation of line 0 is still pending, and takes way 0 as well. The snoop in the trace plays no part.
+     - stage 2 takes the way allocated in the previous cycle out of its free ways
