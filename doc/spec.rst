@@ -334,7 +334,7 @@ Writing the RTL forced the following decisions, which the plan left open. They a
 - Two snoops to one line are sent one after the other. The second waits for the first's response, which is stricter than the arrival order that the interface specification asks for.
 - One entry retires a cycle. A copy-back that completes goes first, then a Comp that was sent or a flip line from the work stage, then the last H2D data beat, then a CompAck, then the head of the line retire queue.
 - The GO, H2D data and RXRSP decisions are made in a stage behind their skid buffers. The conflict table reads the state of the entry named in the skid head and gives it from a flop in the next cycle, with the state writes of the read cycle applied, because a read of the 512 phase flops spans the core. A GO taken at the port in cycle 0 is therefore written into the phase flops at the end of cycle 2. A snoop sees exactly the GOs that reached the port no later than itself, because stage 2 reads the states of the four ways and of the window entry in the same way, and stage 3 picks the one that hit.
-- The request lookup needs only whether each way of its set is taken. Stage 1 gives the busy bits of the candidate set in each group of 16 sets to a flop, and stage 2 picks the group and applies the state writes of the stage 1 cycle. The bits are exactly those that a direct read of the phase flops in stage 2 would give, without a 512-entry read in one cycle.
+- The request lookup needs only whether each way of its set is taken. In stage 1 each of the three sources (replay, flip line, new request) gathers the busy bits of its own set in each group of 16 sets, and the source that stage 1 takes is picked into a flop behind the gather. Stage 2 picks the group and applies the state writes of the stage 1 cycle. The bits are exactly those that a direct read of the phase flops in stage 2 would give, without a 512-entry read in one cycle.
 - The line compares of the request hazard decision are made in stage 2 and registered, against the lines that the allocation history, the replay load history and snoop stages 2 and 3 will hold when the request is in stage 3. This relies on the snoop pipe moving every snoop from stage 1 to stage 3 without a stall. Only the compare with snoop stage 1 stays in stage 3.
 - The RXREQ and RXRSP queues give their head from a flop. The flop is loaded with the head that the queue will hold after the edge, so it adds no cycle to the request latency.
 - H2D data passes one more register in ``cxb_resp_engine`` on its way to TXDAT. The data stage starts the context read for a line that the keep table does not hold and moves the beat on, and the register sends it with the context as the read returns, so consecutive lines follow without an idle cycle. A context read for a GO prefetch may fill only two of the four keep entries, which leaves one for the line in each of the two stages.

@@ -479,6 +479,8 @@ module anole_cxb
   // CORE INTERCONNECT
   logic         req_read_valid;
   set_t         req_read_set;
+  logic [2:0][3:0] req_group_index;
+  logic [1:0]   req_group_source;
   tag_t [3:0]   req_row;
   logic [3:0]   req_row_ignore;
   logic [1:0]   req_steal;
@@ -640,6 +642,8 @@ module anole_cxb
     .lookup_data          (lookup_data),
     .req_read_valid       (req_read_valid),
     .req_read_set         (req_read_set),
+    .req_group_index      (req_group_index),
+    .req_group_source     (req_group_source),
     .req_row              (req_row),
     .req_row_ignore       (req_row_ignore),
     .req_steal            (req_steal),
@@ -784,6 +788,8 @@ module anole_cxb
     .write_age        (write_age),
     .req_read_valid   (req_read_valid),
     .req_read_set     (req_read_set),
+    .req_group_index  (req_group_index),
+    .req_group_source (req_group_source),
     .req_row          (req_row),
     .req_row_ignore   (req_row_ignore),
     .req_steal        (req_steal),

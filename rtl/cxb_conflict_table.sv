@@ -10,6 +10,8 @@ module cxb_conflict_table
   // request copy lookup
   input  logic         req_read_valid,
   input  set_t         req_read_set,
+  input  logic [2:0][3:0] req_group_index,
+  input  logic [1:0]   req_group_source,
   output tag_t [3:0]   req_row,
   output logic [3:0]   req_row_ignore,
   output logic [1:0]   req_steal,
@@ -422,6 +424,7 @@ module cxb_conflict_table
   localparam int WRITES = 5;          // allocation, pull, data, GO, retire
 
   logic [ENTRIES-1:0] entry_busy;
+  logic [3:0]         source_busy [3][GROUPS];
   logic [3:0]         group_busy [GROUPS];
   logic [WRITES-1:0]  seen_write_valid;
   entry_t             seen_write_entry [WRITES];
@@ -431,6 +434,13 @@ module cxb_conflict_table
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       entry_busy[e] = entry_state[e] != ST_FREE;
+    end
+    for (int source = 0; source < 3; source++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          source_busy[source][g][w] = entry_busy[{3'(g), req_group_index[source], 2'(w)}];
+        end
+      end
     end
   end
 
@@ -443,9 +453,11 @@ module cxb_conflict_table
 
   always_ff @(posedge group_clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      for (int w = 0; w < WAYS; w++) begin
-        group_busy[g][w] <= entry_busy[{3'(g), req_read_set[3:0], 2'(w)}];
-      end
+      case (req_group_source)
+        2'd1:    group_busy[g] <= source_busy[1][g];
+        2'd2:    group_busy[g] <= source_busy[2][g];
+        default: group_busy[g] <= source_busy[0][g];
+      endcase
     end
     seen_write_valid <= {retire_valid, go_write_valid, data_write_valid, pull_write_valid, alloc_write_valid};
     seen_write_entry[0] <= alloc_write_entry;

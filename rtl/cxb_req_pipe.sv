@@ -27,6 +27,8 @@ module cxb_req_pipe
   // conflict table
   output logic         req_read_valid,
   output set_t         req_read_set,
+  output logic [2:0][3:0] req_group_index,   // set bits 3:0 of the new request, replay and flip line
+  output logic [1:0]   req_group_source,
   input  tag_t [3:0]   req_row,
   input  logic [3:0]   req_row_ignore,
   input  logic [1:0]   req_steal,
@@ -153,7 +155,10 @@ module cxb_req_pipe
   logic        sequencer_urgent;
   logic        sequencer_pick;
 
+  line_t       sequencer_line;
+
   assign sequencer_offer = sequencer_busy && !sequencer_next[13];
+  assign sequencer_line = {sequencer_high, sequencer_next[12:0], sequencer_slice};
 
   // STAGE 1 SOURCE SELECT
   /* verilator lint_off UNUSEDSIGNAL */
@@ -166,8 +171,10 @@ module cxb_req_pipe
   logic          candidate_exp_ack;
   line_t         candidate_line;
   logic          candidate_sequencer;
+  line_t         new_line;
 
   assign new_flit = chi_req_flit_t'(req_flit);
+  assign new_line = new_flit.addr[51:6];
 
   // The sequencer takes stage 1 when nothing else wants it, and goes ahead
   // of new requests once it has waited 8 cycles, so a flip ends under load.
@@ -188,7 +195,7 @@ module cxb_req_pipe
       candidate_txn = '0;
       candidate_opcode = '0;
       candidate_exp_ack = 1'b0;
-      candidate_line = {sequencer_high, sequencer_next[12:0], sequencer_slice};
+      candidate_line = sequencer_line;
       candidate_sequencer = 1'b1;
     end else begin
       candidate_valid = req_valid;
@@ -196,7 +203,7 @@ module cxb_req_pipe
       candidate_txn = new_flit.txn_id;
       candidate_opcode = new_flit.opcode;
       candidate_exp_ack = new_flit.exp_comp_ack;
-      candidate_line = new_flit.addr[51:6];
+      candidate_line = new_line;
       candidate_sequencer = 1'b0;
     end
   end
@@ -309,6 +316,13 @@ module cxb_req_pipe
   assign req_ready = admit && !replay_out_valid && !sequencer_pick;
   assign req_read_valid = admit;
   assign req_read_set = candidate_set;
+
+  // The busy read of stage 1 gathers for every source from its own flops,
+  // and the source is picked behind the gather. A gather behind the source
+  // select does not reach the spread entry flops in time.
+  assign req_group_index = {sequencer_line[5:2], replay_out_line[5:2], new_line[5:2]};   // set bits 3:0
+  assign req_group_source = replay_out_valid ? 2'd1 : (sequencer_pick ? 2'd2 : 2'd0);
+
   assign lookup_valid = admit && candidate_devmem && !candidate_sequencer;
   assign lookup_word = candidate_granule[12:5];
   assign window_line = candidate_line;
@@ -334,7 +348,6 @@ module cxb_req_pipe
   logic [3:0]  stage2_pending_ways;
   logic        stage2_tracker_hit;
   logic [4:0]  stage2_tracker_index;
-  logic        stage2_tracker_retired;
   logic [3:0]  stage2_replay_index;
 
   cxb_clock_gate u_stage2_gate (
@@ -361,9 +374,23 @@ module cxb_req_pipe
     stage2_pending_ways <= window_pending_ways;
     stage2_tracker_hit <= tracker_hit;
     stage2_tracker_index <= tracker_hit_index;
-    stage2_tracker_retired <= tracker_retire_valid && tracker_retire_index == tracker_hit_index;
     stage2_from_replay <= replay_out_valid;
     stage2_replay_index <= replay_out_index;
+  end
+
+  // TRACKER RETIRE HISTORY
+  // The retire of the stage 1 cycle is compared in stage 2, off the tracker
+  // compare path.
+  logic       tracker_retire_last_valid;
+  logic [4:0] tracker_retire_last_index;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tracker_retire_last_valid <= 1'b0;
+    end else begin
+      tracker_retire_last_valid <= tracker_retire_valid;
+    end
+    tracker_retire_last_index <= tracker_retire_index;
   end
 
   // ALLOCATION HISTORY
@@ -526,7 +553,7 @@ module cxb_req_pipe
     stage3_from_replay <= stage2_from_replay;
     stage3_replay_index <= stage2_replay_index;
     stage3_line_older <= stage2_line_older;
-    stage3_tracker_retired <= stage2_tracker_retired
+    stage3_tracker_retired <= (tracker_retire_last_valid && tracker_retire_last_index == stage2_tracker_index)
                            || (tracker_retire_valid && tracker_retire_index == stage2_tracker_index);
   end
 
