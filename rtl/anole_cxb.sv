@@ -501,7 +501,7 @@ module anole_cxb
   set_t         req_state_set;
   state_t [3:0] req_state_ways;
   set_t         snp_state_set;
-  state_t [3:0] snp_state_ways;
+  logic [3:0]   snp_used_ways;
   state_t [3:0] hold_state_ways;
   entry_t       hold_state_entry;
   state_t       hold_state;
@@ -730,7 +730,7 @@ module anole_cxb
     .snp_row_ignore       (snp_row_ignore),
     .snp_steal            (snp_steal),
     .snp_state_set        (snp_state_set),
-    .snp_state_ways       (snp_state_ways),
+    .snp_used_ways        (snp_used_ways),
     .hold_state_ways      (hold_state_ways),
     .hold_state_entry     (hold_state_entry),
     .hold_state           (hold_state),
@@ -806,7 +806,7 @@ module anole_cxb
     .req_state_set    (req_state_set),
     .req_state_ways   (req_state_ways),
     .snp_state_set    (snp_state_set),
-    .snp_state_ways   (snp_state_ways),
+    .snp_used_ways    (snp_used_ways),
     .hold_state_ways  (hold_state_ways),
     .hold_state_entry (hold_state_entry),
     .hold_state       (hold_state),

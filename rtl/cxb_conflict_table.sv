@@ -38,7 +38,7 @@ module cxb_conflict_table
   input  set_t         req_state_set,
   output state_t [3:0] req_state_ways,
   input  set_t         snp_state_set,
-  output state_t [3:0] snp_state_ways,
+  output logic [3:0]   snp_used_ways,
   output state_t [3:0] hold_state_ways,
   input  entry_t       hold_state_entry,
   output state_t       hold_state,
@@ -365,9 +365,13 @@ module cxb_conflict_table
   // The snoop lookup's stage 2 set is also held one-hot, one flop beside
   // each set's state flops, so the four-way state read is a single gather.
   // A binary set spread over 512 entries made the read the longest path
-  // into the snoop hit.
+  // into the snoop hit. The hit needs only whether each way is in use, so it
+  // gathers one bit a way through a second kept flop, and the four states
+  // for the hold decision are gathered through the first.
   logic [SETS-1:0] snp_set_select;
+  logic [SETS-1:0] snp_used_select;
   logic            snp_select_clk;
+  state_t [3:0]    snp_state_ways;
 
   cxb_clock_gate u_snp_select_gate (
     .clk         (clk),
@@ -380,12 +384,20 @@ module cxb_conflict_table
     logic set_enable;
     logic set_clk;
     logic snp_select_q;
+    logic snp_used_select_q;
 
+    (* keep *)
     always_ff @(posedge snp_select_clk) begin
       snp_select_q <= snp_read_set == 7'(s);
     end
 
+    (* keep *)
+    always_ff @(posedge snp_select_clk) begin
+      snp_used_select_q <= snp_read_set == 7'(s);
+    end
+
     assign snp_set_select[s] = snp_select_q;
+    assign snp_used_select[s] = snp_used_select_q;
 
     assign set_enable = reset
                      || (alloc_write_valid && alloc_write_entry[8:2] == 7'(s))
@@ -435,8 +447,10 @@ module cxb_conflict_table
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       snp_state_ways[w] = '0;
+      snp_used_ways[w] = 1'b0;
       for (int s = 0; s < SETS; s++) begin
         snp_state_ways[w] = snp_state_ways[w] | ({4{snp_set_select[s]}} & entry_state[4 * s + w]);
+        snp_used_ways[w] = snp_used_ways[w] || (snp_used_select[s] && entry_state[4 * s + w] != ST_FREE);
       end
     end
   end
@@ -450,28 +464,27 @@ module cxb_conflict_table
   // writes. The late allocation is laid over the GO, data and CompAck outputs,
   // so each is the state that the entry holds in the use cycle. The hold reads
   // go without it, since an allocated entry never has a recorded GO.
+  // The written value is chosen apart from the current state and laid over it
+  // in one step, so a late read passes a single multiplexer.
   function automatic state_t written_state(entry_t entry, state_t current);
-    state_t next_state;
-    next_state = current;
-    if (alloc_write_valid && alloc_write_entry == entry) begin
-      next_state = alloc_write_state;
+    logic   written;
+    state_t write_value;
+    written = 1'b1;
+    write_value = ST_FREE;
+    if (reset || (retire_valid && retire_entry == entry)) begin
+      write_value = ST_FREE;
+    end else if (go_write_valid && go_write_entry == entry) begin
+      write_value = go_write_state;
+    end else if (data_write_valid && data_write_entry == entry) begin
+      write_value = data_write_state;
+    end else if (pull_write_valid && pull_write_entry == entry) begin
+      write_value = pull_write_state;
+    end else if (alloc_write_valid && alloc_write_entry == entry) begin
+      write_value = alloc_write_state;
+    end else begin
+      written = 1'b0;
     end
-    if (pull_write_valid && pull_write_entry == entry) begin
-      next_state = pull_write_state;
-    end
-    if (data_write_valid && data_write_entry == entry) begin
-      next_state = data_write_state;
-    end
-    if (go_write_valid && go_write_entry == entry) begin
-      next_state = go_write_state;
-    end
-    if (retire_valid && retire_entry == entry) begin
-      next_state = ST_FREE;
-    end
-    if (reset) begin
-      next_state = ST_FREE;
-    end
-    return next_state;
+    return written ? write_value : current;
   endfunction
 
   function automatic state_t allocated_state(entry_t entry, state_t current);

@@ -24,7 +24,7 @@ module cxb_snp_pipe
   input  logic [3:0]   snp_row_ignore,
   input  logic [1:0]   snp_steal,
   output set_t         snp_state_set,
-  input  state_t [3:0] snp_state_ways,
+  input  logic [3:0]   snp_used_ways,
   input  state_t [3:0] hold_state_ways,
   output entry_t       hold_state_entry,
   input  state_t       hold_state,
@@ -218,19 +218,13 @@ module cxb_snp_pipe
   end
 
   // request allocation history
+  // Clocked every cycle, because the allocation decides too late in its
+  // cycle for a clock gate enable.
   logic   alloc_last_valid;
   entry_t alloc_last_entry;
   line_t  alloc_last_line;
-  logic   history_clk;
 
-  cxb_clock_gate u_history_gate (
-    .clk         (clk),
-    .enable      (reset || alloc_valid || alloc_last_valid),
-    .test_enable (scan_en),
-    .gated_clk   (history_clk)
-  );
-
-  always_ff @(posedge history_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       alloc_last_valid <= 1'b0;
     end else begin
@@ -253,7 +247,7 @@ module cxb_snp_pipe
     for (int w = 3; w >= 0; w--) begin
       way_match[w] = snp_row[w] == stage2_way_tag[w]
                   && !snp_row_ignore[w]
-                  && snp_state_ways[w] != ST_FREE
+                  && snp_used_ways[w]
                   && !stage2_pending_ways[w]
                   && !(alloc_last_valid && alloc_last_entry == {stage2_set, 2'(w)});
       if (way_match[w]) begin
@@ -433,19 +427,28 @@ module cxb_snp_pipe
   assign release_go = release_found && !stage3_go && slot_valid
                    && (3'(OUTPUT_DEPTH) - output_count) > 3'(in_flight);
 
-  // The released tracker is read through a one-hot AND-OR, so the index
-  // bits drive 32 decoders rather than a 32:1 multiplexer on every bit.
+  // The released tracker is read through a one-hot AND-OR. The one-hot
+  // select is the lowest releasable entry, found with a prefix OR of five
+  // levels beside the binary pick, so the read does not wait for the index.
   logic [TRACKERS-1:0] release_select;
+  logic [TRACKERS-1:0] releasable_prefix;
   line_t               release_line;
   logic [11:0]         release_uqid;
   logic [4:0]          release_opcode;
+
+  always_comb begin
+    releasable_prefix = releasable;
+    for (int level = 0; level < 5; level++) begin
+      releasable_prefix = releasable_prefix | (releasable_prefix << (1 << level));
+    end
+    release_select = releasable & ~(releasable_prefix << 1);
+  end
 
   always_comb begin
     release_line = '0;
     release_uqid = '0;
     release_opcode = '0;
     for (int i = 0; i < TRACKERS; i++) begin
-      release_select[i] = release_found && release_index == 5'(i);
       release_line = release_line | ({46{release_select[i]}} & tracker_line[i]);
       release_uqid = release_uqid | ({12{release_select[i]}} & tracker_uqid[i]);
       release_opcode = release_opcode | ({5{release_select[i]}} & tracker_opcode[i]);

@@ -249,12 +249,16 @@ module cxb_window
   // is the one that the request read at stage 1, which reaches stage 3 two
   // cycles later. The entry pushed in the gather cycle is laid over the
   // registered row at the output.
+  // A retire in the gather cycle clears its way at the register rather than
+  // its entry in the gather, so the retire compare stays off the 32 entries.
+  // Only the live entry of a table entry is open, so this clears the same one.
   set_t             gather_set;
   logic [DEPTH-1:0] entry_stays_open;
   logic [DEPTH-1:0] gather_match;
   logic [3:0]       gather_valid;
   tag_t [3:0]       gather_tag;
   logic [3:0]       gather_ignore;
+  logic [3:0]       gather_retired;
 
   always_ff @(posedge clk) begin
     if (req_read_valid) begin
@@ -264,7 +268,7 @@ module cxb_window
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      entry_stays_open[i] = entry_open[i] && !retire_match[i]
+      entry_stays_open[i] = entry_open[i]
                          && (entry_req_pending[i] || entry_snp_pending[i] || entry_linger[i]);
       gather_match[i] = entry_stays_open[i] && entry_index[i][8:2] == gather_set;
     end
@@ -283,6 +287,12 @@ module cxb_window
     end
   end
 
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      gather_retired[w] = retire_valid && retire_entry == {gather_set, 2'(w)};
+    end
+  end
+
   logic [3:0] row_valid_q;
   tag_t [3:0] row_tag_q;
   logic [3:0] row_ignore_q;
@@ -296,11 +306,13 @@ module cxb_window
       row_valid_q <= '0;
       pushed_valid <= 1'b0;
     end else begin
-      row_valid_q <= gather_valid;
+      row_valid_q <= gather_valid & ~gather_retired;
       pushed_valid <= push_valid && push_select != '0;
     end
-    row_tag_q <= gather_tag;
-    row_ignore_q <= gather_ignore;
+    for (int w = 0; w < 4; w++) begin
+      row_tag_q[w] <= gather_retired[w] ? '0 : gather_tag[w];
+    end
+    row_ignore_q <= gather_ignore & ~gather_retired;
     pushed_entry <= push_entry;
     pushed_tag <= line_tag(push_line);
     pushed_visible <= push_visible;
