@@ -479,6 +479,8 @@ module anole_cxb
   // CORE INTERCONNECT
   logic         req_read_valid;
   set_t         req_read_set;
+  logic [2:0][3:0] req_group_index;
+  logic [1:0]   req_group_source;
   tag_t [3:0]   req_row;
   logic [3:0]   req_row_ignore;
   logic [1:0]   req_steal;
@@ -501,7 +503,7 @@ module anole_cxb
   set_t         req_state_set;
   logic [3:0]   req_ways_busy;
   set_t         snp_state_set;
-  state_t [3:0] snp_state_ways;
+  logic [3:0]   snp_used_ways;
   state_t [3:0] hold_state_ways;
   entry_t       hold_state_entry;
   state_t       hold_state;
@@ -640,6 +642,8 @@ module anole_cxb
     .lookup_data          (lookup_data),
     .req_read_valid       (req_read_valid),
     .req_read_set         (req_read_set),
+    .req_group_index      (req_group_index),
+    .req_group_source     (req_group_source),
     .req_row              (req_row),
     .req_row_ignore       (req_row_ignore),
     .req_steal            (req_steal),
@@ -730,7 +734,7 @@ module anole_cxb
     .snp_row_ignore       (snp_row_ignore),
     .snp_steal            (snp_steal),
     .snp_state_set        (snp_state_set),
-    .snp_state_ways       (snp_state_ways),
+    .snp_used_ways        (snp_used_ways),
     .hold_state_ways      (hold_state_ways),
     .hold_state_entry     (hold_state_entry),
     .hold_state           (hold_state),
@@ -784,6 +788,8 @@ module anole_cxb
     .write_age        (write_age),
     .req_read_valid   (req_read_valid),
     .req_read_set     (req_read_set),
+    .req_group_index  (req_group_index),
+    .req_group_source (req_group_source),
     .req_row          (req_row),
     .req_row_ignore   (req_row_ignore),
     .req_steal        (req_steal),
@@ -806,7 +812,7 @@ module anole_cxb
     .req_state_set    (req_state_set),
     .req_ways_busy    (req_ways_busy),
     .snp_state_set    (snp_state_set),
-    .snp_state_ways   (snp_state_ways),
+    .snp_used_ways    (snp_used_ways),
     .hold_state_ways  (hold_state_ways),
     .hold_state_entry (hold_state_entry),
     .hold_state       (hold_state),

@@ -10,6 +10,8 @@ module cxb_conflict_table
   // request copy lookup
   input  logic         req_read_valid,
   input  set_t         req_read_set,
+  input  logic [2:0][3:0] req_group_index,
+  input  logic [1:0]   req_group_source,
   output tag_t [3:0]   req_row,
   output logic [3:0]   req_row_ignore,
   output logic [1:0]   req_steal,
@@ -38,7 +40,7 @@ module cxb_conflict_table
   input  set_t         req_state_set,
   output logic [3:0]   req_ways_busy,
   input  set_t         snp_state_set,
-  output state_t [3:0] snp_state_ways,
+  output logic [3:0]   snp_used_ways,
   output state_t [3:0] hold_state_ways,
   input  entry_t       hold_state_entry,
   output state_t       hold_state,
@@ -365,9 +367,13 @@ module cxb_conflict_table
   // The snoop lookup's stage 2 set is also held one-hot, one flop beside
   // each set's state flops, so the four-way state read is a single gather.
   // A binary set spread over 512 entries made the read the longest path
-  // into the snoop hit.
+  // into the snoop hit. The hit needs only whether each way is in use, so it
+  // gathers one bit a way through a second kept flop, and the four states
+  // for the hold decision are gathered through the first.
   logic [SETS-1:0] snp_set_select;
+  logic [SETS-1:0] snp_used_select;
   logic            snp_select_clk;
+  state_t [3:0]    snp_state_ways;
 
   cxb_clock_gate u_snp_select_gate (
     .clk         (clk),
@@ -380,12 +386,20 @@ module cxb_conflict_table
     logic set_enable;
     logic set_clk;
     logic snp_select_q;
+    logic snp_used_select_q;
 
+    (* keep *)
     always_ff @(posedge snp_select_clk) begin
       snp_select_q <= snp_read_set == 7'(s);
     end
 
+    (* keep *)
+    always_ff @(posedge snp_select_clk) begin
+      snp_used_select_q <= snp_read_set == 7'(s);
+    end
+
     assign snp_set_select[s] = snp_select_q;
+    assign snp_used_select[s] = snp_used_select_q;
 
     assign set_enable = reset
                      || (alloc_write_valid && alloc_write_entry[8:2] == 7'(s))
@@ -431,8 +445,10 @@ module cxb_conflict_table
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       snp_state_ways[w] = '0;
+      snp_used_ways[w] = 1'b0;
       for (int s = 0; s < SETS; s++) begin
         snp_state_ways[w] = snp_state_ways[w] | ({4{snp_set_select[s]}} & entry_state[4 * s + w]);
+        snp_used_ways[w] = snp_used_ways[w] || (snp_used_select[s] && entry_state[4 * s + w] != ST_FREE);
       end
     end
   end
@@ -448,6 +464,7 @@ module cxb_conflict_table
   localparam int WRITES = 5;          // allocation, pull, data, GO, retire
 
   logic [ENTRIES-1:0] entry_busy;
+  logic [3:0]         source_busy [3][GROUPS];
   logic [3:0]         group_busy [GROUPS];
   logic [WRITES-1:0]  seen_write_valid;
   entry_t             seen_write_entry [WRITES];
@@ -457,6 +474,13 @@ module cxb_conflict_table
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       entry_busy[e] = entry_state[e] != ST_FREE;
+    end
+    for (int source = 0; source < 3; source++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          source_busy[source][g][w] = entry_busy[{3'(g), req_group_index[source], 2'(w)}];
+        end
+      end
     end
   end
 
@@ -469,9 +493,11 @@ module cxb_conflict_table
 
   always_ff @(posedge group_clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      for (int w = 0; w < WAYS; w++) begin
-        group_busy[g][w] <= entry_busy[{3'(g), req_read_set[3:0], 2'(w)}];
-      end
+      case (req_group_source)
+        2'd1:    group_busy[g] <= source_busy[1][g];
+        2'd2:    group_busy[g] <= source_busy[2][g];
+        default: group_busy[g] <= source_busy[0][g];
+      endcase
     end
     seen_write_valid <= {retire_valid, go_write_valid, data_write_valid, pull_write_valid, alloc_write_valid};
     seen_write_entry[0] <= alloc_write_entry;
@@ -506,28 +532,27 @@ module cxb_conflict_table
   // writes. The late allocation is laid over the GO, data and CompAck outputs,
   // so each is the state that the entry holds in the use cycle. The hold reads
   // go without it, since an allocated entry never has a recorded GO.
+  // The written value is chosen apart from the current state and laid over it
+  // in one step, so a late read passes a single multiplexer.
   function automatic state_t written_state(entry_t entry, state_t current);
-    state_t next_state;
-    next_state = current;
-    if (alloc_write_valid && alloc_write_entry == entry) begin
-      next_state = alloc_write_state;
+    logic   written;
+    state_t write_value;
+    written = 1'b1;
+    write_value = ST_FREE;
+    if (reset || (retire_valid && retire_entry == entry)) begin
+      write_value = ST_FREE;
+    end else if (go_write_valid && go_write_entry == entry) begin
+      write_value = go_write_state;
+    end else if (data_write_valid && data_write_entry == entry) begin
+      write_value = data_write_state;
+    end else if (pull_write_valid && pull_write_entry == entry) begin
+      write_value = pull_write_state;
+    end else if (alloc_write_valid && alloc_write_entry == entry) begin
+      write_value = alloc_write_state;
+    end else begin
+      written = 1'b0;
     end
-    if (pull_write_valid && pull_write_entry == entry) begin
-      next_state = pull_write_state;
-    end
-    if (data_write_valid && data_write_entry == entry) begin
-      next_state = data_write_state;
-    end
-    if (go_write_valid && go_write_entry == entry) begin
-      next_state = go_write_state;
-    end
-    if (retire_valid && retire_entry == entry) begin
-      next_state = ST_FREE;
-    end
-    if (reset) begin
-      next_state = ST_FREE;
-    end
-    return next_state;
+    return written ? write_value : current;
   endfunction
 
   function automatic state_t allocated_state(entry_t entry, state_t current);
