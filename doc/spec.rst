@@ -340,7 +340,7 @@ Writing the RTL forced the following decisions, which the plan left open. They a
 - The inbound credit limit in ``CREDITS`` is taken when a link is activated. A write while the link runs takes effect at the next activation.
 - A register read or write that the AXI4-Lite port has accepted when ``rst_n`` is asserted is answered SLVERR.
 - A bias flip is seen by lookups from the cycle after the bias table accepts it. The Comp of a device-memory read that finds host bias does not wait for any flip.
-- Counter events are registered before they count. An event in the cycle before a counter clear is lost.
+- Counter events are registered before they count. The drop and error events are registered twice, because they are summed with the carry first. An event in the cycle before a counter clear is lost, and for ``DROP_COUNT`` and ``ERROR_COUNT`` an event in either of the two cycles before it.
 
 Test structures
 ---------------

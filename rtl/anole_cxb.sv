@@ -534,7 +534,6 @@ module anole_cxb
   context_t     ctx_write_data;
   logic         ctx_read_valid;
   entry_t       ctx_read_entry;
-  logic         ctx_read_ready;
   logic [1:0]   ctx_bank_forced;
   logic         ctx_want_valid;
   logic         ctx_want_bank;
@@ -602,8 +601,7 @@ module anole_cxb
   slot_t        owner_slot;
   entry_t       owner_entry;
   logic [SLOTS-1:0] pull_pending;
-  slot_t        pull_slot;
-  entry_t       pull_entry;
+  entry_t [SLOTS-1:0] pull_owner;
   logic [1:0]   mark_valid;
   slot_t [1:0]  mark_slot;
   slot_state_t [1:0] mark_state;
@@ -846,7 +844,6 @@ module anole_cxb
     .ctx_uqid_ready   (ctx_uqid_ready),
     .ctx_read_valid   (ctx_read_valid),
     .ctx_read_entry   (ctx_read_entry),
-    .ctx_read_ready   (ctx_read_ready),
     .ctx_bank_forced  (ctx_bank_forced),
     .ctx_read_data    (ctx_read_data),
     .count_ctx_stall  (count_ctx_stall)
@@ -930,7 +927,6 @@ module anole_cxb
     .retire_entry         (retire_entry),
     .ctx_read_valid       (ctx_read_valid),
     .ctx_read_entry       (ctx_read_entry),
-    .ctx_read_ready       (ctx_read_ready),
     .ctx_bank_forced      (ctx_bank_forced),
     .ctx_want_valid       (ctx_want_valid),
     .ctx_want_bank        (ctx_want_bank),
@@ -954,8 +950,7 @@ module anole_cxb
     .owner_slot           (owner_slot),
     .owner_entry          (owner_entry),
     .pull_pending         (pull_pending),
-    .pull_slot            (pull_slot),
-    .pull_entry           (pull_entry),
+    .pull_owner           (pull_owner),
     .mark_valid           (mark_valid),
     .mark_slot            (mark_slot),
     .mark_state           (mark_state),
@@ -1035,8 +1030,7 @@ module anole_cxb
     .owner_slot         (owner_slot),
     .owner_entry        (owner_entry),
     .pull_pending       (pull_pending),
-    .pull_slot          (pull_slot),
-    .pull_entry         (pull_entry),
+    .pull_owner         (pull_owner),
     .mark_valid         (mark_valid),
     .mark_slot          (mark_slot),
     .mark_state         (mark_state),

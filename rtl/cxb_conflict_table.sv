@@ -82,7 +82,6 @@ module cxb_conflict_table
   output logic         ctx_uqid_ready,
   input  logic         ctx_read_valid,
   input  entry_t       ctx_read_entry,
-  output logic         ctx_read_ready,
   output logic [1:0]   ctx_bank_forced,
   output context_t     ctx_read_data,
   output logic         count_ctx_stall
@@ -534,7 +533,6 @@ module cxb_conflict_table
     assign ctx_read_bank[b] = ctx_read_valid && ctx_read_entry[0] == 1'(b) && !ctx_forced_bank[b];
   end
 
-  assign ctx_read_ready = !ctx_forced_bank[ctx_read_entry[0]];
   assign ctx_bank_forced = ctx_forced_bank;
   assign ctx_read_fire = ctx_read_bank != 2'b00;
   assign ctx_head_write = ctx_valid[ctx_head] && !ctx_read_bank[ctx_entry[ctx_head][0]];

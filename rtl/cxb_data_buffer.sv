@@ -51,8 +51,7 @@ module cxb_data_buffer
   input  slot_t         owner_slot,
   output entry_t        owner_entry,
   output logic [SLOTS-1:0] pull_pending,
-  input  slot_t         pull_slot,
-  output entry_t        pull_entry,
+  output entry_t [SLOTS-1:0] pull_owner,
   input  logic [1:0]    mark_valid,
   input  slot_t [1:0]   mark_slot,
   input  slot_state_t [1:0] mark_state,
@@ -176,14 +175,23 @@ module cxb_data_buffer
   assign snoop_done_tracker = in_flit.txn_id[4:0];
 
   // SLOT UPDATES A CYCLE LATE
-  // The snoop bind, the orphan mark and the frees reach the slot records a
-  // cycle after their decision, because the decision cannot also fan out to
-  // the 128 records in its cycle. A slot whose bind is in flight is kept out
-  // of the picks. The mark after CompDBIDResp stays in its cycle, so that the
-  // pull pick never sees the slot pulled again.
+  // Both binds, the orphan mark and the frees reach the slot records a cycle
+  // after their decision, because the decision cannot also fan out to the
+  // 128 records in its cycle. A slot whose bind is in flight is kept out of
+  // the allocation picks, and a pulled slot in flight is already offered to
+  // the pull pick with its owner. The mark after CompDBIDResp stays in its
+  // cycle, so that the pull pick never sees the slot pulled again. It can
+  // meet the late bind of a waiting pull, which then binds the slot straight
+  // into SLOT_WB_WAIT_DATA.
   logic        snp_bind_valid;
   slot_t       snp_bind_slot;
   logic [11:0] snp_bind_uqid;
+  logic        rsp_bind_valid;
+  slot_t       rsp_bind_slot;
+  logic        rsp_bind_pull;
+  logic [11:0] rsp_bind_uqid;
+  entry_t      rsp_bind_entry;
+  logic        rsp_bind_sent;
   logic        orphan_write;
   slot_t       orphan_write_slot;
   slot_state_t orphan_write_state;
@@ -193,19 +201,27 @@ module cxb_data_buffer
   always_ff @(posedge clk) begin
     if (reset) begin
       snp_bind_valid <= 1'b0;
+      rsp_bind_valid <= 1'b0;
       orphan_write <= 1'b0;
       free_write <= '0;
     end else begin
       snp_bind_valid <= snp_slot_take;
+      rsp_bind_valid <= rsp_slot_take;
       orphan_write <= mark_valid[0];
       free_write <= free_valid;
     end
     snp_bind_slot <= snp_slot_index;
     snp_bind_uqid <= snp_slot_uqid;
+    rsp_bind_slot <= rsp_slot_index;
+    rsp_bind_pull <= rsp_slot_pull;
+    rsp_bind_uqid <= rsp_slot_uqid;
+    rsp_bind_entry <= rsp_slot_entry;
     orphan_write_slot <= mark_slot[0];
     orphan_write_state <= mark_state[0];
     free_write_slot <= free_slot;
   end
+
+  assign rsp_bind_sent = mark_valid[1] && mark_slot[1] == rsp_bind_slot;
 
   // SLOT ALLOCATION
   // Snoops take the lowest free slot and the response engine the highest,
@@ -226,6 +242,9 @@ module cxb_data_buffer
     end
     if (rsp_slot_valid) begin
       slot_available[rsp_slot_index] = 1'b0;
+    end
+    if (rsp_bind_valid) begin
+      slot_available[rsp_bind_slot] = 1'b0;
     end
   end
 
@@ -258,7 +277,8 @@ module cxb_data_buffer
 
   // Reads take a DBID only while 16 slots stay free for GO_WritePull. The
   // count is summed over two cycles, by groups of 16 slots and then in
-  // total, which moves the reserve by at most four slots.
+  // total, and it still sees the slots of binds in flight as free, which
+  // moves the reserve by at most six slots.
   logic [4:0] group_free [8];
   logic [7:0] free_count;
 
@@ -501,7 +521,7 @@ module cxb_data_buffer
     entry_t      owner_q;
 
     assign snp_bind = snp_bind_valid && snp_bind_slot == 7'(i);
-    assign rsp_bind = rsp_slot_take && rsp_slot_index == 7'(i);
+    assign rsp_bind = rsp_bind_valid && rsp_bind_slot == 7'(i);
     assign beat_here = in_write && in_slot == 7'(i);
     assign mark_here = (orphan_write && orphan_write_slot == 7'(i)) || (mark_valid[1] && mark_slot[1] == 7'(i));
     assign free_here = (free_write[0] && free_write_slot[0] == 7'(i)) || (free_write[1] && free_write_slot[1] == 7'(i));
@@ -526,8 +546,8 @@ module cxb_data_buffer
       if (fill_here) begin
         uqid_q <= uqid_fill_value;
       end else begin
-        uqid_q <= snp_bind ? snp_bind_uqid : rsp_slot_uqid;
-        owner_q <= rsp_slot_entry;
+        uqid_q <= snp_bind ? snp_bind_uqid : rsp_bind_uqid;
+        owner_q <= rsp_bind_entry;
       end
     end
 
@@ -538,7 +558,13 @@ module cxb_data_buffer
         state_q <= SLOT_FREE;
         send_q <= 1'b0;
       end else if (snp_bind || rsp_bind) begin
-        state_q <= snp_bind ? SLOT_SNOOP : (rsp_slot_pull ? SLOT_WB_PULLED : SLOT_READ);
+        if (snp_bind) begin
+          state_q <= SLOT_SNOOP;
+        end else if (!rsp_bind_pull) begin
+          state_q <= SLOT_READ;
+        end else begin
+          state_q <= rsp_bind_sent ? SLOT_WB_WAIT_DATA : SLOT_WB_PULLED;
+        end
         beats_q <= 2'b00;
         poison_q <= 2'b00;
         bogus_q <= 1'b0;
@@ -574,11 +600,11 @@ module cxb_data_buffer
     assign slot_bogus[i] = bogus_q;
     assign slot_uqid[i] = uqid_q;
     assign slot_owner[i] = owner_q;
-    assign pull_pending[i] = state_q == SLOT_WB_PULLED;
+    assign pull_pending[i] = state_q == SLOT_WB_PULLED || (rsp_bind && rsp_bind_pull);
+    assign pull_owner[i] = rsp_bind ? rsp_bind_entry : owner_q;
   end
 
   assign ack_slot_state = slot_state[ack_slot];
   assign owner_entry = slot_owner[owner_slot];
-  assign pull_entry = slot_owner[pull_slot];
 
 endmodule

@@ -53,7 +53,6 @@ module cxb_resp_engine
   // context
   output logic          ctx_read_valid,
   output entry_t        ctx_read_entry,
-  input  logic          ctx_read_ready,
   input  logic [1:0]    ctx_bank_forced,
   output logic          ctx_want_valid,     // first reader in line, forced or not
   output logic          ctx_want_bank,
@@ -79,8 +78,7 @@ module cxb_resp_engine
   output slot_t         owner_slot,
   input  entry_t        owner_entry,
   input  logic [SLOTS-1:0] pull_pending,
-  output slot_t         pull_slot,
-  input  entry_t        pull_entry,
+  input  entry_t [SLOTS-1:0] pull_owner,
   output logic [1:0]    mark_valid,
   output slot_t [1:0]   mark_slot,
   output slot_state_t [1:0] mark_state,
@@ -374,7 +372,7 @@ module cxb_resp_engine
   // A head is read only if its word can be kept in the next cycle.
   assign uqid_blocked = (uqid_return_valid || uqid_held_valid) && !ctx_uqid_ready;
   assign wait_request = wait_valid[wait_head] && !uqid_blocked;
-  assign wait_pop = read_for_wait && ctx_read_ready;
+  assign wait_pop = read_for_wait;
 
   always_comb begin
     uqid_merged = ctx_read_data;
@@ -611,7 +609,7 @@ module cxb_resp_engine
   // so that a repeated beat is still dropped.
   assign beat_bypass = !keep_hit && install && install_source == data_entry;
   assign head_take = h2d_data_valid && core_ready && head_entry_ok && head_accept_state && head_room
-                  && (head_known || (read_for_data && !beat_fetch && ctx_read_ready))
+                  && (head_known || (read_for_data && !beat_fetch))
                   && !(head_same_line && data_complete);
 
   assign h2d_data_ready = data_drop || head_take;
@@ -834,12 +832,13 @@ module cxb_resp_engine
   logic [SLOTS-1:0]     pull_candidates;
   logic [ENTRIES-1:0]   wait_candidates;
   logic [9:0]           respond_tree;
-  logic [7:0]           pull_tree;
+  logic [16:0]          pull_tree;
   logic [9:0]           wait_tree;
   logic                 pick_respond;
   entry_t               pick_entry;
   logic                 pick_pull;
   slot_t                pick_slot;
+  entry_t               pick_owner;
   logic                 pick_wait;
   logic                 pick_clk;
   logic                 work_request;
@@ -856,20 +855,39 @@ module cxb_resp_engine
   // The next entry and the next pulled slot are picked a cycle ahead from the
   // state flops and held until work starts on them, so the context read and
   // the work registers start from flops. A held pick stays pending, because
-  // only its own work moves an entry out of the respond states.
+  // only its own work moves an entry out of the respond states. The pull
+  // pick carries the owner of each slot up its tree, because a 128:1 read of
+  // the owners behind the pick is too far for the context read.
   logic respond_refill;
   logic pull_refill;
   logic wait_refill;
+  logic work_retired;
+
+  function automatic logic [16:0] pick_lowest_owner(logic [SLOTS-1:0] request, entry_t [SLOTS-1:0] owner);
+    logic [SLOTS-1:0] found;
+    slot_t            index [SLOTS];
+    entry_t           entry [SLOTS];
+    found = request;
+    for (int i = 0; i < SLOTS; i++) begin
+      index[i] = '0;
+      entry[i] = owner[i];
+    end
+    for (int level = 0; level < 7; level++) begin
+      for (int i = 0; i < (64 >> level); i++) begin
+        index[i] = found[2*i] ? index[2*i] : (index[2*i+1] | (7'd1 << level));
+        entry[i] = found[2*i] ? entry[2*i] : entry[2*i+1];
+        found[i] = found[2*i] || found[2*i+1];
+      end
+    end
+    return {found[0], index[0], entry[0]};
+  endfunction
 
   always_comb begin
     respond_candidates = respond_pending;
     if (work_valid && !work_pull) begin
       respond_candidates[work_entry] = 1'b0;
     end
-    if (retire_valid) begin
-      respond_candidates[retire_entry] = 1'b0;
-    end
-    if (work_retire_pending) begin
+    if (work_retire_pending || work_retired) begin
       respond_candidates[work_retire_entry] = 1'b0;
     end
     if (pick_respond) begin
@@ -889,7 +907,7 @@ module cxb_resp_engine
   end
 
   assign respond_tree = pick_lowest(512'(respond_candidates));
-  assign pull_tree = pick_lowest_128(pull_candidates);
+  assign pull_tree = pick_lowest_owner(pull_candidates, pull_owner);
   assign wait_tree = pick_lowest(512'(wait_candidates));
   assign respond_refill = !pick_respond || (work_start && !pick_pull);
   assign pull_refill = !pick_pull || (work_start && pick_pull);
@@ -913,8 +931,9 @@ module cxb_resp_engine
         pick_entry <= respond_tree[8:0];
       end
       if (pull_refill) begin
-        pick_pull <= pull_tree[7];
-        pick_slot <= pull_tree[6:0];
+        pick_pull <= pull_tree[16];
+        pick_slot <= pull_tree[15:9];
+        pick_owner <= pull_tree[8:0];
       end
       if (wait_refill) begin
         pick_wait <= wait_tree[9];
@@ -923,7 +942,6 @@ module cxb_resp_engine
     end
   end
 
-  assign pull_slot = pick_slot;
   assign work_state_entry = pick_entry;
   assign work_context = work_fresh ? ctx_read_data : work_context_q;
   assign work_silent = !work_pull && work_context.kind == KIND_FLIP_LINE;
@@ -959,6 +977,7 @@ module cxb_resp_engine
   logic       prefetch_known;
   logic       read_for_work;
   logic       read_for_prefetch;
+  logic       data_read;
   entry_t     work_read_entry;
 
   always_comb begin
@@ -982,7 +1001,7 @@ module cxb_resp_engine
   assign work_request = !work_valid || (work_pull && rsp_out_ready);
   assign prefetch_request = prefetch_valid[prefetch_head] && !prefetch_known;
 
-  assign work_read_entry = pick_pull ? pull_entry : pick_respond ? pick_entry : pick_wait_entry;
+  assign work_read_entry = pick_pull ? pick_owner : pick_respond ? pick_entry : pick_wait_entry;
 
   // A waiting pull starts only with the free slot in hand, which a pull at
   // the port or an install of this cycle takes first.
@@ -1019,6 +1038,8 @@ module cxb_resp_engine
     end
   end
 
+  assign data_read = data_fetch && keep_room && !ctx_bank_forced[fetch_entry[0]];
+
   always_comb begin
     read_for_wait = 1'b0;
     read_for_data = 1'b0;
@@ -1034,7 +1055,7 @@ module cxb_resp_engine
       read_for_work = 1'b1;
       ctx_read_valid = 1'b1;
       ctx_read_entry = work_read_entry;
-    end else if (data_fetch && keep_room && !ctx_bank_forced[fetch_entry[0]]) begin
+    end else if (data_read) begin
       read_for_data = 1'b1;
       ctx_read_valid = 1'b1;
       ctx_read_entry = fetch_entry;
@@ -1049,9 +1070,13 @@ module cxb_resp_engine
     end
   end
 
-  assign prefetch_pop = prefetch_valid[prefetch_head] && (prefetch_known || (read_for_prefetch && ctx_read_ready));
-  assign work_start = read_for_work && ctx_read_ready;
-  assign wait_start = work_start && !pick_pull && !pick_respond;
+  // A read is made only to a bank that is not forced, so the context port
+  // always takes it. The start of a waiting pull is decided apart from the
+  // pull pick, whose owner it never needs, because it reaches the slot take.
+  assign prefetch_pop = prefetch_valid[prefetch_head] && (prefetch_known || read_for_prefetch);
+  assign work_start = read_for_work;
+  assign wait_start = work_request && wait_slot_ok && !pick_pull && !pick_respond && !read_for_wait && !data_read
+                   && !ctx_bank_forced[pick_wait_entry[0]];
   assign wait_slot_take = wait_start;
 
   assign pull_write_valid = wait_start;
@@ -1062,7 +1087,7 @@ module cxb_resp_engine
     if (reset) begin
       return_install <= 1'b0;
     end else begin
-      return_install <= (read_for_data || read_for_prefetch) && ctx_read_ready;
+      return_install <= read_for_data || read_for_prefetch;
     end
     install_entry <= ctx_read_entry;
   end
@@ -1128,7 +1153,7 @@ module cxb_resp_engine
     if (work_start) begin
       work_pull <= pick_pull || wait_start;
       work_fill <= wait_start;
-      work_entry <= pick_pull ? pull_entry : wait_start ? pick_wait_entry : pick_entry;
+      work_entry <= pick_pull ? pick_owner : wait_start ? pick_wait_entry : pick_entry;
       work_slot <= wait_start ? rsp_slot_index : pick_slot;
       work_error <= !pick_pull && !wait_start && work_state == ST_OT_RESPOND_ERR;
     end
@@ -1156,7 +1181,7 @@ module cxb_resp_engine
         work_valid <= 1'b0;
       end
     end
-    if (work_done) begin
+    if (work_done && work_retire) begin
       work_retire_entry <= work_entry;
       work_retire_line <= work_silent;
       work_retire_error <= work_error;
@@ -1294,11 +1319,14 @@ module cxb_resp_engine
     flip_line_error <= line_pop ? line_error[line_head] : work_retire_error;
   end
 
+  // The entry of a retired Comp stays out of the respond pick until its state write.
   always_ff @(posedge clk) begin
     if (reset) begin
       work_retire_pending <= 1'b0;
+      work_retired <= 1'b0;
     end else begin
       work_retire_pending <= (work_retire_pending && !pending_retired) || (work_done && work_retire);
+      work_retired <= pending_retired;
     end
   end
 
@@ -1312,10 +1340,13 @@ module cxb_resp_engine
   end
 
   // COUNTERS
-  // Events of one counter beyond the first in a cycle are carried into the
-  // following cycles. The carry saturates at 15, so only a long burst of
-  // strays on several channels at once can be undercounted.
-  logic       data_goerr;
+  // Events are registered before they are summed, since the GO and data
+  // drops are decided late in their cycle. Events of one counter beyond the
+  // first in a cycle are carried into the following cycles. The carry
+  // saturates at 15, so only a long burst of strays on several channels at
+  // once can be undercounted.
+  logic [3:0] drop_seen;
+  logic [2:0] error_seen;
   logic [3:0] drop_carry;
   logic [3:0] error_carry;
   logic [4:0] drop_events;
@@ -1323,10 +1354,18 @@ module cxb_resp_engine
   logic [4:0] drop_left;
   logic [4:0] error_left;
 
-  assign data_goerr = data_send && beat_goerr;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_seen <= '0;
+      error_seen <= '0;
+    end else begin
+      drop_seen <= {go_drop, data_drop && h2d_data_ready, rsp_drop, count_drop_data};
+      error_seen <= {go_error, count_error_request, data_send && beat_goerr};
+    end
+  end
 
-  assign drop_events = 5'(go_drop) + 5'(data_drop && h2d_data_ready) + 5'(rsp_drop) + 5'(count_drop_data) + 5'(drop_carry);
-  assign error_events = 5'(go_error) + 5'(count_error_request) + 5'(data_goerr) + 5'(error_carry);
+  assign drop_events = 5'(drop_seen[3]) + 5'(drop_seen[2]) + 5'(drop_seen[1]) + 5'(drop_seen[0]) + 5'(drop_carry);
+  assign error_events = 5'(error_seen[2]) + 5'(error_seen[1]) + 5'(error_seen[0]) + 5'(error_carry);
   assign count_drop = drop_events != 5'd0;
   assign count_error = error_events != 5'd0;
   assign drop_left = (drop_events > 5'd1) ? drop_events - 5'd1 : 5'd0;
