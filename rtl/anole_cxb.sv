@@ -187,6 +187,7 @@ module anole_cxb
   logic         snp_ready;
   logic [76:0]  snp_flit;
   logic [1:0]   tx_rsp_valid;
+  logic         tx_rsp_offer;
   logic [1:0]   tx_rsp_ready;
   logic [39:0]  engine_rsp_flit;
   logic [39:0]  local_flit;
@@ -214,6 +215,7 @@ module anole_cxb
     .snp_ready            (snp_ready),
     .snp_flit             (snp_flit),
     .rsp_valid            (tx_rsp_valid),
+    .rsp_offer0           (tx_rsp_offer),
     .rsp_ready            (tx_rsp_ready),
     .rsp_flit0            (engine_rsp_flit),
     .rsp_flit1            (local_flit),
@@ -507,12 +509,8 @@ module anole_cxb
   state_t       hold_state;
   state_t       go_state;
   state_t       data_state;
-  logic         ack_state_load;
-  entry_t       ack_state_entry;
-  state_t       ack_state;
-  entry_t       work_state_entry;
-  state_t       work_state;
   logic [ENTRIES-1:0] respond_pending;
+  logic [ENTRIES-1:0] respond_error;
   logic [ENTRIES-1:0] pull_waiting;
   logic         alloc_valid;
   entry_t       alloc_entry;
@@ -598,7 +596,6 @@ module anole_cxb
   logic [11:0]  uqid_fill_value;
   slot_t        ack_slot;
   slot_state_t  ack_slot_state;
-  slot_t        owner_slot;
   entry_t       owner_entry;
   logic [SLOTS-1:0] pull_pending;
   entry_t [SLOTS-1:0] pull_owner;
@@ -814,12 +811,8 @@ module anole_cxb
     .data_state_load  (h2d_data_next_load),
     .data_state_entry (h2d_data_next_entry),
     .data_state       (data_state),
-    .ack_state_load   (ack_state_load),
-    .ack_state_entry  (ack_state_entry),
-    .ack_state        (ack_state),
-    .work_state_entry (work_state_entry),
-    .work_state       (work_state),
     .respond_pending  (respond_pending),
+    .respond_error    (respond_error),
     .pull_waiting     (pull_waiting),
     .alloc_valid      (alloc_valid),
     .alloc_entry      (alloc_entry),
@@ -907,12 +900,8 @@ module anole_cxb
     .rsp_flit             (rsp_flit),
     .go_state             (go_state),
     .data_state           (data_state),
-    .ack_state_load       (ack_state_load),
-    .ack_state_entry      (ack_state_entry),
-    .ack_state            (ack_state),
-    .work_state_entry     (work_state_entry),
-    .work_state           (work_state),
     .respond_pending      (respond_pending),
+    .respond_error        (respond_error),
     .pull_waiting         (pull_waiting),
     .go_write_valid       (go_write_valid),
     .go_write_entry       (go_write_entry),
@@ -947,7 +936,6 @@ module anole_cxb
     .uqid_fill_value      (uqid_fill_value),
     .ack_slot             (ack_slot),
     .ack_slot_state       (ack_slot_state),
-    .owner_slot           (owner_slot),
     .owner_entry          (owner_entry),
     .pull_pending         (pull_pending),
     .pull_owner           (pull_owner),
@@ -974,6 +962,7 @@ module anole_cxb
     .tracker_retire_valid (tracker_retire_valid),
     .tracker_retire_index (tracker_retire_index),
     .rsp_out_valid        (tx_rsp_valid[0]),
+    .rsp_out_offer        (tx_rsp_offer),
     .rsp_out_ready        (tx_rsp_ready[0]),
     .rsp_out_flit         (engine_rsp_flit),
     .dat_out_valid        (tx_dat_valid),
@@ -1027,7 +1016,6 @@ module anole_cxb
     .uqid_fill_value    (uqid_fill_value),
     .ack_slot           (ack_slot),
     .ack_slot_state     (ack_slot_state),
-    .owner_slot         (owner_slot),
     .owner_entry        (owner_entry),
     .pull_pending       (pull_pending),
     .pull_owner         (pull_owner),

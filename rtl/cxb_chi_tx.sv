@@ -23,6 +23,7 @@ module cxb_chi_tx (
   output logic         snp_ready,
   input  logic [76:0]  snp_flit,
   input  logic [1:0]   rsp_valid,
+  input  logic         rsp_offer0,     // source 0 may be valid, known from its flops
   output logic [1:0]   rsp_ready,
   input  logic [39:0]  rsp_flit0,
   input  logic [39:0]  rsp_flit1,
@@ -81,22 +82,25 @@ module cxb_chi_tx (
 
   // RESPONSES
   // Round robin between the two sources. A source is ready unless the other
-  // one is valid and holds the turn.
+  // one is valid and holds the turn. Source 0 takes part with its offer,
+  // because its valid waits on the context read. An offer that then sends
+  // nothing holds source 1 off for that cycle.
   logic        rsp_turn;       // source that wins a tie
   logic        rsp_channel_ready;
   logic        rsp_select;
+  logic        rsp_send_valid;
   logic [39:0] rsp_flit;
 
-  assign rsp_ready[0] = rsp_channel_ready && !(rsp_valid[1] && rsp_turn);
-  assign rsp_ready[1] = rsp_channel_ready && !(rsp_valid[0] && !rsp_turn);
-
-  assign rsp_select = rsp_valid[1] && (rsp_turn || !rsp_valid[0]);
+  assign rsp_select = rsp_valid[1] && (rsp_turn || !rsp_offer0);
+  assign rsp_ready[0] = rsp_channel_ready && !rsp_select;
+  assign rsp_ready[1] = rsp_channel_ready && rsp_select;
+  assign rsp_send_valid = rsp_select ? rsp_valid[1] : rsp_valid[0];
   assign rsp_flit = rsp_select ? rsp_flit1 : rsp_flit0;
 
   always_ff @(posedge clk) begin
     if (in_reset) begin
       rsp_turn <= 1'b0;
-    end else if (rsp_channel_ready && (rsp_valid != 2'b00)) begin
+    end else if (rsp_channel_ready && rsp_send_valid) begin
       rsp_turn <= !rsp_select;
     end
   end
@@ -111,7 +115,7 @@ module cxb_chi_tx (
     .port_lcrdv (chi_txrsp_lcrdv),
     .port_flitv (chi_txrsp_flitv),
     .port_flit  (chi_txrsp_flit),
-    .in_valid   (rsp_valid != 2'b00),
+    .in_valid   (rsp_send_valid),
     .in_ready   (rsp_channel_ready),
     .in_flit    (rsp_flit)
   );

@@ -48,12 +48,8 @@ module cxb_conflict_table
   input  logic         data_state_load,
   input  entry_t       data_state_entry,
   output state_t       data_state,
-  input  logic         ack_state_load,
-  input  entry_t       ack_state_entry,
-  output state_t       ack_state,
-  input  entry_t       work_state_entry,
-  output state_t       work_state,
   output logic [ENTRIES-1:0] respond_pending,
+  output logic [ENTRIES-1:0] respond_error,
   output logic [ENTRIES-1:0] pull_waiting,
 
   // entry state writes
@@ -361,6 +357,27 @@ module cxb_conflict_table
     alloc_write_state <= alloc_state;
   end
 
+  // The data and pull writes of the response engine are written a cycle late
+  // too, since both are decided late in their cycle. Lookups do not tell
+  // ST_RD_WAIT_ACK from a recorded GO, nor ST_OT_PULLED from ST_OT_PULL_WAIT.
+  // The data read is overlaid with the late data write, and the response
+  // engine keeps a started pull out of its pick until its write is done.
+  logic   late_data_valid;
+  entry_t late_data_entry;
+  state_t late_data_state;
+  logic   late_pull_valid;
+  entry_t late_pull_entry;
+  state_t late_pull_state;
+
+  always_ff @(posedge clk) begin
+    late_data_valid <= data_write_valid && !reset;
+    late_data_entry <= data_write_entry;
+    late_data_state <= data_write_state;
+    late_pull_valid <= pull_write_valid && !reset;
+    late_pull_entry <= pull_write_entry;
+    late_pull_state <= pull_write_state;
+  end
+
   for (genvar s = 0; s < SETS; s++) begin : g_state_set
     logic set_enable;
     logic set_clk;
@@ -368,8 +385,8 @@ module cxb_conflict_table
     assign set_enable = reset
                      || (alloc_write_valid && alloc_write_entry[8:2] == 7'(s))
                      || (go_write_valid && go_write_entry[8:2] == 7'(s))
-                     || (data_write_valid && data_write_entry[8:2] == 7'(s))
-                     || (pull_write_valid && pull_write_entry[8:2] == 7'(s))
+                     || (late_data_valid && late_data_entry[8:2] == 7'(s))
+                     || (late_pull_valid && late_pull_entry[8:2] == 7'(s))
                      || (retire_valid && retire_entry[8:2] == 7'(s));
 
     cxb_clock_gate u_set_gate (
@@ -391,10 +408,10 @@ module cxb_conflict_table
           state_q <= ST_FREE;
         end else if (go_write_valid && go_write_entry == Index) begin
           state_q <= go_write_state;
-        end else if (data_write_valid && data_write_entry == Index) begin
-          state_q <= data_write_state;
-        end else if (pull_write_valid && pull_write_entry == Index) begin
-          state_q <= pull_write_state;
+        end else if (late_data_valid && late_data_entry == Index) begin
+          state_q <= late_data_state;
+        end else if (late_pull_valid && late_pull_entry == Index) begin
+          state_q <= late_pull_state;
         end else if (alloc_write_valid && alloc_write_entry == Index) begin
           state_q <= alloc_write_state;
         end
@@ -402,6 +419,7 @@ module cxb_conflict_table
 
       assign entry_state[Index] = state_q;
       assign respond_pending[Index] = state_q == ST_OT_RESPOND || state_q == ST_OT_RESPOND_ERR;
+      assign respond_error[Index] = state_q == ST_OT_RESPOND_ERR;
       assign pull_waiting[Index] = state_q == ST_OT_PULL_WAIT;
     end
   end
@@ -411,13 +429,12 @@ module cxb_conflict_table
     assign snp_state_ways[w] = entry_state[{snp_state_set, 2'(w)}];
   end
 
-  assign work_state = entry_state[work_state_entry];
 
   // REGISTERED STATE READS
-  // A 512:1 read spans the core, so the hold, GO, data and CompAck reads take
-  // their index a cycle ahead and give the state from a flop. The flop takes the
+  // A 512:1 read spans the core, so the hold, GO and data reads take their
+  // index a cycle ahead and give the state from a flop. The flop takes the
   // writes of the read cycle, and an entry that is kept follows its later
-  // writes. The late allocation is laid over the GO, data and CompAck outputs,
+  // writes. The late allocation is laid over the GO and data outputs,
   // so each is the state that the entry holds in the use cycle. The hold reads
   // go without it, since an allocated entry never has a recorded GO.
   function automatic state_t written_state(entry_t entry, state_t current);
@@ -426,11 +443,11 @@ module cxb_conflict_table
     if (alloc_write_valid && alloc_write_entry == entry) begin
       next_state = alloc_write_state;
     end
-    if (pull_write_valid && pull_write_entry == entry) begin
-      next_state = pull_write_state;
+    if (late_pull_valid && late_pull_entry == entry) begin
+      next_state = late_pull_state;
     end
-    if (data_write_valid && data_write_entry == entry) begin
-      next_state = data_write_state;
+    if (late_data_valid && late_data_entry == entry) begin
+      next_state = late_data_state;
     end
     if (go_write_valid && go_write_entry == entry) begin
       next_state = go_write_state;
@@ -448,14 +465,16 @@ module cxb_conflict_table
     return (alloc_write_valid && alloc_write_entry == entry) ? alloc_write_state : current;
   endfunction
 
+  function automatic state_t data_read_state(entry_t entry, state_t current);
+    return (late_data_valid && late_data_entry == entry) ? late_data_state : allocated_state(entry, current);
+  endfunction
+
   state_t [3:0] hold_ways_q;
   state_t       hold_state_q;
   entry_t       go_entry_q;
   state_t       go_state_q;
   entry_t       data_entry_q;
   state_t       data_state_q;
-  entry_t       ack_entry_q;
-  state_t       ack_state_q;
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < WAYS; w++) begin
@@ -474,19 +493,12 @@ module cxb_conflict_table
     end else begin
       data_state_q <= written_state(data_entry_q, data_state_q);
     end
-    if (ack_state_load) begin
-      ack_entry_q <= ack_state_entry;
-      ack_state_q <= written_state(ack_state_entry, entry_state[ack_state_entry]);
-    end else begin
-      ack_state_q <= written_state(ack_entry_q, ack_state_q);
-    end
   end
 
   assign hold_state_ways = hold_ways_q;
   assign hold_state = hold_state_q;
   assign go_state = allocated_state(go_entry_q, go_state_q);
-  assign data_state = allocated_state(data_entry_q, data_state_q);
-  assign ack_state = allocated_state(ack_entry_q, ack_state_q);
+  assign data_state = data_read_state(data_entry_q, data_state_q);
 
   // CONTEXT WRITE QUEUE
   // Reads have the bank first. The head write forces its bank once two

@@ -48,7 +48,6 @@ module cxb_data_buffer
   // slot record access from cxb_resp_engine
   input  slot_t         ack_slot,
   output slot_state_t   ack_slot_state,
-  input  slot_t         owner_slot,
   output entry_t        owner_entry,
   output logic [SLOTS-1:0] pull_pending,
   output entry_t [SLOTS-1:0] pull_owner,
@@ -604,7 +603,8 @@ module cxb_data_buffer
     assign pull_owner[i] = rsp_bind ? rsp_bind_entry : owner_q;
   end
 
-  assign ack_slot_state = slot_state[ack_slot];
-  assign owner_entry = slot_owner[owner_slot];
+  // A mark of the previous cycle is still on its way to the record.
+  assign ack_slot_state = (orphan_write && orphan_write_slot == ack_slot) ? orphan_write_state : slot_state[ack_slot];
+  assign owner_entry = slot_owner[ack_slot];
 
 endmodule

@@ -145,6 +145,7 @@ package cxb_pkg;
   localparam slot_state_t SLOT_WB_WAIT_DATA = 3'd3;
   localparam slot_state_t SLOT_READ         = 3'd4;   // DBID of a CompData
   localparam slot_state_t SLOT_READ_ORPHAN  = 3'd5;   // entry retired, CompAck still due
+  localparam slot_state_t SLOT_READ_DONE    = 3'd6;   // both beats sent, entry waits for CompAck
 
   // REQUEST KINDS
   typedef logic [2:0] kind_t;

@@ -31,12 +31,8 @@ module cxb_resp_engine
   // entry state
   input  state_t        go_state,
   input  state_t        data_state,
-  output logic          ack_state_load,
-  output entry_t        ack_state_entry,
-  input  state_t        ack_state,
-  output entry_t        work_state_entry,
-  input  state_t        work_state,
   input  logic [ENTRIES-1:0] respond_pending,
+  input  logic [ENTRIES-1:0] respond_error,
   input  logic [ENTRIES-1:0] pull_waiting,
   output logic          go_write_valid,
   output entry_t        go_write_entry,
@@ -75,7 +71,6 @@ module cxb_resp_engine
   output logic [11:0]   uqid_fill_value,
   output slot_t         ack_slot,
   input  slot_state_t   ack_slot_state,
-  output slot_t         owner_slot,
   input  entry_t        owner_entry,
   input  logic [SLOTS-1:0] pull_pending,
   input  entry_t [SLOTS-1:0] pull_owner,
@@ -106,6 +101,7 @@ module cxb_resp_engine
 
   // CHI responses and data to cxb_chi_tx
   output logic          rsp_out_valid,
+  output logic          rsp_out_offer,
   input  logic          rsp_out_ready,
   output logic [39:0]   rsp_out_flit,
   output logic          dat_out_valid,
@@ -513,6 +509,11 @@ module cxb_resp_engine
   entry_t       data_entry;
   logic         keep_hit;
   logic [1:0]   keep_hit_index;
+  logic [KEEP_DEPTH-1:0] keep_match;       // keep entry of the line in D1
+  logic [KEEP_DEPTH-1:0] keep_match_next;
+  logic [KEEP_DEPTH-1:0] keep_load;
+  logic [KEEP_DEPTH-1:0] keep_done;
+  entry_t       next_data_entry;
   context_t     data_kept;
   /* verilator lint_off UNUSEDSIGNAL */
   context_t     data_context;      // kind and granule are not needed for CompData
@@ -536,13 +537,41 @@ module cxb_resp_engine
 
   always_comb begin
     head_keep_hit = 1'b0;
-    keep_hit = 1'b0;
-    keep_hit_index = '0;
     for (int i = 0; i < KEEP_DEPTH; i++) begin
       if (keep_valid[i] && keep_entry[i] == head_entry) begin
         head_keep_hit = 1'b1;
       end
-      if (keep_valid[i] && keep_entry[i] == data_entry) begin
+    end
+  end
+
+  // The keep entry of the line in D1 is matched a cycle ahead, against the
+  // keep table as this cycle's install and last beat leave it, so that the
+  // send decision starts from flops.
+  assign next_data_entry = head_take ? head_entry : data_entry;
+
+  always_comb begin
+    for (int i = 0; i < KEEP_DEPTH; i++) begin
+      if (keep_load[i]) begin
+        keep_match_next[i] = install_source == next_data_entry;
+      end else begin
+        keep_match_next[i] = keep_valid[i] && !keep_done[i] && keep_entry[i] == next_data_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      keep_match <= '0;
+    end else begin
+      keep_match <= keep_match_next;
+    end
+  end
+
+  always_comb begin
+    keep_hit = 1'b0;
+    keep_hit_index = '0;
+    for (int i = 0; i < KEEP_DEPTH; i++) begin
+      if (keep_match[i]) begin
         keep_hit = 1'b1;
         keep_hit_index = 2'(i);
       end
@@ -649,25 +678,27 @@ module cxb_resp_engine
   assign data_write_entry = data_entry;
   assign data_write_state = ST_RD_WAIT_ACK;
 
-  assign mark_valid[0] = data_send && data_orphan;
+  // The slot record also tells whether the entry waits for its CompAck, so
+  // that RXRSP needs no read of the entry state.
+  assign mark_valid[0] = data_send && (data_orphan || (data_complete && !data_retire));
   assign mark_slot[0] = data_slot;
-  assign mark_state[0] = SLOT_READ_ORPHAN;
+  assign mark_state[0] = data_orphan ? SLOT_READ_ORPHAN : SLOT_READ_DONE;
 
   // RXRSP
   // Flits wait in a skid buffer and then in one stage, so the decision below
-  // starts from flops. The owner of the named slot is read as the flit
-  // arrives, since a slot keeps its owner until the CompAck that names it is
-  // taken, and the state of the owner is read while the flit is in the skid head.
+  // starts from flops. A CompAck is decided by the slot record alone. Its
+  // slot is in SLOT_READ_DONE once both beats are sent and the entry waits
+  // for it, and the owner of the slot is needed only as the retire entry.
   /* verilator lint_off UNUSEDSIGNAL */
-  chi_rsp_flit_t arriving_rsp;   // only TxnID is needed on arrival
   chi_rsp_flit_t in_rsp;         // CompAck and SnpResp need TxnID, Opcode and Resp
   /* verilator lint_on UNUSEDSIGNAL */
   logic          skid_valid;
   logic          skid_ready;
-  logic [48:0]   skid_data;
+  logic [39:0]   skid_data;
   logic          head_valid;
   logic          head_ready;
-  logic [48:0]   head_data;
+  logic [39:0]   head_data;
+  logic          head_load;
   logic          rsp_stage_clk;
   entry_t        ack_owner;
   logic          rsp_comp_ack;
@@ -684,26 +715,22 @@ module cxb_resp_engine
   logic [4:0]    rsp_d2h_opcode;
   logic [4:0]    data_d2h_opcode;
 
-  assign arriving_rsp = chi_rsp_flit_t'(rsp_flit);
-  assign owner_slot = arriving_rsp.txn_id[6:0];
-
   cxb_skid_buffer #(
-    .WIDTH (49)
+    .WIDTH (40)
   ) u_rsp_skid (
     .clk       (clk),
     .clear     (reset),
     .scan_en   (scan_en),
     .in_valid  (rsp_valid),
     .in_ready  (rsp_ready),
-    .in_data   ({owner_entry, rsp_flit}),
+    .in_data   (rsp_flit),
     .out_valid (skid_valid),
     .out_ready (skid_ready),
     .out_data  (skid_data)
   );
 
   assign skid_ready = !head_valid || head_ready;
-  assign ack_state_load = skid_valid && skid_ready;
-  assign ack_state_entry = skid_data[48:40];
+  assign head_load = skid_valid && skid_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -715,7 +742,7 @@ module cxb_resp_engine
 
   cxb_clock_gate u_rsp_stage_gate (
     .clk         (clk),
-    .enable      (ack_state_load),
+    .enable      (head_load),
     .test_enable (scan_en),
     .gated_clk   (rsp_stage_clk)
   );
@@ -725,7 +752,7 @@ module cxb_resp_engine
   end
 
   assign in_rsp = chi_rsp_flit_t'(head_data[39:0]);
-  assign ack_owner = head_data[48:40];
+  assign ack_owner = owner_entry;
   assign rsp_comp_ack = in_rsp.opcode == RSP_COMP_ACK && !in_rsp.txn_id[7];
   assign rsp_snoop = in_rsp.opcode == RSP_SNP_RESP && in_rsp.txn_id[7:5] == 3'd0;
   assign rsp_snoop_open = rsp_snoop && rsp_info_open;
@@ -736,14 +763,14 @@ module cxb_resp_engine
     ack_keep_hit = 1'b0;
     ack_keep_index = '0;
     for (int i = 0; i < KEEP_DEPTH; i++) begin
-      if (keep_valid[i] && keep_slot[i] == ack_slot && keep_entry[i] == ack_owner) begin
+      if (keep_valid[i] && keep_slot[i] == ack_slot) begin
         ack_keep_hit = 1'b1;
         ack_keep_index = 2'(i);
       end
     end
   end
 
-  assign ack_retire = rsp_comp_ack && ack_slot_state == SLOT_READ && ack_state == ST_RD_WAIT_ACK;
+  assign ack_retire = rsp_comp_ack && ack_slot_state == SLOT_READ_DONE;
   assign ack_orphan = rsp_comp_ack && ack_slot_state == SLOT_READ_ORPHAN;
   assign retire_taken_by_data = wb_retire_valid || work_retire_pending || (data_send && data_retire);
 
@@ -831,10 +858,11 @@ module cxb_resp_engine
   logic [ENTRIES-1:0]   respond_candidates;
   logic [SLOTS-1:0]     pull_candidates;
   logic [ENTRIES-1:0]   wait_candidates;
-  logic [9:0]           respond_tree;
+  logic [10:0]          respond_tree;
   logic [16:0]          pull_tree;
   logic [9:0]           wait_tree;
   logic                 pick_respond;
+  logic                 pick_error;
   entry_t               pick_entry;
   logic                 pick_pull;
   slot_t                pick_slot;
@@ -857,11 +885,14 @@ module cxb_resp_engine
   // the work registers start from flops. A held pick stays pending, because
   // only its own work moves an entry out of the respond states. The pull
   // pick carries the owner of each slot up its tree, because a 128:1 read of
-  // the owners behind the pick is too far for the context read.
+  // the owners behind the pick is too far for the context read. The respond
+  // pick carries ST_OT_RESPOND_ERR the same way, which cannot change while
+  // the entry is picked.
   logic respond_refill;
   logic pull_refill;
   logic wait_refill;
   logic work_retired;
+  logic wait_started;
 
   function automatic logic [16:0] pick_lowest_owner(logic [SLOTS-1:0] request, entry_t [SLOTS-1:0] owner);
     logic [SLOTS-1:0] found;
@@ -880,6 +911,25 @@ module cxb_resp_engine
       end
     end
     return {found[0], index[0], entry[0]};
+  endfunction
+
+  function automatic logic [10:0] pick_lowest_error(logic [ENTRIES-1:0] request, logic [ENTRIES-1:0] error);
+    logic [ENTRIES-1:0] found;
+    entry_t             index [ENTRIES];
+    logic [ENTRIES-1:0] flag;
+    found = request;
+    flag = error;
+    for (int i = 0; i < ENTRIES; i++) begin
+      index[i] = '0;
+    end
+    for (int level = 0; level < 9; level++) begin
+      for (int i = 0; i < (256 >> level); i++) begin
+        index[i] = found[2*i] ? index[2*i] : (index[2*i+1] | (9'd1 << level));
+        flag[i] = found[2*i] ? flag[2*i] : flag[2*i+1];
+        found[i] = found[2*i] || found[2*i+1];
+      end
+    end
+    return {found[0], index[0], flag[0]};
   endfunction
 
   always_comb begin
@@ -901,21 +951,20 @@ module cxb_resp_engine
       pull_candidates[pick_slot] = 1'b0;
     end
     wait_candidates = pull_waiting;
-    if (pick_wait) begin
-      wait_candidates[pick_wait_entry] = 1'b0;
-    end
   end
 
-  assign respond_tree = pick_lowest(512'(respond_candidates));
+  assign respond_tree = pick_lowest_error(respond_candidates, respond_error);
   assign pull_tree = pick_lowest_owner(pull_candidates, pull_owner);
   assign wait_tree = pick_lowest(512'(wait_candidates));
   assign respond_refill = !pick_respond || (work_start && !pick_pull);
   assign pull_refill = !pick_pull || (work_start && pick_pull);
-  assign wait_refill = !pick_wait || wait_start;
+  // A started waiting pull still shows as waiting in the next cycle, until
+  // its late state write lands, so the next pick waits for that.
+  assign wait_refill = !pick_wait && !wait_started;
 
   cxb_clock_gate u_pick_gate (
     .clk         (clk),
-    .enable      (reset || respond_refill || pull_refill || wait_refill),
+    .enable      (reset || respond_refill || pull_refill || wait_refill || wait_start),
     .test_enable (scan_en),
     .gated_clk   (pick_clk)
   );
@@ -927,22 +976,24 @@ module cxb_resp_engine
       pick_wait <= 1'b0;
     end else begin
       if (respond_refill) begin
-        pick_respond <= respond_tree[9];
-        pick_entry <= respond_tree[8:0];
+        pick_respond <= respond_tree[10];
+        pick_entry <= respond_tree[9:1];
+        pick_error <= respond_tree[0];
       end
       if (pull_refill) begin
         pick_pull <= pull_tree[16];
         pick_slot <= pull_tree[15:9];
         pick_owner <= pull_tree[8:0];
       end
-      if (wait_refill) begin
+      if (wait_start) begin
+        pick_wait <= 1'b0;
+      end else if (wait_refill) begin
         pick_wait <= wait_tree[9];
         pick_wait_entry <= wait_tree[8:0];
       end
     end
   end
 
-  assign work_state_entry = pick_entry;
   assign work_context = work_fresh ? ctx_read_data : work_context_q;
   assign work_silent = !work_pull && work_context.kind == KIND_FLIP_LINE;
 
@@ -962,7 +1013,8 @@ module cxb_resp_engine
   end
 
   assign work_retire = !work_pull;
-  assign rsp_out_valid = work_valid && !work_silent && !(work_retire && work_retire_pending);
+  assign rsp_out_offer = work_valid && !(work_retire && work_retire_pending);
+  assign rsp_out_valid = rsp_out_offer && !work_silent;
   assign rsp_out_flit = rsp_out;
   assign work_send = rsp_out_valid && rsp_out_ready;
   assign work_line_done = work_valid && work_silent && !work_retire_pending;
@@ -1085,6 +1137,14 @@ module cxb_resp_engine
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      wait_started <= 1'b0;
+    end else begin
+      wait_started <= wait_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       return_install <= 1'b0;
     end else begin
       return_install <= read_for_data || read_for_prefetch;
@@ -1155,7 +1215,7 @@ module cxb_resp_engine
       work_fill <= wait_start;
       work_entry <= pick_pull ? pick_owner : wait_start ? pick_wait_entry : pick_entry;
       work_slot <= wait_start ? rsp_slot_index : pick_slot;
-      work_error <= !pick_pull && !wait_start && work_state == ST_OT_RESPOND_ERR;
+      work_error <= !pick_pull && !wait_start && pick_error;
     end
     if (work_fresh) begin
       work_context_q <= ctx_read_data;
@@ -1226,6 +1286,8 @@ module cxb_resp_engine
     assign beat_here = data_send && keep_hit && keep_hit_index == 2'(i);
     assign done_here = beat_here && data_complete;
     assign ack_here = ack_fire && ack_keep_hit && ack_keep_index == 2'(i) && !ack_retire;
+    assign keep_load[i] = load;
+    assign keep_done[i] = done_here;
 
     cxb_clock_gate u_data_gate (
       .clk         (clk),
