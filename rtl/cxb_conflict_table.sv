@@ -50,12 +50,8 @@ module cxb_conflict_table
   input  logic         data_state_load,
   input  entry_t       data_state_entry,
   output state_t       data_state,
-  input  logic         ack_state_load,
-  input  entry_t       ack_state_entry,
-  output state_t       ack_state,
-  input  entry_t       work_state_entry,
-  output state_t       work_state,
   output logic [ENTRIES-1:0] respond_pending,
+  output logic [ENTRIES-1:0] respond_error,
   output logic [ENTRIES-1:0] pull_waiting,
 
   // entry state writes
@@ -84,7 +80,6 @@ module cxb_conflict_table
   output logic         ctx_uqid_ready,
   input  logic         ctx_read_valid,
   input  entry_t       ctx_read_entry,
-  output logic         ctx_read_ready,
   output logic [1:0]   ctx_bank_forced,
   output context_t     ctx_read_data,
   output logic         count_ctx_stall
@@ -382,6 +377,27 @@ module cxb_conflict_table
     .gated_clk   (snp_select_clk)
   );
 
+  // The data and pull writes of the response engine are written a cycle late
+  // too, since both are decided late in their cycle. Lookups do not tell
+  // ST_RD_WAIT_ACK from a recorded GO, nor ST_OT_PULLED from ST_OT_PULL_WAIT.
+  // The data read is overlaid with the late data write, and the response
+  // engine keeps a started pull out of its pick until its write is done.
+  logic   late_data_valid;
+  entry_t late_data_entry;
+  state_t late_data_state;
+  logic   late_pull_valid;
+  entry_t late_pull_entry;
+  state_t late_pull_state;
+
+  always_ff @(posedge clk) begin
+    late_data_valid <= data_write_valid && !reset;
+    late_data_entry <= data_write_entry;
+    late_data_state <= data_write_state;
+    late_pull_valid <= pull_write_valid && !reset;
+    late_pull_entry <= pull_write_entry;
+    late_pull_state <= pull_write_state;
+  end
+
   for (genvar s = 0; s < SETS; s++) begin : g_state_set
     logic set_enable;
     logic set_clk;
@@ -404,8 +420,8 @@ module cxb_conflict_table
     assign set_enable = reset
                      || (alloc_write_valid && alloc_write_entry[8:2] == 7'(s))
                      || (go_write_valid && go_write_entry[8:2] == 7'(s))
-                     || (data_write_valid && data_write_entry[8:2] == 7'(s))
-                     || (pull_write_valid && pull_write_entry[8:2] == 7'(s))
+                     || (late_data_valid && late_data_entry[8:2] == 7'(s))
+                     || (late_pull_valid && late_pull_entry[8:2] == 7'(s))
                      || (retire_valid && retire_entry[8:2] == 7'(s));
 
     cxb_clock_gate u_set_gate (
@@ -427,10 +443,10 @@ module cxb_conflict_table
           state_q <= ST_FREE;
         end else if (go_write_valid && go_write_entry == Index) begin
           state_q <= go_write_state;
-        end else if (data_write_valid && data_write_entry == Index) begin
-          state_q <= data_write_state;
-        end else if (pull_write_valid && pull_write_entry == Index) begin
-          state_q <= pull_write_state;
+        end else if (late_data_valid && late_data_entry == Index) begin
+          state_q <= late_data_state;
+        end else if (late_pull_valid && late_pull_entry == Index) begin
+          state_q <= late_pull_state;
         end else if (alloc_write_valid && alloc_write_entry == Index) begin
           state_q <= alloc_write_state;
         end
@@ -438,6 +454,7 @@ module cxb_conflict_table
 
       assign entry_state[Index] = state_q;
       assign respond_pending[Index] = state_q == ST_OT_RESPOND || state_q == ST_OT_RESPOND_ERR;
+      assign respond_error[Index] = state_q == ST_OT_RESPOND_ERR;
       assign pull_waiting[Index] = state_q == ST_OT_PULL_WAIT;
     end
   end
@@ -499,16 +516,16 @@ module cxb_conflict_table
         default: group_busy[g] <= source_busy[0][g];
       endcase
     end
-    seen_write_valid <= {retire_valid, go_write_valid, data_write_valid, pull_write_valid, alloc_write_valid};
+    seen_write_valid <= {retire_valid, go_write_valid, late_data_valid, late_pull_valid, alloc_write_valid};
     seen_write_entry[0] <= alloc_write_entry;
-    seen_write_entry[1] <= pull_write_entry;
-    seen_write_entry[2] <= data_write_entry;
+    seen_write_entry[1] <= late_pull_entry;
+    seen_write_entry[2] <= late_data_entry;
     seen_write_entry[3] <= go_write_entry;
     seen_write_entry[4] <= retire_entry;
     seen_write_busy <= {1'b0,
                         go_write_state != ST_FREE,
-                        data_write_state != ST_FREE,
-                        pull_write_state != ST_FREE,
+                        late_data_state != ST_FREE,
+                        late_pull_state != ST_FREE,
                         alloc_write_state != ST_FREE};
   end
 
@@ -523,13 +540,12 @@ module cxb_conflict_table
     end
   end
 
-  assign work_state = entry_state[work_state_entry];
 
   // REGISTERED STATE READS
-  // A 512:1 read spans the core, so the hold, GO, data and CompAck reads take
-  // their index a cycle ahead and give the state from a flop. The flop takes the
+  // A 512:1 read spans the core, so the hold, GO and data reads take their
+  // index a cycle ahead and give the state from a flop. The flop takes the
   // writes of the read cycle, and an entry that is kept follows its later
-  // writes. The late allocation is laid over the GO, data and CompAck outputs,
+  // writes. The late allocation is laid over the GO and data outputs,
   // so each is the state that the entry holds in the use cycle. The hold reads
   // go without it, since an allocated entry never has a recorded GO.
   // The written value is chosen apart from the current state and laid over it
@@ -543,10 +559,10 @@ module cxb_conflict_table
       write_value = ST_FREE;
     end else if (go_write_valid && go_write_entry == entry) begin
       write_value = go_write_state;
-    end else if (data_write_valid && data_write_entry == entry) begin
-      write_value = data_write_state;
-    end else if (pull_write_valid && pull_write_entry == entry) begin
-      write_value = pull_write_state;
+    end else if (late_data_valid && late_data_entry == entry) begin
+      write_value = late_data_state;
+    end else if (late_pull_valid && late_pull_entry == entry) begin
+      write_value = late_pull_state;
     end else if (alloc_write_valid && alloc_write_entry == entry) begin
       write_value = alloc_write_state;
     end else begin
@@ -559,14 +575,16 @@ module cxb_conflict_table
     return (alloc_write_valid && alloc_write_entry == entry) ? alloc_write_state : current;
   endfunction
 
+  function automatic state_t data_read_state(entry_t entry, state_t current);
+    return (late_data_valid && late_data_entry == entry) ? late_data_state : allocated_state(entry, current);
+  endfunction
+
   state_t [3:0] hold_ways_q;
   state_t       hold_state_q;
   entry_t       go_entry_q;
   state_t       go_state_q;
   entry_t       data_entry_q;
   state_t       data_state_q;
-  entry_t       ack_entry_q;
-  state_t       ack_state_q;
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < WAYS; w++) begin
@@ -585,19 +603,12 @@ module cxb_conflict_table
     end else begin
       data_state_q <= written_state(data_entry_q, data_state_q);
     end
-    if (ack_state_load) begin
-      ack_entry_q <= ack_state_entry;
-      ack_state_q <= written_state(ack_state_entry, entry_state[ack_state_entry]);
-    end else begin
-      ack_state_q <= written_state(ack_entry_q, ack_state_q);
-    end
   end
 
   assign hold_state_ways = hold_ways_q;
   assign hold_state = hold_state_q;
   assign go_state = allocated_state(go_entry_q, go_state_q);
-  assign data_state = allocated_state(data_entry_q, data_state_q);
-  assign ack_state = allocated_state(ack_entry_q, ack_state_q);
+  assign data_state = data_read_state(data_entry_q, data_state_q);
 
   // CONTEXT WRITE QUEUE
   // Reads have the bank first. The head write forces its bank once two
@@ -644,7 +655,6 @@ module cxb_conflict_table
     assign ctx_read_bank[b] = ctx_read_valid && ctx_read_entry[0] == 1'(b) && !ctx_forced_bank[b];
   end
 
-  assign ctx_read_ready = !ctx_forced_bank[ctx_read_entry[0]];
   assign ctx_bank_forced = ctx_forced_bank;
   assign ctx_read_fire = ctx_read_bank != 2'b00;
   assign ctx_head_write = ctx_valid[ctx_head] && !ctx_read_bank[ctx_entry[ctx_head][0]];
