@@ -57,6 +57,12 @@ puts "time: [clock format [clock seconds] -format %T] setup repair"
 repair_timing -setup -repair_tns 0 -skip_gate_cloning -max_passes 200
 global_connect
 
+# A second pass reaches every failing endpoint with Vt swaps and upsizing only,
+# which needs no new buffers and took about 8 minutes on run 09's database.
+puts "time: [clock format [clock seconds] -format %T] setup repair of every endpoint"
+repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_pin_swap -max_passes 50
+global_connect
+
 # DETAILED PLACEMENT
 puts "time: [clock format [clock seconds] -format %T] detailed placement"
 detailed_placement
