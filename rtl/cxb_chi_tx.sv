@@ -92,7 +92,7 @@ module cxb_chi_tx (
   logic [39:0] rsp_flit;
 
   assign rsp_select = rsp_valid[1] && (rsp_turn || !rsp_offer0);
-  assign rsp_ready[0] = rsp_channel_ready && !rsp_select;
+  assign rsp_ready[0] = rsp_channel_ready && !(rsp_valid[1] && rsp_turn);
   assign rsp_ready[1] = rsp_channel_ready && rsp_select;
   assign rsp_send_valid = rsp_select ? rsp_valid[1] : rsp_valid[0];
   assign rsp_flit = rsp_select ? rsp_flit1 : rsp_flit0;

@@ -80,6 +80,7 @@ module cxb_data_buffer
   // SLOT RECORDS
   slot_state_t      slot_state [SLOTS];
   logic [SLOTS-1:0] slot_free;
+  logic [SLOTS-1:0] slot_counted_free;
   logic [SLOTS-1:0] slot_send;
   logic [1:0]       slot_beats [SLOTS];
   logic [1:0]       slot_poison [SLOTS];
@@ -276,14 +277,14 @@ module cxb_data_buffer
 
   // Reads take a DBID only while 16 slots stay free for GO_WritePull. The
   // count is summed over two cycles, by groups of 16 slots and then in
-  // total, and it still sees the slots of binds in flight as free, which
-  // moves the reserve by at most six slots.
+  // total, which moves the reserve by at most four slots. A slot of a
+  // response bind in flight is already counted as taken.
   logic [4:0] group_free [8];
   logic [7:0] free_count;
 
   for (genvar g = 0; g < 8; g++) begin : g_free_group
     always_ff @(posedge clk) begin
-      group_free[g] <= count_ones_16(slot_free[16*g +: 16]);
+      group_free[g] <= count_ones_16(slot_counted_free[16*g +: 16]);
     end
   end
 
@@ -593,6 +594,7 @@ module cxb_data_buffer
 
     assign slot_state[i] = state_q;
     assign slot_free[i] = state_q == SLOT_FREE;
+    assign slot_counted_free[i] = state_q == SLOT_FREE && !rsp_bind;
     assign slot_send[i] = send_q;
     assign slot_beats[i] = beats_q;
     assign slot_poison[i] = poison_q;

@@ -1262,8 +1262,9 @@ module cxb_resp_engine
     uqid_fill_value <= ctx_read_data.granule[11:0];
   end
 
-  // the pulled slot waits for CopyBackWrData once CompDBIDResp is sent
-  assign mark_valid[1] = work_send && work_pull;
+  // The pulled slot waits for CopyBackWrData once CompDBIDResp is sent. A
+  // pull is never silent, so the mark does not wait on the context read.
+  assign mark_valid[1] = rsp_out_offer && rsp_out_ready && work_pull;
   assign mark_slot[1] = work_slot;
   assign mark_state[1] = SLOT_WB_WAIT_DATA;
 
