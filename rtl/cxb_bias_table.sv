@@ -28,6 +28,7 @@ module cxb_bias_table (
   // RESET
   logic reset;
 
+  (* keep *)  // one reset flop per unit, never merged across the core
   always_ff @(posedge clk) begin
     reset <= reset_in;
   end

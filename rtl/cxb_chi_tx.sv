@@ -38,6 +38,7 @@ module cxb_chi_tx (
   logic reset;
   logic in_reset;
 
+  (* keep *)  // one reset flop per unit, never merged across the core
   always_ff @(posedge clk) begin
     reset <= reset_in;
   end

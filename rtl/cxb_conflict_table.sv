@@ -87,6 +87,7 @@ module cxb_conflict_table
 
   logic reset;
 
+  (* keep *)  // one reset flop per unit, never merged across the core
   always_ff @(posedge clk) reset <= reset_in;
 
   logic [3:0] age_limit;

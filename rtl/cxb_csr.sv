@@ -59,6 +59,7 @@ module cxb_csr (
   logic reset;
   logic axi_reset;
 
+  (* keep *)  // one reset flop per unit, never merged across the core
   always_ff @(posedge clk) begin
     reset <= reset_in;
     axi_reset <= axi_reset_in;

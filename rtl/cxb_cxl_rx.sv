@@ -52,6 +52,7 @@ module cxb_cxl_rx (
   logic reset;
   logic in_reset;
 
+  (* keep *)  // one reset flop per unit, never merged across the core
   always_ff @(posedge clk) begin
     reset <= reset_in;
   end

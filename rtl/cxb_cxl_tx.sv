@@ -49,6 +49,7 @@ module cxb_cxl_tx (
   // RESET
   logic reset;
 
+  (* keep *)  // one reset flop per unit, never merged across the core
   always_ff @(posedge clk) begin
     reset <= reset_in;
   end

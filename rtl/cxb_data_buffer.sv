@@ -75,6 +75,7 @@ module cxb_data_buffer
 
   logic reset;
 
+  (* keep *)  // one reset flop per unit, never merged across the core
   always_ff @(posedge clk) reset <= reset_in;
 
   // SLOT RECORDS

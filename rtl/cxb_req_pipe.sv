@@ -123,6 +123,7 @@ module cxb_req_pipe
 
   logic reset;
 
+  (* keep *)  // one reset flop per unit, never merged across the core
   always_ff @(posedge clk) reset <= reset_in;
 
   // REPLAY QUEUE STORAGE

@@ -129,6 +129,7 @@ module cxb_resp_engine
 
   logic reset;
 
+  (* keep *)  // one reset flop per unit, never merged across the core
   always_ff @(posedge clk) reset <= reset_in;
 
   // KEEP TABLE

@@ -93,6 +93,7 @@ module cxb_snp_pipe
 
   logic reset;
 
+  (* keep *)  // one reset flop per unit, never merged across the core
   always_ff @(posedge clk) reset <= reset_in;
 
   // TRACKER STORAGE

@@ -50,6 +50,7 @@ module cxb_window
 
   logic reset;
 
+  (* keep *)  // one reset flop per unit, never merged across the core
   always_ff @(posedge clk) reset <= reset_in;
 
   // ENTRY STATE
