@@ -116,3 +116,14 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 148,474 (synthesis), 162,640 placed
      - 18,945 (synthesis)
      - ``r09_rates_placement.rst``
+   * - 10
+     - 3ff066d
+     - placement
+     - -141.1
+     - -7.8
+     - not run
+     - not run
+     - not run
+     - 146,422 (synthesis), 159,341 placed
+     - 18,896 (synthesis)
+     - ``r10_gather_scatter.rst``

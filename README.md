@@ -4,7 +4,7 @@ Anole-CXB is one slice of the accelerator's CXL.cache bridge, built flat as the 
 
 ![placed anole_cxb](runs/layout_place.png)
 
-The picture is the placed database of run 09 (macros dark, standard cells red): the tag block in the upper middle, the data block in the lower middle, the bias and context SRAMs in the north band, on a die of 220.968 by 329.400 um.
+The picture is the placed database of run 10 (macros dark, standard cells red): the tag block in the upper middle, the data block in the lower middle, the bias and context SRAMs in the north band, on a die of 220.968 by 329.400 um.
 
 **Status: not signed off.** The design has been taken through placement. Clock tree, routing, GDS and the whole sign-off run have not been done. The open items are listed in `signoff/pending`.
 
@@ -12,11 +12,11 @@ The picture is the placed database of run 09 (macros dark, standard cells red): 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | WNS -326.7 ps placed, after setup repair (+85 ps with no wires on the RTL of run 06, before the H2D data change) | run 09 |
-| AXI4-Lite clock | 500 MHz | met, WNS +508.2 ps placed | run 09 |
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | WNS -141.1 ps placed, TNS -7.8 ns over 174 endpoints, after setup repair, missed (goal for placement -50 ps) | run 10 |
+| AXI4-Lite clock | 500 MHz | met, WNS +519.5 ps placed | run 10 |
 | hold at FF | 8 ps uncertainty | not run (no clock tree yet) | |
-| standard cells | about 50,000 | 148,474 after synthesis, 162,640 placed | run 09 |
-| SLVT share of instances | at most 28% | 6.8% placed | run 09 |
+| standard cells | about 50,000 | 146,422 after synthesis, 159,341 placed | run 10 |
+| SLVT share of instances | at most 28% | 7.5% placed | run 10 |
 | static IR drop per rail | at most 3% | not run | |
 | metal above M7 in the GDS | none | not run (no GDS yet) | |
 | request latency, CHI REQ to D2H request | at most 6 cycles | 5 cycles | bench `workload` |
@@ -25,11 +25,11 @@ The picture is the placed database of run 09 (macros dark, standard cells red): 
 | D2H and H2D data rate | 32 GB/s each | 21.85 and 18.62 GB/s, missed | bench `workload` |
 | reads alone, 1 us host round trip | 32 GB/s | 32.00 GB/s, met | bench `read_1us` |
 
-The bench figures come from commit 039235e, run by `signoff run --only lock,design,bench`, where lock and design pass and 13 of 14 bench items pass (only `streams` fails, and it is pending). The layout figures come from commit 039235e (run 09). Run records are in `runs/`.
+The bench figures come from commit 3d08336, run by `signoff run --only lock,design,bench`, where lock and design pass and 13 of 14 bench items pass (only `streams` fails, and it is pending). The layout figures come from commit 3ff066d (run 10), whose RTL differs from 3d08336 only in one response-side change and the reset flops of the units. Run records are in `runs/`.
 
 ## Open items
 
-- Timing: the placed design misses `clk` by 327 ps after setup repair. The worst class is the data-buffer slot picked for a GO_WritePull, whose owner is read 128:1 and then reaches every slot record in the same cycle (run 08). The entry-state reads of runs 03 to 05 were registered in run 06.
+- Timing: the placed design misses `clk` by 141 ps after setup repair, with 174 failing endpoints. Run 10 split the gathers from the 512 entry-state flops and the 128 slot records from the scatters that followed them. The two classes left are the allocation overlay on a state read into the slot bind, and the snoop stage 2 valid into the replay entries (run 10).
 - Throughput: latency meets its bound and reads alone reach 32 GB/s, but the workload rates are below the specification's. The single RXRSP channel carries a CompAck for every read and a response for every snoop, so reads plus snoops cannot pass one a cycle (review item R21). Stage-1 admission still stalls on the replay reservation while the table is nearly full.
 - The bench fails `streams` (random request rate below the bench's floor of 0.80), which is in `signoff/pending`. Mutants and coverage join CI once every run passes.
 - A GO_WritePull that finds no free data-buffer slot while the 8-entry UQID queue is full is still dropped and counted (review item R20). No run has reached that point.
