@@ -572,20 +572,25 @@ module cxb_conflict_table
     return written ? write_value : current;
   endfunction
 
-  function automatic state_t allocated_state(entry_t entry, state_t current);
-    return (alloc_write_valid && alloc_write_entry == entry) ? alloc_write_state : current;
-  endfunction
-
-  function automatic state_t data_read_state(entry_t entry, state_t current);
-    return (late_data_valid && late_data_entry == entry) ? late_data_state : allocated_state(entry, current);
-  endfunction
-
   state_t [3:0] hold_ways_q;
   state_t       hold_state_q;
   entry_t       go_entry_q;
   state_t       go_state_q;
   entry_t       data_entry_q;
   state_t       data_state_q;
+
+  // The overlays compare the late write's entry with the read's entry a cycle
+  // ahead, from the entries that both flops will load, because a 9-bit compare
+  // in the use cycle sat in front of the GO and data decisions.
+  logic go_alloc_match_q;
+  logic data_alloc_match_q;
+  logic data_late_match_q;
+
+  always_ff @(posedge clk) begin
+    go_alloc_match_q <= go_state_load ? alloc_entry == go_state_entry : alloc_entry == go_entry_q;
+    data_alloc_match_q <= data_state_load ? alloc_entry == data_state_entry : alloc_entry == data_entry_q;
+    data_late_match_q <= data_state_load ? data_write_entry == data_state_entry : data_write_entry == data_entry_q;
+  end
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < WAYS; w++) begin
@@ -608,8 +613,10 @@ module cxb_conflict_table
 
   assign hold_state_ways = hold_ways_q;
   assign hold_state = hold_state_q;
-  assign go_state = allocated_state(go_entry_q, go_state_q);
-  assign data_state = data_read_state(data_entry_q, data_state_q);
+  assign go_state = (alloc_write_valid && go_alloc_match_q) ? alloc_write_state : go_state_q;
+  assign data_state = (late_data_valid && data_late_match_q) ? late_data_state
+                    : (alloc_write_valid && data_alloc_match_q) ? alloc_write_state
+                    : data_state_q;
 
   // CONTEXT WRITE QUEUE
   // Reads have the bank first. The head write forces its bank once two
