@@ -894,6 +894,8 @@ module cxb_resp_engine
   logic wait_refill;
   logic work_retired;
   logic wait_started;
+  logic pick_respond_mask;            // copy of pick_respond for the mask
+  logic work_valid_mask;              // copy of work_valid for the mask
 
   function automatic logic [16:0] pick_lowest_owner(logic [SLOTS-1:0] request, entry_t [SLOTS-1:0] owner);
     logic [SLOTS-1:0] found;
@@ -935,13 +937,13 @@ module cxb_resp_engine
 
   always_comb begin
     respond_candidates = respond_pending;
-    if (work_valid && !work_pull) begin
+    if (work_valid_mask && !work_pull) begin
       respond_candidates[work_entry] = 1'b0;
     end
     if (work_retire_pending || work_retired) begin
       respond_candidates[work_retire_entry] = 1'b0;
     end
-    if (pick_respond) begin
+    if (pick_respond_mask) begin
       respond_candidates[pick_entry] = 1'b0;
     end
     pull_candidates = pull_pending;
@@ -970,6 +972,7 @@ module cxb_resp_engine
     .gated_clk   (pick_clk)
   );
 
+  (* keep *)
   always_ff @(posedge pick_clk) begin
     if (reset) begin
       pick_respond <= 1'b0;
@@ -992,6 +995,19 @@ module cxb_resp_engine
         pick_wait <= wait_tree[9];
         pick_wait_entry <= wait_tree[8:0];
       end
+    end
+  end
+
+  // The respond mask takes its own copies of pick_respond and work_valid,
+  // because the flops that also steer the work stage were too slow to drive
+  // the 512-entry decodes. Both blocks of each pair are kept, or synthesis
+  // merges the copies.
+  (* keep *)
+  always_ff @(posedge pick_clk) begin
+    if (reset) begin
+      pick_respond_mask <= 1'b0;
+    end else if (respond_refill) begin
+      pick_respond_mask <= respond_tree[10];
     end
   end
 
@@ -1230,6 +1246,7 @@ module cxb_resp_engine
     .gated_clk   (work_state_clk)
   );
 
+  (* keep *)
   always_ff @(posedge work_state_clk) begin
     if (reset) begin
       work_valid <= 1'b0;
@@ -1246,6 +1263,17 @@ module cxb_resp_engine
       work_retire_entry <= work_entry;
       work_retire_line <= work_silent;
       work_retire_error <= work_error;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge work_state_clk) begin
+    if (reset) begin
+      work_valid_mask <= 1'b0;
+    end else if (work_start) begin
+      work_valid_mask <= 1'b1;
+    end else if (work_done) begin
+      work_valid_mask <= 1'b0;
     end
   end
 
