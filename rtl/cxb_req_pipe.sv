@@ -638,10 +638,12 @@ module cxb_req_pipe
   logic       conflict_snoop_early;
   logic       conflict_replay_last;
   logic       conflict_replay_queue;
+  logic       conflict_held;
   logic       conflict;
   logic [2:0] wait_kind;
   entry_t     wait_id;
   logic       wait_ready;
+  logic       replay_wait_none;
   logic [3:0] free_ways;
   logic [3:0] preferred_ways;
   logic [1:0] chosen_way;
@@ -676,17 +678,19 @@ module cxb_req_pipe
   assign conflict_replay_last = replay_last_valid && stage3_same_last && !stage3_from_replay;
   assign {line_older_found, line_older_index} = pick_lowest_16(line_older_now);
 
-  assign conflict = conflict_alloc_last || conflict_alloc_older || stage3_hit
-                 || conflict_snoop_now || conflict_snoop_last || conflict_snoop_older
-                 || stage3_tracker_hit || conflict_snoop_early
-                 || conflict_replay_last || conflict_replay_queue;
+  assign conflict_held = conflict_alloc_last || conflict_alloc_older || stage3_hit
+                      || conflict_snoop_now || conflict_snoop_last || conflict_snoop_older
+                      || stage3_tracker_hit
+                      || conflict_replay_last || conflict_replay_queue;
+  assign conflict = conflict_held || conflict_snoop_early;
 
-  // A snoop still in stages 1 and 2 has no tracker entry yet, so the request
-  // replays at once and finds the entry on its next pass.
+  // The wait is decided without the snoops in stages 1 and 2, which come
+  // late, and they only override it at the replay entry. The wait id keeps
+  // the set in that case, because no wake reads it while the kind is none.
   always_comb begin
-    wait_kind = WAIT_NONE;
-    wait_id = '0;
-    wait_ready = 1'b1;
+    wait_kind = WAIT_SET;
+    wait_id = {stage3_set, 2'd0};
+    wait_ready = set_retired_now;
     if (conflict_alloc_last) begin
       wait_kind = WAIT_ENTRY;
       wait_id = alloc_last_entry;
@@ -723,12 +727,12 @@ module cxb_req_pipe
       wait_kind = WAIT_TRACKER;
       wait_id = {4'd0, stage3_tracker_index};
       wait_ready = tracker_retired_now;
-    end else if (!conflict) begin
-      wait_kind = WAIT_SET;
-      wait_id = {stage3_set, 2'd0};
-      wait_ready = set_retired_now;
     end
   end
+
+  // A snoop still in stages 1 and 2 has no tracker entry yet, so the request
+  // replays at once and finds the entry on its next pass.
+  assign replay_wait_none = conflict_snoop_early && !conflict_held;
 
   assign free_ways = stage3_free_ways
                    & ~((alloc_last_valid && stage3_same_set) ? (4'd1 << alloc_last_entry[1:0]) : 4'd0);
@@ -1198,7 +1202,7 @@ module cxb_req_pipe
       exp_ack_q <= stage3_exp_ack;
       line_q <= stage3_line;
       sequencer_q <= stage3_kind == KIND_FLIP_LINE;
-      wait_kind_q <= wait_kind;
+      wait_kind_q <= replay_wait_none ? WAIT_NONE : wait_kind;
       wait_id_q <= wait_id;
     end
 
@@ -1211,7 +1215,7 @@ module cxb_req_pipe
         older_q <= '0;
       end else if (load) begin
         valid_q <= 1'b1;
-        ready_q <= wait_ready;
+        ready_q <= wait_ready || replay_wait_none;
         in_flight_q <= 1'b0;
         older_q <= '0;
       end else begin
@@ -1219,7 +1223,7 @@ module cxb_req_pipe
           in_flight_q <= 1'b1;
         end
         if (again) begin
-          ready_q <= wait_ready;
+          ready_q <= wait_ready || replay_wait_none;
           in_flight_q <= 1'b0;
         end else if (release_here) begin
           valid_q <= 1'b0;
