@@ -555,7 +555,6 @@ module cxb_snp_pipe
   // The late decisions of stage 3 only add one at the end.
   logic [TRACKERS-1:0] stays_valid;
   logic [TRACKERS-1:0] stays_held;
-  logic                release_kept;
   logic [5:0]          used_next;
   logic [5:0]          held_next;
 
@@ -566,14 +565,27 @@ module cxb_snp_pipe
     end
   end
 
-  assign release_kept = release_found && !release_go
-                     && !(tracker_retire_valid && tracker_retire_index == release_index);
-
+  // The release of a held snoop waits on the stage 3 decision, so the
+  // count is made for both outcomes and stage3_go picks one at the end.
+  logic       release_possible;
+  logic       release_retiring;
+  logic       release_kept_go;
+  logic       release_kept_stay;
   logic [5:0] held_base;
+  logic [5:0] held_next_go;
+  logic [5:0] held_next_stay;
+
+  assign release_possible = release_found && slot_valid
+                         && (3'(OUTPUT_DEPTH) - output_count) > 3'(in_flight);
+  assign release_retiring = tracker_retire_valid && tracker_retire_index == release_index;
+  assign release_kept_go = release_found && !release_retiring;
+  assign release_kept_stay = release_found && !release_possible && !release_retiring;
 
   assign used_next = count_ones_32(stays_valid) + 6'(stage3_valid);
-  assign held_base = count_ones_32(stays_held) + 6'(release_kept);
-  assign held_next = (stage3_valid && stage3_hold) ? held_base + 6'd1 : held_base;
+  assign held_base = count_ones_32(stays_held);
+  assign held_next_go = held_base + 6'(release_kept_go);
+  assign held_next_stay = held_base + 6'(release_kept_stay) + 6'(stage3_valid);
+  assign held_next = stage3_go ? held_next_go : held_next_stay;
 
   always_ff @(posedge clk) begin
     if (reset) begin
