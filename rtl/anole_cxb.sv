@@ -561,8 +561,7 @@ module anole_cxb
   logic [3:0]   compose_ignore;
 
   line_t        tracker_line;
-  logic         tracker_hit;
-  logic [4:0]   tracker_hit_index;
+  logic [31:0]  tracker_match;
   logic         snp_stage1_valid;
   line_t        snp_stage1_line;
   logic         snp_stage2_valid;
@@ -674,8 +673,7 @@ module anole_cxb
     .compose_ignore       (compose_ignore),
     .window_used          (window_used),
     .tracker_line         (tracker_line),
-    .tracker_hit          (tracker_hit),
-    .tracker_hit_index    (tracker_hit_index),
+    .tracker_match        (tracker_match),
     .snp_stage1_valid     (snp_stage1_valid),
     .snp_stage1_line      (snp_stage1_line),
     .snp_stage2_valid     (snp_stage2_valid),
@@ -741,8 +739,7 @@ module anole_cxb
     .alloc_entry          (alloc_entry),
     .alloc_line           (alloc_line),
     .req_tracker_line     (tracker_line),
-    .req_tracker_hit      (tracker_hit),
-    .req_tracker_index    (tracker_hit_index),
+    .req_tracker_match    (tracker_match),
     .stage1_valid         (snp_stage1_valid),
     .stage1_line          (snp_stage1_line),
     .stage2_valid         (snp_stage2_valid),

@@ -68,8 +68,7 @@ module cxb_req_pipe
 
   // snoop path
   output line_t        tracker_line,
-  input  logic         tracker_hit,
-  input  logic [4:0]   tracker_hit_index,
+  input  logic [31:0]  tracker_match,
   input  logic         snp_stage1_valid,
   input  line_t        snp_stage1_line,
   input  logic         snp_stage2_valid,
@@ -347,6 +346,7 @@ module cxb_req_pipe
   entry_t      stage2_window_entry;
   logic        stage2_window_retired;
   logic [3:0]  stage2_pending_ways;
+  logic [31:0] stage2_tracker_match;
   logic        stage2_tracker_hit;
   logic [4:0]  stage2_tracker_index;
   logic [3:0]  stage2_replay_index;
@@ -373,11 +373,14 @@ module cxb_req_pipe
     stage2_window_entry <= window_hit_entry;
     stage2_window_retired <= window_hit_retired;
     stage2_pending_ways <= window_pending_ways;
-    stage2_tracker_hit <= tracker_hit;
-    stage2_tracker_index <= tracker_hit_index;
+    stage2_tracker_match <= tracker_match;
     stage2_from_replay <= replay_out_valid;
     stage2_replay_index <= replay_out_index;
   end
+
+  // The tracker match is encoded in stage 2, because the stage 1 line
+  // reaches the tracker compare too late to encode it there as well.
+  assign {stage2_tracker_hit, stage2_tracker_index} = pick_highest_32(stage2_tracker_match);
 
   // TRACKER RETIRE HISTORY
   // The retire of the stage 1 cycle is compared in stage 2, off the tracker

@@ -42,8 +42,7 @@ module cxb_snp_pipe
 
   // tracker compare for the request path
   input  line_t        req_tracker_line,
-  output logic         req_tracker_hit,
-  output logic [4:0]   req_tracker_index,
+  output logic [31:0]  req_tracker_match,
 
   // snoops in flight, seen by request stage 3
   output logic         stage1_valid,
@@ -148,16 +147,13 @@ module cxb_snp_pipe
 
   // tracker compares
   logic [TRACKERS-1:0] snoop_match;
-  logic [TRACKERS-1:0] req_match;
 
   always_comb begin
     for (int i = 0; i < TRACKERS; i++) begin
       snoop_match[i] = tracker_valid[i] && tracker_line[i] == candidate_line;
-      req_match[i] = tracker_valid[i] && tracker_line[i] == req_tracker_line;
+      req_tracker_match[i] = tracker_valid[i] && tracker_line[i] == req_tracker_line;
     end
   end
-
-  assign {req_tracker_hit, req_tracker_index} = pick_highest_32(req_match);
 
   // STAGE 2 REGISTERS
   logic                stage2_clk;
