@@ -68,8 +68,7 @@ module cxb_req_pipe
 
   // snoop path
   output line_t        tracker_line,
-  input  logic         tracker_hit,
-  input  logic [4:0]   tracker_hit_index,
+  input  logic [31:0]  tracker_match,
   input  logic         snp_stage1_valid,
   input  line_t        snp_stage1_line,
   input  logic         snp_stage2_valid,
@@ -347,6 +346,7 @@ module cxb_req_pipe
   entry_t      stage2_window_entry;
   logic        stage2_window_retired;
   logic [3:0]  stage2_pending_ways;
+  logic [31:0] stage2_tracker_match;
   logic        stage2_tracker_hit;
   logic [4:0]  stage2_tracker_index;
   logic [3:0]  stage2_replay_index;
@@ -373,11 +373,14 @@ module cxb_req_pipe
     stage2_window_entry <= window_hit_entry;
     stage2_window_retired <= window_hit_retired;
     stage2_pending_ways <= window_pending_ways;
-    stage2_tracker_hit <= tracker_hit;
-    stage2_tracker_index <= tracker_hit_index;
+    stage2_tracker_match <= tracker_match;
     stage2_from_replay <= replay_out_valid;
     stage2_replay_index <= replay_out_index;
   end
+
+  // The tracker match is encoded in stage 2, because the stage 1 line
+  // reaches the tracker compare too late to encode it there as well.
+  assign {stage2_tracker_hit, stage2_tracker_index} = pick_highest_32(stage2_tracker_match);
 
   // TRACKER RETIRE HISTORY
   // The retire of the stage 1 cycle is compared in stage 2, off the tracker
@@ -638,10 +641,12 @@ module cxb_req_pipe
   logic       conflict_snoop_early;
   logic       conflict_replay_last;
   logic       conflict_replay_queue;
+  logic       conflict_held;
   logic       conflict;
   logic [2:0] wait_kind;
   entry_t     wait_id;
   logic       wait_ready;
+  logic       replay_wait_none;
   logic [3:0] free_ways;
   logic [3:0] preferred_ways;
   logic [1:0] chosen_way;
@@ -676,17 +681,19 @@ module cxb_req_pipe
   assign conflict_replay_last = replay_last_valid && stage3_same_last && !stage3_from_replay;
   assign {line_older_found, line_older_index} = pick_lowest_16(line_older_now);
 
-  assign conflict = conflict_alloc_last || conflict_alloc_older || stage3_hit
-                 || conflict_snoop_now || conflict_snoop_last || conflict_snoop_older
-                 || stage3_tracker_hit || conflict_snoop_early
-                 || conflict_replay_last || conflict_replay_queue;
+  assign conflict_held = conflict_alloc_last || conflict_alloc_older || stage3_hit
+                      || conflict_snoop_now || conflict_snoop_last || conflict_snoop_older
+                      || stage3_tracker_hit
+                      || conflict_replay_last || conflict_replay_queue;
+  assign conflict = conflict_held || conflict_snoop_early;
 
-  // A snoop still in stages 1 and 2 has no tracker entry yet, so the request
-  // replays at once and finds the entry on its next pass.
+  // The wait is decided without the snoops in stages 1 and 2, which come
+  // late, and they only override it at the replay entry. The wait id keeps
+  // the set in that case, because no wake reads it while the kind is none.
   always_comb begin
-    wait_kind = WAIT_NONE;
-    wait_id = '0;
-    wait_ready = 1'b1;
+    wait_kind = WAIT_SET;
+    wait_id = {stage3_set, 2'd0};
+    wait_ready = set_retired_now;
     if (conflict_alloc_last) begin
       wait_kind = WAIT_ENTRY;
       wait_id = alloc_last_entry;
@@ -723,12 +730,12 @@ module cxb_req_pipe
       wait_kind = WAIT_TRACKER;
       wait_id = {4'd0, stage3_tracker_index};
       wait_ready = tracker_retired_now;
-    end else if (!conflict) begin
-      wait_kind = WAIT_SET;
-      wait_id = {stage3_set, 2'd0};
-      wait_ready = set_retired_now;
     end
   end
+
+  // A snoop still in stages 1 and 2 has no tracker entry yet, so the request
+  // replays at once and finds the entry on its next pass.
+  assign replay_wait_none = conflict_snoop_early && !conflict_held;
 
   assign free_ways = stage3_free_ways
                    & ~((alloc_last_valid && stage3_same_set) ? (4'd1 << alloc_last_entry[1:0]) : 4'd0);
@@ -1198,7 +1205,7 @@ module cxb_req_pipe
       exp_ack_q <= stage3_exp_ack;
       line_q <= stage3_line;
       sequencer_q <= stage3_kind == KIND_FLIP_LINE;
-      wait_kind_q <= wait_kind;
+      wait_kind_q <= replay_wait_none ? WAIT_NONE : wait_kind;
       wait_id_q <= wait_id;
     end
 
@@ -1211,7 +1218,7 @@ module cxb_req_pipe
         older_q <= '0;
       end else if (load) begin
         valid_q <= 1'b1;
-        ready_q <= wait_ready;
+        ready_q <= wait_ready || replay_wait_none;
         in_flight_q <= 1'b0;
         older_q <= '0;
       end else begin
@@ -1219,7 +1226,7 @@ module cxb_req_pipe
           in_flight_q <= 1'b1;
         end
         if (again) begin
-          ready_q <= wait_ready;
+          ready_q <= wait_ready || replay_wait_none;
           in_flight_q <= 1'b0;
         end else if (release_here) begin
           valid_q <= 1'b0;

@@ -42,8 +42,7 @@ module cxb_snp_pipe
 
   // tracker compare for the request path
   input  line_t        req_tracker_line,
-  output logic         req_tracker_hit,
-  output logic [4:0]   req_tracker_index,
+  output logic [31:0]  req_tracker_match,
 
   // snoops in flight, seen by request stage 3
   output logic         stage1_valid,
@@ -148,16 +147,13 @@ module cxb_snp_pipe
 
   // tracker compares
   logic [TRACKERS-1:0] snoop_match;
-  logic [TRACKERS-1:0] req_match;
 
   always_comb begin
     for (int i = 0; i < TRACKERS; i++) begin
       snoop_match[i] = tracker_valid[i] && tracker_line[i] == candidate_line;
-      req_match[i] = tracker_valid[i] && tracker_line[i] == req_tracker_line;
+      req_tracker_match[i] = tracker_valid[i] && tracker_line[i] == req_tracker_line;
     end
   end
-
-  assign {req_tracker_hit, req_tracker_index} = pick_highest_32(req_match);
 
   // STAGE 2 REGISTERS
   logic                stage2_clk;
@@ -555,7 +551,6 @@ module cxb_snp_pipe
   // The late decisions of stage 3 only add one at the end.
   logic [TRACKERS-1:0] stays_valid;
   logic [TRACKERS-1:0] stays_held;
-  logic                release_kept;
   logic [5:0]          used_next;
   logic [5:0]          held_next;
 
@@ -566,14 +561,27 @@ module cxb_snp_pipe
     end
   end
 
-  assign release_kept = release_found && !release_go
-                     && !(tracker_retire_valid && tracker_retire_index == release_index);
-
+  // The release of a held snoop waits on the stage 3 decision, so the
+  // count is made for both outcomes and stage3_go picks one at the end.
+  logic       release_possible;
+  logic       release_retiring;
+  logic       release_kept_go;
+  logic       release_kept_stay;
   logic [5:0] held_base;
+  logic [5:0] held_next_go;
+  logic [5:0] held_next_stay;
+
+  assign release_possible = release_found && slot_valid
+                         && (3'(OUTPUT_DEPTH) - output_count) > 3'(in_flight);
+  assign release_retiring = tracker_retire_valid && tracker_retire_index == release_index;
+  assign release_kept_go = release_found && !release_retiring;
+  assign release_kept_stay = release_found && !release_possible && !release_retiring;
 
   assign used_next = count_ones_32(stays_valid) + 6'(stage3_valid);
-  assign held_base = count_ones_32(stays_held) + 6'(release_kept);
-  assign held_next = (stage3_valid && stage3_hold) ? held_base + 6'd1 : held_base;
+  assign held_base = count_ones_32(stays_held);
+  assign held_next_go = held_base + 6'(release_kept_go);
+  assign held_next_stay = held_base + 6'(release_kept_stay) + 6'(stage3_valid);
+  assign held_next = stage3_go ? held_next_go : held_next_stay;
 
   always_ff @(posedge clk) begin
     if (reset) begin
