@@ -211,7 +211,7 @@ The sequencer holds the granule's address bits 51:21 and the slice bits 7:6 of t
 
 A flip line is allocated in state ``ST_FL_WAIT_GO`` with kind ``KIND_FLIP_LINE``. It needs no context and sends nothing to the mesh, so it does not use the work stage of ``cxb_resp_engine``. Its GO moves it to ``ST_FL_GO`` and puts its entry, with a failure flag for GO-I or GO-Err, into the line retire queue (4 entries). The queue head takes the retire port in any cycle that no other retire wants, and the line is reported to the sequencer in the cycle after. The queue is written from the GO intake and read into the retire register, so it adds a 4-to-1 choice from flops to the retire path and nothing to the state read and write ports.
 
-A GO is never held, so a GO that finds the queue full moves the line to the respond state (or the error respond state) as before. The work stage then reads its context, sends nothing and retires the entry at two cycles a line. This happens when other retires keep the port busy, as under mixed traffic at full rate.
+A GO is never held, so a GO that finds the queue full moves the line to the respond state (or the error respond state) as before. The work stage then reads its context, sends nothing and retires the entry, at up to one line a cycle. This happens when other retires keep the port busy, as under mixed traffic at full rate.
 
 When all 8,192 lines are done and none failed, the sequencer hands the granule to the flip slot of ``cxb_bias_table`` and counts ``FLIP_COUNT``. Without other traffic one line retires every cycle, so a flip ends about 8,192 cycles plus one host round trip after it starts, and it holds about one table entry per cycle of the round trip. A round trip of more than about 500 cycles fills the table, and the flip then slows to fewer than 512 lines per round trip.
 
@@ -340,6 +340,7 @@ Writing the RTL forced the following decisions, which the plan left open. They a
 - An RXRSP flit reads no entry state. When the second CompData beat of a read is sent and its CompAck is still due, the read's slot record moves to ``SLOT_READ_DONE``, and a CompAck that names a slot in that state retires the slot's owner and frees the slot.
 - The response engine writes ``ST_RD_WAIT_ACK`` after the second CompData beat and ``ST_OT_PULLED`` when a waiting pull starts into the phase flops a cycle after its decision. Lookups do not tell these phases from the ones before them, and the H2D data stage sees the late ``ST_RD_WAIT_ACK`` through an overlay, so a repeated beat is still dropped.
 - TXRSP is shared round robin between the work stage of ``cxb_resp_engine`` and the local responses of ``cxb_req_pipe``. The work stage takes part as soon as it holds work, before its context read shows whether the work is a flip line that sends nothing. Such a line holds the local response back for one cycle.
+- The work stage starts up to one piece of work a cycle. A Comp or CompDBIDResp that is offered while TXRSP is ready hands over to the next work in the same cycle. A Comp is then done in that cycle whether it is sent or turns out to be a flip line, so the hand-over does not wait on the context read. A Comp is held back only while the retire of the Comp before it waits behind a copy-back retire.
 - H2D data passes one more register in ``cxb_resp_engine`` on its way to TXDAT. The data stage starts the context read for a line that the keep table does not hold and moves the beat on, and the register sends it with the context as the read returns, so consecutive lines follow without an idle cycle. A context read for a GO prefetch may fill only two of the four keep entries, which leaves one for the line in each of the two stages.
 - The context read port serves the UQID of a waiting GO_WritePull first, then a pulled slot, then the H2D data, then the other work and last the prefetch. A pulled slot that waits for its CompDBIDResp holds back the copy-back, and under full-rate traffic the slots run out when the data goes first.
 - A writeback retires when its second D2H data beat is accepted at the port, not when the beat is read from its bank, so that a later request for the line never reaches the host ahead of that data.

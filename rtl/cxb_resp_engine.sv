@@ -938,8 +938,11 @@ module cxb_resp_engine
     if (work_valid && !work_pull) begin
       respond_candidates[work_entry] = 1'b0;
     end
-    if (work_retire_pending || work_retired) begin
+    if (work_retire_pending) begin
       respond_candidates[work_retire_entry] = 1'b0;
+    end
+    if (work_retired) begin
+      respond_candidates[retire_entry] = 1'b0;
     end
     if (pick_respond) begin
       respond_candidates[pick_entry] = 1'b0;
@@ -1013,12 +1016,15 @@ module cxb_resp_engine
     end
   end
 
+  // A Comp waits only while the retire of the Comp before it is held off by
+  // a copy-back retire. Otherwise that retire leaves the flop this cycle, and
+  // the flop takes the new one.
   assign work_retire = !work_pull;
-  assign rsp_out_offer = work_valid && !(work_retire && work_retire_pending);
+  assign rsp_out_offer = work_valid && !(work_retire && work_retire_pending && wb_retire_valid);
   assign rsp_out_valid = rsp_out_offer && !work_silent;
   assign rsp_out_flit = rsp_out;
   assign work_send = rsp_out_valid && rsp_out_ready;
-  assign work_line_done = work_valid && work_silent && !work_retire_pending;
+  assign work_line_done = rsp_out_offer && work_silent;
   assign work_done = work_send || work_line_done;
 
   // context read port: UQID of a waiting pull, pulls, data path, other work, prefetch
@@ -1048,10 +1054,10 @@ module cxb_resp_engine
   // Prefetch leaves the last two keep entries to the lines in D0 and D1. Data
   // of prefetched entries may wait behind them, so a full table would never drain.
   assign prefetch_room = keep_count < 3'(KEEP_DEPTH - 2) && !fetch_inflight && rsp_slot_plenty;
-  // A pull can hand over to the next work in the cycle it is sent. A Comp
-  // cannot, since whether it is sent at all is known only from the context
-  // read in the same cycle.
-  assign work_request = !work_valid || (work_pull && rsp_out_ready);
+  // Work hands over to the next work when it is offered and TXRSP is ready.
+  // A Comp then ends in this cycle whether its context read shows a flip
+  // line or not, so the hand-over does not wait on that read.
+  assign work_request = !work_valid || (rsp_out_offer && rsp_out_ready);
   assign prefetch_request = prefetch_valid[prefetch_head] && !prefetch_known;
 
   assign work_read_entry = pick_pull ? pick_owner : pick_respond ? pick_entry : pick_wait_entry;
