@@ -712,7 +712,8 @@ module cxb_resp_engine
   logic          ack_orphan;
   logic          ack_fire;
   logic          snoop_rsp_fire;
-  logic          retire_taken_by_data;
+  logic [1:0]    ack_valid;            // CompAck retire queue, 2 entries
+  logic          ack_tail;
   logic [4:0]    rsp_d2h_opcode;
   logic [4:0]    data_d2h_opcode;
 
@@ -773,9 +774,8 @@ module cxb_resp_engine
 
   assign ack_retire = rsp_comp_ack && ack_slot_state == SLOT_READ_DONE;
   assign ack_orphan = rsp_comp_ack && ack_slot_state == SLOT_READ_ORPHAN;
-  assign retire_taken_by_data = wb_retire_valid || work_retire_pending || (data_send && data_retire);
 
-  assign ack_fire = head_valid && rsp_comp_ack && !(ack_retire && retire_taken_by_data);
+  assign ack_fire = head_valid && rsp_comp_ack && !(ack_retire && ack_valid[ack_tail]);
   assign snoop_rsp_fire = head_valid && rsp_snoop_open && d2h_rsp_ready;
 
   // stray flits
@@ -798,6 +798,63 @@ module cxb_resp_engine
     end
     if (data_send && data_free) begin
       free_valid[1] = 1'b1;
+    end
+  end
+
+  // ACK RETIRE QUEUE
+  // A CompAck that retires its read leaves RXRSP at once and waits here for
+  // the retire port. Waiting at the RXRSP head instead would hold the snoop
+  // responses behind it while copy-backs and Comps take the port.
+  entry_t               ack_entry [2];
+  logic                 ack_head;
+  logic                 ack_push;
+  logic                 ack_pop;
+  logic                 ack_clk;
+
+  assign ack_push = ack_fire && ack_retire;
+
+  for (genvar i = 0; i < 2; i++) begin : g_ack
+    logic   load;
+    logic   data_clk;
+    entry_t entry_q;
+
+    assign load = ack_push && ack_tail == 1'(i);
+
+    cxb_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      entry_q <= ack_owner;
+    end
+
+    assign ack_entry[i] = entry_q;
+  end
+
+  cxb_clock_gate u_ack_gate (
+    .clk         (clk),
+    .enable      (reset || ack_push || ack_valid != '0),
+    .test_enable (scan_en),
+    .gated_clk   (ack_clk)
+  );
+
+  always_ff @(posedge ack_clk) begin
+    if (reset) begin
+      ack_valid <= '0;
+      ack_head <= '0;
+      ack_tail <= '0;
+    end else begin
+      if (ack_pop) begin
+        ack_valid[ack_head] <= 1'b0;
+        ack_head <= !ack_head;
+      end
+      if (ack_push) begin
+        ack_valid[ack_tail] <= 1'b1;
+        ack_tail <= !ack_tail;
+      end
     end
   end
 
@@ -1366,8 +1423,8 @@ module cxb_resp_engine
       retire_next_entry = work_retire_entry;
     end else if (data_send && data_retire) begin
       retire_next_entry = data_entry;
-    end else if (ack_fire && ack_retire) begin
-      retire_next_entry = ack_owner;
+    end else if (ack_valid[ack_head]) begin
+      retire_next_entry = ack_entry[ack_head];
     end else if (line_valid[line_head]) begin
       retire_next_entry = line_entry[line_head];
     end else begin
@@ -1376,8 +1433,9 @@ module cxb_resp_engine
     end
   end
 
+  assign ack_pop = ack_valid[ack_head] && !wb_retire_valid && !work_retire_pending && !(data_send && data_retire);
   assign line_pop = line_valid[line_head] && !wb_retire_valid && !work_retire_pending
-                 && !(data_send && data_retire) && !(ack_fire && ack_retire);
+                 && !(data_send && data_retire) && !ack_valid[ack_head];
 
   // A flip line counts for the sequencer when it takes the retire port.
   always_ff @(posedge clk) begin
