@@ -157,7 +157,10 @@ module cxb_conflict_table
 
     assign req_old = req_ready_write && queue_age[req_pointer] >= age_limit;
     assign snp_old = snp_ready_write && queue_age[snp_pointer] >= age_limit;
-    assign release_head = queue_valid[head] && !queue_req_pending[head] && !queue_snp_pending[head];
+    // The head leaves with its last write, so the bank space it frees is seen at admission a cycle sooner.
+    assign release_head = queue_valid[head]
+                       && (!queue_req_pending[head] || (req_write[b] && req_pointer == head))
+                       && (!queue_snp_pending[head] || (snp_write[b] && snp_pointer == head));
 
     always_comb begin
       row_free[b] = 3'd4;
