@@ -169,7 +169,7 @@ Valid bits and the fast-changing phase of each entry (waiting for GO, for data, 
 
 Each allocation writes the same row into both copies. The request compare reads the tags alone, and the snoop compare takes a way with bit 39 set as a miss. A tag left in a way by an earlier read therefore never hits a snoop after a writeback or an eviction has taken the way. A row write waits in the row write queue of its copy and drains into the bank that the lookup of that cycle leaves free. A write that has waited ``WRITE_AGE`` cycles (reset value 4) takes its bank from the lookup, which then stalls for a cycle. This keeps a stream that holds one bank busy from starving the writes and filling the window. Each bank has one row write queue of 4 entries for both copies. An entry is freed in the cycle of its second write, and a request enters stage 1 only while the queue of its bank has a free entry for it and for every request of that bank in stages 2 and 3.
 
-Each copy performs at most one lookup and one row write a cycle across its two banks, which is its whole capacity at one allocation a cycle. A stream on alternating banks loses nothing. The slice's own sequential lines step the set index by one, so they alternate banks and spread over all 128 sets. Random sets lose a few percent, and a stream that stays in one bank halves the request rate. The ``streams`` run of the testbench measures them. On the RTL of commit ea22faa it gave 0.683 requests and 0.761 snoops a cycle for random sets, 0.432 and 0.602 for a stride that stays in one bank, and 0.672 and 0.661 for a mix. These are below what the structure allows, because the request rate is still limited elsewhere (see the pending list), so they are not yet limits of the table.
+Each copy performs at most one lookup and one row write a cycle across its two banks, which is its whole capacity at one allocation a cycle. A stream on alternating banks loses nothing. The slice's own sequential lines step the set index by one, so they alternate banks and spread over all 128 sets. Random sets lose a few percent, and a stream that stays in one bank halves the request rate. The ``streams`` run of the testbench measures them. On the RTL of commit 8094f24 it gave 0.806 requests and 0.828 snoops a cycle for random sets, 0.458 and 0.558 for a stride that stays in one bank, and 0.740 and 0.670 for a mix. For random sets stage 1 then still stalls on row queue space in about 18% of the cycles. Every request of that mix needs one context read (for its Comp, CompDBIDResp or CompData), so the single context read port is also nearly taken at this rate.
 
 The context (32 bits an entry) holds what the response needs and the D2H request does not carry. Entry ``{set, way}`` sits in bank ``way[0]`` at row ``{set, way[1]}``.
 

@@ -141,6 +141,8 @@ On the RTL of commit 039235e, under ``signoff run --only lock,design,bench``, ni
 - ``go_credit`` passes. 148 GO_WritePulls arrive while TXRSP credits are held, and every writeback completes.
 - ``flips`` passes. The flip of granule 00a1 ends 8,226 cycles after its start, against a bound of 8,339.
 
+On the RTL of commit 8094f24 all ten runs pass. ``streams`` gives 0.806 requests and 0.828 snoops a cycle for random sets. In ``workload`` the snoop rate rises from 0.624 to 0.725 a cycle, while the request rate falls from 0.612 to 0.607, ``d2h_gbps`` from 21.82 to 21.66 and ``h2d_gbps`` from 18.47 to 18.23. RXRSP is full there, and snoop responses now take a larger share of it from the CompAcks. With seeds 2 and 3 on a local build of both commits, the request rate rose in one seed and fell in the other, while both GB/s figures were lower in each.
+
 The window never came near full in ``same_line``. With ``WRITE_AGE`` at 15 and snoops on one bank it peaked at 6 entries. The request path admitted 0.42 requests a cycle in ``workload`` and 0.61 in ``streams`` when this was measured, which probably leaves the banks free often enough for the row writes to drain early. The same-line pairs pass, but none met a window with one free entry.
 
 .. list-table::
