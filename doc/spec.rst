@@ -167,9 +167,9 @@ A set row holds four 64-bit ways. Bits 38:0 of a way hold the tag, and bit 39 is
 
 Valid bits and the fast-changing phase of each entry (waiting for GO, for data, for CompAck) are kept in flops (512 x 4), because a phase change in SRAM would cost a row write. Retiring an entry clears flops only.
 
-Each allocation writes the same row into both copies. The request compare reads the tags alone, and the snoop compare takes a way with bit 39 set as a miss. A tag left in a way by an earlier read therefore never hits a snoop after a writeback or an eviction has taken the way. A row write waits in the row write queue of its copy and drains into the bank that the lookup of that cycle leaves free. A write that has waited ``WRITE_AGE`` cycles (reset value 4) takes its bank from the lookup, which then stalls for a cycle. This keeps a stream that holds one bank busy from starving the writes and filling the window.
+Each allocation writes the same row into both copies. The request compare reads the tags alone, and the snoop compare takes a way with bit 39 set as a miss. A tag left in a way by an earlier read therefore never hits a snoop after a writeback or an eviction has taken the way. A row write waits in the row write queue of its copy and drains into the bank that the lookup of that cycle leaves free. A write that has waited ``WRITE_AGE`` cycles (reset value 4) takes its bank from the lookup, which then stalls for a cycle. This keeps a stream that holds one bank busy from starving the writes and filling the window. Each bank has one row write queue of 4 entries for both copies. An entry is freed in the cycle of its second write, and a request enters stage 1 only while the queue of its bank has a free entry for it and for every request of that bank in stages 2 and 3.
 
-Each copy performs at most one lookup and one row write a cycle across its two banks, which is its whole capacity at one allocation a cycle. A stream on alternating banks loses nothing. The slice's own sequential lines step the set index by one, so they alternate banks and spread over all 128 sets. Random sets lose a few percent, and a stream that stays in one bank halves the request rate. The ``streams`` run of the testbench measures them. On the RTL of commit ea22faa it gave 0.683 requests and 0.761 snoops a cycle for random sets, 0.432 and 0.602 for a stride that stays in one bank, and 0.672 and 0.661 for a mix. These are below what the structure allows, because the request rate is still limited elsewhere (see the pending list), so they are not yet limits of the table.
+Each copy performs at most one lookup and one row write a cycle across its two banks, which is its whole capacity at one allocation a cycle. A stream on alternating banks loses nothing. The slice's own sequential lines step the set index by one, so they alternate banks and spread over all 128 sets. Random sets lose a few percent, and a stream that stays in one bank halves the request rate. The ``streams`` run of the testbench measures them. On the RTL of commit 8094f24 it gave 0.806 requests and 0.828 snoops a cycle for random sets, 0.458 and 0.558 for a stride that stays in one bank, and 0.740 and 0.670 for a mix. For random sets stage 1 then still stalls on row queue space in about 18% of the cycles. Every request of that mix needs one context read (for its Comp, CompDBIDResp or CompData), so the single context read port is also nearly taken at this rate.
 
 The context (32 bits an entry) holds what the response needs and the D2H request does not carry. Entry ``{set, way}`` sits in bank ``way[0]`` at row ``{set, way[1]}``.
 
@@ -211,7 +211,7 @@ The sequencer holds the granule's address bits 51:21 and the slice bits 7:6 of t
 
 A flip line is allocated in state ``ST_FL_WAIT_GO`` with kind ``KIND_FLIP_LINE``. It needs no context and sends nothing to the mesh, so it does not use the work stage of ``cxb_resp_engine``. Its GO moves it to ``ST_FL_GO`` and puts its entry, with a failure flag for GO-I or GO-Err, into the line retire queue (4 entries). The queue head takes the retire port in any cycle that no other retire wants, and the line is reported to the sequencer in the cycle after. The queue is written from the GO intake and read into the retire register, so it adds a 4-to-1 choice from flops to the retire path and nothing to the state read and write ports.
 
-A GO is never held, so a GO that finds the queue full moves the line to the respond state (or the error respond state) as before. The work stage then reads its context, sends nothing and retires the entry at two cycles a line. This happens when other retires keep the port busy, as under mixed traffic at full rate.
+A GO is never held, so a GO that finds the queue full moves the line to the respond state (or the error respond state) as before. The work stage then reads its context, sends nothing and retires the entry, at up to one line a cycle. This happens when other retires keep the port busy, as under mixed traffic at full rate.
 
 When all 8,192 lines are done and none failed, the sequencer hands the granule to the flip slot of ``cxb_bias_table`` and counts ``FLIP_COUNT``. Without other traffic one line retires every cycle, so a flip ends about 8,192 cycles plus one host round trip after it starts, and it holds about one table entry per cycle of the round trip. A round trip of more than about 500 cycles fills the table, and the flip then slows to fewer than 512 lines per round trip.
 
@@ -332,7 +332,8 @@ Writing the RTL forced the following decisions, which the plan left open. They a
 - A GO_WritePull that finds no free slot is still accepted. Its entry goes to the phase ``ST_OT_PULL_WAIT``, and its UQID waits in a queue of 8 in ``cxb_resp_engine`` until it is in the granule field of the context. The context SRAM has no write mask, so this takes a read of the context and a write of the whole word through the context write queue. Waiting entries take free slots lowest entry first. Each then reads its context for SrcID, TxnID and UQID, moves to ``ST_OT_PULLED`` and sends CompDBIDResp as any pull does.
 - A GO_WritePull that finds neither a free slot nor room in that queue is dropped and counted in ``DROP_COUNT``, which the interface specification does not allow. The queue empties at up to one UQID a cycle, and at one every two cycles when every UQID is in one context bank, so this needs more than about 16 such GO_WritePulls in a row while every slot is taken.
 - Two snoops to one line are sent one after the other. The second waits for the first's response, which is stricter than the arrival order that the interface specification asks for.
-- One entry retires a cycle. A copy-back that completes goes first, then a Comp that was sent or a flip line from the work stage, then the last H2D data beat, then a CompAck, then the head of the line retire queue.
+- One entry retires a cycle. A copy-back that completes goes first, then a Comp that was sent or a flip line from the work stage, then the last H2D data beat, then the head of the CompAck queue, then the head of the line retire queue.
+- A CompAck that retires its read leaves RXRSP at once and waits for the retire port in the CompAck queue (2 entries). Only a CompAck that finds both entries taken waits at the RXRSP head. When copy-backs and Comps keep the port busy, the entry therefore retires a few cycles after its CompAck, and a snoop held for that CompAck goes to the mesh as late.
 - The GO, H2D data and RXRSP decisions are made in a stage behind their skid buffers. For a GO and an H2D data beat the conflict table reads the state of the entry named in the skid head and gives it from a flop in the next cycle, with the state writes of the read cycle applied, because a read of the 512 phase flops spans the core. A GO taken at the port in cycle 0 is therefore written into the phase flops at the end of cycle 2. A snoop sees exactly the GOs that reached the port no later than itself, because stage 2 reads the states of the four ways and of the window entry in the same way, and stage 3 picks the one that hit.
 - The request lookup needs only whether each way of its set is taken. In stage 1 each of the three sources (replay, flip line, new request) gathers the busy bits of its own set in each group of 16 sets, and the source that stage 1 takes is picked into a flop behind the gather. Stage 2 picks the group and applies the state writes of the stage 1 cycle. The bits are exactly those that a direct read of the phase flops in stage 2 would give, without a 512-entry read in one cycle.
 - The line compares of the request hazard decision are made in stage 2 and registered, against the lines that the allocation history, the replay load history and snoop stages 2 and 3 will hold when the request is in stage 3. This relies on the snoop pipe moving every snoop from stage 1 to stage 3 without a stall. Only the compare with snoop stage 1 stays in stage 3.
@@ -340,6 +341,7 @@ Writing the RTL forced the following decisions, which the plan left open. They a
 - An RXRSP flit reads no entry state. When the second CompData beat of a read is sent and its CompAck is still due, the read's slot record moves to ``SLOT_READ_DONE``, and a CompAck that names a slot in that state retires the slot's owner and frees the slot.
 - The response engine writes ``ST_RD_WAIT_ACK`` after the second CompData beat and ``ST_OT_PULLED`` when a waiting pull starts into the phase flops a cycle after its decision. Lookups do not tell these phases from the ones before them, and the H2D data stage sees the late ``ST_RD_WAIT_ACK`` through an overlay, so a repeated beat is still dropped.
 - TXRSP is shared round robin between the work stage of ``cxb_resp_engine`` and the local responses of ``cxb_req_pipe``. The work stage takes part as soon as it holds work, before its context read shows whether the work is a flip line that sends nothing. Such a line holds the local response back for one cycle.
+- The work stage starts up to one piece of work a cycle. A Comp or CompDBIDResp that is offered while TXRSP is ready hands over to the next work in the same cycle. A Comp is then done in that cycle whether it is sent or turns out to be a flip line, so the hand-over does not wait on the context read. A Comp is held back only while the retire of the Comp before it waits behind a copy-back retire.
 - H2D data passes one more register in ``cxb_resp_engine`` on its way to TXDAT. The data stage starts the context read for a line that the keep table does not hold and moves the beat on, and the register sends it with the context as the read returns, so consecutive lines follow without an idle cycle. A context read for a GO prefetch may fill only two of the four keep entries, which leaves one for the line in each of the two stages.
 - The context read port serves the UQID of a waiting GO_WritePull first, then a pulled slot, then the H2D data, then the other work and last the prefetch. A pulled slot that waits for its CompDBIDResp holds back the copy-back, and under full-rate traffic the slots run out when the data goes first.
 - A writeback retires when its second D2H data beat is accepted at the port, not when the beat is read from its bank, so that a later request for the line never reaches the host ahead of that data.

@@ -712,7 +712,8 @@ module cxb_resp_engine
   logic          ack_orphan;
   logic          ack_fire;
   logic          snoop_rsp_fire;
-  logic          retire_taken_by_data;
+  logic [1:0]    ack_valid;            // CompAck retire queue, 2 entries
+  logic          ack_tail;
   logic [4:0]    rsp_d2h_opcode;
   logic [4:0]    data_d2h_opcode;
 
@@ -773,9 +774,8 @@ module cxb_resp_engine
 
   assign ack_retire = rsp_comp_ack && ack_slot_state == SLOT_READ_DONE;
   assign ack_orphan = rsp_comp_ack && ack_slot_state == SLOT_READ_ORPHAN;
-  assign retire_taken_by_data = wb_retire_valid || work_retire_pending || (data_send && data_retire);
 
-  assign ack_fire = head_valid && rsp_comp_ack && !(ack_retire && retire_taken_by_data);
+  assign ack_fire = head_valid && rsp_comp_ack && !(ack_retire && ack_valid[ack_tail]);
   assign snoop_rsp_fire = head_valid && rsp_snoop_open && d2h_rsp_ready;
 
   // stray flits
@@ -798,6 +798,63 @@ module cxb_resp_engine
     end
     if (data_send && data_free) begin
       free_valid[1] = 1'b1;
+    end
+  end
+
+  // ACK RETIRE QUEUE
+  // A CompAck that retires its read leaves RXRSP at once and waits here for
+  // the retire port. Waiting at the RXRSP head instead would hold the snoop
+  // responses behind it while copy-backs and Comps take the port.
+  entry_t               ack_entry [2];
+  logic                 ack_head;
+  logic                 ack_push;
+  logic                 ack_pop;
+  logic                 ack_clk;
+
+  assign ack_push = ack_fire && ack_retire;
+
+  for (genvar i = 0; i < 2; i++) begin : g_ack
+    logic   load;
+    logic   data_clk;
+    entry_t entry_q;
+
+    assign load = ack_push && ack_tail == 1'(i);
+
+    cxb_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      entry_q <= ack_owner;
+    end
+
+    assign ack_entry[i] = entry_q;
+  end
+
+  cxb_clock_gate u_ack_gate (
+    .clk         (clk),
+    .enable      (reset || ack_push || ack_valid != '0),
+    .test_enable (scan_en),
+    .gated_clk   (ack_clk)
+  );
+
+  always_ff @(posedge ack_clk) begin
+    if (reset) begin
+      ack_valid <= '0;
+      ack_head <= '0;
+      ack_tail <= '0;
+    end else begin
+      if (ack_pop) begin
+        ack_valid[ack_head] <= 1'b0;
+        ack_head <= !ack_head;
+      end
+      if (ack_push) begin
+        ack_valid[ack_tail] <= 1'b1;
+        ack_tail <= !ack_tail;
+      end
     end
   end
 
@@ -940,8 +997,11 @@ module cxb_resp_engine
     if (work_valid_mask && !work_pull) begin
       respond_candidates[work_entry] = 1'b0;
     end
-    if (work_retire_pending || work_retired) begin
+    if (work_retire_pending) begin
       respond_candidates[work_retire_entry] = 1'b0;
+    end
+    if (work_retired) begin
+      respond_candidates[retire_entry] = 1'b0;
     end
     if (pick_respond_mask) begin
       respond_candidates[pick_entry] = 1'b0;
@@ -1029,12 +1089,15 @@ module cxb_resp_engine
     end
   end
 
+  // A Comp waits only while the retire of the Comp before it is held off by
+  // a copy-back retire. Otherwise that retire leaves the flop this cycle, and
+  // the flop takes the new one.
   assign work_retire = !work_pull;
-  assign rsp_out_offer = work_valid && !(work_retire && work_retire_pending);
+  assign rsp_out_offer = work_valid && !(work_retire && work_retire_pending && wb_retire_valid);
   assign rsp_out_valid = rsp_out_offer && !work_silent;
   assign rsp_out_flit = rsp_out;
   assign work_send = rsp_out_valid && rsp_out_ready;
-  assign work_line_done = work_valid && work_silent && !work_retire_pending;
+  assign work_line_done = rsp_out_offer && work_silent;
   assign work_done = work_send || work_line_done;
 
   // context read port: UQID of a waiting pull, pulls, data path, other work, prefetch
@@ -1064,10 +1127,10 @@ module cxb_resp_engine
   // Prefetch leaves the last two keep entries to the lines in D0 and D1. Data
   // of prefetched entries may wait behind them, so a full table would never drain.
   assign prefetch_room = keep_count < 3'(KEEP_DEPTH - 2) && !fetch_inflight && rsp_slot_plenty;
-  // A pull can hand over to the next work in the cycle it is sent. A Comp
-  // cannot, since whether it is sent at all is known only from the context
-  // read in the same cycle.
-  assign work_request = !work_valid || (work_pull && rsp_out_ready);
+  // Work hands over to the next work when it is offered and TXRSP is ready.
+  // A Comp then ends in this cycle whether its context read shows a flip
+  // line or not, so the hand-over does not wait on that read.
+  assign work_request = !work_valid || (rsp_out_offer && rsp_out_ready);
   assign prefetch_request = prefetch_valid[prefetch_head] && !prefetch_known;
 
   assign work_read_entry = pick_pull ? pick_owner : pick_respond ? pick_entry : pick_wait_entry;
@@ -1388,8 +1451,8 @@ module cxb_resp_engine
       retire_next_entry = work_retire_entry;
     end else if (data_send && data_retire) begin
       retire_next_entry = data_entry;
-    end else if (ack_fire && ack_retire) begin
-      retire_next_entry = ack_owner;
+    end else if (ack_valid[ack_head]) begin
+      retire_next_entry = ack_entry[ack_head];
     end else if (line_valid[line_head]) begin
       retire_next_entry = line_entry[line_head];
     end else begin
@@ -1398,8 +1461,9 @@ module cxb_resp_engine
     end
   end
 
+  assign ack_pop = ack_valid[ack_head] && !wb_retire_valid && !work_retire_pending && !(data_send && data_retire);
   assign line_pop = line_valid[line_head] && !wb_retire_valid && !work_retire_pending
-                 && !(data_send && data_retire) && !(ack_fire && ack_retire);
+                 && !(data_send && data_retire) && !ack_valid[ack_head];
 
   // A flip line counts for the sequencer when it takes the retire port.
   always_ff @(posedge clk) begin
