@@ -134,9 +134,10 @@ The specification's limits for the figures are 1.0 request and 1.0 snoop a cycle
 Results
 -------
 
-On the RTL of commit 039235e, under ``signoff run --only lock,design,bench``, nine runs pass and one fails. The ten runs took 32.6 s together.
+On the RTL of commit 872e6fa, under ``signoff run --only lock,design,bench``, every run passes and the bench gives 14 of 14 items. ``streams`` gives 0.806 requests and 0.828 snoops a cycle for random sets, 0.458 and 0.558 for the stride on one bank, and 0.740 and 0.670 for the mixed phase. The random request rate is only 0.006 above the floor.
 
-- ``streams`` fails its floor for random sets (0.646 requests and 0.730 snoops a cycle against 0.80). It is in the pending list.
+On the RTL of commit 039235e nine runs passed and ``streams`` failed its floor for random sets (0.646 requests and 0.730 snoops a cycle). The ten runs took 32.6 s together. The phases below were read from that run and were not read again since.
+
 - ``rst_core`` passes. In its late-answer phase the old reads take CQIDs 134 to 137 and the new reads the same four, and the 12 old H2D messages are dropped (``DROP_COUNT`` 12). ``STATUS`` reads 0x5 in both quiet periods, 0x3 during the failed flip and 0x1 after it and after the second quiet period.
 - ``go_credit`` passes. 148 GO_WritePulls arrive while TXRSP credits are held, and every writeback completes.
 - ``flips`` passes. The flip of granule 00a1 ends 8,226 cycles after its start, against a bound of 8,339.
