@@ -101,6 +101,7 @@ module anole_cxb
   logic core_reset;
   logic axi_reset;
   logic core_ready;
+  logic [5:0] core_ready_copy;
 
   cxb_reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -155,7 +156,7 @@ module anole_cxb
   cxb_chi_rx u_chi_rx (
     .clk                  (clk),
     .reset_in             (core_reset),
-    .core_ready           (core_ready),
+    .core_ready           (core_ready_copy[0]),
     .scan_en              (scan_en),
     .chi_rxreq_flitv      (chi_rxreq_flitv),
     .chi_rxreq_flit       (chi_rxreq_flit),
@@ -198,7 +199,7 @@ module anole_cxb
   cxb_chi_tx u_chi_tx (
     .clk                  (clk),
     .reset_in             (core_reset),
-    .core_ready           (core_ready),
+    .core_ready           (core_ready_copy[1]),
     .scan_en              (scan_en),
     .chi_txsnp_flitv      (chi_txsnp_flitv),
     .chi_txsnp_flit       (chi_txsnp_flit),
@@ -250,7 +251,7 @@ module anole_cxb
   cxb_cxl_rx u_cxl_rx (
     .clk                 (clk),
     .reset_in            (core_reset),
-    .core_ready          (core_ready),
+    .core_ready          (core_ready_copy[2]),
     .scan_en             (scan_en),
     .cxl_h2d_req_valid   (cxl_h2d_req_valid),
     .cxl_h2d_req_ready   (cxl_h2d_req_ready),
@@ -376,6 +377,7 @@ module anole_cxb
     .reset_in     (core_reset),
     .scan_en      (scan_en),
     .core_ready   (core_ready),
+    .core_ready_copy (core_ready_copy),
     .lookup_valid (lookup_valid),
     .lookup_word  (lookup_word),
     .lookup_data  (lookup_data),
@@ -623,7 +625,7 @@ module anole_cxb
   ) u_req_pipe (
     .clk                  (clk),
     .reset_in             (core_reset),
-    .core_ready           (core_ready),
+    .core_ready           (core_ready_copy[3]),
     .scan_en              (scan_en),
     .node_id              (node_id),
     .devmem_enable        (devmem_enable),
@@ -712,7 +714,7 @@ module anole_cxb
   cxb_snp_pipe u_snp_pipe (
     .clk                  (clk),
     .reset_in             (core_reset),
-    .core_ready           (core_ready),
+    .core_ready           (core_ready_copy[4]),
     .scan_en              (scan_en),
     .node_id              (node_id),
     .snp_target           (snp_target),
@@ -885,7 +887,7 @@ module anole_cxb
   cxb_resp_engine u_resp_engine (
     .clk                  (clk),
     .reset_in             (core_reset),
-    .core_ready           (core_ready),
+    .core_ready           (core_ready_copy[5]),
     .scan_en              (scan_en),
     .node_id              (node_id),
     .h2d_rsp_valid        (h2d_rsp_valid),

@@ -4,6 +4,7 @@ module cxb_bias_table (
   input  logic        reset_in,
   input  logic        scan_en,
   output logic        core_ready,
+  output logic [5:0]  core_ready_copy,    // chi_rx, chi_tx, cxl_rx, req_pipe, snp_pipe, resp_engine
 
   // LOOKUP
   input  logic        lookup_valid,
@@ -53,12 +54,31 @@ module cxb_bias_table (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       core_ready <= 1'b0;
     end else if (sweep_word == 8'hFF) begin
       core_ready <= 1'b1;
     end
+  end
+
+  // Each large consumer takes its own copy of core_ready, placed near it,
+  // because one flop that reaches the whole core was too slow for the admit
+  // paths. Every copy is kept, or synthesis merges them.
+  for (genvar i = 0; i < 6; i++) begin : g_ready_copy
+    logic ready_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        ready_q <= 1'b0;
+      end else if (sweep_word == 8'hFF) begin
+        ready_q <= 1'b1;
+      end
+    end
+
+    assign core_ready_copy[i] = ready_q;
   end
 
   assign sweeping = !reset && !core_ready;

@@ -21,17 +21,16 @@ The picture is the placed database of run 10 (macros dark, standard cells red): 
 | metal above M7 in the GDS | none | not run (no GDS yet) | |
 | request latency, CHI REQ to D2H request | at most 6 cycles | 5 cycles | bench `workload` |
 | snoop latency, H2D snoop to CHI SNP | at most 6 cycles | 5 cycles | bench `workload` |
-| requests and snoops accepted a cycle | 1.0 and 1.0 | 0.617 and 0.640, missed | bench `workload` |
-| D2H and H2D data rate | 32 GB/s each | 21.85 and 18.62 GB/s, missed | bench `workload` |
+| requests and snoops accepted a cycle | 1.0 and 1.0 | 0.607 and 0.725, missed | bench `workload` |
+| D2H and H2D data rate | 32 GB/s each | 21.66 and 18.23 GB/s, missed | bench `workload` |
 | reads alone, 1 us host round trip | 32 GB/s | 32.00 GB/s, met | bench `read_1us` |
 
-The bench figures come from commit 3d08336, run by `signoff run --only lock,design,bench`, where lock and design pass and 13 of 14 bench items pass (only `streams` fails, and it is pending). The layout figures come from commit 3ff066d (run 10), whose RTL differs from 3d08336 only in one response-side change and the reset flops of the units. Run records are in `runs/`.
+The bench figures come from commit 872e6fa, run by `signoff run --only lock,design,bench`, where lock, design and every bench run pass (14 of 14 items). The layout figures come from commit 3ff066d (run 10), whose RTL differs from 3d08336 only in one response-side change and the reset flops of the units. Run records are in `runs/`.
 
 ## Open items
 
 - Timing: the placed design misses `clk` by 141 ps after setup repair, with 174 failing endpoints. Run 10 split the gathers from the 512 entry-state flops and the 128 slot records from the scatters that followed them. The two classes left are the allocation overlay on a state read into the slot bind, and the snoop stage 2 valid into the replay entries (run 10).
 - Throughput: latency meets its bound and reads alone reach 32 GB/s, but the workload rates are below the specification's. The single RXRSP channel carries a CompAck for every read and a response for every snoop, so reads plus snoops cannot pass one a cycle (review item R21). Stage-1 admission still stalls on the replay reservation while the table is nearly full.
-- The bench fails `streams` (random request rate below the bench's floor of 0.80), which is in `signoff/pending`. Mutants and coverage join CI once every run passes.
 - A GO_WritePull that finds no free data-buffer slot while the 8-entry UQID queue is full is still dropped and counted (review item R20). No run has reached that point.
 - The cell count is about three times the plan's 50,000, mainly the entry state flops with their read ports, the 128 slot records of the data buffer, the snoop tracker and the inbound CHI queues (run 01).
 - Not yet done: clock tree, routing, GDS, the whole `signoff run`, IR drop, the scan shift simulation and the skew script.
