@@ -12,9 +12,8 @@ all: place
 # CONTINUOUS INTEGRATION
 ci: ci-function flow-ci ci-early check-reset-x check-cases
 
-# Mutants join once every bench run passes; two runs are still listed in signoff/pending.
 ci-function:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ci-function
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci-function
 
 ci-early: $(BUILD)/3_place.odb
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/3_place.odb --out build/signoff/ci-early

@@ -136,6 +136,35 @@ Results
 
 On the RTL of commit 872e6fa, under ``signoff run --only lock,design,bench``, every run passes and the bench gives 14 of 14 items. ``streams`` gives 0.806 requests and 0.828 snoops a cycle for random sets, 0.458 and 0.558 for the stride on one bank, and 0.740 and 0.670 for the mixed phase. The random request rate is only 0.006 above the floor.
 
+Mutants
+-------
+
+On the same RTL, ``signoff run --only mutants`` took 24 minutes on six cores. It caught 18 of the 20 mutants in control logic (14 needed) and 21 of the 30 drawn over all modules (26 needed), with one more proved equivalent. The survivors are listed below. Each needs a test that makes its change visible at the ports, and until then the whole draw stands in the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - mutant
+   * - all
+     - ``cxb_window``: one way's term of the tag gather inverted, and the ignore mask of the gather stuck at 1
+   * - all
+     - ``cxb_window``: the linger flop of entry 13 loaded with 1
+   * - all
+     - ``cxb_req_pipe``: bit 30 of the last snoop line stuck at 0
+   * - all
+     - ``cxb_resp_engine``: a node of the respond pick tree stuck at 0, and bit 193 of the respond candidates stuck at 0
+   * - all
+     - ``cxb_resp_engine``: the prefetch pop stuck at 0
+   * - all
+     - ``cxb_axil_if``: the write-done value under the AXI reset inverted
+   * - all
+     - ``cxb_data_buffer``: the free count bit of slot 53 stuck at 1
+   * - control
+     - ``cxb_data_buffer``: the copy-back condition of slot 2's bogus flag stuck at 0
+   * - control
+     - ``cxb_snp_pipe``: the load of tracker 26's wait entry inverted
+
 On the RTL of commit 039235e nine runs passed and ``streams`` failed its floor for random sets (0.646 requests and 0.730 snoops a cycle). The ten runs took 32.6 s together. The phases below were read from that run and were not read again since.
 
 - ``rst_core`` passes. In its late-answer phase the old reads take CQIDs 134 to 137 and the new reads the same four, and the 12 old H2D messages are dropped (``DROP_COUNT`` 12). ``STATUS`` reads 0x5 in both quiet periods, 0x3 during the failed flip and 0x1 after it and after the second quiet period.

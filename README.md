@@ -25,12 +25,13 @@ The picture is the placed database of run 10 (macros dark, standard cells red): 
 | D2H and H2D data rate | 32 GB/s each | 21.66 and 18.23 GB/s, missed | bench `workload` |
 | reads alone, 1 us host round trip | 32 GB/s | 32.00 GB/s, met | bench `read_1us` |
 
-The bench figures come from commit 872e6fa, run by `signoff run --only lock,design,bench`, where lock, design and every bench run pass (14 of 14 items). The layout figures come from commit 3ff066d (run 10), whose RTL differs from 3d08336 only in one response-side change and the reset flops of the units. Run records are in `runs/`.
+The bench figures come from commit 872e6fa, run by `signoff run --only lock,design,bench`, where lock, design and every bench run pass (14 of 14 items). On the same RTL the mutants catch 21 of 30 in the whole draw (26 needed, pending) and 18 of 20 in control logic (14 needed). The layout figures come from commit 3ff066d (run 10), whose RTL differs from 3d08336 only in one response-side change and the reset flops of the units. Run records are in `runs/`.
 
 ## Open items
 
 - Timing: the placed design misses `clk` by 141 ps after setup repair, with 174 failing endpoints. Run 10 split the gathers from the 512 entry-state flops and the 128 slot records from the scatters that followed them. The two classes left are the allocation overlay on a state read into the slot bind, and the snoop stage 2 valid into the replay entries (run 10).
 - Throughput: latency meets its bound and reads alone reach 32 GB/s, but the workload rates are below the specification's. The single RXRSP channel carries a CompAck for every read and a response for every snoop, so reads plus snoops cannot pass one a cycle (review item R21). Stage-1 admission still stalls on the replay reservation while the table is nearly full.
+- Mutants: nine of the 30 drawn over all modules survive (window tag gather and ignore mask, snoop history line, respond pick tree and mask, AXI write-done reset, a free-slot count, prefetch pop, a window linger flop). Each needs a better test, since the bar is 26 of 30.
 - A GO_WritePull that finds no free data-buffer slot while the 8-entry UQID queue is full is still dropped and counted (review item R20). No run has reached that point.
 - The cell count is about three times the plan's 50,000, mainly the entry state flops with their read ports, the 128 slot records of the data buffer, the snoop tracker and the inbound CHI queues (run 01).
 - Not yet done: clock tree, routing, GDS, the whole `signoff run`, IR drop, the scan shift simulation and the skew script.
@@ -70,7 +71,7 @@ The project needs the installed `signoff` command, which is its sign-off. Only S
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run` on lock, design and bench, the flow through placement with its checks, `signoff run --early` on the placed database, the four-state reset check, and every own check on its bad input |
+| `make ci` | the test command: `signoff run` on lock, design, bench and mutants, the flow through placement with its checks, `signoff run --early` on the placed database, the four-state reset check, and every own check on its bad input |
 | `make place` | synthesis, floorplan and placement into `build/anole_cxb/` |
 | `make model` | both Murphi models, with each fix in place and removed |
 | `make signoff` | the whole `signoff run` |
