@@ -127,3 +127,14 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 146,422 (synthesis), 159,341 placed
      - 18,896 (synthesis)
      - ``r10_gather_scatter.rst``
+   * - 11
+     - 872e6fa
+     - placement
+     - -63.6
+     - -52.5
+     - not run
+     - not run
+     - not run
+     - 147,442 (synthesis), 160,269 placed
+     - 18,981 (synthesis)
+     - ``r11_integrated_round2.rst``
