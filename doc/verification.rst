@@ -134,7 +134,7 @@ The specification's limits for the figures are 1.0 request and 1.0 snoop a cycle
 Results
 -------
 
-On the RTL of commit 872e6fa, under ``signoff run --only lock,design,bench``, every run passes and the bench gives 14 of 14 items. ``streams`` gives 0.806 requests and 0.828 snoops a cycle for random sets, 0.458 and 0.558 for the stride on one bank, and 0.740 and 0.670 for the mixed phase. The random request rate is only 0.006 above the floor.
+On the RTL of commit 872e6fa, under ``signoff run --only lock,design,bench``, every run passes and the bench gives 14 of 14 items. ``streams`` gives 0.806 requests and 0.828 snoops a cycle for random sets, 0.458 and 0.558 for the stride on one bank, and 0.740 and 0.670 for the mixed phase. The random request rate is only 0.006 above the floor. The ten runs took 41 s together on commit c3c9646 while the machine also ran a placement, which is just over the 40 s that the runs should keep.
 
 Mutants
 -------

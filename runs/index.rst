@@ -138,3 +138,14 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 147,442 (synthesis), 160,269 placed
      - 18,981 (synthesis)
      - ``r11_integrated_round2.rst``
+   * - 12
+     - c3c9646
+     - placement
+     - -27.4
+     - -1.3
+     - not run
+     - not run
+     - not run
+     - 147,516 (synthesis), 159,669 placed
+     - 18,986 (synthesis)
+     - ``r12_core_ready_copies.rst``

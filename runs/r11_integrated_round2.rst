@@ -74,4 +74,12 @@ The ``core_ready`` class was not in run 10's merged placement, but it showed at 
 
 The own checks pass on this database: SLVT 7.1% of 160,269 cells, placed utilization 50.0%, the floorplan rules, 16 chains (15 on ``clk`` of 1,545 to 1,546 flops), and every func and shift endpoint constrained. Synthesis gives 147,442 cells with 23,274 flops.
 
+``signoff run --early`` on this database, with ideal clocks and no parasitics::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 36 s
+    PASS  exceptions   3 of 3 items passed, 646 s
+    PASS  constrained  19 of 19 items passed, 648 s
+    PASS  sdc          21 of 21 items passed, 651 s
+
 Mutants ran for the first time, on the same RTL: 18 of 20 caught in control logic (14 needed) and 21 of 30 in the whole draw (26 needed). The nine survivors are listed in the verification note and stand in the pending list.

@@ -4,7 +4,7 @@ Anole-CXB is one slice of the accelerator's CXL.cache bridge, built flat as the 
 
 ![placed anole_cxb](runs/layout_place.png)
 
-The picture is the placed database of run 11 (macros dark, standard cells red): the tag block in the upper middle, the data block in the lower middle, the bias and context SRAMs in the north band, on a die of 220.968 by 329.400 um.
+The picture is the placed database of run 12 (macros dark, standard cells red): the tag block in the upper middle, the data block in the lower middle, the bias and context SRAMs in the north band, on a die of 220.968 by 329.400 um.
 
 **Status: not signed off.** The design has been taken through placement. Clock tree, routing, GDS and the whole sign-off run have not been done. The open items are listed in `signoff/pending`.
 
@@ -12,11 +12,11 @@ The picture is the placed database of run 11 (macros dark, standard cells red): 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | WNS -63.6 ps placed, TNS -52.5 ns over 2,376 endpoints, after setup repair, missed (goal for placement -50 ps) | run 11 |
-| AXI4-Lite clock | 500 MHz | met, WNS +257.0 ps placed | run 11 |
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | WNS -27.4 ps placed, TNS -1.3 ns over 201 endpoints, after setup repair, within the placement goal of -50 ps; not yet timed after clock tree and routing | run 12 |
+| AXI4-Lite clock | 500 MHz | met, WNS +396.2 ps placed | run 12 |
 | hold at FF | 8 ps uncertainty | not run (no clock tree yet) | |
-| standard cells | about 50,000 | 147,442 after synthesis, 160,269 placed | run 11 |
-| SLVT share of instances | at most 28% | 7.1% placed | run 11 |
+| standard cells | about 50,000 | 147,516 after synthesis, 159,669 placed | run 12 |
+| SLVT share of instances | at most 28% | 6.7% placed | run 12 |
 | static IR drop per rail | at most 3% | not run | |
 | metal above M7 in the GDS | none | not run (no GDS yet) | |
 | request latency, CHI REQ to D2H request | at most 6 cycles | 5 cycles | bench `workload` |
@@ -25,11 +25,11 @@ The picture is the placed database of run 11 (macros dark, standard cells red): 
 | D2H and H2D data rate | 32 GB/s each | 21.66 and 18.23 GB/s, missed | bench `workload` |
 | reads alone, 1 us host round trip | 32 GB/s | 32.00 GB/s, met | bench `read_1us` |
 
-The bench figures come from commit 872e6fa, run by `signoff run --only lock,design,bench`, where lock, design and every bench run pass (14 of 14 items). On the same RTL the mutants catch 21 of 30 in the whole draw (26 needed, pending) and 18 of 20 in control logic (14 needed). The layout figures come from commit 872e6fa (run 11). Run records are in `runs/`.
+The bench figures come from commits 872e6fa and c3c9646, run by `signoff run --only lock,design,bench`, where lock, design and every bench run pass (14 of 14 items). On the RTL of 872e6fa the mutants catch 21 of 30 in the whole draw (26 needed, pending) and 18 of 20 in control logic (14 needed). The layout figures come from commit c3c9646 (run 12). Run records are in `runs/`.
 
 ## Open items
 
-- Timing: the placed design misses `clk` by 63.6 ps after setup repair, 13.6 ps beyond the placement goal. Runs 10 and 11 split the gathers from the 512 entry-state flops and the 128 slot records from the scatters that followed them. The largest class left is the one `core_ready` flop that reaches every unit (run 11).
+- Timing: the placed design is at -27.4 ps on `clk` after setup repair, inside the placement goal of -50 ps but not met. Runs 10 to 12 split the gathers from the 512 entry-state flops and the 128 slot records from the scatters that followed them, and gave the reset and `core_ready` flops a copy in each unit. One placement of an RTL can differ from the next by tens of ps in a class, and the clock tree and routing are still to come.
 - Throughput: latency meets its bound and reads alone reach 32 GB/s, but the workload rates are below the specification's. The single RXRSP channel carries a CompAck for every read and a response for every snoop, so reads plus snoops cannot pass one a cycle (review item R21). Stage-1 admission still stalls on the replay reservation while the table is nearly full.
 - Mutants: nine of the 30 drawn over all modules survive (window tag gather and ignore mask, snoop history line, respond pick tree and mask, AXI write-done reset, a free-slot count, prefetch pop, a window linger flop). Each needs a better test, since the bar is 26 of 30.
 - A GO_WritePull that finds no free data-buffer slot while the 8-entry UQID queue is full is still dropped and counted (review item R20). No run has reached that point.
