@@ -588,6 +588,35 @@ def case_stale_snoop_tag():
     return case
 
 
+def case_snoop_then_request():
+    # A request reaches RXREQ 0 to 4 cycles after a snoop of its line is
+    # accepted, and must wait for the snoop's answer. The tags have address
+    # bit 36 set, which the tags of the other cases leave clear.
+    case = Case('snoop_then_request', 0x10C)
+    case.node()
+    tag = (1 << 21) | 0x10C0
+    t = 200
+    uqid = 0x7B8
+    for gap in range(5):
+        addr = address(tag + gap, 0x30 + gap)
+        case.mem(addr, value('stale %x' % addr))
+        case.held(0x48, addr, 'UD', value('dirty %x' % addr))
+        case.host(addr, 20, 'P', uqid=uqid)
+        case.snp(t - gap, ref.SNP_INV, addr, uqid + 1)
+        case.req(t, 0x48, 0x68 + gap, ref.WRITE_BACK_FULL, addr, 0)
+        uqid += 2
+        t += 150
+        addr = address(tag + 8 + gap, 0x38 + gap)
+        case.mem(addr, value('memory %x' % addr))
+        case.host(addr, 20, 'E')
+        case.snp(t - gap, ref.SNP_DATA, addr, uqid)
+        case.req(t, 0x49, 0x68 + gap, ref.READ_UNIQUE, addr, 1)
+        uqid += 1
+        t += 150
+    case.end(t + 100)
+    return case
+
+
 def read_trace(path):
     events = []
     with open(path) as handle:
@@ -706,7 +735,7 @@ def case_from_trace(path, tag):
 def all_cases():
     cases = [case_regs(), case_map_read(), case_map_write(), case_map_snoop(),
              case_errors(), case_races(), case_same_line(), case_writeback_then_read(),
-             case_stale_snoop_tag(), case_devmem()]
+             case_stale_snoop_tag(), case_snoop_then_request(), case_devmem()]
     for tag, path in enumerate(sorted(glob.glob(os.path.join(CASES, 'mc_*.trace'))), 0x120):
         cases.append(case_from_trace(path, tag))
     return cases

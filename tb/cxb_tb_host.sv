@@ -623,6 +623,9 @@ module cxb_tb_host
     if (active_entry.exists(line) || flip_entry.exists(line))
       fail($sformatf("second D2H request for line %s while its earlier entry has not retired",
                      line_name(line)));
+    // A request that arrives after a snoop of its line waits for the snoop's
+    // answer. A snoop that reached the mesh with the uncontended latency
+    // decided no later than any request that arrived in its cycle or after.
     if (line_snoop_last.exists(line)) begin
       snoop_t snoop;
       snoop = snoops[line_snoop_last[line]];
@@ -630,6 +633,11 @@ module cxb_tb_host
           (snoop.answer_cycle == 0 || snoop.answer_cycle >= cycle))
         fail($sformatf("request for line %s went to the host while a snoop held the line",
                        line_name(line)));
+      else if (!snoop.abandoned && snoop.txsnp_cycle == snoop.h2d_cycle + UNCONTENDED_LATENCY &&
+               requests[id].port_cycle >= snoop.h2d_cycle &&
+               (snoop.answer_cycle == 0 || snoop.answer_cycle >= cycle))
+        fail($sformatf("request for line %s arrived %0d cycles after a snoop of the line and went to the host before the snoop's answer",
+                       line_name(line), requests[id].port_cycle - snoop.h2d_cycle));
     end
     if (capture) case_cqid[line] = cqid;
     requests[id].d2h_seen = 1;

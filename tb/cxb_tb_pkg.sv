@@ -95,6 +95,7 @@ package cxb_tb_pkg;
   localparam int SWEEP_CYCLES = 256;
   localparam int QUIET_CYCLES = 2048;
   localparam int FLIP_LINES = 8192;
+  localparam int UNCONTENDED_LATENCY = 5;   // both paths, port to port
   localparam int ERROR_LIMIT = 30;
   int error_limit = ERROR_LIMIT;
 
