@@ -588,6 +588,25 @@ def case_stale_snoop_tag():
     return case
 
 
+def case_held_after_row_rewrite():
+    # Four reads fill one set in consecutive cycles, so the later ones rewrite
+    # the row while the earlier ones still sit in the window. Each GO is
+    # followed by a snoop that must wait for its CompAck, which needs every
+    # way's attribute bit to survive the rewrites.
+    case = Case('held_after_row_rewrite', 0x10B)
+    case.node()
+    set_index = 0x2D
+    t = 200
+    for way in range(4):
+        addr = address(0x10B0 + way, set_index)
+        case.mem(addr, value('memory %x' % addr))
+        case.host(addr, 60, 'E')
+        case.snp_after_go(addr, ref.SNP_DATA, 0x7B0 + way, 2)
+        case.req(t + way, 0x5C + way, 0x78, ref.READ_UNIQUE, addr, 1)
+    case.end(t + 600)
+    return case
+
+
 def case_snoop_then_request():
     # A request reaches RXREQ 0 to 4 cycles after a snoop of its line is
     # accepted, and must wait for the snoop's answer. The tags have address
@@ -735,7 +754,8 @@ def case_from_trace(path, tag):
 def all_cases():
     cases = [case_regs(), case_map_read(), case_map_write(), case_map_snoop(),
              case_errors(), case_races(), case_same_line(), case_writeback_then_read(),
-             case_stale_snoop_tag(), case_snoop_then_request(), case_devmem()]
+             case_stale_snoop_tag(), case_held_after_row_rewrite(), case_snoop_then_request(),
+             case_devmem()]
     for tag, path in enumerate(sorted(glob.glob(os.path.join(CASES, 'mc_*.trace'))), 0x120):
         cases.append(case_from_trace(path, tag))
     return cases
