@@ -1405,7 +1405,71 @@ module anole_cxb_tb;
     host.snoop_after_go_percent = 0;
     mesh.hold_until = '{0, 0, 0};
     pulls_without_slots();
+    held_snoops_on_every_tracker();
     finish_run();
+  endtask
+
+  // HELD SNOOPS ON EVERY TRACKER
+  // Snoops to idle lines that the mesh answers late take the lowest snoop
+  // tracker entries, and snoops that must wait for a CompAck then take the
+  // entries above them. Each round starts seven entries higher. A held snoop
+  // must reach the mesh within HELD_DEADLINE cycles of its arrival, which
+  // covers its CompAck with room to spare.
+  localparam int HELD_DEADLINE = 200;
+  localparam int HELD_PER_ROUND = 7;
+
+  task automatic held_snoops_on_every_tracker();
+    bit covered [32];
+    logic [11:0] held_uqids [$];
+    int snoop_first;
+    int missing;
+    int turn;
+    int acknowledge;
+    drain();
+    turn = mesh.snoop_turn;
+    acknowledge = mesh.ack_delay;
+    host.round_trip = 50;
+    mesh.ack_delay = 40;
+    snoop_first = snoops.size();
+    for (int base = 0; base < 32; base += HELD_PER_ROUND) begin
+      longint unsigned tag;
+      int reads;
+      int first;
+      reads = base + HELD_PER_ROUND <= 32 ? HELD_PER_ROUND : 32 - base;
+      tag = fresh_tag();
+      next_tag += 2;
+      first = requests.size();
+      mesh.snoop_turn = 150;
+
+      // reads in sets 1 to 7, then late snoops to idle lines
+      for (int index = 0; index < reads; index++)
+        void'(mesh.send(40 + index, READ_UNIQUE, slice_address(tag, 1 + index), 1'b1));
+      for (int index = 0; index < base; index++)
+        host.send_snoop(SNP_DATA, line_of(slice_address(tag + 1, 64 + index)));
+
+      // one snoop a cycle after each GO
+      for (int index = 0; index < reads; index++) begin
+        logic [11:0] uqid;
+        while (!(requests.size() > first + index && requests[first + index].answered)) @(negedge clk);
+        wait_cycles(1);
+        uqid = host.take_uqid();
+        held_uqids.push_back(uqid);
+        host.send_snoop_uqid(SNP_DATA, requests[first + index].line, uqid, HELD_DEADLINE);
+      end
+      while (host.snoops_waiting() > 0) @(negedge clk);
+      mesh.snoop_turn = turn;
+      drain();
+    end
+    mesh.ack_delay = acknowledge;
+
+    for (int id = snoop_first; id < snoops.size(); id++)
+      foreach (held_uqids[index])
+        if (snoops[id].uqid == held_uqids[index] && snoops[id].forwarded) covered[snoops[id].txnid] = 1;
+    missing = 0;
+    foreach (covered[index]) if (!covered[index]) missing++;
+    $display("held snoops took %0d of 32 snoop tracker entries", 32 - missing);
+    if (missing > 0)
+      fail($sformatf("bench error: %0d snoop tracker entries held no snoop for a CompAck", missing));
   endtask
 
   // TXRSP credits are held for 300 cycles while writebacks get a GO_WritePull
