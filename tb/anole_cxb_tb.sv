@@ -975,6 +975,9 @@ module anole_cxb_tb;
         end
       join
     end
+    drain();
+    wait_flip_end();
+    way_rewritten_from_window();
     late_answers_after_reset();
     finish_run();
   endtask
@@ -1063,6 +1066,59 @@ module anole_cxb_tb;
     axil.read(REG_DROP_COUNT, value);
     $display("late host answers: %0d H2D messages dropped, DROP_COUNT %0d, %0d CQIDs reused", count_drops,
              value, reused);
+  endtask
+
+  // WAY REWRITTEN FROM THE WINDOW
+  // Reads hold ways 0, 1 and 3 of set 41 and an Evict holds way 2. A second
+  // Evict waits for the full set and takes way 2 once the first one
+  // retires, while the way 3 read is still in the window, because WRITE_AGE
+  // 15 and a snoop stream on bank 1 hold back its snoop copy write. The row
+  // composed for the second Evict must carry the way 3 tag unchanged, so a
+  // ReadOnce of that line, sent once the window has emptied, waits for the
+  // read to retire. This runs in rst_core, where every flop starts with
+  // random contents, so idle window entries hold random lines.
+  task automatic way_rewritten_from_window();
+    longint unsigned tag;
+    longint unsigned snoop_tag;
+    line_t lines [5];
+    bit done;
+    tag = fresh_tag();
+    next_tag += 8;
+    snoop_tag = fresh_tag();
+    next_tag += 2;
+    for (int index = 0; index < 5; index++) lines[index] = line_of(slice_address(tag + longint'(index), 41));
+    preload_clean(3, lines[2], CACHE_SC);
+    preload_clean(4, lines[4], CACHE_SC);
+    axil.write(REG_WRITE_AGE, 32'd15);
+
+    // The host answers at once and the reads stay open until a late CompAck.
+    // Grants of E keep the ReadOnce within the mesh rule.
+    host.round_trip = 1;
+    host.modified_grant_percent = 0;
+    mesh.ack_delay = 150;
+    done = 0;
+    fork
+      begin
+        wait_cycles(30);
+        void'(mesh.send(0, READ_UNIQUE, {lines[0], 6'h0}, 1'b1));
+        void'(mesh.send(1, READ_UNIQUE, {lines[1], 6'h0}, 1'b1));
+        void'(mesh.send(3, EVICT, {lines[2], 6'h0}, 1'b0));
+        void'(mesh.send(2, READ_UNIQUE, {lines[3], 6'h0}, 1'b1));
+        void'(mesh.send(4, EVICT, {lines[4], 6'h0}, 1'b0));
+        wait_cycles(80);
+        done = 1;
+      end
+      for (int index = 0; !done; index++) begin
+        while (host.snoops_waiting() >= 4) @(negedge clk);
+        host.send_snoop(SNP_DATA, line_of(slice_address(snoop_tag + longint'(index / 64), (index * 2 + 1) % 128)));
+        @(negedge clk);
+      end
+    join
+    void'(mesh.send(5, READ_ONCE, {lines[3], 6'h0}, 1'b0));
+    drain();
+    host.modified_grant_percent = 20;
+    mesh.ack_delay = 3;
+    axil.write(REG_WRITE_AGE, 32'd4);
   endtask
 
   task automatic run_rst_axi();
