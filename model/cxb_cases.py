@@ -588,6 +588,54 @@ def case_stale_snoop_tag():
     return case
 
 
+def case_held_after_row_rewrite():
+    # Four reads fill one set in consecutive cycles, so the later ones rewrite
+    # the row while the earlier ones still sit in the window. Each GO is
+    # followed by a snoop that must wait for its CompAck, which needs every
+    # way's attribute bit to survive the rewrites.
+    case = Case('held_after_row_rewrite', 0x10B)
+    case.node()
+    set_index = 0x2D
+    t = 200
+    for way in range(4):
+        addr = address(0x10B0 + way, set_index)
+        case.mem(addr, value('memory %x' % addr))
+        case.host(addr, 60, 'E')
+        case.snp_after_go(addr, ref.SNP_DATA, 0x7B0 + way, 2)
+        case.req(t + way, 0x5C + way, 0x78, ref.READ_UNIQUE, addr, 1)
+    case.end(t + 600)
+    return case
+
+
+def case_snoop_then_request():
+    # A request reaches RXREQ 0 to 4 cycles after a snoop of its line is
+    # accepted, and must wait for the snoop's answer. The tags have address
+    # bit 36 set, which the tags of the other cases leave clear.
+    case = Case('snoop_then_request', 0x10C)
+    case.node()
+    tag = (1 << 21) | 0x10C0
+    t = 200
+    uqid = 0x7B8
+    for gap in range(5):
+        addr = address(tag + gap, 0x30 + gap)
+        case.mem(addr, value('stale %x' % addr))
+        case.held(0x48, addr, 'UD', value('dirty %x' % addr))
+        case.host(addr, 20, 'P', uqid=uqid)
+        case.snp(t - gap, ref.SNP_INV, addr, uqid + 1)
+        case.req(t, 0x48, 0x68 + gap, ref.WRITE_BACK_FULL, addr, 0)
+        uqid += 2
+        t += 150
+        addr = address(tag + 8 + gap, 0x38 + gap)
+        case.mem(addr, value('memory %x' % addr))
+        case.host(addr, 20, 'E')
+        case.snp(t - gap, ref.SNP_DATA, addr, uqid)
+        case.req(t, 0x49, 0x68 + gap, ref.READ_UNIQUE, addr, 1)
+        uqid += 1
+        t += 150
+    case.end(t + 100)
+    return case
+
+
 def read_trace(path):
     events = []
     with open(path) as handle:
@@ -706,7 +754,8 @@ def case_from_trace(path, tag):
 def all_cases():
     cases = [case_regs(), case_map_read(), case_map_write(), case_map_snoop(),
              case_errors(), case_races(), case_same_line(), case_writeback_then_read(),
-             case_stale_snoop_tag(), case_devmem()]
+             case_stale_snoop_tag(), case_held_after_row_rewrite(), case_snoop_then_request(),
+             case_devmem()]
     for tag, path in enumerate(sorted(glob.glob(os.path.join(CASES, 'mc_*.trace'))), 0x120):
         cases.append(case_from_trace(path, tag))
     return cases
