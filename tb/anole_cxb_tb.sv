@@ -1109,9 +1109,47 @@ module anole_cxb_tb;
         axil.expect_read(REG_DEVMEM, 32'h0, 32'h8003FFFF);
         axil.expect_read(REG_CREDITS, 32'h0008_0808, 32'h000F0F0F);
         if (mesh.rx_low_cycles != 0 || !mesh.tx_ack) fail("CHI links dropped during an AXI4-Lite reset");
+        writes_with_late_address();
       end
     join
     finish_run();
+  endtask
+
+  // WRITE DATA AHEAD OF ITS ADDRESS
+  // A write is performed only once both AW and W have been taken. W leads AW
+  // by up to five axi_clk cycles, after a read and after a write, and again
+  // in the first cycle after an AXI4-Lite reset. Each word is read back
+  // together with the word of the access before it.
+  task automatic writes_with_late_address();
+    logic [11:0] word;
+    logic [11:0] previous;
+    logic [31:0] data;
+    for (int lag = 0; lag < 6; lag++) begin
+      word = REG_BIAS + 12'h040 + 12'(4 * lag);
+      data = 32'hC0DE_0000 | 32'(lag);
+      axil.expect_read(REG_ID, ID_VALUE);
+      axil.address_lag = lag;
+      axil.write(word, data);
+      axil.address_lag = 0;
+      axil.expect_read(word, data);
+    end
+    for (int lag = 1; lag < 6; lag++) begin
+      previous = REG_BIAS + 12'h060 + 12'(8 * lag);
+      word = previous + 12'h004;
+      axil.write(previous, 32'hA5A5_0000 | 32'(lag));
+      axil.address_lag = lag;
+      axil.write(word, 32'h5A5A_0000 | 32'(lag));
+      axil.address_lag = 0;
+      axil.expect_read(previous, 32'hA5A5_0000 | 32'(lag));
+      axil.expect_read(word, 32'h5A5A_0000 | 32'(lag));
+    end
+    axil.write(REG_BIAS + 12'h0A0, 32'h0000_7777);
+    axi_reset(6);
+    axil.address_lag = 4;
+    axil.write(REG_BIAS + 12'h0A4, 32'h0000_8888);
+    axil.address_lag = 0;
+    axil.expect_read(REG_BIAS + 12'h0A0, 32'h0000_7777);
+    axil.expect_read(REG_BIAS + 12'h0A4, 32'h0000_8888);
   endtask
 
   // two requests to one line, the second 0 to 3 idle cycles after the first,

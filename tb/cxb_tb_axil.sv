@@ -38,6 +38,8 @@ module cxb_tb_axil
   logic [31:0] read_data;
   int completed;
   int abandoned;
+  int address_lag = 0;            // axi_clk cycles that AW follows W
+  int write_cycles;
   longint unsigned accept_cycle;
   longint unsigned axi_reset_cycle;
   bit axi_in_reset;
@@ -87,10 +89,11 @@ module cxb_tb_axil
         start = 0;
         address_done = 0;
         data_done = 0;
+        write_cycles = 0;
         phase = write_access ? WRITE : READ;
       end
 
-      s_axi_aw_valid = phase == WRITE && !address_done;
+      s_axi_aw_valid = phase == WRITE && !address_done && write_cycles >= address_lag;
       s_axi_aw_addr = address;
       s_axi_w_valid = phase == WRITE && !data_done;
       s_axi_w_data = write_data;
@@ -115,6 +118,7 @@ module cxb_tb_axil
 
       if (aw_taken) address_done = 1;
       if (w_taken) data_done = 1;
+      if (phase == WRITE) write_cycles++;
       if (phase == WRITE && address_done && data_done) phase = WRITE_RESPONSE;
       if (ar_taken) phase = READ_RESPONSE;
       if (b_taken) begin
