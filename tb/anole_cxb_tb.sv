@@ -1443,6 +1443,8 @@ module anole_cxb_tb;
     host.snoop_after_go_percent = 0;
     mesh.hold_until = '{0, 0, 0};
     pulls_without_slots();
+    reads_beside_held_pulls();
+    read_after_slots_ran_short();
     finish_run();
   endtask
 
@@ -1477,6 +1479,157 @@ module anole_cxb_tb;
     $display("GO_WritePull while TXRSP credits were held: %0d", pulls);
     if (pulls <= 128) fail($sformatf("bench error: only %0d pulls arrived while TXRSP credits were held", pulls));
     mesh.hold_until = '{0, 0, 0};
+  endtask
+
+  // DATA-BUFFER SLOTS FOR READS
+  // Reads take a DBID only while more than 16 of the 128 slots are free. With
+  // TXRSP credits held, each GO_WritePull keeps its slot until its
+  // CompDBIDResp can go out, so the bench sets the number of free slots by
+  // the number of pulls and checks the reserve once the count has settled.
+
+  function automatic void count_pulls(int first, output int held, output int open);
+    held = 0;
+    open = 0;
+    for (int id = first; id < requests.size(); id++) begin
+      if (requests[id].kind != KIND_WRITEBACK || requests[id].done) continue;
+      if (requests[id].answered && !requests[id].copyback_sent) held++;
+      else open++;
+    end
+  endfunction
+
+  // Writebacks are added until exactly `target` pulls hold a slot and no
+  // other writeback is on its way.
+  task automatic hold_slots(longint unsigned tag, int first, int target, ref int sent);
+    int held;
+    int open;
+    int settled;
+    longint unsigned start;
+    start = cycle;
+    settled = 0;
+    while (settled < 24) begin
+      count_pulls(first, held, open);
+      if (held + open + mesh.requests_waiting() < target) begin
+        line_t line;
+        int rn;
+        line = line_of(slice_address(tag + longint'(sent / 128), sent % 128));
+        rn = 16 + sent % 32;
+        preload_dirty(rn, line, longint'(sent) + 12000);
+        void'(mesh.send(rn, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+        sent++;
+      end
+      settled = held == target && open == 0 && mesh.requests_waiting() == 0 ? settled + 1 : 0;
+      if (cycle > start + 3000) begin
+        fail($sformatf("bench error: %0d GO_WritePulls hold a slot, %0d wanted", held, target));
+        return;
+      end
+      wait_cycles(2);
+    end
+  endtask
+
+  function automatic int request_of_line(int first, line_t line);
+    for (int id = requests.size() - 1; id >= first; id--)
+      if (requests[id].line == line) return id;
+    return -1;
+  endfunction
+
+  task automatic reads_beside_held_pulls();
+    longint unsigned tag;
+    int first;
+    int sent;
+    int reader;
+    line_t line;
+    drain();
+    host.round_trip = 30;
+    mesh.store_percent = 0;
+    tag = fresh_tag();
+    next_tag += 4;
+    first = requests.size();
+    sent = 0;
+    mesh.hold_until[1] = cycle + 100000;
+
+    // 112 pulls leave 16 slots, which a ReadOnce may not take
+    hold_slots(tag, first, 112, sent);
+    line = line_of(slice_address(tag + 3, 17));
+    void'(mesh.send(40, READ_ONCE, {line, 6'h0}, 1'b0));
+    wait_cycles(150);
+    reader = request_of_line(first, line);
+    if (reader < 0 || !requests[reader].answered)
+      fail($sformatf("bench error: the ReadOnce of line %s has no host answer", line_name(line)));
+    else if (requests[reader].beats != 2'b00)
+      fail($sformatf("CompData for line %s while only 16 data-buffer slots were free", line_name(line)));
+
+    // The last free slots go to writebacks whose requester loses the line
+    // to a snoop before GO_WritePull. Their copy-back carries Resp I and
+    // must reach the host with bogus set.
+    hold_slots(tag, first, 118, sent);
+    for (int index = 0; index < 8; index++) begin
+      line_t target;
+      int rn;
+      int id;
+      longint unsigned start;
+      target = line_of(slice_address(tag + 3, 40 + index));
+      rn = 48 + index;
+      preload_dirty(rn, target, longint'(index) + 13000);
+      void'(mesh.send(rn, WRITE_BACK_FULL, {target, 6'h0}, 1'b0));
+      start = cycle;
+      while (!active_entry.exists(target) && cycle < start + 200) @(negedge clk);
+      wait_cycles(2);
+      host.send_snoop(SNP_INV, target);
+      id = request_of_line(first, target);
+      while (id >= 0 && !requests[id].answered && cycle < start + 400) @(negedge clk);
+      if (id < 0 || !requests[id].answered)
+        fail($sformatf("bench error: no GO_WritePull for line %s", line_name(target)));
+      wait_cycles(4);
+    end
+    mesh.hold_until[1] = 0;
+    drain();
+    begin
+      string text;
+      text = "";
+      for (int id = first; id < requests.size(); id++)
+        if (requests[id].kind == KIND_WRITEBACK && requests[id].copyback_state == CACHE_I)
+          text = {text, $sformatf(" %0d", requests[id].dbid)};
+      $display("writebacks with Resp I copy-backs took DBIDs%s", text);
+    end
+  endtask
+
+  // A read whose GO comes first has its context and DBID from the GO, so its
+  // data goes out as soon as it arrives. Here the host sends the data 600
+  // cycles after the GO, and meanwhile held pulls leave fewer than 16 slots
+  // free.
+  task automatic read_after_slots_ran_short();
+    longint unsigned tag;
+    longint unsigned offered;
+    int first;
+    int sent;
+    int reader;
+    line_t line;
+    drain();
+    tag = fresh_tag();
+    next_tag += 4;
+    first = requests.size();
+    sent = 0;
+    host.data_lag = 600;
+    line = line_of(slice_address(tag + 3, 70));
+    void'(mesh.send(44, READ_UNIQUE, {line, 6'h0}, 1'b1));
+    wait_cycles(60);
+    host.data_lag = 0;
+    reader = request_of_line(first, line);
+    if (reader < 0 || !requests[reader].answered) begin
+      fail($sformatf("bench error: no GO for the ReadUnique of line %s", line_name(line)));
+      return;
+    end
+    offered = requests[reader].go_cycle + 600;
+
+    mesh.hold_until[1] = cycle + 100000;
+    hold_slots(tag, first, 116, sent);
+    if (cycle >= offered) fail("bench error: the pulls took longer than the data lag");
+    while (requests[reader].beats != 2'b11 && cycle < offered + 40) @(negedge clk);
+    if (requests[reader].beats != 2'b11)
+      fail($sformatf("read of line %s: GO %0d cycles before its data, but no CompData %0d cycles after the data",
+                     line_name(line), 600, cycle - offered));
+    mesh.hold_until[1] = 0;
+    drain();
   endtask
 
   task automatic run_errors();

@@ -53,6 +53,7 @@ module cxb_tb_host
   int snoop_after_go_gap = 1;
   int store_percent = 0;
   int chunk_swap_percent = 0;
+  int data_lag = 0;                 // cycles that read data follows its GO
   longint unsigned ready_check_from = 0;
   int flip_delay = 20;
   logic [3:0] flip_answer = GO_E;
@@ -85,6 +86,7 @@ module cxb_tb_host
   localparam int ACT_RAW_DATA = 4;
   localparam int ACT_FLIP = 5;
   localparam int ACT_HELD = 6;
+  localparam int ACT_DATA = 7;
   action_t wheel [WHEEL][$];
   int deferred [line_t][$];
   answer_t chosen [int];
@@ -510,6 +512,12 @@ module cxb_tb_host
             schedule(answer.data_first, action);
             if (!go_scheduled.exists(record.line)) go_scheduled[record.line] = 0;
             go_scheduled[record.line]++;
+          end else if (data_lag > 0) begin
+            push_go(id, H2D_GO, {8'h00, answer.go});
+            action = '{default: '0};
+            action.kind = ACT_DATA;
+            action.id = id;
+            schedule(data_lag, action);
           end else begin
             push_go(id, H2D_GO, {8'h00, answer.go});
             push_data(id, value, answer);
@@ -875,6 +883,7 @@ module cxb_tb_host
           data_queue.push_back(beat);
         end
         ACT_HELD: answer_held(action.id);
+        ACT_DATA: push_data(action.id, requests[action.id].data_expected, chosen[action.id]);
         ACT_FLIP: begin
           if (host_snoop_open(action.line)) begin
             schedule(4, action);
