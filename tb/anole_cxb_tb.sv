@@ -924,6 +924,7 @@ module anole_cxb_tb;
     void'(mesh.send(3, READ_SHARED, devmem_base | (52'd80 << 21) | (52'(SLICE) << 6), 1'b0));
     void'(mesh.send(4, READ_UNIQUE, devmem_base | (52'd128 << 21) | (52'(SLICE) << 6), 1'b0));
     void'(mesh.send(5, READ_ONCE, devmem_base | (52'd8064 << 21) | (52'(SLICE) << 6), 1'b0));
+    evict_beside_failed_lines();
     drain();
     check_status("during a failed flip");
 
@@ -977,6 +978,98 @@ module anole_cxb_tb;
     end
     late_answers_after_reset();
     finish_run();
+  endtask
+
+  // FAILED FLIP LINES IN THE RESPOND STATES
+  // A flip line whose GO finds the line retire queue full retires through the
+  // work stage and carries the failure of its GO-I there. TXRSP credits are
+  // held behind an Evict, so the work stage stops, and a burst of CompAcks
+  // then takes the retire port while the failed flip goes on, so that its
+  // lines pile up in the respond states.
+
+  task automatic wait_requests_done(longint unsigned limit);
+    while ((outstanding_requests > 0 || mesh.requests_waiting() > 0) && cycle < limit) @(negedge clk);
+  endtask
+
+  task automatic stop_work_stage(longint unsigned tag, longint unsigned limit);
+    line_t line;
+    wait_requests_done(limit);
+    mesh.hold_until[1] = cycle + 100000;
+    mesh.response_pause = 1;
+
+    // NDERR answers use up the TXRSP credits that the slice holds
+    while (mesh.tx_granted[1] > 0 && cycle < limit) begin
+      void'(mesh.send(pick_requester(), 6'h3F, slice_address(tag, 2), 1'b0));
+      wait_requests_done(limit);
+      wait_cycles(4);
+    end
+
+    // the first Evict holds the work stage, the second waits as its next pick
+    for (int index = 0; index < 2; index++) begin
+      line = line_of(slice_address(tag, 3 + index));
+      preload_clean(24 + index, line, CACHE_SC);
+      void'(mesh.send(24 + index, EVICT, {line, 6'h0}, 1'b0));
+      wait_cycles(host.round_trip + 20);
+    end
+  endtask
+
+  task automatic reads_with_held_acks(longint unsigned tag, int count, longint unsigned limit);
+    int first;
+    int complete;
+    first = requests.size();
+    for (int index = 0; index < count; index++) begin
+      while (mesh.requests_waiting() >= 4) @(negedge clk);
+      void'(mesh.send(32 + index % 16, READ_UNIQUE, slice_address(tag, 5 + index), 1'b1));
+      @(negedge clk);
+    end
+    complete = 0;
+    while (complete < count && cycle < limit) begin
+      @(negedge clk);
+      complete = 0;
+      for (int id = first; id < requests.size(); id++)
+        if (requests[id].kind == KIND_READ && requests[id].beats == 2'b11) complete++;
+    end
+  endtask
+
+  // Failed lines of set 127 wait beside an Evict of set 126, which must still
+  // get Comp with Resp I and RespErr OK. The host answers the lines sent
+  // after the burst late, so that the pile drains once TXRSP credits return.
+  task automatic evict_beside_failed_lines();
+    longint unsigned tag;
+    longint unsigned start;
+    line_t line;
+    int round_trip;
+
+    start = cycle;
+    wait_requests_done(start + 2000);
+    if (!flip_running()) begin
+      fail("bench error: no flip runs beside the Evict of set 126");
+      return;
+    end
+    tag = fresh_tag();
+    next_tag += 2;
+    stop_work_stage(tag, start + 3000);
+    reads_with_held_acks(tag + 1, 100, start + 5000);
+
+    line = line_of(slice_address(tag, 126));
+    preload_clean(26, line, CACHE_SC);
+    void'(mesh.send(26, EVICT, {line, 6'h0}, 1'b0));
+    wait_cycles(host.round_trip + 20);
+
+    // the CompAcks go as the flip sends its line of set 127
+    while (!(cxl_d2h_req_valid && cxl_d2h_req_opcode == RD_OWN_NO_DATA && cxl_d2h_req_address[8:2] == 7'd127) &&
+           cycle < start + 6000)
+      @(negedge clk);
+    mesh.response_pause = 0;
+    wait_cycles(5);
+    round_trip = host.round_trip;
+    host.round_trip = 400;
+    while (mesh.response_queue.size() > 0 && cycle < start + 7000) @(negedge clk);
+    wait_cycles(20);
+    mesh.hold_until[1] = 0;
+    wait_cycles(200);
+    host.round_trip = round_trip;
+    $display("cycle %0d: Evict of set 126 beside failed flip lines", cycle);
   endtask
 
   // Four reads fill set 77 against a 1 us host round trip and rst_n is

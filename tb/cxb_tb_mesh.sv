@@ -48,6 +48,7 @@ module cxb_tb_mesh
   int store_percent = 0;
   int poison_percent = 0;
   bit request_pause = 0;
+  bit response_pause = 0;
 
   typedef struct {
     logic [1:0] kind;
@@ -764,7 +765,7 @@ module cxb_tb_mesh
             if (requests[id].kind == KIND_NDERR) count_nderr++;
           end
         end
-        if (rx_credits[1] > 0) begin
+        if (rx_credits[1] > 0 && !response_pause) begin
           for (int index = 0; index < response_queue.size(); index++) begin
             if (response_queue[index].due <= cycle) begin
               response_item_t item;
