@@ -924,6 +924,7 @@ module anole_cxb_tb;
     void'(mesh.send(3, READ_SHARED, devmem_base | (52'd80 << 21) | (52'(SLICE) << 6), 1'b0));
     void'(mesh.send(4, READ_UNIQUE, devmem_base | (52'd128 << 21) | (52'(SLICE) << 6), 1'b0));
     void'(mesh.send(5, READ_ONCE, devmem_base | (52'd8064 << 21) | (52'(SLICE) << 6), 1'b0));
+    evict_beside_failed_lines();
     drain();
     check_status("during a failed flip");
 
@@ -980,6 +981,98 @@ module anole_cxb_tb;
     way_rewritten_from_window();
     late_answers_after_reset();
     finish_run();
+  endtask
+
+  // FAILED FLIP LINES IN THE RESPOND STATES
+  // A flip line whose GO finds the line retire queue full retires through the
+  // work stage and carries the failure of its GO-I there. TXRSP credits are
+  // held behind an Evict, so the work stage stops, and a burst of CompAcks
+  // then takes the retire port while the failed flip goes on, so that its
+  // lines pile up in the respond states.
+
+  task automatic wait_requests_done(longint unsigned limit);
+    while ((outstanding_requests > 0 || mesh.requests_waiting() > 0) && cycle < limit) @(negedge clk);
+  endtask
+
+  task automatic stop_work_stage(longint unsigned tag, longint unsigned limit);
+    line_t line;
+    wait_requests_done(limit);
+    mesh.hold_until[1] = cycle + 100000;
+    mesh.response_pause = 1;
+
+    // NDERR answers use up the TXRSP credits that the slice holds
+    while (mesh.tx_granted[1] > 0 && cycle < limit) begin
+      void'(mesh.send(pick_requester(), 6'h3F, slice_address(tag, 2), 1'b0));
+      wait_requests_done(limit);
+      wait_cycles(4);
+    end
+
+    // the first Evict holds the work stage, the second waits as its next pick
+    for (int index = 0; index < 2; index++) begin
+      line = line_of(slice_address(tag, 3 + index));
+      preload_clean(24 + index, line, CACHE_SC);
+      void'(mesh.send(24 + index, EVICT, {line, 6'h0}, 1'b0));
+      wait_cycles(host.round_trip + 20);
+    end
+  endtask
+
+  task automatic reads_with_held_acks(longint unsigned tag, int count, longint unsigned limit);
+    int first;
+    int complete;
+    first = requests.size();
+    for (int index = 0; index < count; index++) begin
+      while (mesh.requests_waiting() >= 4) @(negedge clk);
+      void'(mesh.send(32 + index % 16, READ_UNIQUE, slice_address(tag, 5 + index), 1'b1));
+      @(negedge clk);
+    end
+    complete = 0;
+    while (complete < count && cycle < limit) begin
+      @(negedge clk);
+      complete = 0;
+      for (int id = first; id < requests.size(); id++)
+        if (requests[id].kind == KIND_READ && requests[id].beats == 2'b11) complete++;
+    end
+  endtask
+
+  // Failed lines of set 127 wait beside an Evict of set 126, which must still
+  // get Comp with Resp I and RespErr OK. The host answers the lines sent
+  // after the burst late, so that the pile drains once TXRSP credits return.
+  task automatic evict_beside_failed_lines();
+    longint unsigned tag;
+    longint unsigned start;
+    line_t line;
+    int round_trip;
+
+    start = cycle;
+    wait_requests_done(start + 2000);
+    if (!flip_running()) begin
+      fail("bench error: no flip runs beside the Evict of set 126");
+      return;
+    end
+    tag = fresh_tag();
+    next_tag += 2;
+    stop_work_stage(tag, start + 3000);
+    reads_with_held_acks(tag + 1, 100, start + 5000);
+
+    line = line_of(slice_address(tag, 126));
+    preload_clean(26, line, CACHE_SC);
+    void'(mesh.send(26, EVICT, {line, 6'h0}, 1'b0));
+    wait_cycles(host.round_trip + 20);
+
+    // the CompAcks go as the flip sends its line of set 127
+    while (!(cxl_d2h_req_valid && cxl_d2h_req_opcode == RD_OWN_NO_DATA && cxl_d2h_req_address[8:2] == 7'd127) &&
+           cycle < start + 6000)
+      @(negedge clk);
+    mesh.response_pause = 0;
+    wait_cycles(5);
+    round_trip = host.round_trip;
+    host.round_trip = 400;
+    while (mesh.response_queue.size() > 0 && cycle < start + 7000) @(negedge clk);
+    wait_cycles(20);
+    mesh.hold_until[1] = 0;
+    wait_cycles(200);
+    host.round_trip = round_trip;
+    $display("cycle %0d: Evict of set 126 beside failed flip lines", cycle);
   endtask
 
   // Four reads fill set 77 against a 1 us host round trip and rst_n is
@@ -1165,9 +1258,47 @@ module anole_cxb_tb;
         axil.expect_read(REG_DEVMEM, 32'h0, 32'h8003FFFF);
         axil.expect_read(REG_CREDITS, 32'h0008_0808, 32'h000F0F0F);
         if (mesh.rx_low_cycles != 0 || !mesh.tx_ack) fail("CHI links dropped during an AXI4-Lite reset");
+        writes_with_late_address();
       end
     join
     finish_run();
+  endtask
+
+  // WRITE DATA AHEAD OF ITS ADDRESS
+  // A write is performed only once both AW and W have been taken. W leads AW
+  // by up to five axi_clk cycles, after a read and after a write, and again
+  // in the first cycle after an AXI4-Lite reset. Each word is read back
+  // together with the word of the access before it.
+  task automatic writes_with_late_address();
+    logic [11:0] word;
+    logic [11:0] previous;
+    logic [31:0] data;
+    for (int lag = 0; lag < 6; lag++) begin
+      word = REG_BIAS + 12'h040 + 12'(4 * lag);
+      data = 32'hC0DE_0000 | 32'(lag);
+      axil.expect_read(REG_ID, ID_VALUE);
+      axil.address_lag = lag;
+      axil.write(word, data);
+      axil.address_lag = 0;
+      axil.expect_read(word, data);
+    end
+    for (int lag = 1; lag < 6; lag++) begin
+      previous = REG_BIAS + 12'h060 + 12'(8 * lag);
+      word = previous + 12'h004;
+      axil.write(previous, 32'hA5A5_0000 | 32'(lag));
+      axil.address_lag = lag;
+      axil.write(word, 32'h5A5A_0000 | 32'(lag));
+      axil.address_lag = 0;
+      axil.expect_read(previous, 32'hA5A5_0000 | 32'(lag));
+      axil.expect_read(word, 32'h5A5A_0000 | 32'(lag));
+    end
+    axil.write(REG_BIAS + 12'h0A0, 32'h0000_7777);
+    axi_reset(6);
+    axil.address_lag = 4;
+    axil.write(REG_BIAS + 12'h0A4, 32'h0000_8888);
+    axil.address_lag = 0;
+    axil.expect_read(REG_BIAS + 12'h0A0, 32'h0000_7777);
+    axil.expect_read(REG_BIAS + 12'h0A4, 32'h0000_8888);
   endtask
 
   // two requests to one line, the second 0 to 3 idle cycles after the first,
@@ -1461,6 +1592,8 @@ module anole_cxb_tb;
     host.snoop_after_go_percent = 0;
     mesh.hold_until = '{0, 0, 0};
     pulls_without_slots();
+    reads_beside_held_pulls();
+    read_after_slots_ran_short();
     held_snoops_on_every_tracker();
     finish_run();
   endtask
@@ -1559,6 +1692,157 @@ module anole_cxb_tb;
     $display("GO_WritePull while TXRSP credits were held: %0d", pulls);
     if (pulls <= 128) fail($sformatf("bench error: only %0d pulls arrived while TXRSP credits were held", pulls));
     mesh.hold_until = '{0, 0, 0};
+  endtask
+
+  // DATA-BUFFER SLOTS FOR READS
+  // Reads take a DBID only while more than 16 of the 128 slots are free. With
+  // TXRSP credits held, each GO_WritePull keeps its slot until its
+  // CompDBIDResp can go out, so the bench sets the number of free slots by
+  // the number of pulls and checks the reserve once the count has settled.
+
+  function automatic void count_pulls(int first, output int held, output int open);
+    held = 0;
+    open = 0;
+    for (int id = first; id < requests.size(); id++) begin
+      if (requests[id].kind != KIND_WRITEBACK || requests[id].done) continue;
+      if (requests[id].answered && !requests[id].copyback_sent) held++;
+      else open++;
+    end
+  endfunction
+
+  // Writebacks are added until exactly `target` pulls hold a slot and no
+  // other writeback is on its way.
+  task automatic hold_slots(longint unsigned tag, int first, int target, ref int sent);
+    int held;
+    int open;
+    int settled;
+    longint unsigned start;
+    start = cycle;
+    settled = 0;
+    while (settled < 24) begin
+      count_pulls(first, held, open);
+      if (held + open + mesh.requests_waiting() < target) begin
+        line_t line;
+        int rn;
+        line = line_of(slice_address(tag + longint'(sent / 128), sent % 128));
+        rn = 16 + sent % 32;
+        preload_dirty(rn, line, longint'(sent) + 12000);
+        void'(mesh.send(rn, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+        sent++;
+      end
+      settled = held == target && open == 0 && mesh.requests_waiting() == 0 ? settled + 1 : 0;
+      if (cycle > start + 3000) begin
+        fail($sformatf("bench error: %0d GO_WritePulls hold a slot, %0d wanted", held, target));
+        return;
+      end
+      wait_cycles(2);
+    end
+  endtask
+
+  function automatic int request_of_line(int first, line_t line);
+    for (int id = requests.size() - 1; id >= first; id--)
+      if (requests[id].line == line) return id;
+    return -1;
+  endfunction
+
+  task automatic reads_beside_held_pulls();
+    longint unsigned tag;
+    int first;
+    int sent;
+    int reader;
+    line_t line;
+    drain();
+    host.round_trip = 30;
+    mesh.store_percent = 0;
+    tag = fresh_tag();
+    next_tag += 4;
+    first = requests.size();
+    sent = 0;
+    mesh.hold_until[1] = cycle + 100000;
+
+    // 112 pulls leave 16 slots, which a ReadOnce may not take
+    hold_slots(tag, first, 112, sent);
+    line = line_of(slice_address(tag + 3, 17));
+    void'(mesh.send(40, READ_ONCE, {line, 6'h0}, 1'b0));
+    wait_cycles(150);
+    reader = request_of_line(first, line);
+    if (reader < 0 || !requests[reader].answered)
+      fail($sformatf("bench error: the ReadOnce of line %s has no host answer", line_name(line)));
+    else if (requests[reader].beats != 2'b00)
+      fail($sformatf("CompData for line %s while only 16 data-buffer slots were free", line_name(line)));
+
+    // The last free slots go to writebacks whose requester loses the line
+    // to a snoop before GO_WritePull. Their copy-back carries Resp I and
+    // must reach the host with bogus set.
+    hold_slots(tag, first, 118, sent);
+    for (int index = 0; index < 8; index++) begin
+      line_t target;
+      int rn;
+      int id;
+      longint unsigned start;
+      target = line_of(slice_address(tag + 3, 40 + index));
+      rn = 48 + index;
+      preload_dirty(rn, target, longint'(index) + 13000);
+      void'(mesh.send(rn, WRITE_BACK_FULL, {target, 6'h0}, 1'b0));
+      start = cycle;
+      while (!active_entry.exists(target) && cycle < start + 200) @(negedge clk);
+      wait_cycles(2);
+      host.send_snoop(SNP_INV, target);
+      id = request_of_line(first, target);
+      while (id >= 0 && !requests[id].answered && cycle < start + 400) @(negedge clk);
+      if (id < 0 || !requests[id].answered)
+        fail($sformatf("bench error: no GO_WritePull for line %s", line_name(target)));
+      wait_cycles(4);
+    end
+    mesh.hold_until[1] = 0;
+    drain();
+    begin
+      string text;
+      text = "";
+      for (int id = first; id < requests.size(); id++)
+        if (requests[id].kind == KIND_WRITEBACK && requests[id].copyback_state == CACHE_I)
+          text = {text, $sformatf(" %0d", requests[id].dbid)};
+      $display("writebacks with Resp I copy-backs took DBIDs%s", text);
+    end
+  endtask
+
+  // A read whose GO comes first has its context and DBID from the GO, so its
+  // data goes out as soon as it arrives. Here the host sends the data 600
+  // cycles after the GO, and meanwhile held pulls leave fewer than 16 slots
+  // free.
+  task automatic read_after_slots_ran_short();
+    longint unsigned tag;
+    longint unsigned offered;
+    int first;
+    int sent;
+    int reader;
+    line_t line;
+    drain();
+    tag = fresh_tag();
+    next_tag += 4;
+    first = requests.size();
+    sent = 0;
+    host.data_lag = 600;
+    line = line_of(slice_address(tag + 3, 70));
+    void'(mesh.send(44, READ_UNIQUE, {line, 6'h0}, 1'b1));
+    wait_cycles(60);
+    host.data_lag = 0;
+    reader = request_of_line(first, line);
+    if (reader < 0 || !requests[reader].answered) begin
+      fail($sformatf("bench error: no GO for the ReadUnique of line %s", line_name(line)));
+      return;
+    end
+    offered = requests[reader].go_cycle + 600;
+
+    mesh.hold_until[1] = cycle + 100000;
+    hold_slots(tag, first, 116, sent);
+    if (cycle >= offered) fail("bench error: the pulls took longer than the data lag");
+    while (requests[reader].beats != 2'b11 && cycle < offered + 40) @(negedge clk);
+    if (requests[reader].beats != 2'b11)
+      fail($sformatf("read of line %s: GO %0d cycles before its data, but no CompData %0d cycles after the data",
+                     line_name(line), 600, cycle - offered));
+    mesh.hold_until[1] = 0;
+    drain();
   endtask
 
   task automatic run_errors();
