@@ -121,3 +121,8 @@ Later changes to the architecture get the same review before they are built, and
      - serious
      - None inside the block, because the CHI link has a single RXRSP channel and the slice keeps no directory that would let it answer a snoop without the mesh. The specification states the limit, and the snoop rate stays in the pending list with this cause.
      - ``workload`` (rates printed), ``streams``
+   * - R22
+     - The window is sized for about ``WRITE_AGE`` + 4 entries and built with 16, but admission lets each bank hold at most 4 rows in its row queue, counting the requests in stages 2 and 3. With the 2-cycle linger the window then holds at most about 8 valid entries, and the lowest-free pick never reaches entries 9 to 15. A traced build over nine fill patterns loaded no entry above 8.
+     - moderate
+     - Open. Either admission is tighter than the sizing assumes, which may also hold the request rate down, or the window can be smaller than the 16 entries that the plan sets as its least depth. Both need a change of RTL and a new placement, and the upper entries stay as built.
+     - traced build of the bench (not kept); ``STATUS`` occupancy peaks at 8

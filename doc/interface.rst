@@ -624,7 +624,7 @@ CompData and Comp carry ``TgtID`` = the requester's SrcID and ``TxnID`` = its Tx
 
 A GO with Err makes both CompData beats carry RespErr DERR, Resp I and every Poison bit. ``goerr`` acts on the beat that carries it in the same way, and a host sets it on both beats of a line. H2D data with ``poison`` sets every Poison bit of its beat. A GO-I to a ReadShared gives CompData I. ``cxl_d2h_data_poison`` is the OR of the four Poison bits of the CHI beat.
 
-H2D data for a CQID is taken only once the GO for that CQID has been recorded, except for RdCurr, which has no GO. Data that arrives first waits at the port with ``cxl_h2d_data_ready`` low, and data behind it waits too. The GO is never held, so the wait always ends. The host must send the GO no later than its data to reach the full data rate. The slice takes each beat as soon as TXDAT has a credit.
+H2D data for a CQID is taken only once the GO for that CQID has been recorded, except for RdCurr, which has no GO. Data that arrives first waits at the port with ``cxl_h2d_data_ready`` low, and data behind it waits too. The GO is never held, so the wait always ends. The host must send the GO no later than its data to reach the full data rate. The slice takes each beat as soon as TXDAT has a credit and the read holds a data-buffer slot as its DBID. A read takes that slot only while more than 16 slots are free, so while GO_WritePulls hold all but 16 its data waits at the port even with TXDAT credits.
 
 Snoops
 ~~~~~~

@@ -34,7 +34,7 @@ The peers follow the duties that the interface note gives them:
 
 Every response is compared when it arrives:
 
-- D2H request: opcode by the translation table, address, CQID bits 11:9 zero and bits 8:2 equal to the set index, CQID not in use, and at most one entry per line between its D2H request and its retire.
+- D2H request: opcode by the translation table, address, CQID bits 11:9 zero and bits 8:2 equal to the set index, CQID not in use, and at most one entry per line between its D2H request and its retire. A request that reached RXREQ in or after the cycle in which a snoop of its line was accepted must not reach D2H before the mesh answered that snoop, when the snoop went out in the uncontended 5 cycles.
 - CompData, Comp and CompDBIDResp: target, TxnID, SrcID and HomeNID, Resp, RespErr, Poison of each beat, DataID, data, one DBID for both beats, DBID not in use, and no response before the host has answered.
 - TXSNP: opcode by the snoop table, address, TgtID ``SNP_TARGET``, SrcID, RetToSrc, TxnID not in use, and no snoop to the mesh between a recorded GO and its CompAck.
 - D2H response and data: opcode by the snoop-answer table, UQID, chunk, bogus, poison (the OR of the CHI Poison bits) and data.
@@ -87,12 +87,12 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
      - 7,900
      - 2.5
    * - ``rst_core``
-     - request and bias write waiting through the power-up sweep and quiet period, ``rst_n`` alone in mid-traffic with an AXI4-Lite write in flight (answered SLVERR), a request and a bias write waiting through that reset, bias cleared, device-memory requests whose flip the host fails with GO-I and which must still run to its last line within the flip bound, inbound link cycled by the mesh with new ``CREDITS``, full traffic again, then late host answers: once the failed flip has ended, four reads take all four ways of set 77 against a 1 us round trip, ``rst_n`` is pulsed, four new reads to the set wait through the quiet period and must take CQIDs of the old reads whatever ways the slice picks, the old GOs and data arrive in the quiet period and are dropped, and a snoop sent in the quiet period completes in it. ``STATUS`` bits 1 and 2 are read in the quiet periods, during the failed flip and after it
+     - request and bias write waiting through the power-up sweep and quiet period, ``rst_n`` alone in mid-traffic with an AXI4-Lite write in flight (answered SLVERR), a request and a bias write waiting through that reset, bias cleared, device-memory requests whose flip the host fails with GO-I and which must still run to its last line within the flip bound, inbound link cycled by the mesh with new ``CREDITS``, full traffic again, then late host answers: once the failed flip has ended, four reads take all four ways of set 77 against a 1 us round trip, ``rst_n`` is pulsed, four new reads to the set wait through the quiet period and must take CQIDs of the old reads whatever ways the slice picks, the old GOs and data arrive in the quiet period and are dropped, and a snoop sent in the quiet period completes in it. ``STATUS`` bits 1 and 2 are read in the quiet periods, during the failed flip and after it. During the failed flip TXRSP is held behind an Evict while 100 reads' CompAcks are held back, so failed lines of set 127 wait beside an Evict of set 126, which must still get Comp with Resp I and RespErr OK. After it, reads hold three ways of set 41 and an Evict the fourth, a second Evict takes that way while the way-3 read is still in the window (``WRITE_AGE`` 15, a snoop stream on bank 1), and a later ReadOnce of the way-3 line must wait for the read to retire
      -
      - 26,700
      - 8.8
    * - ``rst_axi``
-     - ``axi_rst_n`` alone during a write and during a read, and while idle, each followed at once by an access, with core traffic running
+     - ``axi_rst_n`` alone during a write and during a read, and while idle, each followed at once by an access, with core traffic running, then bias writes with W up to five ``axi_clk`` cycles ahead of AW (after a read, after a write, first after a reset), each read back with the word of the access before it
      -
      - 4,900
      - 1.6
@@ -102,7 +102,7 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
      - 11,100
      - 3.5
    * - ``go_credit``
-     - TXRSP and TXDAT credits withheld, every GO followed by a snoop to its line 1 to 3 cycles later, snoops between DirtyEvict and GO_WritePull, then 240 writebacks at one every two cycles while TXRSP credits are held for 330 cycles, so that more than 128 GO_WritePulls wait for a CompDBIDResp, DROP_COUNT zero
+     - TXRSP and TXDAT credits withheld, every GO followed by a snoop to its line 1 to 3 cycles later, snoops between DirtyEvict and GO_WritePull, then 240 writebacks at one every two cycles while TXRSP credits are held for 330 cycles, so that more than 128 GO_WritePulls wait for a CompDBIDResp, DROP_COUNT zero. Then, with TXRSP credits held, 112 pulls leave exactly 16 slots free and a ReadOnce must get no CompData, eight writebacks that lose their line to a SnpInv take the lowest slots and must reach the host with ``bogus`` set, and a read whose GO leads its data by 600 cycles must send CompData within 40 cycles of its data. Last, snoops to idle lines that the mesh answers late fill the low snoop trackers, so snoops held for a CompAck take each of the 32 trackers in turn (read back from the TXSNP TxnID), and each must reach the mesh within 200 cycles
      -
      - 12,500
      - 3.6
@@ -117,7 +117,7 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
      - 7,800
      - 3.7
    * - ``directed``
-     - every case in ``tests/cases/directed.list``: register reset values and fields, every row of the translation and snoop tables, errors and strays, the same-line races, a writeback followed at once by another requester's ReadUnique, a snoop to a line whose stale tag stays in the snoop copy, and the model-check counterexamples
+     - every case in ``tests/cases/directed.list``: register reset values and fields, every row of the translation and snoop tables, errors and strays, the same-line races, a writeback followed at once by another requester's ReadUnique, a snoop to a line whose stale tag stays in the snoop copy, four reads filling one set in consecutive cycles each followed by a snoop that must wait for its CompAck (``held_after_row_rewrite``), requests 0 to 4 cycles after a snoop of their line (``snoop_then_request``), and the model-check counterexamples
      -
      - 21,200
      - 5.6
@@ -139,31 +139,35 @@ On the RTL of commit 872e6fa, under ``signoff run --only lock,design,bench``, ev
 Mutants
 -------
 
-On the same RTL, ``signoff run --only mutants`` took 24 minutes on six cores. It caught 18 of the 20 mutants in control logic (14 needed) and 21 of the 30 drawn over all modules (26 needed), with one more proved equivalent. The survivors are listed below. Each needs a test that makes its change visible at the ports, and until then the whole draw stands in the pending list.
+On the RTL of commit c3c9646 with the bench of commit a75db71, ``signoff run --only lock,design,bench,mutants -j 6`` passed lock, design and bench (14 of 14 items, 37.9 s for the ten runs while two clock-tree runs loaded the machine) and then took 24 minutes for the mutants. They caught all 20 mutants in control logic (14 needed) and 27 of the 30 drawn over all modules (26 needed), with one more proved equivalent. With the bench of commit 98488f5 the same draw had caught 18 and 21. The tests below were added for the nine survivors of that bench.
 
 .. list-table::
    :header-rows: 1
 
-   * - draw
-     - mutant
-   * - all
-     - ``cxb_window``: one way's term of the tag gather inverted, and the ignore mask of the gather stuck at 1
-   * - all
-     - ``cxb_window``: the linger flop of entry 13 loaded with 1
-   * - all
-     - ``cxb_req_pipe``: bit 30 of the last snoop line stuck at 0
-   * - all
-     - ``cxb_resp_engine``: a node of the respond pick tree stuck at 0, and bit 193 of the respond candidates stuck at 0
-   * - all
-     - ``cxb_resp_engine``: the prefetch pop stuck at 0
-   * - all
-     - ``cxb_axil_if``: the write-done value under the AXI reset inverted
-   * - all
-     - ``cxb_data_buffer``: the free count bit of slot 53 stuck at 1
-   * - control
-     - ``cxb_data_buffer``: the copy-back condition of slot 2's bogus flag stuck at 0
-   * - control
-     - ``cxb_snp_pipe``: the load of tracker 26's wait entry inverted
+   * - mutant
+     - caught by
+   * - ``cxb_req_pipe``: bit 30 of the last snoop line stuck at 0
+     - ``directed``, case ``snoop_then_request``: a request 2 cycles after a snoop of its line reached the host before the snoop's answer
+   * - ``cxb_window``: the ignore mask of the tag gather stuck at 1
+     - ``directed``, case ``held_after_row_rewrite``: a snoop reached the mesh between GO and CompAck
+   * - ``cxb_snp_pipe``: the load of tracker 26's wait entry inverted (control)
+     - ``go_credit``, held snoops on every tracker: the snoop held in tracker 26 never reached the mesh
+   * - ``cxb_resp_engine``: a node of the respond pick tree stuck at 0
+     - ``rst_core``, Evict beside failed flip lines: the Evict got RespErr from the failed lines beside it
+   * - ``cxb_axil_if``: the write-done value under the AXI reset inverted
+     - ``rst_axi``, W ahead of AW: an R response without a read
+   * - ``cxb_data_buffer``: the free count bit of slot 53 stuck at 1
+     - ``go_credit``, reads beside held pulls: CompData while only 16 slots were free
+   * - ``cxb_data_buffer``: the copy-back condition of slot 2's bogus flag stuck at 0 (control)
+     - ``go_credit``, reads beside held pulls: a Resp I copy-back reached the host without ``bogus``
+   * - ``cxb_resp_engine``: the prefetch pop stuck at 0
+     - ``go_credit``, read after slots ran short: no CompData 40 cycles after the data
+
+Three survivors are left, within the allowance of the bar:
+
+- ``cxb_window``: one way's term of the tag gather inverted at bit 13, for entry 9. No run loads window entries above 8 (see the list of what is not checked), so the term sees only the power-up contents of entry 9. The new phase of ``rst_core`` catches it with the random starts of seeds 3, 6 and 7 of 2 to 8, but not with seed 1, which sign-off uses.
+- ``cxb_window``: the linger flop of entry 13 loaded with 1. Entry 13 is never loaded, so the flop is cleared at reset and never set, and no run can see the change.
+- ``cxb_resp_engine``: bit 193 of the respond candidates stuck at 0. It only delays the Comp of entry 193 (set 48, way 1) until the work stage goes idle. In a trial phase, since removed, its Evict finished 701 cycles after it was sent against 463 to 494 for the others of its set. The interface leaves Comp latency and order between lines free, and a failure would need the work stage busy for longer than the 5,000-cycle request deadline.
 
 On the RTL of commit 039235e nine runs passed and ``streams`` failed its floor for random sets (0.646 requests and 0.730 snoops a cycle). The ten runs took 32.6 s together. The phases below were read from that run and were not read again since.
 
@@ -276,3 +280,7 @@ What is not checked
 - A failed flip is run only in ``rst_core``, where every line is answered GO-I. A GO-Err in the middle of a flip is not run.
 - The flip bound under heavy traffic is checked only with the allowance of 9 cycles for each request, which is looser than the specification's rate of one line in 9 cycles.
 - The window occupancy in the cycle of a same-line pair. ``STATUS`` is sampled about every seven cycles, and the run prints the peak.
+- Window entries 9 to 15. Each bank's row queue holds 4 rows, and stage 1 admits a request only while its bank has room after the requests in stages 2 and 3, so the window holds at most about 8 valid entries and the lowest-free pick never passes entry 8. A traced RTL build over nine fill patterns loaded no entry above 8, and ``STATUS`` occupancy peaked at 8. The upper seven entries are therefore never exercised, and mutants there cannot be caught.
+- Comp latency and order between lines. The respond pick serves the lowest entry first, and while failed flip lines kept the work stage busy, Evicts of set 48 waited about 460 to 490 cycles on the unmutated RTL. No check bounds this below the 5,000-cycle request deadline.
+- The reference model ends a failed flip at its first failing GO and sends no more lines, while the interface specification sends every line and ends the flip with its last GO. No directed case has a failed flip.
+- ``rst_core`` with other seeds of the random start. With seed 8 it fails in cycle 1 (``chi_rx_linkactiveack`` high while the core is in reset), because the flop starts high and is cleared only by the first clock edge under reset. Sign-off runs seed 1, where it passes.
