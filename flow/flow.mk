@@ -12,7 +12,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 export TMPDIR := /tmp
 export DESIGN_JSON
 
-.PHONY: setup synth floorplan place flow-ci flow-checks flow-check-cases power-sources
+.PHONY: setup synth floorplan place cts eco flow-ci flow-checks flow-check-cases power-sources
 .PHONY: FORCE
 FORCE:
 
@@ -73,6 +73,30 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.sha
 	$(OPENROAD) -log $(BUILD)/logs/3_place.log flow/place.tcl > /dev/null || (tail -20 $(BUILD)/logs/3_place.log; exit 1)
 
 place: $(BUILD)/3_place.odb
+
+# CLOCK TREES
+CTS_INPUTS := flow/cts.tcl flow/corners.tcl flow/scan_reorder.tcl flow/reports.tcl flow/settings.tcl flow/constraints/anole_cxb_func.sdc
+
+$(STAMPS)/cts.sha: $(BUILD)/3_place.odb FORCE
+	@flow/stamp $@ $(CTS_INPUTS) $(BUILD)/3_place.odb
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
+	mkdir -p $(BUILD)/logs
+	$(OPENROAD) -log $(BUILD)/logs/4_cts.log flow/cts.tcl > /dev/null || (tail -20 $(BUILD)/logs/4_cts.log; exit 1)
+
+cts: $(BUILD)/4_cts.odb
+
+# ECO
+ECO_INPUTS := flow/eco.tcl flow/corners.tcl flow/reports.tcl flow/settings.tcl flow/constraints/anole_cxb_func.sdc
+
+$(STAMPS)/eco.sha: $(BUILD)/4_cts.odb FORCE
+	@flow/stamp $@ $(ECO_INPUTS) $(BUILD)/4_cts.odb
+
+$(BUILD)/4_eco.odb: $(STAMPS)/eco.sha
+	mkdir -p $(BUILD)/logs
+	$(OPENROAD) -log $(BUILD)/logs/4_eco.log flow/eco.tcl > /dev/null || (tail -20 $(BUILD)/logs/4_eco.log; exit 1)
+
+eco: $(BUILD)/4_eco.odb
 
 # CHECKS
 flow-checks: $(BUILD)/3_place.odb

@@ -51,3 +51,24 @@ proc report_placed {prefix} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.txt
   check_setup -verbose > $prefix.check_setup.txt
 }
+
+# Clock trees: mean insertion delay and skew of each clock, and slack at both corners.
+proc report_clock_trees {prefix} {
+  set stream [open $prefix.clocks.txt w]
+  puts $stream "clock    corner  mean_arrival_ps"
+  foreach clock {clk axi_clk} {
+    foreach corner {slow fast} {
+      puts $stream [format "%-8s %-6s %9.1f" $clock $corner [mean_clock_arrival $clock $corner]]
+    }
+  }
+  close $stream
+  tee -file $prefix.clocks.txt -append -quiet {report_worst_slack -max -digits 1}
+  tee -file $prefix.clocks.txt -append -quiet {report_worst_slack -min -digits 1}
+  tee -file $prefix.clocks.txt -append -quiet {report_tns -max -digits 1}
+  tee -file $prefix.clocks.txt -append -quiet {report_tns -min -digits 1}
+  foreach corner {slow fast} {
+    report_clock_skew -scenes $corner > $prefix.skew_$corner.txt
+  }
+  report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -format end > $prefix.hold_fast.txt
+  report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end > $prefix.setup_slow.txt
+}

@@ -74,3 +74,10 @@ set clock_layers M4-M7
 set scan_chain_count 16
 set routing_adjustment 0.25
 set placed_utilization_max 0.65
+
+# CLOCK TREE
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set axi_delay_buffer BUFx4f_ASAP7_75t_L
+set axi_delay_stage_ps 17.0            ;# one BUFx4f driving the next, slow corner
+set hold_margin_ps 10

@@ -1,0 +1,112 @@
+source flow/settings.tcl
+source flow/corners.tcl
+
+read_db $build_dir/3_place.odb
+read_sdc flow/constraints/anole_cxb_func.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own, clocked well ahead of
+# the registers. Their pins come off the net now and join the register tree below.
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend sram_clock_pins $pin
+  $pin disconnect
+}
+
+# CLOCK TREES
+puts "time: [clock format [clock seconds] -format %T] clock trees"
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable
+
+# Leaf nets of clk that no clock gate drives, found by walking down through the tree's buffers.
+set leaves {}
+set frontier [list [$block findNet clk]]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  set has_register 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    set master [[$pin getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set next [[[$pin getInst] findITerm Y] getNet]
+      if {$next ne "NULL"} { lappend frontier $next }
+    } elseif {[$master isSequential]} {
+      set has_register 1
+    }
+  }
+  if {$has_register} { lappend leaves $net }
+}
+
+# Each SRAM takes the leaf whose driver lies nearest its clock pin.
+foreach sram_pin $sram_clock_pins {
+  set box [$sram_pin getBBox]
+  set best ""
+  set best_distance ""
+  foreach net $leaves {
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal]} continue
+      lassign [$pin getAvgXY] found x y
+      set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  $sram_pin connect $best
+  puts [format "cts: %s clocked from %s, %.1f um away" [[$sram_pin getInst] getName] [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+# SCAN ORDER
+source flow/scan_reorder.tcl
+
+# PROPAGATED CLOCKS
+# The port budgets count from the mean arrival, so the constraints are read again.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc flow/constraints/anole_cxb_func.sdc
+estimate_parasitics -placement
+
+# AXI_CLK INSERTION DELAY
+# axi_clk is timed with clk, but its tree of a few dozen sinks is about 400 ps shorter,
+# which fails hold on every crossing. A chain of buffers at its root brings its mean
+# arrival to that of clk.
+set clk_mean [mean_clock_arrival clk slow]
+set axi_mean [mean_clock_arrival axi_clk slow]
+set chain_length [expr {int(round(($clk_mean - $axi_mean) / $axi_delay_stage_ps))}]
+for {set stage 0} {$stage < $chain_length} {incr stage} {
+  insert_buffer -buffer_cell $axi_delay_buffer -net [get_nets axi_clk] \
+    -buffer_name axi_clk_delay_$stage -net_name axi_clk_delayed_$stage
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: axi_clk chain of %d buffers, mean arrival %.1f ps against %.1f ps for clk" $chain_length \
+  [mean_clock_arrival axi_clk slow] [mean_clock_arrival clk slow]]
+
+# SETUP AND HOLD REPAIR
+puts "time: [clock format [clock seconds] -format %T] setup repair"
+repair_timing -setup -repair_tns 100 -skip_gate_cloning -max_passes 100
+puts "time: [clock format [clock seconds] -format %T] hold repair"
+repair_timing -hold -hold_margin $hold_margin_ps
+global_connect
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build_dir/4_cts.odb
+write_verilog $build_dir/4_cts.v
+
+# REPORTS
+estimate_parasitics -placement
+source flow/reports.tcl
+report_clock_trees $report_dir/cts
+report_placed $report_dir/cts
