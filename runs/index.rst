@@ -149,3 +149,14 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 147,516 (synthesis), 159,669 placed
      - 18,986 (synthesis)
      - ``r12_core_ready_copies.rst``
+   * - 13
+     - this record's commit
+     - clock trees
+     - -144.9
+     - -56.8
+     - +2.6 (FF, after repair)
+     - not run
+     - not run
+     - 170,071 after the trees, without taps
+     - 23,638 (after the trees)
+     - ``r13_clock_tree.rst``

@@ -6,15 +6,15 @@ Anole-CXB is one slice of the accelerator's CXL.cache bridge, built flat as the 
 
 The picture is the placed database of run 12 (macros dark, standard cells red): the tag block in the upper middle, the data block in the lower middle, the bias and context SRAMs in the north band, on a die of 220.968 by 329.400 um.
 
-**Status: not signed off.** The design has been taken through placement. Clock tree, routing, GDS and the whole sign-off run have not been done. The open items are listed in `signoff/pending`.
+**Status: not signed off.** The design has been taken through placement and a first pass of clock tree synthesis, where setup is 145 ps short. Routing, GDS and the whole sign-off run have not been done. The open items are listed in `signoff/pending` and below.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | WNS -27.4 ps placed, TNS -1.3 ns over 201 endpoints, after setup repair, within the placement goal of -50 ps; not yet timed after clock tree and routing | run 12 |
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | WNS -27.4 ps placed (TNS -1.3 ns, 201 endpoints), within the placement goal of -50 ps; -144.9 ps after the clock trees and repair (TNS -56.8 ns, 1,584 endpoints), placement parasitics; not routed | runs 12, 13 |
 | AXI4-Lite clock | 500 MHz | met, WNS +396.2 ps placed | run 12 |
-| hold at FF | 8 ps uncertainty | not run (no clock tree yet) | |
+| hold at FF | 8 ps uncertainty | met after the clock trees, +2.6 ps with placement parasitics, 7,312 hold buffers | run 13 |
 | standard cells | about 50,000 | 147,516 after synthesis, 159,669 placed | run 12 |
 | SLVT share of instances | at most 28% | 6.7% placed | run 12 |
 | static IR drop per rail | at most 3% | not run | |
@@ -25,16 +25,17 @@ The picture is the placed database of run 12 (macros dark, standard cells red): 
 | D2H and H2D data rate | 32 GB/s each | 21.66 and 18.23 GB/s, missed | bench `workload` |
 | reads alone, 1 us host round trip | 32 GB/s | 32.00 GB/s, met | bench `read_1us` |
 
-The bench figures come from commits 872e6fa and c3c9646, run by `signoff run --only lock,design,bench`, where lock, design and every bench run pass (14 of 14 items). On the RTL of 872e6fa the mutants catch 21 of 30 in the whole draw (26 needed, pending) and 18 of 20 in control logic (14 needed). The layout figures come from commit c3c9646 (run 12). Run records are in `runs/`.
+The bench figures come from commits 872e6fa, c3c9646 and a75db71, run by `signoff run --only lock,design,bench`, where lock, design and every bench run pass (14 of 14 items). With the bench of commit a75db71 the mutants catch 27 of the 30 drawn over all modules (26 needed) and 20 of 20 in control logic (14 needed). The layout figures come from commit c3c9646 (run 12). Run records are in `runs/`.
 
 ## Open items
 
-- Timing: the placed design is at -27.4 ps on `clk` after setup repair, inside the placement goal of -50 ps but not met. Runs 10 to 12 split the gathers from the 512 entry-state flops and the 128 slot records from the scatters that followed them, and gave the reset and `core_ready` flops a copy in each unit. One placement of an RTL can differ from the next by tens of ps in a class, and the clock tree and routing are still to come.
+- Timing: the placed design is at -27.4 ps on `clk` (run 12), and -144.9 ps after the clock trees (run 13). Nearly every flop sits behind one of 670 clock gates, whose clock pins arrive about 200 ps before the registers behind them, so a gate enable made late in the cycle misses. The per-entry data gates of the context entries, replay queue, window and snoop trackers need their enables from registers a cycle ahead, or gate copies at the leaves, before the RTL is frozen and the design routed.
 - Throughput: latency meets its bound and reads alone reach 32 GB/s, but the workload rates are below the specification's. The single RXRSP channel carries a CompAck for every read and a response for every snoop, so reads plus snoops cannot pass one a cycle (review item R21). Stage-1 admission still stalls on the replay reservation while the table is nearly full.
-- Mutants: nine of the 30 drawn over all modules survive (window tag gather and ignore mask, snoop history line, respond pick tree and mask, AXI write-done reset, a free-slot count, prefetch pop, a window linger flop). Each needs a better test, since the bar is 26 of 30.
+- Mutants: three of the 30 drawn over all modules survive, within the bar. Two sit in window entries 9 and 13, which no run loads, and one only delays a Comp, whose latency the interface leaves free.
+- The window never loads entries 9 to 15: admission keeps at most 4 rows a bank in the row queue, so about 8 entries are ever valid (review item R22). Whether admission or the window depth should change is open.
 - A GO_WritePull that finds no free data-buffer slot while the 8-entry UQID queue is full is still dropped and counted (review item R20). No run has reached that point.
 - The cell count is about three times the plan's 50,000, mainly the entry state flops with their read ports, the 128 slot records of the data buffer, the snoop tracker and the inbound CHI queues (run 01).
-- Not yet done: clock tree, routing, GDS, the whole `signoff run`, IR drop, the scan shift simulation and the skew script.
+- Not yet done: routing, GDS, the whole `signoff run`, IR drop, the scan shift simulation and the skew script.
 
 ## Own checks
 
@@ -73,6 +74,8 @@ The project needs the installed `signoff` command, which is its sign-off. Only S
 |---|---|
 | `make ci` | the test command: `signoff run` on lock, design, bench and mutants, the flow through placement with its checks, `signoff run --early` on the placed database, the four-state reset check, and every own check on its bad input |
 | `make place` | synthesis, floorplan and placement into `build/anole_cxb/` |
+| `make cts` | clock trees, scan order by clock leaf, setup and hold repair at both corners (`4_cts.odb`, outside `make ci`) |
+| `make eco` | timing repair on the clock-tree database with the unchanged cells held in place (`4_eco.odb`, outside `make ci`) |
 | `make model` | both Murphi models, with each fix in place and removed |
 | `make signoff` | the whole `signoff run` |
 
