@@ -150,7 +150,7 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 18,986 (synthesis)
      - ``r12_core_ready_copies.rst``
    * - 13
-     - this record's commit
+     - 2a73a01
      - clock trees
      - -144.9
      - -56.8

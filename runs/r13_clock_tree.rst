@@ -1,7 +1,7 @@
 Run 13: first clock trees
 =========================
 
-The placement is run 12's, made again with the flow of this commit and with the same figures (clk -27.4 ps, TNS -1,279.5 ps, 201 failing). The new stage ``make cts`` (``flow/cts.tcl``) builds both trees on it with the tree builder's own balancing, BUFx12f at the root and BUFx4f to BUFx12f below, clock wires estimated on M5, and then repairs setup at SS and hold at FF in one session with both corners loaded.
+The placement is run 12's, made again with the flow of commit 2a73a01 and with the same figures (clk -27.4 ps, TNS -1,279.5 ps, 201 failing). The new stage ``make cts`` (``flow/cts.tcl``) builds both trees on it with the tree builder's own balancing, BUFx12f at the root and BUFx4f to BUFx12f below, clock wires estimated on M5, and then repairs setup at SS and hold at FF in one session with both corners loaded.
 
 Before that stage was written, trial sessions on the run 12 database measured the bare trees and tried four changes. Their figures are at SS with placement parasitics.
 
@@ -82,5 +82,7 @@ Next
 ----
 
 The gate enables of the per-entry data gates must come from registers, a cycle ahead, or those gates must sit at the leaves with copies that their enables can reach. Either is a change of RTL or of the gate structure, and the RTL is not frozen yet. Routing waits for setup to be nearly met after the trees.
+
+The ECO stage (``make eco``, gate cloning and pin swaps allowed, unchanged cells held) was started on this database and had not finished after 75 minutes at four threads when the session closed, so it has no result here.
 
 Not run: routing, extraction, and the sign-off timing on this database. The figures above use placement parasitics.

@@ -25,7 +25,7 @@ The picture is the placed database of run 12 (macros dark, standard cells red): 
 | D2H and H2D data rate | 32 GB/s each | 21.66 and 18.23 GB/s, missed | bench `workload` |
 | reads alone, 1 us host round trip | 32 GB/s | 32.00 GB/s, met | bench `read_1us` |
 
-The bench figures come from commits 872e6fa, c3c9646 and a75db71, run by `signoff run --only lock,design,bench`, where lock, design and every bench run pass (14 of 14 items). With the bench of commit a75db71 the mutants catch 27 of the 30 drawn over all modules (26 needed) and 20 of 20 in control logic (14 needed). The layout figures come from commit c3c9646 (run 12). Run records are in `runs/`.
+The bench figures come from commits 872e6fa, c3c9646 and a75db71, run by `signoff run --only lock,design,bench`, where lock, design and every bench run pass (14 of 14 items). With the bench of commit a75db71 the mutants catch 27 of the 30 drawn over all modules (26 needed) and 20 of 20 in control logic (14 needed). The layout figures come from commit c3c9646 (run 12) and, after the clock trees, from commit 2a73a01 (run 13). Run records are in `runs/`.
 
 ## Open items
 
@@ -75,7 +75,7 @@ The project needs the installed `signoff` command, which is its sign-off. Only S
 | `make ci` | the test command: `signoff run` on lock, design, bench and mutants, the flow through placement with its checks, `signoff run --early` on the placed database, the four-state reset check, and every own check on its bad input |
 | `make place` | synthesis, floorplan and placement into `build/anole_cxb/` |
 | `make cts` | clock trees, scan order by clock leaf, setup and hold repair at both corners (`4_cts.odb`, outside `make ci`) |
-| `make eco` | timing repair on the clock-tree database with the unchanged cells held in place (`4_eco.odb`, outside `make ci`) |
+| `make eco` | timing repair on the clock-tree database with the unchanged cells held in place (`4_eco.odb`, outside `make ci`); its first run, on run 13's database, had not finished after 75 minutes, so its effect is not measured yet |
 | `make model` | both Murphi models, with each fix in place and removed |
 | `make signoff` | the whole `signoff run` |
 
