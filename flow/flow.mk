@@ -12,7 +12,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 export TMPDIR := /tmp
 export DESIGN_JSON
 
-.PHONY: setup synth floorplan place cts eco flow-ci flow-checks flow-check-cases power-sources
+.PHONY: setup synth floorplan global-place place cts eco flow-ci flow-checks flow-check-cases power-sources
 .PHONY: FORCE
 FORCE:
 
@@ -62,11 +62,24 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 floorplan: $(BUILD)/2_floorplan.odb
 
 # PLACEMENT
-PLACE_INPUTS := flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/reports.tcl flow/libraries.tcl \
+# Global placement ends with the scan chains stitched and repair_design done, which is
+# all that CI judges. Setup repair and detailed placement follow in 3_place.odb.
+GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/libraries.tcl \
   flow/settings.tcl flow/constraints/anole_cxb_func.sdc
 
-$(STAMPS)/place.sha: $(BUILD)/2_floorplan.odb FORCE
-	@flow/stamp $@ $(PLACE_INPUTS) $(BUILD)/2_floorplan.odb
+$(STAMPS)/global_place.sha: $(BUILD)/2_floorplan.odb FORCE
+	@flow/stamp $@ $(GLOBAL_PLACE_INPUTS) $(BUILD)/2_floorplan.odb
+
+$(BUILD)/3_1_gpl.odb: $(STAMPS)/global_place.sha
+	mkdir -p $(BUILD)/logs
+	$(OPENROAD) -log $(BUILD)/logs/3_1_gpl.log flow/global_place.tcl > /dev/null || (tail -20 $(BUILD)/logs/3_1_gpl.log; exit 1)
+
+global-place: $(BUILD)/3_1_gpl.odb
+
+PLACE_INPUTS := flow/place.tcl flow/reports.tcl flow/libraries.tcl flow/settings.tcl flow/constraints/anole_cxb_func.sdc
+
+$(STAMPS)/place.sha: $(BUILD)/3_1_gpl.odb FORCE
+	@flow/stamp $@ $(PLACE_INPUTS) $(BUILD)/3_1_gpl.odb
 
 $(BUILD)/3_place.odb: $(STAMPS)/place.sha
 	mkdir -p $(BUILD)/logs
