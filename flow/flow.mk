@@ -62,8 +62,9 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 floorplan: $(BUILD)/2_floorplan.odb
 
 # PLACEMENT
-# Global placement ends with the scan chains stitched and repair_design done, which is
-# all that CI judges. Setup repair and detailed placement follow in 3_place.odb.
+# Global placement ends with the scan chains stitched and repair_design done. CI stops
+# there and judges a legalized copy, while make place goes on from it with setup repair
+# and detailed placement.
 GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/libraries.tcl \
   flow/settings.tcl flow/constraints/anole_cxb_func.sdc
 
@@ -74,7 +75,13 @@ $(BUILD)/3_1_gpl.odb: $(STAMPS)/global_place.sha
 	mkdir -p $(BUILD)/logs
 	$(OPENROAD) -log $(BUILD)/logs/3_1_gpl.log flow/global_place.tcl > /dev/null || (tail -20 $(BUILD)/logs/3_1_gpl.log; exit 1)
 
-global-place: $(BUILD)/3_1_gpl.odb
+$(STAMPS)/legalize.sha: $(BUILD)/3_1_gpl.odb FORCE
+	@flow/stamp $@ flow/legalize.tcl flow/libraries.tcl flow/settings.tcl $(BUILD)/3_1_gpl.odb
+
+$(BUILD)/3_1_gpl_legal.odb: $(STAMPS)/legalize.sha
+	$(OPENROAD) -log $(BUILD)/logs/3_1_gpl_legal.log flow/legalize.tcl > /dev/null || (tail -20 $(BUILD)/logs/3_1_gpl_legal.log; exit 1)
+
+global-place: $(BUILD)/3_1_gpl.odb $(BUILD)/3_1_gpl_legal.odb
 
 PLACE_INPUTS := flow/place.tcl flow/reports.tcl flow/libraries.tcl flow/settings.tcl flow/constraints/anole_cxb_func.sdc
 
@@ -112,35 +119,39 @@ $(BUILD)/4_eco.odb: $(STAMPS)/eco.sha
 eco: $(BUILD)/4_eco.odb
 
 # CHECKS
-flow-checks: $(BUILD)/3_place.odb
-	python3 flow/checks/slvt_share.py $(BUILD)/3_place.v
-	$(OPENROAD_PYTHON) flow/checks/utilization.py $(BUILD)/3_place.odb
-	$(OPENROAD_PYTHON) flow/checks/floorplan_rules.py $(BUILD)/3_place.odb
-	python3 flow/checks/placed.py $(BUILD)/3_place.odb
+# The checks judge the legalized copy of the global placement, as CI does.
+# CHECKED=$(BUILD)/3_place holds the finished placement to the same rules.
+CHECKED ?= $(BUILD)/3_1_gpl_legal
 
-flow-ci: flow-checks
+flow-checks: $(CHECKED).odb
+	python3 flow/checks/slvt_share.py $(CHECKED).v
+	$(OPENROAD_PYTHON) flow/checks/utilization.py $(CHECKED).odb
+	$(OPENROAD_PYTHON) flow/checks/floorplan_rules.py $(CHECKED).odb
+	python3 flow/checks/placed.py $(CHECKED).odb
+
+flow-ci: global-place flow-checks
 
 power-sources: $(BUILD)/2_floorplan.odb
 	@$(OPENROAD_PYTHON) flow/power_sources.py $<
 
 # Every check above must fail on its bad case. The cases are small inputs kept in
-# tests/cases, or damaged copies of the placed design made by a script kept there.
+# tests/cases, or damaged copies of the checked database made by a script kept there.
 define expect_failure
 	@if $(1) > $(CASES)/$(2).log 2>&1; then echo "FAIL case $(2): the check passed"; exit 1; \
 	else echo "PASS case $(2): $$(grep -m1 FAIL $(CASES)/$(2).log)"; fi
 endef
 
-flow-check-cases: $(BUILD)/3_place.odb $(PLATFORM)/setup.done
+flow-check-cases: $(CHECKED).odb $(PLATFORM)/setup.done
 	@mkdir -p $(CASES)
 	sed -f tests/cases/stack_cut/m7_spacing.sed $(PLATFORM)/asap7_tech_7m.lef > $(CASES)/m7_spacing.lef
 	$(call expect_failure,python3 flow/checks/stack_cut.py $(KIT)/lef/asap7_tech_1x_201209.lef $(CASES)/m7_spacing.lef,stack_cut_m7_spacing)
 	$(call expect_failure,python3 flow/checks/stack_cut.py $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7_tech_1x_201209.lef,stack_cut_uncut_kit)
 	$(call expect_failure,python3 flow/checks/slvt_share.py tests/cases/slvt/slvt_heavy.v,slvt_heavy)
-	$(OPENROAD_PYTHON) tests/cases/floorplan/damage.py $(BUILD)/3_place.odb $(CASES) > $(CASES)/damage.log
+	$(OPENROAD_PYTHON) tests/cases/floorplan/damage.py $(CHECKED).odb $(CASES) > $(CASES)/damage.log
 	$(call expect_failure,$(OPENROAD_PYTHON) flow/checks/utilization.py $(CASES)/outline_stretched.odb,outline_stretched)
 	$(call expect_failure,$(OPENROAD_PYTHON) flow/checks/floorplan_rules.py $(CASES)/macro_off_grid.odb,macro_off_grid)
 	$(call expect_failure,$(OPENROAD_PYTHON) flow/checks/floorplan_rules.py $(CASES)/pin_wrong_edge.odb,pin_wrong_edge)
 	$(call expect_failure,$(OPENROAD_PYTHON) flow/checks/floorplan_rules.py $(CASES)/chain_mixed_clocks.odb,chain_mixed_clocks)
 	$(call expect_failure,python3 flow/checks/placed.py $(CASES)/supply_open.odb --sdc flow/constraints/anole_cxb_func.sdc --reports $(CASES),supply_open)
-	$(call expect_failure,python3 flow/checks/placed.py $(BUILD)/3_place.odb --sdc tests/cases/sdc/unmatched.sdc --reports $(CASES),sdc_unmatched)
-	$(call expect_failure,python3 flow/checks/placed.py $(BUILD)/3_place.odb --sdc tests/cases/sdc/unconstrained.sdc --reports $(CASES),sdc_unconstrained)
+	$(call expect_failure,python3 flow/checks/placed.py $(CHECKED).odb --sdc tests/cases/sdc/unmatched.sdc --reports $(CASES),sdc_unmatched)
+	$(call expect_failure,python3 flow/checks/placed.py $(CHECKED).odb --sdc tests/cases/sdc/unconstrained.sdc --reports $(CASES),sdc_unconstrained)
