@@ -5,24 +5,45 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 include model/model.mk
 
-.PHONY: all ci ci-function ci-early check-reset-x check-cases signoff
+.PHONY: all ci ci-function ci-early coverage check-reset-x check-cases check-reset-x-case signoff
 
 all: place
 
 # CONTINUOUS INTEGRATION
-ci: ci-function flow-ci ci-early check-reset-x check-cases
+# Every part prints its wall time, and a failed part fails the run. The flow parts
+# stop at the first failure, since each needs the database of the one before.
+ci:
+	@part() { \
+	  local start=$$(date +%s) verdict=passed seconds; \
+	  $(MAKE) --no-print-directory $$1 || verdict=FAILED; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "ci: $$1 $$verdict in $$(( seconds / 60 )) min $$(( seconds % 60 )) s"; \
+	  [ $$verdict = passed ]; \
+	}; \
+	status=0; \
+	part ci-function || status=1; \
+	part coverage || status=1; \
+	part check-reset-x || status=1; \
+	part check-reset-x-case || status=1; \
+	{ part synth && part floorplan && part global-place && part flow-checks && part ci-early && part flow-check-cases; } || status=1; \
+	exit $$status
 
 ci-function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci-function
 
-ci-early: $(BUILD)/3_place.odb
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/3_place.odb --out build/signoff/ci-early
+ci-early: $(BUILD)/3_1_gpl_legal.odb
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $< --out build/signoff/ci-early
+
+coverage:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
 
 # OWN CHECKS
 check-reset-x:
 	python3 scripts/reset_x_check.py --out build/reset_x/rtl
 
-check-cases: flow-check-cases
+check-cases: flow-check-cases check-reset-x-case
+
+check-reset-x-case:
 	python3 scripts/reset_x_check.py --out build/reset_x/broken_sync --expect-fail \
 	  --replace rtl/cxb_reset_sync.sv=tests/cases/reset_x_broken_sync.sv
 
