@@ -72,8 +72,9 @@ The project needs the installed `signoff` command, which is its sign-off. Only S
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run` on lock, design, bench and mutants, the flow through placement with its checks, `signoff run --early` on the placed database, the four-state reset check, and every own check on its bad input |
-| `make place` | synthesis, floorplan and placement into `build/anole_cxb/` |
+| `make ci` | the test command. It runs `signoff run` on lock, design, bench and mutants, `make coverage`, the four-state reset check and its bad input, then synthesis, floorplan and global placement (`3_1_gpl.odb` and a legalized copy, `3_1_gpl_legal.odb`), the flow checks and `signoff run --early` on the legalized copy, and every flow check on its bad input. Each part prints its wall time, and setup repair, detailed placement and later stages are left out |
+| `make place` | synthesis, floorplan, global placement with scan chains and design repair (`3_1_gpl.odb`, also `make global-place`), then setup repair and detailed placement (`3_place.odb`), in `build/anole_cxb/`. `make flow-checks CHECKED=build/anole_cxb/3_place` holds the finished placement to the flow checks |
+| `make coverage` | line and branch coverage of the RTL over every bench run (`signoff run --only coverage`), which must reach 90% of each. What no run reaches is listed in `build/signoff/coverage/coverage/uncovered.txt` |
 | `make cts` | clock trees, scan order by clock leaf, setup and hold repair at both corners (`4_cts.odb`, outside `make ci`) |
 | `make eco` | timing repair on the clock-tree database with the unchanged cells held in place (`4_eco.odb`, outside `make ci`); its first run, on run 13's database, had not finished after 75 minutes, so its effect is not measured yet |
 | `make model` | both Murphi models, with each fix in place and removed |
