@@ -12,7 +12,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 export TMPDIR := /tmp
 export DESIGN_JSON
 
-.PHONY: setup synth floorplan global-place place cts eco flow-ci flow-checks flow-check-cases power-sources
+.PHONY: setup synth floorplan place cts eco flow-ci flow-checks flow-check-cases power-sources
 .PHONY: FORCE
 FORCE:
 
@@ -81,6 +81,7 @@ $(STAMPS)/legalize.sha: $(BUILD)/3_1_gpl.odb FORCE
 $(BUILD)/3_1_gpl_legal.odb: $(STAMPS)/legalize.sha
 	$(OPENROAD) -log $(BUILD)/logs/3_1_gpl_legal.log flow/legalize.tcl > /dev/null || (tail -20 $(BUILD)/logs/3_1_gpl_legal.log; exit 1)
 
+.PHONY: global-place
 global-place: $(BUILD)/3_1_gpl.odb $(BUILD)/3_1_gpl_legal.odb
 
 PLACE_INPUTS := flow/place.tcl flow/reports.tcl flow/libraries.tcl flow/settings.tcl flow/constraints/anole_cxb_func.sdc
