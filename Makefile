@@ -27,5 +27,5 @@ check-cases: flow-check-cases
 	  --replace rtl/cxb_reset_sync.sv=tests/cases/reset_x_broken_sync.sv
 
 # SIGN-OFF
-signoff: $(BUILD)/3_place.odb
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+signoff: $(BUILD)/6_final.gds
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/anole_cxb

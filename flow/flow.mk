@@ -12,7 +12,9 @@ KIT := $(FLOW_HOME)/platforms/asap7
 export TMPDIR := /tmp
 export DESIGN_JSON
 
-.PHONY: setup synth floorplan place cts eco flow-ci flow-checks flow-check-cases power-sources
+ROUTE_OPENROAD := openroad -no_init -exit
+
+.PHONY: setup synth floorplan place cts eco route final gds flow-ci flow-checks flow-check-cases power-sources
 .PHONY: FORCE
 FORCE:
 
@@ -98,6 +100,50 @@ $(BUILD)/4_eco.odb: $(STAMPS)/eco.sha
 
 eco: $(BUILD)/4_eco.odb
 
+# GLOBAL ROUTE
+# The routing stages set their own thread count, since the router's result follows it.
+GRT_INPUTS := flow/global_route.tcl flow/corners.tcl flow/reports.tcl flow/settings.tcl flow/constraints/anole_cxb_func.sdc
+
+$(STAMPS)/grt.sha: $(BUILD)/4_cts.odb FORCE
+	@flow/stamp $@ $(GRT_INPUTS) $(BUILD)/4_cts.odb
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(ROUTE_OPENROAD) -log $(BUILD)/logs/5_1_grt.log flow/global_route.tcl > /dev/null || (tail -20 $(BUILD)/logs/5_1_grt.log; exit 1)
+	python3 flow/checks/overflow.py $(BUILD)/logs/5_1_grt.log
+
+# DETAILED ROUTE
+DRT_INPUTS := flow/detail_route.tcl flow/libraries.tcl flow/settings.tcl
+
+$(STAMPS)/drt.sha: $(BUILD)/5_1_grt.odb FORCE
+	@flow/stamp $@ $(DRT_INPUTS) $(BUILD)/5_1_grt.odb
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/drt.sha
+	$(ROUTE_OPENROAD) -log $(BUILD)/logs/5_2_route.log flow/detail_route.tcl > /dev/null || (tail -20 $(BUILD)/logs/5_2_route.log; exit 1)
+
+route: $(BUILD)/5_2_route.odb
+
+# FINAL DATABASE AND GDS
+FINAL_INPUTS := flow/final.tcl flow/corners.tcl flow/reports.tcl flow/settings.tcl flow/constraints/anole_cxb_func.sdc
+GDS_LEFS := $(abspath $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM)/lef/fakeram7_64x256.lef $(PLATFORM)/lef/fakeram7_256x32.lef)
+GDS_CELLS := $(abspath $(PLATFORM)/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/asap7sc7p5t_28_SL_220121a.gds)
+
+$(STAMPS)/final.sha: $(BUILD)/5_2_route.odb FORCE
+	@flow/stamp $@ $(FINAL_INPUTS) $(BUILD)/5_2_route.odb
+
+$(BUILD)/6_final.odb: $(STAMPS)/final.sha
+	$(OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl > /dev/null || (tail -20 $(BUILD)/logs/6_final.log; exit 1)
+
+final: $(BUILD)/6_final.odb
+
+# The kit ships no layout for the fakeram macros, so they stay empty black boxes.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
+	klayout -zz -rd tech=$(abspath $(PLATFORM)/asap7_7m.lyt) -rd def=$(BUILD)/6_final.def \
+	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty_ok='fakeram7_.*' -rd out=$@ \
+	  -r flow/gds.py > $(BUILD)/logs/6_gds.log 2>&1 || (tail -20 $(BUILD)/logs/6_gds.log; exit 1)
+
+gds: $(BUILD)/6_final.gds
+
 # CHECKS
 flow-checks: $(BUILD)/3_place.odb
 	python3 flow/checks/slvt_share.py $(BUILD)/3_place.v
@@ -123,6 +169,7 @@ flow-check-cases: $(BUILD)/3_place.odb $(PLATFORM)/setup.done
 	$(call expect_failure,python3 flow/checks/stack_cut.py $(KIT)/lef/asap7_tech_1x_201209.lef $(CASES)/m7_spacing.lef,stack_cut_m7_spacing)
 	$(call expect_failure,python3 flow/checks/stack_cut.py $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7_tech_1x_201209.lef,stack_cut_uncut_kit)
 	$(call expect_failure,python3 flow/checks/slvt_share.py tests/cases/slvt/slvt_heavy.v,slvt_heavy)
+	$(call expect_failure,python3 flow/checks/overflow.py tests/cases/route/overflow_m5.log,overflow_m5)
 	$(OPENROAD_PYTHON) tests/cases/floorplan/damage.py $(BUILD)/3_place.odb $(CASES) > $(CASES)/damage.log
 	$(call expect_failure,$(OPENROAD_PYTHON) flow/checks/utilization.py $(CASES)/outline_stretched.odb,outline_stretched)
 	$(call expect_failure,$(OPENROAD_PYTHON) flow/checks/floorplan_rules.py $(CASES)/macro_off_grid.odb,macro_off_grid)

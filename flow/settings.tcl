@@ -81,3 +81,14 @@ set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f
 set axi_delay_buffer BUFx4f_ASAP7_75t_L
 set axi_delay_stage_ps 17.0            ;# one BUFx4f driving the next, slow corner
 set hold_margin_ps 10
+
+# ROUTING
+set route_thread_count 8               ;# pinned, since the router's result follows the thread count
+set route_end_iteration 64
+# Each Vt has its own fillers, since the placer keeps implants apart.
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

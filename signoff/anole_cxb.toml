@@ -10,6 +10,12 @@ synth = "build/anole_cxb/1_synth.v"
 odb = "build/anole_cxb/6_final.odb"
 gds = "build/anole_cxb/6_final.gds"
 
+# POWER
+# Bump feed points on the M7 straps, 50 um apart for each rail, printed by make power-sources.
+[power]
+sources.VDD = [["M7", 17.204, 14.651], ["M7", 17.204, 64.651], ["M7", 17.204, 114.651], ["M7", 17.204, 164.651], ["M7", 17.204, 214.651], ["M7", 17.204, 264.651], ["M7", 17.204, 314.651], ["M7", 67.204, 14.651], ["M7", 67.204, 64.651], ["M7", 67.204, 114.651], ["M7", 67.204, 164.651], ["M7", 67.204, 214.651], ["M7", 67.204, 264.651], ["M7", 67.204, 314.651], ["M7", 117.204, 14.651], ["M7", 117.204, 64.651], ["M7", 117.204, 114.651], ["M7", 117.204, 164.651], ["M7", 117.204, 214.651], ["M7", 117.204, 264.651], ["M7", 117.204, 314.651], ["M7", 167.204, 14.651], ["M7", 167.204, 64.651], ["M7", 167.204, 114.651], ["M7", 167.204, 164.651], ["M7", 167.204, 214.651], ["M7", 167.204, 264.651], ["M7", 167.204, 314.651], ["M7", 217.204, 14.651], ["M7", 217.204, 64.651], ["M7", 217.204, 114.651], ["M7", 217.204, 164.651], ["M7", 217.204, 214.651], ["M7", 217.204, 264.651], ["M7", 217.204, 314.651]]
+sources.VSS = [["M7", 14.660, 39.651], ["M7", 14.660, 89.651], ["M7", 14.660, 139.651], ["M7", 14.660, 189.651], ["M7", 14.660, 239.651], ["M7", 14.660, 289.651], ["M7", 64.660, 39.651], ["M7", 64.660, 89.651], ["M7", 64.660, 139.651], ["M7", 64.660, 189.651], ["M7", 64.660, 239.651], ["M7", 64.660, 289.651], ["M7", 114.660, 39.651], ["M7", 114.660, 89.651], ["M7", 114.660, 139.651], ["M7", 114.660, 189.651], ["M7", 114.660, 239.651], ["M7", 114.660, 289.651], ["M7", 164.660, 39.651], ["M7", 164.660, 89.651], ["M7", 164.660, 139.651], ["M7", 164.660, 189.651], ["M7", 164.660, 239.651], ["M7", 164.660, 289.651], ["M7", 214.660, 39.651], ["M7", 214.660, 89.651], ["M7", 214.660, 139.651], ["M7", 214.660, 189.651], ["M7", 214.660, 239.651], ["M7", 214.660, 289.651]]
+
 # MODES
 [[mode]]
 name = "func"
