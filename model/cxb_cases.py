@@ -636,6 +636,50 @@ def case_snoop_then_request():
     return case
 
 
+def case_failed_flip():
+    # The host fails one line of the flip with GO-Err and a later one with
+    # GO-I. The flip must still send all 8,192 lines and stay in progress
+    # until the last GO, so the reads that meet it start no flip of their own.
+    case = Case('failed_flip', 0x10D)
+    case.node()
+    case.csr_write(0, ref.REG_DEVMEM, 0x80000000 | DEVMEM_BASE)
+    case.flip_answer(20, 'E')
+    granule = 0x0B2
+    word = 0x400 + 4 * (granule >> 5)
+    t = 200
+
+    trigger = devmem_address(granule, 0x40)
+    case.host(trigger, 20, 'E')
+    case.host(devmem_address(granule, 7), 30, 'X')
+    case.host(devmem_address(granule, 0x300), 20, 'I')
+    case.req(t, 0x50, 0x20, ref.READ_SHARED, trigger, 0)
+
+    # after both failing GOs, with the flip still running
+    t = 2200
+    case.csr_read(t, ref.REG_STATUS)
+    case.csr_read(t, word)
+    t += 40
+    ahead = devmem_address(granule, 0x1500)
+    case.host(ahead, 20, 'E')
+    case.req(t, 0x51, 0x21, ref.READ_UNIQUE, ahead, 0)
+    t += 60
+    other = devmem_address(0x0D3, 9)
+    case.host(other, 20, 'M')
+    case.req(t, 0x52, 0x22, ref.READ_ONCE, other, 0)
+    t += 100
+    case.csr_read(t, ref.REG_STATUS)
+
+    # the granule stays in host bias
+    t = 200 + 8192 + 400
+    case.flip_wait(t)
+    t += 20
+    case.csr_read(t, word)
+    case.csr_read(t + 20, ref.REG_STATUS)
+    case.csr_write(t + 40, ref.REG_DEVMEM, 0)
+    case.end(t + 200)
+    return case
+
+
 def read_trace(path):
     events = []
     with open(path) as handle:
@@ -758,6 +802,7 @@ def all_cases():
              case_devmem()]
     for tag, path in enumerate(sorted(glob.glob(os.path.join(CASES, 'mc_*.trace'))), 0x120):
         cases.append(case_from_trace(path, tag))
+    cases.append(case_failed_flip())
     return cases
 
 

@@ -153,7 +153,7 @@ class Flip:
         self.base = request.addr & ~((1 << 21) - 1) & ((1 << 52) - 1)
         self.slice_bits = (request.addr >> 6) & 3
         self.gos = 0
-        self.abandoned = False
+        self.failed = False
 
     def address(self, index):
         return self.base | (index << 8) | (self.slice_bits << 6)
@@ -383,23 +383,22 @@ class Slice:
             self.at(self.now + 1 + index * FLIP_STEP, self.flip_issue, self.flip, index)
 
     def flip_issue(self, flip, index):
-        if flip is not self.flip or flip.abandoned:
-            return
         addr = flip.address(index)
         request = Request(self.now, None, None, None, addr, 0)
         request.kind = 'flipline'
         request.flip = flip
         self.at(self.now + REQ_TO_STAGE3, self.decide, request)
 
+    # A failed flip still sends every line and ends with its last GO.
     def flip_go(self, request, go):
         flip = request.flip
         flip.gos += 1
         if go in (GO_I, GO_ERR):
-            flip.abandoned = True
+            flip.failed = True
             if go == GO_ERR:
                 self.counters[REG_ERROR_COUNT] += 1
-        if flip is self.flip and (flip.abandoned or flip.gos == FLIP_LINES):
-            if not flip.abandoned:
+        if flip.gos == FLIP_LINES:
+            if not flip.failed:
                 self.set_bias_bit(request.addr)
                 self.counters[REG_FLIP_COUNT] += 1
             self.flip = None
