@@ -72,14 +72,22 @@ Admission is checked where the interface specification places it. A request ente
 Entry state timing
 ~~~~~~~~~~~~~~~~~~
 
-The entry state follows the registered state reads of the RTL at commit 5b6a616, whose RTL was last changed in commit 5015ee2.
+The entry state follows the registered state reads of the RTL. It was matched to the RTL of commit 5b6a616 and traced again on the RTL of commit 22e7b1a, where the GO path is the same.
 
 - A GO is decided in the response stage behind the H2D response skid buffer, two cycles after it reached the port, and written into the phase flops at the end of that cycle. The model's GO rule is the GO in that stage, and the trace gives the cycle in which it reached the port. A snoop then sees exactly the GOs that reached the port in its own cycle or earlier. The stage holds one GO.
 - An allocation is written into the state flops at the end of the cycle after the stage 3 decision. A lookup takes its hit entries and its free ways as stage 2 reads them, with every allocation made before the lookup's stage 1, also one whose write is still pending. Stage 2 then takes out the way allocated in the previous cycle, and stage 3 does the same in its own cycle. A retire counts from the lookup's stage 1 on, so a way is allocated again at least three cycles after it retires.
 - The GO decision applies a pending allocation, as the GO output of the conflict table does. The model lets a GO into the response stage in the cycle after the allocation, so this case is reached, although it stands for a GO that reached the port before the allocation.
 - The hold decision of a snoop reads the phase flops without the pending allocation. The RTL also ignores a hit on an allocation of the last two cycles, since no real GO comes that early. The model does not, and holds such a snoop when the model's early GO is recorded.
 
-Before this, the model recorded a GO as it arrived and wrote the allocation in its own cycle. A snoop then saw GOs up to three cycles after its own, and a retired way could be allocated again by a request already in stage 3.
+Before commit beeedcc, the model recorded a GO as it arrived and wrote the allocation in its own cycle. A snoop then saw GOs up to three cycles after its own, and a retired way could be allocated again by a request already in stage 3.
+
+On the RTL of commit 22e7b1a we followed a GO that is valid at ``cxl_h2d_rsp_valid`` in cycle 0 and a snoop at the H2D request port in the same cycle:
+
+- Cycle 1: the GO is in the head of the response skid buffer in ``cxb_cxl_rx``. ``h2d_rsp_next_load`` is high, because ``h2d_rsp_ready`` is low only while the core is in reset, so the conflict table loads ``go_state_q`` with the entry's state and the writes of cycle 1. The snoop is admitted to stage 1 and its set loads the snoop select flops.
+- Cycle 2: the GO is in the response stage (``h2d_rsp_valid``). ``cxb_resp_engine`` decides it from ``go_state``, which lays the pending allocation over ``go_state_q``, and ``go_write_valid`` reaches the phase flop at the end of the cycle. In the same cycle the snoop's stage 2 gathers the states of its set, and ``hold_ways_q`` and ``hold_state_q`` load them with the writes of cycle 2, this GO write included.
+- Cycle 3: the snoop's hold decision uses those flops, so it waits for the CompAck. A GO that reaches the port in cycle 1 is written at the end of cycle 3 and is not seen.
+
+The RTL therefore decides a GO two cycles after the port and records it at the end of that cycle, which is the model's GO rule. Commit 35383f5 moved the compare of the allocation overlay a cycle ahead, and its outputs are the same cycle for cycle. A request reads only whether a way is taken, and a GO does not change that, so no request observes the GO. The model is unchanged.
 
 The checked properties are:
 
@@ -111,12 +119,12 @@ What the models leave out
 
 - Both: device-memory requests and the bias table, RdOwnNoData, the SD state, credits (each channel slot is free before it is used), reset, the context SRAM and the data buffer.
 - Message model: more than one line, a second host agent, and more than one host snoop at a time. ReadOnce and SnpCur are not checked for freshness, because the line may be stored to again after their snapshot. The mesh rule is therefore not checked for ReadOnce, and a ReadOnce beside a UD copy in another requester may read stale host memory. A requester answers SnpShared to UD with I_PD only, never SC_PD.
-- Pipeline model: opcodes (every request allocates and waits for GO), stage 4, the D2H request and D2H response output queues and their share of admission, lookups in the second bank (so the alternating-bank stream is not modelled), full sets (two lines never fill two ways), runs longer than 4 requests and 3 snoops, and the snoop copy filter by request kind (every allocation writes both copies). In the model a held snoop has no tracker entry until its release, where the RTL keeps it in its tracker entry. The stage behind the RXRSP skid buffer is left out, so a CompAck retires its entry as it arrives, at any time after its GO is written. A request takes the lowest free way, without the RTL's preference for the context bank that was not read. The first version of the model, with three lines in two sets, ran past five minutes, so the model has two lines in one set. The window-full run alone has three lines, three requests and no snoops, because two lines cannot fill the window. The superseded-window run has a window of 4 entries, a replay queue of 3, an ``AGE_LIMIT`` of 3 and one snoop, because a retired way is allocated again only three cycles later and the window entry of its earlier allocation must outlive that.
+- Pipeline model: opcodes (every request allocates and waits for GO), stage 4, the D2H request and D2H response output queues and their share of admission, lookups in the second bank (so the alternating-bank stream is not modelled), full sets (two lines never fill two ways), runs longer than 4 requests and 3 snoops, and the snoop copy filter by request kind (every allocation writes both copies). In the model a held snoop has no tracker entry until its release, where the RTL keeps it in its tracker entry. The stage behind the RXRSP skid buffer and the CompAck queue in front of the retire port are left out, so a CompAck retires its entry as it arrives, at any time after its GO is written. A held snoop is released at the edge that ends the cycle of the retire it waits for. The RTL releases it a cycle later, and not in a cycle in which stage 3 sends a snoop. The model has one row write queue per copy, deep enough never to fill, so the admission on row queue space (one queue of 4 rows per bank for both copies) is left out. A request takes the lowest free way, without the RTL's preference for the context bank that was not read. The first version of the model, with three lines in two sets, ran past five minutes, so the model has two lines in one set. The window-full run alone has three lines, three requests and no snoops, because two lines cannot fill the window. The superseded-window run has a window of 4 entries, a replay queue of 3, an ``AGE_LIMIT`` of 3 and one snoop, because a retired way is allocated again only three cycles later and the window entry of its earlier allocation must outlive that.
 
 Results
 -------
 
-Measured with rumur 2025.02.02 by ``make model``, on a machine shared with other jobs, with the pipeline model matched to the RTL at commit 5b6a616. The times are those of the verifier alone. The whole run, with the C compiles, took 9 min 41 s, and every run and trace passed. The last two columns give the runs before the entry state timing was changed, measured the same way on commit 5b6a616, where the whole run took 7 min 25 s. The message model is unchanged.
+Measured with rumur 2025.02.02 by ``make model`` on commit 1368a46, whose RTL is that of commit 22e7b1a, on a machine shared with other jobs. The result column gives the line that each verifier printed, which ``model/check.sh`` requires. The times are those of the verifier alone. The whole run, with the C compiles, took 9 min 29 s. Every run passed, and each of the eleven counterexamples matched its trace in ``tests/cases/``. The states are those of the previous record, run for run, since neither model has changed.
 
 .. list-table::
    :header-rows: 1
@@ -126,101 +134,73 @@ Measured with rumur 2025.02.02 by ``make model``, on a machine shared with other
      - result
      - states
      - time
-     - states before
-     - time before
    * - messages
      - none
-     - no error
-     - 47,970
-     - 1 s
+     - ``No error found.``
      - 47,970
      - 1 s
    * - messages_r3
      - ``FIX_GO_RECORDED``
-     - host view covers the device fails
+     - ``invariant "host view covers the device" failed``
      - 5,847
      - below 1 s
-     - 5,847
-     - 1 s
    * - messages_r4
      - ``FIX_PULL_FIRST``
-     - host reads stale data
+     - ``host reads stale data``
      - 14,791
-     - 1 s
-     - 14,791
-     - 1 s
+     - below 1 s
    * - messages_r5
      - ``FIX_DATA_AFTER_GO``
-     - host view covers the device fails
-     - 140
-     - below 1 s
+     - ``invariant "host view covers the device" failed``
      - 140
      - below 1 s
    * - messages_mesh
      - ``FIX_MESH_ORDER``
-     - host view covers the device fails
-     - 3,468
-     - below 1 s
+     - ``invariant "host view covers the device" failed``
      - 3,468
      - below 1 s
    * - pipeline
      - none
-     - no error
+     - ``No error found.``
      - 2,249,050
-     - 220 s
-     - 1,689,364
-     - 157 s
+     - 228 s
    * - pipeline_r2
      - ``FIX_STAGE3_COMPARE``
-     - request allocated beside a snoop of its line
-     - 1,091
-     - below 1 s
+     - ``request allocated beside a snoop of its line``
      - 1,091
      - below 1 s
    * - pipeline_r7
      - ``FIX_ADMISSION``
-     - deadlock
+     - ``deadlock``
      - 1,456,252
-     - 87 s
-     - 1,207,046
-     - 72 s
+     - 84 s
    * - pipeline_r9
      - ``FIX_BANK_STEAL``
-     - row write waits at most ``AGE_LIMIT`` cycles fails
-     - 1,477
-     - below 1 s
+     - ``invariant "row write waits at most AGE_LIMIT cycles" failed``
      - 1,477
      - below 1 s
    * - pipeline_window
      - ``FIX_WINDOW_ADMISSION``
-     - deadlock
+     - ``deadlock``
      - 6,444
-     - below 1 s
-     - 5,833
-     - below 1 s
+     - 1 s
    * - pipeline_wake
      - ``FIX_WAKE_PIPELINE``
-     - deadlock
+     - ``deadlock``
      - 1,195,363
-     - 73 s
-     - 988,287
-     - 54 s
+     - 75 s
    * - pipeline_supersede
      - ``FIX_SUPERSEDE``
-     - snoop passes a recorded GO
+     - ``snoop passes a recorded GO``
      - 175,830
      - 8 s
-     - 204,951
-     - 13 s
    * - pipeline_pending
      - ``FIX_PENDING_WAY``
-     - request allocated a taken way
+     - ``request allocated a taken way``
      - 4,966
      - below 1 s
-     - no such switch
-     - no such switch
 
-The pipeline run with every fix in explores its states in 78 s on two threads and spends the rest of its 220 s on the liveness property, which the verifier proves on one thread. It finds no error. The superseded-window run needs its own sizes since the timing change (see What the models leave out), and ``pipeline_pending`` is new with it.
+The pipeline run with every fix in explores its states in 74 s on two threads and spends the rest of its 228 s on the liveness property, which the verifier proves on one thread. The superseded-window run has its own sizes (see What the models leave out).
 
 Counterexamples
 ---------------
