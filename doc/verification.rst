@@ -52,7 +52,7 @@ Reference model and directed cases
 
 ``model/cxb_ref.py`` is a transaction-level model of the slice. It takes a directed case (CHI requests, the host's answer to each D2H request, host snoops, forced mesh answers, stray messages and register accesses) and gives the expected CHI and CXL traffic and counter values. It orders events by nominal latencies only, so the cases keep unrelated events far enough apart that the outcome does not depend on the exact cycle.
 
-The model follows the bias flip sequencer. A host-bias device read that finds the sequencer idle starts a flip of its granule, whose 8,192 lines go through the same-line rules one a cycle, retire at their GO and set the bias bit after the last one. Because the order across lines is free, the expected file gives a flip as one line (``d2h_flip``, the first line and the count), which the bench expands into one expected D2H request per line. A case sets the host's answer for the lines of a flip (``flipanswer``). A ``flipwait`` command holds the case until the bench has seen the flip finish, and ``flipnear`` holds it until the flip lacks at most a given number of GOs. Both move every later command by the wait, so a case does not depend on how long the flip takes. The model checks that its own flip has finished at a ``flipwait`` and is still running at a ``flipnear``. The model gives ``STATUS`` bit 1 as set while its flip runs, and compares the occupancy fields only while no flip runs. A device store (``store``) gives a requester's dirty value for a later copy-back.
+The model follows the bias flip sequencer. A host-bias device read that finds the sequencer idle starts a flip of its granule, whose 8,192 lines go through the same-line rules one a cycle, retire at their GO and set the bias bit after the last one. A GO-I or GO-Err for any line fails the flip. It still sends every line and ends with its last GO, and then leaves the bias bit and FLIP_COUNT as they were. Because the order across lines is free, the expected file gives a flip as one line (``d2h_flip``, the first line and the count), which the bench expands into one expected D2H request per line. A case sets the host's answer for the lines of a flip (``flipanswer``). A ``flipwait`` command holds the case until the bench has seen the flip finish, and ``flipnear`` holds it until the flip lacks at most a given number of GOs. Both move every later command by the wait, so a case does not depend on how long the flip takes. The model checks that its own flip has finished at a ``flipwait`` and is still running at a ``flipnear``. The model gives ``STATUS`` bit 1 as set while its flip runs, and compares the occupancy fields only while no flip runs. A device store (``store``) gives a requester's dirty value for a later copy-back.
 
 ``model/cxb_cases.py`` defines the cases and writes them to ``tests/cases/NAME.stim`` and ``tests/cases/NAME.exp``, with ``directed.list`` and ``flips.list`` naming them in the order of the ``directed`` and ``flips`` runs. Each generated file starts with a comment that names the command. The model-check counterexamples ``tests/cases/mc_*.trace`` become cases of the same name: their inputs keep the order and spacing of the trace, and their expected traffic comes from the model.
 
@@ -117,10 +117,10 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
      - 7,800
      - 3.7
    * - ``directed``
-     - every case in ``tests/cases/directed.list``: register reset values and fields, every row of the translation and snoop tables, errors and strays, the same-line races, a writeback followed at once by another requester's ReadUnique, a snoop to a line whose stale tag stays in the snoop copy, four reads filling one set in consecutive cycles each followed by a snoop that must wait for its CompAck (``held_after_row_rewrite``), requests 0 to 4 cycles after a snoop of their line (``snoop_then_request``), and the model-check counterexamples
+     - every case in ``tests/cases/directed.list``: register reset values and fields, every row of the translation and snoop tables, errors and strays, the same-line races, a writeback followed at once by another requester's ReadUnique, a snoop to a line whose stale tag stays in the snoop copy, four reads filling one set in consecutive cycles each followed by a snoop that must wait for its CompAck (``held_after_row_rewrite``), requests 0 to 4 cycles after a snoop of their line (``snoop_then_request``), the model-check counterexamples, and last a flip that the host fails with a GO-Err for its eighth line and a GO-I for a later one among GO-E answers (``failed_flip``). While that flip runs after both failures, ``STATUS`` must show it in progress, a ReadUnique of its granule and a ReadOnce of another host-bias granule must go to the host as RdOwnNoData and get Comp UC without starting a flip, and every one of the 8,192 lines must still reach the host. After it the bias word must read unchanged, FLIP_COUNT 0 and ERROR_COUNT 1
      -
-     - 21,200
-     - 5.6
+     - 32,800
+     - 8.6
    * - ``flips``
      - every case in ``tests/cases/flips.list``: one flip of a granule that the host holds a line of and gives up late, reads of that line and of other lines of the granule during the flip, a read of another host-bias granule while the sequencer is busy, register-set device bias, writeback and eviction to device memory, ``STATUS`` bit 1 during and after the flip, register writes into the flip's bias word from 64 GOs before its end, reads of the granule after the flip, FLIP_COUNT
      -
@@ -128,6 +128,10 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
      - 4.0
 
 The seconds are those of the ten runs started three at a time. They add up to 39 s with the RTL of this note, whose sequencer takes about 18,900 cycles for a flip. ``rst_core`` then waits for its failed flip until the flip bound has passed, and ``flips`` and ``go_credit`` stop after 30 failed checks. A flip that ends within the bound shortens ``rst_core`` by about 8,000 cycles and lengthens ``flips`` by about 1,000, so we expect about 37 s. The plusarg ``+error_limit=N`` sets the number of failed checks after which a run stops.
+
+The ``failed_flip`` case adds about 9,000 cycles and 3.8 s to ``directed``, because a flip takes 8,192 lines whether it fails or not. On commit 1368a46 (the RTL of commit 22e7b1a) lock, design and bench passed with 14 of 14 items and the figures of that RTL, and the ``directed`` row above gives that run. The ten runs took 44 s in all on a machine at a load average of about 20, and the sign-off tool noted that this is over the 40 s that keeps gate-level simulation and mutants fast.
+
+Played against the expected file of the earlier model, which ended a failed flip at its first failing GO, the same case fails on that bench. ``STATUS`` reads 0x303 during the flip where the file expects 0x1, an idle slice with no flip, and the 8,192 lines of the second flip that the earlier model starts never come.
 
 The specification's limits for the figures are 1.0 request and 1.0 snoop a cycle, 32 GB/s for ``d2h_gbps``, ``h2d_gbps`` and ``read_1us_gbps``, and 6 cycles for each latency. The GB/s figures are bytes moved at the port over the steady window divided by its length in ns. Latency is measured on isolated requests and snoops, as the interface note defines it. The ``streams`` run fails below 0.80 a cycle for random sets and below 0.40 for the one-bank streams, which only catches starvation.
 
@@ -277,10 +281,8 @@ What is not checked
 - Data of a ReadOnce against later stores, and data of lines whose transactions a core reset abandoned.
 - The occupancy fields of ``STATUS`` while busy, and REPLAY_COUNT, STALL_COUNT and CTX_STALL_COUNT, which are only printed.
 - Mesh links that deactivate while requests are outstanding, and a mesh that grants more than 12 credits on a channel.
-- A failed flip is run only in ``rst_core``, where every line is answered GO-I. A GO-Err in the middle of a flip is not run.
 - The flip bound under heavy traffic is checked only with the allowance of 9 cycles for each request, which is looser than the specification's rate of one line in 9 cycles.
 - The window occupancy in the cycle of a same-line pair. ``STATUS`` is sampled about every seven cycles, and the run prints the peak.
 - Window entries 9 to 15. Each bank's row queue holds 4 rows, and stage 1 admits a request only while its bank has room after the requests in stages 2 and 3, so the window holds at most about 8 valid entries and the lowest-free pick never passes entry 8. A traced RTL build over nine fill patterns loaded no entry above 8, and ``STATUS`` occupancy peaked at 8. The upper seven entries are therefore never exercised, and mutants there cannot be caught.
 - Comp latency and order between lines. The respond pick serves the lowest entry first, and while failed flip lines kept the work stage busy, Evicts of set 48 waited about 460 to 490 cycles on the unmutated RTL. No check bounds this below the 5,000-cycle request deadline.
-- The reference model ends a failed flip at its first failing GO and sends no more lines, while the interface specification sends every line and ends the flip with its last GO. No directed case has a failed flip.
 - ``rst_core`` with other seeds of the random start. With seed 8 it fails in cycle 1 (``chi_rx_linkactiveack`` high while the core is in reset), because the flop starts high and is cleared only by the first clock edge under reset. Sign-off runs seed 1, where it passes.
