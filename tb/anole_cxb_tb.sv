@@ -686,7 +686,7 @@ module anole_cxb_tb;
       busy = pending_d2h.exists(line) || active_entry.exists(line);
       holders = 0;
       rn = -1;
-      for (int other = 0; other < REQUESTERS; other++)
+      for (int other = 0; other < requester_count; other++)
         if (state_of(other, line) != CACHE_I) begin
           holders++;
           rn = other;
@@ -2435,6 +2435,8 @@ module anole_cxb_tb;
   endtask
 
   // MAIN
+  bit run_started = 0;
+
   initial begin
     int number;
     string text;
@@ -2451,19 +2453,87 @@ module anole_cxb_tb;
     if ($value$plusargs("error_limit=%d", number)) error_limit = number;
     $display("test %s, clk period %0.3f ns", test_name, period_ns);
     case (test_name)
-      "workload": run_workload();
-      "read_1us": run_read_1us();
-      "rst_core": run_rst_core();
-      "rst_axi": run_rst_axi();
-      "same_line": run_same_line();
-      "go_credit": run_go_credit();
-      "errors": run_errors();
-      "streams": run_streams();
-      "directed": run_directed("directed");
-      "flips": run_directed("flips");
-      default: fail($sformatf("unknown test %s", test_name));
+      "workload", "read_1us", "rst_core", "rst_axi", "same_line", "go_credit", "errors", "streams",
+      "directed", "flips": run_started = 1;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        report_and_finish();
+      end
     endcase
-    report_and_finish();
+  end
+
+  // Each run has a process of its own, so that Verilator builds it as a
+  // separate function. One process for all of them compiled very slowly.
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      run_workload();
+      report_and_finish();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "read_1us") begin
+      run_read_1us();
+      report_and_finish();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "rst_core") begin
+      run_rst_core();
+      report_and_finish();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "rst_axi") begin
+      run_rst_axi();
+      report_and_finish();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "same_line") begin
+      run_same_line();
+      report_and_finish();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "go_credit") begin
+      run_go_credit();
+      report_and_finish();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "errors") begin
+      run_errors();
+      report_and_finish();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "streams") begin
+      run_streams();
+      report_and_finish();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "directed" || test_name == "flips") begin
+      run_directed(test_name);
+      report_and_finish();
+    end
   end
 
 endmodule

@@ -228,7 +228,7 @@ module cxb_tb_mesh
     request_queue.delete();
     response_queue.delete();
     data_queue.delete();
-    for (int rn = 0; rn < REQUESTERS; rn++)
+    for (int rn = 0; rn < requester_count; rn++)
       for (int txn = 0; txn < 256; txn++) txn_busy[rn][txn] = 0;
     for (int dbid = 0; dbid < 256; dbid++) dbid_busy[dbid] = 0;
   endfunction
@@ -244,7 +244,7 @@ module cxb_tb_mesh
     any_unique = 0;
     any_valid = 0;
     value = '0;
-    for (int rn = 0; rn < REQUESTERS; rn++) begin
+    for (int rn = 0; rn < requester_count; rn++) begin
       cache_state_t state;
       state = state_of(rn, line);
       if (state == CACHE_UD) dirty_rn = rn;
@@ -265,7 +265,7 @@ module cxb_tb_mesh
           kind = 2'd1;
           resp = RESP_I;
         end
-        for (int rn = 0; rn < REQUESTERS; rn++) set_cache(rn, line, CACHE_I, '0);
+        for (int rn = 0; rn < requester_count; rn++) set_cache(rn, line, CACHE_I, '0);
       end
       SNP_SHARED: begin
         if (dirty_rn >= 0) begin
@@ -275,7 +275,7 @@ module cxb_tb_mesh
           resp = RESP_SC;
           if (clean_data_answers && $urandom_range(1) == 1) kind = 2'd1;
         end
-        for (int rn = 0; rn < REQUESTERS; rn++)
+        for (int rn = 0; rn < requester_count; rn++)
           if (state_of(rn, line) != CACHE_I) set_cache(rn, line, CACHE_SC, cache_data[rn][line]);
       end
       default: begin

@@ -99,6 +99,10 @@ package cxb_tb_pkg;
   localparam int ERROR_LIMIT = 30;
   int error_limit = ERROR_LIMIT;
 
+  // Loops over the requesters stop at this variable and not at the
+  // constant, so that Verilator does not unroll them at every inlined call.
+  int requester_count = REQUESTERS;
+
   typedef logic [45:0] line_t;
 
   typedef enum logic [2:0] {CACHE_I, CACHE_SC, CACHE_UC, CACHE_UD} cache_state_t;
@@ -231,7 +235,7 @@ package cxb_tb_pkg;
     unique_holders = 0;
     shared_holders = 0;
     directory = directory_of(line);
-    for (int rn = 0; rn < REQUESTERS; rn++) begin
+    for (int rn = 0; rn < requester_count; rn++) begin
       cache_state_t state;
       state = state_of(rn, line);
       if (state == CACHE_UC || state == CACHE_UD) unique_holders++;
@@ -252,13 +256,13 @@ package cxb_tb_pkg;
   endfunction
 
   function automatic bit device_holds(line_t line);
-    for (int rn = 0; rn < REQUESTERS; rn++)
+    for (int rn = 0; rn < requester_count; rn++)
       if (state_of(rn, line) != CACHE_I) return 1;
     return 0;
   endfunction
 
   function automatic bit device_dirty(line_t line);
-    for (int rn = 0; rn < REQUESTERS; rn++)
+    for (int rn = 0; rn < requester_count; rn++)
       if (state_of(rn, line) == CACHE_UD) return 1;
     return 0;
   endfunction
@@ -266,7 +270,7 @@ package cxb_tb_pkg;
   // The mesh keeps its own requesters coherent with each other, so a grant
   // to one requester takes over any other copy, dirty data included.
   function automatic void install(int rn, line_t line, cache_state_t state, logic [511:0] value);
-    for (int other = 0; other < REQUESTERS; other++) begin
+    for (int other = 0; other < requester_count; other++) begin
       cache_state_t other_state;
       if (other == rn) continue;
       other_state = state_of(other, line);
@@ -327,7 +331,7 @@ package cxb_tb_pkg;
   endfunction
 
   function automatic bit read_allowed(int rn, line_t line);
-    for (int other = 0; other < REQUESTERS; other++) begin
+    for (int other = 0; other < requester_count; other++) begin
       if (other == rn) continue;
       if ((state_of(other, line) != CACHE_I || read_open.exists(rule_key(other, line))) &&
           !released(other, line))
@@ -337,7 +341,7 @@ package cxb_tb_pkg;
   endfunction
 
   function automatic bit read_once_allowed(int rn, line_t line);
-    for (int other = 0; other < REQUESTERS; other++)
+    for (int other = 0; other < requester_count; other++)
       if (other != rn && state_of(other, line) == CACHE_UD && !released(other, line)) return 0;
     return 1;
   endfunction
