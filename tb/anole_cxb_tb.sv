@@ -14,20 +14,6 @@ module anole_cxb_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  initial begin
-    string text;
-    if ($value$plusargs("period_ns=%s", text)) period_ns = text.atoreal();
-    if (period_ns <= 0.0) period_ns = 1.0;
-    forever begin
-      #(period_ns / 2.0);
-      clk = 1;
-      axi_clk = ~axi_clk;
-      cycle++;
-      #(period_ns / 2.0);
-      clk = 0;
-    end
-  end
-
   // PORTS
   logic         chi_rxreq_flitv;
   logic [80:0]  chi_rxreq_flit;
@@ -277,7 +263,9 @@ module anole_cxb_tb;
 
   // OUTPUTS FROM FLOPS
   // Every output must hold from just after a rising clk edge until the next
-  // one, whatever the bench drives at the falling edge in between.
+  // one, whatever the bench drives at the falling edge in between. The clock
+  // process takes both samples, just before each edge, because two more
+  // time steps a cycle slowed every run by about a sixth.
   logic [1023:0] outputs_early;
 
   function automatic logic [1023:0] output_snapshot();
@@ -292,15 +280,26 @@ module anole_cxb_tb;
                   s_axi_r_resp});
   endfunction
 
-  always @(posedge clk) begin
-    #(period_ns / 4.0);
-    outputs_early = output_snapshot();
-  end
-
-  always @(negedge clk) begin
-    #(period_ns / 4.0);
+  function automatic void check_outputs_held();
     if (rst_n && axi_rst_n && cycle > 4 && output_snapshot() != outputs_early)
       fail($sformatf("outputs changed between clock edges (bits %0h)", output_snapshot() ^ outputs_early));
+  endfunction
+
+  // CLOCK
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text)) period_ns = text.atoreal();
+    if (period_ns <= 0.0) period_ns = 1.0;
+    forever begin
+      #(period_ns / 2.0);
+      check_outputs_held();
+      clk = 1;
+      axi_clk = ~axi_clk;
+      cycle++;
+      #(period_ns / 2.0);
+      outputs_early = output_snapshot();
+      clk = 0;
+    end
   end
 
   // RUN CONTROL

@@ -473,7 +473,8 @@ module cxb_tb_mesh
         fail($sformatf("DBID %02h given again before its copy-back", flit[39:32]));
       dbid_busy[flit[39:32]] = 1;
       state = state_of(record.rn, record.line);
-      value = state == CACHE_I ? '0 : cache_data[record.rn][record.line];
+      value = '0;
+      if (state != CACHE_I) value = cache_data[record.rn][record.line];
       set_cache(record.rn, record.line, CACHE_I, '0);
       requests[id].copyback_sent = 1;
       requests[id].copyback_state = state;

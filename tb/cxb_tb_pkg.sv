@@ -240,9 +240,12 @@ package cxb_tb_pkg;
       state = state_of(rn, line);
       if (state == CACHE_UC || state == CACHE_UD) unique_holders++;
       if (state == CACHE_SC) shared_holders++;
-      if (state != CACHE_I && !lost_line.exists(line) && cache_data[rn][line] != golden_of(line))
-        fail($sformatf("%s: requester %0d holds line %s with a stale value", where, rn,
-                       line_name(line)));
+      // The copy is read under its own if. In one condition the read comes
+      // ahead of the state test and adds an empty copy for every requester.
+      if (state != CACHE_I && !lost_line.exists(line))
+        if (cache_data[rn][line] != golden_of(line))
+          fail($sformatf("%s: requester %0d holds line %s with a stale value", where, rn,
+                         line_name(line)));
     end
     if (unique_holders > 1 || (unique_holders == 1 && shared_holders > 0))
       fail($sformatf("%s: line %s has %0d unique and %0d shared copies", where, line_name(line),
