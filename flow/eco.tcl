@@ -20,10 +20,13 @@ foreach inst [$block getInsts] {
 
 # SETUP AND HOLD
 # Gate cloning and pin swaps, which the clock-tree stage leaves out for run time,
-# are allowed here on the endpoints that still fail.
+# are allowed here on the endpoints that still fail. Unbounded, this took 101 minutes
+# for 1,200 iterations on run 13's database, so the iterations are capped at about
+# 25 minutes' worth.
 puts "time: [clock format [clock seconds] -format %T] setup repair"
 set eco_setup_passes 100
-repair_timing -setup -repair_tns 100 -max_passes $eco_setup_passes
+set eco_setup_iterations 300
+repair_timing -setup -repair_tns 100 -max_passes $eco_setup_passes -max_iterations $eco_setup_iterations
 puts "time: [clock format [clock seconds] -format %T] hold repair"
 repair_timing -hold -hold_margin $hold_margin_ps
 global_connect

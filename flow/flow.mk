@@ -77,7 +77,8 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.sha
 place: $(BUILD)/3_place.odb
 
 # CLOCK TREES
-CTS_INPUTS := flow/cts.tcl flow/corners.tcl flow/scan_reorder.tcl flow/reports.tcl flow/settings.tcl flow/constraints/anole_cxb_func.sdc
+CTS_INPUTS := flow/cts.tcl flow/corners.tcl flow/scan_reorder.tcl flow/hold_shift.tcl flow/reports.tcl flow/settings.tcl \
+  flow/constraints/anole_cxb_func.sdc flow/constraints/anole_cxb_shift.sdc
 
 $(STAMPS)/cts.sha: $(BUILD)/3_place.odb FORCE
 	@flow/stamp $@ $(CTS_INPUTS) $(BUILD)/3_place.odb
@@ -85,6 +86,7 @@ $(STAMPS)/cts.sha: $(BUILD)/3_place.odb FORCE
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
 	mkdir -p $(BUILD)/logs
 	$(OPENROAD) -log $(BUILD)/logs/4_cts.log flow/cts.tcl > /dev/null || (tail -20 $(BUILD)/logs/4_cts.log; exit 1)
+	$(OPENROAD) -log $(BUILD)/logs/4_cts_shift.log flow/hold_shift.tcl > /dev/null || (tail -20 $(BUILD)/logs/4_cts_shift.log; exit 1)
 
 cts: $(BUILD)/4_cts.odb
 
