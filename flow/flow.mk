@@ -131,3 +131,47 @@ flow-check-cases: $(BUILD)/3_place.odb $(PLATFORM)/setup.done
 	$(call expect_failure,python3 flow/checks/placed.py $(CASES)/supply_open.odb --sdc flow/constraints/anole_cxb_func.sdc --reports $(CASES),supply_open)
 	$(call expect_failure,python3 flow/checks/placed.py $(BUILD)/3_place.odb --sdc tests/cases/sdc/unmatched.sdc --reports $(CASES),sdc_unmatched)
 	$(call expect_failure,python3 flow/checks/placed.py $(BUILD)/3_place.odb --sdc tests/cases/sdc/unconstrained.sdc --reports $(CASES),sdc_unconstrained)
+
+# ROUTED CHECKS
+# These targets build nothing and fail on a missing file, so that any database or
+# netlist can stand in for the final one (make check-skew ROUTED_ODB=build/anole_cxb/4_cts.odb).
+ROUTED_ODB ?= $(BUILD)/6_final.odb
+ROUTED_NETLIST ?= $(BUILD)/6_final.v
+ROUTED_GDS ?= $(BUILD)/6_final.gds
+CHECKS := $(BUILD)/checks
+SKEW_LIMITS := --spread registers=100 --require clock_gates --require clk:srams
+
+.PHONY: check-scan check-skew check-gds check-routed routed-checks routed-check-cases
+
+check-scan:
+	python3 flow/checks/scan_shift.py $(ROUTED_NETLIST) --out $(CHECKS)/scan
+
+check-skew:
+	python3 flow/checks/clock_skew.py $(ROUTED_ODB) $(SKEW_LIMITS) --out $(CHECKS)/skew
+
+check-gds: $(PLATFORM)/setup.done
+	$(PYTHON_EXE) flow/checks/gds_layers.py $(ROUTED_GDS) --map $(PLATFORM)/asap7_7m.map
+
+check-routed:
+	$(OPENROAD_PYTHON) flow/checks/utilization.py $(ROUTED_ODB)
+	python3 flow/checks/slvt_share.py $(ROUTED_NETLIST)
+
+routed-checks: check-scan check-skew check-gds check-routed
+
+# Each scan case costs a netlist build of about four minutes, and each skew case a
+# corner of about five. The late register is judged against a spread that the
+# undamaged tree meets, so that only the damage can fail it.
+routed-check-cases: $(PLATFORM)/setup.done
+	@mkdir -p $(CASES)
+	python3 tests/cases/scan/damage_netlist.py $(ROUTED_NETLIST) $(CASES)
+	$(call expect_failure,python3 flow/checks/scan_shift.py $(CASES)/chain_cut.v --out $(CHECKS)/scan_chain_cut,scan_chain_cut)
+	$(call expect_failure,python3 flow/checks/scan_shift.py $(CASES)/flops_swapped.v --out $(CHECKS)/scan_flops_swapped,scan_flops_swapped)
+	$(OPENROAD_PYTHON) tests/cases/skew/damage_tree.py $(ROUTED_ODB) $(CASES)
+	$(call expect_failure,python3 flow/checks/clock_skew.py $(CASES)/late_register.odb --spread registers=250 --corners SS --out $(CHECKS)/skew_late_register,skew_late_register)
+	$(call expect_failure,python3 flow/checks/clock_skew.py $(ROUTED_ODB) --spread registers=5 --corners FF --out $(CHECKS)/skew_tight_limit,skew_tight_limit)
+	$(PYTHON_EXE) tests/cases/gds/write_cases.py $(CASES)
+	$(call expect_failure,$(PYTHON_EXE) flow/checks/gds_layers.py $(CASES)/m8_shape.gds --map $(PLATFORM)/asap7_7m.map,gds_m8_shape)
+	$(call expect_failure,$(PYTHON_EXE) flow/checks/gds_layers.py $(CASES)/unnamed_layer.gds --map $(PLATFORM)/asap7_7m.map,gds_unnamed_layer)
+	$(OPENROAD_PYTHON) tests/cases/routed/outline_stretched.py $(ROUTED_ODB) $(CASES)/routed_outline_stretched.odb
+	$(call expect_failure,$(OPENROAD_PYTHON) flow/checks/utilization.py $(CASES)/routed_outline_stretched.odb,routed_outline_stretched)
+	$(call expect_failure,python3 flow/checks/slvt_share.py tests/cases/slvt/slvt_heavy.v,routed_slvt_heavy)
