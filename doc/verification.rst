@@ -269,11 +269,213 @@ A second review of the plan gave six cases. Each has a test in the runs above.
      - last phase of ``go_credit``
      - fails: 49 of 148 pulls are dropped
 
+Checks on the routed design
+---------------------------
+
+Four scripts under ``flow/checks`` cover what the sign-off tool does not measure on the routed design. ``make routed-checks`` runs them on ``6_final.odb``, ``6_final.v`` and ``6_final.gds``, and ``make routed-check-cases`` runs each on its bad inputs, where it must fail. The targets build nothing, so another database or netlist can be named on the command line (``ROUTED_ODB``, ``ROUTED_NETLIST``, ``ROUTED_GDS``). Each script prints its figures and PASS or FAIL lines, and exits non-zero on a FAIL. A missing file, an unread line, a tool that stops and a time-out are failures too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - reads
+     - bad inputs
+   * - ``check-scan``
+     - ``scan_shift.py``
+     - gate netlist
+     - chain cut, scan inputs swapped between two chains
+   * - ``check-skew``
+     - ``clock_skew.py``
+     - database, and a SPEF per corner if given
+     - register behind 40 buffers, limit of 5 ps
+   * - ``check-gds``
+     - ``gds_layers.py``
+     - GDS
+     - one M8 shape, one shape on 123/0
+   * - ``check-routed``
+     - ``utilization.py``, ``slvt_share.py``
+     - database, gate netlist
+     - outline stretched by a fifth, SLVT-heavy netlist
+
+The figures below were taken on ``4_cts.odb`` and ``4_cts.v`` of run 13, since no routed database exists yet. For the GDS check, ``4_cts.odb`` was streamed outside the flow, as described in its section.
+
+Scan shift
+~~~~~~~~~~
+
+The script first traces each chain in the netlist. It starts at ``scan_in[i]``, follows buffers and inverters to the next SI pin, and steps from SI to QN through each scan flop until a ``scan_out`` port is reached. This gives each chain's flop count and its polarity. Every SDFH flop has only QN, so it inverts, and a chain of an odd number of flops with no inverter on its path reads inverted at ``scan_out``.
+
+The netlist is then built in Verilator (5.046) with the testbench ``flow/checks/scan_shift_tb.sv``. Combinational cells come from the kit's Verilog models, renamed for the L and SL flavours in a run-time copy. The kit models the sequential cells with UDP tables, which Verilator does not read, so ``flow/checks/scan_cells.v`` models SDFH, ICG and DFFASRHQN from their Liberty functions. The SRAMs use the testbench models. The testbench holds the ``shift`` mode: one tester clock on ``clk`` and ``axi_clk``, ``scan_en`` and ``test_mode`` at 1, both resets released. It drives random bits into all 16 chains for the longest chain plus 512 cycles and logs both ends of every chain at each falling edge.
+
+A chain passes when ``scan_out[i]`` repeats the bits of ``scan_in[i]`` after exactly as many cycles as the chain has flops, with the polarity of the trace. Every scan flop must also lie on a chain. A chain that fails is searched against the other inputs, so a crossing shows which input reaches its output.
+
+On ``4_cts.v`` every chain passes. The Verilator build took 228 s and the 2,058 shift cycles under a second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops and cycles
+     - polarity
+   * - 0
+     - ``axi_clk``
+     - 94
+     - true
+   * - 1, 2, 4, 6, 8, 10, 12, 14
+     - ``clk``
+     - 1,545
+     - inverted
+   * - 3, 5, 7, 9, 11, 13, 15
+     - ``clk``
+     - 1,546
+     - true
+
+The 23,276 scan flops are all on the chains. No chain has an inverter on its path, so the polarity follows the flop count.
+
+The bad inputs are damaged copies of the netlist made by ``tests/cases/scan/damage_netlist.py``. In ``chain_cut.v`` flop 700 of chain 5 has an open SI. The trace ends after 700 flops, ``scan_out[5]`` repeats nothing, and 22,430 of the 23,276 flops are on chains. In ``flops_swapped.v`` flop 300 of chain 3 and flop 900 of chain 9 take each other's scan input, so each chain carries on along the other. The trace ends chain 3 at ``scan_out[9]``, and the simulation finds ``scan_in[9]`` at ``scan_out[3]`` after 2,146 cycles and ``scan_in[3]`` at ``scan_out[9]`` after 946. Note that a swap that keeps both chains whole (each flop takes the other's place on both sides) shifts correctly and is not caught here.
+
+Clock arrival and spread
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clock_skew.py`` runs ``clock_skew.tcl`` in one OpenROAD session per corner (SS, then FF), because a session with both corners mixes their latencies on derived clock paths. Each session reads the libraries of its corner, the database and the functional constraints, propagates the clocks and uses the SPEF given for that corner (``--spef SS=FILE``) or else placement estimates with clock wires on M5, as the clock tree stage does. It takes the early and late arrival of the rising edge at every clock pin and uses their midpoint, since the 5% derates set them apart.
+
+Pins are grouped by clock and by kind: register clock pins, clock gate clock pins and SRAM clock pins. For each group the script gives the minimum, mean and maximum arrival, the spread (maximum minus minimum) and the spread from the 5th to the 95th percentile. A pin that no clock or both clocks reach fails.
+
+``make check-skew`` holds the registers of each clock to a spread of 100 ps at each corner, a tenth of the ``clk`` period. It also requires the clock gate group of both clocks and the SRAM group of ``clk``, and fails when one of them is empty.
+
+On ``4_cts.odb`` with placement estimates the check fails, because the ``clk`` registers spread over 201.2 ps at SS and 121.6 ps at FF. The miss stands in ``signoff/pending`` under ``clock_skew``. The means equal the clock tree report of run 13 (479.8 ps and 294.4 ps for ``clk``, 481.5 ps and 275.3 ps for ``axi_clk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - group
+     - pins
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+     - spread (ps)
+     - 5% to 95% (ps)
+   * - ``clk``
+     - SS
+     - registers
+     - 23,184
+     - 375.6
+     - 479.8
+     - 576.8
+     - 201.2
+     - 86.4
+   * - ``clk``
+     - SS
+     - clock gates
+     - 667
+     - 270.3
+     - 419.9
+     - 479.2
+     - 208.9
+     - 108.8
+   * - ``clk``
+     - SS
+     - SRAMs
+     - 11
+     - 351.2
+     - 472.8
+     - 527.6
+     - 176.4
+     - 137.8
+   * - ``axi_clk``
+     - SS
+     - registers
+     - 96
+     - 476.3
+     - 481.5
+     - 484.1
+     - 7.8
+     - 7.5
+   * - ``axi_clk``
+     - SS
+     - clock gates
+     - 3
+     - 413.5
+     - 413.7
+     - 413.9
+     - 0.4
+     - 0.3
+   * - ``clk``
+     - FF
+     - registers
+     - 23,184
+     - 238.7
+     - 294.4
+     - 360.3
+     - 121.6
+     - 43.2
+   * - ``clk``
+     - FF
+     - clock gates
+     - 667
+     - 171.5
+     - 259.4
+     - 295.1
+     - 123.6
+     - 60.3
+   * - ``clk``
+     - FF
+     - SRAMs
+     - 11
+     - 219.2
+     - 283.8
+     - 312.8
+     - 93.6
+     - 74.5
+   * - ``axi_clk``
+     - FF
+     - registers
+     - 96
+     - 271.9
+     - 275.3
+     - 276.7
+     - 4.8
+     - 4.5
+   * - ``axi_clk``
+     - FF
+     - clock gates
+     - 3
+     - 235.9
+     - 236.0
+     - 236.1
+     - 0.2
+     - 0.2
+
+The spread comes from the depth of the tree. The earliest ``clk`` registers (``u_req_pipe`` stage 3, from 375.6 ps at SS) sit 9 to 10 cells below the port, behind a clock gate. The latest are the 733 registers without a gate, 17 to 18 cells deep, up to 576.8 ps (``cxl_d2h_req_valid`` and the D2H request skid buffer). The middle 90% lie within 86.4 ps. Each corner took about 5 minutes on a loaded machine.
+
+The bad inputs are ``late_register.odb``, written by ``tests/cases/skew/damage_tree.py``, in which one ``clk`` register hangs at the end of a chain of 40 ``BUFx2`` placed on top of it, and the undamaged database against a register spread of 5 ps at FF. The first case is run at SS against a spread of 250 ps, which the undamaged tree meets, so that only the late register can fail it.
+
+GDS layers
+~~~~~~~~~~
+
+The sign-off tool's routing check keeps the database's signal and supply wires on M7 and below, and drc holds the GDS to the database but allows extra shapes in the GDS alone. Neither lists the layers of the GDS itself, so ``gds_layers.py`` does. It reads the GDS with KLayout (``$PYTHON_EXE``), takes the only top cell (or ``--top``) and every cell below it, and counts the shapes of each layer and datatype as drawn in each cell, not flattened.
+
+Each layer is named from the seven-layer map of the platform (``asap7_7m.map``) or from the kit's KLayout layer map and layer table, which also name the device layers of the cells. The layers above M7 are taken from the kit's technology LEF (V7, M8, V8, M9, V9 and Pad), and every GDS number that the kit gives one of them fails, whatever its datatype (75, 80, 85, 90 and 95). Pad has no GDS number in the kit. A number that neither the map nor the kit names fails as well, so a Pad shape would fail there.
+
+No GDS of the block is written yet. To try the check at size, ``4_cts.odb`` was written as DEF and merged with the platform's cell GDS by the stock ``def2stream.py`` and the platform's layer table. That layout holds the placed cells, the clock tree cells and the power grid, with no signal wires and empty SRAM cells. The check passes on it with 38 layers under the top cell and its 166 cells, and the highest are M7 (70/0), its label and its pin purpose.
+
+The bad inputs are small GDS files written by ``tests/cases/gds/write_cases.py``: a top cell over one child cell with M1, V6 and M7 shapes, and one more shape in the child on M8 (80/0) or on 123/0. Both fail.
+
+Utilization and SLVT share
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``check-routed`` runs the placement's own checks on the routed files with their limits unchanged: ``utilization.py`` on the database (outline, core area and a placed utilization of at most 65%) and ``slvt_share.py`` on the netlist (at most 28% of instances). On the clock tree database the outline is 220.97 by 329.40 um, cells take 23,926 um2 and macros 13,502 um2 of a 70,428 um2 core, a placed utilization of 53.1%, and 12,637 of 179,947 cells (7.0%) are SLVT. Both pass.
+
+Their bad inputs are those of the placement checks, with the outline stretched on a copy of the routed database. Note that ``slvt_share.py`` counts every ASAP7 instance in the netlist, taps (9,876 on the clock tree netlist) and the filler and decap cells of a routed netlist too, so the share on ``6_final.v`` will read lower than that of the logic alone.
+
 What is not checked
 -------------------
 
 - Cycle-exact timing beyond the latency figures. Outcomes whose order the note leaves free are accepted either way.
-- Scan, ``test_mode`` and the ``shift`` mode.
+- Scan capture, and ``test_mode`` outside the ``shift`` mode. The scan check covers shifting only.
 - Data of a ReadOnce against later stores, and data of lines whose transactions a core reset abandoned.
 - The occupancy fields of ``STATUS`` while busy, and REPLAY_COUNT, STALL_COUNT and CTX_STALL_COUNT, which are only printed.
 - Mesh links that deactivate while requests are outstanding, and a mesh that grants more than 12 credits on a channel.
