@@ -272,7 +272,7 @@ A second review of the plan gave six cases. Each has a test in the runs above.
 Checks on the routed design
 ---------------------------
 
-Four scripts under ``flow/checks`` cover what the sign-off tool does not measure on the routed design. ``make routed-checks`` runs them on ``6_final.odb``, ``6_final.v`` and ``6_final.gds``, and ``make routed-check-cases`` runs each on its bad inputs, where it must fail. The targets build nothing, so another database or netlist can be named on the command line (``ROUTED_ODB``, ``ROUTED_NETLIST``, ``ROUTED_GDS``). Each script prints its figures and PASS or FAIL lines, and exits non-zero on a FAIL. A missing file, an unread line, a tool that stops and a time-out are failures too.
+Four scripts under ``flow/checks`` cover what the sign-off tool does not measure on the routed design. ``make routed-checks`` runs them on ``6_final.odb``, ``6_final.v`` and ``6_final.gds``, and ``make routed-check-cases`` runs each on its bad inputs, where it must fail. The targets do not build the design, so another database or netlist can be named on the command line (``ROUTED_ODB``, ``ROUTED_NETLIST``, ``ROUTED_GDS``). Each script prints its figures and PASS or FAIL lines, and exits non-zero on a FAIL. A missing file, an unread line, a tool that stops and a time-out are failures too.
 
 .. list-table::
    :header-rows: 1

@@ -133,7 +133,7 @@ flow-check-cases: $(BUILD)/3_place.odb $(PLATFORM)/setup.done
 	$(call expect_failure,python3 flow/checks/placed.py $(BUILD)/3_place.odb --sdc tests/cases/sdc/unconstrained.sdc --reports $(CASES),sdc_unconstrained)
 
 # ROUTED CHECKS
-# These targets build nothing and fail on a missing file, so that any database or
+# These targets do not build the design and fail on a missing file, so that any database or
 # netlist can stand in for the final one (make check-skew ROUTED_ODB=build/anole_cxb/4_cts.odb).
 ROUTED_ODB ?= $(BUILD)/6_final.odb
 ROUTED_NETLIST ?= $(BUILD)/6_final.v

@@ -18,7 +18,7 @@ The picture is the placed database of run 12 (macros dark, standard cells red): 
 | standard cells | about 50,000 | 147,516 after synthesis, 159,669 placed | run 12 |
 | SLVT share of instances | at most 28% | 6.7% placed | run 12 |
 | static IR drop per rail | at most 3% | not run | |
-| metal above M7 in the GDS | none | not run (no GDS yet) | |
+| metal above M7 in the GDS | none | not run (no GDS yet), `make check-gds` | |
 | request latency, CHI REQ to D2H request | at most 6 cycles | 5 cycles | bench `workload` |
 | snoop latency, H2D snoop to CHI SNP | at most 6 cycles | 5 cycles | bench `workload` |
 | requests and snoops accepted a cycle | 1.0 and 1.0 | 0.607 and 0.725, missed | bench `workload` |
@@ -35,7 +35,8 @@ The bench figures come from commits 872e6fa, c3c9646 and a75db71, run by `signof
 - The window never loads entries 9 to 15: admission keeps at most 4 rows a bank in the row queue, so about 8 entries are ever valid (review item R22). Whether admission or the window depth should change is open.
 - A GO_WritePull that finds no free data-buffer slot while the 8-entry UQID queue is full is still dropped and counted (review item R20). No run has reached that point.
 - The cell count is about three times the plan's 50,000, mainly the entry state flops with their read ports, the 128 slot records of the data buffer, the snoop tracker and the inbound CHI queues (run 01).
-- Not yet done: routing, GDS, the whole `signoff run`, IR drop, the scan shift simulation and the skew script.
+- Clock spread: after the clock trees the `clk` registers' arrivals spread over 201 ps at SS and 122 ps at FF, against the 100 ps that `make check-skew` allows. The registers without a clock gate sit 17 to 18 cells below the port, and the earliest gated ones 9 to 10.
+- Not yet done: routing, GDS, the whole `signoff run` and IR drop. The scan shift simulation passes on the clock-tree netlist, with all 16 chains (23,276 flops).
 
 ## Own checks
 
@@ -49,6 +50,15 @@ These cover what `signoff` does not measure. Each is run on a bad input by `make
 | outline and utilization | `flow/checks/utilization.py` |
 | macro grid and orientation, pin sides, routing layers, scan chains | `flow/checks/floorplan_rules.py` |
 | placed constraints and supplies | `flow/checks/placed.py` |
+
+On the routed design `make routed-checks` runs four more, and `make routed-check-cases` runs each on its bad inputs. They read `6_final.odb`, `6_final.v` and `6_final.gds`, or the files named in `ROUTED_ODB`, `ROUTED_NETLIST` and `ROUTED_GDS`.
+
+| check | command |
+|---|---|
+| scan shift through every chain in Verilator, length and polarity from the netlist | `flow/checks/scan_shift.py` |
+| clock arrival and spread at registers, clock gates and SRAMs, SS and FF | `flow/checks/clock_skew.py` |
+| no layer above M7 and no unnamed layer in the GDS | `flow/checks/gds_layers.py` |
+| outline, utilization and SLVT share of the routed design | `utilization.py`, `slvt_share.py` |
 
 ## Layout of the repository
 
@@ -76,6 +86,7 @@ The project needs the installed `signoff` command, which is its sign-off. Only S
 | `make place` | synthesis, floorplan and placement into `build/anole_cxb/` |
 | `make cts` | clock trees, scan order by clock leaf, setup and hold repair at both corners (`4_cts.odb`, outside `make ci`) |
 | `make eco` | timing repair on the clock-tree database with the unchanged cells held in place (`4_eco.odb`, outside `make ci`); its first run, on run 13's database, had not finished after 75 minutes, so its effect is not measured yet |
+| `make routed-checks` | scan shift, clock spread, GDS layers, utilization and SLVT share on the routed files, and `make routed-check-cases` on their bad inputs (both outside `make ci`, about 13 and 20 minutes on the clock-tree files) |
 | `make model` | both Murphi models, with each fix in place and removed |
 | `make signoff` | the whole `signoff run` |
 
