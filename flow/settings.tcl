@@ -81,6 +81,7 @@ set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f
 set axi_delay_buffer BUFx4f_ASAP7_75t_L
 set axi_delay_stage_ps 17.0            ;# one BUFx4f driving the next, slow corner
 set hold_margin_ps 10
+set scan_band_ps 4.0                   ;# scan hops between leaves go from late clocks to early ones
 
 # ROUTING
 set route_thread_count 8               ;# pinned, since the router's result follows the thread count
