@@ -65,6 +65,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=coherent",
       "+test=read_1us",
       "+test=rst_core +verilator+rand+reset+2",
       "+test=rst_axi",

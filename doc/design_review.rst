@@ -117,10 +117,10 @@ Later changes to the architecture get the same review before they are built, and
      - A GO_WritePull that finds no free slot marks its entry as waiting for a slot and puts its UQID into the entry's context word, in the field that only device-memory requests use. The context SRAM has no write mask, so the UQID waits in an 8-entry queue for a read and a whole-word write. Waiting pulls take slots as they free, and CompDBIDResp goes out then. A pull that finds no slot while that queue is full is still dropped and counted in ``DROP_COUNT``. No run has reached that point, and it stays open.
      - ``go_credit`` phase ``pulls_without_slots`` (TXRSP credits held for 300 cycles while pulls arrive every second cycle), ``rst_core``
    * - R21
-     - The workload asks for ReadShared or ReadUnique at 0.5 a cycle and a host snoop at 1.0 a cycle. Every such read returns a CompAck and every snoop a snoop response on the one RXRSP channel, so the mesh must send 1.5 flits a cycle on a channel that carries one. The snoop rate plus the read rate cannot pass about 1.0, and the ``workload`` run measured 0.97 on commit aadac7c (0.253 reads and 0.717 snoops a cycle).
+     - The workload asked for ReadShared or ReadUnique at 0.5 a cycle beside a host snoop at 1.0 a cycle. Every such read returns a CompAck and every snoop a snoop response on the one RXRSP channel, so the mesh had to send 1.5 flits a cycle on a channel that carries one. No design could reach the full rate on that workload, and the ``workload`` run measured 0.97 flits a cycle on RXRSP on commit aadac7c (0.253 reads and 0.717 snoops a cycle).
      - serious
-     - None inside the block, because the CHI link has a single RXRSP channel and the slice keeps no directory that would let it answer a snoop without the mesh. The specification states the limit, and the snoop rate stays in the pending list with this cause.
-     - ``workload`` (rates printed), ``streams``
+     - The full-rate workload is now traffic that every channel can carry together: reads that send no CompAck (ReadOnce, or ReadShared with ExpCompAck 0) alternating with WriteBackFull at one request a cycle, one host snoop a cycle that the mesh answers without data, and a host round trip below the 480 cycles at which the table fills. The specification gives the load of every CHI and CXL channel for it, none above one flit a cycle. The mix with CompAck moves to a run of its own, bounded by RXRSP (reads with CompAck plus snoops at most one a cycle), with figures of other names.
+     - ``workload`` (full-rate figures and the measured load of each channel), ``coherent`` (``coherent_`` figures)
    * - R22
      - The window is sized for about ``WRITE_AGE`` + 4 entries and built with 16, but admission lets each bank hold at most 4 rows in its row queue, counting the requests in stages 2 and 3. With the 2-cycle linger the window then holds at most about 8 valid entries, and the lowest-free pick never reaches entries 9 to 15. A traced build over nine fill patterns loaded no entry above 8.
      - moderate

@@ -305,9 +305,65 @@ Outstanding lines are rate multiplied by lifetime. A read lives from allocation 
 
 The 20-cycle and 40-cycle tails are estimates and are replaced by the lifetimes that the testbench measures.
 
-The mesh returns a CompAck for every ReadShared and ReadUnique and a snoop response for every snoop, on the single RXRSP channel. The workload's 0.5 reads and 1.0 snoops a cycle would need 1.5 flits a cycle there, so the snoop rate plus the read rate cannot pass 1.0 in any workload. The ``workload`` run on commit ea22faa reached 0.247 reads and 0.712 snoops a cycle, 0.96 flits a cycle on RXRSP.
-
 Sequential lines of the slice reach all 512 entries. Random addresses fill one set before the table is full. The occupancy and rate reached with random and strided streams are limits of a four-way table with single-port banks, and the ``streams`` run reports them.
+
+Full-rate workload
+------------------
+
+Every CHI and CXL channel carries at most one flit or beat a cycle, so the full rate can only be measured with traffic that all channels carry together. RXRSP carries both the CompAck of a read and the mesh's answer to a snoop. Reads with CompAck at 0.5 a cycle beside one snoop a cycle would need 1.5 flits a cycle there, and no design could reach the full rate on that mix. The full-rate workload is therefore:
+
+- Reads that send no CompAck alternating with WriteBackFull at one request a cycle, on the slice's sequential lines. The reads are ReadOnce and ReadShared with ExpCompAck 0 in turn, so a quarter of the requests map to RdCurr (no GO) and a quarter to RdShared.
+- One host snoop a cycle, to lines that no requester holds, so the mesh answers each with SnpResp and no data.
+- A host round trip of 400 cycles, below the 480 cycles at which reads and writebacks fill the table, with each GO sent no later than its data.
+
+At full rate this loads the channels as follows. LCrdReturn flits are not counted, since they flow only while a link deactivates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - traffic
+     - flits a cycle
+   * - RXREQ
+     - 0.5 reads, 0.5 WriteBackFull
+     - 1.0
+   * - RXRSP
+     - 1.0 SnpResp
+     - 1.0
+   * - RXDAT
+     - CopyBackWrData, two beats for each writeback
+     - 1.0
+   * - TXSNP
+     - 1.0 snoops
+     - 1.0
+   * - TXRSP
+     - CompDBIDResp for each writeback
+     - 0.5
+   * - TXDAT
+     - CompData, two beats for each read
+     - 1.0
+   * - D2H request
+     - 0.25 RdCurr, 0.25 RdShared, 0.5 DirtyEvict
+     - 1.0
+   * - D2H response
+     - 1.0 snoop responses
+     - 1.0
+   * - D2H data
+     - two beats for each writeback
+     - 1.0
+   * - H2D request
+     - 1.0 snoops
+     - 1.0
+   * - H2D response
+     - 0.25 GO for RdShared, 0.5 GO_WritePull
+     - 0.75
+   * - H2D data
+     - two beats for each read
+     - 1.0
+
+The ``workload`` run measures this traffic and prints the load of each channel over its steady window.
+
+The coherent mix sends ReadShared and ReadUnique with CompAck in place of the reads above, with the same writebacks and snoops. A read then takes one RXRSP flit for its CompAck and a snoop one for its response, so the reads accepted a cycle plus the snoops accepted a cycle are at most 1.0. Half of the requests are reads, so the request rate R and the snoop rate S meet R / 2 + S <= 1. The ``coherent`` run measures this mix, and its figures carry the prefix ``coherent_``. They are not compared with the full-rate limits.
 
 Data buffer
 -----------

@@ -66,7 +66,7 @@ The bench compares the traffic of each case with its expected file. Events with 
 Runs
 ----
 
-The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+test=read_1us``, ``+test=rst_core +verilator+rand+reset+2``, ``+test=rst_axi``, ``+test=same_line``, ``+test=go_credit``, ``+test=errors``, ``+test=streams``, ``+test=directed`` and ``+test=flips``. Every run starts with the power-up sweep and the quiet period, about 2,300 cycles in which no request is admitted. The second plusarg of ``rst_core`` makes Verilator start every memory with random contents, so that the power-up sweep of the bias SRAM matters. Cycles and times below are those of the RTL on this machine (Verilator 5.046, one thread).
+The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+test=coherent``, ``+test=read_1us``, ``+test=rst_core +verilator+rand+reset+2``, ``+test=rst_axi``, ``+test=same_line``, ``+test=go_credit``, ``+test=errors``, ``+test=streams``, ``+test=directed`` and ``+test=flips``. Every run starts with the power-up sweep and the quiet period, about 2,300 cycles in which no request is admitted. The second plusarg of ``rst_core`` makes Verilator start every memory with random contents, so that the power-up sweep of the bias SRAM matters. Cycles and times below are those of the RTL on this machine (Verilator 5.046, one thread).
 
 .. list-table::
    :header-rows: 1
@@ -77,10 +77,15 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
      - cycles
      - seconds
    * - ``workload``
-     - latency probe, then one slice's sequential lines with ReadShared or ReadUnique and WriteBackFull alternating at one request a cycle, one host snoop a cycle, copy-backs interleaved between two requesters with DataID order shuffled, host round trip 400 cycles
+     - latency probe, then the full-rate workload of the specification: one slice's sequential lines with reads that send no CompAck (ReadOnce and ReadShared with ExpCompAck 0 in turn) and WriteBackFull alternating at one request a cycle, one host snoop a cycle to lines that no requester holds, copy-backs interleaved between two requesters with DataID order shuffled, host round trip 400 cycles. It prints the transfers of each channel a cycle over the steady window, the cycles in which a CXL valid waited for its ready, and the mean and largest wait from the port to the D2H request and from the D2H request to the retire, for reads and for writebacks
      - ``req_latency_cycles``, ``snp_latency_cycles``, ``req_rate``, ``snp_rate``, ``d2h_gbps``, ``h2d_gbps``
-     - 9,600
-     - 4.5
+     - 7,900
+     - 3.0
+   * - ``coherent``
+     - the same traffic without the latency probe, with ReadShared and ReadUnique that send CompAck in place of the reads, so that RXRSP carries a CompAck for every read and a response for every snoop
+     - ``coherent_req_rate``, ``coherent_snp_rate``, ``coherent_d2h_gbps``, ``coherent_h2d_gbps``
+     - 7,000
+     - 3.1
    * - ``read_1us``
      - reads alone at up to one a cycle against a host round trip of 1,000 cycles
      - ``read_1us_gbps``
@@ -179,6 +184,8 @@ On the RTL of commit 8094f24 all ten runs pass. ``streams`` gives 0.806 requests
 
 The window never came near full in ``same_line``. With ``WRITE_AGE`` at 15 and snoops on one bank it peaked at 6 entries. The request path admitted 0.42 requests a cycle in ``workload`` and 0.61 in ``streams`` when this was measured, which probably leaves the banks free often enough for the row writes to drain early. The same-line pairs pass, but none met a window with one free entry.
 
+On the RTL of commit 22e7b1a the full-rate workload takes one snoop a cycle (``snp_rate`` 1.000), with RXRSP, TXSNP and both snoop channels of the CXL port busy in every cycle of the steady window. Requests reach 0.622 a cycle. H2D data is offered in every cycle of the window and taken in 0.571 of them, so the host's data backs up and a read lives 784 cycles on average from its D2H request to its last CompData beat, against the 400-cycle round trip. Sets then fill, ``REPLAY_COUNT`` reaches 1,022 for 2,600 requests, and the request rate and both data rates stay low. The same run without snoops (``+no_snoops``) gives the same request and data figures, so the snoops are not the cause. The coherent mix reaches 0.607 requests and 0.725 snoops a cycle, with RXRSP busy in every cycle, which is its bound.
+
 .. list-table::
    :header-rows: 1
 
@@ -186,16 +193,16 @@ The window never came near full in ``same_line``. With ``WRITE_AGE`` at 15 and s
      - measured
      - limit
    * - ``req_rate``
-     - 0.617
+     - 0.622
      - at least 1.0
    * - ``snp_rate``
-     - 0.640
+     - 1.000
      - at least 1.0
    * - ``d2h_gbps``
-     - 21.85
+     - 22.12
      - at least 32
    * - ``h2d_gbps``
-     - 18.62
+     - 18.26
      - at least 32
    * - ``req_latency_cycles``
      - 5
@@ -206,8 +213,20 @@ The window never came near full in ``same_line``. With ``WRITE_AGE`` at 15 and s
    * - ``read_1us_gbps``
      - 32.00
      - at least 32
+   * - ``coherent_req_rate``
+     - 0.607
+     - none, bounded by RXRSP
+   * - ``coherent_snp_rate``
+     - 0.725
+     - none, bounded by RXRSP
+   * - ``coherent_d2h_gbps``
+     - 21.69
+     - none
+   * - ``coherent_h2d_gbps``
+     - 18.25
+     - none
 
-The figures are those of commit 039235e. Reads alone reach the full rate. In the workload the request rate holds the data rates down, and the snoop rate is bounded by RXRSP, which carries a CompAck for every read and a response for every snoop. The bench does not fail on a figure. The sign-off tool compares the figures with the specification's limits.
+Reads alone reach the full rate. The bench does not fail on a figure. The sign-off tool compares the figures with the specification's limits.
 
 Review findings
 ---------------

@@ -302,6 +302,37 @@ module anole_cxb_tb;
     end
   end
 
+  // CHANNEL USE
+  // Transfers at the ports, LCrdReturn flits included, and the cycles in
+  // which a CXL valid waited for its ready
+  localparam int CHANNELS = 12;
+  localparam string CHANNEL_NAMES [CHANNELS] = '{"RXREQ", "RXRSP", "RXDAT", "TXSNP", "TXRSP", "TXDAT",
+                                                 "D2H request", "D2H response", "D2H data",
+                                                 "H2D request", "H2D response", "H2D data"};
+  longint unsigned channel_flits [CHANNELS] = '{default: 0};
+  longint unsigned channel_held [CHANNELS] = '{default: 0};
+
+  always @(posedge clk) begin
+    channel_flits[0] += longint'(chi_rxreq_flitv);
+    channel_flits[1] += longint'(chi_rxrsp_flitv);
+    channel_flits[2] += longint'(chi_rxdat_flitv);
+    channel_flits[3] += longint'(chi_txsnp_flitv);
+    channel_flits[4] += longint'(chi_txrsp_flitv);
+    channel_flits[5] += longint'(chi_txdat_flitv);
+    channel_flits[6] += longint'(cxl_d2h_req_valid && cxl_d2h_req_ready);
+    channel_flits[7] += longint'(cxl_d2h_rsp_valid && cxl_d2h_rsp_ready);
+    channel_flits[8] += longint'(cxl_d2h_data_valid && cxl_d2h_data_ready);
+    channel_flits[9] += longint'(cxl_h2d_req_valid && cxl_h2d_req_ready);
+    channel_flits[10] += longint'(cxl_h2d_rsp_valid && cxl_h2d_rsp_ready);
+    channel_flits[11] += longint'(cxl_h2d_data_valid && cxl_h2d_data_ready);
+    channel_held[6] += longint'(cxl_d2h_req_valid && !cxl_d2h_req_ready);
+    channel_held[7] += longint'(cxl_d2h_rsp_valid && !cxl_d2h_rsp_ready);
+    channel_held[8] += longint'(cxl_d2h_data_valid && !cxl_d2h_data_ready);
+    channel_held[9] += longint'(cxl_h2d_req_valid && !cxl_h2d_req_ready);
+    channel_held[10] += longint'(cxl_h2d_rsp_valid && !cxl_h2d_rsp_ready);
+    channel_held[11] += longint'(cxl_h2d_data_valid && !cxl_h2d_data_ready);
+  end
+
   // RUN CONTROL
   string test_name = "workload";
   longint unsigned cycle_limit = 200000;
@@ -735,7 +766,14 @@ module anole_cxb_tb;
     if (max_req_latency == 0 || max_snp_latency == 0) fail("latency probe measured nothing");
   endtask
 
-  task automatic run_workload();
+  // FULL-RATE TRAFFIC
+  // One slice's sequential lines step the set index. Reads alternate with
+  // WriteBackFull at one request a cycle, beside one host snoop a cycle to
+  // lines that no requester holds, so the mesh answers every snoop without
+  // data. The workload's reads send no CompAck, so every channel carries at
+  // most one flit a cycle. The coherent mix reads with CompAck, which shares
+  // RXRSP with the snoop responses.
+  task automatic full_rate_traffic(string prefix, bit coherent);
     int requests_total;
     longint unsigned read_tag;
     longint unsigned snoop_tag;
@@ -743,13 +781,14 @@ module anole_cxb_tb;
     longint unsigned window_start;
     longint unsigned window_end;
     longint unsigned base [4];
+    longint unsigned channel_base [CHANNELS];
+    longint unsigned held_base [CHANNELS];
     real window_ns;
     real rates [4];
+    real loads [CHANNELS];
+    real waits [CHANNELS];
+    int first;
 
-    power_up();
-    latency_probe(8);
-
-    // one slice's lines step the set index, reads and writebacks alternate
     requests_total = 2600;
     host.round_trip = 400;
     read_tag = fresh_tag();
@@ -762,13 +801,18 @@ module anole_cxb_tb;
     start = cycle;
     window_start = start + 450;
     window_end = start + longint'(requests_total);
+    first = requests.size();
     fork
       for (int index = 0; index < requests_total; index++) begin
         line_t line;
         line = line_of(slice_address(read_tag + longint'(index / 128), index % 128));
         while (mesh.requests_waiting() >= 4) @(negedge clk);
-        if (index % 2 == 1) void'(mesh.send(index % 16 + 16, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
-        else void'(mesh.send(index % 16, index % 4 == 0 ? READ_SHARED : READ_UNIQUE, {line, 6'h0}, 1'b1));
+        if (index % 2 == 1)
+          void'(mesh.send(index % 16 + 16, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+        else if (coherent)
+          void'(mesh.send(index % 16, index % 4 == 0 ? READ_SHARED : READ_UNIQUE, {line, 6'h0}, 1'b1));
+        else
+          void'(mesh.send(index % 16, index % 4 == 0 ? READ_ONCE : READ_SHARED, {line, 6'h0}, 1'b0));
         @(negedge clk);
       end
       for (int index = 0; index < requests_total && !$test$plusargs("no_snoops"); index++) begin
@@ -780,20 +824,77 @@ module anole_cxb_tb;
       begin
         while (cycle < window_start) @(negedge clk);
         base = '{count_req_flits, count_snoops, count_d2h_beats, count_h2d_beats};
+        channel_base = channel_flits;
+        held_base = channel_held;
         while (cycle < window_end) @(negedge clk);
         window_ns = real'(cycle - window_start) * period_ns;
         rates[0] = real'(count_req_flits - base[0]) / real'(cycle - window_start);
         rates[1] = real'(count_snoops - base[1]) / real'(cycle - window_start);
         rates[2] = real'(count_d2h_beats - base[2]) * 32.0 / window_ns;
         rates[3] = real'(count_h2d_beats - base[3]) * 32.0 / window_ns;
+        foreach (loads[channel]) begin
+          loads[channel] = real'(channel_flits[channel] - channel_base[channel]) / real'(cycle - window_start);
+          waits[channel] = real'(channel_held[channel] - held_base[channel]) / real'(cycle - window_start);
+        end
       end
     join
     $display("steady window cycles %0d to %0d, host round trip %0d cycles", window_start, window_end,
              host.round_trip);
-    $display("FIGURE req_rate %0.3f", rates[0]);
-    $display("FIGURE snp_rate %0.3f", rates[1]);
-    $display("FIGURE d2h_gbps %0.2f", rates[2]);
-    $display("FIGURE h2d_gbps %0.2f", rates[3]);
+    foreach (loads[channel])
+      if (channel < 6) $display("  %s %0.3f flits a cycle", CHANNEL_NAMES[channel], loads[channel]);
+      else $display("  %s %0.3f a cycle, valid without ready in %0.3f", CHANNEL_NAMES[channel], loads[channel],
+                    waits[channel]);
+    $display("FIGURE %sreq_rate %0.3f", prefix, rates[0]);
+    $display("FIGURE %ssnp_rate %0.3f", prefix, rates[1]);
+    $display("FIGURE %sd2h_gbps %0.2f", prefix, rates[2]);
+    $display("FIGURE %sh2d_gbps %0.2f", prefix, rates[3]);
+    drain();
+    report_lifetimes(first);
+  endtask
+
+  // port to D2H request, and D2H request to retire, as the bench sees them
+  task automatic report_lifetimes(int first);
+    longint unsigned wait_sum [2];
+    longint unsigned wait_max [2];
+    longint unsigned life_sum [2];
+    longint unsigned life_max [2];
+    int count [2];
+    wait_sum = '{0, 0};
+    wait_max = '{0, 0};
+    life_sum = '{0, 0};
+    life_max = '{0, 0};
+    count = '{0, 0};
+    for (int id = first; id < requests.size(); id++) begin
+      int kind;
+      longint unsigned waited;
+      longint unsigned lived;
+      if (!requests[id].d2h_seen || !requests[id].retired) continue;
+      kind = requests[id].kind == KIND_WRITEBACK ? 1 : 0;
+      waited = requests[id].d2h_cycle - requests[id].port_cycle;
+      lived = requests[id].retire_cycle - requests[id].d2h_cycle;
+      count[kind]++;
+      wait_sum[kind] += waited;
+      life_sum[kind] += lived;
+      if (waited > wait_max[kind]) wait_max[kind] = waited;
+      if (lived > life_max[kind]) life_max[kind] = lived;
+    end
+    foreach (count[kind])
+      if (count[kind] > 0)
+        $display("  %s: %0d, port to D2H %0.1f cycles on average (at most %0d), D2H to retire %0.1f (at most %0d)",
+                 kind == 1 ? "writebacks" : "reads", count[kind], real'(wait_sum[kind]) / real'(count[kind]),
+                 wait_max[kind], real'(life_sum[kind]) / real'(count[kind]), life_max[kind]);
+  endtask
+
+  task automatic run_workload();
+    power_up();
+    latency_probe(8);
+    full_rate_traffic("", 0);
+    finish_run();
+  endtask
+
+  task automatic run_coherent();
+    power_up();
+    full_rate_traffic("coherent_", 1);
     finish_run();
   endtask
 
@@ -2452,8 +2553,8 @@ module anole_cxb_tb;
     if ($value$plusargs("error_limit=%d", number)) error_limit = number;
     $display("test %s, clk period %0.3f ns", test_name, period_ns);
     case (test_name)
-      "workload", "read_1us", "rst_core", "rst_axi", "same_line", "go_credit", "errors", "streams",
-      "directed", "flips": run_started = 1;
+      "workload", "coherent", "read_1us", "rst_core", "rst_axi", "same_line", "go_credit", "errors",
+      "streams", "directed", "flips": run_started = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         report_and_finish();
@@ -2467,6 +2568,14 @@ module anole_cxb_tb;
     wait (run_started);
     if (test_name == "workload") begin
       run_workload();
+      report_and_finish();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "coherent") begin
+      run_coherent();
       report_and_finish();
     end
   end
