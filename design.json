@@ -66,9 +66,10 @@
     "plusargs": [
       "+test=workload",
       "+test=coherent",
-      "+test=read_1us",
       "+test=rst_core +verilator+rand+reset+2",
-      "+test=rst_axi",
+      "+test=rst_core +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=rst_axi +verilator+rand+reset+2",
+      "+test=rst_axi +verilator+rand+reset+2 +verilator+seed+8",
       "+test=same_line",
       "+test=go_credit",
       "+test=errors",

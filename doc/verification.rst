@@ -40,7 +40,7 @@ Every response is compared when it arrives:
 - D2H response and data: opcode by the snoop-answer table, UQID, chunk, bogus, poison (the OR of the CHI Poison bits) and data.
 - Coherence: at most one requester holds a line unique, the host directory covers every copy in the device, every copy holds the latest value written anywhere, and the host never serves stale memory.
 - Links and credits: no flit without a credit, no credit outside RUN, no more inbound credits held than ``CREDITS`` allows, and every inbound credit back when the traffic has drained.
-- Resets: nothing accepted, no link activated and no CXL ready raised for 256 cycles after ``rst_n`` is released, ``cxl_h2d_rsp_ready`` high at all other times, no D2H request during the 2,048-cycle quiet period that follows the sweep, ``STATUS`` bit 2 set in the quiet period and clear after it, and every output held between clock edges.
+- Resets: no credit granted, no link activated, no valid and no ready raised at any port of a domain while it is in reset, judged just before every rising edge from time 0, so that a flop that powers up set counts until an edge under reset has cleared it. The AXI4-Lite readies count for both domains. After a reset that is asserted in mid-run the first 4 cycles (``rst_n``) or 6 cycles (``axi_rst_n``) are not judged, because the synchronized reset reaches the flops through the reset register of each unit. The core counts as in reset until 256 cycles after ``rst_n`` is released. Further, ``cxl_h2d_rsp_ready`` high at all other times, no D2H request during the 2,048-cycle quiet period that follows the sweep, ``STATUS`` bit 2 set in the quiet period and clear after it, and every output held between clock edges.
 - Bias flips: a RdOwnNoData that no CHI request is waiting for is a line of the flip sequencer. It must belong to a granule that had a host-bias device read since the last flip started, lie in this slice, come once per flip, and hold no line or CQID that another entry holds. A flip ends with its 8,192th GO, also after a GO-I or GO-Err, and no other flip may start before that. The bench sets the granule's bias bit at that GO when no line failed, and expects device bias only for requests that arrive after that. ``STATUS`` bit 1 must be set while the bench sees a flip running and clear once it has ended.
 - Flip duration: a flip must end within 8,192 cycles, one host round trip and 64 cycles of its start, plus 9 cycles for each CHI request that arrives while it runs. The start is taken as the earlier of the starting read's D2H request and the first sequencer line, both of which follow the read's allocation. The watchdog fails the run when a flip passes this bound.
 - Counters: REQ_COUNT, SNP_COUNT, DROP_COUNT, FLIP_COUNT and ERROR_COUNT against the bench's own counts at the end of each run.
@@ -66,7 +66,7 @@ The bench compares the traffic of each case with its expected file. Events with 
 Runs
 ----
 
-The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+test=coherent``, ``+test=read_1us``, ``+test=rst_core +verilator+rand+reset+2``, ``+test=rst_axi``, ``+test=same_line``, ``+test=go_credit``, ``+test=errors``, ``+test=streams``, ``+test=directed`` and ``+test=flips``. Every run starts with the power-up sweep and the quiet period, about 2,300 cycles in which no request is admitted. The second plusarg of ``rst_core`` makes Verilator start every memory with random contents, so that the power-up sweep of the bias SRAM matters. Cycles and times below are those of the RTL on this machine (Verilator 5.046, one thread).
+The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+test=coherent``, ``+test=rst_core +verilator+rand+reset+2``, the same with ``+verilator+seed+8``, ``+test=rst_axi +verilator+rand+reset+2``, the same with ``+verilator+seed+8``, ``+test=same_line``, ``+test=go_credit``, ``+test=errors``, ``+test=streams``, ``+test=directed`` and ``+test=flips``, twelve runs in all. Every run starts with the power-up sweep and the quiet period, about 2,300 cycles in which no request is admitted. The plusarg ``+verilator+rand+reset+2`` of ``rst_core`` and ``rst_axi`` makes Verilator start every flop and memory with random contents, so that the power-up sweep of the bias SRAM and the outputs before the first clock edges matter, and ``+verilator+seed+N`` picks the contents (seed 1 unless a run names another). The seed also changes the bench's own random choices. Which contents a seed gives depends on the order of every variable in the build, so the same seed gives other contents after a change of the bench or the RTL. Cycles and times below are those of the RTL on this machine (Verilator 5.046, one thread).
 
 .. list-table::
    :header-rows: 1
@@ -82,25 +82,20 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
      - 7,900
      - 3.0
    * - ``coherent``
-     - the same traffic without the latency probe, with ReadShared and ReadUnique that send CompAck in place of the reads, so that RXRSP carries a CompAck for every read and a response for every snoop
-     - ``coherent_req_rate``, ``coherent_snp_rate``, ``coherent_d2h_gbps``, ``coherent_h2d_gbps``
-     - 7,000
-     - 3.1
-   * - ``read_1us``
-     - reads alone at up to one a cycle against a host round trip of 1,000 cycles
-     - ``read_1us_gbps``
-     - 7,900
-     - 2.5
+     - the same traffic without the latency probe, with ReadShared and ReadUnique that send CompAck in place of the reads, so that RXRSP carries a CompAck for every read and a response for every snoop. Then reads alone at up to one a cycle against a host round trip of 1,000 cycles
+     - ``coherent_req_rate``, ``coherent_snp_rate``, ``coherent_d2h_gbps``, ``coherent_h2d_gbps``, ``read_1us_gbps``
+     - 11,400
+     - 3.8
    * - ``rst_core``
-     - request and bias write waiting through the power-up sweep and quiet period, ``rst_n`` alone in mid-traffic with an AXI4-Lite write in flight (answered SLVERR), a request and a bias write waiting through that reset, bias cleared, device-memory requests whose flip the host fails with GO-I and which must still run to its last line within the flip bound, inbound link cycled by the mesh with new ``CREDITS``, full traffic again, then late host answers: once the failed flip has ended, four reads take all four ways of set 77 against a 1 us round trip, ``rst_n`` is pulsed, four new reads to the set wait through the quiet period and must take CQIDs of the old reads whatever ways the slice picks, the old GOs and data arrive in the quiet period and are dropped, and a snoop sent in the quiet period completes in it. ``STATUS`` bits 1 and 2 are read in the quiet periods, during the failed flip and after it. During the failed flip TXRSP is held behind an Evict while 100 reads' CompAcks are held back, so failed lines of set 127 wait beside an Evict of set 126, which must still get Comp with Resp I and RespErr OK. After it, reads hold three ways of set 41 and an Evict the fourth, a second Evict takes that way while the way-3 read is still in the window (``WRITE_AGE`` 15, a snoop stream on bank 1), and a later ReadOnce of the way-3 line must wait for the read to retire
+     - on seeds 1 and 8 of the random start: request and bias write waiting through the power-up sweep and quiet period, two device-memory reads after it whose Comp UC must come and whose flip must start (the core reset below abandons that flip), ``rst_n`` alone in mid-traffic with an AXI4-Lite write in flight (answered SLVERR), a request and a bias write waiting through that reset, bias cleared, device-memory requests whose flip the host fails with GO-I and which must still run to its last line within the flip bound, inbound link cycled by the mesh with new ``CREDITS``, full traffic again, then late host answers: once the failed flip has ended, four reads take all four ways of set 77 against a 1 us round trip, ``rst_n`` is pulsed, four new reads to the set wait through the quiet period and must take CQIDs of the old reads whatever ways the slice picks, the old GOs and data arrive in the quiet period and are dropped, and a snoop sent in the quiet period completes in it. ``STATUS`` bits 1 and 2 are read in the quiet periods, while the failed flip still runs after the Evict phase, and after it. During the failed flip TXRSP is held behind an Evict while 100 reads' CompAcks are held back, so failed lines of set 127 wait beside an Evict of set 126, which must still get Comp with Resp I and RespErr OK. After it, reads hold three ways of set 41 and an Evict the fourth, a second Evict takes that way while the way-3 read is still in the window (``WRITE_AGE`` 15, a snoop stream on bank 1), and a later ReadOnce of the way-3 line must wait for the read to retire
      -
-     - 26,700
-     - 8.8
+     - 19,900
+     - 5.5
    * - ``rst_axi``
-     - ``axi_rst_n`` alone during a write and during a read, and while idle, each followed at once by an access, with core traffic running, then bias writes with W up to five ``axi_clk`` cycles ahead of AW (after a read, after a write, first after a reset), each read back with the word of the access before it
+     - on seeds 1 and 8 of the random start: ``axi_rst_n`` alone during a write and during a read, and while idle, each followed at once by an access, with core traffic running, then bias writes with W up to five ``axi_clk`` cycles ahead of AW (after a read, after a write, first after a reset), each read back with the word of the access before it
      -
-     - 4,900
-     - 1.6
+     - 4,100
+     - 1.4
    * - ``same_line``
      - request pairs 0 to 3 cycles apart, request and snoop at offsets -3 to +3, 20 requesters on one line, 20 requesters passing one line along, 17 requests to one full set, crowded random traffic with stores on both sides, D2H ready low a quarter of the time, then 24 same-line pairs in consecutive cycles (WriteBackFull or Evict then ReadUnique, ReadUnique then ReadOnce), half with a snoop to the line 2 to 5 cycles later, among request and snoop streams on bank 0 with ``WRITE_AGE`` 15 that keep the window full, ``STATUS`` window occupancy sampled throughout
      -
@@ -132,7 +127,7 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
      - 11,600
      - 4.0
 
-The seconds are those of the ten runs started three at a time. They add up to 39 s with the RTL of this note, whose sequencer takes about 18,900 cycles for a flip. ``rst_core`` then waits for its failed flip until the flip bound has passed, and ``flips`` and ``go_credit`` stop after 30 failed checks. A flip that ends within the bound shortens ``rst_core`` by about 8,000 cycles and lengthens ``flips`` by about 1,000, so we expect about 37 s. The plusarg ``+error_limit=N`` sets the number of failed checks after which a run stops.
+The seconds are those of the sign-off bench check, which starts four runs at a time on a shared machine. The twelve runs took 38.3 s together on the RTL of commit 22e7b1a. ``rst_core`` no longer waits for the flip that its power-up reads start, which saved 8,200 cycles a run and made room for its second seed. The plusarg ``+error_limit=N`` sets the number of failed checks after which a run stops.
 
 The specification's limits for the figures are 1.0 request and 1.0 snoop a cycle, 32 GB/s for ``d2h_gbps``, ``h2d_gbps`` and ``read_1us_gbps``, and 6 cycles for each latency. The GB/s figures are bytes moved at the port over the steady window divided by its length in ns. Latency is measured on isolated requests and snoops, as the interface note defines it. The ``streams`` run fails below 0.80 a cycle for random sets and below 0.40 for the one-bank streams, which only catches starvation.
 
@@ -302,4 +297,4 @@ What is not checked
 - Window entries 9 to 15. Each bank's row queue holds 4 rows, and stage 1 admits a request only while its bank has room after the requests in stages 2 and 3, so the window holds at most about 8 valid entries and the lowest-free pick never passes entry 8. A traced RTL build over nine fill patterns loaded no entry above 8, and ``STATUS`` occupancy peaked at 8. The upper seven entries are therefore never exercised, and mutants there cannot be caught.
 - Comp latency and order between lines. The respond pick serves the lowest entry first, and while failed flip lines kept the work stage busy, Evicts of set 48 waited about 460 to 490 cycles on the unmutated RTL. No check bounds this below the 5,000-cycle request deadline.
 - The reference model ends a failed flip at its first failing GO and sends no more lines, while the interface specification sends every line and ends the flip with its last GO. No directed case has a failed flip.
-- ``rst_core`` with other seeds of the random start. With seed 8 it fails in cycle 1 (``chi_rx_linkactiveack`` high while the core is in reset), because the flop starts high and is cleared only by the first clock edge under reset. Sign-off runs seed 1, where it passes.
+- Seeds of the random start other than 1 and 8. On the RTL of commit 22e7b1a every seed from 1 to 12 fails the reset check in cycle 0, in ``rst_core`` and in ``rst_axi`` alike, because every flop behind a valid, ready, credit or link signal powers up with its random value and is cleared only by the second clock edge under reset.

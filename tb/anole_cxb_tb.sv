@@ -285,6 +285,57 @@ module anole_cxb_tb;
       fail($sformatf("outputs changed between clock edges (bits %0h)", output_snapshot() ^ outputs_early));
   endfunction
 
+  // PORTS IN RESET
+  // Judged just before every rising edge from time 0, so a flop that powers
+  // up set counts until an edge under reset has cleared it. A reset asserted
+  // in mid-run reaches the flops through its synchronizer and the reset
+  // register of each unit, so its first cycles are not judged.
+  longint unsigned axi_reset_asserted_cycle = 0;
+  bit reset_ports_reported = 0;
+
+  function automatic void check_ports_in_reset();
+    bit core_quiet;
+    bit axi_quiet;
+    string offered;
+    core_quiet = core_in_reset && (reset_asserted_cycle == 0 || cycle > reset_asserted_cycle + 4);
+    axi_quiet = axil.axi_in_reset && (axi_reset_asserted_cycle == 0 || cycle > axi_reset_asserted_cycle + 6);
+    offered = "";
+    if (core_quiet) begin
+      if (chi_rxreq_lcrdv) offered = {offered, " chi_rxreq_lcrdv"};
+      if (chi_rxrsp_lcrdv) offered = {offered, " chi_rxrsp_lcrdv"};
+      if (chi_rxdat_lcrdv) offered = {offered, " chi_rxdat_lcrdv"};
+      if (chi_rx_linkactiveack) offered = {offered, " chi_rx_linkactiveack"};
+      if (chi_tx_linkactivereq) offered = {offered, " chi_tx_linkactivereq"};
+      if (chi_txsnp_flitv) offered = {offered, " chi_txsnp_flitv"};
+      if (chi_txrsp_flitv) offered = {offered, " chi_txrsp_flitv"};
+      if (chi_txdat_flitv) offered = {offered, " chi_txdat_flitv"};
+      if (cxl_d2h_req_valid) offered = {offered, " cxl_d2h_req_valid"};
+      if (cxl_d2h_rsp_valid) offered = {offered, " cxl_d2h_rsp_valid"};
+      if (cxl_d2h_data_valid) offered = {offered, " cxl_d2h_data_valid"};
+      if (cxl_h2d_req_ready) offered = {offered, " cxl_h2d_req_ready"};
+      if (cxl_h2d_rsp_ready) offered = {offered, " cxl_h2d_rsp_ready"};
+      if (cxl_h2d_data_ready) offered = {offered, " cxl_h2d_data_ready"};
+    end
+
+    // The registers are in the core domain, so either reset closes the
+    // AXI4-Lite port. An access taken before a core reset is still answered.
+    if (core_quiet || axi_quiet) begin
+      if (s_axi_aw_ready) offered = {offered, " s_axi_aw_ready"};
+      if (s_axi_w_ready) offered = {offered, " s_axi_w_ready"};
+      if (s_axi_ar_ready) offered = {offered, " s_axi_ar_ready"};
+    end
+    if (axi_quiet) begin
+      if (s_axi_b_valid) offered = {offered, " s_axi_b_valid"};
+      if (s_axi_r_valid) offered = {offered, " s_axi_r_valid"};
+    end
+
+    if (offered.len() > 0 && !reset_ports_reported) begin
+      fail($sformatf("offered or accepted while its domain is in reset:%s", offered));
+      reset_ports_reported = 1;
+    end
+    if (!core_in_reset && !axil.axi_in_reset) reset_ports_reported = 0;
+  endfunction
+
   // CLOCK
   initial begin
     string text;
@@ -293,6 +344,7 @@ module anole_cxb_tb;
     forever begin
       #(period_ns / 2.0);
       check_outputs_held();
+      check_ports_in_reset();
       clk = 1;
       axi_clk = ~axi_clk;
       cycle++;
@@ -542,6 +594,7 @@ module anole_cxb_tb;
     @(negedge clk);
     axi_rst_n = 0;
     axil.axi_in_reset = 1;
+    axi_reset_asserted_cycle = cycle;
     wait_cycles(length);
     @(negedge clk);
     while (!axi_clk) @(negedge clk);
@@ -895,10 +948,12 @@ module anole_cxb_tb;
   task automatic run_coherent();
     power_up();
     full_rate_traffic("coherent_", 1);
+    reads_at_1us();
     finish_run();
   endtask
 
-  task automatic run_read_1us();
+  // reads alone at up to one a cycle against a 1 us host round trip
+  task automatic reads_at_1us();
     longint unsigned tag;
     longint unsigned window_start;
     longint unsigned window_end;
@@ -906,7 +961,6 @@ module anole_cxb_tb;
     real gbps;
     int index;
 
-    power_up();
     host.round_trip = int'(1000.0 / period_ns);
     tag = fresh_tag();
     next_tag += 64;
@@ -931,7 +985,6 @@ module anole_cxb_tb;
     join
     $display("reads %0d, host round trip %0d cycles", index, host.round_trip);
     $display("FIGURE read_1us_gbps %0.2f", gbps);
-    finish_run();
   endtask
 
   task automatic run_rst_core();
@@ -972,7 +1025,12 @@ module anole_cxb_tb;
     devmem_base = 52'h00123 << 34;
     void'(mesh.send(1, READ_SHARED, devmem_base | (52'd40 << 21) | (52'(SLICE) << 6), 1'b0));
     void'(mesh.send(2, READ_SHARED, devmem_base | (52'd200 << 21) | (52'(SLICE) << 6), 1'b0));
-    drain();
+
+    // The flip that these reads start is left to the core reset below, since
+    // the failed flip after that reset is followed to its last line.
+    wait_requests_done(quiet_until + 2000);
+    if (outstanding_requests > 0) fail("device-memory reads after power-up still open 2,000 cycles after the quiet period");
+    if (!flip_running()) fail("no flip started after the device-memory reads of power-up");
     axil.write(REG_REQ_COUNT, 32'hFFFFFFFF);
     clear_counts();
 
@@ -1025,8 +1083,8 @@ module anole_cxb_tb;
     void'(mesh.send(4, READ_UNIQUE, devmem_base | (52'd128 << 21) | (52'(SLICE) << 6), 1'b0));
     void'(mesh.send(5, READ_ONCE, devmem_base | (52'd8064 << 21) | (52'(SLICE) << 6), 1'b0));
     evict_beside_failed_lines();
-    drain();
     check_status("during a failed flip");
+    drain();
 
     // the mesh cycles the inbound link with new credit settings
     $display("link cycle at %0d", cycle);
@@ -2553,8 +2611,8 @@ module anole_cxb_tb;
     if ($value$plusargs("error_limit=%d", number)) error_limit = number;
     $display("test %s, clk period %0.3f ns", test_name, period_ns);
     case (test_name)
-      "workload", "coherent", "read_1us", "rst_core", "rst_axi", "same_line", "go_credit", "errors",
-      "streams", "directed", "flips": run_started = 1;
+      "workload", "coherent", "rst_core", "rst_axi", "same_line", "go_credit", "errors", "streams",
+      "directed", "flips": run_started = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         report_and_finish();
@@ -2576,14 +2634,6 @@ module anole_cxb_tb;
     wait (run_started);
     if (test_name == "coherent") begin
       run_coherent();
-      report_and_finish();
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "read_1us") begin
-      run_read_1us();
       report_and_finish();
     end
   end
