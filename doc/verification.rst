@@ -39,7 +39,7 @@ Every response is compared when it arrives:
 - TXSNP: opcode by the snoop table, address, TgtID ``SNP_TARGET``, SrcID, RetToSrc, TxnID not in use, and no snoop to the mesh between a recorded GO and its CompAck.
 - D2H response and data: opcode by the snoop-answer table, UQID, chunk, bogus, poison (the OR of the CHI Poison bits) and data.
 - Coherence: at most one requester holds a line unique, the host directory covers every copy in the device, every copy holds the latest value written anywhere, and the host never serves stale memory.
-- Links and credits: no flit without a credit, no credit outside RUN, no more inbound credits held than ``CREDITS`` allows, and every inbound credit back when the traffic has drained.
+- Links and credits: no flit without a credit, no credit outside RUN, no more inbound credits held than ``CREDITS`` allows, and at the end of every run, once the traffic has drained, every credit count back at its value after link activation. The mesh must then hold ``CREDITS`` on each inbound channel. The slice must hold every TXSNP, TXRSP and TXDAT credit that the mesh has granted, which the bench measures one channel at a time: the mesh stops granting, the bench offers two flits of work more than the credits granted (snoops to idle lines, ReadOnce, requests with an unknown opcode), and exactly as many flits as credits must come out. The slice has no outbound request channel.
 - Resets: no credit granted, no link activated, no valid and no ready raised at any port of a domain while it is in reset, judged just before every rising edge from time 0, so that a flop that powers up set counts until an edge under reset has cleared it. The AXI4-Lite readies count for both domains. After a reset that is asserted in mid-run the first 4 cycles (``rst_n``) or 6 cycles (``axi_rst_n``) are not judged, because the synchronized reset reaches the flops through the reset register of each unit. The core counts as in reset until 256 cycles after ``rst_n`` is released. Further, ``cxl_h2d_rsp_ready`` high at all other times, no D2H request during the 2,048-cycle quiet period that follows the sweep, ``STATUS`` bit 2 set in the quiet period and clear after it, and every output held between clock edges.
 - Bias flips: a RdOwnNoData that no CHI request is waiting for is a line of the flip sequencer. It must belong to a granule that had a host-bias device read since the last flip started, lie in this slice, come once per flip, and hold no line or CQID that another entry holds. A flip ends with its 8,192th GO, also after a GO-I or GO-Err, and no other flip may start before that. The bench sets the granule's bias bit at that GO when no line failed, and expects device bias only for requests that arrive after that. ``STATUS`` bit 1 must be set while the bench sees a flip running and clear once it has ended.
 - Flip duration: a flip must end within 8,192 cycles, one host round trip and 64 cycles of its start, plus 9 cycles for each CHI request that arrives while it runs. The start is taken as the earlier of the starting read's D2H request and the first sequencer line, both of which follow the read's allocation. The watchdog fails the run when a flip passes this bound.
@@ -79,55 +79,55 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
    * - ``workload``
      - latency probe, then the full-rate workload of the specification: one slice's sequential lines with reads that send no CompAck (ReadOnce and ReadShared with ExpCompAck 0 in turn) and WriteBackFull alternating at one request a cycle, one host snoop a cycle to lines that no requester holds, copy-backs interleaved between two requesters with DataID order shuffled, host round trip 400 cycles. It prints the transfers of each channel a cycle over the steady window, the cycles in which a CXL valid waited for its ready, and the mean and largest wait from the port to the D2H request and from the D2H request to the retire, for reads and for writebacks
      - ``req_latency_cycles``, ``snp_latency_cycles``, ``req_rate``, ``snp_rate``, ``d2h_gbps``, ``h2d_gbps``
-     - 7,900
-     - 3.0
+     - 8,200
+     - 3.1
    * - ``coherent``
      - the same traffic without the latency probe, with ReadShared and ReadUnique that send CompAck in place of the reads, so that RXRSP carries a CompAck for every read and a response for every snoop. Then reads alone at up to one a cycle against a host round trip of 1,000 cycles
      - ``coherent_req_rate``, ``coherent_snp_rate``, ``coherent_d2h_gbps``, ``coherent_h2d_gbps``, ``read_1us_gbps``
-     - 11,400
-     - 3.8
+     - 11,600
+     - 4.7
    * - ``rst_core``
      - on seeds 1 and 8 of the random start: request and bias write waiting through the power-up sweep and quiet period, two device-memory reads after it whose Comp UC must come and whose flip must start (the core reset below abandons that flip), ``rst_n`` alone in mid-traffic with an AXI4-Lite write in flight (answered SLVERR), a request and a bias write waiting through that reset, bias cleared, device-memory requests whose flip the host fails with GO-I and which must still run to its last line within the flip bound, inbound link cycled by the mesh with new ``CREDITS``, full traffic again, then late host answers: once the failed flip has ended, four reads take all four ways of set 77 against a 1 us round trip, ``rst_n`` is pulsed, four new reads to the set wait through the quiet period and must take CQIDs of the old reads whatever ways the slice picks, the old GOs and data arrive in the quiet period and are dropped, and a snoop sent in the quiet period completes in it. ``STATUS`` bits 1 and 2 are read in the quiet periods, while the failed flip still runs after the Evict phase, and after it. During the failed flip TXRSP is held behind an Evict while 100 reads' CompAcks are held back, so failed lines of set 127 wait beside an Evict of set 126, which must still get Comp with Resp I and RespErr OK. After it, reads hold three ways of set 41 and an Evict the fourth, a second Evict takes that way while the way-3 read is still in the window (``WRITE_AGE`` 15, a snoop stream on bank 1), and a later ReadOnce of the way-3 line must wait for the read to retire
      -
-     - 19,900
-     - 5.5
+     - 20,200
+     - 4.3 and 6.3
    * - ``rst_axi``
      - on seeds 1 and 8 of the random start: ``axi_rst_n`` alone during a write and during a read, and while idle, each followed at once by an access, with core traffic running, then bias writes with W up to five ``axi_clk`` cycles ahead of AW (after a read, after a write, first after a reset), each read back with the word of the access before it
      -
-     - 4,100
-     - 1.4
+     - 4,400
+     - 1.3 and 1.0
    * - ``same_line``
      - request pairs 0 to 3 cycles apart, request and snoop at offsets -3 to +3, 20 requesters on one line, 20 requesters passing one line along, 17 requests to one full set, crowded random traffic with stores on both sides, D2H ready low a quarter of the time, then 24 same-line pairs in consecutive cycles (WriteBackFull or Evict then ReadUnique, ReadUnique then ReadOnce), half with a snoop to the line 2 to 5 cycles later, among request and snoop streams on bank 0 with ``WRITE_AGE`` 15 that keep the window full, ``STATUS`` window occupancy sampled throughout
      -
      - 11,100
-     - 3.5
+     - 2.8
    * - ``go_credit``
      - TXRSP and TXDAT credits withheld, every GO followed by a snoop to its line 1 to 3 cycles later, snoops between DirtyEvict and GO_WritePull, then 240 writebacks at one every two cycles while TXRSP credits are held for 330 cycles, so that more than 128 GO_WritePulls wait for a CompDBIDResp, DROP_COUNT zero. Then, with TXRSP credits held, 112 pulls leave exactly 16 slots free and a ReadOnce must get no CompData, eight writebacks that lose their line to a SnpInv take the lowest slots and must reach the host with ``bogus`` set, and a read whose GO leads its data by 600 cycles must send CompData within 40 cycles of its data. Last, snoops to idle lines that the mesh answers late fill the low snoop trackers, so snoops held for a CompAck take each of the 32 trackers in turn (read back from the TXSNP TxnID), and each must reach the mesh within 200 cycles
      -
-     - 12,500
-     - 3.6
+     - 11,700
+     - 1.8
    * - ``errors``
      - data before GO, GO-Err with data first, goerr, poisoned host data, chunk 1 before chunk 0, poisoned copy-back and snoop data, unknown request opcodes, unmapped AXI4-Lite accesses, stray H2D messages, D2H ready low 30% of the time
      -
-     - 4,400
-     - 1.5
+     - 4,100
+     - 0.9
    * - ``streams``
      - random sets, a stride that keeps one tag bank, and random requests beside a one-bank snoop stream, each with requests and snoops together. One request in four is a read, one a writeback and two are evictions, so that neither data channel limits the rate
      - ``random_req_rate``, ``random_snp_rate``, ``strided_req_rate``, ``strided_snp_rate``, ``mixed_req_rate``, ``mixed_snp_rate``
-     - 7,800
-     - 3.7
+     - 7,600
+     - 1.7
    * - ``directed``
      - every case in ``tests/cases/directed.list``: register reset values and fields, every row of the translation and snoop tables, errors and strays, the same-line races, a writeback followed at once by another requester's ReadUnique, a snoop to a line whose stale tag stays in the snoop copy, four reads filling one set in consecutive cycles each followed by a snoop that must wait for its CompAck (``held_after_row_rewrite``), requests 0 to 4 cycles after a snoop of their line (``snoop_then_request``), and the model-check counterexamples
      -
-     - 21,200
-     - 5.6
+     - 24,000
+     - 3.8
    * - ``flips``
      - every case in ``tests/cases/flips.list``: one flip of a granule that the host holds a line of and gives up late, reads of that line and of other lines of the granule during the flip, a read of another host-bias granule while the sequencer is busy, register-set device bias, writeback and eviction to device memory, ``STATUS`` bit 1 during and after the flip, register writes into the flip's bias word from 64 GOs before its end, reads of the granule after the flip, FLIP_COUNT
      -
-     - 11,600
-     - 4.0
+     - 12,000
+     - 2.2
 
-The seconds are those of the sign-off bench check, which starts four runs at a time on a shared machine. The twelve runs took 38.3 s together on the RTL of commit 22e7b1a. ``rst_core`` no longer waits for the flip that its power-up reads start, which saved 8,200 cycles a run and made room for its second seed. The plusarg ``+error_limit=N`` sets the number of failed checks after which a run stops.
+The cycles and seconds are those of the sign-off bench check on the RTL of commit 22e7b1a, which starts four runs at a time on a shared machine, so the seconds move by a third from one check to the next. The twelve runs took 33.8 s together. Where a run has two seeds, both are given. ``rst_core`` no longer waits for the flip that its power-up reads start, which saved 8,200 cycles a run and made room for its second seed. The plusarg ``+error_limit=N`` sets the number of failed checks after which a run stops.
 
 The specification's limits for the figures are 1.0 request and 1.0 snoop a cycle, 32 GB/s for ``d2h_gbps``, ``h2d_gbps`` and ``read_1us_gbps``, and 6 cycles for each latency. The GB/s figures are bytes moved at the port over the steady window divided by its length in ns. Latency is measured on isolated requests and snoops, as the interface note defines it. The ``streams`` run fails below 0.80 a cycle for random sets and below 0.40 for the one-bank streams, which only catches starvation.
 
@@ -176,6 +176,8 @@ On the RTL of commit 039235e nine runs passed and ``streams`` failed its floor f
 - ``flips`` passes. The flip of granule 00a1 ends 8,226 cycles after its start, against a bound of 8,339.
 
 On the RTL of commit 8094f24 all ten runs pass. ``streams`` gives 0.806 requests and 0.828 snoops a cycle for random sets. In ``workload`` the snoop rate rises from 0.624 to 0.725 a cycle, while the request rate falls from 0.612 to 0.607, ``d2h_gbps`` from 21.82 to 21.66 and ``h2d_gbps`` from 18.47 to 18.23. RXRSP is full there, and snoop responses now take a larger share of it from the CompAcks. With seeds 2 and 3 on a local build of both commits, the request rate rose in one seed and fell in the other, while both GB/s figures were lower in each.
+
+The outbound credit check passes in every run on the RTL of commit 22e7b1a, with 12 credits on each channel and with 2 on TXRSP and TXDAT in ``go_credit`` and ``directed``. Its first version failed in six runs before it reached the slice, because the mesh itself no longer granted its whole pool after the drain: TXDAT 1 of 2 in ``go_credit`` and ``directed``, TXDAT 11 of 12 in ``workload``, TXSNP 10 of 12 in ``coherent``, ``streams`` and one ``rst_axi`` run. This is also what was seen earlier as TXDAT at 1 of 2 after a drain in ``go_credit``. The cause was the bench: the mesh kept the credits that the slice had used in one array of three queues and pushed and popped them inside a loop over the channels, which Verilator 5.046 compiles onto a shared copy, so one pop emptied a channel's queue and up to two credits stayed counted as in flight for good. The mesh therefore granted fewer credits than its pool for the rest of each run. It now keeps one queue for the three channels. The check was also run once with the mesh counting one TXDAT grant that it never gave, and failed as it should.
 
 The window never came near full in ``same_line``. With ``WRITE_AGE`` at 15 and snoops on one bank it peaked at 6 entries. The request path admitted 0.42 requests a cycle in ``workload`` and 0.61 in ``streams`` when this was measured, which probably leaves the banks free often enough for the row writes to drain early. The same-line pairs pass, but none met a window with one free entry.
 

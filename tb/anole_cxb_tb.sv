@@ -651,6 +651,69 @@ module anole_cxb_tb;
                        mesh.rx_credits[channel], channel, credit_setting[channel]));
   endtask
 
+  // OUTBOUND CREDITS AFTER A DRAIN
+  // The slice must again hold every TXSNP, TXRSP and TXDAT credit that the
+  // mesh has granted. Its counters are not visible, so the mesh stops
+  // granting on one channel, the bench offers more work for that channel
+  // than the credits held, and exactly as many flits must come out as the
+  // mesh has granted. The request path goes last, because a held TXRSP can
+  // stop it.
+  localparam string OUTBOUND_NAMES [3] = '{"TXSNP", "TXRSP", "TXDAT"};
+
+  task automatic count_outbound_flits(int channel);
+    longint unsigned tag;
+    longint unsigned start;
+    longint unsigned first;
+    int granted;
+    int work;
+    int sent;
+
+    mesh.hold_until[channel] = 0;
+    start = cycle;
+    while ((mesh.tx_busy[channel] > 0 || mesh.tx_granted[channel] < mesh.pool[channel]) && cycle < start + 100)
+      @(negedge clk);
+    granted = mesh.tx_granted[channel];
+    if (granted != mesh.pool[channel]) begin
+      fail($sformatf("bench error: the mesh holds back %0d of %0d %s credits after a drain",
+                     mesh.pool[channel] - granted, mesh.pool[channel], OUTBOUND_NAMES[channel]));
+      return;
+    end
+    mesh.hold_until[channel] = cycle + 100000;
+    first = mesh.tx_flits[channel];
+    tag = fresh_tag();
+    next_tag += 2;
+    work = granted + 2;
+    case (channel)
+      0: for (int index = 0; index < work; index++)
+        host.send_snoop(SNP_DATA, line_of(slice_address(tag, index)));
+      1: for (int index = 0; index < work; index++)
+        void'(mesh.send(pick_requester(), 6'h3F, slice_address(tag, index), 1'b0));
+      default: for (int index = 0; index < work / 2 + 1; index++)
+        void'(mesh.send(pick_requester(), READ_ONCE, slice_address(tag, index), 1'b0));
+    endcase
+    wait_cycles(host.round_trip + 60);
+    sent = int'(mesh.tx_flits[channel] - first);
+    if (sent != granted)
+      fail($sformatf("%s: %0d flits sent against %0d credits granted, after a drain and with grants stopped",
+                     OUTBOUND_NAMES[channel], sent, granted));
+    mesh.hold_until[channel] = 0;
+    drain();
+  endtask
+
+  task automatic check_outbound_credits();
+    int round_trip;
+    bit directed;
+    round_trip = host.round_trip;
+    directed = host.directed;
+    host.round_trip = 20;
+    host.directed = 0;
+    count_outbound_flits(0);
+    count_outbound_flits(2);
+    count_outbound_flits(1);
+    host.round_trip = round_trip;
+    host.directed = directed;
+  endtask
+
   task automatic check_counters();
     logic [31:0] value;
     axil.read(REG_REQ_COUNT, value);
@@ -716,6 +779,7 @@ module anole_cxb_tb;
 
   task automatic finish_run(bit counters = 1);
     drain();
+    check_outbound_credits();
     check_credits();
     if (counters) check_counters();
     report_and_finish();

@@ -101,7 +101,15 @@ module cxb_tb_mesh
   logic tx_ack;
   int tx_granted [3];
   int tx_busy [3];
-  longint unsigned tx_free_due [3][$];
+
+  // One queue serves the three channels. Verilator 5.046 compiles a push or
+  // pop on an element of an array of queues, inside an unrolled loop, onto a
+  // shared copy, which lost TX credits.
+  typedef struct {
+    longint unsigned due;
+    int channel;
+  } credit_return_t;
+  credit_return_t tx_returns [$];
   int tx_ack_wait;
   longint unsigned tx_flits [3];
 
@@ -675,8 +683,8 @@ module cxb_tb_mesh
       for (int channel = 0; channel < 3; channel++) begin
         tx_granted[channel] = 0;
         tx_busy[channel] = 0;
-        tx_free_due[channel].delete();
       end
+      tx_returns.delete();
       if (snp_valid || rsp_valid || dat_valid) begin
         if (!core_in_reset) fail("TX flit while chi_tx_linkactivereq is low");
         snp_valid = 0;
@@ -708,7 +716,7 @@ module cxb_tb_mesh
           tx_granted[channel]--;
         end
         tx_busy[channel]++;
-        tx_free_due[channel].push_back(cycle + longint'(return_delay));
+        tx_returns.push_back('{due: cycle + longint'(return_delay), channel: channel});
       end
       if (snp_valid) on_txsnp(snp_flit);
       if (rsp_valid) on_txrsp(rsp_flit);
@@ -717,11 +725,11 @@ module cxb_tb_mesh
 
     // credits back to the slice
     grant = 3'b000;
+    while (tx_returns.size() > 0 && tx_returns[0].due <= cycle) begin
+      tx_busy[tx_returns[0].channel]--;
+      void'(tx_returns.pop_front());
+    end
     for (int channel = 0; channel < 3; channel++) begin
-      while (tx_free_due[channel].size() > 0 && tx_free_due[channel][0] <= cycle) begin
-        void'(tx_free_due[channel].pop_front());
-        tx_busy[channel]--;
-      end
       if (tx_request && tx_ack && cycle >= hold_until[channel] &&
           tx_granted[channel] + tx_busy[channel] < pool[channel]) begin
         grant[channel] = 1;
