@@ -181,7 +181,7 @@ The outbound credit check passes in every run on the RTL of commit 22e7b1a, with
 
 The window never came near full in ``same_line``. With ``WRITE_AGE`` at 15 and snoops on one bank it peaked at 6 entries. The request path admitted 0.42 requests a cycle in ``workload`` and 0.61 in ``streams`` when this was measured, which probably leaves the banks free often enough for the row writes to drain early. The same-line pairs pass, but none met a window with one free entry.
 
-On the RTL of commit 22e7b1a the full-rate workload takes one snoop a cycle (``snp_rate`` 1.000), with RXRSP, TXSNP and both snoop channels of the CXL port busy in every cycle of the steady window. Requests reach 0.622 a cycle. H2D data is offered in every cycle of the window and taken in 0.571 of them, so the host's data backs up and a read lives 784 cycles on average from its D2H request to its last CompData beat, against the 400-cycle round trip. Sets then fill, ``REPLAY_COUNT`` reaches 1,022 for 2,600 requests, and the request rate and both data rates stay low. The same run without snoops (``+no_snoops``) gives the same request and data figures, so the snoops are not the cause. The coherent mix reaches 0.607 requests and 0.725 snoops a cycle, with RXRSP busy in every cycle, which is its bound.
+On the RTL of commit 22e7b1a the full-rate workload takes one snoop a cycle (``snp_rate`` 1.000), with RXRSP, TXSNP and both snoop channels of the CXL port busy in every cycle of the steady window. Requests reach 0.622 a cycle. H2D data is offered in every cycle of the window and taken in 0.571 of them, so the host's data backs up and a read lives 784 cycles on average from its D2H request to its last CompData beat, against the 400-cycle round trip. Sets then fill, ``REPLAY_COUNT`` reaches 1,022 for 2,600 requests, and the request rate and both data rates stay low. The same run without snoops (``+no_snoops``) gives the same request and data figures, so the snoops are not the cause. In a local trial with every read a ReadOnce (RdCurr, no GO), and in another with every read a ReadShared, H2D data was taken in 0.576 of the cycles both times, so the GO does not set the limit either. Reads alone take a beat in every cycle (``read_1us_gbps`` 32.00), so the loss comes with the writebacks in between. The coherent mix reaches 0.607 requests and 0.725 snoops a cycle, with RXRSP busy in every cycle, which is its bound.
 
 .. list-table::
    :header-rows: 1
