@@ -134,6 +134,8 @@ The specification's limits for the figures are 1.0 request and 1.0 snoop a cycle
 Results
 -------
 
+On the RTL of commit 22e7b1a with the bench of this note, ``signoff run --only lock,design,bench`` gives 12 of 16 bench items. The eight runs without random starts pass. The four ``rst_core`` and ``rst_axi`` runs, on seeds 1 and 8, each fail the reset check once, in cycle 0, and go on to pass every other check. Before the first clock edge every valid, ready, credit and link output shows the random value of its flop, and the flops are cleared only by the second edge under reset, since the synchronized reset first passes the reset register of each unit. The failure stands in the pending list until the outputs are held quiet from time 0.
+
 On the RTL of commit 872e6fa, under ``signoff run --only lock,design,bench``, every run passes and the bench gives 14 of 14 items. ``streams`` gives 0.806 requests and 0.828 snoops a cycle for random sets, 0.458 and 0.558 for the stride on one bank, and 0.740 and 0.670 for the mixed phase. The random request rate is only 0.006 above the floor. The ten runs took 41 s together on commit c3c9646 while the machine also ran a placement, which is just over the 40 s that the runs should keep.
 
 Mutants
