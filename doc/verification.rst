@@ -134,7 +134,7 @@ The specification's limits for the figures are 1.0 request and 1.0 snoop a cycle
 Results
 -------
 
-On the RTL of commit 22e7b1a with the bench of this note, ``signoff run --only lock,design,bench`` gives 12 of 16 bench items. The eight runs without random starts pass. The four ``rst_core`` and ``rst_axi`` runs, on seeds 1 and 8, each fail the reset check once, in cycle 0, and go on to pass every other check. Before the first clock edge every valid, ready, credit and link output shows the random value of its flop, and the flops are cleared only by the second edge under reset, since the synchronized reset first passes the reset register of each unit. The failure stands in the pending list until the outputs are held quiet from time 0.
+On the RTL of commit 22e7b1a with the bench of this note, ``signoff run --only lock,design,bench`` gives 12 of 16 bench items. The eight runs without random starts pass. The four ``rst_core`` and ``rst_axi`` runs, on seeds 1 and 8, each fail the reset check once, in cycle 0, and go on to pass every other check. Before the first clock edge every valid, ready, credit and link output shows the random value of its flop, and some keep it until the third rising edge of their clock. A trace of every cycle over seeds 1 to 12 found ``cxl_d2h_rsp_valid`` and ``cxl_d2h_data_valid`` still high in cycle 2 (seed 2), ``chi_rx_linkactiveack`` in cycle 1 (seed 4), and ``s_axi_b_valid`` and ``s_axi_r_valid`` in cycle 4 (seed 11), just before the third ``axi_clk`` edge. The failure stands in the pending list until the outputs are held quiet from time 0.
 
 On the RTL of commit 872e6fa, under ``signoff run --only lock,design,bench``, every run passes and the bench gives 14 of 14 items. ``streams`` gives 0.806 requests and 0.828 snoops a cycle for random sets, 0.458 and 0.558 for the stride on one bank, and 0.740 and 0.670 for the mixed phase. The random request rate is only 0.006 above the floor. The ten runs took 41 s together on commit c3c9646 while the machine also ran a placement, which is just over the 40 s that the runs should keep.
 
@@ -301,4 +301,4 @@ What is not checked
 - Window entries 9 to 15. Each bank's row queue holds 4 rows, and stage 1 admits a request only while its bank has room after the requests in stages 2 and 3, so the window holds at most about 8 valid entries and the lowest-free pick never passes entry 8. A traced RTL build over nine fill patterns loaded no entry above 8, and ``STATUS`` occupancy peaked at 8. The upper seven entries are therefore never exercised, and mutants there cannot be caught.
 - Comp latency and order between lines. The respond pick serves the lowest entry first, and while failed flip lines kept the work stage busy, Evicts of set 48 waited about 460 to 490 cycles on the unmutated RTL. No check bounds this below the 5,000-cycle request deadline.
 - The reference model ends a failed flip at its first failing GO and sends no more lines, while the interface specification sends every line and ends the flip with its last GO. No directed case has a failed flip.
-- Seeds of the random start other than 1 and 8. On the RTL of commit 22e7b1a every seed from 1 to 12 fails the reset check in cycle 0, in ``rst_core`` and in ``rst_axi`` alike, because every flop behind a valid, ready, credit or link signal powers up with its random value and is cleared only by the second clock edge under reset.
+- Seeds of the random start other than 1 and 8. On the RTL of commit 22e7b1a every seed from 1 to 12 fails the reset check in cycle 0, in ``rst_core`` and in ``rst_axi`` alike, because every flop behind a valid, ready, credit or link signal powers up with its random value and holds it until a clock edge under reset clears it.
