@@ -80,32 +80,32 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
      - latency probe, then the full-rate workload of the specification: one slice's sequential lines with reads that send no CompAck (ReadOnce and ReadShared with ExpCompAck 0 in turn) and WriteBackFull alternating at one request a cycle, one host snoop a cycle to lines that no requester holds, copy-backs interleaved between two requesters with DataID order shuffled, host round trip 400 cycles. It prints the transfers of each channel a cycle over the steady window, the cycles in which a CXL valid waited for its ready, and the mean and largest wait from the port to the D2H request and from the D2H request to the retire, for reads and for writebacks
      - ``req_latency_cycles``, ``snp_latency_cycles``, ``req_rate``, ``snp_rate``, ``d2h_gbps``, ``h2d_gbps``
      - 8,200
-     - 3.1
+     - 1.9
    * - ``coherent``
      - the same traffic without the latency probe, with ReadShared and ReadUnique that send CompAck in place of the reads, so that RXRSP carries a CompAck for every read and a response for every snoop. Then reads alone at up to one a cycle against a host round trip of 1,000 cycles
      - ``coherent_req_rate``, ``coherent_snp_rate``, ``coherent_d2h_gbps``, ``coherent_h2d_gbps``, ``read_1us_gbps``
      - 11,600
-     - 4.7
+     - 3.9
    * - ``rst_core``
-     - on seeds 1 and 8 of the random start: request and bias write waiting through the power-up sweep and quiet period, two device-memory reads after it whose Comp UC must come and whose flip must start (the core reset below abandons that flip), ``rst_n`` alone in mid-traffic with an AXI4-Lite write in flight (answered SLVERR), a request and a bias write waiting through that reset, bias cleared, device-memory requests whose flip the host fails with GO-I and which must still run to its last line within the flip bound, inbound link cycled by the mesh with new ``CREDITS``, full traffic again, then late host answers: once the failed flip has ended, four reads take all four ways of set 77 against a 1 us round trip, ``rst_n`` is pulsed, four new reads to the set wait through the quiet period and must take CQIDs of the old reads whatever ways the slice picks, the old GOs and data arrive in the quiet period and are dropped, and a snoop sent in the quiet period completes in it. ``STATUS`` bits 1 and 2 are read in the quiet periods, while the failed flip still runs after the Evict phase, and after it. During the failed flip TXRSP is held behind an Evict while 100 reads' CompAcks are held back, so failed lines of set 127 wait beside an Evict of set 126, which must still get Comp with Resp I and RespErr OK. After it, reads hold three ways of set 41 and an Evict the fourth, a second Evict takes that way while the way-3 read is still in the window (``WRITE_AGE`` 15, a snoop stream on bank 1), and a later ReadOnce of the way-3 line must wait for the read to retire
+     - on seeds 1 and 8 of the random start: request and bias write waiting through the power-up sweep and quiet period, two device-memory reads after it whose Comp UC must come and whose flip must start (the core reset below abandons that flip), ``rst_n`` alone in mid-traffic with an AXI4-Lite write in flight (answered SLVERR), a request and a bias write waiting through that reset, bias cleared, then device-memory requests whose flip the host fails with GO-I. During the failed flip TXRSP is held behind an Evict while 100 reads' CompAcks are held back, so failed lines of set 127 wait beside an Evict of set 126, which must still get Comp with Resp I and RespErr OK, and ``STATUS`` must show the flip. A second ``rst_n`` pulse then ends the failed flip while its lines are still in the respond states (the ``failed_flip`` case of ``directed`` follows a failed flip to its last line). After that the mesh cycles the inbound link with new ``CREDITS``, full traffic runs again, reads hold three ways of set 41 and an Evict the fourth, a second Evict takes that way while the way-3 read is still in the window (``WRITE_AGE`` 15, a snoop stream on bank 1), and a later ReadOnce of the way-3 line must wait for the read to retire. Last come the late host answers: four reads take all four ways of set 77 against a 1 us round trip, ``rst_n`` is pulsed, four new reads to the set wait through the quiet period and must take CQIDs of the old reads whatever ways the slice picks, the old GOs and data arrive in the quiet period and are dropped, and a snoop sent in the quiet period completes in it. ``STATUS`` bits 1 and 2 are read in every quiet period
      -
-     - 20,200
-     - 4.3 and 6.3
+     - 14,800
+     - 3.1 and 3.1
    * - ``rst_axi``
      - on seeds 1 and 8 of the random start: ``axi_rst_n`` alone during a write and during a read, and while idle, each followed at once by an access, with core traffic running, then bias writes with W up to five ``axi_clk`` cycles ahead of AW (after a read, after a write, first after a reset), each read back with the word of the access before it
      -
      - 4,400
-     - 1.3 and 1.0
+     - 0.9 and 0.9
    * - ``same_line``
      - request pairs 0 to 3 cycles apart, request and snoop at offsets -3 to +3, 20 requesters on one line, 20 requesters passing one line along, 17 requests to one full set, crowded random traffic with stores on both sides, D2H ready low a quarter of the time, then 24 same-line pairs in consecutive cycles (WriteBackFull or Evict then ReadUnique, ReadUnique then ReadOnce), half with a snoop to the line 2 to 5 cycles later, among request and snoop streams on bank 0 with ``WRITE_AGE`` 15 that keep the window full, ``STATUS`` window occupancy sampled throughout
      -
      - 11,100
-     - 2.8
+     - 2.1
    * - ``go_credit``
      - TXRSP and TXDAT credits withheld, every GO followed by a snoop to its line 1 to 3 cycles later, snoops between DirtyEvict and GO_WritePull, then 240 writebacks at one every two cycles while TXRSP credits are held for 330 cycles, so that more than 128 GO_WritePulls wait for a CompDBIDResp, DROP_COUNT zero. Then, with TXRSP credits held, 112 pulls leave exactly 16 slots free and a ReadOnce must get no CompData, eight writebacks that lose their line to a SnpInv take the lowest slots and must reach the host with ``bogus`` set, and a read whose GO leads its data by 600 cycles must send CompData within 40 cycles of its data. Last, snoops to idle lines that the mesh answers late fill the low snoop trackers, so snoops held for a CompAck take each of the 32 trackers in turn (read back from the TXSNP TxnID), and each must reach the mesh within 200 cycles
      -
      - 11,700
-     - 1.8
+     - 2.5
    * - ``errors``
      - data before GO, GO-Err with data first, goerr, poisoned host data, chunk 1 before chunk 0, poisoned copy-back and snoop data, unknown request opcodes, unmapped AXI4-Lite accesses, stray H2D messages, D2H ready low 30% of the time
      -
@@ -115,19 +115,19 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
      - random sets, a stride that keeps one tag bank, and random requests beside a one-bank snoop stream, each with requests and snoops together. One request in four is a read, one a writeback and two are evictions, so that neither data channel limits the rate
      - ``random_req_rate``, ``random_snp_rate``, ``strided_req_rate``, ``strided_snp_rate``, ``mixed_req_rate``, ``mixed_snp_rate``
      - 7,600
-     - 1.7
+     - 2.1
    * - ``directed``
      - every case in ``tests/cases/directed.list``: register reset values and fields, every row of the translation and snoop tables, errors and strays, the same-line races, a writeback followed at once by another requester's ReadUnique, a snoop to a line whose stale tag stays in the snoop copy, four reads filling one set in consecutive cycles each followed by a snoop that must wait for its CompAck (``held_after_row_rewrite``), requests 0 to 4 cycles after a snoop of their line (``snoop_then_request``), the model-check counterexamples, and last a flip that the host fails with a GO-Err for its eighth line and a GO-I for a later one among GO-E answers (``failed_flip``). While that flip runs after both failures, ``STATUS`` must show it in progress, a ReadUnique of its granule and a ReadOnce of another host-bias granule must go to the host as RdOwnNoData and get Comp UC without starting a flip, and every one of the 8,192 lines must still reach the host. After it the bias word must read unchanged, FLIP_COUNT 0 and ERROR_COUNT 1
      -
-     - 32,800
-     - 8.6
+     - 33,000
+     - 6.3
    * - ``flips``
      - every case in ``tests/cases/flips.list``: one flip of a granule that the host holds a line of and gives up late, reads of that line and of other lines of the granule during the flip, a read of another host-bias granule while the sequencer is busy, register-set device bias, writeback and eviction to device memory, ``STATUS`` bit 1 during and after the flip, register writes into the flip's bias word from 64 GOs before its end, reads of the granule after the flip, FLIP_COUNT
      -
      - 12,000
-     - 2.2
+     - 2.5
 
-The cycles and seconds are those of the sign-off bench check on the RTL of commit 22e7b1a, which starts four runs at a time on a shared machine, so the seconds move by a third from one check to the next. The twelve runs took 33.8 s together. Where a run has two seeds, both are given. ``rst_core`` no longer waits for the flip that its power-up reads start, which saved 8,200 cycles a run and made room for its second seed. The plusarg ``+error_limit=N`` sets the number of failed checks after which a run stops.
+The cycles and seconds are those of the sign-off bench check on the RTL of commit 22e7b1a with the ``failed_flip`` case in ``directed``, which starts four runs at a time on a shared machine (load average about 20), so the seconds move by a third from one check to the next. The twelve runs took 30.2 s together. Where a run has two seeds, both are given. ``rst_core`` no longer waits for the flip that its power-up reads start, and it ends its failed flip with a core reset instead of waiting 7,500 cycles for its last line. That saved 13,500 cycles a run and made room for its second seed and for ``failed_flip``. The plusarg ``+error_limit=N`` sets the number of failed checks after which a run stops.
 
 The ``failed_flip`` case adds about 9,000 cycles and 3.8 s to ``directed``, because a flip takes 8,192 lines whether it fails or not. On commit 1368a46 (the RTL of commit 22e7b1a) lock, design and bench passed with 14 of 14 items and the figures of that RTL, and the ``directed`` row above gives that run. The ten runs took 44 s in all on a machine at a load average of about 20, and the sign-off tool noted that this is over the 40 s that keeps gate-level simulation and mutants fast.
 

@@ -1148,7 +1148,13 @@ module anole_cxb_tb;
     void'(mesh.send(5, READ_ONCE, devmem_base | (52'd8064 << 21) | (52'(SLICE) << 6), 1'b0));
     evict_beside_failed_lines();
     check_status("during a failed flip");
-    drain();
+
+    // A core reset ends the failed flip while its lines still pile up in the
+    // respond states. The rest of the flip would take another 7,500 cycles
+    // and adds nothing that the directed case failed_flip does not check.
+    core_reset(20);
+    wait_links();
+    axil.write(REG_NODE, {9'h0, SNOOP_TARGET, 9'h0, NODE_ID});
 
     // the mesh cycles the inbound link with new credit settings
     $display("link cycle at %0d", cycle);
@@ -1199,7 +1205,6 @@ module anole_cxb_tb;
       join
     end
     drain();
-    wait_flip_end();
     way_rewritten_from_window();
     late_answers_after_reset();
     finish_run();
@@ -1312,12 +1317,10 @@ module anole_cxb_tb;
     int filled;
     int reused;
 
-    // the failed flip holds ways of every set until its last line
     drain();
-    wait_flip_end();
-    if (flip_running()) fail("the failed flip did not end, set 77 cannot be filled");
+    if (flip_running()) fail("bench error: a flip runs, so set 77 cannot be filled");
     wait_cycles(32);
-    check_status("after the failed flip");
+    check_status("before the late answers");
 
     $display("late host answers after a core reset at %0d", cycle);
     host.round_trip = int'(1000.0 / period_ns);
