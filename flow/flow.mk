@@ -131,3 +131,86 @@ flow-check-cases: $(BUILD)/3_place.odb $(PLATFORM)/setup.done
 	$(call expect_failure,python3 flow/checks/placed.py $(CASES)/supply_open.odb --sdc flow/constraints/anole_cxb_func.sdc --reports $(CASES),supply_open)
 	$(call expect_failure,python3 flow/checks/placed.py $(BUILD)/3_place.odb --sdc tests/cases/sdc/unmatched.sdc --reports $(CASES),sdc_unmatched)
 	$(call expect_failure,python3 flow/checks/placed.py $(BUILD)/3_place.odb --sdc tests/cases/sdc/unconstrained.sdc --reports $(CASES),sdc_unconstrained)
+
+# VIEWS
+# The hand-off views come from the final database and its netlist. Before routing,
+# VIEWS_SOURCE=$(BUILD)/4_cts with VIEWS_PARASITICS=placement exercises the same steps.
+VIEWS_SOURCE ?= $(BUILD)/6_final
+VIEWS_GDS ?= $(BUILD)/6_final.gds
+VIEWS_PARASITICS ?= extract
+VIEWS_THREADS ?= 2
+VIEWS := $(BUILD)/views
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
+VIEWS_OPENROAD = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_DIR=$(VIEWS) VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
+  openroad -no_init -threads $(VIEWS_THREADS) -exit
+VIEWS_INPUTS := flow/views.tcl flow/views_abstract.tcl flow/views_sdc.tcl flow/views_liberty.tcl flow/settings.tcl \
+  flow/constraints/anole_cxb_func.sdc flow/constraints/anole_cxb_shift.sdc
+
+.PHONY: views views-check-cases
+
+$(STAMPS)/views.sha: FORCE
+	@flow/stamp $@ $(VIEWS_INPUTS) $(VIEWS_SOURCE).odb $(VIEWS_SOURCE).v
+
+$(VIEWS)/$(DESIGN).gds: $(VIEWS_GDS) $(PLATFORM)/setup.done
+	mkdir -p $(VIEWS)
+	python3 flow/checks/gds_layers.py $<
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(STAMPS)/views.sha
+	mkdir -p $(VIEWS)
+	cp $(VIEWS_SOURCE).v $@
+
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha
+	mkdir -p $(VIEWS) $(BUILD)/logs
+	$(VIEWS_OPENROAD) -log $(BUILD)/logs/views_abstract.log flow/views_abstract.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_abstract.log; exit 1)
+	python3 flow/abstract_obstructions.py $(BUILD)/abstract.lef $@
+
+# write_timing_model adds the clock port's driving cell to every arc, so the model
+# reads the functional constraints without it.
+$(VIEWS)/model_func.sdc: flow/constraints/anole_cxb_func.sdc
+	mkdir -p $(VIEWS)
+	sed '/^set_driving_cell/d' $< > $@
+
+# Each corner has a session of its own. With several corners loaded, a view takes
+# clock-to-output delays from the slow corner.
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(STAMPS)/views.sha $(VIEWS)/model_func.sdc
+	mkdir -p $(BUILD)/logs
+	VIEWS_CORNER=$* $(VIEWS_OPENROAD) -log $(BUILD)/logs/views_$*.log flow/views.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_SS.spef
+	VIEWS_MODE=$* $(VIEWS_OPENROAD) -log $(BUILD)/logs/views_$*.log flow/views_sdc.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+
+# READ-BACK
+$(VIEWS)/readback_%.log: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_%.lib flow/views_check.tcl tests/cases/views/views_top.v
+	python3 flow/checks/model_clocks.py $(VIEWS)/$(DESIGN)_$*.lib
+	VIEWS_CORNER=$* VIEWS_LEF=$(VIEWS)/$(DESIGN).lef VIEWS_LIB=$(VIEWS)/$(DESIGN)_$*.lib VIEWS_TOP=tests/cases/views/views_top.v \
+	  $(VIEWS_OPENROAD) -log $@ flow/views_check.tcl > /dev/null || (grep -E "FAIL|Error" $@; exit 1)
+	@grep -E "^(views|PASS)" $@
+
+$(VIEWS)/readback_sdc_%.log: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_%.sdc flow/views_check_sdc.tcl flow/views_liberty.tcl
+	VIEWS_NETLIST=$(VIEWS)/$(DESIGN).v VIEWS_SDC=$(VIEWS)/$(DESIGN)_$*.sdc \
+	  $(VIEWS_OPENROAD) -log $@ flow/views_check_sdc.tcl > /dev/null || (grep -E "FAIL|Error" $@; exit 1)
+	@grep -E "^(views|PASS)" $@
+
+views: $(VIEWS)/$(DESIGN).gds \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/readback_$(corner).log $(VIEWS)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS)/readback_sdc_$(mode).log)
+
+# Each read-back check must refuse a damaged view.
+views-check-cases: $(VIEWS)/readback_SS.log $(VIEWS)/readback_sdc_func.log
+	@mkdir -p $(CASES)
+	python3 tests/cases/views/m8_strap.py $(CASES)/m8_strap.gds
+	$(call expect_failure,python3 flow/checks/gds_layers.py $(CASES)/m8_strap.gds,gds_m8_strap)
+	sed -f tests/cases/views/axi_on_clk.sed $(VIEWS)/$(DESIGN)_SS.lib > $(CASES)/axi_on_clk.lib
+	$(call expect_failure,python3 flow/checks/model_clocks.py $(CASES)/axi_on_clk.lib,model_axi_on_clk)
+	sed -f tests/cases/views/power_on_m6.sed $(VIEWS)/$(DESIGN).lef > $(CASES)/power_on_m6.lef
+	$(call expect_failure,VIEWS_CORNER=SS VIEWS_LEF=$(CASES)/power_on_m6.lef VIEWS_LIB=$(VIEWS)/$(DESIGN)_SS.lib \
+	  VIEWS_TOP=tests/cases/views/views_top.v $(VIEWS_OPENROAD) flow/views_check.tcl,lef_power_on_m6)
+	$(call expect_failure,VIEWS_CORNER=SS VIEWS_LEF=$(BUILD)/abstract.lef VIEWS_LIB=$(VIEWS)/$(DESIGN)_SS.lib \
+	  VIEWS_TOP=tests/cases/views/views_top.v $(VIEWS_OPENROAD) flow/views_check.tcl,lef_pins_under_obstructions)
+	sed -f tests/cases/views/request_open.sed tests/cases/views/views_top.v > $(CASES)/request_open.v
+	$(call expect_failure,VIEWS_CORNER=SS VIEWS_LEF=$(VIEWS)/$(DESIGN).lef VIEWS_LIB=$(VIEWS)/$(DESIGN)_SS.lib \
+	  VIEWS_TOP=$(CASES)/request_open.v $(VIEWS_OPENROAD) flow/views_check.tcl,model_path_open)
+	$(call expect_failure,VIEWS_NETLIST=$(VIEWS)/$(DESIGN).v VIEWS_SDC=tests/cases/sdc/unmatched.sdc \
+	  $(VIEWS_OPENROAD) flow/views_check_sdc.tcl,sdc_unmatched_on_netlist)

@@ -1,0 +1,1 @@
+s/\.QN(request_launch)/.QN()/
