@@ -49,6 +49,9 @@ These cover what `signoff` does not measure. Each is run on a bad input by `make
 | outline and utilization | `flow/checks/utilization.py` |
 | macro grid and orientation, pin sides, routing layers, scan chains | `flow/checks/floorplan_rules.py` |
 | placed constraints and supplies | `flow/checks/placed.py` |
+| GDS layers: only the seven-layer map and the kit's cells (by `make views-check-cases`) | `flow/checks/gds_layers.py` |
+| timing model arcs on the right clock (by `make views-check-cases`) | `flow/checks/model_clocks.py` |
+| abstract and timing model read back with a small top, SDC read back on the netlist (by `make views-check-cases`) | `flow/views_check.tcl`, `flow/views_check_sdc.tcl` |
 
 ## Layout of the repository
 
@@ -59,7 +62,7 @@ These cover what `signoff` does not measure. Each is run on a bad input by `make
 | `model/` | Python reference model, Murphi protocol models |
 | `flow/` | Tcl flow by stage, constraints by mode, own flow checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interface, floorplan, design review, model check, verification |
+| `doc/` | specification, interface, floorplan, integration notes, design review, model check, verification |
 | `runs/` | run table and run records |
 | `scripts/` | own checks that the sign-off tool does not make |
 | `tests/cases/` | stimulus, expected traffic, model counterexamples and bad inputs for the own checks |
@@ -77,6 +80,8 @@ The project needs the installed `signoff` command, which is its sign-off. Only S
 | `make cts` | clock trees, scan order by clock leaf, setup and hold repair at both corners (`4_cts.odb`, outside `make ci`) |
 | `make eco` | timing repair on the clock-tree database with the unchanged cells held in place (`4_eco.odb`, outside `make ci`); its first run, on run 13's database, had not finished after 75 minutes, so its effect is not measured yet |
 | `make model` | both Murphi models, with each fix in place and removed |
+| `make views` | the hand-off views from `6_final.odb` (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode), each read back once (Anole-CXB integration notes) |
+| `make setup` | the seven-layer platform derived from the installed kit, with its check |
 | `make signoff` | the whole `signoff run` |
 
 `build/` is a scratch folder. Every stage is redone when the content of its inputs changes.
