@@ -162,19 +162,18 @@ Both clocks come from one source and are timed together.
      - 500 MHz, divided from the source of ``clk``
      - the AXI4-Lite slave and its reset synchronizer
 
-A rising edge of ``axi_clk`` must coincide with every other rising edge of ``clk`` at the pins. Paths between the two clocks are timed with one core period and have no synchronizer (Anole-CXB specification, section Clocks, resets and modes). The chip must therefore deliver both pins from one tree with a small skew between them. The block already brings the mean register arrival of ``axi_clk`` to that of ``clk`` with a chain of ``BUFx4f_ASAP7_75t_L`` at its ``axi_clk`` root, so equal arrival at the two pins is the target. The skew that the chip may add is bounded by the hold slack of the crossing paths at FF (``CROSSING_HOLD_SLACK_FF``).
+A rising edge of ``axi_clk`` must coincide with every other rising edge of ``clk`` at the pins. Paths between the two clocks are timed with one core period and have no synchronizer (Anole-CXB specification, section Clocks, resets and modes). The chip must therefore deliver both pins from one tree with a small skew between them. The skew that the chip may add is bounded by the hold slack of the crossing paths at FF (``CROSSING_HOLD_SLACK_FF``).
 
-The SRAM clock pins hang on the register tree, and the tree inside the block is built and balanced by the block's flow. The ``clk`` pin drives a long wire down to the root buffer near the middle of the block (about 150 um in the clock-tree database), so the insertion delay depends on the chip's driver. We give it in two forms, both printed by ``make views``:
+The SRAM clock pins hang on the register tree, and the tree inside the block is built and balanced by the block's flow. A chain of ``BUFx4f_ASAP7_75t_L`` at the ``axi_clk`` root brings the mean register arrival of ``axi_clk`` to that of ``clk``. The chain is sized for the ``BUFx2_ASAP7_75t_L`` that the block's constraints put on every input, clock pins included. The ``clk`` pin drives a long wire down to its root buffer near the middle of the block (about 150 um in the clock-tree database), while ``axi_clk`` reaches its first buffer next to the pin, so the balance holds only for that driver. In the clock-tree database at SS, with placement parasitics, the mean arrivals of ``clk`` and ``axi_clk`` were 479.8 and 481.5 ps with ``BUFx2_ASAP7_75t_L`` on both pins, and 400.9 and 473.1 ps from an ideal edge.
 
-- from an ideal edge at the pin, as in the timing model (``views: SS clk mean register arrival ... from an ideal edge at the pin``), in ``CLK_INSERTION_SS`` and the other corners below;
-- with the ``BUFx2_ASAP7_75t_L`` driver of the block's constraints at SS (``views: func clk mean register arrival at SS ... with the port driver of the constraints``), in ``CLK_INSERTION_BUFX2_SS``.
-
-The chip should drive ``clk`` from a strong buffer at the pin.
+- The chip must drive each clock pin with a ``BUFx2_ASAP7_75t_L`` placed at the pin, as the constraints assume, or else give ``axi_clk`` at its pin the lead that the release figures call for at each corner.
+- ``make views`` prints the mean register arrival of each clock in both forms. ``CLK_INSERTION_SS`` and the other corners below are from an ideal edge, as in the timing model, and ``CLK_INSERTION_BUFX2_SS`` is with the driver of the constraints.
+- The timing model starts from an ideal edge at the clock pin, and the chip's timer adds only its driver's delay into the pin's load, not the slower edge along the wire inside. The chip's hold checks at the block's ports and across the two clocks are therefore judged by flat timing with the block's netlist and SPEF.
 
 Target arrival at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port budgets count from the mean register arrival inside the block, not from the clock pin. The chip's registers that drive or take the block's ports should therefore see their clock edge together with the block's registers. The target is that ``clk`` reaches the block's pin earlier than those chip registers by the block's mean insertion delay (``CLK_INSERTION_SS`` at the slow corner), and likewise for ``axi_clk``. The insertion delay changes from corner to corner, so the balance must hold at SS and at FF. When the timing model is read, the chip's timer sees this directly, because the model's setup and hold arcs include the insertion delay.
+The port budgets count from the mean register arrival inside the block, not from the clock pin. The chip's registers that drive or take the block's ports should therefore see their clock edge together with the block's registers. The target is that ``clk`` reaches the block's pin earlier than those chip registers by the block's mean insertion delay with the pin's driver (``CLK_INSERTION_BUFX2_SS`` at SS with the driver of the constraints), and likewise for ``axi_clk``. The insertion delay changes from corner to corner, so the balance must hold at SS and at FF. When the timing model is read, the chip's timer sees this directly, because the model's setup and hold arcs include the insertion delay.
 
 Port budgets and constraints
 ----------------------------

@@ -133,8 +133,9 @@ flow-check-cases: $(BUILD)/3_place.odb $(PLATFORM)/setup.done
 	$(call expect_failure,python3 flow/checks/placed.py $(BUILD)/3_place.odb --sdc tests/cases/sdc/unconstrained.sdc --reports $(CASES),sdc_unconstrained)
 
 # VIEWS
-# The hand-off views come from the final database and its netlist. Before routing,
-# VIEWS_SOURCE=$(BUILD)/4_cts with VIEWS_PARASITICS=placement exercises the same steps.
+# The hand-off views come from the final database and its netlist. Before routing, a
+# copy of the clock-tree database outside the stage names (VIEWS_SOURCE=$(BUILD)/trial/4_cts,
+# VIEWS_PARASITICS=placement, VIEWS_GDS streamed from its DEF) exercises the same steps.
 VIEWS_SOURCE ?= $(BUILD)/6_final
 VIEWS_GDS ?= $(BUILD)/6_final.gds
 VIEWS_PARASITICS ?= extract
@@ -149,7 +150,7 @@ VIEWS_INPUTS := flow/views.tcl flow/views_abstract.tcl flow/views_sdc.tcl flow/v
 
 .PHONY: views views-check-cases
 
-$(STAMPS)/views.sha: FORCE
+$(STAMPS)/views.sha: $(VIEWS_SOURCE).odb FORCE
 	@flow/stamp $@ $(VIEWS_INPUTS) $(VIEWS_SOURCE).odb $(VIEWS_SOURCE).v
 
 $(VIEWS)/$(DESIGN).gds: $(VIEWS_GDS) $(PLATFORM)/setup.done
@@ -177,9 +178,11 @@ $(VIEWS)/model_func.sdc: flow/constraints/anole_cxb_func.sdc
 $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(STAMPS)/views.sha $(VIEWS)/model_func.sdc
 	mkdir -p $(BUILD)/logs
 	VIEWS_CORNER=$* $(VIEWS_OPENROAD) -log $(BUILD)/logs/views_$*.log flow/views.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+	@grep "^views:" $(BUILD)/logs/views_$*.log
 
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_SS.spef
 	VIEWS_MODE=$* $(VIEWS_OPENROAD) -log $(BUILD)/logs/views_$*.log flow/views_sdc.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+	@grep "^views:" $(BUILD)/logs/views_$*.log
 
 # READ-BACK
 $(VIEWS)/readback_%.log: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_%.lib flow/views_check.tcl tests/cases/views/views_top.v
@@ -193,8 +196,12 @@ $(VIEWS)/readback_sdc_%.log: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_%.sdc flow/
 	  $(VIEWS_OPENROAD) -log $@ flow/views_check_sdc.tcl > /dev/null || (grep -E "FAIL|Error" $@; exit 1)
 	@grep -E "^(views|PASS)" $@
 
-views: $(VIEWS)/$(DESIGN).gds \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/readback_$(corner).log $(VIEWS)/$(DESIGN)_$(corner).spef) \
+VIEWS_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+
+views: $(VIEWS_FILES) \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/readback_$(corner).log) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS)/readback_sdc_$(mode).log)
 
 # Each read-back check must refuse a damaged view.
