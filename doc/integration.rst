@@ -38,7 +38,7 @@ Views
      - constraints of each mode, written from the routed block
      - OpenSTA on the netlist, where ``read_sdc`` must give no warning and ``check_setup`` must be clean
 
-The run took 24 minutes on two threads with placement parasitics, and extraction adds to the session of each corner. Each corner is written in a separate OpenROAD session, because with several corners loaded the fast model takes the slow clock-to-output delays. ``make views-check-cases`` shows that each read-back check refuses a damaged view.
+The run took 25 minutes on two threads with placement parasitics, and extraction adds to the session of each corner. Each corner is written in a separate OpenROAD session, because with several corners loaded the fast model takes the slow clock-to-output delays. ``make views-check-cases`` shows that each read-back check refuses a damaged view.
 
 Outline and orientation
 -----------------------
@@ -167,7 +167,7 @@ A rising edge of ``axi_clk`` must coincide with every other rising edge of ``clk
 The SRAM clock pins hang on the register tree, and the tree inside the block is built and balanced by the block's flow. A chain of ``BUFx4f_ASAP7_75t_L`` at the ``axi_clk`` root brings the mean register arrival of ``axi_clk`` to that of ``clk``. The chain is sized for the ``BUFx2_ASAP7_75t_L`` that the block's constraints put on every input, clock pins included. The ``clk`` pin drives a long wire down to its root buffer near the middle of the block (about 150 um in the clock-tree database), while ``axi_clk`` reaches its first buffer next to the pin, so the balance holds only for that driver. In the clock-tree database at SS, with placement parasitics, the mean arrivals of ``clk`` and ``axi_clk`` were 479.8 and 481.5 ps with ``BUFx2_ASAP7_75t_L`` on both pins, and 400.9 and 473.1 ps from an ideal edge.
 
 - The chip must drive each clock pin with a ``BUFx2_ASAP7_75t_L`` placed at the pin, as the constraints assume, or else give ``axi_clk`` at its pin the lead that the release figures call for at each corner.
-- ``make views`` prints the mean register arrival of each clock in both forms. ``CLK_INSERTION_SS`` and the other corners below are from an ideal edge, as in the timing model, and ``CLK_INSERTION_BUFX2_SS`` is with the driver of the constraints.
+- ``make views`` prints the mean register arrival of each clock at each corner in both forms. ``CLK_INSERTION_SS`` and the other corners below are from an ideal edge, as in the timing model, and ``CLK_INSERTION_BUFX2_SS`` and the others are with the driver of the constraints.
 - The timing model starts from an ideal edge at the clock pin, and the chip's timer adds only its driver's delay into the pin's load, not the slower edge along the wire inside. The chip's hold checks at the block's ports and across the two clocks are therefore judged by flat timing with the block's netlist and SPEF.
 
 Target arrival at the pins
@@ -334,7 +334,8 @@ To be filled from the release run:
 
 - ``CLK_INSERTION_SS``, ``CLK_INSERTION_TT`` and ``CLK_INSERTION_FF``, the mean register arrival of ``clk`` from an ideal edge at its pin (ps).
 - ``AXI_CLK_INSERTION_SS``, ``AXI_CLK_INSERTION_TT`` and ``AXI_CLK_INSERTION_FF``, the same for ``axi_clk`` (ps).
-- ``CLK_INSERTION_BUFX2_SS`` and ``AXI_CLK_INSERTION_BUFX2_SS``, the same at SS with ``BUFx2_ASAP7_75t_L`` driving each clock pin (ps).
+- ``CLK_INSERTION_BUFX2_SS``, ``CLK_INSERTION_BUFX2_TT`` and ``CLK_INSERTION_BUFX2_FF``, the mean register arrival of ``clk`` with ``BUFx2_ASAP7_75t_L`` driving its pin (ps).
+- ``AXI_CLK_INSERTION_BUFX2_SS``, ``AXI_CLK_INSERTION_BUFX2_TT`` and ``AXI_CLK_INSERTION_BUFX2_FF``, the same for ``axi_clk`` (ps).
 - ``CROSSING_HOLD_SLACK_FF``, the worst hold slack of the paths between ``clk`` and ``axi_clk`` at FF (ps), which bounds the skew between the two clock pins.
 - ``IR_DROP_VDD`` and ``IR_DROP_VSS``, the static IR drop of each rail at TT with each SRAM at 5 mW (% of 0.7 V).
 - ``NOT_SIGNED_OFF``, the checks that the release run of ``signoff`` does not pass, with their figures.

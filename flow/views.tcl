@@ -37,6 +37,13 @@ foreach clock {clk axi_clk} {
 report_clock_latency > $name.latency.txt
 
 # TIMING MODEL
-puts "time: [clock format [clock seconds] -format %T] timing model"
 write_timing_model -library_name ${design}_$corner -cell_name $design $name.lib
 puts "views: wrote $name.lib and $name.spef"
+
+# ARRIVAL WITH THE PORT DRIVER
+# The clk pin drives a long wire to its root buffer, so its arrival depends on the driver.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {clk axi_clk}]
+foreach clock {clk axi_clk} {
+  puts [format "views: %s %s mean register arrival %.1f ps with BUFx2_ASAP7_75t_L at the pin" \
+    $corner $clock [mean_clock_arrival $clock]]
+}
