@@ -50,6 +50,9 @@ These cover what `signoff` does not measure. Each is run on a bad input by `make
 | outline and utilization | `flow/checks/utilization.py` |
 | macro grid and orientation, pin sides, routing layers, scan chains | `flow/checks/floorplan_rules.py` |
 | placed constraints and supplies | `flow/checks/placed.py` |
+| GDS layers: only the seven-layer map and the kit's cells (by `make views-check-cases`) | `flow/checks/gds_layers.py` |
+| timing model arcs on the right clock (by `make views-check-cases`) | `flow/checks/model_clocks.py` |
+| abstract and timing model read back with a small top, SDC read back on the netlist (by `make views-check-cases`) | `flow/views_check.tcl`, `flow/views_check_sdc.tcl` |
 
 On the routed design `make routed-checks` runs four more, and `make routed-check-cases` runs each on its bad inputs. They read `6_final.odb`, `6_final.v` and `6_final.gds`, or the files named in `ROUTED_ODB`, `ROUTED_NETLIST` and `ROUTED_GDS`.
 
@@ -69,7 +72,7 @@ On the routed design `make routed-checks` runs four more, and `make routed-check
 | `model/` | Python reference model, Murphi protocol models |
 | `flow/` | Tcl flow by stage, constraints by mode, own flow checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interface, floorplan, design review, model check, verification |
+| `doc/` | specification, interface, floorplan, integration notes, design review, model check, verification |
 | `runs/` | run table and run records |
 | `scripts/` | own checks that the sign-off tool does not make |
 | `tests/cases/` | stimulus, expected traffic, model counterexamples and bad inputs for the own checks |
@@ -88,6 +91,8 @@ The project needs the installed `signoff` command, which is its sign-off. Only S
 | `make eco` | timing repair on the clock-tree database with the unchanged cells held in place (`4_eco.odb`, outside `make ci`); its first run, on run 13's database, had not finished after 75 minutes, so its effect is not measured yet |
 | `make routed-checks` | scan shift, clock spread, GDS layers, utilization and SLVT share on the routed files, and `make routed-check-cases` on their bad inputs (both outside `make ci`, about 13 and 20 minutes on the clock-tree files) |
 | `make model` | both Murphi models, with each fix in place and removed |
+| `make views` | the hand-off views from `6_final.odb` (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode), each read back once (Anole-CXB integration notes) |
+| `make setup` | the seven-layer platform derived from the installed kit, with its check |
 | `make signoff` | the whole `signoff run` |
 
 `build/` is a scratch folder. Every stage is redone when the content of its inputs changes.
