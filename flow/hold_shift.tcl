@@ -1,7 +1,10 @@
 source flow/settings.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-foreach lib [concat [corner_libs FF $synth_flavours] $macro_libs] { read_liberty $lib }
+# The kit's clock gate view passes no edge with SE held at 1, so the timer reads a
+# copy without that condition, as the views do.
+source flow/views_liberty.tcl
+foreach lib [timer_libs FF] { read_liberty $lib }
 set_thread_count $thread_count
 suppress_message STA 1212
 
