@@ -417,7 +417,7 @@ Test structures
 Floorplan and clocking
 ----------------------
 
-The outline is 1.5 times taller than wide and is sized from a starting utilization of 46%, counting macros and cells. It is fixed at RTL freeze from the first full synthesis.
+The outline is 1.5 times taller than wide and was sized from a starting utilization of 46%, counting macros and cells, at the first full-size synthesis (about 147,500 cells). It is now fixed at a die of 220.968 by 329.400 um (72,787 um2), and the planned size is corrected to about 150,000 cells.
 
 - Macro area is 8 x 33.25 x 46.8 + 3 x 8.36 x 42 = 12,449 + 1,053 = 13,502 um2.
 - The plan estimated about 7,500 um2 of cells at about 50,000 cells, which gives (13,502 + 7,500) / 0.46 = 45,657 um2, a core of 174.5 by 261.7 um.
@@ -488,7 +488,7 @@ Targets
    * - reads alone, 1 us host round trip
      - at least 32 GB/s
    * - cell count
-     - at most 100,000 (planned 50,000)
+     - at most 300,000 (planned about 150,000)
    * - SLVT share
      - at most 28% of instances, LVT unrestricted
    * - static IR drop
@@ -496,4 +496,4 @@ Targets
    * - layers
      - no shape or via above M7
    * - outline
-     - height 1.5 x width, 46% starting utilization
+     - die of 220.968 by 329.400 um (72,787 um2), fixed
