@@ -195,7 +195,7 @@ The context (32 bits an entry) holds what the response needs and the D2H request
      - granule
      - granule of a device-memory request. For a writeback whose GO_WritePull waits for a slot, the UQID in bits 11:0
 
-The context is read once, when the GO arrives, and kept for the data. A read that finds no DBID slot free keeps the context until one is. The allocator prefers a free way in the bank other than the one that the response engine asked to read in the previous cycle, whether or not that read was made. A short context write queue with bypass takes the rest, and ``CTX_STALL_COUNT`` counts its waiting cycles. A write that forces its bank holds off only the reads of that bank, and the first reader of the other bank goes ahead.
+The context is read once, when the GO arrives, and kept for the data. A read that finds no DBID slot free keeps the context until one is. The allocator prefers a free way in the bank other than the one that the response engine asked to read in the previous cycle, whether or not that read was made. A short context write queue with bypass takes the rest, and ``CTX_STALL_COUNT`` counts its waiting cycles. A new write goes straight to its bank whenever no queued write waits for that bank, also in a cycle in which the head of the queue is written into the other bank, so each bank takes its writes in order. A write that forces its bank holds off only the reads of that bank, and the first reader of the other bank goes ahead.
 
 Bias table
 ~~~~~~~~~~
@@ -332,18 +332,18 @@ Writing the RTL forced the following decisions, which the plan left open. They a
 - A GO_WritePull that finds no free slot is still accepted. Its entry goes to the phase ``ST_OT_PULL_WAIT``, and its UQID waits in a queue of 8 in ``cxb_resp_engine`` until it is in the granule field of the context. The context SRAM has no write mask, so this takes a read of the context and a write of the whole word through the context write queue. Waiting entries take free slots lowest entry first. Each then reads its context for SrcID, TxnID and UQID, moves to ``ST_OT_PULLED`` and sends CompDBIDResp as any pull does.
 - A GO_WritePull that finds neither a free slot nor room in that queue is dropped and counted in ``DROP_COUNT``, which the interface specification does not allow. The queue empties at up to one UQID a cycle, and at one every two cycles when every UQID is in one context bank, so this needs more than about 16 such GO_WritePulls in a row while every slot is taken.
 - Two snoops to one line are sent one after the other. The second waits for the first's response, which is stricter than the arrival order that the interface specification asks for.
-- One entry retires a cycle. A copy-back that completes goes first, then a Comp that was sent or a flip line from the work stage, then the last H2D data beat, then the head of the CompAck queue, then the head of the line retire queue.
+- One entry retires a cycle. A copy-back that completes goes first, then a Comp that was sent or a flip line from the work stage, then a read retire that waits in its register, then the last H2D data beat, then the head of the CompAck queue, then the head of the line retire queue. The last beat of a read that needs no CompAck is sent even while a copy-back or a Comp holds the port, and its retire waits in a one-entry register. Only a second such line waits in the send register.
 - A CompAck that retires its read leaves RXRSP at once and waits for the retire port in the CompAck queue (2 entries). Only a CompAck that finds both entries taken waits at the RXRSP head. When copy-backs and Comps keep the port busy, the entry therefore retires a few cycles after its CompAck, and a snoop held for that CompAck goes to the mesh as late.
 - The GO, H2D data and RXRSP decisions are made in a stage behind their skid buffers. For a GO and an H2D data beat the conflict table reads the state of the entry named in the skid head and gives it from a flop in the next cycle, with the state writes of the read cycle applied, because a read of the 512 phase flops spans the core. A GO taken at the port in cycle 0 is therefore written into the phase flops at the end of cycle 2. A snoop sees exactly the GOs that reached the port no later than itself, because stage 2 reads the states of the four ways and of the window entry in the same way, and stage 3 picks the one that hit.
 - The request lookup needs only whether each way of its set is taken. In stage 1 each of the three sources (replay, flip line, new request) gathers the busy bits of its own set in each group of 16 sets, and the source that stage 1 takes is picked into a flop behind the gather. Stage 2 picks the group and applies the state writes of the stage 1 cycle. The bits are exactly those that a direct read of the phase flops in stage 2 would give, without a 512-entry read in one cycle.
 - The line compares of the request hazard decision are made in stage 2 and registered, against the lines that the allocation history, the replay load history and snoop stages 2 and 3 will hold when the request is in stage 3. This relies on the snoop pipe moving every snoop from stage 1 to stage 3 without a stall. Only the compare with snoop stage 1 stays in stage 3.
 - The RXREQ and RXRSP queues give their head from a flop. The flop is loaded with the head that the queue will hold after the edge, so it adds no cycle to the request latency.
 - An RXRSP flit reads no entry state. When the second CompData beat of a read is sent and its CompAck is still due, the read's slot record moves to ``SLOT_READ_DONE``, and a CompAck that names a slot in that state retires the slot's owner and frees the slot.
-- The response engine writes ``ST_RD_WAIT_ACK`` after the second CompData beat and ``ST_OT_PULLED`` when a waiting pull starts into the phase flops a cycle after its decision. Lookups do not tell these phases from the ones before them, and the H2D data stage sees the late ``ST_RD_WAIT_ACK`` through an overlay, so a repeated beat is still dropped.
+- The response engine writes ``ST_RD_WAIT_ACK`` after the second CompData beat of a read that waits for its CompAck or for the retire port, and ``ST_OT_PULLED`` when a waiting pull starts into the phase flops a cycle after its decision. Lookups do not tell these phases from the ones before them, and the H2D data stage sees the late ``ST_RD_WAIT_ACK`` through an overlay, so a repeated beat is still dropped.
 - TXRSP is shared round robin between the work stage of ``cxb_resp_engine`` and the local responses of ``cxb_req_pipe``. The work stage takes part as soon as it holds work, before its context read shows whether the work is a flip line that sends nothing. Such a line holds the local response back for one cycle.
 - The work stage starts up to one piece of work a cycle. A Comp or CompDBIDResp that is offered while TXRSP is ready hands over to the next work in the same cycle. A Comp is then done in that cycle whether it is sent or turns out to be a flip line, so the hand-over does not wait on the context read. A Comp is held back only while the retire of the Comp before it waits behind a copy-back retire.
 - H2D data passes one more register in ``cxb_resp_engine`` on its way to TXDAT. The data stage starts the context read for a line that the keep table does not hold and moves the beat on, and the register sends it with the context as the read returns, so consecutive lines follow without an idle cycle. A context read for a GO prefetch may fill only two of the four keep entries, which leaves one for the line in each of the two stages.
-- The context read port serves the UQID of a waiting GO_WritePull first, then a pulled slot, then the H2D data, then the other work and last the prefetch. A pulled slot that waits for its CompDBIDResp holds back the copy-back, and under full-rate traffic the slots run out when the data goes first.
+- The context read port serves the UQID of a waiting GO_WritePull first, then the H2D data, then a pulled slot, then the other work and last the prefetch. A line of H2D data needs the port in the cycle its first beat reaches the head of the data stage, and a cycle lost there delays every line behind it, while a pull can use any cycle. Once pulled slots have been waiting for 8 cycles in a row, they go ahead of the data until none waits, so that a backlog drains and the lowest-slot pick starves none of them. The data reads only while more than 16 slots are free, so pulls have the port when slots run short.
 - A writeback retires when its second D2H data beat is accepted at the port, not when the beat is read from its bank, so that a later request for the line never reaches the host ahead of that data.
 - The inbound credit limit in ``CREDITS`` is taken when a link is activated. A write while the link runs takes effect at the next activation.
 - A register read or write that the AXI4-Lite port has accepted when ``rst_n`` is asserted is answered SLVERR.

@@ -668,8 +668,23 @@ module cxb_conflict_table
 
   assign ctx_bank_forced = ctx_forced_bank;
   assign ctx_read_fire = ctx_read_bank != 2'b00;
+
+  // A new write goes straight to its bank while no queued write waits for
+  // that bank, also beside a write of the head in the other bank. Each bank
+  // still takes its writes in order.
+  logic [1:0] ctx_queued_bank;
+
+  always_comb begin
+    ctx_queued_bank = 2'b00;
+    for (int i = 0; i < 4; i++) begin
+      if (ctx_valid[i]) begin
+        ctx_queued_bank[ctx_entry[i][0]] = 1'b1;
+      end
+    end
+  end
+
   assign ctx_head_write = ctx_valid[ctx_head] && !ctx_read_bank[ctx_entry[ctx_head][0]];
-  assign ctx_direct_write = ctx_write_valid && ctx_count == 3'd0 && !ctx_read_bank[ctx_write_entry[0]];
+  assign ctx_direct_write = ctx_write_valid && !ctx_queued_bank[ctx_write_entry[0]] && !ctx_read_bank[ctx_write_entry[0]];
   assign ctx_push = ctx_write_valid && !ctx_direct_write;
   assign ctx_uqid_ready = ctx_count <= 3'd2;
   assign ctx_uqid_push = ctx_uqid_valid && ctx_uqid_ready;
@@ -750,7 +765,7 @@ module cxb_conflict_table
 
     assign head_in_bank = ctx_valid[ctx_head] && ctx_entry[ctx_head][0] == 1'(b);
     assign head_here = head_in_bank && !ctx_read_bank[b];
-    assign direct_here = ctx_write_valid && ctx_count == 3'd0 && ctx_write_entry[0] == 1'(b) && !ctx_read_bank[b];
+    assign direct_here = ctx_direct_write && ctx_write_entry[0] == 1'(b);
     assign write_addr = head_in_bank ? {ctx_entry[ctx_head][8:2], ctx_entry[ctx_head][1]}
                                      : {ctx_write_entry[8:2], ctx_write_entry[1]};
 

@@ -623,8 +623,30 @@ module cxb_resp_engine
   assign data_orphan = data_complete && beat_state == ST_RD_CURR && data_kept.exp_comp_ack && !keep_acked[keep_hit_index];
 
   assign data_drop = h2d_data_valid && core_ready && (!head_entry_ok || (!head_accept_state && !head_wait_state));
+
+  // The last beat of a read goes out even while a copy-back or a Comp has the
+  // retire port, and its retire waits in a register. Only a second such
+  // retire holds the beat.
+  logic   data_retire_waiting;
+  entry_t data_retire_waiting_entry;
+  logic   data_retire_blocked;
+  logic   data_retire_hold;
+
+  assign data_retire_blocked = wb_retire_valid || work_retire_pending;
   assign data_send = beat_valid && (keep_hit || beat_bypass)
-                  && dat_out_ready && !(data_retire && (wb_retire_valid || work_retire_pending));
+                  && dat_out_ready && !(data_retire && data_retire_waiting && data_retire_blocked);
+  assign data_retire_hold = data_send && data_retire && (data_retire_blocked || data_retire_waiting);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      data_retire_waiting <= 1'b0;
+    end else begin
+      data_retire_waiting <= (data_retire_waiting && data_retire_blocked) || data_retire_hold;
+    end
+    if (data_retire_hold) begin
+      data_retire_waiting_entry <= data_entry;
+    end
+  end
 
   // D1 reads its context itself only if its line is neither kept nor on its way.
   assign beat_fetch = beat_valid && !keep_hit && !(install_pending && install_source == data_entry);
@@ -675,7 +697,9 @@ module cxb_resp_engine
   assign dat_out_valid = data_send;
   assign dat_out_flit = dat_out;
 
-  assign data_write_valid = data_send && data_complete && !data_retire;
+  // A retire that waits leaves the line in ST_RD_WAIT_ACK meanwhile, so a
+  // repeated beat is still dropped.
+  assign data_write_valid = data_send && data_complete && (!data_retire || data_retire_hold);
   assign data_write_entry = data_entry;
   assign data_write_state = ST_RD_WAIT_ACK;
 
@@ -1100,7 +1124,7 @@ module cxb_resp_engine
   assign work_line_done = rsp_out_offer && work_silent;
   assign work_done = work_send || work_line_done;
 
-  // context read port: UQID of a waiting pull, pulls, data path, other work, prefetch
+  // context read port: UQID of a waiting pull, data path, pulls, other work, prefetch
   logic       fetch_inflight;
   logic       keep_room;
   logic       prefetch_room;
@@ -1139,14 +1163,36 @@ module cxb_resp_engine
   // the port or an install of this cycle takes first.
   assign wait_slot_ok = pick_wait && uqid_idle && rsp_slot_valid && !pull_offered && !install;
 
-  // A pulled slot goes ahead of the data, because while it waits for its
-  // CompDBIDResp it holds back the copy-back, and under full-rate traffic the
-  // slots run out when the data goes first.
-  logic work_for_pull;
-  logic work_for_other;
+  // The data path goes ahead of a pulled slot. A line needs the port in the
+  // cycle its first beat reaches the head, and a cycle lost there delays
+  // every line behind it, while a pull can take any cycle. Once pulled slots
+  // have waited 8 cycles in a row they go first until none waits, so a
+  // backlog drains and the lowest-slot pick starves none of them. The data
+  // reads only while more than 16 slots are free, so when slots run short the
+  // pulls have the port, since while one waits for its CompDBIDResp it holds
+  // back the copy-back.
+  logic       work_for_pull;
+  logic       work_for_other;
+  logic       pull_read_ok;
+  logic       data_first;
+  logic [2:0] pull_waited;
+  logic       pull_backlog;
 
   assign work_for_pull = work_request && pick_pull;
   assign work_for_other = work_request && (pick_respond || wait_slot_ok);
+  assign pull_read_ok = work_for_pull && !ctx_bank_forced[work_read_entry[0]];
+  assign data_first = !pull_backlog || !pull_read_ok;
+
+  always_ff @(posedge clk) begin
+    if (reset || !pick_pull) begin
+      pull_waited <= '0;
+      pull_backlog <= 1'b0;
+    end else if (pull_waited != 3'd7) begin
+      pull_waited <= pull_waited + 3'd1;
+    end else begin
+      pull_backlog <= 1'b1;
+    end
+  end
 
   // The allocator steers its context write away from the bank that the
   // first reader in line asks for, also while a forced write holds it off.
@@ -1156,6 +1202,8 @@ module cxb_resp_engine
     ctx_want_valid = 1'b1;
     if (wait_request) begin
       ctx_want_bank = wait_entry[wait_head][0];
+    end else if (data_fetch && keep_room && (!pull_backlog || !work_for_pull)) begin
+      ctx_want_bank = fetch_entry[0];
     end else if (work_for_pull) begin
       ctx_want_bank = work_read_entry[0];
     end else if (data_fetch && keep_room) begin
@@ -1183,14 +1231,14 @@ module cxb_resp_engine
       read_for_wait = 1'b1;
       ctx_read_valid = 1'b1;
       ctx_read_entry = wait_entry[wait_head];
-    end else if (work_for_pull && !ctx_bank_forced[work_read_entry[0]]) begin
-      read_for_work = 1'b1;
-      ctx_read_valid = 1'b1;
-      ctx_read_entry = work_read_entry;
-    end else if (data_read) begin
+    end else if (data_read && data_first) begin
       read_for_data = 1'b1;
       ctx_read_valid = 1'b1;
       ctx_read_entry = fetch_entry;
+    end else if (pull_read_ok) begin
+      read_for_work = 1'b1;
+      ctx_read_valid = 1'b1;
+      ctx_read_entry = work_read_entry;
     end else if (work_for_other && !ctx_bank_forced[work_read_entry[0]]) begin
       read_for_work = 1'b1;
       ctx_read_valid = 1'b1;
@@ -1435,8 +1483,9 @@ module cxb_resp_engine
   // One retire a cycle, registered because it fans out to every queue. The
   // writeback retire from the data buffer is never refused. The retire of a
   // sent Comp waits in a flop and goes next, so that neither the Comp nor
-  // the CompAck path waits on the other's decision in the same cycle. Flip
-  // lines from the line retire queue take the cycles that are left.
+  // the CompAck path waits on the other's decision in the same cycle. A read
+  // retire that waits for the port goes next. Flip lines from the line
+  // retire queue take the cycles that are left.
   logic   retire_next;
   entry_t retire_next_entry;
   logic   pending_retired;
@@ -1449,6 +1498,8 @@ module cxb_resp_engine
       retire_next_entry = wb_retire_entry;
     end else if (work_retire_pending) begin
       retire_next_entry = work_retire_entry;
+    end else if (data_retire_waiting) begin
+      retire_next_entry = data_retire_waiting_entry;
     end else if (data_send && data_retire) begin
       retire_next_entry = data_entry;
     end else if (ack_valid[ack_head]) begin
@@ -1461,8 +1512,9 @@ module cxb_resp_engine
     end
   end
 
-  assign ack_pop = ack_valid[ack_head] && !wb_retire_valid && !work_retire_pending && !(data_send && data_retire);
-  assign line_pop = line_valid[line_head] && !wb_retire_valid && !work_retire_pending
+  assign ack_pop = ack_valid[ack_head] && !wb_retire_valid && !work_retire_pending && !data_retire_waiting
+                && !(data_send && data_retire);
+  assign line_pop = line_valid[line_head] && !wb_retire_valid && !work_retire_pending && !data_retire_waiting
                  && !(data_send && data_retire) && !ack_valid[ack_head];
 
   // A flip line counts for the sequencer when it takes the retire port.

@@ -160,3 +160,14 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 170,071 after the trees, without taps
      - 23,638 (after the trees)
      - ``r13_clock_tree.rst``
+   * - 14
+     - 22e7b1a and the following commit
+     - local bench copy, ReadOnce workload
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r14_rates_h2d_data.rst``
