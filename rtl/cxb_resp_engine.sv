@@ -619,7 +619,7 @@ module cxb_resp_engine
   // retire decision never waits on the context read.
   assign data_retire = data_complete
                     && (beat_state == ST_RD_CURR || !data_kept.exp_comp_ack || keep_acked[keep_hit_index]);
-  assign data_free = data_complete && (!data_kept.exp_comp_ack || keep_acked[keep_hit_index]);
+  assign data_free = data_complete && data_kept.exp_comp_ack && keep_acked[keep_hit_index];
   assign data_orphan = data_complete && beat_state == ST_RD_CURR && data_kept.exp_comp_ack && !keep_acked[keep_hit_index];
 
   assign data_drop = h2d_data_valid && core_ready && (!head_entry_ok || (!head_accept_state && !head_wait_state));
@@ -688,7 +688,7 @@ module cxb_resp_engine
     dat_out.opcode = DAT_COMP_DATA;
     dat_out.resp_err = data_error ? RESP_ERR_DERR : RESP_ERR_OK;
     dat_out.resp = data_error ? RESP_I : data_resp;
-    dat_out.dbid = {1'b0, data_slot};
+    dat_out.dbid = data_context.exp_comp_ack ? {1'b0, data_slot} : 8'h00;
     dat_out.data_id = {beat_chunk, 1'b0};
     dat_out.poison = (data_error || beat_poison) ? 4'hF : 4'h0;
     dat_out.data = beat_data;
@@ -789,7 +789,7 @@ module cxb_resp_engine
     ack_keep_hit = 1'b0;
     ack_keep_index = '0;
     for (int i = 0; i < KEEP_DEPTH; i++) begin
-      if (keep_valid[i] && keep_slot[i] == ack_slot) begin
+      if (keep_valid[i] && keep_context[i].exp_comp_ack && keep_slot[i] == ack_slot) begin
         ack_keep_hit = 1'b1;
         ack_keep_index = 2'(i);
       end
@@ -1160,8 +1160,8 @@ module cxb_resp_engine
   assign work_read_entry = pick_pull ? pick_owner : pick_respond ? pick_entry : pick_wait_entry;
 
   // A waiting pull starts only with the free slot in hand, which a pull at
-  // the port or an install of this cycle takes first.
-  assign wait_slot_ok = pick_wait && uqid_idle && rsp_slot_valid && !pull_offered && !install;
+  // the port or a pending install takes first.
+  assign wait_slot_ok = pick_wait && uqid_idle && rsp_slot_valid && !pull_offered && !install_pending;
 
   // The data path goes ahead of a pulled slot. A line needs the port in the
   // cycle its first beat reaches the head, and a cycle lost there delays
@@ -1280,10 +1280,13 @@ module cxb_resp_engine
     install_entry <= ctx_read_entry;
   end
 
-  // The install needs a DBID slot. A GO_WritePull at the port takes the
-  // slot first, and pulls can arrive every other cycle in step with these
-  // reads, so a context that finds no slot is held until it does instead of
-  // being read again. Nothing else is read for the keep table meanwhile.
+  // A read that waits for CompAck needs a DBID slot at its install. A
+  // GO_WritePull at the port takes the slot first, and pulls can arrive every
+  // other cycle in step with these reads, so a context that finds no slot is
+  // held until it does instead of being read again. Nothing else is read for
+  // the keep table meanwhile. A read without CompAck takes no slot, so it
+  // never waits for one. The condition comes from the context read, which
+  // only this decision and the flit use.
   logic       install_clk;
   entry_t     held_entry;
   context_t   held_context;
@@ -1291,8 +1294,8 @@ module cxb_resp_engine
 
   assign install_pending = return_install || install_held;
   assign fetch_inflight = install_pending;
-  assign install = install_pending && rsp_slot_valid && !pull_offered
-                && keep_count < 3'(KEEP_DEPTH);
+  assign install = install_pending && keep_count < 3'(KEEP_DEPTH)
+                && (!install_context.exp_comp_ack || (rsp_slot_valid && !pull_offered));
   assign install_source = install_held ? held_entry : install_entry;
   assign install_context = install_held ? held_context : ctx_read_data;
 
@@ -1315,7 +1318,7 @@ module cxb_resp_engine
     end
   end
 
-  assign install_slot_take = install;
+  assign install_slot_take = install && install_context.exp_comp_ack;
 
   always_comb begin
     install_index = '0;

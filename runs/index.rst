@@ -171,3 +171,14 @@ One row for each run that decided something. Slack is at SS with the func constr
      -
      -
      - ``r14_rates_h2d_data.rst``
+   * - 15
+     - run 14 RTL and the following commit
+     - local bench copy, new workload
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r15_rates_read_slots.rst``
