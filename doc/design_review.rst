@@ -114,8 +114,8 @@ Later changes to the architecture get the same review before they are built, and
    * - R20
      - At full rate about 240 writebacks are outstanding against 128 data-buffer slots. The mesh withholds TXRSP credits, GO_WritePulls take every slot, and the next one, which may not be held, has nowhere to keep its UQID, so its copy-back data can never be sent to the host.
      - serious
-     - A GO_WritePull that finds no free slot marks its entry as waiting for a slot and puts its UQID into the entry's context word, in the field that only device-memory requests use. The context SRAM has no write mask, so the UQID waits in an 8-entry queue for a read and a whole-word write. Waiting pulls take slots as they free, and CompDBIDResp goes out then. A pull that finds no slot while that queue is full is still dropped and counted in ``DROP_COUNT``. No run has reached that point, and it stays open.
-     - ``go_credit`` phase ``pulls_without_slots`` (TXRSP credits held for 300 cycles while pulls arrive every second cycle), ``rst_core``
+     - A GO_WritePull that finds no free slot marks its entry as waiting for a slot and puts its UQID into the entry's context word, in the field that only device-memory requests use. The context SRAM has no write mask, so the UQID waits in an 8-entry queue for a read and a whole-word write. Waiting pulls take slots as they free, and CompDBIDResp goes out then. A pull that finds no slot while that queue is full is still dropped and counted in ``DROP_COUNT``. A directed stimulus now reaches that point (run 16 in the run records): with TXRSP credits held, 136 writebacks take every slot, and 24 more in context bank 1 get their GO_WritePulls one a cycle. The queue drains one UQID every two cycles, so 4 pulls are dropped and their writebacks never complete. The fault stands and stays open. The interface never lets the slice hold a GO_WritePull, so a fix needs a UQID write that keeps up with one pull a cycle in one bank, which the context SRAM without a write mask does not allow.
+     - ``go_credit`` phase ``pulls_without_slots`` (TXRSP credits held for 300 cycles while pulls arrive every second cycle), ``rst_core``. The stimulus that reaches the drop is not yet a bench case
    * - R21
      - The workload asked for ReadShared or ReadUnique at 0.5 a cycle beside a host snoop at 1.0 a cycle. Every such read returns a CompAck and every snoop a snoop response on the one RXRSP channel, so the mesh had to send 1.5 flits a cycle on a channel that carries one. No design could reach the full rate on that workload, and the ``workload`` run measured 0.97 flits a cycle on RXRSP on commit aadac7c (0.253 reads and 0.717 snoops a cycle).
      - serious
@@ -124,5 +124,5 @@ Later changes to the architecture get the same review before they are built, and
    * - R22
      - The window is sized for about ``WRITE_AGE`` + 4 entries and built with 16, but admission lets each bank hold at most 4 rows in its row queue, counting the requests in stages 2 and 3. With the 2-cycle linger the window then holds at most about 8 valid entries, and the lowest-free pick never reaches entries 9 to 15. A traced build over nine fill patterns loaded no entry above 8.
      - moderate
-     - Open. Either admission is tighter than the sizing assumes, which may also hold the request rate down, or the window can be smaller than the 16 entries that the plan sets as its least depth. Both need a change of RTL and a new placement, and the upper entries stay as built.
-     - traced build of the bench (not kept); ``STATUS`` occupancy peaks at 8
+     - Decided from traces (run 16). Admission was tighter than needed: it held random streams at about 0.80 requests a cycle, with stage 1 stalled on row queue space in 20% of the cycles, and it cost the workload about 4% of its cycles. A request now counts on one row leaving the queue before it reaches stage 3 and replays at once if none did, which raises random streams to 0.82 to 0.85. The window still peaks at 8 entries, because a window entry waits for the same two row writes as its queue entry, so the window does not limit any rate. ``WINDOW_DEPTH`` stays 16, the least depth the plan accepts, and entries 9 to 15 stay unexercised.
+     - ``streams`` (random rate 0.842 against the floor of 0.80), ``workload``; traced builds of the bench (not kept), window peak 8

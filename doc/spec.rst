@@ -167,9 +167,9 @@ A set row holds four 64-bit ways. Bits 38:0 of a way hold the tag, and bit 39 is
 
 Valid bits and the fast-changing phase of each entry (waiting for GO, for data, for CompAck) are kept in flops (512 x 4), because a phase change in SRAM would cost a row write. Retiring an entry clears flops only.
 
-Each allocation writes the same row into both copies. The request compare reads the tags alone, and the snoop compare takes a way with bit 39 set as a miss. A tag left in a way by an earlier read therefore never hits a snoop after a writeback or an eviction has taken the way. A row write waits in the row write queue of its copy and drains into the bank that the lookup of that cycle leaves free. A write that has waited ``WRITE_AGE`` cycles (reset value 4) takes its bank from the lookup, which then stalls for a cycle. This keeps a stream that holds one bank busy from starving the writes and filling the window. Each bank has one row write queue of 4 entries for both copies. An entry is freed in the cycle of its second write, and a request enters stage 1 only while the queue of its bank has a free entry for it and for every request of that bank in stages 2 and 3.
+Each allocation writes the same row into both copies. The request compare reads the tags alone, and the snoop compare takes a way with bit 39 set as a miss. A tag left in a way by an earlier read therefore never hits a snoop after a writeback or an eviction has taken the way. A row write waits in the row write queue of its copy and drains into the bank that the lookup of that cycle leaves free. A write that has waited ``WRITE_AGE`` cycles (reset value 4) takes its bank from the lookup, which then stalls for a cycle. This keeps a stream that holds one bank busy from starving the writes and filling the window. Each bank has one row write queue of 4 entries for both copies. An entry is freed in the cycle of its second write. A request enters stage 1 only while the queue of its bank has a free entry for every request of that bank in stages 2 and 3, and it counts on one more row leaving the queue before it reaches stage 3. A request that finds a free way at stage 3 but the queue of its bank full goes to the replay queue, ready at once, so no stage after stage 1 stalls. Its replay entry was reserved at admission like that of any new request.
 
-Each copy performs at most one lookup and one row write a cycle across its two banks, which is its whole capacity at one allocation a cycle. A stream on alternating banks loses nothing. The slice's own sequential lines step the set index by one, so they alternate banks and spread over all 128 sets. Random sets lose a few percent, and a stream that stays in one bank halves the request rate. The ``streams`` run of the testbench measures them. On the RTL of commit 8094f24 it gave 0.806 requests and 0.828 snoops a cycle for random sets, 0.458 and 0.558 for a stride that stays in one bank, and 0.740 and 0.670 for a mix. For random sets stage 1 then still stalls on row queue space in about 18% of the cycles. Every request of that mix needs one context read (for its Comp, CompDBIDResp or CompData), so the single context read port is also nearly taken at this rate.
+Each copy performs at most one lookup and one row write a cycle across its two banks, which is its whole capacity at one allocation a cycle. A stream on alternating banks loses nothing. The slice's own sequential lines step the set index by one, so they alternate banks and spread over all 128 sets. Random sets lose a few percent, and a stream that stays in one bank halves the request rate. The ``streams`` run of the testbench measures them. On the RTL of commit 8094f24 it gave 0.806 requests and 0.828 snoops a cycle for random sets, 0.458 and 0.558 for a stride that stays in one bank, and 0.740 and 0.670 for a mix, and stage 1 stalled on row queue space in about 20% of the cycles for random sets. Since a request counts on one row leaving the queue (run 16 in the run records), the same run gives 0.842 and 0.817 for random sets, 0.504 and 0.503 for the stride and 0.791 and 0.681 for the mix. Stage 1 then waits in about 15% of the random cycles, two thirds of them while an aged row write takes the bank, and about 1% of the random requests replay at stage 3 for a full row queue. On one bank the requests and snoops share the bank, so the stride gains requests and loses snoops. Every request of that mix needs one context read (for its Comp, CompDBIDResp or CompData), so the single context read port is also nearly taken at this rate.
 
 The context (32 bits an entry) holds what the response needs and the D2H request does not carry. Entry ``{set, way}`` sits in bank ``way[0]`` at row ``{set, way[1]}``.
 
@@ -229,7 +229,7 @@ Window depth
 
 The depth ``WINDOW_DEPTH`` is planned at 32 and accepted from 16 to 48. It moves the cell count more than any other parameter. One entry costs about 60 flops and two 46-bit comparators, about 180 cells, so 32 entries are about 5,800 cells, or 12% of the block. The first full synthesis gives the window's own cell count, and the depth is set from it.
 
-At one allocation a cycle the window holds roughly ``WRITE_AGE + 4`` entries. A row write waits at most ``WRITE_AGE`` cycles before it takes its bank, it is written in the following cycle, and up to three lookups in stages 1 to 3 may have read the old row. That is about 8 entries at the reset value of 4 and about 19 at the largest value of 15. A depth of 16 is therefore enough up to a ``WRITE_AGE`` of 12, and the planned 32 covers every setting with room for bursts. This estimate is checked against ``STATUS`` bits 13:8 in the ``streams`` run.
+At one allocation a cycle the window holds roughly ``WRITE_AGE + 4`` entries. A row write waits at most ``WRITE_AGE`` cycles before it takes its bank, it is written in the following cycle, and up to three lookups in stages 1 to 3 may have read the old row. That is about 8 entries at the reset value of 4 and about 19 at the largest value of 15. A depth of 16 is therefore enough up to a ``WRITE_AGE`` of 12, and the planned 32 covers every setting with room for bursts. This estimate is checked against ``STATUS`` bits 13:8 in the ``streams`` run. The row queues bound it further, since a window entry waits for the same two row writes as its queue entry. With 4 rows a bank the window held at most 8 entries in the traced workload and streams runs (review item R22).
 
 Hazard rules
 ~~~~~~~~~~~~

@@ -299,7 +299,8 @@ What is not checked
 - A failed flip is run only in ``rst_core``, where every line is answered GO-I. A GO-Err in the middle of a flip is not run.
 - The flip bound under heavy traffic is checked only with the allowance of 9 cycles for each request, which is looser than the specification's rate of one line in 9 cycles.
 - The window occupancy in the cycle of a same-line pair. ``STATUS`` is sampled about every seven cycles, and the run prints the peak.
-- Window entries 9 to 15. Each bank's row queue holds 4 rows, and stage 1 admits a request only while its bank has room after the requests in stages 2 and 3, so the window holds at most about 8 valid entries and the lowest-free pick never passes entry 8. A traced RTL build over nine fill patterns loaded no entry above 8, and ``STATUS`` occupancy peaked at 8. The upper seven entries are therefore never exercised, and mutants there cannot be caught.
+- Window entries 9 to 15. Each bank's row queue holds 4 rows, and a window entry waits for the same two row writes as its queue entry, so the window holds at most about 8 valid entries and the lowest-free pick never passes entry 8. Admission now counts on one row leaving the queue before stage 3, and the traced ``streams`` and ``workload`` runs still peaked at 8 entries. A traced RTL build over nine fill patterns loaded no entry above 8, and ``STATUS`` occupancy peaked at 8. The upper seven entries are therefore never exercised, and mutants there cannot be caught.
 - Comp latency and order between lines. The respond pick serves the lowest entry first, and while failed flip lines kept the work stage busy, Evicts of set 48 waited about 460 to 490 cycles on the unmutated RTL. No check bounds this below the 5,000-cycle request deadline.
 - The reference model ends a failed flip at its first failing GO and sends no more lines, while the interface specification sends every line and ends the flip with its last GO. No directed case has a failed flip.
 - ``rst_core`` with other seeds of the random start. With seed 8 it fails in cycle 1 (``chi_rx_linkactiveack`` high while the core is in reset), because the flop starts high and is cleared only by the first clock edge under reset. Sign-off runs seed 1, where it passes.
+- A GO_WritePull dropped with every slot taken and the UQID queue full (review item R20). A directed stimulus outside the bench reaches it, and the bench has no such case yet.

@@ -297,11 +297,14 @@ module cxb_req_pipe
   assign row_free_bank[0] = row_free0;
   assign row_free_bank[1] = row_free1;
 
-  // Row queue room of each bank from flops, so the set of the candidate only picks one.
+  // Row queue room of each bank from flops, so the set of the candidate only
+  // picks one. The candidate may count on one row that is written before it
+  // reaches stage 3, since a row leaves its queue with its second write. If
+  // none is written, stage 3 replays it at once instead of stalling.
   for (genvar b = 0; b < 2; b++) begin : g_bank_room
     assign in_flight_bank[b] = 2'(stage2_valid && stage2_set[0] == 1'(b))
                              + 2'(stage3_valid && stage3_set[0] == 1'(b));
-    assign bank_room[b] = row_free_bank[b] > 3'(in_flight_bank[b]) && !req_steal[b];
+    assign bank_room[b] = row_free_bank[b] >= 3'(in_flight_bank[b]) && !req_steal[b];
   end
 
   // A replay keeps its replay entry until stage 3, so only new requests reserve one.
@@ -734,8 +737,13 @@ module cxb_req_pipe
   end
 
   // A snoop still in stages 1 and 2 has no tracker entry yet, so the request
-  // replays at once and finds the entry on its next pass.
-  assign replay_wait_none = conflict_snoop_early && !conflict_held;
+  // replays at once and finds the entry on its next pass. A request that
+  // finds a free way but the row queue of its bank full replays at once too.
+  logic stage3_row_room;
+
+  assign stage3_row_room = row_free_bank[stage3_set[0]] != 3'd0;
+  assign replay_wait_none = (conflict_snoop_early && !conflict_held)
+                         || (!conflict && free_ways != 4'd0 && !stage3_row_room);
 
   assign free_ways = stage3_free_ways
                    & ~((alloc_last_valid && stage3_same_set) ? (4'd1 << alloc_last_entry[1:0]) : 4'd0);
@@ -788,6 +796,8 @@ module cxb_req_pipe
       end else if (stage3_kind == KIND_FLIP && stage3_device_bias && !stage3_in_flip) begin
         decide_local = 1'b1;
       end else if (free_ways == 4'd0) begin
+        decide_replay = 1'b1;
+      end else if (!stage3_row_room) begin
         decide_replay = 1'b1;
       end else begin
         decide_alloc = 1'b1;

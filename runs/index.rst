@@ -182,3 +182,14 @@ One row for each run that decided something. Slack is at SS with the func constr
      -
      -
      - ``r15_rates_read_slots.rst``
+   * - 16
+     - run 15 RTL and the following commit
+     - local bench copy, ``streams`` and a directed stimulus
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r16_rates_row_admission.rst``
