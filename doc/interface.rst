@@ -620,7 +620,7 @@ A device-memory read that finds host bias does not change the bias table itself.
 
 While a flip is in progress, a device-memory read to its granule is sent to the host as RdOwnNoData and answered with Comp UC after its GO, even if a register write has set the granule's bit in the meantime. A device-memory read to another granule in host bias is served in the same way and starts no flip, and a device-memory read that finds device bias is answered at once.
 
-CompData and Comp carry ``TgtID`` = the requester's SrcID and ``TxnID`` = its TxnID. CompData carries ``HomeNID`` = the slice's node ID. For a read that sends CompAck it carries ``DBID`` = a data-buffer slot that the entry holds until its CompAck, and the requester sends CompAck with ``TxnID`` = that DBID. A read without CompAck (ReadOnce, or ReadShared and ReadUnique with ExpCompAck 0) holds no slot, and its CompData carries DBID 0. Both beats of one CompData carry the same DBID. CompDBIDResp carries the data-buffer slot as ``DBID``, and the requester sends CopyBackWrData with ``TxnID`` = that slot. A CopyBackWrData with Resp I goes to the host with ``bogus`` set.
+CompData and Comp carry ``TgtID`` = the requester's SrcID and ``TxnID`` = its TxnID. CompData carries ``HomeNID`` = the slice's node ID. For a read that sends CompAck it carries ``DBID`` = a data-buffer slot that the entry holds until its CompAck, and the requester sends CompAck with ``TxnID`` = that DBID. A read without CompAck (ReadOnce, or ReadShared and ReadUnique with ExpCompAck 0) holds a slot at most until its last CompData beat, and its CompData carries DBID 0. Both beats of one CompData carry the same DBID. CompDBIDResp carries the data-buffer slot as ``DBID``, and the requester sends CopyBackWrData with ``TxnID`` = that slot. A CopyBackWrData with Resp I goes to the host with ``bogus`` set.
 
 A GO with Err makes both CompData beats carry RespErr DERR, Resp I and every Poison bit. ``goerr`` acts on the beat that carries it in the same way, and a host sets it on both beats of a line. H2D data with ``poison`` sets every Poison bit of its beat. A GO-I to a ReadShared gives CompData I. ``cxl_d2h_data_poison`` is the OR of the four Poison bits of the CHI beat.
 

@@ -195,7 +195,7 @@ The context (32 bits an entry) holds what the response needs and the D2H request
      - granule
      - granule of a device-memory request. For a writeback whose GO_WritePull waits for a slot, the UQID in bits 11:0
 
-The context is read once, when the GO arrives, and kept for the data. A read that sends CompAck and finds no DBID slot free keeps the context until one is. A read without CompAck needs no slot. The allocator prefers a free way in the bank other than the one that the response engine asked to read in the previous cycle, whether or not that read was made. A short context write queue with bypass takes the rest, and ``CTX_STALL_COUNT`` counts its waiting cycles. A new write goes straight to its bank whenever no queued write waits for that bank, also in a cycle in which the head of the queue is written into the other bank, so each bank takes its writes in order. A write that forces its bank holds off only the reads of that bank, and the first reader of the other bank goes ahead.
+The context is read once, when the GO arrives, and kept for the data. A read that finds no DBID slot free keeps the context until one is, except a read without CompAck, which installs in the next cycle without a slot. The allocator prefers a free way in the bank other than the one that the response engine asked to read in the previous cycle, whether or not that read was made. A short context write queue with bypass takes the rest, and ``CTX_STALL_COUNT`` counts its waiting cycles. A new write goes straight to its bank whenever no queued write waits for that bank, also in a cycle in which the head of the queue is written into the other bank, so each bank takes its writes in order. A write that forces its bank holds off only the reads of that bank, and the first reader of the other bank goes ahead.
 
 Bias table
 ~~~~~~~~~~
@@ -374,7 +374,7 @@ The data buffer holds 128 lines in four banks of 64 rows. Beat ``b`` of slot ``s
 - RXDAT beats, which CHI lets arrive interleaved and in any DataID order, go through the staging queue. It writes into the banks that the read leaves free and forwards to a read of the same row.
 - A slot is allocated when GO_WritePull arrives, or later for a pull that waits, and when a snoop that may return data is sent, so every arriving beat has a slot. A read that sends CompAck also holds the slot named in its CompData DBID until the CompAck.
 
-Every slot lives about one mesh round trip. In the coherent mix at full rate 0.5 writeback, 1 snoop and 0.5 read a cycle each hold a slot, so 2 slots are taken per cycle. In the full-rate workload the reads send no CompAck and hold none. With the mesh round trip of about 25 cycles that is about 50 slots, and the 128 slots cover a mesh round trip of up to about 60 cycles. Holding a writeback slot for a host round trip instead would need about 500 slots.
+Every slot lives about one mesh round trip. In the coherent mix at full rate 0.5 writeback, 1 snoop and 0.5 read a cycle each hold a slot, so 2 slots are taken per cycle. In the full-rate workload the reads send no CompAck and hold a slot for a few cycles at most. With the mesh round trip of about 25 cycles that is about 50 slots, and the 128 slots cover a mesh round trip of up to about 60 cycles. Holding a writeback slot for a host round trip instead would need about 500 slots.
 
 Host read data does not use the buffer. H2D data is taken only once the GO of its CQID is recorded (RdCurr has none), and goes to TXDAT as CompData with the state and error that the GO gave. The data waits in its skid buffer for the GO, which is never held, so the wait always ends. The full data rate assumes that the host sends the GO with or before its data.
 
@@ -384,7 +384,7 @@ Rules set in the implementation
 Writing the RTL forced the following decisions, which the plan left open. They are part of this specification, and the testbench follows them where they are visible at the ports.
 
 - The RXDAT staging queue is the inbound DAT queue of ``cxb_chi_rx`` (8 beats) followed by a two-entry skid buffer in ``cxb_data_buffer``, which reads the slot record of each beat on arrival. A beat is written into its bank when the D2H read leaves that bank free. There is no forwarding from the staging queue to a read of the same row, so a line is read only after both of its beats are in the banks.
-- Every CompData of a read that sends CompAck holds a data-buffer slot as its DBID until the CompAck, so the 128 slots serve copy-back data, snoop data and the CompAck mapping. A read without CompAck takes no slot and sends DBID 0, so its install never waits for a GO_WritePull that takes the slot pick in the same cycle. The data path fetches a context only while more than 16 slots are free, which keeps those slots for GO_WritePull. Whether a read sends CompAck is known only from the context word, so that bit reaches the install decision straight from the context read.
+- Every CompData of a read that sends CompAck holds a data-buffer slot as its DBID until the CompAck, so the 128 slots serve copy-back data, snoop data and the CompAck mapping. A read without CompAck sends DBID 0. Its install takes a slot when one is at hand, and frees it with the last beat. When a GO_WritePull takes the slot pick in the cycle in which the context returns, the read is held for a cycle as any read is, and then installs without a slot instead of waiting for one. The install decides this from the held copy of the context, because the bit straight from the context read made the install the longest path of the block at synthesis (run 15 in the run records). The data path fetches a context only while more than 16 slots are free, which keeps those slots for GO_WritePull.
 - A GO_WritePull that finds no free slot is still accepted. Its entry goes to the phase ``ST_OT_PULL_WAIT``, and its UQID waits in a queue of 8 in ``cxb_resp_engine`` until it is in the granule field of the context. The context SRAM has no write mask, so this takes a read of the context and a write of the whole word through the context write queue. Waiting entries take free slots lowest entry first. Each then reads its context for SrcID, TxnID and UQID, moves to ``ST_OT_PULLED`` and sends CompDBIDResp as any pull does.
 - A GO_WritePull that finds neither a free slot nor room in that queue is dropped and counted in ``DROP_COUNT``, which the interface specification does not allow. The queue empties at up to one UQID a cycle, and at one every two cycles when every UQID is in one context bank, so this needs more than about 16 such GO_WritePulls in a row while every slot is taken.
 - Two snoops to one line are sent one after the other. The second waits for the first's response, which is stricter than the arrival order that the interface specification asks for.

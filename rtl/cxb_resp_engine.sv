@@ -141,6 +141,7 @@ module cxb_resp_engine
   slot_t                 keep_slot [KEEP_DEPTH];
   logic [1:0]            keep_beats [KEEP_DEPTH];
   logic [KEEP_DEPTH-1:0] keep_acked;
+  logic [KEEP_DEPTH-1:0] keep_has_slot;
 
   // retire of a sent Comp, waiting for the retire port
   logic   work_retire_pending;
@@ -619,7 +620,8 @@ module cxb_resp_engine
   // retire decision never waits on the context read.
   assign data_retire = data_complete
                     && (beat_state == ST_RD_CURR || !data_kept.exp_comp_ack || keep_acked[keep_hit_index]);
-  assign data_free = data_complete && data_kept.exp_comp_ack && keep_acked[keep_hit_index];
+  assign data_free = data_complete && keep_has_slot[keep_hit_index]
+                  && (!data_kept.exp_comp_ack || keep_acked[keep_hit_index]);
   assign data_orphan = data_complete && beat_state == ST_RD_CURR && data_kept.exp_comp_ack && !keep_acked[keep_hit_index];
 
   assign data_drop = h2d_data_valid && core_ready && (!head_entry_ok || (!head_accept_state && !head_wait_state));
@@ -789,7 +791,7 @@ module cxb_resp_engine
     ack_keep_hit = 1'b0;
     ack_keep_index = '0;
     for (int i = 0; i < KEEP_DEPTH; i++) begin
-      if (keep_valid[i] && keep_context[i].exp_comp_ack && keep_slot[i] == ack_slot) begin
+      if (keep_valid[i] && keep_has_slot[i] && keep_slot[i] == ack_slot) begin
         ack_keep_hit = 1'b1;
         ack_keep_index = 2'(i);
       end
@@ -1160,8 +1162,8 @@ module cxb_resp_engine
   assign work_read_entry = pick_pull ? pick_owner : pick_respond ? pick_entry : pick_wait_entry;
 
   // A waiting pull starts only with the free slot in hand, which a pull at
-  // the port or a pending install takes first.
-  assign wait_slot_ok = pick_wait && uqid_idle && rsp_slot_valid && !pull_offered && !install_pending;
+  // the port or an install of this cycle takes first.
+  assign wait_slot_ok = pick_wait && uqid_idle && rsp_slot_valid && !pull_offered && !install;
 
   // The data path goes ahead of a pulled slot. A line needs the port in the
   // cycle its first beat reaches the head, and a cycle lost there delays
@@ -1280,13 +1282,13 @@ module cxb_resp_engine
     install_entry <= ctx_read_entry;
   end
 
-  // A read that waits for CompAck needs a DBID slot at its install. A
-  // GO_WritePull at the port takes the slot first, and pulls can arrive every
-  // other cycle in step with these reads, so a context that finds no slot is
-  // held until it does instead of being read again. Nothing else is read for
-  // the keep table meanwhile. A read without CompAck takes no slot, so it
-  // never waits for one. The condition comes from the context read, which
-  // only this decision and the flit use.
+  // The install takes a DBID slot. A GO_WritePull at the port takes the slot
+  // first, and pulls can arrive every other cycle in step with these reads,
+  // so a context that finds no slot is held until it does instead of being
+  // read again. Nothing else is read for the keep table meanwhile. A held
+  // read without CompAck installs in the next cycle without a slot. Only the
+  // held context decides this, because the bit straight from the context
+  // read made this the longest path of the block.
   logic       install_clk;
   entry_t     held_entry;
   context_t   held_context;
@@ -1294,8 +1296,12 @@ module cxb_resp_engine
 
   assign install_pending = return_install || install_held;
   assign fetch_inflight = install_pending;
-  assign install = install_pending && keep_count < 3'(KEEP_DEPTH)
-                && (!install_context.exp_comp_ack || (rsp_slot_valid && !pull_offered));
+  logic install_slot_ok;
+  logic install_without_slot;
+
+  assign install_slot_ok = rsp_slot_valid && !pull_offered;
+  assign install_without_slot = install_held && !held_context.exp_comp_ack;
+  assign install = install_pending && keep_count < 3'(KEEP_DEPTH) && (install_slot_ok || install_without_slot);
   assign install_source = install_held ? held_entry : install_entry;
   assign install_context = install_held ? held_context : ctx_read_data;
 
@@ -1318,7 +1324,7 @@ module cxb_resp_engine
     end
   end
 
-  assign install_slot_take = install && install_context.exp_comp_ack;
+  assign install_slot_take = install && !install_without_slot;
 
   always_comb begin
     install_index = '0;
@@ -1422,6 +1428,7 @@ module cxb_resp_engine
     entry_t   entry_q;
     context_t context_q;
     slot_t    slot_q;
+    logic     has_slot_q;
     logic     valid_q;
     logic [1:0] beats_q;
     logic     acked_q;
@@ -1451,6 +1458,7 @@ module cxb_resp_engine
       entry_q <= install_source;
       context_q <= install_context;
       slot_q <= rsp_slot_index;
+      has_slot_q <= install_slot_take;
     end
 
     always_ff @(posedge state_clk) begin
@@ -1480,6 +1488,7 @@ module cxb_resp_engine
     assign keep_slot[i] = slot_q;
     assign keep_beats[i] = beats_q;
     assign keep_acked[i] = acked_q;
+    assign keep_has_slot[i] = has_slot_q;
   end
 
   // RETIRE
