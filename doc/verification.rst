@@ -186,18 +186,18 @@ The window never came near full in ``same_line``. With ``WRITE_AGE`` at 15 and s
 
 On the RTL of commit 22e7b1a the full-rate workload takes one snoop a cycle (``snp_rate`` 1.000), with RXRSP, TXSNP and both snoop channels of the CXL port busy in every cycle of the steady window. Requests reach 0.622 a cycle. H2D data is offered in every cycle of the window and taken in 0.571 of them, so the host's data backs up and a read lives 784 cycles on average from its D2H request to its last CompData beat, against the 400-cycle round trip. Sets then fill, ``REPLAY_COUNT`` reaches 1,022 for 2,600 requests, and the request rate and both data rates stay low. The same run without snoops (``+no_snoops``) gives the same request and data figures, so the snoops are not the cause. The coherent mix reaches 0.607 requests and 0.725 snoops a cycle, with RXRSP busy in every cycle, which is its bound.
 
-On the RTL of commit ee5d37a (runs 14 to 16 in the run records), ``signoff run --only lock,design,bench`` passes lock, design and bench (15 of 15 items). H2D data is now taken in about 0.64 of the cycles. The last beat of a read no longer waits for the retire port, the data has the context read port ahead of pulled slots until pulls back up, reads without CompAck take no data-buffer slot, and a new context write goes straight to a free bank. A read still lives about 720 cycles, because every request needs one write and one read of the two single-port context banks, which is their whole capacity at one request a cycle, and the one context read port serves the data and the pulled slots in turn. The row queue admission counts on one row leaving before stage 3, which lifts ``streams`` for random sets from 0.806 to 0.842 requests a cycle.
+On the RTL of commit b82646e (runs 14 to 16 in the run records), ``signoff run --only lock,design,bench`` passes lock, design and bench (15 of 15 items). H2D data is now taken in about 0.64 of the cycles. The last beat of a read no longer waits for the retire port, the data has the context read port ahead of pulled slots until pulls back up, a held read without CompAck installs without a data-buffer slot, and a new context write goes straight to a free bank. A read still lives about 720 cycles, because every request needs one write and one read of the two single-port context banks, which is their whole capacity at one request a cycle, and the one context read port serves the data and the pulled slots in turn. The row queue admission counts on one row leaving before stage 3, which lifts ``streams`` for random sets from 0.806 to 0.842 requests a cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - commit 22e7b1a
-     - commit ee5d37a
+     - commit b82646e
      - limit
    * - ``req_rate``
      - 0.622
-     - 0.689
+     - 0.687
      - at least 1.0
    * - ``snp_rate``
      - 1.000
@@ -205,7 +205,7 @@ On the RTL of commit ee5d37a (runs 14 to 16 in the run records), ``signoff run -
      - at least 1.0
    * - ``d2h_gbps``
      - 22.12
-     - 23.47
+     - 23.72
      - at least 32
    * - ``h2d_gbps``
      - 18.26

@@ -161,7 +161,7 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 23,638 (after the trees)
      - ``r13_clock_tree.rst``
    * - 14
-     - 22e7b1a and the following commit
+     - a9d538d
      - local bench copy, ReadOnce workload
      -
      -
@@ -172,18 +172,18 @@ One row for each run that decided something. Slack is at SS with the func constr
      -
      - ``r14_rates_h2d_data.rst``
    * - 15
-     - run 14 RTL and the following commit
-     - local bench copy, new workload
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - dbc6511, b82646e
+     - local bench copy, new workload; synthesis of b82646e
+     - +222.9 (no wires)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 147,298 (synthesis)
+     - 18,994 (synthesis)
      - ``r15_rates_read_slots.rst``
    * - 16
-     - run 15 RTL and the following commit
+     - ee5d37a
      - local bench copy, ``streams`` and a directed stimulus
      -
      -

@@ -21,16 +21,16 @@ The picture is the placed database of run 12 (macros dark, standard cells red): 
 | metal above M7 in the GDS | none | not run (no GDS yet) | |
 | request latency, CHI REQ to D2H request | at most 6 cycles | 5 cycles | bench `workload` |
 | snoop latency, H2D snoop to CHI SNP | at most 6 cycles | 5 cycles | bench `workload` |
-| requests and snoops accepted a cycle | 1.0 and 1.0 | 0.689 and 1.000, requests missed | bench `workload` |
-| D2H and H2D data rate | 32 GB/s each | 23.47 and 20.49 GB/s, missed | bench `workload` |
+| requests and snoops accepted a cycle | 1.0 and 1.0 | 0.687 and 1.000, requests missed | bench `workload` |
+| D2H and H2D data rate | 32 GB/s each | 23.72 and 20.49 GB/s, missed | bench `workload` |
 | reads alone, 1 us host round trip | 32 GB/s | 32.00 GB/s, met | bench `read_1us` |
 
-The rate figures come from commit ee5d37a and the other bench figures from commits 872e6fa, c3c9646 and a75db71, run by `signoff run --only lock,design,bench`, where lock, design and every bench run pass (15 of 15 items on ee5d37a). The mutants were last run on commit c3c9646. There, with the bench of commit a75db71, the mutants catch 27 of the 30 drawn over all modules (26 needed) and 20 of 20 in control logic (14 needed). The layout figures come from commit c3c9646 (run 12) and, after the clock trees, from commit 2a73a01 (run 13). Run records are in `runs/`.
+The rate figures come from commit b82646e and the other bench figures from commits 872e6fa, c3c9646 and a75db71, run by `signoff run --only lock,design,bench`, where lock, design and every bench run pass (15 of 15 items on b82646e). The mutants were last run on commit c3c9646. There, with the bench of commit a75db71, the mutants catch 27 of the 30 drawn over all modules (26 needed) and 20 of 20 in control logic (14 needed). The layout figures come from commit c3c9646 (run 12) and, after the clock trees, from commit 2a73a01 (run 13). Run records are in `runs/`.
 
 ## Open items
 
 - Timing: the placed design is at -27.4 ps on `clk` (run 12), and -144.9 ps after the clock trees (run 13). Nearly every flop sits behind one of 670 clock gates, whose clock pins arrive about 200 ps before the registers behind them, so a gate enable made late in the cycle misses. The per-entry data gates of the context entries, replay queue, window and snoop trackers need their enables from registers a cycle ahead, or gate copies at the leaves, before the RTL is frozen and the design routed.
-- Throughput: latency meets its bound, reads alone reach 32 GB/s and the workload takes one snoop a cycle, but requests reach 0.689 a cycle. Every request needs one write and one read of the two single-port context banks, which is their whole capacity at one request a cycle, and the one context read port serves the H2D data and the pulled slots in turn. H2D data is therefore taken in 0.64 of the cycles, reads live about 720 cycles, sets fill and requests replay (runs 14 to 16).
+- Throughput: latency meets its bound, reads alone reach 32 GB/s and the workload takes one snoop a cycle, but requests reach 0.687 a cycle. Every request needs one write and one read of the two single-port context banks, which is their whole capacity at one request a cycle, and the one context read port serves the H2D data and the pulled slots in turn. H2D data is therefore taken in 0.64 of the cycles, reads live about 720 cycles, sets fill and requests replay (runs 14 to 16).
 - Mutants: three of the 30 drawn over all modules survive, within the bar. Two sit in window entries 9 and 13, which no run loads, and one only delays a Comp, whose latency the interface leaves free.
 - The window never loads entries 9 to 15, because a window entry waits for the same row writes as its row queue entry and the queues hold 4 rows a bank (review item R22). The window depth stays 16, the least that the plan accepts.
 - A GO_WritePull that finds no free data-buffer slot while the 8-entry UQID queue is full is still dropped and counted (review item R20). A directed stimulus outside the bench reaches it (run 16), and the fault stays open.
