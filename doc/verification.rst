@@ -189,45 +189,67 @@ The window never came near full in ``same_line``. With ``WRITE_AGE`` at 15 and s
 
 On the RTL of commit 22e7b1a the full-rate workload takes one snoop a cycle (``snp_rate`` 1.000), with RXRSP, TXSNP and both snoop channels of the CXL port busy in every cycle of the steady window. Requests reach 0.622 a cycle. H2D data is offered in every cycle of the window and taken in 0.571 of them, so the host's data backs up and a read lives 784 cycles on average from its D2H request to its last CompData beat, against the 400-cycle round trip. Sets then fill, ``REPLAY_COUNT`` reaches 1,022 for 2,600 requests, and the request rate and both data rates stay low. The same run without snoops (``+no_snoops``) gives the same request and data figures, so the snoops are not the cause. In a local trial with every read a ReadOnce (RdCurr, no GO), and in another with every read a ReadShared, H2D data was taken in 0.576 of the cycles both times, so the GO does not set the limit either. Reads alone take a beat in every cycle (``read_1us_gbps`` 32.00), so the loss comes with the writebacks in between. The coherent mix reaches 0.607 requests and 0.725 snoops a cycle, with RXRSP busy in every cycle, which is its bound.
 
+On the RTL of commit b82646e (runs 14 to 16 in the run records), ``signoff run --only lock,design,bench`` passes lock, design and bench (15 of 15 items). H2D data is now taken in about 0.64 of the cycles. The last beat of a read no longer waits for the retire port, the data has the context read port ahead of pulled slots until pulls back up, a held read without CompAck installs without a data-buffer slot, and a new context write goes straight to a free bank. A read still lives about 720 cycles, because every request needs one write and one read of the two single-port context banks, which is their whole capacity at one request a cycle, and the one context read port serves the data and the pulled slots in turn. The row queue admission counts on one row leaving before stage 3, which lifts ``streams`` for random sets from 0.806 to 0.842 requests a cycle.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - measured
+     - commit 22e7b1a
+     - commit b82646e
      - limit
    * - ``req_rate``
      - 0.622
+     - 0.687
      - at least 1.0
    * - ``snp_rate``
+     - 1.000
      - 1.000
      - at least 1.0
    * - ``d2h_gbps``
      - 22.12
+     - 23.72
      - at least 32
    * - ``h2d_gbps``
      - 18.26
+     - 20.49
      - at least 32
    * - ``req_latency_cycles``
+     - 5
      - 5
      - at most 6
    * - ``snp_latency_cycles``
      - 5
+     - 5
      - at most 6
    * - ``read_1us_gbps``
+     - 32.00
      - 32.00
      - at least 32
    * - ``coherent_req_rate``
      - 0.607
+     - 0.643
      - none, bounded by RXRSP
    * - ``coherent_snp_rate``
      - 0.725
+     - 0.702
      - none, bounded by RXRSP
    * - ``coherent_d2h_gbps``
      - 21.69
+     - 21.95
      - none
    * - ``coherent_h2d_gbps``
      - 18.25
+     - 19.59
      - none
+   * - ``random_req_rate``
+     - 0.806
+     - 0.842
+     - floor 0.80 in the bench
+   * - ``random_snp_rate``
+     - 0.828
+     - 0.817
+     - floor 0.80 in the bench
 
 Reads alone reach the full rate. The bench does not fail on a figure. The sign-off tool compares the figures with the specification's limits.
 
@@ -503,6 +525,7 @@ What is not checked
 - Mesh links that deactivate while requests are outstanding, and a mesh that grants more than 12 credits on a channel.
 - The flip bound under heavy traffic is checked only with the allowance of 9 cycles for each request, which is looser than the specification's rate of one line in 9 cycles.
 - The window occupancy in the cycle of a same-line pair. ``STATUS`` is sampled about every seven cycles, and the run prints the peak.
-- Window entries 9 to 15. Each bank's row queue holds 4 rows, and stage 1 admits a request only while its bank has room after the requests in stages 2 and 3, so the window holds at most about 8 valid entries and the lowest-free pick never passes entry 8. A traced RTL build over nine fill patterns loaded no entry above 8, and ``STATUS`` occupancy peaked at 8. The upper seven entries are therefore never exercised, and mutants there cannot be caught.
+- Window entries 9 to 15. Each bank's row queue holds 4 rows, and a window entry waits for the same two row writes as its queue entry, so the window holds at most about 8 valid entries and the lowest-free pick never passes entry 8. Admission now counts on one row leaving the queue before stage 3, and the traced ``streams`` and ``workload`` runs still peaked at 8 entries. A traced RTL build over nine fill patterns loaded no entry above 8, and ``STATUS`` occupancy peaked at 8. The upper seven entries are therefore never exercised, and mutants there cannot be caught.
 - Comp latency and order between lines. The respond pick serves the lowest entry first, and while failed flip lines kept the work stage busy, Evicts of set 48 waited about 460 to 490 cycles on the unmutated RTL. No check bounds this below the 5,000-cycle request deadline.
 - Seeds of the random start other than 1 and 8. On the RTL of commit 22e7b1a every seed from 1 to 12 fails the reset check in cycle 0, in ``rst_core`` and in ``rst_axi`` alike, because every flop behind a valid, ready, credit or link signal powers up with its random value and holds it until a clock edge under reset clears it.
+- A GO_WritePull dropped with every slot taken and the UQID queue full (review item R20). A directed stimulus outside the bench reaches it, and the bench has no such case yet.

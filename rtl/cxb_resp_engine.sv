@@ -141,6 +141,7 @@ module cxb_resp_engine
   slot_t                 keep_slot [KEEP_DEPTH];
   logic [1:0]            keep_beats [KEEP_DEPTH];
   logic [KEEP_DEPTH-1:0] keep_acked;
+  logic [KEEP_DEPTH-1:0] keep_has_slot;
 
   // retire of a sent Comp, waiting for the retire port
   logic   work_retire_pending;
@@ -619,12 +620,35 @@ module cxb_resp_engine
   // retire decision never waits on the context read.
   assign data_retire = data_complete
                     && (beat_state == ST_RD_CURR || !data_kept.exp_comp_ack || keep_acked[keep_hit_index]);
-  assign data_free = data_complete && (!data_kept.exp_comp_ack || keep_acked[keep_hit_index]);
+  assign data_free = data_complete && keep_has_slot[keep_hit_index]
+                  && (!data_kept.exp_comp_ack || keep_acked[keep_hit_index]);
   assign data_orphan = data_complete && beat_state == ST_RD_CURR && data_kept.exp_comp_ack && !keep_acked[keep_hit_index];
 
   assign data_drop = h2d_data_valid && core_ready && (!head_entry_ok || (!head_accept_state && !head_wait_state));
+
+  // The last beat of a read goes out even while a copy-back or a Comp has the
+  // retire port, and its retire waits in a register. Only a second such
+  // retire holds the beat.
+  logic   data_retire_waiting;
+  entry_t data_retire_waiting_entry;
+  logic   data_retire_blocked;
+  logic   data_retire_hold;
+
+  assign data_retire_blocked = wb_retire_valid || work_retire_pending;
   assign data_send = beat_valid && (keep_hit || beat_bypass)
-                  && dat_out_ready && !(data_retire && (wb_retire_valid || work_retire_pending));
+                  && dat_out_ready && !(data_retire && data_retire_waiting && data_retire_blocked);
+  assign data_retire_hold = data_send && data_retire && (data_retire_blocked || data_retire_waiting);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      data_retire_waiting <= 1'b0;
+    end else begin
+      data_retire_waiting <= (data_retire_waiting && data_retire_blocked) || data_retire_hold;
+    end
+    if (data_retire_hold) begin
+      data_retire_waiting_entry <= data_entry;
+    end
+  end
 
   // D1 reads its context itself only if its line is neither kept nor on its way.
   assign beat_fetch = beat_valid && !keep_hit && !(install_pending && install_source == data_entry);
@@ -666,7 +690,7 @@ module cxb_resp_engine
     dat_out.opcode = DAT_COMP_DATA;
     dat_out.resp_err = data_error ? RESP_ERR_DERR : RESP_ERR_OK;
     dat_out.resp = data_error ? RESP_I : data_resp;
-    dat_out.dbid = {1'b0, data_slot};
+    dat_out.dbid = data_context.exp_comp_ack ? {1'b0, data_slot} : 8'h00;
     dat_out.data_id = {beat_chunk, 1'b0};
     dat_out.poison = (data_error || beat_poison) ? 4'hF : 4'h0;
     dat_out.data = beat_data;
@@ -675,7 +699,9 @@ module cxb_resp_engine
   assign dat_out_valid = data_send;
   assign dat_out_flit = dat_out;
 
-  assign data_write_valid = data_send && data_complete && !data_retire;
+  // A retire that waits leaves the line in ST_RD_WAIT_ACK meanwhile, so a
+  // repeated beat is still dropped.
+  assign data_write_valid = data_send && data_complete && (!data_retire || data_retire_hold);
   assign data_write_entry = data_entry;
   assign data_write_state = ST_RD_WAIT_ACK;
 
@@ -765,7 +791,7 @@ module cxb_resp_engine
     ack_keep_hit = 1'b0;
     ack_keep_index = '0;
     for (int i = 0; i < KEEP_DEPTH; i++) begin
-      if (keep_valid[i] && keep_slot[i] == ack_slot) begin
+      if (keep_valid[i] && keep_has_slot[i] && keep_slot[i] == ack_slot) begin
         ack_keep_hit = 1'b1;
         ack_keep_index = 2'(i);
       end
@@ -1100,7 +1126,7 @@ module cxb_resp_engine
   assign work_line_done = rsp_out_offer && work_silent;
   assign work_done = work_send || work_line_done;
 
-  // context read port: UQID of a waiting pull, pulls, data path, other work, prefetch
+  // context read port: UQID of a waiting pull, data path, pulls, other work, prefetch
   logic       fetch_inflight;
   logic       keep_room;
   logic       prefetch_room;
@@ -1139,14 +1165,36 @@ module cxb_resp_engine
   // the port or an install of this cycle takes first.
   assign wait_slot_ok = pick_wait && uqid_idle && rsp_slot_valid && !pull_offered && !install;
 
-  // A pulled slot goes ahead of the data, because while it waits for its
-  // CompDBIDResp it holds back the copy-back, and under full-rate traffic the
-  // slots run out when the data goes first.
-  logic work_for_pull;
-  logic work_for_other;
+  // The data path goes ahead of a pulled slot. A line needs the port in the
+  // cycle its first beat reaches the head, and a cycle lost there delays
+  // every line behind it, while a pull can take any cycle. Once pulled slots
+  // have waited 8 cycles in a row they go first until none waits, so a
+  // backlog drains and the lowest-slot pick starves none of them. The data
+  // reads only while more than 16 slots are free, so when slots run short the
+  // pulls have the port, since while one waits for its CompDBIDResp it holds
+  // back the copy-back.
+  logic       work_for_pull;
+  logic       work_for_other;
+  logic       pull_read_ok;
+  logic       data_first;
+  logic [2:0] pull_waited;
+  logic       pull_backlog;
 
   assign work_for_pull = work_request && pick_pull;
   assign work_for_other = work_request && (pick_respond || wait_slot_ok);
+  assign pull_read_ok = work_for_pull && !ctx_bank_forced[work_read_entry[0]];
+  assign data_first = !pull_backlog || !pull_read_ok;
+
+  always_ff @(posedge clk) begin
+    if (reset || !pick_pull) begin
+      pull_waited <= '0;
+      pull_backlog <= 1'b0;
+    end else if (pull_waited != 3'd7) begin
+      pull_waited <= pull_waited + 3'd1;
+    end else begin
+      pull_backlog <= 1'b1;
+    end
+  end
 
   // The allocator steers its context write away from the bank that the
   // first reader in line asks for, also while a forced write holds it off.
@@ -1156,6 +1204,8 @@ module cxb_resp_engine
     ctx_want_valid = 1'b1;
     if (wait_request) begin
       ctx_want_bank = wait_entry[wait_head][0];
+    end else if (data_fetch && keep_room && (!pull_backlog || !work_for_pull)) begin
+      ctx_want_bank = fetch_entry[0];
     end else if (work_for_pull) begin
       ctx_want_bank = work_read_entry[0];
     end else if (data_fetch && keep_room) begin
@@ -1183,14 +1233,14 @@ module cxb_resp_engine
       read_for_wait = 1'b1;
       ctx_read_valid = 1'b1;
       ctx_read_entry = wait_entry[wait_head];
-    end else if (work_for_pull && !ctx_bank_forced[work_read_entry[0]]) begin
-      read_for_work = 1'b1;
-      ctx_read_valid = 1'b1;
-      ctx_read_entry = work_read_entry;
-    end else if (data_read) begin
+    end else if (data_read && data_first) begin
       read_for_data = 1'b1;
       ctx_read_valid = 1'b1;
       ctx_read_entry = fetch_entry;
+    end else if (pull_read_ok) begin
+      read_for_work = 1'b1;
+      ctx_read_valid = 1'b1;
+      ctx_read_entry = work_read_entry;
     end else if (work_for_other && !ctx_bank_forced[work_read_entry[0]]) begin
       read_for_work = 1'b1;
       ctx_read_valid = 1'b1;
@@ -1232,10 +1282,13 @@ module cxb_resp_engine
     install_entry <= ctx_read_entry;
   end
 
-  // The install needs a DBID slot. A GO_WritePull at the port takes the
-  // slot first, and pulls can arrive every other cycle in step with these
-  // reads, so a context that finds no slot is held until it does instead of
-  // being read again. Nothing else is read for the keep table meanwhile.
+  // The install takes a DBID slot. A GO_WritePull at the port takes the slot
+  // first, and pulls can arrive every other cycle in step with these reads,
+  // so a context that finds no slot is held until it does instead of being
+  // read again. Nothing else is read for the keep table meanwhile. A held
+  // read without CompAck installs in the next cycle without a slot. Only the
+  // held context decides this, because the bit straight from the context
+  // read made this the longest path of the block.
   logic       install_clk;
   entry_t     held_entry;
   context_t   held_context;
@@ -1243,8 +1296,12 @@ module cxb_resp_engine
 
   assign install_pending = return_install || install_held;
   assign fetch_inflight = install_pending;
-  assign install = install_pending && rsp_slot_valid && !pull_offered
-                && keep_count < 3'(KEEP_DEPTH);
+  logic install_slot_ok;
+  logic install_without_slot;
+
+  assign install_slot_ok = rsp_slot_valid && !pull_offered;
+  assign install_without_slot = install_held && !held_context.exp_comp_ack;
+  assign install = install_pending && keep_count < 3'(KEEP_DEPTH) && (install_slot_ok || install_without_slot);
   assign install_source = install_held ? held_entry : install_entry;
   assign install_context = install_held ? held_context : ctx_read_data;
 
@@ -1267,7 +1324,7 @@ module cxb_resp_engine
     end
   end
 
-  assign install_slot_take = install;
+  assign install_slot_take = install && !install_without_slot;
 
   always_comb begin
     install_index = '0;
@@ -1371,6 +1428,7 @@ module cxb_resp_engine
     entry_t   entry_q;
     context_t context_q;
     slot_t    slot_q;
+    logic     has_slot_q;
     logic     valid_q;
     logic [1:0] beats_q;
     logic     acked_q;
@@ -1400,6 +1458,7 @@ module cxb_resp_engine
       entry_q <= install_source;
       context_q <= install_context;
       slot_q <= rsp_slot_index;
+      has_slot_q <= install_slot_take;
     end
 
     always_ff @(posedge state_clk) begin
@@ -1429,14 +1488,16 @@ module cxb_resp_engine
     assign keep_slot[i] = slot_q;
     assign keep_beats[i] = beats_q;
     assign keep_acked[i] = acked_q;
+    assign keep_has_slot[i] = has_slot_q;
   end
 
   // RETIRE
   // One retire a cycle, registered because it fans out to every queue. The
   // writeback retire from the data buffer is never refused. The retire of a
   // sent Comp waits in a flop and goes next, so that neither the Comp nor
-  // the CompAck path waits on the other's decision in the same cycle. Flip
-  // lines from the line retire queue take the cycles that are left.
+  // the CompAck path waits on the other's decision in the same cycle. A read
+  // retire that waits for the port goes next. Flip lines from the line
+  // retire queue take the cycles that are left.
   logic   retire_next;
   entry_t retire_next_entry;
   logic   pending_retired;
@@ -1449,6 +1510,8 @@ module cxb_resp_engine
       retire_next_entry = wb_retire_entry;
     end else if (work_retire_pending) begin
       retire_next_entry = work_retire_entry;
+    end else if (data_retire_waiting) begin
+      retire_next_entry = data_retire_waiting_entry;
     end else if (data_send && data_retire) begin
       retire_next_entry = data_entry;
     end else if (ack_valid[ack_head]) begin
@@ -1461,8 +1524,9 @@ module cxb_resp_engine
     end
   end
 
-  assign ack_pop = ack_valid[ack_head] && !wb_retire_valid && !work_retire_pending && !(data_send && data_retire);
-  assign line_pop = line_valid[line_head] && !wb_retire_valid && !work_retire_pending
+  assign ack_pop = ack_valid[ack_head] && !wb_retire_valid && !work_retire_pending && !data_retire_waiting
+                && !(data_send && data_retire);
+  assign line_pop = line_valid[line_head] && !wb_retire_valid && !work_retire_pending && !data_retire_waiting
                  && !(data_send && data_retire) && !ack_valid[ack_head];
 
   // A flip line counts for the sequencer when it takes the retire port.
