@@ -96,6 +96,13 @@ MESH_SNOOP_TURN = 6
 REQUESTER_TURN = 4
 REPLAY_TURN = 2
 
+# DATA BUFFER
+# Only GO_WritePulls take slots in the model. Snoops and reads with CompAck
+# also hold slots in the slice, so a case that runs the slots out keeps them
+# away while it does.
+PULL_SLOTS = 128
+UQID_QUEUE = 8
+
 # BIAS FLIP SEQUENCER
 FLIP_LINES = 8192
 FLIP_STEP = 1    # nominal cycles between sequencer lines
@@ -205,6 +212,13 @@ class Slice:
         # SLICE
         self.entries = {}
         self.set_use = {}
+        self.ways = {}
+        self.slots_free = PULL_SLOTS
+        self.pull_waiting = []
+        self.queue_exits = [[], [], []]
+        self.read_port_free = [0, 0, 0]
+        self.bank_free = [[0, 0], [0, 0], [0, 0]]
+        self.pull_drops = [0, 0, 0]
         self.trackers = {}
         self.held = {}
         self.waiting = []
@@ -367,6 +381,10 @@ class Slice:
         self.entries[request.line] = request
         key = set_of(request.line)
         self.set_use[key] = self.set_use.get(key, 0) + 1
+        # lowest free way, as the allocator picks while no context is read
+        taken = self.ways.setdefault(key, set())
+        request.way = min(way for way in range(4) if way not in taken)
+        taken.add(request.way)
         opcode = {'rdshared': RD_SHARED, 'rdown': RD_OWN, 'rdcurr': RD_CURR,
                   'dirtyevict': DIRTY_EVICT, 'cleanevict': CLEAN_EVICT_NO_DATA,
                   'devread': RD_OWN_NO_DATA, 'flipline': RD_OWN_NO_DATA}[request.kind]
@@ -417,6 +435,7 @@ class Slice:
         del self.entries[request.line]
         key = set_of(request.line)
         self.set_use[key] -= 1
+        self.ways[key].discard(request.way)
         for snoop in self.held.pop(request.line, []):
             self.to_mesh(snoop)
         self.at(self.now + REPLAY_TURN, self.replay_scan)
@@ -463,8 +482,7 @@ class Slice:
             self.send_compdata(request, None)
         elif request.kind == 'dirtyevict':
             self.directory[line] = DIR_I
-            time = self.tx_time('rsp', self.now + SLICE_TURN)
-            self.at(time, self.send_compdbidresp, request)
+            self.pull(request)
         elif request.kind == 'cleanevict':
             self.directory[line] = DIR_I
             time = self.tx_time('rsp', self.now + SLICE_TURN)
@@ -524,6 +542,42 @@ class Slice:
             self.cache[(other, other_line)] = (CACHE_I, 0)
         self.cache[(rn, line)] = (state, value)
 
+    # DATA-BUFFER SLOTS
+
+    # A queued UQID takes the context read port for a cycle and its bank for
+    # two, from the cycle after its pull at the earliest. Which pulls then
+    # find the queue full depends on whether an entry leaves as its read
+    # starts, after the read or after the write, so the drops are counted for
+    # all three. Every pull completes in the model, and the bench takes the
+    # writebacks that the slice dropped out of the comparison.
+    def pull(self, request):
+        if self.slots_free > 0:
+            self.slots_free -= 1
+            self.at(self.tx_time('rsp', self.now + SLICE_TURN), self.send_compdbidresp, request)
+            return
+        self.emit('maydrop', format(request.line, '012x'))
+        bank = request.way & 1
+        for variant in range(3):
+            exits = [time for time in self.queue_exits[variant] if time > self.now]
+            if len(exits) >= UQID_QUEUE:
+                self.pull_drops[variant] += 1
+            else:
+                start = max(self.now + 1, self.read_port_free[variant], self.bank_free[variant][bank])
+                self.read_port_free[variant] = start + 1
+                self.bank_free[variant][bank] = start + 2
+                exits.append(start + variant)
+            self.queue_exits[variant] = exits
+        self.pull_waiting.append(request)
+
+    def writeback_done(self, request):
+        self.retire(request)
+        if not self.pull_waiting:
+            self.slots_free += 1
+            return
+        waiting = min(self.pull_waiting, key=lambda other: 4 * set_of(other.line) + other.way)
+        self.pull_waiting.remove(waiting)
+        self.at(self.tx_time('rsp', self.now + SLICE_TURN), self.send_compdbidresp, waiting)
+
     def send_compdbidresp(self, request):
         self.emit('txrsp', format(request.rn, '02x'), format(request.txn, '02x'),
                   format(RSP_COMPDBIDRESP, '01x'), 'x', format(RESPERR_OK, '01x'),
@@ -540,7 +594,7 @@ class Slice:
                       format(int(bogus), '01x'), '0', 'x' * 64 if bogus else format(beat, '064x'))
         if not bogus:
             self.memory[request.line] = value
-        self.at(self.now + SLICE_TURN, self.retire, request)
+        self.at(self.now + SLICE_TURN, self.writeback_done, request)
 
     def send_comp(self, request, resp):
         self.emit('txrsp', format(request.rn, '02x'), format(request.txn, '02x'),
@@ -722,6 +776,8 @@ class Slice:
             low, high = value, value
             if offset in (REG_REPLAY_COUNT, REG_STALL_COUNT, REG_CTX_STALL_COUNT):
                 low, high = 0, 0xFFFFFFFF
+            if offset == REG_DROP_COUNT:
+                low, high = value + min(self.pull_drops), value + max(self.pull_drops)
             self.emit('count', format(offset, '03x'), format(low, '08x'), format(high, '08x'))
         return self.expected
 
