@@ -680,6 +680,60 @@ def case_failed_flip():
     return case
 
 
+def case_pull_drop():
+    # TXRSP credits are held, so no CompDBIDResp goes out and every slot stays
+    # with its pull. Two NDERR answers use the two credits that the mesh
+    # granted before the hold.
+    case = Case('pull_drop', 0x10E)
+    case.node()
+    case.hold(100, 'rsp', 3000)
+    case.req(105, 0x7F, 0x90, 0x02, case.new_line(), 1)
+    case.req(106, 0x7F, 0x91, 0x04, case.new_line(), 1)
+
+    # 128 pulls take every slot and 8 more wait for one
+    writebacks = [(200 + 4 * index, 0x10E0, index) for index in range(128)]
+    writebacks += [(712 + 8 * index, 0x10E1, index) for index in range(8)]
+
+    # Way 1 of sets 8 to 31 is in context bank 1, so these UQIDs leave the
+    # queue at one every two cycles while their pulls arrive one a cycle.
+    writebacks += [(870 + index, 0x10E2, 8 + index) for index in range(24)]
+    for number, (t, tag, set_index) in enumerate(writebacks):
+        addr = address(tag, set_index)
+        rn = 0x40 + number % 64
+        case.mem(addr, value('stale %x' % addr))
+        case.held(rn, addr, 'UD', value('dirty %x' % addr))
+        case.host(addr, 40, 'P', uqid=0x100 + number)
+        case.req(t, rn, 0x80 + number // 64, ref.WRITE_BACK_FULL, addr, 0)
+
+    # the slice goes on in the sets of the last pulls once the hold is over
+    t = 3800
+    rows = [(25, ref.READ_UNIQUE, 'E', 1), (26, ref.READ_SHARED, 'S', 1),
+            (29, ref.READ_ONCE, '-', 0), (31, ref.READ_SHARED, 'M', 0)]
+    for number, (set_index, op, go, eca) in enumerate(rows):
+        addr = address(0x10E3, set_index)
+        case.mem(addr, value('memory %x' % addr))
+        case.host(addr, 20, go)
+        case.req(t, 0x7E, 0xA0 + number, op, addr, eca)
+        t += 40
+    addr = address(0x10E3, 30)
+    case.mem(addr, value('stale %x' % addr))
+    case.held(0x7D, addr, 'UD', value('dirty %x' % addr))
+    case.host(addr, 20, 'P', uqid=0x1A0)
+    case.req(t, 0x7D, 0xA8, ref.WRITE_BACK_FULL, addr, 0)
+    t += 40
+    addr = address(0x10E3, 28)
+    case.mem(addr, value('clean %x' % addr))
+    case.held(0x7C, addr, 'SC', value('clean %x' % addr))
+    case.host(addr, 20, 'I')
+    case.req(t, 0x7C, 0xA9, ref.EVICT, addr, 0)
+    t += 40
+    addr = address(0x10E3, 27)
+    case.mem(addr, value('memory %x' % addr))
+    case.snp(t, ref.SNP_INV, addr, 0x1A1)
+    case.end(t + 300)
+    return case
+
+
 def read_trace(path):
     events = []
     with open(path) as handle:
@@ -803,6 +857,7 @@ def all_cases():
     for tag, path in enumerate(sorted(glob.glob(os.path.join(CASES, 'mc_*.trace'))), 0x120):
         cases.append(case_from_trace(path, tag))
     cases.append(case_failed_flip())
+    cases.append(case_pull_drop())
     return cases
 
 
