@@ -54,6 +54,8 @@ Reference model and directed cases
 
 The model follows the bias flip sequencer. A host-bias device read that finds the sequencer idle starts a flip of its granule, whose 8,192 lines go through the same-line rules one a cycle, retire at their GO and set the bias bit after the last one. A GO-I or GO-Err for any line fails the flip. It still sends every line and ends with its last GO, and then leaves the bias bit and FLIP_COUNT as they were. Because the order across lines is free, the expected file gives a flip as one line (``d2h_flip``, the first line and the count), which the bench expands into one expected D2H request per line. A case sets the host's answer for the lines of a flip (``flipanswer``). A ``flipwait`` command holds the case until the bench has seen the flip finish, and ``flipnear`` holds it until the flip lacks at most a given number of GOs. Both move every later command by the wait, so a case does not depend on how long the flip takes. The model checks that its own flip has finished at a ``flipwait`` and is still running at a ``flipnear``. The model gives ``STATUS`` bit 1 as set while its flip runs, and compares the occupancy fields only while no flip runs. A device store (``store``) gives a requester's dirty value for a later copy-back.
 
+The model gives the 128 data-buffer slots to GO_WritePulls only, so a case that runs the slots out sends no snoops or reads with CompAck while it does. A pull that finds no free slot waits, and its UQID goes into the 8-entry queue. Each queued UQID takes the context read port for one cycle and its bank for two, from the cycle after its pull at the earliest, and the model gives each entry the lowest free way of its set, as the allocator picks while no context is read. A pull that finds the queue full is dropped. Which pulls find it full depends on whether an entry leaves the queue as its context read starts, after the read or after the write. The expected file therefore gives DROP_COUNT as the range over these three, and it marks every writeback whose pull found no free slot with a ``maydrop`` line, while the model lets every pull complete. At the end of the case the bench takes each marked writeback that has had no CompDBIDResp since its GO_WritePull as dropped. Its CompDBIDResp and copy-back leave the comparison, and DROP_COUNT must equal the stray messages of the case plus these writebacks. The slice still holds the entry and CQID of a dropped writeback, so a CompDBIDResp or copy-back that comes later fails the run.
+
 ``model/cxb_cases.py`` defines the cases and writes them to ``tests/cases/NAME.stim`` and ``tests/cases/NAME.exp``, with ``directed.list`` and ``flips.list`` naming them in the order of the ``directed`` and ``flips`` runs. Each generated file starts with a comment that names the command. The model-check counterexamples ``tests/cases/mc_*.trace`` become cases of the same name: their inputs keep the order and spacing of the trace, and their expected traffic comes from the model.
 
 .. code-block:: sh
@@ -117,7 +119,7 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
      - 7,600
      - 2.1
    * - ``directed``
-     - every case in ``tests/cases/directed.list``: register reset values and fields, every row of the translation and snoop tables, errors and strays, the same-line races, a writeback followed at once by another requester's ReadUnique, a snoop to a line whose stale tag stays in the snoop copy, four reads filling one set in consecutive cycles each followed by a snoop that must wait for its CompAck (``held_after_row_rewrite``), requests 0 to 4 cycles after a snoop of their line (``snoop_then_request``), the model-check counterexamples, and last a flip that the host fails with a GO-Err for its eighth line and a GO-I for a later one among GO-E answers (``failed_flip``). While that flip runs after both failures, ``STATUS`` must show it in progress, a ReadUnique of its granule and a ReadOnce of another host-bias granule must go to the host as RdOwnNoData and get Comp UC without starting a flip, and every one of the 8,192 lines must still reach the host. After it the bias word must read unchanged, FLIP_COUNT 0 and ERROR_COUNT 1
+     - every case in ``tests/cases/directed.list``: register reset values and fields, every row of the translation and snoop tables, errors and strays, the same-line races, a writeback followed at once by another requester's ReadUnique, a snoop to a line whose stale tag stays in the snoop copy, four reads filling one set in consecutive cycles each followed by a snoop that must wait for its CompAck (``held_after_row_rewrite``), requests 0 to 4 cycles after a snoop of their line (``snoop_then_request``), the model-check counterexamples, and last a flip that the host fails with a GO-Err for its eighth line and a GO-I for a later one among GO-E answers (``failed_flip``). While that flip runs after both failures, ``STATUS`` must show it in progress, a ReadUnique of its granule and a ReadOnce of another host-bias granule must go to the host as RdOwnNoData and get Comp UC without starting a flip, and every one of the 8,192 lines must still reach the host. After it the bias word must read unchanged, FLIP_COUNT 0 and ERROR_COUNT 1. Last comes ``pull_drop``, which reaches the GO_WritePull drop of review item R20. With TXRSP credits held, 128 WriteBackFull in every set take every data-buffer slot and 8 more wait for one, and then 24 WriteBackFull to way 1 of sets 8 to 31 get their GO_WritePulls one a cycle, while their UQIDs leave the queue at one every two cycles. DROP_COUNT must lie in the model's range (4 to 5) and equal the writebacks that never get CompDBIDResp, each of which must be one whose pull found no slot. After the hold, reads, a writeback, an Evict and a snoop in the sets of those writebacks must complete
      -
      - 33,000
      - 6.3
@@ -131,12 +133,18 @@ The cycles and seconds are those of the sign-off bench check on the RTL of commi
 
 The ``failed_flip`` case adds about 9,000 cycles and 3.8 s to ``directed``, because a flip takes 8,192 lines whether it fails or not. On commit 1368a46 (the RTL of commit 22e7b1a) lock, design and bench passed with 14 of 14 items and the figures of that RTL, and the ``directed`` row above gives that run. The ten runs took 44 s in all on a machine at a load average of about 20, and the sign-off tool noted that this is over the 40 s that keeps gate-level simulation and mutants fast.
 
+The ``pull_drop`` case adds 4,480 cycles to ``directed``, which takes 37,486 cycles on the RTL of commit cfdd337 against 33,006 without the case. The twelve runs took 29.3 s together with the case and 29.7 s without it, both at a load average of about 20, so the difference is within the spread of the machine.
+
+Played against an expected file that gives DROP_COUNT as 0, the case fails with ``case pull_drop: counter 030 reads 4, expected 0 to 0``. With the ``maydrop`` line of one dropped writeback (line 00000021c47a) taken out, that writeback stays open and fails the request deadline and the drain, its CompDBIDResp and copy-back are missing, and the bench reports ``DROP_COUNT reads 4, with 0 stray messages and 3 writebacks taken as dropped``.
+
 Played against the expected file of the earlier model, which ended a failed flip at its first failing GO, the same case fails on that bench. ``STATUS`` reads 0x303 during the flip where the file expects 0x1, an idle slice with no flip, and the 8,192 lines of the second flip that the earlier model starts never come.
 
 The specification's limits for the figures are 1.0 request and 1.0 snoop a cycle, 32 GB/s for ``d2h_gbps``, ``h2d_gbps`` and ``read_1us_gbps``, and 6 cycles for each latency. The GB/s figures are bytes moved at the port over the steady window divided by its length in ns. Latency is measured on isolated requests and snoops, as the interface note defines it. The ``streams`` run fails below 0.80 a cycle for random sets and below 0.40 for the one-bank streams, which only catches starvation.
 
 Results
 -------
+
+On the RTL of commit cfdd337 with the ``pull_drop`` case, ``signoff run --only lock,design,bench`` gives 12 of 16 bench items. The four ``rst_core`` and ``rst_axi`` runs fail the reset check in cycle 0, as on every seed, and every other run passes.
 
 On the RTL of commit 22e7b1a with the bench of this note, ``signoff run --only lock,design,bench`` gives 12 of 16 bench items. The eight runs without random starts pass. The four ``rst_core`` and ``rst_axi`` runs, on seeds 1 and 8, each fail the reset check once, in cycle 0, and go on to pass every other check. Before the first clock edge every valid, ready, credit and link output shows the random value of its flop, and some keep it until the third rising edge of their clock. A trace of every cycle over seeds 1 to 12 found ``cxl_d2h_rsp_valid`` and ``cxl_d2h_data_valid`` still high in cycle 2 (seed 2), ``chi_rx_linkactiveack`` in cycle 1 (seed 4), and ``s_axi_b_valid`` and ``s_axi_r_valid`` in cycle 4 (seed 11), just before the third ``axi_clk`` edge. The failure stands in the pending list until the outputs are held quiet from time 0.
 
@@ -310,8 +318,8 @@ A second review of the plan gave six cases. Each has a test in the runs above.
      - last phase of ``rst_core``. The old reads take every way of the set, so each new read to it reuses an old CQID, and the run fails if none does.
      - passes
    * - More GO_WritePulls than free data-buffer slots
-     - last phase of ``go_credit``
-     - fails: 49 of 148 pulls are dropped
+     - last phase of ``go_credit`` (more than 128 pulls wait for a slot, none may be dropped), and the ``pull_drop`` case of ``directed`` (every slot taken and 24 pulls in one context bank one a cycle, so that the UQID queue overflows)
+     - ``go_credit`` passes. ``pull_drop`` passes and shows the weakness of review item R20: on the RTL of commit cfdd337, 4 of the 24 pulls are dropped (CQIDs 065, 069, 075 and 079), DROP_COUNT reads 4, and those writebacks never get CompDBIDResp
 
 Checks on the routed design
 ---------------------------
@@ -528,4 +536,5 @@ What is not checked
 - Window entries 9 to 15. Each bank's row queue holds 4 rows, and a window entry waits for the same two row writes as its queue entry, so the window holds at most about 8 valid entries and the lowest-free pick never passes entry 8. Admission now counts on one row leaving the queue before stage 3, and the traced ``streams`` and ``workload`` runs still peaked at 8 entries. A traced RTL build over nine fill patterns loaded no entry above 8, and ``STATUS`` occupancy peaked at 8. The upper seven entries are therefore never exercised, and mutants there cannot be caught.
 - Comp latency and order between lines. The respond pick serves the lowest entry first, and while failed flip lines kept the work stage busy, Evicts of set 48 waited about 460 to 490 cycles on the unmutated RTL. No check bounds this below the 5,000-cycle request deadline.
 - Seeds of the random start other than 1 and 8. On the RTL of commit 22e7b1a every seed from 1 to 12 fails the reset check in cycle 0, in ``rst_core`` and in ``rst_axi`` alike, because every flop behind a valid, ready, credit or link signal powers up with its random value and holds it until a clock edge under reset clears it.
-- A GO_WritePull dropped with every slot taken and the UQID queue full (review item R20). A directed stimulus outside the bench reaches it, and the bench has no such case yet.
+- Which GO_WritePulls are dropped. The ``pull_drop`` case checks only that each dropped writeback is one whose pull found no free slot, and that their number is in the model's range and equals DROP_COUNT. The bench waits until the end of the case before it takes a writeback as dropped, so the case does not show when the drop happened.
+- What the requester of a dropped writeback sees, and what happens to a later request for its line. The specification does not say. The case sends no request to those lines, because the entry is never retired and such a request would wait in the replay queue until a core reset.
