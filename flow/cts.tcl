@@ -97,7 +97,13 @@ estimate_parasitics -placement
 puts "time: [clock format [clock seconds] -format %T] setup repair"
 repair_timing -setup -repair_tns 100 -skip_gate_cloning -max_passes 100
 puts "time: [clock format [clock seconds] -format %T] hold repair"
+# Most hold repair is on SRAM inputs, whose views ask 50 ps at every corner, and on
+# shift paths. The kit's delay cells give each about three buffers' worth, so they
+# are freed for this step alone: on run 13's database the repair then needed 6,255
+# cells (638 um2) where it had placed 13,734 BUFx2 (1,001 um2).
+unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
 repair_timing -hold -hold_margin $hold_margin_ps
+set_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
 global_connect
 
 detailed_placement

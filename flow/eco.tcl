@@ -28,7 +28,9 @@ set eco_setup_passes 100
 set eco_setup_iterations 300
 repair_timing -setup -repair_tns 100 -max_passes $eco_setup_passes -max_iterations $eco_setup_iterations
 puts "time: [clock format [clock seconds] -format %T] hold repair"
+unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
 repair_timing -hold -hold_margin $hold_margin_ps
+set_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
 global_connect
 
 # LEGALIZATION

@@ -25,6 +25,7 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 set worst [sta::worst_slack_cmd min]
 puts [format "hold shift: worst hold slack %.1f ps at FF before repair" [expr {$worst * 1e12}]]
 if {$worst < 0} {
+  unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
   repair_timing -hold -hold_margin 0
   global_connect
   detailed_placement
