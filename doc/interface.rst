@@ -704,6 +704,7 @@ A reset of one domain alone leaves the other running.
 - An AXI4-Lite access that has been accepted when ``rst_n`` is asserted is answered SLVERR (read data 0), and its effect on the registers is either complete or absent.
 - ``axi_rst_n`` alone. Only the AXI4-Lite port stops. An access in flight is abandoned without a response, and its effect on the registers is either complete or absent. Core traffic goes on.
 - Either reset clears both ends of the handshake between the AXI4-Lite port and the registers, so an access is never performed twice.
+- While ``rst_n`` is low, every CHI flitv, lcrdv and link activation output and every CXL valid and ready output is low, from the moment ``rst_n`` falls and before any clock edge, whatever state the slice powered up in. While ``axi_rst_n`` is low, the same holds for the AXI4-Lite valid and ready outputs.
 
 Around a core reset alone each peer must do the following.
 

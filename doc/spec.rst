@@ -24,6 +24,8 @@ A reset of one domain leaves the other running:
 - ``axi_rst_n`` alone stops only the AXI4-Lite port. Core traffic continues.
 - ``cxb_axil_if`` reaches ``cxb_csr`` through a four-phase request and acknowledge handshake. Either reset clears both ends, so an access in flight is never performed twice or from cleared flops.
 
+Every valid, ready, flitv, lcrdv and link activation output is the AND of its flop and the inverse of its domain's synchronizer output. The CHI and CXL outputs use the ``rst_n`` synchronizer and the AXI4-Lite outputs the ``axi_rst_n`` synchronizer. A synchronizer is set asynchronously, so these outputs are low from the first instant of a reset, before any clock edge and whatever the flops behind them hold. The AND adds a path from the last synchronizer flop to each of these ports, which is timed against the port's output budget. A core reset alone lowers the AXI4-Lite readies at the next ``axi_clk`` edge, through their flops, and an access accepted before that edge is answered SLVERR.
+
 The duties of the mesh and the host around a core reset are stated at the ports in the interface specification.
 
 There are two modes:
@@ -68,7 +70,7 @@ The translator is split over two units. Its request half is in ``cxb_req_pipe`` 
    * - wrappers
      - ``cxb_sram_64x256``, ``cxb_sram_256x32``, ``cxb_clock_gate``, ``cxb_reset_sync``
 
-Every input is registered on entry and every output leaves a flop, so each port budget covers a single stage.
+Every input is registered on entry and every output leaves a flop, or a flop and the reset AND gate of its handshake, so each port budget covers a single stage.
 
 Pipelines
 ---------
@@ -100,6 +102,10 @@ Cycle 0 is the cycle in which the flit or request is valid at the port. Both pat
 Latency is 5 cycles on both paths without contention. The bound is 6 cycles, so one stage is held in reserve for the layout.
 
 Stage 2 is the tightest stage, because it holds the SRAM read, the compare and the hit encode. The macro's Liberty view is typical only (0.7 V, 25 C) and gives a clock-to-output delay of 218 ps. We derate it by 10% for the slow corner, so the read is about 240 ps at SS. Of the 1,000 ps period, 30 ps go to setup uncertainty and 240 ps to the read, which leaves 730 ps. After the capture flop's setup, the skew between the macro clock pin and the capture flop, and 5% OCV on the logic, about 600 ps remain for the compare, the encode and the wire from the macro pins. These figures rest on the typical-only SRAM model and are estimates. The compare logic is placed at the macro pins.
+
+The stage 3 decision of the request path comes late in its cycle, later than a clock gate enable may arrive. The entries that it writes (D2H output queue, replay queue, row write queues and context write queue) are therefore written a cycle later from staging flops, and the clock gate of each entry is enabled from a flop. A reader that looks at such an entry in the cycle of that write takes the staged value, so every reader sees the entry as if it had been written at the end of the decision cycle. Each bypass is described with its unit.
+
+An allocation decided in stage 3 in cycle N is written into its D2H output entry at the end of cycle N+1. When that entry is the queue head in cycle N+1, the D2H request to ``cxb_cxl_tx`` takes its opcode, CQID and address from the staging flops. This is the case whenever the queue was empty, so every request without contention passes this bypass.
 
 Memories
 --------
@@ -197,6 +203,10 @@ The context (32 bits an entry) holds what the response needs and the D2H request
 
 The context is read once, when the GO arrives, and kept for the data. A read that finds no DBID slot free keeps the context until one is. The allocator prefers a free way in the bank other than the one that the response engine asked to read in the previous cycle, whether or not that read was made. A short context write queue with bypass takes the rest, and ``CTX_STALL_COUNT`` counts its waiting cycles. A write that forces its bank holds off only the reads of that bank, and the first reader of the other bank goes ahead.
 
+A row pushed by request stage 3 in cycle N is written into its row write queue entry at the end of cycle N+1. The entry is valid and due for both copies from cycle N+1. When it is the next write of a copy and the lookup of cycle N+1 leaves its bank free, that row write takes the row address, the four ways, their attribute bits and the window index from the staging flops, and the window index goes to the window as the write done in that cycle.
+
+A context write queued in cycle N, or a UQID write of a waiting pull queued in cycle N, is written into its context queue entry at the end of cycle N+1. In cycle N+1 two readers take it from the staging flops. The first is the write into the context SRAM when the entry is the queue head, which is the case when nothing older was queued. The second is the forward to a context read in cycle N+1 of the same entry.
+
 Bias table
 ~~~~~~~~~~
 
@@ -223,6 +233,8 @@ Window and hazards
 ------------------
 
 The window holds the most recent allocations in flops. Each entry holds the line address (46 bits), the entry index, the state of its two row writes and whether a snoop sees its kind. Both lookups compare every entry in stage 1. The snoop lookup matches only ReadShared and ReadUnique entries, as the snoop copy does. On both lookups, an entry whose row write is still pending hides the SRAM tag of its way, so the tag that the write replaces never hits. An entry leaves the window only when both of its row writes are done and no lookup that read the row before the write is still in the pipeline, so a lookup never misses an allocation. The request path stalls at stage 1 when the window is full.
+
+The window entry for the next push is chosen a cycle ahead. It loads the push fields in every cycle until a push takes it, so its clock gates are enabled from the select flop and the window needs no bypass. A lookup never reads an entry before it is valid.
 
 Window depth
 ~~~~~~~~~~~~
@@ -255,10 +267,18 @@ Replay entries are reserved on admission. A request enters stage 1 only while th
 
 With three requests in flight the rule admits a new request while at least four entries are free, so new requests keep the full rate while up to 12 requests are waiting.
 
+A request that stage 3 puts into the replay queue in cycle N, as a new entry or into its own entry again, is written into that entry at the end of cycle N+1. In cycle N+1 three readers take its fields from the staging flops:
+
+- The choice of the next replay, which copies the fields of the oldest ready entry into the stage 1 flops. A request that is sent back because of a snoop in snoop stage 1 or 2 is ready at once, so it can be chosen in cycle N+1.
+- The stage 2 compare of the request in stage 2 in cycle N+1 with the lines of the waiting requests, which keeps that request behind the new entry.
+- The wake of the entry by a retire, a snoop tracker retire or a replay release in cycle N+1, which compares the wait kind and index that stage 3 decided.
+
 Hold queue
 ~~~~~~~~~~
 
 The hold queue (8 entries) keeps snoops that arrive between a GO and its CompAck. Held snoops for one line leave in arrival order when the CompAck arrives. When the queue is full, new snoops wait at ``cxl_h2d_req_ready``. CompAck still arrives, because RXRSP is never held, so the queue always drains and its depth affects only the snoop rate.
+
+The data-buffer slot of a snoop sent to the mesh in cycle N, from stage 3 or from the hold queue, is written into its snoop tracker at the end of cycle N+1. The RXRSP and RXDAT reads of the tracker take the slot from the staging flop in cycle N+1, which only a response that names the tracker before its snoop has left the slice can meet. The other tracker fields are written in stage 3. Their clock gate is enabled from a one-hot flop copy of the free tracker index, which is chosen a cycle ahead.
 
 Queues and credits
 ------------------

@@ -283,4 +283,4 @@ What is not checked
 - Window entries 9 to 15. Each bank's row queue holds 4 rows, and stage 1 admits a request only while its bank has room after the requests in stages 2 and 3, so the window holds at most about 8 valid entries and the lowest-free pick never passes entry 8. A traced RTL build over nine fill patterns loaded no entry above 8, and ``STATUS`` occupancy peaked at 8. The upper seven entries are therefore never exercised, and mutants there cannot be caught.
 - Comp latency and order between lines. The respond pick serves the lowest entry first, and while failed flip lines kept the work stage busy, Evicts of set 48 waited about 460 to 490 cycles on the unmutated RTL. No check bounds this below the 5,000-cycle request deadline.
 - The reference model ends a failed flip at its first failing GO and sends no more lines, while the interface specification sends every line and ends the flip with its last GO. No directed case has a failed flip.
-- ``rst_core`` with other seeds of the random start. With seed 8 it fails in cycle 1 (``chi_rx_linkactiveack`` high while the core is in reset), because the flop starts high and is cleared only by the first clock edge under reset. Sign-off runs seed 1, where it passes.
+- ``rst_core`` with other seeds of the random start. Sign-off runs seed 1 only. A bench build of the RTL before the port outputs were qualified by the reset synchronizers failed seeds 4 and 15 of 1 to 16 in cycle 1 (``chi_rx_linkactiveack`` high while the core is in reset), because the flop starts high and is cleared only by the first clock edges under reset. With the qualified outputs, seeds 1 to 16 pass.

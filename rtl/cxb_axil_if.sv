@@ -58,6 +58,21 @@ module cxb_axil_if (
     core_blocked <= core_blocking;
   end
 
+  // PORT QUALIFICATION
+  // The axi_rst_n synchronizer output is set asynchronously, so the port
+  // offers and accepts nothing from the moment axi_rst_n falls.
+  logic aw_ready_q;
+  logic w_ready_q;
+  logic ar_ready_q;
+  logic b_valid_q;
+  logic r_valid_q;
+
+  assign s_axi_aw_ready = aw_ready_q && !axi_reset_in;
+  assign s_axi_w_ready = w_ready_q && !axi_reset_in;
+  assign s_axi_ar_ready = ar_ready_q && !axi_reset_in;
+  assign s_axi_b_valid = b_valid_q && !axi_reset_in;
+  assign s_axi_r_valid = r_valid_q && !axi_reset_in;
+
   // ACCESS SEQUENCE
   typedef enum logic [2:0] {
     IDLE,
@@ -143,19 +158,19 @@ module cxb_axil_if (
       last_was_write <= 1'b0;
       aw_done <= 1'b0;
       w_done <= 1'b0;
-      s_axi_aw_ready <= 1'b0;
-      s_axi_w_ready <= 1'b0;
-      s_axi_ar_ready <= 1'b0;
-      s_axi_b_valid <= 1'b0;
-      s_axi_r_valid <= 1'b0;
+      aw_ready_q <= 1'b0;
+      w_ready_q <= 1'b0;
+      ar_ready_q <= 1'b0;
+      b_valid_q <= 1'b0;
+      r_valid_q <= 1'b0;
       req <= 1'b0;
     end else begin
       state <= state_next;
       aw_done <= aw_done_next;
       w_done <= w_done_next;
-      s_axi_ar_ready <= (state_next == READ_ADDRESS) && !core_blocking;
-      s_axi_aw_ready <= (state_next == WRITE_ADDRESS) && !aw_done_next && !core_blocking;
-      s_axi_w_ready <= (state_next == WRITE_ADDRESS) && !w_done_next && !core_blocking;
+      ar_ready_q <= (state_next == READ_ADDRESS) && !core_blocking;
+      aw_ready_q <= (state_next == WRITE_ADDRESS) && !aw_done_next && !core_blocking;
+      w_ready_q <= (state_next == WRITE_ADDRESS) && !w_done_next && !core_blocking;
       if (ar_take) begin
         last_was_write <= 1'b0;
       end else if (aw_take) begin
@@ -163,14 +178,14 @@ module cxb_axil_if (
       end
       if (finish) begin
         req <= 1'b0;
-        s_axi_b_valid <= req_write;
-        s_axi_r_valid <= !req_write;
+        b_valid_q <= req_write;
+        r_valid_q <= !req_write;
       end else if ((state == REQUEST) && !ack) begin
         req <= 1'b1;
       end
       if (b_take || r_take) begin
-        s_axi_b_valid <= 1'b0;
-        s_axi_r_valid <= 1'b0;
+        b_valid_q <= 1'b0;
+        r_valid_q <= 1'b0;
       end
     end
   end

@@ -50,6 +50,7 @@ module cxb_chi_rx (
 
   // LINK ACTIVATION
   logic link_request;
+  logic link_ack;
   logic link_run;
   logic req_home;
   logic rsp_home;
@@ -61,17 +62,21 @@ module cxb_chi_rx (
 
   always_ff @(posedge clk) begin
     if (in_reset) begin
-      chi_rx_linkactiveack <= 1'b0;
-    end else if (!chi_rx_linkactiveack) begin
-      chi_rx_linkactiveack <= link_request;
+      link_ack <= 1'b0;
+    end else if (!link_ack) begin
+      link_ack <= link_request;
     end else if (!link_request && req_home && rsp_home && dat_home) begin
-      chi_rx_linkactiveack <= 1'b0;
+      link_ack <= 1'b0;
     end
   end
 
-  assign link_run = link_request && chi_rx_linkactiveack;
+  assign link_run = link_request && link_ack;
 
   // CHANNELS
+  logic req_lcrdv;
+  logic rsp_lcrdv;
+  logic dat_lcrdv;
+
   cxb_chi_rx_queue #(
     .WIDTH        (81),
     .OPCODE_LSB   (22),
@@ -86,7 +91,7 @@ module cxb_chi_rx (
     .credits_home (req_home),
     .port_flitv   (chi_rxreq_flitv),
     .port_flit    (chi_rxreq_flit),
-    .port_lcrdv   (chi_rxreq_lcrdv),
+    .port_lcrdv   (req_lcrdv),
     .out_valid    (req_valid),
     .out_ready    (req_ready),
     .out_flit     (req_flit)
@@ -106,7 +111,7 @@ module cxb_chi_rx (
     .credits_home (rsp_home),
     .port_flitv   (chi_rxrsp_flitv),
     .port_flit    (chi_rxrsp_flit),
-    .port_lcrdv   (chi_rxrsp_lcrdv),
+    .port_lcrdv   (rsp_lcrdv),
     .out_valid    (rsp_valid),
     .out_ready    (rsp_ready),
     .out_flit     (rsp_flit)
@@ -126,12 +131,21 @@ module cxb_chi_rx (
     .credits_home (dat_home),
     .port_flitv   (chi_rxdat_flitv),
     .port_flit    (chi_rxdat_flit[307:0]),
-    .port_lcrdv   (chi_rxdat_lcrdv),
+    .port_lcrdv   (dat_lcrdv),
     .out_valid    (dat_valid),
     .out_ready    (dat_ready),
     .out_flit     (dat_flit[307:0])
   );
 
   assign dat_flit[308] = 1'b0;
+
+  // PORT QUALIFICATION
+  // The synchronizer output is set asynchronously, so these outputs fall at
+  // once when rst_n falls, before any flop has been cleared. This is a path
+  // from the synchronizer flop to the ports.
+  assign chi_rx_linkactiveack = link_ack && !reset_in;
+  assign chi_rxreq_lcrdv = req_lcrdv && !reset_in;
+  assign chi_rxrsp_lcrdv = rsp_lcrdv && !reset_in;
+  assign chi_rxdat_lcrdv = dat_lcrdv && !reset_in;
 
 endmodule

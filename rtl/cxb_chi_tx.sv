@@ -49,6 +49,7 @@ module cxb_chi_tx (
   // The request rises again only from STOP, after the mesh has dropped the
   // ack of the previous activation.
   logic link_ack;
+  logic link_request;
   logic link_run;
 
   always_ff @(posedge clk) begin
@@ -57,15 +58,19 @@ module cxb_chi_tx (
 
   always_ff @(posedge clk) begin
     if (in_reset) begin
-      chi_tx_linkactivereq <= 1'b0;
+      link_request <= 1'b0;
     end else if (!link_ack) begin
-      chi_tx_linkactivereq <= 1'b1;
+      link_request <= 1'b1;
     end
   end
 
-  assign link_run = chi_tx_linkactivereq && link_ack;
+  assign link_run = link_request && link_ack;
 
   // SNOOPS
+  logic snp_flitv;
+  logic rsp_flitv;
+  logic dat_flitv;
+
   cxb_chi_tx_channel #(
     .WIDTH (77)
   ) u_snp_channel (
@@ -74,7 +79,7 @@ module cxb_chi_tx (
     .scan_en    (scan_en),
     .link_run   (link_run),
     .port_lcrdv (chi_txsnp_lcrdv),
-    .port_flitv (chi_txsnp_flitv),
+    .port_flitv (snp_flitv),
     .port_flit  (chi_txsnp_flit),
     .in_valid   (snp_valid),
     .in_ready   (snp_ready),
@@ -114,7 +119,7 @@ module cxb_chi_tx (
     .scan_en    (scan_en),
     .link_run   (link_run),
     .port_lcrdv (chi_txrsp_lcrdv),
-    .port_flitv (chi_txrsp_flitv),
+    .port_flitv (rsp_flitv),
     .port_flit  (chi_txrsp_flit),
     .in_valid   (rsp_send_valid),
     .in_ready   (rsp_channel_ready),
@@ -130,7 +135,7 @@ module cxb_chi_tx (
     .scan_en    (scan_en),
     .link_run   (link_run),
     .port_lcrdv (chi_txdat_lcrdv),
-    .port_flitv (chi_txdat_flitv),
+    .port_flitv (dat_flitv),
     .port_flit  (chi_txdat_flit[307:0]),
     .in_valid   (dat_valid),
     .in_ready   (dat_ready),
@@ -138,5 +143,13 @@ module cxb_chi_tx (
   );
 
   assign chi_txdat_flit[308] = 1'b0;
+
+  // PORT QUALIFICATION
+  // Low from the moment rst_n falls, because the synchronizer output is set
+  // asynchronously. The flops behind them are cleared only at the next edges.
+  assign chi_tx_linkactivereq = link_request && !reset_in;
+  assign chi_txsnp_flitv = snp_flitv && !reset_in;
+  assign chi_txrsp_flitv = rsp_flitv && !reset_in;
+  assign chi_txdat_flitv = dat_flitv && !reset_in;
 
 endmodule

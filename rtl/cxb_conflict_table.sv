@@ -110,6 +110,21 @@ module cxb_conflict_table
   logic [5:0]   snp_write_window [2];
   logic [2:0]   row_free [2];
 
+  // The push is decided late in stage 3, so a row is written into its queue
+  // entry a cycle later from these staging flops, and each entry gate takes
+  // its enable from a flop.
+  logic [5:0]   row_staged_addr;
+  tag_t [3:0]   row_staged_row;
+  logic [3:0]   row_staged_ignore;
+  logic [5:0]   row_staged_window;
+
+  always_ff @(posedge clk) begin
+    row_staged_addr <= row_push_set[6:1];
+    row_staged_row <= row_push_row;
+    row_staged_ignore <= row_push_ignore;
+    row_staged_window <= row_push_window;
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_row_queue
     logic [3:0] queue_valid;
     logic [3:0] queue_req_pending;
@@ -136,6 +151,9 @@ module cxb_conflict_table
     logic       steal_snp;
     logic       req_steal_q;
     logic       snp_steal_q;
+    logic [3:0] queue_load_pending;
+    logic       req_staged;
+    logic       snp_staged;
 
     assign push_here = row_push_valid && row_push_set[0] == 1'(b);
     assign req_bank_read = req_read_valid && req_read_set[0] == 1'(b);
@@ -146,14 +164,19 @@ module cxb_conflict_table
 
     assign req_write[b] = req_ready_write && !req_bank_read;
     assign snp_write[b] = snp_ready_write && !snp_bank_read;
-    assign req_write_addr[b] = queue_addr[req_pointer];
-    assign snp_write_addr[b] = queue_addr[snp_pointer];
-    assign req_write_row[b] = queue_row[req_pointer];
-    assign snp_write_row[b] = queue_row[snp_pointer];
-    assign req_write_ignore[b] = queue_ignore[req_pointer];
-    assign snp_write_ignore[b] = queue_ignore[snp_pointer];
-    assign req_write_window[b] = queue_window[req_pointer];
-    assign snp_write_window[b] = queue_window[snp_pointer];
+
+    // An entry pushed in the previous cycle is still in the staging flops
+    // and is read from there.
+    assign req_staged = queue_load_pending[req_pointer];
+    assign snp_staged = queue_load_pending[snp_pointer];
+    assign req_write_addr[b] = req_staged ? row_staged_addr : queue_addr[req_pointer];
+    assign snp_write_addr[b] = snp_staged ? row_staged_addr : queue_addr[snp_pointer];
+    assign req_write_row[b] = req_staged ? row_staged_row : queue_row[req_pointer];
+    assign snp_write_row[b] = snp_staged ? row_staged_row : queue_row[snp_pointer];
+    assign req_write_ignore[b] = req_staged ? row_staged_ignore : queue_ignore[req_pointer];
+    assign snp_write_ignore[b] = snp_staged ? row_staged_ignore : queue_ignore[snp_pointer];
+    assign req_write_window[b] = req_staged ? row_staged_window : queue_window[req_pointer];
+    assign snp_write_window[b] = snp_staged ? row_staged_window : queue_window[snp_pointer];
 
     assign req_old = req_ready_write && queue_age[req_pointer] >= age_limit;
     assign snp_old = snp_ready_write && queue_age[snp_pointer] >= age_limit;
@@ -171,14 +194,15 @@ module cxb_conflict_table
 
     // entry data
     for (genvar i = 0; i < 4; i++) begin : g_entry
-      logic load;
       logic data_clk;
 
-      assign load = push_here && tail == 2'(i);
+      always_ff @(posedge clk) begin
+        queue_load_pending[i] <= push_here && tail == 2'(i);
+      end
 
       cxb_clock_gate u_data_gate (
         .clk         (clk),
-        .enable      (load),
+        .enable      (queue_load_pending[i]),
         .test_enable (scan_en),
         .gated_clk   (data_clk)
       );
@@ -189,10 +213,10 @@ module cxb_conflict_table
       logic [5:0] window_q;
 
       always_ff @(posedge data_clk) begin
-        addr_q <= row_push_set[6:1];
-        row_q <= row_push_row;
-        ignore_q <= row_push_ignore;
-        window_q <= row_push_window;
+        addr_q <= row_staged_addr;
+        row_q <= row_staged_row;
+        ignore_q <= row_staged_ignore;
+        window_q <= row_staged_window;
       end
 
       assign queue_addr[i] = addr_q;
@@ -681,17 +705,39 @@ module cxb_conflict_table
     end
   end
 
+  // The push is decided late in its cycle, behind the context read, so an
+  // entry is written a cycle later from staging flops and its gate enable is a
+  // flop. Until then every reader sees the staged value in place of the entry.
+  entry_t   ctx_staged_write_entry;
+  context_t ctx_staged_write_data;
+  entry_t   ctx_staged_uqid_entry;
+  context_t ctx_staged_uqid_data;
+
+  always_ff @(posedge clk) begin
+    ctx_staged_write_entry <= ctx_write_entry;
+    ctx_staged_write_data <= ctx_write_data;
+    ctx_staged_uqid_entry <= ctx_uqid_entry;
+    ctx_staged_uqid_data <= ctx_uqid_data;
+  end
+
   for (genvar i = 0; i < 4; i++) begin : g_ctx_entry
     logic load;
     logic uqid_load;
+    logic load_pending;
+    logic uqid_pending;
     logic data_clk;
 
     assign uqid_load = ctx_uqid_push && ctx_tail + 2'(ctx_push) == 2'(i);
     assign load = (ctx_push && ctx_tail == 2'(i)) || uqid_load;
 
+    always_ff @(posedge clk) begin
+      load_pending <= load;
+      uqid_pending <= uqid_load;
+    end
+
     cxb_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (load_pending),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
@@ -700,12 +746,17 @@ module cxb_conflict_table
     context_t data_q;
 
     always_ff @(posedge data_clk) begin
-      entry_q <= uqid_load ? ctx_uqid_entry : ctx_write_entry;
-      data_q <= uqid_load ? ctx_uqid_data : ctx_write_data;
+      entry_q <= uqid_pending ? ctx_staged_uqid_entry : ctx_staged_write_entry;
+      data_q <= uqid_pending ? ctx_staged_uqid_data : ctx_staged_write_data;
     end
 
-    assign ctx_entry[i] = entry_q;
-    assign ctx_data[i] = data_q;
+    // staging bypass
+    assign ctx_entry[i] = uqid_pending  ? ctx_staged_uqid_entry
+                        : load_pending  ? ctx_staged_write_entry
+                        : entry_q;
+    assign ctx_data[i] = uqid_pending  ? ctx_staged_uqid_data
+                       : load_pending  ? ctx_staged_write_data
+                       : data_q;
   end
 
   cxb_clock_gate u_ctx_queue_gate (

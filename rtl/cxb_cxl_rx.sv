@@ -59,6 +59,17 @@ module cxb_cxl_rx (
 
   assign in_reset = reset || !core_ready;
 
+  // PORT QUALIFICATION
+  // The synchronizer output is set asynchronously, so every ready is low from
+  // the moment rst_n falls, and nothing is taken in that cycle either.
+  logic req_skid_ready;
+  logic rsp_skid_ready;
+  logic data_skid_ready;
+
+  assign cxl_h2d_req_ready = req_skid_ready && !reset_in;
+  assign cxl_h2d_rsp_ready = rsp_skid_ready && !reset_in;
+  assign cxl_h2d_data_ready = data_skid_ready && !reset_in;
+
   // H2D REQUEST
   cxb_skid_buffer #(
     .WIDTH (61)
@@ -66,8 +77,8 @@ module cxb_cxl_rx (
     .clk       (clk),
     .clear     (in_reset),
     .scan_en   (scan_en),
-    .in_valid  (cxl_h2d_req_valid),
-    .in_ready  (cxl_h2d_req_ready),
+    .in_valid  (cxl_h2d_req_valid && !reset_in),
+    .in_ready  (req_skid_ready),
     .in_data   ({cxl_h2d_req_opcode, cxl_h2d_req_address, cxl_h2d_req_uqid}),
     .out_valid (h2d_req_valid),
     .out_ready (h2d_req_ready),
@@ -85,8 +96,8 @@ module cxb_cxl_rx (
     .clk       (clk),
     .clear     (in_reset),
     .scan_en   (scan_en),
-    .in_valid  (cxl_h2d_rsp_valid),
-    .in_ready  (cxl_h2d_rsp_ready),
+    .in_valid  (cxl_h2d_rsp_valid && !reset_in),
+    .in_ready  (rsp_skid_ready),
     .in_data   ({cxl_h2d_rsp_opcode, cxl_h2d_rsp_rspdata, cxl_h2d_rsp_cqid}),
     .out_valid (rsp_head_valid),
     .out_ready (rsp_head_ready),
@@ -131,8 +142,8 @@ module cxb_cxl_rx (
     .clk       (clk),
     .clear     (in_reset),
     .scan_en   (scan_en),
-    .in_valid  (cxl_h2d_data_valid),
-    .in_ready  (cxl_h2d_data_ready),
+    .in_valid  (cxl_h2d_data_valid && !reset_in),
+    .in_ready  (data_skid_ready),
     .in_data   ({cxl_h2d_data_cqid, cxl_h2d_data_chunk, cxl_h2d_data_goerr, cxl_h2d_data_poison, cxl_h2d_data_data}),
     .out_valid (data_head_valid),
     .out_ready (data_head_ready),

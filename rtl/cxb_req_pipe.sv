@@ -946,8 +946,46 @@ module cxb_req_pipe
     endcase
   end
 
+  // STAGE 3 STAGING
+  // The stage 3 decision comes too late for the gate enables of the D2H
+  // output entries and the replay entries. Its fields are staged here, and
+  // the chosen entry is written from them in the next cycle with its gate
+  // enabled from a flop. In that cycle readers take the staged fields.
+  logic        staged_clk;
+  logic [6:0]  staged_src;
+  logic [7:0]  staged_txn;
+  logic [5:0]  staged_opcode;
+  logic        staged_exp_ack;
+  line_t       staged_line;
+  logic        staged_sequencer;
+  logic [2:0]  staged_wait_kind;
+  entry_t      staged_wait_id;
+  logic [4:0]  staged_d2h_opcode;
+  entry_t      staged_entry;
+
+  cxb_clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (stage3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged_src <= stage3_src;
+    staged_txn <= stage3_txn;
+    staged_opcode <= stage3_opcode;
+    staged_exp_ack <= stage3_exp_ack;
+    staged_line <= stage3_line;
+    staged_sequencer <= stage3_kind == KIND_FLIP_LINE;
+    staged_wait_kind <= replay_wait_none ? WAIT_NONE : wait_kind;
+    staged_wait_id <= wait_id;
+    staged_d2h_opcode <= new_opcode;
+    staged_entry <= new_entry;
+  end
+
   // D2H OUTPUT QUEUE
   logic [OUTPUT_DEPTH-1:0] output_valid;
+  logic [OUTPUT_DEPTH-1:0] output_load_pending;
   logic [1:0]              output_head;
   logic [1:0]              output_tail;
   logic [4:0]              output_opcode [OUTPUT_DEPTH];
@@ -965,17 +1003,21 @@ module cxb_req_pipe
 
     assign load = decide_alloc && output_tail == 2'(i);
 
+    always_ff @(posedge clk) begin
+      output_load_pending[i] <= load;
+    end
+
     cxb_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (output_load_pending[i]),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
 
     always_ff @(posedge data_clk) begin
-      opcode_q <= new_opcode;
-      entry_q <= new_entry;
-      line_q <= stage3_line;
+      opcode_q <= staged_d2h_opcode;
+      entry_q <= staged_entry;
+      line_q <= staged_line;
     end
 
     assign output_opcode[i] = opcode_q;
@@ -1016,10 +1058,14 @@ module cxb_req_pipe
     end
   end
 
+  // A head pushed in the previous cycle is still in the staging flops
+  logic output_head_staged;
+
+  assign output_head_staged = output_load_pending[output_head];
   assign d2h_req_valid = output_valid[output_head];
-  assign d2h_req_opcode = output_opcode[output_head];
-  assign d2h_req_cqid = {3'd0, output_entry[output_head]};
-  assign d2h_req_address = output_line[output_head];
+  assign d2h_req_opcode = output_head_staged ? staged_d2h_opcode : output_opcode[output_head];
+  assign d2h_req_cqid = {3'd0, output_head_staged ? staged_entry : output_entry[output_head]};
+  assign d2h_req_address = output_head_staged ? staged_line : output_line[output_head];
 
   // LOCAL RESPONSE QUEUE
   logic [OUTPUT_DEPTH-1:0] local_entry_valid;
@@ -1157,6 +1203,7 @@ module cxb_req_pipe
   for (genvar i = 0; i < REPLAY_DEPTH; i++) begin : g_replay
     logic   load;
     logic   again;
+    logic   write_pending;
     logic   release_here;
     logic   wake;
     logic   taken;
@@ -1173,20 +1220,26 @@ module cxb_req_pipe
     logic        in_flight_q;
     logic [2:0]  wait_kind_q;
     entry_t      wait_id_q;
+    logic [2:0]  wait_kind_seen;
+    entry_t      wait_id_seen;
     logic [REPLAY_DEPTH-1:0] older_q;
 
     assign load = replay_fresh && replay_select_free[i];
     assign again = replay_again && stage3_replay_index == 4'(i);
     assign release_here = replay_release && stage3_replay_index == 4'(i);
     assign taken = replay_take && replay_out_index == 4'(i);
-    assign wake = (retire_valid && wait_kind_q == WAIT_ENTRY && retire_entry == wait_id_q)
-               || (retire_valid && wait_kind_q == WAIT_SET && retire_entry[8:2] == wait_id_q[8:2])
-               || (tracker_retire_valid && wait_kind_q == WAIT_TRACKER && tracker_retire_index == wait_id_q[4:0])
-               || (replay_release && wait_kind_q == WAIT_REPLAY && stage3_replay_index == wait_id_q[3:0]);
+    assign wake = (retire_valid && wait_kind_seen == WAIT_ENTRY && retire_entry == wait_id_seen)
+               || (retire_valid && wait_kind_seen == WAIT_SET && retire_entry[8:2] == wait_id_seen[8:2])
+               || (tracker_retire_valid && wait_kind_seen == WAIT_TRACKER && tracker_retire_index == wait_id_seen[4:0])
+               || (replay_release && wait_kind_seen == WAIT_REPLAY && stage3_replay_index == wait_id_seen[3:0]);
+
+    always_ff @(posedge clk) begin
+      write_pending <= load || again;
+    end
 
     cxb_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (load || again),
+      .enable      (write_pending),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
@@ -1199,15 +1252,19 @@ module cxb_req_pipe
     );
 
     always_ff @(posedge data_clk) begin
-      src_q <= stage3_src;
-      txn_q <= stage3_txn;
-      opcode_q <= stage3_opcode;
-      exp_ack_q <= stage3_exp_ack;
-      line_q <= stage3_line;
-      sequencer_q <= stage3_kind == KIND_FLIP_LINE;
-      wait_kind_q <= replay_wait_none ? WAIT_NONE : wait_kind;
-      wait_id_q <= wait_id;
+      src_q <= staged_src;
+      txn_q <= staged_txn;
+      opcode_q <= staged_opcode;
+      exp_ack_q <= staged_exp_ack;
+      line_q <= staged_line;
+      sequencer_q <= staged_sequencer;
+      wait_kind_q <= staged_wait_kind;
+      wait_id_q <= staged_wait_id;
     end
+
+    // staging bypass
+    assign wait_kind_seen = write_pending ? staged_wait_kind : wait_kind_q;
+    assign wait_id_seen = write_pending ? staged_wait_id : wait_id_q;
 
     // A request joins younger than every waiting one.
     always_ff @(posedge state_clk) begin
@@ -1242,12 +1299,12 @@ module cxb_req_pipe
 
     assign replay_valid[i] = valid_q;
     assign replay_ready[i] = ready_q;
-    assign replay_src[i] = src_q;
-    assign replay_txn[i] = txn_q;
-    assign replay_opcode[i] = opcode_q;
-    assign replay_exp_ack[i] = exp_ack_q;
-    assign replay_line[i] = line_q;
-    assign replay_sequencer[i] = sequencer_q;
+    assign replay_src[i] = write_pending ? staged_src : src_q;
+    assign replay_txn[i] = write_pending ? staged_txn : txn_q;
+    assign replay_opcode[i] = write_pending ? staged_opcode : opcode_q;
+    assign replay_exp_ack[i] = write_pending ? staged_exp_ack : exp_ack_q;
+    assign replay_line[i] = write_pending ? staged_line : line_q;
+    assign replay_sequencer[i] = write_pending ? staged_sequencer : sequencer_q;
     assign replay_older[i] = older_q;
     assign replay_in_flight[i] = in_flight_q;
   end

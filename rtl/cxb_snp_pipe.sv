@@ -400,11 +400,19 @@ module cxb_snp_pipe
 
   assign {free_found, free_next} = pick_lowest_32(free_candidates);
 
+  // The tracker that stage 3 will load is also kept one-hot, so each tracker
+  // gate takes its enable from a flop.
+  logic [TRACKERS-1:0] load_select;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       free_index <= '0;
+      load_select <= '0;
     end else begin
       free_index <= free_next;
+      for (int i = 0; i < TRACKERS; i++) begin
+        load_select[i] <= stage2_valid && free_next == 5'(i);
+      end
     end
   end
 
@@ -456,10 +464,21 @@ module cxb_snp_pipe
   assign slot_uqid = stage3_go ? stage3_uqid : release_uqid;
 
   // TRACKER ENTRIES
+  // The send is decided late in stage 3 or in the release pick, so the slot
+  // of a sent snoop is written a cycle later from a staging flop, and read
+  // from there in that cycle.
+  slot_t slot_staged;
+
+  always_ff @(posedge clk) begin
+    slot_staged <= slot_index;
+  end
+
   for (genvar i = 0; i < TRACKERS; i++) begin : g_tracker
     logic        load;
     logic        send_here;
+    logic        send_pending;
     logic        data_clk;
+    logic        slot_clk;
     logic        state_clk;
     line_t       line_q;
     logic [11:0] uqid_q;
@@ -473,14 +492,25 @@ module cxb_snp_pipe
     logic        wait_tracker_q;
     logic [4:0]  wait_tracker_id_q;
 
-    assign load = stage3_valid && free_index == 5'(i);
+    assign load = load_select[i];
     assign send_here = (load && stage3_go) || (release_go && release_select[i]);
+
+    always_ff @(posedge clk) begin
+      send_pending <= send_here;
+    end
 
     cxb_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (load || send_here),
+      .enable      (load),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
+    );
+
+    cxb_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (send_pending),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
     );
 
     cxb_clock_gate u_state_gate (
@@ -491,16 +521,15 @@ module cxb_snp_pipe
     );
 
     always_ff @(posedge data_clk) begin
-      if (load) begin
-        line_q <= stage3_line;
-        uqid_q <= stage3_uqid;
-        opcode_q <= stage3_opcode;
-        wait_entry_id_q <= stage3_hit_entry;
-        wait_tracker_id_q <= predecessor;
-      end
-      if (send_here) begin
-        slot_q <= slot_index;
-      end
+      line_q <= stage3_line;
+      uqid_q <= stage3_uqid;
+      opcode_q <= stage3_opcode;
+      wait_entry_id_q <= stage3_hit_entry;
+      wait_tracker_id_q <= predecessor;
+    end
+
+    always_ff @(posedge slot_clk) begin
+      slot_q <= slot_staged;
     end
 
     always_ff @(posedge state_clk) begin
@@ -542,7 +571,7 @@ module cxb_snp_pipe
     assign tracker_line[i] = line_q;
     assign tracker_uqid[i] = uqid_q;
     assign tracker_opcode[i] = opcode_q;
-    assign tracker_slot[i] = slot_q;
+    assign tracker_slot[i] = send_pending ? slot_staged : slot_q;
   end
 
   // OCCUPANCY

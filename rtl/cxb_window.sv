@@ -111,11 +111,16 @@ module cxb_window
     assign snp_done_here = (snp_done_valid[0] && snp_done_index[5:0] == 6'(i))
                         || (snp_done_valid[1] && snp_done_index[11:6] == 6'(i));
     assign retire_here = retire_valid && entry_index[i] == retire_entry;
-    assign state_enable = reset || load || entry_valid[i];
+
+    // The push is decided too late in stage 3 for a gate enable. The free
+    // entry chosen a cycle ahead therefore loads the push fields in every
+    // cycle until a push takes it, and both gates are enabled by the select
+    // flop. Nothing reads an entry before it is valid.
+    assign state_enable = reset || push_select[i] || entry_valid[i];
 
     cxb_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (push_select[i]),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
