@@ -376,6 +376,7 @@ Test structures
 - Full scan in 16 chains. The chains are cut per clock domain, so no chain mixes ``clk`` and ``axi_clk`` flops. Each domain gets chains in proportion to its flops, and the chains of one domain differ in length by at most one flop. No chain ends on a synchronizer.
 - The scan ports are in the RTL with ``scan_out`` tied low, and the flow stitches the chains after placement.
 - Clock gating is used throughout, through ``cxb_clock_gate`` (the ASAP7 ICG) on every register group with an enable, such as pipeline data stages, window and tracker entries, and counters. The test enable of every gate is ``scan_en``.
+- After the clock trees are built, a gate's clock pin sees the edge about 200 ps before the registers behind it. The gate enables of per-entry storage therefore come from flops. The stage 2 registers of the snoop pipeline, the stage 3 registers of both pipelines, the snoop set select flops and the two H2D data stages are split over several gates, one for each group of registers placed together (a field, a way or a group of 16 sets), and a stage 3 gate takes its enable from its own copy of the stage 2 valid flop.
 - The reset synchronizers use the asynchronous-reset flop, stay out of the chains, and are bypassed in ``test_mode``.
 
 Floorplan and clocking

@@ -393,17 +393,21 @@ module cxb_conflict_table
   // into the snoop hit. The hit needs only whether each way is in use, so it
   // gathers one bit a way through a second kept flop, and the four states
   // for the hold decision are gathered through the first.
-  logic [SETS-1:0] snp_set_select;
-  logic [SETS-1:0] snp_used_select;
-  logic            snp_select_clk;
-  state_t [3:0]    snp_state_ways;
+  // These flops sit beside the state flops of their sets, across the whole
+  // core, so each group of 16 sets has its own gate.
+  logic [SETS-1:0]      snp_set_select;
+  logic [SETS-1:0]      snp_used_select;
+  logic [SETS/16-1:0]   snp_select_clk;
+  state_t [3:0]         snp_state_ways;
 
-  cxb_clock_gate u_snp_select_gate (
-    .clk         (clk),
-    .enable      (snp_read_valid),
-    .test_enable (scan_en),
-    .gated_clk   (snp_select_clk)
-  );
+  for (genvar g = 0; g < SETS / 16; g++) begin : g_snp_select
+    cxb_clock_gate u_snp_select_gate (
+      .clk         (clk),
+      .enable      (snp_read_valid),
+      .test_enable (scan_en),
+      .gated_clk   (snp_select_clk[g])
+    );
+  end
 
   // The data and pull writes of the response engine are written a cycle late
   // too, since both are decided late in their cycle. Lookups do not tell
@@ -433,12 +437,12 @@ module cxb_conflict_table
     logic snp_used_select_q;
 
     (* keep *)
-    always_ff @(posedge snp_select_clk) begin
+    always_ff @(posedge snp_select_clk[s / 16]) begin
       snp_select_q <= snp_read_set == 7'(s);
     end
 
     (* keep *)
-    always_ff @(posedge snp_select_clk) begin
+    always_ff @(posedge snp_select_clk[s / 16]) begin
       snp_used_select_q <= snp_read_set == 7'(s);
     end
 

@@ -165,6 +165,10 @@ module cxb_cxl_rx (
     end
   end
 
+  // The upper half of the data has a gate of its own, because the 256 bits
+  // are spread along the east edge.
+  logic         data_upper_clk;
+
   cxb_clock_gate u_data_stage_gate (
     .clk         (clk),
     .enable      (h2d_data_next_load),
@@ -172,8 +176,25 @@ module cxb_cxl_rx (
     .gated_clk   (data_stage_clk)
   );
 
+  cxb_clock_gate u_data_upper_gate (
+    .clk         (clk),
+    .enable      (h2d_data_next_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_upper_clk)
+  );
+
+  logic [127:0] data_lower_q;
+  logic [127:0] data_upper_q;
+
   always_ff @(posedge data_stage_clk) begin
-    {h2d_data_cqid, h2d_data_chunk, h2d_data_goerr, h2d_data_poison, h2d_data_data} <= data_head_data;
+    {h2d_data_cqid, h2d_data_chunk, h2d_data_goerr, h2d_data_poison} <= data_head_data[270:256];
+    data_lower_q <= data_head_data[127:0];
   end
+
+  always_ff @(posedge data_upper_clk) begin
+    data_upper_q <= data_head_data[255:128];
+  end
+
+  assign h2d_data_data = {data_upper_q, data_lower_q};
 
 endmodule

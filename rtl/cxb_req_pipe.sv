@@ -526,11 +526,39 @@ module cxb_req_pipe
   logic        stage3_same_snoop_older;
   logic        stage3_same_set;        // set of the allocation of the last cycle
 
+  // Stage 3 has a gate for the request fields, one for the hazard inputs and
+  // one for each way of the table row, each enabled from its own copy of
+  // stage2_valid. A single gate reached registers across the whole pipe.
+  logic       stage3_hazard_clk;
+  logic [5:0] stage3_enable;   // request, hazard, row ways 0 to 3
+
+  for (genvar k = 0; k < 6; k++) begin : g_stage3_enable
+    logic enable_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        enable_q <= 1'b0;
+      end else begin
+        enable_q <= admit;
+      end
+    end
+
+    assign stage3_enable[k] = enable_q;
+  end
+
   cxb_clock_gate u_stage3_gate (
     .clk         (clk),
-    .enable      (stage2_valid),
+    .enable      (stage3_enable[0]),
     .test_enable (scan_en),
     .gated_clk   (stage3_clk)
+  );
+
+  cxb_clock_gate u_stage3_hazard_gate (
+    .clk         (clk),
+    .enable      (stage3_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_hazard_clk)
   );
 
   always_ff @(posedge stage3_clk) begin
@@ -540,25 +568,47 @@ module cxb_req_pipe
     stage3_exp_ack <= stage2_exp_ack;
     stage3_known <= stage2_known;
     stage3_kind <= stage2_kind;
-    stage3_line <= stage2_line;
-    stage3_set <= stage2_set;
     stage3_granule <= stage2_granule;
     stage3_device_bias <= lookup_data[stage2_granule[4:0]];
     stage3_in_flip <= stage2_in_flip;
+    stage3_from_replay <= stage2_from_replay;
+    stage3_replay_index <= stage2_replay_index;
+  end
+
+  always_ff @(posedge stage3_hazard_clk) begin
+    stage3_line <= stage2_line;
+    stage3_set <= stage2_set;
     stage3_hit <= stage2_hit;
     stage3_hit_entry <= stage2_hit_entry;
     stage3_hit_retired <= stage2_hit_retired;
     stage3_free_ways <= ~way_valid & ~alloc_last_ways;
     stage3_set_retired <= stage2_set_retired;
-    stage3_row <= req_row;
-    stage3_row_ignore <= req_row_ignore;
     stage3_tracker_hit <= stage2_tracker_hit;
     stage3_tracker_index <= stage2_tracker_index;
-    stage3_from_replay <= stage2_from_replay;
-    stage3_replay_index <= stage2_replay_index;
     stage3_line_older <= stage2_line_older;
     stage3_tracker_retired <= (tracker_retire_last_valid && tracker_retire_last_index == stage2_tracker_index)
                            || (tracker_retire_valid && tracker_retire_index == stage2_tracker_index);
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_stage3_row
+    logic way_clk;
+    tag_t tag_q;
+    logic ignore_q;
+
+    cxb_clock_gate u_way_gate (
+      .clk         (clk),
+      .enable      (stage3_enable[2 + w]),
+      .test_enable (scan_en),
+      .gated_clk   (way_clk)
+    );
+
+    always_ff @(posedge way_clk) begin
+      tag_q <= req_row[w];
+      ignore_q <= req_row_ignore[w];
+    end
+
+    assign stage3_row[w] = tag_q;
+    assign stage3_row_ignore[w] = ignore_q;
   end
 
   always_ff @(posedge clk) begin
@@ -619,7 +669,7 @@ module cxb_req_pipe
   assign stage2_same_snoop_last = snoop_last_line == stage2_line;
   assign stage2_same_set = stage3_set == stage2_set;
 
-  always_ff @(posedge stage3_clk) begin
+  always_ff @(posedge stage3_hazard_clk) begin
     stage3_same_last <= stage2_same_stage3;
     stage3_same_older <= stage2_same_alloc;
     stage3_same_snoop2 <= stage2_same_snoop1;

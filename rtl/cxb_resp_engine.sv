@@ -592,6 +592,12 @@ module cxb_resp_engine
     end
   end
 
+  // The upper half of the beat has a gate of its own, because the 256 bits
+  // are spread along the data path.
+  logic         beat_upper_clk;
+  logic [127:0] beat_lower_q;
+  logic [127:0] beat_upper_q;
+
   cxb_clock_gate u_beat_gate (
     .clk         (clk),
     .enable      (head_take),
@@ -599,14 +605,27 @@ module cxb_resp_engine
     .gated_clk   (beat_clk)
   );
 
+  cxb_clock_gate u_beat_upper_gate (
+    .clk         (clk),
+    .enable      (head_take),
+    .test_enable (scan_en),
+    .gated_clk   (beat_upper_clk)
+  );
+
   always_ff @(posedge beat_clk) begin
     data_entry <= head_entry;
     beat_chunk <= h2d_data_chunk;
     beat_goerr <= h2d_data_goerr;
     beat_poison <= h2d_data_poison;
-    beat_data <= h2d_data_data;
+    beat_lower_q <= h2d_data_data[127:0];
     beat_state <= data_state;
   end
+
+  always_ff @(posedge beat_upper_clk) begin
+    beat_upper_q <= h2d_data_data[255:128];
+  end
+
+  assign beat_data = {beat_upper_q, beat_lower_q};
 
   assign data_kept = keep_context[keep_hit_index];
   assign data_context = keep_hit ? data_kept : install_context;

@@ -184,33 +184,58 @@ module cxb_snp_pipe
   // The stage 2 line drives about 250 compare loads across the pipe. Each
   // way's tag compare and the stage 3 line compares get their own copy, so
   // every copy is placed beside its loads. Each copy and the set flops carry
-  // keep, or synthesis merges them again.
+  // keep, or synthesis merges them again. Each copy also has its own clock
+  // gate, so no gate serves flops on both sides of the pipe.
   tag_t  stage2_way_tag [4];
   line_t stage2_compare_line;
+  logic  stage2_line_clk;
+  logic  stage2_compare_clk;
 
   for (genvar w = 0; w < 4; w++) begin : g_way_tag
     tag_t tag_q;
+    logic tag_clk;
+
+    cxb_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (admit),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
 
     (* keep *)
-    always_ff @(posedge stage2_clk) begin
+    always_ff @(posedge tag_clk) begin
       tag_q <= line_tag(candidate_line);
     end
 
     assign stage2_way_tag[w] = tag_q;
   end
 
+  cxb_clock_gate u_stage2_line_gate (
+    .clk         (clk),
+    .enable      (admit),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_line_clk)
+  );
+
   (* keep *)
-  always_ff @(posedge stage2_clk) begin
+  always_ff @(posedge stage2_line_clk) begin
     stage2_set <= candidate_set;
   end
 
   (* keep *)
-  always_ff @(posedge stage2_clk) begin
+  always_ff @(posedge stage2_line_clk) begin
     stage2_line <= candidate_line;
   end
 
+  cxb_clock_gate u_stage2_compare_gate (
+    .clk         (clk),
+    .enable      (admit),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_compare_clk)
+  );
+
   (* keep *)
-  always_ff @(posedge stage2_clk) begin
+  always_ff @(posedge stage2_compare_clk) begin
     stage2_compare_line <= candidate_line;
   end
 
@@ -270,22 +295,11 @@ module cxb_snp_pipe
   logic                stage3_after_alloc;
   logic                stage3_after_alloc_older;
 
-  cxb_clock_gate u_stage3_gate (
-    .clk         (clk),
-    .enable      (stage2_valid),
-    .test_enable (scan_en),
-    .gated_clk   (stage3_clk)
-  );
-
-  always_ff @(posedge stage3_clk) begin
-    stage3_line <= stage2_line;
-    stage3_uqid <= stage2_uqid;
-    stage3_opcode <= stage2_opcode;
-    stage3_hit <= stage2_hit;
-    stage3_hit_entry <= stage2_hit_entry;
-    stage3_window_hit <= stage2_window_hit;
-    stage3_match <= stage2_match;
-  end
+  // Stage 3 is clocked by three gates, for the snoop fields, the hit and the
+  // line compares, each enabled from its own copy of stage2_valid.
+  logic       stage3_hit_clk;
+  logic       stage3_compare_clk;
+  logic [2:0] stage3_enable;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -295,6 +309,55 @@ module cxb_snp_pipe
       stage2_valid <= admit;
       stage3_valid <= stage2_valid;
     end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_stage3_enable
+    logic enable_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        enable_q <= 1'b0;
+      end else begin
+        enable_q <= admit;
+      end
+    end
+
+    assign stage3_enable[k] = enable_q;
+  end
+
+  cxb_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (stage3_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
+  );
+
+  cxb_clock_gate u_stage3_hit_gate (
+    .clk         (clk),
+    .enable      (stage3_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_hit_clk)
+  );
+
+  cxb_clock_gate u_stage3_compare_gate (
+    .clk         (clk),
+    .enable      (stage3_enable[2]),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_compare_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    stage3_line <= stage2_line;
+    stage3_uqid <= stage2_uqid;
+    stage3_opcode <= stage2_opcode;
+  end
+
+  always_ff @(posedge stage3_hit_clk) begin
+    stage3_hit <= stage2_hit;
+    stage3_hit_entry <= stage2_hit_entry;
+    stage3_window_hit <= stage2_window_hit;
+    stage3_match <= stage2_match;
   end
 
   // own tracker allocation history
@@ -328,7 +391,7 @@ module cxb_snp_pipe
   // holds that line one cycle later, because at stage 3 it left too little
   // time to load the output queue.
   (* keep *)
-  always_ff @(posedge stage3_clk) begin
+  always_ff @(posedge stage3_compare_clk) begin
     stage3_compare_line <= stage2_compare_line;
     stage3_after_snoop <= stage3_valid && stage3_compare_line == stage2_compare_line;
     stage3_after_older <= snoop_last_valid && snoop_last_line == stage2_compare_line;
