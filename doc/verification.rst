@@ -535,6 +535,6 @@ What is not checked
 - The window occupancy in the cycle of a same-line pair. ``STATUS`` is sampled about every seven cycles, and the run prints the peak.
 - Window entries 9 to 15. Each bank's row queue holds 4 rows, and a window entry waits for the same two row writes as its queue entry, so the window holds at most about 8 valid entries and the lowest-free pick never passes entry 8. Admission now counts on one row leaving the queue before stage 3, and the traced ``streams`` and ``workload`` runs still peaked at 8 entries. A traced RTL build over nine fill patterns loaded no entry above 8, and ``STATUS`` occupancy peaked at 8. The upper seven entries are therefore never exercised, and mutants there cannot be caught.
 - Comp latency and order between lines. The respond pick serves the lowest entry first, and while failed flip lines kept the work stage busy, Evicts of set 48 waited about 460 to 490 cycles on the unmutated RTL. No check bounds this below the 5,000-cycle request deadline.
-- Seeds of the random start other than 1 and 8. On the RTL of commit 22e7b1a every seed from 1 to 12 fails the reset check in cycle 0, in ``rst_core`` and in ``rst_axi`` alike, because every flop behind a valid, ready, credit or link signal powers up with its random value and holds it until a clock edge under reset clears it.
 - Which GO_WritePulls are dropped. The ``pull_drop`` case checks only that each dropped writeback is one whose pull found no free slot, and that their number is in the model's range and equals DROP_COUNT. The bench waits until the end of the case before it takes a writeback as dropped, so the case does not show when the drop happened.
 - What the requester of a dropped writeback sees, and what happens to a later request for its line. The specification does not say. The case sends no request to those lines, because the entry is never retired and such a request would wait in the replay queue until a core reset.
+- ``rst_core`` with other seeds of the random start. Sign-off runs seed 1 only. A bench build of the RTL before the port outputs were qualified by the reset synchronizers failed seeds 4 and 15 of 1 to 16 in cycle 1 (``chi_rx_linkactiveack`` high while the core is in reset), because the flop starts high and is cleared only by the first clock edges under reset. With the qualified outputs, seeds 1 to 16 pass.

@@ -184,33 +184,58 @@ module cxb_snp_pipe
   // The stage 2 line drives about 250 compare loads across the pipe. Each
   // way's tag compare and the stage 3 line compares get their own copy, so
   // every copy is placed beside its loads. Each copy and the set flops carry
-  // keep, or synthesis merges them again.
+  // keep, or synthesis merges them again. Each copy also has its own clock
+  // gate, so no gate serves flops on both sides of the pipe.
   tag_t  stage2_way_tag [4];
   line_t stage2_compare_line;
+  logic  stage2_line_clk;
+  logic  stage2_compare_clk;
 
   for (genvar w = 0; w < 4; w++) begin : g_way_tag
     tag_t tag_q;
+    logic tag_clk;
+
+    cxb_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (admit),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
 
     (* keep *)
-    always_ff @(posedge stage2_clk) begin
+    always_ff @(posedge tag_clk) begin
       tag_q <= line_tag(candidate_line);
     end
 
     assign stage2_way_tag[w] = tag_q;
   end
 
+  cxb_clock_gate u_stage2_line_gate (
+    .clk         (clk),
+    .enable      (admit),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_line_clk)
+  );
+
   (* keep *)
-  always_ff @(posedge stage2_clk) begin
+  always_ff @(posedge stage2_line_clk) begin
     stage2_set <= candidate_set;
   end
 
   (* keep *)
-  always_ff @(posedge stage2_clk) begin
+  always_ff @(posedge stage2_line_clk) begin
     stage2_line <= candidate_line;
   end
 
+  cxb_clock_gate u_stage2_compare_gate (
+    .clk         (clk),
+    .enable      (admit),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_compare_clk)
+  );
+
   (* keep *)
-  always_ff @(posedge stage2_clk) begin
+  always_ff @(posedge stage2_compare_clk) begin
     stage2_compare_line <= candidate_line;
   end
 
@@ -270,22 +295,11 @@ module cxb_snp_pipe
   logic                stage3_after_alloc;
   logic                stage3_after_alloc_older;
 
-  cxb_clock_gate u_stage3_gate (
-    .clk         (clk),
-    .enable      (stage2_valid),
-    .test_enable (scan_en),
-    .gated_clk   (stage3_clk)
-  );
-
-  always_ff @(posedge stage3_clk) begin
-    stage3_line <= stage2_line;
-    stage3_uqid <= stage2_uqid;
-    stage3_opcode <= stage2_opcode;
-    stage3_hit <= stage2_hit;
-    stage3_hit_entry <= stage2_hit_entry;
-    stage3_window_hit <= stage2_window_hit;
-    stage3_match <= stage2_match;
-  end
+  // Stage 3 is clocked by three gates, for the snoop fields, the hit and the
+  // line compares, each enabled from its own copy of stage2_valid.
+  logic       stage3_hit_clk;
+  logic       stage3_compare_clk;
+  logic [2:0] stage3_enable;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -295,6 +309,55 @@ module cxb_snp_pipe
       stage2_valid <= admit;
       stage3_valid <= stage2_valid;
     end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_stage3_enable
+    logic enable_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        enable_q <= 1'b0;
+      end else begin
+        enable_q <= admit;
+      end
+    end
+
+    assign stage3_enable[k] = enable_q;
+  end
+
+  cxb_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (stage3_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
+  );
+
+  cxb_clock_gate u_stage3_hit_gate (
+    .clk         (clk),
+    .enable      (stage3_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_hit_clk)
+  );
+
+  cxb_clock_gate u_stage3_compare_gate (
+    .clk         (clk),
+    .enable      (stage3_enable[2]),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_compare_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    stage3_line <= stage2_line;
+    stage3_uqid <= stage2_uqid;
+    stage3_opcode <= stage2_opcode;
+  end
+
+  always_ff @(posedge stage3_hit_clk) begin
+    stage3_hit <= stage2_hit;
+    stage3_hit_entry <= stage2_hit_entry;
+    stage3_window_hit <= stage2_window_hit;
+    stage3_match <= stage2_match;
   end
 
   // own tracker allocation history
@@ -328,7 +391,7 @@ module cxb_snp_pipe
   // holds that line one cycle later, because at stage 3 it left too little
   // time to load the output queue.
   (* keep *)
-  always_ff @(posedge stage3_clk) begin
+  always_ff @(posedge stage3_compare_clk) begin
     stage3_compare_line <= stage2_compare_line;
     stage3_after_snoop <= stage3_valid && stage3_compare_line == stage2_compare_line;
     stage3_after_older <= snoop_last_valid && snoop_last_line == stage2_compare_line;
@@ -400,11 +463,19 @@ module cxb_snp_pipe
 
   assign {free_found, free_next} = pick_lowest_32(free_candidates);
 
+  // The tracker that stage 3 will load is also kept one-hot, so each tracker
+  // gate takes its enable from a flop.
+  logic [TRACKERS-1:0] load_select;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       free_index <= '0;
+      load_select <= '0;
     end else begin
       free_index <= free_next;
+      for (int i = 0; i < TRACKERS; i++) begin
+        load_select[i] <= stage2_valid && free_next == 5'(i);
+      end
     end
   end
 
@@ -456,10 +527,21 @@ module cxb_snp_pipe
   assign slot_uqid = stage3_go ? stage3_uqid : release_uqid;
 
   // TRACKER ENTRIES
+  // The send is decided late in stage 3 or in the release pick, so the slot
+  // of a sent snoop is written a cycle later from a staging flop, and read
+  // from there in that cycle.
+  slot_t slot_staged;
+
+  always_ff @(posedge clk) begin
+    slot_staged <= slot_index;
+  end
+
   for (genvar i = 0; i < TRACKERS; i++) begin : g_tracker
     logic        load;
     logic        send_here;
+    logic        send_pending;
     logic        data_clk;
+    logic        slot_clk;
     logic        state_clk;
     line_t       line_q;
     logic [11:0] uqid_q;
@@ -473,14 +555,25 @@ module cxb_snp_pipe
     logic        wait_tracker_q;
     logic [4:0]  wait_tracker_id_q;
 
-    assign load = stage3_valid && free_index == 5'(i);
+    assign load = load_select[i];
     assign send_here = (load && stage3_go) || (release_go && release_select[i]);
+
+    always_ff @(posedge clk) begin
+      send_pending <= send_here;
+    end
 
     cxb_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (load || send_here),
+      .enable      (load),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
+    );
+
+    cxb_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (send_pending),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
     );
 
     cxb_clock_gate u_state_gate (
@@ -491,16 +584,15 @@ module cxb_snp_pipe
     );
 
     always_ff @(posedge data_clk) begin
-      if (load) begin
-        line_q <= stage3_line;
-        uqid_q <= stage3_uqid;
-        opcode_q <= stage3_opcode;
-        wait_entry_id_q <= stage3_hit_entry;
-        wait_tracker_id_q <= predecessor;
-      end
-      if (send_here) begin
-        slot_q <= slot_index;
-      end
+      line_q <= stage3_line;
+      uqid_q <= stage3_uqid;
+      opcode_q <= stage3_opcode;
+      wait_entry_id_q <= stage3_hit_entry;
+      wait_tracker_id_q <= predecessor;
+    end
+
+    always_ff @(posedge slot_clk) begin
+      slot_q <= slot_staged;
     end
 
     always_ff @(posedge state_clk) begin
@@ -542,7 +634,7 @@ module cxb_snp_pipe
     assign tracker_line[i] = line_q;
     assign tracker_uqid[i] = uqid_q;
     assign tracker_opcode[i] = opcode_q;
-    assign tracker_slot[i] = slot_q;
+    assign tracker_slot[i] = send_pending ? slot_staged : slot_q;
   end
 
   // OCCUPANCY
