@@ -101,7 +101,15 @@ module cxb_tb_mesh
   logic tx_ack;
   int tx_granted [3];
   int tx_busy [3];
-  longint unsigned tx_free_due [3][$];
+
+  // One queue serves the three channels. Verilator 5.046 compiles a push or
+  // pop on an element of an array of queues, inside an unrolled loop, onto a
+  // shared copy, which lost TX credits.
+  typedef struct {
+    longint unsigned due;
+    int channel;
+  } credit_return_t;
+  credit_return_t tx_returns [$];
   int tx_ack_wait;
   longint unsigned tx_flits [3];
 
@@ -228,7 +236,7 @@ module cxb_tb_mesh
     request_queue.delete();
     response_queue.delete();
     data_queue.delete();
-    for (int rn = 0; rn < REQUESTERS; rn++)
+    for (int rn = 0; rn < requester_count; rn++)
       for (int txn = 0; txn < 256; txn++) txn_busy[rn][txn] = 0;
     for (int dbid = 0; dbid < 256; dbid++) dbid_busy[dbid] = 0;
   endfunction
@@ -244,7 +252,7 @@ module cxb_tb_mesh
     any_unique = 0;
     any_valid = 0;
     value = '0;
-    for (int rn = 0; rn < REQUESTERS; rn++) begin
+    for (int rn = 0; rn < requester_count; rn++) begin
       cache_state_t state;
       state = state_of(rn, line);
       if (state == CACHE_UD) dirty_rn = rn;
@@ -265,7 +273,7 @@ module cxb_tb_mesh
           kind = 2'd1;
           resp = RESP_I;
         end
-        for (int rn = 0; rn < REQUESTERS; rn++) set_cache(rn, line, CACHE_I, '0);
+        for (int rn = 0; rn < requester_count; rn++) set_cache(rn, line, CACHE_I, '0);
       end
       SNP_SHARED: begin
         if (dirty_rn >= 0) begin
@@ -275,7 +283,7 @@ module cxb_tb_mesh
           resp = RESP_SC;
           if (clean_data_answers && $urandom_range(1) == 1) kind = 2'd1;
         end
-        for (int rn = 0; rn < REQUESTERS; rn++)
+        for (int rn = 0; rn < requester_count; rn++)
           if (state_of(rn, line) != CACHE_I) set_cache(rn, line, CACHE_SC, cache_data[rn][line]);
       end
       default: begin
@@ -473,7 +481,8 @@ module cxb_tb_mesh
         fail($sformatf("DBID %02h given again before its copy-back", flit[39:32]));
       dbid_busy[flit[39:32]] = 1;
       state = state_of(record.rn, record.line);
-      value = state == CACHE_I ? '0 : cache_data[record.rn][record.line];
+      value = '0;
+      if (state != CACHE_I) value = cache_data[record.rn][record.line];
       set_cache(record.rn, record.line, CACHE_I, '0);
       requests[id].copyback_sent = 1;
       requests[id].copyback_state = state;
@@ -674,8 +683,8 @@ module cxb_tb_mesh
       for (int channel = 0; channel < 3; channel++) begin
         tx_granted[channel] = 0;
         tx_busy[channel] = 0;
-        tx_free_due[channel].delete();
       end
+      tx_returns.delete();
       if (snp_valid || rsp_valid || dat_valid) begin
         if (!core_in_reset) fail("TX flit while chi_tx_linkactivereq is low");
         snp_valid = 0;
@@ -707,7 +716,7 @@ module cxb_tb_mesh
           tx_granted[channel]--;
         end
         tx_busy[channel]++;
-        tx_free_due[channel].push_back(cycle + longint'(return_delay));
+        tx_returns.push_back('{due: cycle + longint'(return_delay), channel: channel});
       end
       if (snp_valid) on_txsnp(snp_flit);
       if (rsp_valid) on_txrsp(rsp_flit);
@@ -716,11 +725,11 @@ module cxb_tb_mesh
 
     // credits back to the slice
     grant = 3'b000;
+    while (tx_returns.size() > 0 && tx_returns[0].due <= cycle) begin
+      tx_busy[tx_returns[0].channel]--;
+      void'(tx_returns.pop_front());
+    end
     for (int channel = 0; channel < 3; channel++) begin
-      while (tx_free_due[channel].size() > 0 && tx_free_due[channel][0] <= cycle) begin
-        void'(tx_free_due[channel].pop_front());
-        tx_busy[channel]--;
-      end
       if (tx_request && tx_ack && cycle >= hold_until[channel] &&
           tx_granted[channel] + tx_busy[channel] < pool[channel]) begin
         grant[channel] = 1;
