@@ -636,6 +636,154 @@ def case_snoop_then_request():
     return case
 
 
+def case_staged_output():
+    # Every kind alone, so that each D2H request leaves an empty output queue
+    # in the cycle after its allocation, then pairs 1 to 4 cycles apart and a
+    # burst of one request a cycle.
+    case = Case('staged_output', 0x10E)
+    case.node()
+    t = 200
+    uqid = 0x720
+    kinds = [(ref.READ_SHARED, 'S', 1), (ref.READ_UNIQUE, 'E', 1), (ref.READ_ONCE, '-', 0),
+             (ref.WRITE_BACK_FULL, 'P', 0), (ref.EVICT, 'I', 0)]
+
+    def request(time, rn, txn, kind):
+        nonlocal uqid
+        op, go, eca = kind
+        addr = case.new_line()
+        if op == ref.WRITE_BACK_FULL:
+            case.mem(addr, value('stale %x' % addr))
+            case.held(rn, addr, 'UD', value('dirty %x' % addr))
+            case.host(addr, 20, go, uqid=uqid)
+            uqid += 1
+        elif op == ref.EVICT:
+            case.mem(addr, value('clean %x' % addr))
+            case.held(rn, addr, 'SC', value('clean %x' % addr))
+            case.host(addr, 20, go)
+        else:
+            case.mem(addr, value('memory %x' % addr))
+            case.host(addr, 20, go)
+        case.req(time, rn, txn, op, addr, eca)
+
+    for index, kind in enumerate(kinds):
+        request(t, 0x40 + index, 0x80, kind)
+        t += 60
+    for gap in range(1, 5):
+        request(t, 0x45, 0x80 + gap, kinds[gap - 1])
+        request(t + gap, 0x46, 0x80 + gap, kinds[gap])
+        t += 80
+    for index, kind in enumerate(kinds):
+        request(t + index, 0x47 + index, 0x88, kind)
+    case.end(t + 300)
+    return case
+
+
+def case_staged_row_write():
+    # Reads to tag bank 0 in rounds of eight. The first four are alone, so
+    # both row writes are made from the staging flops in the cycle after the
+    # allocation. Each of the next four has snoops to idle lines of bank 0
+    # 1 to 4 cycles after it, whose lookups hold off its snoop copy write
+    # until the queue entry is written. Every window entry must leave once
+    # its rows are written, or the window fills and no request is admitted.
+    case = Case('staged_row_write', 0x10F)
+    case.node()
+    t = 200
+    uqid = 0x740
+    step = 0
+    for round_index in range(5):
+        for index in range(8):
+            addr = address(0x10F0 + round_index, 2 * index)
+            case.mem(addr, value('memory %x' % addr))
+            case.host(addr, 20, 'S')
+            case.req(t, 0x50 + index, 0x90 + round_index, ref.READ_SHARED, addr, 1)
+            if index >= 4:
+                for offset in range(1, 5):
+                    idle = address(0x10F8 + step, 2 * offset + 20)
+                    case.snp(t + offset, ref.SNP_INV, idle, uqid)
+                    uqid += 1
+                step += 1
+            t += 30
+
+    # long after its window entry has gone, a ReadOnce of an owned line must
+    # wait for it in the request copy, and a snoop just after its GO must
+    # wait for the CompAck in the snoop copy
+    owned = address(0x10FF, 40)
+    case.mem(owned, value('memory %x' % owned))
+    case.host(owned, 120, 'E')
+    case.host(owned, 20, '-')
+    case.snp_after_go(owned, ref.SNP_DATA, uqid, 2)
+    case.req(t, 0x58, 0x98, ref.READ_UNIQUE, owned, 1)
+    case.req(t + 60, 0x59, 0x98, ref.READ_ONCE, owned, 0)
+    case.end(t + 400)
+    return case
+
+
+def case_staged_context():
+    # An Evict in an empty set takes way 0, and its Comp reads the context
+    # in bank 0. A ReadShared to another empty set also takes way 0 when its
+    # stage 3 falls in the first cycle of that read, so its context write
+    # is queued behind the read and written from the staging flops in the
+    # next cycle. The ReadShared is swept over ten cycles around the read.
+    case = Case('staged_context', 0x110)
+    case.node()
+    t = 200
+    for offset in range(10):
+        evicted = address(0x1100, offset)
+        case.mem(evicted, value('clean %x' % evicted))
+        case.held(0x54, evicted, 'SC', value('clean %x' % evicted))
+        case.host(evicted, 20, 'I')
+        case.req(t, 0x54, 0xA0 + offset, ref.EVICT, evicted, 0)
+        read = address(0x1101, offset + 16)
+        case.mem(read, value('memory %x' % read))
+        case.host(read, 20, 'S')
+        case.req(t + 20 + offset, 0x55, 0xA0 + offset, ref.READ_SHARED, read, 1)
+        t += 100
+    case.end(t + 200)
+    return case
+
+
+def case_staged_replay():
+    # Requests that go into the replay queue in the cycle before the replay
+    # queue reads them again. A ReadUnique with a snoop of its line 0 to 4
+    # cycles later is sent back ready at once. A ReadUnique that meets a
+    # ReadOnce of its line in the cycles around that read's retire, with a
+    # second ReadOnce two cycles behind it, must wake at the retire and keep
+    # the second behind it. A ReadUnique 6 to 17 cycles after a snoop of its
+    # line must wake when the snoop is answered.
+    case = Case('staged_replay', 0x111)
+    case.node()
+    t = 200
+    uqid = 0x760
+    for offset in range(5):
+        addr = address(0x1110, offset)
+        case.mem(addr, value('memory %x' % addr))
+        case.host(addr, 20, 'E')
+        case.req(t, 0x58, 0xB0 + offset, ref.READ_UNIQUE, addr, 1)
+        case.snp(t + offset, ref.SNP_INV, addr, uqid)
+        uqid += 1
+        t += 100
+    for offset in range(10):
+        addr = address(0x1111, offset + 8)
+        case.mem(addr, value('memory %x' % addr))
+        case.host(addr, 20, '-')
+        case.host(addr, 20, 'E')
+        case.host(addr, 20, '-')
+        case.req(t, 0x59, 0xB0 + offset, ref.READ_ONCE, addr, 0)
+        case.req(t + 20 + offset, 0x5A, 0xB0 + offset, ref.READ_UNIQUE, addr, 1)
+        case.req(t + 22 + offset, 0x5B, 0xB0 + offset, ref.READ_ONCE, addr, 0)
+        t += 120
+    for offset in range(6, 18):
+        addr = address(0x1112, offset + 24)
+        case.mem(addr, value('memory %x' % addr))
+        case.host(addr, 20, 'E')
+        case.snp(t, ref.SNP_INV, addr, uqid)
+        case.req(t + offset, 0x5C, 0xB0 + offset, ref.READ_UNIQUE, addr, 1)
+        uqid += 1
+        t += 100
+    case.end(t + 200)
+    return case
+
+
 def case_failed_flip():
     # The host fails one line of the flip with GO-Err and a later one with
     # GO-I. The flip must still send all 8,192 lines and stay in progress
@@ -799,6 +947,7 @@ def all_cases():
     cases = [case_regs(), case_map_read(), case_map_write(), case_map_snoop(),
              case_errors(), case_races(), case_same_line(), case_writeback_then_read(),
              case_stale_snoop_tag(), case_held_after_row_rewrite(), case_snoop_then_request(),
+             case_staged_output(), case_staged_row_write(), case_staged_context(), case_staged_replay(),
              case_devmem()]
     for tag, path in enumerate(sorted(glob.glob(os.path.join(CASES, 'mc_*.trace'))), 0x120):
         cases.append(case_from_trace(path, tag))

@@ -357,7 +357,9 @@ class Slice:
         if request.kind == 'devread' and self.flip is None and not request.decided:
             self.start_flip(request)
         request.decided = True
-        if self.line_busy(request.line) or self.set_use.get(set_of(request.line), 0) >= 4:
+        # A new request is younger than every waiting request of its line.
+        behind = any(other.line == request.line for other in self.waiting)
+        if behind or self.line_busy(request.line) or self.set_use.get(set_of(request.line), 0) >= 4:
             self.waiting.append(request)
             self.counters[REG_REPLAY_COUNT] += 1
             return
