@@ -96,6 +96,9 @@ class Case:
     def hold(self, time, channel, length):
         self.add('hold', time, channel, length)
 
+    def copyback(self, time, delay):
+        self.add('copyback', time, delay)
+
     def h2d_rsp(self, time, opcode, rspdata, cqid):
         self.add('h2d_rsp', time, '%x' % opcode, '%03x' % rspdata, '%03x' % cqid)
 
@@ -742,6 +745,51 @@ def case_staged_context():
     return case
 
 
+def case_staged_uqid():
+    # 128 writebacks take every data-buffer slot with their GO_WritePull, and
+    # the mesh holds their copy-backs back, so the work stage stays idle. A
+    # later writeback then waits for a slot, and its UQID goes through the
+    # context write queue. One of the first writebacks has its copy-back
+    # timed to free a slot in the cycles after that UQID write, so that the
+    # waiting pull reads its context in the next cycle. The waiting
+    # writeback is swept over eight cycles against the freed slot.
+    case = Case('staged_uqid', 0x112)
+    case.node()
+    uqid = 0x800
+
+    def writeback(time, index, tag, set_index):
+        nonlocal uqid
+        addr = address(tag, set_index)
+        rn = 0x40 + index % 32
+        case.mem(addr, value('stale %x' % addr))
+        case.held(rn, addr, 'UD', value('dirty %x' % addr))
+        case.host(addr, 20, 'P', uqid=uqid)
+        case.req(time, rn, 0xC0 + index // 32, ref.WRITE_BACK_FULL, addr, 0)
+        uqid += 1
+
+    # Every slot but the one that the snoop side keeps picked is taken. The
+    # first 119 copy-backs come long after the sweep, and the next eight
+    # are spaced 80 cycles apart by their own delays.
+    case.copyback(0, 1500)
+    t = 200
+    for index in range(119):
+        writeback(t, index, 0x1120, index)
+        t += 2
+    t = 560
+    frees = []
+    for step in range(8):
+        case.copyback(t + 15, 500 + 40 * step)
+        writeback(t, 119 + step, 0x1121, 2 * step)
+        frees.append(1100 + 80 * step)
+        t += 40
+    case.copyback(t + 15, 700)
+    for step, free in enumerate(frees):
+        writeback(free - 19 + step, 127 + step, 0x1122, 2 * step + 1)
+    case.copyback(frees[-1] + 100, 3)
+    case.end(frees[-1] + 1000)
+    return case
+
+
 def case_staged_replay():
     # Requests that go into the replay queue in the cycle before the replay
     # queue reads them again. A ReadUnique with a snoop of its line 0 to 4
@@ -947,7 +995,8 @@ def all_cases():
     cases = [case_regs(), case_map_read(), case_map_write(), case_map_snoop(),
              case_errors(), case_races(), case_same_line(), case_writeback_then_read(),
              case_stale_snoop_tag(), case_held_after_row_rewrite(), case_snoop_then_request(),
-             case_staged_output(), case_staged_row_write(), case_staged_context(), case_staged_replay(),
+             case_staged_output(), case_staged_row_write(), case_staged_context(), case_staged_uqid(),
+             case_staged_replay(),
              case_devmem()]
     for tag, path in enumerate(sorted(glob.glob(os.path.join(CASES, 'mc_*.trace'))), 0x120):
         cases.append(case_from_trace(path, tag))

@@ -707,7 +707,7 @@ class Slice:
             elif word == 'hold':
                 _, time, channel, length = command
                 self.holds.append((time, length, channel))
-            elif word in ('end', 'sameentry'):
+            elif word in ('end', 'sameentry', 'copyback'):
                 pass
             else:
                 raise ModelError('unknown command %s' % word)
@@ -789,6 +789,9 @@ def parse_stimulus(text):
             commands.append((word, int(tokens[1])))
         elif word == 'hold':
             commands.append((word, int(tokens[1]), tokens[2], int(tokens[3])))
+        elif word == 'copyback':
+            # the mesh's wait from CompDBIDResp to its copy-back, from this time on
+            commands.append((word, int(tokens[1]), int(tokens[2])))
         elif word == 'end':
             commands.append((word, int(tokens[1])))
         elif word == 'sameentry':

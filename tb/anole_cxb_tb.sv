@@ -2406,6 +2406,7 @@ module anole_cxb_tb;
     longint unsigned shift;
     longint unsigned start;
     string tokens [$];
+    int copyback_default;
 
     if (!read_lines({"tests/cases/", name, ".stim"}, stimulus) ||
         !read_lines({"tests/cases/", name, ".exp"}, expected)) begin
@@ -2486,7 +2487,8 @@ module anole_cxb_tb;
           command.tokens = tokens;
           csr.push_back(command);
         end
-        "req", "snp", "h2d_rsp", "h2d_data", "hold", "rx_rsp", "rx_dat", "store", "flipwait", "flipnear": begin
+        "req", "snp", "h2d_rsp", "h2d_data", "hold", "rx_rsp", "rx_dat", "store", "flipwait", "flipnear",
+        "copyback": begin
           command_t command;
           command.time_at = tokens[1].atoi();
           command.tokens = tokens;
@@ -2497,6 +2499,7 @@ module anole_cxb_tb;
       endcase
     end
 
+    copyback_default = mesh.copyback_delay;
     observed.delete();
     case_cqid.delete();
     capture = 1;
@@ -2599,6 +2602,7 @@ module anole_cxb_tb;
               mesh.stray_data(4'(hex_value(words[2])), 8'(hex_value(words[3])));
               count_drops += 2;
             end
+            "copyback": mesh.copyback_delay = words[2].atoi();
             "hold": begin
               int channel;
               channel = words[2] == "snp" ? 0 : words[2] == "rsp" ? 1 : 2;
@@ -2639,6 +2643,7 @@ module anole_cxb_tb;
                        low, high));
     end
     mesh.hold_until = '{0, 0, 0};
+    mesh.copyback_delay = copyback_default;
   endtask
 
   task automatic run_directed(string list);
