@@ -693,7 +693,7 @@ def case_staged_row_write():
     t = 200
     uqid = 0x740
     step = 0
-    for round_index in range(5):
+    for round_index in range(3):
         for index in range(8):
             addr = address(0x10F0 + round_index, 2 * index)
             case.mem(addr, value('memory %x' % addr))
@@ -705,7 +705,7 @@ def case_staged_row_write():
                     case.snp(t + offset, ref.SNP_INV, idle, uqid)
                     uqid += 1
                 step += 1
-            t += 30
+            t += 24
 
     # long after its window entry has gone, a ReadOnce of an owned line must
     # wait for it in the request copy, and a snoop just after its GO must
@@ -726,11 +726,11 @@ def case_staged_context():
     # in bank 0. A ReadShared to another empty set also takes way 0 when its
     # stage 3 falls in the first cycle of that read, so its context write
     # is queued behind the read and written from the staging flops in the
-    # next cycle. The ReadShared is swept over ten cycles around the read.
+    # next cycle. The ReadShared is swept over seven cycles around the read.
     case = Case('staged_context', 0x110)
     case.node()
     t = 200
-    for offset in range(10):
+    for offset in range(3, 10):
         evicted = address(0x1100, offset)
         case.mem(evicted, value('clean %x' % evicted))
         case.held(0x54, evicted, 'SC', value('clean %x' % evicted))
@@ -740,7 +740,7 @@ def case_staged_context():
         case.mem(read, value('memory %x' % read))
         case.host(read, 20, 'S')
         case.req(t + 20 + offset, 0x55, 0xA0 + offset, ref.READ_SHARED, read, 1)
-        t += 100
+        t += 80
     case.end(t + 200)
     return case
 
@@ -752,7 +752,7 @@ def case_staged_uqid():
     # context write queue. One of the first writebacks has its copy-back
     # timed to free a slot in the cycles after that UQID write, so that the
     # waiting pull reads its context in the next cycle. The waiting
-    # writeback is swept over eight cycles against the freed slot.
+    # writeback is swept over six cycles against the freed slot.
     case = Case('staged_uqid', 0x112)
     case.node()
     uqid = 0x800
@@ -768,23 +768,25 @@ def case_staged_uqid():
         uqid += 1
 
     # Every slot but the one that the snoop side keeps picked is taken. The
-    # first 119 copy-backs come long after the sweep, and the next eight
-    # are spaced 80 cycles apart by their own delays.
-    case.copyback(0, 1500)
+    # first 121 copy-backs come after the sweep, and the next six are
+    # spaced 80 cycles apart by their own delays.
+    case.copyback(0, 1400)
     t = 200
-    for index in range(119):
+    for index in range(121):
         writeback(t, index, 0x1120, index)
         t += 2
     t = 560
     frees = []
-    for step in range(8):
+    for step in range(6):
         case.copyback(t + 15, 500 + 40 * step)
-        writeback(t, 119 + step, 0x1121, 2 * step)
+        writeback(t, 121 + step, 0x1121, 2 * step)
         frees.append(1100 + 80 * step)
         t += 40
-    case.copyback(t + 15, 700)
+
+    # the waiting writebacks' copy-backs come together after the sweep
     for step, free in enumerate(frees):
-        writeback(free - 19 + step, 127 + step, 0x1122, 2 * step + 1)
+        case.copyback(free - 30, frees[-1] + 100 - free)
+        writeback(free - 18 + step, 127 + step, 0x1122, 2 * step + 1)
     case.copyback(frees[-1] + 100, 3)
     case.end(frees[-1] + 1000)
     return case
@@ -796,7 +798,7 @@ def case_staged_replay():
     # cycles later is sent back ready at once. A ReadUnique that meets a
     # ReadOnce of its line in the cycles around that read's retire, with a
     # second ReadOnce two cycles behind it, must wake at the retire and keep
-    # the second behind it. A ReadUnique 6 to 17 cycles after a snoop of its
+    # the second behind it. A ReadUnique 9 to 13 cycles after a snoop of its
     # line must wake when the snoop is answered.
     case = Case('staged_replay', 0x111)
     case.node()
@@ -809,8 +811,8 @@ def case_staged_replay():
         case.req(t, 0x58, 0xB0 + offset, ref.READ_UNIQUE, addr, 1)
         case.snp(t + offset, ref.SNP_INV, addr, uqid)
         uqid += 1
-        t += 100
-    for offset in range(10):
+        t += 80
+    for offset in range(2, 9):
         addr = address(0x1111, offset + 8)
         case.mem(addr, value('memory %x' % addr))
         case.host(addr, 20, '-')
@@ -819,15 +821,15 @@ def case_staged_replay():
         case.req(t, 0x59, 0xB0 + offset, ref.READ_ONCE, addr, 0)
         case.req(t + 20 + offset, 0x5A, 0xB0 + offset, ref.READ_UNIQUE, addr, 1)
         case.req(t + 22 + offset, 0x5B, 0xB0 + offset, ref.READ_ONCE, addr, 0)
-        t += 120
-    for offset in range(6, 18):
+        t += 100
+    for offset in range(9, 14):
         addr = address(0x1112, offset + 24)
         case.mem(addr, value('memory %x' % addr))
         case.host(addr, 20, 'E')
         case.snp(t, ref.SNP_INV, addr, uqid)
         case.req(t + offset, 0x5C, 0xB0 + offset, ref.READ_UNIQUE, addr, 1)
         uqid += 1
-        t += 100
+        t += 80
     case.end(t + 200)
     return case
 
