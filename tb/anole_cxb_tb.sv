@@ -7,8 +7,10 @@ module anole_cxb_tb;
   // CLOCKS AND RESETS
   logic clk = 0;
   logic axi_clk = 0;
-  logic rst_n = 0;
-  logic axi_rst_n = 0;
+  // Both resets start high and fall at time 0. The synchronizers are set by
+  // the falling edge, and a reset held low from time 0 has none in simulation.
+  logic rst_n = 1;
+  logic axi_rst_n = 1;
   logic scan_en = 0;
   logic test_mode = 0;
   logic [15:0] scan_in = '0;
