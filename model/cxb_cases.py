@@ -686,8 +686,9 @@ def case_staged_row_write():
     # both row writes are made from the staging flops in the cycle after the
     # allocation. Each of the next four has snoops to idle lines of bank 0
     # 1 to 4 cycles after it, whose lookups hold off its snoop copy write
-    # until the queue entry is written. Every window entry must leave once
-    # its rows are written, or the window fills and no request is admitted.
+    # until the queue entry is written. Last, a ReadUnique stays open long
+    # after its window entry has gone, so that only its rows in the two
+    # copies keep later lookups of its line behind it.
     case = Case('staged_row_write', 0x10F)
     case.node()
     t = 200
@@ -746,13 +747,13 @@ def case_staged_context():
 
 
 def case_staged_uqid():
-    # 128 writebacks take every data-buffer slot with their GO_WritePull, and
-    # the mesh holds their copy-backs back, so the work stage stays idle. A
-    # later writeback then waits for a slot, and its UQID goes through the
-    # context write queue. One of the first writebacks has its copy-back
-    # timed to free a slot in the cycles after that UQID write, so that the
-    # waiting pull reads its context in the next cycle. The waiting
-    # writeback is swept over six cycles against the freed slot.
+    # 127 writebacks take every data-buffer slot that GO_WritePull can get,
+    # and the mesh holds their copy-backs back, so the work stage stays idle.
+    # A later writeback then waits for a slot, and its UQID goes through the
+    # context write queue. Six of the first writebacks have their copy-backs
+    # timed to free a slot in the cycles after such a UQID write, so that
+    # the waiting pull reads its context in the next cycle. Each waiting
+    # writeback is swept over six cycles against its freed slot.
     case = Case('staged_uqid', 0x112)
     case.node()
     uqid = 0x800
@@ -777,6 +778,7 @@ def case_staged_uqid():
         t += 2
     t = 560
     frees = []
+    # each delay is set between the writeback and its CompDBIDResp
     for step in range(6):
         case.copyback(t + 15, 500 + 40 * step)
         writeback(t, 121 + step, 0x1121, 2 * step)
