@@ -50,9 +50,9 @@ A request or snoop still open 5,000 cycles after it was sent fails the run, a sn
 Reference model and directed cases
 ----------------------------------
 
-``model/cxb_ref.py`` is a transaction-level model of the slice. It takes a directed case (CHI requests, the host's answer to each D2H request, host snoops, forced mesh answers, stray messages and register accesses) and gives the expected CHI and CXL traffic and counter values. It orders events by nominal latencies only, so the cases keep unrelated events far enough apart that the outcome does not depend on the exact cycle.
+``model/cxb_ref.py`` is a transaction-level model of the slice. It takes a directed case (CHI requests, the host's answer to each D2H request, host snoops, forced mesh answers, stray messages and register accesses) and gives the expected CHI and CXL traffic and counter values. It orders events by nominal latencies only, so the cases keep unrelated events far enough apart that the outcome does not depend on the exact cycle. A new request waits behind every waiting request of its line, as in stage 2 of the slice, so that two requests to one line keep their arrival order in the model when the first is replayed just as the line becomes free.
 
-The model follows the bias flip sequencer. A host-bias device read that finds the sequencer idle starts a flip of its granule, whose 8,192 lines go through the same-line rules one a cycle, retire at their GO and set the bias bit after the last one. A GO-I or GO-Err for any line fails the flip. It still sends every line and ends with its last GO, and then leaves the bias bit and FLIP_COUNT as they were. Because the order across lines is free, the expected file gives a flip as one line (``d2h_flip``, the first line and the count), which the bench expands into one expected D2H request per line. A case sets the host's answer for the lines of a flip (``flipanswer``). A ``flipwait`` command holds the case until the bench has seen the flip finish, and ``flipnear`` holds it until the flip lacks at most a given number of GOs. Both move every later command by the wait, so a case does not depend on how long the flip takes. The model checks that its own flip has finished at a ``flipwait`` and is still running at a ``flipnear``. The model gives ``STATUS`` bit 1 as set while its flip runs, and compares the occupancy fields only while no flip runs. A device store (``store``) gives a requester's dirty value for a later copy-back.
+The model follows the bias flip sequencer. A host-bias device read that finds the sequencer idle starts a flip of its granule, whose 8,192 lines go through the same-line rules one a cycle, retire at their GO and set the bias bit after the last one. A GO-I or GO-Err for any line fails the flip. It still sends every line and ends with its last GO, and then leaves the bias bit and FLIP_COUNT as they were. Because the order across lines is free, the expected file gives a flip as one line (``d2h_flip``, the first line and the count), which the bench expands into one expected D2H request per line. A case sets the host's answer for the lines of a flip (``flipanswer``). A ``flipwait`` command holds the case until the bench has seen the flip finish, and ``flipnear`` holds it until the flip lacks at most a given number of GOs. Both move every later command by the wait, so a case does not depend on how long the flip takes. The model checks that its own flip has finished at a ``flipwait`` and is still running at a ``flipnear``. The model gives ``STATUS`` bit 1 as set while its flip runs, and compares the occupancy fields only while no flip runs. A device store (``store``) gives a requester's dirty value for a later copy-back. A ``copyback`` command sets the mesh's wait from a CompDBIDResp to its copy-back from a given time on. The model ignores it, because it moves nothing that the expected file compares.
 
 ``model/cxb_cases.py`` defines the cases and writes them to ``tests/cases/NAME.stim`` and ``tests/cases/NAME.exp``, with ``directed.list`` and ``flips.list`` naming them in the order of the ``directed`` and ``flips`` runs. Each generated file starts with a comment that names the command. The model-check counterexamples ``tests/cases/mc_*.trace`` become cases of the same name: their inputs keep the order and spacing of the trace, and their expected traffic comes from the model.
 
@@ -117,10 +117,10 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
      - 7,600
      - 2.1
    * - ``directed``
-     - every case in ``tests/cases/directed.list``: register reset values and fields, every row of the translation and snoop tables, errors and strays, the same-line races, a writeback followed at once by another requester's ReadUnique, a snoop to a line whose stale tag stays in the snoop copy, four reads filling one set in consecutive cycles each followed by a snoop that must wait for its CompAck (``held_after_row_rewrite``), requests 0 to 4 cycles after a snoop of their line (``snoop_then_request``), the model-check counterexamples, and last a flip that the host fails with a GO-Err for its eighth line and a GO-I for a later one among GO-E answers (``failed_flip``). While that flip runs after both failures, ``STATUS`` must show it in progress, a ReadUnique of its granule and a ReadOnce of another host-bias granule must go to the host as RdOwnNoData and get Comp UC without starting a flip, and every one of the 8,192 lines must still reach the host. After it the bias word must read unchanged, FLIP_COUNT 0 and ERROR_COUNT 1
+     - every case in ``tests/cases/directed.list``: register reset values and fields, every row of the translation and snoop tables, errors and strays, the same-line races, a writeback followed at once by another requester's ReadUnique, a snoop to a line whose stale tag stays in the snoop copy, four reads filling one set in consecutive cycles each followed by a snoop that must wait for its CompAck (``held_after_row_rewrite``), requests 0 to 4 cycles after a snoop of their line (``snoop_then_request``), the staged-write cases (``staged_output``, ``staged_row_write``, ``staged_context``, ``staged_uqid``, ``staged_replay``, see their section), the model-check counterexamples, and last a flip that the host fails with a GO-Err for its eighth line and a GO-I for a later one among GO-E answers (``failed_flip``). While that flip runs after both failures, ``STATUS`` must show it in progress, a ReadUnique of its granule and a ReadOnce of another host-bias granule must go to the host as RdOwnNoData and get Comp UC without starting a flip, and every one of the 8,192 lines must still reach the host. After it the bias word must read unchanged, FLIP_COUNT 0 and ERROR_COUNT 1
      -
-     - 33,000
-     - 6.3
+     - 39,900
+     - 7.0
    * - ``flips``
      - every case in ``tests/cases/flips.list``: one flip of a granule that the host holds a line of and gives up late, reads of that line and of other lines of the granule during the flip, a read of another host-bias granule while the sequencer is busy, register-set device bias, writeback and eviction to device memory, ``STATUS`` bit 1 during and after the flip, register writes into the flip's bias word from 64 GOs before its end, reads of the granule after the flip, FLIP_COUNT
      -
@@ -131,6 +131,8 @@ The cycles and seconds are those of the sign-off bench check on the RTL of commi
 
 The ``failed_flip`` case adds about 9,000 cycles and 3.8 s to ``directed``, because a flip takes 8,192 lines whether it fails or not. On commit 1368a46 (the RTL of commit 22e7b1a) lock, design and bench passed with 14 of 14 items and the figures of that RTL, and the ``directed`` row above gives that run. The ten runs took 44 s in all on a machine at a load average of about 20, and the sign-off tool noted that this is over the 40 s that keeps gate-level simulation and mutants fast.
 
+The ``directed`` row is that of the sign-off check of commit a1d1f65, in which the twelve runs took 31.7 s together by Verilator's wall time. The staged-write cases add 6,900 cycles to ``directed``. Their first version added 9,800 cycles, and in its check, with four more simulations of ours beside it, the runs took 47.9 s and the sign-off tool noted the 40 s limit. The cases were then cut to the offsets around each bypass cycle.
+
 Played against the expected file of the earlier model, which ended a failed flip at its first failing GO, the same case fails on that bench. ``STATUS`` reads 0x303 during the flip where the file expects 0x1, an idle slice with no flip, and the 8,192 lines of the second flip that the earlier model starts never come.
 
 The specification's limits for the figures are 1.0 request and 1.0 snoop a cycle, 32 GB/s for ``d2h_gbps``, ``h2d_gbps`` and ``read_1us_gbps``, and 6 cycles for each latency. The GB/s figures are bytes moved at the port over the steady window divided by its length in ns. Latency is measured on isolated requests and snoops, as the interface note defines it. The ``streams`` run fails below 0.80 a cycle for random sets and below 0.40 for the one-bank streams, which only catches starvation.
@@ -138,12 +140,126 @@ The specification's limits for the figures are 1.0 request and 1.0 snoop a cycle
 Results
 -------
 
-On the RTL of commit 22e7b1a with the bench of this note, ``signoff run --only lock,design,bench`` gives 12 of 16 bench items. The eight runs without random starts pass. The four ``rst_core`` and ``rst_axi`` runs, on seeds 1 and 8, each fail the reset check once, in cycle 0, and go on to pass every other check. Before the first clock edge every valid, ready, credit and link output shows the random value of its flop, and some keep it until the third rising edge of their clock. A trace of every cycle over seeds 1 to 12 found ``cxl_d2h_rsp_valid`` and ``cxl_d2h_data_valid`` still high in cycle 2 (seed 2), ``chi_rx_linkactiveack`` in cycle 1 (seed 4), and ``s_axi_b_valid`` and ``s_axi_r_valid`` in cycle 4 (seed 11), just before the third ``axi_clk`` edge. The failure stands in the pending list until the outputs are held quiet from time 0.
+On the RTL of commit c20d8f0, which writes the staged entries and qualifies every handshake output with its reset synchronizer, and the bench of commit a1d1f65, ``signoff run --only lock,design,bench`` gives 16 of 16 bench items. Every run passes, the four random-start runs included.
+
+With the bench of commit 6b7dd74 the same RTL gave 12 of 16 items. The four random-start runs failed the reset check in cycle 0 as on commit 22e7b1a, for example:
+
+.. code-block:: text
+
+   CHECK FAIL cycle 0: offered or accepted while its domain is in reset: chi_rxreq_lcrdv chi_txsnp_flitv cxl_h2d_req_ready cxl_h2d_rsp_ready cxl_h2d_data_ready
+   CHECK FAIL cycle 0: offered or accepted while its domain is in reset: chi_rxdat_lcrdv chi_rx_linkactiveack chi_txdat_flitv cxl_d2h_req_valid s_axi_aw_ready s_axi_b_valid
+
+The first line is ``rst_core`` on seed 1, the second on seed 8, and ``rst_axi`` gave the same two. That bench held ``rst_n`` and ``axi_rst_n`` low from time 0. A synchronizer is set by the falling edge of its reset, and a reset that is low from time 0 has no falling edge in simulation, so the synchronizer flops kept their random start until the first clock edge and the qualification could not act. The bench now starts both resets high and lowers them at time 0, which gives the edge that the hardware does not need. The check still fails the RTL of commit 22e7b1a, which has no qualification. In a local build with the new bench, ``rst_core`` and ``rst_axi`` on seeds 1 and 8 fail in cycle 0, seed 1 with:
+
+.. code-block:: text
+
+   CHECK FAIL cycle 0: offered or accepted while its domain is in reset: chi_rxrsp_lcrdv chi_rxdat_lcrdv chi_txrsp_flitv chi_txdat_flitv cxl_d2h_req_valid cxl_h2d_req_ready s_axi_aw_ready s_axi_w_ready
+
+On the RTL of commit c20d8f0 the sign-off build of the bench passes ``rst_core`` and ``rst_axi`` on seeds 1 to 16, run by hand.
+
+On the RTL of commit 22e7b1a with the bench before commit a1d1f65, ``signoff run --only lock,design,bench`` gives 12 of 16 bench items. The eight runs without random starts pass. The four ``rst_core`` and ``rst_axi`` runs, on seeds 1 and 8, each fail the reset check once, in cycle 0, and go on to pass every other check. Before the first clock edge every valid, ready, credit and link output shows the random value of its flop, and some keep it until the third rising edge of their clock. A trace of every cycle over seeds 1 to 12 found ``cxl_d2h_rsp_valid`` and ``cxl_d2h_data_valid`` still high in cycle 2 (seed 2), ``chi_rx_linkactiveack`` in cycle 1 (seed 4), and ``s_axi_b_valid`` and ``s_axi_r_valid`` in cycle 4 (seed 11), just before the third ``axi_clk`` edge.
 
 On the RTL of commit 872e6fa, under ``signoff run --only lock,design,bench``, every run passes and the bench gives 14 of 14 items. ``streams`` gives 0.806 requests and 0.828 snoops a cycle for random sets, 0.458 and 0.558 for the stride on one bank, and 0.740 and 0.670 for the mixed phase. The random request rate is only 0.006 above the floor. The ten runs took 41 s together on commit c3c9646 while the machine also ran a placement, which is just over the 40 s that the runs should keep.
 
+Staged writes
+-------------
+
+The stage 3 decision of the request path comes too late for the clock gate enables of the entries that it writes. The D2H output queue, the row write queues, the context write queue and the replay queue are therefore written a cycle after the decision from staging flops, and the snoop tracker takes the data-buffer slot of a sent snoop in the same way. A reader that looks at such an entry in the cycle of that write takes the staged value. We drive each of these bypasses from the ports with a directed case of its own. The bench cannot see inside the slice, so each case is timed from the cycle numbers of the specification and swept over a few cycles around the one in which the bypass is used. An error of a cycle in the reasoning then still meets it.
+
+Cycles are counted at the ports, with cycle 0 the one in which the request or snoop is valid at its port. Stage 1, which holds the tag lookup, is cycle 1. A request is decided in stage 3 in cycle 3, its entries are written at the end of cycle 4, and its D2H request is valid in cycle 5.
+
+- ``staged_output``. Every request kind alone, then pairs 1 to 4 cycles apart and five requests in consecutive cycles. An isolated request finds the D2H output queue empty, so its entry is the head in cycle 4 and its D2H request is taken from the staging flops. The bench checks the opcode, address and CQID of every D2H request.
+- ``staged_row_write``. Three rounds of eight ReadShared to tag bank 0, 24 cycles apart. The first four of a round are alone, so the lookups of cycle 4 leave the bank free and both row writes are made from the staging flops in that cycle. Each of the next four has SnpInv to idle lines of bank 0 1 to 4 cycles after it. Their lookups hold its snoop copy write past cycle 4, so that write is made from the queue entry. Last, a ReadUnique whose GO comes after 120 cycles must be found in both copies once its window entry has gone. A ReadOnce of its line 60 cycles after it must wait for it, and a SnpData 2 cycles after its GO must wait for the CompAck.
+- ``staged_context``. An Evict to an empty set takes way 0, and its Comp reads the context in bank 0 in the fourth cycle after its GO. A ReadShared to another empty set follows 23 to 29 cycles after the Evict. At 26 cycles its stage 3 falls in the cycle of that read. No read was made in the cycle before, so the allocator does not steer away from bank 0, the ReadShared also takes way 0, and its context write is queued behind the read. In the next cycle the queue head is written into the context SRAM from the staging flops. The CompData of the ReadShared must carry its requester and TxnID.
+- ``staged_uqid``. 127 writebacks take every data-buffer slot that the response side can get with their GO_WritePull (the snoop side keeps one slot picked), and the mesh delays their copy-backs, so the work stage stays idle. Six of them free their slots 80 cycles apart. A later writeback then waits for a slot, and its UQID is written through the context write queue in the fourth cycle after its GO_WritePull. When the freed slot is there by the fifth cycle, the waiting pull reads its context in that cycle, and the read is forwarded from the staging flops. Six waiting writebacks are sent so that their GO_WritePull comes 7 to 2 cycles before their slot, and three of them meet the forward. Every copy-back must reach the host with the UQID of its GO_WritePull.
+- ``staged_replay``, in three parts, one for each reader of the replay queue. First, a ReadUnique with a SnpInv of its line 0 to 4 cycles later. A snoop 1 or 2 cycles after the request is in snoop stage 1 or 2 when the request is decided, so the request is sent back ready, and the next-replay choice takes it again in cycle 4 from the staging flops. Second, a ReadOnce, a ReadUnique of its line 22 to 28 cycles later and another ReadOnce 2 cycles after the ReadUnique. The host answers the first ReadOnce 20 cycles after its D2H request, and it retires in cycle 29, three cycles after its last H2D data beat. A ReadUnique 25 cycles after it is decided in cycle 28 and put into the replay queue to wait for the ReadOnce. The retire in cycle 29 must wake it through the staged wait fields, and the second ReadOnce, in stage 2 in cycle 29, must stay behind its staged line. The D2H requests of the line must come in arrival order. Third, a ReadUnique 9 to 13 cycles after a SnpInv of its line, which must wake when the snoop's tracker retires.
+
+The snoop tracker's bypass is not driven, because no legal stimulus reaches it. The slot of a snoop sent in cycle N, from stage 3 or from the hold queue, is written at the end of N+1. The snoop leaves through the TXSNP output flop, so it is at the port in N+1 at the earliest (in N+2 from stage 3, cycle 5 of the snoop). A mesh answers only a snoop that it has received, so its response reaches the RXRSP or RXDAT port in N+2 at the earliest, and the slice reads the tracker at least a cycle after the port. A read in N+1 would need a response that names the tracker's TxnID before the snoop has left the slice.
+
+We checked the reach and the strength of the cases in local builds that are not committed. An instrumented copy of the RTL counts the cycles in which each bypass is used, over each case alone and over the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bypass
+     - case
+     - uses in the case
+     - other runs that use it
+   * - D2H output queue
+     - ``staged_output``
+     - 21
+     - all
+   * - row write queues
+     - ``staged_row_write``
+     - 46
+     - all
+   * - context SRAM write of the queue head
+     - ``staged_context``
+     - 1
+     - all
+   * - context read forward
+     - ``staged_uqid``
+     - 3
+     - none
+   * - replay choice
+     - ``staged_replay``
+     - 6
+     - ``coherent``, ``rst_core``, ``rst_axi``, ``same_line``, ``errors``, ``streams``
+   * - replay stage 2 compare
+     - ``staged_replay``
+     - 7
+     - ``same_line``
+   * - replay wake
+     - ``staged_replay``
+     - 2
+     - ``coherent``, ``rst_core``, ``rst_axi``, ``same_line``, ``errors``, ``streams``
+   * - snoop tracker slot
+     - none
+     - none
+     - none
+
+For the strength of the cases we built a copy of the RTL for each unit with its bypass removed, so that every reader takes the entry as it was before the write. The copies are local and not committed. Each was run on its cases alone and on the twelve runs, with the bench of commit a1d1f65. The instrumented copy can also remove one reader at a time, selected by a plusarg. The rows for the context read forward and for the replay compare and wake come from it, and every other reader gave the same first line there as its unit's copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bypass removed
+     - case alone, first failing line
+     - twelve runs
+   * - D2H output queue
+     - ``staged_output``: ``D2H request opcode 00 for line 000000000000, which has no CHI request waiting``
+     - all fail, at their first D2H request
+   * - row write queues
+     - ``staged_row_write``: ``second D2H request for line 00000021fea2 while its earlier entry has not retired``
+     - all fail, nine of them with requests still open at the 5,000-cycle deadline
+   * - context write queue, SRAM write of the head
+     - ``staged_context``: ``CompData to node 00, which is no requester``
+     - all fail
+   * - context write queue, read forward
+     - ``staged_uqid``: ``D2H data for UQID 044, which is neither a snoop nor a GO_WritePull``
+     - only ``directed`` fails, in ``staged_uqid``
+   * - replay queue, next-replay choice
+     - ``staged_replay``: ``D2H request opcode 02 for line 000000222002, which has no CHI request waiting``
+     - eight fail. ``workload``, ``go_credit``, ``streams`` and ``flips`` pass
+   * - replay queue, stage 2 compare
+     - ``staged_replay``: ``line 000000222242: D2H opcode 01 serves a later request before the one that arrived at cycle 3558``
+     - only ``directed`` fails, in ``staged_replay``. ``same_line`` uses this reader 71 times and passes
+   * - replay queue, wake
+     - ``staged_replay``: ``traffic did not drain: 2 requests, 0 snoops and 0 sequencer lines open``, then ``missing event: d2h_req 00000022223a 02``
+     - ``same_line``, ``errors`` and ``directed`` fail, the first two with requests still open at the deadline
+   * - snoop tracker slot
+     - all five cases pass
+     - all pass
+
+The copy without the context bypass fails ``staged_uqid`` first at its SRAM head write (``TXRSP to node 00, which is no requester``), which is why the forward reader was also tried alone. In the row copy a write made in the cycle after the push takes the row address, row and window index that its queue entry held four pushes before. The new row is then lost, while the window is told that the older row is done, so a line can leave the window before its row is in the table. In ``staged_row_write`` the ReadOnce of the last part then misses the ReadUnique that holds its line. The snoop tracker copy passing everything agrees with the reasoning above that no legal stimulus reaches that bypass.
+
 Mutants
 -------
+
+On the RTL of commit c20d8f0 with the bench of commit a1d1f65, ``signoff run --only lock,design,bench,mutants -j 4`` passed lock, design and bench (16 of 16 items) and then took 687 s for the mutants. They caught all 20 mutants in control logic (14 needed) and 28 of the 30 drawn over all modules (26 needed), with two more proved equivalent. The draw is not the one below, because the RTL changed. With the bench of commit 6b7dd74 the mutants could not run at all, since the four random-start runs failed without a mutant. Two survivors are left:
+
+- ``cxb_snp_pipe``: ``stage3_after_alloc_older`` stuck at 0, which drops the compare of a snoop's line with the allocation two cycles before its stage 3 from the decision to hold the snoop for a CompAck. The hold needs a hit whose state shows a GO recorded. A request allocates a line only after the previous entry of that line has retired, at least three cycles later, and stage 2 reads the state with the retire applied, so we found no case at the ports in which the compare changes the decision. The tool did not prove the mutant equivalent, and it stays listed.
+- ``cxb_resp_engine``: bit 193 of the respond candidates stuck at 0, as in the draw below.
 
 On the RTL of commit c3c9646 with the bench of commit a75db71, ``signoff run --only lock,design,bench,mutants -j 6`` passed lock, design and bench (14 of 14 items, 37.9 s for the ten runs while two clock-tree runs loaded the machine) and then took 24 minutes for the mutants. They caught all 20 mutants in control logic (14 needed) and 27 of the 30 drawn over all modules (26 needed), with one more proved equivalent. With the bench of commit 98488f5 the same draw had caught 18 and 21. The tests below were added for the nine survivors of that bench.
 
@@ -505,4 +621,5 @@ What is not checked
 - The window occupancy in the cycle of a same-line pair. ``STATUS`` is sampled about every seven cycles, and the run prints the peak.
 - Window entries 9 to 15. Each bank's row queue holds 4 rows, and stage 1 admits a request only while its bank has room after the requests in stages 2 and 3, so the window holds at most about 8 valid entries and the lowest-free pick never passes entry 8. A traced RTL build over nine fill patterns loaded no entry above 8, and ``STATUS`` occupancy peaked at 8. The upper seven entries are therefore never exercised, and mutants there cannot be caught.
 - Comp latency and order between lines. The respond pick serves the lowest entry first, and while failed flip lines kept the work stage busy, Evicts of set 48 waited about 460 to 490 cycles on the unmutated RTL. No check bounds this below the 5,000-cycle request deadline.
-- Seeds of the random start other than 1 and 8. On the RTL of commit 22e7b1a every seed from 1 to 12 fails the reset check in cycle 0, in ``rst_core`` and in ``rst_axi`` alike, because every flop behind a valid, ready, credit or link signal powers up with its random value and holds it until a clock edge under reset clears it.
+- Seeds of the random start other than 1 and 8. Sign-off runs only these two, and seeds 1 to 16 were run once by hand (see Results).
+- The snoop tracker's staged slot. No response to a snoop can reach the tracker in the cycle of the slot write (see the section on staged writes), and no run reaches it. A stray RXRSP or RXDAT flit that named the tracker in the cycles before its snoop reaches TXSNP would read it, and the bench sends no such stray. In a local trial, a stray SnpResp at RXRSP one cycle after the snoop was accepted read the tracker in the cycle of the slot write and was taken as the snoop's answer, and the mesh's own answer was then dropped and counted in its place. The D2H response was the same as the mesh's, so the bench passed.
