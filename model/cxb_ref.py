@@ -371,7 +371,9 @@ class Slice:
         if request.kind == 'devread' and self.flip is None and not request.decided:
             self.start_flip(request)
         request.decided = True
-        if self.line_busy(request.line) or self.set_use.get(set_of(request.line), 0) >= 4:
+        # A new request is younger than every waiting request of its line.
+        behind = any(other.line == request.line for other in self.waiting)
+        if behind or self.line_busy(request.line) or self.set_use.get(set_of(request.line), 0) >= 4:
             self.waiting.append(request)
             self.counters[REG_REPLAY_COUNT] += 1
             return
@@ -759,7 +761,7 @@ class Slice:
             elif word == 'hold':
                 _, time, channel, length = command
                 self.holds.append((time, length, channel))
-            elif word in ('end', 'sameentry'):
+            elif word in ('end', 'sameentry', 'copyback'):
                 pass
             else:
                 raise ModelError('unknown command %s' % word)
@@ -843,6 +845,9 @@ def parse_stimulus(text):
             commands.append((word, int(tokens[1])))
         elif word == 'hold':
             commands.append((word, int(tokens[1]), tokens[2], int(tokens[3])))
+        elif word == 'copyback':
+            # the mesh's wait from CompDBIDResp to its copy-back, from this time on
+            commands.append((word, int(tokens[1]), int(tokens[2])))
         elif word == 'end':
             commands.append((word, int(tokens[1])))
         elif word == 'sameentry':

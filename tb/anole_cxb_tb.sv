@@ -7,8 +7,10 @@ module anole_cxb_tb;
   // CLOCKS AND RESETS
   logic clk = 0;
   logic axi_clk = 0;
-  logic rst_n = 0;
-  logic axi_rst_n = 0;
+  // Both resets start high and fall at time 0. The synchronizers are set by
+  // the falling edge, and a reset held low from time 0 has none in simulation.
+  logic rst_n = 1;
+  logic axi_rst_n = 1;
   logic scan_en = 0;
   logic test_mode = 0;
   logic [15:0] scan_in = '0;
@@ -2454,6 +2456,7 @@ module anole_cxb_tb;
     int first_request;
     longint unsigned drops_before;
     int dropped;
+    int copyback_default;
 
     if (!read_lines({"tests/cases/", name, ".stim"}, stimulus) ||
         !read_lines({"tests/cases/", name, ".exp"}, expected)) begin
@@ -2536,7 +2539,8 @@ module anole_cxb_tb;
           command.tokens = tokens;
           csr.push_back(command);
         end
-        "req", "snp", "h2d_rsp", "h2d_data", "hold", "rx_rsp", "rx_dat", "store", "flipwait", "flipnear": begin
+        "req", "snp", "h2d_rsp", "h2d_data", "hold", "rx_rsp", "rx_dat", "store", "flipwait", "flipnear",
+        "copyback": begin
           command_t command;
           command.time_at = tokens[1].atoi();
           command.tokens = tokens;
@@ -2547,6 +2551,7 @@ module anole_cxb_tb;
       endcase
     end
 
+    copyback_default = mesh.copyback_delay;
     observed.delete();
     case_cqid.delete();
     capture = 1;
@@ -2649,6 +2654,7 @@ module anole_cxb_tb;
               mesh.stray_data(4'(hex_value(words[2])), 8'(hex_value(words[3])));
               count_drops += 2;
             end
+            "copyback": mesh.copyback_delay = words[2].atoi();
             "hold": begin
               int channel;
               channel = words[2] == "snp" ? 0 : words[2] == "rsp" ? 1 : 2;
@@ -2694,6 +2700,7 @@ module anole_cxb_tb;
                        name, value, count_drops - drops_before, dropped));
     end
     mesh.hold_until = '{0, 0, 0};
+    mesh.copyback_delay = copyback_default;
   endtask
 
   task automatic run_directed(string list);
