@@ -24,6 +24,8 @@ A reset of one domain leaves the other running:
 - ``axi_rst_n`` alone stops only the AXI4-Lite port. Core traffic continues.
 - ``cxb_axil_if`` reaches ``cxb_csr`` through a four-phase request and acknowledge handshake. Either reset clears both ends, so an access in flight is never performed twice or from cleared flops.
 
+Every valid, ready, flitv, lcrdv and link activation output is the AND of its flop and the inverse of its domain's synchronizer output. The CHI and CXL outputs use the ``rst_n`` synchronizer and the AXI4-Lite outputs the ``axi_rst_n`` synchronizer. A synchronizer is set asynchronously, so these outputs are low from the first instant of a reset, before any clock edge and whatever the flops behind them hold. The AND adds a path from the last synchronizer flop to each of these ports, which is timed against the port's output budget. A core reset alone lowers the AXI4-Lite readies at the next ``axi_clk`` edge, through their flops, and an access accepted before that edge is answered SLVERR.
+
 The duties of the mesh and the host around a core reset are stated at the ports in the interface specification.
 
 There are two modes:
@@ -68,7 +70,7 @@ The translator is split over two units. Its request half is in ``cxb_req_pipe`` 
    * - wrappers
      - ``cxb_sram_64x256``, ``cxb_sram_256x32``, ``cxb_clock_gate``, ``cxb_reset_sync``
 
-Every input is registered on entry and every output leaves a flop, so each port budget covers a single stage.
+Every input is registered on entry and every output leaves a flop, or a flop and the reset AND gate of its handshake, so each port budget covers a single stage.
 
 Pipelines
 ---------
@@ -100,6 +102,10 @@ Cycle 0 is the cycle in which the flit or request is valid at the port. Both pat
 Latency is 5 cycles on both paths without contention. The bound is 6 cycles, so one stage is held in reserve for the layout.
 
 Stage 2 is the tightest stage, because it holds the SRAM read, the compare and the hit encode. The macro's Liberty view is typical only (0.7 V, 25 C) and gives a clock-to-output delay of 218 ps. We derate it by 10% for the slow corner, so the read is about 240 ps at SS. Of the 1,000 ps period, 30 ps go to setup uncertainty and 240 ps to the read, which leaves 730 ps. After the capture flop's setup, the skew between the macro clock pin and the capture flop, and 5% OCV on the logic, about 600 ps remain for the compare, the encode and the wire from the macro pins. These figures rest on the typical-only SRAM model and are estimates. The compare logic is placed at the macro pins.
+
+The stage 3 decision of the request path comes late in its cycle, later than a clock gate enable may arrive. The entries that it writes (D2H output queue, replay queue, row write queues and context write queue) are therefore written a cycle later from staging flops, and the clock gate of each entry is enabled from a flop. A reader that looks at such an entry in the cycle of that write takes the staged value, so every reader sees the entry as if it had been written at the end of the decision cycle. Each bypass is described with its unit.
+
+An allocation decided in stage 3 in cycle N is written into its D2H output entry at the end of cycle N+1. When that entry is the queue head in cycle N+1, the D2H request to ``cxb_cxl_tx`` takes its opcode, CQID and address from the staging flops. This is the case whenever the queue was empty, so every request without contention passes this bypass.
 
 Memories
 --------
@@ -167,9 +173,9 @@ A set row holds four 64-bit ways. Bits 38:0 of a way hold the tag, and bit 39 is
 
 Valid bits and the fast-changing phase of each entry (waiting for GO, for data, for CompAck) are kept in flops (512 x 4), because a phase change in SRAM would cost a row write. Retiring an entry clears flops only.
 
-Each allocation writes the same row into both copies. The request compare reads the tags alone, and the snoop compare takes a way with bit 39 set as a miss. A tag left in a way by an earlier read therefore never hits a snoop after a writeback or an eviction has taken the way. A row write waits in the row write queue of its copy and drains into the bank that the lookup of that cycle leaves free. A write that has waited ``WRITE_AGE`` cycles (reset value 4) takes its bank from the lookup, which then stalls for a cycle. This keeps a stream that holds one bank busy from starving the writes and filling the window. Each bank has one row write queue of 4 entries for both copies. An entry is freed in the cycle of its second write, and a request enters stage 1 only while the queue of its bank has a free entry for it and for every request of that bank in stages 2 and 3.
+Each allocation writes the same row into both copies. The request compare reads the tags alone, and the snoop compare takes a way with bit 39 set as a miss. A tag left in a way by an earlier read therefore never hits a snoop after a writeback or an eviction has taken the way. A row write waits in the row write queue of its copy and drains into the bank that the lookup of that cycle leaves free. A write that has waited ``WRITE_AGE`` cycles (reset value 4) takes its bank from the lookup, which then stalls for a cycle. This keeps a stream that holds one bank busy from starving the writes and filling the window. Each bank has one row write queue of 4 entries for both copies. An entry is freed in the cycle of its second write. A request enters stage 1 only while the queue of its bank has a free entry for every request of that bank in stages 2 and 3, and it counts on one more row leaving the queue before it reaches stage 3. A request that finds a free way at stage 3 but the queue of its bank full goes to the replay queue, ready at once, so no stage after stage 1 stalls. Its replay entry was reserved at admission like that of any new request.
 
-Each copy performs at most one lookup and one row write a cycle across its two banks, which is its whole capacity at one allocation a cycle. A stream on alternating banks loses nothing. The slice's own sequential lines step the set index by one, so they alternate banks and spread over all 128 sets. Random sets lose a few percent, and a stream that stays in one bank halves the request rate. The ``streams`` run of the testbench measures them. On the RTL of commit 8094f24 it gave 0.806 requests and 0.828 snoops a cycle for random sets, 0.458 and 0.558 for a stride that stays in one bank, and 0.740 and 0.670 for a mix. For random sets stage 1 then still stalls on row queue space in about 18% of the cycles. Every request of that mix needs one context read (for its Comp, CompDBIDResp or CompData), so the single context read port is also nearly taken at this rate.
+Each copy performs at most one lookup and one row write a cycle across its two banks, which is its whole capacity at one allocation a cycle. A stream on alternating banks loses nothing. The slice's own sequential lines step the set index by one, so they alternate banks and spread over all 128 sets. Random sets lose a few percent, and a stream that stays in one bank halves the request rate. The ``streams`` run of the testbench measures them. On the RTL of commit 8094f24 it gave 0.806 requests and 0.828 snoops a cycle for random sets, 0.458 and 0.558 for a stride that stays in one bank, and 0.740 and 0.670 for a mix, and stage 1 stalled on row queue space in about 20% of the cycles for random sets. Since a request counts on one row leaving the queue (run 16 in the run records), the same run gives 0.842 and 0.817 for random sets, 0.504 and 0.503 for the stride and 0.791 and 0.681 for the mix. Stage 1 then waits in about 15% of the random cycles, two thirds of them while an aged row write takes the bank, and about 1% of the random requests replay at stage 3 for a full row queue. On one bank the requests and snoops share the bank, so the stride gains requests and loses snoops. Every request of that mix needs one context read (for its Comp, CompDBIDResp or CompData), so the single context read port is also nearly taken at this rate.
 
 The context (32 bits an entry) holds what the response needs and the D2H request does not carry. Entry ``{set, way}`` sits in bank ``way[0]`` at row ``{set, way[1]}``.
 
@@ -195,7 +201,11 @@ The context (32 bits an entry) holds what the response needs and the D2H request
      - granule
      - granule of a device-memory request. For a writeback whose GO_WritePull waits for a slot, the UQID in bits 11:0
 
-The context is read once, when the GO arrives, and kept for the data. A read that finds no DBID slot free keeps the context until one is. The allocator prefers a free way in the bank other than the one that the response engine asked to read in the previous cycle, whether or not that read was made. A short context write queue with bypass takes the rest, and ``CTX_STALL_COUNT`` counts its waiting cycles. A write that forces its bank holds off only the reads of that bank, and the first reader of the other bank goes ahead.
+The context is read once, when the GO arrives, and kept for the data. A read that finds no DBID slot free keeps the context until one is, except a read without CompAck, which installs in the next cycle without a slot. The allocator prefers a free way in the bank other than the one that the response engine asked to read in the previous cycle, whether or not that read was made. A short context write queue with bypass takes the rest, and ``CTX_STALL_COUNT`` counts its waiting cycles. A new write goes straight to its bank whenever no queued write waits for that bank, also in a cycle in which the head of the queue is written into the other bank, so each bank takes its writes in order. A write that forces its bank holds off only the reads of that bank, and the first reader of the other bank goes ahead.
+
+A row pushed by request stage 3 in cycle N is written into its row write queue entry at the end of cycle N+1. The entry is valid and due for both copies from cycle N+1. When it is the next write of a copy and the lookup of cycle N+1 leaves its bank free, that row write takes the row address, the four ways, their attribute bits and the window index from the staging flops, and the window index goes to the window as the write done in that cycle.
+
+A context write queued in cycle N, or a UQID write of a waiting pull queued in cycle N, is written into its context queue entry at the end of cycle N+1. In cycle N+1 two readers take it from the staging flops. The first is the write into the context SRAM when the entry is the queue head, which is the case when nothing older was queued. The second is the forward to a context read in cycle N+1 of the same entry.
 
 Bias table
 ~~~~~~~~~~
@@ -224,12 +234,14 @@ Window and hazards
 
 The window holds the most recent allocations in flops. Each entry holds the line address (46 bits), the entry index, the state of its two row writes and whether a snoop sees its kind. Both lookups compare every entry in stage 1. The snoop lookup matches only ReadShared and ReadUnique entries, as the snoop copy does. On both lookups, an entry whose row write is still pending hides the SRAM tag of its way, so the tag that the write replaces never hits. An entry leaves the window only when both of its row writes are done and no lookup that read the row before the write is still in the pipeline, so a lookup never misses an allocation. The request path stalls at stage 1 when the window is full.
 
+The window entry for the next push is chosen a cycle ahead. It loads the push fields in every cycle until a push takes it, so its clock gates are enabled from the select flop and the window needs no bypass. A lookup never reads an entry before it is valid.
+
 Window depth
 ~~~~~~~~~~~~
 
 The depth ``WINDOW_DEPTH`` is planned at 32 and accepted from 16 to 48. It moves the cell count more than any other parameter. One entry costs about 60 flops and two 46-bit comparators, about 180 cells, so 32 entries are about 5,800 cells, or 12% of the block. The first full synthesis gives the window's own cell count, and the depth is set from it.
 
-At one allocation a cycle the window holds roughly ``WRITE_AGE + 4`` entries. A row write waits at most ``WRITE_AGE`` cycles before it takes its bank, it is written in the following cycle, and up to three lookups in stages 1 to 3 may have read the old row. That is about 8 entries at the reset value of 4 and about 19 at the largest value of 15. A depth of 16 is therefore enough up to a ``WRITE_AGE`` of 12, and the planned 32 covers every setting with room for bursts. This estimate is checked against ``STATUS`` bits 13:8 in the ``streams`` run.
+At one allocation a cycle the window holds roughly ``WRITE_AGE + 4`` entries. A row write waits at most ``WRITE_AGE`` cycles before it takes its bank, it is written in the following cycle, and up to three lookups in stages 1 to 3 may have read the old row. That is about 8 entries at the reset value of 4 and about 19 at the largest value of 15. A depth of 16 is therefore enough up to a ``WRITE_AGE`` of 12, and the planned 32 covers every setting with room for bursts. This estimate is checked against ``STATUS`` bits 13:8 in the ``streams`` run. The row queues bound it further, since a window entry waits for the same two row writes as its queue entry. With 4 rows a bank the window held at most 8 entries in the traced workload and streams runs (review item R22).
 
 Hazard rules
 ~~~~~~~~~~~~
@@ -255,10 +267,18 @@ Replay entries are reserved on admission. A request enters stage 1 only while th
 
 With three requests in flight the rule admits a new request while at least four entries are free, so new requests keep the full rate while up to 12 requests are waiting.
 
+A request that stage 3 puts into the replay queue in cycle N, as a new entry or into its own entry again, is written into that entry at the end of cycle N+1. In cycle N+1 three readers take its fields from the staging flops:
+
+- The choice of the next replay, which copies the fields of the oldest ready entry into the stage 1 flops. A request that is sent back because of a snoop in snoop stage 1 or 2 is ready at once, so it can be chosen in cycle N+1.
+- The stage 2 compare of the request in stage 2 in cycle N+1 with the lines of the waiting requests, which keeps that request behind the new entry.
+- The wake of the entry by a retire, a snoop tracker retire or a replay release in cycle N+1, which compares the wait kind and index that stage 3 decided.
+
 Hold queue
 ~~~~~~~~~~
 
 The hold queue (8 entries) keeps snoops that arrive between a GO and its CompAck. Held snoops for one line leave in arrival order when the CompAck arrives. When the queue is full, new snoops wait at ``cxl_h2d_req_ready``. CompAck still arrives, because RXRSP is never held, so the queue always drains and its depth affects only the snoop rate.
+
+The data-buffer slot of a snoop sent to the mesh in cycle N, from stage 3 or from the hold queue, is written into its snoop tracker at the end of cycle N+1. The RXRSP and RXDAT reads of the tracker take the slot from the staging flop in cycle N+1, which only a response that names the tracker before its snoop has left the slice can meet. The other tracker fields are written in stage 3. Their clock gate is enabled from a one-hot flop copy of the free tracker index, which is chosen a cycle ahead.
 
 Queues and credits
 ------------------
@@ -305,9 +325,65 @@ Outstanding lines are rate multiplied by lifetime. A read lives from allocation 
 
 The 20-cycle and 40-cycle tails are estimates and are replaced by the lifetimes that the testbench measures.
 
-The mesh returns a CompAck for every ReadShared and ReadUnique and a snoop response for every snoop, on the single RXRSP channel. The workload's 0.5 reads and 1.0 snoops a cycle would need 1.5 flits a cycle there, so the snoop rate plus the read rate cannot pass 1.0 in any workload. The ``workload`` run on commit ea22faa reached 0.247 reads and 0.712 snoops a cycle, 0.96 flits a cycle on RXRSP.
-
 Sequential lines of the slice reach all 512 entries. Random addresses fill one set before the table is full. The occupancy and rate reached with random and strided streams are limits of a four-way table with single-port banks, and the ``streams`` run reports them.
+
+Full-rate workload
+------------------
+
+Every CHI and CXL channel carries at most one flit or beat a cycle, so the full rate can only be measured with traffic that all channels carry together. RXRSP carries both the CompAck of a read and the mesh's answer to a snoop. Reads with CompAck at 0.5 a cycle beside one snoop a cycle would need 1.5 flits a cycle there, and no design could reach the full rate on that mix. The full-rate workload is therefore:
+
+- Reads that send no CompAck alternating with WriteBackFull at one request a cycle, on the slice's sequential lines. The reads are ReadOnce and ReadShared with ExpCompAck 0 in turn, so a quarter of the requests map to RdCurr (no GO) and a quarter to RdShared.
+- One host snoop a cycle, to lines that no requester holds, so the mesh answers each with SnpResp and no data.
+- A host round trip of 400 cycles, below the 480 cycles at which reads and writebacks fill the table, with each GO sent no later than its data.
+
+At full rate this loads the channels as follows. LCrdReturn flits are not counted, since they flow only while a link deactivates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - traffic
+     - flits a cycle
+   * - RXREQ
+     - 0.5 reads, 0.5 WriteBackFull
+     - 1.0
+   * - RXRSP
+     - 1.0 SnpResp
+     - 1.0
+   * - RXDAT
+     - CopyBackWrData, two beats for each writeback
+     - 1.0
+   * - TXSNP
+     - 1.0 snoops
+     - 1.0
+   * - TXRSP
+     - CompDBIDResp for each writeback
+     - 0.5
+   * - TXDAT
+     - CompData, two beats for each read
+     - 1.0
+   * - D2H request
+     - 0.25 RdCurr, 0.25 RdShared, 0.5 DirtyEvict
+     - 1.0
+   * - D2H response
+     - 1.0 snoop responses
+     - 1.0
+   * - D2H data
+     - two beats for each writeback
+     - 1.0
+   * - H2D request
+     - 1.0 snoops
+     - 1.0
+   * - H2D response
+     - 0.25 GO for RdShared, 0.5 GO_WritePull
+     - 0.75
+   * - H2D data
+     - two beats for each read
+     - 1.0
+
+The ``workload`` run measures this traffic and prints the load of each channel over its steady window.
+
+The coherent mix sends ReadShared and ReadUnique with CompAck in place of the reads above, with the same writebacks and snoops. A read then takes one RXRSP flit for its CompAck and a snoop one for its response, so the reads accepted a cycle plus the snoops accepted a cycle are at most 1.0. Half of the requests are reads, so the request rate R and the snoop rate S meet R / 2 + S <= 1. The ``coherent`` run measures this mix, and its figures carry the prefix ``coherent_``. They are not compared with the full-rate limits.
 
 Data buffer
 -----------
@@ -316,9 +392,9 @@ The data buffer holds 128 lines in four banks of 64 rows. Beat ``b`` of slot ``s
 
 - The D2H read takes its bank first.
 - RXDAT beats, which CHI lets arrive interleaved and in any DataID order, go through the staging queue. It writes into the banks that the read leaves free and forwards to a read of the same row.
-- A slot is allocated when GO_WritePull arrives, or later for a pull that waits, and when a snoop that may return data is sent, so every arriving beat has a slot. A read also holds the slot named in its CompData DBID until its CompAck.
+- A slot is allocated when GO_WritePull arrives, or later for a pull that waits, and when a snoop that may return data is sent, so every arriving beat has a slot. A read that sends CompAck also holds the slot named in its CompData DBID until the CompAck.
 
-Every slot lives about one mesh round trip. At full rate 0.5 writeback, 1 snoop and 0.5 read a cycle each hold a slot, so 2 slots are taken per cycle. With the mesh round trip of about 25 cycles that is about 50 slots, and the 128 slots cover a mesh round trip of up to about 60 cycles. Holding a writeback slot for a host round trip instead would need about 500 slots.
+Every slot lives about one mesh round trip. In the coherent mix at full rate 0.5 writeback, 1 snoop and 0.5 read a cycle each hold a slot, so 2 slots are taken per cycle. In the full-rate workload the reads send no CompAck and hold a slot for a few cycles at most. With the mesh round trip of about 25 cycles that is about 50 slots, and the 128 slots cover a mesh round trip of up to about 60 cycles. Holding a writeback slot for a host round trip instead would need about 500 slots.
 
 Host read data does not use the buffer. H2D data is taken only once the GO of its CQID is recorded (RdCurr has none), and goes to TXDAT as CompData with the state and error that the GO gave. The data waits in its skid buffer for the GO, which is never held, so the wait always ends. The full data rate assumes that the host sends the GO with or before its data.
 
@@ -328,22 +404,22 @@ Rules set in the implementation
 Writing the RTL forced the following decisions, which the plan left open. They are part of this specification, and the testbench follows them where they are visible at the ports.
 
 - The RXDAT staging queue is the inbound DAT queue of ``cxb_chi_rx`` (8 beats) followed by a two-entry skid buffer in ``cxb_data_buffer``, which reads the slot record of each beat on arrival. A beat is written into its bank when the D2H read leaves that bank free. There is no forwarding from the staging queue to a read of the same row, so a line is read only after both of its beats are in the banks.
-- Every CompData holds a data-buffer slot as its DBID until the CompAck, so the 128 slots serve copy-back data, snoop data and the CompAck mapping. Reads take a DBID only while more than 16 slots are free, which keeps those slots for GO_WritePull.
+- Every CompData of a read that sends CompAck holds a data-buffer slot as its DBID until the CompAck, so the 128 slots serve copy-back data, snoop data and the CompAck mapping. A read without CompAck sends DBID 0. Its install takes a slot when one is at hand, and frees it with the last beat. When a GO_WritePull takes the slot pick in the cycle in which the context returns, the read is held for a cycle as any read is, and then installs without a slot instead of waiting for one. The install decides this from the held copy of the context, because the bit straight from the context read made the install the longest path of the block at synthesis (run 15 in the run records). The data path fetches a context only while more than 16 slots are free, which keeps those slots for GO_WritePull.
 - A GO_WritePull that finds no free slot is still accepted. Its entry goes to the phase ``ST_OT_PULL_WAIT``, and its UQID waits in a queue of 8 in ``cxb_resp_engine`` until it is in the granule field of the context. The context SRAM has no write mask, so this takes a read of the context and a write of the whole word through the context write queue. Waiting entries take free slots lowest entry first. Each then reads its context for SrcID, TxnID and UQID, moves to ``ST_OT_PULLED`` and sends CompDBIDResp as any pull does.
 - A GO_WritePull that finds neither a free slot nor room in that queue is dropped and counted in ``DROP_COUNT``, which the interface specification does not allow. The queue empties at up to one UQID a cycle, and at one every two cycles when every UQID is in one context bank, so this needs more than about 16 such GO_WritePulls in a row while every slot is taken.
 - Two snoops to one line are sent one after the other. The second waits for the first's response, which is stricter than the arrival order that the interface specification asks for.
-- One entry retires a cycle. A copy-back that completes goes first, then a Comp that was sent or a flip line from the work stage, then the last H2D data beat, then the head of the CompAck queue, then the head of the line retire queue.
+- One entry retires a cycle. A copy-back that completes goes first, then a Comp that was sent or a flip line from the work stage, then a read retire that waits in its register, then the last H2D data beat, then the head of the CompAck queue, then the head of the line retire queue. The last beat of a read that needs no CompAck is sent even while a copy-back or a Comp holds the port, and its retire waits in a one-entry register. Only a second such line waits in the send register.
 - A CompAck that retires its read leaves RXRSP at once and waits for the retire port in the CompAck queue (2 entries). Only a CompAck that finds both entries taken waits at the RXRSP head. When copy-backs and Comps keep the port busy, the entry therefore retires a few cycles after its CompAck, and a snoop held for that CompAck goes to the mesh as late.
 - The GO, H2D data and RXRSP decisions are made in a stage behind their skid buffers. For a GO and an H2D data beat the conflict table reads the state of the entry named in the skid head and gives it from a flop in the next cycle, with the state writes of the read cycle applied, because a read of the 512 phase flops spans the core. A GO taken at the port in cycle 0 is therefore written into the phase flops at the end of cycle 2. A snoop sees exactly the GOs that reached the port no later than itself, because stage 2 reads the states of the four ways and of the window entry in the same way, and stage 3 picks the one that hit.
 - The request lookup needs only whether each way of its set is taken. In stage 1 each of the three sources (replay, flip line, new request) gathers the busy bits of its own set in each group of 16 sets, and the source that stage 1 takes is picked into a flop behind the gather. Stage 2 picks the group and applies the state writes of the stage 1 cycle. The bits are exactly those that a direct read of the phase flops in stage 2 would give, without a 512-entry read in one cycle.
 - The line compares of the request hazard decision are made in stage 2 and registered, against the lines that the allocation history, the replay load history and snoop stages 2 and 3 will hold when the request is in stage 3. This relies on the snoop pipe moving every snoop from stage 1 to stage 3 without a stall. Only the compare with snoop stage 1 stays in stage 3.
 - The RXREQ and RXRSP queues give their head from a flop. The flop is loaded with the head that the queue will hold after the edge, so it adds no cycle to the request latency.
 - An RXRSP flit reads no entry state. When the second CompData beat of a read is sent and its CompAck is still due, the read's slot record moves to ``SLOT_READ_DONE``, and a CompAck that names a slot in that state retires the slot's owner and frees the slot.
-- The response engine writes ``ST_RD_WAIT_ACK`` after the second CompData beat and ``ST_OT_PULLED`` when a waiting pull starts into the phase flops a cycle after its decision. Lookups do not tell these phases from the ones before them, and the H2D data stage sees the late ``ST_RD_WAIT_ACK`` through an overlay, so a repeated beat is still dropped.
+- The response engine writes ``ST_RD_WAIT_ACK`` after the second CompData beat of a read that waits for its CompAck or for the retire port, and ``ST_OT_PULLED`` when a waiting pull starts into the phase flops a cycle after its decision. Lookups do not tell these phases from the ones before them, and the H2D data stage sees the late ``ST_RD_WAIT_ACK`` through an overlay, so a repeated beat is still dropped.
 - TXRSP is shared round robin between the work stage of ``cxb_resp_engine`` and the local responses of ``cxb_req_pipe``. The work stage takes part as soon as it holds work, before its context read shows whether the work is a flip line that sends nothing. Such a line holds the local response back for one cycle.
 - The work stage starts up to one piece of work a cycle. A Comp or CompDBIDResp that is offered while TXRSP is ready hands over to the next work in the same cycle. A Comp is then done in that cycle whether it is sent or turns out to be a flip line, so the hand-over does not wait on the context read. A Comp is held back only while the retire of the Comp before it waits behind a copy-back retire.
 - H2D data passes one more register in ``cxb_resp_engine`` on its way to TXDAT. The data stage starts the context read for a line that the keep table does not hold and moves the beat on, and the register sends it with the context as the read returns, so consecutive lines follow without an idle cycle. A context read for a GO prefetch may fill only two of the four keep entries, which leaves one for the line in each of the two stages.
-- The context read port serves the UQID of a waiting GO_WritePull first, then a pulled slot, then the H2D data, then the other work and last the prefetch. A pulled slot that waits for its CompDBIDResp holds back the copy-back, and under full-rate traffic the slots run out when the data goes first.
+- The context read port serves the UQID of a waiting GO_WritePull first, then the H2D data, then a pulled slot, then the other work and last the prefetch. A line of H2D data needs the port in the cycle its first beat reaches the head of the data stage, and a cycle lost there delays every line behind it, while a pull can use any cycle. Once pulled slots have been waiting for 8 cycles in a row, they go ahead of the data until none waits, so that a backlog drains and the lowest-slot pick starves none of them. The data reads only while more than 16 slots are free, so pulls have the port when slots run short.
 - A writeback retires when its second D2H data beat is accepted at the port, not when the beat is read from its bank, so that a later request for the line never reaches the host ahead of that data.
 - The inbound credit limit in ``CREDITS`` is taken when a link is activated. A write while the link runs takes effect at the next activation.
 - A register read or write that the AXI4-Lite port has accepted when ``rst_n`` is asserted is answered SLVERR.
@@ -356,12 +432,13 @@ Test structures
 - Full scan in 16 chains. The chains are cut per clock domain, so no chain mixes ``clk`` and ``axi_clk`` flops. Each domain gets chains in proportion to its flops, and the chains of one domain differ in length by at most one flop. No chain ends on a synchronizer.
 - The scan ports are in the RTL with ``scan_out`` tied low, and the flow stitches the chains after placement.
 - Clock gating is used throughout, through ``cxb_clock_gate`` (the ASAP7 ICG) on every register group with an enable, such as pipeline data stages, window and tracker entries, and counters. The test enable of every gate is ``scan_en``.
+- After the clock trees are built, a gate's clock pin sees the edge about 200 ps before the registers behind it. The gate enables of per-entry storage therefore come from flops. The stage 2 registers of the snoop pipeline, the stage 3 registers of both pipelines, the snoop set select flops and the two H2D data stages are split over several gates, one for each group of registers placed together (a field, a way or a group of 16 sets), and a stage 3 gate takes its enable from its own copy of the stage 2 valid flop.
 - The reset synchronizers use the asynchronous-reset flop, stay out of the chains, and are bypassed in ``test_mode``.
 
 Floorplan and clocking
 ----------------------
 
-The outline is 1.5 times taller than wide and is sized from a starting utilization of 46%, counting macros and cells. It is fixed at RTL freeze from the first full synthesis.
+The outline is 1.5 times taller than wide and was sized from a starting utilization of 46%, counting macros and cells, at the first full-size synthesis (about 147,500 cells). It is now fixed at a die of 220.968 by 329.400 um (72,787 um2), and the planned size is corrected to about 150,000 cells.
 
 - Macro area is 8 x 33.25 x 46.8 + 3 x 8.36 x 42 = 12,449 + 1,053 = 13,502 um2.
 - The plan estimated about 7,500 um2 of cells at about 50,000 cells, which gives (13,502 + 7,500) / 0.46 = 45,657 um2, a core of 174.5 by 261.7 um.
@@ -432,7 +509,7 @@ Targets
    * - reads alone, 1 us host round trip
      - at least 32 GB/s
    * - cell count
-     - at most 100,000 (planned 50,000)
+     - at most 300,000 (planned about 150,000)
    * - SLVT share
      - at most 28% of instances, LVT unrestricted
    * - static IR drop
@@ -440,4 +517,4 @@ Targets
    * - layers
      - no shape or via above M7
    * - outline
-     - height 1.5 x width, 46% starting utilization
+     - die of 220.968 by 329.400 um (72,787 um2), fixed

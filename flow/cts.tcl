@@ -65,9 +65,6 @@ foreach sram_pin $sram_clock_pins {
     [ord::dbu_to_microns $best_distance]]
 }
 
-# SCAN ORDER
-source flow/scan_reorder.tcl
-
 # PROPAGATED CLOCKS
 # The port budgets count from the mean arrival, so the constraints are read again.
 set_propagated_clock [all_clocks]
@@ -91,11 +88,22 @@ estimate_parasitics -placement
 puts [format "cts: axi_clk chain of %d buffers, mean arrival %.1f ps against %.1f ps for clk" $chain_length \
   [mean_clock_arrival axi_clk slow] [mean_clock_arrival clk slow]]
 
+# SCAN ORDER
+puts "time: [clock format [clock seconds] -format %T] scan order"
+source flow/scan_reorder.tcl
+estimate_parasitics -placement
+
 # SETUP AND HOLD REPAIR
 puts "time: [clock format [clock seconds] -format %T] setup repair"
 repair_timing -setup -repair_tns 100 -skip_gate_cloning -max_passes 100
 puts "time: [clock format [clock seconds] -format %T] hold repair"
+# Most hold repair is on SRAM inputs, whose views ask 50 ps at every corner, and on
+# shift paths. The kit's delay cells give each about three buffers' worth, so they
+# are freed for this step alone: on run 13's database the repair then needed 6,255
+# cells (638 um2) where it had placed 13,734 BUFx2 (1,001 um2).
+unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
 repair_timing -hold -hold_margin $hold_margin_ps
+set_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
 global_connect
 
 detailed_placement

@@ -1,7 +1,10 @@
 source flow/settings.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-foreach lib [concat [corner_libs FF $synth_flavours] $macro_libs] { read_liberty $lib }
+# The kit's clock gate view passes no edge with SE held at 1, so the timer reads a
+# copy without that condition, as the views do.
+source flow/views_liberty.tcl
+foreach lib [timer_libs FF] { read_liberty $lib }
 set_thread_count $thread_count
 suppress_message STA 1212
 
@@ -22,6 +25,7 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 set worst [sta::worst_slack_cmd min]
 puts [format "hold shift: worst hold slack %.1f ps at FF before repair" [expr {$worst * 1e12}]]
 if {$worst < 0} {
+  unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
   repair_timing -hold -hold_margin 0
   global_connect
   detailed_placement

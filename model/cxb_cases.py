@@ -96,6 +96,9 @@ class Case:
     def hold(self, time, channel, length):
         self.add('hold', time, channel, length)
 
+    def copyback(self, time, delay):
+        self.add('copyback', time, delay)
+
     def h2d_rsp(self, time, opcode, rspdata, cqid):
         self.add('h2d_rsp', time, '%x' % opcode, '%03x' % rspdata, '%03x' % cqid)
 
@@ -636,6 +639,203 @@ def case_snoop_then_request():
     return case
 
 
+def case_staged_output():
+    # Every kind alone, so that each D2H request leaves an empty output queue
+    # in the cycle after its allocation, then pairs 1 to 4 cycles apart and a
+    # burst of one request a cycle.
+    case = Case('staged_output', 0x10E)
+    case.node()
+    t = 200
+    uqid = 0x720
+    kinds = [(ref.READ_SHARED, 'S', 1), (ref.READ_UNIQUE, 'E', 1), (ref.READ_ONCE, '-', 0),
+             (ref.WRITE_BACK_FULL, 'P', 0), (ref.EVICT, 'I', 0)]
+
+    def request(time, rn, txn, kind):
+        nonlocal uqid
+        op, go, eca = kind
+        addr = case.new_line()
+        if op == ref.WRITE_BACK_FULL:
+            case.mem(addr, value('stale %x' % addr))
+            case.held(rn, addr, 'UD', value('dirty %x' % addr))
+            case.host(addr, 20, go, uqid=uqid)
+            uqid += 1
+        elif op == ref.EVICT:
+            case.mem(addr, value('clean %x' % addr))
+            case.held(rn, addr, 'SC', value('clean %x' % addr))
+            case.host(addr, 20, go)
+        else:
+            case.mem(addr, value('memory %x' % addr))
+            case.host(addr, 20, go)
+        case.req(time, rn, txn, op, addr, eca)
+
+    for index, kind in enumerate(kinds):
+        request(t, 0x40 + index, 0x80, kind)
+        t += 60
+    for gap in range(1, 5):
+        request(t, 0x45, 0x80 + gap, kinds[gap - 1])
+        request(t + gap, 0x46, 0x80 + gap, kinds[gap])
+        t += 80
+    for index, kind in enumerate(kinds):
+        request(t + index, 0x47 + index, 0x88, kind)
+    case.end(t + 300)
+    return case
+
+
+def case_staged_row_write():
+    # Reads to tag bank 0 in rounds of eight. The first four are alone, so
+    # both row writes are made from the staging flops in the cycle after the
+    # allocation. Each of the next four has snoops to idle lines of bank 0
+    # 1 to 4 cycles after it, whose lookups hold off its snoop copy write
+    # until the queue entry is written. Last, a ReadUnique stays open long
+    # after its window entry has gone, so that only its rows in the two
+    # copies keep later lookups of its line behind it.
+    case = Case('staged_row_write', 0x10F)
+    case.node()
+    t = 200
+    uqid = 0x740
+    step = 0
+    for round_index in range(3):
+        for index in range(8):
+            addr = address(0x10F0 + round_index, 2 * index)
+            case.mem(addr, value('memory %x' % addr))
+            case.host(addr, 20, 'S')
+            case.req(t, 0x50 + index, 0x90 + round_index, ref.READ_SHARED, addr, 1)
+            if index >= 4:
+                for offset in range(1, 5):
+                    idle = address(0x10F8 + step, 2 * offset + 20)
+                    case.snp(t + offset, ref.SNP_INV, idle, uqid)
+                    uqid += 1
+                step += 1
+            t += 24
+
+    # long after its window entry has gone, a ReadOnce of an owned line must
+    # wait for it in the request copy, and a snoop just after its GO must
+    # wait for the CompAck in the snoop copy
+    owned = address(0x10FF, 40)
+    case.mem(owned, value('memory %x' % owned))
+    case.host(owned, 120, 'E')
+    case.host(owned, 20, '-')
+    case.snp_after_go(owned, ref.SNP_DATA, uqid, 2)
+    case.req(t, 0x58, 0x98, ref.READ_UNIQUE, owned, 1)
+    case.req(t + 60, 0x59, 0x98, ref.READ_ONCE, owned, 0)
+    case.end(t + 400)
+    return case
+
+
+def case_staged_context():
+    # An Evict in an empty set takes way 0, and its Comp reads the context
+    # in bank 0. A ReadShared to another empty set also takes way 0 when its
+    # stage 3 falls in the first cycle of that read, so its context write
+    # is queued behind the read and written from the staging flops in the
+    # next cycle. The ReadShared is swept over seven cycles around the read.
+    case = Case('staged_context', 0x110)
+    case.node()
+    t = 200
+    for offset in range(3, 10):
+        evicted = address(0x1100, offset)
+        case.mem(evicted, value('clean %x' % evicted))
+        case.held(0x54, evicted, 'SC', value('clean %x' % evicted))
+        case.host(evicted, 20, 'I')
+        case.req(t, 0x54, 0xA0 + offset, ref.EVICT, evicted, 0)
+        read = address(0x1101, offset + 16)
+        case.mem(read, value('memory %x' % read))
+        case.host(read, 20, 'S')
+        case.req(t + 20 + offset, 0x55, 0xA0 + offset, ref.READ_SHARED, read, 1)
+        t += 80
+    case.end(t + 200)
+    return case
+
+
+def case_staged_uqid():
+    # 127 writebacks take every data-buffer slot that GO_WritePull can get,
+    # and the mesh holds their copy-backs back, so the work stage stays idle.
+    # A later writeback then waits for a slot, and its UQID goes through the
+    # context write queue. Six of the first writebacks have their copy-backs
+    # timed to free a slot in the cycles after such a UQID write, so that
+    # the waiting pull reads its context in the next cycle. Each waiting
+    # writeback is swept over six cycles against its freed slot.
+    case = Case('staged_uqid', 0x112)
+    case.node()
+    uqid = 0x800
+
+    def writeback(time, index, tag, set_index):
+        nonlocal uqid
+        addr = address(tag, set_index)
+        rn = 0x40 + index % 32
+        case.mem(addr, value('stale %x' % addr))
+        case.held(rn, addr, 'UD', value('dirty %x' % addr))
+        case.host(addr, 20, 'P', uqid=uqid)
+        case.req(time, rn, 0xC0 + index // 32, ref.WRITE_BACK_FULL, addr, 0)
+        uqid += 1
+
+    # Every slot but the one that the snoop side keeps picked is taken. The
+    # first 121 copy-backs come after the sweep, and the next six are
+    # spaced 80 cycles apart by their own delays.
+    case.copyback(0, 1400)
+    t = 200
+    for index in range(121):
+        writeback(t, index, 0x1120, index)
+        t += 2
+    t = 560
+    frees = []
+    # each delay is set between the writeback and its CompDBIDResp
+    for step in range(6):
+        case.copyback(t + 15, 500 + 40 * step)
+        writeback(t, 121 + step, 0x1121, 2 * step)
+        frees.append(1100 + 80 * step)
+        t += 40
+
+    # the waiting writebacks' copy-backs come together after the sweep
+    for step, free in enumerate(frees):
+        case.copyback(free - 30, frees[-1] + 100 - free)
+        writeback(free - 18 + step, 127 + step, 0x1122, 2 * step + 1)
+    case.copyback(frees[-1] + 100, 3)
+    case.end(frees[-1] + 1000)
+    return case
+
+
+def case_staged_replay():
+    # Requests that go into the replay queue in the cycle before the replay
+    # queue reads them again. A ReadUnique with a snoop of its line 0 to 4
+    # cycles later is sent back ready at once. A ReadUnique that meets a
+    # ReadOnce of its line in the cycles around that read's retire, with a
+    # second ReadOnce two cycles behind it, must wake at the retire and keep
+    # the second behind it. A ReadUnique 9 to 13 cycles after a snoop of its
+    # line must wake when the snoop is answered.
+    case = Case('staged_replay', 0x111)
+    case.node()
+    t = 200
+    uqid = 0x760
+    for offset in range(5):
+        addr = address(0x1110, offset)
+        case.mem(addr, value('memory %x' % addr))
+        case.host(addr, 20, 'E')
+        case.req(t, 0x58, 0xB0 + offset, ref.READ_UNIQUE, addr, 1)
+        case.snp(t + offset, ref.SNP_INV, addr, uqid)
+        uqid += 1
+        t += 80
+    for offset in range(2, 9):
+        addr = address(0x1111, offset + 8)
+        case.mem(addr, value('memory %x' % addr))
+        case.host(addr, 20, '-')
+        case.host(addr, 20, 'E')
+        case.host(addr, 20, '-')
+        case.req(t, 0x59, 0xB0 + offset, ref.READ_ONCE, addr, 0)
+        case.req(t + 20 + offset, 0x5A, 0xB0 + offset, ref.READ_UNIQUE, addr, 1)
+        case.req(t + 22 + offset, 0x5B, 0xB0 + offset, ref.READ_ONCE, addr, 0)
+        t += 100
+    for offset in range(9, 14):
+        addr = address(0x1112, offset + 24)
+        case.mem(addr, value('memory %x' % addr))
+        case.host(addr, 20, 'E')
+        case.snp(t, ref.SNP_INV, addr, uqid)
+        case.req(t + offset, 0x5C, 0xB0 + offset, ref.READ_UNIQUE, addr, 1)
+        uqid += 1
+        t += 80
+    case.end(t + 200)
+    return case
+
+
 def case_failed_flip():
     # The host fails one line of the flip with GO-Err and a later one with
     # GO-I. The flip must still send all 8,192 lines and stay in progress
@@ -677,6 +877,60 @@ def case_failed_flip():
     case.csr_read(t + 20, ref.REG_STATUS)
     case.csr_write(t + 40, ref.REG_DEVMEM, 0)
     case.end(t + 200)
+    return case
+
+
+def case_pull_drop():
+    # TXRSP credits are held, so no CompDBIDResp goes out and every slot stays
+    # with its pull. Two NDERR answers use the two credits that the mesh
+    # granted before the hold.
+    case = Case('pull_drop', 0x10E)
+    case.node()
+    case.hold(100, 'rsp', 3000)
+    case.req(105, 0x7F, 0x90, 0x02, case.new_line(), 1)
+    case.req(106, 0x7F, 0x91, 0x04, case.new_line(), 1)
+
+    # 128 pulls take every slot and 8 more wait for one
+    writebacks = [(200 + 4 * index, 0x10E0, index) for index in range(128)]
+    writebacks += [(712 + 8 * index, 0x10E1, index) for index in range(8)]
+
+    # Way 1 of sets 8 to 31 is in context bank 1, so these UQIDs leave the
+    # queue at one every two cycles while their pulls arrive one a cycle.
+    writebacks += [(870 + index, 0x10E2, 8 + index) for index in range(24)]
+    for number, (t, tag, set_index) in enumerate(writebacks):
+        addr = address(tag, set_index)
+        rn = 0x40 + number % 64
+        case.mem(addr, value('stale %x' % addr))
+        case.held(rn, addr, 'UD', value('dirty %x' % addr))
+        case.host(addr, 40, 'P', uqid=0x100 + number)
+        case.req(t, rn, 0x80 + number // 64, ref.WRITE_BACK_FULL, addr, 0)
+
+    # the slice goes on in the sets of the last pulls once the hold is over
+    t = 3800
+    rows = [(25, ref.READ_UNIQUE, 'E', 1), (26, ref.READ_SHARED, 'S', 1),
+            (29, ref.READ_ONCE, '-', 0), (31, ref.READ_SHARED, 'M', 0)]
+    for number, (set_index, op, go, eca) in enumerate(rows):
+        addr = address(0x10E3, set_index)
+        case.mem(addr, value('memory %x' % addr))
+        case.host(addr, 20, go)
+        case.req(t, 0x7E, 0xA0 + number, op, addr, eca)
+        t += 40
+    addr = address(0x10E3, 30)
+    case.mem(addr, value('stale %x' % addr))
+    case.held(0x7D, addr, 'UD', value('dirty %x' % addr))
+    case.host(addr, 20, 'P', uqid=0x1A0)
+    case.req(t, 0x7D, 0xA8, ref.WRITE_BACK_FULL, addr, 0)
+    t += 40
+    addr = address(0x10E3, 28)
+    case.mem(addr, value('clean %x' % addr))
+    case.held(0x7C, addr, 'SC', value('clean %x' % addr))
+    case.host(addr, 20, 'I')
+    case.req(t, 0x7C, 0xA9, ref.EVICT, addr, 0)
+    t += 40
+    addr = address(0x10E3, 27)
+    case.mem(addr, value('memory %x' % addr))
+    case.snp(t, ref.SNP_INV, addr, 0x1A1)
+    case.end(t + 300)
     return case
 
 
@@ -799,10 +1053,13 @@ def all_cases():
     cases = [case_regs(), case_map_read(), case_map_write(), case_map_snoop(),
              case_errors(), case_races(), case_same_line(), case_writeback_then_read(),
              case_stale_snoop_tag(), case_held_after_row_rewrite(), case_snoop_then_request(),
+             case_staged_output(), case_staged_row_write(), case_staged_context(), case_staged_uqid(),
+             case_staged_replay(),
              case_devmem()]
     for tag, path in enumerate(sorted(glob.glob(os.path.join(CASES, 'mc_*.trace'))), 0x120):
         cases.append(case_from_trace(path, tag))
     cases.append(case_failed_flip())
+    cases.append(case_pull_drop())
     return cases
 
 

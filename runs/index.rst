@@ -160,3 +160,36 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 170,071 after the trees, without taps
      - 23,638 (after the trees)
      - ``r13_clock_tree.rst``
+   * - 14
+     - a9d538d
+     - local bench copy, ReadOnce workload
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r14_rates_h2d_data.rst``
+   * - 15
+     - dbc6511, b82646e
+     - local bench copy, new workload; synthesis of b82646e
+     - +222.9 (no wires)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 147,298 (synthesis)
+     - 18,994 (synthesis)
+     - ``r15_rates_read_slots.rst``
+   * - 16
+     - ee5d37a
+     - local bench copy, ``streams`` and a directed stimulus
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r16_rates_row_admission.rst``

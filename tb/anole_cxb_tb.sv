@@ -7,8 +7,10 @@ module anole_cxb_tb;
   // CLOCKS AND RESETS
   logic clk = 0;
   logic axi_clk = 0;
-  logic rst_n = 0;
-  logic axi_rst_n = 0;
+  // Both resets start high and fall at time 0. The synchronizers are set by
+  // the falling edge, and a reset held low from time 0 has none in simulation.
+  logic rst_n = 1;
+  logic axi_rst_n = 1;
   logic scan_en = 0;
   logic test_mode = 0;
   logic [15:0] scan_in = '0;
@@ -285,6 +287,57 @@ module anole_cxb_tb;
       fail($sformatf("outputs changed between clock edges (bits %0h)", output_snapshot() ^ outputs_early));
   endfunction
 
+  // PORTS IN RESET
+  // Judged just before every rising edge from time 0, so a flop that powers
+  // up set counts until an edge under reset has cleared it. A reset asserted
+  // in mid-run reaches the flops through its synchronizer and the reset
+  // register of each unit, so its first cycles are not judged.
+  longint unsigned axi_reset_asserted_cycle = 0;
+  bit reset_ports_reported = 0;
+
+  function automatic void check_ports_in_reset();
+    bit core_quiet;
+    bit axi_quiet;
+    string offered;
+    core_quiet = core_in_reset && (reset_asserted_cycle == 0 || cycle > reset_asserted_cycle + 4);
+    axi_quiet = axil.axi_in_reset && (axi_reset_asserted_cycle == 0 || cycle > axi_reset_asserted_cycle + 6);
+    offered = "";
+    if (core_quiet) begin
+      if (chi_rxreq_lcrdv) offered = {offered, " chi_rxreq_lcrdv"};
+      if (chi_rxrsp_lcrdv) offered = {offered, " chi_rxrsp_lcrdv"};
+      if (chi_rxdat_lcrdv) offered = {offered, " chi_rxdat_lcrdv"};
+      if (chi_rx_linkactiveack) offered = {offered, " chi_rx_linkactiveack"};
+      if (chi_tx_linkactivereq) offered = {offered, " chi_tx_linkactivereq"};
+      if (chi_txsnp_flitv) offered = {offered, " chi_txsnp_flitv"};
+      if (chi_txrsp_flitv) offered = {offered, " chi_txrsp_flitv"};
+      if (chi_txdat_flitv) offered = {offered, " chi_txdat_flitv"};
+      if (cxl_d2h_req_valid) offered = {offered, " cxl_d2h_req_valid"};
+      if (cxl_d2h_rsp_valid) offered = {offered, " cxl_d2h_rsp_valid"};
+      if (cxl_d2h_data_valid) offered = {offered, " cxl_d2h_data_valid"};
+      if (cxl_h2d_req_ready) offered = {offered, " cxl_h2d_req_ready"};
+      if (cxl_h2d_rsp_ready) offered = {offered, " cxl_h2d_rsp_ready"};
+      if (cxl_h2d_data_ready) offered = {offered, " cxl_h2d_data_ready"};
+    end
+
+    // The registers are in the core domain, so either reset closes the
+    // AXI4-Lite port. An access taken before a core reset is still answered.
+    if (core_quiet || axi_quiet) begin
+      if (s_axi_aw_ready) offered = {offered, " s_axi_aw_ready"};
+      if (s_axi_w_ready) offered = {offered, " s_axi_w_ready"};
+      if (s_axi_ar_ready) offered = {offered, " s_axi_ar_ready"};
+    end
+    if (axi_quiet) begin
+      if (s_axi_b_valid) offered = {offered, " s_axi_b_valid"};
+      if (s_axi_r_valid) offered = {offered, " s_axi_r_valid"};
+    end
+
+    if (offered.len() > 0 && !reset_ports_reported) begin
+      fail($sformatf("offered or accepted while its domain is in reset:%s", offered));
+      reset_ports_reported = 1;
+    end
+    if (!core_in_reset && !axil.axi_in_reset) reset_ports_reported = 0;
+  endfunction
+
   // CLOCK
   initial begin
     string text;
@@ -293,6 +346,7 @@ module anole_cxb_tb;
     forever begin
       #(period_ns / 2.0);
       check_outputs_held();
+      check_ports_in_reset();
       clk = 1;
       axi_clk = ~axi_clk;
       cycle++;
@@ -300,6 +354,37 @@ module anole_cxb_tb;
       outputs_early = output_snapshot();
       clk = 0;
     end
+  end
+
+  // CHANNEL USE
+  // Transfers at the ports, LCrdReturn flits included, and the cycles in
+  // which a CXL valid waited for its ready
+  localparam int CHANNELS = 12;
+  localparam string CHANNEL_NAMES [CHANNELS] = '{"RXREQ", "RXRSP", "RXDAT", "TXSNP", "TXRSP", "TXDAT",
+                                                 "D2H request", "D2H response", "D2H data",
+                                                 "H2D request", "H2D response", "H2D data"};
+  longint unsigned channel_flits [CHANNELS] = '{default: 0};
+  longint unsigned channel_held [CHANNELS] = '{default: 0};
+
+  always @(posedge clk) begin
+    channel_flits[0] += longint'(chi_rxreq_flitv);
+    channel_flits[1] += longint'(chi_rxrsp_flitv);
+    channel_flits[2] += longint'(chi_rxdat_flitv);
+    channel_flits[3] += longint'(chi_txsnp_flitv);
+    channel_flits[4] += longint'(chi_txrsp_flitv);
+    channel_flits[5] += longint'(chi_txdat_flitv);
+    channel_flits[6] += longint'(cxl_d2h_req_valid && cxl_d2h_req_ready);
+    channel_flits[7] += longint'(cxl_d2h_rsp_valid && cxl_d2h_rsp_ready);
+    channel_flits[8] += longint'(cxl_d2h_data_valid && cxl_d2h_data_ready);
+    channel_flits[9] += longint'(cxl_h2d_req_valid && cxl_h2d_req_ready);
+    channel_flits[10] += longint'(cxl_h2d_rsp_valid && cxl_h2d_rsp_ready);
+    channel_flits[11] += longint'(cxl_h2d_data_valid && cxl_h2d_data_ready);
+    channel_held[6] += longint'(cxl_d2h_req_valid && !cxl_d2h_req_ready);
+    channel_held[7] += longint'(cxl_d2h_rsp_valid && !cxl_d2h_rsp_ready);
+    channel_held[8] += longint'(cxl_d2h_data_valid && !cxl_d2h_data_ready);
+    channel_held[9] += longint'(cxl_h2d_req_valid && !cxl_h2d_req_ready);
+    channel_held[10] += longint'(cxl_h2d_rsp_valid && !cxl_h2d_rsp_ready);
+    channel_held[11] += longint'(cxl_h2d_data_valid && !cxl_h2d_data_ready);
   end
 
   // RUN CONTROL
@@ -511,6 +596,7 @@ module anole_cxb_tb;
     @(negedge clk);
     axi_rst_n = 0;
     axil.axi_in_reset = 1;
+    axi_reset_asserted_cycle = cycle;
     wait_cycles(length);
     @(negedge clk);
     while (!axi_clk) @(negedge clk);
@@ -565,6 +651,69 @@ module anole_cxb_tb;
       if (mesh.rx_credits[channel] != int'(credit_setting[channel]))
         fail($sformatf("mesh holds %0d credits on inbound channel %0d after traffic, CREDITS is %0d",
                        mesh.rx_credits[channel], channel, credit_setting[channel]));
+  endtask
+
+  // OUTBOUND CREDITS AFTER A DRAIN
+  // The slice must again hold every TXSNP, TXRSP and TXDAT credit that the
+  // mesh has granted. Its counters are not visible, so the mesh stops
+  // granting on one channel, the bench offers more work for that channel
+  // than the credits held, and exactly as many flits must come out as the
+  // mesh has granted. The request path goes last, because a held TXRSP can
+  // stop it.
+  localparam string OUTBOUND_NAMES [3] = '{"TXSNP", "TXRSP", "TXDAT"};
+
+  task automatic count_outbound_flits(int channel);
+    longint unsigned tag;
+    longint unsigned start;
+    longint unsigned first;
+    int granted;
+    int work;
+    int sent;
+
+    mesh.hold_until[channel] = 0;
+    start = cycle;
+    while ((mesh.tx_busy[channel] > 0 || mesh.tx_granted[channel] < mesh.pool[channel]) && cycle < start + 100)
+      @(negedge clk);
+    granted = mesh.tx_granted[channel];
+    if (granted != mesh.pool[channel]) begin
+      fail($sformatf("bench error: the mesh holds back %0d of %0d %s credits after a drain",
+                     mesh.pool[channel] - granted, mesh.pool[channel], OUTBOUND_NAMES[channel]));
+      return;
+    end
+    mesh.hold_until[channel] = cycle + 100000;
+    first = mesh.tx_flits[channel];
+    tag = fresh_tag();
+    next_tag += 2;
+    work = granted + 2;
+    case (channel)
+      0: for (int index = 0; index < work; index++)
+        host.send_snoop(SNP_DATA, line_of(slice_address(tag, index)));
+      1: for (int index = 0; index < work; index++)
+        void'(mesh.send(pick_requester(), 6'h3F, slice_address(tag, index), 1'b0));
+      default: for (int index = 0; index < work / 2 + 1; index++)
+        void'(mesh.send(pick_requester(), READ_ONCE, slice_address(tag, index), 1'b0));
+    endcase
+    wait_cycles(host.round_trip + 60);
+    sent = int'(mesh.tx_flits[channel] - first);
+    if (sent != granted)
+      fail($sformatf("%s: %0d flits sent against %0d credits granted, after a drain and with grants stopped",
+                     OUTBOUND_NAMES[channel], sent, granted));
+    mesh.hold_until[channel] = 0;
+    drain();
+  endtask
+
+  task automatic check_outbound_credits();
+    int round_trip;
+    bit directed;
+    round_trip = host.round_trip;
+    directed = host.directed;
+    host.round_trip = 20;
+    host.directed = 0;
+    count_outbound_flits(0);
+    count_outbound_flits(2);
+    count_outbound_flits(1);
+    host.round_trip = round_trip;
+    host.directed = directed;
   endtask
 
   task automatic check_counters();
@@ -632,6 +781,7 @@ module anole_cxb_tb;
 
   task automatic finish_run(bit counters = 1);
     drain();
+    check_outbound_credits();
     check_credits();
     if (counters) check_counters();
     report_and_finish();
@@ -735,7 +885,14 @@ module anole_cxb_tb;
     if (max_req_latency == 0 || max_snp_latency == 0) fail("latency probe measured nothing");
   endtask
 
-  task automatic run_workload();
+  // FULL-RATE TRAFFIC
+  // One slice's sequential lines step the set index. Reads alternate with
+  // WriteBackFull at one request a cycle, beside one host snoop a cycle to
+  // lines that no requester holds, so the mesh answers every snoop without
+  // data. The workload's reads send no CompAck, so every channel carries at
+  // most one flit a cycle. The coherent mix reads with CompAck, which shares
+  // RXRSP with the snoop responses.
+  task automatic full_rate_traffic(string prefix, bit coherent);
     int requests_total;
     longint unsigned read_tag;
     longint unsigned snoop_tag;
@@ -743,13 +900,14 @@ module anole_cxb_tb;
     longint unsigned window_start;
     longint unsigned window_end;
     longint unsigned base [4];
+    longint unsigned channel_base [CHANNELS];
+    longint unsigned held_base [CHANNELS];
     real window_ns;
     real rates [4];
+    real loads [CHANNELS];
+    real waits [CHANNELS];
+    int first;
 
-    power_up();
-    latency_probe(8);
-
-    // one slice's lines step the set index, reads and writebacks alternate
     requests_total = 2600;
     host.round_trip = 400;
     read_tag = fresh_tag();
@@ -762,13 +920,18 @@ module anole_cxb_tb;
     start = cycle;
     window_start = start + 450;
     window_end = start + longint'(requests_total);
+    first = requests.size();
     fork
       for (int index = 0; index < requests_total; index++) begin
         line_t line;
         line = line_of(slice_address(read_tag + longint'(index / 128), index % 128));
         while (mesh.requests_waiting() >= 4) @(negedge clk);
-        if (index % 2 == 1) void'(mesh.send(index % 16 + 16, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
-        else void'(mesh.send(index % 16, index % 4 == 0 ? READ_SHARED : READ_UNIQUE, {line, 6'h0}, 1'b1));
+        if (index % 2 == 1)
+          void'(mesh.send(index % 16 + 16, WRITE_BACK_FULL, {line, 6'h0}, 1'b0));
+        else if (coherent)
+          void'(mesh.send(index % 16, index % 4 == 0 ? READ_SHARED : READ_UNIQUE, {line, 6'h0}, 1'b1));
+        else
+          void'(mesh.send(index % 16, index % 4 == 0 ? READ_ONCE : READ_SHARED, {line, 6'h0}, 1'b0));
         @(negedge clk);
       end
       for (int index = 0; index < requests_total && !$test$plusargs("no_snoops"); index++) begin
@@ -780,24 +943,83 @@ module anole_cxb_tb;
       begin
         while (cycle < window_start) @(negedge clk);
         base = '{count_req_flits, count_snoops, count_d2h_beats, count_h2d_beats};
+        channel_base = channel_flits;
+        held_base = channel_held;
         while (cycle < window_end) @(negedge clk);
         window_ns = real'(cycle - window_start) * period_ns;
         rates[0] = real'(count_req_flits - base[0]) / real'(cycle - window_start);
         rates[1] = real'(count_snoops - base[1]) / real'(cycle - window_start);
         rates[2] = real'(count_d2h_beats - base[2]) * 32.0 / window_ns;
         rates[3] = real'(count_h2d_beats - base[3]) * 32.0 / window_ns;
+        foreach (loads[channel]) begin
+          loads[channel] = real'(channel_flits[channel] - channel_base[channel]) / real'(cycle - window_start);
+          waits[channel] = real'(channel_held[channel] - held_base[channel]) / real'(cycle - window_start);
+        end
       end
     join
     $display("steady window cycles %0d to %0d, host round trip %0d cycles", window_start, window_end,
              host.round_trip);
-    $display("FIGURE req_rate %0.3f", rates[0]);
-    $display("FIGURE snp_rate %0.3f", rates[1]);
-    $display("FIGURE d2h_gbps %0.2f", rates[2]);
-    $display("FIGURE h2d_gbps %0.2f", rates[3]);
+    foreach (loads[channel])
+      if (channel < 6) $display("  %s %0.3f flits a cycle", CHANNEL_NAMES[channel], loads[channel]);
+      else $display("  %s %0.3f a cycle, valid without ready in %0.3f", CHANNEL_NAMES[channel], loads[channel],
+                    waits[channel]);
+    $display("FIGURE %sreq_rate %0.3f", prefix, rates[0]);
+    $display("FIGURE %ssnp_rate %0.3f", prefix, rates[1]);
+    $display("FIGURE %sd2h_gbps %0.2f", prefix, rates[2]);
+    $display("FIGURE %sh2d_gbps %0.2f", prefix, rates[3]);
+    drain();
+    report_lifetimes(first);
+  endtask
+
+  // port to D2H request, and D2H request to retire, as the bench sees them
+  task automatic report_lifetimes(int first);
+    longint unsigned wait_sum [2];
+    longint unsigned wait_max [2];
+    longint unsigned life_sum [2];
+    longint unsigned life_max [2];
+    int count [2];
+    wait_sum = '{0, 0};
+    wait_max = '{0, 0};
+    life_sum = '{0, 0};
+    life_max = '{0, 0};
+    count = '{0, 0};
+    for (int id = first; id < requests.size(); id++) begin
+      int kind;
+      longint unsigned waited;
+      longint unsigned lived;
+      if (!requests[id].d2h_seen || !requests[id].retired) continue;
+      kind = requests[id].kind == KIND_WRITEBACK ? 1 : 0;
+      waited = requests[id].d2h_cycle - requests[id].port_cycle;
+      lived = requests[id].retire_cycle - requests[id].d2h_cycle;
+      count[kind]++;
+      wait_sum[kind] += waited;
+      life_sum[kind] += lived;
+      if (waited > wait_max[kind]) wait_max[kind] = waited;
+      if (lived > life_max[kind]) life_max[kind] = lived;
+    end
+    foreach (count[kind])
+      if (count[kind] > 0)
+        $display("  %s: %0d, port to D2H %0.1f cycles on average (at most %0d), D2H to retire %0.1f (at most %0d)",
+                 kind == 1 ? "writebacks" : "reads", count[kind], real'(wait_sum[kind]) / real'(count[kind]),
+                 wait_max[kind], real'(life_sum[kind]) / real'(count[kind]), life_max[kind]);
+  endtask
+
+  task automatic run_workload();
+    power_up();
+    latency_probe(8);
+    full_rate_traffic("", 0);
     finish_run();
   endtask
 
-  task automatic run_read_1us();
+  task automatic run_coherent();
+    power_up();
+    full_rate_traffic("coherent_", 1);
+    reads_at_1us();
+    finish_run();
+  endtask
+
+  // reads alone at up to one a cycle against a 1 us host round trip
+  task automatic reads_at_1us();
     longint unsigned tag;
     longint unsigned window_start;
     longint unsigned window_end;
@@ -805,7 +1027,6 @@ module anole_cxb_tb;
     real gbps;
     int index;
 
-    power_up();
     host.round_trip = int'(1000.0 / period_ns);
     tag = fresh_tag();
     next_tag += 64;
@@ -830,7 +1051,6 @@ module anole_cxb_tb;
     join
     $display("reads %0d, host round trip %0d cycles", index, host.round_trip);
     $display("FIGURE read_1us_gbps %0.2f", gbps);
-    finish_run();
   endtask
 
   task automatic run_rst_core();
@@ -871,7 +1091,12 @@ module anole_cxb_tb;
     devmem_base = 52'h00123 << 34;
     void'(mesh.send(1, READ_SHARED, devmem_base | (52'd40 << 21) | (52'(SLICE) << 6), 1'b0));
     void'(mesh.send(2, READ_SHARED, devmem_base | (52'd200 << 21) | (52'(SLICE) << 6), 1'b0));
-    drain();
+
+    // The flip that these reads start is left to the core reset below, since
+    // the failed flip after that reset is followed to its last line.
+    wait_requests_done(quiet_until + 2000);
+    if (outstanding_requests > 0) fail("device-memory reads after power-up still open 2,000 cycles after the quiet period");
+    if (!flip_running()) fail("no flip started after the device-memory reads of power-up");
     axil.write(REG_REQ_COUNT, 32'hFFFFFFFF);
     clear_counts();
 
@@ -924,8 +1149,14 @@ module anole_cxb_tb;
     void'(mesh.send(4, READ_UNIQUE, devmem_base | (52'd128 << 21) | (52'(SLICE) << 6), 1'b0));
     void'(mesh.send(5, READ_ONCE, devmem_base | (52'd8064 << 21) | (52'(SLICE) << 6), 1'b0));
     evict_beside_failed_lines();
-    drain();
     check_status("during a failed flip");
+
+    // A core reset ends the failed flip while its lines still pile up in the
+    // respond states. The rest of the flip would take another 7,500 cycles
+    // and adds nothing that the directed case failed_flip does not check.
+    core_reset(20);
+    wait_links();
+    axil.write(REG_NODE, {9'h0, SNOOP_TARGET, 9'h0, NODE_ID});
 
     // the mesh cycles the inbound link with new credit settings
     $display("link cycle at %0d", cycle);
@@ -976,7 +1207,6 @@ module anole_cxb_tb;
       join
     end
     drain();
-    wait_flip_end();
     way_rewritten_from_window();
     late_answers_after_reset();
     finish_run();
@@ -1089,12 +1319,10 @@ module anole_cxb_tb;
     int filled;
     int reused;
 
-    // the failed flip holds ways of every set until its last line
     drain();
-    wait_flip_end();
-    if (flip_running()) fail("the failed flip did not end, set 77 cannot be filled");
+    if (flip_running()) fail("bench error: a flip runs, so set 77 cannot be filled");
     wait_cycles(32);
-    check_status("after the failed flip");
+    check_status("before the late answers");
 
     $display("late host answers after a core reset at %0d", cycle);
     host.round_trip = int'(1000.0 / period_ns);
@@ -2092,7 +2320,7 @@ module anole_cxb_tb;
     foreach (expected[index]) begin
       string want [$];
       split(expected[index], want);
-      if (want.size() == 0 || want[0] == "count") begin
+      if (want.size() == 0 || want[0] == "count" || want[0] == "maydrop") begin
         used[index] = 1;
         continue;
       end
@@ -2161,6 +2389,51 @@ module anole_cxb_tb;
     expected = expanded;
   endfunction
 
+  // A GO_WritePull that finds neither a free slot nor room in the UQID queue
+  // is dropped, and its writeback never completes. Only a writeback that the
+  // model marks may end so. Its events leave the comparison and it no longer
+  // counts as open, but the slice still holds its entry and CQID, so a late
+  // CompDBIDResp or copy-back fails. Returns -1 when the case marks none.
+  function automatic int take_dropped_pulls(string name, ref string expected [$], input int first_request);
+    bit may_drop [line_t];
+    bit gone [string];
+    string kept [$];
+    int dropped;
+    foreach (expected[index]) begin
+      string words [$];
+      split(expected[index], words);
+      if (words.size() == 2 && words[0] == "maydrop") may_drop[46'(hex_value(words[1]))] = 1;
+    end
+    if (may_drop.size() == 0) return -1;
+
+    dropped = 0;
+    for (int id = first_request; id < requests.size(); id++) begin
+      request_t record;
+      record = requests[id];
+      if (record.kind != KIND_WRITEBACK || record.done || !record.answered || record.copyback_sent ||
+          !may_drop.exists(record.line))
+        continue;
+      dropped++;
+      $display("case %s: writeback of line %s (CQID %03h, UQID %03h) has no CompDBIDResp %0d cycles after its GO_WritePull, taken as dropped",
+               name, line_name(record.line), record.cqid, record.uqid, cycle - record.go_cycle);
+      gone[$sformatf("txrsp %02h %02h", 7'(REQUESTER_BASE + record.rn), record.txn)] = 1;
+      gone[$sformatf("d2h_data %03h 0", record.uqid)] = 1;
+      gone[$sformatf("d2h_data %03h 1", record.uqid)] = 1;
+      finish_request(id);
+    end
+
+    foreach (expected[index]) begin
+      string words [$];
+      split(expected[index], words);
+      if (words.size() > 3 && gone.exists(event_key(words)) &&
+          (words[0] != "txrsp" || words[3] == "5"))
+        continue;
+      kept.push_back(expected[index]);
+    end
+    expected = kept;
+    return dropped;
+  endfunction
+
   typedef struct {
     int time_at;
     string tokens [$];
@@ -2180,6 +2453,10 @@ module anole_cxb_tb;
     longint unsigned shift;
     longint unsigned start;
     string tokens [$];
+    int first_request;
+    longint unsigned drops_before;
+    int dropped;
+    int copyback_default;
 
     if (!read_lines({"tests/cases/", name, ".stim"}, stimulus) ||
         !read_lines({"tests/cases/", name, ".exp"}, expected)) begin
@@ -2191,6 +2468,8 @@ module anole_cxb_tb;
              expected.size() + loose.size());
     drain();
     axil.write(REG_REQ_COUNT, 32'hFFFFFFFF);
+    first_request = requests.size();
+    drops_before = count_drops;
     end_time = 1000;
     shift = 0;
     foreach (stimulus[index]) begin
@@ -2260,7 +2539,8 @@ module anole_cxb_tb;
           command.tokens = tokens;
           csr.push_back(command);
         end
-        "req", "snp", "h2d_rsp", "h2d_data", "hold", "rx_rsp", "rx_dat", "store", "flipwait", "flipnear": begin
+        "req", "snp", "h2d_rsp", "h2d_data", "hold", "rx_rsp", "rx_dat", "store", "flipwait", "flipnear",
+        "copyback": begin
           command_t command;
           command.time_at = tokens[1].atoi();
           command.tokens = tokens;
@@ -2271,6 +2551,7 @@ module anole_cxb_tb;
       endcase
     end
 
+    copyback_default = mesh.copyback_delay;
     observed.delete();
     case_cqid.delete();
     capture = 1;
@@ -2373,6 +2654,7 @@ module anole_cxb_tb;
               mesh.stray_data(4'(hex_value(words[2])), 8'(hex_value(words[3])));
               count_drops += 2;
             end
+            "copyback": mesh.copyback_delay = words[2].atoi();
             "hold": begin
               int channel;
               channel = words[2] == "snp" ? 0 : words[2] == "rsp" ? 1 : 2;
@@ -2386,6 +2668,7 @@ module anole_cxb_tb;
     while (cycle < start + longint'(end_time) + shift &&
            (outstanding_requests > 0 || outstanding_snoops > 0 || observed.size() + axi_events.size() <
             expected.size() + loose.size() - 8)) @(negedge clk);
+    dropped = take_dropped_pulls(name, expected, first_request);
     drain(4000);
     wait_cycles(50);
     capture = 0;
@@ -2411,8 +2694,13 @@ module anole_cxb_tb;
       if (value < low || value > high)
         fail($sformatf("case %s: counter %s reads %0d, expected %0d to %0d", name, tokens[1], value,
                        low, high));
+      if (12'(hex_value(tokens[1])) == REG_DROP_COUNT && dropped >= 0 &&
+          value != 32'(count_drops - drops_before) + 32'(dropped))
+        fail($sformatf("case %s: DROP_COUNT reads %0d, with %0d stray messages and %0d writebacks taken as dropped",
+                       name, value, count_drops - drops_before, dropped));
     end
     mesh.hold_until = '{0, 0, 0};
+    mesh.copyback_delay = copyback_default;
   endtask
 
   task automatic run_directed(string list);
@@ -2452,7 +2740,7 @@ module anole_cxb_tb;
     if ($value$plusargs("error_limit=%d", number)) error_limit = number;
     $display("test %s, clk period %0.3f ns", test_name, period_ns);
     case (test_name)
-      "workload", "read_1us", "rst_core", "rst_axi", "same_line", "go_credit", "errors", "streams",
+      "workload", "coherent", "rst_core", "rst_axi", "same_line", "go_credit", "errors", "streams",
       "directed", "flips": run_started = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -2473,8 +2761,8 @@ module anole_cxb_tb;
 
   initial begin
     wait (run_started);
-    if (test_name == "read_1us") begin
-      run_read_1us();
+    if (test_name == "coherent") begin
+      run_coherent();
       report_and_finish();
     end
   end
