@@ -107,3 +107,9 @@ input_ns = [0.0, 0.9]
 output_ns = [0.0, 0.9]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# COVERAGE
+[[coverage.exclude]]
+module = "cxb_resp_engine"
+text = ["end else if (data_fetch && keep_room) begin"]
+reason = "the bank choice tests data_fetch && keep_room only after the arm for data_fetch && keep_room && (!pull_backlog || !work_for_pull) and the arm for work_for_pull, so whenever it is reached with work_for_pull low the earlier arm has already been taken, and no input can make it true"

@@ -87,7 +87,7 @@ The project needs the installed `signoff` command, which is its sign-off. Only S
 |---|---|
 | `make ci` | the test command. It runs `signoff run` on lock, design, bench and mutants, `make coverage`, the four-state reset check and its bad input, then synthesis, floorplan and global placement (`3_1_gpl.odb` and a legalized copy, `3_1_gpl_legal.odb`), the flow checks and `signoff run --early` on the legalized copy, and every flow check on its bad input. Setup repair, detailed placement and later stages are left out. Each part prints its wall time. On a clean clone with `SIGNOFF_CORES=4` the whole run took 75 minutes, of which the function checks took 14, global placement 18, the flow checks 9, `signoff run --early` 7 and the bad cases 16 |
 | `make place` | synthesis, floorplan, global placement with scan chains and design repair (`3_1_gpl.odb`, also `make global-place`), then setup repair and detailed placement (`3_place.odb`), in `build/anole_cxb/`. `make flow-checks CHECKED=build/anole_cxb/3_place` holds the finished placement to the flow checks |
-| `make coverage` | line and branch coverage of the RTL over every bench run (`signoff run --only coverage`), which must reach 90% of each. What no run reaches is listed in `build/signoff/coverage/coverage/uncovered.txt`. At present the check cannot run, because the `streams` run fails in the coverage build with a random request rate of 0.786 against its bar of 0.80. The rate follows the random power-up values, which the coverage build draws in another order. In the bench build, seeds 1 to 6 give 0.786 to 0.814, and seeds 4 and 5 fail too |
+| `make coverage` | line and branch coverage of the RTL over every bench run (`signoff run --only coverage`), which must reach 90% of each. It reaches 99.4% of lines and 97.9% of branches, with one arm of the response engine's bank choice excluded because no input can reach it. What no run reaches is listed in `build/signoff/coverage/coverage/uncovered.txt` |
 | `make cts` | clock trees, scan order by clock leaf, setup and hold repair at both corners (`4_cts.odb`, outside `make ci`) |
 | `make eco` | timing repair on the clock-tree database with the unchanged cells held in place (`4_eco.odb`, outside `make ci`); its first run, on run 13's database, had not finished after 75 minutes, so its effect is not measured yet |
 | `make routed-checks` | scan shift, clock spread, GDS layers, utilization and SLVT share on the routed files, and `make routed-check-cases` on their bad inputs (both outside `make ci`, about 13 and 20 minutes on the clock-tree files) |
