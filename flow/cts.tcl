@@ -65,6 +65,9 @@ foreach sram_pin $sram_clock_pins {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# SCAN ORDER
+source flow/scan_reorder.tcl
+
 # PROPAGATED CLOCKS
 # The port budgets count from the mean arrival, so the constraints are read again.
 set_propagated_clock [all_clocks]
@@ -87,11 +90,6 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "cts: axi_clk chain of %d buffers, mean arrival %.1f ps against %.1f ps for clk" $chain_length \
   [mean_clock_arrival axi_clk slow] [mean_clock_arrival clk slow]]
-
-# SCAN ORDER
-puts "time: [clock format [clock seconds] -format %T] scan order"
-source flow/scan_reorder.tcl
-estimate_parasitics -placement
 
 # SETUP AND HOLD REPAIR
 puts "time: [clock format [clock seconds] -format %T] setup repair"

@@ -1,20 +1,8 @@
 # Each chain keeps its flops, but they are taken leaf by leaf of the clock tree:
 # within a leaf the clock arrives together, so a shift path from one flop to the next
-# needs no hold buffer. Between leaves the chain runs from late clocks to early ones,
-# in bands of scan_band_ps at the fast corner, so that a hop never captures on a
-# clock later than its launch. Within a band leaves follow one another by nearest
-# centroid, and the flops of a leaf in a serpentine over rows. This needs propagated
-# clocks and parasitics.
+# needs no hold buffer. Leaves follow one another by nearest centroid, and the flops
+# of a leaf in a serpentine over rows.
 set block [ord::get_db_block]
-
-# Early clock arrival at a register, in ps, which is the fast corner's with both loaded.
-proc clock_arrival {flop} {
-  set pin [get_pins -quiet "[$flop getName]/CLK"]
-  if {![llength $pin]} { error "scan reorder: no clock pin on [$flop getName]" }
-  set time [get_property $pin arrival_min_rise]
-  if {$time eq "" || $time eq "INF" || $time eq "-INF"} { error "scan reorder: no clock arrival at [$flop getName]" }
-  return $time
-}
 
 # The flop whose SI the net reaches, through any buffers that repair put on the way.
 proc next_flop {net} {
@@ -72,45 +60,29 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
     dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
   }
   set centroids {}
-  set latest ""
   dict for {leaf members} $leaves {
     set sum_x 0
     set sum_y 0
-    set sum_arrival 0.0
     foreach flop $members {
       lassign [$flop getLocation] x y
       incr sum_x $x
       incr sum_y $y
-      set sum_arrival [expr {$sum_arrival + [clock_arrival $flop]}]
     }
-    set leaf_arrival [expr {$sum_arrival / [llength $members]}]
-    if {$latest eq "" || $leaf_arrival > $latest} { set latest $leaf_arrival }
-    lappend centroids [list $leaf [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $leaf_arrival]
-  }
-  set bands [dict create]
-  foreach centroid $centroids {
-    dict lappend bands [expr {int(($latest - [lindex $centroid 3]) / $scan_band_ps)}] $centroid
+    lappend centroids [list $leaf [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
   }
   lassign [[lindex $flops 0] getLocation] here_x here_y
   set ordered {}
-  set later_hops 0
-  set previous_arrival ""
-  foreach band [lsort -integer [dict keys $bands]] {
-    set remaining [dict get $bands $band]
-    while {[llength $remaining]} {
-      set best 0
-      set best_distance ""
-      for {set i 0} {$i < [llength $remaining]} {incr i} {
-        lassign [lindex $remaining $i] leaf x y
-        set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
-        if {$best_distance eq "" || $distance < $best_distance} { set best $i; set best_distance $distance }
-      }
-      lassign [lindex $remaining $best] leaf here_x here_y leaf_arrival
-      set remaining [lreplace $remaining $best $best]
-      if {$previous_arrival ne "" && $leaf_arrival > $previous_arrival} { incr later_hops }
-      set previous_arrival $leaf_arrival
-      lappend ordered {*}[serpentine [dict get $leaves $leaf]]
+  while {[llength $centroids]} {
+    set best 0
+    set best_distance ""
+    for {set i 0} {$i < [llength $centroids]} {incr i} {
+      lassign [lindex $centroids $i] leaf x y
+      set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+      if {$best_distance eq "" || $distance < $best_distance} { set best $i; set best_distance $distance }
     }
+    lassign [lindex $centroids $best] leaf here_x here_y
+    set centroids [lreplace $centroids $best $best]
+    lappend ordered {*}[serpentine [dict get $leaves $leaf]]
   }
 
   # Stitch again in the new order.
@@ -123,7 +95,6 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
   }
   $end_pin disconnect
   $end_pin connect $previous
-  puts [format "scan reorder: chain %d, %d flops over %d clock leaves in %d bands, %d hops to a later leaf" \
-    $index [llength $ordered] [dict size $leaves] [dict size $bands] $later_hops]
+  puts "scan reorder: chain $index, [llength $ordered] flops over [dict size $leaves] clock leaves"
   incr moved_chains
 }

@@ -83,7 +83,6 @@ set axi_delay_stage_ps 17.0            ;# one BUFx4f driving the next, slow corn
 set hold_margin_ps 10
 # The kit's delay cells, barred with the other xp cells, serve hold repair only.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set scan_band_ps 4.0                   ;# scan hops between leaves go from late clocks to early ones
 
 # ROUTING
 set route_thread_count 8               ;# pinned, since the router's result follows the thread count
