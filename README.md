@@ -2,41 +2,46 @@
 
 Anole-CXB is one slice of the accelerator's CXL.cache bridge, built flat as the level `anole_cxb` on ASAP7 cut to seven metal layers (M1 to M7) at 1.0 GHz. Towards the device mesh it is the CHI home node for host-memory lines, and towards the CXL link layer it is the CXL.cache device agent. Four slices share the x16 port, interleaved on address bits 7:6, so one slice carries 32 GB/s each way. It holds a 512-entry four-way conflict table in eight 64x256 SRAMs, a 128-line data buffer, a bias table for 16 GB of device memory and an AXI4-Lite register port.
 
-![placed anole_cxb](runs/layout_place.png)
+![placed anole_cxb coloured by unit](runs/units_place.png)
 
-The picture is the placed database of run 12 (macros dark, standard cells red): the tag block in the upper middle, the data block in the lower middle, the bias and context SRAMs in the north band, on a die of 220.968 by 329.400 um.
+The picture is the placed database of run 12 on its die of 220.968 by 329.400 um, coloured by unit: SRAMs dark grey, conflict table red, request pipe blue, snoop pipe green, window purple, response engine orange, data buffer brown, CHI receive pink, CHI transmit teal, CXL receive yellow, CXL transmit pale blue, bias table dark teal, CSRs dark red, AXI4-Lite navy. Light grey cells are buffers and repair cells, whose names carry no unit.
 
-**Status: not signed off.** The design has been taken through placement and a first pass of clock tree synthesis, where setup is 145 ps short. Routing, GDS and the whole sign-off run have not been done. The open items are listed in `signoff/pending` and below.
+**Status: not signed off.** The RTL is not frozen. The design of run 13 (clock trees, clk -144.9 ps) is being routed as it is: global route has no overflow (run 17), and detailed route had run its first iteration (89,251 router violations, 1 h 27 min) and not finished when this was written. No GDS exists yet, and the whole `signoff run` has not been run on a routed design. The staged clock gate enables, the ports quiet from the first instant of reset and the rate fixes are in the RTL and pass the bench, but have not yet been taken through the clock trees together. The open items are listed in `signoff/pending` and below.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | WNS -27.4 ps placed (TNS -1.3 ns, 201 endpoints), within the placement goal of -50 ps; -144.9 ps after the clock trees and repair (TNS -56.8 ns, 1,584 endpoints), placement parasitics; not routed | runs 12, 13 |
-| AXI4-Lite clock | 500 MHz | met, WNS +396.2 ps placed | run 12 |
-| hold at FF | 8 ps uncertainty | met after the clock trees, +2.6 ps with placement parasitics, 7,312 hold buffers | run 13 |
-| standard cells | about 50,000 | 147,516 after synthesis, 159,669 placed | run 12 |
-| SLVT share of instances | at most 28% | 6.7% placed | run 12 |
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | -144.9 ps after the clock trees with placement parasitics (TNS -56.8 ns, 1,584 endpoints), -150.8 ps at global route (TNS -110.7 ns, 2,827 endpoints); RTL of commit 2a73a01; not extracted | runs 13, 17 |
+| AXI4-Lite clock | 500 MHz | +289.7 ps at global route | run 17 |
+| hold at FF, both modes | 8 ps uncertainty | `func` met after the clock trees (+2.6 ps, placement parasitics) but -49.6 ps at global route; `shift` -0.4 ps on run 13's database, met after one buffer (+3.1 ps) | runs 13, 17, 18 |
+| global route overflow | none | none on any layer, 32.8% of the tracks used | run 17 |
+| standard cells | about 150,000, at most 300,000 | 147,516 after synthesis, 159,669 placed, 179,947 after the trees with taps | runs 12, 13 |
+| die area (goal) | at most 72,787 um2 | 72,787 um2 (220.968 by 329.400 um) | run 12 |
+| SLVT share of instances | at most 28% | 7.0% after the trees | run 13 |
 | static IR drop per rail | at most 3% | not run | |
-| metal above M7 in the GDS | none | not run (no GDS yet), `make check-gds` | |
+| metal above M7 in the GDS | none | not run (no GDS yet) | |
 | request latency, CHI REQ to D2H request | at most 6 cycles | 5 cycles | bench `workload` |
 | snoop latency, H2D snoop to CHI SNP | at most 6 cycles | 5 cycles | bench `workload` |
 | requests and snoops accepted a cycle | 1.0 and 1.0 | 0.687 and 1.000, requests missed | bench `workload` |
 | D2H and H2D data rate | 32 GB/s each | 23.72 and 20.49 GB/s, missed | bench `workload` |
-| reads alone, 1 us host round trip | 32 GB/s | 32.00 GB/s, met | bench `read_1us` |
+| reads alone, 1 us host round trip | 32 GB/s | 32.00 GB/s, met | bench `coherent` |
 
-The rate figures come from commit b82646e and the other bench figures from commits 872e6fa, c3c9646 and a75db71, run by `signoff run --only lock,design,bench`, where lock, design and every bench run pass (15 of 15 items on b82646e). The mutants were last run on commit c3c9646. There, with the bench of commit a75db71, the mutants catch 27 of the 30 drawn over all modules (26 needed) and 20 of 20 in control logic (14 needed). The layout figures come from commit c3c9646 (run 12) and, after the clock trees, from commit 2a73a01 (run 13). Run records are in `runs/`.
+The bench figures come from commit d520c97 (the merged RTL and bench), run by `signoff run --only lock,design,bench,mutants`, where lock, design and all 16 bench items pass. The coherent mix with CompAck, bounded by RXRSP, gives 0.643 requests and 0.702 snoops a cycle there. On the staged-write RTL before the rate fixes were merged (commit a1d1f65), the mutants caught 28 of the 30 drawn over all modules (26 needed) and 20 of 20 in control logic (14 needed). Run records are in `runs/`.
 
 ## Open items
 
-- Timing: the placed design is at -27.4 ps on `clk` (run 12), and -144.9 ps after the clock trees (run 13). Nearly every flop sits behind one of 670 clock gates, whose clock pins arrive about 200 ps before the registers behind them, so a gate enable made late in the cycle misses. The per-entry data gates of the context entries, replay queue, window and snoop trackers need their enables from registers a cycle ahead, or gate copies at the leaves, before the RTL is frozen and the design routed.
-- Throughput: latency meets its bound, reads alone reach 32 GB/s and the workload takes one snoop a cycle, but requests reach 0.687 a cycle. Every request needs one write and one read of the two single-port context banks, which is their whole capacity at one request a cycle, and the one context read port serves the H2D data and the pulled slots in turn. H2D data is therefore taken in 0.64 of the cycles, reads live about 720 cycles, sets fill and requests replay (runs 14 to 16).
-- Mutants: three of the 30 drawn over all modules survive, within the bar. Two sit in window entries 9 and 13, which no run loads, and one only delays a Comp, whose latency the interface leaves free.
-- The window never loads entries 9 to 15, because a window entry waits for the same row writes as its row queue entry and the queues hold 4 rows a bank (review item R22). The window depth stays 16, the least that the plan accepts.
-- A GO_WritePull that finds no free data-buffer slot while the 8-entry UQID queue is full is still dropped and counted (review item R20). A directed stimulus outside the bench reaches it (run 16), and the fault stays open.
-- The cell count is about three times the plan's 50,000, mainly the entry state flops with their read ports, the 128 slot records of the data buffer, the snoop tracker and the inbound CHI queues (run 01).
-- Clock spread: after the clock trees the `clk` registers' arrivals spread over 201 ps at SS and 122 ps at FF, against the 100 ps that `make check-skew` allows. The registers without a clock gate sit 17 to 18 cells below the port, and the earliest gated ones 9 to 10.
-- Not yet done: routing, GDS, the whole `signoff run` and IR drop. The scan shift simulation passes on the clock-tree netlist, with all 16 chains (23,276 flops).
+- Routing: detailed route of run 13's database is running (run 17). When it ends, the final database, the GDS and the whole `signoff run` in both modes follow, and every failing item goes to `signoff/pending`. Hold already fails by 49.6 ps with global-route parasitics.
+- Timing after the trees: run 13 is at -144.9 ps. Nearly every flop sits behind one of 670 clock gates, whose clock pins arrive about 200 ps before the registers behind them. The RTL now enables every per-entry data gate from a flop, writes those entries a cycle later from staging flops with a bypass for each reader, and splits the widest pipeline stage gates. That RTL has not been through the clock trees in this record, so the -50 ps goal after the trees is not shown yet.
+- Hold cells: run 13 needs 13,734 hold cells, 42% of them on SRAM inputs (50 ps of hold in the SRAM views) and 25% on shift inputs (run 18). The kit's delay cells now serve hold repair and cut the count by half on that database.
+- Throughput: latency meets its bound, reads alone reach 32 GB/s and the workload takes one snoop a cycle, but requests reach 0.687 a cycle. Every request needs one write and one read of the two single-port context banks, which is their whole capacity at one request a cycle, and the one context read port serves the H2D data and the pulled slots in turn (runs 14 to 16).
+- Review item R20: the `pull_drop` directed case reaches the GO_WritePull drop (4 pulls dropped, DROP_COUNT 4), and those writebacks never complete. The interface does not allow the drop, so the item stays open.
+- Review item R22: the window peaks at 8 entries under every traced load, because a window entry waits for the same row writes as its row queue entry. The depth stays 16, the least that the plan accepts, and entries 9 to 15 are never exercised.
+- Mutants: on the staged-write RTL two of the 30 survive, within the bar (a guard in the snoop pipe that looks redundant, and a respond candidate that only delays a Comp).
+- A stray SnpResp that names a snoop tracker whose snoop has been decided but not yet sent is taken as that snoop's answer. The bench sends no such stray (verification note).
+- Clock spread: after the trees the `clk` registers' arrivals spread over 201 ps at SS and 122 ps at FF, against the 100 ps that `make check-skew` allows.
+- The bench's twelve runs take 37 to 43 s together on the loaded machine, around the 40 s that the sign-off tool asks.
+- The RTL freeze is not declared, since the routed pass has not been seen through.
 
 ## Own checks
 
@@ -50,6 +55,7 @@ These cover what `signoff` does not measure. Each is run on a bad input by `make
 | outline and utilization | `flow/checks/utilization.py` |
 | macro grid and orientation, pin sides, routing layers, scan chains | `flow/checks/floorplan_rules.py` |
 | placed constraints and supplies | `flow/checks/placed.py` |
+| global route overflow by layer, from the router's final congestion report | `flow/checks/overflow.py` |
 | GDS layers: only the seven-layer map and the kit's cells (by `make views-check-cases`) | `flow/checks/gds_layers.py` |
 | timing model arcs on the right clock (by `make views-check-cases`) | `flow/checks/model_clocks.py` |
 | abstract and timing model read back with a small top, SDC read back on the netlist (by `make views-check-cases`) | `flow/views_check.tcl`, `flow/views_check_sdc.tcl` |
@@ -74,7 +80,7 @@ On the routed design `make routed-checks` runs four more, and `make routed-check
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, floorplan, integration notes, design review, model check, verification |
 | `runs/` | run table and run records |
-| `scripts/` | own checks that the sign-off tool does not make |
+| `scripts/` | own checks that the sign-off tool does not make, and layout pictures |
 | `tests/cases/` | stimulus, expected traffic, model counterexamples and bad inputs for the own checks |
 
 ## Tools
@@ -87,12 +93,14 @@ The project needs the installed `signoff` command, which is its sign-off. Only S
 |---|---|
 | `make ci` | the test command: `signoff run` on lock, design, bench and mutants, the flow through placement with its checks, `signoff run --early` on the placed database, the four-state reset check, and every own check on its bad input |
 | `make place` | synthesis, floorplan and placement into `build/anole_cxb/` |
-| `make cts` | clock trees, scan order by clock leaf, setup and hold repair at both corners (`4_cts.odb`, outside `make ci`) |
-| `make eco` | timing repair on the clock-tree database with the unchanged cells held in place (`4_eco.odb`, outside `make ci`); its first run, on run 13's database, had not finished after 75 minutes, so its effect is not measured yet |
-| `make routed-checks` | scan shift, clock spread, GDS layers, utilization and SLVT share on the routed files, and `make routed-check-cases` on their bad inputs (both outside `make ci`, about 13 and 20 minutes on the clock-tree files) |
+| `make cts` | clock trees, scan order by clock leaf, setup and hold repair at both corners, then hold in `shift` at FF (`4_cts.odb`) |
+| `make eco` | timing repair on the clock-tree database with the unchanged cells held in place, setup repair capped at 300 iterations (`4_eco.odb`). Unbounded, on run 13's database, it reached -120.6 ps and TNS -40.3 ns after 101 minutes of setup repair |
+| `make route` | global route with its overflow check (`5_1_grt.odb`), fill and detailed route at 8 threads (`5_2_route.odb`) |
+| `make final`, `make gds` | the final database, DEF and netlists with extracted reports (`6_final.odb`), and the GDS streamed with the seven-layer map and the kit's cells (`6_final.gds`) |
+| `make routed-checks` | scan shift, clock spread, GDS layers, utilization and SLVT share on the routed files, and `make routed-check-cases` on their bad inputs |
 | `make model` | both Murphi models, with each fix in place and removed |
 | `make views` | the hand-off views from `6_final.odb` (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode), each read back once (Anole-CXB integration notes) |
 | `make setup` | the seven-layer platform derived from the installed kit, with its check |
-| `make signoff` | the whole `signoff run` |
+| `make signoff` | the whole `signoff run` on the GDS |
 
-`build/` is a scratch folder. Every stage is redone when the content of its inputs changes.
+`build/` is a scratch folder. Every stage is redone when the content of its inputs changes. Everything after `make place` runs outside `make ci`.
