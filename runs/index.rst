@@ -193,3 +193,25 @@ One row for each run that decided something. Slack is at SS with the func constr
      -
      -
      - ``r16_rates_row_admission.rst``
+   * - 17
+     - fcd8348 (flow), 2a73a01 (design)
+     - global route; detailed route running
+     - -150.8 (global route)
+     - -110.7
+     - -49.6 (global route)
+     - none
+     - 89,251 router violations after iteration 0
+     - 179,947 with taps, before fill
+     -
+     - ``r17_first_route.rst``
+   * - 18
+     - 641f8c5
+     - clock trees, hold by class; banded scan order trial
+     - -148.4 (trial, not kept)
+     - -126.8
+     - -0.4 shift, +3.1 after repair
+     - not run
+     - not run
+     - 11,733 hold cells (trial) against 13,734
+     -
+     - ``r18_hold_classes.rst``
