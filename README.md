@@ -27,7 +27,7 @@ The picture is the placed database of run 12 on its die of 220.968 by 329.400 um
 | D2H and H2D data rate | 32 GB/s each | 23.72 and 20.49 GB/s, missed | bench `workload` |
 | reads alone, 1 us host round trip | 32 GB/s | 32.00 GB/s, met | bench `coherent` |
 
-The bench figures come from commit d520c97 (the merged RTL and bench), run by `signoff run --only lock,design,bench,mutants`, where lock, design and all 16 bench items pass. The coherent mix with CompAck, bounded by RXRSP, gives 0.643 requests and 0.702 snoops a cycle there. On the staged-write RTL before the rate fixes were merged (commit a1d1f65), the mutants caught 28 of the 30 drawn over all modules (26 needed) and 20 of 20 in control logic (14 needed). Run records are in `runs/`.
+The bench figures come from commit d520c97 (the merged RTL and bench), run by `signoff run --only lock,design,bench,mutants`, where lock, design, all 16 bench items and both mutant bars pass: 28 of the 30 mutants drawn over all modules are caught (26 needed) and 20 of 20 in control logic (14 needed). The coherent mix with CompAck, bounded by RXRSP, gives 0.643 requests and 0.702 snoops a cycle there. Run records are in `runs/`.
 
 ## Open items
 
@@ -37,7 +37,7 @@ The bench figures come from commit d520c97 (the merged RTL and bench), run by `s
 - Throughput: latency meets its bound, reads alone reach 32 GB/s and the workload takes one snoop a cycle, but requests reach 0.687 a cycle. Every request needs one write and one read of the two single-port context banks, which is their whole capacity at one request a cycle, and the one context read port serves the H2D data and the pulled slots in turn (runs 14 to 16).
 - Review item R20: the `pull_drop` directed case reaches the GO_WritePull drop (4 pulls dropped, DROP_COUNT 4), and those writebacks never complete. The interface does not allow the drop, so the item stays open.
 - Review item R22: the window peaks at 8 entries under every traced load, because a window entry waits for the same row writes as its row queue entry. The depth stays 16, the least that the plan accepts, and entries 9 to 15 are never exercised.
-- Mutants: on the staged-write RTL two of the 30 survive, within the bar (a guard in the snoop pipe that looks redundant, and a respond candidate that only delays a Comp).
+- Mutants: two of the 30 survive on commit d520c97, within the bar: a guard in the snoop pipe (`stage3_after_alloc_older`) that looks redundant, and a respond candidate that only delays a Comp.
 - A stray SnpResp that names a snoop tracker whose snoop has been decided but not yet sent is taken as that snoop's answer. The bench sends no such stray (verification note).
 - Clock spread: after the trees the `clk` registers' arrivals spread over 201 ps at SS and 122 ps at FF, against the 100 ps that `make check-skew` allows.
 - The bench's twelve runs take 37 to 43 s together on the loaded machine, around the 40 s that the sign-off tool asks.
