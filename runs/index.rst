@@ -160,3 +160,14 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 170,071 after the trees, without taps
      - 23,638 (after the trees)
      - ``r13_clock_tree.rst``
+   * - 14
+     - c20d8f0
+     - clock trees
+     - -176.9
+     - -12.9
+     - -5.0 (FF, after repair)
+     - not run
+     - not run
+     - 173,846 after the trees, without taps
+     - about 24,160 (after the trees)
+     - ``r14_gate_enables.rst``

@@ -6,15 +6,15 @@ Anole-CXB is one slice of the accelerator's CXL.cache bridge, built flat as the 
 
 The picture is the placed database of run 12 (macros dark, standard cells red): the tag block in the upper middle, the data block in the lower middle, the bias and context SRAMs in the north band, on a die of 220.968 by 329.400 um.
 
-**Status: not signed off.** The design has been taken through placement and a first pass of clock tree synthesis, where setup is 145 ps short. Routing, GDS and the whole sign-off run have not been done. The open items are listed in `signoff/pending` and below.
+**Status: not signed off.** The design has been taken through placement and clock tree synthesis, where setup is 177 ps short (run 14). Routing, GDS and the whole sign-off run have not been done. The open items are listed in `signoff/pending` and below.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | WNS -27.4 ps placed (TNS -1.3 ns, 201 endpoints), within the placement goal of -50 ps; -144.9 ps after the clock trees and repair (TNS -56.8 ns, 1,584 endpoints), placement parasitics; not routed | runs 12, 13 |
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | WNS -27.4 ps placed (TNS -1.3 ns, 201 endpoints), within the placement goal of -50 ps; -176.9 ps after the clock trees and repair (TNS -12.9 ns, 555 endpoints), placement parasitics; not routed | runs 12, 14 |
 | AXI4-Lite clock | 500 MHz | met, WNS +396.2 ps placed | run 12 |
-| hold at FF | 8 ps uncertainty | met after the clock trees, +2.6 ps with placement parasitics, 7,312 hold buffers | run 13 |
+| hold at FF | 8 ps uncertainty | -5.0 ps on 4 scan inputs after the clock trees and repair, placement parasitics, 11,037 hold buffers (run 13: met, +2.6 ps) | run 14 |
 | standard cells | about 50,000 | 147,516 after synthesis, 159,669 placed | run 12 |
 | SLVT share of instances | at most 28% | 6.7% placed | run 12 |
 | static IR drop per rail | at most 3% | not run | |
@@ -25,11 +25,11 @@ The picture is the placed database of run 12 (macros dark, standard cells red): 
 | D2H and H2D data rate | 32 GB/s each | 21.66 and 18.23 GB/s, missed | bench `workload` |
 | reads alone, 1 us host round trip | 32 GB/s | 32.00 GB/s, met | bench `read_1us` |
 
-The bench figures come from commits 872e6fa, c3c9646 and a75db71, run by `signoff run --only lock,design,bench`, where lock, design and every bench run pass (14 of 14 items). With the bench of commit a75db71 the mutants catch 27 of the 30 drawn over all modules (26 needed) and 20 of 20 in control logic (14 needed). The layout figures come from commit c3c9646 (run 12) and, after the clock trees, from commit 2a73a01 (run 13). Run records are in `runs/`.
+The bench figures come from commits 872e6fa, c3c9646 and a75db71, run by `signoff run --only lock,design,bench`, where lock, design and every bench run pass (14 of 14 items). With the bench of commit a75db71 the mutants catch 27 of the 30 drawn over all modules (26 needed) and 20 of 20 in control logic (14 needed). The layout figures come from commit c3c9646 (run 12) and, after the clock trees, from commit c20d8f0 (run 14). Run records are in `runs/`.
 
 ## Open items
 
-- Timing: the placed design is at -27.4 ps on `clk` (run 12), and -144.9 ps after the clock trees (run 13). Nearly every flop sits behind one of 670 clock gates, whose clock pins arrive about 200 ps before the registers behind them, so a gate enable made late in the cycle misses. The per-entry data gates of the context entries, replay queue, window and snoop trackers need their enables from registers a cycle ahead, or gate copies at the leaves, before the RTL is frozen and the design routed.
+- Timing: the placed design is at -27.4 ps on `clk` (run 12). After the clock trees it is at -176.9 ps with 555 failing endpoints (run 14). The per-entry gates now take their enables from flops and no longer fail, but the worst classes start at `u_chi_tx.link_ack`, which the tree leaves on a leaf 130 ps later than the mean, and reach the H2D data gates and the context forward. Hold misses by 5.0 ps on four scan inputs, and the reset path to `cxl_d2h_data_valid` by 21.8 ps.
 - Throughput: latency meets its bound and reads alone reach 32 GB/s, but the workload rates are below the specification's. The single RXRSP channel carries a CompAck for every read and a response for every snoop, so reads plus snoops cannot pass one a cycle (review item R21). Stage-1 admission still stalls on the replay reservation while the table is nearly full.
 - Mutants: three of the 30 drawn over all modules survive, within the bar. Two sit in window entries 9 and 13, which no run loads, and one only delays a Comp, whose latency the interface leaves free.
 - The window never loads entries 9 to 15: admission keeps at most 4 rows a bank in the row queue, so about 8 entries are ever valid (review item R22). Whether admission or the window depth should change is open.
