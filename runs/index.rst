@@ -215,3 +215,14 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 11,733 hold cells (trial) against 13,734
      -
      - ``r18_hold_classes.rst``
+   * - 19
+     - c20d8f0
+     - clock trees
+     - -176.9
+     - -12.9
+     - -5.0 (FF, after repair)
+     - not run
+     - not run
+     - 173,846 after the trees, without taps
+     - about 24,160 (after the trees)
+     - ``r19_gate_enables.rst``
