@@ -6,15 +6,15 @@ Anole-CXB is one slice of the accelerator's CXL.cache bridge, built flat as the 
 
 The picture is the placed database of run 12 on its die of 220.968 by 329.400 um, coloured by unit: SRAMs dark grey, conflict table red, request pipe blue, snoop pipe green, window purple, response engine orange, data buffer brown, CHI receive pink, CHI transmit teal, CXL receive yellow, CXL transmit pale blue, bias table dark teal, CSRs dark red, AXI4-Lite navy. Light grey cells are buffers and repair cells, whose names carry no unit.
 
-**Status: not signed off.** The RTL is not frozen. The design of run 13 (clock trees, clk -144.9 ps) is being routed as it is: global route has no overflow (run 17), and detailed route had run its first iteration (89,251 router violations, 1 h 27 min) and not finished when this was written. No GDS exists yet, and the whole `signoff run` has not been run on a routed design. The staged clock gate enables, the ports quiet from the first instant of reset and the rate fixes are in the RTL and pass the bench, but have not yet been taken through the clock trees together. The open items are listed in `signoff/pending` and below.
+**Status: not signed off.** The RTL is not frozen. The design of run 13 (clock trees, clk -144.9 ps) is being routed as it is: global route has no overflow (run 17), and detailed route had run its first iteration (89,251 router violations, 1 h 27 min) and not finished when this was written. No GDS exists yet, and the whole `signoff run` has not been run on a routed design. The RTL with its clock gate enables from flops went through the clock trees on its own (run 19): TNS fell from -56.8 to -12.9 ns and the failing endpoints from 1,584 to 555, but the worst path, from a register on a late leaf, is at -176.9 ps. The rate fixes are in the RTL and pass the bench, but have not been placed. The open items are listed in `signoff/pending` and below.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | -144.9 ps after the clock trees with placement parasitics (TNS -56.8 ns, 1,584 endpoints), -150.8 ps at global route (TNS -110.7 ns, 2,827 endpoints); RTL of commit 2a73a01; not extracted | runs 13, 17 |
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | RTL of commit 2a73a01: -144.9 ps after the clock trees with placement parasitics (TNS -56.8 ns, 1,584 endpoints), -150.8 ps at global route (TNS -110.7 ns, 2,827 endpoints). RTL of commit c20d8f0 (gate enables from flops): -71.8 ps placed, -176.9 ps after the trees (TNS -12.9 ns, 555 endpoints). Not extracted | runs 13, 17, 19 |
 | AXI4-Lite clock | 500 MHz | +289.7 ps at global route | run 17 |
-| hold at FF, both modes | 8 ps uncertainty | `func` met after the clock trees (+2.6 ps, placement parasitics) but -49.6 ps at global route; `shift` -0.4 ps on run 13's database, met after one buffer (+3.1 ps) | runs 13, 17, 18 |
+| hold at FF, both modes | 8 ps uncertainty | `func` met after the clock trees of run 13 (+2.6 ps, placement parasitics) but -49.6 ps at global route, and -5.0 ps on four shift inputs after the trees of run 19; `shift` -0.4 ps on run 13's database, met after one buffer (+3.1 ps) | runs 13, 17, 18, 19 |
 | global route overflow | none | none on any layer, 32.8% of the tracks used | run 17 |
 | standard cells | about 150,000, at most 300,000 | 147,516 after synthesis, 159,669 placed, 179,947 after the trees with taps | runs 12, 13 |
 | die area (goal) | at most 72,787 um2 | 72,787 um2 (220.968 by 329.400 um) | run 12 |
@@ -32,7 +32,7 @@ The bench figures come from commit d520c97 (the merged RTL and bench), run by `s
 ## Open items
 
 - Routing: detailed route of run 13's database is running (run 17). When it ends, the final database, the GDS and the whole `signoff run` in both modes follow, and every failing item goes to `signoff/pending`. Hold already fails by 49.6 ps with global-route parasitics.
-- Timing after the trees: run 13 is at -144.9 ps. Nearly every flop sits behind one of 670 clock gates, whose clock pins arrive about 200 ps before the registers behind them. The RTL now enables every per-entry data gate from a flop, writes those entries a cycle later from staging flops with a bypass for each reader, and splits the widest pipeline stage gates. That RTL has not been through the clock trees in this record, so the -50 ps goal after the trees is not shown yet.
+- Timing after the trees: nearly every flop sits behind a clock gate, whose clock pin sees the edge about 200 ps before the registers behind it. The RTL now enables every per-entry data gate from a flop, writes those entries a cycle later from staging flops with a bypass for each reader, and splits the widest pipeline stage gates (725 gates). After the trees (run 19) no per-entry gate fails, TNS is -12.9 ns against -56.8 and 555 endpoints fail against 1,584, but the goal of -50 ps is missed at -176.9 ps. The worst paths start at `u_chi_tx.link_ack`, which the tree puts on a late leaf (634.8 ps against a mean of 504.2 ps) and which feeds the H2D data gates and the context forward. The reset qualification of the handshake outputs adds a path from the core reset synchronizer to 19 ports, of which `cxl_d2h_data_valid` fails by 21.8 ps after the trees.
 - Hold cells: run 13 needs 13,734 hold cells, 42% of them on SRAM inputs (50 ps of hold in the SRAM views) and 25% on shift inputs (run 18). The kit's delay cells now serve hold repair and cut the count by half on that database.
 - Throughput: latency meets its bound, reads alone reach 32 GB/s and the workload takes one snoop a cycle, but requests reach 0.687 a cycle. Every request needs one write and one read of the two single-port context banks, which is their whole capacity at one request a cycle, and the one context read port serves the H2D data and the pulled slots in turn (runs 14 to 16).
 - Review item R20: the `pull_drop` directed case reaches the GO_WritePull drop (4 pulls dropped, DROP_COUNT 4), and those writebacks never complete. The interface does not allow the drop, so the item stays open.
