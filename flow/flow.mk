@@ -161,7 +161,7 @@ final: $(BUILD)/6_final.odb
 
 # The kit ships no layout for the fakeram macros, so they stay empty black boxes.
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
-	klayout -zz -rd tech=$(abspath $(PLATFORM)/asap7_7m.lyt) -rd def=$(BUILD)/6_final.def \
+	klayout -zz -rd tech=$(abspath $(PLATFORM)/asap7_7m.lyt) -rd def_file=$(BUILD)/6_final.def \
 	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty_ok='fakeram7_.*' -rd out=$@ \
 	  -r flow/gds.py > $(BUILD)/logs/6_gds.log 2>&1 || (tail -20 $(BUILD)/logs/6_gds.log; exit 1)
 

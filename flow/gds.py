@@ -1,6 +1,6 @@
 """Stream the routed DEF to GDS with the seven-layer map, and merge the kit's cell layouts by reference.
 
-Run as: klayout -zz -rd tech=LYT -rd def=DEF -rd lefs="..." -rd gds="..." -rd empty_ok=REGEX -rd out=GDS -r flow/gds.py
+Run as: klayout -zz -rd tech=LYT -rd def_file=DEF -rd lefs="..." -rd gds="..." -rd empty_ok=REGEX -rd out=GDS -r flow/gds.py
 """
 
 import re
@@ -19,7 +19,7 @@ config.lef_files = [config.lef_files[0]] + lefs.split() if config.lef_files else
 config.read_lef_with_def = False
 
 layout = pya.Layout()
-layout.read(def, options)
+layout.read(def_file, options)
 top = layout.top_cell()
 print(f"gds: top cell {top.name}, {layout.cells()} cells read from the DEF")
 
