@@ -5,7 +5,7 @@ The floorplan follows the data flow. CHI enters on the west edge and CXL on the 
 
 The outline and the region sizes are derived in the specification (section Floorplan and clocking). At the estimated area of 21,000 um2 the core is 174.47 by 261.63 um and the die, with its 2.16 um margin, is 178.79 by 265.95 um. Coordinates below are core coordinates at that estimate. The floorplan script recomputes them from the outline and prints the strips, the channel and the corridor.
 
-The outline is now fixed at a die of 220.968 by 329.400 um (core 216.648 by 325.080 um), from the first full-size synthesis. The strips, the channel and the corridor then come out wider than at the estimate (57.1 um strips and an 89.3 um corridor, as the specification derives), and the pin pitches spread over the longer edges. The coordinates below keep the estimate's arithmetic; the floorplan script prints those of the fixed outline.
+The outline is now fixed at a die of 220.968 by 329.400 um (core 216.648 by 325.080 um), from the first full-size synthesis. The strips, the channel and the corridor then come out wider than at the estimate (57.1 um strips and an 89.3 um corridor, as the specification derives), and the pin pitches spread over the longer edges. The coordinates below keep the estimate's arithmetic, and the floorplan script prints those of the fixed outline.
 
 Macros
 ------
