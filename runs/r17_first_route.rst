@@ -46,4 +46,6 @@ Fill cells of both flavours go in first, then the router runs at 8 threads with 
     Short                0      1   6586    314   2638     45    856    137    545     11    100      9      9
     eolKeepOut           0      0  25836      0   3937      0   1587      0    192      0     12      0      3
 
-Most markers are on M2 and M3, where the cells' pins are reached, and the end-of-line keep-out on M2 alone is 29% of them. Later iterations work only where markers remain. When this record was written the second iteration had run for over 80 minutes without a report, so the route's end, its DRC count, the routed picture, the GDS and the sign-off run are still to come.
+Most markers are on M2 and M3, where the cells' pins are reached, and the end-of-line keep-out on M2 alone is 29% of them. Later iterations work only where markers remain. The second iteration had not reported after 2 h 40 min, at about 5.8 cores and 27 GB, when the session closed and stopped the run. The route's end, its DRC count, the routed picture, the GDS and the sign-off run are therefore still to come, and the detailed route must start again from ``5_1_grt.odb``. At this pace the whole detailed route of about 400,000 instances with fill needs more than one session's free hours, so the next attempt should have the machine to itself and start first.
+
+The final and GDS stages were tried on the global-route database: ``flow/final.tcl`` writes the database, DEF and netlists and runs its reports to the end (extraction finds no wires there, as expected), and ``flow/gds.py`` streams 167 cells with the fakeram macros left empty and nothing above M7 (``flow/checks/gds_layers.py`` passes on it). The first GDS try stopped on a Python syntax error, since ``def`` is a keyword, and the stage now passes the DEF as ``def_file``.
