@@ -6,7 +6,7 @@ Anole-CXB is one slice of the accelerator's CXL.cache bridge, built flat as the 
 
 The picture is the placed database of run 12 on its die of 220.968 by 329.400 um, coloured by unit: SRAMs dark grey, conflict table red, request pipe blue, snoop pipe green, window purple, response engine orange, data buffer brown, CHI receive pink, CHI transmit teal, CXL receive yellow, CXL transmit pale blue, bias table dark teal, CSRs dark red, AXI4-Lite navy. Light grey cells are buffers and repair cells, whose names carry no unit.
 
-**Status: not signed off.** The RTL is not frozen. The design of run 13 (clock trees, clk -144.9 ps) is being routed as it is: global route has no overflow (run 17), and detailed route had run its first iteration (89,251 router violations, 1 h 27 min) and not finished when this was written. No GDS exists yet, and the whole `signoff run` has not been run on a routed design. The RTL with its clock gate enables from flops went through the clock trees on its own (run 19): TNS fell from -56.8 to -12.9 ns and the failing endpoints from 1,584 to 555, but the worst path, from a register on a late leaf, is at -176.9 ps. The rate fixes are in the RTL and pass the bench, but have not been placed. The open items are listed in `signoff/pending` and below.
+**Status: not signed off.** The RTL is not frozen. The design of run 13 (clock trees, clk -144.9 ps) is being routed as it is: global route has no overflow (run 17), and detailed route ran its first iteration (89,251 router violations, 1 h 27 min) and was stopped with the session in its second. No GDS exists yet, and the whole `signoff run` has not been run on a routed design. The RTL with its clock gate enables from flops went through the clock trees on its own (run 19): TNS fell from -56.8 to -12.9 ns and the failing endpoints from 1,584 to 555, but the worst path, from a register on a late leaf, is at -176.9 ps. The rate fixes are in the RTL and pass the bench, but have not been placed. The open items are listed in `signoff/pending` and below.
 
 ## Targets
 
@@ -31,7 +31,7 @@ The bench figures come from commit d520c97 (the merged RTL and bench), run by `s
 
 ## Open items
 
-- Routing: detailed route of run 13's database is running (run 17). When it ends, the final database, the GDS and the whole `signoff run` in both modes follow, and every failing item goes to `signoff/pending`. Hold already fails by 49.6 ps with global-route parasitics.
+- Routing: detailed route of run 13's database was stopped in its second iteration after about 4 hours (run 17) and must start again from `5_1_grt.odb`. When it ends, the final database, the GDS and the whole `signoff run` in both modes follow, and every failing item goes to `signoff/pending`. Hold already fails by 49.6 ps with global-route parasitics.
 - Timing after the trees: nearly every flop sits behind a clock gate, whose clock pin sees the edge about 200 ps before the registers behind it. The RTL now enables every per-entry data gate from a flop, writes those entries a cycle later from staging flops with a bypass for each reader, and splits the widest pipeline stage gates (725 gates). After the trees (run 19) no per-entry gate fails, TNS is -12.9 ns against -56.8 and 555 endpoints fail against 1,584, but the goal of -50 ps is missed at -176.9 ps. The worst paths start at `u_chi_tx.link_ack`, which the tree puts on a late leaf (634.8 ps against a mean of 504.2 ps) and which feeds the H2D data gates and the context forward. The reset qualification of the handshake outputs adds a path from the core reset synchronizer to 19 ports, of which `cxl_d2h_data_valid` fails by 21.8 ps after the trees.
 - Hold cells: run 13 needs 13,734 hold cells, 42% of them on SRAM inputs (50 ps of hold in the SRAM views) and 25% on shift inputs (run 18). The kit's delay cells now serve hold repair and cut the count by half on that database.
 - Throughput: latency meets its bound, reads alone reach 32 GB/s and the workload takes one snoop a cycle, but requests reach 0.687 a cycle. Every request needs one write and one read of the two single-port context banks, which is their whole capacity at one request a cycle, and the one context read port serves the H2D data and the pulled slots in turn (runs 14 to 16).
