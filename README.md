@@ -6,7 +6,7 @@ Anole-CXB is one slice of the accelerator's CXL.cache bridge, built flat as the 
 
 The picture is the placed database of run 12 on its die of 220.968 by 329.400 um, coloured by unit: SRAMs dark grey, conflict table red, request pipe blue, snoop pipe green, window purple, response engine orange, data buffer brown, CHI receive pink, CHI transmit teal, CXL receive yellow, CXL transmit pale blue, bias table dark teal, CSRs dark red, AXI4-Lite navy. Light grey cells are buffers and repair cells, whose names carry no unit.
 
-**Status: not signed off.** The RTL is not frozen. The design of run 13 (clock trees, clk -144.9 ps) is being routed as it is: global route has no overflow (run 17), and detailed route ran its first iteration (89,251 router violations, 1 h 27 min) and was stopped with the session in its second. No GDS exists yet, and the whole `signoff run` has not been run on a routed design. The RTL with its clock gate enables from flops went through the clock trees on its own (run 19): TNS fell from -56.8 to -12.9 ns and the failing endpoints from 1,584 to 555, but the worst path, from a register on a late leaf, is at -176.9 ps. The rate fixes are in the RTL and pass the bench, but have not been placed. The open items are listed in `signoff/pending` and below.
+**Status: not signed off.** The RTL is not frozen. The design of run 13 (clock trees, clk -144.9 ps) went to routing as it is: global route has no overflow (run 17), and detailed route ran its first iteration (89,251 router violations, 1 h 27 min) and was stopped with the session in its second. No GDS exists yet, and the whole `signoff run` has not been run on a routed design. The RTL with its clock gate enables from flops went through the clock trees on its own (run 19): TNS fell from -56.8 to -12.9 ns and the failing endpoints from 1,584 to 555, but the worst path, from a register on a late leaf, is at -176.9 ps. The rate fixes are in the RTL and pass the bench, but have not been placed. The open items are listed in `signoff/pending` and below.
 
 ## Targets
 
