@@ -1107,6 +1107,45 @@ def case_window_tag():
     return case
 
 
+def case_comp_backlog():
+    # The mesh grants one TXRSP credit every 250 cycles, so Comps queue in
+    # the slice. Two NDERR answers use the credits granted before the hold.
+    # Evicts in sets 46 and 47 take the work stage and the next pick, four
+    # Evicts fill set 48, and one Evict every 250 cycles in sets 49 to 66
+    # keeps the queue going until the hold ends at 5,700 cycles, past the
+    # request deadline of set 48. The GOs of set 48 come first, so none of
+    # its Comps may wait for the end of the hold.
+    case = Case('comp_backlog', 0x114)
+    case.node()
+    events = [(100, 'hold', 600), (105, 'req', 0x02), (106, 'req', 0x04)]
+
+    # one cycle of credit grants every 250 cycles, then none held
+    for opening in range(700, 5500, 250):
+        events.append((opening + 1, 'hold', 249))
+
+    evicts = [(200, 46), (201, 47)]
+    evicts += [(300 + way, 48) for way in range(4)]
+    evicts += [(400 + 250 * index, 49 + index) for index in range(18)]
+    for number, (t, set_index) in enumerate(evicts):
+        addr = address(0x1140 + number, set_index)
+        case.mem(addr, value('clean %x' % addr))
+        case.held(0x40 + number, addr, 'SC', value('clean %x' % addr))
+        case.host(addr, 20, 'I')
+        events.append((t, 'evict', number, addr))
+
+    # the player takes commands in file order
+    for event in sorted(events, key=lambda e: e[0]):
+        t, kind = event[0], event[1]
+        if kind == 'hold':
+            case.hold(t, 'rsp', event[2])
+        elif kind == 'req':
+            case.req(t, 0x7F, 0x90 + (t - 105), event[2], case.new_line(), 1)
+        else:
+            case.req(t, 0x40 + event[2], 0xC0, ref.EVICT, event[3], 0)
+    case.end(6000)
+    return case
+
+
 def case_from_trace(path, tag):
     name = os.path.splitext(os.path.basename(path))[0]
     events = read_trace(path)
@@ -1121,7 +1160,7 @@ def all_cases():
              case_stale_snoop_tag(), case_held_after_row_rewrite(), case_snoop_then_request(),
              case_staged_output(), case_staged_row_write(), case_staged_context(), case_staged_uqid(),
              case_staged_replay(),
-             case_window_tag(),
+             case_window_tag(), case_comp_backlog(),
              case_devmem()]
     for tag, path in enumerate(sorted(glob.glob(os.path.join(CASES, 'mc_*.trace'))), 0x120):
         cases.append(case_from_trace(path, tag))

@@ -2730,7 +2730,7 @@ module anole_cxb_tb;
     if ($value$plusargs("test=%s", text)) test_name = text;
     if ($value$plusargs("seed=%d", number)) void'($urandom(number));
     case (test_name)
-      "directed": cycle_limit = 50000;
+      "directed": cycle_limit = 60000;
       "flips": cycle_limit = 40000;
       "rst_core": cycle_limit = 40000;
       "same_line": cycle_limit = 24000;
