@@ -119,7 +119,7 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
      - 7,600
      - 2.1
    * - ``directed``
-     - every case in ``tests/cases/directed.list``: register reset values and fields, every row of the translation and snoop tables, errors and strays, the same-line races, a writeback followed at once by another requester's ReadUnique, a snoop to a line whose stale tag stays in the snoop copy, four reads filling one set in consecutive cycles each followed by a snoop that must wait for its CompAck (``held_after_row_rewrite``), requests 0 to 4 cycles after a snoop of their line (``snoop_then_request``), the staged-write cases (``staged_output``, ``staged_row_write``, ``staged_context``, ``staged_uqid``, ``staged_replay``, see their section), a burst that fills the window up to entry 9 with lines that have address bit 26 set, after which a ReadUnique of a line with that bit clear takes way 3 and a later allocation in its set gathers way 3 from the window, so a ReadOnce of that line must still wait for it (``window_tag``), the model-check counterexamples, and last a flip that the host fails with a GO-Err for its eighth line and a GO-I for a later one among GO-E answers (``failed_flip``). While that flip runs after both failures, ``STATUS`` must show it in progress, a ReadUnique of its granule and a ReadOnce of another host-bias granule must go to the host as RdOwnNoData and get Comp UC without starting a flip, and every one of the 8,192 lines must still reach the host. After it the bias word must read unchanged, FLIP_COUNT 0 and ERROR_COUNT 1. Last comes ``pull_drop``, which reaches the GO_WritePull drop of review item R20. With TXRSP credits held, 128 WriteBackFull in every set take every data-buffer slot and 8 more wait for one, and then 24 WriteBackFull to way 1 of sets 8 to 31 get their GO_WritePulls one a cycle, while their UQIDs leave the queue at one every two cycles. DROP_COUNT must lie in the model's range (4 to 5) and equal the writebacks that never get CompDBIDResp, each of which must be one whose pull found no slot. After the hold, reads, a writeback, an Evict and a snoop in the sets of those writebacks must complete
+     - every case in ``tests/cases/directed.list``: register reset values and fields, every row of the translation and snoop tables, errors and strays, the same-line races, a writeback followed at once by another requester's ReadUnique, a snoop to a line whose stale tag stays in the snoop copy, four reads filling one set in consecutive cycles each followed by a snoop that must wait for its CompAck (``held_after_row_rewrite``), requests 0 to 4 cycles after a snoop of their line (``snoop_then_request``), the staged-write cases (``staged_output``, ``staged_row_write``, ``staged_context``, ``staged_uqid``, ``staged_replay``, see their section), a burst that fills the window up to entry 9 with lines that have address bit 26 set, after which a ReadUnique of a line with that bit clear takes way 3 and a later allocation in its set gathers way 3 from the window, so a ReadOnce of that line must still wait for it (``window_tag``), Evicts whose Comps queue while the mesh grants one TXRSP credit every 250 cycles, where the four of set 48, whose GOs come first, must not wait for the end of the hold (``comp_backlog``), the model-check counterexamples, and last a flip that the host fails with a GO-Err for its eighth line and a GO-I for a later one among GO-E answers (``failed_flip``). While that flip runs after both failures, ``STATUS`` must show it in progress, a ReadUnique of its granule and a ReadOnce of another host-bias granule must go to the host as RdOwnNoData and get Comp UC without starting a flip, and every one of the 8,192 lines must still reach the host. After it the bias word must read unchanged, FLIP_COUNT 0 and ERROR_COUNT 1. Last comes ``pull_drop``, which reaches the GO_WritePull drop of review item R20. With TXRSP credits held, 128 WriteBackFull in every set take every data-buffer slot and 8 more wait for one, and then 24 WriteBackFull to way 1 of sets 8 to 31 get their GO_WritePulls one a cycle, while their UQIDs leave the queue at one every two cycles. DROP_COUNT must lie in the model's range (4 to 5) and equal the writebacks that never get CompDBIDResp, each of which must be one whose pull found no slot. After the hold, reads, a writeback, an Evict and a snoop in the sets of those writebacks must complete
      -
      - 39,900
      - 7.0
@@ -266,6 +266,18 @@ The copy without the context bypass fails ``staged_uqid`` first at its SRAM head
 
 Mutants
 -------
+
+On the RTL of commit 69d85ac with the bench of commit 4e60b51, ``signoff run --only mutants -j 4`` caught 28 of the 30 mutants drawn over all modules and all 20 in control logic, in 714 s. We looked at both survivors from the ports.
+
+- ``cxb_resp_engine``: bit 193 of the respond candidates stuck at 0. The bit is the output of the AND that removes the entry in the work stage from the candidates, so entry 193 (set 48, way 1) is hidden from the respond pick whenever the work stage holds a Comp or a flip line. It is picked only when the work stage is idle or holds a pull. The interface leaves the order of Comps for different lines free, but every request must complete, and the bench fails a request that is still open 5,000 cycles after it was sent. The ``comp_backlog`` case of ``directed`` burns the two TXRSP credits of the directed runs and then lets the mesh grant one credit every 250 cycles until 5,700 cycles into the case. Evicts in sets 46 and 47 take the work stage and the next pick, four Evicts fill set 48, and one Evict every 250 cycles in sets 49 to 66 keeps at least two more Comps waiting. The GOs of set 48 come before those of the stream, so a pick that serves Comps in GO order, lowest entry first or round robin by entry sends them within the first six credits. On the RTL the Comp of entry 193 leaves about 1,150 cycles after its Evict, and no Evict of the case waits more than about 1,800 cycles. With the mutant, the command of its run (``mutants/runs/29.log.cmd``) fails ``directed`` in the case, which then stops at the 60,000-cycle limit:
+
+  .. code-block:: text
+
+     CHECK FAIL cycle 32256: request 355 (requester 3 TxnID c0 opcode 0d line 0000002286c2) open since cycle 27187, D2H 1 at 27192 with CQID 0c1, host answer 1 at 27212, CompData beats 00, copy-back 0, D2H beats 00
+
+- ``cxb_snp_pipe``: ``stage3_after_alloc_older`` stuck at 0. The flop holds the compare of a snoop's line with the request allocation made while the snoop was in stage 1, and no input can set it. Request stage 3 replays a request whose line is that of the snoop in snoop stage 1 or 2 (Anole-CXB specification, section Hazard rules), so no allocation is ever made for the line of a snoop in stage 1. The same holds for ``stage3_after_alloc``, the compare with the allocation made while the snoop is in stage 2. Both guards in the hold decision repeat the request path's own check, and the mutant changes no output. The sign-off tool could not prove this within its time, because the proof spans both pipelines. In a local copy of the RTL, not committed, that prints every cycle in which stage 3 holds a snoop with either flop set, the twelve runs printed none, while request stage 3 replayed 18 requests for a snoop of their line in stage 1 and 21 for one in stage 2 (``same_line``, ``directed``, ``errors``, ``rst_core`` and ``rst_axi`` on seed 8). The mutant stays listed as a survivor.
+
+With the case in place (commit c5fb0ad), the same command drew the same mutants and caught 29 of 30 over all modules and 20 of 20 in control logic, in 617 s, with the snoop pipe mutant as the only survivor. ``signoff run --only design,bench -j 4`` passed design and 16 of 16 bench items with the figures of the README. ``directed`` takes 51,034 cycles against 45,184 without the case, and the limit of the run is raised from 50,000 to 60,000 cycles. The twelve runs took 43 s together at a load average of about 17, and the tool noted that this is over 40 s.
 
 The sign-off draw on commit 69d85ac left one survivor in the tag gather of ``cxb_window``: the term of entry 9 for way 3 inverted at bit 13, which is line bit 20 (address bit 26). The row composed for stage 3 then gives way 3 the OR of that bit over the window entries that do not hold way 3. Only ``streams`` loads entry 9, once in its random-set phase, whose tags lie below 0x800 and leave the bit clear, so the mutant showed only with the random start of ``rst_core``. The ``window_tag`` case of ``directed`` loads entry 9 with a line that has the bit set and then gathers way 3 for a line that has it clear. With the mutation applied by hand to a copy of the RTL, ``directed`` fails in that case with ``second D2H request for line 000000226982 while its earlier entry has not retired``. With the case in place, ``signoff run --only mutants -j 2`` drew the same mutant and ``directed`` caught it. The run caught 28 of the 30 mutants drawn over all modules, with one more proved equivalent, and all 20 in control logic, in 1,174 s. Its two survivors are ``stage3_after_alloc_older`` in ``cxb_snp_pipe`` and bit 193 of the respond candidates, both described below.
 
@@ -655,7 +667,7 @@ What is not checked
 - The flip bound under heavy traffic is checked only with the allowance of 9 cycles for each request, which is looser than the specification's rate of one line in 9 cycles.
 - The window occupancy in the cycle of a same-line pair. ``STATUS`` is sampled about every seven cycles, and the run prints the peak.
 - Window entries 10 to 15. Each bank's row queue holds 4 rows, and a window entry waits for the same two row writes as its queue entry, so the window holds the entries of at most 8 queued rows and those still in their two cycles after the last write. In a traced RTL build, ``streams`` loads entry 9 once in its random-set phase and ``window_tag`` loads it with 9 entries valid, while no run loads an entry above 9 after reset. The upper six entries are therefore never exercised, and mutants there cannot be caught.
-- Comp latency and order between lines. The respond pick serves the lowest entry first, and while failed flip lines kept the work stage busy, Evicts of set 48 waited about 460 to 490 cycles on the unmutated RTL. No check bounds this below the 5,000-cycle request deadline.
+- Comp latency and order between lines. The respond pick serves the lowest entry first, and while failed flip lines kept the work stage busy, Evicts of set 48 waited about 460 to 490 cycles on the unmutated RTL. No check bounds this below the 5,000-cycle request deadline, which ``comp_backlog`` reaches with a TXRSP credit every 250 cycles.
 - Which GO_WritePulls are dropped. The ``pull_drop`` case checks only that each dropped writeback is one whose pull found no free slot, and that their number is in the model's range and equals DROP_COUNT. The bench waits until the end of the case before it takes a writeback as dropped, so the case does not show when the drop happened.
 - What the requester of a dropped writeback sees, and what happens to a later request for its line. The specification does not say. The case sends no request to those lines, because the entry is never retired and such a request would wait in the replay queue until a core reset.
 - Seeds of the random start other than 1 and 8. Sign-off runs only these two, and seeds 1 to 16 were run once by hand (see Results).

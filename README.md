@@ -29,7 +29,7 @@ The picture is the placed database of run 12 on its die of 220.968 by 329.400 um
 | D2H and H2D data rate | 32 GB/s each | 23.72 and 20.49 GB/s, missed | bench `workload` |
 | reads alone, 1 us host round trip | 32 GB/s | 32.00 GB/s, met | bench `coherent` |
 
-The bench figures come from the frozen RTL's branch head (commit 1ea81e6, the same RTL as 69d85ac), run by `signoff run --only design,bench,mutants`, where design, all 16 bench items and both mutant bars pass, with three survivors (below); with the directed case `window_tag` added, 28 of 30 mutants over all modules and 20 of 20 in control logic are caught. CI on commit c8a9721 gave the same figures. The coherent mix with CompAck, bounded by RXRSP, gives 0.643 requests and 0.702 snoops a cycle. Run records are in `runs/`.
+The bench figures come from the frozen RTL's branch head (commit 1ea81e6, the same RTL as 69d85ac), run by `signoff run --only design,bench,mutants`, where design, all 16 bench items and both mutant bars pass, with three survivors (below); with the directed cases `window_tag` and `comp_backlog` added, 29 of 30 mutants over all modules and 20 of 20 in control logic are caught. CI on commit c8a9721 gave the same figures. The coherent mix with CompAck, bounded by RXRSP, gives 0.643 requests and 0.702 snoops a cycle. Run records are in `runs/`.
 
 ## Open items
 
@@ -38,7 +38,7 @@ The bench figures come from the frozen RTL's branch head (commit 1ea81e6, the sa
 - Throughput: latency meets its bound, reads alone reach 32 GB/s and the workload takes one snoop a cycle, but requests reach 0.687 a cycle. Every request needs one write and one read of the two single-port context banks, which is their whole capacity at one request a cycle, and the one context read port serves the H2D data and the pulled slots in turn (runs 14 to 16).
 - Review item R20: the `pull_drop` directed case reaches the GO_WritePull drop (4 pulls dropped, DROP_COUNT 4), and those writebacks never complete. The interface does not allow the drop, so the item stays open.
 - Review item R22: the window peaks at 8 entries under every traced load, because a window entry waits for the same row writes as its row queue entry. The depth stays 16, the least that the plan accepts, and entries 9 to 15 are never exercised.
-- Mutants: two survive on the frozen RTL, within the bar: a guard in the snoop pipe (`stage3_after_alloc_older`) that looks redundant, and a respond candidate that only delays a Comp. A third, bit 13 of the window's gathered tag, survived until the directed case `window_tag` filled the window to its ninth entry with a line whose address bit 26 is set; that case kills it. The case reaches entry 9 with exactly nine entries valid, so a change of the row queue's timing can take it out of reach.
+- Mutants: one survives on the frozen RTL, within the bar: `stage3_after_alloc_older` in the snoop pipe stuck at 0. No input can set that flop, because request stage 3 replays a request whose line is that of a snoop in snoop stage 1, so the guard repeats the request path's check (Anole-CXB verification, section Mutants). The respond candidate of entry 193, which the respond pick skipped while the work stage was busy, is caught by the directed case `comp_backlog`, in which a TXRSP credit every 250 cycles keeps Comps queued past the request deadline. Bit 13 of the window's gathered tag is caught by `window_tag`, which fills the window to its ninth entry with a line whose address bit 26 is set. That case reaches entry 9 with exactly nine entries valid, so a change of the row queue's timing can take it out of reach.
 - A stray SnpResp that names a snoop tracker whose snoop has been decided but not yet sent is taken as that snoop's answer. The bench sends no such stray (verification note).
 - Clock spread: after the trees of run 22 the `clk` registers' arrivals spread over 146.6 ps at SS and 104.4 ps at FF, against the 100 ps that `make check-skew` allows.
 - The bench's runs took 48 s together in CI, over the 40 s that the sign-off tool asks, which slows its gate simulation and mutants.
