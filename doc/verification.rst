@@ -139,6 +139,8 @@ The ``pull_drop`` case adds 4,480 cycles to ``directed``, which takes 37,486 cyc
 
 The ``window_tag`` case adds 804 cycles to ``directed``, which takes 45,184 cycles on the RTL of commit 69d85ac against 44,380 without the case.
 
+The ``comp_backlog`` case adds 5,850 cycles to ``directed``, which takes 51,034 cycles on the same RTL, so the cycle limit of the run is 60,000 (50,000 before).
+
 Played against an expected file that gives DROP_COUNT as 0, the case fails with ``case pull_drop: counter 030 reads 4, expected 0 to 0``. With the ``maydrop`` line of one dropped writeback (line 00000021c47a) taken out, that writeback stays open and fails the request deadline and the drain, its CompDBIDResp and copy-back are missing, and the bench reports ``DROP_COUNT reads 4, with 0 stray messages and 3 writebacks taken as dropped``.
 
 Played against the expected file of the earlier model, which ended a failed flip at its first failing GO, the same case fails on that bench. ``STATUS`` reads 0x303 during the flip where the file expects 0x1, an idle slice with no flip, and the 8,192 lines of the second flip that the earlier model starts never come.
@@ -277,7 +279,7 @@ On the RTL of commit 69d85ac with the bench of commit 4e60b51, ``signoff run --o
 
 - ``cxb_snp_pipe``: ``stage3_after_alloc_older`` stuck at 0. The flop holds the compare of a snoop's line with the request allocation made while the snoop was in stage 1, and no input can set it. Request stage 3 replays a request whose line is that of the snoop in snoop stage 1 or 2 (Anole-CXB specification, section Hazard rules), so no allocation is ever made for the line of a snoop in stage 1. The same holds for ``stage3_after_alloc``, the compare with the allocation made while the snoop is in stage 2. Both guards in the hold decision repeat the request path's own check, and the mutant changes no output. The sign-off tool could not prove this within its time, because the proof spans both pipelines. In a local copy of the RTL, not committed, that prints every cycle in which stage 3 holds a snoop with either flop set, the twelve runs printed none, while request stage 3 replayed 18 requests for a snoop of their line in stage 1 and 21 for one in stage 2 (``same_line``, ``directed``, ``errors``, ``rst_core`` and ``rst_axi`` on seed 8). The mutant stays listed as a survivor.
 
-With the case in place (commit c5fb0ad), the same command drew the same mutants and caught 29 of 30 over all modules and 20 of 20 in control logic, in 617 s, with the snoop pipe mutant as the only survivor. ``signoff run --only design,bench -j 4`` passed design and 16 of 16 bench items with the figures of the README. ``directed`` takes 51,034 cycles against 45,184 without the case, and the limit of the run is raised from 50,000 to 60,000 cycles. The twelve runs took 43 s together at a load average of about 17, and the tool noted that this is over 40 s.
+With the case in place (commit c5fb0ad), the same command drew the same mutants and caught 29 of 30 over all modules and 20 of 20 in control logic, in 617 s, with the snoop pipe mutant as the only survivor. ``signoff run --only design,bench -j 4`` passed design and 16 of 16 bench items with the figures of the README. The twelve runs took 43 s together at a load average of about 17, and the tool noted that this is over 40 s.
 
 The sign-off draw on commit 69d85ac left one survivor in the tag gather of ``cxb_window``: the term of entry 9 for way 3 inverted at bit 13, which is line bit 20 (address bit 26). The row composed for stage 3 then gives way 3 the OR of that bit over the window entries that do not hold way 3. Only ``streams`` loads entry 9, once in its random-set phase, whose tags lie below 0x800 and leave the bit clear, so the mutant showed only with the random start of ``rst_core``. The ``window_tag`` case of ``directed`` loads entry 9 with a line that has the bit set and then gathers way 3 for a line that has it clear. With the mutation applied by hand to a copy of the RTL, ``directed`` fails in that case with ``second D2H request for line 000000226982 while its earlier entry has not retired``. With the case in place, ``signoff run --only mutants -j 2`` drew the same mutant and ``directed`` caught it. The run caught 28 of the 30 mutants drawn over all modules, with one more proved equivalent, and all 20 in control logic, in 1,174 s. Its two survivors are ``stage3_after_alloc_older`` in ``cxb_snp_pipe`` and bit 193 of the respond candidates, both described below.
 
