@@ -99,3 +99,8 @@ foreach flavour {L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
 }
+
+# ROUTED ECO
+set eco_thread_count 4                 ;# pinned for the same reason, also for the ECO's router
+set eco_setup_passes 20
+set eco_setup_iterations 150
