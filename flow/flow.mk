@@ -14,7 +14,7 @@ export DESIGN_JSON
 
 ROUTE_OPENROAD := openroad -no_init -exit
 
-.PHONY: setup synth floorplan place cts eco route final gds flow-ci flow-checks flow-check-cases power-sources
+.PHONY: setup synth floorplan place cts eco route route-eco final gds flow-ci flow-checks flow-check-cases power-sources
 .PHONY: FORCE
 FORCE:
 
@@ -145,14 +145,57 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/drt.sha
 
 route: $(BUILD)/5_2_route.odb
 
+# ROUTED ECO
+# Three sessions: the reports of the routed database, which write its SPEF; the repairs
+# with their legalization and incremental global route (5_3_eco_grt.odb); and the
+# detailed route with fill (5_3_eco.odb), whose reports follow in a session of their
+# own. ROUTE_ECO_SETUP=0 and ROUTE_ECO_SETUP_SHARE reach flow/route_eco.tcl, but
+# the stamps do not follow them.
+ROUTED_REPORT_INPUTS := flow/route_eco_report.tcl flow/routed_corners.tcl flow/views_liberty.tcl flow/reports.tcl \
+  flow/settings.tcl flow/constraints/anole_cxb_func.sdc flow/constraints/anole_cxb_shift.sdc
+ROUTE_ECO_INPUTS := flow/route_eco.tcl flow/routed_corners.tcl flow/views_liberty.tcl flow/reports.tcl \
+  flow/settings.tcl flow/constraints/anole_cxb_func.sdc flow/constraints/anole_cxb_shift.sdc
+ROUTE_ECO_DRT_INPUTS := flow/route_eco_drt.tcl flow/libraries.tcl flow/reports.tcl flow/settings.tcl
+
+$(STAMPS)/route_report.sha: $(BUILD)/5_2_route.odb FORCE
+	@flow/stamp $@ $(ROUTED_REPORT_INPUTS) $(BUILD)/5_2_route.odb
+
+$(BUILD)/5_2_route.spef: $(STAMPS)/route_report.sha
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	ROUTED_STAGE=5_2_route $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_2_route_report.log flow/route_eco_report.tcl > /dev/null || (tail -20 $(BUILD)/logs/5_2_route_report.log; exit 1)
+	@grep "^routed:" $(BUILD)/logs/5_2_route_report.log
+
+$(STAMPS)/route_eco.sha: $(BUILD)/5_2_route.spef FORCE
+	@flow/stamp $@ $(ROUTE_ECO_INPUTS) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef
+
+$(BUILD)/5_3_eco_grt.odb: $(STAMPS)/route_eco.sha
+	$(ROUTE_OPENROAD) -log $(BUILD)/logs/5_3_eco_grt.log flow/route_eco.tcl > /dev/null || (tail -20 $(BUILD)/logs/5_3_eco_grt.log; exit 1)
+	@grep -E "^(time|timing|route eco):" $(BUILD)/logs/5_3_eco_grt.log
+
+$(STAMPS)/route_eco_drt.sha: $(BUILD)/5_3_eco_grt.odb FORCE
+	@flow/stamp $@ $(ROUTE_ECO_DRT_INPUTS) $(BUILD)/5_3_eco_grt.odb
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/route_eco_drt.sha
+	ROUTE_ECO_LOG=$(BUILD)/logs/5_3_eco_drt.log $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_3_eco_drt.log flow/route_eco_drt.tcl > /dev/null || (tail -20 $(BUILD)/logs/5_3_eco_drt.log; exit 1)
+	@grep -E "^(time|route eco):" $(BUILD)/logs/5_3_eco_drt.log
+
+$(STAMPS)/route_eco_report.sha: $(BUILD)/5_3_eco.odb FORCE
+	@flow/stamp $@ $(ROUTED_REPORT_INPUTS) $(BUILD)/5_3_eco.odb
+
+$(BUILD)/5_3_eco.spef: $(STAMPS)/route_eco_report.sha
+	ROUTED_STAGE=5_3_eco $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_3_eco_report.log flow/route_eco_report.tcl > /dev/null || (tail -20 $(BUILD)/logs/5_3_eco_report.log; exit 1)
+	@grep "^routed:" $(BUILD)/logs/5_3_eco_report.log
+
+route-eco: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef
+
 # FINAL DATABASE AND GDS
 FINAL_INPUTS := flow/final.tcl flow/corners.tcl flow/reports.tcl flow/settings.tcl flow/constraints/anole_cxb_func.sdc
 GDS_LEFS := $(abspath $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM)/lef/fakeram7_64x256.lef $(PLATFORM)/lef/fakeram7_256x32.lef)
 GDS_CELLS := $(abspath $(PLATFORM)/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/asap7sc7p5t_28_SL_220121a.gds)
 
-$(STAMPS)/final.sha: $(BUILD)/5_2_route.odb FORCE
-	@flow/stamp $@ $(FINAL_INPUTS) $(BUILD)/5_2_route.odb
+$(STAMPS)/final.sha: $(BUILD)/5_3_eco.odb FORCE
+	@flow/stamp $@ $(FINAL_INPUTS) $(BUILD)/5_3_eco.odb
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.sha
 	$(OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl > /dev/null || (tail -20 $(BUILD)/logs/6_final.log; exit 1)

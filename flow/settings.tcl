@@ -102,5 +102,5 @@ foreach flavour {L SL} {
 
 # ROUTED ECO
 set eco_thread_count 4                 ;# pinned for the same reason, also for the ECO's router
-set eco_setup_passes 20
-set eco_setup_iterations 150
+set eco_setup_passes 10                ;# per endpoint
+set eco_setup_share 0.1                ;# percent of the failing endpoints, the worst first
