@@ -281,3 +281,14 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 144 hold buffers
      -
      - ``r24_frozen_rtl_trees.rst``
+   * - 25
+     - c8a9721 (design, run 21's route), c020945 (flow)
+     - routed ECO: repairs and incremental global route; detailed route not ended
+     - -335.1 (routed SPEF, rerouted nets without wires)
+     - -737.2
+     - +10.0 at FF, shift +9.1
+     - no congestion report
+     - not ended
+     - 1,374 added, 1,439 resized
+     -
+     - ``r25_routed_eco.rst``
