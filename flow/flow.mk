@@ -146,11 +146,10 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/drt.sha
 route: $(BUILD)/5_2_route.odb
 
 # ROUTED ECO
-# Three sessions: the reports of the routed database, which write its SPEF; the repairs
-# with their legalization and incremental global route (5_3_eco_grt.odb); and the
-# detailed route with fill (5_3_eco.odb), whose reports follow in a session of their
-# own. ROUTE_ECO_SETUP=0 and ROUTE_ECO_SETUP_SHARE reach flow/route_eco.tcl, but
-# the stamps do not follow them.
+# Four sessions: the reports of the routed database, which write its SPEF, the repairs
+# with their legalization and incremental global route (5_3_eco_grt.odb), the detailed
+# route with fill (5_3_eco.odb), and its reports. ROUTE_ECO_SETUP=0 and
+# ROUTE_ECO_SETUP_SHARE reach flow/route_eco.tcl, but the stamps do not follow them.
 ROUTED_REPORT_INPUTS := flow/route_eco_report.tcl flow/routed_corners.tcl flow/views_liberty.tcl flow/reports.tcl \
   flow/settings.tcl flow/constraints/anole_cxb_func.sdc flow/constraints/anole_cxb_shift.sdc
 ROUTE_ECO_INPUTS := flow/route_eco.tcl flow/routed_corners.tcl flow/views_liberty.tcl flow/reports.tcl \
