@@ -135,15 +135,24 @@ Wall time and peak memory of each step, at four threads on the shared machine:
      - 1 min 39 s
      - 5.6 GB
    * - detailed route: iteration 0
-     - DRT_ITERATION
-     - DRT_MEMORY
+     - not ended: 30% after 30 min 11 s
+     - 22.0 GB at 30%
 
 The incremental global route wrote no congestion report. The constraints take most of a report session, because each budget in them measures the clock arrival at every register (``at_mean_arrival``).
 
 What failed or was not run
 --------------------------
 
-- The detailed route had not ended when this record was written. Its first iteration reached 10% after 10 min 41 s with no violation and 12.0 GB, so the whole iteration takes about 100 minutes here, about as long as the first iteration of run 21's full route at eight threads. An ECO that rerouted 5,563 nets thus costs about as much router time as the first pass of a full route, most of it in pin access and in the first iteration's sweep over the die.
+- The detailed route had not ended when this record was written. Its first iteration reported::
+
+      Completing 10% with 0 violations.
+      elapsed time = 00:10:41, memory = 12028.73 (MB).
+      Completing 20% with 0 violations.
+      elapsed time = 00:21:16, memory = 19613.60 (MB).
+      Completing 30% with 10521 violations.
+      elapsed time = 00:30:11, memory = 22018.79 (MB).
+
+  The router sweeps the whole die in its first iterations and rips up the old wires inside each window as well, so it rebuilt about as much as run 21's first iteration (93,272 violations over the die), with about 100 minutes for the iteration at four threads and the memory of a full route. Only 5,563 nets were changed, so the violations come from the old wires where the fill was taken out and the new cells were placed. The stage's cost is therefore that of a full detailed route, not the 15 minutes that a small ECO on a smaller block took, and the 18 GB that the machine keeps free for a route are needed here too.
 - The report of ``5_3_eco.odb`` (extracted setup, hold, slew and capacitance after the route) waits for the route, so every after-route figure above is not measured. DRT-1231 did not occur in the part of the route that ran.
 - ``make final``, the GDS and ``signoff run`` were not run on the ECO's database.
 - The stage's recipes were run by hand, in the make order, because the copied routed database has no stamps of the earlier stages.
