@@ -16,7 +16,7 @@ set drc_report $report_dir/eco_drt.drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   step_time "detailed route, attempt $attempt"
   if {![catch {detailed_route -output_drc $drc_report -output_maze $build_dir/logs/5_3_eco_maze.log \
-      -droute_end_iter $route_end_iteration -verbose 1} message]} break
+      -droute_end_iter $route_end_iteration -drc_report_iter_step 1 -verbose 1} message]} break
   if {![string match *DRT-1231* $message] || $attempt == 3} { error $message }
   set stream [open $route_log]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]

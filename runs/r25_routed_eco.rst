@@ -152,7 +152,7 @@ What failed or was not run
       Completing 30% with 10521 violations.
       elapsed time = 00:30:11, memory = 22018.79 (MB).
 
-  The router sweeps the whole die in its first iterations and rips up the old wires inside each window as well, so it rebuilt about as much as run 21's first iteration (93,272 violations over the die), with about 100 minutes for the iteration at four threads and the memory of a full route. Only 5,563 nets were changed, so the violations come from the old wires where the fill was taken out and the new cells were placed. The stage's cost is therefore that of a full detailed route, not the 15 minutes that a small ECO on a smaller block took, and the 18 GB that the machine keeps free for a route are needed here too.
+  The router works through the whole die in its first iteration, whatever the size of the change, so the iteration takes about 100 minutes at four threads and the memory of a full route, and it counted 10,521 violations at 30% against none at 20%. Where they lie was not read, since the stage wrote its markers only at the end of the route; ``flow/route_eco_drt.tcl`` now writes them after every iteration. The stage thus costs about as much as a full detailed route on this design, not the 15 minutes that a small ECO took on a smaller block, and it needs the 18 GB that the machine keeps free for a route.
 - The report of ``5_3_eco.odb`` (extracted setup, hold, slew and capacitance after the route) waits for the route, so every after-route figure above is not measured. DRT-1231 did not occur in the part of the route that ran.
 - ``make final``, the GDS and ``signoff run`` were not run on the ECO's database.
 - The stage's recipes were run by hand, in the make order, because the copied routed database has no stamps of the earlier stages.
