@@ -6,7 +6,7 @@ Run 21 routed the RTL of commit c8a9721 without setup repair, and its sign-off r
 Steps
 -----
 
-The stage runs in three sessions, and the reports of the routed database come first:
+The stage runs four sessions:
 
 - ``flow/route_eco_report.tcl`` extracts ``5_2_route.odb`` with the platform's rules, writes ``5_2_route.spef``, reads it back for the slow and the fast corner, and reports setup and hold at SS and FF with slew, capacitance and fanout, in ``func`` and then in ``shift``.
 - ``flow/route_eco.tcl`` reads the same SPEF for both corners, removes the fill and starts the incremental global route. It then runs repair_design, setup repair on the worst 0.1% of the failing endpoints with at most 10 passes each, hold repair in ``func`` with the 10 ps margin and the kit's delay cells, and hold repair in ``shift`` without margin. The unchanged cells are locked for detailed placement, every net whose pins are new, gone, resized or moved loses its wire, and the incremental global route ends (``5_3_eco_grt.odb``).
@@ -32,7 +32,7 @@ This build of OpenROAD ends the resizer's journal twice when ``-max_iterations``
 Slew, capacitance and hold
 --------------------------
 
-repair_design sees only the nets that it checks itself, and it found 386 slew and 2 capacitance violations where the timer counted 6,334 pins at SS. The timer counts pins and the resizer nets, and a slow net fails at each of its loads. It inserted 527 buffers in 384 nets and resized 8 cells, and then warned EST-0027, since it has no estimate of its own while the SPEF is loaded. Hold repair in ``func`` inserted 695 delay cells and buffers. Shift hold was then +9.1 ps at FF, so its repair found nothing to do.
+repair_design found 386 slew and 2 capacitance violations where the timer counted 6,334 pins at SS, because the timer counts pins and the resizer nets, and a slow net fails at each of its loads. It warned EST-0027 (no estimated parasitics), since the SPEF stands in for an estimate, and inserted 527 buffers in 384 nets and resized 8 cells. Hold repair in ``func`` inserted 695 delay cells and buffers. Shift hold was then +9.1 ps at FF, so its repair found nothing to do.
 
 The shift constraints are read over the functional ones in the same session. A session that read only the shift constraints on the same SPEF gave the same figures to the tenth of a picosecond (setup +7191.2 ps, hold -43.4 ps at SS and -21.4 ps at FF, 131 endpoints).
 
