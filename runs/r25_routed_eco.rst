@@ -135,8 +135,8 @@ Wall time and peak memory of each step, at four threads on the shared machine:
      - 1 min 39 s
      - 5.6 GB
    * - detailed route: iteration 0
-     - not ended: 30% after 30 min 11 s
-     - 22.0 GB at 30%
+     - not ended: 50% after 49 min 2 s
+     - 22.9 GB at 50%
 
 The incremental global route wrote no congestion report. The constraints take most of a report session, because each budget in them measures the clock arrival at every register (``at_mean_arrival``).
 
@@ -151,8 +151,12 @@ What failed or was not run
       elapsed time = 00:21:16, memory = 19613.60 (MB).
       Completing 30% with 10521 violations.
       elapsed time = 00:30:11, memory = 22018.79 (MB).
+      Completing 40% with 10521 violations.
+      elapsed time = 00:41:56, memory = 21811.25 (MB).
+      Completing 50% with 16512 violations.
+      elapsed time = 00:49:02, memory = 22899.67 (MB).
 
-  The router works through the whole die in its first iteration, whatever the size of the change, so the iteration takes about 100 minutes at four threads and the memory of a full route, and it counted 10,521 violations at 30% against none at 20%. Where they lie was not read, since the stage wrote its markers only at the end of the route; ``flow/route_eco_drt.tcl`` now writes them after every iteration. The stage thus costs about as much as a full detailed route on this design, not the 15 minutes that a small ECO took on a smaller block, and it needs the 18 GB that the machine keeps free for a route.
+  The router works through the whole die in its first iteration, whatever the size of the change, so the iteration takes about 100 minutes at four threads and the memory of a full route, and it counted 16,512 violations at 50% against none at 20%. Where they lie was not read, since the stage wrote its markers only at the end of the route; ``flow/route_eco_drt.tcl`` now writes them after every iteration. The stage thus costs about as much as a full detailed route on this design, not the 15 minutes that a small ECO took on a smaller block, and it needs the 18 GB that the machine keeps free for a route.
 - The report of ``5_3_eco.odb`` (extracted setup, hold, slew and capacitance after the route) waits for the route, so every after-route figure above is not measured. DRT-1231 did not occur in the part of the route that ran.
 - ``make final``, the GDS and ``signoff run`` were not run on the ECO's database.
 - The stage's recipes were run by hand, in the make order, because the copied routed database has no stamps of the earlier stages.
