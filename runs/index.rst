@@ -281,9 +281,9 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 144 hold buffers
      -
      - ``r24_frozen_rtl_trees.rst``
-   * - 25
+   * - 26
      - c8a9721 (design, run 21's route), c020945 (flow)
-     - routed ECO: repairs and incremental global route; detailed route not ended
+     - routed ECO: repairs and incremental global route; detailed route stopped in its first iteration
      - -335.1 (routed SPEF, rerouted nets without wires)
      - -737.2
      - +10.0 at FF, shift +9.1
@@ -291,4 +291,4 @@ One row for each run that decided something. Slack is at SS with the func constr
      - not ended
      - 1,374 added, 1,439 resized
      -
-     - ``r25_routed_eco.rst``
+     - ``r26_routed_eco.rst``

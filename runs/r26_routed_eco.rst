@@ -1,4 +1,4 @@
-Run 25: routed ECO on run 21's database
+Run 26: routed ECO on run 21's database
 =======================================
 
 Run 21 routed the RTL of commit c8a9721 without setup repair, and its sign-off run failed slack and electrical: setup -536.0 ps at SS, hold -43.1 ps at SS and -21.6 ps at FF, 5,273 slew pins on the scan hops and two capacitance pins. This run proves ``make route-eco`` (flow of commit c020945) on that routed and filled database, copied into a build folder of its own. The stage's recipes were run by hand in the order that ``flow/flow.mk`` gives, because the earlier stages of this checkout have no stamps. Every session ran at the pinned four threads, beside a detailed route at eight threads and a clock-tree run on the same machine.
@@ -143,7 +143,7 @@ The incremental global route wrote no congestion report. The constraints take mo
 What failed or was not run
 --------------------------
 
-- The detailed route had not ended when this record was written. Its first iteration reported::
+- The detailed route was stopped at half of its first iteration, when its session ended. While it ran beside run 25's detailed route at eight threads, the two routes together needed more than the machine's 48 GB, and the kernel stopped run 25's router (out of memory, 25 GB at its second iteration). This route had started once 18 GB were free, before the other route reached its peak. Two detailed routes of this design must not run side by side on this machine. Its first iteration reported::
 
       Completing 10% with 0 violations.
       elapsed time = 00:10:41, memory = 12028.73 (MB).
@@ -156,7 +156,7 @@ What failed or was not run
       Completing 50% with 16512 violations.
       elapsed time = 00:49:02, memory = 22899.67 (MB).
 
-  The router works through the whole die in its first iteration, whatever the size of the change, so the iteration takes about 100 minutes at four threads and the memory of a full route, and it counted 16,512 violations at 50% against none at 20%. Where they lie was not read, since the stage wrote its markers only at the end of the route; ``flow/route_eco_drt.tcl`` now writes them after every iteration. The stage thus costs about as much as a full detailed route on this design, not the 15 minutes that a small ECO took on a smaller block, and it needs the 18 GB that the machine keeps free for a route.
+  The router works through the whole die in its first iteration, whatever the size of the change, so the iteration takes about 100 minutes at four threads and the memory of a full route, and it counted 16,512 violations at 50% against none at 20%. Where they lie was not read, since the stage wrote its markers only at the end of the route; ``flow/route_eco_drt.tcl`` now writes them after every iteration. The stage thus costs about as much as a full detailed route on this design, not the 15 minutes that a small ECO took on a smaller block, and it needs about 23 GB.
 - The report of ``5_3_eco.odb`` (extracted setup, hold, slew and capacitance after the route) waits for the route, so every after-route figure above is not measured. DRT-1231 did not occur in the part of the route that ran.
 - ``make final``, the GDS and ``signoff run`` were not run on the ECO's database.
 - The stage's recipes were run by hand, in the make order, because the copied routed database has no stamps of the earlier stages.

@@ -34,7 +34,7 @@ The bench figures come from the frozen RTL's branch head (commit 1ea81e6, the sa
 ## Open items
 
 - Routing: the detailed route of this design takes about four hours at eight threads (run 21), three of them in the first three iterations, where the markers are end-of-line keep-out, spacing and shorts on M2 and M3. The global route guides show M3 over capacity in the east strip and along the tag channel. The next pass routes the clock-tree database of the frozen RTL first in its session.
-- Routed ECO (run 25): on run 21's routed database `make route-eco` takes setup from -547.7 to -335.1 ps and hold from -43.4 ps at SS and -21.4 ps at FF to +10.0 ps or better in both modes before its detailed route, with 1,374 cells added, 1,439 resized and 5,563 nets rerouted. Its detailed route rips up the old wires window by window across the die, with the time and memory of a full route (22 GB at four threads), and had not ended when the record was written, so the extracted figures after the route are still to be measured.
+- Routed ECO (run 26): on run 21's routed database `make route-eco` takes setup from -547.7 to -335.1 ps and hold from -43.4 ps at SS and -21.4 ps at FF to +10.0 ps or better in both modes before its detailed route, with 1,374 cells added, 1,439 resized and 5,563 nets rerouted. Its detailed route rips up the old wires window by window across the die, with the time and memory of a full route (22 GB at four threads), and was stopped at half its first iteration, so the extracted figures after the route are still to be measured.
 - Timing after the trees (run 24): -170.6 ps against the goal of -50 ps. The snoop pipe's hit detection from the conflict table's entry state fails by up to 170.6 ps and was the worst class at placement too; every other class is within -74.4 ps. The superset gate enables (run 22) moved the late `install_entry`, `link_ack` and `cxl_h2d_data_valid` paths from the gate enables onto the registers' hold muxes, where each class fails on many flops at once, so a fix at the start of such a path clears its class.
 - Throughput: latency meets its bound, reads alone reach 32 GB/s and the workload takes one snoop a cycle, but requests reach 0.687 a cycle. Every request needs one write and one read of the two single-port context banks, which is their whole capacity at one request a cycle, and the one context read port serves the H2D data and the pulled slots in turn (runs 14 to 16).
 - Review item R20: the `pull_drop` directed case reaches the GO_WritePull drop (4 pulls dropped, DROP_COUNT 4), and those writebacks never complete. The interface does not allow the drop, so the item stays open.
@@ -98,7 +98,7 @@ The project needs the installed `signoff` command, which is its sign-off. Only S
 | `make cts` | clock trees, scan order by clock leaf, setup and hold repair at both corners, then hold in `shift` at FF (`4_cts.odb`) |
 | `make eco` | timing repair on the clock-tree database with the unchanged cells held in place, setup repair capped at 300 iterations (`4_eco.odb`). Unbounded, on run 13's database, it reached -120.6 ps and TNS -40.3 ns after 101 minutes of setup repair |
 | `make route` | global route with its overflow check (`5_1_grt.odb`), fill and detailed route at 8 threads (`5_2_route.odb`) |
-| `make route-eco` | the routed ECO on `5_2_route.odb` at four threads: extracted reports of both modes, repair_design, setup repair on the worst 0.1% of the failing endpoints, hold repair in `func` and then in `shift`, legalization with the unchanged cells locked, incremental global route (`5_3_eco_grt.odb`), detailed route and fill (`5_3_eco.odb`), and the extracted reports again. `ROUTE_ECO_SETUP=0` leaves setup repair out and `ROUTE_ECO_SETUP_SHARE` sets its share in percent (run 25) |
+| `make route-eco` | the routed ECO on `5_2_route.odb` at four threads: extracted reports of both modes, repair_design, setup repair on the worst 0.1% of the failing endpoints, hold repair in `func` and then in `shift`, legalization with the unchanged cells locked, incremental global route (`5_3_eco_grt.odb`), detailed route and fill (`5_3_eco.odb`), and the extracted reports again. `ROUTE_ECO_SETUP=0` leaves setup repair out and `ROUTE_ECO_SETUP_SHARE` sets its share in percent (run 26) |
 | `make final`, `make gds` | the final database, DEF and netlists with extracted reports (`6_final.odb`, from `5_3_eco.odb`), and the GDS streamed with the seven-layer map and the kit's cells (`6_final.gds`) |
 | `make routed-checks` | scan shift, clock spread, GDS layers, utilization and SLVT share on the routed files, and `make routed-check-cases` on their bad inputs |
 | `make model` | both Murphi models, with each fix in place and removed |
