@@ -99,3 +99,8 @@ foreach flavour {L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
 }
+
+# ROUTED ECO
+set eco_thread_count 4                 ;# pinned for the same reason, also for the ECO's router
+set eco_setup_passes 10                ;# per endpoint
+set eco_setup_share 0.1                ;# percent of the failing endpoints, the worst first
