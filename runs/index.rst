@@ -53,13 +53,13 @@ One row for each run that decided something. Slack is at SS with the func constr
    * - 04
      - 39f57b6
      - bench under sign-off
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
+     -
      - ``r04_bench.rst``
    * - 05
      - a4f1024 (flow)
@@ -70,7 +70,7 @@ One row for each run that decided something. Slack is at SS with the func constr
      - not run
      - not run
      - intermediate RTL
-     - 
+     -
      - ``r05_placement_ties.rst``
    * - 06
      - a11fb3c
@@ -81,7 +81,7 @@ One row for each run that decided something. Slack is at SS with the func constr
      - not run
      - not run
      - 147,773 (synthesis, integrated)
-     - 
+     -
      - ``r06_state_reads.rst``
    * - 07
      - bed3b44 (flow)
@@ -92,7 +92,7 @@ One row for each run that decided something. Slack is at SS with the func constr
      - not run
      - not run
      - RTL of run 06
-     - 
+     -
      - ``r07_setup_repair.rst``
    * - 08
      - ea22faa
@@ -281,6 +281,17 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 144 hold buffers
      -
      - ``r24_frozen_rtl_trees.rst``
+   * - 25
+     - 69d85ac (design), 4e60b51 (flow)
+     - global route; detailed route stopped by the kernel (out of memory) in its second iteration
+     - -119.1 (global route)
+     - -128.6
+     - not read
+     - none
+     - 89,318 after iteration 0
+     -
+     -
+     - ``r25_frozen_rtl_route.rst``
    * - 26
      - c8a9721 (design, run 21's route), c020945 (flow)
      - routed ECO: repairs and incremental global route; detailed route stopped in its first iteration
