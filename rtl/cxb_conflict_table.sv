@@ -487,13 +487,53 @@ module cxb_conflict_table
     end
   end
 
+  // The gather is an OR in two kept levels: each group of 16 sets ORs its
+  // own sets, beside their state flops, and the snoop side ORs the eight
+  // group results. Each level is a reduction of a vector, which synthesis
+  // builds as a balanced tree. Written as one running OR over the 128 sets,
+  // it was mapped into a chain of 13 gates that wove across the core, the
+  // longest path into stage3_hit after the clock trees.
+  logic [3:0] snp_used_group [SETS/16];
+  state_t [3:0] snp_state_group [SETS/16];
+
+  for (genvar g = 0; g < SETS / 16; g++) begin : g_snp_gather
+    (* keep *) logic [3:0] used_group;
+    (* keep *) state_t [3:0] state_group;
+
+    always_comb begin
+      logic [15:0] used_term;
+      logic [15:0] state_term [4];
+      for (int w = 0; w < WAYS; w++) begin
+        for (int i = 0; i < 16; i++) begin
+          used_term[i] = snp_used_select[16 * g + i] && entry_state[4 * (16 * g + i) + w] != ST_FREE;
+          for (int b = 0; b < 4; b++) begin
+            state_term[b][i] = snp_set_select[16 * g + i] && entry_state[4 * (16 * g + i) + w][b];
+          end
+        end
+        used_group[w] = |used_term;
+        for (int b = 0; b < 4; b++) begin
+          state_group[w][b] = |state_term[b];
+        end
+      end
+    end
+
+    assign snp_used_group[g] = used_group;
+    assign snp_state_group[g] = state_group;
+  end
+
   always_comb begin
+    logic [SETS/16-1:0] used_term;
+    logic [SETS/16-1:0] state_term [4];
     for (int w = 0; w < WAYS; w++) begin
-      snp_state_ways[w] = '0;
-      snp_used_ways[w] = 1'b0;
-      for (int s = 0; s < SETS; s++) begin
-        snp_state_ways[w] = snp_state_ways[w] | ({4{snp_set_select[s]}} & entry_state[4 * s + w]);
-        snp_used_ways[w] = snp_used_ways[w] || (snp_used_select[s] && entry_state[4 * s + w] != ST_FREE);
+      for (int g = 0; g < SETS / 16; g++) begin
+        used_term[g] = snp_used_group[g][w];
+        for (int b = 0; b < 4; b++) begin
+          state_term[b][g] = snp_state_group[g][w][b];
+        end
+      end
+      snp_used_ways[w] = |used_term;
+      for (int b = 0; b < 4; b++) begin
+        snp_state_ways[w][b] = |state_term[b];
       end
     end
   end
