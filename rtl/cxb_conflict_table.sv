@@ -493,48 +493,50 @@ module cxb_conflict_table
   // builds as a balanced tree. Written as one running OR over the 128 sets,
   // it was mapped into a chain of 13 gates that wove across the core, the
   // longest path into stage3_hit after the clock trees.
-  logic [3:0] snp_used_group [SETS/16];
-  state_t [3:0] snp_state_group [SETS/16];
+  logic [SETS/16*4-1:0]  snp_used_group;      // way w of group g at 4g+w
+  logic [SETS/16*16-1:0] snp_state_group;     // state bit b at 16g+4w+b
 
   for (genvar g = 0; g < SETS / 16; g++) begin : g_snp_gather
     (* keep *) logic [3:0] used_group;
-    (* keep *) state_t [3:0] state_group;
+    (* keep *) logic [15:0] state_group;
 
     always_comb begin
       logic [15:0] used_term;
-      logic [15:0] state_term [4];
+      logic [15:0] state_term;
       for (int w = 0; w < WAYS; w++) begin
         for (int i = 0; i < 16; i++) begin
           used_term[i] = snp_used_select[16 * g + i] && entry_state[4 * (16 * g + i) + w] != ST_FREE;
-          for (int b = 0; b < 4; b++) begin
-            state_term[b][i] = snp_set_select[16 * g + i] && entry_state[4 * (16 * g + i) + w][b];
-          end
         end
         used_group[w] = |used_term;
         for (int b = 0; b < 4; b++) begin
-          state_group[w][b] = |state_term[b];
+          for (int i = 0; i < 16; i++) begin
+            state_term[i] = snp_set_select[16 * g + i] && entry_state[4 * (16 * g + i) + w][b];
+          end
+          state_group[4 * w + b] = |state_term;
         end
       end
     end
 
-    assign snp_used_group[g] = used_group;
-    assign snp_state_group[g] = state_group;
+    assign snp_used_group[4 * g +: 4] = used_group;
+    assign snp_state_group[16 * g +: 16] = state_group;
   end
 
   always_comb begin
     logic [SETS/16-1:0] used_term;
-    logic [SETS/16-1:0] state_term [4];
+    logic [SETS/16-1:0] state_term;
+    state_t             way_state;
     for (int w = 0; w < WAYS; w++) begin
       for (int g = 0; g < SETS / 16; g++) begin
-        used_term[g] = snp_used_group[g][w];
-        for (int b = 0; b < 4; b++) begin
-          state_term[b][g] = snp_state_group[g][w][b];
-        end
+        used_term[g] = snp_used_group[4 * g + w];
       end
       snp_used_ways[w] = |used_term;
       for (int b = 0; b < 4; b++) begin
-        snp_state_ways[w][b] = |state_term[b];
+        for (int g = 0; g < SETS / 16; g++) begin
+          state_term[g] = snp_state_group[16 * g + 4 * w + b];
+        end
+        way_state[b] = |state_term;
       end
+      snp_state_ways[w] = way_state;
     end
   end
 
