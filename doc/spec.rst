@@ -12,7 +12,7 @@ Clocks, resets and modes
 
 The core clock ``clk`` runs at 1.0 GHz and clocks every table and pipeline. The AXI4-Lite port runs on ``axi_clk`` at 500 MHz, divided from the same source, so its rising edges coincide with every other rising edge of ``clk``. The two clocks are timed together, with one core period on every path between them. No data crosses between asynchronous clocks, so there are no data synchronizers.
 
-Each reset (``rst_n`` for the core, ``axi_rst_n`` for the AXI4-Lite port) is asserted asynchronously and released through a two-stage ``cxb_reset_sync`` of its own clock. The synchronizers use the asynchronous-reset flop. Every other flop is a scan flop without an asynchronous reset and takes the synchronized reset as a synchronous reset. Each unit registers the synchronized reset once, so the release reaches every unit in the same cycle.
+Each reset (``rst_n`` for the core, ``axi_rst_n`` for the AXI4-Lite port) is asserted asynchronously and released through a two-stage ``cxb_reset_sync`` of its own clock. The synchronizers use the asynchronous-reset flop. Every other flop is a scan flop without an asynchronous reset and takes the synchronized reset as a synchronous reset. Each unit registers the synchronized reset once, so the release reaches every unit in the same cycle. The core synchronizer has four more copies of its second stage, one for each of ``cxb_chi_rx``, ``cxb_chi_tx``, ``cxb_cxl_rx`` and ``cxb_cxl_tx``, which gate those units' ports and are placed beside them. Every copy samples the same first stage, so all of them release in the same cycle.
 
 After ``rst_n`` is released, ``cxb_bias_table`` clears the 256 words of the bias SRAM, one word a cycle. The core counts as in reset for these 256 cycles. No CHI link is activated, every CXL ready stays low and the AXI4-Lite port accepts nothing, because the registers behind it are in the core domain. ``STATUS`` bit 0 is set when the sweep is done.
 

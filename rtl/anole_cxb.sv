@@ -99,15 +99,18 @@ module anole_cxb
 
   // RESETS
   logic core_reset;
+  logic [3:0] port_reset;        // chi_rx, chi_tx, cxl_rx, cxl_tx
   logic axi_reset;
   logic core_ready;
   logic [5:0] core_ready_copy;
 
-  cxb_reset_sync u_core_reset_sync (
+  cxb_reset_sync #(
+    .COPIES (5)
+  ) u_core_reset_sync (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .reset_out (core_reset)
+    .reset_out ({port_reset, core_reset})
   );
 
   cxb_reset_sync u_axi_reset_sync (
@@ -155,7 +158,7 @@ module anole_cxb
 
   cxb_chi_rx u_chi_rx (
     .clk                  (clk),
-    .reset_in             (core_reset),
+    .reset_in             (port_reset[0]),
     .core_ready           (core_ready_copy[0]),
     .scan_en              (scan_en),
     .chi_rxreq_flitv      (chi_rxreq_flitv),
@@ -198,7 +201,7 @@ module anole_cxb
 
   cxb_chi_tx u_chi_tx (
     .clk                  (clk),
-    .reset_in             (core_reset),
+    .reset_in             (port_reset[1]),
     .core_ready           (core_ready_copy[1]),
     .scan_en              (scan_en),
     .chi_txsnp_flitv      (chi_txsnp_flitv),
@@ -250,7 +253,7 @@ module anole_cxb
 
   cxb_cxl_rx u_cxl_rx (
     .clk                 (clk),
-    .reset_in            (core_reset),
+    .reset_in            (port_reset[2]),
     .core_ready          (core_ready_copy[2]),
     .scan_en             (scan_en),
     .cxl_h2d_req_valid   (cxl_h2d_req_valid),
@@ -315,7 +318,7 @@ module anole_cxb
   /* verilator lint_off PINCONNECTEMPTY */
   cxb_cxl_tx u_cxl_tx (
     .clk                 (clk),
-    .reset_in            (core_reset),
+    .reset_in            (port_reset[3]),
     .scan_en             (scan_en),
     .d2h_req_valid       (d2h_req_valid),
     .d2h_req_ready       (d2h_req_ready),
