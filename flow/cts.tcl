@@ -118,6 +118,12 @@ repair_timing -hold -hold_margin $hold_margin_ps
 set_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
 global_connect
 
+# SLEW AFTER REPAIR
+# The cloned clock gates hang their SE pins on the old scan enable net, which
+# run 24 ended with at 488 ps of slew against 320.
+estimate_parasitics -placement
+repair_design
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
