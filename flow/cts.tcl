@@ -26,24 +26,102 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clu
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance
 
+# REGISTERS ON BRANCH NETS
+# The tree builder leaves a few registers on nets that also drive the next level's
+# buffers. In run 24 u_chi_tx.link_ack sat 100 um from such a driver with 255 ps of
+# clock slew. Each such register moves to the leaf below that branch whose driver
+# lies nearest, so it keeps its clock gate and gets a leaf's arrival and slew.
+proc drives_buffer {pin} {
+  set inst [$pin getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} { return "NULL" }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} { return "NULL" }
+  return [$output getNet]
+}
+
+proc leaves_below {net} {
+  set leaves {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set current [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    set next_nets {}
+    foreach pin [$current getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set next [drives_buffer $pin]
+      if {$next ne "NULL"} { lappend next_nets $next }
+    }
+    if {[llength $next_nets]} {
+      lappend frontier {*}$next_nets
+    } elseif {$current ne $net} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+set branch_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set has_buffer 0
+  set registers {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    set master [[$pin getInst] getMaster]
+    if {[drives_buffer $pin] ne "NULL"} {
+      set has_buffer 1
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+      lappend registers $pin
+    }
+  }
+  if {!$has_buffer || ![llength $registers]} continue
+  set leaves [leaves_below $net]
+  foreach pin $registers {
+    lassign [[$pin getInst] getLocation] x y
+    set best ""
+    set best_distance ""
+    foreach leaf $leaves {
+      foreach driver [$leaf getITerms] {
+        if {![$driver isOutputSignal]} continue
+        lassign [[$driver getInst] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} continue
+    $pin disconnect
+    $pin connect $best
+    incr branch_registers
+  }
+}
+puts "cts: $branch_registers registers moved from branch nets to the nearest leaf below"
+
 # Leaf nets of clk that no clock gate drives, found by walking down through the tree's buffers.
+# A net that also drives buffers is a branch, whose slew an SRAM's 25 fF pin would spoil.
 set leaves {}
 set frontier [list [$block findNet clk]]
 while {[llength $frontier]} {
   set net [lindex $frontier 0]
   set frontier [lrange $frontier 1 end]
   set has_register 0
+  set has_buffer 0
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} continue
     set master [[$pin getInst] getMaster]
     if {[string match BUF* [$master getName]]} {
       set next [[[$pin getInst] findITerm Y] getNet]
-      if {$next ne "NULL"} { lappend frontier $next }
+      if {$next ne "NULL"} {
+        lappend frontier $next
+        set has_buffer 1
+      }
     } elseif {[$master isSequential]} {
       set has_register 1
     }
   }
-  if {$has_register} { lappend leaves $net }
+  if {$has_register && !$has_buffer} { lappend leaves $net }
 }
 
 # Each SRAM takes the leaf whose driver lies nearest its clock pin.
