@@ -10,6 +10,7 @@ module cxb_reset_sync #(
 
   logic [1:0] stages;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stages <= 2'b11;
@@ -22,9 +23,8 @@ module cxb_reset_sync #(
   // Each copy repeats the second stage for the ports of one die edge, since the
   // port gating fed from the one stage beside the reset pin missed the CXL port
   // budget. All copies sample the same first stage, so they release together.
-  logic [COPIES-1:0] last_stage;
-
-  assign last_stage[0] = stages[1];
+  // Bypass in test mode so scan controls the reset directly
+  assign reset_out[0] = test_mode ? ~rst_n : stages[1];
 
   for (genvar k = 1; k < COPIES; k++) begin : g_copy
     logic stage_copy;
@@ -38,10 +38,7 @@ module cxb_reset_sync #(
       end
     end
 
-    assign last_stage[k] = stage_copy;
+    assign reset_out[k] = test_mode ? ~rst_n : stage_copy;
   end
-
-  // Bypass in test mode so scan controls the reset directly
-  assign reset_out = test_mode ? {COPIES{~rst_n}} : last_stage;
 
 endmodule
