@@ -524,3 +524,15 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 69d85ac, together with the fixed outline above. A change to ``rtl/`` after it needs a reason from a report, a review finding or a failing test, and its commit names that reason.
+
+Changes after the freeze, each with the report that asked for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The snoop lookup's way gather in ``cxb_conflict_table`` is an OR in two kept levels (groups of 16 sets, then the eight groups), each a balanced reduction. Function unchanged.
+     - Run 24, worst path after the trees: -170.6 ps from ``entry_state`` to ``u_snp_pipe.stage3_hit`` through a chain of 13 gates across the core.
+   * - The core reset synchronizer has a copy of its second stage for each of the CHI and CXL units, which gate their ports from it (section Clocks, resets and modes).
+     - Run 24, output paths from the synchronizer beside the reset pin to the CXL ports on the east edge: -52.9 ps at ``cxl_d2h_rsp_valid`` (-24.3 ps on run 21's routed database).
