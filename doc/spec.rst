@@ -12,7 +12,7 @@ Clocks, resets and modes
 
 The core clock ``clk`` runs at 1.0 GHz and clocks every table and pipeline. The AXI4-Lite port runs on ``axi_clk`` at 500 MHz, divided from the same source, so its rising edges coincide with every other rising edge of ``clk``. The two clocks are timed together, with one core period on every path between them. No data crosses between asynchronous clocks, so there are no data synchronizers.
 
-Each reset (``rst_n`` for the core, ``axi_rst_n`` for the AXI4-Lite port) is asserted asynchronously and released through a two-stage ``cxb_reset_sync`` of its own clock. The synchronizers use the asynchronous-reset flop. Every other flop is a scan flop without an asynchronous reset and takes the synchronized reset as a synchronous reset. Each unit registers the synchronized reset once, so the release reaches every unit in the same cycle. The core synchronizer has four more copies of its second stage, one for each of ``cxb_chi_rx``, ``cxb_chi_tx``, ``cxb_cxl_rx`` and ``cxb_cxl_tx``, which gate those units' ports and are placed beside them. Every copy samples the same first stage, so all of them release in the same cycle.
+Each reset (``rst_n`` for the core, ``axi_rst_n`` for the AXI4-Lite port) is asserted asynchronously and released through a two-stage ``cxb_reset_sync`` of its own clock. The synchronizers use the asynchronous-reset flop. Every other flop is a scan flop without an asynchronous reset and takes the synchronized reset as a synchronous reset. Each unit registers the synchronized reset once, so the release reaches every unit in the same cycle. Each of ``cxb_chi_rx``, ``cxb_chi_tx``, ``cxb_cxl_rx`` and ``cxb_cxl_tx`` also has a synchronizer of ``rst_n`` of its own, placed beside it, which gates only its ports. These release within a cycle of the core's, while ``core_ready`` still holds every ready low, so the gating matters only from the instant ``rst_n`` falls until the registered reset reaches the unit.
 
 After ``rst_n`` is released, ``cxb_bias_table`` clears the 256 words of the bias SRAM, one word a cycle. The core counts as in reset for these 256 cycles. No CHI link is activated, every CXL ready stays low and the AXI4-Lite port accepts nothing, because the registers behind it are in the core domain. ``STATUS`` bit 0 is set when the sweep is done.
 
@@ -534,5 +534,5 @@ Changes after the freeze, each with the report that asked for it:
      - reason
    * - The snoop lookup's way gather in ``cxb_conflict_table`` is an OR in two kept levels (groups of 16 sets, then the eight groups), each a balanced reduction. Function unchanged.
      - Run 24, worst path after the trees: -170.6 ps from ``entry_state`` to ``u_snp_pipe.stage3_hit`` through a chain of 13 gates across the core.
-   * - The core reset synchronizer has a copy of its second stage for each of the CHI and CXL units, which gate their ports from it (section Clocks, resets and modes).
+   * - Each CHI and CXL unit gates its ports from a reset synchronizer of its own (section Clocks, resets and modes).
      - Run 24, output paths from the synchronizer beside the reset pin to the CXL ports on the east edge: -52.9 ps at ``cxl_d2h_rsp_valid`` (-24.3 ps on run 21's routed database).

@@ -99,18 +99,51 @@ module anole_cxb
 
   // RESETS
   logic core_reset;
-  logic [3:0] port_reset;        // chi_rx, chi_tx, cxl_rx, cxl_tx
   logic axi_reset;
   logic core_ready;
   logic [5:0] core_ready_copy;
 
-  cxb_reset_sync #(
-    .COPIES (5)
-  ) u_core_reset_sync (
+  cxb_reset_sync u_core_reset_sync (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .reset_out ({port_reset, core_reset})
+    .reset_out (core_reset)
+  );
+
+  // Each CHI and CXL unit gates its ports from a synchronizer of its own, placed
+  // beside it. The core's synchronizer sits by the reset pin on the north edge,
+  // and the gating fed from it missed the CXL port budget on the east edge.
+  logic chi_rx_port_reset;
+  logic chi_tx_port_reset;
+  logic cxl_rx_port_reset;
+  logic cxl_tx_port_reset;
+
+  cxb_reset_sync u_chi_rx_reset_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .reset_out (chi_rx_port_reset)
+  );
+
+  cxb_reset_sync u_chi_tx_reset_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .reset_out (chi_tx_port_reset)
+  );
+
+  cxb_reset_sync u_cxl_rx_reset_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .reset_out (cxl_rx_port_reset)
+  );
+
+  cxb_reset_sync u_cxl_tx_reset_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .reset_out (cxl_tx_port_reset)
   );
 
   cxb_reset_sync u_axi_reset_sync (
@@ -158,7 +191,8 @@ module anole_cxb
 
   cxb_chi_rx u_chi_rx (
     .clk                  (clk),
-    .reset_in             (port_reset[0]),
+    .reset_in             (core_reset),
+    .port_reset_in        (chi_rx_port_reset),
     .core_ready           (core_ready_copy[0]),
     .scan_en              (scan_en),
     .chi_rxreq_flitv      (chi_rxreq_flitv),
@@ -201,7 +235,8 @@ module anole_cxb
 
   cxb_chi_tx u_chi_tx (
     .clk                  (clk),
-    .reset_in             (port_reset[1]),
+    .reset_in             (core_reset),
+    .port_reset_in        (chi_tx_port_reset),
     .core_ready           (core_ready_copy[1]),
     .scan_en              (scan_en),
     .chi_txsnp_flitv      (chi_txsnp_flitv),
@@ -253,7 +288,8 @@ module anole_cxb
 
   cxb_cxl_rx u_cxl_rx (
     .clk                 (clk),
-    .reset_in            (port_reset[2]),
+    .reset_in            (core_reset),
+    .port_reset_in       (cxl_rx_port_reset),
     .core_ready          (core_ready_copy[2]),
     .scan_en             (scan_en),
     .cxl_h2d_req_valid   (cxl_h2d_req_valid),
@@ -318,7 +354,8 @@ module anole_cxb
   /* verilator lint_off PINCONNECTEMPTY */
   cxb_cxl_tx u_cxl_tx (
     .clk                 (clk),
-    .reset_in            (port_reset[3]),
+    .reset_in            (core_reset),
+    .port_reset_in       (cxl_tx_port_reset),
     .scan_en             (scan_en),
     .d2h_req_valid       (d2h_req_valid),
     .d2h_req_ready       (d2h_req_ready),

@@ -2,6 +2,7 @@
 module cxb_chi_rx (
   input  logic         clk,
   input  logic         reset_in,
+  input  logic         port_reset_in,
   input  logic         core_ready,
   input  logic         scan_en,
 
@@ -143,9 +144,9 @@ module cxb_chi_rx (
   // The synchronizer output is set asynchronously, so these outputs fall at
   // once when rst_n falls, before any flop has been cleared. This is a path
   // from the synchronizer flop to the ports.
-  assign chi_rx_linkactiveack = link_ack && !reset_in;
-  assign chi_rxreq_lcrdv = req_lcrdv && !reset_in;
-  assign chi_rxrsp_lcrdv = rsp_lcrdv && !reset_in;
-  assign chi_rxdat_lcrdv = dat_lcrdv && !reset_in;
+  assign chi_rx_linkactiveack = link_ack && !port_reset_in;
+  assign chi_rxreq_lcrdv = req_lcrdv && !port_reset_in;
+  assign chi_rxrsp_lcrdv = rsp_lcrdv && !port_reset_in;
+  assign chi_rxdat_lcrdv = dat_lcrdv && !port_reset_in;
 
 endmodule

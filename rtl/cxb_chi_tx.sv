@@ -4,6 +4,7 @@ module cxb_chi_tx
 (
   input  logic         clk,
   input  logic         reset_in,
+  input  logic         port_reset_in,
   input  logic         core_ready,
   input  logic         scan_en,
 
@@ -268,9 +269,9 @@ module cxb_chi_tx
   // PORT QUALIFICATION
   // Low from the moment rst_n falls, because the synchronizer output is set
   // asynchronously. The flops behind them are cleared only at the next edges.
-  assign chi_tx_linkactivereq = link_request && !reset_in;
-  assign chi_txsnp_flitv = snp_flitv && !reset_in;
-  assign chi_txrsp_flitv = rsp_flitv && !reset_in;
-  assign chi_txdat_flitv = dat_flitv && !reset_in;
+  assign chi_tx_linkactivereq = link_request && !port_reset_in;
+  assign chi_txsnp_flitv = snp_flitv && !port_reset_in;
+  assign chi_txrsp_flitv = rsp_flitv && !port_reset_in;
+  assign chi_txdat_flitv = dat_flitv && !port_reset_in;
 
 endmodule

@@ -2,6 +2,7 @@
 module cxb_cxl_rx (
   input  logic         clk,
   input  logic         reset_in,
+  input  logic         port_reset_in,
   input  logic         core_ready,
   input  logic         scan_en,
 
@@ -66,9 +67,9 @@ module cxb_cxl_rx (
   logic rsp_skid_ready;
   logic data_skid_ready;
 
-  assign cxl_h2d_req_ready = req_skid_ready && !reset_in;
-  assign cxl_h2d_rsp_ready = rsp_skid_ready && !reset_in;
-  assign cxl_h2d_data_ready = data_skid_ready && !reset_in;
+  assign cxl_h2d_req_ready = req_skid_ready && !port_reset_in;
+  assign cxl_h2d_rsp_ready = rsp_skid_ready && !port_reset_in;
+  assign cxl_h2d_data_ready = data_skid_ready && !port_reset_in;
 
   // H2D REQUEST
   cxb_skid_buffer #(
@@ -77,7 +78,7 @@ module cxb_cxl_rx (
     .clk       (clk),
     .clear     (in_reset),
     .scan_en   (scan_en),
-    .in_valid  (cxl_h2d_req_valid && !reset_in),
+    .in_valid  (cxl_h2d_req_valid && !port_reset_in),
     .in_ready  (req_skid_ready),
     .in_data   ({cxl_h2d_req_opcode, cxl_h2d_req_address, cxl_h2d_req_uqid}),
     .out_valid (h2d_req_valid),
@@ -96,7 +97,7 @@ module cxb_cxl_rx (
     .clk       (clk),
     .clear     (in_reset),
     .scan_en   (scan_en),
-    .in_valid  (cxl_h2d_rsp_valid && !reset_in),
+    .in_valid  (cxl_h2d_rsp_valid && !port_reset_in),
     .in_ready  (rsp_skid_ready),
     .in_data   ({cxl_h2d_rsp_opcode, cxl_h2d_rsp_rspdata, cxl_h2d_rsp_cqid}),
     .out_valid (rsp_head_valid),
@@ -142,7 +143,7 @@ module cxb_cxl_rx (
     .clk       (clk),
     .clear     (in_reset),
     .scan_en   (scan_en),
-    .in_valid  (cxl_h2d_data_valid && !reset_in),
+    .in_valid  (cxl_h2d_data_valid && !port_reset_in),
     .in_ready  (data_skid_ready),
     .in_data   ({cxl_h2d_data_cqid, cxl_h2d_data_chunk, cxl_h2d_data_goerr, cxl_h2d_data_poison, cxl_h2d_data_data}),
     .out_valid (data_head_valid),

@@ -2,6 +2,7 @@
 module cxb_cxl_tx (
   input  logic         clk,
   input  logic         reset_in,
+  input  logic         port_reset_in,
   input  logic         scan_en,
 
   // CORE SIDE
@@ -69,7 +70,7 @@ module cxb_cxl_tx (
     .in_ready  (d2h_req_ready),
     .in_data   ({d2h_req_opcode[3:0], d2h_req_cqid[8:0], d2h_req_address}),
     .out_valid (req_head_valid),
-    .out_ready (cxl_d2h_req_ready && !reset_in),
+    .out_ready (cxl_d2h_req_ready && !port_reset_in),
     .out_data  ({cxl_d2h_req_opcode[3:0], cxl_d2h_req_cqid[8:0], cxl_d2h_req_address})
   );
 
@@ -87,7 +88,7 @@ module cxb_cxl_tx (
     .in_ready  (d2h_rsp_ready),
     .in_data   ({d2h_rsp_opcode, d2h_rsp_uqid}),
     .out_valid (rsp_head_valid),
-    .out_ready (cxl_d2h_rsp_ready && !reset_in),
+    .out_ready (cxl_d2h_rsp_ready && !port_reset_in),
     .out_data  ({cxl_d2h_rsp_opcode, cxl_d2h_rsp_uqid})
   );
 
@@ -102,16 +103,16 @@ module cxb_cxl_tx (
     .in_ready  (d2h_data_ready),
     .in_data   ({d2h_data_uqid, d2h_data_chunk, d2h_data_bogus, d2h_data_poison, d2h_data_data}),
     .out_valid (data_head_valid),
-    .out_ready (cxl_d2h_data_ready && !reset_in),
+    .out_ready (cxl_d2h_data_ready && !port_reset_in),
     .out_data  ({cxl_d2h_data_uqid, cxl_d2h_data_chunk, cxl_d2h_data_bogus, cxl_d2h_data_poison, cxl_d2h_data_data})
   );
 
   // PORT QUALIFICATION
   // The synchronizer output is set asynchronously, so no valid is offered
   // from the moment rst_n falls, whatever the skid buffers still hold.
-  assign cxl_d2h_req_valid = req_head_valid && !reset_in;
-  assign cxl_d2h_rsp_valid = rsp_head_valid && !reset_in;
-  assign cxl_d2h_data_valid = data_head_valid && !reset_in;
+  assign cxl_d2h_req_valid = req_head_valid && !port_reset_in;
+  assign cxl_d2h_rsp_valid = rsp_head_valid && !port_reset_in;
+  assign cxl_d2h_data_valid = data_head_valid && !port_reset_in;
 
   // TRANSFER PULSES
   assign d2h_req_sent = cxl_d2h_req_valid && cxl_d2h_req_ready;

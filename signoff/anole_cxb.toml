@@ -106,8 +106,8 @@ reason = "every access answers OKAY or SLVERR, so response bit 0 is 0 (Anole-CXB
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.stages", "u_core_reset_sync.g_copy[*].stage_copy"]
-reason = "the core reset is asserted asynchronously and released through the two-stage synchronizer of clk, as Anole-CXB specification, section Clocks, resets and modes, gives it; each copy of the second stage for the port gating of one interface samples the same first stage"
+to = ["u_core_reset_sync.stages", "u_chi_rx_reset_sync.stages", "u_chi_tx_reset_sync.stages", "u_cxl_rx_reset_sync.stages", "u_cxl_tx_reset_sync.stages"]
+reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer of clk, as Anole-CXB specification, section Clocks, resets and modes, gives it; the core has one, and each CHI and CXL unit one more for its port gating"
 
 [[crossing]]
 scheme = "reset"
