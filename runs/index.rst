@@ -281,3 +281,14 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 144 hold buffers
      -
      - ``r24_frozen_rtl_trees.rst``
+   * - 27
+     - 50f90f5 (design), 9b38b32 (flow)
+     - clock trees
+     - -64.7
+     - -32.4
+     - +10.0, shift +7.0 after repair
+     - not run
+     - not run
+     - 176,461 after the trees, 2,873 hold buffers
+     -
+     - ``r27_snoop_gather_trees.rst``
