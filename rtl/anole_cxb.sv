@@ -110,6 +110,42 @@ module anole_cxb
     .reset_out (core_reset)
   );
 
+  // Each CHI and CXL unit gates its ports from a synchronizer of its own, placed
+  // beside it. The core's synchronizer sits by the reset pin on the north edge,
+  // and the gating fed from it missed the CXL port budget on the east edge.
+  logic chi_rx_port_reset;
+  logic chi_tx_port_reset;
+  logic cxl_rx_port_reset;
+  logic cxl_tx_port_reset;
+
+  cxb_reset_sync u_chi_rx_reset_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .reset_out (chi_rx_port_reset)
+  );
+
+  cxb_reset_sync u_chi_tx_reset_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .reset_out (chi_tx_port_reset)
+  );
+
+  cxb_reset_sync u_cxl_rx_reset_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .reset_out (cxl_rx_port_reset)
+  );
+
+  cxb_reset_sync u_cxl_tx_reset_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .reset_out (cxl_tx_port_reset)
+  );
+
   cxb_reset_sync u_axi_reset_sync (
     .clk       (axi_clk),
     .rst_n     (axi_rst_n),
@@ -156,6 +192,7 @@ module anole_cxb
   cxb_chi_rx u_chi_rx (
     .clk                  (clk),
     .reset_in             (core_reset),
+    .port_reset_in        (chi_rx_port_reset),
     .core_ready           (core_ready_copy[0]),
     .scan_en              (scan_en),
     .chi_rxreq_flitv      (chi_rxreq_flitv),
@@ -199,6 +236,7 @@ module anole_cxb
   cxb_chi_tx u_chi_tx (
     .clk                  (clk),
     .reset_in             (core_reset),
+    .port_reset_in        (chi_tx_port_reset),
     .core_ready           (core_ready_copy[1]),
     .scan_en              (scan_en),
     .chi_txsnp_flitv      (chi_txsnp_flitv),
@@ -251,6 +289,7 @@ module anole_cxb
   cxb_cxl_rx u_cxl_rx (
     .clk                 (clk),
     .reset_in            (core_reset),
+    .port_reset_in       (cxl_rx_port_reset),
     .core_ready          (core_ready_copy[2]),
     .scan_en             (scan_en),
     .cxl_h2d_req_valid   (cxl_h2d_req_valid),
@@ -316,6 +355,7 @@ module anole_cxb
   cxb_cxl_tx u_cxl_tx (
     .clk                 (clk),
     .reset_in            (core_reset),
+    .port_reset_in       (cxl_tx_port_reset),
     .scan_en             (scan_en),
     .d2h_req_valid       (d2h_req_valid),
     .d2h_req_ready       (d2h_req_ready),

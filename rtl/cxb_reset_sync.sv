@@ -8,6 +8,7 @@ module cxb_reset_sync (
 
   logic [1:0] stages;
 
+  (* keep *)  // the core and each port unit have their own, never merged
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stages <= 2'b11;

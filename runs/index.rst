@@ -303,3 +303,14 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 1,374 added, 1,439 resized
      -
      - ``r26_routed_eco.rst``
+   * - 27
+     - 50f90f5 (design), 9b38b32 (flow)
+     - clock trees
+     - -64.7
+     - -32.4
+     - +10.0, shift +7.0 after repair
+     - not run
+     - not run
+     - 176,461 after the trees, 2,873 hold buffers
+     -
+     - ``r27_snoop_gather_trees.rst``
