@@ -6,20 +6,20 @@ Anole-CXB is one slice of the accelerator's CXL.cache bridge, built flat as the 
 
 The picture is the placed database of run 12 on its die of 220.968 by 329.400 um, coloured by unit: SRAMs dark grey, conflict table red, request pipe blue, snoop pipe green, window purple, response engine orange, data buffer brown, CHI receive pink, CHI transmit teal, CXL receive yellow, CXL transmit pale blue, bias table dark teal, CSRs dark red, AXI4-Lite navy. Light grey cells are buffers and repair cells, whose names carry no unit.
 
-**Status: not signed off.** The RTL is frozen at commit 69d85ac with the outline of 220.968 by 329.400 um (specification, section RTL freeze). The first routed pass (run 21) takes the RTL of commit c8a9721 from the legalized global placement through the clock trees and hold repair, without setup repair, to show what routing makes of the full design: global route has no overflow on any layer, and detailed route at eight threads ends with no violation after nine iterations in 4 h 2 min (93,272 violations after the first, 19,372 after the third, 1,271 after the fourth). On its final database and GDS the whole `signoff run` passes DRC with the platform's deck, LVS by tracing the GDS to every pin, placement, grid, macros, parasitics, power and the bench's gate simulation on the routed netlist; it fails slack and electrical, which follow from the missing setup repair and the scan reorder's hops (both in `signoff/pending`), and structure and rtl, which the frozen RTL mends (run 23). Its timing figures are not the design's, since setup was not repaired. The frozen RTL, with setup repair, the tree options of run 20 and the scan chain ends repaired after the reorder, reaches clk -170.6 ps after the trees (run 24, placement parasitics, TNS -28.3 ns), against the goal of -50 ps; every class of failing path but the snoop pipe's hit detection is within -74.4 ps, and hold needs 144 buffers. The sign-off tool's logic checks now pass on the synthesized netlist of the frozen RTL (`rtl` 7 of 7, `equiv` 6 of 6, `structure` with the listed ties and unread fields, `crossings` 4 of 4 on the global placement of c8a9721). The open items are listed in `signoff/pending` and below.
+**Status: not signed off.** The RTL was frozen at commit 69d85ac with the outline of 220.968 by 329.400 um. Two changes followed, each with its reason from run 24's reports (specification, section RTL freeze): the snoop lookup's way gather as a balanced OR in two levels, and a reset synchronizer of its own for the port gating of each CHI and CXL unit (commit 7c50d44). The only database that has been routed and put through the whole `signoff run` is still the route-only pass of run 21 (RTL c8a9721, no setup repair). It has no overflow and no router violation after nine iterations in 4 h 2 min, and DRC, LVS, placement, grid, macros, parasitics, power and the gate simulation pass on it, while slack and electrical fail. The frozen RTL's route (run 25) reached global route with no overflow and clk at -119.1 ps on 3,679 endpoints, and its detailed route was stopped by the kernel when a second route on the machine took its memory. With the RTL changes and the registers taken off the tree's branch nets, clk after the trees is -64.7 ps (run 27, -170.6 ps in run 24) against the goal of -50 ps, hold is met in both modes, and the worst classes start at the CXL handshake inputs. The sign-off tool's logic checks pass on the synthesized netlist of 7c50d44 (`rtl` 7 of 7, `equiv` 6 of 6, `crossings` 6 of 6). The open items are in `signoff/pending` and below.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | frozen RTL (69d85ac): -115.3 ps placed (TNS -1.1 ns), -170.6 ps after the clock trees (TNS -28.3 ns, 1,285 endpoints), placement parasitics. Not yet routed and extracted | run 24 |
-| AXI4-Lite clock | 500 MHz | +422.9 ps after the clock trees | run 24 |
-| hold at FF, both modes | 8 ps uncertainty | `func` -3.5 ps after the trees (TNS -14.5 ps, 144 hold buffers); `shift` -3.5 ps before its repair and -1.5 ps after, placement parasitics | run 24 |
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | -15.0 ps placed (TNS -0.5 ns) and -64.7 ps after the clock trees (TNS -32.4 ns, 1,694 endpoints), placement parasitics, RTL 50f90f5. The frozen RTL of 69d85ac read -170.6 ps after the trees (run 24) and -119.1 ps at global route (run 25). Not yet routed and extracted | runs 24, 25, 27 |
+| AXI4-Lite clock | 500 MHz | +441.8 ps after the clock trees | run 27 |
+| hold at FF, both modes | 8 ps uncertainty | `func` +10.0 ps after the trees (2,873 hold buffers, the full margin); `shift` -9.1 ps before its repair and +7.0 ps after, placement parasitics | run 27 |
 | global route overflow | none | none on any layer, 32.9% of the tracks used (route-only pass) | run 21 |
 | routing DRC (router) | none | 0 violations after nine iterations of detailed route (route-only pass) | run 21 |
-| standard cells | about 150,000, at most 300,000 | 151,962 after synthesis, 174,402 after the trees with taps (c8a9721); 151,266 after synthesis of the frozen RTL | runs 22, 23 |
+| standard cells | about 150,000, at most 300,000 | 151,955 after synthesis and 176,461 after the trees (50f90f5); 152,108 after synthesis of 7c50d44 | runs 27, 29 |
 | die area (goal) | at most 72,787 um2 | 72,787 um2 (220.968 by 329.400 um) | run 12 |
-| SLVT share of instances | at most 28% | 7.3% after the trees | run 22 |
+| SLVT share of instances | at most 28% | 7.0% after the trees | run 27 |
 | static IR drop per rail | at most 3% | not ended when run 21's sign-off run was handed in | run 21 |
 | metal above M7 in the GDS | none | none (`flow/checks/gds_layers.py` on the routed GDS) | run 21 |
 | DRC and LVS | no class beyond a stock block's | both pass on the routed GDS of the route-only pass | run 21 |
@@ -29,19 +29,19 @@ The picture is the placed database of run 12 on its die of 220.968 by 329.400 um
 | D2H and H2D data rate | 32 GB/s each | 23.72 and 20.49 GB/s, missed | bench `workload` |
 | reads alone, 1 us host round trip | 32 GB/s | 32.00 GB/s, met | bench `coherent` |
 
-The bench figures come from the frozen RTL's branch head (commit 1ea81e6, the same RTL as 69d85ac), run by `signoff run --only design,bench,mutants`, where design, all 16 bench items and both mutant bars pass, with three survivors (below); with the directed cases `window_tag` and `comp_backlog` added, 29 of 30 mutants over all modules and 20 of 20 in control logic are caught. CI on commit c8a9721 gave the same figures. The coherent mix with CompAck, bounded by RXRSP, gives 0.643 requests and 0.702 snoops a cycle. Run records are in `runs/`.
+The bench figures come from the frozen RTL's branch head (commit 1ea81e6, the same RTL as 69d85ac), run by `signoff run --only design,bench,mutants`, where design, all 16 bench items and both mutant bars pass; the RTL of 7c50d44 gives the same figures (`signoff run --only design,bench`); with the directed cases `window_tag` and `comp_backlog` added, 29 of 30 mutants over all modules and 20 of 20 in control logic are caught. CI on commit c8a9721 gave the same figures. The coherent mix with CompAck, bounded by RXRSP, gives 0.643 requests and 0.702 snoops a cycle. Run records are in `runs/`.
 
 ## Open items
 
-- Routing: the detailed route of this design takes about four hours at eight threads (run 21), three of them in the first three iterations, where the markers are end-of-line keep-out, spacing and shorts on M2 and M3. The global route guides show M3 over capacity in the east strip and along the tag channel. The next pass routes the clock-tree database of the frozen RTL first in its session.
+- Routing: the detailed route of this design takes about four hours at eight threads (run 21) and about 25 GB, so it must run alone on this machine: in run 25 the kernel stopped it when a second route beside it took the memory. The global route guides show M3 over capacity in the east strip and along the tag channel. The next pass routes the clock-tree database of commit 7c50d44 (run 29) first in its session.
 - Routed ECO (run 26): on run 21's routed database `make route-eco` takes setup from -547.7 to -335.1 ps and hold from -43.4 ps at SS and -21.4 ps at FF to +10.0 ps or better in both modes before its detailed route, with 1,374 cells added, 1,439 resized and 5,563 nets rerouted. Its detailed route rips up the old wires window by window across the die, with the time and memory of a full route (22 GB at four threads), and was stopped at half its first iteration, so the extracted figures after the route are still to be measured.
-- Timing after the trees (run 24): -170.6 ps against the goal of -50 ps. The snoop pipe's hit detection from the conflict table's entry state fails by up to 170.6 ps and was the worst class at placement too; every other class is within -74.4 ps. The superset gate enables (run 22) moved the late `install_entry`, `link_ack` and `cxl_h2d_data_valid` paths from the gate enables onto the registers' hold muxes, where each class fails on many flops at once, so a fix at the start of such a path clears its class.
+- Timing after the trees (run 27): -64.7 ps against the goal of -50 ps. The snoop class of run 24 (-170.6 ps) is gone. The worst classes now start at the CXL handshake inputs (`cxl_d2h_data_ready`, `cxl_h2d_rsp_valid`, `cxl_h2d_data_valid`) and end on the wide registers that they enable, where the input buffer lies far from its pin, the enable's last buffer drives 100 loads and the data flops' clock arrives 76 ps before the mean arrival that the port budget counts from. Every internal class is within -52.1 ps.
 - Throughput: latency meets its bound, reads alone reach 32 GB/s and the workload takes one snoop a cycle, but requests reach 0.687 a cycle. Every request needs one write and one read of the two single-port context banks, which is their whole capacity at one request a cycle, and the one context read port serves the H2D data and the pulled slots in turn (runs 14 to 16).
 - Review item R20: the `pull_drop` directed case reaches the GO_WritePull drop (4 pulls dropped, DROP_COUNT 4), and those writebacks never complete. The interface does not allow the drop, so the item stays open.
 - Review item R22: the window peaks at 8 entries under every traced load, because a window entry waits for the same row writes as its row queue entry. The depth stays 16, the least that the plan accepts, and entries 9 to 15 are never exercised.
 - Mutants: one survives on the frozen RTL, within the bar: `stage3_after_alloc_older` in the snoop pipe stuck at 0. No input can set that flop, because request stage 3 replays a request whose line is that of a snoop in snoop stage 1, so the guard repeats the request path's check (Anole-CXB verification, section Mutants). The respond candidate of entry 193, which the respond pick skipped while the work stage was busy, is caught by the directed case `comp_backlog`, in which a TXRSP credit every 250 cycles keeps Comps queued past the request deadline. Bit 13 of the window's gathered tag is caught by `window_tag`, which fills the window to its ninth entry with a line whose address bit 26 is set. That case reaches entry 9 with exactly nine entries valid, so a change of the row queue's timing can take it out of reach.
 - A stray SnpResp that names a snoop tracker whose snoop has been decided but not yet sent is taken as that snoop's answer. The bench sends no such stray (verification note).
-- Clock spread: after the trees of run 22 the `clk` registers' arrivals spread over 146.6 ps at SS and 104.4 ps at FF, against the 100 ps that `make check-skew` allows.
+- Clock spread: after the trees of run 27 the `clk` registers' arrivals spread over 134.4 ps at SS and 79.4 ps at FF (run 22: 146.6 and 104.4 ps), against the 100 ps that `make check-skew` allows.
 - The bench's runs took 48 s together in CI, over the 40 s that the sign-off tool asks, which slows its gate simulation and mutants.
 
 ## Own checks
@@ -52,7 +52,7 @@ These cover what `signoff` does not measure. Each is run on a bad input by `make
 |---|---|
 | four-state reset simulation in Icarus, no control output unknown after reset | `scripts/reset_x_check.py` |
 | seven-layer stack cut of the technology LEF | `flow/checks/stack_cut.py` |
-| SLVT share of instances | `flow/checks/slvt_share.py` |
+| SLVT share of instances | at most 28% | 7.0% after the trees | run 27 |
 | outline and utilization | `flow/checks/utilization.py` |
 | macro grid and orientation, pin sides, routing layers, scan chains | `flow/checks/floorplan_rules.py` |
 | placed constraints and supplies | `flow/checks/placed.py` |
