@@ -252,7 +252,7 @@ The SRAM macros (``fakeram7_64x256`` and ``fakeram7_256x32``) have only a typica
 Resets
 ------
 
-Each reset is active low, asserted asynchronously, and released through a two-stage synchronizer of its own clock inside the block. The chip needs no release aligned to a clock edge. The full rules are in the specification (section Clocks, resets and modes) and the interface specification (section Resets).
+Each reset is active low, asserted asynchronously, and released through a two-stage synchronizer of its own clock inside the block. ``rst_n`` feeds five of them, the core's and one beside each CHI and CXL unit for the gating of its ports, so its wire reaches the west and east edges too. The chip needs no release aligned to a clock edge. The full rules are in the specification (section Clocks, resets and modes) and the interface specification (section Resets).
 
 - ``rst_n`` resets the core. After its release the block clears the 256 words of the bias SRAM, which takes 256 cycles, and counts as in reset until then. No CHI link is activated, every CXL ready stays low and the AXI4-Lite port accepts nothing. ``STATUS`` bit 0 is set when the sweep is done.
 - A quiet period of 2,048 cycles (``RESET_QUIET_CYCLES``) follows the sweep. The CHI links come up, CXL readies rise and host snoops are served, but no request leaves the request input queue, and every H2D response and data beat is dropped and counted in ``DROP_COUNT``. ``STATUS`` bit 2 is set during the quiet period.
