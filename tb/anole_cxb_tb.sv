@@ -289,39 +289,47 @@ module anole_cxb_tb;
 
   // PORTS IN RESET
   // Judged just before every rising edge from time 0, so a flop that powers
-  // up set counts until an edge under reset has cleared it. A reset asserted
-  // in mid-run reaches the flops through its synchronizer and the reset
-  // register of each unit, so its first cycles are not judged.
+  // up set counts until an edge under reset has cleared it. The CHI and CXL
+  // handshake outputs are judged from the cycle in which rst_n falls, in
+  // either mode, because their gates act without a clock edge. A core reset
+  // lowers the AXI4-Lite readies through their flops, so they are not judged
+  // in the first 4 cycles after it, nor the AXI4-Lite outputs in the first 6
+  // after an axi_rst_n asserted in mid-run.
   longint unsigned axi_reset_asserted_cycle = 0;
   bit reset_ports_reported = 0;
 
+  function automatic string core_ports_offered();
+    string offered;
+    offered = "";
+    if (chi_rxreq_lcrdv) offered = {offered, " chi_rxreq_lcrdv"};
+    if (chi_rxrsp_lcrdv) offered = {offered, " chi_rxrsp_lcrdv"};
+    if (chi_rxdat_lcrdv) offered = {offered, " chi_rxdat_lcrdv"};
+    if (chi_rx_linkactiveack) offered = {offered, " chi_rx_linkactiveack"};
+    if (chi_tx_linkactivereq) offered = {offered, " chi_tx_linkactivereq"};
+    if (chi_txsnp_flitv) offered = {offered, " chi_txsnp_flitv"};
+    if (chi_txrsp_flitv) offered = {offered, " chi_txrsp_flitv"};
+    if (chi_txdat_flitv) offered = {offered, " chi_txdat_flitv"};
+    if (cxl_d2h_req_valid) offered = {offered, " cxl_d2h_req_valid"};
+    if (cxl_d2h_rsp_valid) offered = {offered, " cxl_d2h_rsp_valid"};
+    if (cxl_d2h_data_valid) offered = {offered, " cxl_d2h_data_valid"};
+    if (cxl_h2d_req_ready) offered = {offered, " cxl_h2d_req_ready"};
+    if (cxl_h2d_rsp_ready) offered = {offered, " cxl_h2d_rsp_ready"};
+    if (cxl_h2d_data_ready) offered = {offered, " cxl_h2d_data_ready"};
+    return offered;
+  endfunction
+
   function automatic void check_ports_in_reset();
-    bit core_quiet;
+    bit core_settled;
     bit axi_quiet;
     string offered;
-    core_quiet = core_in_reset && (reset_asserted_cycle == 0 || cycle > reset_asserted_cycle + 4);
+    core_settled = core_in_reset && (reset_asserted_cycle == 0 || cycle > reset_asserted_cycle + 4);
     axi_quiet = axil.axi_in_reset && (axi_reset_asserted_cycle == 0 || cycle > axi_reset_asserted_cycle + 6);
     offered = "";
-    if (core_quiet) begin
-      if (chi_rxreq_lcrdv) offered = {offered, " chi_rxreq_lcrdv"};
-      if (chi_rxrsp_lcrdv) offered = {offered, " chi_rxrsp_lcrdv"};
-      if (chi_rxdat_lcrdv) offered = {offered, " chi_rxdat_lcrdv"};
-      if (chi_rx_linkactiveack) offered = {offered, " chi_rx_linkactiveack"};
-      if (chi_tx_linkactivereq) offered = {offered, " chi_tx_linkactivereq"};
-      if (chi_txsnp_flitv) offered = {offered, " chi_txsnp_flitv"};
-      if (chi_txrsp_flitv) offered = {offered, " chi_txrsp_flitv"};
-      if (chi_txdat_flitv) offered = {offered, " chi_txdat_flitv"};
-      if (cxl_d2h_req_valid) offered = {offered, " cxl_d2h_req_valid"};
-      if (cxl_d2h_rsp_valid) offered = {offered, " cxl_d2h_rsp_valid"};
-      if (cxl_d2h_data_valid) offered = {offered, " cxl_d2h_data_valid"};
-      if (cxl_h2d_req_ready) offered = {offered, " cxl_h2d_req_ready"};
-      if (cxl_h2d_rsp_ready) offered = {offered, " cxl_h2d_rsp_ready"};
-      if (cxl_h2d_data_ready) offered = {offered, " cxl_h2d_data_ready"};
-    end
+    if (core_in_reset) offered = core_ports_offered();
 
     // The registers are in the core domain, so either reset closes the
     // AXI4-Lite port. An access taken before a core reset is still answered.
-    if (core_quiet || axi_quiet) begin
+    if (core_settled || axi_quiet) begin
       if (s_axi_aw_ready) offered = {offered, " s_axi_aw_ready"};
       if (s_axi_w_ready) offered = {offered, " s_axi_w_ready"};
       if (s_axi_ar_ready) offered = {offered, " s_axi_ar_ready"};
@@ -577,9 +585,20 @@ module anole_cxb_tb;
 
   task automatic core_reset(int length);
     @(negedge clk);
+    $display("core reset at cycle %0d, test_mode %0d, active before it:%s", cycle, test_mode,
+             core_ports_offered());
     rst_n = 0;
     core_in_reset = 1;
     reset_asserted_cycle = cycle;
+
+    // The port gates act without a clock edge, so the ports are judged again
+    // a quarter period after the fall as well as before the next edge.
+    fork
+      begin
+        #(period_ns / 4.0);
+        check_ports_in_reset();
+      end
+    join_none
     host.ready_check_from = 0;
     abandon_all();
     mesh.drop_transactions();
@@ -2738,7 +2757,10 @@ module anole_cxb_tb;
     endcase
     if ($value$plusargs("max_cycles=%d", number)) cycle_limit = longint'(number);
     if ($value$plusargs("error_limit=%d", number)) error_limit = number;
-    $display("test %s, clk period %0.3f ns", test_name, period_ns);
+
+    // capture mode, with the reset synchronizers bypassed and the clocks running
+    if ($test$plusargs("test_mode")) test_mode = 1;
+    $display("test %s, clk period %0.3f ns, test_mode %0d, scan_en %0d", test_name, period_ns, test_mode, scan_en);
     case (test_name)
       "workload", "coherent", "rst_core", "rst_axi", "same_line", "go_credit", "errors", "streams",
       "directed", "flips": run_started = 1;
