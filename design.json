@@ -67,7 +67,7 @@
       "+test=workload",
       "+test=coherent",
       "+test=rst_core +verilator+rand+reset+2",
-      "+test=rst_core +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=rst_core +test_mode +verilator+rand+reset+2 +verilator+seed+8",
       "+test=rst_axi +verilator+rand+reset+2",
       "+test=rst_axi +verilator+rand+reset+2 +verilator+seed+8",
       "+test=same_line",
