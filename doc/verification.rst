@@ -40,7 +40,7 @@ Every response is compared when it arrives:
 - D2H response and data: opcode by the snoop-answer table, UQID, chunk, bogus, poison (the OR of the CHI Poison bits) and data.
 - Coherence: at most one requester holds a line unique, the host directory covers every copy in the device, every copy holds the latest value written anywhere, and the host never serves stale memory.
 - Links and credits: no flit without a credit, no credit outside RUN, no more inbound credits held than ``CREDITS`` allows, and at the end of every run, once the traffic has drained, every credit count back at its value after link activation. The mesh must then hold ``CREDITS`` on each inbound channel. The slice must hold every TXSNP, TXRSP and TXDAT credit that the mesh has granted, which the bench measures one channel at a time: the mesh stops granting, the bench offers two flits of work more than the credits granted (snoops to idle lines, ReadOnce, requests with an unknown opcode), and exactly as many flits as credits must come out. The slice has no outbound request channel.
-- Resets: no credit granted, no link activated, no valid and no ready raised at any port of a domain while it is in reset, judged just before every rising edge from time 0, so that a flop that powers up set counts until an edge under reset has cleared it. The AXI4-Lite readies count for both domains. After a reset that is asserted in mid-run the first 4 cycles (``rst_n``) or 6 cycles (``axi_rst_n``) are not judged, because the synchronized reset reaches the flops through the reset register of each unit. The core counts as in reset until 256 cycles after ``rst_n`` is released. Further, ``cxl_h2d_rsp_ready`` high at all other times, no D2H request during the 2,048-cycle quiet period that follows the sweep, ``STATUS`` bit 2 set in the quiet period and clear after it, and every output held between clock edges.
+- Resets: no credit granted, no link activated, no valid and no ready raised at any port of a domain while it is in reset, judged just before every rising edge from time 0, so that a flop that powers up set counts until an edge under reset has cleared it. The AXI4-Lite readies count for both domains. The CHI and CXL valid, ready, flitv, lcrdv and link activation outputs are judged from the cycle in which ``rst_n`` falls, once a quarter period after the fall and then before every edge, in both modes, because their reset gates act without a clock edge. A core reset lowers the AXI4-Lite readies through their flops, so they are not judged in the first 4 cycles after it, and the AXI4-Lite outputs are not judged in the first 6 cycles after an ``axi_rst_n`` asserted in mid-run. The core counts as in reset until 256 cycles after ``rst_n`` is released. Further, ``cxl_h2d_rsp_ready`` high at all other times, no D2H request during the 2,048-cycle quiet period that follows the sweep, ``STATUS`` bit 2 set in the quiet period and clear after it, and every output held between clock edges.
 - Bias flips: a RdOwnNoData that no CHI request is waiting for is a line of the flip sequencer. It must belong to a granule that had a host-bias device read since the last flip started, lie in this slice, come once per flip, and hold no line or CQID that another entry holds. A flip ends with its 8,192th GO, also after a GO-I or GO-Err, and no other flip may start before that. The bench sets the granule's bias bit at that GO when no line failed, and expects device bias only for requests that arrive after that. ``STATUS`` bit 1 must be set while the bench sees a flip running and clear once it has ended.
 - Flip duration: a flip must end within 8,192 cycles, one host round trip and 64 cycles of its start, plus 9 cycles for each CHI request that arrives while it runs. The start is taken as the earlier of the starting read's D2H request and the first sequencer line, both of which follow the read's allocation. The watchdog fails the run when a flip passes this bound.
 - Counters: REQ_COUNT, SNP_COUNT, DROP_COUNT, FLIP_COUNT and ERROR_COUNT against the bench's own counts at the end of each run.
@@ -68,7 +68,7 @@ The bench compares the traffic of each case with its expected file. Events with 
 Runs
 ----
 
-The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+test=coherent``, ``+test=rst_core +verilator+rand+reset+2``, the same with ``+verilator+seed+8``, ``+test=rst_axi +verilator+rand+reset+2``, the same with ``+verilator+seed+8``, ``+test=same_line``, ``+test=go_credit``, ``+test=errors``, ``+test=streams``, ``+test=directed`` and ``+test=flips``, twelve runs in all. Every run starts with the power-up sweep and the quiet period, about 2,300 cycles in which no request is admitted. The plusarg ``+verilator+rand+reset+2`` of ``rst_core`` and ``rst_axi`` makes Verilator start every flop and memory with random contents, so that the power-up sweep of the bias SRAM and the outputs before the first clock edges matter, and ``+verilator+seed+N`` picks the contents (seed 1 unless a run names another). The seed also changes the bench's own random choices. Which contents a seed gives depends on the order of every variable in the build, so the same seed gives other contents after a change of the bench or the RTL. Cycles and times below are those of the RTL on this machine (Verilator 5.046, one thread).
+The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+test=coherent``, ``+test=rst_core +verilator+rand+reset+2``, the same with ``+test_mode +verilator+seed+8``, ``+test=rst_axi +verilator+rand+reset+2``, the same with ``+verilator+seed+8``, ``+test=same_line``, ``+test=go_credit``, ``+test=errors``, ``+test=streams``, ``+test=directed`` and ``+test=flips``, twelve runs in all, which is as many as the sign-off tool takes. Every run starts with the power-up sweep and the quiet period, about 2,300 cycles in which no request is admitted. The plusarg ``+verilator+rand+reset+2`` of ``rst_core`` and ``rst_axi`` makes Verilator start every flop and memory with random contents, so that the power-up sweep of the bias SRAM and the outputs before the first clock edges matter, and ``+verilator+seed+N`` picks the contents (seed 1 unless a run names another). The seed also changes the bench's own random choices. Which contents a seed gives depends on the order of every variable in the build, so the same seed gives other contents after a change of the bench or the RTL. The plusarg ``+test_mode`` holds ``test_mode`` at 1 and ``scan_en`` at 0 for the whole run. This is the capture mode, with the clocks running as in function and ``rst_n`` reaching every reset gate directly through the bypass of its synchronizer, so the core leaves reset 2 cycles earlier after each release. Cycles and times below are those of the RTL on this machine (Verilator 5.046, one thread).
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,7 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
      - 11,600
      - 3.9
    * - ``rst_core``
-     - on seeds 1 and 8 of the random start: request and bias write waiting through the power-up sweep and quiet period, two device-memory reads after it whose Comp UC must come and whose flip must start (the core reset below abandons that flip), ``rst_n`` alone in mid-traffic with an AXI4-Lite write in flight (answered SLVERR), a request and a bias write waiting through that reset, bias cleared, then device-memory requests whose flip the host fails with GO-I. During the failed flip TXRSP is held behind an Evict while 100 reads' CompAcks are held back, so failed lines of set 127 wait beside an Evict of set 126, which must still get Comp with Resp I and RespErr OK, and ``STATUS`` must show the flip. A second ``rst_n`` pulse then ends the failed flip while its lines are still in the respond states (the ``failed_flip`` case of ``directed`` follows a failed flip to its last line). After that the mesh cycles the inbound link with new ``CREDITS``, full traffic runs again, reads hold three ways of set 41 and an Evict the fourth, a second Evict takes that way while the way-3 read is still in the window (``WRITE_AGE`` 15, a snoop stream on bank 1), and a later ReadOnce of the way-3 line must wait for the read to retire. Last come the late host answers: four reads take all four ways of set 77 against a 1 us round trip, ``rst_n`` is pulsed, four new reads to the set wait through the quiet period and must take CQIDs of the old reads whatever ways the slice picks, the old GOs and data arrive in the quiet period and are dropped, and a snoop sent in the quiet period completes in it. ``STATUS`` bits 1 and 2 are read in every quiet period
+     - on seed 1 of the random start in function, and on seed 8 in capture mode (``+test_mode``): request and bias write waiting through the power-up sweep and quiet period, two device-memory reads after it whose Comp UC must come and whose flip must start (the core reset below abandons that flip), ``rst_n`` alone in mid-traffic with an AXI4-Lite write in flight (answered SLVERR), a request and a bias write waiting through that reset, bias cleared, then device-memory requests whose flip the host fails with GO-I. During the failed flip TXRSP is held behind an Evict while 100 reads' CompAcks are held back, so failed lines of set 127 wait beside an Evict of set 126, which must still get Comp with Resp I and RespErr OK, and ``STATUS`` must show the flip. A second ``rst_n`` pulse then ends the failed flip while its lines are still in the respond states (the ``failed_flip`` case of ``directed`` follows a failed flip to its last line). After that the mesh cycles the inbound link with new ``CREDITS``, full traffic runs again, reads hold three ways of set 41 and an Evict the fourth, a second Evict takes that way while the way-3 read is still in the window (``WRITE_AGE`` 15, a snoop stream on bank 1), and a later ReadOnce of the way-3 line must wait for the read to retire. Last come the late host answers: four reads take all four ways of set 77 against a 1 us round trip, ``rst_n`` is pulsed, four new reads to the set wait through the quiet period and must take CQIDs of the old reads whatever ways the slice picks, the old GOs and data arrive in the quiet period and are dropped, and a snoop sent in the quiet period completes in it. ``STATUS`` bits 1 and 2 are read in every quiet period
      -
      - 14,800
      - 3.1 and 3.1
@@ -268,6 +268,38 @@ The copy without the context bypass fails ``staged_uqid`` first at its SRAM head
 
 Mutants
 -------
+
+The RTL of commit fc076f5 gives each CHI and CXL unit a reset synchronizer of its own for its port gates. On that RTL the sign-off draw left a new survivor there, ``~rst_n`` stuck at 1 in the bypass of ``u_cxl_tx_reset_sync``. With ``test_mode`` at 1 the D2H valids are then gated only through the unit's registered reset, so they stay up for a cycle or two after ``rst_n`` falls. No run asserted ``rst_n`` in test mode, and the reset check did not judge the first 4 cycles after a reset in mid-run. We changed two things in the bench:
+
+- The seed-8 run of ``rst_core`` runs in capture mode (``+test_mode``, ``test_mode`` 1 and ``scan_en`` 0), so its power-up and its three mid-run core resets all take the bypass.
+- The CHI and CXL handshake outputs are judged from the cycle in which ``rst_n`` falls, in both modes, and once more a quarter period after the fall.
+
+On the unchanged RTL, ``signoff run --only mutants -j 4`` then drew the same mutants as before and took 662 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - bench of commit fc076f5
+     - bench with the capture-mode run
+     - bar
+   * - over all modules
+     - 28 of 30, one more proved equivalent
+     - 29 of 30, one more proved equivalent
+     - 26
+   * - control logic
+     - 20 of 20
+     - 20 of 20
+     - 14
+
+Only the capture-mode run fails with the mutant (``mutants/runs/15.log.cmd``). The first line below comes from the power-up fall at time 0 with the random start, and the second from the first mid-traffic reset, which fell while all three D2H valids, TXDAT and an RXRSP credit were active. The reset of cycle 6311, during the failed flip, fails too.
+
+.. code-block:: text
+
+   CHECK FAIL cycle 0: offered or accepted while its domain is in reset: cxl_d2h_data_valid
+   CHECK FAIL cycle 2893: offered or accepted while its domain is in reset: cxl_d2h_req_valid cxl_d2h_rsp_valid cxl_d2h_data_valid
+
+The remaining survivor is ``stage3_after_alloc_older`` in ``cxb_snp_pipe``, as below. The outputs of the other three port units were active at that fall as well (an RXRSP credit and the inbound link acknowledge, the outbound link request and TXDAT, the three H2D readies), but the same change in their synchronizers was not drawn or applied by hand. The run prints the active outputs before every core reset.
 
 On the RTL of commit 69d85ac with the bench of commit 4e60b51, ``signoff run --only mutants -j 4`` caught 28 of the 30 mutants drawn over all modules and all 20 in control logic, in 714 s. We looked at both survivors from the ports.
 
@@ -662,7 +694,7 @@ What is not checked
 -------------------
 
 - Cycle-exact timing beyond the latency figures. Outcomes whose order the note leaves free are accepted either way.
-- Scan capture, and ``test_mode`` outside the ``shift`` mode. The scan check covers shifting only.
+- Scan capture with ``scan_en`` toggling. The scan check covers shifting only, and ``test_mode`` at 1 with ``scan_en`` at 0 is run only in ``rst_core`` on seed 8, which leaves ``rst_core`` in function to seed 1 alone.
 - Data of a ReadOnce against later stores, and data of lines whose transactions a core reset abandoned.
 - The occupancy fields of ``STATUS`` while busy, and REPLAY_COUNT, STALL_COUNT and CTX_STALL_COUNT, which are only printed.
 - Mesh links that deactivate while requests are outstanding, and a mesh that grants more than 12 credits on a channel.
