@@ -301,6 +301,8 @@ Only the capture-mode run fails with the mutant (``mutants/runs/15.log.cmd``). T
 
 The remaining survivor is ``stage3_after_alloc_older`` in ``cxb_snp_pipe``, as below. The outputs of the other three port units were active at that fall as well (an RXRSP credit and the inbound link acknowledge, the outbound link request and TXDAT, the three H2D readies), but the same change in their synchronizers was not drawn or applied by hand. The run prints the active outputs before every core reset.
 
+With the bench of commit 810fa70, ``signoff run --only design,bench,mutants -j 4`` passed design (14 of 14 items), bench (16 of 16) and mutants (2 of 2) with the figures of the README, and the same draw gave the same verdicts in 721 s. The capture-mode run takes 14,566 cycles and 4.5 s, against 14,594 cycles and 4.3 s for seed 1 in function. The twelve runs took 47 s together at a load average of about 10, which is over the 40 s that the tool asks, as they were before the change.
+
 On the RTL of commit 69d85ac with the bench of commit 4e60b51, ``signoff run --only mutants -j 4`` caught 28 of the 30 mutants drawn over all modules and all 20 in control logic, in 714 s. We looked at both survivors from the ports.
 
 - ``cxb_resp_engine``: bit 193 of the respond candidates stuck at 0. The bit is the output of the AND that removes the entry in the work stage from the candidates, so entry 193 (set 48, way 1) is hidden from the respond pick whenever the work stage holds a Comp or a flip line. It is picked only when the work stage is idle or holds a pull. The interface leaves the order of Comps for different lines free, but every request must complete, and the bench fails a request that is still open 5,000 cycles after it was sent. The ``comp_backlog`` case of ``directed`` burns the two TXRSP credits of the directed runs and then lets the mesh grant one credit every 250 cycles until 5,700 cycles into the case. Evicts in sets 46 and 47 take the work stage and the next pick, four Evicts fill set 48, and one Evict every 250 cycles in sets 49 to 66 keeps at least two more Comps waiting. The GOs of set 48 come before those of the stream, so a pick that serves Comps in GO order, lowest entry first or round robin by entry sends them within the first six credits. On the RTL the Comp of entry 193 leaves about 1,150 cycles after its Evict, and no Evict of the case waits more than about 1,800 cycles. With the mutant, the command of its run (``mutants/runs/29.log.cmd``) fails ``directed`` in the case, which then stops at the 60,000-cycle limit:
