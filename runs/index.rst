@@ -314,3 +314,14 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 176,461 after the trees, 2,873 hold buffers
      -
      - ``r27_snoop_gather_trees.rst``
+   * - 28
+     - c8a9721 (design, run 21's route), 5ad897c (flow)
+     - hand-off views of the routed database, each read back
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r28_views_routed.rst``

@@ -12,7 +12,7 @@ Changes
 -------
 
 - RTL (commits b789336 and 9463e3e): the gather is an OR in two levels with kept group outputs, each level a reduction of a vector, which synthesis builds as a balanced tree. Function unchanged.
-- RTL (commit 50f90f5): four copies of the core synchronizer's second stage, one for the port gating of each CHI and CXL unit. This trial ran on this version. Synthesis merged the second stage into the first copy, and the sign-off tool's crossing check refuses a first stage that feeds more than one flop, so the design now gives each of the four units a two-stage synchronizer of its own for its port gating (commit 7c50d44, run 29). Both versions put one flop beside each unit's ports, so the timing of this run stands for both.
+- RTL (commit 50f90f5): four copies of the core synchronizer's second stage, one for the port gating of each CHI and CXL unit. This trial ran on this version. Synthesis merged the second stage into the first copy, and the sign-off tool's crossing check refuses a first stage that feeds more than one flop, so the design now gives each of the four units a two-stage synchronizer of its own for its port gating (commit 7c50d44, run 30). Both versions put one flop beside each unit's ports, so the timing of this run stands for both.
 - Flow (commit e3c93d9): repair_design again after setup and hold repair, for the cloned clock gates' SE pins (488 ps in run 24).
 - Flow (commit 9b38b32): after the tree is built, every register on a net that also drives buffers moves to the nearest leaf below that net, and SRAM clock pins take pure leaves only. Nine registers moved.
 

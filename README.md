@@ -17,7 +17,7 @@ The picture is the placed database of run 12 on its die of 220.968 by 329.400 um
 | hold at FF, both modes | 8 ps uncertainty | `func` +10.0 ps after the trees (2,873 hold buffers, the full margin); `shift` -9.1 ps before its repair and +7.0 ps after, placement parasitics | run 27 |
 | global route overflow | none | none on any layer, 32.9% of the tracks used (route-only pass) | run 21 |
 | routing DRC (router) | none | 0 violations after nine iterations of detailed route (route-only pass) | run 21 |
-| standard cells | about 150,000, at most 300,000 | 151,955 after synthesis and 176,461 after the trees (50f90f5); 152,108 after synthesis of 7c50d44 | runs 27, 29 |
+| standard cells | about 150,000, at most 300,000 | 151,955 after synthesis and 176,461 after the trees (50f90f5); 152,108 after synthesis of 7c50d44 | runs 27, 30 |
 | die area (goal) | at most 72,787 um2 | 72,787 um2 (220.968 by 329.400 um) | run 12 |
 | SLVT share of instances | at most 28% | 7.0% after the trees | run 27 |
 | static IR drop per rail | at most 3% | not ended when run 21's sign-off run was handed in | run 21 |
@@ -33,7 +33,7 @@ The bench figures come from the frozen RTL's branch head (commit 1ea81e6, the sa
 
 ## Open items
 
-- Routing: the detailed route of this design takes about four hours at eight threads (run 21) and about 25 GB, so it must run alone on this machine: in run 25 the kernel stopped it when a second route beside it took the memory. The global route guides show M3 over capacity in the east strip and along the tag channel. The next pass routes the clock-tree database of commit 7c50d44 (run 29) first in its session.
+- Routing: the detailed route of this design takes about four hours at eight threads (run 21) and about 25 GB, so it must run alone on this machine: in run 25 the kernel stopped it when a second route beside it took the memory. The global route guides show M3 over capacity in the east strip and along the tag channel. The next pass routes the clock-tree database of commit 7c50d44 (run 30) first in its session.
 - Routed ECO (run 26): on run 21's routed database `make route-eco` takes setup from -547.7 to -335.1 ps and hold from -43.4 ps at SS and -21.4 ps at FF to +10.0 ps or better in both modes before its detailed route, with 1,374 cells added, 1,439 resized and 5,563 nets rerouted. Its detailed route rips up the old wires window by window across the die, with the time and memory of a full route (22 GB at four threads), and was stopped at half its first iteration, so the extracted figures after the route are still to be measured.
 - Timing after the trees (run 27): -64.7 ps against the goal of -50 ps. The snoop class of run 24 (-170.6 ps) is gone. The worst classes now start at the CXL handshake inputs (`cxl_d2h_data_ready`, `cxl_h2d_rsp_valid`, `cxl_h2d_data_valid`) and end on the wide registers that they enable, where the input buffer lies far from its pin, the enable's last buffer drives 100 loads and the data flops' clock arrives 76 ps before the mean arrival that the port budget counts from. Every internal class is within -52.1 ps.
 - Throughput: latency meets its bound, reads alone reach 32 GB/s and the workload takes one snoop a cycle, but requests reach 0.687 a cycle. Every request needs one write and one read of the two single-port context banks, which is their whole capacity at one request a cycle, and the one context read port serves the H2D data and the pulled slots in turn (runs 14 to 16).
@@ -102,7 +102,7 @@ The project needs the installed `signoff` command, which is its sign-off. Only S
 | `make final`, `make gds` | the final database, DEF and netlists with extracted reports (`6_final.odb`, from `5_3_eco.odb`), and the GDS streamed with the seven-layer map and the kit's cells (`6_final.gds`) |
 | `make routed-checks` | scan shift, clock spread, GDS layers, utilization and SLVT share on the routed files, and `make routed-check-cases` on their bad inputs |
 | `make model` | both Murphi models, with each fix in place and removed |
-| `make views` | the hand-off views from `6_final.odb` (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode), each read back once (Anole-CXB integration notes) |
+| `make views` | the hand-off views from `6_final.odb` (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode), each read back once (Anole-CXB integration notes). On run 21's routed database it took 41 minutes and every read-back passed (run 28) |
 | `make setup` | the seven-layer platform derived from the installed kit, with its check |
 | `make signoff` | the whole `signoff run` on the GDS |
 
