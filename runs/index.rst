@@ -325,3 +325,14 @@ One row for each run that decided something. Slack is at SS with the func constr
      -
      -
      - ``r28_views_routed.rst``
+   * - 30
+     - 7c50d44 (design and flow)
+     - clock trees
+     - -80.5
+     - -41.5
+     - +10.0, shift +6.3
+     - not run
+     - not run
+     - 175,233 after the trees, 1,213 hold buffers
+     -
+     - ``r30_port_synchronizers_trees.rst``
