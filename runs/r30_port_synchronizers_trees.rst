@@ -66,6 +66,4 @@ The two runs differ by their reset flops alone, yet the placements differ enough
 
 The CXL handshake inputs lead again, now with three internal classes beside them. One synchronizer serves the CXL transmit ports along 270 um of the east edge, which leaves ``cxl_d2h_rsp_valid`` at -13.5 ps.
 
-The skid buffer change on branch skid-loads (commit 043d01e) takes the input valid off the data selects of every skid buffer, which covers the first and last classes above and the D2H skid of run 27. It passes the bench and the four-state reset check, and had not been placed when this was written.
-
 Not run: global and detailed route, and the sign-off run. The clock-tree database is in the build cache of that checkout; the next route starts from it only if its inputs are unchanged.

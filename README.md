@@ -6,20 +6,20 @@ Anole-CXB is one slice of the accelerator's CXL.cache bridge, built flat as the 
 
 The picture is the placed database of run 12 on its die of 220.968 by 329.400 um, coloured by unit: SRAMs dark grey, conflict table red, request pipe blue, snoop pipe green, window purple, response engine orange, data buffer brown, CHI receive pink, CHI transmit teal, CXL receive yellow, CXL transmit pale blue, bias table dark teal, CSRs dark red, AXI4-Lite navy. Light grey cells are buffers and repair cells, whose names carry no unit.
 
-**Status: not signed off.** The RTL was frozen at commit 69d85ac with the outline of 220.968 by 329.400 um. Two changes followed, each with its reason from run 24's reports (specification, section RTL freeze): the snoop lookup's way gather as a balanced OR in two levels, and a reset synchronizer of its own for the port gating of each CHI and CXL unit (commit 7c50d44). The only database that has been routed and put through the whole `signoff run` is still the route-only pass of run 21 (RTL c8a9721, no setup repair). It has no overflow and no router violation after nine iterations in 4 h 2 min, and DRC, LVS, placement, grid, macros, parasitics, power and the gate simulation pass on it, while slack and electrical fail. The frozen RTL's route (run 25) reached global route with no overflow and clk at -119.1 ps on 3,679 endpoints, and its detailed route was stopped by the kernel when a second route on the machine took its memory. With the RTL changes and the registers taken off the tree's branch nets, clk after the trees is -64.7 ps (run 27, -170.6 ps in run 24) against the goal of -50 ps, hold is met in both modes, and the worst classes start at the CXL handshake inputs. The sign-off tool's logic checks pass on the synthesized netlist of 7c50d44 (`rtl` 7 of 7, `equiv` 6 of 6, `crossings` 6 of 6). The open items are in `signoff/pending` and below.
+**Status: not signed off.** The RTL was frozen at commit 69d85ac with the outline of 220.968 by 329.400 um. Two changes followed, each with its reason from run 24's reports (specification, section RTL freeze): the snoop lookup's way gather as a balanced OR in two levels, and a reset synchronizer of its own for the port gating of each CHI and CXL unit (commit 7c50d44). The only database that has been routed and put through the whole `signoff run` is still the route-only pass of run 21 (RTL c8a9721, no setup repair). It has no overflow and no router violation after nine iterations in 4 h 2 min, and DRC, LVS, placement, grid, macros, parasitics, power and the gate simulation pass on it, while slack and electrical fail. The frozen RTL's route (run 25) reached global route with no overflow and clk at -119.1 ps on 3,679 endpoints, and its detailed route was stopped by the kernel when a second route on the machine took its memory. With the RTL changes and the registers taken off the tree's branch nets, clk after the trees is -80.5 ps (run 30, -170.6 ps in run 24) against the goal of -50 ps, hold is met in both modes, and the worst classes start at the CXL handshake inputs and at three internal paths. The sign-off tool's logic checks pass on the synthesized netlist of 7c50d44 (`rtl` 7 of 7, `equiv` 6 of 6, `crossings` 6 of 6). The open items are in `signoff/pending` and below.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | -15.0 ps placed (TNS -0.5 ns) and -64.7 ps after the clock trees (TNS -32.4 ns, 1,694 endpoints), placement parasitics, RTL 50f90f5. The frozen RTL of 69d85ac read -170.6 ps after the trees (run 24) and -119.1 ps at global route (run 25). Not yet routed and extracted | runs 24, 25, 27 |
-| AXI4-Lite clock | 500 MHz | +441.8 ps after the clock trees | run 27 |
-| hold at FF, both modes | 8 ps uncertainty | `func` +10.0 ps after the trees (2,873 hold buffers, the full margin); `shift` -9.1 ps before its repair and +7.0 ps after, placement parasitics | run 27 |
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | RTL 7c50d44: -53.1 ps placed (TNS -8.0 ns) and -80.5 ps after the clock trees (TNS -41.5 ns, 1,793 endpoints), placement parasitics. Run 27, whose RTL differed only in its reset flops, read -64.7 ps; the frozen RTL of 69d85ac read -170.6 ps after the trees (run 24) and -119.1 ps at global route (run 25). Not yet routed and extracted | runs 24, 25, 27, 30 |
+| AXI4-Lite clock | 500 MHz | +400.7 ps after the clock trees | run 30 |
+| hold at FF, both modes | 8 ps uncertainty | `func` +10.0 ps after the trees (1,213 hold buffers, the full margin); `shift` +6.3 ps with no repair needed, placement parasitics | run 30 |
 | global route overflow | none | none on any layer, 32.9% of the tracks used (route-only pass) | run 21 |
 | routing DRC (router) | none | 0 violations after nine iterations of detailed route (route-only pass) | run 21 |
-| standard cells | about 150,000, at most 300,000 | 151,955 after synthesis and 176,461 after the trees (50f90f5); 152,108 after synthesis of 7c50d44 | runs 27, 30 |
+| standard cells | about 150,000, at most 300,000 | 152,108 after synthesis and 175,233 after the trees (7c50d44) | run 30 |
 | die area (goal) | at most 72,787 um2 | 72,787 um2 (220.968 by 329.400 um) | run 12 |
-| SLVT share of instances | at most 28% | 7.0% after the trees | run 27 |
+| SLVT share of instances | at most 28% | 7.2% after the trees | run 30 |
 | static IR drop per rail | at most 3% | not ended when run 21's sign-off run was handed in | run 21 |
 | metal above M7 in the GDS | none | none (`flow/checks/gds_layers.py` on the routed GDS) | run 21 |
 | DRC and LVS | no class beyond a stock block's | both pass on the routed GDS of the route-only pass | run 21 |
@@ -35,13 +35,13 @@ The bench figures come from the frozen RTL's branch head (commit 1ea81e6, the sa
 
 - Routing: the detailed route of this design takes about four hours at eight threads (run 21) and about 25 GB, so it must run alone on this machine: in run 25 the kernel stopped it when a second route beside it took the memory. The global route guides show M3 over capacity in the east strip and along the tag channel. The next pass routes the clock-tree database of commit 7c50d44 (run 30) first in its session.
 - Routed ECO (run 26): on run 21's routed database `make route-eco` takes setup from -547.7 to -335.1 ps and hold from -43.4 ps at SS and -21.4 ps at FF to +10.0 ps or better in both modes before its detailed route, with 1,374 cells added, 1,439 resized and 5,563 nets rerouted. Its detailed route rips up the old wires window by window across the die, with the time and memory of a full route (22 GB at four threads), and was stopped at half its first iteration, so the extracted figures after the route are still to be measured.
-- Timing after the trees (run 27): -64.7 ps against the goal of -50 ps. The snoop class of run 24 (-170.6 ps) is gone. The worst classes now start at the CXL handshake inputs (`cxl_d2h_data_ready`, `cxl_h2d_rsp_valid`, `cxl_h2d_data_valid`) and end on the wide registers that they enable, where the input buffer lies far from its pin, the enable's last buffer drives 100 loads and the data flops' clock arrives 76 ps before the mean arrival that the port budget counts from. Every internal class is within -52.1 ps.
+- Timing after the trees (run 30): -80.5 ps against the goal of -50 ps. The snoop class of run 24 (-170.6 ps) is gone. The worst classes start at the CXL handshake inputs (`cxl_h2d_data_valid`, `cxl_d2h_data_ready`, `cxl_h2d_rsp_valid`) and end on the wide registers that they select, or are internal (`alloc_write_state` into `forward_data_q`, the data buffer's slot gates from `head_data`, `retire_entry` into the respond pick), each within -82.1 ps. Runs 27 and 30 differ only in their reset flops and by 16 ps, so one placement says little about a class within 20 ps. The output gating of the CXL transmit ports from its synchronizer is at -13.5 ps.
 - Throughput: latency meets its bound, reads alone reach 32 GB/s and the workload takes one snoop a cycle, but requests reach 0.687 a cycle. Every request needs one write and one read of the two single-port context banks, which is their whole capacity at one request a cycle, and the one context read port serves the H2D data and the pulled slots in turn (runs 14 to 16).
 - Review item R20: the `pull_drop` directed case reaches the GO_WritePull drop (4 pulls dropped, DROP_COUNT 4), and those writebacks never complete. The interface does not allow the drop, so the item stays open.
 - Review item R22: the window peaks at 8 entries under every traced load, because a window entry waits for the same row writes as its row queue entry. The depth stays 16, the least that the plan accepts, and entries 9 to 15 are never exercised.
 - Mutants: one survives on the frozen RTL, within the bar: `stage3_after_alloc_older` in the snoop pipe stuck at 0. No input can set that flop, because request stage 3 replays a request whose line is that of a snoop in snoop stage 1, so the guard repeats the request path's check (Anole-CXB verification, section Mutants). The respond candidate of entry 193, which the respond pick skipped while the work stage was busy, is caught by the directed case `comp_backlog`, in which a TXRSP credit every 250 cycles keeps Comps queued past the request deadline. Bit 13 of the window's gathered tag is caught by `window_tag`, which fills the window to its ninth entry with a line whose address bit 26 is set. That case reaches entry 9 with exactly nine entries valid, so a change of the row queue's timing can take it out of reach.
 - A stray SnpResp that names a snoop tracker whose snoop has been decided but not yet sent is taken as that snoop's answer. The bench sends no such stray (verification note).
-- Clock spread: after the trees of run 27 the `clk` registers' arrivals spread over 134.4 ps at SS and 79.4 ps at FF (run 22: 146.6 and 104.4 ps), against the 100 ps that `make check-skew` allows.
+- Clock spread: after the trees of run 30 the `clk` registers' arrivals spread over 124.6 ps at SS and 92.0 ps at FF (run 27: 134.4 and 79.4 ps, run 22: 146.6 and 104.4 ps), against the 100 ps that `make check-skew` allows.
 - The bench's runs took 48 s together in CI, over the 40 s that the sign-off tool asks, which slows its gate simulation and mutants.
 
 ## Own checks
@@ -52,7 +52,7 @@ These cover what `signoff` does not measure. Each is run on a bad input by `make
 |---|---|
 | four-state reset simulation in Icarus, no control output unknown after reset | `scripts/reset_x_check.py` |
 | seven-layer stack cut of the technology LEF | `flow/checks/stack_cut.py` |
-| SLVT share of instances | at most 28% | 7.0% after the trees | run 27 |
+| SLVT share of instances | at most 28% | 7.2% after the trees | run 30 |
 | outline and utilization | `flow/checks/utilization.py` |
 | macro grid and orientation, pin sides, routing layers, scan chains | `flow/checks/floorplan_rules.py` |
 | placed constraints and supplies | `flow/checks/placed.py` |
