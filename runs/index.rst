@@ -325,6 +325,17 @@ One row for each run that decided something. Slack is at SS with the func constr
      -
      -
      - ``r28_views_routed.rst``
+   * - 29
+     - 69d85ac (design, run 24's trees), scratch flow
+     - global route and repair on its parasitics; setup repair stopped after 3 h
+     - -119.1 (global route, before repair)
+     - -128.6
+     - not reached
+     - none
+     - not run
+     - 223 buffers from repair_design
+     -
+     - ``r29_global_route_repair.rst``
    * - 30
      - 7c50d44 (design and flow)
      - clock trees
@@ -336,3 +347,14 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 175,233 after the trees, 1,213 hold buffers
      -
      - ``r30_port_synchronizers_trees.rst``
+   * - 31
+     - 043d01e (design, not merged)
+     - placement
+     - -90.3 (placed)
+     - -17.0
+     - not run
+     - not run
+     - not run
+     - 149,336 after synthesis
+     -
+     - ``r31_skid_loads_placed.rst``
