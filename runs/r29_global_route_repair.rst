@@ -12,6 +12,6 @@ The global route repeated run 25's figures exactly (no overflow, 32.70% of the t
     [INFO RSZ-0094] Found 3452 endpoints with setup violations.
     [INFO RSZ-0099] Repairing 3452 out of 3452 (100.00%) violating endpoints...
 
-repair_design took under 10 minutes. The setup repair on all 3,452 endpoints ran on one thread for more than three hours without ending, and the run was stopped with the session, so its result, the hold repair and the incremental route are unknown. The setup repair of the clock-tree stage, on placement parasitics and 1,285 endpoints, took 70 minutes.
+repair_design took under 10 minutes. The setup repair on all 3,452 endpoints ran on one thread for 3 h 10 min without ending and was then stopped, so its result, the hold repair and the incremental route are unknown. The setup repair of the clock-tree stage, on placement parasitics and 1,285 endpoints, took 70 minutes.
 
 The repair on global-route parasitics stays the right place for the bulk of the work, but it must be bounded as the routed ECO is: a share of the worst endpoints (``-repair_tns``) and a few passes, with its time recorded. The change to ``flow/global_route.tcl`` was not merged.
