@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 include model/model.mk
 
-.PHONY: all ci ci-function ci-early coverage check-reset-x check-cases check-reset-x-case signoff
+.PHONY: all ci ci-function ci-early coverage check-reset-x check-cases check-reset-x-case signoff signoff-command
 
 all: place
 
@@ -35,5 +35,21 @@ check-reset-x-case:
 	  --replace rtl/cxb_reset_sync.sv=tests/cases/reset_x_broken_sync.sv
 
 # SIGN-OFF
+# Every part runs even when an earlier one fails, and the target fails unless the
+# command ends SIGNOFF PASS and each of our own checks passes. SIGNOFF OPEN exits 0,
+# so the verdict line is read from the command's output.
+SIGNOFF_PARTS := signoff-command routed-checks check-reset-x views flow-checks
+
 signoff: $(BUILD)/6_final.gds
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/anole_cxb
+	@failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+	  echo "signoff: $$part"; \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: command and own checks passed"
+
+signoff-command: $(BUILD)/6_final.gds
+	mkdir -p build/signoff
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/anole_cxb 2>&1 | tee build/signoff/anole_cxb.log
+	@tail -1 build/signoff/anole_cxb.log | grep -qx "SIGNOFF PASS" || { echo "signoff: verdict is not SIGNOFF PASS"; exit 1; }

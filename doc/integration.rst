@@ -274,12 +274,13 @@ The mesh:
 The link layer:
 
 - It keeps each CXL channel's ``valid`` and fields until the transfer (section CXL.cache ports).
+- It may deliver the two chunks of a line in either order and interleave lines, but at most four lines may have one chunk delivered and the other not (section Translation).
 - Within 2,048 cycles after the block raises its CXL ready signals, it delivers every H2D message that it holds for requests sent before a core reset (section Resets).
 
 The host:
 
 - It sends each GO no later than its data, which the full data rate needs (section Translation).
-- It orders its GO after a snoop to the same line, and takes the pulled data of a writeback before it completes a snoop to that line (section Lines that meet).
+- It sends no GO for a line while its snoop of that line is outstanding, has at most one snoop of a line outstanding, and takes the pulled data of a writeback before it completes a snoop to that line. A snoop is outstanding until its D2H response and data have been sent (section Lines that meet).
 - It answers every request sent before a core reset within the quiet period, and expects no response to snoops in flight at the reset (section Resets).
 
 Scan

@@ -487,17 +487,17 @@ Registers
      - ``NODE``
      - RW
      - 0x00000000
-     - bits 6:0 the slice's CHI node ID (SrcID of its flits, HomeNID of CompData), bits 22:16 ``SNP_TARGET``, the node that receives every snoop
+     - bits 6:0 the slice's CHI node ID (SrcID of its flits, HomeNID of CompData), bits 22:16 ``SNP_TARGET``, the node that receives every snoop. Flits sent more than one cycle after the write's B response carry the new IDs, and flits sent from its acceptance until then may carry either
    * - 0x008
      - ``DEVMEM``
      - RW
      - 0x00000000
-     - bit 31 enables the device-memory range, bits 17:0 its base (address bits 51:34)
+     - bit 31 enables the device-memory range, bits 17:0 its base (address bits 51:34). It is written only while no request is outstanding
    * - 0x00C
      - ``CREDITS``
      - RW
      - 0x00080808
-     - inbound credits granted at activation: bits 3:0 REQ, 11:8 RSP, 19:16 DAT, each 1 to 8 (larger values read back as 8, 0 as 1)
+     - inbound credits granted at activation: bits 3:0 REQ, 11:8 RSP, 19:16 DAT, each 1 to 8 (larger values read back as 8, 0 as 1). The value held in the cycle before ``chi_rx_linkactiveack`` rises is used for that activation
    * - 0x010
      - ``WRITE_AGE``
      - RW
@@ -512,7 +512,7 @@ Registers
      - ``REQ_COUNT``
      - RW1C
      - 0
-     - CHI requests accepted (writing any value clears every counter at 0x020 to 0x03C)
+     - CHI requests taken from the request input queue, those answered NDERR included. LCrdReturn flits are not counted. Writing any value with any strobes clears every counter at 0x020 to 0x03C
    * - 0x024
      - ``SNP_COUNT``
      - RW1C
@@ -532,7 +532,7 @@ Registers
      - ``DROP_COUNT``
      - RW1C
      - 0
-     - transfers dropped: H2D responses and H2D data beats whose CQID is not outstanding or whose opcode is unknown, and RXRSP and RXDAT flits of the same kinds, one count each
+     - transfers dropped: H2D responses and H2D data beats whose CQID is not outstanding or whose opcode is unknown, RXRSP and RXDAT flits of the same kinds, and any H2D response, H2D data beat, CompAck or CopyBackWrData that its entry or slot does not wait for, one count each
    * - 0x034
      - ``FLIP_COUNT``
      - RW1C
@@ -562,9 +562,9 @@ Translation
 Requests
 ~~~~~~~~
 
-Every accepted request takes an entry of the conflict table, except a device-memory request that finds device bias. The CQID is the entry number: bits 8:2 the set index (address bits 14:8), bits 1:0 the way, bits 11:9 zero. The slice never sends RetryAck.
+Every accepted request takes an entry of the conflict table, except a device-memory read that finds device bias. The CQID is the entry number: bits 8:2 the set index (address bits 14:8), bits 1:0 the way, bits 11:9 zero. The slice never sends RetryAck.
 
-The slice keeps no directory of the device's caches and never snoops a requester on behalf of another. It keeps the device as a whole coherent with the host, and serializes the transactions to each line. The requesters of the mesh are kept coherent with one another by the mesh, outside this block, under one rule: a requester may send ReadShared or ReadUnique for a line only while no other requester holds the line in any state or has a ReadShared or ReadUnique for it outstanding, unless that other requester has already sent its WriteBackFull or Evict for the line. A line is therefore held by at most one requester of the mesh at a time. A requester that holds a line in UD must also have sent its WriteBackFull before another requester's ReadOnce for that line is sent. The slice serves these requests in arrival order, because a request waits behind the earlier entry of its line. Host snoops go to the snoop target node, which forwards them to every requester that may hold the line and returns one combined response. ExpCompAck is taken from ReadShared and ReadUnique only. A ReadOnce or a device-memory request never waits for CompAck, and its requester must not send one.
+The slice keeps no directory of the device's caches and never snoops a requester on behalf of another. It keeps the device as a whole coherent with the host, and serializes the transactions to each line. The requesters of the mesh are kept coherent with one another by the mesh, outside this block, under one rule: a requester may send ReadShared or ReadUnique for a line only while no other requester holds the line in any state or has a ReadShared or ReadUnique for it outstanding, unless that other requester has already sent its WriteBackFull or Evict for the line. A line is therefore held by at most one requester of the mesh at a time. A requester that holds a line in UD must also have sent its WriteBackFull before another requester's ReadOnce for that line is sent. The slice serves these requests in arrival order, because a request waits behind the earlier entry of its line. Host snoops go to the snoop target node, which forwards them to every requester that may hold the line and returns one combined response. ExpCompAck is taken from ReadShared, ReadUnique and ReadOnce to host memory, and ignored on every other request. A device-memory request never waits for CompAck, and its requester must not send one. A ReadOnce with ExpCompAck 1 retires after its data, and the slot named in its CompData DBID is held until its CompAck.
 
 .. list-table::
    :header-rows: 1
@@ -601,7 +601,7 @@ The slice keeps no directory of the device's caches and never snoops a requester
      - after Comp
    * - any read to device memory, host bias
      - RdOwnNoData
-     - GO-E or GO-M
+     - GO-E or GO-M, or GO-Err, which gives Comp with Resp I and RespErr DERR and counts in ``ERROR_COUNT``
      - Comp with Resp UC, and the granule's flip may start (see below)
      - after Comp
    * - any read to device memory, device bias
@@ -626,18 +626,18 @@ A device-memory read that finds host bias does not change the bias table itself.
 - The flip sends RdOwnNoData for 8,192 lines: address bits 51:21 of the granule, bits 20:8 from 0 to 8,191 in ascending order, and bits 7:6 of the read that started it.
 - Each of these lines is an ordinary request of the slice. It takes a table entry and its CQID, waits behind an earlier entry of its line or for a free way like any request, and may therefore reach the D2H port out of order. Its entry retires after its GO, and nothing is sent to the mesh for it. The line of the read that started the flip is sent twice, and the second waits until the read's entry retires.
 - When every line has had its GO, the granule's bit is written by a read-modify-write of its bias word, and ``FLIP_COUNT`` counts one.
-- A GO-I or GO-Err for any line fails the flip. The bit is not written and ``FLIP_COUNT`` does not count, but the remaining lines are still sent, and the flip ends with the last GO. A GO-Err is also counted in ``ERROR_COUNT``.
+- A GO-Err for any line fails the flip. The bit is not written and ``FLIP_COUNT`` does not count, but the remaining lines are still sent, and the flip ends with the last GO. A GO-Err is also counted in ``ERROR_COUNT``.
 - ``STATUS`` bit 1 reads 1 from the start of a flip until it ends.
 - With no other traffic, a flip ends within 8,192 + R + 64 cycles after the read that starts it takes its table entry, where R is the host round trip of its lines (D2H request to GO). This holds for R up to 490 cycles. A longer round trip fills the 512 table entries and slows the flip.
 - Under full request traffic, with a new request waiting at stage 1 in every cycle, the sequencer still sends a line into the pipeline at least once every 9 cycles, and the flip ends within 9 x 8,192 + R + 64 cycles. Replays, which go first, and stalls of stage 1 (see Lines that meet) can hold a line longer.
 
 While a flip is in progress, a device-memory read to its granule is sent to the host as RdOwnNoData and answered with Comp UC after its GO, even if a register write has set the granule's bit in the meantime. A device-memory read to another granule in host bias is served in the same way and starts no flip, and a device-memory read that finds device bias is answered at once.
 
-CompData and Comp carry ``TgtID`` = the requester's SrcID and ``TxnID`` = its TxnID. CompData carries ``HomeNID`` = the slice's node ID. For a read that sends CompAck it carries ``DBID`` = a data-buffer slot that the entry holds until its CompAck, and the requester sends CompAck with ``TxnID`` = that DBID. A read without CompAck (ReadOnce, or ReadShared and ReadUnique with ExpCompAck 0) holds a slot at most until its last CompData beat, and its CompData carries DBID 0. Both beats of one CompData carry the same DBID. CompDBIDResp carries the data-buffer slot as ``DBID``, and the requester sends CopyBackWrData with ``TxnID`` = that slot. A CopyBackWrData with Resp I goes to the host with ``bogus`` set.
+CompData and Comp carry ``TgtID`` = the requester's SrcID and ``TxnID`` = its TxnID. CompData carries ``HomeNID`` = the slice's node ID. For a read that sends CompAck it carries ``DBID`` = a data-buffer slot that the entry holds until its CompAck, and the requester sends CompAck with ``TxnID`` = that DBID. A read without CompAck (ReadOnce, ReadShared or ReadUnique with ExpCompAck 0) holds a slot at most until its last CompData beat, and its CompData carries DBID 0. Both beats of one CompData carry the same DBID. CompDBIDResp carries the data-buffer slot as ``DBID``, and the requester sends CopyBackWrData with ``TxnID`` = that slot. A CopyBackWrData with Resp I goes to the host with ``bogus`` set.
 
 A GO with Err makes both CompData beats carry RespErr DERR, Resp I and every Poison bit. ``goerr`` acts on the beat that carries it in the same way, and a host sets it on both beats of a line. H2D data with ``poison`` sets every Poison bit of its beat. A GO-I to a ReadShared gives CompData I. ``cxl_d2h_data_poison`` is the OR of the four Poison bits of the CHI beat.
 
-H2D data for a CQID is taken only once the GO for that CQID has been recorded, except for RdCurr, which has no GO. Data that arrives first waits at the port with ``cxl_h2d_data_ready`` low, and data behind it waits too. The GO is never held, so the wait always ends. The host must send the GO no later than its data to reach the full data rate. The slice takes each beat as soon as TXDAT has a credit and the context of the read has been fetched, which it does only while more than 16 data-buffer slots are free. A read that sends CompAck takes its slot at the same time. While GO_WritePulls hold all but 16 slots, read data therefore waits at the port even with TXDAT credits.
+H2D data for a CQID is taken only once the GO for that CQID has been recorded, except for RdCurr, which has no GO. Data that arrives first waits in the two-entry H2D data skid buffer and then at the port with ``cxl_h2d_data_ready`` low, and data behind it waits too. The two chunks of a line may come in either order and lines may interleave, but at most four lines may have one chunk delivered and the other not. The GO is never held, so the wait always ends. The host must send the GO no later than its data to reach the full data rate. The slice takes each beat as soon as TXDAT has a credit and the context of the read has been fetched, which it does only while more than 16 data-buffer slots are free. A read that sends CompAck takes its slot at the same time. While GO_WritePulls hold all but 16 slots, read data therefore waits at the port even with TXDAT credits.
 
 Snoops
 ~~~~~~
@@ -684,9 +684,9 @@ Every snoop goes to the node in ``SNP_TARGET``, which combines the answers of th
      - as SnpResp of that state, data dropped
      - RspVFwdV and D2H data
 
-An H2D request with any other opcode is handled as SnpInv. RXRSP and RXDAT flits with an opcode that the slice does not use, or for a transaction that is not outstanding, are dropped and counted in ``DROP_COUNT``.
+An H2D request with any other opcode is handled as SnpInv. RXRSP and RXDAT flits with an opcode that the slice does not use, or for a transaction that is not outstanding, are dropped and counted in ``DROP_COUNT``, as is any H2D response, H2D data beat, CompAck or CopyBackWrData that its entry or slot does not wait for.
 
-D2H data follows its D2H response or comes with it; the order between the two channels is free.
+A snoop's D2H data and its D2H response may come in either order.
 
 Lines that meet
 ---------------
@@ -696,25 +696,26 @@ These are the outcomes wherever requests or snoops meet on one line or one resou
 - **Request behind a line in flight.** A request whose line is held by a table entry, a window entry or a snoop tracker entry waits in the replay queue and is taken again after that entry retires. It is therefore served strictly after the earlier transaction. Two requests to one line are served in the order in which they first reached stage 3.
 - **Request to a full set.** A request to a set whose four ways are all taken waits in the replay queue until any entry of that set retires.
 - **Replays, new requests and flip lines.** A replay goes into the pipeline ahead of any new request. Among replays that are ready the oldest goes first. The lines of a bias flip go after new requests, but once the next flip line has waited 8 cycles it goes ahead of new requests until it enters the pipeline.
-- **Read at the end of a flip.** A device-memory read to the granule of a flip that enters stage 1 before the cycle after the bias table accepts the flip's write is sent to the host. One that enters later finds device bias. At the ports, a read that arrives within a few cycles of the flip's last GO may therefore be served either way.
-- **Request and snoop in the same cycle.** When a request and a snoop to one line decide in the same cycle, the snoop goes to the mesh first and the request is replayed.
-- **Snoop while a request waits for GO.** The snoop goes to the mesh at once. The host orders its GO after its snoop.
-- **Snoop after GO, before CompAck.** The snoop waits until the requester's CompAck, as a CHI home node must, and then goes to the mesh. Snoops that wait are sent in arrival order for one line.
+- **Read at the end of a flip.** A device-memory read to the granule of a flip that enters stage 1 before the cycle after the bias table accepts the flip's write is sent to the host. One that enters later finds device bias. At the ports, a read that arrives within 64 cycles of the flip's last GO may therefore be served either way.
+- **Request and snoop in the same cycle.** When a request and a snoop to one line decide in the same cycle, the snoop goes to the mesh first and the request is replayed. At the ports, a request that reaches RXREQ no earlier than a snoop's H2D transfer waits for that snoop's answer when the snoop reaches TXSNP 5 cycles after its transfer. For a snoop that waited in the H2D skid buffer the order is free.
+- **Host snoops.** The host sends no GO for a line while its snoop of that line is outstanding, and has at most one snoop of a line outstanding. A snoop is outstanding until its D2H response and data have been sent.
+- **Snoop while a request waits for GO.** The snoop goes to the mesh at once, and the GO follows its answer.
+- **Snoop after GO, before CompAck.** The snoop waits until the requester's CompAck, as a CHI home node must, and then goes to the mesh. Snoops that wait are sent in arrival order for one line. A read without CompAck holds the snoop until its last CompData beat.
 - **Snoop during a writeback.** Before GO_WritePull the requester still owns the line and the snoop goes to the mesh. After GO_WritePull the snoop goes to the mesh too, since the host has ordered the writeback first. The response can then be RspIHitI while the line's data is still on its way as D2H data, so the host must take the pulled data before it completes the snoop.
 - **GO while TXRSP or TXDAT has no credit.** The GO is still taken in the cycle it arrives and recorded against its entry. ``cxl_h2d_rsp_ready`` is low only while the core is in reset.
 - **GO_WritePull while every data-buffer slot is taken.** The GO_WritePull is still taken in the cycle it arrives, and its CompDBIDResp follows when a slot is free. The order in which writebacks of different lines get their CompDBIDResp is free.
 - **CompAck and snoop responses.** RXRSP is never held behind a request or a snoop.
 - **Stalls.** A request enters stage 1 only while the free window entries, the free replay entries and the free D2H request output entries each outnumber the requests in stages 1 to 3. A snoop is accepted at ``cxl_h2d_req`` only while the free snoop tracker entries, the free hold queue entries and the free D2H response output entries each outnumber the snoops in stages 1 to 3, so a snoop never waits in stage 3.
-- **AXI4-Lite and the pipeline on the bias table.** A bias lookup of the request pipeline goes first. A register write to a bias word and a bias flip to the same word are performed in the order in which they reach the bias table, and each is a read-modify-write of the whole word, so neither loses the other's bit.
+- **AXI4-Lite and the pipeline on the bias table.** A bias lookup of the request pipeline goes first. A register write to a bias word and a bias flip to the same word are performed in the order in which they reach the bias table, and each is a read-modify-write of the whole word, so neither loses the other's bit. A device-memory read that reaches RXREQ more than two cycles after the B response of a write to its bias word follows the new bit, and one that arrives from the write's acceptance until then may follow either.
 
 Resets
 ------
 
 A reset of one domain alone leaves the other running.
 
-- ``rst_n`` alone. Every transaction in flight is abandoned and every table, queue and counter is cleared. The slice lowers ``chi_rx_linkactiveack`` and ``chi_tx_linkactivereq`` and holds every ``cxl_*_ready`` low. After the release it clears the 256 words of the bias table (256 cycles), and until then it counts as in reset: no link is activated, no credit is granted, no CXL ready is raised and the AXI4-Lite port accepts nothing. ``STATUS`` bit 0 then reads 1.
+- ``rst_n`` alone. Every transaction in flight is abandoned and every table, queue and counter is cleared. Every register, the bias table included, returns to its reset value. The slice lowers ``chi_rx_linkactiveack`` and ``chi_tx_linkactivereq`` and holds every ``cxl_*_ready`` low. After the release it clears the 256 words of the bias table (256 cycles), and until then it counts as in reset: no link is activated, no credit is granted, no CXL ready is raised and the AXI4-Lite port accepts nothing. ``STATUS`` bit 0 then reads 1. The CXL readies rise 260 cycles after ``rst_n`` rises, and the AXI4-Lite port accepts an access within 6 cycles after that.
 - After the sweep the slice runs a quiet period of 2,048 cycles (parameter ``RESET_QUIET_CYCLES``). The CHI links come up and grant credits, every CXL ready is raised, and host snoops are served as usual. No request is taken from the request input queue, so requests from the mesh wait there. Since no CQID is outstanding, every H2D response and data beat is dropped and counted in ``DROP_COUNT``. ``STATUS`` bit 2 reads 1 during the quiet period.
-- An AXI4-Lite access that has been accepted when ``rst_n`` is asserted is answered SLVERR (read data 0), and its effect on the registers is either complete or absent.
+- An AXI4-Lite access that has been accepted when ``rst_n`` is asserted is answered SLVERR (read data 0), and its effect on the registers is either complete or absent. A write counts as accepted once both AW and W have been taken. A write with only one of them taken when ``rst_n`` is asserted is performed after the sweep.
 - ``axi_rst_n`` alone. Only the AXI4-Lite port stops. An access in flight is abandoned without a response, and its effect on the registers is either complete or absent. Core traffic goes on.
 - Either reset clears both ends of the handshake between the AXI4-Lite port and the registers, so an access is never performed twice.
 - While ``rst_n`` is low, every CHI flitv, lcrdv and link activation output and every CXL valid and ready output is low, from the moment ``rst_n`` falls and before any clock edge, whatever state the slice powered up in. While ``axi_rst_n`` is low, the same holds for the AXI4-Lite valid and ready outputs.

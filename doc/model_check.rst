@@ -74,7 +74,7 @@ Entry state timing
 
 The entry state follows the registered state reads of the RTL. It was matched to the RTL of commit 5b6a616 and traced again on the RTL of commit 22e7b1a, where the GO path is the same.
 
-- A GO is decided in the response stage behind the H2D response skid buffer, two cycles after it reached the port, and written into the phase flops at the end of that cycle. The model's GO rule is the GO in that stage, and the trace gives the cycle in which it reached the port. A snoop then sees exactly the GOs that reached the port in its own cycle or earlier. The stage holds one GO.
+- A GO is decided in the response stage behind the H2D response skid buffer, two cycles after it reached the port, and written into the phase flops at the end of that cycle. The model's GO rule is the GO in that stage, and the trace gives the cycle in which it reached the port. A snoop then sees every GO that reached the port in its own cycle or earlier. The stage holds one GO.
 - An allocation is written into the state flops at the end of the cycle after the stage 3 decision. A lookup takes its hit entries and its free ways as stage 2 reads them, with every allocation made before the lookup's stage 1, also one whose write is still pending. Stage 2 then takes out the way allocated in the previous cycle, and stage 3 does the same in its own cycle. A retire counts from the lookup's stage 1 on, so a way is allocated again at least three cycles after it retires.
 - The GO decision applies a pending allocation, as the GO output of the conflict table does. The model lets a GO into the response stage in the cycle after the allocation, so this case is reached, although it stands for a GO that reached the port before the allocation.
 - The hold decision of a snoop reads the phase flops without the pending allocation. The RTL also ignores a hit on an allocation of the last two cycles, since no real GO comes that early. The model does not, and holds such a snoop when the model's early GO is recorded.

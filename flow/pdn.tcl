@@ -4,7 +4,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M7 carries the bump feed points, one strap per rail every 50 um.
+# M7 carries the bump feed points, a strap pair every 5.12 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
