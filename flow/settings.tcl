@@ -101,14 +101,9 @@ set useful_skew_max_stages 4
 set axi_delay_buffer BUFx4f_ASAP7_75t_L
 set axi_delay_stage_ps 17.0            ;# one BUFx4f driving the next, slow corner
 set hold_margin_ps 10
-# Margins of the repairs at global route, from what the routed wires of run 37 added
-# over the global-route estimates: the clk to axi_clk crossings lost 23.3 ps of hold
-# at SS (+10 to -13.3 ps), one driver's load grew from under the limit to 27.6 fF
-# (limit 23.04), and the placement's buffer trees of 143 loads reached 0.477 ns of slew.
+# Hold margin at global route, from what the routed wires of run 37 took from the
+# clk to axi_clk crossings at SS (23.3 ps, from +10 to -13.3 ps).
 set grt_crossing_hold_ps 30            ;# added to the hold uncertainty from clk to axi_clk
-set grt_slew_margin 30                 ;# percent
-set grt_cap_margin 25                  ;# percent
-set grt_max_fanout 40
 # The kit's delay cells, barred with the other xp cells, serve hold repair only.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
