@@ -494,8 +494,14 @@ module cxb_snp_pipe
 
   assign {release_found, release_index} = pick_lowest_32(releasable);
 
-  assign release_go = release_found && !stage3_go && slot_valid
-                   && (3'(OUTPUT_DEPTH) - output_count) > 3'(in_flight);
+  // A release keeps an output entry for stage 3 even while stage 3 is empty,
+  // because a snoop admitted in the same cycle reaches stage 3 two cycles
+  // later and counts on that entry. The admission decides too late to be
+  // counted here, so the release uses only flops.
+  logic release_room;
+
+  assign release_room = (3'(OUTPUT_DEPTH) - output_count) > (3'(stage2_valid) + 3'd1);
+  assign release_go = release_found && !stage3_go && slot_valid && release_room;
 
   // The released tracker is read through a one-hot AND-OR. The one-hot
   // select is the lowest releasable entry, found with a prefix OR of five
@@ -665,8 +671,7 @@ module cxb_snp_pipe
   logic [5:0] held_next_go;
   logic [5:0] held_next_stay;
 
-  assign release_possible = release_found && slot_valid
-                         && (3'(OUTPUT_DEPTH) - output_count) > 3'(in_flight);
+  assign release_possible = release_found && slot_valid && release_room;
   assign release_retiring = tracker_retire_valid && tracker_retire_index == release_index;
   assign release_kept_go = release_found && !release_retiring;
   assign release_kept_stay = release_found && !release_possible && !release_retiring;
