@@ -618,6 +618,7 @@ module anole_cxb
   logic [11:0]  rsp_info_uqid;
   slot_t        rsp_info_slot;
   logic [4:0]   dat_info_index;
+  logic         dat_info_open;
   logic         dat_info_current;
   logic [11:0]  dat_info_uqid;
   slot_t        dat_info_slot;
@@ -798,6 +799,7 @@ module anole_cxb
     .rsp_info_uqid        (rsp_info_uqid),
     .rsp_info_slot        (rsp_info_slot),
     .dat_info_index       (dat_info_index),
+    .dat_info_open        (dat_info_open),
     .dat_info_current     (dat_info_current),
     .dat_info_uqid        (dat_info_uqid),
     .dat_info_slot        (dat_info_slot),
@@ -1033,6 +1035,7 @@ module anole_cxb
     .dat_ready          (dat_ready),
     .dat_flit           (dat_flit),
     .dat_info_index     (dat_info_index),
+    .dat_info_open      (dat_info_open),
     .dat_info_current   (dat_info_current),
     .dat_info_uqid      (dat_info_uqid),
     .dat_info_slot      (dat_info_slot),

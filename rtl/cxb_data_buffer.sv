@@ -13,6 +13,7 @@ module cxb_data_buffer
 
   // snoop tracker read for SnpRespData
   output logic [4:0]    dat_info_index,
+  input  logic          dat_info_open,
   input  logic          dat_info_current,
   input  logic [11:0]   dat_info_uqid,
   input  slot_t         dat_info_slot,
@@ -93,28 +94,33 @@ module cxb_data_buffer
   // Beats wait in a skid buffer together with their slot and the tracker
   // fields of their snoop, read as they arrive, so the decode below starts
   // from flops. A tracker entry keeps these fields until the last beat of
-  // its answer is written. The reserved bit 308 is not carried.
+  // its answer is written. The reserved bit 308 is not carried. A beat is
+  // an answer only if its TxnID names a tracker below 32 whose snoop has
+  // left on TXSNP, because the slot of any other tracker can be that of
+  // another snoop.
   /* verilator lint_off UNUSEDSIGNAL */
   chi_dat_flit_t arriving_flit;  // only TxnID and Opcode are needed on arrival
   /* verilator lint_on UNUSEDSIGNAL */
   slot_t         arriving_slot;
+  logic          arriving_open;
   logic          head_valid;
   logic          head_ready;
-  logic [327:0]  head_data;
+  logic [328:0]  head_data;
 
   assign arriving_flit = chi_dat_flit_t'(dat_flit);
   assign dat_info_index = arriving_flit.txn_id[4:0];
   assign arriving_slot = (arriving_flit.opcode == DAT_SNP_RESP_DATA) ? dat_info_slot : arriving_flit.txn_id[6:0];
+  assign arriving_open = dat_info_open && arriving_flit.txn_id[6:5] == 2'b00;
 
   cxb_skid_buffer #(
-    .WIDTH (328)
+    .WIDTH (329)
   ) u_dat_skid (
     .clk       (clk),
     .clear     (reset),
     .scan_en   (scan_en),
     .in_valid  (dat_valid),
     .in_ready  (dat_ready),
-    .in_data   ({dat_info_current, dat_info_uqid, arriving_slot, dat_flit[307:0]}),
+    .in_data   ({arriving_open, dat_info_current, dat_info_uqid, arriving_slot, dat_flit[307:0]}),
     .out_valid (head_valid),
     .out_ready (head_ready),
     .out_data  (head_data)
@@ -124,6 +130,7 @@ module cxb_data_buffer
   /* verilator lint_off UNUSEDSIGNAL */
   chi_dat_flit_t in_flit;        // routing uses TxnID, the rest of the header is not needed
   /* verilator lint_on UNUSEDSIGNAL */
+  logic          in_open;
   logic          in_current;
   logic [11:0]   in_uqid;
   logic          in_copy_back;
@@ -143,12 +150,13 @@ module cxb_data_buffer
   assign in_slot = head_data[314:308];
   assign in_uqid = head_data[326:315];
   assign in_current = head_data[327];
+  assign in_open = head_data[328];
   assign in_copy_back = in_flit.opcode == DAT_COPY_BACK_WR;
   assign in_snoop_data = in_flit.opcode == DAT_SNP_RESP_DATA;
   assign in_beat = in_flit.data_id[1];
   assign in_bank = {in_slot[0], in_beat};
   assign in_expected = (in_copy_back && slot_state[in_slot] == SLOT_WB_WAIT_DATA && !slot_beats[in_slot][in_beat])
-                    || (in_snoop_data && slot_state[in_slot] == SLOT_SNOOP && !slot_beats[in_slot][in_beat]);
+                    || (in_snoop_data && in_open && slot_state[in_slot] == SLOT_SNOOP && !slot_beats[in_slot][in_beat]);
   assign in_first = slot_beats[in_slot] == 2'b00;
   assign in_last = slot_beats[in_slot][!in_beat];
 

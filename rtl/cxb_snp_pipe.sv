@@ -65,6 +65,7 @@ module cxb_snp_pipe
   output logic [11:0]  rsp_info_uqid,
   output slot_t        rsp_info_slot,
   input  logic [4:0]   dat_info_index,
+  output logic         dat_info_open,
   output logic         dat_info_current,
   output logic [11:0]  dat_info_uqid,
   output slot_t        dat_info_slot,
@@ -100,6 +101,8 @@ module cxb_snp_pipe
   logic [TRACKERS-1:0] tracker_held;
   logic [TRACKERS-1:0] tracker_tail;        // youngest snoop of its line
   logic [TRACKERS-1:0] tracker_waiting;
+  logic [TRACKERS-1:0] tracker_sent;        // snoop has left on TXSNP
+  logic [TRACKERS-1:0] tracker_leaving;
   line_t               tracker_line [TRACKERS];
   logic [11:0]         tracker_uqid [TRACKERS];
   logic [2:1]          tracker_opcode [TRACKERS];
@@ -558,6 +561,7 @@ module cxb_snp_pipe
     logic        valid_q;
     logic        held_q;
     logic        tail_q;
+    logic        sent_q;
     logic        wait_entry_q;
     entry_t      wait_entry_id_q;
     logic        wait_tracker_q;
@@ -608,12 +612,14 @@ module cxb_snp_pipe
         valid_q <= 1'b0;
         held_q <= 1'b0;
         tail_q <= 1'b0;
+        sent_q <= 1'b0;
         wait_entry_q <= 1'b0;
         wait_tracker_q <= 1'b0;
       end else if (load) begin
         valid_q <= 1'b1;
         held_q <= stage3_hold;
         tail_q <= 1'b1;
+        sent_q <= 1'b0;
         wait_entry_q <= wait_entry;
         wait_tracker_q <= wait_predecessor;
       end else begin
@@ -622,6 +628,9 @@ module cxb_snp_pipe
         end
         if (send_here) begin
           held_q <= 1'b0;
+        end
+        if (tracker_leaving[i]) begin
+          sent_q <= 1'b1;
         end
         if (stage3_valid && has_predecessor && predecessor == 5'(i)) begin
           tail_q <= 1'b0;
@@ -638,6 +647,7 @@ module cxb_snp_pipe
     assign tracker_valid[i] = valid_q;
     assign tracker_held[i] = held_q;
     assign tracker_tail[i] = tail_q;
+    assign tracker_sent[i] = sent_q;
     assign tracker_waiting[i] = wait_entry_q || wait_tracker_q;
     assign tracker_line[i] = line_q;
     assign tracker_uqid[i] = uqid_q;
@@ -693,14 +703,16 @@ module cxb_snp_pipe
   end
 
   // tracker read ports
-  // A held snoop has not reached the mesh and owns no slot yet, so a
-  // response naming it is a stray. So is a second response in the cycle
-  // after the first one retired the entry.
-  assign rsp_info_open = tracker_valid[rsp_info_index] && !tracker_held[rsp_info_index]
+  // A snoop that has not left on TXSNP cannot have been answered, so a
+  // response or data beat naming it is a stray. So is one in the cycle
+  // after an answer retired the entry.
+  assign rsp_info_open = tracker_valid[rsp_info_index] && tracker_sent[rsp_info_index]
                       && !(tracker_retire_valid && tracker_retire_index == rsp_info_index);
   assign rsp_info_current = tracker_opcode[rsp_info_index] == SNP_ONCE[2:1];
   assign rsp_info_uqid = tracker_uqid[rsp_info_index];
   assign rsp_info_slot = tracker_slot[rsp_info_index];
+  assign dat_info_open = tracker_valid[dat_info_index] && tracker_sent[dat_info_index]
+                      && !(tracker_retire_valid && tracker_retire_index == dat_info_index);
   assign dat_info_current = tracker_opcode[dat_info_index] == SNP_ONCE[2:1];
   assign dat_info_uqid = tracker_uqid[dat_info_index];
   assign dat_info_slot = tracker_slot[dat_info_index];
@@ -753,6 +765,12 @@ module cxb_snp_pipe
   end
 
   assign output_pop = snp_valid && snp_ready;
+
+  always_comb begin
+    for (int i = 0; i < TRACKERS; i++) begin
+      tracker_leaving[i] = output_pop && output_tracker[output_head] == 5'(i);
+    end
+  end
 
   cxb_clock_gate u_output_state_gate (
     .clk         (clk),
