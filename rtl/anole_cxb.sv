@@ -579,10 +579,6 @@ module anole_cxb
   logic         ctx_want_valid;
   logic         ctx_want_bank;
   context_t     ctx_read_data;
-  logic         ctx_uqid_valid;
-  entry_t       ctx_uqid_entry;
-  context_t     ctx_uqid_data;
-  logic         ctx_uqid_ready;
 
   line_t        req_window_line;
   logic         req_window_hit;
@@ -875,10 +871,6 @@ module anole_cxb
     .ctx_write_valid  (ctx_write_valid),
     .ctx_write_entry  (ctx_write_entry),
     .ctx_write_data   (ctx_write_data),
-    .ctx_uqid_valid   (ctx_uqid_valid),
-    .ctx_uqid_entry   (ctx_uqid_entry),
-    .ctx_uqid_data    (ctx_uqid_data),
-    .ctx_uqid_ready   (ctx_uqid_ready),
     .ctx_read_valid   (ctx_read_valid),
     .ctx_read_entry   (ctx_read_entry),
     .ctx_bank_forced  (ctx_bank_forced),
@@ -964,10 +956,6 @@ module anole_cxb
     .ctx_want_valid       (ctx_want_valid),
     .ctx_want_bank        (ctx_want_bank),
     .ctx_read_data        (ctx_read_data),
-    .ctx_uqid_valid       (ctx_uqid_valid),
-    .ctx_uqid_entry       (ctx_uqid_entry),
-    .ctx_uqid_data        (ctx_uqid_data),
-    .ctx_uqid_ready       (ctx_uqid_ready),
     .rsp_slot_valid       (rsp_slot_valid),
     .rsp_slot_index       (rsp_slot_index),
     .rsp_slot_plenty      (rsp_slot_plenty),

@@ -75,10 +75,6 @@ module cxb_conflict_table
   input  logic         ctx_write_valid,
   input  entry_t       ctx_write_entry,
   input  context_t     ctx_write_data,
-  input  logic         ctx_uqid_valid,
-  input  entry_t       ctx_uqid_entry,
-  input  context_t     ctx_uqid_data,
-  output logic         ctx_uqid_ready,
   input  logic         ctx_read_valid,
   input  entry_t       ctx_read_entry,
   output logic [1:0]   ctx_bank_forced,
@@ -707,10 +703,8 @@ module cxb_conflict_table
   // Reads have the bank first. The head write forces its bank once two
   // writes wait or the head has waited three cycles, so a queued context
   // is always written long before its entry could be allocated again.
-  // A UQID write of a waiting pull always goes through the queue, behind the
-  // allocation write of the same cycle, and only while at most two writes
-  // wait. Each cycle with two or more queued is forced and drains one, so
-  // the queue never holds more than three.
+  // Each cycle with two or more queued is forced and drains one, so the
+  // queue never holds more than two.
   logic [3:0]   ctx_valid;
   entry_t       ctx_entry [4];
   context_t     ctx_data [4];
@@ -722,7 +716,6 @@ module cxb_conflict_table
   logic         ctx_head_write;
   logic         ctx_direct_write;
   logic         ctx_push;
-  logic         ctx_uqid_push;
   logic         ctx_read_fire;
   logic         ctx_queue_clk;
   logic [31:0]  ctx_rdata [2];
@@ -769,8 +762,6 @@ module cxb_conflict_table
   assign ctx_head_write = ctx_valid[ctx_head] && !ctx_read_bank[ctx_entry[ctx_head][0]];
   assign ctx_direct_write = ctx_write_valid && !ctx_queued_bank[ctx_write_entry[0]] && !ctx_read_bank[ctx_write_entry[0]];
   assign ctx_push = ctx_write_valid && !ctx_direct_write;
-  assign ctx_uqid_ready = ctx_count <= 3'd2;
-  assign ctx_uqid_push = ctx_uqid_valid && ctx_uqid_ready;
 
   always_comb begin
     ctx_count = '0;
@@ -784,29 +775,21 @@ module cxb_conflict_table
   // flop. Until then every reader sees the staged value in place of the entry.
   entry_t   ctx_staged_write_entry;
   context_t ctx_staged_write_data;
-  entry_t   ctx_staged_uqid_entry;
-  context_t ctx_staged_uqid_data;
 
   always_ff @(posedge clk) begin
     ctx_staged_write_entry <= ctx_write_entry;
     ctx_staged_write_data <= ctx_write_data;
-    ctx_staged_uqid_entry <= ctx_uqid_entry;
-    ctx_staged_uqid_data <= ctx_uqid_data;
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_ctx_entry
     logic load;
-    logic uqid_load;
     logic load_pending;
-    logic uqid_pending;
     logic data_clk;
 
-    assign uqid_load = ctx_uqid_push && ctx_tail + 2'(ctx_push) == 2'(i);
-    assign load = (ctx_push && ctx_tail == 2'(i)) || uqid_load;
+    assign load = ctx_push && ctx_tail == 2'(i);
 
     always_ff @(posedge clk) begin
       load_pending <= load;
-      uqid_pending <= uqid_load;
     end
 
     cxb_clock_gate u_data_gate (
@@ -820,22 +803,18 @@ module cxb_conflict_table
     context_t data_q;
 
     always_ff @(posedge data_clk) begin
-      entry_q <= uqid_pending ? ctx_staged_uqid_entry : ctx_staged_write_entry;
-      data_q <= uqid_pending ? ctx_staged_uqid_data : ctx_staged_write_data;
+      entry_q <= ctx_staged_write_entry;
+      data_q <= ctx_staged_write_data;
     end
 
     // staging bypass
-    assign ctx_entry[i] = uqid_pending  ? ctx_staged_uqid_entry
-                        : load_pending  ? ctx_staged_write_entry
-                        : entry_q;
-    assign ctx_data[i] = uqid_pending  ? ctx_staged_uqid_data
-                       : load_pending  ? ctx_staged_write_data
-                       : data_q;
+    assign ctx_entry[i] = load_pending ? ctx_staged_write_entry : entry_q;
+    assign ctx_data[i] = load_pending ? ctx_staged_write_data : data_q;
   end
 
   cxb_clock_gate u_ctx_queue_gate (
     .clk         (clk),
-    .enable      (reset || ctx_write_valid || ctx_uqid_valid || ctx_valid != 4'd0),
+    .enable      (reset || ctx_write_valid || ctx_valid != 4'd0),
     .test_enable (scan_en),
     .gated_clk   (ctx_queue_clk)
   );
@@ -856,15 +835,12 @@ module cxb_conflict_table
       end
       if (ctx_push) begin
         ctx_valid[ctx_tail] <= 1'b1;
+        ctx_tail <= ctx_tail + 2'd1;
       end
-      if (ctx_uqid_push) begin
-        ctx_valid[ctx_tail + 2'(ctx_push)] <= 1'b1;
-      end
-      ctx_tail <= ctx_tail + 2'(ctx_push) + 2'(ctx_uqid_push);
     end
   end
 
-  assign count_ctx_stall = ctx_push || ctx_uqid_push || (ctx_count > 3'd1) || (ctx_count == 3'd1 && !ctx_head_write);
+  assign count_ctx_stall = ctx_push || (ctx_count > 3'd1) || (ctx_count == 3'd1 && !ctx_head_write);
 
   // context banks
   for (genvar b = 0; b < 2; b++) begin : g_ctx_bank

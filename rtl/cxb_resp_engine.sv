@@ -51,10 +51,6 @@ module cxb_resp_engine
   output logic          ctx_want_valid,     // first reader in line, forced or not
   output logic          ctx_want_bank,
   input  context_t      ctx_read_data,
-  output logic          ctx_uqid_valid,
-  output entry_t        ctx_uqid_entry,
-  output context_t      ctx_uqid_data,
-  input  logic          ctx_uqid_ready,
 
   // data-buffer slots
   input  logic          rsp_slot_valid,
@@ -123,7 +119,6 @@ module cxb_resp_engine
 );
 
   localparam int KEEP_DEPTH = 4;
-  localparam int WAIT_DEPTH = 8;
 
   logic reset;
 
@@ -163,7 +158,6 @@ module cxb_resp_engine
   logic   go_line_queued;
   logic   go_record_pull;
   logic   go_record_wait;
-  logic   wait_room;
   logic   go_drop;
   logic   go_error;
 
@@ -195,7 +189,7 @@ module cxb_resp_engine
   assign go_record_pull = h2d_rsp_valid && h2d_rsp_ready && go_entry_ok && go_is_pull
                        && go_state == ST_OT_WAIT_GO && rsp_slot_valid;
   assign go_record_wait = h2d_rsp_valid && h2d_rsp_ready && go_entry_ok && go_is_pull
-                       && go_state == ST_OT_WAIT_GO && !rsp_slot_valid && wait_room;
+                       && go_state == ST_OT_WAIT_GO && !rsp_slot_valid;
   assign go_drop = h2d_rsp_valid && h2d_rsp_ready && !go_record_read && !go_record_other && !go_record_line
                 && !go_record_pull && !go_record_wait;
   assign go_error = (go_record_read || go_record_other || go_record_line) && h2d_rsp_rspdata[3:0] == GO_ERR;
@@ -307,110 +301,53 @@ module cxb_resp_engine
 
   // WAITING PULLS
   // A GO_WritePull without a slot leaves its entry in ST_OT_PULL_WAIT and its
-  // UQID in this queue. The context SRAM has no write mask, so the UQID goes
-  // into the granule field by a read of the context and a write of the whole
-  // word. The read has the port first, and the word waits in a register when
-  // the context write queue has no room.
-  logic [WAIT_DEPTH-1:0] wait_valid;
-  entry_t                wait_entry [WAIT_DEPTH];
-  logic [11:0]           wait_uqid [WAIT_DEPTH];
-  logic [2:0]            wait_head;
-  logic [2:0]            wait_tail;
-  logic                  wait_push;
-  logic                  wait_pop;
-  logic                  wait_clk;
-  logic                  wait_request;
-  logic                  read_for_wait;
-  logic                  uqid_return_valid;   // context of the head arrives
-  entry_t                uqid_return_entry;
-  logic [11:0]           uqid_return_value;
-  logic                  uqid_held_valid;     // merged word waits for the queue
-  entry_t                uqid_held_entry;
-  context_t              uqid_held_data;
-  context_t              uqid_merged;
-  logic                  uqid_blocked;
-  logic                  uqid_idle;
+  // UQID in a register of that entry. The write is staged for a cycle, so
+  // that the 512 gate enables come from flops. It still lands before the
+  // waiting pull reads the register in W1, because the wait pick sees the
+  // entry only after its state write.
+  logic        uqid_write_valid;
+  entry_t      uqid_write_entry;
+  logic [11:0] uqid_write_value;
+  logic        uqid_stage_clk;
+  logic [11:0] pull_uqid [ENTRIES];
 
-  assign wait_push = go_record_wait;
-  assign wait_room = !wait_valid[wait_tail];
+  cxb_clock_gate u_uqid_stage_gate (
+    .clk         (clk),
+    .enable      (pull_offered),
+    .test_enable (scan_en),
+    .gated_clk   (uqid_stage_clk)
+  );
 
-  for (genvar i = 0; i < WAIT_DEPTH; i++) begin : g_wait
-    logic        load;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      uqid_write_valid <= 1'b0;
+    end else begin
+      uqid_write_valid <= go_record_wait;
+    end
+  end
+
+  always_ff @(posedge uqid_stage_clk) begin
+    uqid_write_entry <= go_entry;
+    uqid_write_value <= h2d_rsp_rspdata;
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_pull_uqid
     logic        data_clk;
-    entry_t      entry_q;
     logic [11:0] uqid_q;
-
-    assign load = wait_push && wait_tail == 3'(i);
 
     cxb_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (uqid_write_valid && uqid_write_entry == 9'(i)),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
 
     always_ff @(posedge data_clk) begin
-      entry_q <= go_entry;
-      uqid_q <= h2d_rsp_rspdata;
+      uqid_q <= uqid_write_value;
     end
 
-    assign wait_entry[i] = entry_q;
-    assign wait_uqid[i] = uqid_q;
+    assign pull_uqid[i] = uqid_q;
   end
-
-  cxb_clock_gate u_wait_gate (
-    .clk         (clk),
-    .enable      (reset || wait_push || wait_pop || uqid_return_valid || uqid_held_valid),
-    .test_enable (scan_en),
-    .gated_clk   (wait_clk)
-  );
-
-  // A head is read only if its word can be kept in the next cycle.
-  assign uqid_blocked = (uqid_return_valid || uqid_held_valid) && !ctx_uqid_ready;
-  assign wait_request = wait_valid[wait_head] && !uqid_blocked;
-  assign wait_pop = read_for_wait;
-
-  always_comb begin
-    uqid_merged = ctx_read_data;
-    uqid_merged.granule = {1'b0, uqid_return_value};
-  end
-
-  assign ctx_uqid_valid = uqid_return_valid || uqid_held_valid;
-  assign ctx_uqid_entry = uqid_held_valid ? uqid_held_entry : uqid_return_entry;
-  assign ctx_uqid_data = uqid_held_valid ? uqid_held_data : uqid_merged;
-
-  always_ff @(posedge wait_clk) begin
-    if (reset) begin
-      wait_valid <= '0;
-      wait_head <= '0;
-      wait_tail <= '0;
-      uqid_return_valid <= 1'b0;
-      uqid_held_valid <= 1'b0;
-    end else begin
-      if (wait_pop) begin
-        wait_valid[wait_head] <= 1'b0;
-        wait_head <= wait_head + 3'd1;
-      end
-      if (wait_push) begin
-        wait_valid[wait_tail] <= 1'b1;
-        wait_tail <= wait_tail + 3'd1;
-      end
-      uqid_return_valid <= wait_pop;
-      uqid_held_valid <= ctx_uqid_valid && !ctx_uqid_ready;
-    end
-    if (wait_pop) begin
-      uqid_return_entry <= wait_entry[wait_head];
-      uqid_return_value <= wait_uqid[wait_head];
-    end
-    if (uqid_return_valid && !ctx_uqid_ready) begin
-      uqid_held_entry <= uqid_return_entry;
-      uqid_held_data <= uqid_merged;
-    end
-  end
-
-  // Waiting entries are served only while no UQID is on its way to the
-  // context, so that every entry in ST_OT_PULL_WAIT has its UQID there.
-  assign uqid_idle = wait_valid == '0 && !uqid_return_valid && !uqid_held_valid;
 
   // PREFETCH QUEUE
   logic [3:0] prefetch_valid;
@@ -949,7 +886,7 @@ module cxb_resp_engine
   // Stage W0 picks an entry or a pulled slot and reads its context. Stage W1
   // sends the response. A flip line that found the line retire queue full
   // retires there without one. A waiting pull takes the free slot in W0 and
-  // its UQID from the context in W1, and then goes on as a pull.
+  // its UQID from the register of its entry in W1, and then goes on as a pull.
   logic                 work_valid;
   logic                 work_fresh;
   logic                 work_pull;
@@ -1148,7 +1085,7 @@ module cxb_resp_engine
   assign work_line_done = rsp_out_offer && work_silent;
   assign work_done = work_send || work_line_done;
 
-  // context read port: UQID of a waiting pull, data path, pulls, other work, prefetch
+  // context read port: data path, pulls, other work, prefetch
   logic       fetch_inflight;
   logic       keep_room;
   logic       prefetch_room;
@@ -1185,7 +1122,7 @@ module cxb_resp_engine
 
   // A waiting pull starts only with the free slot in hand, which a pull at
   // the port or an install of this cycle takes first.
-  assign wait_slot_ok = pick_wait && uqid_idle && rsp_slot_valid && !pull_offered && !install;
+  assign wait_slot_ok = pick_wait && rsp_slot_valid && !pull_offered && !install;
 
   // The data path goes ahead of a pulled slot. A line needs the port in the
   // cycle its first beat reaches the head, and a cycle lost there delays
@@ -1224,9 +1161,7 @@ module cxb_resp_engine
   // that the blocked reader needs.
   always_comb begin
     ctx_want_valid = 1'b1;
-    if (wait_request) begin
-      ctx_want_bank = wait_entry[wait_head][0];
-    end else if (data_fetch && keep_room && (!pull_backlog || !work_for_pull)) begin
+    if (data_fetch && keep_room && (!pull_backlog || !work_for_pull)) begin
       ctx_want_bank = fetch_entry[0];
     end else if (work_for_pull) begin
       ctx_want_bank = work_read_entry[0];
@@ -1245,17 +1180,12 @@ module cxb_resp_engine
   assign data_read = data_fetch && keep_room && !ctx_bank_forced[fetch_entry[0]];
 
   always_comb begin
-    read_for_wait = 1'b0;
     read_for_data = 1'b0;
     read_for_work = 1'b0;
     read_for_prefetch = 1'b0;
     ctx_read_valid = 1'b0;
     ctx_read_entry = pick_entry;
-    if (wait_request && !ctx_bank_forced[wait_entry[wait_head][0]]) begin
-      read_for_wait = 1'b1;
-      ctx_read_valid = 1'b1;
-      ctx_read_entry = wait_entry[wait_head];
-    end else if (data_read && data_first) begin
+    if (data_read && data_first) begin
       read_for_data = 1'b1;
       ctx_read_valid = 1'b1;
       ctx_read_entry = fetch_entry;
@@ -1279,7 +1209,7 @@ module cxb_resp_engine
   // pull pick, whose owner it never needs, because it reaches the slot take.
   assign prefetch_pop = prefetch_valid[prefetch_head] && (prefetch_known || read_for_prefetch);
   assign work_start = read_for_work;
-  assign wait_start = work_request && wait_slot_ok && !pick_pull && !pick_respond && !read_for_wait && !data_read
+  assign wait_start = work_request && wait_slot_ok && !pick_pull && !pick_respond && !data_read
                    && !ctx_bank_forced[pick_wait_entry[0]];
   assign wait_slot_take = wait_start;
 
@@ -1418,10 +1348,10 @@ module cxb_resp_engine
     end
   end
 
-  // The slot of a waiting pull gets its UQID from the context a cycle after
-  // the read, registered because the slot records sit by the data banks.
-  // CompDBIDResp goes out in the cycle of the read data at the earliest, so
-  // the UQID is in place long before CopyBackWrData can reach the slot.
+  // The slot of a waiting pull gets its UQID a cycle after the context read,
+  // registered because the slot records sit by the data banks. CompDBIDResp
+  // goes out in the cycle of the read data at the earliest, so the UQID is in
+  // place long before CopyBackWrData can reach the slot.
   always_ff @(posedge clk) begin
     if (reset) begin
       uqid_fill_valid <= 1'b0;
@@ -1429,7 +1359,7 @@ module cxb_resp_engine
       uqid_fill_valid <= work_fresh && work_fill;
     end
     uqid_fill_slot <= work_slot;
-    uqid_fill_value <= ctx_read_data.granule[11:0];
+    uqid_fill_value <= pull_uqid[work_entry];
   end
 
   // The pulled slot waits for CopyBackWrData once CompDBIDResp is sent. A
