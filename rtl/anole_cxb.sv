@@ -172,10 +172,10 @@ module anole_cxb
   logic        count_snp;
   logic        count_replay;
   logic        count_stall;
-  logic        count_drop;
+  logic [2:0]  count_drop;
   logic        count_drop_data;
   logic        count_flip;
-  logic        count_error;
+  logic [1:0]  count_error;
   logic        count_error_request;
   logic        count_ctx_stall;
 

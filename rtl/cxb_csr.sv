@@ -33,14 +33,14 @@ module cxb_csr (
   input  logic        flip_busy,
   input  logic        reset_quiet,
 
-  // COUNTER PULSES
+  // COUNTER EVENTS
   input  logic        count_req,
   input  logic        count_snp,
   input  logic        count_replay,
   input  logic        count_stall,
-  input  logic        count_drop,
+  input  logic [2:0]  count_drop,         // events of one cycle, 0 to 4
   input  logic        count_flip,
-  input  logic        count_error,
+  input  logic [1:0]  count_error,        // events of one cycle, 0 to 3
   input  logic        count_ctx_stall,
 
   // BIAS TABLE
@@ -308,21 +308,28 @@ module cxb_csr (
 
   // COUNTERS
   // A write to any counter offset clears all eight, whatever its data and
-  // strobes. The pulses arrive a cycle late, so an event in the cycle before
+  // strobes. The events arrive a cycle late, so an event in the cycle before
   // the clear is lost and one in the cycle of the clear is counted.
-  logic        clear_counters;
-  logic [7:0]  count_pulse;
-  logic [31:0] counters [8];
+  logic            clear_counters;
+  logic [7:0][2:0] count_step;
+  logic [31:0]     counters [8];
 
   assign clear_counters = register_write && is_counter;
 
-  // The pulses are registered here, because each comes from deep decision
+  // The events are registered here, because each comes from deep decision
   // logic and drives a clock gate enable.
   always_ff @(posedge clk) begin
     if (reset) begin
-      count_pulse <= '0;
+      count_step <= '0;
     end else begin
-      count_pulse <= {count_ctx_stall, count_error, count_flip, count_drop, count_stall, count_replay, count_snp, count_req};
+      count_step[0] <= 3'(count_req);
+      count_step[1] <= 3'(count_snp);
+      count_step[2] <= 3'(count_replay);
+      count_step[3] <= 3'(count_stall);
+      count_step[4] <= count_drop;
+      count_step[5] <= 3'(count_flip);
+      count_step[6] <= 3'(count_error);
+      count_step[7] <= 3'(count_ctx_stall);
     end
   end
 
@@ -332,7 +339,7 @@ module cxb_csr (
 
     cxb_clock_gate u_counter_gate (
       .clk         (clk),
-      .enable      (reset || clear_counters || count_pulse[index]),
+      .enable      (reset || clear_counters || count_step[index] != 3'd0),
       .test_enable (scan_en),
       .gated_clk   (counter_clk)
     );
@@ -341,7 +348,7 @@ module cxb_csr (
       if (reset || clear_counters) begin
         counter_value <= '0;
       end else begin
-        counter_value <= counter_value + 32'd1;
+        counter_value <= counter_value + 32'(count_step[index]);
       end
     end
 

@@ -114,8 +114,8 @@ module cxb_resp_engine
 
   input  logic          count_error_request,
   input  logic          count_drop_data,
-  output logic          count_drop,
-  output logic          count_error
+  output logic [2:0]    count_drop,
+  output logic [1:0]    count_error
 );
 
   localparam int KEEP_DEPTH = 4;
@@ -1512,44 +1512,23 @@ module cxb_resp_engine
 
   // COUNTERS
   // Events are registered before they are summed, since the GO and data
-  // drops are decided late in their cycle. Events of one counter beyond the
-  // first in a cycle are carried into the following cycles. The carry
-  // saturates at 15, so only a long burst of strays on several channels at
-  // once can be undercounted.
-  logic [3:0] drop_seen;
+  // drops are decided late in their cycle. The data buffer registers its
+  // own drops, so they are summed as they come. The sum of each cycle goes
+  // to the counter whole.
+  logic [2:0] drop_seen;
   logic [2:0] error_seen;
-  logic [3:0] drop_carry;
-  logic [3:0] error_carry;
-  logic [4:0] drop_events;
-  logic [4:0] error_events;
-  logic [4:0] drop_left;
-  logic [4:0] error_left;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       drop_seen <= '0;
       error_seen <= '0;
     end else begin
-      drop_seen <= {go_drop, data_drop && h2d_data_ready, rsp_drop, count_drop_data};
+      drop_seen <= {go_drop, data_drop && h2d_data_ready, rsp_drop};
       error_seen <= {go_error, count_error_request, data_send && beat_goerr};
     end
   end
 
-  assign drop_events = 5'(drop_seen[3]) + 5'(drop_seen[2]) + 5'(drop_seen[1]) + 5'(drop_seen[0]) + 5'(drop_carry);
-  assign error_events = 5'(error_seen[2]) + 5'(error_seen[1]) + 5'(error_seen[0]) + 5'(error_carry);
-  assign count_drop = drop_events != 5'd0;
-  assign count_error = error_events != 5'd0;
-  assign drop_left = (drop_events > 5'd1) ? drop_events - 5'd1 : 5'd0;
-  assign error_left = (error_events > 5'd1) ? error_events - 5'd1 : 5'd0;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      drop_carry <= '0;
-      error_carry <= '0;
-    end else begin
-      drop_carry <= (drop_left > 5'd15) ? 4'd15 : drop_left[3:0];
-      error_carry <= (error_left > 5'd15) ? 4'd15 : error_left[3:0];
-    end
-  end
+  assign count_drop = 3'(drop_seen[2]) + 3'(drop_seen[1]) + 3'(drop_seen[0]) + 3'(count_drop_data);
+  assign count_error = 2'(error_seen[2]) + 2'(error_seen[1]) + 2'(error_seen[0]);
 
 endmodule
