@@ -696,6 +696,7 @@ module cxb_resp_engine
   logic [1:0]    ack_keep_index;
   logic          ack_orphan;
   logic          ack_fire;
+  logic          head_live;
   logic          snoop_rsp_fire;
   logic [1:0]    ack_valid;            // CompAck retire queue, 2 entries
   logic          ack_tail;
@@ -760,12 +761,43 @@ module cxb_resp_engine
   assign ack_retire = rsp_comp_ack && ack_slot_state == SLOT_READ_DONE;
   assign ack_orphan = rsp_comp_ack && ack_slot_state == SLOT_READ_ORPHAN;
 
-  assign ack_fire = head_valid && rsp_comp_ack && !(ack_retire && ack_valid[ack_tail]);
-  assign snoop_rsp_fire = head_valid && rsp_snoop_open && d2h_rsp_ready;
+  // LATE COMPACK
+  // A CompAck noted in the keep entry that the last beat frees in the same
+  // cycle misses that beat's retire and free, which read the registered
+  // keep_acked. The CompAck is finished from this register in the next
+  // cycle instead, and the RXRSP head waits meanwhile. A read that still
+  // waits is retired through the CompAck queue, and the slot is freed in
+  // either case.
+  logic   late_ack_valid;
+  logic   late_ack_set;
+  logic   late_ack_done;
+  logic   late_ack_retire;      // clear for a ReadOnce, which retired with its last beat
+  slot_t  late_ack_slot;
+  entry_t late_ack_entry;
+
+  assign head_live = head_valid && !late_ack_valid;
+  assign ack_fire = head_live && rsp_comp_ack && !(ack_retire && ack_valid[ack_tail]);
+  assign snoop_rsp_fire = head_live && rsp_snoop_open && d2h_rsp_ready;
+
+  assign late_ack_set = ack_fire && ack_keep_hit && !ack_retire && keep_done[ack_keep_index] && !keep_acked[ack_keep_index];
+  assign late_ack_done = late_ack_valid && !(late_ack_retire && ack_valid[ack_tail]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      late_ack_valid <= 1'b0;
+    end else begin
+      late_ack_valid <= late_ack_set || (late_ack_valid && !late_ack_done);
+    end
+    if (late_ack_set) begin
+      late_ack_retire <= beat_state != ST_RD_CURR;
+      late_ack_slot <= ack_slot;
+      late_ack_entry <= data_entry;
+    end
+  end
 
   // stray flits
-  assign rsp_drop = (head_valid && !rsp_comp_ack && !rsp_snoop)
-                 || (head_valid && rsp_snoop && !rsp_info_open)
+  assign rsp_drop = (head_live && !rsp_comp_ack && !rsp_snoop)
+                 || (head_live && rsp_snoop && !rsp_info_open)
                  || (ack_fire && !ack_retire && !ack_orphan && !ack_keep_hit);
   assign head_ready = ack_fire || snoop_rsp_fire || rsp_drop;
 
@@ -780,6 +812,10 @@ module cxb_resp_engine
     if (snoop_rsp_fire) begin
       free_valid[0] = 1'b1;
       free_slot[0] = rsp_info_slot;
+    end
+    if (late_ack_done) begin
+      free_valid[0] = 1'b1;
+      free_slot[0] = late_ack_slot;
     end
     if (data_send && data_free) begin
       free_valid[1] = 1'b1;
@@ -796,7 +832,7 @@ module cxb_resp_engine
   logic                 ack_pop;
   logic                 ack_clk;
 
-  assign ack_push = ack_fire && ack_retire;
+  assign ack_push = (ack_fire && ack_retire) || (late_ack_done && late_ack_retire);
 
   for (genvar i = 0; i < 2; i++) begin : g_ack
     logic   load;
@@ -813,7 +849,7 @@ module cxb_resp_engine
     );
 
     always_ff @(posedge data_clk) begin
-      entry_q <= ack_owner;
+      entry_q <= late_ack_valid ? late_ack_entry : ack_owner;
     end
 
     assign ack_entry[i] = entry_q;
