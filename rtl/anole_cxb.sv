@@ -172,10 +172,10 @@ module anole_cxb
   logic        count_snp;
   logic        count_replay;
   logic        count_stall;
-  logic        count_drop;
+  logic [2:0]  count_drop;
   logic        count_drop_data;
   logic        count_flip;
-  logic        count_error;
+  logic [1:0]  count_error;
   logic        count_error_request;
   logic        count_ctx_stall;
 
@@ -579,10 +579,6 @@ module anole_cxb
   logic         ctx_want_valid;
   logic         ctx_want_bank;
   context_t     ctx_read_data;
-  logic         ctx_uqid_valid;
-  entry_t       ctx_uqid_entry;
-  context_t     ctx_uqid_data;
-  logic         ctx_uqid_ready;
 
   line_t        req_window_line;
   logic         req_window_hit;
@@ -877,10 +873,6 @@ module anole_cxb
     .ctx_write_valid  (ctx_write_valid),
     .ctx_write_entry  (ctx_write_entry),
     .ctx_write_data   (ctx_write_data),
-    .ctx_uqid_valid   (ctx_uqid_valid),
-    .ctx_uqid_entry   (ctx_uqid_entry),
-    .ctx_uqid_data    (ctx_uqid_data),
-    .ctx_uqid_ready   (ctx_uqid_ready),
     .ctx_read_valid   (ctx_read_valid),
     .ctx_read_entry   (ctx_read_entry),
     .ctx_bank_forced  (ctx_bank_forced),
@@ -966,10 +958,6 @@ module anole_cxb
     .ctx_want_valid       (ctx_want_valid),
     .ctx_want_bank        (ctx_want_bank),
     .ctx_read_data        (ctx_read_data),
-    .ctx_uqid_valid       (ctx_uqid_valid),
-    .ctx_uqid_entry       (ctx_uqid_entry),
-    .ctx_uqid_data        (ctx_uqid_data),
-    .ctx_uqid_ready       (ctx_uqid_ready),
     .rsp_slot_valid       (rsp_slot_valid),
     .rsp_slot_index       (rsp_slot_index),
     .rsp_slot_plenty      (rsp_slot_plenty),
