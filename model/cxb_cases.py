@@ -880,11 +880,11 @@ def case_failed_flip():
     return case
 
 
-def case_pull_drop():
+def case_pull_wait():
     # TXRSP credits are held, so no CompDBIDResp goes out and every slot stays
     # with its pull. Two NDERR answers use the two credits that the mesh
     # granted before the hold.
-    case = Case('pull_drop', 0x10E)
+    case = Case('pull_wait', 0x10E)
     case.node()
     case.hold(100, 'rsp', 3000)
     case.req(105, 0x7F, 0x90, 0x02, case.new_line(), 1)
@@ -894,8 +894,8 @@ def case_pull_drop():
     writebacks = [(200 + 4 * index, 0x10E0, index) for index in range(128)]
     writebacks += [(712 + 8 * index, 0x10E1, index) for index in range(8)]
 
-    # Way 1 of sets 8 to 31 is in context bank 1, so these UQIDs leave the
-    # queue at one every two cycles while their pulls arrive one a cycle.
+    # 24 more pulls arrive one a cycle while every slot is taken, all of
+    # them in context bank 1 (way 1 of sets 8 to 31)
     writebacks += [(870 + index, 0x10E2, 8 + index) for index in range(24)]
     for number, (t, tag, set_index) in enumerate(writebacks):
         addr = address(tag, set_index)
@@ -1165,7 +1165,7 @@ def all_cases():
     for tag, path in enumerate(sorted(glob.glob(os.path.join(CASES, 'mc_*.trace'))), 0x120):
         cases.append(case_from_trace(path, tag))
     cases.append(case_failed_flip())
-    cases.append(case_pull_drop())
+    cases.append(case_pull_wait())
     return cases
 
 

@@ -101,7 +101,6 @@ REPLAY_TURN = 2
 # also hold slots in the slice, so a case that runs the slots out keeps them
 # away while it does.
 PULL_SLOTS = 128
-UQID_QUEUE = 8
 
 # BIAS FLIP SEQUENCER
 FLIP_LINES = 8192
@@ -215,10 +214,6 @@ class Slice:
         self.ways = {}
         self.slots_free = PULL_SLOTS
         self.pull_waiting = []
-        self.queue_exits = [[], [], []]
-        self.read_port_free = [0, 0, 0]
-        self.bank_free = [[0, 0], [0, 0], [0, 0]]
-        self.pull_drops = [0, 0, 0]
         self.trackers = {}
         self.held = {}
         self.waiting = []
@@ -546,29 +541,12 @@ class Slice:
 
     # DATA-BUFFER SLOTS
 
-    # A queued UQID takes the context read port for a cycle and its bank for
-    # two, from the cycle after its pull at the earliest. Which pulls then
-    # find the queue full depends on whether an entry leaves as its read
-    # starts, after the read or after the write, so the drops are counted for
-    # all three. Every pull completes in the model, and the bench takes the
-    # writebacks that the slice dropped out of the comparison.
+    # A pull that finds no free slot waits for one, however many wait.
     def pull(self, request):
         if self.slots_free > 0:
             self.slots_free -= 1
             self.at(self.tx_time('rsp', self.now + SLICE_TURN), self.send_compdbidresp, request)
             return
-        self.emit('maydrop', format(request.line, '012x'))
-        bank = request.way & 1
-        for variant in range(3):
-            exits = [time for time in self.queue_exits[variant] if time > self.now]
-            if len(exits) >= UQID_QUEUE:
-                self.pull_drops[variant] += 1
-            else:
-                start = max(self.now + 1, self.read_port_free[variant], self.bank_free[variant][bank])
-                self.read_port_free[variant] = start + 1
-                self.bank_free[variant][bank] = start + 2
-                exits.append(start + variant)
-            self.queue_exits[variant] = exits
         self.pull_waiting.append(request)
 
     def writeback_done(self, request):
@@ -778,8 +756,6 @@ class Slice:
             low, high = value, value
             if offset in (REG_REPLAY_COUNT, REG_STALL_COUNT, REG_CTX_STALL_COUNT):
                 low, high = 0, 0xFFFFFFFF
-            if offset == REG_DROP_COUNT:
-                low, high = value + min(self.pull_drops), value + max(self.pull_drops)
             self.emit('count', format(offset, '03x'), format(low, '08x'), format(high, '08x'))
         return self.expected
 

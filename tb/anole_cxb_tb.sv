@@ -2339,7 +2339,7 @@ module anole_cxb_tb;
     foreach (expected[index]) begin
       string want [$];
       split(expected[index], want);
-      if (want.size() == 0 || want[0] == "count" || want[0] == "maydrop") begin
+      if (want.size() == 0 || want[0] == "count") begin
         used[index] = 1;
         continue;
       end
@@ -2408,51 +2408,6 @@ module anole_cxb_tb;
     expected = expanded;
   endfunction
 
-  // A GO_WritePull that finds neither a free slot nor room in the UQID queue
-  // is dropped, and its writeback never completes. Only a writeback that the
-  // model marks may end so. Its events leave the comparison and it no longer
-  // counts as open, but the slice still holds its entry and CQID, so a late
-  // CompDBIDResp or copy-back fails. Returns -1 when the case marks none.
-  function automatic int take_dropped_pulls(string name, ref string expected [$], input int first_request);
-    bit may_drop [line_t];
-    bit gone [string];
-    string kept [$];
-    int dropped;
-    foreach (expected[index]) begin
-      string words [$];
-      split(expected[index], words);
-      if (words.size() == 2 && words[0] == "maydrop") may_drop[46'(hex_value(words[1]))] = 1;
-    end
-    if (may_drop.size() == 0) return -1;
-
-    dropped = 0;
-    for (int id = first_request; id < requests.size(); id++) begin
-      request_t record;
-      record = requests[id];
-      if (record.kind != KIND_WRITEBACK || record.done || !record.answered || record.copyback_sent ||
-          !may_drop.exists(record.line))
-        continue;
-      dropped++;
-      $display("case %s: writeback of line %s (CQID %03h, UQID %03h) has no CompDBIDResp %0d cycles after its GO_WritePull, taken as dropped",
-               name, line_name(record.line), record.cqid, record.uqid, cycle - record.go_cycle);
-      gone[$sformatf("txrsp %02h %02h", 7'(REQUESTER_BASE + record.rn), record.txn)] = 1;
-      gone[$sformatf("d2h_data %03h 0", record.uqid)] = 1;
-      gone[$sformatf("d2h_data %03h 1", record.uqid)] = 1;
-      finish_request(id);
-    end
-
-    foreach (expected[index]) begin
-      string words [$];
-      split(expected[index], words);
-      if (words.size() > 3 && gone.exists(event_key(words)) &&
-          (words[0] != "txrsp" || words[3] == "5"))
-        continue;
-      kept.push_back(expected[index]);
-    end
-    expected = kept;
-    return dropped;
-  endfunction
-
   typedef struct {
     int time_at;
     string tokens [$];
@@ -2472,9 +2427,6 @@ module anole_cxb_tb;
     longint unsigned shift;
     longint unsigned start;
     string tokens [$];
-    int first_request;
-    longint unsigned drops_before;
-    int dropped;
     int copyback_default;
 
     if (!read_lines({"tests/cases/", name, ".stim"}, stimulus) ||
@@ -2487,8 +2439,6 @@ module anole_cxb_tb;
              expected.size() + loose.size());
     drain();
     axil.write(REG_REQ_COUNT, 32'hFFFFFFFF);
-    first_request = requests.size();
-    drops_before = count_drops;
     end_time = 1000;
     shift = 0;
     foreach (stimulus[index]) begin
@@ -2687,7 +2637,6 @@ module anole_cxb_tb;
     while (cycle < start + longint'(end_time) + shift &&
            (outstanding_requests > 0 || outstanding_snoops > 0 || observed.size() + axi_events.size() <
             expected.size() + loose.size() - 8)) @(negedge clk);
-    dropped = take_dropped_pulls(name, expected, first_request);
     drain(4000);
     wait_cycles(50);
     capture = 0;
@@ -2713,10 +2662,6 @@ module anole_cxb_tb;
       if (value < low || value > high)
         fail($sformatf("case %s: counter %s reads %0d, expected %0d to %0d", name, tokens[1], value,
                        low, high));
-      if (12'(hex_value(tokens[1])) == REG_DROP_COUNT && dropped >= 0 &&
-          value != 32'(count_drops - drops_before) + 32'(dropped))
-        fail($sformatf("case %s: DROP_COUNT reads %0d, with %0d stray messages and %0d writebacks taken as dropped",
-                       name, value, count_drops - drops_before, dropped));
     end
     mesh.hold_until = '{0, 0, 0};
     mesh.copyback_delay = copyback_default;
