@@ -99,6 +99,12 @@ class Case:
     def copyback(self, time, delay):
         self.add('copyback', time, delay)
 
+    def credits(self, time, channel, count, delay):
+        self.add('credits', time, channel, count, delay)
+
+    def compack(self, time, first_beat, delay):
+        self.add('compack', time, first_beat, delay)
+
     def h2d_rsp(self, time, opcode, rspdata, cqid):
         self.add('h2d_rsp', time, '%x' % opcode, '%03x' % rspdata, '%03x' % cqid)
 

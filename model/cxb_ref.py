@@ -739,7 +739,7 @@ class Slice:
             elif word == 'hold':
                 _, time, channel, length = command
                 self.holds.append((time, length, channel))
-            elif word in ('end', 'sameentry', 'copyback'):
+            elif word in ('end', 'sameentry', 'copyback', 'credits', 'compack'):
                 pass
             else:
                 raise ModelError('unknown command %s' % word)
@@ -824,6 +824,14 @@ def parse_stimulus(text):
         elif word == 'copyback':
             # the mesh's wait from CompDBIDResp to its copy-back, from this time on
             commands.append((word, int(tokens[1]), int(tokens[2])))
+        elif word == 'credits':
+            # from this time on the mesh keeps at most this many credits of the
+            # channel out and returns each this many cycles after its flit
+            commands.append((word, int(tokens[1]), tokens[2], int(tokens[3]), int(tokens[4])))
+        elif word == 'compack':
+            # from this time on requesters send CompAck this many cycles after
+            # the first CompData beat (1) or the last (0)
+            commands.append((word, int(tokens[1]), int(tokens[2]), int(tokens[3])))
         elif word == 'end':
             commands.append((word, int(tokens[1])))
         elif word == 'sameentry':

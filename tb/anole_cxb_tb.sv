@@ -2428,6 +2428,7 @@ module anole_cxb_tb;
     longint unsigned start;
     string tokens [$];
     int copyback_default;
+    int pool_default [3];
 
     if (!read_lines({"tests/cases/", name, ".stim"}, stimulus) ||
         !read_lines({"tests/cases/", name, ".exp"}, expected)) begin
@@ -2509,7 +2510,7 @@ module anole_cxb_tb;
           csr.push_back(command);
         end
         "req", "snp", "h2d_rsp", "h2d_data", "hold", "rx_rsp", "rx_dat", "store", "flipwait", "flipnear",
-        "copyback": begin
+        "copyback", "credits", "compack": begin
           command_t command;
           command.time_at = tokens[1].atoi();
           command.tokens = tokens;
@@ -2521,6 +2522,7 @@ module anole_cxb_tb;
     end
 
     copyback_default = mesh.copyback_delay;
+    pool_default = mesh.pool;
     observed.delete();
     case_cqid.delete();
     capture = 1;
@@ -2624,6 +2626,21 @@ module anole_cxb_tb;
               count_drops += 2;
             end
             "copyback": mesh.copyback_delay = words[2].atoi();
+            "credits": begin
+              int channel;
+              channel = words[2] == "snp" ? 0 : words[2] == "rsp" ? 1 : 2;
+              mesh.pool[channel] = words[3].atoi();
+              mesh.return_delay[channel] = words[4].atoi();
+            end
+            "compack": begin
+              mesh.ack_first_beat = words[2] == "1";
+              mesh.ack_delay = words[3].atoi();
+            end
+            "hold": begin
+              int channel;
+              channel = words[2] == "snp" ? 0 : words[2] == "rsp" ? 1 : 2;
+              mesh.hold_until[channel] = start + longint'(words[1].atoi()) + longint'(words[3].atoi());
+            end
             "hold": begin
               int channel;
               channel = words[2] == "snp" ? 0 : words[2] == "rsp" ? 1 : 2;
@@ -2665,6 +2682,10 @@ module anole_cxb_tb;
     end
     mesh.hold_until = '{0, 0, 0};
     mesh.copyback_delay = copyback_default;
+    mesh.pool = pool_default;
+    mesh.return_delay = '{2, 2, 2};
+    mesh.ack_first_beat = 0;
+    mesh.ack_delay = 3;
   endtask
 
   task automatic run_directed(string list);

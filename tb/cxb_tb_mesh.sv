@@ -37,10 +37,11 @@ module cxb_tb_mesh
   bit deactivate = 0;
   int pool [3] = '{12, 12, 12};
   longint unsigned hold_until [3] = '{0, 0, 0};
-  int return_delay = 2;
+  int return_delay [3] = '{2, 2, 2};
   int ack_turn = 2;
   int snoop_turn = 6;
   int ack_delay = 3;
+  bit ack_first_beat = 0;      // CompAck timed from the first CompData beat
   int copyback_delay = 3;
   bit interleave = 1;
   bit shuffle_dataid = 1;
@@ -96,6 +97,7 @@ module cxb_tb_mesh
   bit txn_busy [REQUESTERS][256];
   logic [7:0] next_txn [REQUESTERS];
   bit dbid_busy [256];
+  bit ack_queued [int];
 
   // TX LINK AND CREDITS
   logic tx_ack;
@@ -239,6 +241,7 @@ module cxb_tb_mesh
     for (int rn = 0; rn < requester_count; rn++)
       for (int txn = 0; txn < 256; txn++) txn_busy[rn][txn] = 0;
     for (int dbid = 0; dbid < 256; dbid++) dbid_busy[dbid] = 0;
+    ack_queued.delete();
   endfunction
 
   // SNOOP TARGET
@@ -377,16 +380,7 @@ module cxb_tb_mesh
                      record.dbid, flit[45:38]));
     requests[id].dbid = flit[45:38];
     requests[id].beats[beat] = 1;
-    if (requests[id].beats != 2'b11) return;
-
-    if (record.kind == KIND_READ && record.eca && record.resperr_expected == RESPERR_OK &&
-        record.resp_expected != RESP_I && !lost_line.exists(record.line)) begin
-      cache_state_t state;
-      state = record.resp_expected == RESP_SC ? CACHE_SC :
-              record.resp_expected == RESP_UC ? CACHE_UC : CACHE_UD;
-      install(record.rn, record.line, state, record.data_expected);
-    end
-    if (record.eca) begin
+    if (record.eca && !ack_queued.exists(id) && (ack_first_beat || requests[id].beats == 2'b11)) begin
       response_item_t item;
       if (dbid_busy[requests[id].dbid])
         fail($sformatf("DBID %02h given again before its CompAck", requests[id].dbid));
@@ -397,12 +391,20 @@ module cxb_tb_mesh
       item.request_id = id;
       item.snoop_id = -1;
       response_queue.push_back(item);
-    end else begin
-      retire_request(id);
-      finish_request(id);
-      note_read_done(record.rn, record.line);
-      txn_busy[record.rn][record.txn] = 0;
+      ack_queued[id] = 1;
     end
+    if (requests[id].beats != 2'b11) return;
+
+    if (record.kind == KIND_READ && record.eca && record.resperr_expected == RESPERR_OK &&
+        record.resp_expected != RESP_I && !lost_line.exists(record.line)) begin
+      cache_state_t state;
+      state = record.resp_expected == RESP_SC ? CACHE_SC :
+              record.resp_expected == RESP_UC ? CACHE_UC : CACHE_UD;
+      install(record.rn, record.line, state, record.data_expected);
+    end
+
+    // a CompAck sent after the first beat retires the read with the last one
+    if (!record.eca || requests[id].acked) read_done(id);
   endfunction
 
   function automatic void on_txrsp(logic [39:0] flit);
@@ -611,20 +613,25 @@ module cxb_tb_mesh
 
   // RX FLITS TO THE SLICE
 
+  function automatic void read_done(int id);
+    request_t record;
+    record = requests[id];
+    ack_queued.delete(id);
+    retire_request(id);
+    finish_request(id);
+    note_read_done(record.rn, record.line);
+    txn_busy[record.rn][record.txn] = 0;
+    if (record.eca && store_percent > 0 && $urandom_range(99) < store_percent &&
+        (state_of(record.rn, record.line) == CACHE_UC ||
+         state_of(record.rn, record.line) == CACHE_UD) && !lost_line.exists(record.line))
+      device_store(record.rn, record.line, {$urandom(), $urandom()});
+  endfunction
+
   function automatic void sent_response(response_item_t item);
     if (item.request_id >= 0) begin
-      request_t record;
-      record = requests[item.request_id];
       requests[item.request_id].acked = 1;
-      dbid_busy[record.dbid] = 0;
-      retire_request(item.request_id);
-      finish_request(item.request_id);
-      note_read_done(record.rn, record.line);
-      txn_busy[record.rn][record.txn] = 0;
-      if (store_percent > 0 && $urandom_range(99) < store_percent &&
-          (state_of(record.rn, record.line) == CACHE_UC ||
-           state_of(record.rn, record.line) == CACHE_UD) && !lost_line.exists(record.line))
-        device_store(record.rn, record.line, {$urandom(), $urandom()});
+      dbid_busy[requests[item.request_id].dbid] = 0;
+      if (requests[item.request_id].beats == 2'b11) read_done(item.request_id);
     end else if (item.snoop_id >= 0) begin
       snoop_by_txnid.delete(snoops[item.snoop_id].txnid);
       snoops[item.snoop_id].answer_cycle = cycle;
@@ -716,7 +723,7 @@ module cxb_tb_mesh
           tx_granted[channel]--;
         end
         tx_busy[channel]++;
-        tx_returns.push_back('{due: cycle + longint'(return_delay), channel: channel});
+        tx_returns.push_back('{due: cycle + longint'(return_delay[channel]), channel: channel});
       end
       if (snp_valid) on_txsnp(snp_flit);
       if (rsp_valid) on_txrsp(rsp_flit);
