@@ -15,6 +15,7 @@ SLICE = 2
 NODE = 0x21
 SNP_TARGET = 0x30
 DEVMEM_BASE = 0x00123
+STREAM_START = 40    # cycles from a held-snoop read to its SnpCur stream
 
 
 def value(tag):
@@ -940,6 +941,123 @@ def case_pull_wait():
     return case
 
 
+def case_held_snoop_release():
+    # The mesh keeps one TXSNP credit out and returns it 8 cycles after each
+    # snoop, so a stream of SnpCur to idle lines keeps the TXSNP output queue
+    # full. A SnpInv held for a CompAck is released into it while the stream
+    # is still being admitted. Twelve snoops first use up the credits that
+    # the slice holds. Each round gives the CompAck another delay.
+    case = Case('held_snoop_release', 0x115)
+    case.node()
+    case.credits(100, 'snp', 1, 8)
+    uqid = 0x880
+    for index in range(12):
+        case.snp(110 + index, ref.SNP_CUR, address(0x1150, index), uqid)
+        uqid += 1
+    t = 300
+    for round_index, delay in enumerate((6, 10, 14, 18)):
+        held = address(0x1151, round_index)
+        case.mem(held, value('memory %x' % held))
+        case.host(held, 20, 'E')
+        case.snp_after_go(held, ref.SNP_INV, uqid, 8)
+        uqid += 1
+        case.compack(t - 10, 0, delay)
+        case.req(t, 0x40 + round_index, 0xD0, ref.READ_SHARED, held, 1)
+        for index in range(16):
+            idle = address(0x1152 + round_index, index)
+            case.snp(t + STREAM_START + 2 * index, ref.SNP_CUR, idle, uqid, 400)
+            uqid += 1
+        t += 300
+    case.end(t + 200)
+    return case
+
+
+def case_stray_snoop_answers():
+    # TXSNP grants stop, and twelve snoops to idle lines use up the credits
+    # that the slice holds, so a SnpInv waits in the slice for a credit.
+    # Strays name its tracker and others, first SnpRespData with TxnID bits
+    # 6:5 set (bit 7 alternating) and then every tracker, and in a second
+    # round SnpResp in the same way. Each stray must be dropped and counted,
+    # and the waiting snoop must be answered only by the mesh.
+    case = Case('stray_snoop_answers', 0x116)
+    case.node()
+    uqid = 0x8C0
+    t = 100
+    for round_index, kind in enumerate(('dat', 'rsp')):
+        case.hold(t, 'snp', 500)
+        for index in range(12):
+            case.snp(t + 10 + index, ref.SNP_CUR, address(0x1160 + round_index, index), uqid)
+            uqid += 1
+        waiting = address(0x1162 + round_index, 0)
+        case.mem(waiting, value('memory %x' % waiting))
+        case.snp(t + 100, ref.SNP_INV, waiting, uqid)
+        uqid += 1
+        stray = t + 140
+        if kind == 'dat':
+            txns = [txn | (0x80 if number % 2 else 0) for number, txn in enumerate(range(32, 128, 5))]
+            for txn in txns + list(range(32)):
+                case.rx_dat(stray, ref.DAT_SNPRESPDATA, txn)
+                stray += 2
+        else:
+            for txn in list(range(32, 256, 7)) + list(range(32)):
+                case.rx_rsp(stray, ref.RSP_SNPRESP, txn)
+                stray += 1
+        t += 700
+    case.end(t + 100)
+    return case
+
+
+def case_errors_together():
+    # GO-Err, goerr beats and NDERR answers come together for many cycles in
+    # a row. 40 ReadShared get GO-Err with their data queued 4 cycles ahead,
+    # every other one with goerr on both beats, while 40 requests with an
+    # unknown opcode arrive one a cycle.
+    case = Case('errors_together', 0x117)
+    case.node()
+    t = 200
+    for index in range(40):
+        addr = address(0x1170, index)
+        case.mem(addr, value('memory %x' % addr))
+        case.host(addr, 30, 'X', 4, 0, 3 if index % 2 == 0 else 0)
+        case.req(t + index, 0x40 + index, 0xE0, ref.READ_SHARED, addr, 0)
+    for index in range(40):
+        case.req(t + 36 + index, 0x68 + index % 16, 0xE0 + index // 16, 0x02,
+                 address(0x1171, index), 1)
+    case.end(t + 500)
+    return case
+
+
+def case_early_compack():
+    # The mesh keeps one TXDAT credit out and returns it 2 cycles after each
+    # flit, so the two CompData beats of a read leave about 5 cycles apart.
+    # A ReadOnce first uses up the two credits that the slice holds. The
+    # requester sends CompAck 0 to 3 cycles after the first beat, and a
+    # ReadOnce of the line from another requester must then find the read
+    # retired.
+    case = Case('early_compack', 0x118)
+    case.node()
+    case.credits(100, 'dat', 1, 2)
+    first = address(0x1180, 0)
+    case.mem(first, value('memory %x' % first))
+    case.host(first, 20, '-')
+    case.req(110, 0x40, 0xE8, ref.READ_ONCE, first, 0)
+    t = 300
+    number = 0
+    for delay in range(4):
+        case.compack(t - 10, 1, delay)
+        for op, go in ((ref.READ_SHARED, 'E'), (ref.READ_UNIQUE, 'E')):
+            addr = address(0x1181, number)
+            case.mem(addr, value('memory %x' % addr))
+            case.host(addr, 20, go)
+            case.host(addr, 20, '-')
+            case.req(t, 0x41 + number, 0xE8, op, addr, 1)
+            case.req(t + 60, 0x50 + number, 0xE8, ref.READ_ONCE, addr, 0)
+            number += 1
+            t += 100
+    case.end(t + 200)
+    return case
+
+
 def read_trace(path):
     events = []
     with open(path) as handle:
@@ -1172,6 +1290,8 @@ def all_cases():
         cases.append(case_from_trace(path, tag))
     cases.append(case_failed_flip())
     cases.append(case_pull_wait())
+    cases += [case_held_snoop_release(), case_stray_snoop_answers(), case_errors_together(),
+              case_early_compack()]
     return cases
 
 

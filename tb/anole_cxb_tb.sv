@@ -2715,7 +2715,7 @@ module anole_cxb_tb;
     if ($value$plusargs("test=%s", text)) test_name = text;
     if ($value$plusargs("seed=%d", number)) void'($urandom(number));
     case (test_name)
-      "directed": cycle_limit = 60000;
+      "directed": cycle_limit = 70000;
       "flips": cycle_limit = 40000;
       "rst_core": cycle_limit = 40000;
       "same_line": cycle_limit = 24000;
