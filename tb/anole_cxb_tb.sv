@@ -1323,10 +1323,19 @@ module anole_cxb_tb;
     $display("cycle %0d: Evict of set 126 beside failed flip lines", cycle);
   endtask
 
+  function automatic bit requests_seen(int first, int count);
+    if (requests.size() < first + count) return 0;
+    for (int id = first; id < first + count; id++)
+      if (!requests[id].d2h_seen) return 0;
+    return 1;
+  endfunction
+
   // Four reads fill set 77 against a 1 us host round trip and rst_n is
   // pulsed. The old GOs and data reach the slice in the quiet period and
   // must be dropped. Every CQID of the set then belongs to an old read, so a
   // new read to the set takes one of them whichever way the slice picks.
+  // 56 more reads in sets 0 to 55 make their GOs and data arrive back to
+  // back, so that the drops of the two channels come in the same cycles.
   task automatic late_answers_after_reset();
     logic [11:0] old_cqids [4];
     logic [11:0] new_cqids [4];
@@ -1350,10 +1359,11 @@ module anole_cxb_tb;
     first = requests.size();
     for (int way = 0; way < 4; way++)
       void'(mesh.send(30 + way, READ_UNIQUE, slice_address(tag + longint'(way), 77), 1'b1));
-    limit = cycle + 200;
-    while (cycle < limit && !(requests.size() == first + 4 && requests[first].d2h_seen &&
-                              requests[first + 1].d2h_seen && requests[first + 2].d2h_seen &&
-                              requests[first + 3].d2h_seen)) @(negedge clk);
+    for (int index = 0; index < 56; index++)
+      void'(mesh.send(index % 28, READ_SHARED, slice_address(tag, index), 1'b0));
+    limit = cycle + 300;
+    while (cycle < limit && !(requests.size() == first + 60 && requests_seen(first, 60))) @(negedge clk);
+    if (!requests_seen(first, 60)) fail("the 60 reads before the core reset did not all reach D2H in 300 cycles");
     filled = 0;
     for (int way = 0; way < 4; way++) begin
       old_cqids[way] = 12'hFFF;
@@ -2635,11 +2645,6 @@ module anole_cxb_tb;
             "compack": begin
               mesh.ack_first_beat = words[2] == "1";
               mesh.ack_delay = words[3].atoi();
-            end
-            "hold": begin
-              int channel;
-              channel = words[2] == "snp" ? 0 : words[2] == "rsp" ? 1 : 2;
-              mesh.hold_until[channel] = start + longint'(words[1].atoi()) + longint'(words[3].atoi());
             end
             "hold": begin
               int channel;
