@@ -52,9 +52,9 @@ Reference model and directed cases
 
 ``model/cxb_ref.py`` is a transaction-level model of the slice. It takes a directed case (CHI requests, the host's answer to each D2H request, host snoops, forced mesh answers, stray messages and register accesses) and gives the expected CHI and CXL traffic and counter values. It orders events by nominal latencies only, so the cases keep unrelated events far enough apart that the outcome does not depend on the exact cycle. A new request waits behind every waiting request of its line, as in stage 2 of the slice, so that two requests to one line keep their arrival order in the model when the first is replayed just as the line becomes free.
 
-The model follows the bias flip sequencer. A host-bias device read that finds the sequencer idle starts a flip of its granule, whose 8,192 lines go through the same-line rules one a cycle, retire at their GO and set the bias bit after the last one. A GO-I or GO-Err for any line fails the flip. It still sends every line and ends with its last GO, and then leaves the bias bit and FLIP_COUNT as they were. Because the order across lines is free, the expected file gives a flip as one line (``d2h_flip``, the first line and the count), which the bench expands into one expected D2H request per line. A case sets the host's answer for the lines of a flip (``flipanswer``). A ``flipwait`` command holds the case until the bench has seen the flip finish, and ``flipnear`` holds it until the flip lacks at most a given number of GOs. Both move every later command by the wait, so a case does not depend on how long the flip takes. The model checks that its own flip has finished at a ``flipwait`` and is still running at a ``flipnear``. The model gives ``STATUS`` bit 1 as set while its flip runs, and compares the occupancy fields only while no flip runs. A device store (``store``) gives a requester's dirty value for a later copy-back. A ``copyback`` command sets the mesh's wait from a CompDBIDResp to its copy-back from a given time on. The model ignores it, because it moves nothing that the expected file compares.
+The model follows the bias flip sequencer. A host-bias device read that finds the sequencer idle starts a flip of its granule, whose 8,192 lines go through the same-line rules one a cycle, retire at their GO and set the bias bit after the last one. A GO-I or GO-Err for any line fails the flip. It still sends every line and ends with its last GO, and then leaves the bias bit and FLIP_COUNT as they were. Because the order across lines is free, the expected file gives a flip as one line (``d2h_flip``, the first line and the count), which the bench expands into one expected D2H request per line. A case sets the host's answer for the lines of a flip (``flipanswer``). A ``flipwait`` command holds the case until the bench has seen the flip finish, and ``flipnear`` holds it until the flip lacks at most a given number of GOs. Both move every later command by the wait, so a case does not depend on how long the flip takes. The model checks that its own flip has finished at a ``flipwait`` and is still running at a ``flipnear``. The model gives ``STATUS`` bit 1 as set while its flip runs, and compares the occupancy fields only while no flip runs. A device store (``store``) gives a requester's dirty value for a later copy-back. A ``copyback`` command sets the mesh's wait from a CompDBIDResp to its copy-back from a given time on. The model ignores it, because it moves nothing that the expected file compares. It ignores two more commands for the same reason. A ``credits`` command sets how many TXSNP, TXRSP or TXDAT credits the mesh keeps out, granted or in flight, and how many cycles after each flit it returns one. A case that lowers the count first sends enough work to use up the credits that the slice already holds. A ``compack`` command makes the requesters send CompAck a given number of cycles after the first or the last CompData beat. A read whose CompAck goes before its last beat retires in the bench with that beat. Both settings, like ``hold`` and ``copyback``, return to the run's values at the end of the case.
 
-The model gives the 128 data-buffer slots to GO_WritePulls only, so a case that runs the slots out sends no snoops or reads with CompAck while it does. A pull that finds no free slot waits, and its UQID goes into the 8-entry queue. Each queued UQID takes the context read port for one cycle and its bank for two, from the cycle after its pull at the earliest, and the model gives each entry the lowest free way of its set, as the allocator picks while no context is read. A pull that finds the queue full is dropped. Which pulls find it full depends on whether an entry leaves the queue as its context read starts, after the read or after the write. The expected file therefore gives DROP_COUNT as the range over these three, and it marks every writeback whose pull found no free slot with a ``maydrop`` line, while the model lets every pull complete. At the end of the case the bench takes each marked writeback that has had no CompDBIDResp since its GO_WritePull as dropped. Its CompDBIDResp and copy-back leave the comparison, and DROP_COUNT must equal the stray messages of the case plus these writebacks. The slice still holds the entry and CQID of a dropped writeback, so a CompDBIDResp or copy-back that comes later fails the run.
+The model gives the 128 data-buffer slots to GO_WritePulls only, so a case that runs the slots out sends no snoops or reads with CompAck while it does. A pull that finds no free slot waits for a copy-back to free one, however many pulls wait, and the waiting pulls take freed slots lowest entry first. No pull is dropped, so the expected DROP_COUNT of a case is the number of its stray messages.
 
 ``model/cxb_cases.py`` defines the cases and writes them to ``tests/cases/NAME.stim`` and ``tests/cases/NAME.exp``, with ``directed.list`` and ``flips.list`` naming them in the order of the ``directed`` and ``flips`` runs. Each generated file starts with a comment that names the command. The model-check counterexamples ``tests/cases/mc_*.trace`` become cases of the same name: their inputs keep the order and spacing of the trace, and their expected traffic comes from the model.
 
@@ -89,7 +89,7 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
      - 11,600
      - 3.9
    * - ``rst_core``
-     - on seed 1 of the random start in function, and on seed 8 in capture mode (``+test_mode``): request and bias write waiting through the power-up sweep and quiet period, two device-memory reads after it whose Comp UC must come and whose flip must start (the core reset below abandons that flip), ``rst_n`` alone in mid-traffic with an AXI4-Lite write in flight (answered SLVERR), a request and a bias write waiting through that reset, bias cleared, then device-memory requests whose flip the host fails with GO-I. During the failed flip TXRSP is held behind an Evict while 100 reads' CompAcks are held back, so failed lines of set 127 wait beside an Evict of set 126, which must still get Comp with Resp I and RespErr OK, and ``STATUS`` must show the flip. A second ``rst_n`` pulse then ends the failed flip while its lines are still in the respond states (the ``failed_flip`` case of ``directed`` follows a failed flip to its last line). After that the mesh cycles the inbound link with new ``CREDITS``, full traffic runs again, reads hold three ways of set 41 and an Evict the fourth, a second Evict takes that way while the way-3 read is still in the window (``WRITE_AGE`` 15, a snoop stream on bank 1), and a later ReadOnce of the way-3 line must wait for the read to retire. Last come the late host answers: four reads take all four ways of set 77 against a 1 us round trip, ``rst_n`` is pulsed, four new reads to the set wait through the quiet period and must take CQIDs of the old reads whatever ways the slice picks, the old GOs and data arrive in the quiet period and are dropped, and a snoop sent in the quiet period completes in it. ``STATUS`` bits 1 and 2 are read in every quiet period
+     - on seed 1 of the random start in function, and on seed 8 in capture mode (``+test_mode``): request and bias write waiting through the power-up sweep and quiet period, two device-memory reads after it whose Comp UC must come and whose flip must start (the core reset below abandons that flip), ``rst_n`` alone in mid-traffic with an AXI4-Lite write in flight (answered SLVERR), a request and a bias write waiting through that reset, bias cleared, then device-memory requests whose flip the host fails with GO-I. During the failed flip TXRSP is held behind an Evict while 100 reads' CompAcks are held back, so failed lines of set 127 wait beside an Evict of set 126, which must still get Comp with Resp I and RespErr OK, and ``STATUS`` must show the flip. A second ``rst_n`` pulse then ends the failed flip while its lines are still in the respond states (the ``failed_flip`` case of ``directed`` follows a failed flip to its last line). After that the mesh cycles the inbound link with new ``CREDITS``, full traffic runs again, reads hold three ways of set 41 and an Evict the fourth, a second Evict takes that way while the way-3 read is still in the window (``WRITE_AGE`` 15, a snoop stream on bank 1), and a later ReadOnce of the way-3 line must wait for the read to retire. Last come the late host answers: four reads take all four ways of set 77 and 56 ReadShared are outstanding in sets 0 to 55, all against a 1 us round trip, ``rst_n`` is pulsed, four new reads to the set wait through the quiet period and must take CQIDs of the old reads whatever ways the slice picks, the 60 old GOs and 120 data beats arrive back to back in the quiet period and each must be dropped and counted in DROP_COUNT, and a snoop sent in the quiet period completes in it. ``STATUS`` bits 1 and 2 are read in every quiet period
      -
      - 14,800
      - 3.1 and 3.1
@@ -119,7 +119,7 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
      - 7,600
      - 2.1
    * - ``directed``
-     - every case in ``tests/cases/directed.list``: register reset values and fields, every row of the translation and snoop tables, errors and strays, the same-line races, a writeback followed at once by another requester's ReadUnique, a snoop to a line whose stale tag stays in the snoop copy, four reads filling one set in consecutive cycles each followed by a snoop that must wait for its CompAck (``held_after_row_rewrite``), requests 0 to 4 cycles after a snoop of their line (``snoop_then_request``), the staged-write cases (``staged_output``, ``staged_row_write``, ``staged_context``, ``staged_uqid``, ``staged_replay``, see their section), a burst that fills the window up to entry 9 with lines that have address bit 26 set, after which a ReadUnique of a line with that bit clear takes way 3 and a later allocation in its set gathers way 3 from the window, so a ReadOnce of that line must still wait for it (``window_tag``), Evicts whose Comps queue while the mesh grants one TXRSP credit every 250 cycles, where the four of set 48, whose GOs come first, must not wait for the end of the hold (``comp_backlog``), the model-check counterexamples, and last a flip that the host fails with a GO-Err for its eighth line and a GO-I for a later one among GO-E answers (``failed_flip``). While that flip runs after both failures, ``STATUS`` must show it in progress, a ReadUnique of its granule and a ReadOnce of another host-bias granule must go to the host as RdOwnNoData and get Comp UC without starting a flip, and every one of the 8,192 lines must still reach the host. After it the bias word must read unchanged, FLIP_COUNT 0 and ERROR_COUNT 1. Last comes ``pull_drop``, which reaches the GO_WritePull drop of review item R20. With TXRSP credits held, 128 WriteBackFull in every set take every data-buffer slot and 8 more wait for one, and then 24 WriteBackFull to way 1 of sets 8 to 31 get their GO_WritePulls one a cycle, while their UQIDs leave the queue at one every two cycles. DROP_COUNT must lie in the model's range (4 to 5) and equal the writebacks that never get CompDBIDResp, each of which must be one whose pull found no slot. After the hold, reads, a writeback, an Evict and a snoop in the sets of those writebacks must complete
+     - every case in ``tests/cases/directed.list``: register reset values and fields, every row of the translation and snoop tables, errors and strays, the same-line races, a writeback followed at once by another requester's ReadUnique, a snoop to a line whose stale tag stays in the snoop copy, four reads filling one set in consecutive cycles each followed by a snoop that must wait for its CompAck (``held_after_row_rewrite``), requests 0 to 4 cycles after a snoop of their line (``snoop_then_request``), the staged-write cases (``staged_output``, ``staged_row_write``, ``staged_context``, ``staged_uqid``, ``staged_replay``, see their section), a burst that fills the window up to entry 9 with lines that have address bit 26 set, after which a ReadUnique of a line with that bit clear takes way 3 and a later allocation in its set gathers way 3 from the window, so a ReadOnce of that line must still wait for it (``window_tag``), Evicts whose Comps queue while the mesh grants one TXRSP credit every 250 cycles, where the four of set 48, whose GOs come first, must not wait for the end of the hold (``comp_backlog``), the model-check counterexamples, and last a flip that the host fails with a GO-Err for its eighth line and a GO-I for a later one among GO-E answers (``failed_flip``). While that flip runs after both failures, ``STATUS`` must show it in progress, a ReadUnique of its granule and a ReadOnce of another host-bias granule must go to the host as RdOwnNoData and get Comp UC without starting a flip, and every one of the 8,192 lines must still reach the host. After it the bias word must read unchanged, FLIP_COUNT 0 and ERROR_COUNT 1. Then comes ``pull_wait``. With TXRSP credits held, 128 WriteBackFull in every set take every data-buffer slot and 8 more wait for one, and then 24 WriteBackFull to way 1 of sets 8 to 31 get their GO_WritePulls one a cycle. DROP_COUNT must read 0 and every writeback must get CompDBIDResp once the hold ends. After the hold, reads, a writeback, an Evict and a snoop in the sets of those writebacks must complete. Last come the cases of the port rules on snoops, CompAck and error counts (``held_snoop_release``, ``stray_snoop_answers``, ``errors_together``, ``early_compack``, see their section)
      -
      - 39,900
      - 7.0
@@ -135,13 +135,12 @@ The ``failed_flip`` case adds about 9,000 cycles and 3.8 s to ``directed``, beca
 
 The ``directed`` row is that of the sign-off check of commit a1d1f65, in which the twelve runs took 31.7 s together by Verilator's wall time. The staged-write cases add 6,900 cycles to ``directed``. Their first version added 9,800 cycles, and in its check, with four more simulations of ours beside it, the runs took 47.9 s and the sign-off tool noted the 40 s limit. The cases were then cut to the offsets around each bypass cycle.
 
-The ``pull_drop`` case adds 4,480 cycles to ``directed``, which takes 37,486 cycles on the RTL of commit cfdd337 against 33,006 without the case. The twelve runs took 29.3 s together with the case and 29.7 s without it, both at a load average of about 20, so the difference is within the spread of the machine.
+The ``pull_wait`` case, then named ``pull_drop`` and expecting the drop, added 4,480 cycles to ``directed``, which took 37,486 cycles on the RTL of commit cfdd337 against 33,006 without the case. The twelve runs took 29.3 s together with the case and 29.7 s without it, both at a load average of about 20, so the difference is within the spread of the machine.
 
 The ``window_tag`` case adds 804 cycles to ``directed``, which takes 45,184 cycles on the RTL of commit 69d85ac against 44,380 without the case.
 
 The ``comp_backlog`` case adds 5,850 cycles to ``directed``, which takes 51,034 cycles on the same RTL, so the cycle limit of the run is 60,000 (50,000 before).
 
-Played against an expected file that gives DROP_COUNT as 0, the case fails with ``case pull_drop: counter 030 reads 4, expected 0 to 0``. With the ``maydrop`` line of one dropped writeback (line 00000021c47a) taken out, that writeback stays open and fails the request deadline and the drain, its CompDBIDResp and copy-back are missing, and the bench reports ``DROP_COUNT reads 4, with 0 stray messages and 3 writebacks taken as dropped``.
 
 Played against the expected file of the earlier model, which ended a failed flip at its first failing GO, the same case fails on that bench. ``STATUS`` reads 0x303 during the flip where the file expects 0x1, an idle slice with no flip, and the 8,192 lines of the second flip that the earlier model starts never come.
 
@@ -265,6 +264,37 @@ For the strength of the cases we built a copy of the RTL for each unit with its 
      - all pass
 
 The copy without the context bypass fails ``staged_uqid`` first at its SRAM head write (``TXRSP to node 00, which is no requester``), which is why the forward reader was also tried alone. In the row copy a write made in the cycle after the push takes the row address, row and window index that its queue entry held four pushes before. The new row is then lost, while the window is told that the older row is done, so a line can leave the window before its row is in the table. In ``staged_row_write`` the ReadOnce of the last part then misses the ReadUnique that holds its line. The snoop tracker copy passing everything agrees with the reasoning above that no legal stimulus reaches that bypass.
+
+Cases of the port rules
+-----------------------
+
+Five directed cases and the last part of ``rst_core`` drive rules of the interface specification that the other runs meet only in part: every accepted snoop reaches the snoop target and is answered, a stray SnpResp or SnpRespData is dropped and counted, every GO_WritePull gets its CompDBIDResp, every dropped transfer and every error is counted once, and a requester may send CompAck once the first CompData beat has arrived. As in the staged-write cases, the timing that matters is swept over a few values, so that a cycle more or less in the slice still meets it.
+
+- ``held_snoop_release``. The mesh keeps one TXSNP credit out and returns it 8 cycles after each snoop, so the TXSNP output queue stays full while snoops arrive. Twelve SnpCur to idle lines first use up the credits that the slice holds. In each of four rounds a ReadShared with ExpCompAck gets GO-E, a SnpInv of its line follows 8 cycles after the GO and is held for the CompAck, and from 40 cycles after the read 16 SnpCur to idle lines arrive one every two cycles. The CompAck goes 6, 10, 14 or 18 cycles after the last CompData beat, so the held snoop is released while the stream is being admitted. Every snoop must reach the mesh, each SnpCur of a round within 400 cycles, and must get its D2H response.
+- ``stray_snoop_answers``. Two rounds. TXSNP grants stop for 500 cycles, twelve SnpCur to idle lines use up the credits, and a SnpInv then waits in the slice. From 40 cycles later the mesh sends strays, in the first round SnpRespData with TxnID 32, 37 and so on to 127 (bit 7 set on every other one) and then 0 to 31, in the second SnpResp with TxnID 32, 39 and so on to 253 and then 0 to 31. The waiting snoop must get no D2H response before it has gone out on TXSNP, and its own answer must complete it once grants resume. Every stray counts in DROP_COUNT, each SnpRespData once for each beat, 168 in all.
+- ``pull_wait``, as in the ``directed`` row, keeps 160 GO_WritePulls waiting behind held TXRSP credits. DROP_COUNT must read 0 and every writeback must complete.
+- ``errors_together``. 40 ReadShared without CompAck, one a cycle, get GO-Err 30 cycles after their D2H requests, with their data queued 4 cycles ahead of the GO and ``goerr`` on both beats of every other read. 40 requests with the unknown opcode 0x02 arrive one a cycle from 36 cycles after the first read. GO-Errs, ``goerr`` beats and NDERR answers then come in the same cycles for about 40 cycles, and ERROR_COUNT must read 120.
+- ``early_compack``. The mesh keeps one TXDAT credit out and returns it 2 cycles after each flit, so the two CompData beats of a read leave 5 cycles apart. A ReadOnce first uses up the two credits that the slice holds. For each CompAck delay of 0 to 3 cycles after the first CompData beat, a ReadShared and a ReadUnique with ExpCompAck get GO-E, 100 cycles apart, and 60 cycles after each read a ReadOnce of its line comes from another requester. The ReadOnce must reach D2H and get its CompData, so the read must have retired.
+- ``rst_core``, late host answers. 60 reads are outstanding at the core reset, and their 60 GOs and 120 data beats reach the slice back to back in the quiet period, two transfers a cycle. DROP_COUNT must count all 180 at the end of the run.
+
+On the RTL of commit 238615c every one of these fails. The directed cases were played alone, each as the only line of the case list, in a local Verilator build of the bench of this note, and ``rst_core`` was run on both of its seeds. The first failing line of each is:
+
+.. code-block:: text
+
+   held_snoop_release   CHECK FAIL cycle 3675: time-out: snoop UQID 8b1 on line 00000022a80a has not reached the mesh 400 cycles after it was accepted
+   stray_snoop_answers  CHECK FAIL cycle 2573: D2H response for UQID 8cc before the mesh answered
+   pull_wait            CHECK FAIL cycle 8448: request 155 (requester 25 TxnID 82 opcode 1b line 00000021c466) open since cycle 3217, D2H 1 at 3222 with CQID 065, host answer 1 at 3262, CompData beats 00, copy-back 0, D2H beats 00
+   errors_together      CHECK FAIL cycle 2890: case errors_together: counter 038 reads 109, expected 120 to 120
+   early_compack        CHECK FAIL cycle 7631: traffic did not drain: 2 requests, 0 snoops and 0 sequencer lines open
+   rst_core             CHECK FAIL cycle 14590: DROP_COUNT 135, 180 stray messages sent
+
+The lines after them show the rest:
+
+- ``held_snoop_release`` loses a SnpInv and three SnpCur in each of the rounds with the CompAck 14 and 18 cycles after the last beat. Their tracker entries stay taken, the drain fails with 8 snoops open and their TXSNP and D2H responses are missing. The rounds with 6 and 10 cycles pass.
+- In ``stray_snoop_answers`` a stray SnpRespData completes the waiting snoop of the first round (UQID 8cc) with RspIFwdM and the stray's data, 360 cycles before it goes out. The bench takes the snoop as still open after the mesh's answer, and DROP_COUNT reads 167 against 168. In the second round a stray SnpResp completes the waiting snoop (UQID 8d9) before it goes out.
+- ``pull_wait`` drops 4 of the 24 pulls (CQIDs 065, 069, 075 and 079). Those writebacks never get CompDBIDResp, and DROP_COUNT reads 4 against 0.
+- In ``early_compack`` only the two reads with the CompAck 1 cycle after the first beat stay open, and the ReadOnce behind each never reaches D2H (``missing event: d2h_req 00000023020a 01``).
+- ``rst_core`` fails the same way on seed 8 in capture mode (``DROP_COUNT 135, 180 stray messages sent`` at cycle 14562). Every other check of the run passes on both seeds.
 
 Mutants
 -------
@@ -498,8 +528,8 @@ A second review of the plan gave six cases. Each has a test in the runs above.
      - last phase of ``rst_core``. The old reads take every way of the set, so each new read to it reuses an old CQID, and the run fails if none does.
      - passes
    * - More GO_WritePulls than free data-buffer slots
-     - last phase of ``go_credit`` (more than 128 pulls wait for a slot, none may be dropped), and the ``pull_drop`` case of ``directed`` (every slot taken and 24 pulls in one context bank one a cycle, so that the UQID queue overflows)
-     - ``go_credit`` passes. ``pull_drop`` passes and shows the weakness of review item R20: on the RTL of commit cfdd337, 4 of the 24 pulls are dropped (CQIDs 065, 069, 075 and 079), DROP_COUNT reads 4, and those writebacks never get CompDBIDResp
+     - last phase of ``go_credit`` (more than 128 pulls wait for a slot, none may be dropped), and the ``pull_wait`` case of ``directed`` (every slot taken and 24 pulls in one context bank one a cycle)
+     - ``go_credit`` passes. ``pull_wait`` fails on the RTL of commit 238615c, where 4 of the 24 pulls are dropped (CQIDs 065, 069, 075 and 079), DROP_COUNT reads 4 and those writebacks never get CompDBIDResp (see Cases of the port rules)
 
 Checks on the routed design
 ---------------------------
@@ -715,7 +745,6 @@ What is not checked
 - The window occupancy in the cycle of a same-line pair. ``STATUS`` is sampled about every seven cycles, and the run prints the peak.
 - Window entries 10 to 15. Each bank's row queue holds 4 rows, and a window entry waits for the same two row writes as its queue entry, so the window holds the entries of at most 8 queued rows and those still in their two cycles after the last write. In a traced RTL build, ``streams`` loads entry 9 once in its random-set phase and ``window_tag`` loads it with 9 entries valid, while no run loads an entry above 9 after reset. The upper six entries are therefore never exercised, and mutants there cannot be caught.
 - Comp latency and order between lines. The respond pick serves the lowest entry first, and while failed flip lines kept the work stage busy, Evicts of set 48 waited about 460 to 490 cycles on the unmutated RTL. No check bounds this below the 5,000-cycle request deadline, which ``comp_backlog`` reaches with a TXRSP credit every 250 cycles.
-- Which GO_WritePulls are dropped. The ``pull_drop`` case checks only that each dropped writeback is one whose pull found no free slot, and that their number is in the model's range and equals DROP_COUNT. The bench waits until the end of the case before it takes a writeback as dropped, so the case does not show when the drop happened.
-- What the requester of a dropped writeback sees, and what happens to a later request for its line. The specification does not say. The case sends no request to those lines, because the entry is never retired and such a request would wait in the replay queue until a core reset.
+- A ReadOnce that sends CompAck. The interface specification forbids it, so ``early_compack`` drives ReadShared and ReadUnique only.
 - Seeds of the random start other than 1 and 8. Sign-off runs only these two, and seeds 1 to 16 were run once by hand (see Results).
-- The snoop tracker's staged slot. No response to a snoop can reach the tracker in the cycle of the slot write (see the section on staged writes), and no run reaches it. A stray RXRSP or RXDAT flit that named the tracker in the cycles before its snoop reaches TXSNP would read it, and the bench sends no such stray. In a local trial, a stray SnpResp at RXRSP one cycle after the snoop was accepted read the tracker in the cycle of the slot write and was taken as the snoop's answer, and the mesh's own answer was then dropped and counted in its place. The D2H response was the same as the mesh's, so the bench passed.
+- The snoop tracker's staged slot. No response to a snoop can reach the tracker in the cycle of the slot write (see the section on staged writes), and no run reaches it. A stray RXRSP or RXDAT flit that named the tracker in the cycle after its snoop was sent would read it. ``stray_snoop_answers`` names every tracker while a snoop waits for a TXSNP credit, which is before that cycle. In a local trial, a stray SnpResp at RXRSP one cycle after the snoop was accepted read the tracker in the cycle of the slot write and was taken as the snoop's answer, and the mesh's own answer was then dropped and counted in its place. The D2H response was the same as the mesh's, so the bench passed.
