@@ -141,6 +141,8 @@ The ``window_tag`` case adds 804 cycles to ``directed``, which takes 45,184 cycl
 
 The ``comp_backlog`` case adds 5,850 cycles to ``directed``, which takes 51,034 cycles on the same RTL, so the cycle limit of the run is 60,000 (50,000 before).
 
+With the cases of the port rules, ``directed`` takes 55,590 cycles on the RTL of commit 399da68 merged with that of commit b5cb279, against 51,034 on the RTL of commit 238615c without them, so the cycle limit of the run is 70,000. In that sign-off check the twelve runs took 21.9 s together by Verilator's wall time at a load average of about 4, ``directed`` 6.8 s and each ``rst_core`` run 1.7 to 1.9 s, with 14,650 and 14,622 cycles.
+
 
 Played against the expected file of the earlier model, which ended a failed flip at its first failing GO, the same case fails on that bench. ``STATUS`` reads 0x303 during the flip where the file expects 0x1, an idle slice with no flip, and the 8,192 lines of the second flip that the earlier model starts never come.
 
@@ -295,6 +297,8 @@ The lines after them show the rest:
 - ``pull_wait`` drops 4 of the 24 pulls (CQIDs 065, 069, 075 and 079). Those writebacks never get CompDBIDResp, and DROP_COUNT reads 4 against 0.
 - In ``early_compack`` only the two reads with the CompAck 1 cycle after the first beat stay open, and the ReadOnce behind each never reaches D2H (``missing event: d2h_req 00000023020a 01``).
 - ``rst_core`` fails the same way on seed 8 in capture mode (``DROP_COUNT 135, 180 stray messages sent`` at cycle 14562). Every other check of the run passes on both seeds.
+
+On the RTL of commit 399da68 merged with that of commit b5cb279, which mend these rules, with the bench of commit 7e60b61, ``signoff run --only lock,design,bench`` passes with 16 of 16 bench items, and every case above passes. ``rst_core`` reads DROP_COUNT 180 on both seeds.
 
 Mutants
 -------
