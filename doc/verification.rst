@@ -749,6 +749,6 @@ What is not checked
 - The window occupancy in the cycle of a same-line pair. ``STATUS`` is sampled about every seven cycles, and the run prints the peak.
 - Window entries 10 to 15. Each bank's row queue holds 4 rows, and a window entry waits for the same two row writes as its queue entry, so the window holds the entries of at most 8 queued rows and those still in their two cycles after the last write. In a traced RTL build, ``streams`` loads entry 9 once in its random-set phase and ``window_tag`` loads it with 9 entries valid, while no run loads an entry above 9 after reset. The upper six entries are therefore never exercised, and mutants there cannot be caught.
 - Comp latency and order between lines. The respond pick serves the lowest entry first, and while failed flip lines kept the work stage busy, Evicts of set 48 waited about 460 to 490 cycles on the unmutated RTL. No check bounds this below the 5,000-cycle request deadline, which ``comp_backlog`` reaches with a TXRSP credit every 250 cycles.
-- A ReadOnce that sends CompAck. The interface specification forbids it, so ``early_compack`` drives ReadShared and ReadUnique only.
+- A ReadOnce that sends CompAck. ``early_compack`` drives ReadShared and ReadUnique only, whose retire waits for the CompAck.
 - Seeds of the random start other than 1 and 8. Sign-off runs only these two, and seeds 1 to 16 were run once by hand (see Results).
 - The snoop tracker's staged slot. No response to a snoop can reach the tracker in the cycle of the slot write (see the section on staged writes), and no run reaches it. A stray RXRSP or RXDAT flit that named the tracker in the cycle after its snoop was sent would read it. ``stray_snoop_answers`` names every tracker while a snoop waits for a TXSNP credit, which is before that cycle. In a local trial, a stray SnpResp at RXRSP one cycle after the snoop was accepted read the tracker in the cycle of the slot write and was taken as the snoop's answer, and the mesh's own answer was then dropped and counted in its place. The D2H response was the same as the mesh's, so the bench passed.
