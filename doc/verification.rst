@@ -276,7 +276,7 @@ Five directed cases and the last part of ``rst_core`` drive rules of the interfa
 - ``stray_snoop_answers``. Two rounds. TXSNP grants stop for 500 cycles, twelve SnpCur to idle lines use up the credits, and a SnpInv then waits in the slice. From 40 cycles later the mesh sends strays, in the first round SnpRespData with TxnID 32, 37 and so on to 127 (bit 7 set on every other one) and then 0 to 31, in the second SnpResp with TxnID 32, 39 and so on to 253 and then 0 to 31. The waiting snoop must get no D2H response before it has gone out on TXSNP, and its own answer must complete it once grants resume. Every stray counts in DROP_COUNT, each SnpRespData once for each beat, 168 in all.
 - ``pull_wait``, as in the ``directed`` row, keeps 160 GO_WritePulls waiting behind held TXRSP credits. DROP_COUNT must read 0 and every writeback must complete.
 - ``errors_together``. 40 ReadShared without CompAck, one a cycle, get GO-Err 30 cycles after their D2H requests, with their data queued 4 cycles ahead of the GO and ``goerr`` on both beats of every other read. 40 requests with the unknown opcode 0x02 arrive one a cycle from 36 cycles after the first read. GO-Errs, ``goerr`` beats and NDERR answers then come in the same cycles for about 40 cycles, and ERROR_COUNT must read 120.
-- ``early_compack``. The mesh keeps one TXDAT credit out and returns it 2 cycles after each flit, so the two CompData beats of a read leave 5 cycles apart. A ReadOnce first uses up the two credits that the slice holds. For each CompAck delay of 0 to 3 cycles after the first CompData beat, a ReadShared and a ReadUnique with ExpCompAck get GO-E, 100 cycles apart, and 60 cycles after each read a ReadOnce of its line comes from another requester. The ReadOnce must reach D2H and get its CompData, so the read must have retired.
+- ``early_compack``. The mesh keeps one TXDAT credit out and returns it 2 cycles after each flit, so the second CompData beat of a read waits for the credit of the first. A ReadOnce first uses up the two credits that the slice holds. For each CompAck delay of 0 to 3 cycles after the first CompData beat, a ReadShared and a ReadUnique with ExpCompAck get GO-E, 100 cycles apart, and 60 cycles after each read a ReadOnce of its line comes from another requester. The ReadOnce must reach D2H and get its CompData, so the read must have retired.
 - ``rst_core``, late host answers. 60 reads are outstanding at the core reset, and their 60 GOs and 120 data beats reach the slice back to back in the quiet period, two transfers a cycle. DROP_COUNT must count all 180 at the end of the run.
 
 On the RTL of commit 238615c every one of these fails. The directed cases were played alone, each as the only line of the case list, in a local Verilator build of the bench of this note, and ``rst_core`` was run on both of its seeds. The first failing line of each is:

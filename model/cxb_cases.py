@@ -1029,7 +1029,8 @@ def case_errors_together():
 
 def case_early_compack():
     # The mesh keeps one TXDAT credit out and returns it 2 cycles after each
-    # flit, so the two CompData beats of a read leave about 5 cycles apart.
+    # flit, so the second CompData beat of a read waits for the credit of
+    # the first.
     # A ReadOnce first uses up the two credits that the slice holds. The
     # requester sends CompAck 0 to 3 cycles after the first beat, and a
     # ReadOnce of the line from another requester must then find the read
