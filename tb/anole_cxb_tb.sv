@@ -1323,10 +1323,19 @@ module anole_cxb_tb;
     $display("cycle %0d: Evict of set 126 beside failed flip lines", cycle);
   endtask
 
+  function automatic bit requests_seen(int first, int count);
+    if (requests.size() < first + count) return 0;
+    for (int id = first; id < first + count; id++)
+      if (!requests[id].d2h_seen) return 0;
+    return 1;
+  endfunction
+
   // Four reads fill set 77 against a 1 us host round trip and rst_n is
   // pulsed. The old GOs and data reach the slice in the quiet period and
   // must be dropped. Every CQID of the set then belongs to an old read, so a
   // new read to the set takes one of them whichever way the slice picks.
+  // 56 more reads in sets 0 to 55 make their GOs and data arrive back to
+  // back, so that the drops of the two channels come in the same cycles.
   task automatic late_answers_after_reset();
     logic [11:0] old_cqids [4];
     logic [11:0] new_cqids [4];
@@ -1350,10 +1359,11 @@ module anole_cxb_tb;
     first = requests.size();
     for (int way = 0; way < 4; way++)
       void'(mesh.send(30 + way, READ_UNIQUE, slice_address(tag + longint'(way), 77), 1'b1));
-    limit = cycle + 200;
-    while (cycle < limit && !(requests.size() == first + 4 && requests[first].d2h_seen &&
-                              requests[first + 1].d2h_seen && requests[first + 2].d2h_seen &&
-                              requests[first + 3].d2h_seen)) @(negedge clk);
+    for (int index = 0; index < 56; index++)
+      void'(mesh.send(index % 28, READ_SHARED, slice_address(tag, index), 1'b0));
+    limit = cycle + 300;
+    while (cycle < limit && !(requests.size() == first + 60 && requests_seen(first, 60))) @(negedge clk);
+    if (!requests_seen(first, 60)) fail("the 60 reads before the core reset did not all reach D2H in 300 cycles");
     filled = 0;
     for (int way = 0; way < 4; way++) begin
       old_cqids[way] = 12'hFFF;
@@ -2339,7 +2349,7 @@ module anole_cxb_tb;
     foreach (expected[index]) begin
       string want [$];
       split(expected[index], want);
-      if (want.size() == 0 || want[0] == "count" || want[0] == "maydrop") begin
+      if (want.size() == 0 || want[0] == "count") begin
         used[index] = 1;
         continue;
       end
@@ -2408,51 +2418,6 @@ module anole_cxb_tb;
     expected = expanded;
   endfunction
 
-  // A GO_WritePull that finds neither a free slot nor room in the UQID queue
-  // is dropped, and its writeback never completes. Only a writeback that the
-  // model marks may end so. Its events leave the comparison and it no longer
-  // counts as open, but the slice still holds its entry and CQID, so a late
-  // CompDBIDResp or copy-back fails. Returns -1 when the case marks none.
-  function automatic int take_dropped_pulls(string name, ref string expected [$], input int first_request);
-    bit may_drop [line_t];
-    bit gone [string];
-    string kept [$];
-    int dropped;
-    foreach (expected[index]) begin
-      string words [$];
-      split(expected[index], words);
-      if (words.size() == 2 && words[0] == "maydrop") may_drop[46'(hex_value(words[1]))] = 1;
-    end
-    if (may_drop.size() == 0) return -1;
-
-    dropped = 0;
-    for (int id = first_request; id < requests.size(); id++) begin
-      request_t record;
-      record = requests[id];
-      if (record.kind != KIND_WRITEBACK || record.done || !record.answered || record.copyback_sent ||
-          !may_drop.exists(record.line))
-        continue;
-      dropped++;
-      $display("case %s: writeback of line %s (CQID %03h, UQID %03h) has no CompDBIDResp %0d cycles after its GO_WritePull, taken as dropped",
-               name, line_name(record.line), record.cqid, record.uqid, cycle - record.go_cycle);
-      gone[$sformatf("txrsp %02h %02h", 7'(REQUESTER_BASE + record.rn), record.txn)] = 1;
-      gone[$sformatf("d2h_data %03h 0", record.uqid)] = 1;
-      gone[$sformatf("d2h_data %03h 1", record.uqid)] = 1;
-      finish_request(id);
-    end
-
-    foreach (expected[index]) begin
-      string words [$];
-      split(expected[index], words);
-      if (words.size() > 3 && gone.exists(event_key(words)) &&
-          (words[0] != "txrsp" || words[3] == "5"))
-        continue;
-      kept.push_back(expected[index]);
-    end
-    expected = kept;
-    return dropped;
-  endfunction
-
   typedef struct {
     int time_at;
     string tokens [$];
@@ -2472,10 +2437,8 @@ module anole_cxb_tb;
     longint unsigned shift;
     longint unsigned start;
     string tokens [$];
-    int first_request;
-    longint unsigned drops_before;
-    int dropped;
     int copyback_default;
+    int pool_default [3];
 
     if (!read_lines({"tests/cases/", name, ".stim"}, stimulus) ||
         !read_lines({"tests/cases/", name, ".exp"}, expected)) begin
@@ -2487,8 +2450,6 @@ module anole_cxb_tb;
              expected.size() + loose.size());
     drain();
     axil.write(REG_REQ_COUNT, 32'hFFFFFFFF);
-    first_request = requests.size();
-    drops_before = count_drops;
     end_time = 1000;
     shift = 0;
     foreach (stimulus[index]) begin
@@ -2559,7 +2520,7 @@ module anole_cxb_tb;
           csr.push_back(command);
         end
         "req", "snp", "h2d_rsp", "h2d_data", "hold", "rx_rsp", "rx_dat", "store", "flipwait", "flipnear",
-        "copyback": begin
+        "copyback", "credits", "compack": begin
           command_t command;
           command.time_at = tokens[1].atoi();
           command.tokens = tokens;
@@ -2571,6 +2532,7 @@ module anole_cxb_tb;
     end
 
     copyback_default = mesh.copyback_delay;
+    pool_default = mesh.pool;
     observed.delete();
     case_cqid.delete();
     capture = 1;
@@ -2674,6 +2636,16 @@ module anole_cxb_tb;
               count_drops += 2;
             end
             "copyback": mesh.copyback_delay = words[2].atoi();
+            "credits": begin
+              int channel;
+              channel = words[2] == "snp" ? 0 : words[2] == "rsp" ? 1 : 2;
+              mesh.pool[channel] = words[3].atoi();
+              mesh.return_delay[channel] = words[4].atoi();
+            end
+            "compack": begin
+              mesh.ack_first_beat = words[2] == "1";
+              mesh.ack_delay = words[3].atoi();
+            end
             "hold": begin
               int channel;
               channel = words[2] == "snp" ? 0 : words[2] == "rsp" ? 1 : 2;
@@ -2687,7 +2659,6 @@ module anole_cxb_tb;
     while (cycle < start + longint'(end_time) + shift &&
            (outstanding_requests > 0 || outstanding_snoops > 0 || observed.size() + axi_events.size() <
             expected.size() + loose.size() - 8)) @(negedge clk);
-    dropped = take_dropped_pulls(name, expected, first_request);
     drain(4000);
     wait_cycles(50);
     capture = 0;
@@ -2713,13 +2684,13 @@ module anole_cxb_tb;
       if (value < low || value > high)
         fail($sformatf("case %s: counter %s reads %0d, expected %0d to %0d", name, tokens[1], value,
                        low, high));
-      if (12'(hex_value(tokens[1])) == REG_DROP_COUNT && dropped >= 0 &&
-          value != 32'(count_drops - drops_before) + 32'(dropped))
-        fail($sformatf("case %s: DROP_COUNT reads %0d, with %0d stray messages and %0d writebacks taken as dropped",
-                       name, value, count_drops - drops_before, dropped));
     end
     mesh.hold_until = '{0, 0, 0};
     mesh.copyback_delay = copyback_default;
+    mesh.pool = pool_default;
+    mesh.return_delay = '{2, 2, 2};
+    mesh.ack_first_beat = 0;
+    mesh.ack_delay = 3;
   endtask
 
   task automatic run_directed(string list);
@@ -2749,7 +2720,7 @@ module anole_cxb_tb;
     if ($value$plusargs("test=%s", text)) test_name = text;
     if ($value$plusargs("seed=%d", number)) void'($urandom(number));
     case (test_name)
-      "directed": cycle_limit = 60000;
+      "directed": cycle_limit = 70000;
       "flips": cycle_limit = 40000;
       "rst_core": cycle_limit = 40000;
       "same_line": cycle_limit = 24000;
