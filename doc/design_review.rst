@@ -114,8 +114,8 @@ Later changes to the architecture get the same review before they are built, and
    * - R20
      - At full rate about 240 writebacks are outstanding against 128 data-buffer slots. The mesh withholds TXRSP credits, GO_WritePulls take every slot, and the next one, which may not be held, has nowhere to keep its UQID, so its copy-back data can never be sent to the host.
      - serious
-     - A GO_WritePull that finds no free slot marks its entry as waiting for a slot and puts its UQID into the entry's context word, in the field that only device-memory requests use. The context SRAM has no write mask, so the UQID waits in an 8-entry queue for a read and a whole-word write. Waiting pulls take slots as they free, and CompDBIDResp goes out then. A pull that finds no slot while that queue is full is still dropped and counted in ``DROP_COUNT``. The ``pull_drop`` case of ``directed`` reaches that point: with TXRSP credits held, 136 writebacks take every slot, and 24 more in context bank 1 get their GO_WritePulls one a cycle. The queue drains one UQID every two cycles, so 4 pulls are dropped, DROP_COUNT reads 4, and their writebacks never get CompDBIDResp. The specification states the drop as a departure from the interface specification, so the fault stands and stays open. The interface never lets the slice hold a GO_WritePull, so a fix needs a UQID write that keeps up with one pull a cycle in one bank, which the context SRAM without a write mask does not allow.
-     - ``go_credit`` phase ``pulls_without_slots`` (TXRSP credits held for 300 cycles while pulls arrive every second cycle), ``rst_core``, ``directed`` case ``pull_drop`` (the drop itself, DROP_COUNT within the model's range and equal to the writebacks that never complete, and requests in their sets afterwards)
+     - A GO_WritePull that finds no free slot marks its entry as waiting for a slot and keeps its UQID in a 12-bit register of the entry (512 x 12 flops), written a cycle after the pull. Waiting pulls take slots as they free, and CompDBIDResp goes out then. No pull is dropped.
+     - ``go_credit`` phase ``pulls_without_slots`` (TXRSP credits held for 300 cycles while pulls arrive every second cycle), ``rst_core``, ``directed`` case ``pull_wait`` (every writeback gets CompDBIDResp, DROP_COUNT 0, and requests in their sets afterwards)
    * - R21
      - The workload asked for ReadShared or ReadUnique at 0.5 a cycle beside a host snoop at 1.0 a cycle. Every such read returns a CompAck and every snoop a snoop response on the one RXRSP channel, so the mesh had to send 1.5 flits a cycle on a channel that carries one. No design could reach the full rate on that workload, and the ``workload`` run measured 0.97 flits a cycle on RXRSP on commit aadac7c (0.253 reads and 0.717 snoops a cycle).
      - serious

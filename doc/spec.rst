@@ -199,13 +199,13 @@ The context (32 bits an entry) holds what the response needs and the D2H request
      - requester's transaction ID
    * - 12:0
      - granule
-     - granule of a device-memory request. For a writeback whose GO_WritePull waits for a slot, the UQID in bits 11:0
+     - granule of a device-memory request
 
 The context is read once, when the GO arrives, and kept for the data. A read that finds no DBID slot free keeps the context until one is, except a read without CompAck, which installs in the next cycle without a slot. The allocator prefers a free way in the bank other than the one that the response engine asked to read in the previous cycle, whether or not that read was made. A short context write queue with bypass takes the rest, and ``CTX_STALL_COUNT`` counts its waiting cycles. A new write goes straight to its bank whenever no queued write waits for that bank, also in a cycle in which the head of the queue is written into the other bank, so each bank takes its writes in order. A write that forces its bank holds off only the reads of that bank, and the first reader of the other bank goes ahead.
 
 A row pushed by request stage 3 in cycle N is written into its row write queue entry at the end of cycle N+1. The entry is valid and due for both copies from cycle N+1. When it is the next write of a copy and the lookup of cycle N+1 leaves its bank free, that row write takes the row address, the four ways, their attribute bits and the window index from the staging flops, and the window index goes to the window as the write done in that cycle.
 
-A context write queued in cycle N, or a UQID write of a waiting pull queued in cycle N, is written into its context queue entry at the end of cycle N+1. In cycle N+1 two readers take it from the staging flops. The first is the write into the context SRAM when the entry is the queue head, which is the case when nothing older was queued. The second is the forward to a context read in cycle N+1 of the same entry.
+A context write queued in cycle N is written into its context queue entry at the end of cycle N+1. In cycle N+1 two readers take it from the staging flops. The first is the write into the context SRAM when the entry is the queue head, which is the case when nothing older was queued. The second is the forward to a context read in cycle N+1 of the same entry.
 
 Bias table
 ~~~~~~~~~~
@@ -278,7 +278,9 @@ Hold queue
 
 The hold queue (8 entries) keeps snoops that arrive between a GO and its CompAck. Held snoops for one line leave in arrival order when the CompAck arrives. When the queue is full, new snoops wait at ``cxl_h2d_req_ready``. CompAck still arrives, because RXRSP is never held, so the queue always drains and its depth affects only the snoop rate.
 
-The data-buffer slot of a snoop sent to the mesh in cycle N, from stage 3 or from the hold queue, is written into its snoop tracker at the end of cycle N+1. The RXRSP and RXDAT reads of the tracker take the slot from the staging flop in cycle N+1, which only a response that names the tracker before its snoop has left the slice can meet. The other tracker fields are written in stage 3. Their clock gate is enabled from a one-hot flop copy of the free tracker index, which is chosen a cycle ahead.
+The data-buffer slot of a snoop sent to the mesh in cycle N, from stage 3 or from the hold queue, is written into its snoop tracker at the end of cycle N+1. The RXRSP and RXDAT reads of the tracker take the slot from the staging flop in cycle N+1, which only a response that names the tracker before its snoop has left the slice can meet, and such a response is dropped. A tracker takes SnpResp and SnpRespData only once its snoop has left the TXSNP output queue, and SnpRespData only with TxnID bits 6:5 clear. Any other snoop answer is a stray, dropped and counted in ``DROP_COUNT``.
+
+The TXSNP output queue has 4 entries and two writers, stage 3 and the hold queue. A held snoop is released only while the free entries outnumber the snoop in stage 2 by two, so a release never takes the entry of a snoop admitted in the same cycle and does not wait for the admission decision. The other tracker fields are written in stage 3. Their clock gate is enabled from a one-hot flop copy of the free tracker index, which is chosen a cycle ahead.
 
 Queues and credits
 ------------------
@@ -405,11 +407,10 @@ Writing the RTL forced the following decisions, which the plan left open. They a
 
 - The RXDAT staging queue is the inbound DAT queue of ``cxb_chi_rx`` (8 beats) followed by a two-entry skid buffer in ``cxb_data_buffer``, which reads the slot record of each beat on arrival. A beat is written into its bank when the D2H read leaves that bank free. There is no forwarding from the staging queue to a read of the same row, so a line is read only after both of its beats are in the banks.
 - Every CompData of a read that sends CompAck holds a data-buffer slot as its DBID until the CompAck, so the 128 slots serve copy-back data, snoop data and the CompAck mapping. A read without CompAck sends DBID 0. Its install takes a slot when one is at hand, and frees it with the last beat. When a GO_WritePull takes the slot pick in the cycle in which the context returns, the read is held for a cycle as any read is, and then installs without a slot instead of waiting for one. The install decides this from the held copy of the context, because the bit straight from the context read made the install the longest path of the block at synthesis (run 15 in the run records). The data path fetches a context only while more than 16 slots are free, which keeps those slots for GO_WritePull.
-- A GO_WritePull that finds no free slot is still accepted. Its entry goes to the phase ``ST_OT_PULL_WAIT``, and its UQID waits in a queue of 8 in ``cxb_resp_engine`` until it is in the granule field of the context. The context SRAM has no write mask, so this takes a read of the context and a write of the whole word through the context write queue. Waiting entries take free slots lowest entry first. Each then reads its context for SrcID, TxnID and UQID, moves to ``ST_OT_PULLED`` and sends CompDBIDResp as any pull does.
-- A GO_WritePull that finds neither a free slot nor room in that queue is dropped and counted in ``DROP_COUNT``, which the interface specification does not allow. The queue empties at up to one UQID a cycle, and at one every two cycles when every UQID is in one context bank, so this needs more than about 16 such GO_WritePulls in a row while every slot is taken.
+- A GO_WritePull that finds no free slot is still accepted. Its entry goes to the phase ``ST_OT_PULL_WAIT``, and its UQID is kept in a 12-bit register of the entry in ``cxb_resp_engine`` (512 x 12 flops), written a cycle after the pull from a staging flop. Waiting entries take free slots lowest entry first. Each then reads its context for SrcID and TxnID and its register for the UQID, moves to ``ST_OT_PULLED`` and sends CompDBIDResp as any pull does.
 - Two snoops to one line are sent one after the other. The second waits for the first's response, which is stricter than the arrival order that the interface specification asks for.
 - One entry retires a cycle. A copy-back that completes goes first, then a Comp that was sent or a flip line from the work stage, then a read retire that waits in its register, then the last H2D data beat, then the head of the CompAck queue, then the head of the line retire queue. The last beat of a read that needs no CompAck is sent even while a copy-back or a Comp holds the port, and its retire waits in a one-entry register. Only a second such line waits in the send register.
-- A CompAck that retires its read leaves RXRSP at once and waits for the retire port in the CompAck queue (2 entries). Only a CompAck that finds both entries taken waits at the RXRSP head. When copy-backs and Comps keep the port busy, the entry therefore retires a few cycles after its CompAck, and a snoop held for that CompAck goes to the mesh as late.
+- A CompAck that retires its read leaves RXRSP at once and waits for the retire port in the CompAck queue (2 entries). Only a CompAck that finds both entries taken waits at the RXRSP head. A CompAck that arrives in the cycle in which the last CompData beat of its read is sent is finished in the next cycle from a one-entry register, and the RXRSP head waits for that cycle. When copy-backs and Comps keep the port busy, the entry therefore retires a few cycles after its CompAck, and a snoop held for that CompAck goes to the mesh as late.
 - The GO, H2D data and RXRSP decisions are made in a stage behind their skid buffers. For a GO and an H2D data beat the conflict table reads the state of the entry named in the skid head and gives it from a flop in the next cycle, with the state writes of the read cycle applied, because a read of the 512 phase flops spans the core. A GO taken at the port in cycle 0 is therefore written into the phase flops at the end of cycle 2. A snoop sees every GO that reached the port no later than itself, because stage 2 reads the states of the four ways and of the window entry in the same way, and stage 3 picks the one that hit.
 - The request lookup needs only whether each way of its set is taken. In stage 1 each of the three sources (replay, flip line, new request) gathers the busy bits of its own set in each group of 16 sets, and the source that stage 1 takes is picked into a flop behind the gather. Stage 2 picks the group and applies the state writes of the stage 1 cycle. The bits are exactly those that a direct read of the phase flops in stage 2 would give, without a 512-entry read in one cycle.
 - The line compares of the request hazard decision are made in stage 2 and registered, against the lines that the allocation history, the replay load history and snoop stages 2 and 3 will hold when the request is in stage 3. This relies on the snoop pipe moving every snoop from stage 1 to stage 3 without a stall. Only the compare with snoop stage 1 stays in stage 3.
@@ -419,12 +420,12 @@ Writing the RTL forced the following decisions, which the plan left open. They a
 - TXRSP is shared round robin between the work stage of ``cxb_resp_engine`` and the local responses of ``cxb_req_pipe``. The work stage takes part as soon as it holds work, before its context read shows whether the work is a flip line that sends nothing. Such a line holds the local response back for one cycle.
 - The work stage starts up to one piece of work a cycle. A Comp or CompDBIDResp that is offered while TXRSP is ready hands over to the next work in the same cycle. A Comp is then done in that cycle whether it is sent or turns out to be a flip line, so the hand-over does not wait on the context read. A Comp is held back only while the retire of the Comp before it waits behind a copy-back retire.
 - H2D data passes one more register in ``cxb_resp_engine`` on its way to TXDAT. The data stage starts the context read for a line that the keep table does not hold and moves the beat on, and the register sends it with the context as the read returns, so consecutive lines follow without an idle cycle. A context read for a GO prefetch may fill only two of the four keep entries, which leaves one for the line in each of the two stages.
-- The context read port serves the UQID of a waiting GO_WritePull first, then the H2D data, then a pulled slot, then the other work and last the prefetch. A line of H2D data needs the port in the cycle its first beat reaches the head of the data stage, and a cycle lost there delays every line behind it, while a pull can use any cycle. Once pulled slots have been waiting for 8 cycles in a row, they go ahead of the data until none waits, so that a backlog drains and the lowest-slot pick starves none of them. The data reads only while more than 16 slots are free, so pulls have the port when slots run short.
+- The context read port serves the H2D data first, then a pulled slot, then the other work and last the prefetch. A line of H2D data needs the port in the cycle its first beat reaches the head of the data stage, and a cycle lost there delays every line behind it, while a pull can use any cycle. Once pulled slots have been waiting for 8 cycles in a row, they go ahead of the data until none waits, so that a backlog drains and the lowest-slot pick starves none of them. The data reads only while more than 16 slots are free, so pulls have the port when slots run short.
 - A writeback retires when its second D2H data beat is accepted at the port, not when the beat is read from its bank, so that a later request for the line never reaches the host ahead of that data.
 - The inbound credit limit in ``CREDITS`` is taken when a link is activated. A write while the link runs takes effect at the next activation.
 - A register read or write that the AXI4-Lite port has accepted when ``rst_n`` is asserted is answered SLVERR.
 - A bias flip is seen by lookups from the cycle after the bias table accepts it. The Comp of a device-memory read that finds host bias does not wait for any flip.
-- Counter events are registered before they count. The drop and error events are registered twice, because they are summed with the carry first. An event in the cycle before a counter clear is lost, and for ``DROP_COUNT`` and ``ERROR_COUNT`` an event in either of the two cycles before it.
+- Counter events are registered before they count. The drop and error events are registered twice, because the events of a cycle are summed between the two registers, and each cycle's sum is added to its counter. An event in the cycle before a counter clear is lost, and for ``DROP_COUNT`` and ``ERROR_COUNT`` an event in either of the two cycles before it.
 
 Test structures
 ---------------
@@ -542,3 +543,13 @@ Changes after the freeze, each with the report that asked for it:
      - Run 35, the sign-off tool's ``rtl`` check: bit 5 of the index was constant, synthesis removed its ten registers, and without partners they failed the proof of the window's pending flags.
    * - The context read forwarding of ``cxb_conflict_table`` registers the compares with the read entry as five select flops, takes the data of the four queued writes and the same-cycle write beside them, and picks the data in the next cycle. The read data reaches the reader in the same cycle as before.
      - Runs 35 and 36, worst class after placement and after the trees: ``alloc_write_entry`` into ``forward_data_q``, at -91.8 ps placed in run 36, where the data pick hung on the late compare.
+   * - A hold release in ``cxb_snp_pipe`` leaves a TXSNP output entry for stage 3 even while stage 3 is empty.
+     - Failing test ``held_snoop_release``: a release and an admission in one cycle took the last output entry, stage 3 then wrote over the oldest entry, and the lost snoops never reached the mesh.
+   * - Each snoop tracker records when its snoop leaves on TXSNP. SnpResp and SnpRespData answer only such a tracker, and SnpRespData only with TxnID bits 6:5 clear.
+     - Failing test ``stray_snoop_answers``: stray SnpRespData and SnpResp were taken as the answer of a snoop that had not left the slice.
+   * - The UQID of a waiting GO_WritePull is kept in a register of its entry, in place of the 8-entry queue and the context read-modify-write. No pull is dropped.
+     - Failing test ``pull_wait``, and review item R20: a pull that found the queue full was dropped and its writeback never completed.
+   * - Each cycle's drop and error events are added to ``DROP_COUNT`` and ``ERROR_COUNT``, in place of one count a cycle and a saturating carry.
+     - Failing tests ``errors_together`` and the late answers of ``rst_core``: events that came together for more than about 15 cycles were lost.
+   * - A CompAck that meets the last CompData beat of its read is finished in the next cycle.
+     - Failing test ``early_compack``: such a CompAck set neither the keep entry nor the slot record, and the read never retired.
