@@ -52,7 +52,7 @@ Reference model and directed cases
 
 ``model/cxb_ref.py`` is a transaction-level model of the slice. It takes a directed case (CHI requests, the host's answer to each D2H request, host snoops, forced mesh answers, stray messages and register accesses) and gives the expected CHI and CXL traffic and counter values. It orders events by nominal latencies only, so the cases keep unrelated events far enough apart that the outcome does not depend on the exact cycle. A new request waits behind every waiting request of its line, as in stage 2 of the slice, so that two requests to one line keep their arrival order in the model when the first is replayed just as the line becomes free.
 
-The model follows the bias flip sequencer. A host-bias device read that finds the sequencer idle starts a flip of its granule, whose 8,192 lines go through the same-line rules one a cycle, retire at their GO and set the bias bit after the last one. A GO-I or GO-Err for any line fails the flip. It still sends every line and ends with its last GO, and then leaves the bias bit and FLIP_COUNT as they were. Because the order across lines is free, the expected file gives a flip as one line (``d2h_flip``, the first line and the count), which the bench expands into one expected D2H request per line. A case sets the host's answer for the lines of a flip (``flipanswer``). A ``flipwait`` command holds the case until the bench has seen the flip finish, and ``flipnear`` holds it until the flip lacks at most a given number of GOs. Both move every later command by the wait, so a case does not depend on how long the flip takes. The model checks that its own flip has finished at a ``flipwait`` and is still running at a ``flipnear``. The model gives ``STATUS`` bit 1 as set while its flip runs, and compares the occupancy fields only while no flip runs. A device store (``store``) gives a requester's dirty value for a later copy-back. A ``copyback`` command sets the mesh's wait from a CompDBIDResp to its copy-back from a given time on. The model ignores it, because it moves nothing that the expected file compares. It ignores two more commands for the same reason. A ``credits`` command sets how many TXSNP, TXRSP or TXDAT credits the mesh keeps out, granted or in flight, and how many cycles after each flit it returns one. A case that lowers the count first sends enough work to use up the credits that the slice already holds. A ``compack`` command makes the requesters send CompAck a given number of cycles after the first or the last CompData beat. A read whose CompAck goes before its last beat retires in the bench with that beat. Both settings, like ``hold`` and ``copyback``, return to the run's values at the end of the case.
+The model follows the bias flip sequencer. A host-bias device read that finds the sequencer idle starts a flip of its granule, whose 8,192 lines go through the same-line rules one a cycle, retire at their GO and set the bias bit after the last one. A GO-I or GO-Err for any line fails the flip. The interface expects no GO-I for a flip line, but the slice fails the flip on one as on GO-Err, and the bench sends both. It still sends every line and ends with its last GO, and then leaves the bias bit and FLIP_COUNT as they were. Because the order across lines is free, the expected file gives a flip as one line (``d2h_flip``, the first line and the count), which the bench expands into one expected D2H request per line. A case sets the host's answer for the lines of a flip (``flipanswer``). A ``flipwait`` command holds the case until the bench has seen the flip finish, and ``flipnear`` holds it until the flip lacks at most a given number of GOs. Both move every later command by the wait, so a case does not depend on how long the flip takes. The model checks that its own flip has finished at a ``flipwait`` and is still running at a ``flipnear``. The model gives ``STATUS`` bit 1 as set while its flip runs, and compares the occupancy fields only while no flip runs. A device store (``store``) gives a requester's dirty value for a later copy-back. A ``copyback`` command sets the mesh's wait from a CompDBIDResp to its copy-back from a given time on. The model ignores it, because it moves nothing that the expected file compares. It ignores two more commands for the same reason. A ``credits`` command sets how many TXSNP, TXRSP or TXDAT credits the mesh keeps out, granted or in flight, and how many cycles after each flit it returns one. A case that lowers the count first sends enough work to use up the credits that the slice already holds. A ``compack`` command makes the requesters send CompAck a given number of cycles after the first or the last CompData beat. A read whose CompAck goes before its last beat retires in the bench with that beat. Both settings, like ``hold`` and ``copyback``, return to the run's values at the end of the case.
 
 The model gives the 128 data-buffer slots to GO_WritePulls only, so a case that runs the slots out sends no snoops or reads with CompAck while it does. A pull that finds no free slot waits for a copy-back to free one, however many pulls wait, and the waiting pulls take freed slots lowest entry first. No pull is dropped, so the expected DROP_COUNT of a case is the number of its stray messages.
 
