@@ -62,8 +62,11 @@ class Case:
     def held(self, rn, addr, state, data):
         self.add('line', '%02x' % rn, '%012x' % ref.line_of(addr), state, '%0128x' % data)
 
-    def req(self, time, rn, txn, op, addr, eca):
-        self.add('req', time, '%02x' % rn, '%02x' % txn, '%02x' % op, '%013x' % addr, eca)
+    def req(self, time, rn, txn, op, addr, eca, deadline=None):
+        fields = ['req', time, '%02x' % rn, '%02x' % txn, '%02x' % op, '%013x' % addr, eca]
+        if deadline is not None:
+            fields.append(deadline)
+        self.add(*fields)
 
     def host(self, addr, delay, go, data_first=0, poison=0, goerr=0, uqid=0):
         self.add('host', '%012x' % ref.line_of(addr), delay, go, data_first, poison, goerr,
@@ -1059,6 +1062,53 @@ def case_early_compack():
     return case
 
 
+def case_readonce_compack():
+    # ReadOnce with ExpCompAck 1 meets the last CompData beat with its
+    # CompAck, timed as in early_compack. Every slot that these reads name
+    # must come free with the CompAck, which the second part shows at the
+    # ports: with TXRSP credits held, 111 pulls leave 17 slots free, so a
+    # ReadOnce must still get its data. One lost CompAck leaves 16.
+    case = Case('readonce_compack', 0x119)
+    case.node()
+    case.credits(100, 'dat', 1, 2)
+    first = address(0x1190, 0)
+    case.mem(first, value('memory %x' % first))
+    case.host(first, 20, '-')
+    case.req(110, 0x40, 0xF0, ref.READ_ONCE, first, 0)
+    t = 300
+    number = 0
+    for delay in range(5):
+        case.compack(t - 10, 1, delay)
+        for index in range(4):
+            addr = address(0x1191, number)
+            case.mem(addr, value('memory %x' % addr))
+            case.host(addr, 20, '-')
+            case.req(t, 0x41 + number, 0xF0, ref.READ_ONCE, addr, 1)
+            number += 1
+            t += 60
+
+    # slots held by pulls behind a TXRSP hold
+    t += 100
+    case.hold(t, 'rsp', 800)
+    case.req(t + 5, 0x7F, 0xF0, 0x02, address(0x1192, 127), 1)
+    case.req(t + 6, 0x7F, 0xF1, 0x04, address(0x1192, 126), 1)
+    t += 100
+    for index in range(111):
+        addr = address(0x1193, index)
+        rn = 0x40 + index % 64
+        case.mem(addr, value('stale %x' % addr))
+        case.held(rn, addr, 'UD', value('dirty %x' % addr))
+        case.host(addr, 40, 'P', uqid=0x1C0 + index)
+        case.req(t + 2 * index, rn, 0xF8 + index // 64, ref.WRITE_BACK_FULL, addr, 0)
+    t += 2 * 111 + 100
+    last = address(0x1194, 120)
+    case.mem(last, value('memory %x' % last))
+    case.host(last, 20, '-')
+    case.req(t, 0x7E, 0xF0, ref.READ_ONCE, last, 0, 150)
+    case.end(t + 900)
+    return case
+
+
 def read_trace(path):
     events = []
     with open(path) as handle:
@@ -1292,7 +1342,7 @@ def all_cases():
     cases.append(case_failed_flip())
     cases.append(case_pull_wait())
     cases += [case_held_snoop_release(), case_stray_snoop_answers(), case_errors_together(),
-              case_early_compack()]
+              case_early_compack(), case_readonce_compack()]
     return cases
 
 

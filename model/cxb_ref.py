@@ -786,6 +786,7 @@ def parse_stimulus(text):
             commands.append((word, parse_number(tokens[1]), parse_number(tokens[2]),
                              STATE_NAMES[tokens[3]], parse_number(tokens[4])))
         elif word == 'req':
+            # an optional eighth field bounds the bench's wait for the request to complete
             commands.append((word, int(tokens[1]), parse_number(tokens[2]),
                              parse_number(tokens[3]), parse_number(tokens[4]),
                              parse_number(tokens[5]), int(tokens[6])))

@@ -437,6 +437,17 @@ module anole_cxb_tb;
           snoops[id].late = 1;
         end
       end
+      foreach (deadline_requests[index]) begin
+        int id;
+        id = deadline_requests[index];
+        if (!requests[id].done && !requests[id].late &&
+            cycle > requests[id].port_cycle + longint'(requests[id].deadline)) begin
+          fail($sformatf("time-out: request of requester %0d TxnID %02h on line %s has not completed %0d cycles after it was sent, CompData beats %02b",
+                         requests[id].rn, requests[id].txn, line_name(requests[id].line),
+                         requests[id].deadline, requests[id].beats));
+          requests[id].late = 1;
+        end
+      end
       if (error_count >= error_limit) begin
         $display("stopping after %0d failed checks", error_count);
         report_and_finish();
@@ -2594,7 +2605,8 @@ module anole_cxb_tb;
               int rn;
               rn = int'(hex_value(words[2])) - int'(REQUESTER_BASE);
               void'(mesh.send_txn(rn, 8'(hex_value(words[3])), 6'(hex_value(words[4])),
-                                   52'(hex_value(words[5])), 1'(words[6].atoi())));
+                                   52'(hex_value(words[5])), 1'(words[6].atoi()),
+                                   words.size() > 7 ? words[7].atoi() : 0));
             end
             "snp": host.send_snoop_uqid(3'(hex_value(words[2])), 46'(hex_value(words[3])),
                                         12'(hex_value(words[4])), words.size() > 5 ? words[5].atoi() : 0);

@@ -73,6 +73,7 @@ module cxb_tb_mesh
     logic [5:0] op;
     logic [51:0] address;
     logic eca;
+    int deadline;
   } request_item_t;
   request_item_t request_queue [$];
 
@@ -163,7 +164,7 @@ module cxb_tb_mesh
   endfunction
 
   function automatic bit send_txn(int rn, logic [7:0] txn, logic [5:0] op, logic [51:0] address,
-                                   logic eca);
+                                   logic eca, int deadline = 0);
     request_item_t item;
     if (txn_busy[rn][txn]) begin
       fail($sformatf("bench reuses busy TxnID %02h of requester %0d", txn, rn));
@@ -184,6 +185,7 @@ module cxb_tb_mesh
     item.op = op;
     item.address = address;
     item.eca = eca;
+    item.deadline = deadline;
     item.flit = {eca, address, op, txn, 7'(REQUESTER_BASE + rn), node_id};
     request_queue.push_back(item);
     return 1;
@@ -402,6 +404,10 @@ module cxb_tb_mesh
               record.resp_expected == RESP_UC ? CACHE_UC : CACHE_UD;
       install(record.rn, record.line, state, record.data_expected);
     end
+
+    // A ReadOnce retires with its data, and only its slot waits for the
+    // CompAck, so a later request of the line may go out before it.
+    if (record.kind == KIND_READONCE) retire_request(id);
 
     // a CompAck sent after the first beat retires the read with the last one
     if (!record.eca || requests[id].acked) read_done(id);
@@ -775,6 +781,10 @@ module cxb_tb_mesh
           req_out = item.flit;
           rx_credits[CH_REQ]--;
           id = add_request(item.rn, item.txn, item.op, item.address, item.eca);
+          if (item.deadline > 0) begin
+            requests[id].deadline = item.deadline;
+            deadline_requests.push_back(id);
+          end
           count_req_flits++;
           if (requests[id].kind == KIND_LOCAL || requests[id].kind == KIND_NDERR) begin
             requests[id].expect_known = 1;

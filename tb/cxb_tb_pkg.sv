@@ -396,6 +396,8 @@ package cxb_tb_pkg;
     bit [1:0] d2h_beats;
     bit done;
     bit abandoned;
+    int deadline;
+    bit late;
   } request_t;
 
   request_t requests [$];
@@ -406,6 +408,7 @@ package cxb_tb_pkg;
   int request_by_pull [logic [11:0]];
   int outstanding_requests = 0;
   longint unsigned request_deadline = 5000;
+  int deadline_requests [$];
 
   function automatic logic [14:0] txn_key(int rn, logic [7:0] txn);
     return {7'(rn), txn};
@@ -764,6 +767,7 @@ package cxb_tb_pkg;
     unforwarded.delete();
     host_snoops_open.delete();
     deadline_snoops.delete();
+    deadline_requests.delete();
     flip_clear();
   endfunction
 
