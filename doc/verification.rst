@@ -45,14 +45,14 @@ Every response is compared when it arrives:
 - Flip duration: a flip must end within 8,192 cycles, one host round trip and 64 cycles of its start, plus 9 cycles for each CHI request that arrives while it runs. The start is taken as the earlier of the starting read's D2H request and the first sequencer line, both of which follow the read's allocation. The watchdog fails the run when a flip passes this bound.
 - Counters: REQ_COUNT, SNP_COUNT, DROP_COUNT, FLIP_COUNT and ERROR_COUNT against the bench's own counts at the end of each run.
 
-A request or snoop still open 5,000 cycles after it was sent fails the run, a snoop of a directed case that carries a time-out fails when it has not reached the mesh within that time, and a run that reaches its cycle limit fails with ``BENCH FAIL``.
+A request or snoop still open 5,000 cycles after it was sent fails the run, a snoop of a directed case that carries a time-out fails when it has not reached the mesh within that time, a request that carries one fails when it has not completed within that time after it was sent, and a run that reaches its cycle limit fails with ``BENCH FAIL``.
 
 Reference model and directed cases
 ----------------------------------
 
 ``model/cxb_ref.py`` is a transaction-level model of the slice. It takes a directed case (CHI requests, the host's answer to each D2H request, host snoops, forced mesh answers, stray messages and register accesses) and gives the expected CHI and CXL traffic and counter values. It orders events by nominal latencies only, so the cases keep unrelated events far enough apart that the outcome does not depend on the exact cycle. A new request waits behind every waiting request of its line, as in stage 2 of the slice, so that two requests to one line keep their arrival order in the model when the first is replayed just as the line becomes free.
 
-The model follows the bias flip sequencer. A host-bias device read that finds the sequencer idle starts a flip of its granule, whose 8,192 lines go through the same-line rules one a cycle, retire at their GO and set the bias bit after the last one. A GO-I or GO-Err for any line fails the flip. The interface expects no GO-I for a flip line, but the slice fails the flip on one as on GO-Err, and the bench sends both. It still sends every line and ends with its last GO, and then leaves the bias bit and FLIP_COUNT as they were. Because the order across lines is free, the expected file gives a flip as one line (``d2h_flip``, the first line and the count), which the bench expands into one expected D2H request per line. A case sets the host's answer for the lines of a flip (``flipanswer``). A ``flipwait`` command holds the case until the bench has seen the flip finish, and ``flipnear`` holds it until the flip lacks at most a given number of GOs. Both move every later command by the wait, so a case does not depend on how long the flip takes. The model checks that its own flip has finished at a ``flipwait`` and is still running at a ``flipnear``. The model gives ``STATUS`` bit 1 as set while its flip runs, and compares the occupancy fields only while no flip runs. A device store (``store``) gives a requester's dirty value for a later copy-back. A ``copyback`` command sets the mesh's wait from a CompDBIDResp to its copy-back from a given time on. The model ignores it, because it moves nothing that the expected file compares. It ignores two more commands for the same reason. A ``credits`` command sets how many TXSNP, TXRSP or TXDAT credits the mesh keeps out, granted or in flight, and how many cycles after each flit it returns one. A case that lowers the count first sends enough work to use up the credits that the slice already holds. A ``compack`` command makes the requesters send CompAck a given number of cycles after the first or the last CompData beat. A read whose CompAck goes before its last beat retires in the bench with that beat. Both settings, like ``hold`` and ``copyback``, return to the run's values at the end of the case.
+The model follows the bias flip sequencer. A host-bias device read that finds the sequencer idle starts a flip of its granule, whose 8,192 lines go through the same-line rules one a cycle, retire at their GO and set the bias bit after the last one. A GO-I or GO-Err for any line fails the flip. The interface expects no GO-I for a flip line, but the slice fails the flip on one as on GO-Err, and the bench sends both. It still sends every line and ends with its last GO, and then leaves the bias bit and FLIP_COUNT as they were. Because the order across lines is free, the expected file gives a flip as one line (``d2h_flip``, the first line and the count), which the bench expands into one expected D2H request per line. A case sets the host's answer for the lines of a flip (``flipanswer``). A ``flipwait`` command holds the case until the bench has seen the flip finish, and ``flipnear`` holds it until the flip lacks at most a given number of GOs. Both move every later command by the wait, so a case does not depend on how long the flip takes. The model checks that its own flip has finished at a ``flipwait`` and is still running at a ``flipnear``. The model gives ``STATUS`` bit 1 as set while its flip runs, and compares the occupancy fields only while no flip runs. A device store (``store``) gives a requester's dirty value for a later copy-back. A ``copyback`` command sets the mesh's wait from a CompDBIDResp to its copy-back from a given time on. The model ignores it, because it moves nothing that the expected file compares. It ignores two more commands for the same reason. A ``credits`` command sets how many TXSNP, TXRSP or TXDAT credits the mesh keeps out, granted or in flight, and how many cycles after each flit it returns one. A case that lowers the count first sends enough work to use up the credits that the slice already holds. A ``compack`` command makes the requesters send CompAck a given number of cycles after the first or the last CompData beat. A read whose CompAck goes before its last beat retires in the bench with that beat. A ReadOnce retires in the bench with its last beat in every case, and one with ExpCompAck 1 is finished when its CompAck goes. Both settings, like ``hold`` and ``copyback``, return to the run's values at the end of the case.
 
 The model gives the 128 data-buffer slots to GO_WritePulls only, so a case that runs the slots out sends no snoops or reads with CompAck while it does. A pull that finds no free slot waits for a copy-back to free one, however many pulls wait, and the waiting pulls take freed slots lowest entry first. No pull is dropped, so the expected DROP_COUNT of a case is the number of its stray messages.
 
@@ -119,7 +119,7 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
      - 7,600
      - 2.1
    * - ``directed``
-     - every case in ``tests/cases/directed.list``: register reset values and fields, every row of the translation and snoop tables, errors and strays, the same-line races, a writeback followed at once by another requester's ReadUnique, a snoop to a line whose stale tag stays in the snoop copy, four reads filling one set in consecutive cycles each followed by a snoop that must wait for its CompAck (``held_after_row_rewrite``), requests 0 to 4 cycles after a snoop of their line (``snoop_then_request``), the staged-write cases (``staged_output``, ``staged_row_write``, ``staged_context``, ``staged_uqid``, ``staged_replay``, see their section), a burst that fills the window up to entry 9 with lines that have address bit 26 set, after which a ReadUnique of a line with that bit clear takes way 3 and a later allocation in its set gathers way 3 from the window, so a ReadOnce of that line must still wait for it (``window_tag``), Evicts whose Comps queue while the mesh grants one TXRSP credit every 250 cycles, where the four of set 48, whose GOs come first, must not wait for the end of the hold (``comp_backlog``), the model-check counterexamples, and last a flip that the host fails with a GO-Err for its eighth line and a GO-I for a later one among GO-E answers (``failed_flip``). While that flip runs after both failures, ``STATUS`` must show it in progress, a ReadUnique of its granule and a ReadOnce of another host-bias granule must go to the host as RdOwnNoData and get Comp UC without starting a flip, and every one of the 8,192 lines must still reach the host. After it the bias word must read unchanged, FLIP_COUNT 0 and ERROR_COUNT 1. Then comes ``pull_wait``. With TXRSP credits held, 128 WriteBackFull in every set take every data-buffer slot and 8 more wait for one, and then 24 WriteBackFull to way 1 of sets 8 to 31 get their GO_WritePulls one a cycle. DROP_COUNT must read 0 and every writeback must get CompDBIDResp once the hold ends. After the hold, reads, a writeback, an Evict and a snoop in the sets of those writebacks must complete. Last come the cases of the port rules on snoops, CompAck and error counts (``held_snoop_release``, ``stray_snoop_answers``, ``errors_together``, ``early_compack``, see their section)
+     - every case in ``tests/cases/directed.list``: register reset values and fields, every row of the translation and snoop tables, errors and strays, the same-line races, a writeback followed at once by another requester's ReadUnique, a snoop to a line whose stale tag stays in the snoop copy, four reads filling one set in consecutive cycles each followed by a snoop that must wait for its CompAck (``held_after_row_rewrite``), requests 0 to 4 cycles after a snoop of their line (``snoop_then_request``), the staged-write cases (``staged_output``, ``staged_row_write``, ``staged_context``, ``staged_uqid``, ``staged_replay``, see their section), a burst that fills the window up to entry 9 with lines that have address bit 26 set, after which a ReadUnique of a line with that bit clear takes way 3 and a later allocation in its set gathers way 3 from the window, so a ReadOnce of that line must still wait for it (``window_tag``), Evicts whose Comps queue while the mesh grants one TXRSP credit every 250 cycles, where the four of set 48, whose GOs come first, must not wait for the end of the hold (``comp_backlog``), the model-check counterexamples, and last a flip that the host fails with a GO-Err for its eighth line and a GO-I for a later one among GO-E answers (``failed_flip``). While that flip runs after both failures, ``STATUS`` must show it in progress, a ReadUnique of its granule and a ReadOnce of another host-bias granule must go to the host as RdOwnNoData and get Comp UC without starting a flip, and every one of the 8,192 lines must still reach the host. After it the bias word must read unchanged, FLIP_COUNT 0 and ERROR_COUNT 1. Then comes ``pull_wait``. With TXRSP credits held, 128 WriteBackFull in every set take every data-buffer slot and 8 more wait for one, and then 24 WriteBackFull to way 1 of sets 8 to 31 get their GO_WritePulls one a cycle. DROP_COUNT must read 0 and every writeback must get CompDBIDResp once the hold ends. After the hold, reads, a writeback, an Evict and a snoop in the sets of those writebacks must complete. Last come the cases of the port rules on snoops, CompAck and error counts (``held_snoop_release``, ``stray_snoop_answers``, ``errors_together``, ``early_compack``, ``readonce_compack``, see their section)
      -
      - 39,900
      - 7.0
@@ -142,6 +142,8 @@ The ``window_tag`` case adds 804 cycles to ``directed``, which takes 45,184 cycl
 The ``comp_backlog`` case adds 5,850 cycles to ``directed``, which takes 51,034 cycles on the same RTL, so the cycle limit of the run is 60,000 (50,000 before).
 
 With the cases of the port rules, ``directed`` takes 55,590 cycles on the RTL of commit 399da68 merged with that of commit b5cb279, against 51,034 on the RTL of commit 238615c without them, so the cycle limit of the run is 70,000. In that sign-off check the twelve runs took 21.9 s together by Verilator's wall time at a load average of about 4, ``directed`` 6.8 s and each ``rst_core`` run 1.7 to 1.9 s, with 14,650 and 14,622 cycles.
+
+The ``readonce_compack`` case adds 2,886 cycles to ``directed``, which takes 58,476 cycles on the RTL of commit 5c5b018 with the bench of commit 6b098ee. In that sign-off check the twelve runs took 24.2 s together by Verilator's wall time at a load average of about 5, and ``directed`` took 6.9 s. Every other run kept its cycle count.
 
 
 Played against the expected file of the earlier model, which ended a failed flip at its first failing GO, the same case fails on that bench. ``STATUS`` reads 0x303 during the flip where the file expects 0x1, an idle slice with no flip, and the 8,192 lines of the second flip that the earlier model starts never come.
@@ -270,13 +272,14 @@ The copy without the context bypass fails ``staged_uqid`` first at its SRAM head
 Cases of the port rules
 -----------------------
 
-Five directed cases and the last part of ``rst_core`` drive rules of the interface specification that the other runs meet only in part: every accepted snoop reaches the snoop target and is answered, a stray SnpResp or SnpRespData is dropped and counted, every GO_WritePull gets its CompDBIDResp, every dropped transfer and every error is counted once, and a requester may send CompAck once the first CompData beat has arrived. As in the staged-write cases, the timing that matters is swept over a few values, so that a cycle more or less in the slice still meets it.
+Six directed cases and the last part of ``rst_core`` drive rules of the interface specification that the other runs meet only in part: every accepted snoop reaches the snoop target and is answered, a stray SnpResp or SnpRespData is dropped and counted, every GO_WritePull gets its CompDBIDResp, every dropped transfer and every error is counted once, a requester may send CompAck once the first CompData beat has arrived, and the slot that a ReadOnce with ExpCompAck names in its DBID is free again after the CompAck. As in the staged-write cases, the timing that matters is swept over a few values, so that a cycle more or less in the slice still meets it.
 
 - ``held_snoop_release``. The mesh keeps one TXSNP credit out and returns it 8 cycles after each snoop, so the TXSNP output queue stays full while snoops arrive. Twelve SnpCur to idle lines first use up the credits that the slice holds. In each of four rounds a ReadShared with ExpCompAck gets GO-E, a SnpInv of its line follows 8 cycles after the GO and is held for the CompAck, and from 40 cycles after the read 16 SnpCur to idle lines arrive one every two cycles. The CompAck goes 6, 10, 14 or 18 cycles after the last CompData beat, so the held snoop is released while the stream is being admitted. Every snoop must reach the mesh, each SnpCur of a round within 400 cycles, and must get its D2H response.
 - ``stray_snoop_answers``. Two rounds. TXSNP grants stop for 500 cycles, twelve SnpCur to idle lines use up the credits, and a SnpInv then waits in the slice. From 40 cycles later the mesh sends strays, in the first round SnpRespData with TxnID 32, 37 and so on to 127 (bit 7 set on every other one) and then 0 to 31, in the second SnpResp with TxnID 32, 39 and so on to 253 and then 0 to 31. The waiting snoop must get no D2H response before it has gone out on TXSNP, and its own answer must complete it once grants resume. Every stray counts in DROP_COUNT, each SnpRespData once for each beat, 168 in all.
 - ``pull_wait``, as in the ``directed`` row, keeps 160 GO_WritePulls waiting behind held TXRSP credits. DROP_COUNT must read 0 and every writeback must complete.
 - ``errors_together``. 40 ReadShared without CompAck, one a cycle, get GO-Err 30 cycles after their D2H requests, with their data queued 4 cycles ahead of the GO and ``goerr`` on both beats of every other read. 40 requests with the unknown opcode 0x02 arrive one a cycle from 36 cycles after the first read. GO-Errs, ``goerr`` beats and NDERR answers then come in the same cycles for about 40 cycles, and ERROR_COUNT must read 120.
 - ``early_compack``. The mesh keeps one TXDAT credit out and returns it 2 cycles after each flit, so the second CompData beat of a read waits for the credit of the first. A ReadOnce first uses up the two credits that the slice holds. For each CompAck delay of 0 to 3 cycles after the first CompData beat, a ReadShared and a ReadUnique with ExpCompAck get GO-E, 100 cycles apart, and 60 cycles after each read a ReadOnce of its line comes from another requester. The ReadOnce must reach D2H and get its CompData, so the read must have retired.
+- ``readonce_compack``. The TXDAT credits are kept and returned as in ``early_compack``. For each CompAck delay of 0 to 4 cycles after the first CompData beat, four ReadOnce with ExpCompAck 1 to host memory come 60 cycles apart, each on a line of its own. TXRSP grants then stop, two requests with unknown opcodes use up the two TXRSP credits that the slice holds, and 111 WriteBackFull in sets 0 to 110 come one every two cycles. Their GO_WritePulls hold 111 slots while no CompDBIDResp can leave, which leaves 17 free if every CompAck has freed its slot. A ReadOnce 100 cycles after the last writeback must then get both CompData beats within 150 cycles of its request, because read data is taken while more than 16 slots are free. One slot kept after its CompAck leaves 16 and holds the data until the hold ends, 378 cycles after the request.
 - ``rst_core``, late host answers. 60 reads are outstanding at the core reset, and their 60 GOs and 120 data beats reach the slice back to back in the quiet period, two transfers a cycle. DROP_COUNT must count all 180 at the end of the run.
 
 On the RTL of commit 238615c every one of these fails. The directed cases were played alone, each as the only line of the case list, in a local Verilator build of the bench of this note, and ``rst_core`` was run on both of its seeds. The first failing line of each is:
@@ -288,6 +291,7 @@ On the RTL of commit 238615c every one of these fails. The directed cases were p
    pull_wait            CHECK FAIL cycle 8448: request 155 (requester 25 TxnID 82 opcode 1b line 00000021c466) open since cycle 3217, D2H 1 at 3222 with CQID 065, host answer 1 at 3262, CompData beats 00, copy-back 0, D2H beats 00
    errors_together      CHECK FAIL cycle 2890: case errors_together: counter 038 reads 109, expected 120 to 120
    early_compack        CHECK FAIL cycle 7631: traffic did not drain: 2 requests, 0 snoops and 0 sequencer lines open
+   readonce_compack     CHECK FAIL cycle 4503: time-out: request of requester 62 TxnID f0 on line 0000002329e2 has not completed 150 cycles after it was sent, CompData beats 00
    rst_core             CHECK FAIL cycle 14590: DROP_COUNT 135, 180 stray messages sent
 
 The lines after them show the rest:
@@ -296,9 +300,12 @@ The lines after them show the rest:
 - In ``stray_snoop_answers`` a stray SnpRespData completes the waiting snoop of the first round (UQID 8cc) with RspIFwdM and the stray's data, 360 cycles before it goes out. The bench takes the snoop as still open after the mesh's answer, and DROP_COUNT reads 167 against 168. In the second round a stray SnpResp completes the waiting snoop (UQID 8d9) before it goes out.
 - ``pull_wait`` drops 4 of the 24 pulls (CQIDs 065, 069, 075 and 079). Those writebacks never get CompDBIDResp, and DROP_COUNT reads 4 against 0.
 - In ``early_compack`` only the two reads with the CompAck 1 cycle after the first beat stay open, and the ReadOnce behind each never reaches D2H (``missing event: d2h_req 00000023020a 01``).
+- ``readonce_compack`` fails with that time-out alone. Every ReadOnce gets its CompData and retires, so nothing else at the ports shows the lost CompAck. In local trials on the same RTL, with the reads of one CompAck delay at a time, only the delay of 1 cycle failed. With that delay alone it still failed with 108 pulls and passed with 107, so each of its four reads kept its slot. The RTL of commit 5c5b018 with commit b5cb279 alone taken back fails at the same line. On the RTL of commit 5c5b018 the case passes, and with 112 pulls it fails at the same time-out, so one slot fewer fails it.
 - ``rst_core`` fails the same way on seed 8 in capture mode (``DROP_COUNT 135, 180 stray messages sent`` at cycle 14562). Every other check of the run passes on both seeds.
 
 On the RTL of commit 399da68 merged with that of commit b5cb279, which mend these rules, with the bench of commit 7e60b61, ``signoff run --only lock,design,bench`` passes with 16 of 16 bench items, and every case above passes. ``rst_core`` reads DROP_COUNT 180 on both seeds.
+
+``readonce_compack`` came later. On the RTL of commit 5c5b018, which holds both mends, with the bench of commit 6b098ee, ``signoff run --only lock,design,bench`` passes with 14 of 14 design items and 16 of 16 bench items, and the case passes in ``directed``.
 
 Mutants
 -------
@@ -749,6 +756,6 @@ What is not checked
 - The window occupancy in the cycle of a same-line pair. ``STATUS`` is sampled about every seven cycles, and the run prints the peak.
 - Window entries 10 to 15. Each bank's row queue holds 4 rows, and a window entry waits for the same two row writes as its queue entry, so the window holds the entries of at most 8 queued rows and those still in their two cycles after the last write. In a traced RTL build, ``streams`` loads entry 9 once in its random-set phase and ``window_tag`` loads it with 9 entries valid, while no run loads an entry above 9 after reset. The upper six entries are therefore never exercised, and mutants there cannot be caught.
 - Comp latency and order between lines. The respond pick serves the lowest entry first, and while failed flip lines kept the work stage busy, Evicts of set 48 waited about 460 to 490 cycles on the unmutated RTL. No check bounds this below the 5,000-cycle request deadline, which ``comp_backlog`` reaches with a TXRSP credit every 250 cycles.
-- A ReadOnce that sends CompAck. ``early_compack`` drives ReadShared and ReadUnique only, whose retire waits for the CompAck.
+- DBID 0 on the CompData of a read without CompAck. The bench checks only that both beats carry one DBID and that no DBID is given twice before its CompAck or copy-back. ``readonce_compack`` sees the slots of ReadOnce with CompAck come free only through the count of free slots, and no case sends a request of such a ReadOnce's line between its data and its CompAck.
 - Seeds of the random start other than 1 and 8. Sign-off runs only these two, and seeds 1 to 16 were run once by hand (see Results).
 - The snoop tracker's staged slot. No response to a snoop can reach the tracker in the cycle of the slot write (see the section on staged writes), and no run reaches it. A stray RXRSP or RXDAT flit that named the tracker in the cycle after its snoop was sent would read it. ``stray_snoop_answers`` names every tracker while a snoop waits for a TXSNP credit, which is before that cycle. In a local trial, a stray SnpResp at RXRSP one cycle after the snoop was accepted read the tracker in the cycle of the slot write and was taken as the snoop's answer, and the mesh's own answer was then dropped and counted in its place. The D2H response was the same as the mesh's, so the bench passed.
