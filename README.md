@@ -106,6 +106,6 @@ The project needs the installed `signoff` command, which is its sign-off. Only S
 | `make model` | both Murphi models, with each fix in place and removed |
 | `make views` | the hand-off views from `6_final.odb` (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode), each read back once (Anole-CXB integration notes). Give it the same `FINAL_SOURCE` as `make final`, since the views depend on the final database through its stamp, and the default source is the routed ECO. On run 37's routed database `make -j 3 views VIEWS_THREADS=2 FINAL_SOURCE=build/anole_cxb/5_2_route` took about 25 minutes and every read-back passed |
 | `make setup` | the seven-layer platform derived from the installed kit, with its check |
-| `make signoff` | rebuilds every stage to the GDS, the routed ECO included, then runs the whole `signoff run`, `make routed-checks`, the four-state reset check, `make views` with its read-back and the flow checks on the legalized placement. Every part runs even when an earlier one fails, and the target fails unless the command ends SIGNOFF PASS and every own check passes. `FINAL_SOURCE=build/anole_cxb/5_2_route` signs off the detailed route without the routed ECO |
+| `make signoff` | rebuilds every stage to the GDS, the routed ECO included, then runs the whole `signoff run`, `make routed-checks`, the four-state reset check, `make views` with its read-back and the flow checks on the legalized placement. The parts run side by side, each into its own log in `build/signoff/parts/`, and the target fails unless the command ends SIGNOFF PASS and every own check passes. `FINAL_SOURCE=build/anole_cxb/5_2_route` signs off the detailed route without the routed ECO, and `SIGNOFF_FLAGS=--record` writes the run's record |
 
 `build/` is a scratch folder. Every stage is redone when the content of its inputs changes. Everything after `make place` runs outside `make ci`.
