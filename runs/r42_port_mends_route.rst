@@ -1,0 +1,67 @@
+Run 42: the port mends laid out
+===============================
+
+The RTL of commit 5ea11d1 carries five mends found by directed tests at the ports: the TXSNP output entry of a hold release, snoop answers only for a sent tracker, a UQID register for every waiting GO_WritePull, counters that add each cycle's events, and the CompAck that meets the last CompData beat (specification, section RTL freeze). The flow is that of run 41 (commit 1147110 for the flow files, settings without the unused global-route margins). Every stage ran from synthesis in a new build folder.
+
+Synthesis
+---------
+
+::
+
+    standard cells                           161473
+    flip-flops                               29722
+    clock gates                              1229
+    SLVT share of standard cells             12.6%
+    standard-cell area (um2)                 21892.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 41 (RTL d64b60a)
+     - run 42 (RTL 5ea11d1)
+   * - standard cells
+     - 148,886
+     - 161,473
+   * - flip-flops
+     - 23,859
+     - 29,722
+   * - clock gates
+     - 725
+     - 1,229
+   * - standard-cell area (um2)
+     - 19,381
+     - 21,893
+
+The UQID registers of the 512 entries (6,144 flops, one clock gate an entry) account for nearly all of the growth.
+
+Placement and clock trees
+-------------------------
+
+::
+
+    timing: clk wns -31.1 ps tns -450.4 ps, 89 of 63093 endpoints failing
+    Design area 38701 um^2 55% utilization.
+    timing: clk wns -65.8 ps tns -12099.6 ps, 978 of 63096 endpoints failing
+    Design area 41141 um^2 58% utilization.
+
+Placement reads -31.1 ps (run 41: -34.0). After the trees, their setup repair (39 minutes) and hold repair (1,378 hold buffers), the block reads -65.8 ps on 978 endpoints, against -124.7 ps on 2,167 in run 41. The tree steps are those of run 41, so the gain comes from the new placement and tree, not from a change of method. The worst class after the trees is new: the counter add of ``cxb_csr`` from ``count_step`` into the upper bits of a counter (-65.8 ps at ``counters[190]``), which now adds a 3-bit step where it added one. The snoop address compares into ``forward_select_q`` follow (-55.4 ps).
+
+Global route
+------------
+
+::
+
+    Total          8951988       3220637           35.98%             0 /  0 /  0
+    timing: func global route: setup slow -171.0 ps (2107, tns -54402.2), hold slow -27.5 ps (62, tns -239.0), hold fast -18.4 ps (293, tns -2086.2)
+    timing: func setup repair: setup slow -93.1 ps (1551, tns -21909.1), hold slow -27.5 ps (63, tns -265.9), hold fast -23.8 ps (304, tns -2310.2)
+    timing: func hold repair: setup slow -93.1 ps (1555, tns -21992.3), hold slow 10.0 ps (0, tns 0.0), hold fast 10.0 ps (0, tns 0.0)
+    timing: clk wns -61.8 ps tns -30298.9 ps, 1813 of 63096 endpoints failing
+    PASS overflow: total usage 35.98%, overflow 0
+
+No layer overflows. 35.98% of the tracks are used against 33.39% in run 41, with M3 the busiest layer at 57.07% (53.12%). The stage took 33 minutes (00:07 to 00:41). The worst classes at global route are the D2H snoop response UQID from ``ack_slot`` (-61.8 ps), ``rsp_bind_pull`` into ``pick_owner`` as in run 41 (-61.1 ps), and three that the mends brought: the 512-to-1 read of the waiting-pull UQID from ``work_entry`` into ``uqid_fill_value`` (-60.6 ps), the sent bit of an RXDAT beat (``head_data[309]`` of the data buffer's skid head) into the slot states and the data-buffer macro enables (-58.8 ps), and the late CompAck register ``late_ack_slot`` (-52.6 ps). The congestion picture from the route guides is ``runs/congestion_grt_r42.png``.
+
+Detailed route
+--------------
+
+The detailed route started at 00:41 at the pinned twelve threads.
