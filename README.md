@@ -31,7 +31,7 @@ Run 37's build folder was lost with its machine, and the flow ran again from syn
 | D2H and H2D data rate | 32 GB/s each | 23.72 and 20.49 GB/s, missed | bench `workload` |
 | reads alone, 1 us host round trip | 32 GB/s | 32.00 GB/s, met | bench `coherent` |
 
-Main at d64b60a gives the same bench figures, with design, all 16 bench items, both mutant bars and coverage passing (run 37), as did 9c16a44 (run 35). The bench figures first came from the frozen RTL's branch head (commit 1ea81e6, the same RTL as 69d85ac), run by `signoff run --only design,bench,mutants`, where design, all 16 bench items and both mutant bars pass; the RTL of 7c50d44 gives the same figures (`signoff run --only design,bench`); with the directed cases `window_tag` and `comp_backlog` added, 29 of 30 mutants over all modules and 20 of 20 in control logic are caught. CI on commit c8a9721 gave the same figures. The coherent mix with CompAck, bounded by RXRSP, gives 0.643 requests and 0.702 snoops a cycle. Run records are in `runs/`.
+Main at 5ea11d1, with the five port mends and their directed cases, gives the same bench figures, with lock, design, all 16 bench items, coverage and both mutant bars passing (`signoff run --only lock,design,bench,mutants,coverage`); the two survivors are those listed below. The bench figures first came from the frozen RTL's branch head (commit 1ea81e6, the same RTL as 69d85ac), run by `signoff run --only design,bench,mutants`. The coherent mix with CompAck, bounded by RXRSP, gives 0.643 requests and 0.702 snoops a cycle. Run records are in `runs/`.
 
 ## Open items
 
@@ -41,7 +41,7 @@ Main at d64b60a gives the same bench figures, with design, all 16 bench items, b
 - Timing after the trees: -86.4 ps on 1,669 endpoints (run 37) against the goal of -50 ps. Placement reaches -22.9 ps, and setup repair after the trees stopped after 1,700 moves. The worst paths at global route, in three classes of 70 to 95 ps (`alloc_write_state` into the CXL receive data head, the request pipe's replay outputs, and `d2h_data_ready` into the data buffer head), lose about 100 ps to the clock spread: the worst launches at 553.2 ps and captures at 451.4 ps. The trees, not the RTL, are the next fix. On run 39's placement the trees read -124.7 ps with the driver step and -165.8 ps without, the worst class from `u_chi_tx.link_ack` into `tx_dat_flit`; a useful-skew step that delays the gate groups with capture slack below their launch slack took 17 ns off TNS but not the worst path, and broke hold (-17.3 ps after repair), so it stays out (run 40). The forwarding class from `alloc_write_entry[0]` into `forward_data_q`, which led runs 34 to 36, is gone since commit d64b60a.
 - Throughput: latency meets its bound, reads alone reach 32 GB/s and the workload takes one snoop a cycle, but requests reach 0.687 a cycle. Every request needs one write and one read of the two single-port context banks, which is their whole capacity at one request a cycle, and the one context read port serves the H2D data and the pulled slots in turn (runs 14 to 16).
 - Review item R22: the window peaks at 8 entries under every traced load, because a window entry waits for the same row writes as its row queue entry. The depth stays 16, the least that the plan accepts, and entries 9 to 15 are never exercised.
-- Mutants: two survive on 9c16a44 and on d64b60a, within the bar. The new one is the `!port_reset_in` term of the D2H output buffer's ready stuck at 1 (`rtl/cxb_cxl_tx.sv`). It acts only at the first clock edge after `rst_n` falls, one edge before the unit's registered reset clears the buffer, and changes only the D2H data fields, for one cycle and while their valid is low, so no test is written for it (Anole-CXB verification, section Mutants). The older one is `stage3_after_alloc_older` in the snoop pipe stuck at 0. No input can set that flop, because request stage 3 replays a request whose line is that of a snoop in snoop stage 1, so the guard repeats the request path's check (Anole-CXB verification, section Mutants). The respond candidate of entry 193, which the respond pick skipped while the work stage was busy, is caught by the directed case `comp_backlog`, in which a TXRSP credit every 250 cycles keeps Comps queued past the request deadline. Bit 13 of the window's gathered tag is caught by `window_tag`, which fills the window to its ninth entry with a line whose address bit 26 is set. That case reaches entry 9 with exactly nine entries valid, so a change of the row queue's timing can take it out of reach.
+- Mutants: two survive on 9c16a44, d64b60a and 5ea11d1, within the bar. The new one is the `!port_reset_in` term of the D2H output buffer's ready stuck at 1 (`rtl/cxb_cxl_tx.sv`). It acts only at the first clock edge after `rst_n` falls, one edge before the unit's registered reset clears the buffer, and changes only the D2H data fields, for one cycle and while their valid is low, so no test is written for it (Anole-CXB verification, section Mutants). The older one is `stage3_after_alloc_older` in the snoop pipe stuck at 0. No input can set that flop, because request stage 3 replays a request whose line is that of a snoop in snoop stage 1, so the guard repeats the request path's check (Anole-CXB verification, section Mutants). The respond candidate of entry 193, which the respond pick skipped while the work stage was busy, is caught by the directed case `comp_backlog`, in which a TXRSP credit every 250 cycles keeps Comps queued past the request deadline. Bit 13 of the window's gathered tag is caught by `window_tag`, which fills the window to its ninth entry with a line whose address bit 26 is set. That case reaches entry 9 with exactly nine entries valid, so a change of the row queue's timing can take it out of reach.
 - Logic checks: on 9c16a44 (run 35) the sign-off tool's `rtl` check failed on ten registers of the RTL with no partner in the synthesized netlist, bit 5 of the window index, which was constant for a window of 16 entries and removed by synthesis. Commit 8cbd7dd sizes the index to the window depth, and `rtl` passes 7 of 7 on it (run 36) and on d64b60a (run 37), with 28 of about 75,000 compare points resting on random cycles.
 - Clock spread: after the trees of run 37 the `clk` registers' arrivals spread over 112.4 ps at SS and 70.4 ps at FF (run 35: 122.2 and 76.1 ps, run 30: 124.6 and 92.0 ps), against the 100 ps that `make check-skew` allows. The clock gates spread over 207.2 ps at SS.
 - The bench's runs took 48 s together in CI, over the 40 s that the sign-off tool asks, which slows its gate simulation and mutants.
