@@ -468,3 +468,14 @@ One row for each run that decided something. Slack is at SS with the func constr
      -
      -
      - ``r41_grid_route.rst``
+   * - 42
+     - 5ea11d1
+     - routed, final, GDS
+     - -31.1 (placed), -65.8 (trees), -61.8 (global route), -112.0 (routed, final stage)
+     - -0.5 (placed), -12.1 (trees), -30.3 (global route), -57.0 (routed)
+     - met at global route (+10.0 SS and FF)
+     - none (35.98%)
+     - 0 after nine iterations
+     - 161,473 (synthesis)
+     - 21,893 (synthesis)
+     - ``r42_port_mends_route.rst``

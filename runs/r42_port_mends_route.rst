@@ -65,3 +65,43 @@ Detailed route
 --------------
 
 The detailed route started at 00:41 at the pinned twelve threads.
+It ended clean after nine iterations in 91 minutes (00:41 to 02:12), at twelve threads and a peak of 27.6 GB::
+
+    99041. 21411. 17966. 1049. 83. 12. 4. 4. 0.
+
+The first two iterations took 22 and 26 minutes, against 71 minutes for the whole route of run 41, which started from 90,924 violations on 33.39% of the tracks.
+
+Final database
+--------------
+
+The final database, DEF, netlists, extraction and the GDS followed (``make build/anole_cxb/6_final.gds FINAL_SOURCE=build/anole_cxb/5_2_route``, no routed ECO), done at 02:21::
+
+    timing: clk wns -112.0 ps tns -57028.9 ps, 2493 of 63096 endpoints failing
+    timing: axi_clk wns 288.0 ps tns 0.0 ps, 0 of 231 endpoints failing
+
+On extracted parasitics the worst class is again ``rsp_bind_pull`` into ``pick_owner`` (-112.0 ps), then the window's row gather from ``gather_set`` into ``row_tag_q`` (-106.9 ps), the output gating of ``cxl_d2h_rsp_valid`` from its reset synchronizer (-88.8 ps), the snoop response UQID from ``ack_slot`` (-86.6 ps) and the snoop row pointer into the write data of the tag SRAM (-84.0 ps). None of the five new classes of the global route is among the ten worst here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 41 (RTL d64b60a)
+     - run 42 (RTL 5ea11d1)
+   * - placed
+     - -34.0 ps
+     - -31.1 ps
+   * - after the trees
+     - -124.7 ps, TNS -136.3 ns
+     - -65.8 ps, TNS -12.1 ns
+   * - global route, after repair
+     - -121.9 ps, TNS -106.9 ns
+     - -61.8 ps, TNS -30.3 ns
+   * - routed, final stage on extracted parasitics
+     - not recorded
+     - -112.0 ps, TNS -57.0 ns
+   * - track usage at global route
+     - 33.39%
+     - 35.98%
+   * - detailed route
+     - 71 min, 0 after nine iterations
+     - 91 min, 0 after nine iterations
