@@ -35,9 +35,10 @@ check-reset-x-case:
 	  --replace rtl/cxb_reset_sync.sv=tests/cases/reset_x_broken_sync.sv
 
 # SIGN-OFF
-# The parts run side by side, each into its own log, and the target fails unless the
-# command ends SIGNOFF PASS and each of our own checks passes. SIGNOFF OPEN exits 0,
-# so the verdict line is read from the command's output.
+# The parts run side by side, each into its own log and with -k, so that one failed
+# check stops no other. The target fails unless the command ends SIGNOFF PASS and each
+# of our own checks passes. SIGNOFF OPEN exits 0, so the verdict line is read from the
+# command's output.
 SIGNOFF_PARTS := signoff-command routed-checks check-reset-x views flow-checks
 SIGNOFF_FLAGS ?=
 PARTS := build/signoff/parts
@@ -46,7 +47,7 @@ signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(PARTS); \
 	jobs=""; \
 	for part in $(SIGNOFF_PARTS); do \
-	  $(MAKE) --no-print-directory $$part > $(PARTS)/$$part.log 2>&1 & jobs="$$jobs $$!:$$part"; \
+	  $(MAKE) --no-print-directory -k $$part > $(PARTS)/$$part.log 2>&1 & jobs="$$jobs $$!:$$part"; \
 	done; \
 	failed=""; \
 	for job in $$jobs; do wait $${job%%:*} || failed="$$failed $${job#*:}"; done; \
