@@ -105,3 +105,50 @@ On extracted parasitics the worst class is again ``rsp_bind_pull`` into ``pick_o
    * - detailed route
      - 71 min, 0 after nine iterations
      - 91 min, 0 after nine iterations
+
+Sign-off
+--------
+
+``make signoff FINAL_SOURCE=build/anole_cxb/5_2_route SIGNOFF_FLAGS=--record SIGNOFF_CORES=10`` ran on the final database from 02:22 to 03:46, the command and our own checks side by side, and wrote ``runs/signoff.csv``::
+
+    SIGNOFF FAIL anole_cxb (not signed off): 24 passed; failed: slack, electrical; open: clocks, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: FAILED: signoff-command routed-checks
+
+Lock, design, size, structure, bench (16 of 16), coverage, mutants (2 of 2, the two survivors of the README), gate simulation (24 of 24), equivalence, rtl, crossings, placement, grid, macros, DRC, LVS, parasitics, power (117.5 mW), static IR drop, corners, routing, sdc, constrained and exceptions pass. Static IR drop is 1.89% on VDD and 2.69% on VSS (run 41: 1.88% and 2.66%), an estimate on the SRAMs' stated power. The misses::
+
+    fail output_setup/func/SS: -0.044594 ns (at least 0), u_cxl_tx_reset_sync.stages[1]$_DFF_PN1_/QN to cxl_d2h_rsp_valid; 1 of 817 endpoints miss
+    fail setup/func/SS: -0.091775 ns (at least 0), u_data_buffer.rsp_bind_pull$_DFF_P_/QN to u_resp_engine.pick_owner[2]$_DFFE_PP_/D; 1563 of 62512 endpoints miss, by 27.37 ns in all
+    fail hold/func/FF: -0.0032 ns (at least 0), u_req_pipe.g_replay[2].wait_kind_q[2]$_DFF_P_/QN to u_req_pipe.g_replay[14].line_q[3]$_DFF_P_/SI; 3 of 62510 endpoints miss
+    fail capacitance/func/SS: 1 pins over; worst _197878_/Y 23.28 fF (at most 23.04)
+    fail slew/func/SS: 1928 pins over; worst _193039_/A2 0.5415 ns (at most 0.32)
+    fail port_skew/func/SS/clk: 0.053613 ns (at most 0.05), u_req_pipe.stage3_same_last$_DFF_P_/CLK at 0.4462, mean 0.4998; 1 of 2239 port registers over
+    fail slew/func/TT: 118.77 ps (at most 60), u_snp_pipe.g_output[3].tracker_q[2]$_DFF_P_/CLK; 62 of 29722 pins over
+
+Setup, hold, slew, port skew, clock slew and the three throughput goals were on the pending list. The output budget and the capacitance were not, because both met their limits in run 41, so the verdict is FAIL rather than OPEN; both rows have been added with these figures. The output port's path runs from the CXL transmit unit's reset synchronizer through five buffer and gate stages to ``cxl_d2h_rsp_valid``, with the synchronizer clocked 62 ps after the reference register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 41
+     - run 42
+   * - setup at SS
+     - -145.5 ps, 2,167 endpoints
+     - -91.8 ps, 1,563 endpoints, TNS -27.4 ns
+   * - hold
+     - -20.1 ps at SS, 4 endpoints
+     - -3.2 ps at FF, 3 endpoints
+   * - slew at SS
+     - 1,550 pins, 0.566 ns
+     - 1,928 pins, 0.5415 ns
+   * - clock port skew
+     - 62.1 ps, 95 registers
+     - 53.6 ps, 1 register
+   * - clock slew at TT
+     - 107.4 ps, 91 pins
+     - 118.8 ps, 62 pins
+   * - static IR drop
+     - 1.88% / 2.66%
+     - 1.89% / 2.69%
+
+Our own checks: scan shift through all 16 chains (29,710 flops), the four-state reset check, the views with every read-back (SS, TT and FF, both SDC files) and the flow checks on the legalized placement pass. The clock spread fails at 122.5 ps over the ``clk`` registers at SS (71.0 ps at FF) against 100 ps. That failure stopped the routed-checks part before its GDS layer, utilization and SLVT checks, because the part then ran without ``-k`` (added after this run), so those were run by hand on the same files (``make -k check-gds check-routed``): GDS layers pass (none above M7), utilization passes and the SLVT share is 7.6%.
