@@ -758,4 +758,4 @@ What is not checked
 - Comp latency and order between lines. The respond pick serves the lowest entry first, and while failed flip lines kept the work stage busy, Evicts of set 48 waited about 460 to 490 cycles on the unmutated RTL. No check bounds this below the 5,000-cycle request deadline, which ``comp_backlog`` reaches with a TXRSP credit every 250 cycles.
 - DBID 0 on the CompData of a read without CompAck. The bench checks only that both beats carry one DBID and that no DBID is given twice before its CompAck or copy-back. ``readonce_compack`` sees the slots of ReadOnce with CompAck come free only through the count of free slots, and no case sends a request of such a ReadOnce's line between its data and its CompAck.
 - Seeds of the random start other than 1 and 8. Sign-off runs only these two, and seeds 1 to 16 were run once by hand (see Results).
-- The snoop tracker's staged slot. No response to a snoop can reach the tracker in the cycle of the slot write (see the section on staged writes), and no run reaches it. A stray RXRSP or RXDAT flit that named the tracker in the cycle after its snoop was sent would read it. ``stray_snoop_answers`` names every tracker while a snoop waits for a TXSNP credit, which is before that cycle. In a local trial, a stray SnpResp at RXRSP one cycle after the snoop was accepted read the tracker in the cycle of the slot write and was taken as the snoop's answer, and the mesh's own answer was then dropped and counted in its place. The D2H response was the same as the mesh's, so the bench passed.
+- The snoop tracker's staged slot. No response to a snoop can reach the tracker in the cycle of the slot write (see the section on staged writes), and no run reaches it. A stray RXRSP or RXDAT flit that named the tracker in the cycle after its snoop was sent would read it. ``stray_snoop_answers`` names every tracker while a snoop waits for a TXSNP credit, which is before that cycle. In a local trial on the RTL before commit 399da68, which made a tracker take answers only once its snoop has left on TXSNP, a stray SnpResp at RXRSP one cycle after the snoop was accepted read the tracker in the cycle of the slot write and was taken as the snoop's answer. The trial was not repeated on the mended RTL.
