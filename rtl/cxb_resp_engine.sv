@@ -903,6 +903,7 @@ module cxb_resp_engine
   // RXRSP goes first, and SnpRespData waits in the RXDAT skid buffer.
   assign snoop_data_ready = d2h_rsp_ready && !(head_valid && rsp_snoop);
   // Kept off the tracker read, so a stray SnpResp also holds a snoop done for a cycle.
+  // A tracker retires only with the written last beat of its SnpRespData.
   assign snoop_done_ready = !(head_valid && rsp_snoop && d2h_rsp_ready);
 
   assign d2h_rsp_valid = snoop_rsp_fire || (snoop_data_valid && snoop_data_ready);
@@ -913,7 +914,7 @@ module cxb_resp_engine
     if (reset) begin
       tracker_retire_valid <= 1'b0;
     end else begin
-      tracker_retire_valid <= snoop_rsp_fire || snoop_done_valid;
+      tracker_retire_valid <= snoop_rsp_fire || (snoop_done_valid && snoop_done_ready);
     end
     tracker_retire_index <= snoop_rsp_fire ? in_rsp.txn_id[4:0] : snoop_done_tracker;
   end
