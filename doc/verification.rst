@@ -119,7 +119,7 @@ The runs are given to the sign-off tool as the plusargs ``+test=workload``, ``+t
      - 7,600
      - 2.1
    * - ``directed``
-     - every case in ``tests/cases/directed.list``: register reset values and fields, every row of the translation and snoop tables, errors and strays, the same-line races, a writeback followed at once by another requester's ReadUnique, a snoop to a line whose stale tag stays in the snoop copy, four reads filling one set in consecutive cycles each followed by a snoop that must wait for its CompAck (``held_after_row_rewrite``), requests 0 to 4 cycles after a snoop of their line (``snoop_then_request``), the staged-write cases (``staged_output``, ``staged_row_write``, ``staged_context``, ``staged_uqid``, ``staged_replay``, see their section), a burst that fills the window up to entry 9 with lines that have address bit 26 set, after which a ReadUnique of a line with that bit clear takes way 3 and a later allocation in its set gathers way 3 from the window, so a ReadOnce of that line must still wait for it (``window_tag``), Evicts whose Comps queue while the mesh grants one TXRSP credit every 250 cycles, where the four of set 48, whose GOs come first, must not wait for the end of the hold (``comp_backlog``), the model-check counterexamples, and last a flip that the host fails with a GO-Err for its eighth line and a GO-I for a later one among GO-E answers (``failed_flip``). While that flip runs after both failures, ``STATUS`` must show it in progress, a ReadUnique of its granule and a ReadOnce of another host-bias granule must go to the host as RdOwnNoData and get Comp UC without starting a flip, and every one of the 8,192 lines must still reach the host. After it the bias word must read unchanged, FLIP_COUNT 0 and ERROR_COUNT 1. Then comes ``pull_wait``. With TXRSP credits held, 128 WriteBackFull in every set take every data-buffer slot and 8 more wait for one, and then 24 WriteBackFull to way 1 of sets 8 to 31 get their GO_WritePulls one a cycle. DROP_COUNT must read 0 and every writeback must get CompDBIDResp once the hold ends. After the hold, reads, a writeback, an Evict and a snoop in the sets of those writebacks must complete. Last come the cases of the port rules on snoops, CompAck and error counts (``held_snoop_release``, ``stray_snoop_answers``, ``errors_together``, ``early_compack``, ``readonce_compack``, see their section)
+     - every case in ``tests/cases/directed.list``: register reset values and fields, every row of the translation and snoop tables, errors and strays, the same-line races, a writeback followed at once by another requester's ReadUnique, a snoop to a line whose stale tag stays in the snoop copy, four reads filling one set in consecutive cycles each followed by a snoop that must wait for its CompAck (``held_after_row_rewrite``), requests 0 to 4 cycles after a snoop of their line (``snoop_then_request``), the staged-write cases (``staged_output``, ``staged_row_write``, ``staged_context``, ``staged_uqid``, ``staged_replay``, see their section), a burst that fills the window up to entry 9 with lines that have address bit 26 set, after which a ReadUnique of a line with that bit clear takes way 3 and a later allocation in its set gathers way 3 from the window, so a ReadOnce of that line must still wait for it (``window_tag``), Evicts whose Comps queue while the mesh grants one TXRSP credit every 250 cycles, where the four of set 48, whose GOs come first, must not wait for the end of the hold (``comp_backlog``), the model-check counterexamples, and last a flip that the host fails with a GO-Err for its eighth line and a GO-I for a later one among GO-E answers (``failed_flip``). While that flip runs after both failures, ``STATUS`` must show it in progress, a ReadUnique of its granule and a ReadOnce of another host-bias granule must go to the host as RdOwnNoData and get Comp UC without starting a flip, and every one of the 8,192 lines must still reach the host. After it the bias word must read unchanged, FLIP_COUNT 0 and ERROR_COUNT 1. Then comes ``pull_wait``. With TXRSP credits held, 128 WriteBackFull in every set take every data-buffer slot and 8 more wait for one, and then 24 WriteBackFull to way 1 of sets 8 to 31 get their GO_WritePulls one a cycle. DROP_COUNT must read 0 and every writeback must get CompDBIDResp once the hold ends. After the hold, reads, a writeback, an Evict and a snoop in the sets of those writebacks must complete. Last come the cases of the port rules on snoops, CompAck and error counts (``held_snoop_release``, ``stray_snoop_answers``, ``errors_together``, ``early_compack``, ``readonce_compack``, ``snoop_data_wait``, see their section)
      -
      - 39,900
      - 7.0
@@ -144,6 +144,8 @@ The ``comp_backlog`` case adds 5,850 cycles to ``directed``, which takes 51,034 
 With the cases of the port rules, ``directed`` takes 55,590 cycles on the RTL of commit 399da68 merged with that of commit b5cb279, against 51,034 on the RTL of commit 238615c without them, so the cycle limit of the run is 70,000. In that sign-off check the twelve runs took 21.9 s together by Verilator's wall time at a load average of about 4, ``directed`` 6.8 s and each ``rst_core`` run 1.7 to 1.9 s, with 14,650 and 14,622 cycles.
 
 The ``readonce_compack`` case adds 2,886 cycles to ``directed``, which takes 58,476 cycles on the RTL of commit 5c5b018 with the bench of commit 6b098ee. In that sign-off check the twelve runs took 24.2 s together by Verilator's wall time at a load average of about 5, and ``directed`` took 6.9 s. Every other run kept its cycle count.
+
+The ``snoop_data_wait`` case adds 2,342 cycles to ``directed``, which takes 60,818 cycles on the RTL of commit 2ab3918. In that sign-off check (``signoff run --only lock,design,bench -j 4``) design passed 14 of 14 items and bench 16 of 16, the twelve runs took 26.3 s together by Verilator's wall time at a load average of about 5, and ``directed`` took 8.0 s. Every other run kept its cycle count. The same check of that commit without the case gave 23.8 s and 7.7 s. Played alone as the only line of the case list, ``directed`` takes 4,974 cycles and 0.67 s, against 2,630 cycles and 0.29 s with an empty list.
 
 
 Played against the expected file of the earlier model, which ended a failed flip at its first failing GO, the same case fails on that bench. ``STATUS`` reads 0x303 during the flip where the file expects 0x1, an idle slice with no flip, and the 8,192 lines of the second flip that the earlier model starts never come.
@@ -272,7 +274,7 @@ The copy without the context bypass fails ``staged_uqid`` first at its SRAM head
 Cases of the port rules
 -----------------------
 
-Six directed cases and the last part of ``rst_core`` drive rules of the interface specification that the other runs meet only in part: every accepted snoop reaches the snoop target and is answered, a stray SnpResp or SnpRespData is dropped and counted, every GO_WritePull gets its CompDBIDResp, every dropped transfer and every error is counted once, a requester may send CompAck once the first CompData beat has arrived, and the slot that a ReadOnce with ExpCompAck names in its DBID is free again after the CompAck. As in the staged-write cases, the timing that matters is swept over a few values, so that a cycle more or less in the slice still meets it.
+Seven directed cases and the last part of ``rst_core`` drive rules of the interface specification that the other runs meet only in part: every accepted snoop reaches the snoop target and is answered, every snoop gets one D2H response with its UQID, built from its own answer, and its TxnID is not used for another snoop until that answer has been taken, a stray SnpResp or SnpRespData is dropped and counted, every GO_WritePull gets its CompDBIDResp, every dropped transfer and every error is counted once, a requester may send CompAck once the first CompData beat has arrived, and the slot that a ReadOnce with ExpCompAck names in its DBID is free again after the CompAck. As in the staged-write cases, the timing that matters is swept over a few values, so that a cycle more or less in the slice still meets it.
 
 - ``held_snoop_release``. The mesh keeps one TXSNP credit out and returns it 8 cycles after each snoop, so the TXSNP output queue stays full while snoops arrive. Twelve SnpCur to idle lines first use up the credits that the slice holds. In each of four rounds a ReadShared with ExpCompAck gets GO-E, a SnpInv of its line follows 8 cycles after the GO and is held for the CompAck, and from 40 cycles after the read 16 SnpCur to idle lines arrive one every two cycles. The CompAck goes 6, 10, 14 or 18 cycles after the last CompData beat, so the held snoop is released while the stream is being admitted. Every snoop must reach the mesh, each SnpCur of a round within 400 cycles, and must get its D2H response.
 - ``stray_snoop_answers``. Two rounds. TXSNP grants stop for 500 cycles, twelve SnpCur to idle lines use up the credits, and a SnpInv then waits in the slice. From 40 cycles later the mesh sends strays, in the first round SnpRespData with TxnID 32, 37 and so on to 127 (bit 7 set on every other one) and then 0 to 31, in the second SnpResp with TxnID 32, 39 and so on to 253 and then 0 to 31. The waiting snoop must get no D2H response before it has gone out on TXSNP, and its own answer must complete it once grants resume. Every stray counts in DROP_COUNT, each SnpRespData once for each beat, 168 in all.
@@ -280,9 +282,10 @@ Six directed cases and the last part of ``rst_core`` drive rules of the interfac
 - ``errors_together``. 40 ReadShared without CompAck, one a cycle, get GO-Err 30 cycles after their D2H requests, with their data queued 4 cycles ahead of the GO and ``goerr`` on both beats of every other read. 40 requests with the unknown opcode 0x02 arrive one a cycle from 36 cycles after the first read. GO-Errs, ``goerr`` beats and NDERR answers then come in the same cycles for about 40 cycles, and ERROR_COUNT must read 120.
 - ``early_compack``. The mesh keeps one TXDAT credit out and returns it 2 cycles after each flit, so the second CompData beat of a read waits for the credit of the first. A ReadOnce first uses up the two credits that the slice holds. For each CompAck delay of 0 to 3 cycles after the first CompData beat, a ReadShared and a ReadUnique with ExpCompAck get GO-E, 100 cycles apart, and 60 cycles after each read a ReadOnce of its line comes from another requester. The ReadOnce must reach D2H and get its CompData, so the read must have retired.
 - ``readonce_compack``. The TXDAT credits are kept and returned as in ``early_compack``. For each CompAck delay of 0 to 4 cycles after the first CompData beat, four ReadOnce with ExpCompAck 1 to host memory come 60 cycles apart, each on a line of its own. TXRSP grants then stop, two requests with unknown opcodes use up the two TXRSP credits that the slice holds, and 111 WriteBackFull in sets 0 to 110 come one every two cycles. Their GO_WritePulls hold 111 slots while no CompDBIDResp can leave, which leaves 17 free if every CompAck has freed its slot. A ReadOnce 100 cycles after the last writeback must then get both CompData beats within 150 cycles of its request, because read data is taken while more than 16 slots are free. One slot kept after its CompAck leaves 16 and holds the data until the hold ends, 378 cycles after the request.
+- ``snoop_data_wait``. The TXDAT credits are kept and returned as in ``early_compack``, so the CompData beats of the reads leave 5 cycles apart on this RTL, and the requesters send CompAck 0 or 1 cycles after the first beat. In each of eight rounds, eight ReadShared with ExpCompAck to host memory come one a cycle and get GO-E, and from 8, 12, 16 or 20 cycles after the first read a train of 120 SnpInv to idle lines arrives, one a cycle. The mesh answers them in a fixed pattern, SnpResp twice and then SnpRespData with Resp I_PD in the first four rounds, and SnpResp, SnpResp, SnpResp, SnpRespData, SnpResp, SnpResp, SnpRespData in the last four. The mesh sends one RSP flit a cycle, so while the train runs a CompAck waits for the cycle of a data answer, and the reads, 10 cycles apart, step across the pattern. Some CompAcks then meet the last CompData beat of their read, and a SnpResp and the second beat of a SnpRespData wait behind them. Two more rounds send no reads. Their trains leave every fourth or sixth cycle empty, which keeps fewer than 20 snoops open, and the mesh sends ten stray SnpResp with TxnID 31, which no snoop holds then, one every 10 cycles. They take the place of the CompAcks. Every snoop must get its D2H response with the opcode and data of its own answer, every TXSNP must carry a TxnID that no unanswered snoop holds, and DROP_COUNT must read 20.
 - ``rst_core``, late host answers. 60 reads are outstanding at the core reset, and their 60 GOs and 120 data beats reach the slice back to back in the quiet period, two transfers a cycle. DROP_COUNT must count all 180 at the end of the run.
 
-On the RTL of commit 238615c every one of these fails. The directed cases were played alone, each as the only line of the case list, in a local Verilator build of the bench of this note, and ``rst_core`` was run on both of its seeds. The first failing line of each is:
+On the RTL of commit 238615c every one of these except ``snoop_data_wait``, which came later, fails. The directed cases were played alone, each as the only line of the case list, in a local Verilator build of the bench of this note, and ``rst_core`` was run on both of its seeds. The first failing line of each is:
 
 .. code-block:: text
 
@@ -306,6 +309,15 @@ The lines after them show the rest:
 On the RTL of commit 399da68 merged with that of commit b5cb279, which mend these rules, with the bench of commit 7e60b61, ``signoff run --only lock,design,bench`` passes with 16 of 16 bench items, and every case above passes. ``rst_core`` reads DROP_COUNT 180 on both seeds.
 
 ``readonce_compack`` came later. On the RTL of commit 5c5b018, which holds both mends, with the bench of commit 6b098ee, ``signoff run --only lock,design,bench`` passes with 14 of 14 design items and 16 of 16 bench items, and the case passes in ``directed``.
+
+``snoop_data_wait`` came last. On the RTL of commit 053ea33 it fails, played alone as the only line of the case list in a local Verilator build of the bench of this note, and as part of ``directed``. The first failing lines are:
+
+.. code-block:: text
+
+   snoop_data_wait alone      CHECK FAIL cycle 2695: TXSNP TxnID 03 reused before its response
+   directed                   CHECK FAIL cycle 58541: TXSNP TxnID 03 reused before its response
+
+Every earlier case of ``directed`` passes there. After the first line come D2H data that carry the answer of another snoop (``snoop data chunk 0 for UQID a50 is wrong``), D2H responses of SnpResp for snoops that the mesh answered with data (``snoop UQID c29 answered 04, expected 0f``) and more reused TxnIDs, until the run stops at 30 failed checks. Each of the ten rounds, played alone, fails with a reused TxnID. On the RTL of commit 2ab3918 the case passes, alone and in ``directed``. In a local copy of that RTL that prints every cycle in which a last SnpRespData beat waits behind a SnpResp that is not sent, because it is held for a late CompAck or dropped as a stray, the case printed 17 such cycles, at least one in every round, 12 of them behind a late CompAck and 5 behind a stray.
 
 Mutants
 -------

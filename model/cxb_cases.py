@@ -1109,6 +1109,65 @@ def case_readonce_compack():
     return case
 
 
+def case_snoop_data_wait():
+    # A CompAck that meets the last CompData beat of its read holds the
+    # SnpResp behind it at the RXRSP head for a cycle, and so does a stray
+    # SnpResp. A SnpRespData whose last beat waits behind either must keep
+    # its TxnID until the beat is taken.
+    # Reads with CompAck run beside trains of snoops to idle lines, one a
+    # cycle, answered in a fixed pattern of SnpResp and SnpRespData. The mesh
+    # sends one RSP flit a cycle, so a CompAck goes out in the cycle of a
+    # data answer, and the reads, 10 cycles apart behind the TXDAT credit,
+    # step across the pattern. The last two rounds send strays to tracker 31
+    # instead. Their trains leave cycles empty, which keeps fewer than 20
+    # snoops open, so tracker 31 stays idle.
+    case = Case('snoop_data_wait', 0x11A)
+    case.node()
+    case.credits(100, 'dat', 1, 2)
+    first = address(0x11A0, 0)
+    case.mem(first, value('memory %x' % first))
+    case.host(first, 20, '-')
+    case.req(110, 0x40, 0xE8, ref.READ_ONCE, first, 0)
+    t = 300
+    uqid = 0xA00
+    number = 0
+    snooped = 0
+    rounds = [(pattern, lead, 'reads') for pattern in ('rrd', 'rrrdrrd') for lead in (8, 12, 16, 20)]
+    rounds += [('rrd-', 8, 'strays'), ('rrdrr-', 8, 'strays')]
+    for round_index, (pattern, lead, kind) in enumerate(rounds):
+        strays = []
+        if kind == 'reads':
+            case.compack(t - 10, 1, round_index % 2)
+            for index in range(8):
+                addr = address(0x11A1, number)
+                case.mem(addr, value('memory %x' % addr))
+                case.host(addr, 20, 'E')
+                case.req(t + index, 0x41 + number % 60, 0xE8 + number // 60, ref.READ_SHARED, addr, 1)
+                number += 1
+        else:
+            strays = [t + 30 + 10 * index for index in range(10)]
+
+        # snoop train
+        start = t + lead
+        for index in range(120):
+            answer = pattern[index % len(pattern)]
+            if answer == '-':
+                continue
+            addr = address(0x11A2 + snooped // 128, snooped % 128)
+            snooped += 1
+            if answer == 'd':
+                case.mesh_answer(addr, 'd', ref.RESP_I_PD, value('snoop %x' % addr))
+            else:
+                case.mesh_answer(addr, 'r', ref.RESP_I)
+            while strays and strays[0] <= start + index:
+                case.rx_rsp(strays.pop(0), ref.RSP_SNPRESP, 31)
+            case.snp(start + index, ref.SNP_INV, addr, uqid)
+            uqid += 1
+        t = start + 180
+    case.end(t + 200)
+    return case
+
+
 def read_trace(path):
     events = []
     with open(path) as handle:
@@ -1342,7 +1401,7 @@ def all_cases():
     cases.append(case_failed_flip())
     cases.append(case_pull_wait())
     cases += [case_held_snoop_release(), case_stray_snoop_answers(), case_errors_together(),
-              case_early_compack(), case_readonce_compack()]
+              case_early_compack(), case_readonce_compack(), case_snoop_data_wait()]
     return cases
 
 
