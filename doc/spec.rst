@@ -411,6 +411,7 @@ Writing the RTL forced the following decisions, which the plan left open. They a
 - Two snoops to one line are sent one after the other. The second waits for the first's response, which is stricter than the arrival order that the interface specification asks for.
 - One entry retires a cycle. A copy-back that completes goes first, then a Comp that was sent or a flip line from the work stage, then a read retire that waits in its register, then the last H2D data beat, then the head of the CompAck queue, then the head of the line retire queue. The last beat of a read that needs no CompAck is sent even while a copy-back or a Comp holds the port, and its retire waits in a one-entry register. Only a second such line waits in the send register.
 - A CompAck that retires its read leaves RXRSP at once and waits for the retire port in the CompAck queue (2 entries). Only a CompAck that finds both entries taken waits at the RXRSP head. A CompAck that arrives in the cycle in which the last CompData beat of its read is sent is finished in the next cycle from a one-entry register, and the RXRSP head waits for that cycle. When copy-backs and Comps keep the port busy, the entry therefore retires a few cycles after its CompAck, and a snoop held for that CompAck goes to the mesh as late.
+- RXRSP goes to the D2H response channel first, so SnpRespData waits in the RXDAT skid buffer while a snoop response at the RXRSP head is sent or waits. Its first beat sends the D2H response, and the tracker retires in the cycle after its last beat is written into its bank, never while that beat waits.
 - The GO, H2D data and RXRSP decisions are made in a stage behind their skid buffers. For a GO and an H2D data beat the conflict table reads the state of the entry named in the skid head and gives it from a flop in the next cycle, with the state writes of the read cycle applied, because a read of the 512 phase flops spans the core. A GO taken at the port in cycle 0 is therefore written into the phase flops at the end of cycle 2. A snoop sees every GO that reached the port no later than itself, because stage 2 reads the states of the four ways and of the window entry in the same way, and stage 3 picks the one that hit.
 - The request lookup needs only whether each way of its set is taken. In stage 1 each of the three sources (replay, flip line, new request) gathers the busy bits of its own set in each group of 16 sets, and the source that stage 1 takes is picked into a flop behind the gather. Stage 2 picks the group and applies the state writes of the stage 1 cycle. The bits are exactly those that a direct read of the phase flops in stage 2 would give, without a 512-entry read in one cycle.
 - The line compares of the request hazard decision are made in stage 2 and registered, against the lines that the allocation history, the replay load history and snoop stages 2 and 3 will hold when the request is in stage 3. This relies on the snoop pipe moving every snoop from stage 1 to stage 3 without a stall. Only the compare with snoop stage 1 stays in stage 3.
@@ -553,3 +554,5 @@ Changes after the freeze, each with the report that asked for it:
      - Failing tests ``errors_together`` and the late answers of ``rst_core``: events that came together for more than about 15 cycles were lost.
    * - A CompAck that meets the last CompData beat of its read is finished in the next cycle.
      - Failing test ``early_compack``: such a CompAck set neither the keep entry nor the slot record, and the read never retired.
+   * - A snoop tracker retires with the written last beat of its SnpRespData, not while the beat waits in the RXDAT skid buffer.
+     - Failing test ``snoop_data_wait``: a last beat that waited behind a snoop response at the RXRSP head retired its tracker at once and again when written, so a later snoop that took the entry lost its D2H response.

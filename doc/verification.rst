@@ -769,5 +769,6 @@ What is not checked
 - Window entries 10 to 15. Each bank's row queue holds 4 rows, and a window entry waits for the same two row writes as its queue entry, so the window holds the entries of at most 8 queued rows and those still in their two cycles after the last write. In a traced RTL build, ``streams`` loads entry 9 once in its random-set phase and ``window_tag`` loads it with 9 entries valid, while no run loads an entry above 9 after reset. The upper six entries are therefore never exercised, and mutants there cannot be caught.
 - Comp latency and order between lines. The respond pick serves the lowest entry first, and while failed flip lines kept the work stage busy, Evicts of set 48 waited about 460 to 490 cycles on the unmutated RTL. No check bounds this below the 5,000-cycle request deadline, which ``comp_backlog`` reaches with a TXRSP credit every 250 cycles.
 - DBID 0 on the CompData of a read without CompAck. The bench checks only that both beats carry one DBID and that no DBID is given twice before its CompAck or copy-back. ``readonce_compack`` sees the slots of ReadOnce with CompAck come free only through the count of free slots, and no case sends a request of such a ReadOnce's line between its data and its CompAck.
+- The timing of ``snoop_data_wait``. The case meets a waiting last beat of SnpRespData through the slice's own cycle counts (the RXRSP and RXDAT skid paths and the 5-cycle spacing of CompData beats behind the TXDAT credit), and in a traced build of the RTL of commit 2ab3918 it met one 17 times in its ten rounds. A change of a few cycles in the slice can lower that count without failing the case. Its stray rounds count on tracker 31 being idle, which holds while fewer than 20 snoops are open.
 - Seeds of the random start other than 1 and 8. Sign-off runs only these two, and seeds 1 to 16 were run once by hand (see Results).
 - The snoop tracker's staged slot. No response to a snoop can reach the tracker in the cycle of the slot write (see the section on staged writes), and no run reaches it. A stray RXRSP or RXDAT flit that named the tracker in the cycle after its snoop was sent would read it. ``stray_snoop_answers`` names every tracker while a snoop waits for a TXSNP credit, which is before that cycle. In a local trial on the RTL before commit 399da68, which made a tracker take answers only once its snoop has left on TXSNP, a stray SnpResp at RXRSP one cycle after the snoop was accepted read the tracker in the cycle of the slot write and was taken as the snoop's answer. The trial was not repeated on the mended RTL.
