@@ -18,7 +18,12 @@ read_sdc flow/constraints/anole_cxb_func.sdc
 set_propagated_clock [all_clocks]
 timing_line func routed
 
-# Every signal net with the cells on its pins, their masters and places.
+# A Vt swap keeps the cell's outline and pin shapes, so its nets keep their wires.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|SL|R)$} $master {}
+}
+
+# Every signal net with the cells on its pins, their footprints and places.
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -26,7 +31,7 @@ proc net_pins {block} {
     set places {}
     foreach pin [$net getITerms] {
       set inst [$pin getInst]
-      lappend places [list [$inst getName] [[$pin getMTerm] getName] [[$inst getMaster] getName] \
+      lappend places [list [$inst getName] [[$pin getMTerm] getName] [footprint [[$inst getMaster] getName]] \
         {*}[$inst getLocation] [$inst getOrient]]
     }
     dict set pins [$net getName] [lsort $places]
@@ -41,7 +46,7 @@ set block [ord::get_db_block]
 set routed_pins [net_pins $block]
 set routed_masters [dict create]
 foreach inst [$block getInsts] {
-  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+  dict set routed_masters [$inst getName] [footprint [[$inst getMaster] getName]]
 }
 global_route -start_incremental
 
@@ -83,7 +88,7 @@ set_dont_use $delay_cells
 global_connect
 
 # LEGALIZATION
-# Unchanged cells are locked, so that only new and resized cells move.
+# Unchanged cells and Vt swaps are locked, so that only new and resized cells move.
 step_time legalization
 set locked {}
 set added 0
@@ -94,7 +99,7 @@ foreach inst [$block getInsts] {
     incr added
     continue
   }
-  if {[dict get $routed_masters $name] ne [[$inst getMaster] getName]} {
+  if {[dict get $routed_masters $name] ne [footprint [[$inst getMaster] getName]]} {
     incr resized
     continue
   }
