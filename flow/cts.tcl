@@ -184,19 +184,11 @@ for {set stage 0} {$stage < $chain_length} {incr stage} {
     -buffer_name axi_clk_delay_$stage -net_name axi_clk_delayed_$stage
 }
 
-# SCAN ENDS AND WIDE NETS
+# SCAN ENDS
 # The new order ends each chain on another flop, often far from its port, and the
 # wire to the port was left unbuffered at 1.5 ns of slew in run 22.
-# Routed wires load a net far more than the placement estimate. In run 42, 194 nets
-# of the placement's buffer trees, with 16 to 137 loads and an estimate of 0.17 to
-# 0.32 ns here, were at up to 0.54 ns of slew at SS once routed (1,928 pins over
-# 0.32), so the repair bounds fanout and keeps margins.
-set repair_max_fanout 32
-set repair_slew_margin 30
-set repair_cap_margin 20
 estimate_parasitics -placement
-set_max_fanout $repair_max_fanout [current_design]
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design
 detailed_placement
 estimate_parasitics -placement
 puts [format "cts: axi_clk chain of %d buffers, mean arrival %.1f ps against %.1f ps for clk" $chain_length \
