@@ -18,13 +18,11 @@ for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $drc_report -output_maze $build_dir/logs/5_3_eco_maze.log \
       -droute_end_iter $route_end_iteration -drc_report_iter_step 1 -verbose 1} message]} break
   if {![string match *DRT-1231* $message] || $attempt == 3} { error $message }
-  # The log is written in blocks, so the pins come from the error too.
   set stream [open $route_log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} "[read $stream]\n$message"]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
   close $stream
   set cleared 0
   foreach {line name} $pins {
-    set name [string map {\\ {}} $name]
     set separator [string last / $name]
     set inst [$block findInst [string range $name 0 [expr {$separator - 1}]]]
     if {$inst eq "NULL"} continue
