@@ -146,6 +146,8 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/drt.sha
 route: $(BUILD)/5_2_route.odb
 
 # ROUTED ECO
+# The router's retry on DRT-1231 reads the failing pins from its standard output,
+# which is written line by line, where the log may still hold them in its buffer.
 # Four sessions: the reports of the routed database, which write its SPEF, the repairs
 # with their legalization and incremental global route (5_3_eco_grt.odb), the detailed
 # route with fill (5_3_eco.odb), and its reports. ROUTE_ECO_SETUP=0 and
@@ -175,7 +177,7 @@ $(STAMPS)/route_eco_drt.sha: $(BUILD)/5_3_eco_grt.odb FORCE
 	@flow/stamp $@ $(ROUTE_ECO_DRT_INPUTS) $(BUILD)/5_3_eco_grt.odb
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/route_eco_drt.sha
-	ROUTE_ECO_LOG=$(BUILD)/logs/5_3_eco_drt.log $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_3_eco_drt.log flow/route_eco_drt.tcl > /dev/null || (tail -20 $(BUILD)/logs/5_3_eco_drt.log; exit 1)
+	ROUTE_ECO_LOG=$(BUILD)/logs/5_3_eco_drt.out $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_3_eco_drt.log flow/route_eco_drt.tcl > $(BUILD)/logs/5_3_eco_drt.out || (tail -20 $(BUILD)/logs/5_3_eco_drt.log; exit 1)
 	@grep -E "^(time|route eco):" $(BUILD)/logs/5_3_eco_drt.log
 
 $(STAMPS)/route_eco_report.sha: $(BUILD)/5_3_eco.odb FORCE

@@ -56,14 +56,16 @@ repair_design
 timing_line func "repair design"
 
 # SETUP
-# Setup repair on the routed database takes about 15 s an iteration, so it works on
-# the worst share of the failing endpoints with a few passes each. An iteration cap
-# aborted the session in dbDatabase::commitEco once it was reached, so none is given.
+# Setup repair works on the worst share of the failing endpoints with a few passes
+# each. An iteration cap aborted the session in dbDatabase::commitEco once it was
+# reached, so none is given. On run 42's database 1% of them took 2.5 minutes and
+# -112.0 to -86.7 ps, so the share is 5% here, over the settings' 0.1%.
 # ROUTE_ECO_SETUP=0 leaves the repair out, and ROUTE_ECO_SETUP_SHARE sets the share.
-if {[info exists ::env(ROUTE_ECO_SETUP_SHARE)]} { set eco_setup_share $::env(ROUTE_ECO_SETUP_SHARE) }
+set setup_share 5
+if {[info exists ::env(ROUTE_ECO_SETUP_SHARE)]} { set setup_share $::env(ROUTE_ECO_SETUP_SHARE) }
 if {![info exists ::env(ROUTE_ECO_SETUP)] || $::env(ROUTE_ECO_SETUP)} {
   step_time "setup repair"
-  repair_timing -setup -repair_tns $eco_setup_share -max_passes $eco_setup_passes -skip_last_gasp -verbose
+  repair_timing -setup -repair_tns $setup_share -max_passes $eco_setup_passes -skip_last_gasp -verbose
   timing_line func "setup repair"
 } else {
   puts "route eco: setup repair left out (ROUTE_ECO_SETUP=0)"
