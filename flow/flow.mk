@@ -190,9 +190,9 @@ $(BUILD)/5_3_eco.spef: $(STAMPS)/route_eco_report.sha
 route-eco: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef
 
 # FINAL DATABASE AND GDS
-# FINAL_SOURCE=$(BUILD)/5_2_route finishes the routed database without the routed ECO,
-# for a first sign-off run of a new route while the ECO is still to come.
-FINAL_SOURCE ?= $(BUILD)/5_3_eco
+# The final database is the detailed route. The routed ECO (route-eco) is not part of
+# the build, and FINAL_SOURCE=$(BUILD)/5_3_eco finishes its database instead.
+FINAL_SOURCE ?= $(BUILD)/5_2_route
 FINAL_INPUTS := flow/final.tcl flow/corners.tcl flow/reports.tcl flow/settings.tcl flow/constraints/anole_cxb_func.sdc
 GDS_LEFS := $(abspath $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM)/lef/fakeram7_64x256.lef $(PLATFORM)/lef/fakeram7_256x32.lef)

@@ -1,0 +1,80 @@
+Run 43: the snoop tracker retire mend laid out
+==============================================
+
+The RTL of commit 2ab3918 retires a snoop tracker only with the written last beat of its SnpRespData (specification, section RTL freeze), which the directed case ``snoop_data_wait`` checks. The mend touches one term of the tracker retire, but synthesis maps the whole netlist afresh, so the block was laid out again from synthesis in the existing build folder. The flow is that of run 42 for every stage that the run used (flow files of commit 1147110 for synthesis to detailed route and the final stage). A change to the clock-tree stage was tried first and taken out again (below).
+
+Synthesis
+---------
+
+::
+
+    standard cells                           161031
+    flip-flops                               29722
+    clock gates                              1229
+    SLVT share of standard cells             12.5%
+    standard-cell area (um2)                 21859.3
+
+Against run 42 (161,473 cells, 21,893 um2) the netlist has 442 cells fewer, with the same flops and clock gates.
+
+Placement
+---------
+
+::
+
+    timing: clk wns -61.5 ps tns -1749.5 ps, 157 of 63093 endpoints failing
+
+Placement reads -61.5 ps (run 42: -31.1 ps) on the known class of the snoop response UQID from ``ack_slot`` into the response engine's skid data.
+
+Clock-tree stage, first attempt
+-------------------------------
+
+Routed wires load the placement's buffer trees far more than the placement estimate. On run 42's databases the worst load slew of ten such nets read 0.17 to 0.32 ns with placement parasitics and 0.34 to 0.55 ns on the routed extraction (for example ``net19014``, a BUFx10 driving 120 loads, 0.171 against 0.554 ns), and 1,928 pins on 194 nets of 16 to 137 loads were over the 0.32 ns limit at sign-off. The first attempt of this run therefore bounded fanout at 32 and kept a 30% slew and a 20% capacitance margin in the repair ahead of the clock-tree stage's timing repair (commit 2b8f7d6)::
+
+    [INFO RSZ-0034] Found 1174 slew violations.
+    [INFO RSZ-0035] Found 1107 fanout violations.
+    [INFO RSZ-0038] Inserted 4440 buffers in 2206 nets.
+    timing: clk wns -157.4 ps tns -157131.9 ps, 2942 of 63095 endpoints failing
+
+Setup repair then started from -445.8 ps (run 42: -240.1 ps) and ended at -159.5 ps, and hold repair stopped after 75 buffers with 5,732 endpoints found and -23.2 ps left. The run was stopped there and the change taken out (commit d442bef); the clock-tree stage ran again with run 42's script on the same placement.
+
+Clock trees
+-----------
+
+::
+
+    timing: clk wns -72.5 ps tns -7572.3 ps, 752 of 63095 endpoints failing
+
+Setup repair started from -204.5 ps on 3,858 endpoints and took 57 minutes. Hold repair left -6.1 ps at the fast corner (RSZ-0064), which the global route's hold repair then met. The worst class after the trees is the data buffer's ``free_write_slot`` into the response engine's RXRSP stage gate and skid data (-72.5 ps), then ``h2d_req_address`` into the request pipe's history gate (-66.9 ps).
+
+Global route
+------------
+
+::
+
+    Total          8950674       3321246           37.11%             0 /  0 /  0
+    timing: func global route: setup slow -181.7 ps (2989, tns -78331.9), hold slow -1.3 ps (2, tns -2.4), hold fast -13.2 ps (39, tns -91.8)
+    timing: func setup repair: setup slow -66.0 ps (652, tns -10495.3), hold slow -18.0 ps (7, tns -58.2), hold fast -21.6 ps (61, tns -222.8)
+    timing: func hold repair: setup slow -65.2 ps (682, tns -10831.1), hold slow 10.8 ps (0, tns 0.0), hold fast 10.0 ps (0, tns 0.0)
+    timing: clk wns -65.6 ps tns -8728.8 ps, 688 of 63095 endpoints failing
+
+No layer overflows, with 37.11% of the tracks used (run 42: 35.98%) and M3 the busiest at 57.28%. The stage took 34 minutes (07:55 to 08:29). The worst class is the counter add of ``cxb_csr`` from ``count_step`` (-65.6 ps), then the replay output into the request pipe's window entry (-50.6 ps).
+
+Routed ECO trial on run 42's database
+-------------------------------------
+
+While this run was placed, the routed ECO ran on a copy of run 42's routed database (``flow/route_eco.tcl`` of commit 74bffef with ``ROUTE_ECO_SETUP_SHARE=1``, the router's retry as in commit 3c691d0, at eight threads)::
+
+    timing: func routed: setup slow -112.0 ps (2554, tns -57709.0), hold slow 3.1 ps (0, tns 0.0), hold fast -3.5 ps (2, tns -5.9)
+    [INFO RSZ-0034] Found 249 slew violations.
+    [INFO RSZ-0038] Inserted 296 buffers in 245 nets.
+    timing: func setup repair: setup slow -86.7 ps (1504, tns -23835.4), hold slow -27.3 ps (8, tns -89.0), hold fast -10.5 ps (16, tns -55.5)
+    timing: func hold repair: setup slow -86.7 ps (1506, tns -23836.1), hold slow 10.2 ps (0, tns 0.0), hold fast 10.0 ps (0, tns 0.0)
+    route eco: 574 cells added, 54 resized, 0 removed
+    route eco: 1259 nets to reroute
+
+The repairs took 15 minutes. Counted as resized, the 1,654 Vt swaps of the setup repair had first sent 5,381 nets to the router; a swap keeps the outline and pins, so those cells are now locked with their wires (commit 74bffef). The router stopped at 20% of its first iteration with DRT-1231 on ``u_window.entry_line[483]/SI``, a pin of an untouched net whose neighbours had not moved, and the retry found no pin to clear, because the log still held the message in its buffer. The retry now reads the router's standard output (commit 3c691d0). Run that way, the first attempt stopped at the same pin after 14 minutes, the net lost its wire, and the second attempt went on. That first iteration ended after 23 minutes at eight threads with 35,981 violations (peak 26.5 GB), more than the full route of run 42 had after its second iteration (21,411), so the routed ECO's detailed route costs about as much as a new one. It was stopped there to leave the memory to this run's detailed route, and the routed ECO was not run on this run's database.
+
+Detailed route
+--------------
+
+The detailed route started at 08:29 at the pinned twelve threads.
