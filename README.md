@@ -6,7 +6,7 @@ Anole-CXB is one slice of the accelerator's CXL.cache bridge, built flat as the 
 
 The picture is the routed database of run 42 on its die of 220.968 by 329.400 um, M1 to M7 with the grid's straps (an M7 pair every 5.12 um). The placement coloured by unit is in `runs/units_place.png`.
 
-**Status: not signed off.** The RTL was frozen at commit 69d85ac with the outline of 220.968 by 329.400 um. Ten changes followed, each with its reason from a run's report or a failing test (specification, section RTL freeze). The last five mend faults seen at the ports, each with a directed case that fails without it: a hold release and a new snoop took the last TXSNP output entry together (`held_snoop_release`), stray SnpResp and SnpRespData were taken as the answers of unsent snoops (`stray_snoop_answers`), a GO_WritePull was dropped when every slot was taken (review item R20, `pull_wait`; each entry now keeps its waiting pull's UQID), the drop and error counters lost events that came together (`errors_together`, `rst_core`), and a CompAck that met the last CompData beat was lost (`early_compack`, `readonce_compack`).
+**Status: not signed off.** The RTL was frozen at commit 69d85ac with the outline of 220.968 by 329.400 um. Eleven changes followed, each with its reason from a run's report or a failing test (specification, section RTL freeze). The last six mend faults seen at the ports, each with a directed case that fails without it: a hold release and a new snoop took the last TXSNP output entry together (`held_snoop_release`), stray SnpResp and SnpRespData were taken as the answers of unsent snoops (`stray_snoop_answers`), a GO_WritePull was dropped when every slot was taken (review item R20, `pull_wait`; each entry now keeps its waiting pull's UQID), the drop and error counters lost events that came together (`errors_together`, `rst_core`), a CompAck that met the last CompData beat was lost (`early_compack`, `readonce_compack`), and a snoop tracker retired while the last beat of its SnpRespData waited in the RXDAT skid buffer and again when the beat was written, so that a later snoop on that entry lost its D2H response (`snoop_data_wait`).
 
 Run 42 took this RTL (commit 5ea11d1) from synthesis to GDS with the flow of commit 1147110 and no routed ECO (run 42 record): placed -31.1 ps, -65.8 ps after the trees, -61.8 ps at global route with no overflow (35.98%), detailed route clean after nine iterations in 91 minutes. `make signoff FINAL_SOURCE=build/anole_cxb/5_2_route SIGNOFF_FLAGS=--record` ran on it. Lock, design, size, structure, bench (16 of 16), coverage, mutants, gate simulation (24 of 24), equivalence, rtl, crossings, placement, grid, macros, DRC, LVS, parasitics, power, static IR drop, corners, sdc, constrained and exceptions pass. Setup misses by 91.8 ps at SS on 1,563 endpoints (the best routed figure so far, against -107.1 ps in run 37 and -145.5 ps in run 41), hold by 3.2 ps at FF on 3 scan inputs, one output port (`cxl_d2h_rsp_valid`) by 44.6 ps, slew on 1,928 pins at SS, capacitance on one driver (23.28 fF against 23.04), the clock port skew by 3.6 ps on one register and the clock slew at TT on 62 pins. Each stands in `signoff/pending` with its figure and cause; the output port and capacitance rows were added after this run, so its verdict was SIGNOFF FAIL and not OPEN. Of our own checks scan shift, GDS layers, routed utilization, SLVT share, the four-state reset check, the views with their read-back and the flow checks pass, and the clock spread fails (122.5 ps over the `clk` registers at SS against 100).
 
@@ -31,7 +31,7 @@ Run 42 took this RTL (commit 5ea11d1) from synthesis to GDS with the flow of com
 | D2H and H2D data rate | 32 GB/s each | 23.72 and 20.49 GB/s, missed | bench `workload` |
 | reads alone, 1 us host round trip | 32 GB/s | 32.00 GB/s, met | bench `coherent` |
 
-Main at 5ea11d1, with the five port mends and their directed cases, gives the same bench figures, with lock, design, all 16 bench items, coverage and both mutant bars passing (`signoff run --only lock,design,bench,mutants,coverage`); the two survivors are those listed below. The bench figures first came from the frozen RTL's branch head (commit 1ea81e6, the same RTL as 69d85ac), run by `signoff run --only design,bench,mutants`. The coherent mix with CompAck, bounded by RXRSP, gives 0.643 requests and 0.702 snoops a cycle. Run records are in `runs/`.
+Main at 3c691d0 (the RTL of 2ab3918 with the case `snoop_data_wait`) gives the same bench figures, with lock, design, all 16 bench items, coverage and both mutant bars passing (`signoff run --only lock,design,bench,coverage,mutants`); the two survivors are those listed below. The bench figures first came from the frozen RTL's branch head (commit 1ea81e6, the same RTL as 69d85ac), run by `signoff run --only design,bench,mutants`. The coherent mix with CompAck, bounded by RXRSP, gives 0.643 requests and 0.702 snoops a cycle. Run records are in `runs/`.
 
 ## Open items
 
@@ -41,7 +41,7 @@ Main at 5ea11d1, with the five port mends and their directed cases, gives the sa
 - Timing: -65.8 ps after the trees of run 42 on 978 endpoints, -91.8 ps routed, against the goal of -50 ps after the trees. The worst routed class is `rsp_bind_pull` in the data buffer into the response engine's `pick_owner`, as in run 41. The mends added classes that lead at the trees or at global route, none of them among the ten worst once routed: the counter add of `cxb_csr` (-65.8 ps after the trees), the 512-to-1 read of the waiting-pull UQID, the sent bit of an RXDAT beat into the slot states and the late CompAck register. Tree methods tried on run 39's placement (runs 38 to 40) and their figures are in `signoff/pending`; `flow/useful_skew.tcl` (CTS_USEFUL_SKEW=1) and `flow/early_tap.tcl` stay outside the flow.
 - Throughput: latency meets its bound, reads alone reach 32 GB/s and the workload takes one snoop a cycle, but requests reach 0.687 a cycle. Every request needs one write and one read of the two single-port context banks, which is their whole capacity at one request a cycle, and the one context read port serves the H2D data and the pulled slots in turn (runs 14 to 16).
 - Review item R22: the window peaks at 8 entries under every traced load, because a window entry waits for the same row writes as its row queue entry. The depth stays 16, the least that the plan accepts, and entries 9 to 15 are never exercised.
-- Mutants: two survive on 9c16a44, d64b60a and 5ea11d1, within the bar. The new one is the `!port_reset_in` term of the D2H output buffer's ready stuck at 1 (`rtl/cxb_cxl_tx.sv`). It acts only at the first clock edge after `rst_n` falls, one edge before the unit's registered reset clears the buffer, and changes only the D2H data fields, for one cycle and while their valid is low, so no test is written for it (Anole-CXB verification, section Mutants). The older one is `stage3_after_alloc_older` in the snoop pipe stuck at 0. No input can set that flop, because request stage 3 replays a request whose line is that of a snoop in snoop stage 1, so the guard repeats the request path's check (Anole-CXB verification, section Mutants). The respond candidate of entry 193, which the respond pick skipped while the work stage was busy, is caught by the directed case `comp_backlog`, in which a TXRSP credit every 250 cycles keeps Comps queued past the request deadline. Bit 13 of the window's gathered tag is caught by `window_tag`, which fills the window to its ninth entry with a line whose address bit 26 is set. That case reaches entry 9 with exactly nine entries valid, so a change of the row queue's timing can take it out of reach.
+- Mutants: two survive on 9c16a44, d64b60a, 5ea11d1 and 3c691d0, within the bar. The new one is the `!port_reset_in` term of the D2H output buffer's ready stuck at 1 (`rtl/cxb_cxl_tx.sv`). It acts only at the first clock edge after `rst_n` falls, one edge before the unit's registered reset clears the buffer, and changes only the D2H data fields, for one cycle and while their valid is low, so no test is written for it (Anole-CXB verification, section Mutants). The older one is `stage3_after_alloc_older` in the snoop pipe stuck at 0. No input can set that flop, because request stage 3 replays a request whose line is that of a snoop in snoop stage 1, so the guard repeats the request path's check (Anole-CXB verification, section Mutants). The respond candidate of entry 193, which the respond pick skipped while the work stage was busy, is caught by the directed case `comp_backlog`, in which a TXRSP credit every 250 cycles keeps Comps queued past the request deadline. Bit 13 of the window's gathered tag is caught by `window_tag`, which fills the window to its ninth entry with a line whose address bit 26 is set. That case reaches entry 9 with exactly nine entries valid, so a change of the row queue's timing can take it out of reach.
 - Logic checks: on 9c16a44 (run 35) the sign-off tool's `rtl` check failed on ten registers of the RTL with no partner in the synthesized netlist, bit 5 of the window index, which was constant for a window of 16 entries and removed by synthesis. Commit 8cbd7dd sizes the index to the window depth, and `rtl` passes 7 of 7 on it (run 36) and on d64b60a (run 37), with 28 of about 75,000 compare points resting on random cycles.
 - Clock spread: on run 42's routed database the `clk` registers' arrivals spread over 122.5 ps at SS and 71.0 ps at FF (run 37: 112.4 and 70.4 ps), against the 100 ps that `make check-skew` allows. The clock gates spread over 170.5 ps at SS.
 - The bench's runs took 48 s together in CI, over the 40 s that the sign-off tool asks, which slows its gate simulation and mutants.
@@ -100,12 +100,12 @@ The project needs the installed `signoff` command, which is its sign-off. Only S
 | `make cts` | clock trees, scan order by clock leaf, setup and hold repair at both corners, then hold in `shift` at FF (`4_cts.odb`) |
 | `make eco` | timing repair on the clock-tree database with the unchanged cells held in place, setup repair capped at 300 iterations (`4_eco.odb`). Unbounded, on run 13's database, it reached -120.6 ps and TNS -40.3 ns after 101 minutes of setup repair |
 | `make route` | global route with its overflow check (`5_1_grt.odb`), detailed route at 12 threads and fill (`5_2_route.odb`). The router needs about 25 GB and must run alone on this machine |
-| `make route-eco` | the routed ECO on `5_2_route.odb` at four threads: extracted reports of both modes, repair_design, setup repair on the worst 0.1% of the failing endpoints, hold repair in `func` and then in `shift`, legalization with the unchanged cells locked, incremental global route (`5_3_eco_grt.odb`), detailed route and fill (`5_3_eco.odb`), and the extracted reports again. `ROUTE_ECO_SETUP=0` leaves setup repair out and `ROUTE_ECO_SETUP_SHARE` sets its share in percent (run 26) |
-| `make final`, `make gds` | the final database, DEF and netlists with extracted reports (`6_final.odb`, from `5_3_eco.odb`, or from `5_2_route.odb` with `FINAL_SOURCE=build/anole_cxb/5_2_route`), and the GDS streamed with the seven-layer map and the kit's cells (`6_final.gds`) |
+| `make route-eco` | the routed ECO on `5_2_route.odb`, outside the build: extracted reports of both modes, repair_design, setup repair on the worst 5% of the failing endpoints, hold repair in `func` and then in `shift`, legalization with the unchanged cells and Vt swaps locked, incremental global route (`5_3_eco_grt.odb`), detailed route at four threads with a retry on DRT-1231 and fill (`5_3_eco.odb`), and the extracted reports again. `ROUTE_ECO_SETUP=0` leaves setup repair out and `ROUTE_ECO_SETUP_SHARE` sets its share in percent. It was last run, to the first iteration of its detailed route, at commit 3c691d0 on run 42's database (run 43 record) |
+| `make final`, `make gds` | the final database, DEF and netlists with extracted reports (`6_final.odb`, from `5_2_route.odb`, or from the routed ECO's `5_3_eco.odb` with `FINAL_SOURCE=build/anole_cxb/5_3_eco`), and the GDS streamed with the seven-layer map and the kit's cells (`6_final.gds`) |
 | `make routed-checks` | scan shift, clock spread, GDS layers, utilization and SLVT share on the routed files, and `make routed-check-cases` on their bad inputs |
 | `make model` | both Murphi models, with each fix in place and removed |
-| `make views` | the hand-off views from `6_final.odb` (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode), each read back once (Anole-CXB integration notes). Give it the same `FINAL_SOURCE` as `make final`, since the views depend on the final database through its stamp, and the default source is the routed ECO. On run 37's routed database `make -j 3 views VIEWS_THREADS=2 FINAL_SOURCE=build/anole_cxb/5_2_route` took about 25 minutes and every read-back passed |
+| `make views` | the hand-off views from `6_final.odb` (GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode), each read back once (Anole-CXB integration notes). Give it the same `FINAL_SOURCE` as `make final`, since the views depend on the final database through its stamp. On run 37's routed database `make -j 3 views VIEWS_THREADS=2 FINAL_SOURCE=build/anole_cxb/5_2_route` took about 25 minutes and every read-back passed |
 | `make setup` | the seven-layer platform derived from the installed kit, with its check |
-| `make signoff` | rebuilds every stage to the GDS, the routed ECO included, then runs the whole `signoff run`, `make routed-checks`, the four-state reset check, `make views` with its read-back and the flow checks on the legalized placement. The parts run side by side, each into its own log in `build/signoff/parts/`, and the target fails unless the command ends SIGNOFF PASS and every own check passes. `FINAL_SOURCE=build/anole_cxb/5_2_route` signs off the detailed route without the routed ECO, and `SIGNOFF_FLAGS=--record` writes the run's record |
+| `make signoff` | rebuilds every stage to the GDS, then runs the whole `signoff run`, `make routed-checks`, the four-state reset check, `make views` with its read-back and the flow checks on the legalized placement. The parts run side by side, each into its own log in `build/signoff/parts/`, and the target fails unless the command ends SIGNOFF PASS and every own check passes. `FINAL_SOURCE=build/anole_cxb/5_3_eco` signs off the routed ECO's database instead, and `SIGNOFF_FLAGS=--record` writes the run's record |
 
 `build/` is a scratch folder. Every stage is redone when the content of its inputs changes. Everything after `make place` runs outside `make ci`.
