@@ -37,7 +37,7 @@ Main at 3c691d0 (the RTL of 2ab3918 with the case `snoop_data_wait`) gives the s
 
 - Routing: the detailed route of run 42 ended clean after nine iterations in 91 minutes at twelve threads (27.6 GB), from 99,041 violations after the first. Its global route had no overflow, with 35.98% of the tracks used and M3 the busiest layer at 57.07%. The global route stage repairs slew, the worst setup endpoints and hold on its own parasitics; margins on slew, capacitance and fanout there were tried and dropped, because under the incremental global route that step did not end its first iteration in 16 to 26 minutes (run 41 record). `flow/checks/overflow.py` reads the usage table from before the repairs.
 - Routed figures (run 42): slew and capacitance were repaired on global-route parasitics only, and on the routed database 1,928 pins are over the slew limit at SS (0.5415 ns against 0.32, on high-fanout nets of the placement's buffer trees) and one driver over its capacitance (23.28 fF against 23.04). `cxl_d2h_rsp_valid` misses its output budget by 44.6 ps, through the buffer tree that carries the CXL transmit unit's reset synchronizer to every valid. The clock port skew is 53.6 ps against 50 on one register and 62 clock pins are over the 60 ps clock slew at TT, on long leaf nets that a trial split (`flow/clock_leaf_split.tcl`, not in the flow, run on run 40's tree at commit 9f940d5) began to address. The routed ECO is the next step for slew, capacitance, hold and the output port.
-- Routed ECO (run 26): on run 21's routed database `make route-eco` takes setup from -547.7 to -335.1 ps and hold from -43.4 ps at SS and -21.4 ps at FF to +10.0 ps or better in both modes before its detailed route, with 1,374 cells added, 1,439 resized and 5,563 nets rerouted. Its detailed route rips up the old wires window by window across the die, with the time and memory of a full route (22 GB at four threads), and was stopped at half its first iteration, so the extracted figures after the route are still to be measured.
+- Routed ECO: on run 42's routed database (run 43 record) `make route-eco` with a 1% setup share took setup from -112.0 to -86.7 ps and hold to +10 ps at both corners on the flow's own extraction, with 574 cells added, 54 resized and 1,259 nets to reroute, in 15 minutes. Its detailed route first stopped on DRT-1231 at a pin of an untouched net, and after the retry its first iteration ended with 35,981 violations in 23 minutes at eight threads (26.5 GB), so its route costs about as much as a new detailed route. It was stopped there, and the routed ECO stays outside the build until its route is confined to the nets it changes.
 - Timing: -65.8 ps after the trees of run 42 on 978 endpoints, -91.8 ps routed, against the goal of -50 ps after the trees. The worst routed class is `rsp_bind_pull` in the data buffer into the response engine's `pick_owner`, as in run 41. The mends added classes that lead at the trees or at global route, none of them among the ten worst once routed: the counter add of `cxb_csr` (-65.8 ps after the trees), the 512-to-1 read of the waiting-pull UQID, the sent bit of an RXDAT beat into the slot states and the late CompAck register. Tree methods tried on run 39's placement (runs 38 to 40) and their figures are in `signoff/pending`; `flow/useful_skew.tcl` (CTS_USEFUL_SKEW=1) and `flow/early_tap.tcl` stay outside the flow.
 - Throughput: latency meets its bound, reads alone reach 32 GB/s and the workload takes one snoop a cycle, but requests reach 0.687 a cycle. Every request needs one write and one read of the two single-port context banks, which is their whole capacity at one request a cycle, and the one context read port serves the H2D data and the pulled slots in turn (runs 14 to 16).
 - Review item R22: the window peaks at 8 entries under every traced load, because a window entry waits for the same row writes as its row queue entry. The depth stays 16, the least that the plan accepts, and entries 9 to 15 are never exercised.
