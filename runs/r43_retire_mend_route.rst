@@ -1,7 +1,7 @@
 Run 43: the snoop tracker retire mend laid out
 ==============================================
 
-The RTL of commit 2ab3918 retires a snoop tracker only with the written last beat of its SnpRespData (specification, section RTL freeze), which the directed case ``snoop_data_wait`` checks. The mend touches one term of the tracker retire, but synthesis maps the whole netlist afresh, so the block was laid out again from synthesis in the existing build folder. The flow is that of run 42 for every stage that the run used (flow files of commit 1147110 for synthesis to detailed route and the final stage). A change to the clock-tree stage was tried first and taken out again (below).
+The RTL of commit 2ab3918 retires a snoop tracker only with the written last beat of its SnpRespData (specification, section RTL freeze), which the directed case ``snoop_data_wait`` checks. The mend touches one term of the tracker retire, but synthesis maps the whole netlist afresh, so the block was laid out again from synthesis. The first pass stopped during its detailed route, when its machine was shut down; the run was then repeated from synthesis in an empty build folder with the same files and thread counts, and every figure below up to the detailed route's first iteration came out equal in both passes. The flow is that of run 42 for every stage that the run used (flow files of commit 1147110 for synthesis to detailed route and the final stage). A change to the clock-tree stage was tried first and taken out again (below).
 
 Synthesis
 ---------
@@ -77,4 +77,45 @@ The repairs took 15 minutes. Counted as resized, the 1,654 Vt swaps of the setup
 Detailed route
 --------------
 
-The detailed route started at 08:29 at the pinned twelve threads.
+In the repeated pass the detailed route ran from 11:49 to 13:21 at the pinned twelve threads and ended clean after nine iterations in 88 minutes, at a peak of 27.6 GB::
+
+    iteration      0       1       2      3     4    5    6    7    8
+    violations 100448   22914   19508   1251   130   20    6    6    0
+    minutes       23      26      22     12     3    1
+
+The route is the same length as run 42's in time and memory (91 minutes, 27.6 GB, 99,041 violations after the first iteration), with 1,917,977 um of wire.
+
+Final database
+--------------
+
+The final database, DEF, netlists, extraction and the GDS followed (``make build/anole_cxb/6_final.gds``, whose final stage now reads the detailed route's database by default), done at 13:29::
+
+    timing: clk wns -115.8 ps tns -27189.5 ps, 1238 of 63095 endpoints failing
+    timing: axi_clk wns 484.2 ps tns 0.0 ps, 0 of 231 endpoints failing
+
+On extracted parasitics the worst class is the GO state of the conflict table read from ``h2d_rsp_next_entry`` into ``go_state_q`` (-115.8 ps), then the conflict table's entry states into ``pull_write_entry`` (-103.8 ps), the window's row gather from ``gather_set`` into ``row_tag_q`` (-101.1 ps, run 42: -106.9 ps), the GO write entry into the entry states (-88.3 ps) and the data buffer's ``send_slot`` into ``read_retire_q`` (-87.9 ps). Run 42's worst class, ``rsp_bind_pull`` into ``pick_owner`` (-112.0 ps there), is not among the twenty worst endpoints. Against run 42 the failing endpoints halve (1,238 against 2,493) and the total falls from -57.0 to -27.2 ns, while the worst path is 3.8 ps worse. The routed picture is ``runs/r43_route.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 42 (RTL 5ea11d1)
+     - run 43 (RTL 2ab3918)
+   * - placed
+     - -31.1 ps
+     - -61.5 ps
+   * - after the trees
+     - -65.8 ps, TNS -12.1 ns
+     - -72.5 ps, TNS -7.6 ns
+   * - global route, after repair
+     - -61.8 ps, TNS -30.3 ns
+     - -65.6 ps, TNS -8.7 ns
+   * - routed, final stage on extracted parasitics
+     - -112.0 ps, TNS -57.0 ns
+     - -115.8 ps, TNS -27.2 ns
+   * - track usage at global route
+     - 35.98%
+     - 37.11%
+   * - detailed route
+     - 91 min, 0 after nine iterations
+     - 88 min, 0 after nine iterations
