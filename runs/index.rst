@@ -479,3 +479,14 @@ One row for each run that decided something. Slack is at SS with the func constr
      - 161,473 (synthesis)
      - 21,893 (synthesis)
      - ``r42_port_mends_route.rst``
+   * - 43
+     - 2ab3918
+     - routed, final, GDS
+     - -61.5 (placed), -72.5 (trees), -65.6 (global route), -115.8 (routed, final stage), -107.8 (sign-off)
+     - -1.7 (placed), -7.6 (trees), -8.7 (global route), -27.2 (routed), -12.2 (sign-off)
+     - met at global route (+10.8 SS, +10.0 FF); -3.5 FF at sign-off
+     - none (37.11%)
+     - 0 after nine iterations
+     - 161,031 (synthesis)
+     - 21,859 (synthesis)
+     - ``r43_retire_mend_route.rst``

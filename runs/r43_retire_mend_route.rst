@@ -119,3 +119,61 @@ On extracted parasitics the worst class is the GO state of the conflict table re
    * - detailed route
      - 91 min, 0 after nine iterations
      - 88 min, 0 after nine iterations
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` ran on the final database from 13:40 to 15:06, the command and our own checks side by side, and wrote ``runs/signoff.csv``::
+
+    SIGNOFF FAIL anole_cxb (not signed off): 24 passed; failed: slack; open: clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: FAILED: signoff-command routed-checks
+
+Lock, design, size, structure, bench (16 of 16, the same figures as run 42's RTL), coverage, mutants (2 of 2, the two survivors of the README), gate simulation (24 of 24), equivalence, rtl, crossings, placement, grid, macros, DRC, LVS, parasitics, power (117.6 mW), static IR drop, corners, routing, sdc, constrained and exceptions pass. Static IR drop is 1.88% on VDD and 2.67% on VSS (run 42: 1.89% and 2.69%); power and drop are estimates on the SRAMs' stated power. The misses::
+
+    fail setup/func/SS: -0.10784 ns (at least 0), h2d_rsp_next_entry[0]$_DFFE_PP_/QN to u_conflict_table.go_state_q[1]$_DFFE_PP_/D; 639 of 62511 endpoints miss, by 12.17 ns in all
+    fail hold/func/FF: -0.00353 ns (at least 0), u_conflict_table.g_row_queue[0].g_entry[1].addr_q[1]$_DFF_P_/QN to u_conflict_table.g_row_queue[0].g_entry[2].row_q[124]$_DFF_P_/SI; 1 of 62509 endpoints miss, by 0.00353 ns in all
+    fail pending/output_setup/*: nothing fails under the pending row anole_cxb:slack:output_setup/*: remove the row
+    fail slew/func/SS: 1416 pins over; worst _155988_/B 0.4686 ns (at most 0.32), _240617_/A2 0.4562 ns (at most 0.32)
+    fail capacitance/func/SS: 4 pins over; worst _195048_/Y 26.12 fF (at most 23.04), _194587_/Y 24.89 fF (at most 23.04)
+    fail port_skew/func/SS/clk: 0.060549 ns (at most 0.05), h2d_req_uqid[6]$_DFFE_PP_/CLK at 0.3759, mean 0.4365; 14 of 2237 port registers over
+    fail slew/func/TT: 98.159 ps (at most 60), u_req_pipe.g_replay[12].wait_kind_q[1]$_DFF_P_/CLK; 128 of 29722 pins over
+
+Every miss but one fell under a pending row. The output budget of ``cxl_d2h_rsp_valid``, which missed by 44.6 ps in run 42, is met, so the row for it matched nothing and failed the slack group; that is the only reason the verdict is FAIL and not OPEN. The row was taken out and the other rows were given run 43's figures, and ``signoff run --only slack,electrical -j 6`` (14:36 to 15:00, its own output folder) then read::
+
+    OPEN  electrical   1 of 13 items passed, 1510 s
+    OPEN  slack        36 of 39 items passed, 1513 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 42
+     - run 43
+   * - setup at SS
+     - -91.8 ps, 1,563 endpoints, TNS -27.4 ns
+     - -107.8 ps, 639 endpoints, TNS -12.2 ns
+   * - hold at FF
+     - -3.2 ps, 3 endpoints
+     - -3.5 ps, 1 endpoint
+   * - output budget
+     - -44.6 ps on ``cxl_d2h_rsp_valid``
+     - met
+   * - slew at SS
+     - 1,928 pins, 0.5415 ns
+     - 1,416 pins, 0.4686 ns
+   * - capacitance at SS
+     - 1 driver, 23.28 fF
+     - 4 drivers, 26.12 fF
+   * - clock port skew
+     - 53.6 ps, 1 register
+     - 60.5 ps, 14 registers
+   * - clock slew at TT
+     - 118.8 ps, 62 pins
+     - 98.2 ps, 128 pins
+   * - static IR drop
+     - 1.89% / 2.69%
+     - 1.88% / 2.67%
+
+The worst setup path starts at ``h2d_rsp_next_entry[0]``, clocked at 450 ps behind the gate of the H2D response skid head, and reaches the conflict table's GO state through two placement buffers of 108 and 30 loads that take 175 and 214 ps on routed wires, then a 512-entry select of eleven gates; its capture register is clocked at 425 ps.
+
+Our own checks: scan shift through all 16 chains (29,710 flops), GDS layers (none above M7), utilization, the SLVT share (6.9% of 421,640 cells), the four-state reset check, the views with every read-back (SS, TT and FF, both SDC files) and the flow checks on the legalized placement pass. The clock spread fails at 134.5 ps over the ``clk`` registers at SS (76.3 ps at FF) against 100 ps, read with placement-estimate wire parasitics (run 42: 122.5 and 71.0 ps).

@@ -17,16 +17,16 @@ anole_cxb,bench_snp_latency_cycles,5
 anole_cxb,bench_snp_rate,1
 anole_cxb,bench_strided_req_rate,0.504
 anole_cxb,bench_strided_snp_rate,0.503
-anole_cxb,cell_area_um2,27524.9
+anole_cxb,cell_area_um2,27384.8
 anole_cxb,core_area_um2,70427.9
 anole_cxb,die_area_um2,72786.9
 anole_cxb,excepted_endpoints,28
 anole_cxb,exceptions,9
-anole_cxb,hold_slack_ns,-0.0032
+anole_cxb,hold_slack_ns,-0.00353
 anole_cxb,max_delays_ns,3
 anole_cxb,period_ns,1
-anole_cxb,power_mw,117.506
-anole_cxb,setup_slack_ns,-0.091775
-anole_cxb,synth_cells,161473
-anole_cxb,timed_endpoints,126654
-anole_cxb,wire_length_um,1.88062e+06
+anole_cxb,power_mw,117.579
+anole_cxb,setup_slack_ns,-0.107843
+anole_cxb,synth_cells,161031
+anole_cxb,timed_endpoints,126652
+anole_cxb,wire_length_um,1.91798e+06

@@ -2,48 +2,48 @@
 
 Anole-CXB is one slice of the accelerator's CXL.cache bridge, built flat as the level `anole_cxb` on ASAP7 cut to seven metal layers (M1 to M7) at 1.0 GHz. Towards the device mesh it is the CHI home node for host-memory lines, and towards the CXL link layer it is the CXL.cache device agent. Four slices share the x16 port, interleaved on address bits 7:6, so one slice carries 32 GB/s each way. It holds a 512-entry four-way conflict table in eight 64x256 SRAMs, a 128-line data buffer, a bias table for 16 GB of device memory and an AXI4-Lite register port.
 
-![routed anole_cxb](runs/r42_route.png)
+![routed anole_cxb](runs/r43_route.png)
 
-The picture is the routed database of run 42 on its die of 220.968 by 329.400 um, M1 to M7 with the grid's straps (an M7 pair every 5.12 um). The placement coloured by unit is in `runs/units_place.png`.
+The picture is the routed database of run 43 on its die of 220.968 by 329.400 um, M1 to M7 with the grid's straps (an M7 pair every 5.12 um). The placement coloured by unit is in `runs/units_place.png`.
 
 **Status: not signed off.** The RTL was frozen at commit 69d85ac with the outline of 220.968 by 329.400 um. Eleven changes followed, each with its reason from a run's report or a failing test (specification, section RTL freeze). The last six mend faults seen at the ports, each with a directed case that fails without it: a hold release and a new snoop took the last TXSNP output entry together (`held_snoop_release`), stray SnpResp and SnpRespData were taken as the answers of unsent snoops (`stray_snoop_answers`), a GO_WritePull was dropped when every slot was taken (review item R20, `pull_wait`; each entry now keeps its waiting pull's UQID), the drop and error counters lost events that came together (`errors_together`, `rst_core`), a CompAck that met the last CompData beat was lost (`early_compack`, `readonce_compack`), and a snoop tracker retired while the last beat of its SnpRespData waited in the RXDAT skid buffer and again when the beat was written, so that a later snoop on that entry lost its D2H response (`snoop_data_wait`).
 
-Run 42 took this RTL (commit 5ea11d1) from synthesis to GDS with the flow of commit 1147110 and no routed ECO (run 42 record): placed -31.1 ps, -65.8 ps after the trees, -61.8 ps at global route with no overflow (35.98%), detailed route clean after nine iterations in 91 minutes. `make signoff FINAL_SOURCE=build/anole_cxb/5_2_route SIGNOFF_FLAGS=--record` ran on it. Lock, design, size, structure, bench (16 of 16), coverage, mutants, gate simulation (24 of 24), equivalence, rtl, crossings, placement, grid, macros, DRC, LVS, parasitics, power, static IR drop, corners, sdc, constrained and exceptions pass. Setup misses by 91.8 ps at SS on 1,563 endpoints (the best routed figure so far, against -107.1 ps in run 37 and -145.5 ps in run 41), hold by 3.2 ps at FF on 3 scan inputs, one output port (`cxl_d2h_rsp_valid`) by 44.6 ps, slew on 1,928 pins at SS, capacitance on one driver (23.28 fF against 23.04), the clock port skew by 3.6 ps on one register and the clock slew at TT on 62 pins. Each stands in `signoff/pending` with its figure and cause; the output port and capacitance rows were added after this run, so its verdict was SIGNOFF FAIL and not OPEN. Of our own checks scan shift, GDS layers, routed utilization, SLVT share, the four-state reset check, the views with their read-back and the flow checks pass, and the clock spread fails (122.5 ps over the `clk` registers at SS against 100).
+Run 43 took this RTL (commit 2ab3918) from synthesis to GDS with the flow of main, which builds the final database from the detailed route, and no routed ECO (run 43 record): placed -61.5 ps, -72.5 ps after the trees, -65.6 ps at global route with no overflow (37.11%), detailed route clean after nine iterations in 88 minutes. `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12` ran on it. Lock, design, size, structure, bench (16 of 16), coverage, mutants, gate simulation (24 of 24), equivalence, rtl, crossings, placement, grid, macros, DRC, LVS, parasitics, power (117.6 mW, an estimate on the SRAMs' stated power), static IR drop, corners, routing, sdc, constrained and exceptions pass. Setup misses by 107.8 ps at SS on 639 endpoints (TNS -12.2 ns, against -91.8 ps on 1,563 endpoints and -27.4 ns in run 42), hold by 3.5 ps at FF on one scan input, slew on 1,416 pins at SS, capacitance on 4 drivers (26.12 fF against 23.04), the clock port skew by 10.5 ps on 14 registers and the clock slew at TT on 128 pins. Each stands in `signoff/pending` with its figure and cause. The output port `cxl_d2h_rsp_valid` meets its budget, so its pending row was taken out after this run, and the run's verdict was SIGNOFF FAIL on that stale row alone; `signoff run --only slack,electrical` with the rows of run 43 then reads OPEN for both groups. Of our own checks scan shift, GDS layers, routed utilization, SLVT share, the four-state reset check, the views with their read-back and the flow checks pass, and the clock spread fails (134.5 ps over the `clk` registers at SS against 100).
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | -91.8 ps in `func` on the routed and extracted database (1,563 endpoints, TNS -27.4 ns), from -31.1 ps placed, -65.8 ps after the clock trees and -61.8 ps at global route. The routed ECO has not been run on it | run 42 |
-| AXI4-Lite clock | 500 MHz | +288.0 ps in the final stage's report on extracted parasitics | run 42 |
-| hold at FF, both modes | 8 ps uncertainty | -3.2 ps at FF in both modes on 3 scan inputs of the replay queue, met at SS and TT | run 42 |
-| global route overflow | none | none on any layer, 35.98% of the tracks used | run 42 |
-| routing DRC (router) | none | 0 violations after nine iterations of detailed route, 91 min at twelve threads | run 42 |
-| standard cells | about 150,000, at most 300,000 | 161,473 after synthesis | run 42 |
+| core clock, SS 0.63 V 100 C, OCV 5% | 1.0 GHz, setup uncertainty 30 ps | -107.8 ps in `func` on the routed and extracted database (639 endpoints, TNS -12.2 ns), from -61.5 ps placed, -72.5 ps after the clock trees and -65.6 ps at global route. The routed ECO has not been run on it | run 43 |
+| AXI4-Lite clock | 500 MHz | +484.2 ps in the final stage's report on extracted parasitics | run 43 |
+| hold at FF, both modes | 8 ps uncertainty | -3.5 ps at FF in both modes on one scan input of the conflict table's row queue, met at SS and TT | run 43 |
+| global route overflow | none | none on any layer, 37.11% of the tracks used | run 43 |
+| routing DRC (router) | none | 0 violations after nine iterations of detailed route, 88 min at twelve threads | run 43 |
+| standard cells | about 150,000, at most 300,000 | 161,031 after synthesis | run 43 |
 | die area (goal) | at most 72,787 um2 | 72,787 um2 (220.968 by 329.400 um) | run 12 |
-| SLVT share of instances | at most 28% | 7.6% in the routed netlist | run 42 |
-| static IR drop per rail | at most 3% | 1.89% on VDD and 2.69% on VSS, met (estimate: SRAM power as stated) | run 42 |
-| metal above M7 in the GDS | none | none (`flow/checks/gds_layers.py` on the routed GDS) | run 42 |
-| DRC and LVS | no class beyond a stock block's | both pass on the routed GDS | run 42 |
+| SLVT share of instances | at most 28% | 6.9% in the routed netlist | run 43 |
+| static IR drop per rail | at most 3% | 1.88% on VDD and 2.67% on VSS, met (estimate: SRAM power as stated) | run 43 |
+| metal above M7 in the GDS | none | none (`flow/checks/gds_layers.py` on the routed GDS) | run 43 |
+| DRC and LVS | no class beyond a stock block's | both pass on the routed GDS | run 43 |
 | request latency, CHI REQ to D2H request | at most 6 cycles | 5 cycles | bench `workload` |
 | snoop latency, H2D snoop to CHI SNP | at most 6 cycles | 5 cycles | bench `workload` |
 | requests and snoops accepted a cycle | 1.0 and 1.0 | 0.687 and 1.000, requests missed | bench `workload` |
 | D2H and H2D data rate | 32 GB/s each | 23.72 and 20.49 GB/s, missed | bench `workload` |
 | reads alone, 1 us host round trip | 32 GB/s | 32.00 GB/s, met | bench `coherent` |
 
-Main at 3c691d0 (the RTL of 2ab3918 with the case `snoop_data_wait`) gives the same bench figures, with lock, design, all 16 bench items, coverage and both mutant bars passing (`signoff run --only lock,design,bench,coverage,mutants`); the two survivors are those listed below. The bench figures first came from the frozen RTL's branch head (commit 1ea81e6, the same RTL as 69d85ac), run by `signoff run --only design,bench,mutants`. The coherent mix with CompAck, bounded by RXRSP, gives 0.643 requests and 0.702 snoops a cycle. Run records are in `runs/`.
+Main at 3c691d0 (the RTL of 2ab3918 with the case `snoop_data_wait`) gives the same bench figures, as does run 43's sign-off run, with lock, design, all 16 bench items, coverage and both mutant bars passing (`signoff run --only lock,design,bench,coverage,mutants`); the two survivors are those listed below. The bench figures first came from the frozen RTL's branch head (commit 1ea81e6, the same RTL as 69d85ac), run by `signoff run --only design,bench,mutants`. The coherent mix with CompAck, bounded by RXRSP, gives 0.643 requests and 0.702 snoops a cycle. Run records are in `runs/`.
 
 ## Open items
 
-- Routing: the detailed route of run 42 ended clean after nine iterations in 91 minutes at twelve threads (27.6 GB), from 99,041 violations after the first. Its global route had no overflow, with 35.98% of the tracks used and M3 the busiest layer at 57.07%. The global route stage repairs slew, the worst setup endpoints and hold on its own parasitics; margins on slew, capacitance and fanout there were tried and dropped, because under the incremental global route that step did not end its first iteration in 16 to 26 minutes (run 41 record). `flow/checks/overflow.py` reads the usage table from before the repairs.
-- Routed figures (run 42): slew and capacitance were repaired on global-route parasitics only, and on the routed database 1,928 pins are over the slew limit at SS (0.5415 ns against 0.32, on high-fanout nets of the placement's buffer trees) and one driver over its capacitance (23.28 fF against 23.04). `cxl_d2h_rsp_valid` misses its output budget by 44.6 ps, through the buffer tree that carries the CXL transmit unit's reset synchronizer to every valid. The clock port skew is 53.6 ps against 50 on one register and 62 clock pins are over the 60 ps clock slew at TT, on long leaf nets that a trial split (`flow/clock_leaf_split.tcl`, not in the flow, run on run 40's tree at commit 9f940d5) began to address. The routed ECO is the next step for slew, capacitance, hold and the output port.
-- Routed ECO: on run 42's routed database (run 43 record) `make route-eco` with a 1% setup share took setup from -112.0 to -86.7 ps and hold to +10 ps at both corners on the flow's own extraction, with 574 cells added, 54 resized and 1,259 nets to reroute, in 15 minutes. Its detailed route first stopped on DRT-1231 at a pin of an untouched net, and after the retry its first iteration ended with 35,981 violations in 23 minutes at eight threads (26.5 GB), so its route costs about as much as a new detailed route. It was stopped there, and the routed ECO stays outside the build until its route is confined to the nets it changes.
-- Timing: -65.8 ps after the trees of run 42 on 978 endpoints, -91.8 ps routed, against the goal of -50 ps after the trees. The worst routed class is `rsp_bind_pull` in the data buffer into the response engine's `pick_owner`, as in run 41. The mends added classes that lead at the trees or at global route, none of them among the ten worst once routed: the counter add of `cxb_csr` (-65.8 ps after the trees), the 512-to-1 read of the waiting-pull UQID, the sent bit of an RXDAT beat into the slot states and the late CompAck register. Tree methods tried on run 39's placement (runs 38 to 40) and their figures are in `signoff/pending`; `flow/useful_skew.tcl` (CTS_USEFUL_SKEW=1) and `flow/early_tap.tcl` stay outside the flow.
+- Routing: the detailed route of run 43 ended clean after nine iterations in 88 minutes at twelve threads (27.6 GB), from 100,448 violations after the first. Its global route had no overflow, with 37.11% of the tracks used and M3 the busiest layer at 57.28%. The global route stage repairs slew, the worst setup endpoints and hold on its own parasitics; margins on slew, capacitance and fanout there were tried and dropped, because under the incremental global route that step did not end its first iteration in 16 to 26 minutes (run 41 record). `flow/checks/overflow.py` reads the usage table from before the repairs.
+- Routed figures (run 43): slew and capacitance were repaired on global-route parasitics only, and on the routed database 1,416 pins are over the slew limit at SS (0.4686 ns against 0.32, on loads of the placement's buffer trees and the conflict table's snoop gather) and 4 drivers over their capacitance (worst 26.12 fF against 23.04, AOI21x1 gates). The output budgets are met, `cxl_d2h_rsp_valid` included, which missed by 44.6 ps in run 42. The clock port skew is 60.5 ps against 50 on 14 registers and 128 clock pins are over the 60 ps clock slew at TT (worst 98.2 ps), on long leaf nets of the gated subtrees. A trial split of those nets (`flow/clock_leaf_split.tcl`, not in the flow, at commit 9f940d5) took the SS pins over 60 ps from 172 to 143 on run 40's tree, and on run 43's tree at placement parasitics the TT pins over 60 ps only from 232 to 203, so it stays out. The routed ECO is the next step for slew, capacitance and hold.
+- Routed ECO: `flow/route_eco.tcl`, `flow/route_eco_drt.tcl` and `make route-eco` were last run at commit 3c691d0, on run 42's routed database (run 43 record). With a 1% setup share they took setup from -112.0 to -86.7 ps and hold to +10 ps at both corners on the flow's own extraction, with 574 cells added, 54 resized and 1,259 nets to reroute, in 15 minutes. Its detailed route first stopped on DRT-1231 at a pin of an untouched net, and after the retry its first iteration ended with 35,981 violations in 23 minutes at eight threads (26.5 GB), so its route costs about as much as a new detailed route. It was stopped there, and the routed ECO stays outside the build until its route is confined to the nets it changes; it has not been run on run 43's database.
+- Timing: -72.5 ps after the trees of run 43 on 752 endpoints, -107.8 ps routed on 639 endpoints, against the goal of -50 ps after the trees. The worst routed class is the conflict table's GO state read from `h2d_rsp_next_entry` into `go_state_q`, whose entry index reaches its 512-entry select through two placement buffers of 108 and 30 loads (389 ps on routed wires); then the entry states into `pull_write_entry` and the window's row gather into `row_tag_q`. Run 42's worst class, `rsp_bind_pull` into `pick_owner`, is not among the twenty worst endpoints of run 43's final stage. Tree methods tried on run 39's placement (runs 38 to 40) and their figures are in `signoff/pending`; `flow/useful_skew.tcl` (CTS_USEFUL_SKEW=1) and `flow/early_tap.tcl` stay outside the flow.
 - Throughput: latency meets its bound, reads alone reach 32 GB/s and the workload takes one snoop a cycle, but requests reach 0.687 a cycle. Every request needs one write and one read of the two single-port context banks, which is their whole capacity at one request a cycle, and the one context read port serves the H2D data and the pulled slots in turn (runs 14 to 16).
 - Review item R22: the window peaks at 8 entries under every traced load, because a window entry waits for the same row writes as its row queue entry. The depth stays 16, the least that the plan accepts, and entries 9 to 15 are never exercised.
 - Mutants: two survive on 9c16a44, d64b60a, 5ea11d1 and 3c691d0, within the bar. The new one is the `!port_reset_in` term of the D2H output buffer's ready stuck at 1 (`rtl/cxb_cxl_tx.sv`). It acts only at the first clock edge after `rst_n` falls, one edge before the unit's registered reset clears the buffer, and changes only the D2H data fields, for one cycle and while their valid is low, so no test is written for it (Anole-CXB verification, section Mutants). The older one is `stage3_after_alloc_older` in the snoop pipe stuck at 0. No input can set that flop, because request stage 3 replays a request whose line is that of a snoop in snoop stage 1, so the guard repeats the request path's check (Anole-CXB verification, section Mutants). The respond candidate of entry 193, which the respond pick skipped while the work stage was busy, is caught by the directed case `comp_backlog`, in which a TXRSP credit every 250 cycles keeps Comps queued past the request deadline. Bit 13 of the window's gathered tag is caught by `window_tag`, which fills the window to its ninth entry with a line whose address bit 26 is set. That case reaches entry 9 with exactly nine entries valid, so a change of the row queue's timing can take it out of reach.
 - Logic checks: on 9c16a44 (run 35) the sign-off tool's `rtl` check failed on ten registers of the RTL with no partner in the synthesized netlist, bit 5 of the window index, which was constant for a window of 16 entries and removed by synthesis. Commit 8cbd7dd sizes the index to the window depth, and `rtl` passes 7 of 7 on it (run 36) and on d64b60a (run 37), with 28 of about 75,000 compare points resting on random cycles.
-- Clock spread: on run 42's routed database the `clk` registers' arrivals spread over 122.5 ps at SS and 71.0 ps at FF (run 37: 112.4 and 70.4 ps), against the 100 ps that `make check-skew` allows. The clock gates spread over 170.5 ps at SS.
+- Clock spread: on run 43's routed database the `clk` registers' arrivals spread over 134.5 ps at SS and 76.3 ps at FF (run 42: 122.5 and 71.0 ps), against the 100 ps that `make check-skew` allows; the check reads placement-estimate wire parasitics. The clock gates spread over 159.3 ps at SS.
 - The bench's runs took 48 s together in CI, over the 40 s that the sign-off tool asks, which slows its gate simulation and mutants.
 
 ## Own checks
