@@ -38,7 +38,7 @@ Main at 3c691d0 (the RTL of 2ab3918 with the case `snoop_data_wait`) gives the s
 - Routing: the detailed route of run 43 ended clean after nine iterations in 88 minutes at twelve threads (27.6 GB), from 100,448 violations after the first. Its global route had no overflow, with 37.11% of the tracks used and M3 the busiest layer at 57.28%. The global route stage repairs slew, the worst setup endpoints and hold on its own parasitics; margins on slew, capacitance and fanout there were tried and dropped, because under the incremental global route that step did not end its first iteration in 16 to 26 minutes (run 41 record). `flow/checks/overflow.py` reads the usage table from before the repairs.
 - Routed figures (run 43): slew and capacitance were repaired on global-route parasitics only, and on the routed database 1,416 pins are over the slew limit at SS (0.4686 ns against 0.32, on loads of the placement's buffer trees and the conflict table's snoop gather) and 4 drivers over their capacitance (worst 26.12 fF against 23.04, AOI21x1 gates). The output budgets are met, `cxl_d2h_rsp_valid` included, which missed by 44.6 ps in run 42. The clock port skew is 60.5 ps against 50 on 14 registers and 128 clock pins are over the 60 ps clock slew at TT (worst 98.2 ps), on long leaf nets of the gated subtrees. A trial split of those nets (`flow/clock_leaf_split.tcl`, not in the flow, at commit 9f940d5) took the SS pins over 60 ps from 172 to 143 on run 40's tree, and on run 43's tree at placement parasitics the TT pins over 60 ps only from 232 to 203, so it stays out. The routed ECO is the next step for slew, capacitance and hold.
 - Routed ECO: `flow/route_eco.tcl`, `flow/route_eco_drt.tcl` and `make route-eco` were last run at commit 3c691d0, on run 42's routed database (run 43 record). With a 1% setup share they took setup from -112.0 to -86.7 ps and hold to +10 ps at both corners on the flow's own extraction, with 574 cells added, 54 resized and 1,259 nets to reroute, in 15 minutes. Its detailed route first stopped on DRT-1231 at a pin of an untouched net, and after the retry its first iteration ended with 35,981 violations in 23 minutes at eight threads (26.5 GB), so its route costs about as much as a new detailed route. It was stopped there, and the routed ECO stays outside the build until its route is confined to the nets it changes; it has not been run on run 43's database.
-- Timing: -72.5 ps after the trees of run 43 on 752 endpoints, -107.8 ps routed on 639 endpoints, against the goal of -50 ps after the trees. The worst routed class is the conflict table's GO state read from `h2d_rsp_next_entry` into `go_state_q`, whose entry index reaches its 512-entry select through two placement buffers of 108 and 30 loads (389 ps on routed wires); then the entry states into `pull_write_entry` and the window's row gather into `row_tag_q`. Run 42's worst class, `rsp_bind_pull` into `pick_owner`, is not among the twenty worst endpoints of run 43's final stage. Tree methods tried on run 39's placement (runs 38 to 40) and their figures are in `signoff/pending`; `flow/useful_skew.tcl` (CTS_USEFUL_SKEW=1) and `flow/early_tap.tcl` stay outside the flow.
+- Timing: -72.5 ps after the trees of run 43 on 752 endpoints, -107.8 ps routed on 639 endpoints, against the goal of -50 ps after the trees. The worst routed class is the conflict table's GO state read from `h2d_rsp_next_entry` into `go_state_q`, whose entry index reaches its 512-entry select through two placement buffers of 108 and 30 loads (389 ps on routed wires); then the entry states into `pull_write_entry` and the window's row gather into `row_tag_q`. Run 42's worst class, `rsp_bind_pull` into `pick_owner`, is not among the twenty worst endpoints of run 43's final stage. Tree methods tried on run 39's placement (runs 38 to 40) and their figures are in `signoff/pending`; `flow/useful_skew.tcl` (CTS_USEFUL_SKEW=1, unchanged since commit 00d46ba, tried in run 40) and `flow/early_tap.tcl` (as of commit 238615c, with no result yet) stay outside the flow and CI.
 - Throughput: latency meets its bound, reads alone reach 32 GB/s and the workload takes one snoop a cycle, but requests reach 0.687 a cycle. Every request needs one write and one read of the two single-port context banks, which is their whole capacity at one request a cycle, and the one context read port serves the H2D data and the pulled slots in turn (runs 14 to 16).
 - Review item R22: the window peaks at 8 entries under every traced load, because a window entry waits for the same row writes as its row queue entry. The depth stays 16, the least that the plan accepts, and entries 9 to 15 are never exercised.
 - Mutants: two survive on 9c16a44, d64b60a, 5ea11d1 and 3c691d0, within the bar. The new one is the `!port_reset_in` term of the D2H output buffer's ready stuck at 1 (`rtl/cxb_cxl_tx.sv`). It acts only at the first clock edge after `rst_n` falls, one edge before the unit's registered reset clears the buffer, and changes only the D2H data fields, for one cycle and while their valid is low, so no test is written for it (Anole-CXB verification, section Mutants). The older one is `stage3_after_alloc_older` in the snoop pipe stuck at 0. No input can set that flop, because request stage 3 replays a request whose line is that of a snoop in snoop stage 1, so the guard repeats the request path's check (Anole-CXB verification, section Mutants). The respond candidate of entry 193, which the respond pick skipped while the work stage was busy, is caught by the directed case `comp_backlog`, in which a TXRSP credit every 250 cycles keeps Comps queued past the request deadline. Bit 13 of the window's gathered tag is caught by `window_tag`, which fills the window to its ninth entry with a line whose address bit 26 is set. That case reaches entry 9 with exactly nine entries valid, so a change of the row queue's timing can take it out of reach.
